@@ -148,6 +148,28 @@ after the last source goes away. When a source goes away between clock edges
 the first flop may take one more edge to settle, so the release then comes
 after 16 or 17 edges.
 
+A domain reset reaches thousands of flops spread over the die, which one net
+cannot do in a memory clock (run 2's placement had ``rst_mem`` reaching port
+2's capture flops 126 tiles away in 8.8 ns). Every unit therefore takes its
+own branch, two flops on the domain clock (``rtl/reset_branch.sv``) that the
+root presets, so assertion stays asynchronous. The controller hands out the
+root two flops before the end of its chain, so every branch releases on the
+16th edge as above. The branches are:
+
+=====================  =================================================
+Domain                 Branches
+=====================  =================================================
+core                   each receiver, each scheduler with its lane, each
+                       resolve unit, writer, frame manager, registers,
+                       video
+memory                 each HyperRAM controller, each write FIFO's read
+                       side, each line fetch of the video unit
+pixel                  video
+=====================  =================================================
+
+The crossing resets of the video unit (``rtl/video_reset_bridge.sv``) end in
+a flop as well and release three clocks after both sides are released.
+
 ==============  ==========  ==============================================
 Reset           Clock       Asserted by
 ==============  ==========  ==============================================

@@ -5,7 +5,7 @@ RESET_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test-reset
 
-$(RESET_BUILD)/obj_reset/tb_reset_ctrl: tb/reset/tb_reset_ctrl.sv rtl/reset_ctrl.sv
+$(RESET_BUILD)/obj_reset/tb_reset_ctrl: tb/reset/tb_reset_ctrl.sv rtl/reset_ctrl.sv rtl/reset_branch.sv
 	$(RESET_VERILATOR) --top-module tb_reset_ctrl -Mdir $(RESET_BUILD)/obj_reset -o tb_reset_ctrl $^ > $(RESET_BUILD)/build_reset.log 2>&1
 
 $(RESET_BUILD)/obj_clock/tb_clock_gen: tb/reset/tb_clock_gen.sv rtl/clock_gen.sv sim/ecp5/EHXPLLL.v
@@ -18,6 +18,7 @@ test-reset:
 		if "$$@" > $(RESET_BUILD)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 		else failed=$$((failed + 1)); tail -n 20 $(RESET_BUILD)/$$name.log; echo "FAIL $$name"; fi; }; \
 	step lint_reset_ctrl verilator --lint-only -Wall rtl/reset_ctrl.sv; \
+	step lint_reset_branch verilator --lint-only -Wall rtl/reset_branch.sv; \
 	step lint_clock_gen verilator --lint-only -Wall --timescale 1ns/1ps --top-module clock_gen \
 		rtl/clock_gen.sv sim/ecp5/EHXPLLL.v; \
 	step synth_reset_ctrl yosys -q -p "read_slang rtl/reset_ctrl.sv; synth_ecp5 -top reset_ctrl"; \

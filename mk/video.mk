@@ -1,6 +1,6 @@
 # Video unit: lint, simulation, planted faults, synthesis and out-of-context timing
 VIDEO_OUT   := $(BUILD)/video
-VIDEO_RTL   := rtl/video_pkg.sv $(filter-out rtl/video_pkg.sv,$(sort $(wildcard rtl/video_*.sv)))
+VIDEO_RTL   := rtl/video_pkg.sv $(filter-out rtl/video_pkg.sv,$(sort $(wildcard rtl/video_*.sv))) rtl/reset_branch.sv
 VIDEO_MODELS := sim/ecp5/ODDRX1F.v
 VIDEO_TESTS ?= raster config display wide genlock_plus genlock_minus genlock_fast \
                genlock_loss crash pixel_reset core_reset line_late memory_reset

@@ -2,7 +2,8 @@
 WRITER_RTL_DIR ?= rtl
 WRITER_OUT     ?= $(BUILD)/writer
 WRITER_RTL := $(WRITER_RTL_DIR)/daloa_pkg.sv $(WRITER_RTL_DIR)/writer_fifo.sv \
-              $(WRITER_RTL_DIR)/writer_pool.sv $(WRITER_RTL_DIR)/tile_writer.sv
+              $(WRITER_RTL_DIR)/writer_pool.sv $(WRITER_RTL_DIR)/tile_writer.sv \
+              $(WRITER_RTL_DIR)/reset_branch.sv $(WRITER_RTL_DIR)/pipeline_register.sv
 
 .PHONY: test-writer lint-writer sim-writer test-writer-faults ooc-writer
 

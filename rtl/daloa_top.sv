@@ -112,8 +112,12 @@ module daloa_top
   assign link_data = '{link0_data, link1_data, link2_data, link3_data};
 
   for (genvar link = 0; link < LINKS; link++) begin : receiver
+    logic rst_core_local;
+
+    reset_branch core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_local));
+
     link_rx rx (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core_local),
       .soft_reset(soft_reset_link[link]),
       .delay_value(link_delay),
       .link_clk(link_clk[link]),
@@ -155,9 +159,20 @@ module daloa_top
   logic [LINKS-1:0] ev_frame_full, ev_duplicate_tile, ev_closed_short;
 
   for (genvar link = 0; link < LINKS; link++) begin : lane_path
+    logic rst_core_local;
+
+    reset_branch core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_local));
+
+    // Grid size changes only at vertical blanking, so a clock of delay is harmless.
+    logic [5:0] grid_cols_local, grid_rows_local;
+
+    pipeline_register #(.WIDTH(12)) grid_copy (
+      .clk(clk_core), .d({grid_cols, grid_rows}), .q({grid_cols_local, grid_rows_local})
+    );
+
     scheduler sched (
-      .clk_core, .rst_core,
-      .grid_cols, .grid_rows,
+      .clk_core, .rst_core(rst_core_local),
+      .grid_cols(grid_cols_local), .grid_rows(grid_rows_local),
       .desc_valid(desc_valid[link]), .desc_ready(desc_ready[link]), .desc(desc[link]),
       .pb_free(pb_free[link]),
       .claim_valid(claim_valid[link]), .claim_ready(claim_ready[link]),
@@ -180,7 +195,7 @@ module daloa_top
     );
 
     lane accumulate (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core_local),
       .cmd_valid(lane_cmd_valid[link]), .cmd_ready(lane_cmd_ready[link]), .cmd(lane_cmd[link]),
       .pb_addr(pb_addr[link]), .pb_data(pb_data[link]),
       .done(lane_done[link]),
@@ -200,8 +215,12 @@ module daloa_top
   logic [2:0]   done_buffer [LINKS];
 
   for (genvar side = 0; side < 2; side++) begin : resolve_side
+    logic rst_core_local;
+
+    reset_branch core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_local));
+
     resolve_unit resolve (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core_local),
       .req_valid(resolve_valid[2*side +: 2]), .req_ready(resolve_ready[2*side +: 2]),
       .req(resolve_req[2*side +: 2]),
       .rd_slot(slot_rd_slot[2*side +: 2]), .rd_addr(slot_rd_addr[2*side +: 2]),
@@ -231,8 +250,23 @@ module daloa_top
   // ports 0 and 1 drive CK# through a differential output standard
   logic [1:0]   hr0_ck_n_unused, hr1_ck_n_unused;
 
+  // reset branches of the units outside generate loops
+  logic rst_core_writer, rst_core_frames, rst_core_regs;
+  logic rst_core_video, rst_pixel_video;
+  logic rst_mem_port [PORTS];
+
+  reset_branch writer_core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_writer));
+  reset_branch frames_core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_frames));
+  reset_branch regs_core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_regs));
+  reset_branch video_core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_video));
+  reset_branch video_pixel_reset (.clk(clk_pixel), .rst_root(rst_pixel), .rst(rst_pixel_video));
+
+  for (genvar port = 0; port < PORTS; port++) begin : memory_reset
+    reset_branch branch (.clk(clk_mem), .rst_root(rst_mem), .rst(rst_mem_port[port]));
+  end
+
   tile_writer writer (
-    .clk_core, .rst_core, .clk_mem, .rst_mem,
+    .clk_core, .rst_core(rst_core_writer), .clk_mem, .rst_mem,
     .alloc_request, .alloc_grant, .alloc_buffer,
     .pool_we, .pool_buffer, .pool_addr, .pool_data,
     .done_valid, .done_ready, .done_tile, .done_buffer,
@@ -241,7 +275,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory0 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[0]),
     .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]), .wr_word(wr_word[0]),
     .rd_valid(rd_valid[0]), .rd_ready(rd_ready[0]), .rd_addr(rd_addr[0]), .rd_len(rd_len[0]),
     .rd_data_valid(rd_data_valid[0]), .rd_data(rd_data[0]),
@@ -251,7 +285,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory1 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[1]),
     .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]), .wr_word(wr_word[1]),
     .rd_valid(rd_valid[1]), .rd_ready(rd_ready[1]), .rd_addr(rd_addr[1]), .rd_len(rd_len[1]),
     .rd_data_valid(rd_data_valid[1]), .rd_data(rd_data[1]),
@@ -261,7 +295,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory2 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[2]),
     .wr_valid(wr_valid[2]), .wr_ready(wr_ready[2]), .wr_word(wr_word[2]),
     .rd_valid(rd_valid[2]), .rd_ready(rd_ready[2]), .rd_addr(rd_addr[2]), .rd_len(rd_len[2]),
     .rd_data_valid(rd_data_valid[2]), .rd_data(rd_data[2]),
@@ -284,9 +318,15 @@ module daloa_top
   logic       ev_frame_complete, ev_frame_discarded, ev_frame_skipped;
   logic       ev_frame_late, ev_weight_refused;
 
+  logic [5:0] grid_cols_frames, grid_rows_frames;
+
+  pipeline_register #(.WIDTH(12)) frames_grid_copy (
+    .clk(clk_core), .d({grid_cols, grid_rows}), .q({grid_cols_frames, grid_rows_frames})
+  );
+
   frame_manager frames (
-    .clk_core, .rst_core,
-    .grid_cols, .grid_rows,
+    .clk_core, .rst_core(rst_core_frames),
+    .grid_cols(grid_cols_frames), .grid_rows(grid_rows_frames),
     .claim_valid, .claim_ready, .claim_tile, .claim_done,
     .claim_status, .claim_store, .claim_weights,
     .eof_valid, .eof_ready, .eof_frame,
@@ -309,7 +349,8 @@ module daloa_top
   logic       ev_frame_repeated, ev_line_late;
 
   video_unit video (
-    .clk_core, .rst_core, .clk_pixel, .rst_pixel, .clk_mem, .rst_mem,
+    .clk_core, .rst_core(rst_core_video), .clk_pixel, .rst_pixel(rst_pixel_video),
+    .clk_mem, .rst_mem,
     .cfg_h_total, .cfg_h_active, .cfg_hsync_start, .cfg_hsync_end,
     .cfg_v_total, .cfg_v_active, .cfg_vsync_start, .cfg_vsync_end,
     .cfg_deadline, .cfg_genlock_enable, .cfg_genlock_polarity,
@@ -371,7 +412,7 @@ module daloa_top
   end
 
   registers regs (
-    .clk_core, .rst_core, .rst_board,
+    .clk_core, .rst_core(rst_core_regs), .rst_board,
     .req(host_req), .req_write(host_req_write), .req_addr(host_req_addr),
     .req_wdata(host_req_wdata), .ack(host_ack), .rdata(host_rdata),
     .host_irq_n,

@@ -2,11 +2,15 @@
 // and released on the domain's own clock. Every domain has a chain of 16 flops
 // that the board reset, its PLL lock or its soft request presets, and the last
 // flop is the reset, so it falls on the 16th clock edge after the last source
-// goes away. Soft requests arrive as clk_core pulses from CONTROL, and we hold
+// goes away. The outputs are the roots of the per-unit reset branches, so
+// they leave the chain BRANCH_STAGES flops early and every unit's reset still
+// falls on the 16th edge. Soft requests arrive as clk_core pulses from CONTROL, and we hold
 // a memory or pixel request until the core domain sees that reset asserted.
 // The request registers are reset by rst_board alone, so a core soft reset
 // cannot cut short the request that started it.
-module reset_ctrl (
+module reset_ctrl #(
+  parameter int BRANCH_STAGES = 2
+) (
   input  logic clk_core,
   input  logic clk_mem,
   input  logic clk_pixel,
@@ -70,10 +74,12 @@ module reset_ctrl (
     if (pixel_preset) pixel_chain <= '1;
     else              pixel_chain <= {pixel_chain[STAGES-2:0], 1'b0};
 
+  localparam int ROOT = STAGES - 1 - BRANCH_STAGES;
+
   assign rst_board = board_chain[STAGES-1];
-  assign rst_core  = core_chain[STAGES-1];
-  assign rst_mem   = mem_chain[STAGES-1];
-  assign rst_pixel = pixel_chain[STAGES-1];
+  assign rst_core  = core_chain[ROOT];
+  assign rst_mem   = mem_chain[ROOT];
+  assign rst_pixel = pixel_chain[ROOT];
 
   // Core-domain view of the other resets
   logic [1:0] mem_seen;
@@ -84,8 +90,8 @@ module reset_ctrl (
       mem_seen   <= '1;
       pixel_seen <= '1;
     end else begin
-      mem_seen   <= {mem_seen[0], rst_mem};
-      pixel_seen <= {pixel_seen[0], rst_pixel};
+      mem_seen   <= {mem_seen[0], mem_chain[STAGES-1]};
+      pixel_seen <= {pixel_seen[0], pixel_chain[STAGES-1]};
     end
 
   // Soft requests
@@ -100,7 +106,7 @@ module reset_ctrl (
       pixel_request <= soft_reset_pixel || (pixel_request && !pixel_seen[1]);
     end
 
-  assign in_reset_core  = rst_core || core_request;
+  assign in_reset_core  = core_chain[STAGES-1] || core_request;
   assign in_reset_mem   = mem_seen[1] || mem_request;
   assign in_reset_pixel = pixel_seen[1] || pixel_request;
 

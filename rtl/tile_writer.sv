@@ -67,8 +67,11 @@ module tile_writer
     core_reset_sync_mem <= {core_reset_sync_mem[0], rst_core};
   /* verilator lint_on SYNCASYNCNET */
 
-  assign clear_write = mem_reset_sync[1] || core_reset_delay[4];
-  assign clear_read  = core_reset_sync_mem[1];
+  // The clear reaches most of the writer, so it leaves from a flop.
+  always_ff @(posedge clk_core)
+    clear_write <= mem_reset_sync[1] || core_reset_delay[4];
+
+  assign clear_read = core_reset_sync_mem[1];
 
   // allocator
   logic [7:0] buffer_free;
@@ -528,7 +531,15 @@ module tile_writer
 `endif
 
   // write FIFOs
+  // The read sides sit beside their controllers at three edges of the die,
+  // so each takes its own reset branch and its own copy of the clear.
   for (genvar c = 0; c < 3; c++) begin : g_fifo
+    logic rst_read;
+    logic clear_read_local;
+
+    reset_branch read_reset (.clk(clk_mem), .rst_root(rst_mem), .rst(rst_read));
+    pipeline_register clear_copy (.clk(clk_mem), .d(clear_read), .q(clear_read_local));
+
     writer_fifo #(.WIDTH(33), .ADDR_BITS(9)) fifo (
       .clk_write    (clk_core),
       .rst_write    (rst_core),
@@ -538,8 +549,8 @@ module tile_writer
       .full         (fifo_full[c]),
       .popped_count (popped_count[c]),
       .clk_read     (clk_mem),
-      .rst_read     (rst_mem),
-      .clear_read,
+      .rst_read     (rst_read),
+      .clear_read   (clear_read_local),
       .pop_valid    (wr_valid[c]),
       .pop_ready    (wr_ready[c]),
       .pop_data     (wr_word[c])

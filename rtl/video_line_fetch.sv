@@ -57,7 +57,19 @@ module video_line_fetch (
   assign burst_taken  = rd_valid && rd_ready;
   assign request_read = !holding && !request_empty;
   assign load         = holding && !busy && owed_none;
-  assign accept_word  = receiving && rd_data_valid;
+  // Read data are registered on arrival, because the controller can sit at
+  // the far edge of the die.
+  logic        data_valid;
+  logic [31:0] data;
+
+  always_ff @(posedge clk_mem or posedge rst_mem)
+    if (rst_mem) data_valid <= 1'b0;
+    else         data_valid <= rd_data_valid;
+
+  always_ff @(posedge clk_mem)
+    data <= rd_data;
+
+  assign accept_word  = receiving && data_valid;
 
   // words asked of the controller and words it has returned
   always_ff @(posedge clk_mem or posedge rst_mem)
@@ -67,7 +79,7 @@ module video_line_fetch (
       owed_none      <= 1'b1;
     end else begin
       if (burst_taken)   words_asked    <= words_asked + 11'(burst_length);
-      if (rd_data_valid) words_returned <= words_returned + 11'd1;
+      if (data_valid)    words_returned <= words_returned + 11'd1;
       owed_none <= words_asked == words_returned && !burst_taken;
     end
 
@@ -134,7 +146,7 @@ module video_line_fetch (
       if (accept_word) begin
         write_lane    <= 3'b001 << lane;
         write_address <= {slot, pair};
-        write_data    <= rd_data;
+        write_data    <= data;
         lane          <= lane == 2'd2 ? 2'd0 : lane + 2'd1;
         pair          <= lane == 2'd2 ? pair + 8'd1 : pair;
         to_receive    <= to_receive - 10'd1;

@@ -130,13 +130,23 @@ module video_line_reader (
       push_remainder <= modulo_three(build_line);
     end
 
+  // The request FIFOs sit beside their controllers, so requests leave from a
+  // register and the FIFOs' full flags leave room for that one write.
+  logic request_issue;
+
   assign any_full      = request_full[0] || request_full[1] || request_full[2];
-  assign request_write = push && fetch_enable && !any_full;
+  assign request_issue = push && fetch_enable && !any_full;
+
+  always_ff @(posedge clk_pixel or posedge rst_pixel)
+    if (rst_pixel) request_write <= 1'b0;
+    else           request_write <= request_issue;
 
   for (genvar c = 0; c < 3; c++) begin : g_request
     logic [1:0] remainder;
-    assign remainder       = 2'((3'(c) + 3'd3 - 3'(push_remainder)) % 3'd3);
-    assign request_data[c] = {push_slot, push_address, share_words[remainder]};
+    assign remainder = 2'((3'(c) + 3'd3 - 3'(push_remainder)) % 3'd3);
+
+    always_ff @(posedge clk_pixel)
+      request_data[c] <= {push_slot, push_address, share_words[remainder]};
   end
 
   // slots and completion counts
@@ -155,8 +165,8 @@ module video_line_reader (
         slot_valid[s]    <= 1'b0;
       end
     end else if (push) begin
-      slot_valid[push_slot] <= request_write;
-      if (request_write) begin
+      slot_valid[push_slot] <= request_issue;
+      if (request_issue) begin
         slot_sequence[push_slot] <= issued;
         issued                   <= issued + 5'd1;
       end

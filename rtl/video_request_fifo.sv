@@ -1,4 +1,8 @@
 // Small asynchronous FIFO with Gray pointers that step by one
+//
+// The writer sits far away and registers its write, so full is a registered
+// flag that leaves room for one write in flight. The write itself is checked
+// against the true fill level here.
 module video_request_fifo #(
   parameter int WIDTH      = 33,
   parameter int DEPTH_BITS = 2
@@ -28,24 +32,37 @@ module video_request_fifo #(
   endfunction
 
   // write side
-  assign full = !write_alive ||
-                write_gray == {~read_gray_synced[DEPTH_BITS -: 2], read_gray_synced[DEPTH_BITS-2:0]};
+  logic                accept;
+  logic [DEPTH_BITS:0] write_next;
+  logic [DEPTH_BITS:0] read_seen;
+  logic [DEPTH_BITS:0] fill_next;
+
+  assign accept = write && write_alive &&
+                  write_gray != {~read_gray_synced[DEPTH_BITS -: 2], read_gray_synced[DEPTH_BITS-2:0]};
+
+  always_comb begin
+    read_seen[DEPTH_BITS] = read_gray_synced[DEPTH_BITS];
+    for (int i = DEPTH_BITS - 1; i >= 0; i--) read_seen[i] = read_seen[i+1] ^ read_gray_synced[i];
+  end
+
+  assign write_next = write_binary + (DEPTH_BITS + 1)'(accept);
+  assign fill_next  = write_next - read_seen;
 
   always_ff @(posedge clk_write or posedge rst_write)
     if (rst_write) begin
       write_binary <= '0;
       write_gray   <= '0;
       write_alive  <= 1'b0;
+      full         <= 1'b1;
     end else begin
-      write_alive <= 1'b1;
-      if (write && !full) begin
-        write_binary <= write_binary + 1'b1;
-        write_gray   <= to_gray(write_binary + 1'b1);
-      end
+      write_alive  <= 1'b1;
+      write_binary <= write_next;
+      write_gray   <= to_gray(write_next);
+      full         <= fill_next >= (DEPTH_BITS + 1)'(DEPTH - 1);
     end
 
   always_ff @(posedge clk_write)
-    if (write && !full) storage[write_binary[DEPTH_BITS-1:0]] <= write_data;
+    if (accept) storage[write_binary[DEPTH_BITS-1:0]] <= write_data;
 
   video_sync #(.WIDTH(DEPTH_BITS + 1)) u_read_pointer_sync (
     .clk (clk_write),

@@ -85,7 +85,6 @@ module video_unit
   logic rst_core_link;
   logic rst_pixel_link;
   logic rst_pixel_fetch;
-  logic rst_mem_fetch;
 
   video_reset_bridge u_core_bridge (
     .clk (clk_core), .rst_local (rst_core), .rst_remote (rst_pixel), .rst (rst_core_link));
@@ -93,8 +92,6 @@ module video_unit
     .clk (clk_pixel), .rst_local (rst_pixel), .rst_remote (rst_core), .rst (rst_pixel_link));
   video_reset_bridge u_pixel_fetch_bridge (
     .clk (clk_pixel), .rst_local (rst_pixel), .rst_remote (rst_mem), .rst (rst_pixel_fetch));
-  video_reset_bridge u_mem_fetch_bridge (
-    .clk (clk_mem), .rst_local (rst_mem), .rst_remote (rst_pixel), .rst (rst_mem_fetch));
 
   // registers in
   video_config_t config_core;
@@ -392,14 +389,27 @@ module video_unit
     logic [8:0]  write_address;
     logic [31:0] write_data;
 
+    // Each controller's side of the crossing takes its own reset copies,
+    // because the three controllers sit at three edges of the die.
+    logic rst_pixel_request;
+    logic rst_mem_request;
+    logic rst_mem_local;
+
+    reset_branch u_mem_reset (.clk (clk_mem), .rst_root (rst_mem), .rst (rst_mem_local));
+
+    video_reset_bridge u_pixel_request_bridge (
+      .clk (clk_pixel), .rst_local (rst_pixel), .rst_remote (rst_mem), .rst (rst_pixel_request));
+    video_reset_bridge u_mem_request_bridge (
+      .clk (clk_mem), .rst_local (rst_mem), .rst_remote (rst_pixel), .rst (rst_mem_request));
+
     video_request_fifo #(.WIDTH(33), .DEPTH_BITS(2)) u_request_fifo (
       .clk_write  (clk_pixel),
-      .rst_write  (rst_pixel_fetch),
+      .rst_write  (rst_pixel_request),
       .write      (request_write),
       .write_data (request_data[c]),
       .full       (request_full[c]),
       .clk_read   (clk_mem),
-      .rst_read   (rst_mem_fetch),
+      .rst_read   (rst_mem_request),
       .read       (request_read),
       .read_data  (request),
       .empty      (request_empty)
@@ -407,8 +417,8 @@ module video_unit
 
     video_line_fetch u_fetch (
       .clk_mem         (clk_mem),
-      .rst_mem         (rst_mem),
-      .rst_fetch       (rst_mem_fetch),
+      .rst_mem         (rst_mem_local),
+      .rst_fetch       (rst_mem_request),
       .request_empty   (request_empty),
       .request         (request),
       .request_read    (request_read),

@@ -26,6 +26,7 @@ module tb_reset_ctrl;
   logic soft_mem = 1'b0;
   logic soft_pixel = 1'b0;
   logic rst_board, rst_core, rst_mem, rst_pixel;
+  logic root_core, root_mem, root_pixel;
   logic in_reset_core, in_reset_mem, in_reset_pixel;
 
   reset_ctrl dut (
@@ -39,13 +40,18 @@ module tb_reset_ctrl;
     .soft_reset_mem   (soft_mem),
     .soft_reset_pixel (soft_pixel),
     .rst_board        (rst_board),
-    .rst_core         (rst_core),
-    .rst_mem          (rst_mem),
-    .rst_pixel        (rst_pixel),
+    .rst_core         (root_core),
+    .rst_mem          (root_mem),
+    .rst_pixel        (root_pixel),
     .in_reset_core    (in_reset_core),
     .in_reset_mem     (in_reset_mem),
     .in_reset_pixel   (in_reset_pixel)
   );
+
+  // each domain seen at a unit, through its own branch
+  reset_branch core_branch  (.clk(clk[0]), .rst_root(root_core),  .rst(rst_core));
+  reset_branch mem_branch   (.clk(clk[1]), .rst_root(root_mem),   .rst(rst_mem));
+  reset_branch pixel_branch (.clk(clk[2]), .rst_root(root_pixel), .rst(rst_pixel));
 
   logic [2:0] rst;
   logic [2:0] preset;
