@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import estimate_paths  # noqa: E402
+
 # Required clocks and the nextpnr clock nets that carry them. nextpnr prefixes
 # a clock on the global network with $glbnet$, which is removed before matching.
 CLOCKS = [
@@ -220,6 +223,35 @@ def check_crossings(report, failures):
     return rows
 
 
+def check_storage(folder, failures):
+    """Rows for the write-clock-to-read-flop paths through distributed RAM, from the routed dump."""
+    dump = folder / "routed.txt"
+    if not dump.is_file():
+        failures.append(f"{dump.name} is missing, so the distributed-RAM crossings are unchecked")
+        return []
+    cells, nets = estimate_paths.read_dump(dump)
+    delays = estimate_paths.load_delays("8")
+    graph = estimate_paths.Graph(cells, nets, {}, delays)
+    rows = []
+    for start, write_net, endpoint, read_net, worst in graph.storage_crossings():
+        source, target = classify(write_net), classify(read_net)
+        if source is None or target is None:
+            failures.append(f"storage crossing {start}: clock not in the required table")
+            rows.append([start, plain(write_net), plain(read_net), worst, None, None, "UNKNOWN CLOCK"])
+            continue
+        bound = bound_of(source[0], "posedge", target[0], "posedge")
+        row = [start, source[0], target[0], worst, bound, bound - worst, "PASS (storage)"]
+        if bound - worst < 0:
+            row[6] = "FAIL (storage)"
+            failures.append(f"storage crossing {start} ({source[0]} to {target[0]}, at {endpoint}): "
+                            f"{worst:.3f} ns exceeds its bound of {bound:.3f} ns")
+        rows.append(row)
+    if not rows:
+        failures.append("no distributed-RAM crossing was found in the routed dump, "
+                        "so the storage check saw nothing to check")
+    return rows
+
+
 def format_report(folder, exit_code, clock_rows, crossing_rows, utilisation, failures, limit=None):
     """The printed report, or with `limit` set the excerpt that keeps only the tightest crossings."""
     lines = [f"{folder.name}: nextpnr exit {exit_code}", ""]
@@ -273,8 +305,9 @@ def main():
     try:
         clock_rows = check_clocks(report, log, failures)
         crossing_rows = check_crossings(report, failures)
+        crossing_rows += check_storage(folder, failures)
     except (KeyError, TypeError, ValueError, IndexError) as error:
-        print(f"check_timing: {folder}: malformed report.json: {error!r}")
+        print(f"check_timing: {folder}: malformed report.json or routed dump: {error!r}")
         print("result: FAIL")
         return 1
 

@@ -1,6 +1,11 @@
-# Packed netlist, placement and predicted net delays, for flow/estimate_paths.py
+# Packed netlist, placement and net delays, for flow/estimate_paths.py
 import os
-out = os.environ["DUMP_PLACE"]
+
+# Before routing the net delays are the placer's predictions and the dump
+# goes to DUMP_PLACE, after routing they are the routed delays and it goes
+# to DUMP_ROUTED.
+routed = any(len(net.wires) > 0 for _, net in ctx.nets)  # noqa: F821 (nextpnr provides ctx)
+out = os.environ["DUMP_ROUTED" if routed else "DUMP_PLACE"]
 with open(out, "w") as f:
     for name, cell in ctx.cells:
         bel = cell.bel
@@ -23,7 +28,7 @@ with open(out, "w") as f:
             f.write(f"U {u.cell.name} {u.port} {d:.3f}\n")
 
 # A placement-only run stops here, before the router starts.
-if os.environ.get("DUMP_PLACE_ONLY") == "1":
+if not routed and os.environ.get("DUMP_PLACE_ONLY") == "1":
     import sys
     sys.stdout.flush()
     os._exit(0)

@@ -105,9 +105,9 @@ def read_dump(path):
             elif tag == "U":
                 net["users"].append((parts[1], parts[2], float(parts[3])))
             else:
-                raise SystemExit(f"{path}:{number}: unparsed line: {line.strip()}")
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
     if not cells or not nets:
-        raise SystemExit(f"{path}: no cells or nets")
+        raise ValueError(f"{path}: no cells or nets")
     return cells, nets
 
 
@@ -223,11 +223,12 @@ class Graph:
                 unknown[kind] += 1
         self.unknown = unknown
 
-    def longest(self, clock_net):
+    def longest(self, clock_net, only=None):
+        """Longest arrivals from the sources of one clock, or from the listed source pins only."""
         arrival = {}
         previous = {}
         for pin, clock, launch in self.sources:
-            if clock == clock_net:
+            if clock == clock_net and (only is None or pin in only):
                 arrival[pin] = launch
                 previous[pin] = None
 
@@ -267,10 +268,38 @@ class Graph:
 
         results = []
         for pin, (clock, setup) in self.endpoints.items():
-            if clock == clock_net and pin in arrival and previous.get(pin) is not None:
+            if (clock == clock_net or only is not None) and pin in arrival and previous.get(pin) is not None:
                 results.append((arrival[pin] + setup, pin))
         results.sort(reverse=True)
         return results, previous, arrival, looped
+
+    def storage_crossings(self):
+        """Paths from the write clock of a distributed RAM to a flop on another clock, through its read port.
+
+        An asynchronous FIFO keeps its words in distributed RAM, written on one
+        clock and read on the other, so this path crosses clocks without a flop
+        at its start. Rows of (RAM cell, write clock net, endpoint, capture clock net, ns).
+        """
+        rows = []
+        by_clock = collections.defaultdict(set)
+        for pin, clock, _ in self.sources:
+            cell = self.cells[pin[0]]
+            if cell["type"] == "TRELLIS_COMB" and "WCK" in cell["ports"]:
+                by_clock[clock].add(pin)
+        for clock, pins in sorted(by_clock.items()):
+            results, previous, arrival, _ = self.longest(clock, only=pins)
+            worst = {}
+            for time, pin in results:
+                capture = self.endpoints[pin][0]
+                if capture == clock:
+                    continue
+                start = self.trace(pin, previous, arrival)[0][0][0]
+                key = (start, capture)
+                if time > worst.get(key, (0.0, None))[0]:
+                    worst[key] = (time, pin)
+            for (start, capture), (time, pin) in sorted(worst.items()):
+                rows.append((start, clock, f"{pin[0]}.{pin[1]}", capture, time))
+        return rows
 
     def trace(self, pin, previous, arrival):
         steps = []

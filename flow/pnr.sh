@@ -17,16 +17,23 @@ fi
 for seed in $seeds; do
   dir=$out/seed$seed
   mkdir -p "$dir"
-  rm -f "$dir"/exit "$dir"/report.json "$dir"/report_excerpt.txt "$dir"/nextpnr.log \
-        "$dir"/console.txt "$dir"/placement.svg "$dir"/daloa_top.config
+  rm -rf "$dir"/exit "$dir"/report.json "$dir"/report_excerpt.txt "$dir"/nextpnr.log \
+        "$dir"/console.txt "$dir"/placement.svg "$dir"/daloa_top.config "$dir"/placement.txt \
+        "$dir"/estimate.txt "$dir"/heatmap "$dir"/routed.txt
 
   # A region that cannot hold its cells makes the legaliser loop for ever,
-  # so every run has a time limit (exit 124).
+  # so every run has a time limit (exit 124). The placement and the placer's
+  # net delays are dumped before routing, so a run that does not route still
+  # gives its estimated paths. PLACE_ONLY=1 stops after that dump.
+  mkdir -p "$dir/heatmap"
   (
     set +e
+    DUMP_PLACE="$dir/placement.txt" DUMP_ROUTED="$dir/routed.txt" DUMP_PLACE_ONLY="${PLACE_ONLY:-0}" \
     timeout "${PNR_TIMEOUT:-6h}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
       --json "$netlist" --lpf constraints/daloa.lpf \
       "${options[@]}" --seed "$seed" \
+      --pre-route flow/dump_placement.py --post-route flow/dump_placement.py \
+      --router2-heatmap "$dir/heatmap/congestion" \
       --report "$dir/report.json" --detailed-timing-report \
       --placed-svg "$dir/placement.svg" \
       --textcfg "$dir/daloa_top.config" \
@@ -35,6 +42,20 @@ for seed in $seeds; do
   ) &
 done
 wait
+
+for seed in $seeds; do
+  if [ -s "$out/seed$seed/placement.txt" ]; then
+    python3 flow/estimate_paths.py "$out/seed$seed/placement.txt" --netlist "$netlist" --pair-paths \
+      > "$out/seed$seed/estimate.txt" 2>&1 || echo "seed $seed: path estimate failed" >&2
+  fi
+done
+if [ "${PLACE_ONLY:-0}" = 1 ]; then
+  for seed in $seeds; do
+    echo "seed $seed placed, estimate:"
+    sed -n '/^summary/,$p' "$out/seed$seed/estimate.txt"
+  done
+  exit 0
+fi
 
 for seed in $seeds; do
   python3 flow/check_timing.py "$out/seed$seed" > "$out/seed$seed/check.txt" || true

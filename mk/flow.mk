@@ -8,13 +8,25 @@ FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: lint synth pack floorplan fullsize release
+.PHONY: lint synth pack floorplan place fullsize release
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
 	  flow/lint.vlt $(RTL_FILES)
 
-$(SYNTH_DIR)/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+# Synthesis reruns when the content of its inputs changes, not their dates,
+# so a fresh checkout reuses a netlist that is still current.
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@cat $(RTL_FILES) flow/synth.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/$(TOP).json: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" ECP5_CELLS="$(ECP5_CELLS)" OUT=$(SYNTH_DIR) \
 	  yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
@@ -32,6 +44,11 @@ floorplan: $(SYNTH_DIR)/$(TOP).json
 # Place and route on every seed, outside CI. FLOORPLAN=0 runs without the regions.
 fullsize: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf
 	FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json $(PNR_DIR) "$(PNR_SEEDS)" $(SEED)
+
+# Placement only, with the estimated worst paths of every seed
+place: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf
+	PLACE_ONLY=1 FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json \
+	  $(BUILD)/place$(if $(filter 0,$(FLOORPLAN)),-free) "$(PNR_SEEDS)" $(SEED)
 
 release: fullsize
 	flow/bitstream.sh $(PNR_DIR)/seed$(SEED) $(BUILD)/$(TOP).bit

@@ -166,3 +166,26 @@ def test_malformed_endpoint(seed):
     edit_report(seed, lambda report: net(report, "rst_pixel")["endpoints"][1].pop("delay"))
     code, output = run(seed)
     assert code == 1 and "malformed report.json" in output
+
+
+def test_storage_crossing_over_its_bound(seed):
+    dump = seed / "routed.txt"
+    dump.write_text(dump.read_text().replace("U fifo.read_word_TRELLIS_FF_Q DI 2.000",
+                                             "U fifo.read_word_TRELLIS_FF_Q DI 9.000"))
+    code, output = run(seed)
+    assert code == 1
+    assert "storage crossing fifo.storage.0.0$DPRAM_COMB0 (core to pixel" in output
+    assert "9.717 ns exceeds its bound of 9.259 ns" in output
+
+
+def test_storage_check_without_routed_dump(seed):
+    (seed / "routed.txt").unlink()
+    code, output = run(seed)
+    assert code == 1 and "routed.txt is missing, so the distributed-RAM crossings are unchecked" in output
+
+
+def test_storage_check_with_an_unparsed_line(seed):
+    dump = seed / "routed.txt"
+    dump.write_text(dump.read_text() + "X something\n")
+    code, output = run(seed)
+    assert code == 1 and "result: FAIL" in output
