@@ -40,11 +40,15 @@ def demand_of(cell_type):
     }.get(cell_type, {})
 
 
+# The cell type that nextpnr packs each synthesized cell into
+PACKED_TYPE = {"LUT4": "TRELLIS_COMB", "CCU2C": "TRELLIS_COMB", "TRELLIS_DPR16X4": "TRELLIS_COMB"}
+
+
 def confined(cells, plan):
     usage = collections.defaultdict(collections.Counter)
     prefix_hits = collections.Counter()
     for name, cell in cells.items():
-        region = floorplan.region_of(name, plan)
+        region = floorplan.region_of(name, plan, PACKED_TYPE.get(cell["type"], cell["type"]))
         key = region.name if region else None
         usage[key].update(demand_of(cell["type"]))
         if region:

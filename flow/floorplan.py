@@ -63,11 +63,14 @@ class TileGrid:
 
 
 class Region:
-    def __init__(self, name, prefixes, x_span, y_span):
+    """A box for the cells whose names start with a prefix, of the given types only."""
+
+    def __init__(self, name, prefixes, x_span, y_span, kinds=FABRIC_TYPES):
         self.name = name
         self.prefixes = prefixes
         self.x0, self.x1 = x_span
         self.y0, self.y1 = y_span
+        self.kinds = set(kinds)
 
     @property
     def box(self):
@@ -76,42 +79,44 @@ class Region:
 
 def regions(grid):
     # row bands
-    top_band = (grid.top, grid.ebr_rows[0] + 1)
-    host_band = (grid.top, grid.dsp_rows[0] - 1)
-    writer_band = (grid.dsp_rows[0] + 1, grid.ebr_rows[0] + 1)
-    centre_band = (grid.ebr_rows[0] + 2, grid.ebr_rows[1] - 2)
-    upper_side = (grid.top, grid.ebr_rows[1] - 2)
     lane_band = (grid.ebr_rows[1] - 1, grid.bottom)
+    pool_band = (grid.dsp_rows[0] + 1, grid.ebr_rows[0] + 1)
+    upper_side = (grid.top, grid.ebr_rows[1] - 2)
     bottom_band = (grid.ebr_rows[-1], grid.bottom)
 
+    # Only block RAMs and multipliers are held in the lanes and the pool, and
+    # the logic is placed freely around them. Full regions around
+    # the writer, the frame manager and the lanes' logic slowed the core
+    # clock to about 60 MHz in the placer's estimate, against about 85 MHz
+    # without regions. The receivers and the HyperRAM PHYs keep full regions
+    # beside their pins.
+    #
     # The 52 block RAM columns split 6 + 10 + 12 + 12 + 10 + 6 from left to
     # right. Lanes 1 and 2 share columns 24 to 27, the group left of the clock
     # spine, because each half needs 74 block RAMs and the right half of the
     # die has only 72.
+    hard = {"DP16KD", "MULT18X18D"}
     return [
         Region("links_left", ["receiver[0].", "receiver[1]."], grid.columns(0, 6), lane_band),
-        Region("lane0", ["lane_path[0]."], grid.columns(6, 16), lane_band),
-        Region("lane1", ["lane_path[1]."], grid.columns(16, 28), lane_band),
-        Region("lane2", ["lane_path[2]."], grid.columns(24, 36), lane_band),
-        Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band),
+        Region("lane0", ["lane_path[0]."], grid.columns(6, 16), lane_band, hard),
+        Region("lane1", ["lane_path[1]."], grid.columns(16, 28), lane_band, hard),
+        Region("lane2", ["lane_path[2]."], grid.columns(24, 36), lane_band, hard),
+        Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band, hard),
         Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(46, 52), lane_band),
-        Region("resolve_left", ["resolve_side[0]."], grid.columns(6, 26), centre_band),
-        Region("resolve_right", ["resolve_side[1]."], grid.columns(26, 46), centre_band),
-        Region("writer", ["writer.", "frames."], grid.columns(6, 46), writer_band),
-        Region("video", ["video."], grid.columns(12, 40), top_band),
-        Region("host", ["host.", "regs."], grid.columns(6, 24), host_band),
-        Region("memory0", ["memory0.", "writer.g_fifo[0].", "video.g_controller[0]."], grid.columns(0, 6), upper_side),
-        Region("memory1", ["memory1.", "writer.g_fifo[1].", "video.g_controller[1]."], grid.columns(46, 52), upper_side),
-        Region("memory2", ["memory2.", "writer.g_fifo[2].", "video.g_controller[2]."], grid.columns(6, 46), bottom_band),
+        Region("pool", ["writer.pool."], grid.columns(0, 52), pool_band, hard),
+        Region("memory0_phy", ["memory0.g_device["], grid.columns(0, 6), upper_side),
+        Region("memory1_phy", ["memory1.g_device["], grid.columns(46, 52), upper_side),
         Region("memory2_device0", ["memory2.g_device[0]."], grid.columns(0, 8), bottom_band),
         Region("memory2_device1", ["memory2.g_device[1]."], grid.columns(44, 52), bottom_band),
     ]
 
 
-def region_of(name, plan):
-    """Region whose longest prefix starts the cell name, or None."""
+def region_of(name, plan, kind=None):
+    """Region whose longest prefix starts the cell name and that holds its type, or None."""
     best, length = None, 0
     for region in plan:
+        if kind is not None and kind not in region.kinds:
+            continue
         for prefix in region.prefixes:
             if name.startswith(prefix) and len(prefix) > length:
                 best, length = region, len(prefix)
@@ -161,8 +166,8 @@ def constrain(ctx, plan):
                     parent[find(str(partner.name))] = find(name)
 
     votes = {}
-    for name in cells:
-        region = region_of(name, plan)
+    for name, cell in cells.items():
+        region = region_of(name, plan, str(cell.type))
         if region is not None:
             group = votes.setdefault(find(name), {})
             group[region.name] = group.get(region.name, 0) + 1

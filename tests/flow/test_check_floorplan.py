@@ -31,11 +31,12 @@ def test_region_one_block_ram_short(tmp_path):
 
 
 def test_logic_margin(tmp_path):
-    # resolve_left holds 7200 LUT4 sites, so 1.3 x 5600 is too much
+    # links_left holds 5400 LUT4 sites, so 1.3 x 4410 is too much
     table = counts()
-    table["resolve_side[0].resolve."] = {"LUT4": 5600 - 2 * 1178, "CCU2C": 1178, "TRELLIS_FF": 4600}
+    table["receiver[0].rx.fabric."] = {"LUT4": 2830 - 2 * 63, "CCU2C": 63, "TRELLIS_DPR16X4": 7,
+                                      "TRELLIS_FF": 790, "DP16KD": 9}
     code, output = run(write_netlist(tmp_path / "synth", table))
-    assert code == 1 and "FAIL resolve_left: 5600 lut x 1.3 does not fit in 7200" in output
+    assert code == 1 and "FAIL links_left: 4410 lut x 1.3 does not fit in 5400" in output
 
 
 def test_overlapping_regions_checked_together(tmp_path):
@@ -49,11 +50,19 @@ def test_overlapping_regions_checked_together(tmp_path):
     assert "FAIL dp16kd: the regions together do not fit" in output
 
 
+def test_logic_of_a_block_ram_region_is_free(tmp_path):
+    # the lanes' logic is not confined, so a large lane still fits
+    table = counts()
+    table["lane_path[0].accumulate."]["LUT4"] = 12000
+    code, output = run(write_netlist(tmp_path / "synth", table))
+    assert code == 0, output
+
+
 def test_prefix_without_cells(tmp_path):
     table = counts()
-    del table["frames."]
+    del table["writer.pool."]
     code, output = run(write_netlist(tmp_path / "synth", table))
-    assert code == 1 and "FAIL writer: no cell of the netlist starts with 'frames.'" in output
+    assert code == 1 and "FAIL pool: no cell of the netlist starts with 'writer.pool.'" in output
 
 
 def test_unreadable_netlist(tmp_path):
@@ -62,18 +71,24 @@ def test_unreadable_netlist(tmp_path):
     assert code == 1 and "cannot read input" in output
 
 
-@pytest.mark.parametrize("name, region", [
-    ("memory2.g_device[0].phy.dq_release_TRELLIS_FF_Q", "memory2_device0"),
-    ("memory2.write_buffer.0", "memory2"),
-    ("lane_path[1].sched.state_TRELLIS_FF_Q", "lane1"),
-    ("receiver[3].rx.fabric.pass_buffer.memory.2", "links_right"),
-    ("regs.counter_memory.0.15", "host"),
-    ("clocks.pll_a", None),
-    ("lane_path[10].sched.x", None),
+@pytest.mark.parametrize("name, kind, region", [
+    ("memory2.g_device[0].phy.dq_release_TRELLIS_FF_Q", "TRELLIS_FF", "memory2_device0"),
+    ("memory2.write_buffer.0", "DP16KD", None),
+    ("memory0.g_device[1].capture.word", "TRELLIS_FF", "memory0_phy"),
+    ("lane_path[1].accumulate.slot[0].memory.0.3", "DP16KD", "lane1"),
+    ("lane_path[1].sched.state_TRELLIS_FF_Q", "TRELLIS_FF", None),
+    ("lane_path[2].accumulate.product_MULT18X18D", "MULT18X18D", "lane2"),
+    ("receiver[3].rx.fabric.pass_buffer.memory.2", "DP16KD", "links_right"),
+    ("receiver[3].rx.fabric.align.state", "TRELLIS_COMB", "links_right"),
+    ("writer.pool.g_buffer[3].memory.0.1", "DP16KD", "pool"),
+    ("writer.pool.bus_TRELLIS_FF_Q", "TRELLIS_FF", None),
+    ("regs.counter_memory.0.15", "TRELLIS_COMB", None),
+    ("clocks.pll_a", "EHXPLLL", None),
+    ("lane_path[10].sched.x", "DP16KD", None),
 ])
-def test_longest_prefix_wins(name, region):
+def test_longest_prefix_wins(name, kind, region):
     plan = floorplan.regions(floorplan.TileGrid())
-    found = floorplan.region_of(name, plan)
+    found = floorplan.region_of(name, plan, kind)
     assert (found.name if found else None) == region
 
 
