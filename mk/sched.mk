@@ -22,3 +22,21 @@ test-sched:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -ne 0 ]
+
+# Frame manager out of context at 120 MHz, seeds 1 and 2 side by side
+FRAME_OOC := $(SCHED_OUT)/ooc
+
+.PHONY: ooc-frame-manager
+
+ooc-frame-manager:
+	mkdir -p $(FRAME_OOC)
+	yosys -q -l $(FRAME_OOC)/yosys.log -p "read_slang rtl/daloa_pkg.sv rtl/frame_manager.sv \
+	  --top frame_manager; synth_ecp5 -nowidelut -top frame_manager -json $(FRAME_OOC)/frame_manager.json; \
+	  tee -o $(FRAME_OOC)/stat.txt stat"
+	for seed in 1 2; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --json $(FRAME_OOC)/frame_manager.json --freq 120 --seed $$seed \
+	    --report $(FRAME_OOC)/report-$$seed.json -l $(FRAME_OOC)/pnr-$$seed.log \
+	    > /dev/null 2>&1 & \
+	done; wait
+	python3 tb/resolve/ooc_summary.py $(FRAME_OOC)/report-1.json $(FRAME_OOC)/report-2.json
