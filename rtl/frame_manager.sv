@@ -122,39 +122,23 @@ module frame_manager
   endfunction
 
   // claim state machine
-  typedef enum logic [1:0] { CLAIM_IDLE, CLAIM_LOOK, CLAIM_DECIDE, CLAIM_ANSWER } claim_state_t;
+  typedef enum logic [2:0] {
+    CLAIM_IDLE, CLAIM_LOOK, CLAIM_MATCH, CLAIM_DECIDE, CLAIM_ANSWER
+  } claim_state_t;
   claim_state_t claim_state;
-  logic         settle;
-  logic         finish_any;
   logic [1:0]   claim_link;
   // a claim carries no buffer yet
   /* verilator lint_off UNUSEDSIGNAL */
   tile_id_t     claim_request;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         claim_grant;
-  logic [1:0]   claim_grant_link;
-
   // registered lookup of the claim being served
   logic         look_hit, look_slot, look_closing, look_stale, look_full;
   logic [39:0]  look_row;
+  logic [39:0]  look_col_mask;
+  logic [31:0]  look_row_mask;
+  logic         look_duplicate;
   logic         look_free_frame;
   logic [1:0]   look_free_buffer;
-
-  always_comb begin
-    claim_grant      = 1'b0;
-    claim_grant_link = '0;
-    for (int n = 3; n >= 0; n--)
-      if (claim_valid[n]) begin
-        claim_grant      = 1'b1;
-        claim_grant_link = 2'(n);
-      end
-    // a claim is taken only in a clock in which nothing of higher priority runs
-    if (claim_state != CLAIM_IDLE || waiting_holds || discard_pending || discard_now
-        || settle || (deadline_pending && !close_busy) || finish_any)
-      claim_grant = 1'b0;
-    for (int n = 0; n < 4; n++)
-      claim_ready[n] = claim_grant && claim_grant_link == 2'(n);
-  end
 
   // one end-of-frame report per clock, lowest link first
   logic       eof_take;
@@ -228,13 +212,21 @@ module frame_manager
     if (row_write && !row_write_slot) claimed_rows_0[row_write_row] <= row_write_word;
   end
 
-  // both frame slots are read at once, so the read does not wait for the hit
-  logic [39:0] row_word_0, row_word_1, row_word;
-  assign row_word_0 = row_valid[0][claim_request.row[4:0]]
-                      ? claimed_rows_0[claim_request.row[4:0]] : 40'd0;
-  assign row_word_1 = row_valid[1][claim_request.row[4:0]]
-                      ? claimed_rows_1[claim_request.row[4:0]] : 40'd0;
-  assign row_word   = !hit ? 40'd0 : hit_slot ? row_word_1 : row_word_0;
+  // Both frame slots are read and registered at once, and the hit selects
+  // between them a clock later.
+  logic [39:0] row_word [2];
+  logic [1:0]  row_word_valid;
+  logic [39:0] look_word [2];
+  logic [1:0]  look_word_valid;
+  logic [1:0]  look_word_duplicate;
+
+  assign row_word[0] = claimed_rows_0[claim_request.row[4:0]];
+  assign row_word[1] = claimed_rows_1[claim_request.row[4:0]];
+  always_comb
+    for (int f = 0; f < 2; f++) begin
+      row_word_valid[f]      = row_valid[f][claim_request.row[4:0]];
+      look_word_duplicate[f] = look_word_valid[f] && |(look_word[f] & look_col_mask);
+    end
 
   // frames ready to finish
   logic finish_any_now;
@@ -252,32 +244,35 @@ module frame_manager
       end
   end
 
-  // The finish decision is taken from registers for timing. After every main
-  // operation we skip one clock, so a decision never acts on a frame that the
-  // previous clock has just changed.
+  // The finish decision is registered along with the choice of operation
+  // below, so both see the frames of the same clock.
   logic [1:0] complete_each, complete_each_now;
   logic [1:0] hand_each, hand_each_now;
-  logic       finish_complete, finish_hand;
+  logic [1:0] newer_each, newer_each_now;
+  logic       finish_complete, finish_hand, finish_newer;
   always_comb
     for (int f = 0; f < 2; f++) begin
       complete_each_now[f] = frames[f].written == frames[f].tiles;
       hand_each_now[f]     = !last_handed_valid || frame_newer(frames[f].number, last_handed);
+      newer_each_now[f]    = !frames[f].closing
+                             && (!last_closed_valid || frame_newer(frames[f].number, last_closed));
     end
 
   assign finish_complete = complete_each[finish_slot];
   assign finish_hand     = hand_each[finish_slot];
+  assign finish_newer    = newer_each[finish_slot];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      finish_any      <= 1'b0;
       finish_slot     <= 1'b0;
       complete_each   <= '0;
       hand_each       <= '0;
+      newer_each      <= '0;
     end else begin
-      finish_any      <= finish_any_now;
       finish_slot     <= finish_slot_now;
       complete_each   <= complete_each_now;
       hand_each       <= hand_each_now;
+      newer_each      <= newer_each_now;
     end
   end
 
@@ -285,16 +280,18 @@ module frame_manager
   logic [1:0] deadline_closes, deadline_closes_now;
   logic [7:0] deadline_newest, deadline_newest_now;
 
+  // the three comparisons run side by side
   always_comb begin
-    deadline_closes_now = '0;
-    deadline_newest_now = '0;
     for (int f = 0; f < 2; f++)
-      if (frames[f].valid && !frames[f].draining && !frames[f].closing
-          && !frame_newer(frames[f].number, newest_eof)) begin
-        if (deadline_closes_now == 2'b00 || frame_newer(frames[f].number, deadline_newest_now))
-          deadline_newest_now = frames[f].number;
-        deadline_closes_now[f] = 1'b1;
-      end
+      deadline_closes_now[f] = frames[f].valid && !frames[f].draining && !frames[f].closing
+                               && !frame_newer(frames[f].number, newest_eof);
+    if (deadline_closes_now[1]
+        && (!deadline_closes_now[0] || frame_newer(frames[1].number, frames[0].number)))
+      deadline_newest_now = frames[1].number;
+    else if (deadline_closes_now[0])
+      deadline_newest_now = frames[0].number;
+    else
+      deadline_newest_now = '0;
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -309,6 +306,59 @@ module frame_manager
 
   logic all_down;
   assign all_down = link_up == 4'd0;
+
+  // The next operation is chosen one clock ahead, in priority order, and then
+  // runs from registers. Nothing is chosen in a clock that runs an operation,
+  // so every choice sees the frames after the previous one.
+  logic op_discard_start, op_discard, op_deadline, op_finish, op_claim;
+  logic op_free;
+  logic discard_slot, discard_last;
+
+  assign op_free = claim_state == CLAIM_IDLE
+                   && !(op_discard_start || op_discard || op_deadline || op_finish || op_claim);
+
+  always_comb
+    for (int n = 0; n < 4; n++)
+      claim_ready[n] = op_claim && claim_link == 2'(n);
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      op_discard_start <= 1'b0;
+      op_discard       <= 1'b0;
+      op_deadline      <= 1'b0;
+      op_finish        <= 1'b0;
+      op_claim         <= 1'b0;
+      discard_slot     <= 1'b0;
+      discard_last     <= 1'b0;
+      claim_link       <= '0;
+    end else begin
+      op_discard_start <= 1'b0;
+      op_discard       <= 1'b0;
+      op_deadline      <= 1'b0;
+      op_finish        <= 1'b0;
+      op_claim         <= 1'b0;
+      if (op_free) begin
+        if (discard_pending) begin
+          op_discard_start <= 1'b1;
+        end else if (discard_now) begin
+          op_discard   <= 1'b1;
+          discard_slot <= !(frames[0].valid && !frames[0].draining);
+          discard_last <= !(frames[0].valid && !frames[0].draining)
+                          && !(frames[1].valid && !frames[1].draining);
+        end else if (deadline_pending && !close_busy) begin
+          op_deadline <= 1'b1;
+        end else if (finish_any_now) begin
+          op_finish <= 1'b1;
+        end else if (!waiting_holds) begin
+          for (int n = 3; n >= 0; n--)
+            if (claim_valid[n]) begin
+              op_claim   <= 1'b1;
+              claim_link <= 2'(n);
+            end
+        end
+      end
+    end
+  end
 
   // shift and add, so the six-bit product takes no multiplier block
   logic [10:0] grid_tiles;
@@ -348,7 +398,6 @@ module frame_manager
       all_down_last      <= 1'b1;
       memory_reset_last  <= 1'b0;
       claim_state        <= CLAIM_IDLE;
-      settle             <= 1'b0;
       row_write          <= 1'b0;
       row_write_slot     <= 1'b0;
       row_write_row      <= '0;
@@ -359,9 +408,14 @@ module frame_manager
       look_stale         <= 1'b0;
       look_full          <= 1'b0;
       look_row           <= '0;
+      look_word[0]       <= '0;
+      look_word[1]       <= '0;
+      look_word_valid    <= '0;
+      look_col_mask      <= '0;
+      look_row_mask      <= '0;
+      look_duplicate     <= 1'b0;
       look_free_frame    <= 1'b0;
       look_free_buffer   <= '0;
-      claim_link         <= '0;
       claim_request      <= '0;
       claim_status       <= CLAIM_OK;
       claim_store        <= '0;
@@ -468,50 +522,56 @@ module frame_manager
       // main operations, one at a time between claims
       case (claim_state)
         CLAIM_IDLE: begin
-          settle <= discard_pending || discard_now || (deadline_pending && !close_busy)
-                    || finish_any;
-          if (settle) begin
-            settle <= 1'b0;
-          end else if (discard_pending) begin
+          if (op_discard_start) begin
             discard_pending   <= 1'b0;
             discard_now       <= 1'b1;
             last_closed_valid <= 1'b0;
             newest_eof_valid  <= 1'b0;
             last_handed_valid <= 1'b0;
             deadline_pending  <= 1'b0;
-          end else if (discard_now) begin
-            // one frame per clock so each discard is counted
-            if (frames[0].valid && !frames[0].draining) begin
-              discard(1'b0);
-            end else if (frames[1].valid && !frames[1].draining) begin
-              discard(1'b1);
-            end else begin
-              discard_now <= 1'b0;
-            end
-          end else if (deadline_pending && !close_busy) begin
+          end
+
+          // one frame per operation so each discard is counted
+          if (op_discard) begin
+            if (discard_last) discard_now <= 1'b0;
+            else discard(discard_slot);
+          end
+
+          if (op_deadline) begin
             deadline_pending <= 1'b0;
             if (newest_eof_valid) close_at_deadline();
-          end else if (finish_any) begin
-            finish(finish_slot);
-          end else if (claim_grant) begin
-            claim_link    <= claim_grant_link;
-            claim_request <= claim_tile[claim_grant_link];
+          end
+
+          if (op_finish) finish(finish_slot);
+
+          if (op_claim && claim_valid[claim_link]) begin
+            claim_request <= claim_tile[claim_link];
             claim_state   <= CLAIM_LOOK;
           end
         end
 
-        // lookup into registers, decision in the next clock
+        // lookup into registers, duplicate check, then the decision
         CLAIM_LOOK: begin
-          claim_state      <= CLAIM_DECIDE;
+          claim_state      <= CLAIM_MATCH;
           look_hit         <= hit;
           look_slot        <= hit_slot;
           look_closing     <= frames[hit_slot].closing;
-          look_row         <= row_word;
+          look_word[0]     <= row_word[0];
+          look_word[1]     <= row_word[1];
+          look_word_valid  <= row_word_valid;
           look_stale       <= last_closed_valid
                               && !(window_distance >= 8'd1 && window_distance <= 8'(WINDOW));
           look_full        <= open_count == 2'd2 || !free_frame_found || !free_buffer_found;
           look_free_frame  <= free_frame;
           look_free_buffer <= free_buffer;
+          look_col_mask    <= 40'd1 << claim_request.col;
+          look_row_mask    <= 32'd1 << claim_request.row[4:0];
+        end
+
+        CLAIM_MATCH: begin
+          claim_state    <= CLAIM_DECIDE;
+          look_row       <= !look_hit || !look_word_valid[look_slot] ? 40'd0 : look_word[look_slot];
+          look_duplicate <= look_hit && look_word_duplicate[look_slot];
         end
 
         // store and weights are loaded whatever the answer, since they only
@@ -523,13 +583,13 @@ module frame_manager
           if (look_hit) begin
             if (look_closing) begin
               claim_status <= CLAIM_STALE;
-            end else if (look_row[claim_request.col]) begin
+            end else if (look_duplicate) begin
               claim_status <= CLAIM_DUPLICATE;
             end else begin
               claim_status <= CLAIM_OK;
               frames[look_slot].claimed <= frames[look_slot].claimed + 11'd1;
-              write_row(look_slot, look_row | (40'd1 << claim_request.col));
-              row_valid[look_slot][claim_request.row[4:0]] <= 1'b1;
+              write_row(look_slot, look_row | look_col_mask);
+              row_valid[look_slot] <= row_valid[look_slot] | look_row_mask;
             end
           end else if (look_stale) begin
             claim_status <= CLAIM_STALE;
@@ -548,15 +608,14 @@ module frame_manager
               current_weights <= pending_weights;
               pending_valid   <= 1'b0;
             end
-            row_valid[look_free_frame] <= 32'd1 << claim_request.row[4:0];
-            write_row(look_free_frame, 40'd1 << claim_request.col);
+            row_valid[look_free_frame] <= look_row_mask;
+            write_row(look_free_frame, look_col_mask);
           end
         end
 
         default: begin
           claim_done[claim_link] <= 1'b1;
           claim_state            <= CLAIM_IDLE;
-          settle                 <= 1'b1;
         end
       endcase
     end
@@ -601,7 +660,7 @@ module frame_manager
   endtask
 
   task automatic finish(input logic slot);
-    if (!frames[slot].closing && (!last_closed_valid || frame_newer(frames[slot].number, last_closed))) begin
+    if (finish_newer) begin
       last_closed       <= frames[slot].number;
       last_closed_valid <= 1'b1;
     end
