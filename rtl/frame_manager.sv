@@ -97,6 +97,10 @@ module frame_manager
   logic [127:0] pending_weights;
   logic [7:0]  pending_frame;
   logic        pending_valid;
+  logic        commit_waiting;
+  logic [7:0]  commit_number;
+  logic [127:0] commit_set;
+  logic        commit_legal;
   logic        waiting_holds;
   logic        deadline_pending;
   logic        close_busy;
@@ -310,12 +314,22 @@ module frame_manager
   // The next operation is chosen one clock ahead, in priority order, and then
   // runs from registers. Nothing is chosen in a clock that runs an operation,
   // so every choice sees the frames after the previous one.
-  logic op_discard_start, op_discard, op_deadline, op_finish, op_claim;
+  logic op_discard_start, op_discard, op_deadline, op_finish, op_commit, op_claim;
   logic op_free;
   logic discard_slot, discard_last;
+  logic commit_refuse, commit_refuse_now;
 
   assign op_free = claim_state == CLAIM_IDLE
-                   && !(op_discard_start || op_discard || op_deadline || op_finish || op_claim);
+                   && !(op_discard_start || op_discard || op_deadline || op_finish || op_commit
+                        || op_claim);
+
+  assign commit_refuse_now =
+    !commit_legal
+    || (frames[0].valid && !frames[0].draining
+        && (frames[0].number == commit_number || frame_newer(frames[0].number, commit_number)))
+    || (frames[1].valid && !frames[1].draining
+        && (frames[1].number == commit_number || frame_newer(frames[1].number, commit_number)))
+    || (last_closed_valid && !frame_newer(commit_number, last_closed));
 
   always_comb
     for (int n = 0; n < 4; n++)
@@ -327,18 +341,24 @@ module frame_manager
       op_discard       <= 1'b0;
       op_deadline      <= 1'b0;
       op_finish        <= 1'b0;
+      op_commit        <= 1'b0;
       op_claim         <= 1'b0;
       discard_slot     <= 1'b0;
       discard_last     <= 1'b0;
+      commit_refuse    <= 1'b0;
       claim_link       <= '0;
     end else begin
       op_discard_start <= 1'b0;
       op_discard       <= 1'b0;
       op_deadline      <= 1'b0;
       op_finish        <= 1'b0;
+      op_commit        <= 1'b0;
       op_claim         <= 1'b0;
+      commit_refuse    <= commit_refuse_now;
       if (op_free) begin
-        if (discard_pending) begin
+        if (commit_waiting && !commit_valid) begin
+          op_commit <= 1'b1;
+        end else if (discard_pending) begin
           op_discard_start <= 1'b1;
         end else if (discard_now) begin
           op_discard   <= 1'b1;
@@ -386,6 +406,10 @@ module frame_manager
       pending_weights    <= '0;
       pending_frame      <= '0;
       pending_valid      <= 1'b0;
+      commit_waiting     <= 1'b0;
+      commit_number      <= '0;
+      commit_set         <= '0;
+      commit_legal       <= 1'b0;
       waiting_holds      <= 1'b1;
       holds_request      <= 1'b1;
       deadline_pending   <= 1'b0;
@@ -498,21 +522,13 @@ module frame_manager
           end
         end
 
-      // weight commit
+      // A weight commit waits for its turn as an operation, so it never meets
+      // a frame that opens in the same clock.
       if (commit_valid) begin
-        if (!set_legal(weights_staged)
-            || (frames[0].valid && !frames[0].draining
-                && (frames[0].number == commit_frame || frame_newer(frames[0].number, commit_frame)))
-            || (frames[1].valid && !frames[1].draining
-                && (frames[1].number == commit_frame || frame_newer(frames[1].number, commit_frame)))
-            || (last_closed_valid && !frame_newer(commit_frame, last_closed))) begin
-          commit_refused    <= 1'b1;
-          ev_weight_refused <= 1'b1;
-        end else begin
-          pending_weights <= weights_staged;
-          pending_frame   <= commit_frame;
-          pending_valid   <= 1'b1;
-        end
+        commit_waiting <= 1'b1;
+        commit_number  <= commit_frame;
+        commit_set     <= weights_staged;
+        commit_legal   <= set_legal(weights_staged);
       end
 
       // loss of every link or a memory reset drops all frame history
@@ -543,6 +559,18 @@ module frame_manager
           end
 
           if (op_finish) finish(finish_slot);
+
+          if (op_commit) begin
+            if (!commit_valid) commit_waiting <= 1'b0;
+            if (commit_refuse) begin
+              commit_refused    <= 1'b1;
+              ev_weight_refused <= 1'b1;
+            end else begin
+              pending_weights <= commit_set;
+              pending_frame   <= commit_number;
+              pending_valid   <= 1'b1;
+            end
+          end
 
           if (op_claim && claim_valid[claim_link]) begin
             claim_request <= claim_tile[claim_link];
