@@ -23,6 +23,13 @@ test-sched:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -ne 0 ]
 
+# Icarus compile of the frame manager alone
+.PHONY: icarus-frame-manager
+
+icarus-frame-manager:
+	@mkdir -p $(SCHED_OUT)
+	iverilog -g2012 -o $(SCHED_OUT)/frame_manager.vvp rtl/daloa_pkg.sv rtl/frame_manager.sv
+
 # Frame manager out of context at 120 MHz, seeds 1 and 2 side by side
 FRAME_OOC := $(SCHED_OUT)/ooc
 

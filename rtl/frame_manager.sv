@@ -72,22 +72,20 @@ module frame_manager
 
   typedef enum logic [1:0] { BUFFER_FREE, BUFFER_OPEN, BUFFER_VIDEO } buffer_t;
 
-  typedef struct packed {
-    logic         valid;
-    logic         closing;
-    logic         deadline_closed;
-    logic         switch_passed;
-    logic         draining;
-    logic [7:0]   number;
-    logic [1:0]   store;
-    logic [127:0] weights;
-    logic [10:0]  tiles;
-    logic [10:0]  claimed;
-    logic [10:0]  written;
-    logic [15:0]  drain_timer;
-  } frame_t;
+  // two frame slots, one array per field
+  logic [1:0]   frame_valid;
+  logic [1:0]   frame_closing;
+  logic [1:0]   frame_deadline_closed;
+  logic [1:0]   frame_switch_passed;
+  logic [1:0]   frame_draining;
+  logic [7:0]   frame_number [2];
+  logic [1:0]   frame_store [2];
+  logic [127:0] frame_weights [2];
+  logic [10:0]  frame_tiles [2];
+  logic [10:0]  frame_claimed [2];
+  logic [10:0]  frame_written [2];
+  logic [15:0]  frame_drain_timer [2];
 
-  frame_t      frames [2];
   buffer_t     buffers [4];
   logic [7:0]  newest_eof;
   logic        newest_eof_valid;
@@ -146,24 +144,20 @@ module frame_manager
 
   // one end-of-frame report per clock, lowest link first
   logic       eof_take;
+  logic [1:0] eof_link;
   logic [7:0] eof_number;
 
   always_comb begin
-    eof_take   = 1'b0;
-    eof_number = '0;
+    eof_take = 1'b0;
+    eof_link = '0;
     for (int n = 3; n >= 0; n--)
       if (eof_valid[n]) begin
-        eof_take   = 1'b1;
-        eof_number = eof_frame[n];
+        eof_take = 1'b1;
+        eof_link = 2'(n);
       end
-    for (int n = 0; n < 4; n++) begin
-      eof_ready[n] = 1'b0;
-    end
+    eof_number = eof_frame[eof_link];
     for (int n = 0; n < 4; n++)
-      if (eof_valid[n]) begin
-        eof_ready[n] = 1'b1;
-        break;
-      end
+      eof_ready[n] = eof_take && eof_link == 2'(n);
   end
 
   // lookup of the claimed frame
@@ -180,14 +174,14 @@ module frame_manager
     hit      = 1'b0;
     hit_slot = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (frames[f].valid && !frames[f].draining && frames[f].number == claim_request.frame) begin
+      if (frame_valid[f] && !frame_draining[f] && frame_number[f] == claim_request.frame) begin
         hit      = 1'b1;
         hit_slot = f[0];
       end
     free_frame_found = 1'b0;
     free_frame       = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (!frames[f].valid) begin
+      if (!frame_valid[f]) begin
         free_frame_found = 1'b1;
         free_frame       = f[0];
       end
@@ -199,8 +193,8 @@ module frame_manager
         free_buffer_found = 1'b1;
         free_buffer       = 2'(b);
       end
-    open_count = 2'(frames[0].valid && !frames[0].draining)
-                 + 2'(frames[1].valid && !frames[1].draining);
+    open_count = 2'(frame_valid[0] && !frame_draining[0])
+                 + 2'(frame_valid[1] && !frame_draining[1]);
     window_distance = claim_request.frame - last_closed;
   end
 
@@ -240,9 +234,9 @@ module frame_manager
     finish_any_now  = 1'b0;
     finish_slot_now = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (frames[f].valid && !frames[f].draining
-          && (frames[f].written == frames[f].tiles
-              || (frames[f].closing && frames[f].written == frames[f].claimed))) begin
+      if (frame_valid[f] && !frame_draining[f]
+          && (frame_written[f] == frame_tiles[f]
+              || (frame_closing[f] && frame_written[f] == frame_claimed[f]))) begin
         finish_any_now  = 1'b1;
         finish_slot_now = f[0];
       end
@@ -256,10 +250,10 @@ module frame_manager
   logic       finish_complete, finish_hand, finish_newer;
   always_comb
     for (int f = 0; f < 2; f++) begin
-      complete_each_now[f] = frames[f].written == frames[f].tiles;
-      hand_each_now[f]     = !last_handed_valid || frame_newer(frames[f].number, last_handed);
-      newer_each_now[f]    = !frames[f].closing
-                             && (!last_closed_valid || frame_newer(frames[f].number, last_closed));
+      complete_each_now[f] = frame_written[f] == frame_tiles[f];
+      hand_each_now[f]     = !last_handed_valid || frame_newer(frame_number[f], last_handed);
+      newer_each_now[f]    = !frame_closing[f]
+                             && (!last_closed_valid || frame_newer(frame_number[f], last_closed));
     end
 
   assign finish_complete = complete_each[finish_slot];
@@ -287,13 +281,13 @@ module frame_manager
   // the three comparisons run side by side
   always_comb begin
     for (int f = 0; f < 2; f++)
-      deadline_closes_now[f] = frames[f].valid && !frames[f].draining && !frames[f].closing
-                               && !frame_newer(frames[f].number, newest_eof);
+      deadline_closes_now[f] = frame_valid[f] && !frame_draining[f] && !frame_closing[f]
+                               && !frame_newer(frame_number[f], newest_eof);
     if (deadline_closes_now[1]
-        && (!deadline_closes_now[0] || frame_newer(frames[1].number, frames[0].number)))
-      deadline_newest_now = frames[1].number;
+        && (!deadline_closes_now[0] || frame_newer(frame_number[1], frame_number[0])))
+      deadline_newest_now = frame_number[1];
     else if (deadline_closes_now[0])
-      deadline_newest_now = frames[0].number;
+      deadline_newest_now = frame_number[0];
     else
       deadline_newest_now = '0;
   end
@@ -325,10 +319,10 @@ module frame_manager
 
   assign commit_refuse_now =
     !commit_legal
-    || (frames[0].valid && !frames[0].draining
-        && (frames[0].number == commit_number || frame_newer(frames[0].number, commit_number)))
-    || (frames[1].valid && !frames[1].draining
-        && (frames[1].number == commit_number || frame_newer(frames[1].number, commit_number)))
+    || (frame_valid[0] && !frame_draining[0]
+        && (frame_number[0] == commit_number || frame_newer(frame_number[0], commit_number)))
+    || (frame_valid[1] && !frame_draining[1]
+        && (frame_number[1] == commit_number || frame_newer(frame_number[1], commit_number)))
     || (last_closed_valid && !frame_newer(commit_number, last_closed));
 
   always_comb
@@ -362,9 +356,9 @@ module frame_manager
           op_discard_start <= 1'b1;
         end else if (discard_now) begin
           op_discard   <= 1'b1;
-          discard_slot <= !(frames[0].valid && !frames[0].draining);
-          discard_last <= !(frames[0].valid && !frames[0].draining)
-                          && !(frames[1].valid && !frames[1].draining);
+          discard_slot <= !(frame_valid[0] && !frame_draining[0]);
+          discard_last <= !(frame_valid[0] && !frame_draining[0])
+                          && !(frame_valid[1] && !frame_draining[1]);
         end else if (deadline_pending && !close_busy) begin
           op_deadline <= 1'b1;
         end else if (finish_any_now) begin
@@ -392,9 +386,20 @@ module frame_manager
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       for (int f = 0; f < 2; f++) begin
-        frames[f]    <= '0;
-        row_valid[f] <= '0;
+        frame_number[f]      <= '0;
+        frame_store[f]       <= '0;
+        frame_weights[f]     <= '0;
+        frame_tiles[f]       <= '0;
+        frame_claimed[f]     <= '0;
+        frame_written[f]     <= '0;
+        frame_drain_timer[f] <= '0;
+        row_valid[f]         <= '0;
       end
+      frame_valid           <= '0;
+      frame_closing         <= '0;
+      frame_deadline_closed <= '0;
+      frame_switch_passed   <= '0;
+      frame_draining        <= '0;
       for (int b = 0; b < 4; b++) buffers[b] <= BUFFER_FREE;
       newest_eof         <= '0;
       newest_eof_valid   <= 1'b0;
@@ -490,9 +495,9 @@ module frame_manager
       // tiles in the frame store
       if (written_valid)
         for (int f = 0; f < 2; f++)
-          if (frames[f].valid && frames[f].number == written_tile.frame
-              && frames[f].store == written_tile.store)
-            frames[f].written <= frames[f].written + 11'd1;
+          if (frame_valid[f] && frame_number[f] == written_tile.frame
+              && frame_store[f] == written_tile.store)
+            frame_written[f] <= frame_written[f] + 11'd1;
 
       // end of frame
       if (eof_take && (!newest_eof_valid || frame_newer(eof_number, newest_eof))) begin
@@ -504,7 +509,7 @@ module frame_manager
 
       if (switch_point)
         for (int f = 0; f < 2; f++)
-          if (frames[f].deadline_closed) frames[f].switch_passed <= 1'b1;
+          if (frame_deadline_closed[f]) frame_switch_passed[f] <= 1'b1;
 
       close_acks <= close_acks | close_done;
       if (close_busy && (close_acks | close_done) == 4'hF) begin
@@ -514,11 +519,11 @@ module frame_manager
 
       // draining frames give their buffer back once their tiles are out
       for (int f = 0; f < 2; f++)
-        if (frames[f].valid && frames[f].draining) begin
-          frames[f].drain_timer <= frames[f].drain_timer + 16'd1;
-          if (frames[f].written == frames[f].claimed || frames[f].drain_timer == 16'(DRAIN_CLOCKS)) begin
-            frames[f].valid         <= 1'b0;
-            buffers[frames[f].store] <= BUFFER_FREE;
+        if (frame_valid[f] && frame_draining[f]) begin
+          frame_drain_timer[f] <= frame_drain_timer[f] + 16'd1;
+          if (frame_written[f] == frame_claimed[f] || frame_drain_timer[f] == 16'(DRAIN_CLOCKS)) begin
+            frame_valid[f]         <= 1'b0;
+            buffers[frame_store[f]] <= BUFFER_FREE;
           end
         end
 
@@ -583,7 +588,7 @@ module frame_manager
           claim_state      <= CLAIM_MATCH;
           look_hit         <= hit;
           look_slot        <= hit_slot;
-          look_closing     <= frames[hit_slot].closing;
+          look_closing     <= frame_closing[hit_slot];
           look_word[0]     <= row_word[0];
           look_word[1]     <= row_word[1];
           look_word_valid  <= row_word_valid;
@@ -606,8 +611,8 @@ module frame_manager
         // count with an ok
         CLAIM_DECIDE: begin
           claim_state   <= CLAIM_ANSWER;
-          claim_store   <= look_hit ? frames[look_slot].store : look_free_buffer;
-          claim_weights <= look_hit ? frames[look_slot].weights : open_weights(claim_request.frame);
+          claim_store   <= look_hit ? frame_store[look_slot] : look_free_buffer;
+          claim_weights <= look_hit ? frame_weights[look_slot] : open_weights(claim_request.frame);
           if (look_hit) begin
             if (look_closing) begin
               claim_status <= CLAIM_STALE;
@@ -615,7 +620,7 @@ module frame_manager
               claim_status <= CLAIM_DUPLICATE;
             end else begin
               claim_status <= CLAIM_OK;
-              frames[look_slot].claimed <= frames[look_slot].claimed + 11'd1;
+              frame_claimed[look_slot] <= frame_claimed[look_slot] + 11'd1;
               write_row(look_slot, look_row | look_col_mask);
               row_valid[look_slot] <= row_valid[look_slot] | look_row_mask;
             end
@@ -626,12 +631,18 @@ module frame_manager
           end else begin
             claim_status  <= CLAIM_OK;
             buffers[look_free_buffer] <= BUFFER_OPEN;
-            frames[look_free_frame] <= '{valid: 1'b1, closing: 1'b0, deadline_closed: 1'b0,
-                                    switch_passed: 1'b0, draining: 1'b0,
-                                    number: claim_request.frame, store: look_free_buffer,
-                                    weights: open_weights(claim_request.frame),
-                                    tiles: grid_tiles, claimed: 11'd1, written: 11'd0,
-                                    drain_timer: 16'd0};
+            frame_valid[look_free_frame]           <= 1'b1;
+            frame_closing[look_free_frame]         <= 1'b0;
+            frame_deadline_closed[look_free_frame] <= 1'b0;
+            frame_switch_passed[look_free_frame]   <= 1'b0;
+            frame_draining[look_free_frame]        <= 1'b0;
+            frame_number[look_free_frame]          <= claim_request.frame;
+            frame_store[look_free_frame]           <= look_free_buffer;
+            frame_weights[look_free_frame]         <= open_weights(claim_request.frame);
+            frame_tiles[look_free_frame]           <= grid_tiles;
+            frame_claimed[look_free_frame]         <= 11'd1;
+            frame_written[look_free_frame]         <= 11'd0;
+            frame_drain_timer[look_free_frame]     <= 16'd0;
             if (pending_valid && !frame_newer(pending_frame, claim_request.frame)) begin
               current_weights <= pending_weights;
               pending_valid   <= 1'b0;
@@ -662,19 +673,19 @@ module frame_manager
   endtask
 
   task automatic discard(input logic slot);
-    frames[slot].draining    <= 1'b1;
-    frames[slot].drain_timer <= '0;
+    frame_draining[slot]    <= 1'b1;
+    frame_drain_timer[slot] <= '0;
     ev_frame_discarded       <= 1'b1;
     close_valid              <= 1'b1;
-    close_frame              <= frames[slot].number;
+    close_frame              <= frame_number[slot];
     close_busy               <= 1'b1;
   endtask
 
   task automatic close_at_deadline();
     for (int f = 0; f < 2; f++)
       if (deadline_closes[f]) begin
-        frames[f].closing         <= 1'b1;
-        frames[f].deadline_closed <= 1'b1;
+        frame_closing[f]         <= 1'b1;
+        frame_deadline_closed[f] <= 1'b1;
       end
     if (deadline_closes != 2'b00) begin
       close_valid <= 1'b1;
@@ -689,29 +700,29 @@ module frame_manager
 
   task automatic finish(input logic slot);
     if (finish_newer) begin
-      last_closed       <= frames[slot].number;
+      last_closed       <= frame_number[slot];
       last_closed_valid <= 1'b1;
     end
     if (!finish_complete) begin
       ev_frame_discarded        <= 1'b1;
-      buffers[frames[slot].store] <= BUFFER_FREE;
-      frames[slot].valid        <= 1'b0;
+      buffers[frame_store[slot]] <= BUFFER_FREE;
+      frame_valid[slot]        <= 1'b0;
     end else if (!finish_hand) begin
       ev_frame_complete         <= 1'b1;
       ev_frame_skipped          <= 1'b1;
-      ev_frame_late             <= frames[slot].deadline_closed && frames[slot].switch_passed;
-      buffers[frames[slot].store] <= BUFFER_FREE;
-      frames[slot].valid        <= 1'b0;
+      ev_frame_late             <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      buffers[frame_store[slot]] <= BUFFER_FREE;
+      frame_valid[slot]        <= 1'b0;
     end else if (!handover_valid) begin
       ev_frame_complete         <= 1'b1;
-      ev_frame_late             <= frames[slot].deadline_closed && frames[slot].switch_passed;
-      buffers[frames[slot].store] <= BUFFER_VIDEO;
+      ev_frame_late             <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      buffers[frame_store[slot]] <= BUFFER_VIDEO;
       handover_valid            <= 1'b1;
-      handover_store            <= frames[slot].store;
-      handover_frame            <= frames[slot].number;
-      last_handed               <= frames[slot].number;
+      handover_store            <= frame_store[slot];
+      handover_frame            <= frame_number[slot];
+      last_handed               <= frame_number[slot];
       last_handed_valid         <= 1'b1;
-      frames[slot].valid        <= 1'b0;
+      frame_valid[slot]        <= 1'b0;
     end
   endtask
 
