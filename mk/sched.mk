@@ -30,16 +30,20 @@ icarus-frame-manager:
 	@mkdir -p $(SCHED_OUT)
 	iverilog -g2012 -o $(SCHED_OUT)/frame_manager.vvp rtl/daloa_pkg.sv rtl/frame_manager.sv
 
-# Frame manager out of context at 120 MHz, seeds 1 and 2 side by side
+# Frame manager out of context at 120 MHz, seeds 1 and 2 side by side. The
+# flip-flops are renamed after their registers before LUT mapping, so the
+# critical path in the log names them.
 FRAME_OOC := $(SCHED_OUT)/ooc
+FRAME_RTL := rtl/daloa_pkg.sv rtl/frame_manager.sv
 
 .PHONY: ooc-frame-manager
 
 ooc-frame-manager:
 	mkdir -p $(FRAME_OOC)
-	yosys -q -l $(FRAME_OOC)/yosys.log -p "read_slang rtl/daloa_pkg.sv rtl/frame_manager.sv \
-	  --top frame_manager; synth_ecp5 -nowidelut -top frame_manager -json $(FRAME_OOC)/frame_manager.json; \
-	  tee -o $(FRAME_OOC)/stat.txt stat"
+	yosys -q -l $(FRAME_OOC)/yosys.log -p "read_slang $(FRAME_RTL) --top frame_manager; \
+	  synth_ecp5 -nowidelut -top frame_manager -run begin:map_luts; rename -wire t:TRELLIS_FF; \
+	  synth_ecp5 -nowidelut -top frame_manager -run map_luts:; \
+	  write_json $(FRAME_OOC)/frame_manager.json; tee -o $(FRAME_OOC)/stat.txt stat"
 	for seed in 1 2; do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	    --json $(FRAME_OOC)/frame_manager.json --freq 120 --seed $$seed \
