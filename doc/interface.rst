@@ -829,11 +829,13 @@ Frames and claims
        and the claim opens N with the new set. Claim first: N opens with
        the current set, and the commit is refused because N is open
        (``WEIGHT_COMMIT`` bit 8 and ``weight_refused``). Every tile of N uses
-       one set either way.
+       one set either way. The frame manager takes the commit before a claim
+       it has not yet accepted and after one it has.
      - frame manager
      - Model ``test_commit_racing_frame_opening`` (both orders), case
        ``weights``, model ``test_guard_catches_commit_racing_first_packet``.
-       No RTL test yet.
+       ``tb/sched/commit_race_tb.sv`` (``make test-sched``) sweeps the commit
+       from 10 clocks before to 10 clocks after the claim.
 
 Display
 -------

@@ -10,6 +10,10 @@ test-sched:
 	verilator --binary --timing -j 0 --assert --timescale 1ns/1ps \
 	  --Mdir $(SCHED_OUT)/obj --top-module sched_tb -o sched_tb $(SCHED_RTL) tb/sched/sched_tb.sv \
 	  > $(SCHED_OUT)/build.log 2>&1 || { cat $(SCHED_OUT)/build.log; exit 1; }
+	verilator --binary --timing -j 0 --assert --timescale 1ns/1ps \
+	  --Mdir $(SCHED_OUT)/race --top-module commit_race_tb -o commit_race_tb \
+	  rtl/daloa_pkg.sv rtl/frame_manager.sv tb/sched/commit_race_tb.sv \
+	  > $(SCHED_OUT)/race_build.log 2>&1 || { cat $(SCHED_OUT)/race_build.log; exit 1; }
 	@passed=0; failed=0; \
 	for case in $(SCHED_CASES); do \
 	  name=$$(basename $$case .txt); expect=tb/sched/cases/$$name.exp; \
@@ -20,6 +24,11 @@ test-sched:
 	  set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
 	  if [ $$3 -ne 0 ]; then echo "$$name:"; grep FAIL $(SCHED_OUT)/$$name.log; fi; \
 	done; \
+	$(SCHED_OUT)/race/commit_race_tb > $(SCHED_OUT)/commit_race.log 2>&1; \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SCHED_OUT)/commit_race.log | tail -n 1); \
+	if [ -z "$$line" ]; then cat $(SCHED_OUT)/commit_race.log; failed=$$((failed + 1)); \
+	else set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+	  if [ $$3 -ne 0 ]; then echo "commit_race:"; grep FAIL $(SCHED_OUT)/commit_race.log; fi; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -ne 0 ]
 
