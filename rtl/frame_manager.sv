@@ -5,6 +5,8 @@
 // buffer allow, and a bitmap per open frame catches a tile claimed twice.
 // Frames close at a deadline or when every tile is written, and complete ones
 // go to the video unit, which gives buffers back by release or holds reports.
+// Claims, commits, deadlines, finishes and discards run one at a time, each
+// chosen a clock ahead.
 module frame_manager
   import daloa_pkg::*;
 (
@@ -133,6 +135,7 @@ module frame_manager
   /* verilator lint_off UNUSEDSIGNAL */
   tile_id_t     claim_request;
   /* verilator lint_on UNUSEDSIGNAL */
+
   // registered lookup of the claim being served
   logic         look_hit, look_slot, look_closing, look_stale, look_full;
   logic [39:0]  look_row;
@@ -675,10 +678,10 @@ module frame_manager
   task automatic discard(input logic slot);
     frame_draining[slot]    <= 1'b1;
     frame_drain_timer[slot] <= '0;
-    ev_frame_discarded       <= 1'b1;
-    close_valid              <= 1'b1;
-    close_frame              <= frame_number[slot];
-    close_busy               <= 1'b1;
+    ev_frame_discarded      <= 1'b1;
+    close_valid             <= 1'b1;
+    close_frame             <= frame_number[slot];
+    close_busy              <= 1'b1;
   endtask
 
   task automatic close_at_deadline();
@@ -704,25 +707,25 @@ module frame_manager
       last_closed_valid <= 1'b1;
     end
     if (!finish_complete) begin
-      ev_frame_discarded        <= 1'b1;
+      ev_frame_discarded         <= 1'b1;
       buffers[frame_store[slot]] <= BUFFER_FREE;
-      frame_valid[slot]        <= 1'b0;
+      frame_valid[slot]          <= 1'b0;
     end else if (!finish_hand) begin
-      ev_frame_complete         <= 1'b1;
-      ev_frame_skipped          <= 1'b1;
-      ev_frame_late             <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      ev_frame_complete          <= 1'b1;
+      ev_frame_skipped           <= 1'b1;
+      ev_frame_late              <= frame_deadline_closed[slot] && frame_switch_passed[slot];
       buffers[frame_store[slot]] <= BUFFER_FREE;
-      frame_valid[slot]        <= 1'b0;
+      frame_valid[slot]          <= 1'b0;
     end else if (!handover_valid) begin
-      ev_frame_complete         <= 1'b1;
-      ev_frame_late             <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      ev_frame_complete          <= 1'b1;
+      ev_frame_late              <= frame_deadline_closed[slot] && frame_switch_passed[slot];
       buffers[frame_store[slot]] <= BUFFER_VIDEO;
-      handover_valid            <= 1'b1;
-      handover_store            <= frame_store[slot];
-      handover_frame            <= frame_number[slot];
-      last_handed               <= frame_number[slot];
-      last_handed_valid         <= 1'b1;
-      frame_valid[slot]        <= 1'b0;
+      handover_valid             <= 1'b1;
+      handover_store             <= frame_store[slot];
+      handover_frame             <= frame_number[slot];
+      last_handed                <= frame_number[slot];
+      last_handed_valid          <= 1'b1;
+      frame_valid[slot]          <= 1'b0;
     end
   endtask
 
