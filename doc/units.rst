@@ -127,6 +127,16 @@ ev_frame_late                  out
 ev_weight_refused              out
 =============================  =====  ========================================
 
+The frame manager works through its operations one at a time: a claim, a
+weight commit, a deadline, a finished frame, the start of a discard and each
+discarded frame. It picks the next one a clock ahead, in the clock after the
+previous one, so ``claim_ready`` comes from a register and is high no earlier
+than the clock after ``claim_valid`` rises. A claim accepted in clock t is
+answered with ``claim_done`` in t+5, and the next claim can be accepted in
+t+6. A commit goes ahead of every other operation but waits for a claim
+already accepted, so ``commit_refused`` follows ``commit_valid`` by 3 to 8
+clocks. The host cannot read ``WEIGHT_COMMIT`` that soon after writing it.
+
 Lane (``lane``, one per link)
 =============================
 

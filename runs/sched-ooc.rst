@@ -59,5 +59,5 @@ The remaining path, about 10 LUT levels, is the priority chain of the idle
 state (discard, deadline, finish, claim) into the enables of the frame
 records. It meets the 90 MHz core clock with 18% margin but misses the
 120 MHz target. Registering the choice of operation one clock ahead is the
-next step. The scheduler and frame manager tests (``make test-sched``) pass
+next step, taken in the run record Frame manager out of context, 120 MHz. The scheduler and frame manager tests (``make test-sched``) pass
 on the changed frame manager.

@@ -80,10 +80,11 @@ Figures name the commit whose RTL they were made from.
   73 MHz) show the three clocks still short. The router congestion has not
   been located. No seed meets every clock, so the release condition
   (committed seed and one of three others) is not met.
-* The frame manager reaches 106 MHz out of context against the 120 MHz
-  target a third above the core clock (`runs/sched-ooc.rst`); the HyperRAM
-  controller and writer reach 192 and 191 MHz against 200 MHz on the memory
-  clock (`runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`).
+* The HyperRAM controller and writer reach 192 and 191 MHz out of context
+  against 200 MHz on the memory clock (`runs/hyperram-ooc.rst`,
+  `runs/writer-ooc.rst`). The frame manager now meets its 120 MHz target
+  (137 to 143 MHz on four seeds, `runs/frame-manager-ooc.rst`, commit
+  b432a99), but has not been through a full-size run since.
 * Only one seed of the first full-size run finished routing; seed 1 with and
   without regions was stopped after 50 minutes of router congestion.
 * Pre-route critical paths of the second run are unknown, because nextpnr
@@ -93,7 +94,9 @@ Figures name the commit whose RTL they were made from.
   shows none.
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
-  (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
+  (`runs/coverage.rst`, `make fourstate`). Of these files only the frame
+  manager has been rewritten, and it compiles alone (`make
+  icarus-frame-manager`). The smoke test of the synthesized
   netlist has not been run.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
