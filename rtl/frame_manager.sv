@@ -5,6 +5,8 @@
 // buffer allow, and a bitmap per open frame catches a tile claimed twice.
 // Frames close at a deadline or when every tile is written, and complete ones
 // go to the video unit, which gives buffers back by release or holds reports.
+// Claims, commits, deadlines, finishes and discards run one at a time, each
+// chosen a clock ahead.
 module frame_manager
   import daloa_pkg::*;
 (
@@ -72,22 +74,20 @@ module frame_manager
 
   typedef enum logic [1:0] { BUFFER_FREE, BUFFER_OPEN, BUFFER_VIDEO } buffer_t;
 
-  typedef struct packed {
-    logic         valid;
-    logic         closing;
-    logic         deadline_closed;
-    logic         switch_passed;
-    logic         draining;
-    logic [7:0]   number;
-    logic [1:0]   store;
-    logic [127:0] weights;
-    logic [10:0]  tiles;
-    logic [10:0]  claimed;
-    logic [10:0]  written;
-    logic [15:0]  drain_timer;
-  } frame_t;
+  // two frame slots, one array per field
+  logic [1:0]   frame_valid;
+  logic [1:0]   frame_closing;
+  logic [1:0]   frame_deadline_closed;
+  logic [1:0]   frame_switch_passed;
+  logic [1:0]   frame_draining;
+  logic [7:0]   frame_number [2];
+  logic [1:0]   frame_store [2];
+  logic [127:0] frame_weights [2];
+  logic [10:0]  frame_tiles [2];
+  logic [10:0]  frame_claimed [2];
+  logic [10:0]  frame_written [2];
+  logic [15:0]  frame_drain_timer [2];
 
-  frame_t      frames [2];
   buffer_t     buffers [4];
   logic [7:0]  newest_eof;
   logic        newest_eof_valid;
@@ -97,6 +97,10 @@ module frame_manager
   logic [127:0] pending_weights;
   logic [7:0]  pending_frame;
   logic        pending_valid;
+  logic        commit_waiting;
+  logic [7:0]  commit_number;
+  logic [127:0] commit_set;
+  logic        commit_legal;
   logic        waiting_holds;
   logic        deadline_pending;
   logic        close_busy;
@@ -122,60 +126,41 @@ module frame_manager
   endfunction
 
   // claim state machine
-  typedef enum logic [1:0] { CLAIM_IDLE, CLAIM_LOOK, CLAIM_DECIDE, CLAIM_ANSWER } claim_state_t;
+  typedef enum logic [2:0] {
+    CLAIM_IDLE, CLAIM_LOOK, CLAIM_MATCH, CLAIM_DECIDE, CLAIM_ANSWER
+  } claim_state_t;
   claim_state_t claim_state;
-  logic         settle;
-  logic         finish_any;
   logic [1:0]   claim_link;
   // a claim carries no buffer yet
   /* verilator lint_off UNUSEDSIGNAL */
   tile_id_t     claim_request;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         claim_grant;
-  logic [1:0]   claim_grant_link;
 
   // registered lookup of the claim being served
   logic         look_hit, look_slot, look_closing, look_stale, look_full;
   logic [39:0]  look_row;
+  logic [39:0]  look_col_mask;
+  logic [31:0]  look_row_mask;
+  logic         look_duplicate;
   logic         look_free_frame;
   logic [1:0]   look_free_buffer;
 
-  always_comb begin
-    claim_grant      = 1'b0;
-    claim_grant_link = '0;
-    for (int n = 3; n >= 0; n--)
-      if (claim_valid[n]) begin
-        claim_grant      = 1'b1;
-        claim_grant_link = 2'(n);
-      end
-    // a claim is taken only in a clock in which nothing of higher priority runs
-    if (claim_state != CLAIM_IDLE || waiting_holds || discard_pending || discard_now
-        || settle || (deadline_pending && !close_busy) || finish_any)
-      claim_grant = 1'b0;
-    for (int n = 0; n < 4; n++)
-      claim_ready[n] = claim_grant && claim_grant_link == 2'(n);
-  end
-
   // one end-of-frame report per clock, lowest link first
   logic       eof_take;
+  logic [1:0] eof_link;
   logic [7:0] eof_number;
 
   always_comb begin
-    eof_take   = 1'b0;
-    eof_number = '0;
+    eof_take = 1'b0;
+    eof_link = '0;
     for (int n = 3; n >= 0; n--)
       if (eof_valid[n]) begin
-        eof_take   = 1'b1;
-        eof_number = eof_frame[n];
+        eof_take = 1'b1;
+        eof_link = 2'(n);
       end
-    for (int n = 0; n < 4; n++) begin
-      eof_ready[n] = 1'b0;
-    end
+    eof_number = eof_frame[eof_link];
     for (int n = 0; n < 4; n++)
-      if (eof_valid[n]) begin
-        eof_ready[n] = 1'b1;
-        break;
-      end
+      eof_ready[n] = eof_take && eof_link == 2'(n);
   end
 
   // lookup of the claimed frame
@@ -192,14 +177,14 @@ module frame_manager
     hit      = 1'b0;
     hit_slot = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (frames[f].valid && !frames[f].draining && frames[f].number == claim_request.frame) begin
+      if (frame_valid[f] && !frame_draining[f] && frame_number[f] == claim_request.frame) begin
         hit      = 1'b1;
         hit_slot = f[0];
       end
     free_frame_found = 1'b0;
     free_frame       = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (!frames[f].valid) begin
+      if (!frame_valid[f]) begin
         free_frame_found = 1'b1;
         free_frame       = f[0];
       end
@@ -211,8 +196,8 @@ module frame_manager
         free_buffer_found = 1'b1;
         free_buffer       = 2'(b);
       end
-    open_count = 2'(frames[0].valid && !frames[0].draining)
-                 + 2'(frames[1].valid && !frames[1].draining);
+    open_count = 2'(frame_valid[0] && !frame_draining[0])
+                 + 2'(frame_valid[1] && !frame_draining[1]);
     window_distance = claim_request.frame - last_closed;
   end
 
@@ -228,13 +213,21 @@ module frame_manager
     if (row_write && !row_write_slot) claimed_rows_0[row_write_row] <= row_write_word;
   end
 
-  // both frame slots are read at once, so the read does not wait for the hit
-  logic [39:0] row_word_0, row_word_1, row_word;
-  assign row_word_0 = row_valid[0][claim_request.row[4:0]]
-                      ? claimed_rows_0[claim_request.row[4:0]] : 40'd0;
-  assign row_word_1 = row_valid[1][claim_request.row[4:0]]
-                      ? claimed_rows_1[claim_request.row[4:0]] : 40'd0;
-  assign row_word   = !hit ? 40'd0 : hit_slot ? row_word_1 : row_word_0;
+  // Both frame slots are read and registered at once, and the hit selects
+  // between them a clock later.
+  logic [39:0] row_word [2];
+  logic [1:0]  row_word_valid;
+  logic [39:0] look_word [2];
+  logic [1:0]  look_word_valid;
+  logic [1:0]  look_word_duplicate;
+
+  assign row_word[0] = claimed_rows_0[claim_request.row[4:0]];
+  assign row_word[1] = claimed_rows_1[claim_request.row[4:0]];
+  always_comb
+    for (int f = 0; f < 2; f++) begin
+      row_word_valid[f]      = row_valid[f][claim_request.row[4:0]];
+      look_word_duplicate[f] = look_word_valid[f] && |(look_word[f] & look_col_mask);
+    end
 
   // frames ready to finish
   logic finish_any_now;
@@ -244,40 +237,43 @@ module frame_manager
     finish_any_now  = 1'b0;
     finish_slot_now = 1'b0;
     for (int f = 1; f >= 0; f--)
-      if (frames[f].valid && !frames[f].draining
-          && (frames[f].written == frames[f].tiles
-              || (frames[f].closing && frames[f].written == frames[f].claimed))) begin
+      if (frame_valid[f] && !frame_draining[f]
+          && (frame_written[f] == frame_tiles[f]
+              || (frame_closing[f] && frame_written[f] == frame_claimed[f]))) begin
         finish_any_now  = 1'b1;
         finish_slot_now = f[0];
       end
   end
 
-  // The finish decision is taken from registers for timing. After every main
-  // operation we skip one clock, so a decision never acts on a frame that the
-  // previous clock has just changed.
+  // The finish decision is registered along with the choice of operation
+  // below, so both see the frames of the same clock.
   logic [1:0] complete_each, complete_each_now;
   logic [1:0] hand_each, hand_each_now;
-  logic       finish_complete, finish_hand;
+  logic [1:0] newer_each, newer_each_now;
+  logic       finish_complete, finish_hand, finish_newer;
   always_comb
     for (int f = 0; f < 2; f++) begin
-      complete_each_now[f] = frames[f].written == frames[f].tiles;
-      hand_each_now[f]     = !last_handed_valid || frame_newer(frames[f].number, last_handed);
+      complete_each_now[f] = frame_written[f] == frame_tiles[f];
+      hand_each_now[f]     = !last_handed_valid || frame_newer(frame_number[f], last_handed);
+      newer_each_now[f]    = !frame_closing[f]
+                             && (!last_closed_valid || frame_newer(frame_number[f], last_closed));
     end
 
   assign finish_complete = complete_each[finish_slot];
   assign finish_hand     = hand_each[finish_slot];
+  assign finish_newer    = newer_each[finish_slot];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      finish_any      <= 1'b0;
       finish_slot     <= 1'b0;
       complete_each   <= '0;
       hand_each       <= '0;
+      newer_each      <= '0;
     end else begin
-      finish_any      <= finish_any_now;
       finish_slot     <= finish_slot_now;
       complete_each   <= complete_each_now;
       hand_each       <= hand_each_now;
+      newer_each      <= newer_each_now;
     end
   end
 
@@ -285,16 +281,18 @@ module frame_manager
   logic [1:0] deadline_closes, deadline_closes_now;
   logic [7:0] deadline_newest, deadline_newest_now;
 
+  // the three comparisons run side by side
   always_comb begin
-    deadline_closes_now = '0;
-    deadline_newest_now = '0;
     for (int f = 0; f < 2; f++)
-      if (frames[f].valid && !frames[f].draining && !frames[f].closing
-          && !frame_newer(frames[f].number, newest_eof)) begin
-        if (deadline_closes_now == 2'b00 || frame_newer(frames[f].number, deadline_newest_now))
-          deadline_newest_now = frames[f].number;
-        deadline_closes_now[f] = 1'b1;
-      end
+      deadline_closes_now[f] = frame_valid[f] && !frame_draining[f] && !frame_closing[f]
+                               && !frame_newer(frame_number[f], newest_eof);
+    if (deadline_closes_now[1]
+        && (!deadline_closes_now[0] || frame_newer(frame_number[1], frame_number[0])))
+      deadline_newest_now = frame_number[1];
+    else if (deadline_closes_now[0])
+      deadline_newest_now = frame_number[0];
+    else
+      deadline_newest_now = '0;
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -310,6 +308,75 @@ module frame_manager
   logic all_down;
   assign all_down = link_up == 4'd0;
 
+  // The next operation is chosen one clock ahead, in priority order, and then
+  // runs from registers. Nothing is chosen in a clock that runs an operation,
+  // so every choice sees the frames after the previous one.
+  logic op_discard_start, op_discard, op_deadline, op_finish, op_commit, op_claim;
+  logic op_free;
+  logic discard_slot, discard_last;
+  logic commit_refuse, commit_refuse_now;
+
+  assign op_free = claim_state == CLAIM_IDLE
+                   && !(op_discard_start || op_discard || op_deadline || op_finish || op_commit
+                        || op_claim);
+
+  assign commit_refuse_now =
+    !commit_legal
+    || (frame_valid[0] && !frame_draining[0]
+        && (frame_number[0] == commit_number || frame_newer(frame_number[0], commit_number)))
+    || (frame_valid[1] && !frame_draining[1]
+        && (frame_number[1] == commit_number || frame_newer(frame_number[1], commit_number)))
+    || (last_closed_valid && !frame_newer(commit_number, last_closed));
+
+  always_comb
+    for (int n = 0; n < 4; n++)
+      claim_ready[n] = op_claim && claim_link == 2'(n);
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      op_discard_start <= 1'b0;
+      op_discard       <= 1'b0;
+      op_deadline      <= 1'b0;
+      op_finish        <= 1'b0;
+      op_commit        <= 1'b0;
+      op_claim         <= 1'b0;
+      discard_slot     <= 1'b0;
+      discard_last     <= 1'b0;
+      commit_refuse    <= 1'b0;
+      claim_link       <= '0;
+    end else begin
+      op_discard_start <= 1'b0;
+      op_discard       <= 1'b0;
+      op_deadline      <= 1'b0;
+      op_finish        <= 1'b0;
+      op_commit        <= 1'b0;
+      op_claim         <= 1'b0;
+      commit_refuse    <= commit_refuse_now;
+      if (op_free) begin
+        if (commit_waiting && !commit_valid) begin
+          op_commit <= 1'b1;
+        end else if (discard_pending) begin
+          op_discard_start <= 1'b1;
+        end else if (discard_now) begin
+          op_discard   <= 1'b1;
+          discard_slot <= !(frame_valid[0] && !frame_draining[0]);
+          discard_last <= !(frame_valid[0] && !frame_draining[0])
+                          && !(frame_valid[1] && !frame_draining[1]);
+        end else if (deadline_pending && !close_busy) begin
+          op_deadline <= 1'b1;
+        end else if (finish_any_now) begin
+          op_finish <= 1'b1;
+        end else if (!waiting_holds) begin
+          for (int n = 3; n >= 0; n--)
+            if (claim_valid[n]) begin
+              op_claim   <= 1'b1;
+              claim_link <= 2'(n);
+            end
+        end
+      end
+    end
+  end
+
   // shift and add, so the six-bit product takes no multiplier block
   logic [10:0] grid_tiles;
 
@@ -322,9 +389,20 @@ module frame_manager
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       for (int f = 0; f < 2; f++) begin
-        frames[f]    <= '0;
-        row_valid[f] <= '0;
+        frame_number[f]      <= '0;
+        frame_store[f]       <= '0;
+        frame_weights[f]     <= '0;
+        frame_tiles[f]       <= '0;
+        frame_claimed[f]     <= '0;
+        frame_written[f]     <= '0;
+        frame_drain_timer[f] <= '0;
+        row_valid[f]         <= '0;
       end
+      frame_valid           <= '0;
+      frame_closing         <= '0;
+      frame_deadline_closed <= '0;
+      frame_switch_passed   <= '0;
+      frame_draining        <= '0;
       for (int b = 0; b < 4; b++) buffers[b] <= BUFFER_FREE;
       newest_eof         <= '0;
       newest_eof_valid   <= 1'b0;
@@ -336,6 +414,10 @@ module frame_manager
       pending_weights    <= '0;
       pending_frame      <= '0;
       pending_valid      <= 1'b0;
+      commit_waiting     <= 1'b0;
+      commit_number      <= '0;
+      commit_set         <= '0;
+      commit_legal       <= 1'b0;
       waiting_holds      <= 1'b1;
       holds_request      <= 1'b1;
       deadline_pending   <= 1'b0;
@@ -348,7 +430,6 @@ module frame_manager
       all_down_last      <= 1'b1;
       memory_reset_last  <= 1'b0;
       claim_state        <= CLAIM_IDLE;
-      settle             <= 1'b0;
       row_write          <= 1'b0;
       row_write_slot     <= 1'b0;
       row_write_row      <= '0;
@@ -359,9 +440,14 @@ module frame_manager
       look_stale         <= 1'b0;
       look_full          <= 1'b0;
       look_row           <= '0;
+      look_word[0]       <= '0;
+      look_word[1]       <= '0;
+      look_word_valid    <= '0;
+      look_col_mask      <= '0;
+      look_row_mask      <= '0;
+      look_duplicate     <= 1'b0;
       look_free_frame    <= 1'b0;
       look_free_buffer   <= '0;
-      claim_link         <= '0;
       claim_request      <= '0;
       claim_status       <= CLAIM_OK;
       claim_store        <= '0;
@@ -412,9 +498,9 @@ module frame_manager
       // tiles in the frame store
       if (written_valid)
         for (int f = 0; f < 2; f++)
-          if (frames[f].valid && frames[f].number == written_tile.frame
-              && frames[f].store == written_tile.store)
-            frames[f].written <= frames[f].written + 11'd1;
+          if (frame_valid[f] && frame_number[f] == written_tile.frame
+              && frame_store[f] == written_tile.store)
+            frame_written[f] <= frame_written[f] + 11'd1;
 
       // end of frame
       if (eof_take && (!newest_eof_valid || frame_newer(eof_number, newest_eof))) begin
@@ -426,7 +512,7 @@ module frame_manager
 
       if (switch_point)
         for (int f = 0; f < 2; f++)
-          if (frames[f].deadline_closed) frames[f].switch_passed <= 1'b1;
+          if (frame_deadline_closed[f]) frame_switch_passed[f] <= 1'b1;
 
       close_acks <= close_acks | close_done;
       if (close_busy && (close_acks | close_done) == 4'hF) begin
@@ -436,29 +522,21 @@ module frame_manager
 
       // draining frames give their buffer back once their tiles are out
       for (int f = 0; f < 2; f++)
-        if (frames[f].valid && frames[f].draining) begin
-          frames[f].drain_timer <= frames[f].drain_timer + 16'd1;
-          if (frames[f].written == frames[f].claimed || frames[f].drain_timer == 16'(DRAIN_CLOCKS)) begin
-            frames[f].valid         <= 1'b0;
-            buffers[frames[f].store] <= BUFFER_FREE;
+        if (frame_valid[f] && frame_draining[f]) begin
+          frame_drain_timer[f] <= frame_drain_timer[f] + 16'd1;
+          if (frame_written[f] == frame_claimed[f] || frame_drain_timer[f] == 16'(DRAIN_CLOCKS)) begin
+            frame_valid[f]         <= 1'b0;
+            buffers[frame_store[f]] <= BUFFER_FREE;
           end
         end
 
-      // weight commit
+      // A weight commit waits for its turn as an operation, so it never meets
+      // a frame that opens in the same clock.
       if (commit_valid) begin
-        if (!set_legal(weights_staged)
-            || (frames[0].valid && !frames[0].draining
-                && (frames[0].number == commit_frame || frame_newer(frames[0].number, commit_frame)))
-            || (frames[1].valid && !frames[1].draining
-                && (frames[1].number == commit_frame || frame_newer(frames[1].number, commit_frame)))
-            || (last_closed_valid && !frame_newer(commit_frame, last_closed))) begin
-          commit_refused    <= 1'b1;
-          ev_weight_refused <= 1'b1;
-        end else begin
-          pending_weights <= weights_staged;
-          pending_frame   <= commit_frame;
-          pending_valid   <= 1'b1;
-        end
+        commit_waiting <= 1'b1;
+        commit_number  <= commit_frame;
+        commit_set     <= weights_staged;
+        commit_legal   <= set_legal(weights_staged);
       end
 
       // loss of every link or a memory reset drops all frame history
@@ -468,68 +546,86 @@ module frame_manager
       // main operations, one at a time between claims
       case (claim_state)
         CLAIM_IDLE: begin
-          settle <= discard_pending || discard_now || (deadline_pending && !close_busy)
-                    || finish_any;
-          if (settle) begin
-            settle <= 1'b0;
-          end else if (discard_pending) begin
+          if (op_discard_start) begin
             discard_pending   <= 1'b0;
             discard_now       <= 1'b1;
             last_closed_valid <= 1'b0;
             newest_eof_valid  <= 1'b0;
             last_handed_valid <= 1'b0;
             deadline_pending  <= 1'b0;
-          end else if (discard_now) begin
-            // one frame per clock so each discard is counted
-            if (frames[0].valid && !frames[0].draining) begin
-              discard(1'b0);
-            end else if (frames[1].valid && !frames[1].draining) begin
-              discard(1'b1);
-            end else begin
-              discard_now <= 1'b0;
-            end
-          end else if (deadline_pending && !close_busy) begin
+          end
+
+          // one frame per operation so each discard is counted
+          if (op_discard) begin
+            if (discard_last) discard_now <= 1'b0;
+            else discard(discard_slot);
+          end
+
+          if (op_deadline) begin
             deadline_pending <= 1'b0;
             if (newest_eof_valid) close_at_deadline();
-          end else if (finish_any) begin
-            finish(finish_slot);
-          end else if (claim_grant) begin
-            claim_link    <= claim_grant_link;
-            claim_request <= claim_tile[claim_grant_link];
+          end
+
+          if (op_finish) finish(finish_slot);
+
+          if (op_commit) begin
+            if (!commit_valid) commit_waiting <= 1'b0;
+            if (commit_refuse) begin
+              commit_refused    <= 1'b1;
+              ev_weight_refused <= 1'b1;
+            end else begin
+              pending_weights <= commit_set;
+              pending_frame   <= commit_number;
+              pending_valid   <= 1'b1;
+            end
+          end
+
+          if (op_claim && claim_valid[claim_link]) begin
+            claim_request <= claim_tile[claim_link];
             claim_state   <= CLAIM_LOOK;
           end
         end
 
-        // lookup into registers, decision in the next clock
+        // lookup into registers, duplicate check, then the decision
         CLAIM_LOOK: begin
-          claim_state      <= CLAIM_DECIDE;
+          claim_state      <= CLAIM_MATCH;
           look_hit         <= hit;
           look_slot        <= hit_slot;
-          look_closing     <= frames[hit_slot].closing;
-          look_row         <= row_word;
+          look_closing     <= frame_closing[hit_slot];
+          look_word[0]     <= row_word[0];
+          look_word[1]     <= row_word[1];
+          look_word_valid  <= row_word_valid;
           look_stale       <= last_closed_valid
                               && !(window_distance >= 8'd1 && window_distance <= 8'(WINDOW));
           look_full        <= open_count == 2'd2 || !free_frame_found || !free_buffer_found;
           look_free_frame  <= free_frame;
           look_free_buffer <= free_buffer;
+          look_col_mask    <= 40'd1 << claim_request.col;
+          look_row_mask    <= 32'd1 << claim_request.row[4:0];
+        end
+
+        CLAIM_MATCH: begin
+          claim_state    <= CLAIM_DECIDE;
+          look_row       <= !look_hit || !look_word_valid[look_slot] ? 40'd0 : look_word[look_slot];
+          look_duplicate <= look_hit && look_word_duplicate[look_slot];
         end
 
         // store and weights are loaded whatever the answer, since they only
         // count with an ok
         CLAIM_DECIDE: begin
           claim_state   <= CLAIM_ANSWER;
-          claim_store   <= look_hit ? frames[look_slot].store : look_free_buffer;
-          claim_weights <= look_hit ? frames[look_slot].weights : open_weights(claim_request.frame);
+          claim_store   <= look_hit ? frame_store[look_slot] : look_free_buffer;
+          claim_weights <= look_hit ? frame_weights[look_slot] : open_weights(claim_request.frame);
           if (look_hit) begin
             if (look_closing) begin
               claim_status <= CLAIM_STALE;
-            end else if (look_row[claim_request.col]) begin
+            end else if (look_duplicate) begin
               claim_status <= CLAIM_DUPLICATE;
             end else begin
               claim_status <= CLAIM_OK;
-              frames[look_slot].claimed <= frames[look_slot].claimed + 11'd1;
-              write_row(look_slot, look_row | (40'd1 << claim_request.col));
-              row_valid[look_slot][claim_request.row[4:0]] <= 1'b1;
+              frame_claimed[look_slot] <= frame_claimed[look_slot] + 11'd1;
+              write_row(look_slot, look_row | look_col_mask);
+              row_valid[look_slot] <= row_valid[look_slot] | look_row_mask;
             end
           end else if (look_stale) begin
             claim_status <= CLAIM_STALE;
@@ -538,25 +634,30 @@ module frame_manager
           end else begin
             claim_status  <= CLAIM_OK;
             buffers[look_free_buffer] <= BUFFER_OPEN;
-            frames[look_free_frame] <= '{valid: 1'b1, closing: 1'b0, deadline_closed: 1'b0,
-                                    switch_passed: 1'b0, draining: 1'b0,
-                                    number: claim_request.frame, store: look_free_buffer,
-                                    weights: open_weights(claim_request.frame),
-                                    tiles: grid_tiles, claimed: 11'd1, written: 11'd0,
-                                    drain_timer: 16'd0};
+            frame_valid[look_free_frame]           <= 1'b1;
+            frame_closing[look_free_frame]         <= 1'b0;
+            frame_deadline_closed[look_free_frame] <= 1'b0;
+            frame_switch_passed[look_free_frame]   <= 1'b0;
+            frame_draining[look_free_frame]        <= 1'b0;
+            frame_number[look_free_frame]          <= claim_request.frame;
+            frame_store[look_free_frame]           <= look_free_buffer;
+            frame_weights[look_free_frame]         <= open_weights(claim_request.frame);
+            frame_tiles[look_free_frame]           <= grid_tiles;
+            frame_claimed[look_free_frame]         <= 11'd1;
+            frame_written[look_free_frame]         <= 11'd0;
+            frame_drain_timer[look_free_frame]     <= 16'd0;
             if (pending_valid && !frame_newer(pending_frame, claim_request.frame)) begin
               current_weights <= pending_weights;
               pending_valid   <= 1'b0;
             end
-            row_valid[look_free_frame] <= 32'd1 << claim_request.row[4:0];
-            write_row(look_free_frame, 40'd1 << claim_request.col);
+            row_valid[look_free_frame] <= look_row_mask;
+            write_row(look_free_frame, look_col_mask);
           end
         end
 
         default: begin
           claim_done[claim_link] <= 1'b1;
           claim_state            <= CLAIM_IDLE;
-          settle                 <= 1'b1;
         end
       endcase
     end
@@ -575,19 +676,19 @@ module frame_manager
   endtask
 
   task automatic discard(input logic slot);
-    frames[slot].draining    <= 1'b1;
-    frames[slot].drain_timer <= '0;
-    ev_frame_discarded       <= 1'b1;
-    close_valid              <= 1'b1;
-    close_frame              <= frames[slot].number;
-    close_busy               <= 1'b1;
+    frame_draining[slot]    <= 1'b1;
+    frame_drain_timer[slot] <= '0;
+    ev_frame_discarded      <= 1'b1;
+    close_valid             <= 1'b1;
+    close_frame             <= frame_number[slot];
+    close_busy              <= 1'b1;
   endtask
 
   task automatic close_at_deadline();
     for (int f = 0; f < 2; f++)
       if (deadline_closes[f]) begin
-        frames[f].closing         <= 1'b1;
-        frames[f].deadline_closed <= 1'b1;
+        frame_closing[f]         <= 1'b1;
+        frame_deadline_closed[f] <= 1'b1;
       end
     if (deadline_closes != 2'b00) begin
       close_valid <= 1'b1;
@@ -601,30 +702,30 @@ module frame_manager
   endtask
 
   task automatic finish(input logic slot);
-    if (!frames[slot].closing && (!last_closed_valid || frame_newer(frames[slot].number, last_closed))) begin
-      last_closed       <= frames[slot].number;
+    if (finish_newer) begin
+      last_closed       <= frame_number[slot];
       last_closed_valid <= 1'b1;
     end
     if (!finish_complete) begin
-      ev_frame_discarded        <= 1'b1;
-      buffers[frames[slot].store] <= BUFFER_FREE;
-      frames[slot].valid        <= 1'b0;
+      ev_frame_discarded         <= 1'b1;
+      buffers[frame_store[slot]] <= BUFFER_FREE;
+      frame_valid[slot]          <= 1'b0;
     end else if (!finish_hand) begin
-      ev_frame_complete         <= 1'b1;
-      ev_frame_skipped          <= 1'b1;
-      ev_frame_late             <= frames[slot].deadline_closed && frames[slot].switch_passed;
-      buffers[frames[slot].store] <= BUFFER_FREE;
-      frames[slot].valid        <= 1'b0;
+      ev_frame_complete          <= 1'b1;
+      ev_frame_skipped           <= 1'b1;
+      ev_frame_late              <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      buffers[frame_store[slot]] <= BUFFER_FREE;
+      frame_valid[slot]          <= 1'b0;
     end else if (!handover_valid) begin
-      ev_frame_complete         <= 1'b1;
-      ev_frame_late             <= frames[slot].deadline_closed && frames[slot].switch_passed;
-      buffers[frames[slot].store] <= BUFFER_VIDEO;
-      handover_valid            <= 1'b1;
-      handover_store            <= frames[slot].store;
-      handover_frame            <= frames[slot].number;
-      last_handed               <= frames[slot].number;
-      last_handed_valid         <= 1'b1;
-      frames[slot].valid        <= 1'b0;
+      ev_frame_complete          <= 1'b1;
+      ev_frame_late              <= frame_deadline_closed[slot] && frame_switch_passed[slot];
+      buffers[frame_store[slot]] <= BUFFER_VIDEO;
+      handover_valid             <= 1'b1;
+      handover_store             <= frame_store[slot];
+      handover_frame             <= frame_number[slot];
+      last_handed                <= frame_number[slot];
+      last_handed_valid          <= 1'b1;
+      frame_valid[slot]          <= 1'b0;
     end
   endtask
 
