@@ -4,7 +4,12 @@ import os
 # Before routing the net delays are the placer's predictions and the dump
 # goes to DUMP_PLACE, after routing they are the routed delays and it goes
 # to DUMP_ROUTED.
-routed = any(len(net.wires) > 0 for _, net in ctx.nets)  # noqa: F821 (nextpnr provides ctx)
+# The net map's iterator is not itself iterable, so no generator expression.
+routed = False
+for _, net in ctx.nets:  # noqa: F821 (nextpnr provides ctx)
+    if len(net.wires) > 0:
+        routed = True
+        break
 out = os.environ["DUMP_ROUTED" if routed else "DUMP_PLACE"]
 with open(out, "w") as f:
     for name, cell in ctx.cells:
