@@ -46,12 +46,21 @@ Other targets:
 
 ## Full-size implementation
 
-`make fullsize` synthesizes if needed, prints the cell counts, checks the
-floorplan regions, places and routes seeds 1 to 4 side by side (static placer,
+`make fullsize` synthesizes if needed (when the content of the RTL or the
+synthesis script has changed), prints the cell counts, checks the floorplan
+regions, places and routes seeds 1 to 4 side by side (static placer,
 router2, `flow/floorplan.py`), checks each seed with `flow/check_timing.py`,
 and draws the committed seed into `build/pnr/placement.png`. `FLOORPLAN=0`
 runs without regions. `make release` writes `build/daloa_top.bit` from seed 1
-once its check passes. Each seed folder holds `report_excerpt.txt`.
+once its check passes.
+
+Each seed folder holds `report_excerpt.txt`, the placement and routing dumps
+(`placement.txt`, `routed.txt`, from `flow/dump_placement.py`), the
+estimated worst paths per clock before routing (`estimate.txt`, from
+`flow/estimate_paths.py`, which reproduces the placer's clock figures) and
+router2's congestion maps (`heatmap/`). `make place` places without routing
+and prints the estimates, and `flow/wire_density.py` ranks the areas of a
+placement by wire demand.
 
 ## Status
 
