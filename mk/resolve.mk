@@ -4,7 +4,8 @@ RESOLVE_OUT     ?= $(BUILD)/resolve
 RESOLVE_TILES   ?= 48
 RESOLVE_SEED    ?= 1
 RESOLVE_RTL := $(RESOLVE_RTL_DIR)/daloa_pkg.sv $(RESOLVE_RTL_DIR)/resolve_channel.sv \
-               $(RESOLVE_RTL_DIR)/resolve_path.sv $(RESOLVE_RTL_DIR)/resolve_unit.sv
+               $(RESOLVE_RTL_DIR)/resolve_path.sv $(RESOLVE_RTL_DIR)/resolve_unit.sv \
+               $(RESOLVE_RTL_DIR)/pipeline_register.sv
 
 .PHONY: test-resolve lint-resolve sim-resolve test-resolve-faults ooc-resolve
 

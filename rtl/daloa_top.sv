@@ -411,6 +411,21 @@ module daloa_top
     assign ev_closed_short_a[link]   = ev_closed_short[link];
   end
 
+  // Status reaches the register file from every corner of the die, so it is
+  // registered beside the read multiplexer. A read is one clock older for it.
+  logic [3:0] status_link_up;
+  logic       status_locked, status_house_sync, status_repeating, status_displaying;
+  logic [7:0] status_displayed_frame, status_last_closed;
+  logic       status_last_closed_valid;
+
+  pipeline_register #(.WIDTH(25)) status_copy (
+    .clk(clk_core),
+    .d({link_up, genlock_locked, house_sync_present, repeating, displaying,
+        displayed_frame, last_closed, last_closed_valid}),
+    .q({status_link_up, status_locked, status_house_sync, status_repeating, status_displaying,
+        status_displayed_frame, status_last_closed, status_last_closed_valid})
+  );
+
   registers regs (
     .clk_core, .rst_core(rst_core_regs), .rst_board,
     .req(host_req), .req_write(host_req_write), .req_addr(host_req_addr),
@@ -423,8 +438,10 @@ module daloa_top
     .cfg_v_total, .cfg_v_active, .cfg_vsync_start, .cfg_vsync_end,
     .cfg_deadline, .cfg_genlock_enable, .cfg_genlock_polarity,
     .cfg_genlock_offset, .cfg_genlock_step,
-    .link_up, .genlock_locked, .house_sync_present, .repeating, .displaying,
-    .displayed_frame, .last_closed, .last_closed_valid,
+    .link_up(status_link_up), .genlock_locked(status_locked),
+    .house_sync_present(status_house_sync), .repeating(status_repeating),
+    .displaying(status_displaying), .displayed_frame(status_displayed_frame),
+    .last_closed(status_last_closed), .last_closed_valid(status_last_closed_valid),
     .mem_calibrated(calibrated), .mem_cal_fail(cal_fail),
     .ev_crc_error(ev_crc_error_a), .ev_framing_error(ev_framing_error_a),
     .ev_overflow(ev_overflow_a), .ev_realign(ev_realign_a), .ev_lost(ev_lost_a),

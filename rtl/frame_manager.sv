@@ -377,14 +377,19 @@ module frame_manager
     end
   end
 
-  // shift and add, so the six-bit product takes no multiplier block
+  // Shift and add, so the six-bit product takes no multiplier block. The
+  // grid changes only at vertical blanking, so the product is registered.
+  logic [10:0] grid_product;
   logic [10:0] grid_tiles;
 
   always_comb begin
-    grid_tiles = '0;
+    grid_product = '0;
     for (int b = 0; b < 6; b++)
-      if (grid_rows[b]) grid_tiles = grid_tiles + (11'(grid_cols) << b);
+      if (grid_rows[b]) grid_product = grid_product + (11'(grid_cols) << b);
   end
+
+  always_ff @(posedge clk_core)
+    grid_tiles <= grid_product;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin

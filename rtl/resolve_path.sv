@@ -141,13 +141,19 @@ module resolve_path
   // channel dividers
   logic [9:0] codes [3];
 
+  // Each channel takes its own copy of the weight sum, placed beside its
+  // divider. The copy is a clock late, which the ALLOCATE state covers.
   for (genvar c = 0; c < 3; c++) begin : g_channel
+    logic [30:0] weight_local;
+
+    pipeline_register #(.WIDTH(31)) weight_copy (.clk(clk_core), .d(weight_sum[30:0]), .q(weight_local));
+
     resolve_channel channel (
       .clk_core,
       .sum                (slot_word[32*c +: 32]),
-      .weight_zero        (weight_sum[30:23] == 8'd0),
-      .weight_exponent    (weight_sum[30:23]),
-      .weight_significand ({1'b1, weight_sum[22:0]}),
+      .weight_zero        (weight_local[30:23] == 8'd0),
+      .weight_exponent    (weight_local[30:23]),
+      .weight_significand ({1'b1, weight_local[22:0]}),
       .code               (codes[c])
     );
   end

@@ -48,6 +48,7 @@ module video_line_fetch (
   logic [7:0]  pair;
   logic [4:0]  lines_done;
   logic [4:0]  lines_done_settled;
+  logic [4:0]  lines_done_written;
   logic        accept_word;
   logic        burst_taken;
 
@@ -99,6 +100,7 @@ module video_line_fetch (
       pair               <= '0;
       lines_done         <= '0;
       lines_done_settled <= '0;
+      lines_done_written <= '0;
       lines_done_gray    <= '0;
       write_lane         <= '0;
       write_address      <= '0;
@@ -106,9 +108,11 @@ module video_line_fetch (
     end else begin
       write_lane <= '0;
 
-      // the count follows two clocks behind, after the last word is in the RAM
+      // The count follows three clocks behind, after the last word has passed
+      // the line buffer's write register and is in the RAM.
       lines_done_settled <= lines_done;
-      lines_done_gray    <= lines_done_settled ^ (lines_done_settled >> 1);
+      lines_done_written <= lines_done_settled;
+      lines_done_gray    <= lines_done_written ^ (lines_done_written >> 1);
 
       // next request, taken from the FIFO a clock ahead
       if (request_read) begin

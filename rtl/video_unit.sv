@@ -120,7 +120,15 @@ module video_unit
     genlock_step:     cfg_genlock_step
   };
 
-  assign config_send = config_ready && (!config_primed || config_core != config_sent);
+  // The comparison of some 150 bits is registered, so send drives the held
+  // register's enables straight from flops. Ready stays low for the whole
+  // handshake after a send, so the stale comparison never sends twice.
+  logic config_changed;
+
+  always_ff @(posedge clk_core)
+    config_changed <= config_core != config_sent;
+
+  assign config_send = config_ready && (!config_primed || config_changed);
 
   always_ff @(posedge clk_core or posedge rst_core_link)
     if (rst_core_link) begin
