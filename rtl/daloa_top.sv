@@ -199,20 +199,56 @@ module daloa_top
   tile_id_t     done_tile [LINKS];
   logic [2:0]   done_buffer [LINKS];
 
+  // Each side gets its own two-entry arrays, because Icarus cannot connect a
+  // slice of an unpacked array to a port.
   for (genvar side = 0; side < 2; side++) begin : resolve_side
+    logic         req_valid [2], req_ready [2];
+    resolve_req_t req [2];
+    logic [1:0]   rd_slot [2];
+    logic [9:0]   rd_addr [2];
+    logic [111:0] rd_data [2];
+    logic         free [2];
+    logic [1:0]   free_id [2];
+    logic         request [2], grant [2];
+    logic [2:0]   buffer [2];
+    logic         we [2];
+    logic [2:0]   we_buffer [2];
+    logic [8:0]   we_addr [2];
+    logic [95:0]  we_data [2];
+    logic         valid [2], ready [2];
+    tile_id_t     tile [2];
+    logic [2:0]   tile_buffer [2];
+
+    for (genvar n = 0; n < 2; n++) begin : path
+      assign req_valid[n]              = resolve_valid[2*side + n];
+      assign resolve_ready[2*side + n] = req_ready[n];
+      assign req[n]                    = resolve_req[2*side + n];
+      assign slot_rd_slot[2*side + n]  = rd_slot[n];
+      assign slot_rd_addr[2*side + n]  = rd_addr[n];
+      assign rd_data[n]                = slot_rd_data[2*side + n];
+      assign slot_free[2*side + n]     = free[n];
+      assign slot_free_id[2*side + n]  = free_id[n];
+      assign alloc_request[2*side + n] = request[n];
+      assign grant[n]                  = alloc_grant[2*side + n];
+      assign buffer[n]                 = alloc_buffer[2*side + n];
+      assign pool_we[2*side + n]       = we[n];
+      assign pool_buffer[2*side + n]   = we_buffer[n];
+      assign pool_addr[2*side + n]     = we_addr[n];
+      assign pool_data[2*side + n]     = we_data[n];
+      assign done_valid[2*side + n]    = valid[n];
+      assign ready[n]                  = done_ready[2*side + n];
+      assign done_tile[2*side + n]     = tile[n];
+      assign done_buffer[2*side + n]   = tile_buffer[n];
+    end
+
     resolve_unit resolve (
       .clk_core, .rst_core,
-      .req_valid(resolve_valid[2*side +: 2]), .req_ready(resolve_ready[2*side +: 2]),
-      .req(resolve_req[2*side +: 2]),
-      .rd_slot(slot_rd_slot[2*side +: 2]), .rd_addr(slot_rd_addr[2*side +: 2]),
-      .rd_data(slot_rd_data[2*side +: 2]),
-      .slot_free(slot_free[2*side +: 2]), .slot_free_id(slot_free_id[2*side +: 2]),
-      .alloc_request(alloc_request[2*side +: 2]), .alloc_grant(alloc_grant[2*side +: 2]),
-      .alloc_buffer(alloc_buffer[2*side +: 2]),
-      .pool_we(pool_we[2*side +: 2]), .pool_buffer(pool_buffer[2*side +: 2]),
-      .pool_addr(pool_addr[2*side +: 2]), .pool_data(pool_data[2*side +: 2]),
-      .done_valid(done_valid[2*side +: 2]), .done_ready(done_ready[2*side +: 2]),
-      .done_tile(done_tile[2*side +: 2]), .done_buffer(done_buffer[2*side +: 2])
+      .req_valid, .req_ready, .req,
+      .rd_slot, .rd_addr, .rd_data,
+      .slot_free(free), .slot_free_id(free_id),
+      .alloc_request(request), .alloc_grant(grant), .alloc_buffer(buffer),
+      .pool_we(we), .pool_buffer(we_buffer), .pool_addr(we_addr), .pool_data(we_data),
+      .done_valid(valid), .done_ready(ready), .done_tile(tile), .done_buffer(tile_buffer)
     );
   end
 

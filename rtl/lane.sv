@@ -41,7 +41,9 @@ module lane
   } tag_t;
 
   logic [WRITE_STAGE:0] live;
-  tag_t                 tag [WRITE_STAGE+1];
+
+  // Packed, because Icarus cannot select a member of an unpacked array element.
+  tag_t [WRITE_STAGE:0] tag;
 
   // sample issue
   logic [1:0]  buffer;
@@ -114,7 +116,8 @@ module lane
   // new depth, aligned with the products
   logic [15:0] depth_new [SAMPLE_STAGE:PRODUCT_STAGE];
 
-  assign depth_new[SAMPLE_STAGE] = sample[47:32];
+  // Procedural, because Icarus rejects an array driven both ways.
+  always_comb depth_new[SAMPLE_STAGE] = sample[47:32];
 
   always_ff @(posedge clk_core) begin
     for (int i = SAMPLE_STAGE + 1; i <= PRODUCT_STAGE; i++)
@@ -240,18 +243,19 @@ module lane
     hazard = hazard && live[READ_STAGE] && !tag[READ_STAGE].first;
   end
 
-  assert property (@(posedge clk_core) !hazard)
-    else $error("lane: slot %0d address %0d read while its write is in flight",
-                tag[READ_STAGE].slot, tag[READ_STAGE].address);
+  // Immediate assertions on the clock edge rather than concurrent ones,
+  // because Icarus does not take assert property.
+  always @(posedge clk_core) begin
+    assert (!hazard)
+      else $error("lane: slot %0d address %0d read while its write is in flight",
+                  tag[READ_STAGE].slot, tag[READ_STAGE].address);
 
-  // unit latencies
-  assert property (@(posedge clk_core)
-                   product_valid == {3{live[PRODUCT_STAGE]}})
-    else $error("lane: fp32_mul latency differs from MUL_LATENCY");
-
-  assert property (@(posedge clk_core)
-                   total_valid == {3{live[WRITE_STAGE]}})
-    else $error("lane: fp32_add latency differs from ADD_LATENCY");
+    // unit latencies
+    assert (product_valid == {3{live[PRODUCT_STAGE]}})
+      else $error("lane: fp32_mul latency differs from MUL_LATENCY");
+    assert (total_valid == {3{live[WRITE_STAGE]}})
+      else $error("lane: fp32_add latency differs from ADD_LATENCY");
+  end
 `endif
 
 endmodule

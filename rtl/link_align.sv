@@ -68,8 +68,7 @@ module link_align (
       ahead[lane]    = differ[lane] && offset[lane] < offset[0];
       behind[lane]   = differ[lane] && offset[lane] > offset[0];
       lane_out[lane] = word_delay[lane] ? previous[lane] : lane_word[lane];
-      ctrl[lane]     = lane_out[lane][0];
-      data[6*lane +: 6] = lane_out[lane][6:1];
+      {data[6*lane +: 6], ctrl[lane]} = lane_out[lane];
     end
 
     all_a      = lane_out == {8{LANE_A}};

@@ -73,31 +73,33 @@ module link_packet
 
   // Each CRC bit as the parity of a masked state and a masked word, so that
   // synthesis builds balanced XOR trees instead of the 48-step shift chain.
-  function automatic logic [31:0][47:0] data_masks();
-    logic [31:0][47:0] masks;
-    logic [31:0]       column;
+  // The masks are flat vectors with mask j at bit j times its width, because
+  // Icarus does not take packed-array parameters.
+  function automatic logic [32*48-1:0] data_masks();
+    logic [32*48-1:0] masks;
+    logic [31:0]      column;
     for (int i = 0; i < 48; i++) begin
       column = crc_step(32'h0, 48'h1 << i);
       for (int j = 0; j < 32; j++)
-        masks[j][i] = column[j];
+        masks[j*48 + i] = column[j];
     end
     return masks;
   endfunction
 
-  function automatic logic [31:0][31:0] state_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       column;
+  function automatic logic [32*32-1:0] state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
     for (int i = 0; i < 32; i++) begin
       column = crc_step(32'h1 << i, 48'h0);
       for (int j = 0; j < 32; j++)
-        masks[j][i] = column[j];
+        masks[j*32 + i] = column[j];
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][47:0] DATA_MASKS  = data_masks();
-  localparam logic [31:0][31:0] STATE_MASKS = state_masks();
-  localparam logic [31:0]       CRC_START   = crc_step(32'hFFFFFFFF, 48'h0);
+  localparam logic [32*48-1:0] DATA_MASKS  = data_masks();
+  localparam logic [32*32-1:0] STATE_MASKS = state_masks();
+  localparam logic [31:0]      CRC_START   = crc_step(32'hFFFFFFFF, 48'h0);
 
   // The CRC step is linear in the old value and the data, so the data part
   // is taken a clock early and only 32 inputs per bit stay in the loop.
@@ -112,7 +114,7 @@ module link_packet
       in_ctrl  <= word_ctrl;
       in_data  <= word_data;
       for (int j = 0; j < 32; j++)
-        in_data_crc[j] <= ^(word_data & DATA_MASKS[j]);
+        in_data_crc[j] <= ^(word_data & DATA_MASKS[j*48 +: 48]);
     end
 
   // word decode
@@ -123,12 +125,12 @@ module link_packet
     is_pass   = in_valid && in_ctrl == CTRL_PASS;
     is_crc    = in_valid && in_ctrl == CTRL_CRC;
     is_eof    = in_valid && in_ctrl == CTRL_EOF;
-    in_packet = state inside {PASS_HEADER, SAMPLES, CRC_WORD};
+    in_packet = state == PASS_HEADER || state == SAMPLES || state == CRC_WORD;
 
     in_use    = committed - freed;
     can_take  = open && in_use < 3'd3 && desc_space;
     for (int j = 0; j < 32; j++)
-      crc_next[j] = (is_tile ? CRC_START[j] : ^(crc & STATE_MASKS[j])) ^ in_data_crc[j];
+      crc_next[j] = (is_tile ? CRC_START[j] : ^(crc & STATE_MASKS[j*32 +: 32])) ^ in_data_crc[j];
     crc_match = in_data == {16'h0, ~crc};
 
     commit   = state == CRC_WORD && is_crc && crc_match && slot_taken && !flush_drop && open && desc_space;

@@ -59,7 +59,8 @@ module link_restart (
     end else begin
       beat_last <= beat;
 
-      if (beat != beat_last || state inside {STOP_CLOCK, RESET_DIVIDER, STEP_DELAY, START_CLOCK})
+      if (beat != beat_last || state == STOP_CLOCK || state == RESET_DIVIDER ||
+          state == STEP_DELAY || state == START_CLOCK)
         quiet <= '0;
       else if (quiet != '1)
         quiet <= quiet + 7'd1;

@@ -61,11 +61,14 @@ module resolve_channel (
   class_t                   step_class [QUOTIENT_BITS + 1];
   logic [3:0]               step_shift [QUOTIENT_BITS + 1];
 
-  assign remainder[0]    = {1'b0, scaled[33:11]};
-  assign dividend_low[0] = {scaled[10:0], 1'b0};
-  assign quotient[0]     = '0;
-  assign step_class[0]   = scaled_class;
-  assign step_shift[0]   = scaled_shift;
+  // Stage 0 is procedural, because Icarus rejects an array driven both ways.
+  always_comb begin
+    remainder[0]    = {1'b0, scaled[33:11]};
+    dividend_low[0] = {scaled[10:0], 1'b0};
+    quotient[0]     = '0;
+    step_class[0]   = scaled_class;
+    step_shift[0]   = scaled_shift;
+  end
 
   for (genvar k = 0; k < QUOTIENT_BITS; k++) begin : g_step
     logic [24:0] trial;

@@ -58,18 +58,6 @@ module scheduler
   localparam int NODE_SLOTS = 3;
   localparam int ADD_WAIT   = 7;
 
-  typedef struct packed {
-    logic         open;
-    logic [7:0]   frame;
-    logic [5:0]   col;
-    logic [5:0]   row;
-    logic [1:0]   store;
-    logic [1:0]   last_pass;
-    logic [2:0]   passes;
-    logic [1:0]   lane_slot;
-    logic [127:0] weights;
-    logic [31:0]  weight_sum;
-  } tile_t;
 
   typedef enum logic [3:0] {
     IDLE, DECIDE, CLOSE_SCAN, CLAIM, CLAIM_WAIT, SLOT_WAIT, ACCEPT, ISSUE,
@@ -77,13 +65,25 @@ module scheduler
   } state_t;
 
   state_t      state;
-  tile_t       tiles [NODE_SLOTS];
   descriptor_t current;
   logic [1:0]  scan;
   logic [7:0]  scan_frame;
   state_t      after_scan;
   logic        first_pass;
   logic [3:0]  hold;
+
+  // Open tile per node, one array per field, because Icarus cannot select a
+  // member of an unpacked array element.
+  logic         tile_open       [NODE_SLOTS];
+  logic [7:0]   tile_frame      [NODE_SLOTS];
+  logic [5:0]   tile_col        [NODE_SLOTS];
+  logic [5:0]   tile_row        [NODE_SLOTS];
+  logic [1:0]   tile_store      [NODE_SLOTS];
+  logic [1:0]   tile_last_pass  [NODE_SLOTS];
+  logic [2:0]   tile_passes     [NODE_SLOTS];
+  logic [1:0]   tile_lane_slot  [NODE_SLOTS];
+  logic [127:0] tile_weights    [NODE_SLOTS];
+  logic [31:0]  tile_weight_sum [NODE_SLOTS];
 
   // close request from the frame manager, kept until served
   logic        close_pending;
@@ -120,7 +120,7 @@ module scheduler
   logic [2:0] lane_done_count;
 
   // closed tiles waiting for resolve
-  resolve_req_t resolve_queue [4];
+  resolve_req_t [3:0] resolve_queue;
   logic [1:0]   resolve_head, resolve_tail;
   logic [2:0]   resolve_count;
 
@@ -145,12 +145,12 @@ module scheduler
 
   assign desc_ready  = state == IDLE && !close_pending && desc_valid;
   assign claim_valid = state == CLAIM;
-  assign claim_tile  = '{frame: current.frame, col: current.col, row: current.row, store: 2'd0};
+  assign claim_tile  = {current.frame, current.col, current.row, 2'd0};
   assign eof_valid   = state == EOF_REPORT;
   assign eof_frame   = current.frame;
 
   logic [31:0] pass_weight;
-  assign pass_weight = tiles[current.node_slot].weights[32*current.pass +: 32];
+  assign pass_weight = tile_weights[current.node_slot][32*current.pass +: 32];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -181,7 +181,18 @@ module scheduler
       ev_frame_full       <= 1'b0;
       ev_duplicate_tile   <= 1'b0;
       ev_closed_short     <= 1'b0;
-      for (int n = 0; n < NODE_SLOTS; n++) tiles[n] <= '0;
+      for (int n = 0; n < NODE_SLOTS; n++) begin
+        tile_open[n]       <= 1'b0;
+        tile_frame[n]      <= '0;
+        tile_col[n]        <= '0;
+        tile_row[n]        <= '0;
+        tile_store[n]      <= '0;
+        tile_last_pass[n]  <= '0;
+        tile_passes[n]     <= '0;
+        tile_lane_slot[n]  <= '0;
+        tile_weights[n]    <= '0;
+        tile_weight_sum[n] <= '0;
+      end
       slot_busy           <= '0;
     end else begin
       close_done        <= 1'b0;
@@ -205,7 +216,7 @@ module scheduler
       end
 
       if (add_valid)
-        tiles[add_node_slot].weight_sum <= add_sum;
+        tile_weight_sum[add_node_slot] <= add_sum;
 
       if (slot_free)
         slot_busy[slot_free_id] <= 1'b0;
@@ -235,11 +246,11 @@ module scheduler
             ev_bad_header <= 1'b1;
             push_release  <= 1'b1;
             state         <= IDLE;
-          end else if (tiles[current.node_slot].open
-                       && tiles[current.node_slot].frame == current.frame
-                       && tiles[current.node_slot].col == current.col
-                       && tiles[current.node_slot].row == current.row) begin
-            if (current.pass > tiles[current.node_slot].last_pass) begin
+          end else if (tile_open[current.node_slot]
+                       && tile_frame[current.node_slot] == current.frame
+                       && tile_col[current.node_slot] == current.col
+                       && tile_row[current.node_slot] == current.row) begin
+            if (current.pass > tile_last_pass[current.node_slot]) begin
               first_pass <= 1'b0;
               state      <= ACCEPT;
             end else begin
@@ -247,7 +258,7 @@ module scheduler
               push_release    <= 1'b1;
               state           <= IDLE;
             end
-          end else if (tiles[current.node_slot].open) begin
+          end else if (tile_open[current.node_slot]) begin
             // node slot reused: the old tile closes with what it has
             if (resolve_room) begin
               close_tile(2'(current.node_slot));
@@ -263,12 +274,12 @@ module scheduler
         CLAIM_WAIT: if (claim_done) begin
           case (claim_status)
             CLAIM_OK: begin
-              tiles[current.node_slot].frame   <= current.frame;
-              tiles[current.node_slot].col     <= current.col;
-              tiles[current.node_slot].row     <= current.row;
-              tiles[current.node_slot].store   <= claim_store;
-              tiles[current.node_slot].weights <= claim_weights;
-              tiles[current.node_slot].passes  <= '0;
+              tile_frame[current.node_slot]   <= current.frame;
+              tile_col[current.node_slot]     <= current.col;
+              tile_row[current.node_slot]     <= current.row;
+              tile_store[current.node_slot]   <= claim_store;
+              tile_weights[current.node_slot] <= claim_weights;
+              tile_passes[current.node_slot]  <= '0;
               first_pass <= 1'b1;
               state      <= SLOT_WAIT;
             end
@@ -291,28 +302,26 @@ module scheduler
         end
 
         SLOT_WAIT: if (free_slot_found) begin
-          slot_busy[free_slot]                   <= 1'b1;
-          tiles[current.node_slot].lane_slot     <= free_slot;
-          tiles[current.node_slot].open          <= 1'b1;
-          state                                  <= ACCEPT;
+          slot_busy[free_slot]              <= 1'b1;
+          tile_lane_slot[current.node_slot] <= free_slot;
+          tile_open[current.node_slot]      <= 1'b1;
+          state                             <= ACCEPT;
         end
 
         ACCEPT: begin
-          tiles[current.node_slot].last_pass <= current.pass;
-          tiles[current.node_slot].passes    <= tiles[current.node_slot].passes + 3'd1;
+          tile_last_pass[current.node_slot] <= current.pass;
+          tile_passes[current.node_slot]    <= tile_passes[current.node_slot] + 3'd1;
           if (first_pass) begin
-            tiles[current.node_slot].weight_sum <= pass_weight;
+            tile_weight_sum[current.node_slot] <= pass_weight;
           end else begin
             add_start     <= 1'b1;
-            add_a         <= tiles[current.node_slot].weight_sum;
+            add_a         <= tile_weight_sum[current.node_slot];
             add_b         <= pass_weight;
             add_node_slot <= 2'(current.node_slot);
           end
           lane_cmd_valid <= 1'b1;
-          lane_cmd       <= '{buffer: current.buffer,
-                              slot: tiles[current.node_slot].lane_slot,
-                              first: first_pass,
-                              weight: pass_weight};
+          lane_cmd       <= {current.buffer, tile_lane_slot[current.node_slot], first_pass,
+                             pass_weight};
           ev_accepted    <= 1'b1;
           hold           <= 4'(ADD_WAIT);
           state          <= ISSUE;
@@ -342,9 +351,9 @@ module scheduler
         end
 
         CLOSE_SCAN: begin
-          if (!(tiles[scan].open && same_or_older(tiles[scan].frame, scan_frame))
+          if (!(tile_open[scan] && same_or_older(tile_frame[scan], scan_frame))
               || resolve_room) begin
-            if (tiles[scan].open && same_or_older(tiles[scan].frame, scan_frame))
+            if (tile_open[scan] && same_or_older(tile_frame[scan], scan_frame))
               close_tile(scan);
             if (scan == 2'(NODE_SLOTS - 1)) begin
               if (after_scan == IDLE) close_done <= 1'b1;
@@ -363,15 +372,12 @@ module scheduler
   end
 
   task automatic close_tile(input logic [1:0] node_slot);
-    tiles[node_slot].open <= 1'b0;
-    push_resolve          <= 1'b1;
-    push_resolve_req      <= '{slot: tiles[node_slot].lane_slot,
-                               weight_sum: tiles[node_slot].weight_sum,
-                               tile: '{frame: tiles[node_slot].frame,
-                                       col: tiles[node_slot].col,
-                                       row: tiles[node_slot].row,
-                                       store: tiles[node_slot].store}};
-    if (tiles[node_slot].passes != 3'd4) ev_closed_short <= 1'b1;
+    tile_open[node_slot] <= 1'b0;
+    push_resolve         <= 1'b1;
+    push_resolve_req     <= {tile_lane_slot[node_slot], tile_weight_sum[node_slot],
+                             tile_frame[node_slot], tile_col[node_slot],
+                             tile_row[node_slot], tile_store[node_slot]};
+    if (tile_passes[node_slot] != 3'd4) ev_closed_short <= 1'b1;
   endtask
 
   // lane command bookkeeping

@@ -20,20 +20,21 @@ package video_pkg;
   localparam int CONFIG_BITS = $bits(video_config_t);
 
   // 1280x1024 at 60 Hz from 108 MHz
+  // Positional, because Icarus does not accept member names in a pattern
   localparam video_config_t CONFIG_DEFAULT = '{
-    h_total:          12'd1688,
-    h_active:         12'd1280,
-    hsync_start:      12'd1328,
-    hsync_end:        12'd1440,
-    v_total:          12'd1066,
-    v_active:         12'd1024,
-    vsync_start:      12'd1025,
-    vsync_end:        12'd1028,
-    deadline:         12'd1030,
-    genlock_enable:   1'b1,
-    genlock_polarity: 1'b0,
-    genlock_offset:   24'd0,
-    genlock_step:     12'd256
+    12'd1688,   // h_total
+    12'd1280,   // h_active
+    12'd1328,   // hsync_start
+    12'd1440,   // hsync_end
+    12'd1066,   // v_total
+    12'd1024,   // v_active
+    12'd1025,   // vsync_start
+    12'd1028,   // vsync_end
+    12'd1030,   // deadline
+    1'b1,       // genlock_enable
+    1'b0,       // genlock_polarity
+    24'd0,      // genlock_offset
+    12'd256     // genlock_step
   };
 
 endpackage

@@ -107,20 +107,11 @@ module video_unit
   logic          config_pending;
   logic          shadow_valid;
 
-  assign config_core = '{
-    h_total:          cfg_h_total,
-    h_active:         cfg_h_active,
-    hsync_start:      cfg_hsync_start,
-    hsync_end:        cfg_hsync_end,
-    v_total:          cfg_v_total,
-    v_active:         cfg_v_active,
-    vsync_start:      cfg_vsync_start,
-    vsync_end:        cfg_vsync_end,
-    deadline:         cfg_deadline,
-    genlock_enable:   cfg_genlock_enable,
-    genlock_polarity: cfg_genlock_polarity,
-    genlock_offset:   cfg_genlock_offset,
-    genlock_step:     cfg_genlock_step
+  // in the field order of video_config_t
+  assign config_core = {
+    cfg_h_total, cfg_h_active, cfg_hsync_start, cfg_hsync_end, cfg_v_total, cfg_v_active,
+    cfg_vsync_start, cfg_vsync_end, cfg_deadline, cfg_genlock_enable, cfg_genlock_polarity,
+    cfg_genlock_offset, cfg_genlock_step
   };
 
   assign config_send = config_ready && (!config_primed || config_core != config_sent);
