@@ -59,13 +59,12 @@ module hyperram_model #(
 
     logic [15:0] cr0;
     logic [15:0] cr1;
-    // array in pages of 256 words, created on the first write to each page,
-    // so that a full device costs about its own size and an empty one nothing
+    // array in pages of 256 words, each filled with random data on its first
+    // write, held in a fixed array because Icarus has no associative arrays
     localparam int PAGE_WORDS = 256;
 
-    typedef logic [15:0] page_t [PAGE_WORDS];
-
-    page_t pages [int unsigned];
+    logic [15:0] memory [WORDS];
+    bit          page_written [WORDS / PAGE_WORDS];
 
     // counted per burst for testbenches
     int          command_count;
@@ -217,7 +216,8 @@ module hyperram_model #(
         if (register_address == CR0_ADDRESS) begin
             if (value[11:8] != 4'hF)
                 report(CHECK_REGISTER, $sformatf("CR0 reserved bits written as %h", value[11:8]));
-            if (!(value[7:4] inside {4'b0000, 4'b0001, 4'b0010, 4'b1110, 4'b1111}))
+            if (!(value[7:4] == 4'b0000 || value[7:4] == 4'b0001 || value[7:4] == 4'b0010 ||
+                  value[7:4] == 4'b1110 || value[7:4] == 4'b1111))
                 report(CHECK_REGISTER, $sformatf("CR0 latency code %b is reserved", value[7:4]));
             if (!value[15])
                 report(CHECK_REGISTER, "CR0 requests deep power-down, which is not modelled");
@@ -240,17 +240,20 @@ module hyperram_model #(
 
     // words never written read as random data
     function automatic logic [15:0] fetch(input int unsigned word_address);
-        if (!pages.exists(word_address / PAGE_WORDS))
+        if (!page_written[word_address / PAGE_WORDS])
             return 16'($urandom);
-        return pages[word_address / PAGE_WORDS][word_address % PAGE_WORDS];
+        return memory[word_address];
     endfunction
 
     function automatic void store(input int unsigned word_address, input logic [15:0] value);
-        automatic int unsigned page = word_address / PAGE_WORDS;
-        if (!pages.exists(page))
+        int unsigned page;
+        page = word_address / PAGE_WORDS;
+        if (!page_written[page]) begin
             for (int index = 0; index < PAGE_WORDS; index++)
-                pages[page][index] = 16'($urandom);
-        pages[page][word_address % PAGE_WORDS] = value;
+                memory[page * PAGE_WORDS + index] = 16'($urandom);
+            page_written[page] = 1'b1;
+        end
+        memory[word_address] = value;
     endfunction
 
     // ------------------------------------------------------------------
@@ -276,8 +279,17 @@ module hyperram_model #(
     // ------------------------------------------------------------------
     // chip select
 
-    always @(negedge cs_n) begin
-        automatic int unsigned tag;
+    // The edges are handled in automatic tasks, because the forked checks
+    // keep their own copies of the locals and Icarus has no automatic
+    // variables in static blocks.
+    always @(negedge cs_n)
+        chip_select_fall();
+
+    always @(posedge cs_n)
+        chip_select_rise();
+
+    task automatic chip_select_fall();
+        int unsigned tag;
 
         generation++;
         tag          = generation;
@@ -315,11 +327,11 @@ module hyperram_model #(
                 end
             join_none
         end
-    end
+    endtask
 
-    always @(posedge cs_n) begin
-        automatic bit short_command;
-        automatic bit short_register;
+    task automatic chip_select_rise();
+        bit short_command;
+        bit short_register;
 
         short_command  = active && edge_count < 6;
         short_register = active && edge_count >= 6 && is_register && !is_read && edge_count < 8;
@@ -343,7 +355,7 @@ module hyperram_model #(
                     end
                 end
             join_none
-    end
+    endtask
 
     // ------------------------------------------------------------------
     // clock edges
