@@ -22,6 +22,16 @@ module ODDRX1F #(
     reg rise_toggle;
     reg fall_toggle;
 
+    // GSR clears every register at configuration. Without it the toggles
+    // would start unknown and stay so, because RST is tied low in the design.
+    initial begin
+        rise_data   = 1'b0;
+        fall_data   = 1'b0;
+        fall_hold   = 1'b0;
+        rise_toggle = 1'b0;
+        fall_toggle = 1'b0;
+    end
+
     always @(posedge SCLK or posedge RST)
         if (RST) begin
             rise_data   <= 1'b0;
