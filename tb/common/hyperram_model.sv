@@ -177,36 +177,47 @@ module hyperram_model #(
         rwds_enable = 1'b0;
     endtask
 
+    // Delayed pin changes and checks are forked calls of automatic tasks, and
+    // the caller waits #0 after each fork so that the call has taken its
+    // arguments before the caller goes on. Icarus shares the caller's
+    // variables among its forks and frees them when the caller returns.
     task automatic drive_rwds(input logic level, input real delay_ns, input int unsigned tag);
         fork
-            begin
-                #(delay_ns);
-                if (tag == generation) begin
-                    rwds_enable = 1'b1;
-                    rwds_value  = level;
-                end
-            end
+            rwds_later(delay_ns, tag, 1'b1, level);
         join_none
+        #0;
+    endtask
+
+    task automatic rwds_later(input real delay_ns, input int unsigned tag, input logic enable,
+                              input logic level);
+        #(delay_ns);
+        if (tag == generation) begin
+            rwds_enable = enable;
+            if (enable)
+                rwds_value = level;
+        end
     endtask
 
     task automatic drive_data(input logic [7:0] value, input logic strobe, input int unsigned tag);
         drive_rwds(strobe, ckd_ns, tag);
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-            automatic int  index = bit_index;
-            automatic real shift = skew_ns * index / 7.0;
+        for (int index = 0; index < 8; index++) begin
             fork
-                begin
-                    #(ckdi_ns + shift);
-                    if (tag == generation) begin
-                        dq_enable       = 1'b1;
-                        dq_value[index] = 1'($urandom);
-                    end
-                    #(ckd_ns - ckdi_ns);
-                    if (tag == generation)
-                        dq_value[index] = value[index];
-                end
+                dq_later(index, value[index], tag);
             join_none
+            #0;
         end
+    endtask
+
+    // each bit is invalid from tCKDI and valid from tCKD, plus its own skew
+    task automatic dq_later(input int index, input logic level, input int unsigned tag);
+        #(ckdi_ns + skew_ns * index / 7.0);
+        if (tag == generation) begin
+            dq_enable       = 1'b1;
+            dq_value[index] = 1'($urandom);
+        end
+        #(ckd_ns - ckdi_ns);
+        if (tag == generation)
+            dq_value[index] = level;
     endtask
 
     // ------------------------------------------------------------------
@@ -279,9 +290,8 @@ module hyperram_model #(
     // ------------------------------------------------------------------
     // chip select
 
-    // The edges are handled in automatic tasks, because the forked checks
-    // keep their own copies of the locals and Icarus has no automatic
-    // variables in static blocks.
+    // The edges are handled in automatic tasks, because Icarus has no
+    // automatic variables in always blocks.
     always @(negedge cs_n)
         chip_select_fall();
 
@@ -320,13 +330,16 @@ module hyperram_model #(
             drive_rwds(double_latency, ckd_ns, tag);
 
             fork
-                begin
-                    #(T_CSM_NS);
-                    if (tag == generation && cs_n === 1'b0)
-                        report(CHECK_CS_LOW, "chip select low for longer than tCSM");
-                end
+                cs_low_later(tag);
             join_none
+            #0;
         end
+    endtask
+
+    task automatic cs_low_later(input int unsigned tag);
+        #(T_CSM_NS);
+        if (tag == generation && cs_n === 1'b0)
+            report(CHECK_CS_LOW, "chip select low for longer than tCSM");
     endtask
 
     task automatic chip_select_rise();
@@ -343,18 +356,22 @@ module hyperram_model #(
         release_pins();
 
         // a burst cut by the controller reset is legal, RESET# falls with it
-        if (short_command || short_register)
+        if (short_command || short_register) begin
             fork
-                begin
-                    #1.0;
-                    if (reset_n === 1'b1) begin
-                        if (short_command)
-                            report(CHECK_COMMAND, "chip select rose during the command");
-                        else
-                            report(CHECK_REGISTER, "register write without its data word");
-                    end
-                end
+                short_later(short_command);
             join_none
+            #0;
+        end
+    endtask
+
+    task automatic short_later(input bit short_command);
+        #1.0;
+        if (reset_n === 1'b1) begin
+            if (short_command)
+                report(CHECK_COMMAND, "chip select rose during the command");
+            else
+                report(CHECK_REGISTER, "register write without its data word");
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -420,15 +437,12 @@ module hyperram_model #(
 
         if (is_read)
             drive_rwds(1'b0, ckd_ns, generation);
-        else
+        else begin
             fork
-                begin
-                    automatic int unsigned tag = generation;
-                    #(ckd_ns);
-                    if (tag == generation)
-                        rwds_enable = 1'b0;
-                end
+                rwds_later(ckd_ns, generation, 1'b0, 1'b0);
             join_none
+            #0;
+        end
     endtask
 
     task automatic data_edge(input bit rising);
