@@ -42,16 +42,17 @@ coverage: $(COVERAGE_SIM) coverage-cases
 	  $(SIGNOFF_DIR)/coverage/merged.dat > $(SIGNOFF_DIR)/coverage/annotate.log
 	python3 flow/coverage_summary.py --minimum $(COVERAGE_MINIMUM) $(SIGNOFF_DIR)/coverage/merged.dat
 
-# four-state run in Icarus
+# four-state run in Icarus, RTL list replaceable to try rewritten copies
 FOURSTATE_DIR := $(SIGNOFF_DIR)/fourstate
-FOURSTATE_SOURCES := tb/fourstate/tb_fourstate.sv $(SIGNOFF_RTL) tb/common/hyperram_model.sv tb/common/qspi_host.sv
+FOURSTATE_RTL ?= $(SIGNOFF_RTL)
+FOURSTATE_SOURCES := tb/fourstate/tb_fourstate.sv $(FOURSTATE_RTL) tb/common/hyperram_model.sv tb/common/qspi_host.sv
 
 fourstate:
 	mkdir -p $(FOURSTATE_DIR)
 	iverilog -g2012 -s tb_fourstate -Isim/ecp5 -y sim/ecp5 -Itb/common -o $(FOURSTATE_DIR)/tb_fourstate.vvp \
 	  $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/compile.log 2>&1 || { \
-	  head -20 $(FOURSTATE_DIR)/compile.log; \
-	  echo "FAIL: Icarus Verilog cannot parse the design (constructs listed in runs/coverage.rst), so the four-state run did not happen"; \
+	  grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/compile.log | head -20; \
+	  echo "FAIL: Icarus Verilog cannot compile the design (runs/fourstate.rst), so the four-state run did not happen"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	vvp -n $(FOURSTATE_DIR)/tb_fourstate.vvp > $(FOURSTATE_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|passed, [0-9]+ failed$$' $(FOURSTATE_DIR)/sim.log; \
