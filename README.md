@@ -65,7 +65,7 @@ Figures name the commit whose RTL they were made from.
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
-| Resources | 46,391 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 9e15b2a |
+| Resources | 44,673 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 7fdfbfb |
 | Core 90 MHz, memory 150 MHz, pixel 108 MHz | not met: 45.5, 107.9 and 95.3 MHz routed in run 1; run 2 did not finish routing | `runs/fullsize-r1.rst` (commit 94fc2bf), `runs/fullsize-r2.rst` (commit 9e15b2a) |
 | Link word clocks 85.7 MHz, QSPI 25 MHz, hold | met in the first full-size run | `runs/fullsize-r1.rst` |
 
@@ -91,9 +91,12 @@ Figures name the commit whose RTL they were made from.
 * The 60-frame full-size, full-rate Verilator run is not built, so no stall
   or repeat has been shown at full rate. The model's own 60-frame control run
   shows none.
-* The four-state run fails: Icarus 13 cannot parse the RTL's named
-  assignment patterns, `inside` and packed-array localparams
-  (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
+* `make fourstate` still stops in Icarus 13 at `frame_manager`,
+  `hyperram_ctrl`, `tile_writer`, `writer_fifo` and `writer_pool`, whose
+  remaining constructs and proposed rewrites are listed in
+  `runs/fourstate.rst`. With rewritten copies of those five files the run
+  passes (no X or Z on any control output from reset release to 100 us,
+  all three memory controllers calibrated). The smoke test of the synthesized
   netlist has not been run.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
@@ -102,7 +105,7 @@ Figures name the commit whose RTL they were made from.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
   unit 3,630 and the host port 1,845 against 1,500 each. The whole design
-  (46,391) is within the 46,900 estimate.
+  (44,673) is within the 46,900 estimate.
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
   checks them. The link assumes ALIGNWD steps the IDDR71B word two bits
