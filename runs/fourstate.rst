@@ -96,8 +96,10 @@ Still rejected
 
 Five files still stop Icarus. They are changed in other work, so they were
 left alone here. The rewrites below were tried in copies outside the
-repository, with which the design compiles, passes lint and passes this run
-(``make fourstate FOURSTATE_RTL=...`` with the copies in the list).
+repository. With them the design compiles, passes lint and passes this run
+(``make fourstate FOURSTATE_RTL=...`` with the copies in the list), and
+``test-sched`` (55 passed) and ``test-writer`` (96 passed at both clock
+ratios) pass with the copies in place of the originals.
 
 ======================  =============================  ==========================================
 File                    Lines (this branch)            Construct and proposed rewrite
@@ -187,6 +189,17 @@ were not committed:
 * Ending the run at 60 us gave ``FAIL: the memory controllers are not all
   calibrated (000)``.
 
+Other tests
+===========
+
+On this branch ``make lint``, ``make synth`` (``check_synth`` passes),
+``test-lane``, ``test-sched``, ``test-resolve``, ``test-video``,
+``test-link`` and ``test-hyperram`` (18 of 18) pass, and so do all seven
+top-level cases, run with two jobs (``flow/run_cases.py --jobs 2``, 462 to
+574 s each). The lane's latency checks are now immediate assertions, and
+they still fire: with ``MUL_LATENCY`` set to 6 in a copy of ``lane.sv``,
+``test-lane`` stopped with ``fp32_mul latency differs from MUL_LATENCY``.
+
 Not checked
 ===========
 
@@ -196,7 +209,8 @@ Not checked
   path has no reset. Icarus warns about the ``unique case`` in ``fp32_add``
   on every clock (about 108,000 lines in ``sim.log``). These are not control
   outputs and were not changed.
-* The run has no host access, no tile and no displayed frame, so no tile is
-  written and no pixel data, ``vid_vs`` edge or interrupt is exercised. Data outputs (``vid_red`` and so on, DQ levels)
+* The run has no host access, no tile and no displayed frame. Each device
+  sees 132 bursts, all of them calibration, and no pixel data, ``vid_vs``
+  edge or interrupt is exercised. Data outputs (``vid_red`` and so on, DQ levels)
   are not watched.
 * The netlist after synthesis was not simulated.
