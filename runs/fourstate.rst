@@ -39,10 +39,10 @@ STATUS register inputs                 ``link_up``, ``link_lost``, ``genlock_loc
 
 That makes 43 watched signals. Two more checks fail the run: a protocol
 violation reported by any HyperRAM model, and a controller that is not
-calibrated at 100 us. The testbench also fails if both PLLs are not locked
-and the three domain resets released within 20 us. It prints ``FAIL`` lines
-and ``N passed, M failed``, and ``make fourstate`` exits with 1 unless every
-check passed.
+calibrated at 100 us. The testbench also fails unless both PLLs lock and
+the three domain resets are released within 20 us. It prints ``FAIL`` lines
+and ``N passed, M failed``, and ``make fourstate`` fails unless every check
+passed.
 
 Getting Icarus to compile the design
 ====================================
@@ -73,9 +73,10 @@ In this branch the rewrites are in ``video_pkg``, ``video_unit``,
 ``resolve_channel`` and ``daloa_top``.
 
 The scheduler's tile table is now one array per field. This removed about
-480 LUTs from each scheduler, because Yosys had built the member writes of
-the packed table as read-modify-write of the whole 200-bit entry. Flip-flop,
-carry, RAM and multiplier counts did not change. A bounded equivalence check
+480 LUTs from each scheduler. The old table was an unpacked array of
+200-bit structs written member by member, and the likely saving is the logic
+that merged those partial writes into whole entries, which we did not
+confirm. Flip-flop, carry, RAM and multiplier counts did not change. A bounded equivalence check
 of the old and new scheduler in Yosys (``miter -equiv``, ``sat -seq 12``
 from all-zero state, inputs free) found no difference.
 
@@ -144,15 +145,15 @@ CK# of the frame store. The cause was the ``ODDRX1F`` model in
 ``sim/ecp5``. Its RST is tied low wherever the design uses it, so its two
 half-select toggles started unknown and stayed so. The device clears them at
 configuration through GSR, and the model now starts them at zero. No RTL
-register was the cause. Every output of the design is X-free from the
-release of ``reset_n``, including the PLL lock time, because the domain
-resets are asserted asynchronously.
+register was the cause. Every watched output is X-free from the release of
+``reset_n``, including the PLL lock time, because the domain resets act
+asynchronously.
 
-Two faults in the testbench side showed up after that.
+Two faults on the testbench side showed up after that.
 
-* The HyperRAM model drove only DQ7 on reads in Icarus. Icarus shares the
-  variables of an automatic task among the threads it forks and frees them
-  when the task returns, so every bit took bit 7's value. Calibration found
+* The HyperRAM model drove only DQ7 on reads in Icarus. There, the threads
+  forked by an automatic task see the variables of the task's latest call
+  rather than their own, so every bit took bit 7's value. Calibration found
   no passing tap and failed at 59.5 us, and the chip-select checks fired on
   the wrong burst. Each delayed action of the model is now a forked call of
   an automatic task, followed by ``#0`` so the call has copied its

@@ -179,8 +179,8 @@ module hyperram_model #(
 
     // Delayed pin changes and checks are forked calls of automatic tasks, and
     // the caller waits #0 after each fork so that the call has taken its
-    // arguments before the caller goes on. Icarus shares the caller's
-    // variables among its forks and frees them when the caller returns.
+    // arguments before the caller goes on. In Icarus the threads forked by an
+    // automatic task see the variables of its latest call, not their own.
     task automatic drive_rwds(input logic level, input real delay_ns, input int unsigned tag);
         fork
             rwds_later(delay_ns, tag, 1'b1, level);
