@@ -134,7 +134,9 @@ File                    Lines (this branch)            Construct and proposed re
 
 With the copies, synthesis gives 32,797 LUT4 (44,373 sites), 300 fewer than
 the After column. The frame manager goes from 1,799 to 1,438 LUTs, for the
-same reason as the scheduler, and every other count is unchanged.
+same reason as the scheduler, and every other count is unchanged. The same
+bounded check of the old and rewritten frame manager found no difference
+over 8 clocks. Over 10 clocks it did not finish in 25 minutes.
 
 Causes of unknown values
 ========================
