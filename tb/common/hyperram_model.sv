@@ -59,13 +59,12 @@ module hyperram_model #(
 
     logic [15:0] cr0;
     logic [15:0] cr1;
-    // array in pages of 256 words, created on the first write to each page,
-    // so that a full device costs about its own size and an empty one nothing
+    // array in pages of 256 words, each filled with random data on its first
+    // write, held in a fixed array because Icarus has no associative arrays
     localparam int PAGE_WORDS = 256;
 
-    typedef logic [15:0] page_t [PAGE_WORDS];
-
-    page_t pages [int unsigned];
+    logic [15:0] memory [WORDS];
+    bit          page_written [WORDS / PAGE_WORDS];
 
     // counted per burst for testbenches
     int          command_count;
@@ -178,36 +177,47 @@ module hyperram_model #(
         rwds_enable = 1'b0;
     endtask
 
+    // Delayed pin changes and checks are forked calls of automatic tasks, and
+    // the caller waits #0 after each fork so that the call has taken its
+    // arguments before the caller goes on. In Icarus the threads forked by an
+    // automatic task see the variables of its latest call, not their own.
     task automatic drive_rwds(input logic level, input real delay_ns, input int unsigned tag);
         fork
-            begin
-                #(delay_ns);
-                if (tag == generation) begin
-                    rwds_enable = 1'b1;
-                    rwds_value  = level;
-                end
-            end
+            rwds_later(delay_ns, tag, 1'b1, level);
         join_none
+        #0;
+    endtask
+
+    task automatic rwds_later(input real delay_ns, input int unsigned tag, input logic enable,
+                              input logic level);
+        #(delay_ns);
+        if (tag == generation) begin
+            rwds_enable = enable;
+            if (enable)
+                rwds_value = level;
+        end
     endtask
 
     task automatic drive_data(input logic [7:0] value, input logic strobe, input int unsigned tag);
         drive_rwds(strobe, ckd_ns, tag);
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-            automatic int  index = bit_index;
-            automatic real shift = skew_ns * index / 7.0;
+        for (int index = 0; index < 8; index++) begin
             fork
-                begin
-                    #(ckdi_ns + shift);
-                    if (tag == generation) begin
-                        dq_enable       = 1'b1;
-                        dq_value[index] = 1'($urandom);
-                    end
-                    #(ckd_ns - ckdi_ns);
-                    if (tag == generation)
-                        dq_value[index] = value[index];
-                end
+                dq_later(index, value[index], tag);
             join_none
+            #0;
         end
+    endtask
+
+    // each bit is invalid from tCKDI and valid from tCKD, plus its own skew
+    task automatic dq_later(input int index, input logic level, input int unsigned tag);
+        #(ckdi_ns + skew_ns * index / 7.0);
+        if (tag == generation) begin
+            dq_enable       = 1'b1;
+            dq_value[index] = 1'($urandom);
+        end
+        #(ckd_ns - ckdi_ns);
+        if (tag == generation)
+            dq_value[index] = level;
     endtask
 
     // ------------------------------------------------------------------
@@ -217,7 +227,8 @@ module hyperram_model #(
         if (register_address == CR0_ADDRESS) begin
             if (value[11:8] != 4'hF)
                 report(CHECK_REGISTER, $sformatf("CR0 reserved bits written as %h", value[11:8]));
-            if (!(value[7:4] inside {4'b0000, 4'b0001, 4'b0010, 4'b1110, 4'b1111}))
+            if (!(value[7:4] == 4'b0000 || value[7:4] == 4'b0001 || value[7:4] == 4'b0010 ||
+                  value[7:4] == 4'b1110 || value[7:4] == 4'b1111))
                 report(CHECK_REGISTER, $sformatf("CR0 latency code %b is reserved", value[7:4]));
             if (!value[15])
                 report(CHECK_REGISTER, "CR0 requests deep power-down, which is not modelled");
@@ -240,17 +251,20 @@ module hyperram_model #(
 
     // words never written read as random data
     function automatic logic [15:0] fetch(input int unsigned word_address);
-        if (!pages.exists(word_address / PAGE_WORDS))
+        if (!page_written[word_address / PAGE_WORDS])
             return 16'($urandom);
-        return pages[word_address / PAGE_WORDS][word_address % PAGE_WORDS];
+        return memory[word_address];
     endfunction
 
     function automatic void store(input int unsigned word_address, input logic [15:0] value);
-        automatic int unsigned page = word_address / PAGE_WORDS;
-        if (!pages.exists(page))
+        int unsigned page;
+        page = word_address / PAGE_WORDS;
+        if (!page_written[page]) begin
             for (int index = 0; index < PAGE_WORDS; index++)
-                pages[page][index] = 16'($urandom);
-        pages[page][word_address % PAGE_WORDS] = value;
+                memory[page * PAGE_WORDS + index] = 16'($urandom);
+            page_written[page] = 1'b1;
+        end
+        memory[word_address] = value;
     endfunction
 
     // ------------------------------------------------------------------
@@ -276,8 +290,16 @@ module hyperram_model #(
     // ------------------------------------------------------------------
     // chip select
 
-    always @(negedge cs_n) begin
-        automatic int unsigned tag;
+    // The edges are handled in automatic tasks, because Icarus has no
+    // automatic variables in always blocks.
+    always @(negedge cs_n)
+        chip_select_fall();
+
+    always @(posedge cs_n)
+        chip_select_rise();
+
+    task automatic chip_select_fall();
+        int unsigned tag;
 
         generation++;
         tag          = generation;
@@ -308,18 +330,21 @@ module hyperram_model #(
             drive_rwds(double_latency, ckd_ns, tag);
 
             fork
-                begin
-                    #(T_CSM_NS);
-                    if (tag == generation && cs_n === 1'b0)
-                        report(CHECK_CS_LOW, "chip select low for longer than tCSM");
-                end
+                cs_low_later(tag);
             join_none
+            #0;
         end
-    end
+    endtask
 
-    always @(posedge cs_n) begin
-        automatic bit short_command;
-        automatic bit short_register;
+    task automatic cs_low_later(input int unsigned tag);
+        #(T_CSM_NS);
+        if (tag == generation && cs_n === 1'b0)
+            report(CHECK_CS_LOW, "chip select low for longer than tCSM");
+    endtask
+
+    task automatic chip_select_rise();
+        bit short_command;
+        bit short_register;
 
         short_command  = active && edge_count < 6;
         short_register = active && edge_count >= 6 && is_register && !is_read && edge_count < 8;
@@ -331,19 +356,23 @@ module hyperram_model #(
         release_pins();
 
         // a burst cut by the controller reset is legal, RESET# falls with it
-        if (short_command || short_register)
+        if (short_command || short_register) begin
             fork
-                begin
-                    #1.0;
-                    if (reset_n === 1'b1) begin
-                        if (short_command)
-                            report(CHECK_COMMAND, "chip select rose during the command");
-                        else
-                            report(CHECK_REGISTER, "register write without its data word");
-                    end
-                end
+                short_later(short_command);
             join_none
-    end
+            #0;
+        end
+    endtask
+
+    task automatic short_later(input bit short_command);
+        #1.0;
+        if (reset_n === 1'b1) begin
+            if (short_command)
+                report(CHECK_COMMAND, "chip select rose during the command");
+            else
+                report(CHECK_REGISTER, "register write without its data word");
+        end
+    endtask
 
     // ------------------------------------------------------------------
     // clock edges
@@ -408,15 +437,12 @@ module hyperram_model #(
 
         if (is_read)
             drive_rwds(1'b0, ckd_ns, generation);
-        else
+        else begin
             fork
-                begin
-                    automatic int unsigned tag = generation;
-                    #(ckd_ns);
-                    if (tag == generation)
-                        rwds_enable = 1'b0;
-                end
+                rwds_later(ckd_ns, generation, 1'b0, 1'b0);
             join_none
+            #0;
+        end
     endtask
 
     task automatic data_edge(input bit rising);
