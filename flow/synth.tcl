@@ -2,9 +2,11 @@
 
 # The HyperRAM PHY instantiates BB, which cells_bb.v lacks. Only the IO buffer
 # blackboxes are loaded ahead, because read_slang cannot pass parameters to a
-# module that another Yosys command loaded.
+# module that another Yosys command loaded. The DP16KD, also missing there,
+# comes from its simulation model, which carries the blackbox attribute.
 yosys read_verilog -lib +/ecp5/cells_io.vh
-yosys read_slang --best-effort-hierarchy -v $::env(ECP5_CELLS) {*}$::env(RTL_FILES) --top daloa_top
+yosys read_slang --best-effort-hierarchy -v $::env(ECP5_CELLS) -v sim/ecp5/DP16KD.v \
+  {*}$::env(RTL_FILES) --top daloa_top
 yosys hierarchy -check -top daloa_top
 
 # Units are mapped one by one and flattened afterwards, so every cell name

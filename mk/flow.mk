@@ -14,7 +14,7 @@ lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
 	  flow/lint.vlt $(RTL_FILES)
 
-$(SYNTH_DIR)/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+$(SYNTH_DIR)/$(TOP).json: $(RTL_FILES) sim/ecp5/DP16KD.v flow/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" ECP5_CELLS="$(ECP5_CELLS)" OUT=$(SYNTH_DIR) \
 	  yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl

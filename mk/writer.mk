@@ -1,20 +1,22 @@
 # Tile writer: pool, allocator, write FIFOs and the frame-store word stream
 WRITER_RTL_DIR ?= rtl
 WRITER_OUT     ?= $(BUILD)/writer
-WRITER_RTL := $(WRITER_RTL_DIR)/daloa_pkg.sv $(WRITER_RTL_DIR)/writer_fifo.sv \
-              $(WRITER_RTL_DIR)/writer_pool.sv $(WRITER_RTL_DIR)/tile_writer.sv
+WRITER_RTL := $(WRITER_RTL_DIR)/daloa_pkg.sv $(WRITER_RTL_DIR)/block_ram.sv \
+              $(WRITER_RTL_DIR)/writer_fifo.sv $(WRITER_RTL_DIR)/writer_pool.sv \
+              $(WRITER_RTL_DIR)/tile_writer.sv
 
 .PHONY: test-writer lint-writer sim-writer test-writer-faults ooc-writer
 
 lint-writer:
-	verilator --lint-only -Wall --top-module tile_writer tb/writer/waivers.vlt $(WRITER_RTL)
+	verilator --lint-only -Wall --top-module tile_writer -y sim/ecp5 tb/writer/waivers.vlt $(WRITER_RTL)
 
 test-writer: lint-writer sim-writer
 
 sim-writer:
 	mkdir -p $(WRITER_OUT)
 	verilator --binary --timing -j 0 --assert --timescale 1ns/1ps --Mdir $(WRITER_OUT)/obj \
-	  -Wno-ZERODLY --unroll-count 4 --top-module writer_tb -o writer_tb $(WRITER_RTL) tb/writer/writer_tb.sv
+	  -Wno-ZERODLY --unroll-count 4 --top-module writer_tb -o writer_tb -y sim/ecp5 \
+	  $(WRITER_RTL) tb/writer/writer_tb.sv
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+1 $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test.log
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+2 +ratio=slow $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test-slow.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test.log
@@ -29,7 +31,7 @@ WRITER_OOC := $(BUILD)/writer/ooc
 
 ooc-writer:
 	mkdir -p $(WRITER_OOC)
-	yosys -q -l $(WRITER_OOC)/yosys.log -p "read_slang $(WRITER_RTL) --top tile_writer; \
+	yosys -q -l $(WRITER_OOC)/yosys.log -p "read_slang -v sim/ecp5/DP16KD.v $(WRITER_RTL) --top tile_writer; \
 	  synth_ecp5 -nowidelut -top tile_writer -json $(WRITER_OOC)/tile_writer.json; \
 	  tee -o $(WRITER_OOC)/stat.txt stat"
 	printf 'ctx.addClock("clk_core", 120)\nctx.addClock("clk_mem", 200)\n' > $(WRITER_OOC)/clocks.py

@@ -192,10 +192,7 @@ module hyperram_ctrl #(
     logic [9:0]  capture_length;
 
     // write data, read four slots ahead from the buffer or the pattern
-    // The block RAM has no output register here and takes over 4 ns from
-    // its clock, so its data get a register of their own.
     logic [5:0]  read_index;
-    logic [31:0] buffer_read;
     logic [31:0] buffer_data;
     logic [31:0] pattern_read;
     logic [31:0] pattern_data;
@@ -207,7 +204,6 @@ module hyperram_ctrl #(
     always_ff @(posedge clk_mem) begin
         pattern_read <= pattern_word(read_index[3:0]);
         pattern_data <= pattern_read;
-        buffer_data  <= buffer_read;
         if (burst_kind == BURST_REGISTER)
             write_word <= {2{CR0_VALUE}};
         else
@@ -384,9 +380,6 @@ module hyperram_ctrl #(
     // ------------------------------------------------------------------
     // write buffer: two halves, each one tile row
 
-    // The loader and the engine never use the same half at once, so a read
-    // never meets a write to its own address and needs no bypass logic.
-    (* no_rw_check *) logic [31:0] write_buffer [0:127];
     logic        load_half;
     logic [5:0]  load_index;
     logic        load_active;
@@ -411,12 +404,28 @@ module hyperram_ctrl #(
     always_ff @(posedge clk_mem) begin
         buffer_write_address <= {load_half, load_index};
         buffer_write_data    <= wr_word[31:0];
-        if (buffer_write)
-            write_buffer[buffer_write_address] <= buffer_write_data;
     end
 
-    always_ff @(posedge clk_mem)
-        buffer_read <= write_buffer[{send_half, read_index}];
+    // The loader and the engine never use the same half at once, so a read
+    // never meets a write to its own address. The read takes two clocks,
+    // through the read latch and the output register.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] buffer_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    block_ram write_buffer (
+        .clk_write     (clk_mem),
+        .write_enable  (buffer_write),
+        .write_address ({2'b00, buffer_write_address}),
+        .write_data    ({4'h0, buffer_write_data}),
+        .clk_read      (clk_mem),
+        .read_enable   (1'b1),
+        .read_address  ({2'b00, send_half, read_index}),
+        .output_enable (1'b1),
+        .read_data     (buffer_read)
+    );
+
+    assign buffer_data = buffer_read[31:0];
 
     // a header always starts a new row, data words without one are dropped
     always_ff @(posedge clk_mem or posedge rst)

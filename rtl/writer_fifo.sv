@@ -1,7 +1,8 @@
 // Write-burst FIFO from the core clock to one HyperRAM controller.
 //
 // We keep Gray pointers that step by one and a two-register output stage on
-// the memory side, so wr_valid and wr_word come straight from flops. The
+// the memory side, the block RAM read latch and its output register, so
+// wr_valid and wr_word come straight from registers. The
 // count of words popped by the controller also crosses back, and the writer
 // uses it to tell when a tile has left the FIFO. Each side clears itself
 // synchronously when told that the other side is in reset.
@@ -35,8 +36,9 @@ module writer_fifo #(
     return binary;
   endfunction
 
-  (* no_rw_check *)
-  logic [WIDTH-1:0] memory [2**ADDR_BITS];
+  if (WIDTH > 36 || ADDR_BITS > 9) begin : g_size_check
+    $error("writer_fifo: one block RAM holds at most 512 words of 36 bits");
+  end
 
   // write side
   logic [PTR_BITS-1:0] write_binary;
@@ -50,10 +52,6 @@ module writer_fifo #(
   assign pointers_full = write_binary - popped_binary >= PTR_BITS'(2**ADDR_BITS);
   assign full          = clear_write || pointers_full;
   assign popped_count  = popped_binary;
-
-  always_ff @(posedge clk_write)
-    if (push && !pointers_full)
-      memory[write_binary[ADDR_BITS-1:0]] <= push_data;
 
   // The write pointer has no asynchronous reset. Its clear is delayed until
   // the read side has stopped looking at it, so the read side never sees
@@ -93,7 +91,9 @@ module writer_fifo #(
   logic [PTR_BITS-1:0] fetch_gray;
   logic [PTR_BITS-1:0] fetch_gray_next;
   logic [PTR_BITS-1:0] popped_binary_read;
-  logic [WIDTH-1:0]    memory_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]         read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                memory_valid;
   logic                ram_empty;
   logic                fetch;
@@ -104,9 +104,21 @@ module writer_fifo #(
   assign move      = memory_valid && (!pop_valid || pop);
   assign fetch     = !ram_empty && (!memory_valid || move);
 
-  always_ff @(posedge clk_read)
-    if (fetch)
-      memory_data <= memory[fetch_binary[ADDR_BITS-1:0]];
+  // The read latch is loaded on a fetch and the output register on a move,
+  // so pop_data is the block RAM output register itself.
+  block_ram memory (
+    .clk_write,
+    .write_enable  (push && !pointers_full),
+    .write_address (9'(write_binary[ADDR_BITS-1:0])),
+    .write_data    (36'(push_data)),
+    .clk_read,
+    .read_enable   (fetch),
+    .read_address  (9'(fetch_binary[ADDR_BITS-1:0])),
+    .output_enable (move),
+    .read_data
+  );
+
+  assign pop_data = read_data[WIDTH-1:0];
 
   // same synchronizer as on the write side
   always_ff @(posedge clk_read or posedge rst_read)
@@ -164,9 +176,5 @@ module writer_fifo #(
       end
     end
   end
-
-  always_ff @(posedge clk_read)
-    if (move)
-      pop_data <= memory_data;
 
 endmodule

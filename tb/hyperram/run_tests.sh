@@ -7,7 +7,7 @@ out=${1:?output directory}
 seed=${2:-1}
 mkdir -p "$out"
 
-rtl="rtl/hyperram_capture.sv rtl/hyperram_phy.sv rtl/hyperram_ctrl.sv"
+rtl="rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hyperram_phy.sv rtl/hyperram_ctrl.sv"
 verilate="verilator --binary --timing -j 0 --timescale 1ns/1ps -Wno-ZERODLY -y sim/ecp5"
 passed=0
 failed=0
@@ -35,7 +35,7 @@ verilator --lint-only -Wall --timescale 1ns/1ps -Isim/ecp5 -y sim/ecp5 --top-mod
     tb/hyperram/lint.vlt $rtl > "$out/lint.log" 2>&1
 result $? "lint" "$out/lint.log"
 
-yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl --top hyperram_ctrl;
+yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v sim/ecp5/DP16KD.v $rtl --top hyperram_ctrl;
           hierarchy -check -top hyperram_ctrl;
           synth_ecp5 -top hyperram_ctrl -nowidelut;
           tee -o $out/synth_stat.txt stat" > "$out/synth.log" 2>&1
@@ -49,7 +49,7 @@ result $status "synthesis maps the I/O cells" "$out/synth.log"
 # the PHY placed at the port 0 pins of the board, timed at 150 MHz
 grep -E '"(osc_25m|reset_n|qspi_sck|host_irq_n|hr0_[a-z_]*(\[[0-9]+\])?)"' constraints/daloa.lpf \
     | grep -v FREQUENCY > "$out/port0.lpf"
-yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl tb/hyperram/place_top.sv \
+yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v sim/ecp5/DP16KD.v $rtl tb/hyperram/place_top.sv \
               --top hyperram_place_top;
           synth_ecp5 -top hyperram_place_top -nowidelut -json $out/place_top.json" > "$out/place_synth.log" 2>&1 &&
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/place_top.json" --lpf "$out/port0.lpf" \
