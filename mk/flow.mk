@@ -8,11 +8,19 @@ FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: lint synth pack floorplan fullsize release
+.PHONY: lint lint-icarus synth pack floorplan fullsize release
 
-lint:
+lint: lint-icarus
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
 	  flow/lint.vlt $(RTL_FILES)
+
+# the memory controllers and the tile writer also elaborate in Icarus
+ICARUS_RTL := rtl/daloa_pkg.sv rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hyperram_phy.sv \
+              rtl/hyperram_ctrl.sv rtl/writer_fifo.sv rtl/writer_pool.sv rtl/tile_writer.sv
+
+lint-icarus:
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)
 
 $(SYNTH_DIR)/$(TOP).json: $(RTL_FILES) sim/ecp5/DP16KD.v flow/synth.tcl
 	mkdir -p $(SYNTH_DIR)

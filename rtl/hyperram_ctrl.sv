@@ -352,7 +352,8 @@ module hyperram_ctrl #(
                     burst_active <= 1'b0;
 
                 phy_cs_n      <= next_done || next_phase == P_GAP;
-                phy_ck_enable <= !next_done && next_phase inside {P_COMMAND, P_LATENCY, P_DATA};
+                phy_ck_enable <= !next_done && (next_phase == P_COMMAND || next_phase == P_LATENCY
+                                                || next_phase == P_DATA);
                 phy_dq_oe     <= !next_done
                               && (next_phase == P_COMMAND
                                   || (burst_kind != BURST_READ && next_phase == P_DATA)
@@ -816,7 +817,10 @@ module hyperram_ctrl #(
                         reference_position[0] <= position[0];
                         reference_position[1] <= position[1];
                         input_index           <= '0;
-                        state                 <= |timed_out ? S_FAIL : S_SWEEP_CLEAR;
+                        if (|timed_out)
+                            state <= S_FAIL;
+                        else
+                            state <= S_SWEEP_CLEAR;
                     end
 
                 // sweep every tap from 0 to 127
@@ -845,8 +849,12 @@ module hyperram_ctrl #(
 
                 S_SWEEP_UPDATE: begin
                     input_index <= input_index + 5'd1;
-                    if (input_index == 5'(INPUTS - 1))
-                        state <= tap == 7'd127 ? S_APPLY_LOAD : S_SWEEP_MOVE;
+                    if (input_index == 5'(INPUTS - 1)) begin
+                        if (tap == 7'd127)
+                            state <= S_APPLY_LOAD;
+                        else
+                            state <= S_SWEEP_MOVE;
+                    end
                 end
 
                 S_SWEEP_MOVE: begin
@@ -881,7 +889,10 @@ module hyperram_ctrl #(
                     else if (tap == apply_center) begin
                         tap         <= '0;
                         input_index <= input_index + 5'd1;
-                        state       <= input_index == 5'(INPUTS - 1) ? S_VERIFY_READ : S_APPLY_READ;
+                        if (input_index == 5'(INPUTS - 1))
+                            state <= S_VERIFY_READ;
+                        else
+                            state <= S_APPLY_READ;
                     end else begin
                         move_phase <= !move_phase;
                         if (!move_phase)

@@ -98,8 +98,10 @@ module tile_writer
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       buffer_free  <= '1;
-      alloc_grant  <= '{default: 1'b0};
-      alloc_buffer <= '{default: '0};
+      for (int p = 0; p < 4; p++) begin
+        alloc_grant[p]  <= 1'b0;
+        alloc_buffer[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
         alloc_grant[p] <= grant_next[p];
@@ -142,6 +144,7 @@ module tile_writer
   } done_entry_t;
 
   done_entry_t done_queue [8];
+  done_entry_t done_next;
   logic [2:0]  done_head;
   logic [2:0]  done_tail;
   logic [3:0]  done_count;
@@ -150,7 +153,9 @@ module tile_writer
   always_ff @(posedge clk_core)
     for (int p = 0; p < 4; p++)
       if (accept[p])
-        done_queue[done_tail] <= '{tile: done_tile[p], buffer: done_buffer[p]};
+        done_queue[done_tail] <= {done_tile[p], done_buffer[p]};
+
+  assign done_next = done_queue[done_head];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -189,8 +194,8 @@ module tile_writer
       tile_setup  <= '0;
     end else if (done_pop) begin
       tile_valid  <= 1'b1;
-      tile        <= done_queue[done_head].tile;
-      tile_buffer <= done_queue[done_head].buffer;
+      tile        <= done_next.tile;
+      tile_buffer <= done_next.buffer;
       tile_setup  <= 2'd2;
     end else begin
       if (tile_finish)
@@ -202,22 +207,20 @@ module tile_writer
 
   // col div 3 and col mod 3 from a table, because a divider by three would
   // be built as a chain of subtractors
-  typedef logic [6:0] thirds_t [64];
-
-  function automatic thirds_t thirds_table();
+  function automatic logic [447:0] thirds_table();
     for (int value = 0; value < 64; value++)
-      thirds_table[value] = {5'(value / 3), 2'(value % 3)};
+      thirds_table[7 * value +: 7] = {5'(value / 3), 2'(value % 3)};
   endfunction
 
-  localparam thirds_t THIRDS = thirds_table();
+  localparam logic [447:0] THIRDS = thirds_table();
 
   // frame-store address of row 0 and the controller that takes it
   logic [6:0] column_split;
   logic [1:0] row_residue;
   logic [2:0] first_sum;
 
-  assign column_split = THIRDS[tile.col];
-  assign row_residue  = 2'(THIRDS[tile.row]);
+  assign column_split = THIRDS[7 * tile.col +: 7];
+  assign row_residue  = THIRDS[7 * tile.row +: 2];
   // 32 r mod 3 is 2 (r mod 3)
   assign first_sum    = {1'b0, column_split[1:0]} + {1'b0, row_residue[0], 1'b0} + {2'b0, row_residue[1]};
 
@@ -250,7 +253,7 @@ module tile_writer
   logic        group_last;
   logic [2:0]  group_present;
   logic [5:0]  group_row [3];
-  logic [21:0] group_address [3];
+  logic [2:0][21:0] group_address;
   logic [2:0]  group_buffer;
   logic [1:0]  issue_controller;
   logic [3:0]  issue_pair;
@@ -275,14 +278,15 @@ module tile_writer
       group_active     <= 1'b0;
       group_last       <= 1'b0;
       group_present    <= '0;
-      group_row        <= '{default: '0};
-      group_address    <= '{default: '0};
+      group_address    <= '0;
       group_buffer     <= '0;
       issue_controller <= '0;
       issue_pair       <= '0;
       group_tail       <= 1'b0;
       next_group       <= '0;
       draining         <= 1'b0;
+      for (int c = 0; c < 3; c++)
+        group_row[c]   <= '0;
     end else if (clear_write) begin
       group_active <= 1'b0;
       next_group   <= '0;
@@ -335,7 +339,7 @@ module tile_writer
     logic       first;
   } read_tag_t;
 
-  read_tag_t   read_tag [3];
+  read_tag_t [2:0] read_tag;
   logic        read_enable;
   logic [2:0]  read_buffer;
   logic [8:0]  read_addr;
@@ -347,13 +351,13 @@ module tile_writer
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       read_enable <= 1'b0;
-      read_tag    <= '{default: '0};
+      read_tag    <= '0;
     end else if (clear_write) begin
       read_enable <= 1'b0;
-      read_tag    <= '{default: '0};
+      read_tag    <= '0;
     end else begin
       read_enable <= issue;
-      read_tag[0] <= '{valid: issue, controller: issue_controller, first: issue_pair == 4'd0};
+      read_tag[0] <= {issue, issue_controller, issue_pair == 4'd0};
       read_tag[1] <= read_tag[0];
       read_tag[2] <= read_tag[1];
     end
@@ -379,10 +383,10 @@ module tile_writer
 
   // words into the FIFOs
   logic [95:0] staged [3];
-  logic [1:0]  words_left [3];
-  logic [1:0]  word_index [3];
-  logic        push [3];
-  logic [32:0] push_word [3];
+  logic [2:0][1:0]  words_left;
+  logic [2:0][1:0]  word_index;
+  logic [2:0]       push;
+  logic [2:0][32:0] push_word;
   logic        fifo_full [3];
   logic [2:0]  load;
 
@@ -392,13 +396,13 @@ module tile_writer
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      words_left <= '{default: '0};
-      word_index <= '{default: '0};
-      push       <= '{default: 1'b0};
-      push_word  <= '{default: '0};
+      words_left <= '0;
+      word_index <= '0;
+      push       <= '0;
+      push_word  <= '0;
     end else if (clear_write) begin
-      words_left <= '{default: '0};
-      push       <= '{default: 1'b0};
+      words_left <= '0;
+      push       <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         push[c] <= 1'b0;
@@ -443,11 +447,15 @@ module tile_writer
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      reserved <= '{default: '0};
-      popped   <= '{default: '0};
+      for (int c = 0; c < 3; c++) begin
+        reserved[c] <= '0;
+        popped[c]   <= '0;
+      end
     end else if (clear_write) begin
-      reserved <= '{default: '0};
-      popped   <= '{default: '0};
+      for (int c = 0; c < 3; c++) begin
+        reserved[c] <= '0;
+        popped[c]   <= '0;
+      end
     end else begin
       for (int c = 0; c < 3; c++) begin
         if (group_start && next_present[c])
@@ -475,20 +483,25 @@ module tile_writer
   } sent_entry_t;
 
   sent_entry_t sent [4];
+  sent_entry_t sent_next;
   logic [1:0]  sent_head;
   logic [1:0]  sent_tail;
   logic [2:0]  sent_count;
   logic        sent_done;
 
-  always_comb begin
-    sent_done = sent_count != 3'd0;
-    for (int c = 0; c < 3; c++)
-      sent_done = sent_done && popped[c] - sent[sent_head].last_word[c] < COUNT_BITS'(2**(COUNT_BITS-1));
+  assign sent_next = sent[sent_head];
+
+  logic [2:0] sent_popped;
+
+  for (genvar c = 0; c < 3; c++) begin : g_sent_popped
+    assign sent_popped[c] = popped[c] - sent_next.last_word[c] < COUNT_BITS'(2**(COUNT_BITS-1));
   end
+
+  assign sent_done = sent_count != 3'd0 && &sent_popped;
 
   always_ff @(posedge clk_core)
     if (tile_finish)
-      sent[sent_tail] <= '{tile: tile, last_word: {reserved[2], reserved[1], reserved[0]}};
+      sent[sent_tail] <= {tile, reserved[2], reserved[1], reserved[0]};
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -505,7 +518,7 @@ module tile_writer
     end else begin
       written_valid <= sent_done;
       if (sent_done)
-        written_tile <= sent[sent_head].tile;
+        written_tile <= sent_next.tile;
       if (tile_finish)
         sent_tail <= sent_tail + 1'b1;
       if (sent_done)

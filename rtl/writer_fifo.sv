@@ -73,7 +73,8 @@ module writer_fifo #(
   // gives the same counts as clearing both.
   always_ff @(posedge clk_write or posedge rst_write)
     if (rst_write) begin
-      popped_sync      <= '{default: '0};
+      for (int i = 0; i < 3; i++)
+        popped_sync[i] <= '0;
       popped_binary    <= '0;
       clear_write_last <= 1'b0;
     end else begin
@@ -123,7 +124,8 @@ module writer_fifo #(
   // same synchronizer as on the write side
   always_ff @(posedge clk_read or posedge rst_read)
     if (rst_read) begin
-      write_sync      <= '{default: '0};
+      write_sync[0]   <= '0;
+      write_sync[1]   <= '0;
       clear_read_last <= 1'b0;
     end else begin
       write_sync[0]   <= write_gray;

@@ -28,7 +28,7 @@ module writer_pool (
   } pool_write_t;
 
   // port registers
-  logic        port_valid [4];
+  logic [3:0]  port_valid;
   pool_write_t port [4];
   logic        phase;
   logic [3:0]  taken;
@@ -40,7 +40,7 @@ module writer_pool (
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       phase      <= 1'b0;
-      port_valid <= '{default: 1'b0};
+      port_valid <= '0;
     end else begin
       phase <= !phase;
       for (int p = 0; p < 4; p++)
@@ -54,7 +54,7 @@ module writer_pool (
   always_ff @(posedge clk_core)
     for (int p = 0; p < 4; p++)
       if (pool_we[p])
-        port[p] <= '{buffer: pool_buffer[p], addr: pool_addr[p], data: pool_data[p]};
+        port[p] <= {pool_buffer[p], pool_addr[p], pool_data[p]};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core)
@@ -64,12 +64,12 @@ module writer_pool (
 `endif
 
   // buses, paths 0 and 1 on bus 0, paths 2 and 3 on bus 1
-  logic        bus_valid [2];
-  pool_write_t bus [2];
+  logic [1:0]  bus_valid;
+  pool_write_t [1:0] bus;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      bus_valid <= '{default: 1'b0};
+      bus_valid <= '0;
     end else begin
       bus_valid[0] <= taken[0] || taken[1];
       bus_valid[1] <= taken[2] || taken[3];
