@@ -191,7 +191,8 @@ module hyperram_ctrl #(
     logic        capture_arm;
     logic [9:0]  capture_length;
 
-    // write data, read four slots ahead from the buffer or the pattern
+    // write data, read four slots ahead from the buffer or the pattern,
+    // so read_index counts along with slot, starting from 4 - DATA_SLOT
     logic [5:0]  read_index;
     logic [31:0] buffer_data;
     logic [31:0] pattern_read;
@@ -199,7 +200,6 @@ module hyperram_ctrl #(
     logic [31:0] write_word;
 
     assign burst_started = start_burst && !burst_active;
-    assign read_index    = 6'(slot + 9'd4 - 9'(DATA_SLOT));
 
     always_ff @(posedge clk_mem) begin
         pattern_read <= pattern_word(read_index[3:0]);
@@ -241,6 +241,12 @@ module hyperram_ctrl #(
 
     // write data are driven from the last latency slot on
     assign write_lead = phase == P_LATENCY && phase_second_last;
+
+    // next slot is a command slot, taken straight from the phase because it
+    // selects the output data and shifts all of burst_command
+    logic command_next;
+
+    assign command_next = phase_last ? phase == P_SETUP : phase == P_COMMAND;
 
     // next phase lasts a single slot, taken from constants and the length
     // so that phase_last never waits for the counter arithmetic
@@ -305,6 +311,7 @@ module hyperram_ctrl #(
             phase_last     <= 1'b0;
             phase_second_last <= 1'b0;
             slot           <= '0;
+            read_index     <= 6'(9'd4 - 9'(DATA_SLOT));
             phy_cs_n       <= 1'b1;
             phy_ck_enable  <= 1'b0;
             phy_dq_oe      <= 1'b0;
@@ -337,6 +344,7 @@ module hyperram_ctrl #(
                     phase_last    <= 1'b1;
                     phase_second_last <= 1'b0;
                     slot          <= '0;
+                    read_index    <= 6'(9'd4 - 9'(DATA_SLOT));
                     phy_cs_n      <= 1'b0;
                     phy_dq_oe     <= 1'b1;
                     phy_dq_rise   <= {2{start_command[47:40]}};
@@ -348,21 +356,22 @@ module hyperram_ctrl #(
                 phase_last        <= phase_last ? next_single : phase_count == 10'd2;
                 phase_second_last <= !phase_last && phase == P_LATENCY && phase_count == 10'd3;
                 slot              <= slot + 9'd1;
+                read_index        <= read_index + 6'd1;
                 if (next_done)
                     burst_active <= 1'b0;
 
                 phy_cs_n      <= next_done || next_phase == P_GAP;
-                phy_ck_enable <= !next_done && (next_phase == P_COMMAND || next_phase == P_LATENCY
+                phy_ck_enable <= !next_done && (command_next || next_phase == P_LATENCY
                                                 || next_phase == P_DATA);
                 phy_dq_oe     <= !next_done
-                              && (next_phase == P_COMMAND
+                              && (command_next
                                   || (burst_kind != BURST_READ && next_phase == P_DATA)
                                   || (burst_kind == BURST_WRITE && write_lead));
                 phy_rwds_oe   <= !next_done && burst_kind == BURST_WRITE
                               && (next_phase == P_DATA || write_lead);
 
                 // command bytes, then data, high byte on the rising edge
-                if (next_phase == P_COMMAND) begin
+                if (command_next) begin
                     phy_dq_rise   <= {2{burst_command[47:40]}};
                     phy_dq_fall   <= {2{burst_command[39:32]}};
                     burst_command <= {burst_command[31:0], 16'd0};
@@ -636,6 +645,7 @@ module hyperram_ctrl #(
     tracker_t          update_entry;
     tracker_t          write_entry;
     logic [INPUTS-1:0] pass_latched;
+    logic              pass_all;
     logic [4:0]        update_index;
     logic [4:0]        write_index;
     logic [6:0]        update_tap;
@@ -646,6 +656,7 @@ module hyperram_ctrl #(
 
     always_ff @(posedge clk_mem) begin
         pass_latched <= pass_vector;
+        pass_all     <= &pass_vector;
         update_entry <= tracker[input_index];
         update_pass  <= pass_latched[input_index];
         update_index <= input_index;
@@ -909,9 +920,9 @@ module hyperram_ctrl #(
                     if (!burst_active && read_complete)
                         state <= S_VERIFY_CHECK;
 
-                // pass_latched holds the result from this clock on
+                // pass_latched and pass_all hold the result from this clock on
                 S_VERIFY_CHECK:
-                    if (&pass_latched) begin
+                    if (pass_all) begin
                         calibrated <= 1'b1;
                         cal_fail   <= 1'b0;
                         state      <= S_READY;
