@@ -9,8 +9,8 @@ side. ``make ooc-writer`` runs these steps and prints the summary:
 
 .. code-block:: text
 
-   yosys -p "read_slang rtl/daloa_pkg.sv rtl/writer_fifo.sv rtl/writer_pool.sv \
-       rtl/tile_writer.sv --top tile_writer; \
+   yosys -p "read_slang -v sim/ecp5/DP16KD.v rtl/daloa_pkg.sv rtl/block_ram.sv \
+       rtl/writer_fifo.sv rtl/writer_pool.sv rtl/tile_writer.sv --top tile_writer; \
        synth_ecp5 -nowidelut -top tile_writer -json tile_writer.json"
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
        --placer static --json tile_writer.json --freq 120 \
@@ -32,18 +32,23 @@ r2   thirds from a table, Gray compare       126.4 / 127.3    186.7 / 189.9    3
      on the read side
 r3   empty flag registered a clock ahead     120.7 / 131.5    180.5 / 195.1    3371   1968
 r4   FIFO space flags registered             135.4 / 143.6    190.6 / 190.7    3374   1971
+r5   r4 with the table as a function,        135.1 / 127.7    186.4 / 189.7    3342   2003
+     commit 9a6e488, run again
+r6   FIFO block RAM with its output          144.8 / 135.4    237.1 / 235.0    3343   1904
+     register, commit 591b7f9
+r7   rewritten for Icarus, commit 37dc2e1    142.8 / 140.1    272.5 / 253.5    3340   1904
 ===  ======================================  ===============  ===============  =====  ====
 
-LUTs and FFs are the ``TRELLIS_COMB`` and ``TRELLIS_FF`` counts of nextpnr.
-After r4 the table of thirds was rewritten as a constant function, and
-Yosys gives the same cell counts for it. Place and route was not repeated.
-Every run used 27 of 208 DP16KD (24 for the pool, one per FIFO), 22
-``TRELLIS_RAMW`` for the done and sent queues, and no MULT18X18D. For r4
-Yosys reports 2518 ``LUT4`` and 269 ``CCU2C``.
+LUTs and FFs are the ``TRELLIS_COMB`` and ``TRELLIS_FF`` counts of nextpnr,
+and every figure is the routed one from the report. After r4 the table of
+thirds was rewritten as a constant function, and r5 is that RTL placed again
+(the same cells, a different placement). Every run used 27 of 208 DP16KD (24
+for the pool, one per FIFO), 22 ``TRELLIS_RAMW`` for the done and sent
+queues, and no MULT18X18D. For r4 Yosys reports 2518 ``LUT4`` and 269
+``CCU2C``.
 
-The core clock meets 120 MHz from r2 on. **The memory clock does not meet
-200 MHz on either seed.** It reaches 190.6 MHz, which leaves 1.42 ns of slack
-at the real 150 MHz.
+The core clock meets 120 MHz from r2 on, and the memory clock meets 200 MHz
+from r6 on, on both seeds.
 
 Cause and fixes
 ===============
@@ -64,24 +69,60 @@ counts through two compares to the group start and the clock enables of
 the counts. r4 registers the FIFO space flags. This is safe because groups
 start at least 49 clocks apart and popped counts only grow.
 
-What still fails
-================
+Block RAM output register
+=========================
 
-On both seeds of r4 every failing memory-clock endpoint is the FIFO output
-register behind its DP16KD:
+Up to r5 every failing memory-clock endpoint was the FIFO output register
+behind its DP16KD. r5 on seed 1:
 
 .. code-block:: text
 
-   clk-to-q  4.26  4.26 g_fifo[1].fifo.memory.0.0.DOB7
-   routing   0.98  5.25 g_fifo[1].fifo.memory_data[25] (31,46)->(30,43)
-   setup     0.00  5.25 g_fifo[1].fifo.pop_data_TRELLIS_FF_Q_25.M
+   clk-to-q  4.26  4.26 Source g_fifo[1].fifo.memory.0.0.DOB6
+   routing   1.10  5.37 Net g_fifo[1].fifo.memory_data[24] (60,22) -> (59,26)
+   setup     0.00  5.37 Source g_fifo[1].fifo.pop_data_TRELLIS_FF_Q_24.M
 
-Yosys 0.69 infers the DP16KD without its output register, and nextpnr gives
-that output a clock-to-out of 4.26 ns, so no placement reaches 5 ns with a
-fabric register behind it. Meeting 200 MHz would need the block RAM output
-register (``REGMODE_B = "OUTREG"``), which means instantiating DP16KD with a
-behavioural model for simulation. That was not done.
+Yosys 0.69 infers the DP16KD without its output register, and nextpnr
+gives the unregistered output 4.26 ns, so no placement reaches 5 ns with a
+fabric register behind it. nextpnr 0.11.1 does time the registered output,
+at 0.72 ns. The FIFO already read in two steps, the block RAM latch on a
+fetch and ``pop_data`` on a move, so in r6 ``pop_data`` became the block RAM
+output register itself (``rtl/block_ram.sv``, OCEB driven by the move). The
+read timing at the FIFO port is unchanged, and the 99 ``pop_data`` flip-flops
+left the fabric.
+
+From r6 on the memory clock is limited by the fetch logic in the FIFOs,
+the empty flag and the fetch enable it feeds. r7 on both seeds:
+
+.. code-block:: text
+
+   seed 1:  clk-to-q  0.40  0.40 ... -> g_fifo[2].fifo.fetch_LUT4_Z_C_TRELLIS_FF_Q.DI
+            1.29 ns logic, 2.38 ns routing (3.67 ns)
+   seed 2:  clk-to-q  0.40  0.40 ... -> g_fifo[2].fifo.fetch_LUT4_Z_C_TRELLIS_FF_Q.DI
+            1.29 ns logic, 2.65 ns routing (3.95 ns)
+
+The core clock is limited by the pool, whose 24 block RAMs still have no
+output register, through the OR of the eight buffers into ``read_data``:
+
+.. code-block:: text
+
+   seed 1:  clk-to-q  4.26  4.26 Source pool.g_buffer[1].memory.0.0.DOB7
+            ...       7.00 Sink pool.read_data_TRELLIS_FF_Q_32.DI
+   seed 2:  clk-to-q  4.10  4.10 Source pool.g_buffer[3].memory.0.0.DOA3
+            ...       7.14 Sink pool.read_data_TRELLIS_FF_Q_9.DI
+
+r7 changed only syntax, so that Icarus 13 elaborates the writer (assignment
+patterns became concatenations, loops and packed arrays, and the table of
+thirds became a flat vector). Its figures differ from r6 by placement alone.
+
+What was not checked
+====================
 
 The crossing nets were not run through the crossing check of the full
-design. In r4 nextpnr reports at most 1.42 ns on any path between the two
+design. In r7 nextpnr reports at most 1.02 ns on any path between the two
 clocks, well below either period.
+
+``wr_ready`` comes from the controller as a combinational output, and in the
+FIFO it drives the move and fetch enables. Neither out-of-context run times
+that path, because the writer sees ``wr_ready`` as an untimed input and the
+controller sees the FIFO's ``wr_valid`` and ``wr_word`` the same way. Only
+the full design times it.

@@ -37,7 +37,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
-| `make lint` | Verilator lint of the whole RTL |
+| `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
@@ -81,9 +81,12 @@ Figures name the commit whose RTL they were made from.
   been located. No seed meets every clock, so the release condition
   (committed seed and one of three others) is not met.
 * The frame manager reaches 106 MHz out of context against the 120 MHz
-  target a third above the core clock (`runs/sched-ooc.rst`); the HyperRAM
-  controller and writer reach 192 and 191 MHz against 200 MHz on the memory
-  clock (`runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`).
+  target a third above the core clock (`runs/sched-ooc.rst`). The HyperRAM
+  controller and the writer now meet 200 MHz on the memory clock out of
+  context (213 and 253 MHz on the worse seed, commit 70983ea,
+  `runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`), but the controller's
+  combinational `wr_ready` into the writer's FIFO is timed only in the
+  full design.
 * Only one seed of the first full-size run finished routing; seed 1 with and
   without regions was stopped after 50 minutes of router congestion.
 * Pre-route critical paths of the second run are unknown, because nextpnr
@@ -93,7 +96,9 @@ Figures name the commit whose RTL they were made from.
   shows none.
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
-  (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
+  (`runs/coverage.rst`, `make fourstate`). The HyperRAM controller and the
+  tile writer files have been rewritten and elaborate (`make lint-icarus`),
+  the other files listed there have not. The smoke test of the synthesized
   netlist has not been run.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
