@@ -8,11 +8,21 @@ FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: lint synth pack floorplan place fullsize release
+.PHONY: lint lint-icarus synth pack floorplan place fullsize release
 
-lint:
+lint: lint-icarus
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
 	  flow/lint.vlt $(RTL_FILES)
+
+# the memory controllers and the tile writer also elaborate in Icarus
+ICARUS_RTL := rtl/daloa_pkg.sv rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hyperram_phy.sv \
+              rtl/hyperram_ctrl.sv rtl/writer_fifo.sv rtl/writer_pool.sv rtl/tile_writer.sv \
+              rtl/reset_branch.sv rtl/pipeline_register.sv
+
+lint-icarus:
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)
+
 
 # Synthesis reruns when the content of its inputs changes, not their dates,
 # so a fresh checkout reuses a netlist that is still current.
@@ -20,7 +30,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@cat $(RTL_FILES) flow/synth.tcl | sha256sum > $@.new
+	@cat $(RTL_FILES) sim/ecp5/DP16KD.v flow/synth.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE

@@ -191,23 +191,19 @@ module hyperram_ctrl #(
     logic        capture_arm;
     logic [9:0]  capture_length;
 
-    // write data, read four slots ahead from the buffer or the pattern
-    // The block RAM has no output register here and takes over 4 ns from
-    // its clock, so its data get a register of their own.
+    // write data, read four slots ahead from the buffer or the pattern,
+    // so read_index counts along with slot, starting from 4 - DATA_SLOT
     logic [5:0]  read_index;
-    logic [31:0] buffer_read;
     logic [31:0] buffer_data;
     logic [31:0] pattern_read;
     logic [31:0] pattern_data;
     logic [31:0] write_word;
 
     assign burst_started = start_burst && !burst_active;
-    assign read_index    = 6'(slot + 9'd4 - 9'(DATA_SLOT));
 
     always_ff @(posedge clk_mem) begin
         pattern_read <= pattern_word(read_index[3:0]);
         pattern_data <= pattern_read;
-        buffer_data  <= buffer_read;
         if (burst_kind == BURST_REGISTER)
             write_word <= {2{CR0_VALUE}};
         else
@@ -245,6 +241,12 @@ module hyperram_ctrl #(
 
     // write data are driven from the last latency slot on
     assign write_lead = phase == P_LATENCY && phase_second_last;
+
+    // next slot is a command slot, taken straight from the phase because it
+    // selects the output data and shifts all of burst_command
+    logic command_next;
+
+    assign command_next = phase_last ? phase == P_SETUP : phase == P_COMMAND;
 
     // next phase lasts a single slot, taken from constants and the length
     // so that phase_last never waits for the counter arithmetic
@@ -309,6 +311,7 @@ module hyperram_ctrl #(
             phase_last     <= 1'b0;
             phase_second_last <= 1'b0;
             slot           <= '0;
+            read_index     <= 6'(9'd4 - 9'(DATA_SLOT));
             phy_cs_n       <= 1'b1;
             phy_ck_enable  <= 1'b0;
             phy_dq_oe      <= 1'b0;
@@ -341,6 +344,7 @@ module hyperram_ctrl #(
                     phase_last    <= 1'b1;
                     phase_second_last <= 1'b0;
                     slot          <= '0;
+                    read_index    <= 6'(9'd4 - 9'(DATA_SLOT));
                     phy_cs_n      <= 1'b0;
                     phy_dq_oe     <= 1'b1;
                     phy_dq_rise   <= {2{start_command[47:40]}};
@@ -352,20 +356,22 @@ module hyperram_ctrl #(
                 phase_last        <= phase_last ? next_single : phase_count == 10'd2;
                 phase_second_last <= !phase_last && phase == P_LATENCY && phase_count == 10'd3;
                 slot              <= slot + 9'd1;
+                read_index        <= read_index + 6'd1;
                 if (next_done)
                     burst_active <= 1'b0;
 
                 phy_cs_n      <= next_done || next_phase == P_GAP;
-                phy_ck_enable <= !next_done && next_phase inside {P_COMMAND, P_LATENCY, P_DATA};
+                phy_ck_enable <= !next_done && (command_next || next_phase == P_LATENCY
+                                                || next_phase == P_DATA);
                 phy_dq_oe     <= !next_done
-                              && (next_phase == P_COMMAND
+                              && (command_next
                                   || (burst_kind != BURST_READ && next_phase == P_DATA)
                                   || (burst_kind == BURST_WRITE && write_lead));
                 phy_rwds_oe   <= !next_done && burst_kind == BURST_WRITE
                               && (next_phase == P_DATA || write_lead);
 
                 // command bytes, then data, high byte on the rising edge
-                if (next_phase == P_COMMAND) begin
+                if (command_next) begin
                     phy_dq_rise   <= {2{burst_command[47:40]}};
                     phy_dq_fall   <= {2{burst_command[39:32]}};
                     burst_command <= {burst_command[31:0], 16'd0};
@@ -384,9 +390,6 @@ module hyperram_ctrl #(
     // ------------------------------------------------------------------
     // write buffer: two halves, each one tile row
 
-    // The loader and the engine never use the same half at once, so a read
-    // never meets a write to its own address and needs no bypass logic.
-    (* no_rw_check *) logic [31:0] write_buffer [0:127];
     logic        load_half;
     logic [5:0]  load_index;
     logic        load_active;
@@ -411,12 +414,28 @@ module hyperram_ctrl #(
     always_ff @(posedge clk_mem) begin
         buffer_write_address <= {load_half, load_index};
         buffer_write_data    <= wr_word[31:0];
-        if (buffer_write)
-            write_buffer[buffer_write_address] <= buffer_write_data;
     end
 
-    always_ff @(posedge clk_mem)
-        buffer_read <= write_buffer[{send_half, read_index}];
+    // The loader and the engine never use the same half at once, so a read
+    // never meets a write to its own address. The read takes two clocks,
+    // through the read latch and the output register.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] buffer_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    block_ram write_buffer (
+        .clk_write     (clk_mem),
+        .write_enable  (buffer_write),
+        .write_address ({2'b00, buffer_write_address}),
+        .write_data    ({4'h0, buffer_write_data}),
+        .clk_read      (clk_mem),
+        .read_enable   (1'b1),
+        .read_address  ({2'b00, send_half, read_index}),
+        .output_enable (1'b1),
+        .read_data     (buffer_read)
+    );
+
+    assign buffer_data = buffer_read[31:0];
 
     // a header always starts a new row, data words without one are dropped
     always_ff @(posedge clk_mem or posedge rst)
@@ -626,6 +645,7 @@ module hyperram_ctrl #(
     tracker_t          update_entry;
     tracker_t          write_entry;
     logic [INPUTS-1:0] pass_latched;
+    logic              pass_all;
     logic [4:0]        update_index;
     logic [4:0]        write_index;
     logic [6:0]        update_tap;
@@ -636,6 +656,7 @@ module hyperram_ctrl #(
 
     always_ff @(posedge clk_mem) begin
         pass_latched <= pass_vector;
+        pass_all     <= &pass_vector;
         update_entry <= tracker[input_index];
         update_pass  <= pass_latched[input_index];
         update_index <= input_index;
@@ -807,7 +828,10 @@ module hyperram_ctrl #(
                         reference_position[0] <= position[0];
                         reference_position[1] <= position[1];
                         input_index           <= '0;
-                        state                 <= |timed_out ? S_FAIL : S_SWEEP_CLEAR;
+                        if (|timed_out)
+                            state <= S_FAIL;
+                        else
+                            state <= S_SWEEP_CLEAR;
                     end
 
                 // sweep every tap from 0 to 127
@@ -836,8 +860,12 @@ module hyperram_ctrl #(
 
                 S_SWEEP_UPDATE: begin
                     input_index <= input_index + 5'd1;
-                    if (input_index == 5'(INPUTS - 1))
-                        state <= tap == 7'd127 ? S_APPLY_LOAD : S_SWEEP_MOVE;
+                    if (input_index == 5'(INPUTS - 1)) begin
+                        if (tap == 7'd127)
+                            state <= S_APPLY_LOAD;
+                        else
+                            state <= S_SWEEP_MOVE;
+                    end
                 end
 
                 S_SWEEP_MOVE: begin
@@ -872,7 +900,10 @@ module hyperram_ctrl #(
                     else if (tap == apply_center) begin
                         tap         <= '0;
                         input_index <= input_index + 5'd1;
-                        state       <= input_index == 5'(INPUTS - 1) ? S_VERIFY_READ : S_APPLY_READ;
+                        if (input_index == 5'(INPUTS - 1))
+                            state <= S_VERIFY_READ;
+                        else
+                            state <= S_APPLY_READ;
                     end else begin
                         move_phase <= !move_phase;
                         if (!move_phase)
@@ -889,9 +920,9 @@ module hyperram_ctrl #(
                     if (!burst_active && read_complete)
                         state <= S_VERIFY_CHECK;
 
-                // pass_latched holds the result from this clock on
+                // pass_latched and pass_all hold the result from this clock on
                 S_VERIFY_CHECK:
-                    if (&pass_latched) begin
+                    if (pass_all) begin
                         calibrated <= 1'b1;
                         cal_fail   <= 1'b0;
                         state      <= S_READY;

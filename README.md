@@ -37,7 +37,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
-| `make lint` | Verilator lint of the whole RTL |
+| `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
@@ -89,11 +89,12 @@ Figures name the commit whose RTL they were made from.
   73 MHz) show the three clocks still short. The router congestion has not
   been located. No seed meets every clock, so the release condition
   (committed seed and one of three others) is not met.
-* The HyperRAM controller and writer reach 192 and 191 MHz out of context
-  against 200 MHz on the memory clock (`runs/hyperram-ooc.rst`,
-  `runs/writer-ooc.rst`). The frame manager now meets its 120 MHz target
-  (137 to 143 MHz on four seeds, `runs/frame-manager-ooc.rst`, commit
-  b432a99), but has not been through a full-size run since.
+* The HyperRAM controller and the writer meet 200 MHz on the memory clock
+  out of context (213 and 253 MHz on the worse seed, commit 70983ea,
+  `runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`), but the controller's
+  combinational `wr_ready` into the writer's FIFO is timed only in the full
+  design. The frame manager meets its 120 MHz target (137 to 143 MHz on
+  four seeds, `runs/frame-manager-ooc.rst`, commit b432a99).
 * Only one seed of the first full-size run finished routing; seed 1 with and
   without regions was stopped after 50 minutes of router congestion.
 * Pre-route critical paths of the second run are unknown, because nextpnr
