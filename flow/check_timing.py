@@ -33,7 +33,7 @@ RELATED = {("memory", "memory 90"): 0.25, ("memory 90", "memory"): 0.75}
 # by net name and endpoint port, with the reason. Anything else that crosses
 # must go from a flop output straight to a flop data input.
 EXCEPTIONS = [
-    (r"(.+\.)?(rst_\w+|\w+_preset|hold_\w+)", r"LSR",
+    (r"(.+\.)?(rst_\w+|(\w+_)?preset|hold_\w+)", r"LSR",
      "asynchronous reset assertion into a release chain, released on the destination clock"),
     (r"receiver\[\d\]\.rx\.(delay_loadn|delay_move|divider_reset)", r"LOADN|MOVE|LSR",
      "DELAYF, CLKDIVF and IDDR71B controls, changed only while ECLKSYNCB is stopped"),
