@@ -75,40 +75,33 @@ Figures name the commit whose RTL they were made from.
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 44,673 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 7fdfbfb |
-| Core 90 MHz, memory 150 MHz, pixel 108 MHz | not met: 45.5, 107.9 and 95.3 MHz routed in run 1; run 2 did not finish routing | `runs/fullsize-r1.rst` (commit 94fc2bf), `runs/fullsize-r2.rst` (commit 9e15b2a) |
-| Link word clocks 85.7 MHz, QSPI 25 MHz, hold | met in the first full-size run | `runs/fullsize-r1.rst` |
+| Core 90 MHz | not met: 72.6 to 76.3 MHz routed on seeds 1 to 4 of run 3 | `runs/fullsize-r3.rst`, commit 15722f5 |
+| Memory 150 MHz | not met: 104.7 to 148.3 MHz in run 3 | `runs/fullsize-r3.rst`, commit 15722f5 |
+| Pixel 108 MHz, memory 90 degrees 150 MHz, link words 85.7 MHz, QSPI 25 MHz, hold | met on all four seeds of run 3 (pixel 130.1 to 145.4 MHz), no hold violation | `runs/fullsize-r3.rst`, commit 15722f5 |
+| Clock crossings listed, synchronized and bounded | 689 per seed in run 3, including 207 through distributed-RAM FIFO storage, all within their bounds once the check named the video bridges' reset nets | `flow/check_timing.py`, `runs/fullsize-r3.rst` |
+| Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6 |
 
 ## Known issues
 
-* Core, memory and pixel clocks miss their rates in the only completed
-  full-size run (`runs/fullsize-r1.rst`: 45.5, 107.9 and 95.3 MHz). The
-  causes found there (frame manager claim lookup, `rst_mem` to the pins of
-  port 2, the line-buffer read path) were fixed, but the second run
-  (`runs/fullsize-r2.rst`, commit 9e15b2a) did not finish routing on any of
-  four seeds within an hour, and its pre-route estimates (about 60, 100 and
-  73 MHz) show the three clocks still short. The router congestion has not
-  been located. No seed meets every clock, so the release condition
-  (committed seed and one of three others) is not met.
+* The core and memory clocks miss their rates. Run 3 (`runs/fullsize-r3.rst`,
+  commit 15722f5) routed on all four seeds for the first time, after the
+  placement diagnosis (`runs/fullsize-r3-diagnosis.rst`) located run 2's
+  congestion in the pool and writer band and its failing paths in reset and
+  control nets crossing the die. Its core clock reached 72.6 to 76.3 MHz and
+  its memory clock 104.7 to 148.3 MHz. No seed meets every clock, so the
+  release condition (committed seed and one of three others) is not met.
 * The HyperRAM controller and the writer meet 200 MHz on the memory clock
   out of context (213 and 253 MHz on the worse seed, commit 70983ea,
   `runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`), but the controller's
   combinational `wr_ready` into the writer's FIFO is timed only in the full
   design. The frame manager meets its 120 MHz target (137 to 143 MHz on
   four seeds, `runs/frame-manager-ooc.rst`, commit b432a99).
-* Only one seed of the first full-size run finished routing; seed 1 with and
-  without regions was stopped after 50 minutes of router congestion.
-* Pre-route critical paths of the second run are unknown, because nextpnr
-  reports paths only after routing.
 * The 60-frame full-size, full-rate Verilator run is not built, so no stall
   or repeat has been shown at full rate. The model's own 60-frame control run
   shows none.
-* `make fourstate` still stops in Icarus 13 at `frame_manager`,
-  `hyperram_ctrl`, `tile_writer`, `writer_fifo` and `writer_pool`, whose
-  remaining constructs and proposed rewrites are listed in
-  `runs/fourstate.rst`. With rewritten copies of those five files the run
-  passes (no X or Z on any control output from reset release to 100 us,
-  all three memory controllers calibrated). The smoke test of the synthesized
-  netlist has not been run.
+* The four-state run has no host traffic, tiles or displayed frame; it
+  covers reset, calibration and the idle raster (`runs/fourstate.rst`). The
+  smoke test of the synthesized netlist has not been run.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
   tests and the frame manager's tests.
@@ -128,5 +121,3 @@ Figures name the commit whose RTL they were made from.
   three tiles in the write FIFOs and discards the frames they belong to.
 * Genlock loses lock on one frame with an error above two clocks (no
   hysteresis) and pulls in slowly near its 142 ppm tracking limit.
-* The crossing check cannot see paths through the distributed-RAM FIFO
-  entries, whose output nextpnr times on the read clock only.
