@@ -31,7 +31,9 @@ First review
        by one per good packet. Freed packets return as a Gray count that
        steps by one. No word pointer crosses.
      - ``make test-link`` (pass-buffer crossing test at random clock ratios,
-       back-to-back commits) and the crossing check of the full-size run
+       back-to-back commits) and the crossing check of the full-size runs,
+       which since run 3 also bounds the paths through distributed-RAM FIFO
+       storage (``runs/fullsize-r3.rst``)
    * - R2
      - A link reset or loss during the replay of a committed pass left half
        the tile with one pass more than the other, resolved with one weight
@@ -109,8 +111,13 @@ First review
      - high
      - Regions are drawn from the tile grid, each side taking its half of the
        die. A check compares region contents with the device's resources.
-     - ``flow/check_floorplan.py`` in ``make fullsize``, and the full-size run
-       recorded in ``runs/fullsize-r1.rst``
+       Since run 3 the regions hold only the lanes' and the pool's block
+       RAMs and multipliers, the receivers and the HyperRAM PHYs, and the
+       check counts only the cell types each region holds.
+     - ``flow/check_floorplan.py`` (``make floorplan``, also in
+       ``make fullsize``, with its own tests in ``make test-flowcheck``), and
+       the full-size runs recorded in ``runs/fullsize-r1.rst`` and
+       ``runs/fullsize-r3.rst``
    * - R10
      - With the four nodes in phase, twelve tiles finish within 39 us. A
        writer at one pixel per clock stalled the lanes and overflowed a
