@@ -4,12 +4,16 @@ import os
 # Before routing the net delays are the placer's predictions and the dump
 # goes to DUMP_PLACE, after routing they are the routed delays and it goes
 # to DUMP_ROUTED.
-# The net map's iterator is not itself iterable, so no generator expression.
-routed = False
+# Clock nets are routed on the global network before the router runs, so a
+# placement counts as routed only when most nets have wires. The net map's
+# iterator is not itself iterable, so no generator expression.
+with_wires = 0
+total = 0
 for _, net in ctx.nets:  # noqa: F821 (nextpnr provides ctx)
+    total += 1
     if len(net.wires) > 0:
-        routed = True
-        break
+        with_wires += 1
+routed = with_wires * 2 > total
 out = os.environ["DUMP_ROUTED" if routed else "DUMP_PLACE"]
 with open(out, "w") as f:
     for name, cell in ctx.cells:
