@@ -133,6 +133,8 @@ discarded frame. It picks the next one a clock ahead, in the clock after the
 previous one, so ``claim_ready`` comes from a register and is high no earlier
 than the clock after ``claim_valid`` rises. A claim accepted in clock t is
 answered with ``claim_done`` in t+5, and the next claim can be accepted in
+t+6. The top level registers the answer (``claim_done`` with its status,
+buffer and weights) once beside each scheduler, so a scheduler sees it in
 t+6. A commit goes ahead of every other operation but waits for a claim
 already accepted, so ``commit_refused`` follows ``commit_valid`` by 3 to 8
 clocks. The host cannot read ``WEIGHT_COMMIT`` that soon after writing it.

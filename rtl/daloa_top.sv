@@ -170,14 +170,29 @@ module daloa_top
       .clk(clk_core), .d({grid_cols, grid_rows}), .q({grid_cols_local, grid_rows_local})
     );
 
+    // The frame manager's answer to a claim is registered beside each
+    // scheduler, so its weight table is filled from a local flop. Every field
+    // is delayed by the same clock, so the answer stays whole.
+    logic                        claim_done_local;
+    logic [$bits(claim_status_t)-1:0] claim_status_local;
+    logic [1:0]                  claim_store_local;
+    logic [127:0]                claim_weights_local;
+
+    pipeline_register #(.WIDTH(1 + $bits(claim_status_t) + 2 + 128)) claim_copy (
+      .clk(clk_core),
+      .d({claim_done[link], claim_status, claim_store, claim_weights}),
+      .q({claim_done_local, claim_status_local, claim_store_local, claim_weights_local})
+    );
+
     scheduler sched (
       .clk_core, .rst_core(rst_core_local),
       .grid_cols(grid_cols_local), .grid_rows(grid_rows_local),
       .desc_valid(desc_valid[link]), .desc_ready(desc_ready[link]), .desc(desc[link]),
       .pb_free(pb_free[link]),
       .claim_valid(claim_valid[link]), .claim_ready(claim_ready[link]),
-      .claim_tile(claim_tile[link]), .claim_done(claim_done[link]),
-      .claim_status, .claim_store, .claim_weights,
+      .claim_tile(claim_tile[link]), .claim_done(claim_done_local),
+      .claim_status(claim_status_t'(claim_status_local)), .claim_store(claim_store_local),
+      .claim_weights(claim_weights_local),
       .eof_valid(eof_valid[link]), .eof_ready(eof_ready[link]), .eof_frame(eof_frame[link]),
       .close_valid, .close_frame, .close_done(close_done[link]),
       .lane_cmd_valid(lane_cmd_valid[link]), .lane_cmd_ready(lane_cmd_ready[link]),
