@@ -317,6 +317,7 @@ module daloa_top
 
   tile_writer writer (
     .clk_core, .rst_core(rst_core_writer), .clk_mem, .rst_mem,
+    .memory_reset_request(soft_reset_mem || in_reset_mem),
     .alloc_request, .alloc_grant, .alloc_buffer,
     .pool_we, .pool_buffer, .pool_addr, .pool_data,
     .done_valid, .done_ready, .done_tile, .done_buffer,

@@ -378,18 +378,21 @@ module frame_manager
   end
 
   // Shift and add, so the six-bit product takes no multiplier block. The
-  // grid changes only at vertical blanking, so the product is registered.
-  logic [10:0] grid_product;
+  // grid changes only at vertical blanking, so the product is built over two
+  // registered steps, three terms each, rather than six adds in one clock.
+  logic [10:0] grid_low;
+  logic [10:0] grid_high;
   logic [10:0] grid_tiles;
 
-  always_comb begin
-    grid_product = '0;
-    for (int b = 0; b < 6; b++)
-      if (grid_rows[b]) grid_product = grid_product + (11'(grid_cols) << b);
+  always_ff @(posedge clk_core) begin
+    grid_low  <= (grid_rows[0] ? 11'(grid_cols)      : 11'd0) +
+                 (grid_rows[1] ? 11'(grid_cols) << 1 : 11'd0) +
+                 (grid_rows[2] ? 11'(grid_cols) << 2 : 11'd0);
+    grid_high <= (grid_rows[3] ? 11'(grid_cols) << 3 : 11'd0) +
+                 (grid_rows[4] ? 11'(grid_cols) << 4 : 11'd0) +
+                 (grid_rows[5] ? 11'(grid_cols) << 5 : 11'd0);
+    grid_tiles <= grid_low + grid_high;
   end
-
-  always_ff @(posedge clk_core)
-    grid_tiles <= grid_product;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin

@@ -475,40 +475,78 @@ module registers (
 
   // read data
   logic [31:0] register_value;
+  logic        read_late;
   logic        counter_read;
   logic        counter_cleared;
   logic [31:0] counter_stored;
   logic [2:0]  counter_extra;
 
+  // The read multiplexer is split over two clocks: a one-hot select is
+  // registered from the word, and the clock after ORs the selected values.
+  // A read answers two clocks after the access, so nothing waits for it.
+  localparam int READABLE = 23;
+
+  logic [31:0]         readable [READABLE];
+  logic [READABLE-1:0] select_next;
+  logic [READABLE-1:0] select;
+
+  always_comb begin
+    readable[0] = ID_VALUE;
+    select_next[0] = word == ID;
+    readable[1] = VERSION_VALUE;
+    select_next[1] = word == VERSION;
+    readable[2] = {25'd0, requested | in_reset};
+    select_next[2] = word == CONTROL;
+    readable[3] = {21'd0, irq_status};
+    select_next[3] = word == IRQ_STATUS;
+    readable[4] = {21'd0, irq_enable};
+    select_next[4] = word == IRQ_ENABLE;
+    readable[5] = {15'd0, last_closed_valid, last_closed, displayed_frame};
+    select_next[5] = word == FRAME_STATUS;
+    readable[6] = weight[0];
+    select_next[6] = word == WEIGHT0;
+    readable[7] = weight[1];
+    select_next[7] = word == WEIGHT0 + 1;
+    readable[8] = weight[2];
+    select_next[8] = word == WEIGHT0 + 2;
+    readable[9] = weight[3];
+    select_next[9] = word == WEIGHT0 + 3;
+    readable[10] = {23'd0, commit_rejected, commit_frame};
+    select_next[10] = word == WEIGHT_COMMIT;
+    readable[11] = {18'd0, grid_rows, 2'd0, grid_cols};
+    select_next[11] = word == GRID;
+    readable[12] = {20'd0, cfg_h_total};
+    select_next[12] = word == H_TOTAL;
+    readable[13] = {20'd0, cfg_h_active};
+    select_next[13] = word == H_ACTIVE;
+    readable[14] = {4'd0, cfg_hsync_end, 4'd0, cfg_hsync_start};
+    select_next[14] = word == H_SYNC;
+    readable[15] = {20'd0, cfg_v_total};
+    select_next[15] = word == V_TOTAL;
+    readable[16] = {20'd0, cfg_v_active};
+    select_next[16] = word == V_ACTIVE;
+    readable[17] = {4'd0, cfg_vsync_end, 4'd0, cfg_vsync_start};
+    select_next[17] = word == V_SYNC;
+    readable[18] = {20'd0, cfg_deadline};
+    select_next[18] = word == DEADLINE;
+    readable[19] = {cfg_genlock_offset, 6'd0, cfg_genlock_polarity, cfg_genlock_enable};
+    select_next[19] = word == GENLOCK;
+    readable[20] = {20'd0, cfg_genlock_step};
+    select_next[20] = word == GENLOCK_STEP;
+    readable[21] = {25'd0, delay_value};
+    select_next[21] = word == LINK_DELAY;
+    readable[22] = {16'd0, |cal_fail, calibrated, displaying, repeating,
+                    house_sync_present, genlock_locked, link_lost, link_up};
+    select_next[22] = word == STATUS;
+  end
+
+  always_ff @(posedge clk_core)
+    select <= select_next;
+
   always_comb begin
     register_value = '0;
-    case (word)
-      ID:            register_value = ID_VALUE;
-      VERSION:       register_value = VERSION_VALUE;
-      CONTROL:       register_value = {25'd0, requested | in_reset};
-      STATUS:        register_value = {16'd0, |cal_fail, calibrated, displaying, repeating,
-                                       house_sync_present, genlock_locked, link_lost, link_up};
-      IRQ_STATUS:    register_value = {21'd0, irq_status};
-      IRQ_ENABLE:    register_value = {21'd0, irq_enable};
-      FRAME_STATUS:  register_value = {15'd0, last_closed_valid, last_closed, displayed_frame};
-      WEIGHT0:       register_value = weight[0];
-      WEIGHT0 + 1:   register_value = weight[1];
-      WEIGHT0 + 2:   register_value = weight[2];
-      WEIGHT0 + 3:   register_value = weight[3];
-      WEIGHT_COMMIT: register_value = {23'd0, commit_rejected, commit_frame};
-      GRID:          register_value = {18'd0, grid_rows, 2'd0, grid_cols};
-      H_TOTAL:       register_value = {20'd0, cfg_h_total};
-      H_ACTIVE:      register_value = {20'd0, cfg_h_active};
-      H_SYNC:        register_value = {4'd0, cfg_hsync_end, 4'd0, cfg_hsync_start};
-      V_TOTAL:       register_value = {20'd0, cfg_v_total};
-      V_ACTIVE:      register_value = {20'd0, cfg_v_active};
-      V_SYNC:        register_value = {4'd0, cfg_vsync_end, 4'd0, cfg_vsync_start};
-      DEADLINE:      register_value = {20'd0, cfg_deadline};
-      GENLOCK:       register_value = {cfg_genlock_offset, 6'd0, cfg_genlock_polarity, cfg_genlock_enable};
-      GENLOCK_STEP:  register_value = {20'd0, cfg_genlock_step};
-      LINK_DELAY:    register_value = {25'd0, delay_value};
-      default:       register_value = '0;
-    endcase
+    for (int k = 0; k < READABLE; k++)
+      if (select[k]) register_value = register_value | readable[k];
   end
 
   // An entry the sweep has not reached yet still holds a value from before
@@ -521,8 +559,10 @@ module registers (
       counter_stored <= '0;
       counter_extra  <= '0;
       rdata          <= 32'hFFFF_FFFF;
+      read_late      <= 1'b0;
     end else begin
-      if (read)
+      read_late <= read;
+      if (read_late)
         rdata <= register_value;
       if (access_late) begin
         counter_read   <= host_read;

@@ -14,6 +14,7 @@ module tile_writer
   input  logic        rst_core,
   input  logic        clk_mem,
   input  logic        rst_mem,
+  input  logic        memory_reset_request,
 
   input  logic        alloc_request [4],
   output logic        alloc_grant [4],
@@ -67,9 +68,12 @@ module tile_writer
     core_reset_sync_mem <= {core_reset_sync_mem[0], rst_core};
   /* verilator lint_on SYNCASYNCNET */
 
-  // The clear reaches most of the writer, so it leaves from a flop.
+  // The clear reaches most of the writer, so it leaves from a flop. A
+  // memory soft reset is known on the core clock one clock before rst_mem
+  // rises, so the clear starts with the reset and no word pushed during it
+  // is taken.
   always_ff @(posedge clk_core)
-    clear_write <= mem_reset_sync[1] || core_reset_delay[4];
+    clear_write <= memory_reset_request || mem_reset_sync[1] || core_reset_delay[4];
 
   assign clear_read = core_reset_sync_mem[1];
 

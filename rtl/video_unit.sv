@@ -393,13 +393,17 @@ module video_unit
     logic rst_pixel_request;
     logic rst_mem_request;
     logic rst_mem_local;
+    logic rst_pixel_local;
 
     reset_branch u_mem_reset (.clk (clk_mem), .rst_root (rst_mem), .rst (rst_mem_local));
+    reset_branch u_pixel_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pixel_local));
 
     video_reset_bridge u_pixel_request_bridge (
-      .clk (clk_pixel), .rst_local (rst_pixel), .rst_remote (rst_mem), .rst (rst_pixel_request));
+      .clk (clk_pixel), .rst_local (rst_pixel_local), .rst_remote (rst_mem_local),
+      .rst (rst_pixel_request));
     video_reset_bridge u_mem_request_bridge (
-      .clk (clk_mem), .rst_local (rst_mem), .rst_remote (rst_pixel), .rst (rst_mem_request));
+      .clk (clk_mem), .rst_local (rst_mem_local), .rst_remote (rst_pixel_local),
+      .rst (rst_mem_request));
 
     video_request_fifo #(.WIDTH(33), .DEPTH_BITS(2)) u_request_fifo (
       .clk_write  (clk_pixel),

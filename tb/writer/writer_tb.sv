@@ -38,6 +38,10 @@ module writer_tb;
   logic        wr_ready [3];
   logic [32:0] wr_word [3];
 
+  // The top level asserts this with a memory soft reset. Here rst_mem is
+  // driven directly, so the writer sees it through its synchronizer alone.
+  logic        memory_reset_request = 1'b0;
+
   tile_writer dut (.*);
 
   // tiles, each with its own store, tile row and column third
