@@ -77,6 +77,13 @@ class Region:
         return self.x0, self.y0, self.x1, self.y1
 
 
+def port_prefixes(port):
+    """A HyperRAM controller with the memory-clock ends of its write FIFO and line fetch."""
+    return [f"memory{port}.", f"memory_reset[{port}].", f"writer.g_fifo[{port}].",
+            f"video.g_controller[{port}].u_fetch.", f"video.g_controller[{port}].u_request_fifo.",
+            f"video.g_controller[{port}].u_mem_reset.", f"video.g_controller[{port}].u_mem_request_bridge."]
+
+
 def regions(grid):
     # row bands
     lane_band = (grid.ebr_rows[1] - 1, grid.bottom)
@@ -89,7 +96,9 @@ def regions(grid):
     # the writer, the frame manager and the lanes' logic slowed the core
     # clock to about 60 MHz in the placer's estimate, against about 85 MHz
     # without regions. The receivers and the HyperRAM PHYs keep full regions
-    # beside their pins.
+    # beside their pins. Run 3's memory clock was limited by the line fetch
+    # and the write FIFO's read side stretched between their controller and
+    # the rest of their unit, so each controller's region also holds those.
     #
     # The 52 block RAM columns split 6 + 10 + 12 + 12 + 10 + 6 from left to
     # right. Lanes 1 and 2 share columns 24 to 27, the group left of the clock
@@ -104,6 +113,9 @@ def regions(grid):
         Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band, hard),
         Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(46, 52), lane_band),
         Region("pool", ["writer.pool."], grid.columns(0, 52), pool_band, hard),
+        Region("memory0", port_prefixes(0), grid.columns(0, 6), upper_side),
+        Region("memory1", port_prefixes(1), grid.columns(46, 52), upper_side),
+        Region("memory2", port_prefixes(2), grid.columns(8, 44), bottom_band),
         Region("memory0_phy", ["memory0.g_device["], grid.columns(0, 6), upper_side),
         Region("memory1_phy", ["memory1.g_device["], grid.columns(46, 52), upper_side),
         Region("memory2_device0", ["memory2.g_device[0]."], grid.columns(0, 8), bottom_band),
