@@ -28,10 +28,12 @@ module video_output (
 
   // Every output goes through an ODDRX1F, data with D0 = D1 and the clock
   // with D0 = 0, D1 = 1, so vid_clk rises in the middle of each data bit.
+  // The data ODDRs take the pixel reset too, so the pins are low from the
+  // moment it asserts rather than a clock and a half later.
   for (genvar i = 0; i < 49; i++) begin : g_data
     ODDRX1F u_oddr (
       .SCLK (clk_pixel),
-      .RST  (1'b0),
+      .RST  (rst_pixel),
       .D0   (outputs[i]),
       .D1   (outputs[i]),
       .Q    (pins[i])
