@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from . import casefile
+from . import casefile, cases_reset
 from .stimulus import CASES, check_timing
 from .top import Timing, run, settle
 
@@ -42,10 +42,13 @@ def verify(directory, case, outcome):
 
 
 def generate(name, directory, check=True, first_edge_us=None):
-    case, outcome = build(name, first_edge_us)
-    casefile.write_case(directory, case, outcome)
-    if check:
-        verify(directory, case, outcome)
+    if name in cases_reset.CASES:
+        case, outcome = cases_reset.generate(name, directory, check, CaseError)
+    else:
+        case, outcome = build(name, first_edge_us)
+        casefile.write_case(directory, case, outcome)
+        if check:
+            verify(directory, case, outcome)
     result = outcome.nominal
     print(f"{name}: {case.end_ns / 1000:.0f} us simulated, "
           f"{(case.end_ns - case.edge_ns(0)) / 1000:.0f} us from the first edge, complete {result.complete()}, "
@@ -66,10 +69,11 @@ def main(argv=None):
                         help="skip reading the files back through the model")
     args = parser.parse_args(argv)
 
-    names = list(CASES) if args.case == "all" else [args.case]
+    known = list(CASES) + list(cases_reset.CASES)
+    names = known if args.case == "all" else [args.case]
     for name in names:
-        if name not in CASES:
-            parser.error(f"unknown case {name}, known: {', '.join(CASES)}")
+        if name not in known:
+            parser.error(f"unknown case {name}, known: {', '.join(known)}")
     try:
         for name in names:
             directory = os.path.join(args.out, name) if args.case == "all" else args.out

@@ -1,0 +1,409 @@
+"""Top-level cases that reset one domain at a time and exercise the host port.
+
+Each case writes the usual files and a host script (host.txt) that the
+testbench plays through QSPI. Script lines, edges counted from 1 as in
+config.txt, offsets in ns after the edge:
+
+  W edge offset address value           write
+  R edge offset address mask value      read, compared under mask
+  X edge offset bit address mask value  CONTROL bit reset, then for the core a
+                                        read in its first clock after release
+  B edge offset address value           write cut by chip select after the address
+  U edge offset address                 read cut by chip select in the dummy cycles
+  Q edge offset level                   host_irq_n must be at this level
+  Z                                     board reset after the final checks
+"""
+
+import os
+
+import numpy as np
+
+from . import casefile
+from .resets import (CONTROL, DEADLINE, DOMAINS, FRAME_STATUS, GENLOCK, GENLOCK_STEP, GRID, H_ACTIVE,
+                     H_SYNC, H_TOTAL, ID, IRQ_ENABLE, IRQ_STATUS, LINE_LATE, LINK_DELAY, STATUS,
+                     STATUS_MASK, V_ACTIVE, V_SYNC, V_TOTAL, VERSION, WEIGHT_COMMIT, Action,
+                     ResetCase, ResetEngine)
+from .stimulus import LINKS, PASSES, SMOKE_RASTER, W_03, Builder, check_timing, interleave, weight
+from .top import Bounds, Outcome, Timing
+
+SKEW_US = (0.0, 1.0, 2.0, 3.0)
+ACCEPT_NS = 4000.0
+CUT_IDLE_US = 25.0
+WEIGHTS = (0x020, 0x024, 0x028, 0x02C)
+
+
+class Script:
+    def __init__(self):
+        self.actions = []
+        self.checks = []
+        self.board_reset = False
+
+    def write(self, edge, offset_us, address, value):
+        self.actions.append(Action(edge, offset_us, "write", address, value))
+
+    def read(self, edge, offset_us, address, mask=0xFFFFFFFF):
+        self.actions.append(Action(edge, offset_us, "read", address, mask=mask))
+
+    def reset(self, edge, offset_us, domain, probe=ID, mask=0xFFFFFFFF):
+        self.actions.append(Action(edge, offset_us, "reset", probe, mask=mask, domain=domain))
+
+    def abort_write(self, edge, offset_us, address, value):
+        self.actions.append(Action(edge, offset_us, "abort_write", address, value))
+
+    def abort_read(self, edge, offset_us, address):
+        self.actions.append(Action(edge, offset_us, "abort_read", address))
+
+    def irq(self, edge, offset_us):
+        self.actions.append(Action(edge, offset_us, "irq"))
+
+    def raster(self, edge, offset_us, raster, deadline_line, grid):
+        """Registers the testbench sets at start, written again after a core reset."""
+        cols, rows = grid
+        self.write(edge, offset_us, GRID, cols | rows << 8)
+        self.read(edge, offset_us, H_TOTAL)
+        for address, value in ((H_TOTAL, raster.h_total), (H_ACTIVE, raster.h_active),
+                               (H_SYNC, raster.hs_start | raster.hs_end << 16),
+                               (V_TOTAL, raster.v_total), (V_ACTIVE, raster.v_active),
+                               (V_SYNC, raster.vs_start | raster.vs_end << 16),
+                               (DEADLINE, deadline_line)):
+            self.write(edge, offset_us, address, value)
+
+
+def builder(name, seed, frames=7):
+    return Builder(name, (4, 2), SMOKE_RASTER, 40, frames, seed=seed,
+                   bounds=Bounds(accept_ns=ACCEPT_NS))
+
+
+def cut_frame(b, link, frame, edge, cut_index):
+    """A frame whose packet cut_index is cut by a link reset, with idle words
+    after it for training."""
+    order = interleave(b.tiles_of(link, frame))
+    b.at_edge(link, edge, SKEW_US[link])
+    b.send(link, order[:cut_index + 1])
+    b.idle_us(link, CUT_IDLE_US)
+    b.send(link, order[cut_index + 1:])
+    b.eof(link, frame)
+
+
+def finish(b, script, **extra):
+    case = b.build()
+    reset_case = ResetCase(case.name, case.grid, case.raster, case.deadline_line, case.period_ps,
+                           case.first_edge_ps, case.frames, case.links, case.setup, case.timed,
+                           case.bounds, case.reset_weights, case.notes, script=script.actions,
+                           **extra)
+    reset_case.board_reset = script.board_reset
+    return reset_case
+
+
+# Cases
+
+def resetcore():
+    """Each link alone, then the core, each while packets are on the links."""
+    b = builder("resetcore", seed=11)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 7):
+        for link in range(LINKS):
+            cut = (edge == 2 and link in (0, 2)) or (edge == 3 and link in (1, 3))
+            if cut:
+                cut_frame(b, link, edge, edge, 3)
+            else:
+                b.frame(link, edge, edge, SKEW_US[link])
+
+    # links 0 and 2, then 1 and 3, in the middle of their fourth packet
+    s.reset(2, 44.0, "link0")
+    s.reset(2, 45.5, "link2")
+    s.read(2, 47.0, STATUS, STATUS_MASK)
+    s.read(2, 48.5, CONTROL)
+    s.reset(3, 44.0, "link1")
+    s.reset(3, 45.5, "link3")
+    s.read(3, 47.0, STATUS, STATUS_MASK)
+    s.read(3, 48.5, CONTROL)
+    s.read(3, 150.0, STATUS, STATUS_MASK)
+    s.read(3, 152.0, CONTROL)
+
+    # counters before the core reset
+    s.read(4, 250.0, 0x100 + 4 * 5)
+    s.read(4, 252.0, 0x100 + 4 * 11)
+    s.read(4, 254.0, 0x200)
+    s.read(4, 256.0, WEIGHTS[0])
+
+    # core reset while frame 4 is on display and frame 5 is half received
+    s.reset(5, 44.0, "core", probe=WEIGHTS[0])
+    s.raster(5, 44.0, b.raster, b.deadline_line, b.grid)
+    s.read(5, 44.0, IRQ_STATUS)
+    s.read(5, 44.0, 0x100 + 4 * 5)
+    s.read(5, 44.0, CONTROL)
+    s.read(5, 44.0, WEIGHT_COMMIT)
+    s.read(5, 250.0, FRAME_STATUS)
+    s.read(5, 252.0, STATUS, STATUS_MASK)
+
+    b.notes += [
+        "Links 0 and 2 are reset in the middle of their fourth packet of frame 2, links 1 "
+        "and 3 in frame 3. Each link then sends idle words to train on, and the tile of the "
+        "cut packet closes with passes 0, 2 and 3.",
+        "The core is reset in the middle of the fourth packet of frame 5, while frame 4 is "
+        "on display. The host writes the grid and raster again at once. Frame 5 opens again "
+        "from the packets after the reset, at the reset weights.",
+    ]
+    return finish(b, s)
+
+
+def resetvideo():
+    """The pixel domain and then the memory domain, each in mid-traffic."""
+    b = builder("resetvideo", seed=12)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 7):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # pixel reset ten lines into the period of frame 2, frame 1 on display
+    s.read(2, 30.0, STATUS, STATUS_MASK)
+    s.reset(2, 47.0, "pixel")
+    s.read(2, 60.0, STATUS, STATUS_MASK)
+    s.read(2, 62.0, FRAME_STATUS)
+
+    # memory reset while the tiles of frame 4 are resolved and written
+    s.read(4, 30.0, FRAME_STATUS)
+    s.reset(4, 104.0, "memory")
+    s.read(4, 110.0, STATUS, STATUS_MASK)
+    s.read(4, 112.0, CONTROL)
+    s.read(4, 114.0, FRAME_STATUS)
+    s.read(4, 300.0, STATUS, STATUS_MASK)
+    s.read(5, 250.0, STATUS, STATUS_MASK)
+    s.read(5, 252.0, FRAME_STATUS)
+
+    b.notes += [
+        "The pixel domain is reset ten lines after the edge of frame 2, while frame 1 is on "
+        "display and frame 2 is being received. The raster runs free until genlock crash "
+        "locks two edges later.",
+        "The memory domain is reset 104 us after the edge of frame 4, after its last packet "
+        "and while its tiles are being resolved and written. Frame 4 is discarded, and the "
+        "frame on display is blanked until frame 5 is shown.",
+    ]
+    return finish(b, s)
+
+
+def hostregs():
+    """Every register from the host, weight commits refused, shadowed raster writes."""
+    b = builder("hostregs", seed=13)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 7):
+        for link in range(LINKS):
+            drop = {1, 3, 5, 7} if (edge == 4 and link == 3) else ()
+            b.frame(link, edge, edge, SKEW_US[link], drop=drop)
+
+    # every register once, and addresses that name none
+    for address in (ID, VERSION, CONTROL, STATUS, IRQ_STATUS, IRQ_ENABLE, FRAME_STATUS,
+                    *WEIGHTS, WEIGHT_COMMIT, GRID, H_TOTAL, H_ACTIVE, H_SYNC, V_TOTAL, V_ACTIVE,
+                    V_SYNC, DEADLINE, GENLOCK, GENLOCK_STEP, LINK_DELAY,
+                    0x01C, 0x038, 0x068, 0x130, 0x21C):
+        s.read(1, 220.0, address, STATUS_MASK if address == STATUS else 0xFFFFFFFF)
+
+    # writes read back, read-only registers and holes ignored
+    for address, value in ((ID, 0x12345678), (VERSION, 0), (STATUS, 0xFFFF), (FRAME_STATUS, 0x1FFFF),
+                           (0x068, 0xFFFFFFFF), (0x21C, 5), (LINK_DELAY, 0x45), (GENLOCK_STEP, 200),
+                           (GENLOCK, 0x00000001), (GRID, 0x0204), (H_TOTAL, 512), (H_ACTIVE, 128),
+                           (V_TOTAL, 96), (V_ACTIVE, 64), (IRQ_ENABLE, 0x100)):
+        s.write(1, 260.0, address, value)
+        s.read(1, 260.0, address, STATUS_MASK if address == STATUS else 0xFFFFFFFF)
+    s.write(1, 260.0, LINK_DELAY, 0)
+
+    # commits naming an open frame, a past frame, with an illegal weight, then a good one
+    for p in range(PASSES):
+        s.write(2, 30.0, WEIGHTS[p], weight(0.5))
+    s.write(2, 30.0, WEIGHT_COMMIT, 2)
+    s.read(2, 30.0, WEIGHT_COMMIT)
+    s.read(2, 30.0, 0x200 + 4 * 5)
+    s.write(2, 250.0, WEIGHT_COMMIT, 1)
+    s.read(2, 250.0, WEIGHT_COMMIT)
+    s.write(2, 250.0, WEIGHTS[2], 0xBF000000)
+    s.write(2, 250.0, WEIGHT_COMMIT, 4)
+    s.read(2, 250.0, WEIGHT_COMMIT)
+    s.write(2, 250.0, WEIGHTS[2], weight(0.125))
+    s.write(2, 250.0, WEIGHT_COMMIT, 4)
+    s.read(2, 250.0, WEIGHT_COMMIT)
+    s.read(2, 250.0, 0x200 + 4 * 5)
+
+    # sync ranges and deadline written in active video take over at vertical blanking
+    s.write(3, 20.0, H_SYNC, 150 | 182 << 16)
+    s.write(3, 20.0, V_SYNC, 66 | 69 << 16)
+    s.write(3, 20.0, DEADLINE, 44)
+    s.read(3, 20.0, DEADLINE)
+
+    # frame 4 misses a tile, so it is discarded, which raises the interrupt
+    s.irq(4, 150.0)
+    s.irq(4, 250.0)
+    s.read(5, 20.0, IRQ_STATUS)
+    s.irq(5, 20.0)
+    s.read(5, 20.0, 0x204)
+    s.write(5, 20.0, IRQ_STATUS, 0x100)
+    s.read(5, 20.0, IRQ_STATUS)
+    s.irq(5, 20.0)
+
+    # counter cleared by a write, chip select cut short
+    s.read(5, 250.0, 0x100 + 4 * 5)
+    s.write(5, 250.0, 0x100 + 4 * 5, 0)
+    s.read(5, 250.0, 0x100 + 4 * 5)
+    s.abort_write(5, 260.0, WEIGHTS[0], 0x12345678)
+    s.read(5, 260.0, WEIGHTS[0])
+    s.abort_read(5, 260.0, ID)
+    s.read(5, 260.0, ID)
+    s.abort_write(5, 260.0, CONTROL, 0x7F)
+    s.read(5, 260.0, STATUS, STATUS_MASK)
+    s.board_reset = True
+
+    b.notes += [
+        "Every register is read and every writable one written and read back at the first "
+        "edge. Commits naming open frame 2, past frame 1 and one with -0.5 are refused, and "
+        "0.5 0.5 0.125 0.5 is used from frame 4.",
+        "H_SYNC, V_SYNC and DEADLINE are written early in frame 3 and take over at its "
+        "vertical blanking. Frame 4 misses one tile and is discarded, which raises the "
+        "enabled interrupt. The case ends with a board reset and reads of reset values.",
+    ]
+    return finish(b, s, deadline_changes={4: 44})
+
+
+CASES = {
+    "resetcore": resetcore,
+    "resetvideo": resetvideo,
+    "hostregs": hostregs,
+}
+
+
+# Settling, files and read-back
+
+def run(case, timing, pixels=True):
+    return ResetEngine(case, timing, pixels).run()
+
+
+def settle(case, draws=12):
+    nominal = run(case, Timing(case.bounds, "nominal"))
+    timings = [Timing(case.bounds, "min"), Timing(case.bounds, "max")]
+    timings += [Timing(case.bounds, "corners", seed) for seed in range(draws // 2)]
+    timings += [Timing(case.bounds, "random", seed) for seed in range(draws - draws // 2)]
+    others = [run(case, timing, pixels=False) for timing in timings]
+
+    problems = []
+    recipes = nominal.recipes()
+    for index, (timing, other) in enumerate(zip(timings, others)):
+        label = f"{timing.mode} draw {index}"
+        if sorted(other.complete()) != sorted(nominal.complete()):
+            problems.append(f"complete frames differ ({label}): "
+                            f"{nominal.complete()} against {other.complete()}")
+        elif other.recipes() != recipes:
+            problems.append(f"accepted passes differ ({label})")
+        if sorted(other.discarded()) != sorted(nominal.discarded()):
+            problems.append(f"discarded frames differ ({label})")
+
+    counters = {name: value for name, value in nominal.counters.items()
+                if all(other.counters[name] == value for other in others)}
+    shown = [frame for frame in nominal.shown_before(case.shown_by_ns)
+             if all(frame in other.shown_before(case.shown_by_ns) for other in others)]
+    reads = {index: value for index, value in nominal.reads.items()
+             if all(other.reads.get(index) == value for other in others)}
+    outcome = Outcome(nominal, counters, shown, problems)
+    outcome.reads = reads
+    return outcome
+
+
+def write_script(path, case, outcome):
+    with open(path, "w") as out:
+        out.write(f"# host script of case {case.name}, generated by daloa_model.gen\n")
+        for index, action in enumerate(case.script):
+            when = f"{action.edge + 1} {round(action.offset_us * 1000)}"
+            mask = value = 0
+            if action.kind in ("read", "irq") or (action.kind == "reset" and action.domain == "core"):
+                value = outcome.reads.get(index)
+                mask = action.mask
+                if isinstance(value, tuple):
+                    value, narrower = value
+                    mask &= narrower
+                if value is None:
+                    out.write(f"# access at {action.address:04x} left unchecked, it depends on timing\n")
+                    mask = value = 0
+            if action.kind == "write":
+                out.write(f"W {when} {action.address:04x} {action.value:08x}\n")
+            elif action.kind == "read":
+                out.write(f"R {when} {action.address:04x} {mask:08x} {value & mask:08x}\n")
+            elif action.kind == "reset":
+                bit = DOMAINS.index(action.domain)
+                out.write(f"X {when} {bit} {action.address:04x} {mask:08x} {value & mask:08x}\n")
+            elif action.kind == "abort_write":
+                out.write(f"B {when} {action.address:04x} {action.value:08x}\n")
+            elif action.kind == "abort_read":
+                out.write(f"U {when} {action.address:04x}\n")
+            elif action.kind == "irq":
+                out.write(f"Q {when} {1 if value is None else value}\n" if mask else f"# Q {when}\n")
+        if getattr(case, "board_reset", False):
+            out.write("Z\n")
+
+
+def read_script(path):
+    actions, board_reset = [], False
+    for fields in casefile._lines(path):
+        kind = fields[0]
+        if kind == "Z":
+            board_reset = True
+            continue
+        edge, offset = int(fields[1]) - 1, int(fields[2]) / 1000.0
+        if kind == "W":
+            actions.append(Action(edge, offset, "write", int(fields[3], 16), int(fields[4], 16)))
+        elif kind == "R":
+            actions.append(Action(edge, offset, "read", int(fields[3], 16), mask=int(fields[4], 16)))
+        elif kind == "X":
+            actions.append(Action(edge, offset, "reset", int(fields[4], 16), mask=int(fields[5], 16),
+                                  domain=DOMAINS[int(fields[3])]))
+        elif kind == "B":
+            actions.append(Action(edge, offset, "abort_write", int(fields[3], 16), int(fields[4], 16)))
+        elif kind == "U":
+            actions.append(Action(edge, offset, "abort_read", int(fields[3], 16)))
+        elif kind == "Q":
+            actions.append(Action(edge, offset, "irq"))
+        else:
+            raise ValueError(f"{path}: unknown line {fields}")
+    return actions, board_reset
+
+
+def write_case(directory, case, outcome):
+    casefile.write_case(directory, case, outcome)
+    write_script(os.path.join(directory, "host.txt"), case, outcome)
+    with open(os.path.join(directory, "expected.txt"), "a") as out:
+        out.write("# line_late\n")
+        out.write(f"C {LINE_LATE:04x} 0\n")
+
+
+def verify(directory, case, outcome, error):
+    """Run the model again on the files as written."""
+    plain = casefile.read_case(directory, case.name, case.bounds)
+    script, board_reset = read_script(os.path.join(directory, "host.txt"))
+    again_case = ResetCase(plain.name, plain.grid, plain.raster, plain.deadline_line, plain.period_ps,
+                           plain.first_edge_ps, plain.frames, plain.links, plain.setup, plain.timed,
+                           case.bounds, script=script, deadline_changes=case.deadline_changes)
+    again = run(again_case, Timing(case.bounds, "nominal"))
+    first = outcome.nominal
+    if again.complete() != first.complete() or again.discarded() != first.discarded():
+        raise error(f"{directory}: frames differ when read back")
+    if again.counters != first.counters:
+        raise error(f"{directory}: counters differ when read back")
+    for number in first.complete():
+        if not np.array_equal(again.image(number), first.image(number)):
+            raise error(f"{directory}: frame {number} differs when read back")
+    for index, value in outcome.reads.items():
+        if again.reads.get(index) != value:
+            raise error(f"{directory}: read {index} differs when read back")
+
+
+def generate(name, directory, check, error):
+    case = CASES[name]()
+    problems = check_timing(case)
+    outcome = settle(case)
+    problems += outcome.problems
+    if problems:
+        raise error(f"case {name} depends on timing:\n  " + "\n  ".join(problems))
+    write_case(directory, case, outcome)
+    if check:
+        verify(directory, case, outcome, error)
+    return case, outcome

@@ -1,0 +1,107 @@
+import pytest
+
+from daloa_model import cases_reset, resets
+from daloa_model.frames import RESET_WEIGHTS, OpenFrame
+from daloa_model.stimulus import W_03, weight
+from daloa_model.top import Timing
+
+
+@pytest.fixture(scope="module")
+def outcomes():
+    return {}
+
+
+def outcome_of(outcomes, name):
+    if name not in outcomes:
+        case = cases_reset.CASES[name]()
+        outcome = cases_reset.settle(case)
+        assert outcome.problems == []
+        outcomes[name] = case, outcome
+    return outcomes[name]
+
+
+def nonzero(outcome):
+    return {name: value for name, value in outcome.counters.items() if value}
+
+
+def reads_of(case, outcome, address):
+    return [outcome.reads.get(i) for i, action in enumerate(case.script)
+            if action.kind == "read" and action.address == address]
+
+
+# Outcomes derived by hand from the specification's reset table
+
+def test_link_reset_drops_the_packet_it_cuts(outcomes):
+    case, outcome = outcome_of(outcomes, "resetcore")
+    recipes = outcome.nominal.recipes()
+    for frame, links in ((2, (0, 2)), (3, (1, 3))):
+        cut = sorted(recipe[0] for recipe in recipes[frame].values() if recipe[1] == (0, 2, 3))
+        assert cut == list(links)
+    # links down in the read right after their reset, up again later
+    status = reads_of(case, outcome, resets.STATUS)
+    assert [value & 0xF for value in status] == [0b1010, 0b0101, 0b1111, 0b1111]
+    assert reads_of(case, outcome, resets.CONTROL)[:3] == [0b0101, 0b1010, 0]
+
+
+def test_core_reset_forgets_frames_counters_and_weights(outcomes):
+    case, outcome = outcome_of(outcomes, "resetcore")
+    result = outcome.nominal
+    assert result.complete() == [1, 2, 3, 4, 5, 6]
+    assert outcome.shown == [1, 2, 3, 4, 5, 6]
+    # frame 5 opens again from passes 2 and 3, at the reset weights
+    recipes = result.recipes()
+    assert {recipe[1:] for recipe in recipes[5].values()} == {((2, 3), RESET_WEIGHTS[2:])}
+    assert {recipe[2] for recipe in recipes[6].values()} == {RESET_WEIGHTS}
+    assert {recipe[2][0] for recipe in recipes[4].values()} == {W_03}
+    # counters count from the reset: passes 2 and 3 of frame 5 and all of frame 6
+    expected = {f"accepted[{link}]": 12 for link in range(4)}
+    expected.update({f"closed_short[{link}]": 2 for link in range(4)})
+    expected.update(frame_complete=2, frame_repeated=1)
+    assert nonzero(outcome) == expected
+    assert reads_of(case, outcome, 0x100 + 4 * 5) == [31, 0]
+
+
+def test_pixel_then_memory_reset(outcomes):
+    case, outcome = outcome_of(outcomes, "resetvideo")
+    result = outcome.nominal
+    assert result.complete() == [1, 2, 3, 5, 6]
+    assert result.discarded() == [4]
+    # frame 1 is cut by the pixel reset, frame 3 goes on display after the memory reset and shows zero
+    assert outcome.shown == [2, 5, 6]
+    status = reads_of(case, outcome, resets.STATUS)
+    assert status[1] & (1 << 9) == 0
+    assert status[2] & (0b111 << 12) == 0
+
+
+def test_host_registers_and_commits(outcomes):
+    case, outcome = outcome_of(outcomes, "hostregs")
+    result = outcome.nominal
+    assert result.discarded() == [4]
+    assert outcome.counters["weight_refused"] == 3
+    commits = reads_of(case, outcome, resets.WEIGHT_COMMIT)
+    assert commits == [1, 0x102, 0x101, 0x104, 0x004]
+    recipes = result.recipes()
+    assert {recipe[2] for recipe in recipes[5].values()} == {
+        (weight(0.5), weight(0.5), weight(0.125), weight(0.5))}
+    assert {recipe[2] for recipe in recipes[3].values()} == {(W_03,) * 4}
+    assert reads_of(case, outcome, resets.IRQ_STATUS)[1:] == [0x100, 0]
+
+
+def test_core_reset_restores_register_reset_values():
+    case = cases_reset.resetcore()
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    engine.run()
+    probe = next(i for i, action in enumerate(case.script) if action.domain == "core")
+    assert engine.reads[probe] == 0x3E800000
+    h_total = next(i for i, action in enumerate(case.script)
+                   if i > probe and action.kind == "read" and action.address == resets.H_TOTAL)
+    assert engine.reads[h_total] == 1688
+
+
+def test_draining_frame_holds_a_frame_slot():
+    case = cases_reset.resetvideo()
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    engine.manager.open = [OpenFrame(8, 1, RESET_WEIGHTS)]
+    engine.draining = [(4, 2)]
+    status, _, _ = engine.schedulers[0].manager.claim(0, 9, 0, 0, 0.0)
+    assert status == "frame_full"
