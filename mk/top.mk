@@ -3,14 +3,15 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 TOP_DIR := $(BUILD)/top
 TOP_SIM := $(TOP_DIR)/obj/Vtb_top
 TOP_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/common/link_node_tx.sv tb/top/tb_top.sv
+TOP_INCLUDES := tb/top/reset_checks.svh
 TOP_RTL := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: test-top top-sim top-cases
 
-$(TOP_SIM): $(TOP_RTL) $(TOP_TB) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt
+$(TOP_SIM): $(TOP_RTL) $(TOP_TB) $(TOP_INCLUDES) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt
 	mkdir -p $(TOP_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common \
+	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common -Itb/top \
 	  --Mdir $(TOP_DIR)/obj -o Vtb_top tb/top/waivers.vlt $(TOP_RTL) $(TOP_TB) \
 	  > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
 

@@ -24,6 +24,7 @@ module tb_top;
   bit     config_loaded = 0;
   int     failures = 0;
   int     checks = 0;
+  bit     reset_blanking = 0;
 
   // board
   logic osc_25m = 0;
@@ -302,8 +303,9 @@ module tb_top;
     bit blank = 1;
     int number;
     foreach (captured[i]) if (captured[i] !== 48'h0) blank = 0;
-    // frames cut by the raster restart or a crash lock come before any image
-    if (blank && last_shown < 0) begin
+    // frames cut by the raster restart or a crash lock come before any image,
+    // and a pixel or memory reset blanks the output until the next frame
+    if (blank && (last_shown < 0 || reset_blanking)) begin
       blank_frames++;
       return;
     end
@@ -326,6 +328,7 @@ module tb_top;
       end
       if (number != last_shown) shown.push_back(number);
       last_shown = number;
+      reset_blanking = 0;
       $display("[%0t] displayed frame %0d", $time, number);
     end
   endtask
@@ -370,6 +373,7 @@ module tb_top;
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR");
     load_config();
     load_expected();
+    load_script();
     $display("case %s: %0d expected frames, %0d frames to run", case_dir,
              expected_start.num(), frame_count);
 
@@ -382,6 +386,7 @@ module tb_top;
     program_registers();
 
     fork
+      run_script();
       play_link(0);
       play_link(1);
       play_link(2);
@@ -399,6 +404,7 @@ module tb_top;
 
   task automatic wrap_up();
     logic [31:0] value;
+    wait (script_done);
     foreach (must_show[i]) begin
       bit found = 0;
       foreach (shown[j]) if (shown[j] == must_show[i]) found = 1;
@@ -422,6 +428,7 @@ module tb_top;
       $display("FAIL: no frame was shown");
       failures++;
     end
+    if (board_reset_requested) board_reset_check();
     $display("shown frames: %p, blank frames before the first: %0d", shown, blank_frames);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "top-level testbench failed");
@@ -436,5 +443,7 @@ module tb_top;
     $display("%0d passed, %0d failed", checks - failures, failures + 1);
     $fatal(1, "watchdog");
   end
+
+`include "reset_checks.svh"
 
 endmodule

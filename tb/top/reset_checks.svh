@@ -1,0 +1,453 @@
+// Host script, domain reset probes and port checks of the reset and host cases,
+// included inside tb_top
+
+  // host script
+  typedef struct {
+    byte         kind;
+    int          edge_number;
+    longint      offset_ns;
+    int          bit_index;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } script_step_t;
+
+  script_step_t script [$];
+  bit           script_done = 1;
+  bit           board_reset_requested = 0;
+  int           script_failures = 0;
+
+  task automatic script_fail(input string message);
+    $display("[%0t] FAIL: %s", $time, message);
+    failures++;
+    script_failures++;
+  endtask
+
+  task automatic load_script();
+    int file, a, b, c, d, e, f;
+    string line, kind;
+    script_step_t step;
+    file = $fopen({case_dir, "/host.txt"}, "r");
+    // only the reset and host cases have a script
+    if (file == 0) return;
+    forever begin
+      line = next_line(file);
+      if (line == "") break;
+      void'($sscanf(line, "%s", kind));
+      step = '{default: '0};
+      step.kind = kind[0];
+      case (kind)
+        "W", "B":
+          if ($sscanf(line, "%s %d %d %h %h", kind, a, b, c, d) != 5) $fatal(1, "bad script line: %s", line);
+          else begin step.address = c[15:0]; step.value = d; end
+        "R":
+          if ($sscanf(line, "%s %d %d %h %h %h", kind, a, b, c, d, e) != 6) $fatal(1, "bad script line: %s", line);
+          else begin step.address = c[15:0]; step.mask = d; step.value = e; end
+        "X":
+          if ($sscanf(line, "%s %d %d %d %h %h %h", kind, a, b, f, c, d, e) != 7) $fatal(1, "bad script line: %s", line);
+          else begin step.bit_index = f; step.address = c[15:0]; step.mask = d; step.value = e; end
+        "U":
+          if ($sscanf(line, "%s %d %d %h", kind, a, b, c) != 4) $fatal(1, "bad script line: %s", line);
+          else step.address = c[15:0];
+        "Q":
+          if ($sscanf(line, "%s %d %d %d", kind, a, b, c) != 4) $fatal(1, "bad script line: %s", line);
+          else step.value = c;
+        "Z": begin
+          board_reset_requested = 1;
+          continue;
+        end
+        default: $fatal(1, "unknown script line: %s", line);
+      endcase
+      step.edge_number = a;
+      step.offset_ns = b;
+      script.push_back(step);
+    end
+    $fclose(file);
+    script_done = 0;
+    $display("host script: %0d steps%s", script.size(), board_reset_requested ? ", board reset at the end" : "");
+  endtask
+
+  task automatic check_read(input string what, input logic [15:0] address, input logic [31:0] got,
+                            input logic [31:0] mask, input logic [31:0] want);
+    checks++;
+    if ((got & mask) !== (want & mask))
+      script_fail($sformatf("%s of %04h reads %08h, expected %08h under mask %08h", what, address, got,
+                            want, mask));
+  endtask
+
+  task automatic run_script();
+    logic [31:0] value;
+    real target;
+    foreach (script[i]) begin
+      target = (real'(first_edge_ps) + real'(script[i].edge_number - 1) * real'(house_period_ps)
+                + real'(script[i].offset_ns) * 1000.0) / 1000.0;
+      if ($realtime < target) #(target - $realtime);
+      case (script[i].kind)
+        "W": begin
+          shadow_write(script[i].address, script[i].value);
+          host.reg_write(script[i].address, script[i].value);
+        end
+        "R": begin
+          host.reg_read(script[i].address, value);
+          check_read("read", script[i].address, value, script[i].mask, script[i].value);
+        end
+        "X": begin
+          $display("[%0t] reset of %s", $time, domain_name(script[i].bit_index));
+          if (script[i].bit_index == 4) begin
+            core_reset_probe(script[i].address, value);
+            check_read("read in the first clock after the core reset", script[i].address, value,
+                       script[i].mask, script[i].value);
+          end else begin
+            host.reg_write(REG_CONTROL, 32'(1) << script[i].bit_index);
+          end
+        end
+        "B": abort_write(script[i].address, script[i].value);
+        "U": abort_read(script[i].address);
+        "Q": begin
+          checks++;
+          if (host_irq_n !== script[i].value[0])
+            script_fail($sformatf("host_irq_n is %b, expected %0d", host_irq_n, script[i].value));
+        end
+        default: ;
+      endcase
+    end
+    script_done = 1;
+  endtask
+
+  function automatic string domain_name(input int bit_index);
+    case (bit_index)
+      4: return "the core";
+      5: return "the memory domain";
+      6: return "the pixel domain";
+      default: return $sformatf("link %0d", bit_index);
+    endcase
+  endfunction
+
+  // Register read timed to reach the core in the first clock after a core
+  // reset. The CONTROL write and the reset leave too little time for six SCK
+  // periods at 25 MHz, so the opcode and the first address nibbles go at
+  // 50 MHz, and the last address edge waits for the release.
+  logic probe_armed = 0;
+  int   probe_hits = 0;
+
+  task automatic core_reset_probe(input logic [15:0] address, output logic [31:0] data);
+    logic [3:0] sampled;
+    real        period;
+    host.reg_write(REG_CONTROL, 32'h0000_0010);
+    period = host.sck_period;
+    host.set_frequency(50.0);
+    host.start();
+    host.send(32'hEB, 2);
+    host.send(32'(address >> 4), 3);
+    host.sck_period = period;
+    // the request must cross two flops before the clock in which rst_core falls
+    host.drive = address[3:0];
+    if (dut.resets.core_chain[15] !== 1'b1 || dut.resets.core_chain[12] !== 1'b1)
+      script_fail($sformatf("probe read ready too late, reset chain at %04h", dut.resets.core_chain));
+    else
+      do @(negedge dut.clk_core); while (dut.resets.core_chain !== 16'hE000);
+    probe_armed = 1;
+    host.sck = 1'b1;
+    #(host.sck_period / 2.0);
+    host.sck = 1'b0;
+    host.driving = 1'b0;
+    repeat (8) host.clock_cycle(sampled);
+    for (int i = 7; i >= 0; i--) begin
+      host.clock_cycle(sampled);
+      data[4*i +: 4] = sampled;
+    end
+    host.finish();
+    checks++;
+    if (probe_hits != 1) script_fail("the probe read did not reach the core in the first clock after the reset");
+    probe_armed = 0;
+    probe_hits = 0;
+  endtask
+
+  // first core clock after a reset: the registers must see the probe's access
+  logic core_reset_last = 0;
+
+  always @(negedge dut.clk_core) begin
+    if (core_reset_last && !dut.rst_core && probe_armed) begin
+      if (dut.regs.access && !dut.regs.request_write) probe_hits++;
+      $display("[%0t] core reset released, access %b in the first clock", $time, dut.regs.access);
+    end
+    core_reset_last <= dut.rst_core;
+  end
+
+  // transfers cut short by chip select
+  task automatic abort_write(input logic [15:0] address, input logic [31:0] value);
+    host.start();
+    host.send(32'h38, 2);
+    host.send(32'(address), 4);
+    host.send(value >> 16, 4);
+    host.finish();
+  endtask
+
+  task automatic abort_read(input logic [15:0] address);
+    logic [3:0] sampled;
+    host.start();
+    host.send(32'hEB, 2);
+    host.send(32'(address), 4);
+    host.driving = 1'b0;
+    repeat (4) host.clock_cycle(sampled);
+    host.finish();
+  endtask
+
+  // Board reset after the final checks, with reads of reset values. The
+  // request handshake is itself reset, so the earliest read reaches the
+  // core in the third clock after the release, and we time it for that.
+  task automatic board_reset_check();
+    logic [31:0] value;
+    logic [3:0]  sampled;
+    int          clocks;
+    host.start();
+    host.send(32'hEB, 2);
+    host.send(32'h0000_0000, 4);
+    host.driving = 1'b0;
+    repeat (3) host.clock_cycle(sampled);
+    reset_n = 0;
+    $display("[%0t] board reset in the dummy cycles of a read", $time);
+    repeat (5) host.clock_cycle(sampled);
+    for (int i = 7; i >= 0; i--) begin
+      host.clock_cycle(sampled);
+      value[4*i +: 4] = sampled;
+    end
+    host.finish();
+    check_read("read cut by the board reset", 16'h0000, value, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    host.start();
+    host.send(32'hEB, 2);
+    host.send(32'h0000_0000, 3);
+    host.drive = 4'h0;
+    reset_n = 1;
+    do @(negedge dut.clk_core); while (dut.rst_board !== 1'b0);
+    #(1ns);
+    host.sck = 1'b1;
+    clocks = 0;
+    fork
+      while (!dut.regs.access) begin
+        @(negedge dut.clk_core);
+        clocks++;
+      end
+    join_none
+    #(host.sck_period / 2.0);
+    host.sck = 1'b0;
+    host.driving = 1'b0;
+    repeat (8) host.clock_cycle(sampled);
+    for (int i = 7; i >= 0; i--) begin
+      host.clock_cycle(sampled);
+      value[4*i +: 4] = sampled;
+    end
+    host.finish();
+    check_read("read right after the board reset", 16'h0000, value, 32'hFFFF_FFFF, 32'h4441_4C4F);
+    checks++;
+    if (clocks != 3)
+      script_fail($sformatf("the read after the board reset reached the core in clock %0d after the release", clocks));
+    else
+      $display("[%0t] read after the board reset reached the core in the third clock", $time);
+
+    foreach (BOARD_RESET_VALUES[i]) begin
+      host.reg_read(BOARD_RESET_VALUES[i][47:32], value);
+      check_read("reset value", BOARD_RESET_VALUES[i][47:32], value, 32'hFFFF_FFFF, BOARD_RESET_VALUES[i][31:0]);
+    end
+  endtask
+
+  localparam logic [47:0] BOARD_RESET_VALUES [23] = '{
+    {16'h0004, 32'h0001_0000}, {16'h0008, 32'h0000_0000}, {16'h0010, 32'h0000_0000},
+    {16'h0014, 32'h0000_0000}, {16'h0020, 32'h3E80_0000}, {16'h0024, 32'h3E80_0000},
+    {16'h0028, 32'h3E80_0000}, {16'h002C, 32'h3E80_0000}, {16'h0030, 32'h0000_0000},
+    {16'h0034, 32'h0000_2028}, {16'h0040, 32'd1688}, {16'h0044, 32'd1280},
+    {16'h0048, 32'h05A0_0530}, {16'h004C, 32'd1066}, {16'h0050, 32'd1024},
+    {16'h0054, 32'h0404_0401}, {16'h0058, 32'd1030}, {16'h005C, 32'h0000_0001},
+    {16'h0060, 32'd256}, {16'h0064, 32'h0000_0000}, {16'h0114, 32'h0000_0000},
+    {16'h0200, 32'h0000_0000}, {16'h0214, 32'h0000_0000}
+  };
+
+  // Raster registers load at the start of vertical blanking: after a write
+  // the active value must stay the old one until the raster enters line
+  // V_ACTIVE, and change exactly there.
+  task automatic shadow_write(input logic [15:0] address, input logic [31:0] value);
+    case (address)
+      REG_H_SYNC:   fork shadow_check("H_SYNC", 0, value[11:0]); join_none
+      REG_V_SYNC:   fork shadow_check("V_SYNC", 1, value[11:0]); join_none
+      REG_DEADLINE: fork shadow_check("DEADLINE", 2, value[11:0]); join_none
+      default: ;
+    endcase
+  endtask
+
+  function automatic logic [11:0] active_field(input int field);
+    case (field)
+      0: return dut.video.u_timing.active.hsync_start;
+      1: return dut.video.u_timing.active.vsync_start;
+      default: return dut.video.u_timing.active.deadline;
+    endcase
+  endfunction
+
+  task automatic shadow_check(input string name, input int field, input logic [11:0] value);
+    logic [11:0] old_value;
+    old_value = active_field(field);
+    // a write of the value in use changes nothing
+    if (old_value == value) return;
+    // the write reaches the core at its last SCK edge, and crosses in a few clocks
+    #(1200ns);
+    checks++;
+    if (active_field(field) != old_value) begin
+      script_fail($sformatf("%s took effect before vertical blanking", name));
+      return;
+    end
+    do @(negedge dut.clk_pixel); while (active_field(field) == old_value);
+    checks++;
+    if (active_field(field) != value || dut.video.u_timing.v != dut.video.u_timing.active.v_active
+        || dut.video.u_timing.h != 0)
+      script_fail($sformatf("%s changed to %0d at line %0d pixel %0d, expected %0d at the start of line %0d",
+                            name, active_field(field), dut.video.u_timing.v, dut.video.u_timing.h, value,
+                            dut.video.u_timing.active.v_active));
+    else
+      $display("[%0t] %s took %0d at the start of vertical blanking", $time, name, value);
+  endtask
+
+  // video after a pixel or memory reset: the frame being captured is cut, and
+  // frames stay blank until the next frame is shown
+  always @(posedge dut.rst_pixel) begin
+    captured.delete();
+    in_frame = 0;
+    reset_blanking = 1;
+  end
+
+  always @(posedge dut.rst_mem) begin
+    reset_blanking = 1;
+    if ($time > 0)
+      $display("[%0t] memory reset with chip selects %b, writer %s", $time, {hr2_cs_n, hr1_cs_n, hr0_cs_n},
+               dut.writer.tile_valid ? "in a tile" : "idle");
+  end
+
+  // Ports facing a domain in reset accept nothing. Each check samples on the
+  // falling edge of the clock of the side that would accept the transfer.
+  int port_failures = 0;
+
+  task automatic port_fail(input string message);
+    if (port_failures < 20) $display("[%0t] FAIL: %s", $time, message);
+    port_failures++;
+    failures++;
+  endtask
+
+  // host: no drive on IO while chip select is high
+  always @(qspi_cs_n, dut.qspi_io_oe)
+    if (qspi_cs_n === 1'b1 && dut.qspi_io_oe === 1'b1) port_fail("QSPI IO driven with chip select high");
+
+  // memory: chip select high, write FIFOs full and line requests refused
+  always @(negedge dut.clk_mem)
+    if (dut.rst_mem === 1'b1 && ({hr0_cs_n, hr1_cs_n, hr2_cs_n} !== 6'b111111 || hr0_reset_n || hr1_reset_n
+                                 || hr2_reset_n))
+      port_fail("HyperRAM chip select low or RESET# high during a memory reset");
+
+  always @(negedge dut.clk_core)
+    if (dut.rst_mem === 1'b1)
+      for (int c = 0; c < 3; c++)
+        if (dut.writer.push[c] && !dut.writer.fifo_full[c])
+          port_fail($sformatf("write FIFO %0d took a word during a memory reset", c));
+
+  always @(negedge dut.clk_pixel)
+    if (dut.rst_mem === 1'b1 && dut.video.request_write && !dut.video.request_full[0])
+      port_fail("line request taken during a memory reset");
+
+  // memory, first clock after the release: every controller reports not
+  // ready until it has calibrated again
+  logic mem_reset_last = 0;
+  bit   mem_recovering = 0;
+
+  always @(negedge dut.clk_mem) begin
+    if (mem_reset_last && !dut.rst_mem) begin
+      mem_recovering = 1;
+      $display("[%0t] memory reset released, %0d tiles waiting in the writer", $time, dut.writer.done_count);
+    end
+    if (mem_recovering) begin
+      for (int c = 0; c < 3; c++)
+        if (!dut.calibrated[c] && (dut.wr_ready[c] || dut.rd_ready[c] || dut.rd_data_valid[c]))
+          port_fail($sformatf("controller %0d ready before it has calibrated", c));
+      if (dut.calibrated[0] && dut.calibrated[1] && dut.calibrated[2]) begin
+        mem_recovering = 0;
+        $display("[%0t] memory calibrated again", $time);
+      end
+    end
+    mem_reset_last <= dut.rst_mem;
+  end
+
+  // pixel: outputs low, and the frame manager side takes no handover
+  always @(negedge dut.clk_pixel)
+    if (dut.rst_pixel === 1'b1 && (vid_de || vid_hs || vid_vs || vid_red || vid_green || vid_blue || vid_depth))
+      port_fail("video outputs not low during a pixel reset");
+
+  always @(negedge dut.clk_core)
+    if (dut.rst_pixel === 1'b1 && dut.handover_valid && dut.handover_ready)
+      port_fail("handover taken during a pixel reset");
+
+  // pixel, first clock after the release: the raster restarts at line 0,
+  // so the first frame after it has every active line
+  logic pixel_reset_last = 0;
+  int   pixel_release_lines = -1;
+
+  always @(negedge dut.clk_pixel) begin
+    if (pixel_reset_last && !dut.rst_pixel) begin
+      pixel_release_lines = 0;
+      $display("[%0t] pixel reset released, raster running %b", $time, dut.video.u_timing.running);
+    end
+    pixel_reset_last <= dut.rst_pixel;
+  end
+
+  always @(posedge vid_de)
+    if (pixel_release_lines >= 0) pixel_release_lines++;
+
+  always @(posedge vid_vs)
+    if (pixel_release_lines >= 0) begin
+      checks++;
+      if (pixel_release_lines != v_active)
+        port_fail($sformatf("first frame after the pixel reset has %0d lines", pixel_release_lines));
+      pixel_release_lines = -1;
+    end
+
+  // core: the links stop committing packets and the video side stops taking
+  // handovers, each once the reset has crossed
+  int core_reset_age = 0;
+
+  always @(negedge dut.clk_core)
+    core_reset_age <= dut.rst_core ? core_reset_age + 1 : 0;
+
+  for (genvar n = 0; n < 4; n++) begin : link_ports
+    int core_age_link = 0;
+
+    always @(negedge dut.receiver[n].rx.clk_link) begin
+      if (core_reset_age > 4 && dut.receiver[n].rx.fabric.desc_push)
+        port_fail($sformatf("link %0d committed a packet during a core reset", n));
+      if (dut.receiver[n].rx.fabric.rst_link && dut.receiver[n].rx.fabric.desc_push)
+        port_fail($sformatf("link %0d pushed a descriptor in its own reset", n));
+    end
+
+    // link in reset: the core sees it down, and reads only what had crossed
+    always @(negedge dut.clk_core)
+      if (dut.receiver[n].rx.fabric.rst_link && dut.link_up[n])
+        port_fail($sformatf("link %0d up while its logic is in reset", n));
+  end
+
+  always @(negedge dut.clk_pixel)
+    if (core_reset_age > 4 && dut.video.handover_take)
+      port_fail("video took a handover during a core reset");
+
+  // After a core reset no frame opens before the video unit's holds report,
+  // and no word is ever written into the buffer on display.
+  logic [1:0] frame_valid_last = '0;
+
+  always @(negedge dut.clk_core) begin
+    if (!dut.rst_core && dut.frames.waiting_holds
+        && ((dut.frames.frames[0].valid && !frame_valid_last[0])
+            || (dut.frames.frames[1].valid && !frame_valid_last[1])))
+      port_fail("a frame opened before the video unit reported its buffers");
+    frame_valid_last <= {dut.frames.frames[1].valid, dut.frames.frames[0].valid};
+  end
+
+  always @(negedge dut.clk_core)
+    for (int c = 0; c < 3; c++)
+      if (dut.writer.push[c] && dut.writer.push_word[c][32] && dut.video.u_ownership.displayed_valid
+          && dut.writer.push_word[c][21:20] == dut.video.u_ownership.displayed_store)
+        port_fail($sformatf("tile row written into buffer %0d, which is on display",
+                            dut.writer.push_word[c][21:20]));
