@@ -1,12 +1,14 @@
 # Top-level testbench: the whole design against the model's case files
 TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
+# resets of one domain at a time and the host port, about nine minutes each, outside CI
+TOP_EXTRA_CASES ?= resetcore resetvideo hostregs
 TOP_DIR := $(BUILD)/top
 TOP_SIM := $(TOP_DIR)/obj/Vtb_top
 TOP_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/common/link_node_tx.sv tb/top/tb_top.sv
 TOP_INCLUDES := tb/top/reset_checks.svh
 TOP_RTL := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: test-top top-sim top-cases
+.PHONY: test-top top-sim top-cases test-top-extra
 
 $(TOP_SIM): $(TOP_RTL) $(TOP_TB) $(TOP_INCLUDES) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt
 	mkdir -p $(TOP_DIR)
@@ -25,3 +27,10 @@ top-cases:
 
 test-top: $(TOP_SIM) top-cases
 	python3 flow/run_cases.py --sim $(TOP_SIM) --cases $(TOP_DIR)/cases --jobs 7 $(TOP_CASES)
+
+test-top-extra: $(TOP_SIM)
+	mkdir -p $(TOP_DIR)/cases
+	for name in $(TOP_EXTRA_CASES); do \
+	  PYTHONPATH=model python3 -m daloa_model.gen --case $$name --out $(TOP_DIR)/cases/$$name || exit 1; \
+	done
+	python3 flow/run_cases.py --sim $(TOP_SIM) --cases $(TOP_DIR)/cases --jobs 3 $(TOP_EXTRA_CASES)
