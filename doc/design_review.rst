@@ -40,8 +40,10 @@ First review
      - The core finishes every packet whose descriptor has crossed, because
        its words are already in the RAM. A link reset drops only the packet
        being received.
-     - ``make test-link`` (link reset in mid-replay) and the ``linkloss`` case
-       of the top-level testbench
+     - ``make test-link`` (link reset in mid-replay), the ``linkloss`` case
+       of the top-level testbench, and the ``resetcore`` case of ``make
+       test-top-extra`` (each link reset by ``CONTROL`` in the middle of a
+       packet while the lane replays the one before)
    * - R3
      - A core reset alone zeroed the core's pointers while the link side kept
        its own, so stale words were read as headers and the next good packet
@@ -50,7 +52,10 @@ First review
      - A core reset discards open frames and slots, and both sides of every
        pass buffer restart empty at a packet boundary through a handshake.
      - ``make test-link`` (core reset in mid-traffic, access in the first
-       clock after it)
+       clock after it), and the ``resetcore`` case of ``make test-top-extra``
+       (core reset in the middle of a packet on all four links, the next
+       packet of every link accepted, a register read in the first core
+       clock after the release)
    * - R4
      - After the forwarded clock stops and returns, ECLKSYNCB and CLKDIVF need
        a stop, reset and restart sequence from a clock that never stops.
@@ -177,8 +182,11 @@ Second review
      - After a core reset no frame opens until the video unit has reported
        the buffers it holds through a freshly initialised handshake.
      - ``test_core_reset_keeps_video_buffers`` (model), the core-reset
-       cases of ``make test-sched`` and ``murphi_core_reset_handover``. No
-       top-level case resets the core yet.
+       cases of ``make test-sched``, ``murphi_core_reset_handover``, and the
+       ``resetcore`` case of ``make test-top-extra``: the core is reset while
+       frame 4 is on display, frame 4 repeats unchanged pixel for pixel,
+       and the testbench asserts that no frame opens before the holds
+       report and that no row is ever written into the buffer on display
 
 Model-check findings
 ====================

@@ -950,7 +950,10 @@ Host, registers and resets
        therefore finish a set of related writes (for example ``H_TOTAL`` with
        ``H_SYNC``) well inside active video.
      - video unit
-     - ``make test-video``, test ``config``.
+     - ``make test-video``, test ``config``, and the ``hostregs`` case of
+       ``make test-top-extra`` (``H_SYNC``, ``V_SYNC`` and ``DEADLINE``
+       written in active video change at the start of its vertical
+       blanking and not before).
    * - A ``GRID`` write while a frame is open
      - Not defined. The schedulers and the frame manager take the new grid at
        once, so an open frame could be judged against two grids. The host
@@ -963,7 +966,9 @@ Host, registers and resets
        in which the core sees the synchronized request decides.
      - registers
      - ``make test-host``, tests ``core_reset`` (accesses from one clock
-       before to three after the release) and ``control``.
+       before to three after the release) and ``control``. At the top level
+       the ``resetcore`` case reads ``WEIGHT0`` over QSPI in the first core
+       clock after a core reset and gets its reset value.
    * - A counter read in the same clock as its event
      - The read does not include that pulse, which shows in the next read
        (see Counters).
@@ -1008,3 +1013,6 @@ Host, registers and resets
      - link receiver
      - ``make test-link``, crossing test (link reset while the core
        replays) and link test (link lost, packets drained during the loss).
+       At the top level the ``resetcore`` case resets each link through
+       ``CONTROL`` in the middle of a packet while the lane replays the one
+       before, and the model predicts the frames pixel for pixel.

@@ -11,6 +11,8 @@ config.txt, offsets in ns after the edge:
   B edge offset address value           write cut by chip select after the address
   U edge offset address                 read cut by chip select in the dummy cycles
   Q edge offset level                   host_irq_n must be at this level
+  H frame                               this frame goes on display blanked
+                                        by a memory reset and is never seen
   Z                                     board reset after the final checks
 """
 
@@ -306,6 +308,9 @@ def settle(case, draws=12):
              if all(other.reads.get(index) == value for other in others)}
     outcome = Outcome(nominal, counters, shown, problems)
     outcome.reads = reads
+    shown_anywhere = {frame for result in [nominal] + others for _, frame in result.shown}
+    outcome.hidden = [frame for frame in nominal.blanked
+                      if all(frame in other.blanked for other in others) and frame not in shown_anywhere]
     return outcome
 
 
@@ -337,6 +342,8 @@ def write_script(path, case, outcome):
                 out.write(f"U {when} {action.address:04x}\n")
             elif action.kind == "irq":
                 out.write(f"Q {when} {1 if value is None else value}\n" if mask else f"# Q {when}\n")
+        for frame in outcome.hidden:
+            out.write(f"H {frame}\n")
         if getattr(case, "board_reset", False):
             out.write("Z\n")
 
@@ -345,8 +352,8 @@ def read_script(path):
     actions, board_reset = [], False
     for fields in casefile._lines(path):
         kind = fields[0]
-        if kind == "Z":
-            board_reset = True
+        if kind in ("Z", "H"):
+            board_reset = board_reset or kind == "Z"
             continue
         edge, offset = int(fields[1]) - 1, int(fields[2]) / 1000.0
         if kind == "W":

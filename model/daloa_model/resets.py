@@ -136,6 +136,7 @@ class FreshDisplay(Display):
         super().__init__(release)
         self.repeating = False
         self.fresh = {}
+        self.blanked = []
 
     def handover(self, frame, store, time):
         super().handover(frame, store, time)
@@ -150,6 +151,8 @@ class FreshDisplay(Display):
             self.repeating = False
             if self.fresh.get(self.displayed.store):
                 self.shown.append((time, self.displayed.frame))
+            else:
+                self.blanked.append((time, self.displayed.frame))
         elif self.displayed is not None:
             self.counters["frame_repeated"] += 1
             self.repeating = True
@@ -524,6 +527,7 @@ class ResetEngine(Engine):
         result = Result(self.case.grid, self.manager.finished, self.display.shown, self._counters(),
                         [self.case.edge_ns(k) for k in range(self.case.frames + 2)], self.link_edges)
         result.reads = self.reads
+        result.blanked = [frame for _, frame in self.display.blanked]
         return result
 
 

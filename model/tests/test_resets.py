@@ -68,6 +68,7 @@ def test_pixel_then_memory_reset(outcomes):
     assert result.discarded() == [4]
     # frame 1 is cut by the pixel reset, frame 3 goes on display after the memory reset and shows zero
     assert outcome.shown == [2, 5, 6]
+    assert outcome.hidden == [3]
     status = reads_of(case, outcome, resets.STATUS)
     assert status[1] & (1 << 9) == 0
     assert status[2] & (0b111 << 12) == 0

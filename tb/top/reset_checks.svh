@@ -15,6 +15,7 @@
   script_step_t script [$];
   bit           script_done = 1;
   bit           board_reset_requested = 0;
+  int           hidden_frames [$];
   int           script_failures = 0;
 
   task automatic script_fail(input string message);
@@ -54,6 +55,11 @@
           else step.value = c;
         "Z": begin
           board_reset_requested = 1;
+          continue;
+        end
+        "H": begin
+          if ($sscanf(line, "%s %d", kind, a) != 2) $fatal(1, "bad script line: %s", line);
+          hidden_frames.push_back(a);
           continue;
         end
         default: $fatal(1, "unknown script line: %s", line);
@@ -191,6 +197,18 @@
     host.driving = 1'b0;
     repeat (4) host.clock_cycle(sampled);
     host.finish();
+  endtask
+
+  // Frames that went on display after a memory reset must show zero, so
+  // they are never captured whole. Then the board reset, if asked for.
+  task automatic script_final_checks();
+    foreach (hidden_frames[i]) begin
+      checks++;
+      foreach (shown[j])
+        if (shown[j] == hidden_frames[i])
+          script_fail($sformatf("frame %0d was shown, but it was written before a memory reset", hidden_frames[i]));
+    end
+    if (board_reset_requested) board_reset_check();
   endtask
 
   // Board reset after the final checks, with reads of reset values. The

@@ -428,7 +428,7 @@ module tb_top;
       $display("FAIL: no frame was shown");
       failures++;
     end
-    if (board_reset_requested) board_reset_check();
+    script_final_checks();
     $display("shown frames: %p, blank frames before the first: %0d", shown, blank_frames);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "top-level testbench failed");
