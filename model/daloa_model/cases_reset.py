@@ -168,10 +168,10 @@ def resetvideo():
 
     # memory reset while the tiles of frame 4 are resolved and written
     s.read(4, 30.0, FRAME_STATUS)
-    s.reset(4, 104.0, "memory")
-    s.read(4, 110.0, STATUS, STATUS_MASK)
-    s.read(4, 112.0, CONTROL)
-    s.read(4, 114.0, FRAME_STATUS)
+    s.reset(4, 110.0, "memory")
+    s.read(4, 116.0, STATUS, STATUS_MASK)
+    s.read(4, 118.0, CONTROL)
+    s.read(4, 120.0, FRAME_STATUS)
     s.read(4, 300.0, STATUS, STATUS_MASK)
     s.read(5, 250.0, STATUS, STATUS_MASK)
     s.read(5, 252.0, FRAME_STATUS)
@@ -180,7 +180,7 @@ def resetvideo():
         "The pixel domain is reset ten lines after the edge of frame 2, while frame 1 is on "
         "display and frame 2 is being received. The raster runs free until genlock crash "
         "locks two edges later.",
-        "The memory domain is reset 104 us after the edge of frame 4, after its last packet "
+        "The memory domain is reset 110 us after the edge of frame 4, after its last packet "
         "and while its tiles are being resolved and written. Frame 4 is discarded, and the "
         "frame on display is blanked until frame 5 is shown.",
     ]

@@ -37,8 +37,9 @@ CORE_REOPEN_US = 0.6
 LINK_RESTART_US = 3.5
 LINK_TRAIN_US = (1.0, 12.0)
 MEMORY_CALIBRATION_US = (60.0, 110.0)
-# a tile is written at the earliest after its resolve (1048 core clocks) and a row write
-RESOLVE_US = 12.0
+# A tile is written at the earliest after the replay of its last pass and its
+# resolve, about 1040 core clocks each.
+RESOLVE_US = 23.0
 DRAIN_LIMIT_US = 65535 / 90.0
 
 # Register map: address, reset value, writable bits
