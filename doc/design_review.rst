@@ -245,3 +245,46 @@ the cases below. Each counterexample is kept in ``tests/cases`` and run by
      - high
      - A claim is granted only in a clock in which no other operation runs.
      - ``make test-sched``
+
+Reset and host cases
+====================
+
+The top-level cases that reset one domain at a time and exercise the host
+port (``make test-top-extra``, see ``runs/reset-cases.rst``) found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - DE, the syncs and the data stayed up for a clock and a half after a
+       pixel reset asserted, because the output ODDRs had no reset, so a
+       frame cut by the reset ended with one pixel too many.
+     - low
+     - The data ODDRs take ``rst_pixel``, so the pins are low from the
+       moment the reset asserts.
+     - ``resetvideo`` case (pins checked in every pixel clock of the
+       reset), ``make test-video``
+   * - T2
+     - A register read cannot reach the core in the first clock after a
+       core soft reset from the pins at 25 MHz, because the ``CONTROL``
+       write leaves 254 ns before the release.
+     - low
+     - None needed. The unit test covers the clocks around the release, and
+       the top-level probe sends its first five SCK edges at 50 MHz.
+     - ``make test-host``, ``resetcore`` case
+   * - T3
+     - CS_N and RESET# of the HyperRAM ports follow a memory reset up to one
+       memory clock late, because their pin registers carry no reset for
+       timing. The specification says the reset sets them at once.
+     - low
+     - None in the RTL. CK stops with the same delay, so no transfer can
+       happen. The specification now allows one memory clock.
+     - ``resetvideo`` case (checked from the second falling edge of the
+       reset on)

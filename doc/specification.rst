@@ -684,8 +684,9 @@ testbench checks that every input ends at least 0.5 ns inside its eye.
 Memory reset
 ------------
 
-The memory reset sets CS_N high and RESET_N low at once, so a burst in
-progress is cut wherever it is. A write cut this way may leave part of its
+The memory reset sets CS_N high and RESET_N low within one memory clock,
+because their pin registers carry no reset, so a burst in progress is cut
+wherever it is. CK stops with the same delay. A write cut this way may leave part of its
 row in the device. After the reset is released RESET_N stays low for 40
 more clocks, because the reset controller may release after only 16, and
 then the controller waits the power-up time and calibrates as above. Both

@@ -353,11 +353,17 @@
   always @(qspi_cs_n, dut.qspi_io_oe)
     if (qspi_cs_n === 1'b1 && dut.qspi_io_oe === 1'b1) port_fail("QSPI IO driven with chip select high");
 
-  // memory: chip select high, write FIFOs full and line requests refused
-  always @(negedge dut.clk_mem)
-    if (dut.rst_mem === 1'b1 && ({hr0_cs_n, hr1_cs_n, hr2_cs_n} !== 6'b111111 || hr0_reset_n || hr1_reset_n
-                                 || hr2_reset_n))
+  // Memory: chip select high and RESET# low, write FIFOs full and line
+  // requests refused. The pin registers carry no reset, so the pins are
+  // checked from the second falling edge of the reset on.
+  logic mem_reset_seen = 0;
+
+  always @(negedge dut.clk_mem) begin
+    if (mem_reset_seen && dut.rst_mem === 1'b1
+        && ({hr0_cs_n, hr1_cs_n, hr2_cs_n} !== 6'b111111 || hr0_reset_n || hr1_reset_n || hr2_reset_n))
       port_fail("HyperRAM chip select low or RESET# high during a memory reset");
+    mem_reset_seen <= dut.rst_mem === 1'b1;
+  end
 
   always @(negedge dut.clk_core)
     if (dut.rst_mem === 1'b1)
