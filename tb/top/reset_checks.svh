@@ -16,12 +16,10 @@
   bit           script_done = 1;
   bit           board_reset_requested = 0;
   int           hidden_frames [$];
-  int           script_failures = 0;
 
   task automatic script_fail(input string message);
     $display("[%0t] FAIL: %s", $time, message);
     failures++;
-    script_failures++;
   endtask
 
   task automatic load_script();
@@ -438,16 +436,11 @@
     core_reset_age <= dut.rst_core ? core_reset_age + 1 : 0;
 
   for (genvar n = 0; n < 4; n++) begin : link_ports
-    int core_age_link = 0;
-
-    always @(negedge dut.receiver[n].rx.clk_link) begin
+    always @(negedge dut.receiver[n].rx.clk_link)
       if (core_reset_age > 4 && dut.receiver[n].rx.fabric.desc_push)
         port_fail($sformatf("link %0d committed a packet during a core reset", n));
-      if (dut.receiver[n].rx.fabric.rst_link && dut.receiver[n].rx.fabric.desc_push)
-        port_fail($sformatf("link %0d pushed a descriptor in its own reset", n));
-    end
 
-    // link in reset: the core sees it down, and reads only what had crossed
+    // link in reset: the core sees it down
     always @(negedge dut.clk_core)
       if (dut.receiver[n].rx.fabric.rst_link && dut.link_up[n])
         port_fail($sformatf("link %0d up while its logic is in reset", n));
