@@ -288,3 +288,15 @@ cases below.
        happen. The specification now allows one memory clock.
      - ``resetvideo`` case (checked from the second falling edge of the
        reset on)
+   * - T4
+     - The write FIFOs take words in the first two core clocks of a memory
+       reset, because the writer sees ``rst_mem`` only through a two-flop
+       synchronizer. The reset then throws the words away, while the
+       specification says that data pushed during the reset are not
+       accepted.
+     - low
+     - Open. The writer should also clear on ``in_reset_mem``, which a soft
+       reset sets in the core clock in which ``rst_mem`` asserts. Frames
+       are not affected, because the tile restarts from its first row and
+       its frame is discarded.
+     - ``resetvideo`` case, which fails until the writer is changed

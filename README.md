@@ -37,6 +37,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
+| `make test-top-extra` | the top-level cases that reset one domain at a time and exercise every register (`resetcore`, `resetvideo`, `hostregs`), about 10 minutes on three cores, outside CI |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
@@ -60,6 +61,8 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) | `make test-top`, commit 83146cb |
+| Each domain reset alone in mid-traffic, outcome as specified | not met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's, but in a memory reset the write FIFOs still take words for two core clocks (`resetvideo` fails, review row T4) | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 |
+| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
@@ -95,9 +98,23 @@ Figures name the commit whose RTL they were made from.
   assignment patterns, `inside` and packed-array localparams
   (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
   netlist has not been run.
-* No top-level case resets the core, memory or pixel domain alone or drives
-  the late edge of the latency window; those resets are covered only by unit
-  tests and the frame manager's tests.
+* In a memory reset the write FIFOs take words for two core clocks before
+  the writer sees the reset, against the specification (review row T4,
+  `resetvideo` fails on it). The frames are not affected. The proposed fix
+  in `tile_writer` is in `runs/reset-cases.rst`.
+* No top-level case drives the late edge of the latency window.
+* The reset and host cases run outside CI (`make test-top-extra`), because
+  with them `make test-top` would grow by about ten minutes.
+* From the pins, a register read cannot reach the core in the first clock
+  after a core soft reset at 25 MHz. The top-level probe sends its first
+  five SCK edges at 50 MHz, and the unit test covers the clocks around the
+  release at the register port (`runs/reset-cases.rst`).
+* Three of the reset port checks never met a transfer to refuse and were not
+  seen to fail: a packet committed during a core reset, a line request
+  during a memory reset and a handover during a pixel reset.
+* A pixel reset that drops a waiting frame does not count it as skipped,
+  and no case drives it. `STATUS` bit 8 (genlock locked) is not modelled,
+  and `GRID` is only written and read back at the top level.
 * The frame CRC of each displayed frame (the later change) is not built.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
