@@ -91,8 +91,13 @@ status and register read. The six failures of ``resetvideo`` are one fault,
 described first below. The case stays in and fails until the writer is
 fixed.
 
-The model tests (``test_resets.py``, six tests) pass, and the whole model
-suite passes (134 tests).
+The model tests (``test_resets.py``, six tests) pass, and so does the whole
+model suite. The seven cases of ``make test-top`` pass with the new checks
+in place (commit 80b676a, 61 to 69 checks each), so none of the port checks
+fires in the existing cases, the four buffers in use of ``inphase`` and the
+lost links of ``linkloss`` and ``alllinks`` included. ``make test-video``
+passes 13 of 13 after the change of the output ODDRs, and ``make synth``
+gives the same cell counts as before (46,391 LUT4 sites, 187 block RAMs).
 
 Findings
 ========
