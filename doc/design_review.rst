@@ -42,8 +42,10 @@ First review
      - The core finishes every packet whose descriptor has crossed, because
        its words are already in the RAM. A link reset drops only the packet
        being received.
-     - ``make test-link`` (link reset in mid-replay) and the ``linkloss`` case
-       of the top-level testbench
+     - ``make test-link`` (link reset in mid-replay), the ``linkloss`` case
+       of the top-level testbench, and the ``resetcore`` case of ``make
+       test-top-extra`` (each link reset by ``CONTROL`` in the middle of a
+       packet while the lane replays the one before)
    * - R3
      - A core reset alone zeroed the core's pointers while the link side kept
        its own, so stale words were read as headers and the next good packet
@@ -52,7 +54,10 @@ First review
      - A core reset discards open frames and slots, and both sides of every
        pass buffer restart empty at a packet boundary through a handshake.
      - ``make test-link`` (core reset in mid-traffic, access in the first
-       clock after it)
+       clock after it), and the ``resetcore`` case of ``make test-top-extra``
+       (core reset in the middle of a packet on all four links, the next
+       packet of every link accepted, a register read in the first core
+       clock after the release)
    * - R4
      - After the forwarded clock stops and returns, ECLKSYNCB and CLKDIVF need
        a stop, reset and restart sequence from a clock that never stops.
@@ -184,8 +189,11 @@ Second review
      - After a core reset no frame opens until the video unit has reported
        the buffers it holds through a freshly initialised handshake.
      - ``test_core_reset_keeps_video_buffers`` (model), the core-reset
-       cases of ``make test-sched`` and ``murphi_core_reset_handover``. No
-       top-level case resets the core yet.
+       cases of ``make test-sched``, ``murphi_core_reset_handover``, and the
+       ``resetcore`` case of ``make test-top-extra``: the core is reset while
+       frame 4 is on display, frame 4 repeats unchanged pixel for pixel,
+       and the testbench asserts that no frame opens before the holds
+       report and that no row is ever written into the buffer on display
 
 Model-check findings
 ====================
@@ -244,3 +252,58 @@ the cases below. Each counterexample is kept in ``tests/cases`` and run by
      - high
      - A claim is granted only in a clock in which no other operation runs.
      - ``make test-sched``
+
+Reset and host cases
+====================
+
+The top-level cases that reset one domain at a time and exercise the host
+port (``make test-top-extra``, see ``runs/reset-cases.rst``) found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - DE, the syncs and the data stayed up for a clock and a half after a
+       pixel reset asserted, because the output ODDRs had no reset, so a
+       frame cut by the reset ended with one pixel too many.
+     - low
+     - The data ODDRs take ``rst_pixel``, so the pins are low from the
+       moment the reset asserts.
+     - ``resetvideo`` case (pins checked in every pixel clock of the
+       reset), ``make test-video``
+   * - T2
+     - A register read cannot reach the core in the first clock after a
+       core soft reset from the pins at 25 MHz, because the ``CONTROL``
+       write leaves 254 ns before the release.
+     - low
+     - None needed. The unit test covers the clocks around the release, and
+       the top-level probe sends its first five SCK edges at 50 MHz.
+     - ``make test-host``, ``resetcore`` case
+   * - T3
+     - CS_N and RESET# of the HyperRAM ports follow a memory reset up to one
+       memory clock late, because their pin registers carry no reset for
+       timing. The specification says the reset sets them at once.
+     - low
+     - None in the RTL. CK stops with the same delay, so no transfer can
+       happen. The specification now allows one memory clock.
+     - ``resetvideo`` case (checked from the second falling edge of the
+       reset on)
+   * - T4
+     - The write FIFOs take words in the first two core clocks of a memory
+       reset, because the writer sees ``rst_mem`` only through a two-flop
+       synchronizer. The reset then throws the words away, while the
+       specification says that data pushed during the reset are not
+       accepted.
+     - low
+     - Open. The writer should also clear on ``in_reset_mem``, which a soft
+       reset sets in the core clock in which ``rst_mem`` asserts. Frames
+       are not affected, because the tile restarts from its first row and
+       its frame is discarded.
+     - ``resetvideo`` case, which fails until the writer is changed
