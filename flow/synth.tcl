@@ -4,7 +4,12 @@
 # blackboxes are loaded ahead, because read_slang cannot pass parameters to a
 # module that another Yosys command loaded.
 yosys read_verilog -lib +/ecp5/cells_io.vh
-yosys read_slang --best-effort-hierarchy -v $::env(ECP5_CELLS) {*}$::env(RTL_FILES) --top daloa_top
+# top-level parameter overrides (NAME=VALUE), for the netlist simulation only
+set overrides {}
+if {[info exists ::env(TOP_PARAMETERS)]} {
+  foreach setting $::env(TOP_PARAMETERS) { lappend overrides -G $setting }
+}
+yosys read_slang --best-effort-hierarchy -v $::env(ECP5_CELLS) {*}$::env(RTL_FILES) --top daloa_top {*}$overrides
 yosys hierarchy -check -top daloa_top
 
 # Units are mapped one by one and flattened afterwards, so every cell name
