@@ -1,0 +1,49 @@
+# Smoke case on the synthesized netlist with the ECP5 cell models (outside CI)
+NETLIST_DIR ?= $(BUILD)/netlist
+NETLIST_SYNTH_DIR := $(BUILD)/netlist-synth
+NETLIST_POWER_UP_CLOCKS := 300
+NETLIST_JSON := $(NETLIST_SYNTH_DIR)/$(TOP).json
+NETLIST_EDIT ?=
+NETLIST_VERILOG := $(NETLIST_DIR)/daloa_top_netlist.v
+NETLIST_SIM := $(NETLIST_DIR)/obj/Vtb_top
+NETLIST_TIMEOUT ?= 14400
+YOSYS_SHARE := $(shell yosys-config --datdir)
+NETLIST_CELLS := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh $(YOSYS_SHARE)/simcells.v
+NETLIST_TB := tb/netlist/daloa_top.sv tb/common/hyperram_model.sv tb/common/qspi_host.sv \
+  tb/common/link_node_tx.sv tb/top/tb_top.sv
+
+.PHONY: netlist-smoke netlist-sim
+
+# tb_top powers the memories up after 300 clocks instead of the default, and
+# the netlist cannot take a parameter, so it has its own synthesis run.
+$(NETLIST_JSON): $(RTL_FILES) flow/synth.tcl
+	mkdir -p $(NETLIST_SYNTH_DIR)
+	RTL_FILES="$(RTL_FILES)" ECP5_CELLS="$(ECP5_CELLS)" OUT=$(NETLIST_SYNTH_DIR) \
+	  TOP_PARAMETERS="MEMORY_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS)" \
+	  yosys -q -l $(NETLIST_SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+# NETLIST_EDIT takes Yosys commands that plant a fault, for a run in its own
+# NETLIST_DIR, because the netlist is not rebuilt when only the edit changes.
+$(NETLIST_VERILOG): $(NETLIST_JSON)
+	mkdir -p $(NETLIST_DIR)
+	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; rename $(TOP) daloa_top_netlist; \
+	  $(NETLIST_EDIT); select daloa_top_netlist; write_verilog -noattr -selected $@"
+
+# cells_sim.v itself is not read, because its DP16KD is an empty blackbox.
+# Its two included files carry the logic cells, simcells.v the tristate
+# buffers, and sim/ecp5 the I/O primitives, block RAM and multiplier.
+# NO_INCLUDES leaves out the Yosys I/O wrappers, whose BB clashes with ours.
+$(NETLIST_SIM): $(NETLIST_VERILOG) $(NETLIST_TB) $(wildcard sim/ecp5/*.v) tb/netlist/waivers.vlt
+	verilator --binary --timing --timescale 1ns/1ps -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common \
+	  +define+NO_INCLUDES +define+NETLIST_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) \
+	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top tb/netlist/waivers.vlt $(NETLIST_CELLS) $(NETLIST_VERILOG) $(NETLIST_TB) \
+	  > $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }
+
+netlist-sim: $(NETLIST_SIM)
+
+netlist-smoke: $(NETLIST_SIM)
+	rm -rf $(NETLIST_DIR)/cases
+	PYTHONPATH=model python3 -m daloa_model.gen --case smoke --out $(NETLIST_DIR)/cases/smoke
+	python3 flow/run_cases.py --sim $(NETLIST_SIM) --cases $(NETLIST_DIR)/cases --jobs 1 \
+	  --timeout $(NETLIST_TIMEOUT) smoke
