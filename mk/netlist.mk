@@ -7,6 +7,7 @@ NETLIST_EDIT ?=
 NETLIST_VERILOG := $(NETLIST_DIR)/daloa_top_netlist.v
 NETLIST_SIM := $(NETLIST_DIR)/obj/Vtb_top
 NETLIST_TIMEOUT ?= 14400
+NETLIST_JOBS ?= 3
 YOSYS_SHARE := $(shell yosys-config --datdir)
 NETLIST_CELLS := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh $(YOSYS_SHARE)/simcells.v
 NETLIST_TB := tb/netlist/daloa_top.sv tb/common/hyperram_model.sv tb/common/qspi_host.sv \
@@ -34,7 +35,7 @@ $(NETLIST_VERILOG): $(NETLIST_JSON)
 # buffers, and sim/ecp5 the I/O primitives, block RAM and multiplier.
 # NO_INCLUDES leaves out the Yosys I/O wrappers, whose BB clashes with ours.
 $(NETLIST_SIM): $(NETLIST_VERILOG) $(NETLIST_TB) $(wildcard sim/ecp5/*.v) tb/netlist/waivers.vlt
-	verilator --binary --timing --timescale 1ns/1ps -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(NETLIST_JOBS) --build-jobs $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common \
 	  +define+NO_INCLUDES +define+NETLIST_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) \
 	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top tb/netlist/waivers.vlt $(NETLIST_CELLS) $(NETLIST_VERILOG) $(NETLIST_TB) \
