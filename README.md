@@ -43,6 +43,7 @@ Other targets:
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
+| `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
 
 ## Full-size implementation
 
@@ -63,6 +64,7 @@ Figures name the commit whose RTL they were made from.
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
+| Synthesized netlist bit-exact to the model | met on the smoke case (68 of 68 checks, same log as the RTL); other cases not run | `make netlist-smoke`, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 46,391 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 9e15b2a |
@@ -93,8 +95,10 @@ Figures name the commit whose RTL they were made from.
   shows none.
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
-  (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
-  netlist has not been run.
+  (`runs/coverage.rst`, `make fourstate`).
+* Only the smoke case has been run on the synthesized netlist
+  (`runs/netlist-smoke.rst`). That run is zero-delay and two-state, before
+  placement, and its block RAM and multiplier models are the project's own.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
   tests and the frame manager's tests.
