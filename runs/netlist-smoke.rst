@@ -6,14 +6,17 @@ The whole design was synthesized, written out as a Verilog netlist of ECP5
 cells and run under the top-level testbench ``tb/top/tb_top.sv`` in place of
 the RTL. The ``smoke`` case passed with the same 68 checks as the RTL, and
 the two logs agree line by line, including the simulated time of every
-displayed frame. The RTL is that of commit 9a6e488. Yosys 0.69 and
-Verilator 5.046 were used.
+displayed frame. The other six top-level cases were then run on the same
+netlist build and passed as well. The RTL is that of commit 9a6e488. Yosys
+0.69 and Verilator 5.046 were used.
 
 Commands::
 
     make netlist-smoke                  # synthesis, netlist, build, smoke case
     make netlist-smoke NETLIST_DIR=build/netlist-fault \
       NETLIST_EDIT="setparam -set INIT 16'h8000 c:video.u_output.show_LUT4_C_Z_LUT4_Z_39"
+    python3 flow/run_cases.py --sim build/netlist/obj/Vtb_top --cases CASES --jobs 3 \
+      --timeout 3600 errors weights inphase linkloss alllinks drift
 
 How the netlist is built
 ========================
@@ -109,6 +112,23 @@ From the netlist log::
     shown frames: '{'h15, 'h16, 'h17, 'h18, 'h19, 'h1a}, blank frames before the first: 2
     68 passed, 0 failed
 
+The six other cases were generated with ``daloa_model.gen`` into a folder
+of their own and run three at a time with the binary of ``make
+netlist-smoke``. They took 27 minutes in all.
+
+==========  ======  ==========
+Case        Checks  Wall time
+==========  ======  ==========
+errors      67      816 s
+weights     68      817 s
+inphase     60      729 s
+linkloss    66      792 s
+alllinks    67      773 s
+drift       68      820 s
+==========  ======  ==========
+
+Every check passed. These logs were not compared line by line with RTL runs.
+
 Planted fault
 =============
 
@@ -142,8 +162,8 @@ expected misses::
 What was not covered
 ====================
 
-* Only the ``smoke`` case was run. The other six top-level cases were not
-  run on the netlist.
+* ``make netlist-smoke`` runs only the ``smoke`` case. The other six cases
+  were run once by hand, as above.
 * The run is a zero-delay, two-state simulation of the netlist before
   placement. It shows that synthesis kept the function of the RTL, not that
   the placed design meets timing, and Verilator cannot show an X from an
@@ -152,5 +172,8 @@ What was not covered
   behavioural models, so the netlist run checks them no more than the RTL
   runs do. The block RAM pin and bit order follows the Yosys mapping files,
   not a vendor model.
+* Only the read port of the 24 writer-pool RAMs uses the block RAM reset,
+  and it never writes, so the model's choice to block a write during reset
+  was not exercised.
 * ``make netlist-smoke`` is not part of CI, because the build alone takes
   about 20 minutes.

@@ -64,7 +64,7 @@ Figures name the commit whose RTL they were made from.
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
-| Synthesized netlist bit-exact to the model | met on the smoke case (68 of 68 checks, same log as the RTL); other cases not run | `make netlist-smoke`, `runs/netlist-smoke.rst`, commit 9a6e488 |
+| Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 46,391 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 9e15b2a |
@@ -96,9 +96,10 @@ Figures name the commit whose RTL they were made from.
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
   (`runs/coverage.rst`, `make fourstate`).
-* Only the smoke case has been run on the synthesized netlist
-  (`runs/netlist-smoke.rst`). That run is zero-delay and two-state, before
-  placement, and its block RAM and multiplier models are the project's own.
+* The netlist runs (`runs/netlist-smoke.rst`) are zero-delay and two-state,
+  before placement, and their block RAM and multiplier models are the
+  project's own. `make netlist-smoke` runs only the smoke case; the other
+  six cases passed once by hand.
 * No top-level case resets the core, memory or pixel domain alone or drives
   the late edge of the latency window; those resets are covered only by unit
   tests and the frame manager's tests.
