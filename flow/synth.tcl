@@ -5,8 +5,13 @@
 # module that another Yosys command loaded. The DP16KD, also missing there,
 # comes from its simulation model, which carries the blackbox attribute.
 yosys read_verilog -lib +/ecp5/cells_io.vh
+# top-level parameter overrides (NAME=VALUE), for the netlist simulation only
+set overrides {}
+if {[info exists ::env(TOP_PARAMETERS)]} {
+  foreach setting $::env(TOP_PARAMETERS) { lappend overrides -G $setting }
+}
 yosys read_slang --best-effort-hierarchy -v $::env(ECP5_CELLS) -v sim/ecp5/DP16KD.v \
-  {*}$::env(RTL_FILES) --top daloa_top
+  {*}$::env(RTL_FILES) --top daloa_top {*}$overrides
 yosys hierarchy -check -top daloa_top
 
 # Units are mapped one by one and flattened afterwards, so every cell name

@@ -44,6 +44,7 @@ Other targets:
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
+| `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
 
 ## Full-size implementation
 
@@ -75,6 +76,7 @@ Figures name the commit whose RTL they were made from.
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
+| Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 44,673 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 7fdfbfb |
@@ -103,8 +105,11 @@ Figures name the commit whose RTL they were made from.
   or repeat has been shown at full rate. The model's own 60-frame control run
   shows none.
 * The four-state run has no host traffic, tiles or displayed frame; it
-  covers reset, calibration and the idle raster (`runs/fourstate.rst`). The
-  smoke test of the synthesized netlist has not been run.
+  covers reset, calibration and the idle raster (`runs/fourstate.rst`).
+* The netlist runs (`runs/netlist-smoke.rst`) are zero-delay and two-state,
+  before placement, and their block RAM and multiplier models are the
+  project's own. `make netlist-smoke` runs only the smoke case; the other
+  six cases passed once by hand.
 * The writer's clear now starts with a memory soft reset (commit after
   run 4), which the top-level `resetvideo` case showed two words late
   before (review row T4, `runs/reset-cases.rst`); the case has not yet been
