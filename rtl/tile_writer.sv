@@ -557,6 +557,13 @@ module tile_writer
     reset_branch read_reset (.clk(clk_mem), .rst_root(rst_mem), .rst(rst_read));
     pipeline_register clear_copy (.clk(clk_mem), .d(clear_read), .q(clear_read_local));
 
+    // The popped count comes from beside the controller, so it is registered
+    // again here, which only makes the space flags a clock more cautious.
+    logic [9:0] popped_far;
+
+    pipeline_register #(.WIDTH(10)) popped_copy (
+      .clk(clk_core), .d(popped_far), .q(popped_count[c]));
+
     writer_fifo #(.WIDTH(33), .ADDR_BITS(9)) fifo (
       .clk_write    (clk_core),
       .rst_write    (rst_core),
@@ -564,7 +571,7 @@ module tile_writer
       .push         (push[c]),
       .push_data    (push_word[c]),
       .full         (fifo_full[c]),
-      .popped_count (popped_count[c]),
+      .popped_count (popped_far),
       .clk_read     (clk_mem),
       .rst_read     (rst_read),
       .clear_read   (clear_read_local),

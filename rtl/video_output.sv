@@ -20,10 +20,14 @@ module video_output (
 );
   logic [48:0] outputs;
   logic [48:0] pins;
+  logic        rst_pins;
+
+  // The pins sit at the top edge, so they take their own reset branch.
+  reset_branch u_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pins));
 
   // {vs, hs, de, depth, blue, green, red}
-  always_ff @(posedge clk_pixel or posedge rst_pixel)
-    if (rst_pixel) outputs <= '0;
+  always_ff @(posedge clk_pixel or posedge rst_pins)
+    if (rst_pins) outputs <= '0;
     else           outputs <= {vs, hs, de, (de && show) ? pixel : 46'd0};
 
   // Every output goes through an ODDRX1F, data with D0 = D1 and the clock
@@ -33,7 +37,7 @@ module video_output (
   for (genvar i = 0; i < 49; i++) begin : g_data
     ODDRX1F u_oddr (
       .SCLK (clk_pixel),
-      .RST  (rst_pixel),
+      .RST  (rst_pins),
       .D0   (outputs[i]),
       .D1   (outputs[i]),
       .Q    (pins[i])
