@@ -60,12 +60,16 @@ module scheduler
 
 
   typedef enum logic [3:0] {
-    IDLE, DECIDE, CLOSE_SCAN, CLAIM, CLAIM_WAIT, SLOT_WAIT, ACCEPT, ISSUE,
+    IDLE, COMPARE, DECIDE, CLOSE_SCAN, CLAIM, CLAIM_WAIT, SLOT_WAIT, ACCEPT, ISSUE,
     ADD_HOLD, EOF_SCAN, EOF_REPORT
   } state_t;
 
   state_t      state;
   descriptor_t current;
+  logic        header_bad;
+  logic        slot_open;
+  logic        same_tile;
+  logic        pass_newer;
   logic [1:0]  scan;
   logic [7:0]  scan_frame;
   state_t      after_scan;
@@ -231,8 +235,23 @@ module scheduler
             if (!close_valid) close_pending <= 1'b0;
           end else if (desc_valid) begin
             current <= desc;
-            state   <= DECIDE;
+            state   <= COMPARE;
           end
+        end
+
+        // The comparisons with the tile table take a clock of their own, so
+        // the decision below starts from flops. Nothing else writes the
+        // compared fields while the state machine is here.
+        COMPARE: begin
+          header_bad  <= current.col >= grid_cols || current.row >= grid_rows
+                         || current.node_slot == 2'd3;
+          slot_open   <= tile_open[current.node_slot];
+          same_tile   <= tile_open[current.node_slot]
+                         && tile_frame[current.node_slot] == current.frame
+                         && tile_col[current.node_slot] == current.col
+                         && tile_row[current.node_slot] == current.row;
+          pass_newer  <= current.pass > tile_last_pass[current.node_slot];
+          state       <= DECIDE;
         end
 
         DECIDE: begin
@@ -241,16 +260,12 @@ module scheduler
             scan_frame <= current.frame;
             after_scan <= EOF_REPORT;
             state      <= CLOSE_SCAN;
-          end else if (current.col >= grid_cols || current.row >= grid_rows
-                       || current.node_slot == 2'd3) begin
+          end else if (header_bad) begin
             ev_bad_header <= 1'b1;
             push_release  <= 1'b1;
             state         <= IDLE;
-          end else if (tile_open[current.node_slot]
-                       && tile_frame[current.node_slot] == current.frame
-                       && tile_col[current.node_slot] == current.col
-                       && tile_row[current.node_slot] == current.row) begin
-            if (current.pass > tile_last_pass[current.node_slot]) begin
+          end else if (same_tile) begin
+            if (pass_newer) begin
               first_pass <= 1'b0;
               state      <= ACCEPT;
             end else begin
@@ -258,7 +273,7 @@ module scheduler
               push_release    <= 1'b1;
               state           <= IDLE;
             end
-          end else if (tile_open[current.node_slot]) begin
+          end else if (slot_open) begin
             // node slot reused: the old tile closes with what it has
             if (resolve_room) begin
               close_tile(2'(current.node_slot));
