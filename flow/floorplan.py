@@ -105,6 +105,10 @@ def regions(grid):
     # spine, because each half needs 74 block RAMs and the right half of the
     # die has only 72.
     hard = {"DP16KD", "MULT18X18D"}
+    # The controllers' block RAMs are left free: with them in the port 2
+    # region, which overlaps the lanes' bottom RAM row, the static placer
+    # never spread the block RAMs on one seed of run 5.
+    soft = FABRIC_TYPES - {"DP16KD"}
     return [
         Region("links_left", ["receiver[0].", "receiver[1]."], grid.columns(0, 6), lane_band),
         Region("lane0", ["lane_path[0]."], grid.columns(6, 16), lane_band, hard),
@@ -113,9 +117,9 @@ def regions(grid):
         Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band, hard),
         Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(46, 52), lane_band),
         Region("pool", ["writer.pool."], grid.columns(0, 52), pool_band, hard),
-        Region("memory0", port_prefixes(0), grid.columns(0, 6), upper_side),
-        Region("memory1", port_prefixes(1), grid.columns(46, 52), upper_side),
-        Region("memory2", port_prefixes(2), grid.columns(8, 44), bottom_band),
+        Region("memory0", port_prefixes(0), grid.columns(0, 6), upper_side, soft),
+        Region("memory1", port_prefixes(1), grid.columns(46, 52), upper_side, soft),
+        Region("memory2", port_prefixes(2), grid.columns(8, 44), bottom_band, soft),
         Region("memory0_phy", ["memory0.g_device["], grid.columns(0, 6), upper_side),
         Region("memory1_phy", ["memory1.g_device["], grid.columns(46, 52), upper_side),
         Region("memory2_device0", ["memory2.g_device[0]."], grid.columns(0, 8), bottom_band),

@@ -171,11 +171,11 @@
   logic core_reset_last = 0;
 
   always @(negedge dut.clk_core) begin
-    if (core_reset_last && !dut.rst_core && probe_armed) begin
+    if (core_reset_last && !dut.rst_core_frames && probe_armed) begin
       if (dut.regs.access && !dut.regs.request_write) probe_hits++;
       $display("[%0t] core reset released, access %b in the first clock", $time, dut.regs.access);
     end
-    core_reset_last <= dut.rst_core;
+    core_reset_last <= dut.rst_core_frames;
   end
 
   // transfers cut short by chip select
@@ -324,13 +324,13 @@
 
   // video after a pixel or memory reset: the frame being captured is cut, and
   // frames stay blank until the next frame is shown
-  always @(posedge dut.rst_pixel) begin
+  always @(posedge dut.rst_pixel_video) begin
     captured.delete();
     in_frame = 0;
     reset_blanking = 1;
   end
 
-  always @(posedge dut.rst_mem) begin
+  always @(posedge dut.rst_mem_port[0]) begin
     reset_blanking = 1;
     if ($time > 0)
       $display("[%0t] memory reset with chip selects %b, writer %s", $time, {hr2_cs_n, hr1_cs_n, hr0_cs_n},
@@ -357,20 +357,20 @@
   logic mem_reset_seen = 0;
 
   always @(negedge dut.clk_mem) begin
-    if (mem_reset_seen && dut.rst_mem === 1'b1
+    if (mem_reset_seen && dut.rst_mem_port[0] === 1'b1
         && ({hr0_cs_n, hr1_cs_n, hr2_cs_n} !== 6'b111111 || hr0_reset_n || hr1_reset_n || hr2_reset_n))
       port_fail("HyperRAM chip select low or RESET# high during a memory reset");
-    mem_reset_seen <= dut.rst_mem === 1'b1;
+    mem_reset_seen <= dut.rst_mem_port[0] === 1'b1;
   end
 
   always @(negedge dut.clk_core)
-    if (dut.rst_mem === 1'b1)
+    if (dut.rst_mem_port[0] === 1'b1)
       for (int c = 0; c < 3; c++)
         if (dut.writer.push[c] && !dut.writer.fifo_full[c])
           port_fail($sformatf("write FIFO %0d took a word during a memory reset", c));
 
   always @(negedge dut.clk_pixel)
-    if (dut.rst_mem === 1'b1 && dut.video.request_write && !dut.video.request_full[0])
+    if (dut.rst_mem_port[0] === 1'b1 && dut.video.request_write && !dut.video.request_full[0])
       port_fail("line request taken during a memory reset");
 
   // memory, first clock after the release: every controller reports not
@@ -379,7 +379,7 @@
   bit   mem_recovering = 0;
 
   always @(negedge dut.clk_mem) begin
-    if (mem_reset_last && !dut.rst_mem) begin
+    if (mem_reset_last && !dut.rst_mem_port[0]) begin
       mem_recovering = 1;
       $display("[%0t] memory reset released, %0d tiles waiting in the writer", $time, dut.writer.done_count);
     end
@@ -392,16 +392,16 @@
         $display("[%0t] memory calibrated again", $time);
       end
     end
-    mem_reset_last <= dut.rst_mem;
+    mem_reset_last <= dut.rst_mem_port[0];
   end
 
   // pixel: outputs low, and the frame manager side takes no handover
   always @(negedge dut.clk_pixel)
-    if (dut.rst_pixel === 1'b1 && (vid_de || vid_hs || vid_vs || vid_red || vid_green || vid_blue || vid_depth))
+    if (dut.rst_pixel_video === 1'b1 && (vid_de || vid_hs || vid_vs || vid_red || vid_green || vid_blue || vid_depth))
       port_fail("video outputs not low during a pixel reset");
 
   always @(negedge dut.clk_core)
-    if (dut.rst_pixel === 1'b1 && dut.handover_valid && dut.handover_ready)
+    if (dut.rst_pixel_video === 1'b1 && dut.handover_valid && dut.handover_ready)
       port_fail("handover taken during a pixel reset");
 
   // pixel, first clock after the release: the raster restarts at line 0,
@@ -410,11 +410,11 @@
   int   pixel_release_lines = -1;
 
   always @(negedge dut.clk_pixel) begin
-    if (pixel_reset_last && !dut.rst_pixel) begin
+    if (pixel_reset_last && !dut.rst_pixel_video) begin
       pixel_release_lines = 0;
       $display("[%0t] pixel reset released, raster running %b", $time, dut.video.u_timing.running);
     end
-    pixel_reset_last <= dut.rst_pixel;
+    pixel_reset_last <= dut.rst_pixel_video;
   end
 
   always @(posedge vid_de)
@@ -433,7 +433,7 @@
   int core_reset_age = 0;
 
   always @(negedge dut.clk_core)
-    core_reset_age <= dut.rst_core ? core_reset_age + 1 : 0;
+    core_reset_age <= dut.rst_core_frames ? core_reset_age + 1 : 0;
 
   for (genvar n = 0; n < 4; n++) begin : link_ports
     always @(negedge dut.receiver[n].rx.clk_link)
@@ -455,11 +455,11 @@
   logic [1:0] frame_valid_last = '0;
 
   always @(negedge dut.clk_core) begin
-    if (!dut.rst_core && dut.frames.waiting_holds
-        && ((dut.frames.frames[0].valid && !frame_valid_last[0])
-            || (dut.frames.frames[1].valid && !frame_valid_last[1])))
+    if (!dut.rst_core_frames && dut.frames.waiting_holds
+        && ((dut.frames.frame_valid[0] && !frame_valid_last[0])
+            || (dut.frames.frame_valid[1] && !frame_valid_last[1])))
       port_fail("a frame opened before the video unit reported its buffers");
-    frame_valid_last <= {dut.frames.frames[1].valid, dut.frames.frames[0].valid};
+    frame_valid_last <= {dut.frames.frame_valid[1], dut.frames.frame_valid[0]};
   end
 
   always @(negedge dut.clk_core)

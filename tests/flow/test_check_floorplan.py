@@ -73,8 +73,10 @@ def test_unreadable_netlist(tmp_path):
 
 @pytest.mark.parametrize("name, kind, region", [
     ("memory2.g_device[0].phy.dq_release_TRELLIS_FF_Q", "TRELLIS_FF", "memory2_device0"),
-    ("memory2.write_buffer.0", "DP16KD", "memory2"),
-    ("writer.g_fifo[1].fifo.memory.memory", "DP16KD", "memory1"),
+    ("memory2.write_buffer.0", "DP16KD", None),
+    ("memory2.write_buffer.valid", "TRELLIS_FF", "memory2"),
+    ("writer.g_fifo[1].fifo.memory.memory", "DP16KD", None),
+    ("writer.g_fifo[1].fifo.pop_valid", "TRELLIS_FF", "memory1"),
     ("video.g_controller[0].u_fetch.pair_TRELLIS_FF_Q", "TRELLIS_FF", "memory0"),
     ("video.g_controller[0].u_buffer.g_lane[0].storage", "DP16KD", None),
     ("memory0.g_device[1].capture.word", "TRELLIS_FF", "memory0_phy"),
