@@ -109,6 +109,9 @@ def regions(grid):
     # region, which overlaps the lanes' bottom RAM row, the static placer
     # never spread the block RAMs on one seed of run 5.
     soft = FABRIC_TYPES - {"DP16KD"}
+    # Port 2's controller keeps to the middle of the bottom edge, because a
+    # region across the whole edge let it spread 51 tiles from its reset
+    # branch in run 6. Its two PHYs have corner regions of their own.
     return [
         Region("links_left", ["receiver[0].", "receiver[1]."], grid.columns(0, 6), lane_band),
         Region("lane0", ["lane_path[0]."], grid.columns(6, 16), lane_band, hard),
@@ -119,7 +122,7 @@ def regions(grid):
         Region("pool", ["writer.pool."], grid.columns(0, 52), pool_band, hard),
         Region("memory0", port_prefixes(0), grid.columns(0, 6), upper_side, soft),
         Region("memory1", port_prefixes(1), grid.columns(46, 52), upper_side, soft),
-        Region("memory2", port_prefixes(2), grid.columns(8, 44), bottom_band, soft),
+        Region("memory2", port_prefixes(2), grid.columns(18, 34), bottom_band, soft),
         Region("memory0_phy", ["memory0.g_device["], grid.columns(0, 6), upper_side),
         Region("memory1_phy", ["memory1.g_device["], grid.columns(46, 52), upper_side),
         Region("memory2_device0", ["memory2.g_device[0]."], grid.columns(0, 8), bottom_band),

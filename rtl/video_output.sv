@@ -18,17 +18,25 @@ module video_output (
   output logic [9:0]  vid_blue,
   output logic [15:0] vid_depth
 );
+  logic [48:0] next;
   logic [48:0] outputs;
   logic [48:0] pins;
-  logic        rst_pins;
+  logic [6:0]  rst_pins;
 
-  // The pins sit at the top edge, so they take their own reset branch.
-  reset_branch u_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pins));
+  // The pins spread along the top edge, so every seven of them take their
+  // own reset branch.
+  for (genvar g = 0; g < 7; g++) begin : g_reset
+    reset_branch u_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pins[g]));
+  end
 
   // {vs, hs, de, depth, blue, green, red}
-  always_ff @(posedge clk_pixel or posedge rst_pins)
-    if (rst_pins) outputs <= '0;
-    else           outputs <= {vs, hs, de, (de && show) ? pixel : 46'd0};
+  assign next = {vs, hs, de, (de && show) ? pixel : 46'd0};
+
+  for (genvar i = 0; i < 49; i++) begin : g_output
+    always_ff @(posedge clk_pixel or posedge rst_pins[i / 7])
+      if (rst_pins[i / 7]) outputs[i] <= 1'b0;
+      else                 outputs[i] <= next[i];
+  end
 
   // Every output goes through an ODDRX1F, data with D0 = D1 and the clock
   // with D0 = 0, D1 = 1, so vid_clk rises in the middle of each data bit.
@@ -37,7 +45,7 @@ module video_output (
   for (genvar i = 0; i < 49; i++) begin : g_data
     ODDRX1F u_oddr (
       .SCLK (clk_pixel),
-      .RST  (rst_pins),
+      .RST  (rst_pins[i / 7]),
       .D0   (outputs[i]),
       .D1   (outputs[i]),
       .Q    (pins[i])
