@@ -17,7 +17,7 @@ LINK_TB     := $(LINK_TB_DIR)/link/link_tb_pkg.sv $(LINK_TB_DIR)/link/link_core_
 LINK_VERILATE := verilator --binary --timing -j 0 --timescale 1ps/1ps -Wno-ZERODLY
 
 LINK_LOGS := $(LINK_DIR)/synth.log $(LINK_DIR)/models_verilator.log $(LINK_DIR)/models_icarus.log \
-	$(LINK_DIR)/tb_link.log $(foreach seed,$(LINK_SEEDS),$(LINK_DIR)/tb_pass_cross_$(seed).log)
+	$(LINK_DIR)/tb_link.log $(LINK_DIR)/tb_link_later.log $(foreach seed,$(LINK_SEEDS),$(LINK_DIR)/tb_pass_cross_$(seed).log)
 
 .PHONY: test-link lint-link synth-link fault-link ooc-link
 
@@ -26,6 +26,7 @@ test-link: lint-link synth-link $(LINK_DIR)/tb_models/tb_models $(LINK_DIR)/tb_m
 	$(LINK_DIR)/tb_models/tb_models > $(LINK_DIR)/models_verilator.log 2>&1 || true
 	vvp -n $(LINK_DIR)/tb_models.vvp > $(LINK_DIR)/models_icarus.log 2>&1 || true
 	$(LINK_DIR)/tb_link/tb_link > $(LINK_DIR)/tb_link.log 2>&1 || true
+	$(LINK_DIR)/tb_link/tb_link +IDDR71B_ALIGNWD_LATER > $(LINK_DIR)/tb_link_later.log 2>&1 || true
 	for seed in $(LINK_SEEDS); do \
 	  $(LINK_DIR)/tb_pass_cross/tb_pass_cross +seed=$$seed > $(LINK_DIR)/tb_pass_cross_$$seed.log 2>&1 || true; \
 	done

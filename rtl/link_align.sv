@@ -1,8 +1,10 @@
 // Lane alignment, word deskew and alignment loss, on the divided link clock.
 // Each lane steps its IDDR71B word alignment until it shows idle patterns A
 // and B alternating for 16 words. A lane whose A/B phase differs from lane 0
-// is a whole word off, and the ALIGNWD step counts tell us which lanes are
-// ahead, so those get a one-word delay. After 16 more idle words that agree on
+// is a whole word off, and the window positions tell us which lanes are
+// ahead, so those get a one-word delay. We do not assume which way ALIGNWD
+// moves the window: the bit phase of the idle stream is read before and after
+// a step, which shows the direction. After 16 more idle words that agree on
 // all lanes the link is aligned, and 4 bad words in a row send it back to training.
 module link_align (
   input  logic            clk_link,
@@ -19,10 +21,6 @@ module link_align (
   localparam logic [6:0] LANE_A = 7'b0000111;
   localparam logic [6:0] LANE_B = 7'b0001111;
 
-  // Each ALIGNWD pulse moves the IDDR71B word window two bit times earlier,
-  // as the Lattice 7:1 receiver notes describe. The deskew direction depends
-  // on it, so it must be confirmed on the board.
-  localparam logic [2:0] STEP_BITS = 3'd2;
   localparam logic [2:0] SETTLE    = 3'd4;
   localparam logic [4:0] RUN_WORDS = 5'd16;
   localparam logic [1:0] BAD_WORDS = 2'd3;
@@ -37,6 +35,11 @@ module link_align (
   logic [7:0][6:0] previous;
   logic [7:0]      word_delay;
   logic [7:0][2:0] offset;
+  logic [7:0][2:0] offset_later;
+  logic [7:0][2:0] phase_before;
+  logic [7:0]      measure;
+  logic            direction_seen;
+  logic            step_later;
   logic [7:0][4:0] run;
   logic [7:0]      expect_b;
   logic [7:0][2:0] settle;
@@ -47,6 +50,9 @@ module link_align (
 
   logic [7:0]      is_a;
   logic [7:0]      is_b;
+  logic [7:0][2:0] phase;
+  logic [7:0]      phase_valid;
+  logic [7:0][2:0] window;
   logic [7:0]      differ;
   logic [7:0]      ahead;
   logic [7:0]      behind;
@@ -59,14 +65,38 @@ module link_align (
   logic            skew_ok;
   logic            bad;
 
+  function automatic logic [2:0] add_mod7(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum >= 4'd7 ? 3'(sum - 4'd7) : sum[2:0];
+  endfunction
+
+  // Bit position of the window in the idle stream, modulo 7. Every 7-bit
+  // window of the A, B, A, B stream is one of these 14 words, and a window
+  // that moves one bit earlier has a phase one lower.
+  function automatic logic [3:0] idle_phase(input logic [6:0] word);
+    case (word)
+      7'b0000111, 7'b0001111: return 4'h8;
+      7'b1000011, 7'b1000111: return 4'h9;
+      7'b1100001, 7'b1100011: return 4'hA;
+      7'b1110000, 7'b1110001: return 4'hB;
+      7'b1111000, 7'b0111000: return 4'hC;
+      7'b0111100, 7'b0011100: return 4'hD;
+      7'b0011110, 7'b0001110: return 4'hE;
+      default:                return 4'h0;
+    endcase
+  endfunction
+
   // lane decode and deskew
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       is_a[lane]     = lane_word[lane] == LANE_A;
       is_b[lane]     = lane_word[lane] == LANE_B;
+      {phase_valid[lane], phase[lane]} = idle_phase(lane_word[lane]);
+      window[lane]   = step_later ? offset_later[lane] : offset[lane];
       differ[lane]   = is_b[lane] != is_b[0];
-      ahead[lane]    = differ[lane] && offset[lane] < offset[0];
-      behind[lane]   = differ[lane] && offset[lane] > offset[0];
+      ahead[lane]    = differ[lane] && window[lane] < window[0];
+      behind[lane]   = differ[lane] && window[lane] > window[0];
       lane_out[lane] = word_delay[lane] ? previous[lane] : lane_word[lane];
       ctrl[lane]     = lane_out[lane][0];
       data[6*lane +: 6] = lane_out[lane][6:1];
@@ -85,6 +115,11 @@ module link_align (
       previous     <= '0;
       word_delay   <= '0;
       offset       <= '0;
+      offset_later <= '0;
+      phase_before <= '0;
+      measure      <= '0;
+      direction_seen <= 1'b0;
+      step_later   <= 1'b0;
       run          <= '0;
       expect_b     <= '0;
       settle       <= '0;
@@ -104,6 +139,19 @@ module link_align (
         TRAIN: begin
           // per-lane search for the idle pattern
           for (int lane = 0; lane < 8; lane++) begin
+            // Window index counted both ways, larger is earlier. The phase
+            // read after a step settles picks the count that is true.
+            if (settle[lane] == '0 && measure[lane]) begin
+              measure[lane] <= 1'b0;
+              if (phase_valid[lane] && phase[lane] == add_mod7(phase_before[lane], 3'd5)) begin
+                direction_seen <= 1'b1;
+                step_later     <= 1'b0;
+              end else if (phase_valid[lane] && phase[lane] == add_mod7(phase_before[lane], 3'd2)) begin
+                direction_seen <= 1'b1;
+                step_later     <= 1'b1;
+              end
+            end
+
             if (settle[lane] != '0) begin
               settle[lane] <= settle[lane] - 3'd1;
             end else if (is_a[lane] || is_b[lane]) begin
@@ -118,25 +166,38 @@ module link_align (
               end
               expect_b[lane] <= !is_b[lane];
             end else begin
-              align_step[lane] <= 1'b1;
-              offset[lane]     <= offset[lane] >= 3'd7 - STEP_BITS ? offset[lane] + STEP_BITS - 3'd7
-                                                                    : offset[lane] + STEP_BITS;
-              settle[lane]     <= SETTLE;
+              align_step[lane]   <= 1'b1;
+              offset[lane]       <= add_mod7(offset[lane], 3'd2);
+              offset_later[lane] <= add_mod7(offset_later[lane], 3'd5);
+              phase_before[lane] <= phase[lane];
+              measure[lane]      <= phase_valid[lane];
+              settle[lane]       <= SETTLE;
               run[lane]        <= '0;
               locked[lane]     <= 1'b0;
             end
           end
 
           // The lanes that are a word ahead wait one word. Lanes both ahead
-          // and behind lane 0 mean more than a word of skew, so we start over.
+          // and behind lane 0 mean more than a word of skew, so we start
+          // over. Lanes a word apart before any step has shown the direction
+          // cannot be ordered, so every lane takes one step and is read again.
           if (all_locked) begin
-            if (skew_ok) begin
+            if (skew_ok && (direction_seen || differ == '0)) begin
               word_delay   <= |behind ? ~differ : differ;
               state        <= VERIFY;
               verify_count <= '0;
             end else begin
               run    <= '0;
               locked <= '0;
+              if (!direction_seen)
+                for (int lane = 0; lane < 8; lane++) begin
+                  align_step[lane]   <= 1'b1;
+                  offset[lane]       <= add_mod7(offset[lane], 3'd2);
+                  offset_later[lane] <= add_mod7(offset_later[lane], 3'd5);
+                  phase_before[lane] <= phase[lane];
+                  measure[lane]      <= 1'b1;
+                  settle[lane]       <= SETTLE;
+                end
             end
           end
         end

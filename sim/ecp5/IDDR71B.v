@@ -24,6 +24,11 @@ module IDDR71B (
   parameter integer SETUP_PS = 100;
   parameter integer HOLD_PS  = 100;
 
+  // 1: each ALIGNWD pulse moves the window two bit times earlier, 0: two later.
+  // The plusarg +IDDR71B_ALIGNWD_LATER selects 0 for every instance, so a
+  // whole-design testbench can change it without a rebuild.
+  parameter integer ALIGNWD_EARLIER = 1;
+
   // newest sample in bit 0, one per ECLK edge
   reg [12:0] history = 13'b0;
   reg        align_last = 1'b0;
@@ -31,7 +36,13 @@ module IDDR71B (
   time       last_edge = 0;
   time       last_change = 0;
 
-  initial {Q6, Q5, Q4, Q3, Q2, Q1, Q0} = 7'b0;
+  integer step = ALIGNWD_EARLIER != 0 ? 2 : 5;
+
+  initial begin
+    {Q6, Q5, Q4, Q3, Q2, Q1, Q0} = 7'b0;
+    if ($test$plusargs("IDDR71B_ALIGNWD_LATER"))
+      step = 5;
+  end
 
   // data that moves inside the setup or hold window is sampled as X
   initial forever begin
@@ -49,7 +60,7 @@ module IDDR71B (
     last_change = $time;
   end
 
-  // Each ALIGNWD pulse moves the word window two bit times earlier
+  // window index, larger is earlier
   always @(posedge SCLK or posedge RST)
     if (RST) begin
       {Q6, Q5, Q4, Q3, Q2, Q1, Q0} <= 7'b0;
@@ -60,7 +71,7 @@ module IDDR71B (
                                        history[offset + 3], history[offset + 4], history[offset + 5],
                                        history[offset + 6]};
       if (ALIGNWD && !align_last)
-        offset = (offset + 2) % 7;
+        offset = (offset + step) % 7;
       align_last = ALIGNWD;
     end
 

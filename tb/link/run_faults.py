@@ -79,8 +79,8 @@ FAULTS = [
      "parameter integer TAP_PS = 20;",
      "models", "delay of ten taps"),
     ("IDDR71B model frames a bit late", "sim/ecp5/IDDR71B.v",
-     "offset = (offset + 2) % 7;",
-     "offset = (offset + 3) % 7;",
+     "integer step = ALIGNWD_EARLIER != 0 ? 2 : 5;",
+     "integer step = ALIGNWD_EARLIER != 0 ? 3 : 5;",
      "link", "delivered_good"),
 
     # alignment
@@ -88,6 +88,10 @@ FAULTS = [
      "word_delay   <= |behind ? ~differ : differ;",
      "word_delay   <= differ;",
      "link", "delivered_good"),
+    ("ALIGNWD assumed to step earlier", "rtl/link_align.sv",
+     "window[lane]   = step_later ? offset_later[lane] : offset[lane];",
+     "window[lane]   = offset[lane];",
+     "link_later", "delivered_good"),
     ("realign not counted", "rtl/link_align.sv",
      "            realign    <= 1'b1;",
      "            realign    <= 1'b0;",
@@ -226,6 +230,10 @@ FAULTS = [
      "node.set_skew(0, 6 * UI + 100);",
      "node.set_skew(0, 0);",
      "link", "deskew_both_ways"),
+    ("one skew for every lane in the boundary sweep", "tb/link/tb_link.sv",
+     "((3 * lane + shift) % 7) * UI + (lane % 2 == 1 ? 150 : 0)",
+     "shift * UI",
+     "link", "windows_position_0"),
     ("realign expected without a link drop", "tb/link/tb_link.sv",
      "check(link_down_count == downs + 1, \"link_down_on_realign\"",
      "check(link_down_count == downs, \"link_down_on_realign\"",
@@ -265,7 +273,7 @@ def plant(tree, name, path, old, new):
 
 
 def build(tree, test, log):
-    goal = {"link": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross",
+    goal = {"link": "tb_link/tb_link", "link_later": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross",
             "models": "tb_models/tb_models", "synth": None}[test]
     make = ["make", "-s", "-f", f"{tree}/mk/link.mk", f"BUILD={tree}/build", f"LINK_DIR={tree}/build",
             f"LINK_RTL_DIR={tree}/rtl", f"LINK_SIM_DIR={tree}/sim/ecp5", f"LINK_TB_DIR={tree}/tb"]
@@ -275,13 +283,15 @@ def build(tree, test, log):
 
 def simulate(tree, test, build_text):
     out = tree / "build"
-    binary = {"link": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models"}
+    binary = {"link": "tb_link/tb_link", "link_later": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models"}
     if test in binary and not (out / binary[test]).exists():
         return build_text
     if test == "synth":
         return (out / "synth.log").read_text() if (out / "synth.log").exists() else build_text
     if test == "link":
         return run([str(out / "tb_link/tb_link")], out / "run.log", 600)
+    if test == "link_later":
+        return run([str(out / "tb_link/tb_link"), "+IDDR71B_ALIGNWD_LATER"], out / "run.log", 600)
     if test == "models":
         return run([str(out / "tb_models/tb_models")], out / "run.log", 120)
     text = ""
@@ -292,7 +302,7 @@ def simulate(tree, test, build_text):
 
 def all_checks():
     names = set()
-    for log in ["build/link/tb_link.log", "build/link/tb_pass_cross_1.log"]:
+    for log in ["build/link/tb_link.log", "build/link/tb_link_later.log", "build/link/tb_pass_cross_1.log"]:
         path = ROOT / log
         if path.exists():
             names |= set(re.findall(r"^  (\w+)\s+\d+ passed\s+\d+\s+failed", path.read_text(), re.M))

@@ -110,12 +110,17 @@ module tb_link;
   int lane0_delayed;
   int others_delayed;
 
+  logic [6:0] windows_seen = '0;
+
   always @(posedge dut.fabric.align.aligned) begin
+    for (int lane = 0; lane < 8; lane++)
+      windows_seen[dut.fabric.align.window[lane]] = 1'b1;
     if (dut.fabric.align.word_delay[0])
       lane0_delayed++;
     else if (dut.fabric.align.word_delay != '0)
       others_delayed++;
-    $display("%0t aligned, word delay %b, offsets %h", $time, dut.fabric.align.word_delay, dut.fabric.align.offset);
+    $display("%0t aligned, word delay %b, windows %h, ALIGNWD %s", $time, dut.fabric.align.word_delay,
+             dut.fabric.align.window, dut.fabric.align.step_later ? "later" : "earlier");
   end
 
   int unsigned next_id = 1;
@@ -376,6 +381,27 @@ module tb_link;
     check_counts("second skew set");
     check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
           $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
+
+    // Word boundary at each of the seven bit positions: every lane is moved
+    // by a further bit before each restart, and lanes 0 to 6 sit in seven
+    // different positions, so each restart needs all seven window indices.
+    for (int shift = 0; shift < 7; shift++) begin
+      for (int lane = 0; lane < 8; lane++)
+        node.set_skew(lane, ((3 * lane + shift) % 7) * UI + (lane % 2 == 1 ? 150 : 0));
+      node.send_idle(6);
+      node.flush();
+      windows_seen = '0;
+      @(negedge clk_core) soft_reset = 1'b1;
+      @(negedge clk_core) soft_reset = 1'b0;
+      #100_000;
+      wait_up(60, $sformatf("link_up_position_%0d", shift));
+      check(windows_seen == 7'h7F, $sformatf("windows_position_%0d", shift),
+            $sformatf("window indices %b seen at alignment", windows_seen));
+      send_good();
+      send_good();
+      wait_delivered(60, $sformatf("delivered_position_%0d", shift));
+      check_counts($sformatf("boundary shifted by %0d bits", shift));
+    end
 
     close_entries();
     check(missing_count == overflow_count, "dropped_equals_overflow",

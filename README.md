@@ -105,8 +105,9 @@ Figures name the commit whose RTL they were made from.
   (46,391) is within the 46,900 estimate.
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
-  checks them. The link assumes ALIGNWD steps the IDDR71B word two bits
-  earlier and that Q0 is the first bit in time.
+  checks them. The link assumes that the IDDR71B puts the first bit in time
+  on Q0 (with the other order it never trains). The ALIGNWD direction is
+  measured during training, and `make test-link` runs both directions.
 * The Murphi models are bounded (two or three house frames, two tiles, two
   passes, frame numbers modulo 8) and do not check display order
   (`model/murphi/README.rst`).
