@@ -718,9 +718,14 @@ tracks 256 / 1,799,408 = 142 ppm.
 Condition                     Behaviour
 ============================  ==================================================
 lock                          four consecutive frame errors of at most 2 clocks
-loss of lock                  one frame error above 2 clocks
-crash lock                    unlocked and an error above one line: the counters
-                              are loaded at the next edge, cutting one frame
+error above 2 clocks, locked  the first such frame keeps lock and is corrected
+                              by the frequency term alone, and while locked an
+                              edge period more than 2 clocks off the filtered
+                              frequency does not update the filter
+loss of lock                  a second frame error above 2 clocks in a row
+crash lock                    an error above one line when unlocked or at the
+                              second such frame: the counters are loaded at the
+                              next edge, cutting one frame
 house sync absent             no edge for three frame periods (checked against
                               ``3 * H_TOTAL * V_TOTAL``), then free run at
                               the nominal timing and ``house_sync_present`` low
@@ -736,7 +741,11 @@ at 100 ppm and -1.1 to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``,
 values, house sync at 140 ppm and 20 lines out of phase locked after 19
 frames and then stayed within -0.6 to +0.7 clocks (``make test-video-full``).
 Near the tracking limit lock is slow, because the frequency term leaves only
-a few clocks per frame of the step for the phase.
+a few clocks per frame of the step for the phase. Locked on the 200 x 24
+raster at 100 ppm, an edge 40 clocks late, one 40 clocks early, an extra edge
+in mid-frame and a missing edge each left lock and the raster alone, and the
+first pixel of line 0 stayed within -0.5 to +0.4 clocks afterwards (test
+``genlock_glitch``).
 
 Host port
 ---------

@@ -781,10 +781,18 @@ the phase error between the edge and its own frame start. While locked, it
 corrects the error by changing the length of the last line of vertical
 blanking by at most ``GENLOCK_STEP`` clocks per frame (default 256), which
 tracks a frequency offset of up to 142 ppm. Only that line's blanking
-changes. ``GENLOCK`` bit 1 selects the falling edge of house sync. Lock is declared after four frames with an error of at most two
-clocks. When unlocked and the error exceeds one line, the frame counters jump
-to the house sync phase at the next edge (a crash lock), which can shorten one
-output frame. Without a house sync edge for three frame periods the unit runs
+changes. ``GENLOCK`` bit 1 selects the falling edge of house sync.
+
+Lock is declared after four frames in a row with an error of at most two
+clocks, and lost after two frames in a row with a larger error. While
+locked, the first frame with a larger error is taken as a disturbed edge
+rather than a move of house sync: that frame is corrected by the frequency
+term alone, and an edge period more than two clocks away from the filtered
+frequency is kept out of the filter. A single late, early, extra or missing
+edge therefore neither drops lock nor moves the raster. When unlocked, or at
+the second such frame, and the error exceeds one line, the frame counters
+jump to the house sync phase at the next edge (a crash lock), which can
+shorten one output frame. Without a house sync edge for three frame periods the unit runs
 free at the nominal timing and clears ``house_sync_present``.
 
 

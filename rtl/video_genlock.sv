@@ -4,8 +4,9 @@
 // between edges gives a frequency term, filtered over about four frames, and
 // the phase error at each frame start gives the rest of the correction, which
 // trims the last line of vertical blanking by at most genlock_step clocks.
-// Four frames within two clocks declare lock. Unlocked and more than a line
-// out, we load the raster counters at the next edge instead (crash lock),
+// Four frames within two clocks declare lock, and two frames outside in a row
+// lose it. Unlocked and more than a line out, we load the raster counters at
+// the next edge instead (crash lock),
 // from a crash position that a slow divider keeps ready. Edges and frame
 // starts are far apart, so every sum gets a clock of its own.
 
@@ -118,6 +119,7 @@ module video_genlock #(
 
   // frequency term from the edge-to-edge period, filtered by a quarter per edge
   logic signed [27:0] period_drift;
+  logic signed [27:0] period_deviation;
   logic signed [17:0] filter_step;
   logic signed [17:0] frequency;         // clocks per frame, four fraction bits
   logic signed [17:0] frequency_sum;
@@ -127,6 +129,7 @@ module video_genlock #(
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
       period_drift     <= '0;
+      period_deviation <= '0;
       filter_step      <= '0;
       frequency        <= '0;
       frequency_sum    <= '0;
@@ -141,10 +144,16 @@ module video_genlock #(
         filter_stage[0] <= 1'b1;
       end
       if (filter_stage[0]) begin
-        filter_step <= 18'(((period_drift <<< 4) - 28'(frequency)) >>> 2);
+        filter_step      <= 18'(((period_drift <<< 4) - 28'(frequency)) >>> 2);
+        period_deviation <= period_drift - 28'(frequency_clocks);
         if (period_drift > drift_limit || period_drift < -drift_limit) filter_stage[1] <= 1'b0;
       end
-      if (filter_stage[1]) frequency_sum <= frequency + filter_step;
+      // While locked, a period more than two clocks off the filtered one is a
+      // disturbed edge, not drift, so it stays out of the filter.
+      if (filter_stage[1]) begin
+        frequency_sum <= frequency + filter_step;
+        if (locked && (period_deviation > 28'sd2 || period_deviation < -28'sd2)) filter_stage[2] <= 1'b0;
+      end
       if (filter_stage[2]) begin
         if (frequency_sum > frequency_limit)       frequency <= frequency_limit;
         else if (frequency_sum < -frequency_limit) frequency <= -frequency_limit;
@@ -167,6 +176,7 @@ module video_genlock #(
   logic               above_step;
   logic               below_step;
   logic               armed;
+  logic               held;
   logic [2:0]         good_frames;
 
   assign phase_twice = phase <<< 1;
@@ -186,6 +196,7 @@ module video_genlock #(
       below_step      <= 1'b0;
       correction      <= '0;
       armed           <= 1'b0;
+      held            <= 1'b0;
       good_frames     <= '0;
       locked          <= 1'b0;
       crash           <= 1'b0;
@@ -223,14 +234,25 @@ module video_genlock #(
             if (!usable) begin
               correction  <= '0;
               armed       <= 1'b0;
+              held        <= 1'b0;
               good_frames <= '0;
               locked      <= 1'b0;
-            end else if (!locked && beyond_line) begin
+            end else if (locked && !held && !within_two) begin
+              // The first frame out of the window while locked keeps lock
+              // and gets the frequency term alone, so one disturbed edge
+              // does not move the raster.
+              correction <= frequency_clocks;
+              armed      <= 1'b0;
+              held       <= 1'b1;
+            end else if ((!locked || held) && beyond_line) begin
               correction  <= '0;
               armed       <= 1'b1;
+              held        <= 1'b0;
               good_frames <= '0;
+              locked      <= 1'b0;
             end else begin
               armed <= 1'b0;
+              held  <= 1'b0;
               if (above_step)      correction <= 13'(step_signed);
               else if (below_step) correction <= 13'(step_negative);
               else                 correction <= 13'(phase_corrected);
@@ -248,6 +270,7 @@ module video_genlock #(
 
       if (!usable) begin
         armed  <= 1'b0;
+        held   <= 1'b0;
         locked <= 1'b0;
       end else if (armed && edge_seen) begin
         crash       <= 1'b1;

@@ -432,6 +432,7 @@ module video_tb;
   logic house_on = 1'b0;
   real house_phase = 0.0;    // ns from house_on to the first edge
   real house_shift = 0.0;    // ns added once to the next period
+  logic house_skip = 1'b0;   // the next edge is left out
   int  house_edges = 0;
   realtime house_edge_time = 0;
 
@@ -445,11 +446,16 @@ module video_tb;
         @(posedge house_on);
         #(house_phase);
       end
-      house_edge_time = $realtime;
-      house_edges++;
-      house_sync = ~cfg_genlock_polarity;
-      #(500.0);
-      house_sync = cfg_genlock_polarity;
+      if (house_skip) begin
+        house_skip = 1'b0;
+        #(500.0);
+      end else begin
+        house_edge_time = $realtime;
+        house_edges++;
+        house_sync = ~cfg_genlock_polarity;
+        #(500.0);
+        house_sync = cfg_genlock_polarity;
+      end
       #(frame_period() * (1.0 + house_ppm * 1.0e-6) - 500.0 + house_shift);
       house_shift = 0.0;
     end

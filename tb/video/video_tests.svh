@@ -314,6 +314,61 @@ task automatic test_genlock_loss();
   $display("genlock loss: absent after %0.3f frames", (lost_at - last_edge) / frame_period());
 endtask
 
+// Single disturbed edges while locked: one edge 40 clocks late, one 40
+// clocks early, one extra edge in mid-frame and one edge left out. None of
+// them may drop lock or move the raster.
+task automatic test_genlock_glitch();
+  int taken, crashes;
+  house_on = 1'b0;
+  cfg_genlock_step   = 12'd16;
+  cfg_genlock_offset = 24'd37;
+  start_all();
+  frames_wait(2);
+  house_ppm   = 100.0;
+  house_phase = 0.1 * frame_period();
+  house_on    = 1'b1;
+  wait_lock(30, taken);
+  frames_wait(6);
+  crashes    = crash_count;
+  lock_watch = 1'b1;
+  lock_drops = 0;
+
+  // late edge, then back in place
+  @(posedge house_sync);
+  house_shift = 40.0 * pixel_period;
+  @(posedge house_sync);
+  house_shift = -40.0 * pixel_period;
+  frames_wait(3);
+
+  // early edge
+  @(posedge house_sync);
+  house_shift = -40.0 * pixel_period;
+  @(posedge house_sync);
+  house_shift = 40.0 * pixel_period;
+  frames_wait(3);
+
+  // extra edge half a frame after a good one
+  @(posedge house_sync);
+  #(frame_period() / 2.0);
+  house_sync = 1'b1;
+  #(500.0);
+  house_sync = 1'b0;
+  frames_wait(3);
+
+  // missing edge
+  @(posedge house_sync);
+  house_skip = 1'b1;
+  frames_wait(3);
+
+  measure_phase(10);
+  if (lock_drops != 0 || !genlock_locked) fail($sformatf("lock dropped %0d times", lock_drops));
+  if (crash_count != crashes) fail($sformatf("%0d crash locks", crash_count - crashes));
+  if (phase_min < -2.0 || phase_max > 2.0)
+    fail($sformatf("phase at the pins %0.2f to %0.2f clocks", phase_min, phase_max));
+  $display("genlock glitch: lock held, phase %0.2f to %0.2f clocks after", phase_min, phase_max);
+  lock_watch = 1'b0;
+endtask
+
 // a phase jump of the house sync while a frame is on display
 task automatic test_crash();
   int taken, crashes, store, first;
@@ -541,6 +596,7 @@ task automatic run_test(input string name);
     "genlock_fast":  test_genlock(2500.0, 16);
     "genlock_full":  test_genlock_full();
     "genlock_loss":  test_genlock_loss();
+    "genlock_glitch": test_genlock_glitch();
     "crash":         test_crash();
     "pixel_reset":   test_pixel_reset();
     "core_reset":    test_core_reset();
