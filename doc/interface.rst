@@ -711,7 +711,10 @@ It then lengthens or shortens the last line of vertical blanking by the
 filtered frequency error plus the phase error, at most ``GENLOCK_STEP``
 clocks, before the start of horizontal sync of that line. The frequency error
 is the difference between the frame length and the measured edge-to-edge
-period, averaged by a quarter per edge. With ``GENLOCK_STEP`` = 256 this
+period. Until lock each period is taken as it is, because it is measured
+outside the loop, and once locked the term moves by a quarter of the
+difference per edge. The frames that follow a crash lock get the frequency
+term alone, so that the crash leaves no error behind. With ``GENLOCK_STEP`` = 256 this
 tracks 256 / 1,799,408 = 142 ppm.
 
 ============================  ==================================================
@@ -734,18 +737,19 @@ genlock disabled              free run at the nominal timing
 
 In simulation on a 200 x 24 raster with a step of 16, lock came 5 frames after
 house sync appeared at 0.41 of a frame from the raster's phase, through one
-crash lock, at +100 and -100 ppm, and 11 frames at 2500 ppm. Once locked, the
-first pixel of line 0 stayed within -0.6 to +0.4 pixel clocks of the target
-at 100 ppm and -1.1 to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``,
-``genlock_minus`` and ``genlock_fast``). On the full raster with the reset
-values, house sync at 140 ppm and 20 lines out of phase locked after 19
-frames and then stayed within -0.6 to +0.7 clocks (``make test-video-full``).
-Near the tracking limit lock is slow, because the frequency term leaves only
-a few clocks per frame of the step for the phase. Locked on the 200 x 24
-raster at 100 ppm, an edge 40 clocks late, one 40 clocks early, an extra edge
-in mid-frame and a missing edge each left lock and the raster alone, and the
-first pixel of line 0 stayed within -0.5 to +0.4 clocks afterwards (test
-``genlock_glitch``).
+crash lock, at +100, -100 and +2500 ppm. Once locked, the first pixel of line
+0 stayed within -0.6 to +0.4 pixel clocks of the target at 100 ppm and -0.1
+to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``, ``genlock_minus``
+and ``genlock_fast``). On the 512 x 96 raster of the top-level cases with a
+step of 7, which tracks 142.4 ppm as a step of 256 does on the full raster,
+house sync at +142 and -142 ppm locked after 6 frames and then stayed within
+-0.5 to +0.5 clocks (tests ``genlock_limit_slow`` and ``genlock_limit_fast``).
+On the full raster with the reset values, house sync at 140 ppm and 20 lines
+out of phase locked after 5 frames and then stayed within -0.2 to +0.3 clocks
+(``make test-video-full``). Locked on the 200 x 24 raster at 100 ppm, an edge
+40 clocks late, one 40 clocks early, an extra edge in mid-frame and a missing
+edge each left lock and the raster alone, and the first pixel of line 0
+stayed within -0.5 to +0.4 clocks afterwards (test ``genlock_glitch``).
 
 Host port
 ---------

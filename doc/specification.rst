@@ -777,11 +777,16 @@ Genlock
 House sync is a pulse per frame from the studio, taken through a two-flop
 synchronizer. Its rising edge marks the start of output line 0, plus the
 offset field of the ``GENLOCK`` register in pixel clocks. At each edge the unit measures
-the phase error between the edge and its own frame start. While locked, it
-corrects the error by changing the length of the last line of vertical
-blanking by at most ``GENLOCK_STEP`` clocks per frame (default 256), which
-tracks a frequency offset of up to 142 ppm. Only that line's blanking
-changes. ``GENLOCK`` bit 1 selects the falling edge of house sync.
+the phase error between the edge and its own frame start. It corrects the
+error by changing the length of the last line of vertical blanking by at
+most ``GENLOCK_STEP`` clocks per frame (default 256), which tracks a
+frequency offset of up to 142 ppm. Only that line's blanking changes. The
+correction is the phase error plus a frequency term, the measured difference
+between the house sync period and the frame length. An edge that comes after
+the frame start it belongs to (an offset below the output pipeline, the reset
+value 0 included) is measured from the edge before, so the phase is wrapped
+by the measured house sync period, not by the frame length. Otherwise the
+loop would settle off by the drift per frame. ``GENLOCK`` bit 1 selects the falling edge of house sync.
 
 Lock is declared after four frames in a row with an error of at most two
 clocks, and lost after two frames in a row with a larger error. While

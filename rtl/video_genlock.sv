@@ -1,14 +1,14 @@
 // Genlock of the raster to house sync.
 //
 // We time every house sync edge against our own frame starts: the period
-// between edges gives a frequency term, filtered over about four frames, and
-// the phase error at each frame start gives the rest of the correction, which
-// trims the last line of vertical blanking by at most genlock_step clocks.
-// Four frames within two clocks declare lock, and two frames outside in a row
-// lose it. Unlocked and more than a line out, we load the raster counters at
-// the next edge instead (crash lock),
-// from a crash position that a slow divider keeps ready. Edges and frame
-// starts are far apart, so every sum gets a clock of its own.
+// between edges gives a frequency term, taken whole until lock and then
+// filtered over about four frames, and the phase error at each frame start
+// gives the rest of the correction, which trims the last line of vertical
+// blanking by at most genlock_step clocks. Four frames within two clocks
+// declare lock, and two frames outside in a row lose it. Unlocked and more
+// than a line out, we load the raster counters at the next edge instead
+// (crash lock), from a crash position that a slow divider keeps ready. Edges
+// and frame starts are far apart, so every sum gets a clock of its own.
 
 module video_genlock #(
   // clocks from the synchronized edge to the first pixel at the pins
@@ -57,7 +57,6 @@ module video_genlock #(
   logic [23:0]        frame_length;
   logic [25:0]        absent_limit;
   logic signed [27:0] length_signed;
-  logic signed [27:0] length_negative;
   logic signed [27:0] line_signed;
   logic signed [27:0] step_signed;
   logic signed [27:0] step_negative;
@@ -70,7 +69,6 @@ module video_genlock #(
       frame_length    <= '0;
       absent_limit    <= '0;
       length_signed   <= '0;
-      length_negative <= '0;
       line_signed     <= '0;
       step_signed     <= '0;
       step_negative   <= '0;
@@ -81,7 +79,6 @@ module video_genlock #(
       frame_length    <= h_total * v_total;
       absent_limit    <= {2'b00, frame_length} + {1'b0, frame_length, 1'b0};
       length_signed   <= 28'(frame_length);
-      length_negative <= -length_signed;
       line_signed     <= 28'(h_total);
       step_signed     <= 28'(step);
       step_negative   <= -step_signed;
@@ -143,8 +140,11 @@ module video_genlock #(
         period_drift    <= 28'(frame_length) - 28'(since_edge);
         filter_stage[0] <= 1'b1;
       end
+      // The period is measured edge to edge, outside the loop through the
+      // raster, so before lock we take it whole and only filter once locked.
       if (filter_stage[0]) begin
-        filter_step      <= 18'(((period_drift <<< 4) - 28'(frequency)) >>> 2);
+        filter_step      <= locked ? 18'(((period_drift <<< 4) - 28'(frequency)) >>> 2)
+                                   : 18'((period_drift <<< 4) - 28'(frequency));
         period_deviation <= period_drift - 28'(frequency_clocks);
         if (period_drift > drift_limit || period_drift < -drift_limit) filter_stage[1] <= 1'b0;
       end
@@ -162,7 +162,12 @@ module video_genlock #(
       if (!usable) frequency <= '0;
     end
 
-  // phase error at each frame start, wrapped into half a frame either way
+  // Phase error at each frame start, wrapped into half a frame either way.
+  // An edge that falls after the frame start is measured from the edge
+  // before, a house period earlier, so the wrap uses the measured house
+  // period rather than the raster's frame length.
+  logic signed [27:0] house_length;
+  logic signed [27:0] house_negative;
   logic               measuring;
   logic [3:0]         measure_step;
   logic signed [27:0] phase;
@@ -177,12 +182,15 @@ module video_genlock #(
   logic               below_step;
   logic               armed;
   logic               held;
+  logic               frequency_only;
   logic [2:0]         good_frames;
 
   assign phase_twice = phase <<< 1;
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
+      house_length    <= '0;
+      house_negative  <= '0;
       measuring       <= 1'b0;
       measure_step    <= '0;
       phase           <= '0;
@@ -197,11 +205,14 @@ module video_genlock #(
       correction      <= '0;
       armed           <= 1'b0;
       held            <= 1'b0;
+      frequency_only  <= 1'b0;
       good_frames     <= '0;
       locked          <= 1'b0;
       crash           <= 1'b0;
     end else begin
-      crash <= 1'b0;
+      crash          <= 1'b0;
+      house_length   <= length_signed - 28'(frequency_clocks);
+      house_negative <= -house_length;
 
       if (running && frame_start) begin
         measuring    <= 1'b1;
@@ -212,12 +223,12 @@ module video_genlock #(
         case (measure_step)
           // three wraps, each a compare and then a sum
           4'd0, 4'd2, 4'd4: begin
-            above <= phase_twice >= length_signed;
-            below <= phase_twice < length_negative;
+            above <= phase_twice >= house_length;
+            below <= phase_twice < house_negative;
           end
           4'd1, 4'd3, 4'd5: begin
-            if (above)      phase <= phase - length_signed;
-            else if (below) phase <= phase + length_signed;
+            if (above)      phase <= phase - house_length;
+            else if (below) phase <= phase + house_length;
           end
           4'd6: begin
             phase_magnitude <= phase < 0 ? -phase : phase;
@@ -232,27 +243,31 @@ module video_genlock #(
           default: begin
             measuring <= 1'b0;
             if (!usable) begin
-              correction  <= '0;
-              armed       <= 1'b0;
-              held        <= 1'b0;
+              correction     <= '0;
+              frequency_only <= 1'b0;
+              armed          <= 1'b0;
+              held           <= 1'b0;
               good_frames <= '0;
               locked      <= 1'b0;
             end else if (locked && !held && !within_two) begin
               // The first frame out of the window while locked keeps lock
               // and gets the frequency term alone, so one disturbed edge
               // does not move the raster.
-              correction <= frequency_clocks;
-              armed      <= 1'b0;
-              held       <= 1'b1;
+              correction     <= frequency_clocks;
+              frequency_only <= 1'b1;
+              armed          <= 1'b0;
+              held           <= 1'b1;
             end else if ((!locked || held) && beyond_line) begin
-              correction  <= '0;
-              armed       <= 1'b1;
+              correction     <= frequency_clocks;
+              frequency_only <= 1'b1;
+              armed          <= 1'b1;
               held        <= 1'b0;
               good_frames <= '0;
               locked      <= 1'b0;
             end else begin
-              armed <= 1'b0;
-              held  <= 1'b0;
+              frequency_only <= 1'b0;
+              armed          <= 1'b0;
+              held           <= 1'b0;
               if (above_step)      correction <= 13'(step_signed);
               else if (below_step) correction <= 13'(step_negative);
               else                 correction <= 13'(phase_corrected);
@@ -266,16 +281,22 @@ module video_genlock #(
             end
           end
         endcase
+      end else if (frequency_only) begin
+        // The filter may move after the decision, the crash frame's first
+        // period even after the crash, so these frames follow it.
+        correction <= frequency_clocks;
       end
 
       if (!usable) begin
-        armed  <= 1'b0;
-        held   <= 1'b0;
-        locked <= 1'b0;
+        armed          <= 1'b0;
+        held           <= 1'b0;
+        frequency_only <= 1'b0;
+        locked         <= 1'b0;
       end else if (armed && edge_seen) begin
-        crash       <= 1'b1;
-        armed       <= 1'b0;
-        correction  <= '0;
+        crash          <= 1'b1;
+        armed          <= 1'b0;
+        frequency_only <= 1'b1;
+        correction     <= frequency_clocks;
         good_frames <= '0;
       end
     end

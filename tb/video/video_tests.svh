@@ -314,6 +314,46 @@ task automatic test_genlock_loss();
   $display("genlock loss: absent after %0.3f frames", (lost_at - last_edge) / frame_period());
 endtask
 
+// The short top-level raster with the step scaled to the full raster's
+// tracking limit (7 clocks of 49152, 142.4 ppm), and house sync 142 ppm off
+// the pixel clock as it runs here (its half period is rounded to 1 ps).
+task automatic test_genlock_limit(input real ppm);
+  int taken;
+  realtime start;
+  real clock_ratio;
+  house_on = 1'b0;
+  cfg_h_total        = 12'd512;
+  cfg_h_active       = 12'd128;
+  cfg_hsync_start    = 12'd144;
+  cfg_hsync_end      = 12'd176;
+  cfg_v_total        = 12'd96;
+  cfg_v_active       = 12'd64;
+  cfg_vsync_start    = 12'd65;
+  cfg_vsync_end      = 12'd68;
+  cfg_deadline       = 12'd40;
+  cfg_genlock_step   = 12'd7;
+  cfg_genlock_offset = 24'd0;
+  expected_line      = 512;
+  start_all();
+  @(posedge clk_pixel) start = $realtime;
+  repeat (1000) @(posedge clk_pixel);
+  clock_ratio = ($realtime - start) / 1000.0 / pixel_period;
+  house_ppm   = ((1.0 + ppm * 1.0e-6) * clock_ratio - 1.0) * 1.0e6;
+  house_phase = 0.3 * frame_period();
+  house_on    = 1'b1;
+  wait_lock(12, taken);
+  $display("genlock limit %0.0f ppm: locked after %0d frames", ppm, taken);
+  lock_watch = 1'b1;
+  lock_drops = 0;
+  measure_phase(20);
+  if (lock_drops != 0 || !genlock_locked) fail($sformatf("lock dropped %0d times", lock_drops));
+  if (!house_sync_present) fail("house sync not present");
+  if (phase_min < -2.0 || phase_max > 2.0)
+    fail($sformatf("phase at the pins %0.2f to %0.2f clocks", phase_min, phase_max));
+  $display("genlock limit %0.0f ppm: phase %0.2f to %0.2f clocks over 20 frames", ppm, phase_min, phase_max);
+  lock_watch = 1'b0;
+endtask
+
 // Single disturbed edges while locked: one edge 40 clocks late, one 40
 // clocks early, one extra edge in mid-frame and one edge left out. None of
 // them may drop lock or move the raster.
@@ -597,6 +637,8 @@ task automatic run_test(input string name);
     "genlock_full":  test_genlock_full();
     "genlock_loss":  test_genlock_loss();
     "genlock_glitch": test_genlock_glitch();
+    "genlock_limit_slow": test_genlock_limit(142.0);
+    "genlock_limit_fast": test_genlock_limit(-142.0);
     "crash":         test_crash();
     "pixel_reset":   test_pixel_reset();
     "core_reset":    test_core_reset();

@@ -113,7 +113,5 @@ Figures name the commit whose RTL they were made from.
   (`model/murphi/README.rst`).
 * HyperRAM contents are assumed to survive RESET#; a memory reset loses up to
   three tiles in the write FIFOs and discards the frames they belong to.
-* Genlock pulls in slowly near its 142 ppm tracking limit, because the
-  frequency term leaves little of the step for the phase.
 * The crossing check cannot see paths through the distributed-RAM FIFO
   entries, whose output nextpnr times on the read clock only.
