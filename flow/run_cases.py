@@ -12,10 +12,13 @@ from concurrent.futures import ThreadPoolExecutor
 def run(sim, cases, name, timeout):
     folder = os.path.join(cases, name)
     log = os.path.join(folder, "sim.log")
+    extra = os.path.join(folder, "plusargs.txt")
+    plusargs = [word for line in open(extra) if not line.startswith("#")
+                for word in line.split()] if os.path.exists(extra) else []
     start = time.time()
     try:
         with open(log, "w") as out:
-            result = subprocess.run([sim, f"+case={folder}"], stdout=out, stderr=subprocess.STDOUT,
+            result = subprocess.run([sim, f"+case={folder}"] + plusargs, stdout=out, stderr=subprocess.STDOUT,
                                     timeout=timeout)
         code = result.returncode
     except subprocess.TimeoutExpired:

@@ -11,10 +11,10 @@ SIGNOFF_TOP_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/common/l
 .PHONY: coverage coverage-sim coverage-cases fourstate
 
 # coverage build
-$(COVERAGE_SIM): $(SIGNOFF_RTL) $(SIGNOFF_TOP_TB) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt
+$(COVERAGE_SIM): $(SIGNOFF_RTL) $(SIGNOFF_TOP_TB) $(wildcard tb/top/*.svh) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt
 	mkdir -p $(SIGNOFF_DIR)/coverage
 	verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --coverage-line --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common \
+	  --coverage-line --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common -Itb/top \
 	  --Mdir $(SIGNOFF_DIR)/coverage/obj -o Vtb_top tb/top/waivers.vlt $(SIGNOFF_RTL) $(SIGNOFF_TOP_TB) \
 	  > $(SIGNOFF_DIR)/coverage/build.log 2>&1 || { tail -30 $(SIGNOFF_DIR)/coverage/build.log; exit 1; }
 

@@ -6,9 +6,12 @@ import sys
 
 import numpy as np
 
-from . import casefile
+from . import casefile, cases_link
 from .stimulus import CASES, check_timing
 from .top import Timing, run, settle
+
+
+CASES = {**CASES, **cases_link.CASES}
 
 
 class CaseError(Exception):
@@ -44,6 +47,7 @@ def verify(directory, case, outcome):
 def generate(name, directory, check=True, first_edge_us=None):
     case, outcome = build(name, first_edge_us)
     casefile.write_case(directory, case, outcome)
+    cases_link.write_extras(directory, case)
     if check:
         verify(directory, case, outcome)
     result = outcome.nominal

@@ -25,6 +25,7 @@ module link_node_tx #(
   int     stop_ps;
   longint words_sent = 0;
   longint idles_sent = 0;
+  realtime eof_ps [256];
 
   initial begin
     for (int lane = 0; lane < 8; lane++)
@@ -86,6 +87,10 @@ module link_node_tx #(
         token = queue.pop_front();
       else
         token = '{1'b1, 8'hFF, 48'h0};
+
+      // an end of frame leaves as the packet before it has ended
+      if (!token.idle && token.ctrl == 8'h04)
+        eof_ps[token.data[7:0]] = $realtime;
 
       if (token.idle) begin
         lanes  = {8{idle_b ? LANE_B : LANE_A}};

@@ -191,15 +191,14 @@ module tb_top;
   initial begin
     wait (config_loaded);
     #(first_edge_ps * 1ps);
+    if (house_free_run()) count_frame_starts();
     forever begin
-      house_sync = 1;
       house_edges++;
+      drive_house_pulse(house_edges);
       -> house_edge;
       $display("[%0t] house sync edge %0d", $time, house_edges);
       $fflush();
-      #(1us);
-      house_sync = 0;
-      #((house_period_ps - 1000000) * 1ps);
+      #(house_period_ps * 1ps);
     end
   end
 
@@ -370,6 +369,7 @@ module tb_top;
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR");
     load_config();
     load_expected();
+    load_checks();
     $display("case %s: %0d expected frames, %0d frames to run", case_dir,
              expected_start.num(), frame_count);
 
@@ -417,6 +417,7 @@ module tb_top;
         failures++;
       end
     end
+    finish_checks();
     checks++;
     if (shown.size() == 0) begin
       $display("FAIL: no frame was shown");
@@ -427,6 +428,8 @@ module tb_top;
     if (failures != 0) $fatal(1, "top-level testbench failed");
     $finish;
   endtask
+
+`include "tb_top_checks.svh"
 
   // watchdog
   initial begin
