@@ -126,6 +126,7 @@ def loss_replay():
     b.final(REG_IRQ_STATUS, 0xFF, 0x11, "irq_link0_lost_and_back")
     b.resume(0)
     b.latency()
+    b.checks.append("replay_at_loss 0")
     b.notes.append("Link 0 is lost 2 us after the last pass 3 of its tiles of frame 123, during "
                    "the lane's replay of that pass, and returns 200 us later. Frame 123 "
                    "completes without link 0's end of frame and every frame is shown.")

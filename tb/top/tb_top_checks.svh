@@ -25,6 +25,7 @@
   int          house_gap_to = 0;
   longint      house_shift_ps [int];
   bit          house_none = 0;
+  int          replay_links [$];
 
   localparam real PIXEL_NS = 1000.0 / 108.0;
 
@@ -87,6 +88,10 @@
           house_shift_ps[a] = p;
         end
         "house_none": house_none = 1;
+        "replay_at_loss": begin
+          if ($sscanf(line, "replay_at_loss %d", a) != 1) $fatal(1, "bad checks line: %s", line);
+          replay_links.push_back(a);
+        end
         default: $fatal(1, "unknown checks line: %s", line);
       endcase
     end
@@ -97,6 +102,38 @@
       run_read_checks();
       run_resume_checks();
     join_none
+    foreach (replay_links[i]) begin
+      automatic int link = replay_links[i];
+      fork
+        watch_replay(link);
+      join_none
+    end
+  endtask
+
+  // The lane must still be replaying a pass of the link when the link is
+  // declared down, which shows as its done pulse after link_up falls.
+  int replay_pending = 0;
+
+  task automatic watch_replay(input int link);
+    forever begin
+      realtime down;
+      bit      finished = 0;
+      @(negedge dut.link_up[link]);
+      down = $realtime;
+      replay_pending++;
+      repeat (2000) begin
+        @(posedge dut.clk_core);
+        if (dut.lane_done[link]) begin
+          finished = 1;
+          break;
+        end
+      end
+      replay_pending--;
+      $display("[%0t] link %0d down, lane %s", $time, link,
+               finished ? $sformatf("finished a pass %0.2f us later", ($realtime - down) / 1000.0)
+                        : "finished no pass within 2000 core clocks");
+      judge(finished, $sformatf("link %0d went down while its lane was idle", link));
+    end
   endtask
 
   function automatic bit house_free_run();
