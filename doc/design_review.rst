@@ -40,8 +40,10 @@ First review
      - The core finishes every packet whose descriptor has crossed, because
        its words are already in the RAM. A link reset drops only the packet
        being received.
-     - ``make test-link`` (link reset in mid-replay) and the ``linkloss`` case
-       of the top-level testbench
+     - ``make test-link`` (link reset in mid-replay), the ``linkloss`` case
+       of the top-level testbench, and the ``loss_replay`` case of ``make
+       top-extra`` (link lost 2 us into the replay of a tile's last pass,
+       whose frame then completes and is shown)
    * - R3
      - A core reset alone zeroed the core's pointers while the link side kept
        its own, so stale words were read as headers and the next good packet
@@ -60,7 +62,12 @@ First review
      - A restart sequencer per link on the core clock, which releases the link
        logic through a synchronizer on the divided clock. The simulation
        models of ECLKSYNCB and CLKDIVF misbehave when the sequence is skipped.
-     - ``make test-link`` (link lost and restored) and the ``linkloss`` case
+     - ``make test-link`` (link lost and restored), the ``linkloss`` and
+       ``alllinks`` cases, and the ``loss_replay`` and ``loss_blanking``
+       cases of ``make top-extra`` (lost in mid-replay and in vertical
+       blanking). Each reads the lost and link-up bits during and after the
+       loss and checks that a new frame reaches the pins within three frame
+       periods of the link's return, with no host access in between
    * - R5
      - Deadlines closed the oldest open frame, so a late duplicate reopened a
        shown frame and a start-up between the nodes' frame end and the
@@ -71,7 +78,9 @@ First review
        number. Timing, grid and deadline registers load at vertical blanking.
      - ``test_deadline_spares_frames_newer_than_newest_end_of_frame`` and
        ``test_deadline_closes_older_frames_too`` (model), the ``errors`` and
-       ``smoke`` cases of ``make test-top`` (start-up between edges)
+       ``smoke`` cases of ``make test-top`` (start-up between edges), and the
+       ``loss_blanking`` case of ``make top-extra`` (a link that returns 75
+       us into a frame)
    * - R6
      - Weights named "from frame N" could land after a fast node had opened
        frame N, so one tile mixed two weight sets.
@@ -101,8 +110,12 @@ First review
        newest complete frame and counts skipped ones. A counter records late
        frames.
      - ``test_complete_without_deadline_and_late_counter`` (model), the
-       ``inphase`` case of ``make test-top``. The late edge of the window is
-       not driven at full raster yet.
+       ``inphase`` case of ``make test-top``, and the ``latency_late`` and
+       ``latency_early`` cases of ``make top-extra``, which drive both edges
+       of the window and measure every frame from the end of its last packet
+       to its first pixel at the pins against one frame period. They use the
+       short raster, with ``DEADLINE`` 109 us before the switch point. The
+       full raster is not simulated.
    * - R9
      - The floorplan confined 136 block RAMs and up to 96 multipliers to the
        lower quadrants, which hold 104 RAMs and 52 multipliers.
@@ -179,6 +192,52 @@ Second review
      - ``test_core_reset_keeps_video_buffers`` (model), the core-reset
        cases of ``make test-sched`` and ``murphi_core_reset_handover``. No
        top-level case resets the core yet.
+
+Testbench findings
+==================
+
+The cases added for lost links, the latency window, genlock and the link bit
+order found the faults below, each fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The lane deskew assumed that ALIGNWD moves the IDDR71B window two bits
+       earlier. With the primitive model stepping the other way, lanes a word
+       apart were delayed the wrong way round and no packet arrived intact.
+     - high
+     - The receiver reads the bit phase of the idle stream before and after a
+       step and counts window positions in the direction it sees.
+     - ``make test-link`` (both directions, word boundary at each of the
+       seven positions), the ``bitorder`` case of ``make top-extra``
+   * - T2
+     - Genlock dropped lock on a single frame with an error above two clocks,
+       so one disturbed house-sync pulse cost four frames of lock.
+     - medium
+     - The first such frame while locked keeps lock and takes the frequency
+       term alone, and its edge period stays out of the filter. Lock is lost
+       at the second such frame in a row.
+     - ``make test-video`` (``genlock_glitch``), the ``genlock_slow`` case of
+       ``make top-extra``
+   * - T3
+     - With a ``GENLOCK`` offset below the output pipeline, the reset value
+       0 included, the edge falls after the internal frame start and was
+       measured from the edge before, wrapped by the frame length. Lock
+       settled off by the drift per frame, and at the tracking limit it
+       never came.
+     - medium
+     - The phase is wrapped by the measured house-sync period, the frequency
+       term takes each period whole until lock, and the frames after a crash
+       lock follow the frequency term.
+     - ``make test-video`` (``genlock_limit_slow``, ``genlock_limit_fast``),
+       the ``genlock_fast`` and ``genlock_slow`` cases of ``make top-extra``
 
 Model-check findings
 ====================
