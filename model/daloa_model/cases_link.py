@@ -308,9 +308,15 @@ def bitorder():
     b.weights([W_03] * 4, 10)
     smoke_frames(b, 9, range(1, 5))
     b.plusargs.append("+IDDR71B_ALIGNWD_LATER")
+    # lanes up to six bits apart, both ways round lane 0, so lanes end a word apart
+    ui = 1667
+    skews = {0: (0, ui + 150, 0, 2 * ui - 120, 5 * ui, 6 * ui + 120, 3 * ui, 150),
+             2: (6 * ui + 100, 0, 6 * ui - 140, ui, 0, 2 * ui + 120, 150, 5 * ui)}
+    for link, lanes in skews.items():
+        b.checks += [f"skew {link} {lane} {ps}" for lane, ps in enumerate(lanes)]
     b.final(REG_STATUS, 0xFF, 0x0F, "links_up_at_end")
-    b.notes.append("ALIGNWD moves the IDDR71B window later in the primitive model. Links 1 "
-                   "and 3 have lanes skewed by up to two bits.")
+    b.notes.append("ALIGNWD moves the IDDR71B window later in the primitive model. The lanes "
+                   "of links 0 and 2 are skewed by up to six bits, links 1 and 3 by up to two.")
     return b.build()
 
 

@@ -88,6 +88,15 @@
           house_shift_ps[a] = p;
         end
         "house_none": house_none = 1;
+        "skew": begin
+          if ($sscanf(line, "skew %d %d %d", a, b, c) != 3) $fatal(1, "bad checks line: %s", line);
+          case (a)
+            0: node0.set_skew(b, c);
+            1: node1.set_skew(b, c);
+            2: node2.set_skew(b, c);
+            default: node3.set_skew(b, c);
+          endcase
+        end
         "replay_at_loss": begin
           if ($sscanf(line, "replay_at_loss %d", a) != 1) $fatal(1, "bad checks line: %s", line);
           replay_links.push_back(a);
