@@ -1,0 +1,119 @@
+=====================================================
+Top-level cases for lost links, latency and genlock
+=====================================================
+
+Nine cases were added to the top-level testbench for lost links, both edges
+of the latency window, genlock and the link bit order (``make top-extra``,
+listed in ``model/README.rst``). Each compares the video output with the
+model pixel for pixel and reads counters and status bits over QSPI. The new
+checks sit in ``tb/top/tb_top_checks.svh`` and are driven by the
+``checks.txt`` that ``model/daloa_model/cases_link.py`` writes beside each
+case. ``linkloss`` and ``alllinks`` of ``make test-top`` got the same lost
+link checks. All runs used the RTL of commit 841d275, three cases at a time
+with ``flow/run_cases.py``.
+
+Results
+=======
+
+============== ====== ======== =============================================
+Case           Checks Run time What the new checks saw
+============== ====== ======== =============================================
+loss_replay    81     460 s    link 0 declared down 9 us before its lane
+                               finished the pass, lost bit set during the
+                               loss, frame 123 complete and shown, output
+                               back 0.35 frame periods after the return
+loss_blanking  82     463 s    lost bits of links 3 and 1 set in blanking,
+                               link 3 up again before its frame, 145
+                               discarded and 144 repeated, output back 0.14
+                               and 1.84 frame periods after the returns
+latency_late   68     674 s    latency 0.231 frame periods (175 us) for
+                               every frame, none late
+latency_early  74     482 s    worst latency 0.983 frame periods, the
+                               frames sent across the edge
+genlock_fast   75     673 s    locked at edges 8 and 9, line 0 at 0.09 to
+                               0.17 pixel clocks from the pulse
+genlock_slow   80     932 s    lock held through the late pulse of edge 8
+                               (read at edges 8, 9 and 10), 0.42 to 0.53
+                               clocks
+housesync      86     1109 s   locked before, present and locked clear 3.5
+                               periods into the gap, locked again 4.5
+                               periods after it, 0.30 clocks
+freerun        73     436 s    present and locked clear, every output frame
+                               49152 pixel clocks
+bitorder       65     669 s    ALIGNWD stepping later, lanes of links 0 and
+                               2 skewed by up to six bits, all links up and
+                               every frame shown
+linkloss       76     446 s    link 2 lost bit set, output back 1.45 frame
+                               periods after the return
+alllinks       84     414 s    every lost bit set, output back 1.10 frame
+                               periods after the return of each link
+============== ====== ======== =============================================
+
+The latency is measured from the start of the end-of-frame word that follows
+a frame's last packet on the latest link to the first pixel of that frame at
+the pins, and must not exceed one frame period (455.1 us on this raster, 758.5
+us for ``latency_late``). The normal frames of the short-raster cases, whose
+nodes finish 122 us after the edge, reach the pins after 0.732 periods.
+
+Checks seen failing
+===================
+
+Every new check was run once on an input that must fail it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Check
+     - Bad input
+     - Result
+   * - return of output within N frames
+     - ``loss_blanking`` with a limit of one frame
+     - fails, link 1 back after 1.84 periods
+   * - no host access before output returns
+     - a STATUS read 150 us after link 1 returns
+     - fails, 1 host access
+   * - register read at the end
+     - IRQ_STATUS expected 0xAB instead of 0xAA
+     - fails
+   * - output frame length
+     - 49151 clocks expected on a genlocked raster
+     - fails, 6 of 6 frames
+   * - lane replaying at the loss
+     - the same on link 3, lost in vertical blanking
+     - fails, lane idle
+   * - latency within a frame period
+     - ``latency_early`` with the last packets inside the last line of the
+       period
+     - fails, 1.0185 periods for frames 183 and 185
+   * - register read during the run
+     - ``genlock_slow`` on the genlock of commit 5030c5d
+     - fails at edges 8, 9 and 10, present but not locked
+   * - phase of line 0
+     - the same run
+     - fails, -11.6 to -11.5 clocks
+   * - link bit order (``bitorder``)
+     - ``bitorder`` on the link_align of commit 9a6e488
+     - fails, links 0 and 2 deliver no good packet and no frame is shown
+
+The first five were planted together in a copy of ``loss_blanking`` (80
+checks passed, 5 failed, each of them). The latency input is
+``latency_early`` with the last packets ending 10 us before the edge instead
+of 6 us after it, inside the last line, which the window excludes. Its
+pixels still matched, because frames 183 and 185 were shown whole, a period
+later.
+
+The first ``bitorder`` run used only the lane skews of the testbench's
+nodes (two bits at most). No lane ended a word from lane 0, so the deskew
+direction never mattered and the case also passed on the old
+``link_align``. The case now skews the lanes of links 0 and 2 by up to six
+bits, both ways round lane 0, which the old ``link_align`` fails.
+
+Not run
+=======
+
+The full raster is not simulated, so both edges of the latency window and the
+genlock limit are shown on the short raster only, with ``DEADLINE`` placed
+109 us before the switch point and ``GENLOCK_STEP`` scaled to 7 (142.4 ppm on
+49152 clocks, as 256 is on the full raster). The extra cases are not in CI:
+together they take about an hour on three jobs.
