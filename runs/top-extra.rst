@@ -10,7 +10,16 @@ checks sit in ``tb/top/tb_top_checks.svh`` and are driven by the
 ``checks.txt`` that ``model/daloa_model/cases_link.py`` writes beside each
 case. ``linkloss`` and ``alllinks`` of ``make test-top`` got the same lost
 link checks. All runs used the RTL of commit 841d275, three cases at a time
-with ``flow/run_cases.py``.
+with ``flow/run_cases.py``. The seven cases of ``make test-top`` were run on
+the same RTL and all pass: smoke 68 checks, errors 67, weights 68, inphase
+60, linkloss 76, alllinks 84, drift 68.
+
+The testbench grew over commits 8be383c to 1e316a1 while the cases ran. The
+later commits count host accesses only up to the first line of the new frame
+rather than to its end, which can only turn a failure into a pass where an
+access came after output resumed (``loss_blanking`` was run again for that),
+add the replay check and add the per-lane skews. Each row was run with every
+check that applies to it.
 
 Results
 =======
