@@ -114,7 +114,7 @@ module video_genlock #(
 
   assign usable = present && enable && running;
 
-  // frequency term from the edge-to-edge period, filtered by a quarter per edge
+  // frequency term from the edge-to-edge period
   logic signed [27:0] period_drift;
   logic signed [27:0] period_deviation;
   logic signed [17:0] filter_step;
@@ -247,8 +247,8 @@ module video_genlock #(
               frequency_only <= 1'b0;
               armed          <= 1'b0;
               held           <= 1'b0;
-              good_frames <= '0;
-              locked      <= 1'b0;
+              good_frames    <= '0;
+              locked         <= 1'b0;
             end else if (locked && !held && !within_two) begin
               // The first frame out of the window while locked keeps lock
               // and gets the frequency term alone, so one disturbed edge
@@ -261,9 +261,9 @@ module video_genlock #(
               correction     <= frequency_clocks;
               frequency_only <= 1'b1;
               armed          <= 1'b1;
-              held        <= 1'b0;
-              good_frames <= '0;
-              locked      <= 1'b0;
+              held           <= 1'b0;
+              good_frames    <= '0;
+              locked         <= 1'b0;
             end else begin
               frequency_only <= 1'b0;
               armed          <= 1'b0;
@@ -297,7 +297,7 @@ module video_genlock #(
         armed          <= 1'b0;
         frequency_only <= 1'b1;
         correction     <= frequency_clocks;
-        good_frames <= '0;
+        good_frames    <= '0;
       end
     end
 
