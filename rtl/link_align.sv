@@ -111,25 +111,25 @@ module link_align (
 
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin
-      state        <= TRAIN;
-      previous     <= '0;
-      word_delay   <= '0;
-      offset       <= '0;
-      offset_later <= '0;
-      phase_before <= '0;
-      measure      <= '0;
+      state          <= TRAIN;
+      previous       <= '0;
+      word_delay     <= '0;
+      offset         <= '0;
+      offset_later   <= '0;
+      phase_before   <= '0;
+      measure        <= '0;
       direction_seen <= 1'b0;
-      step_later   <= 1'b0;
-      run          <= '0;
-      expect_b     <= '0;
-      settle       <= '0;
-      locked       <= '0;
-      verify_count <= '0;
-      verify_b     <= 1'b0;
-      bad_count    <= '0;
-      align_step   <= '0;
-      aligned      <= 1'b0;
-      realign      <= 1'b0;
+      step_later     <= 1'b0;
+      run            <= '0;
+      expect_b       <= '0;
+      settle         <= '0;
+      locked         <= '0;
+      verify_count   <= '0;
+      verify_b       <= 1'b0;
+      bad_count      <= '0;
+      align_step     <= '0;
+      aligned        <= 1'b0;
+      realign        <= 1'b0;
     end else begin
       previous   <= lane_word;
       align_step <= '0;
