@@ -1020,4 +1020,6 @@ Host, registers and resets
        is dropped, without a count.
      - link receiver
      - ``make test-link``, crossing test (link reset while the core
-       replays) and link test (link lost, packets drained during the loss).
+       replays) and link test (link lost, packets drained during the loss),
+       and case ``loss_replay`` of ``make top-extra`` (link lost while its
+       lane replays a tile's last pass, which the frame then shows).
