@@ -3,8 +3,8 @@
 // and B alternating for 16 words. A lane whose A/B phase differs from lane 0
 // is a whole word off, and the window positions tell us which lanes are
 // ahead, so those get a one-word delay. We do not assume which way ALIGNWD
-// moves the window: the bit phase of the idle stream is read before and after
-// a step, which shows the direction. After 16 more idle words that agree on
+// moves the window: the bit phase of lane 0's idle stream is read before and
+// after a step, which shows the direction. After 16 more idle words that agree on
 // all lanes the link is aligned, and 4 bad words in a row send it back to training.
 module link_align (
   input  logic            clk_link,
@@ -35,9 +35,8 @@ module link_align (
   logic [7:0][6:0] previous;
   logic [7:0]      word_delay;
   logic [7:0][2:0] offset;
-  logic [7:0][2:0] offset_later;
-  logic [7:0][2:0] phase_before;
-  logic [7:0]      measure;
+  logic [2:0]      phase_before;
+  logic            measure;
   logic            direction_seen;
   logic            step_later;
   logic [7:0][4:0] run;
@@ -50,8 +49,8 @@ module link_align (
 
   logic [7:0]      is_a;
   logic [7:0]      is_b;
-  logic [7:0][2:0] phase;
-  logic [7:0]      phase_valid;
+  logic [2:0]      phase;
+  logic            phase_valid;
   logic [7:0][2:0] window;
   logic [7:0]      differ;
   logic [7:0]      ahead;
@@ -89,11 +88,11 @@ module link_align (
 
   // lane decode and deskew
   always_comb begin
+    {phase_valid, phase} = idle_phase(lane_word[0]);
     for (int lane = 0; lane < 8; lane++) begin
       is_a[lane]     = lane_word[lane] == LANE_A;
       is_b[lane]     = lane_word[lane] == LANE_B;
-      {phase_valid[lane], phase[lane]} = idle_phase(lane_word[lane]);
-      window[lane]   = step_later ? offset_later[lane] : offset[lane];
+      window[lane]   = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];
       differ[lane]   = is_b[lane] != is_b[0];
       ahead[lane]    = differ[lane] && window[lane] < window[0];
       behind[lane]   = differ[lane] && window[lane] > window[0];
@@ -115,7 +114,6 @@ module link_align (
       previous       <= '0;
       word_delay     <= '0;
       offset         <= '0;
-      offset_later   <= '0;
       phase_before   <= '0;
       measure        <= '0;
       direction_seen <= 1'b0;
@@ -137,21 +135,21 @@ module link_align (
 
       case (state)
         TRAIN: begin
+          // Window index counted as if each step moved two bits earlier.
+          // Lane 0's phase read after a step settles shows whether it did.
+          if (settle[0] == '0 && measure) begin
+            measure <= 1'b0;
+            if (phase_valid && phase == add_mod7(phase_before, 3'd5)) begin
+              direction_seen <= 1'b1;
+              step_later     <= 1'b0;
+            end else if (phase_valid && phase == add_mod7(phase_before, 3'd2)) begin
+              direction_seen <= 1'b1;
+              step_later     <= 1'b1;
+            end
+          end
+
           // per-lane search for the idle pattern
           for (int lane = 0; lane < 8; lane++) begin
-            // Window index counted both ways, larger is earlier. The phase
-            // read after a step settles picks the count that is true.
-            if (settle[lane] == '0 && measure[lane]) begin
-              measure[lane] <= 1'b0;
-              if (phase_valid[lane] && phase[lane] == add_mod7(phase_before[lane], 3'd5)) begin
-                direction_seen <= 1'b1;
-                step_later     <= 1'b0;
-              end else if (phase_valid[lane] && phase[lane] == add_mod7(phase_before[lane], 3'd2)) begin
-                direction_seen <= 1'b1;
-                step_later     <= 1'b1;
-              end
-            end
-
             if (settle[lane] != '0) begin
               settle[lane] <= settle[lane] - 3'd1;
             end else if (is_a[lane] || is_b[lane]) begin
@@ -166,12 +164,13 @@ module link_align (
               end
               expect_b[lane] <= !is_b[lane];
             end else begin
-              align_step[lane]   <= 1'b1;
-              offset[lane]       <= add_mod7(offset[lane], 3'd2);
-              offset_later[lane] <= add_mod7(offset_later[lane], 3'd5);
-              phase_before[lane] <= phase[lane];
-              measure[lane]      <= phase_valid[lane];
-              settle[lane]       <= SETTLE;
+              align_step[lane] <= 1'b1;
+              offset[lane]     <= add_mod7(offset[lane], 3'd2);
+              settle[lane]     <= SETTLE;
+              if (lane == 0) begin
+                phase_before <= phase;
+                measure      <= phase_valid;
+              end
               run[lane]        <= '0;
               locked[lane]     <= 1'b0;
             end
@@ -179,8 +178,8 @@ module link_align (
 
           // The lanes that are a word ahead wait one word. Lanes both ahead
           // and behind lane 0 mean more than a word of skew, so we start
-          // over. Lanes a word apart before any step has shown the direction
-          // cannot be ordered, so every lane takes one step and is read again.
+          // over. Lanes a word apart before a step of lane 0 has shown the
+          // direction cannot be ordered, so every lane takes one step more.
           if (all_locked) begin
             if (skew_ok && (direction_seen || differ == '0)) begin
               word_delay   <= |behind ? ~differ : differ;
@@ -189,15 +188,15 @@ module link_align (
             end else begin
               run    <= '0;
               locked <= '0;
-              if (!direction_seen)
+              if (!direction_seen) begin
                 for (int lane = 0; lane < 8; lane++) begin
-                  align_step[lane]   <= 1'b1;
-                  offset[lane]       <= add_mod7(offset[lane], 3'd2);
-                  offset_later[lane] <= add_mod7(offset_later[lane], 3'd5);
-                  phase_before[lane] <= phase[lane];
-                  measure[lane]      <= 1'b1;
-                  settle[lane]       <= SETTLE;
+                  align_step[lane] <= 1'b1;
+                  offset[lane]     <= add_mod7(offset[lane], 3'd2);
+                  settle[lane]     <= SETTLE;
                 end
+                phase_before <= phase;
+                measure      <= 1'b1;
+              end
             end
           end
         end

@@ -89,7 +89,7 @@ FAULTS = [
      "word_delay   <= differ;",
      "link", "delivered_good"),
     ("ALIGNWD assumed to step earlier", "rtl/link_align.sv",
-     "window[lane]   = step_later ? offset_later[lane] : offset[lane];",
+     "window[lane]   = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];",
      "window[lane]   = offset[lane];",
      "link_later", "delivered_good"),
     ("realign not counted", "rtl/link_align.sv",
