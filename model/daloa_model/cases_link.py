@@ -15,6 +15,7 @@ REG_STATUS = 0x00C
 REG_IRQ_STATUS = 0x010
 REG_GENLOCK = 0x05C
 REG_GENLOCK_STEP = 0x060
+REPEATING = 0x400
 
 # registers the cases write that the model does not act on
 registers.ADDRESSES.setdefault("GENLOCK", REG_GENLOCK)
@@ -334,7 +335,8 @@ CASES = {
 
 # status and recovery of the older lost-link cases
 EXTRA_CHECKS["linkloss"] = [
-    f"read 4 100000000 {REG_STATUS:04x} {status_bits(2):08x} 00000040 link2_lost_set",
+    f"read 4 100000000 {REG_STATUS:04x} {status_bits(2) | REPEATING:08x} 00000440 "
+    "link2_lost_and_frame_repeating",
     f"final {REG_STATUS:04x} 000000ff 0000000f links_up_at_end",
     f"final {REG_IRQ_STATUS:04x} 000000ff 00000044 irq_link2_lost_and_back",
     "resume 2 3",
