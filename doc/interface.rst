@@ -440,7 +440,12 @@ one run, because any other word restarts it. A lane may need six word
 alignment steps of five words each, then 16 matching words, and the link
 another 16 on all lanes, so a run of about 64 idle words is needed. At full
 rate a node has about 89 spare words per packet, so it must send its idle
-words as one run between packets.
+words as one run between packets. When lane 0 needs no step but other lanes
+end a word apart, every lane takes one more step to show the ALIGNWD
+direction, and training takes a second run. The direction is kept until the
+next link reset. In ``make test-link`` a link reset during packets with 80
+idle words between them came up in the first gap and lost no later packet,
+whichever way ALIGNWD stepped.
 
 
 Registers

@@ -138,20 +138,23 @@ words in a row with the alternation intact. Lanes whose phase disagrees with
 lane 0 are a whole word off, and the window position each lane has reached
 tells which side is ahead. The receiver then delays by one word the lanes
 that are ahead, which may be lane 0 and the lanes in step with it, and
-declares the link aligned when all eight lanes agree for 16 more words.
+declares the link aligned when all eight lanes agree for 16 more words. Skew
+between lanes of up to one word (7 bit times) is absorbed this way. Each lane
+also has a DELAYF, set to a fixed value from the ``LINK_DELAY`` register
+(default 0) and applied at the next link reset.
 
 The receiver does not assume which way ALIGNWD moves the window. Every 7-bit
 window of the idle stream is one of 14 words and shows its bit position, so
-the position read before and after a step gives the direction, and the window
-positions are counted in that direction. If lanes a word apart are locked
-before any step has shown it, every lane takes one more step to show it.
-A step moves the window by two bits and 7 is prime, so the word is found from
-any of the seven starting positions. The IDDR71B must put the first bit in
-time on Q0. With the bits in the other order no window shows A and B
-alternating, so the link stays down rather than pass wrong words. Skew between lanes of up to one word (7
-bit times) is absorbed this way. Each lane also has a DELAYF, set to a fixed
-value from the ``LINK_DELAY`` register (default 0) and applied at the next
-link reset.
+the position of lane 0 read before and after one of its steps gives the
+direction, and the window positions of all lanes are counted in that
+direction. A phase counts only when two words in a row are the two windows
+of one position, as idle words are, so data words seen during training do
+not set it. If lanes a word apart lock before lane 0 has stepped, every lane
+takes one more step, which shows the direction, and trains again. A step
+moves the window by two bits and 7 is prime, so the word is found from any of
+the seven starting positions. The IDDR71B must put the first bit in time on
+Q0. With the bits in the other order no window shows A and B alternating, so
+the link stays down rather than pass wrong words.
 
 An aligned link loses alignment after 4 consecutive bad words, a bad word
 being one with an invalid control value or an idle word whose lanes are not

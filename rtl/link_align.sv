@@ -49,6 +49,10 @@ module link_align (
 
   logic [7:0]      is_a;
   logic [7:0]      is_b;
+  logic [2:0]      word_phase;
+  logic            word_known;
+  logic [2:0]      last_phase;
+  logic            last_known;
   logic [2:0]      phase;
   logic            phase_valid;
   logic [7:0][2:0] window;
@@ -72,7 +76,9 @@ module link_align (
 
   // Bit position of the window in the idle stream, modulo 7. Every 7-bit
   // window of the A, B, A, B stream is one of these 14 words, and a window
-  // that moves one bit earlier has a phase one lower.
+  // that moves one bit earlier has a phase one lower. Data words can look
+  // like one of them, so lane 0's phase counts only when two words in a row
+  // are the two windows of one position, as idle words are.
   function automatic logic [3:0] idle_phase(input logic [6:0] word);
     case (word)
       7'b0000111, 7'b0001111: return 4'h8;
@@ -88,7 +94,9 @@ module link_align (
 
   // lane decode and deskew
   always_comb begin
-    {phase_valid, phase} = idle_phase(lane_word[0]);
+    {word_known, word_phase} = idle_phase(lane_word[0]);
+    phase       = word_phase;
+    phase_valid = word_known && last_known && word_phase == last_phase && lane_word[0] != previous[0];
     for (int lane = 0; lane < 8; lane++) begin
       is_a[lane]     = lane_word[lane] == LANE_A;
       is_b[lane]     = lane_word[lane] == LANE_B;
@@ -112,6 +120,8 @@ module link_align (
     if (rst_link) begin
       state          <= TRAIN;
       previous       <= '0;
+      last_phase     <= '0;
+      last_known     <= 1'b0;
       word_delay     <= '0;
       offset         <= '0;
       phase_before   <= '0;
@@ -130,6 +140,8 @@ module link_align (
       realign        <= 1'b0;
     end else begin
       previous   <= lane_word;
+      last_phase <= word_phase;
+      last_known <= word_known;
       align_step <= '0;
       realign    <= 1'b0;
 

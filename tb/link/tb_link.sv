@@ -146,6 +146,49 @@ module tb_link;
     next_id++;
   endtask
 
+  // time the link last came up
+  longint up_time;
+
+  always @(posedge link_up)
+    up_time = $time;
+
+  task automatic train_under_traffic();
+    link_word_t words[$];
+    int         first, after_up, delivered_after;
+    int         downs;
+    longint     started [int];
+
+    downs = link_down_count;
+    first = sent.size();
+    @(negedge clk_core) soft_reset = 1'b1;
+    @(negedge clk_core) soft_reset = 1'b0;
+    #100_000;
+    for (int i = 0; i < 12; i++) begin
+      packet_words(next_id, words);
+      sent[add_entry(next_id++, GOOD, 8'h0)].exempt = 1'b1;
+      started[sent.size() - 1] = $time;
+      send_words(words);
+      node.send_idle(80);
+    end
+    node.send_idle(20);
+    wait_delivered(60, "delivered_under_traffic");
+    check(link_up && link_down_count == downs + 1, "link_up_under_traffic",
+          $sformatf("link up %b, %0d link drops", link_up, link_down_count - downs));
+    after_up = 0;
+    delivered_after = 0;
+    for (int i = first; i < sent.size(); i++)
+      if (started.exists(i) && started[i] >= up_time) begin
+        after_up++;
+        if (sent[i].delivered) delivered_after++;
+      end
+    $display("%0t training under traffic: up before %0d of 12 packets, %0d of them delivered", $time, after_up,
+             delivered_after);
+    check(after_up > 0 && delivered_after == after_up, "trained_under_traffic",
+          $sformatf("%0d of %0d packets that started after the link came up delivered", delivered_after,
+                    after_up));
+    check_counts("training under traffic");
+  endtask
+
   task automatic send_eof(input logic [7:0] frame);
     void'(add_entry(0, END_OF_FRAME, frame));
     node.send_word(CTRL_EOF, {40'h0, frame});
@@ -381,6 +424,8 @@ module tb_link;
     check_counts("second skew set");
     check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
           $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
+
+    train_under_traffic();
 
     // Word boundary at each of the seven bit positions: every lane is moved
     // by a further bit before each restart, and lanes 0 to 6 sit in seven
