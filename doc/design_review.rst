@@ -213,10 +213,13 @@ order found the faults below, each fixed in the RTL.
        earlier. With the primitive model stepping the other way, lanes a word
        apart were delayed the wrong way round and no packet arrived intact.
      - high
-     - The receiver reads the bit phase of the idle stream before and after a
-       step and counts window positions in the direction it sees.
+     - The receiver reads the bit phase of lane 0's idle stream before and
+       after a step and counts window positions in the direction it sees. A
+       phase counts only on two idle windows in a row, so data words seen
+       during training cannot set it.
      - ``make test-link`` (both directions, word boundary at each of the
-       seven positions), the ``bitorder`` case of ``make top-extra``
+       seven positions, a link reset while packets flow), the ``bitorder``
+       case of ``make top-extra``
    * - T2
      - Genlock dropped lock on a single frame with an error above two clocks,
        so one disturbed house-sync pulse cost four frames of lock.
