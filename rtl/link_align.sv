@@ -1,11 +1,10 @@
 // Lane alignment, word deskew and alignment loss, on the divided link clock.
 // Each lane steps its IDDR71B word alignment until it shows idle patterns A
 // and B alternating for 16 words. A lane whose A/B phase differs from lane 0
-// is a whole word off, and the window positions tell us which lanes are
-// ahead, so those get a one-word delay. We do not assume which way ALIGNWD
-// moves the window: the bit phase of lane 0's idle stream is read before and
-// after a step, which shows the direction. After 16 more idle words that agree on
-// all lanes the link is aligned, and 4 bad words in a row send it back to training.
+// is a whole word off, and the window positions, counted in the direction
+// that lane 0's bit phase shows across a step, tell us which lanes are ahead,
+// so those get a one-word delay. After 16 more idle words that agree on all
+// lanes the link is aligned, and 4 bad words in a row send it back to training.
 module link_align (
   input  logic            clk_link,
   input  logic            rst_link,

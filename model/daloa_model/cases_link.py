@@ -1,8 +1,4 @@
-"""Top-level cases for lost links, the latency window, genlock and the link bit order.
-
-Besides the link streams, each case may carry lines for checks.txt, which the
-testbench reads next to the model's files, and plusargs for the simulator.
-"""
+"""Top-level cases for lost links, the latency window, genlock and the link bit order."""
 
 import os
 

@@ -1,5 +1,4 @@
-// Checks of checks.txt: house sync pulses, register reads, recovery after a
-// lost link, latency from the last tile to the pins, output phase and period
+// Checks read from the case's checks.txt, included in tb_top
 
   // checks.txt
   typedef struct {
