@@ -475,8 +475,9 @@ Lost link
 
 A lost link leaves its tiles unclaimed, so the frames it was part of are
 discarded, the last full frame repeats, and the link's status bit is set.
-When the link returns it trains and its next whole frame completes. Output
-resumes within three frames.
+When the link returns it trains by itself, its status bit clears, and its
+next whole frame completes. Output resumes within three frames of the
+return without any host access.
 
 
 Frame store
