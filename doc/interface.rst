@@ -440,7 +440,12 @@ one run, because any other word restarts it. A lane may need six word
 alignment steps of five words each, then 16 matching words, and the link
 another 16 on all lanes, so a run of about 64 idle words is needed. At full
 rate a node has about 89 spare words per packet, so it must send its idle
-words as one run between packets.
+words as one run between packets. When lane 0 needs no step but other lanes
+end a word apart, every lane takes one more step to show the ALIGNWD
+direction, and training takes a second run. The direction is kept until the
+next link reset. In ``make test-link`` a link reset during packets with 80
+idle words between them came up in the first gap and lost no later packet,
+whichever way ALIGNWD stepped.
 
 
 Registers
@@ -711,16 +716,24 @@ It then lengthens or shortens the last line of vertical blanking by the
 filtered frequency error plus the phase error, at most ``GENLOCK_STEP``
 clocks, before the start of horizontal sync of that line. The frequency error
 is the difference between the frame length and the measured edge-to-edge
-period, averaged by a quarter per edge. With ``GENLOCK_STEP`` = 256 this
+period. Until lock each period is taken as it is, because it is measured
+outside the loop, and once locked the term moves by a quarter of the
+difference per edge. The frames that follow a crash lock get the frequency
+term alone, so that the crash leaves no error behind. With ``GENLOCK_STEP`` = 256 this
 tracks 256 / 1,799,408 = 142 ppm.
 
 ============================  ==================================================
 Condition                     Behaviour
 ============================  ==================================================
 lock                          four consecutive frame errors of at most 2 clocks
-loss of lock                  one frame error above 2 clocks
-crash lock                    unlocked and an error above one line: the counters
-                              are loaded at the next edge, cutting one frame
+error above 2 clocks, locked  the first such frame keeps lock and is corrected
+                              by the frequency term alone, and while locked an
+                              edge period more than 2 clocks off the filtered
+                              frequency does not update the filter
+loss of lock                  a second frame error above 2 clocks in a row
+crash lock                    an error above one line when unlocked or at the
+                              second such frame: the counters are loaded at the
+                              next edge, cutting one frame
 house sync absent             no edge for three frame periods (checked against
                               ``3 * H_TOTAL * V_TOTAL``), then free run at
                               the nominal timing and ``house_sync_present`` low
@@ -729,14 +742,19 @@ genlock disabled              free run at the nominal timing
 
 In simulation on a 200 x 24 raster with a step of 16, lock came 5 frames after
 house sync appeared at 0.41 of a frame from the raster's phase, through one
-crash lock, at +100 and -100 ppm, and 11 frames at 2500 ppm. Once locked, the
-first pixel of line 0 stayed within -0.6 to +0.4 pixel clocks of the target
-at 100 ppm and -1.1 to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``,
-``genlock_minus`` and ``genlock_fast``). On the full raster with the reset
-values, house sync at 140 ppm and 20 lines out of phase locked after 19
-frames and then stayed within -0.6 to +0.7 clocks (``make test-video-full``).
-Near the tracking limit lock is slow, because the frequency term leaves only
-a few clocks per frame of the step for the phase.
+crash lock, at +100, -100 and +2500 ppm. Once locked, the first pixel of line
+0 stayed within -0.6 to +0.4 pixel clocks of the target at 100 ppm and -0.1
+to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``, ``genlock_minus``
+and ``genlock_fast``). On the 512 x 96 raster of the top-level cases with a
+step of 7, which tracks 142.4 ppm as a step of 256 does on the full raster,
+house sync at +142 and -142 ppm locked after 6 frames and then stayed within
+-0.5 to +0.5 clocks (tests ``genlock_limit_slow`` and ``genlock_limit_fast``).
+On the full raster with the reset values, house sync at 140 ppm and 20 lines
+out of phase locked after 5 frames and then stayed within -0.2 to +0.3 clocks
+(``make test-video-full``). Locked on the 200 x 24 raster at 100 ppm, an edge
+40 clocks late, one 40 clocks early, an extra edge in mid-frame and a missing
+edge each left lock and the raster alone, and the first pixel of line 0
+stayed within -0.5 to +0.4 clocks afterwards (test ``genlock_glitch``).
 
 Host port
 ---------
@@ -1015,6 +1033,8 @@ Host, registers and resets
      - link receiver
      - ``make test-link``, crossing test (link reset while the core
        replays) and link test (link lost, packets drained during the loss).
-       At the top level the ``resetcore`` case resets each link through
-       ``CONTROL`` in the middle of a packet while the lane replays the one
-       before, and the model predicts the frames pixel for pixel.
+       At the top level the ``resetcore`` case of ``make test-top-extra``
+       resets each link through ``CONTROL`` in the middle of a packet while
+       the lane replays the one before, and its ``loss_replay`` case loses a
+       link while its lane replays a tile's last pass, which the frame then
+       shows. The model predicts the frames pixel for pixel in both.

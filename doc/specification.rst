@@ -135,13 +135,26 @@ Alignment and loss
 After its reset the receiver trains on idle words. For each lane it steps the
 IDDR71B word alignment (ALIGNWD) until the lane shows pattern A or B for 16
 words in a row with the alternation intact. Lanes whose phase disagrees with
-lane 0 are a whole word off, and the count of ALIGNWD steps tells which side
-is ahead. The receiver then delays by one word the lanes that are ahead, which
-may be lane 0 and the lanes in step with it, and declares the link aligned
-when all eight lanes agree for 16 more words. Skew between lanes of up to one word (7
-bit times) is absorbed this way. Each lane also has a DELAYF, set to a fixed
-value from the ``LINK_DELAY`` register (default 0) and applied at the next
-link reset.
+lane 0 are a whole word off, and the window position each lane has reached
+tells which side is ahead. The receiver then delays by one word the lanes
+that are ahead, which may be lane 0 and the lanes in step with it, and
+declares the link aligned when all eight lanes agree for 16 more words. Skew
+between lanes of up to one word (7 bit times) is absorbed this way. Each lane
+also has a DELAYF, set to a fixed value from the ``LINK_DELAY`` register
+(default 0) and applied at the next link reset.
+
+The receiver does not assume which way ALIGNWD moves the window. Every 7-bit
+window of the idle stream is one of 14 words and shows its bit position, so
+the position of lane 0 read before and after one of its steps gives the
+direction, and the window positions of all lanes are counted in that
+direction. A phase counts only when two words in a row are the two windows
+of one position, as idle words are, so data words seen during training do
+not set it. If lanes a word apart lock before lane 0 has stepped, every lane
+takes one more step, which shows the direction, and trains again. A step
+moves the window by two bits and 7 is prime, so the word is found from any of
+the seven starting positions. The IDDR71B must put the first bit in time on
+Q0. With the bits in the other order no window shows A and B alternating, so
+the link stays down rather than pass wrong words.
 
 An aligned link loses alignment after 4 consecutive bad words, a bad word
 being one with an invalid control value or an idle word whose lanes are not
@@ -462,8 +475,9 @@ Lost link
 
 A lost link leaves its tiles unclaimed, so the frames it was part of are
 discarded, the last full frame repeats, and the link's status bit is set.
-When the link returns it trains and its next whole frame completes. Output
-resumes within three frames.
+When the link returns it trains by itself, its status bit clears, and its
+next whole frame completes. Output resumes within three frames of the
+return without any host access.
 
 
 Frame store
@@ -768,14 +782,27 @@ Genlock
 House sync is a pulse per frame from the studio, taken through a two-flop
 synchronizer. Its rising edge marks the start of output line 0, plus the
 offset field of the ``GENLOCK`` register in pixel clocks. At each edge the unit measures
-the phase error between the edge and its own frame start. While locked, it
-corrects the error by changing the length of the last line of vertical
-blanking by at most ``GENLOCK_STEP`` clocks per frame (default 256), which
-tracks a frequency offset of up to 142 ppm. Only that line's blanking
-changes. ``GENLOCK`` bit 1 selects the falling edge of house sync. Lock is declared after four frames with an error of at most two
-clocks. When unlocked and the error exceeds one line, the frame counters jump
-to the house sync phase at the next edge (a crash lock), which can shorten one
-output frame. Without a house sync edge for three frame periods the unit runs
+the phase error between the edge and its own frame start. It corrects the
+error by changing the length of the last line of vertical blanking by at
+most ``GENLOCK_STEP`` clocks per frame (default 256), which tracks a
+frequency offset of up to 142 ppm. Only that line's blanking changes. The
+correction is the phase error plus a frequency term, the measured difference
+between the house sync period and the frame length. An edge that comes after
+the frame start it belongs to (an offset below the output pipeline, the reset
+value 0 included) is measured from the edge before, so the phase is wrapped
+by the measured house sync period, not by the frame length. Otherwise the
+loop would settle off by the drift per frame. ``GENLOCK`` bit 1 selects the falling edge of house sync.
+
+Lock is declared after four frames in a row with an error of at most two
+clocks, and lost after two frames in a row with a larger error. While
+locked, the first frame with a larger error is taken as a disturbed edge
+rather than a move of house sync: that frame is corrected by the frequency
+term alone, and an edge period more than two clocks away from the filtered
+frequency is kept out of the filter. A single late, early, extra or missing
+edge therefore neither drops lock nor moves the raster. When unlocked, or at
+the second such frame, and the error exceeds one line, the frame counters
+jump to the house sync phase at the next edge (a crash lock), which can
+shorten one output frame. Without a house sync edge for three frame periods the unit runs
 free at the nominal timing and clears ``house_sync_present``.
 
 

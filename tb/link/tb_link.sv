@@ -110,12 +110,17 @@ module tb_link;
   int lane0_delayed;
   int others_delayed;
 
+  logic [6:0] windows_seen = '0;
+
   always @(posedge dut.fabric.align.aligned) begin
+    for (int lane = 0; lane < 8; lane++)
+      windows_seen[dut.fabric.align.window[lane]] = 1'b1;
     if (dut.fabric.align.word_delay[0])
       lane0_delayed++;
     else if (dut.fabric.align.word_delay != '0)
       others_delayed++;
-    $display("%0t aligned, word delay %b, offsets %h", $time, dut.fabric.align.word_delay, dut.fabric.align.offset);
+    $display("%0t aligned, word delay %b, windows %h, ALIGNWD %s", $time, dut.fabric.align.word_delay,
+             dut.fabric.align.window, dut.fabric.align.step_later ? "later" : "earlier");
   end
 
   int unsigned next_id = 1;
@@ -139,6 +144,49 @@ module tb_link;
     void'(add_entry(next_id, GOOD, 8'h0));
     send_words(words);
     next_id++;
+  endtask
+
+  // time the link last came up
+  longint up_time;
+
+  always @(posedge link_up)
+    up_time = $time;
+
+  task automatic train_under_traffic();
+    link_word_t words[$];
+    int         first, after_up, delivered_after;
+    int         downs;
+    longint     started [int];
+
+    downs = link_down_count;
+    first = sent.size();
+    @(negedge clk_core) soft_reset = 1'b1;
+    @(negedge clk_core) soft_reset = 1'b0;
+    #100_000;
+    for (int i = 0; i < 12; i++) begin
+      packet_words(next_id, words);
+      sent[add_entry(next_id++, GOOD, 8'h0)].exempt = 1'b1;
+      started[sent.size() - 1] = $time;
+      send_words(words);
+      node.send_idle(80);
+    end
+    node.send_idle(20);
+    wait_delivered(60, "delivered_under_traffic");
+    check(link_up && link_down_count == downs + 1, "link_up_under_traffic",
+          $sformatf("link up %b, %0d link drops", link_up, link_down_count - downs));
+    after_up = 0;
+    delivered_after = 0;
+    for (int i = first; i < sent.size(); i++)
+      if (started.exists(i) && started[i] >= up_time) begin
+        after_up++;
+        if (sent[i].delivered) delivered_after++;
+      end
+    $display("%0t training under traffic: up before %0d of 12 packets, %0d of them delivered", $time, after_up,
+             delivered_after);
+    check(after_up > 0 && delivered_after == after_up, "trained_under_traffic",
+          $sformatf("%0d of %0d packets that started after the link came up delivered", delivered_after,
+                    after_up));
+    check_counts("training under traffic");
   endtask
 
   task automatic send_eof(input logic [7:0] frame);
@@ -376,6 +424,29 @@ module tb_link;
     check_counts("second skew set");
     check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
           $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
+
+    train_under_traffic();
+
+    // Word boundary at each of the seven bit positions: every lane is moved
+    // by a further bit before each restart, and lanes 0 to 6 sit in seven
+    // different positions, so each restart needs all seven window indices.
+    for (int shift = 0; shift < 7; shift++) begin
+      for (int lane = 0; lane < 8; lane++)
+        node.set_skew(lane, ((3 * lane + shift) % 7) * UI + (lane % 2 == 1 ? 150 : 0));
+      node.send_idle(6);
+      node.flush();
+      windows_seen = '0;
+      @(negedge clk_core) soft_reset = 1'b1;
+      @(negedge clk_core) soft_reset = 1'b0;
+      #100_000;
+      wait_up(60, $sformatf("link_up_position_%0d", shift));
+      check(windows_seen == 7'h7F, $sformatf("windows_position_%0d", shift),
+            $sformatf("window indices %b seen at alignment", windows_seen));
+      send_good();
+      send_good();
+      wait_delivered(60, $sformatf("delivered_position_%0d", shift));
+      check_counts($sformatf("boundary shifted by %0d bits", shift));
+    end
 
     close_entries();
     check(missing_count == overflow_count, "dropped_equals_overflow",

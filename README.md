@@ -45,6 +45,7 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
+| `make top-extra` | the top-level cases for lost links, the latency window, genlock and the link bit order (`TOP_EXTRA_CASES`, about an hour on three jobs, outside CI) |
 
 ## Full-size implementation
 
@@ -70,11 +71,15 @@ Figures name the commit whose RTL they were made from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) | `make test-top`, commit 83146cb |
+| Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and the nine cases of `make top-extra` | `make test-top`, `make top-extra`, `runs/top-extra.rst`, commit 841d275 |
 | Each domain reset alone in mid-traffic, outcome as specified | not met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's, but in a memory reset the write FIFOs still take words for two core clocks (`resetvideo` fails, review row T4) | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
+| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make top-extra`, `runs/top-extra.rst`, commit 841d275 |
+| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit 841d275 |
+| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm | `make test-video`, `make top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit 841d275 |
+| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions | `make test-link`, `make top-extra` (`bitorder`), commit 841d275 |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
 | Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
@@ -114,7 +119,6 @@ Figures name the commit whose RTL they were made from.
   run 4), which the top-level `resetvideo` case showed two words late
   before (review row T4, `runs/reset-cases.rst`); the case has not yet been
   run again on the fix.
-* No top-level case drives the late edge of the latency window.
 * The reset and host cases run outside CI (`make test-top-extra`), because
   with them `make test-top` would grow by about ten minutes.
 * From the pins, a register read cannot reach the core in the first clock
@@ -127,6 +131,10 @@ Figures name the commit whose RTL they were made from.
 * A pixel reset that drops a waiting frame does not count it as skipped,
   and no case drives it. `STATUS` bit 8 (genlock locked) is not modelled,
   and `GRID` is only written and read back at the top level.
+* The latency window and the genlock limit are simulated on the short raster
+  only, with `DEADLINE` 109 us before the switch point and `GENLOCK_STEP`
+  scaled to 7 (`runs/top-extra.rst`). The cases of `make top-extra` are not
+  in CI, which would grow by a full round of top-level cases.
 * The frame CRC of each displayed frame (the later change) is not built.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
@@ -134,12 +142,11 @@ Figures name the commit whose RTL they were made from.
   (44,673) is within the 46,900 estimate.
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
-  checks them. The link assumes ALIGNWD steps the IDDR71B word two bits
-  earlier and that Q0 is the first bit in time.
+  checks them. The link assumes that the IDDR71B puts the first bit in time
+  on Q0 (with the other order it never trains). The ALIGNWD direction is
+  measured during training, and `make test-link` runs both directions.
 * The Murphi models are bounded (two or three house frames, two tiles, two
   passes, frame numbers modulo 8) and do not check display order
   (`model/murphi/README.rst`).
 * HyperRAM contents are assumed to survive RESET#; a memory reset loses up to
   three tiles in the write FIFOs and discards the frames they belong to.
-* Genlock loses lock on one frame with an error above two clocks (no
-  hysteresis) and pulls in slowly near its 142 ppm tracking limit.
