@@ -33,9 +33,13 @@ module video_output (
   assign next = {vs, hs, de, (de && show) ? pixel : 46'd0};
 
   for (genvar i = 0; i < 49; i++) begin : g_output
+    logic held;
+
     always_ff @(posedge clk_pixel or posedge rst_pins[i / 7])
-      if (rst_pins[i / 7]) outputs[i] <= 1'b0;
-      else                 outputs[i] <= next[i];
+      if (rst_pins[i / 7]) held <= 1'b0;
+      else                 held <= next[i];
+
+    assign outputs[i] = held;
   end
 
   // Every output goes through an ODDRX1F, data with D0 = D1 and the clock
