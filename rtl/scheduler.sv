@@ -153,8 +153,12 @@ module scheduler
   assign eof_valid   = state == EOF_REPORT;
   assign eof_frame   = current.frame;
 
+  // The pass weight is registered. ACCEPT, its only user, comes at least a
+  // clock after both the descriptor and the tile's weights were loaded.
   logic [31:0] pass_weight;
-  assign pass_weight = tile_weights[current.node_slot][32*current.pass +: 32];
+
+  always_ff @(posedge clk_core)
+    pass_weight <= tile_weights[current.node_slot][32*current.pass +: 32];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin

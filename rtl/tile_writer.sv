@@ -504,7 +504,17 @@ module tile_writer
     assign sent_popped[c] = popped[c] - sent_next.last_word[c] < COUNT_BITS'(2**(COUNT_BITS-1));
   end
 
-  assign sent_done = sent_count != 3'd0 && &sent_popped;
+  // The popped counts arrive from three edges of the die, so the compare is
+  // registered. It is a clock old, so after the head moves or an entry is
+  // written the queue waits a clock before it trusts it again. Popped counts
+  // only grow, so an old compare is never early.
+  logic [2:0] sent_popped_seen;
+  logic       sent_settle;
+
+  always_ff @(posedge clk_core)
+    sent_popped_seen <= sent_popped;
+
+  assign sent_done = sent_count != 3'd0 && &sent_popped_seen && !sent_settle;
 
   always_ff @(posedge clk_core)
     if (tile_finish)
@@ -515,14 +525,17 @@ module tile_writer
       sent_head     <= '0;
       sent_tail     <= '0;
       sent_count    <= '0;
+      sent_settle   <= 1'b1;
       written_valid <= 1'b0;
       written_tile  <= '0;
     end else if (clear_write) begin
       sent_head     <= '0;
       sent_tail     <= '0;
       sent_count    <= '0;
+      sent_settle   <= 1'b1;
       written_valid <= 1'b0;
     end else begin
+      sent_settle   <= sent_done || tile_finish;
       written_valid <= sent_done;
       if (sent_done)
         written_tile <= sent_next.tile;
