@@ -84,22 +84,27 @@ Figures name the commit whose RTL they were made from.
 | Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
-| Resources | 44,673 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 7fdfbfb |
-| Core 90 MHz | not met: 72.6 to 76.3 MHz routed on seeds 1 to 4 of run 3 | `runs/fullsize-r3.rst`, commit 15722f5 |
-| Memory 150 MHz | not met: 104.7 to 148.3 MHz in run 3 | `runs/fullsize-r3.rst`, commit 15722f5 |
-| Pixel 108 MHz, memory 90 degrees 150 MHz, link words 85.7 MHz, QSPI 25 MHz, hold | met on all four seeds of run 3 (pixel 130.1 to 145.4 MHz), no hold violation | `runs/fullsize-r3.rst`, commit 15722f5 |
-| Clock crossings listed, synchronized and bounded | 689 per seed in run 3, including 207 through distributed-RAM FIFO storage, all within their bounds once the check named the video bridges' reset nets | `flow/check_timing.py`, `runs/fullsize-r3.rst` |
+| Resources | 33,088 LUT4, 5,300 carry cells, 183 distributed RAMs (44,784 LUT4 sites), 38,394 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit ee626f9 |
+| Core 90 MHz | not met: 82.7 to 89.0 MHz routed on seeds 1 to 4 of run 7 | `runs/fullsize-r7.rst`, commit ee626f9 |
+| Memory 150 MHz and its 90-degree clock, pixel 108 MHz, link words 85.7 MHz, QSPI 25 MHz, hold | met on all four seeds of run 7 (memory 155.8 to 166.9, pixel 112.8 to 140.7, links 91.1 or more), no hold violation | `runs/fullsize-r7.rst`, commit ee626f9 |
+| Clock crossings listed, synchronized and bounded | met: 689 per seed in run 7, including 207 through distributed-RAM FIFO storage, all within their bounds | `flow/check_timing.py`, `runs/fullsize-r7.rst`, commit ee626f9 |
 | Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6 |
 
 ## Known issues
 
-* The core and memory clocks miss their rates. Run 3 (`runs/fullsize-r3.rst`,
-  commit 15722f5) routed on all four seeds for the first time, after the
-  placement diagnosis (`runs/fullsize-r3-diagnosis.rst`) located run 2's
-  congestion in the pool and writer band and its failing paths in reset and
-  control nets crossing the die. Its core clock reached 72.6 to 76.3 MHz and
-  its memory clock 104.7 to 148.3 MHz. No seed meets every clock, so the
-  release condition (committed seed and one of three others) is not met.
+* The core clock misses its rate: 82.7 to 89.0 MHz on the four seeds of run 7
+  (`runs/fullsize-r7.rst`, commit ee626f9), so no seed meets every clock and
+  the release condition (committed seed and one of three others) is not met.
+  Runs 3 to 7 (`runs/fullsize-r3.rst` to `runs/fullsize-r7.rst`), each with
+  fixes taken from the previous run's routed paths, raised it from 45.5 MHz
+  in run 1 and met the memory and pixel clocks. The paths that limit it in
+  run 7 are the schedulers' requests into the frame manager, the register
+  file's read select through the congested centre of the die, and two paths
+  fixed after the run (the scheduler's pass weight and the writer's sent
+  queue), which have not been through a full-size run.
+* Seed 2 of run 5 and seeds 2 to 4 of run 6 never finished global placement
+  (block RAM overlap stuck near 17 percent) while the HyperRAM regions held
+  their controllers' block RAMs; the regions no longer do.
 * The HyperRAM controller and the writer meet 200 MHz on the memory clock
   out of context (213 and 253 MHz on the worse seed, commit 70983ea,
   `runs/hyperram-ooc.rst`, `runs/writer-ooc.rst`), but the controller's
@@ -138,8 +143,9 @@ Figures name the commit whose RTL they were made from.
 * The frame CRC of each displayed frame (the later change) is not built.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
-  unit 3,630 and the host port 1,845 against 1,500 each. The whole design
-  (44,673) is within the 46,900 estimate.
+  unit 3,630 and the host port 1,845 against 1,500 each (figures of an
+  earlier synthesis, not remeasured). The whole design (44,784 LUT4 sites at
+  commit ee626f9) is within the 46,900 estimate.
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
   checks them. The link assumes that the IDDR71B puts the first bit in time
