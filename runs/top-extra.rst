@@ -9,52 +9,49 @@ model pixel for pixel and reads counters and status bits over QSPI. The new
 checks sit in ``tb/top/tb_top_checks.svh`` and are driven by the
 ``checks.txt`` that ``model/daloa_model/cases_link.py`` writes beside each
 case. ``linkloss`` and ``alllinks`` of ``make test-top`` got the same lost
-link checks. All runs used the RTL of commit 841d275, three cases at a time
-with ``flow/run_cases.py``. The seven cases of ``make test-top`` were run on
-the same RTL and all pass: smoke 68 checks, errors 67, weights 68, inphase
-60, linkloss 76, alllinks 84, drift 68.
+link checks.
 
-The testbench grew over commits 8be383c to 1e316a1 while the cases ran. The
-later commits count host accesses only up to the first line of the new frame
-rather than to its end, which can only turn a failure into a pass where an
-access came after output resumed (``loss_blanking`` was run again for that),
-add the replay check and add the per-lane skews. Each row was run with every
-check that applies to it.
+The last pass ran all sixteen cases with the RTL and testbench of commit
+a2a16c9, three at a time with ``flow/run_cases.py`` on a shared machine. Later
+commits change only comments and documents. All sixteen pass: smoke 68
+checks, errors 67, weights 68, inphase 60, linkloss 76, alllinks 84, drift
+68, and the nine below.
 
 Results
 =======
 
 ============== ====== ======== =============================================
-Case           Checks Run time What the new checks saw
+Case           Checks CPU time What the new checks saw
 ============== ====== ======== =============================================
-loss_replay    81     460 s    link 0 declared down 9 us before its lane
+loss_replay    81     487 s    link 0 declared down 9 us before its lane
                                finished the pass, lost bit set during the
                                loss, frame 123 complete and shown, output
                                back 0.35 frame periods after the return
-loss_blanking  82     463 s    lost bits of links 3 and 1 set in blanking,
+loss_blanking  82     478 s    lost bits of links 3 and 1 set in blanking,
                                link 3 up again before its frame, 145
                                discarded and 144 repeated, output back 0.14
                                and 1.84 frame periods after the returns
-latency_late   68     674 s    latency 0.231 frame periods (175 us) for
+latency_late   68     528 s    latency 0.231 frame periods (175 us) for
                                every frame, none late
-latency_early  74     482 s    worst latency 0.983 frame periods, the
+latency_early  74     429 s    worst latency 0.983 frame periods, for the
                                frames sent across the edge
-genlock_fast   75     673 s    locked at edges 8 and 9, line 0 at 0.09 to
+genlock_fast   75     523 s    locked at edges 8 and 9, line 0 at 0.09 to
                                0.17 pixel clocks from the pulse
-genlock_slow   80     932 s    lock held through the late pulse of edge 8
+genlock_slow   80     635 s    lock held through the late pulse of edge 8
                                (read at edges 8, 9 and 10), 0.42 to 0.53
                                clocks
-housesync      86     1109 s   locked before, present and locked clear 3.5
+housesync      86     795 s    locked before, present and locked clear 3.5
                                periods into the gap, locked again 4.5
                                periods after it, 0.30 clocks
-freerun        73     436 s    present and locked clear, every output frame
+freerun        73     403 s    present and locked clear, every output frame
                                49152 pixel clocks
-bitorder       65     669 s    ALIGNWD stepping later, lanes of links 0 and
+bitorder       65     514 s    ALIGNWD stepping later, lanes of links 0 and
                                2 skewed by up to six bits, all links up and
                                every frame shown
-linkloss       76     446 s    link 2 lost bit set, output back 1.45 frame
-                               periods after the return
-alllinks       84     414 s    every lost bit set, output back 1.10 frame
+linkloss       76     428 s    link 2 lost and repeating bits set during the
+                               loss, output back 1.45 frame periods after
+                               the return
+alllinks       84     416 s    every lost bit set, output back 1.10 frame
                                periods after the return of each link
 ============== ====== ======== =============================================
 
@@ -62,12 +59,16 @@ The latency is measured from the start of the end-of-frame word that follows
 a frame's last packet on the latest link to the first pixel of that frame at
 the pins, and must not exceed one frame period (455.1 us on this raster, 758.5
 us for ``latency_late``). The normal frames of the short-raster cases, whose
-nodes finish 122 us after the edge, reach the pins after 0.732 periods.
+nodes finish 122 us after the edge, reach the pins after 0.732 periods. The
+phase of line 0 is taken where the testbench samples DE, on the rising edge
+of ``vid_clk`` half a pixel clock into the bit.
 
 Checks seen failing
 ===================
 
-Every new check was run once on an input that must fail it.
+Every new check was run once on an input that must fail it. These runs used
+the testbench of commits 7fd32ab and 1e316a1 and, for the last three rows, the
+named RTL file of an older commit with everything else as in 1e316a1.
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +97,13 @@ Every new check was run once on an input that must fail it.
        period
      - fails, 1.0185 periods for frames 183 and 185
    * - register read during the run
-     - ``genlock_slow`` on the genlock of commit 5030c5d
+     - ``genlock_slow`` on the ``video_genlock`` of commit 5030c5d
      - fails at edges 8, 9 and 10, present but not locked
    * - phase of line 0
      - the same run
      - fails, -11.6 to -11.5 clocks
    * - link bit order (``bitorder``)
-     - ``bitorder`` on the link_align of commit 9a6e488
+     - ``bitorder`` on the ``link_align`` of commit 9a6e488
      - fails, links 0 and 2 deliver no good packet and no frame is shown
 
 The first five were planted together in a copy of ``loss_blanking`` (80
@@ -110,7 +111,9 @@ checks passed, 5 failed, each of them). The latency input is
 ``latency_early`` with the last packets ending 10 us before the edge instead
 of 6 us after it, inside the last line, which the window excludes. Its
 pixels still matched, because frames 183 and 185 were shown whole, a period
-later.
+later. A read of the repeating bit in ``loss_blanking`` 20 us after the edge
+where 145 would have been shown also failed (bit 10 clear), because 144 was
+still on its first showing then, and that read was taken out.
 
 The first ``bitorder`` run used only the lane skews of the testbench's
 nodes (two bits at most). No lane ended a word from lane 0, so the deskew
@@ -125,4 +128,4 @@ The full raster is not simulated, so both edges of the latency window and the
 genlock limit are shown on the short raster only, with ``DEADLINE`` placed
 109 us before the switch point and ``GENLOCK_STEP`` scaled to 7 (142.4 ppm on
 49152 clocks, as 256 is on the full raster). The extra cases are not in CI:
-together they take about an hour on three jobs.
+together they take about 80 CPU minutes, an hour on three jobs here.

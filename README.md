@@ -70,7 +70,7 @@ Figures name the commit whose RTL they were made from.
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
-| Resources | 46,391 LUT4 sites, 36,674 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit 9e15b2a |
+| Resources | 46,929 LUT4 sites, 36,770 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit a2a16c9 |
 | Core 90 MHz, memory 150 MHz, pixel 108 MHz | not met: 45.5, 107.9 and 95.3 MHz routed in run 1; run 2 did not finish routing | `runs/fullsize-r1.rst` (commit 94fc2bf), `runs/fullsize-r2.rst` (commit 9e15b2a) |
 | Link word clocks 85.7 MHz, QSPI 25 MHz, hold | met in the first full-size run | `runs/fullsize-r1.rst` |
 
@@ -106,13 +106,15 @@ Figures name the commit whose RTL they were made from.
   only, with `DEADLINE` 109 us before the switch point and `GENLOCK_STEP`
   scaled to 7 (`runs/top-extra.rst`). The cases of `make top-extra` are not
   in CI, which would grow by a full round of top-level cases.
-* The genlock and link alignment changes add logic on the pixel and link
-  clocks that has not been through synthesis or place and route.
+* The genlock and link alignment changes have been synthesized but not
+  placed and routed, so their timing on the pixel and link clocks is unknown.
 * The frame CRC of each displayed frame (the later change) is not built.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
   unit 3,630 and the host port 1,845 against 1,500 each. The whole design
-  (46,391) is within the 46,900 estimate.
+  (46,929 LUT4 sites) is 29 over the 46,900 estimate since the link
+  alignment measures the ALIGNWD direction and genlock gained its hold and
+  house-period wrap, which together added 538 (46,391 at commit 9a6e488).
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
   checks them. The link assumes that the IDDR71B puts the first bit in time
