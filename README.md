@@ -60,13 +60,13 @@ Figures name the commit whose RTL they were made from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and the nine cases of `make top-extra` | `make test-top`, `make top-extra`, `runs/top-extra.rst`, commit 841d275 |
+| Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and the nine cases of `make top-extra` | `make test-top`, `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
-| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make top-extra`, `runs/top-extra.rst`, commit 841d275 |
-| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit 841d275 |
-| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm | `make test-video`, `make top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit 841d275 |
-| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions | `make test-link`, `make top-extra` (`bitorder`), commit 841d275 |
+| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
+| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9 |
+| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm | `make test-video`, `make top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9 |
+| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions, a link reset while packets flow | `make test-link`, `make top-extra` (`bitorder`), commit a2a16c9 |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
