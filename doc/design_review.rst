@@ -114,8 +114,8 @@ First review
        ``latency_early`` cases of ``make top-extra``, which drive both edges
        of the window and measure every frame from the end of its last packet
        to its first pixel at the pins against one frame period. They use the
-       short raster, with ``DEADLINE`` 109 us before the switch point. The
-       full raster is not simulated.
+       short raster, ``latency_late`` with ``DEADLINE`` 109 us before the
+       switch point. The full raster is not simulated.
    * - R9
      - The floorplan confined 136 block RAMs and up to 96 multipliers to the
        lower quadrants, which hold 104 RAMs and 52 multipliers.
