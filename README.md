@@ -72,7 +72,7 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and the nine cases of `make top-extra` | `make test-top`, `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
-| Each domain reset alone in mid-traffic, outcome as specified | each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's; `resetvideo` passes since the writer's clear starts with a memory soft reset | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 (failing), rerun passing at commit 30469e6 |
+| Each domain reset alone in mid-traffic, outcome as specified | each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's; `resetvideo` passes since the writer's clear starts with a memory soft reset | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 (failing), passing again at commit 60d3d21 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
@@ -120,10 +120,6 @@ Figures name the commit whose RTL they were made from.
   before placement, and their block RAM and multiplier models are the
   project's own. `make netlist-smoke` runs only the smoke case; the other
   six cases passed once by hand.
-* The writer's clear now starts with a memory soft reset (commit after
-  run 4), which the top-level `resetvideo` case showed two words late
-  before (review row T4, `runs/reset-cases.rst`); the case has not yet been
-  run again on the fix.
 * The reset and host cases run outside CI (`make test-top-extra`), because
   with them `make test-top` would grow by about ten minutes.
 * From the pins, a register read cannot reach the core in the first clock
