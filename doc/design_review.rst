@@ -364,8 +364,9 @@ cases below.
        specification says that data pushed during the reset are not
        accepted.
      - low
-     - Open. The writer should also clear on ``in_reset_mem``, which a soft
-       reset sets in the core clock in which ``rst_mem`` asserts. Frames
-       are not affected, because the tile restarts from its first row and
-       its frame is discarded.
-     - ``resetvideo`` case, which fails until the writer is changed
+     - Fixed. The writer's registered clear also follows the memory soft
+       reset request and ``in_reset_mem``, so it starts in the clock in
+       which ``rst_mem`` asserts. Frames were never affected, because the
+       tile restarts from its first row and its frame is discarded.
+     - ``resetvideo`` case of ``make test-top-extra``, which failed before
+       the fix and passes since
