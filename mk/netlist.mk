@@ -37,7 +37,7 @@ $(NETLIST_VERILOG): $(NETLIST_JSON)
 $(NETLIST_SIM): $(NETLIST_VERILOG) $(NETLIST_TB) $(wildcard sim/ecp5/*.v) tb/netlist/waivers.vlt
 	verilator --binary --timing --timescale 1ns/1ps -j $(NETLIST_JOBS) --build-jobs $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common -Itb/top \
-	  +define+NO_INCLUDES +define+NETLIST_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) \
+	  +define+NO_INCLUDES +define+NETLIST +define+NETLIST_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) \
 	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top tb/netlist/waivers.vlt $(NETLIST_CELLS) $(NETLIST_VERILOG) $(NETLIST_TB) \
 	  > $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }
 

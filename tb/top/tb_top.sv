@@ -447,6 +447,10 @@ module tb_top;
     $fatal(1, "watchdog");
   end
 
+`ifdef NETLIST
+`include "reset_checks_netlist.svh"
+`else
 `include "reset_checks.svh"
+`endif
 
 endmodule

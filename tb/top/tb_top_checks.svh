@@ -123,6 +123,9 @@
   int replay_pending = 0;
 
   task automatic watch_replay(input int link);
+`ifdef NETLIST
+    $fatal(1, "the replay check reaches inside the RTL and has no netlist form");
+`else
     forever begin
       realtime down;
       bit      finished = 0;
@@ -142,6 +145,7 @@
                         : "finished no pass within 2000 core clocks");
       judge(finished, $sformatf("link %0d went down while its lane was idle", link));
     end
+`endif
   endtask
 
   function automatic bit house_free_run();
