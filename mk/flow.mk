@@ -2,7 +2,9 @@
 RTL_FILES := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOP := daloa_top
-SEED ?= 1
+# The committed seed. Seed 1 was committed until run 8, in which seed 2 was
+# the lowest seed to meet every clock (runs/fullsize-r8.rst).
+SEED ?= 2
 PNR_SEEDS ?= 1 2 3 4
 FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth

@@ -54,15 +54,15 @@ Causes
 failing endpoint by unit pair. The core clock's worst paths on all four
 seeds:
 
-=================================================  ===========  =========================================
-Path                                               Worst ns     Cause
-=================================================  ===========  =========================================
-grid copy to frame manager ``complete_each_now``   13.3 to 14.1 six-by-six product of the grid, combinational
-video config compare to ``u_config_link.held``     13.0         150-bit compare drives the held enables
-register file read multiplexer                     12.4 to 13.1 status inputs routed from every corner
-scheduler tile table to ``add_a``                  11.3 to 12.5 scheduler spread over 45 tiles
-resolve ``weight_sum`` to the channel dividers     11.4 to 11.5 one register feeds dividers 71 tiles away
-=================================================  ===========  =========================================
+=================================================  ============  =========================================
+Path                                               Worst ns      Cause
+=================================================  ============  =========================================
+grid copy to frame manager ``complete_each_now``   13.3 to 14.1  six-by-six product of the grid, combinational
+video config compare to ``u_config_link.held``     13.0          150-bit compare drives the held enables
+register file read multiplexer                     12.4 to 13.1  status inputs routed from every corner
+scheduler tile table to ``add_a``                  11.3 to 12.5  scheduler spread over 45 tiles
+resolve ``weight_sum`` to the channel dividers     11.4 to 11.5  one register feeds dividers 71 tiles away
+=================================================  ============  =========================================
 
 The memory clock's worst paths, on every seed, are in the video unit's
 line fetch (``data_valid`` to ``write_lane`` and ``pair``), whose few
