@@ -1,6 +1,8 @@
 // The reset and host-port script and its port checks reach inside the RTL
 // hierarchy, so the netlist build takes these empty tasks instead. A case
 // that carries a script stops here rather than pass without it.
+  bit script_done = 1;
+
   task automatic load_script();
     int file;
     file = $fopen({case_dir, "/host.txt"}, "r");
