@@ -71,11 +71,11 @@ Figures name the commit whose RTL they were made from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and the nine cases of `make top-extra` | `make test-top`, `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
+| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), and on the cases of `make test-top-extra` | `make test-top` in `.ci/run`, commit 5b5c05e; `runs/top-extra.rst`, `runs/reset-cases.rst` |
 | Each domain reset alone in mid-traffic, outcome as specified | each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's; `resetvideo` passes since the writer's clear starts with a memory soft reset | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 (failing), passing again at commit 60d3d21 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
-| Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
-| Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
+| Unit tests, model tests, lint, synthesis and packing in CI | met, CI passed in 702 s on a clean clone with an empty HOME, on a loaded machine | `.ci/run`, commit 5b5c05e |
+| Planted faults caught by CI | 4 of 4 (three in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run`, commit 5b5c05e |
 | Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
 | First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9 |
 | Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm | `make test-video`, `make top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9 |
