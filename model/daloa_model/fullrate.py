@@ -1,0 +1,226 @@
+"""Full-rate run: the case, the per-frame CRC of the expected image, and the files
+for tb/fullrate: python3 -m daloa_model.fullrate --frames N --out DIR
+
+The nodes make their words themselves in the testbench, so no link stream is
+written. Colors depend on the frame, the pass, the pixel and one of eight tile
+classes, and depth on every field, so the expected image needs eight resolves
+of 1024 pixels per frame, and the depth minimum over the whole frame in numpy.
+"""
+
+import argparse
+import os
+import sys
+import zlib
+
+import numpy as np
+
+from . import arith, casefile, registers
+from .stimulus import LINKS, PASSES, Builder, check_timing, weight, words
+from .top import FULL_RASTER, TILE, Bounds, settle
+
+GRID = (40, 32)
+DEADLINE_LINE = 1010
+CLASSES = 8
+FIRST_FRAME = 200
+WEIGHTS = tuple(weight(v) for v in (0.4, 0.3, 0.2, 0.1))
+
+# house sync just inside the 142 ppm the genlock tracks
+PPM = 140.0
+
+# Node bit periods and lane skews in bits, as the bit-level testbench has
+# them: nodes 1 and 3 need the deskew, node 2 runs slow.
+BIT_PS = (1667, 1666, 1668, 1667)
+LANE_SKEW = ((0, 0, 0, 0, 0, 0, 0, 0), (0, 1, 0, 1, 0, 0, 2, 0),
+             (0, 0, 0, 0, 0, 3, 0, 0), (1, 0, 0, 0, 0, 0, 0, 0))
+
+COLOR_SALT = 0x243F6A8885A308D3
+DEPTH_SALT = 0x13198A2E03707344
+
+
+# Samples, the same integer steps as the testbench
+
+def mix(x):
+    x = np.asarray(x, dtype=np.uint64).copy()
+    x ^= x >> np.uint64(30)
+    x *= np.uint64(0xBF58476D1CE4E5B9)
+    x ^= x >> np.uint64(27)
+    x *= np.uint64(0x94D049BB133111EB)
+    x ^= x >> np.uint64(31)
+    return x
+
+
+def tile_class(col, row):
+    return (col + 3 * row) % CLASSES
+
+
+def color_bits(frame, cls, pass_index, pixel):
+    """Bits 31:0 of the samples: three 9-bit mantissas and the shared exponent."""
+    key = ((np.uint64(frame) << np.uint64(24)) | (np.uint64(pass_index) << np.uint64(20))
+           | (np.uint64(cls) << np.uint64(16)) | np.asarray(pixel, dtype=np.uint64))
+    h = mix(key ^ np.uint64(COLOR_SALT))
+    wide = ((h >> np.uint64(30)) & np.uint64(0xF)) == 0
+    exponent = np.where(wide, (h >> np.uint64(34)) & np.uint64(0x1F),
+                        np.uint64(8) + ((h >> np.uint64(27)) & np.uint64(0x7)))
+    return (h & np.uint64((1 << 27) - 1)) | (exponent << np.uint64(27))
+
+
+def depth_bits(frame, col, row, pass_index, pixel):
+    key = ((np.uint64(frame) << np.uint64(32)) | (np.asarray(col, dtype=np.uint64) << np.uint64(24))
+           | (np.asarray(row, dtype=np.uint64) << np.uint64(16))
+           | (np.uint64(pass_index) << np.uint64(12)) | np.asarray(pixel, dtype=np.uint64))
+    return mix(key ^ np.uint64(DEPTH_SALT)) & np.uint64(0xFFFF)
+
+
+def samples(frame, col, row, pass_index):
+    pixel = np.arange(TILE * TILE, dtype=np.uint64)
+    return (color_bits(frame, tile_class(col, row), pass_index, pixel)
+            | (depth_bits(frame, col, row, pass_index, pixel) << np.uint64(32)))
+
+
+def packet_order(link, grid):
+    """(col, row, node_slot, pass) of every packet of a frame, as the testbench
+    node sends them: three tiles at a time, round robin over the passes."""
+    cols, rows = grid
+    tiles = [(index % cols, index // cols) for index in range(link, cols * rows, LINKS)]
+    order = []
+    for start in range(0, len(tiles), 3):
+        group = tiles[start:start + 3]
+        for pass_index in range(PASSES):
+            for slot, (col, row) in enumerate(group):
+                order.append((col, row, slot, pass_index))
+    return order
+
+
+# Expected image
+
+def image(frame, grid, weights=WEIGHTS):
+    """Resolved frame in raster order over the grid, every tile with all four passes."""
+    cols, rows = grid
+    pixel = np.arange(TILE * TILE, dtype=np.uint64)
+    w = arith.weight_sum(list(weights))
+
+    # colors, once per class, in the scheduler's order of operations
+    codes = []
+    for cls in range(CLASSES):
+        sums = None
+        for pass_index in range(PASSES):
+            colors, _ = arith.decode_samples(color_bits(frame, cls, pass_index, pixel))
+            product = arith.products(colors, weights[pass_index])
+            sums = product if sums is None else arith.add(sums, product)
+        codes.append(arith.resolved_pixels(sums, np.zeros(TILE * TILE, dtype=np.uint16), w))
+    codes = np.stack(codes)
+
+    # depth, nearest of the four passes
+    col, row, pix = np.meshgrid(np.arange(cols, dtype=np.uint64), np.arange(rows, dtype=np.uint64),
+                                pixel, indexing="ij")
+    depth = depth_bits(frame, col, row, 0, pix)
+    for pass_index in range(1, PASSES):
+        depth = np.minimum(depth, depth_bits(frame, col, row, pass_index, pix))
+
+    classes = tile_class(np.arange(cols)[:, None], np.arange(rows)[None, :])
+    tiles = codes[classes] | (depth << np.uint64(30))
+    picture = tiles.reshape(cols, rows, TILE, TILE).transpose(1, 2, 0, 3)
+    return picture.reshape(-1)
+
+
+def frame_crc(pixels):
+    """CRC-32 of 48-bit pixels, six bytes each, low byte first."""
+    raw = np.asarray(pixels, dtype="<u8").view(np.uint8).reshape(-1, 8)[:, :6]
+    return zlib.crc32(np.ascontiguousarray(raw).tobytes())
+
+
+# Case
+
+def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, grid=GRID,
+         raster=FULL_RASTER, deadline_line=DEADLINE_LINE):
+    """Control-only case: each link sends its tiles of every frame, starting
+    lead_us after the house-sync edge."""
+    bounds = Bounds(accept_ns=60000.0, drain_ns=100000.0)
+    b = Builder("fullrate", grid, raster, deadline_line, frames + 1, seed=0, ppm=ppm,
+                bounds=bounds, pixels=False)
+    b.weights(list(WEIGHTS), first)
+    for edge in range(1, frames + 1):
+        for link in range(LINKS):
+            b.frame(link, (first + edge - 1) % 256, edge, lead_us[link])
+    b.notes += [
+        f"{frames} frames of {grid[0]} x {grid[1]} tiles from frame {first}, house sync "
+        f"{ppm:+.0f} ppm, node leads {' '.join(f'{v:g}' for v in lead_us)} us.",
+        "Node words are made in the testbench (tb/fullrate/link_rx_words.sv) from "
+        "daloa_model.fullrate.samples, so no link stream is written.",
+    ]
+    result = b.build()
+    result.lead_words = [words(us) for us in lead_us]
+    result.first_frame = first
+    return result
+
+
+class FullRateError(Exception):
+    pass
+
+
+def expected(full_case, draws=12):
+    """Control runs under the latency draws, then the CRC of every complete frame."""
+    problems = check_timing(full_case)
+    outcome = settle(full_case, draws=draws, pixels=False)
+    problems += outcome.problems
+    result = outcome.nominal
+    for number, tiles in result.recipes().items():
+        for key, (link, passes, weights) in tiles.items():
+            if tuple(passes) != tuple(range(PASSES)) or tuple(weights) != WEIGHTS:
+                problems.append(f"frame {number} tile {key}: passes {passes}, weights {weights}")
+                break
+    if problems:
+        raise FullRateError("full-rate case depends on timing or drops passes:\n  "
+                            + "\n  ".join(problems[:20]))
+    crcs = {number: frame_crc(image(number, full_case.grid)) for number in result.complete()}
+    return outcome, crcs
+
+
+def write(directory, full_case, outcome, crcs):
+    os.makedirs(directory, exist_ok=True)
+    casefile.write_config(os.path.join(directory, "config.txt"), full_case)
+    frames = full_case.frames - 1
+    with open(os.path.join(directory, "config.txt"), "a") as out:
+        out.write(f"Q {full_case.first_frame} {frames}\n")
+        for link in range(LINKS):
+            skew = " ".join(str(v) for v in LANE_SKEW[link])
+            out.write(f"K {link} {BIT_PS[link]} {full_case.lead_words[link]} {skew}\n")
+    result = outcome.nominal
+    with open(os.path.join(directory, "expected.txt"), "w") as out:
+        out.write("# expected results of the full-rate run, generated by daloa_model.fullrate\n")
+        out.write(f"# complete frames {result.complete()}\n")
+        out.write(f"# discarded frames {result.discarded()}\n")
+        for number in result.complete():
+            out.write(f"F {number} {crcs[number]:08x}\n")
+        for name in registers.counter_names():
+            if name in outcome.counters:
+                out.write(f"# {name}\n")
+                out.write(f"C {registers.address_token(name)} {outcome.counters[name]:x}\n")
+        for number in outcome.shown:
+            out.write(f"S {number}\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--frames", type=int, default=60)
+    parser.add_argument("--ppm", type=float, default=PPM)
+    parser.add_argument("--lead-us", type=float, nargs=4, default=[0.0] * 4)
+    parser.add_argument("--draws", type=int, default=12)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    full_case = case(args.frames, args.ppm, tuple(args.lead_us))
+    try:
+        outcome, crcs = expected(full_case, args.draws)
+    except FullRateError as error:
+        print(error, file=sys.stderr)
+        return 1
+    write(args.out, full_case, outcome, crcs)
+    result = outcome.nominal
+    print(f"fullrate: {args.frames} frames, complete {len(result.complete())}, "
+          f"discarded {result.discarded()}, shown {len(outcome.shown)}, "
+          f"counters {len(outcome.counters)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

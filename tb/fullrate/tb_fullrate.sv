@@ -1,0 +1,522 @@
+`timescale 1ns/1ps
+// Full-rate testbench: four word-level nodes, six HyperRAM devices, a QSPI
+// host, and a CRC-32 of every displayed frame against the model's
+module tb_fullrate;
+
+  localparam logic [15:0] REG_CONTROL  = 16'h0008;
+  localparam logic [15:0] REG_GRID     = 16'h0034;
+  localparam logic [15:0] REG_H_TOTAL  = 16'h0040;
+  localparam logic [15:0] REG_H_ACTIVE = 16'h0044;
+  localparam logic [15:0] REG_H_SYNC   = 16'h0048;
+  localparam logic [15:0] REG_V_TOTAL  = 16'h004C;
+  localparam logic [15:0] REG_V_ACTIVE = 16'h0050;
+  localparam logic [15:0] REG_V_SYNC   = 16'h0054;
+  localparam logic [15:0] REG_DEADLINE = 16'h0058;
+
+  localparam real SAMPLES_REQUIRED = 78.6e6;
+  localparam real BYTES_REQUIRED   = 472.0e6;
+
+  // case
+  string  case_dir;
+  int     h_total, h_active, hsync_start, hsync_end;
+  int     v_total, v_active, vsync_start, vsync_end;
+  int     grid_cols, grid_rows, deadline_line, frame_count;
+  int     first_frame, traffic_frames;
+  longint house_period_ps, first_edge_ps;
+  int     node_bit_ps [4], node_lead [4], node_skew [4][8];
+  bit     config_loaded = 0;
+  int     failures = 0;
+  int     checks = 0;
+
+  // board
+  logic osc_25m = 0;
+  logic reset_n = 1;
+  logic house_sync = 0;
+  logic qspi_sck, qspi_cs_n;
+  wire  [3:0] qspi_io;
+  logic host_irq_n;
+  logic vid_clk, vid_de, vid_hs, vid_vs;
+  logic [9:0] vid_red, vid_green, vid_blue;
+  logic [15:0] vid_depth;
+  logic [1:0] hr0_ck, hr1_ck, hr2_ck, hr2_ck_n;
+  logic [1:0] hr0_cs_n, hr1_cs_n, hr2_cs_n;
+  wire  [1:0] hr0_rwds, hr1_rwds, hr2_rwds;
+  wire  [15:0] hr0_dq, hr1_dq, hr2_dq;
+  logic       hr0_reset_n, hr1_reset_n, hr2_reset_n;
+  logic       cfg_flash_cs_n;
+
+  always #20 osc_25m = ~osc_25m;
+
+  // The link pins stay still: the receivers are the word-level stand-ins.
+  daloa_top #(.MEMORY_POWER_UP_CLOCKS(300)) dut (
+    .osc_25m, .reset_n, .house_sync,
+    .qspi_sck, .qspi_cs_n, .qspi_io, .host_irq_n,
+    .vid_clk, .vid_de, .vid_hs, .vid_vs, .vid_red, .vid_green, .vid_blue, .vid_depth,
+    .link0_clk(1'b0), .link0_data(8'h00), .link1_clk(1'b0), .link1_data(8'h00),
+    .link2_clk(1'b0), .link2_data(8'h00), .link3_clk(1'b0), .link3_data(8'h00),
+    .hr0_ck, .hr0_cs_n, .hr0_rwds, .hr0_dq, .hr0_reset_n,
+    .hr1_ck, .hr1_cs_n, .hr1_rwds, .hr1_dq, .hr1_reset_n,
+    .hr2_ck, .hr2_ck_n, .hr2_cs_n, .hr2_rwds, .hr2_dq, .hr2_reset_n,
+    .cfg_flash_cs_n
+  );
+
+  // frame store devices, each with its own output delay
+`define HYPERRAM(port, device, ckd) \
+  hyperram_model #(.NAME(`"hr``port``device`"), .T_CKD_NS(ckd), .T_CKDI_NS(ckd - 0.4), .T_VCS_NS(1000.0)) \
+    hr``port``device ( \
+      .ck(hr``port``_ck[device]), .ck_n(~hr``port``_ck[device]), \
+      .cs_n(hr``port``_cs_n[device]), .reset_n(hr``port``_reset_n), \
+      .rwds(hr``port``_rwds[device]), .dq(hr``port``_dq[8*device +: 8]));
+
+  `HYPERRAM(0, 0, 2.5)
+  `HYPERRAM(0, 1, 2.9)
+  `HYPERRAM(1, 0, 3.3)
+  `HYPERRAM(1, 1, 3.7)
+  `HYPERRAM(2, 0, 4.1)
+  `HYPERRAM(2, 1, 4.5)
+
+  qspi_host host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  // case files
+  function automatic string next_line(int file);
+    string line;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 0 && line[0] != "#" && line[0] != "\n")
+        return line;
+    end
+    return "";
+  endfunction
+
+  logic [15:0] setup_address [$];
+  logic [31:0] setup_value [$];
+
+  task automatic load_config();
+    int file, link, a, b;
+    int s [8];
+    string line, kind;
+    file = $fopen({case_dir, "/config.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/config.txt", case_dir);
+    forever begin
+      line = next_line(file);
+      if (line == "") break;
+      void'($sscanf(line, "%s", kind));
+      case (kind)
+        "T": void'($sscanf(line, "T %d %d %d %d %d %d %d %d", h_total, h_active,
+                          hsync_start, hsync_end, v_total, v_active, vsync_start, vsync_end));
+        "G": void'($sscanf(line, "G %d %d", grid_cols, grid_rows));
+        "D": void'($sscanf(line, "D %d", deadline_line));
+        "P": void'($sscanf(line, "P %d %d", house_period_ps, first_edge_ps));
+        "N": void'($sscanf(line, "N %d", frame_count));
+        "Q": void'($sscanf(line, "Q %d %d", first_frame, traffic_frames));
+        "K": begin
+          if ($sscanf(line, "K %d %d %d %d %d %d %d %d %d %d %d", link, a, b, s[0], s[1], s[2],
+                      s[3], s[4], s[5], s[6], s[7]) != 11 || link < 0 || link > 3)
+            $fatal(1, "bad config line: %s", line);
+          node_bit_ps[link] = a;
+          node_lead[link] = b;
+          node_skew[link] = s;
+        end
+        "R": begin
+          if ($sscanf(line, "R %h %h", a, b) != 2) $fatal(1, "bad config line: %s", line);
+          setup_address.push_back(a[15:0]);
+          setup_value.push_back(b);
+        end
+        default: $fatal(1, "unknown config line: %s", line);
+      endcase
+    end
+    $fclose(file);
+    if (h_total == 0 || grid_cols == 0 || house_period_ps == 0 || frame_count == 0
+        || traffic_frames == 0 || node_bit_ps[3] == 0)
+      $fatal(1, "config.txt is missing T, G, P, N, Q or K");
+    config_loaded = 1;
+  endtask
+
+  // expected frame checksums, the order of frames shown, counters
+  logic [31:0] expected_crc [int];
+  int          must_show [$];
+  logic [15:0] counter_address [$];
+  logic [31:0] counter_value [$];
+
+  task automatic load_expected();
+    int file, number, a, b;
+    string line, kind;
+    file = $fopen({case_dir, "/expected.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/expected.txt", case_dir);
+    forever begin
+      line = next_line(file);
+      if (line == "") break;
+      void'($sscanf(line, "%s", kind));
+      case (kind)
+        "F": begin
+          if ($sscanf(line, "F %d %h", number, a) != 2) $fatal(1, "bad expected line: %s", line);
+          expected_crc[number] = a;
+        end
+        "S": begin
+          void'($sscanf(line, "S %d", number));
+          must_show.push_back(number);
+        end
+        "C": begin
+          if ($sscanf(line, "C %h %h", a, b) != 2) $fatal(1, "bad expected line: %s", line);
+          counter_address.push_back(a[15:0]);
+          counter_value.push_back(b);
+        end
+        default: $fatal(1, "unknown expected line: %s", line);
+      endcase
+    end
+    $fclose(file);
+  endtask
+
+  // nodes
+  task automatic configure_nodes();
+`define NODE(n) \
+    dut.receiver[n].rx.link = n; \
+    dut.receiver[n].rx.bit_ps = node_bit_ps[n]; \
+    dut.receiver[n].rx.lead_words = node_lead[n]; \
+    dut.receiver[n].rx.cols = grid_cols; \
+    dut.receiver[n].rx.rows = grid_rows; \
+    dut.receiver[n].rx.first_frame = first_frame; \
+    dut.receiver[n].rx.frames = traffic_frames; \
+    for (int lane = 0; lane < 8; lane++) dut.receiver[n].rx.lane_skew[lane] = node_skew[n][lane]; \
+    dut.receiver[n].rx.configured = 1;
+    `NODE(0)
+    `NODE(1)
+    `NODE(2)
+    `NODE(3)
+  endtask
+
+  // CRC-32 of the displayed pixels, six bytes each, low byte first
+  logic [31:0] crc_table [256];
+
+  initial
+    for (int b = 0; b < 256; b++) begin
+      logic [31:0] c;
+      c = 32'(b);
+      for (int k = 0; k < 8; k++)
+        c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+      crc_table[b] = c;
+    end
+
+  function automatic logic [31:0] crc_pixel(input logic [31:0] crc, input logic [47:0] pixel);
+    for (int b = 0; b < 6; b++)
+      crc = (crc >> 8) ^ crc_table[(crc[7:0] ^ pixel[8*b +: 8])];
+    return crc;
+  endfunction
+
+  // video capture
+  logic [31:0] frame_crc = '1;
+  int          frame_pixels = 0;
+  bit          frame_blank = 1;
+  int          shown [$];
+  int          displays [$];
+  int          last_shown = -1;
+  int          frames_captured = 0;
+  int          blank_frames = 0;
+  int          repeats_in_run = 0;
+  bit          in_frame = 0;
+  real         first_display_ns = -1.0;
+  longint      first_display_reads = 0;
+  real         last_boundary_ns;
+  longint      last_boundary_reads;
+
+  task automatic close_frame();
+    logic [31:0] crc = ~frame_crc;
+    int number = -1;
+    if (frame_blank && last_shown < 0) begin
+      blank_frames++;
+      return;
+    end
+    checks++;
+    if (frame_pixels != h_active * v_active) begin
+      $display("FAIL: displayed frame %0d has %0d pixels, expected %0d", frames_captured,
+               frame_pixels, h_active * v_active);
+      failures++;
+      return;
+    end
+    foreach (expected_crc[n]) if (expected_crc[n] == crc) number = n;
+    if (number < 0) begin
+      $display("FAIL: displayed frame %0d has CRC %08h, which no complete frame of the model has",
+               frames_captured, crc);
+      failures++;
+      return;
+    end
+    displays.push_back(number);
+    if (number == last_shown) begin
+      $display("[%0t] frame %0d displayed again", $time, number);
+    end else begin
+      shown.push_back(number);
+      $display("[%0t] displayed frame %0d, CRC %08h", $time, number, crc);
+    end
+    last_shown = number;
+  endtask
+
+  always @(posedge vid_clk) begin
+    if (vid_vs && in_frame) begin
+      if (frame_pixels != 0) close_frame();
+      frames_captured++;
+      if (last_shown >= 0 && first_display_ns < 0) begin
+        first_display_ns = $realtime;
+        first_display_reads = read_words_total();
+      end
+      last_boundary_ns = $realtime;
+      last_boundary_reads = read_words_total();
+      frame_crc = '1;
+      frame_pixels = 0;
+      frame_blank = 1;
+      in_frame = 0;
+    end else if (!vid_vs) begin
+      in_frame = 1;
+    end
+    if (vid_de) begin
+      logic [47:0] pixel;
+      pixel = {2'b00, vid_depth, vid_blue, vid_green, vid_red};
+      frame_crc = crc_pixel(frame_crc, pixel);
+      frame_pixels++;
+      if (pixel != 48'h0) frame_blank = 0;
+    end
+  end
+
+  // figures: accepted passes, frame-store words, chip-select time
+  longint accepted [4];
+  longint write_words [3], read_words [3], busy_clocks [3];
+  longint memory_clocks = 0;
+  longint resolve_waits [4];
+
+  initial begin
+    foreach (accepted[i]) accepted[i] = 0;
+    foreach (resolve_waits[i]) resolve_waits[i] = 0;
+    foreach (write_words[i]) begin
+      write_words[i] = 0;
+      read_words[i] = 0;
+      busy_clocks[i] = 0;
+    end
+  end
+
+  int frames_complete = 0, frames_late = 0, crc_errors = 0, framing_errors = 0, overflows = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.ev_frame_complete) frames_complete++;
+    if (dut.ev_frame_late) frames_late++;
+    crc_errors += $countones(dut.ev_crc_error);
+    framing_errors += $countones(dut.ev_framing_error);
+    overflows += $countones(dut.ev_overflow);
+  end
+
+  always @(posedge dut.clk_core)
+    for (int link = 0; link < 4; link++) begin
+      if (dut.ev_accepted[link]) accepted[link]++;
+      if (dut.alloc_request[link] && !dut.alloc_grant[link]) resolve_waits[link]++;
+    end
+
+  always @(posedge dut.clk_mem) begin
+    memory_clocks++;
+    for (int port = 0; port < 3; port++) begin
+      if (dut.wr_valid[port] && dut.wr_ready[port] && !dut.wr_word[port][32]) write_words[port]++;
+      if (dut.rd_data_valid[port]) read_words[port]++;
+    end
+    if (hr0_cs_n != 2'b11) busy_clocks[0]++;
+    if (hr1_cs_n != 2'b11) busy_clocks[1]++;
+    if (hr2_cs_n != 2'b11) busy_clocks[2]++;
+  end
+
+  function automatic longint read_words_total();
+    return read_words[0] + read_words[1] + read_words[2];
+  endfunction
+
+  // house sync, locked to the nodes' frame starts
+  int   house_edges = 0;
+  real  edge_ns [$];
+
+  initial begin
+    wait (config_loaded);
+    #(first_edge_ps * 1ps);
+    forever begin
+      house_sync = 1;
+      house_edges++;
+      edge_ns.push_back($realtime);
+      dut.receiver[0].rx.edges = house_edges;
+      dut.receiver[1].rx.edges = house_edges;
+      dut.receiver[2].rx.edges = house_edges;
+      dut.receiver[3].rx.edges = house_edges;
+      $display("[%0t] house sync edge %0d: passes accepted %0d %0d %0d %0d, links up %b, frames complete %0d, late %0d, crc errors %0d, framing errors %0d, overflows %0d, genlock %b, displaying %b frame %0d",
+               $time, house_edges, accepted[0], accepted[1], accepted[2], accepted[3], dut.link_up,
+               frames_complete, frames_late, crc_errors, framing_errors, overflows,
+               dut.genlock_locked, dut.displaying, dut.displayed_frame);
+      $fflush();
+      #(1us);
+      house_sync = 0;
+      #((house_period_ps - 1000000) * 1ps);
+    end
+  end
+
+  // snapshots at the first and last edge of the traffic
+  real    window_ns [2];
+  longint window_accepted [2][4];
+  longint window_sent [2][4];
+  longint window_written [2][3];
+  longint window_busy [2][3];
+  longint window_clocks [2];
+
+  task automatic snapshot(input int which);
+    window_ns[which] = $realtime;
+    window_clocks[which] = memory_clocks;
+    for (int link = 0; link < 4; link++) window_accepted[which][link] = accepted[link];
+    window_sent[which][0] = dut.receiver[0].rx.samples_sent;
+    window_sent[which][1] = dut.receiver[1].rx.samples_sent;
+    window_sent[which][2] = dut.receiver[2].rx.samples_sent;
+    window_sent[which][3] = dut.receiver[3].rx.samples_sent;
+    for (int port = 0; port < 3; port++) begin
+      window_written[which][port] = write_words[port];
+      window_busy[which][port] = busy_clocks[port];
+    end
+  endtask
+
+  initial begin
+    wait (config_loaded);
+    wait (house_edges >= 2);
+    snapshot(0);
+    wait (house_edges >= traffic_frames + 2);
+    snapshot(1);
+  end
+
+  // registers
+  task automatic program_registers();
+    logic [31:0] id;
+    do begin
+      #(1us);
+      host.reg_read(16'h0000, id);
+    end while (id !== 32'h4441_4C4F && $time < 200us);
+    if (id !== 32'h4441_4C4F) $fatal(1, "ID register reads %h", id);
+    host.reg_write(REG_GRID, {18'h0, grid_rows[5:0], 2'b00, grid_cols[5:0]});
+    host.reg_write(REG_H_TOTAL, h_total);
+    host.reg_write(REG_H_ACTIVE, h_active);
+    host.reg_write(REG_H_SYNC, {4'h0, hsync_end[11:0], 4'h0, hsync_start[11:0]});
+    host.reg_write(REG_V_TOTAL, v_total);
+    host.reg_write(REG_V_ACTIVE, v_active);
+    host.reg_write(REG_V_SYNC, {4'h0, vsync_end[11:0], 4'h0, vsync_start[11:0]});
+    host.reg_write(REG_DEADLINE, deadline_line);
+    host.reg_write(REG_CONTROL, 32'h0000_0040);
+    foreach (setup_address[i]) host.reg_write(setup_address[i], setup_value[i]);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR");
+    load_config();
+    load_expected();
+    configure_nodes();
+    $display("case %s: %0d expected frames, %0d frames of traffic, %0d edges", case_dir,
+             expected_crc.num(), traffic_frames, frame_count);
+
+    #(10ns);
+    reset_n = 0;
+    #(200ns);
+    reset_n = 1;
+    #(2us);
+    program_registers();
+
+    wait (house_edges >= frame_count + 1);
+    repeat (2) @(posedge vid_vs);
+    wrap_up();
+  end
+
+  // results
+  task automatic check(input bit good, input string what);
+    checks++;
+    if (!good) begin
+      $display("FAIL: %s", what);
+      failures++;
+    end
+  endtask
+
+  task automatic report_figures();
+    real seconds = (window_ns[1] - window_ns[0]) * 1e-9;
+    real read_seconds = (last_boundary_ns - first_display_ns) * 1e-9;
+    real rate, sent_rate, written, read, busy;
+    longint all_written = 0, all_read = 0;
+    $display("window: house-sync edges 2 to %0d, %.6f s", traffic_frames + 2, seconds);
+    for (int link = 0; link < 4; link++) begin
+      rate = (window_accepted[1][link] - window_accepted[0][link]) * 1024.0 / seconds;
+      sent_rate = (window_sent[1][link] - window_sent[0][link]) / seconds;
+      $display("link %0d: %.3f Msamples/s accepted, %.3f Msamples/s sent, %0d passes, %0d words sent, at most %0d packets waiting, %0d resolve clocks waiting for the pool",
+               link, rate / 1e6, sent_rate / 1e6,
+               window_accepted[1][link] - window_accepted[0][link],
+               link == 0 ? dut.receiver[0].rx.words_sent : link == 1 ? dut.receiver[1].rx.words_sent
+               : link == 2 ? dut.receiver[2].rx.words_sent : dut.receiver[3].rx.words_sent,
+               link == 0 ? dut.receiver[0].rx.most_waiting : link == 1 ? dut.receiver[1].rx.most_waiting
+               : link == 2 ? dut.receiver[2].rx.most_waiting : dut.receiver[3].rx.most_waiting,
+               resolve_waits[link]);
+      check(rate >= SAMPLES_REQUIRED, $sformatf("link %0d accepts %.3f Msamples/s, below 78.6",
+                                                link, rate / 1e6));
+    end
+    for (int port = 0; port < 3; port++) begin
+      written = (window_written[1][port] - window_written[0][port]) * 4.0 / seconds;
+      busy = real'(window_busy[1][port] - window_busy[0][port])
+             / real'(window_clocks[1] - window_clocks[0]);
+      all_written += window_written[1][port] - window_written[0][port];
+      $display("port %0d: %.1f MB/s written, %.1f%% of memory clocks with chip select low",
+               port, written / 1e6, 100.0 * busy);
+    end
+    written = all_written * 4.0 / seconds;
+    read = (last_boundary_reads - first_display_reads) * 4.0 / read_seconds;
+    $display("frame store: %.1f MB/s written, %.1f MB/s read over %.6f s of display",
+             written / 1e6, read / 1e6, read_seconds);
+    check(written >= BYTES_REQUIRED, $sformatf("frame store writes %.1f MB/s, below 472", written / 1e6));
+    check(read >= BYTES_REQUIRED, $sformatf("frame store reads %.1f MB/s, below 472", read / 1e6));
+  endtask
+
+  task automatic wrap_up();
+    logic [31:0] value;
+    int memory_errors;
+    int first_repeat = -1;
+
+    // every frame of the model shown, in order, each for one period
+    check(shown.size() != 0, "no frame was shown");
+    check(shown == must_show, $sformatf("frames shown %p, the model shows %p", shown, must_show));
+    for (int i = 1; i < displays.size(); i++)
+      if (displays[i] == displays[i - 1] && (must_show.size() == 0 || displays[i] != must_show[$])) begin
+        repeats_in_run++;
+        if (first_repeat < 0) first_repeat = displays[i];
+      end
+    check(repeats_in_run == 0, $sformatf("%0d frames repeated before the last frame, the first %0d",
+                                        repeats_in_run, first_repeat));
+
+    foreach (counter_address[i]) begin
+      host.reg_read(counter_address[i], value);
+      check(value === counter_value[i], $sformatf("counter at %04h reads %0d, expected %0d",
+                                                  counter_address[i], value, counter_value[i]));
+    end
+
+    memory_errors = hr00.errors + hr01.errors + hr10.errors + hr11.errors + hr20.errors + hr21.errors;
+    check(memory_errors == 0, $sformatf("%0d HyperRAM protocol errors", memory_errors));
+
+    report_figures();
+    $display("displayed frames: %0d, blank before the first: %0d, shown: %p", displays.size(),
+             blank_frames, shown);
+    $display("%0d passed, %0d failed", checks - failures, failures);
+    if (failures != 0) $fatal(1, "full-rate testbench failed");
+    $finish;
+  endtask
+
+  // progress, and an early stop for timing the simulator (+stop_ms)
+  initial begin
+    int stop_ms = 0;
+    void'($value$plusargs("stop_ms=%d", stop_ms));
+    for (int ms = 1; ; ms++) begin
+      #(1ms);
+      $display("[%0t] %0d ms simulated", $time, ms);
+      $fflush();
+      if (ms == stop_ms) $finish;
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (config_loaded);
+    #((first_edge_ps + (frame_count + 6) * house_period_ps + 10000000) * 1ps);
+    $display("FAIL: watchdog");
+    $display("%0d passed, %0d failed", checks - failures, failures + 1);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
