@@ -1,11 +1,13 @@
 # Full-rate run outside CI: full raster, four word-level nodes in phase,
-# house sync 140 ppm fast, a CRC of every displayed frame against the model
+# house sync 140 ppm fast, a CRC of every displayed frame against the model.
+# A frame takes about five minutes of simulation on a loaded machine.
 FULLRATE_FRAMES ?= 60
 FULLRATE_PPM ?= 140
 FULLRATE_LEAD_US ?= 0 0 0 0
 FULLRATE_THREADS ?= 1
+FULLRATE_NAME ?= frames$(FULLRATE_FRAMES)
 FULLRATE_DIR := $(BUILD)/fullrate
-FULLRATE_CASE := $(FULLRATE_DIR)/case$(FULLRATE_FRAMES)
+FULLRATE_CASE := $(FULLRATE_DIR)/$(FULLRATE_NAME)
 FULLRATE_SIM := $(FULLRATE_DIR)/obj/Vtb_fullrate
 FULLRATE_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/fullrate/link_rx_words.sv \
   tb/fullrate/tb_fullrate.sv
@@ -34,4 +36,4 @@ fullrate-case: $(FULLRATE_CASE)/expected.txt
 
 fullrate: $(FULLRATE_SIM) fullrate-case
 	python3 flow/run_cases.py --sim $(FULLRATE_SIM) --cases $(FULLRATE_DIR) --jobs 1 --timeout 36000 \
-	  case$(FULLRATE_FRAMES)
+	  $(FULLRATE_NAME)

@@ -190,7 +190,27 @@ module hyperram_model #(
         join_none
     endtask
 
+    // Without skew one process drives the whole byte and RWDS, which keeps
+    // long full-rate simulations from spending their time on forks.
     task automatic drive_data(input logic [7:0] value, input logic strobe, input int unsigned tag);
+        if (skew_ns == 0.0) begin
+            fork
+                begin
+                    #(ckdi_ns);
+                    if (tag == generation) begin
+                        dq_enable = 1'b1;
+                        dq_value  = 8'($urandom);
+                    end
+                    #(ckd_ns - ckdi_ns);
+                    if (tag == generation) begin
+                        dq_value    = value;
+                        rwds_enable = 1'b1;
+                        rwds_value  = strobe;
+                    end
+                end
+            join_none
+            return;
+        end
         drive_rwds(strobe, ckd_ns, tag);
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
             automatic int  index = bit_index;

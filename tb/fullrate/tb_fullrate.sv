@@ -60,20 +60,22 @@ module tb_fullrate;
     .cfg_flash_cs_n
   );
 
-  // frame store devices, each with its own output delay
-`define HYPERRAM(port, device, ckd) \
-  hyperram_model #(.NAME(`"hr``port``device`"), .T_CKD_NS(ckd), .T_CKDI_NS(ckd - 0.4), .T_VCS_NS(1000.0)) \
+  // Frame store devices. They share one output delay, so their edges and the
+  // calibrated input delays fall at the same instants, which roughly halves
+  // the simulation time of a frame; tb_top keeps a delay per device.
+`define HYPERRAM(port, device) \
+  hyperram_model #(.NAME(`"hr``port``device`"), .T_CKD_NS(3.3), .T_CKDI_NS(2.9), .T_VCS_NS(1000.0)) \
     hr``port``device ( \
       .ck(hr``port``_ck[device]), .ck_n(~hr``port``_ck[device]), \
       .cs_n(hr``port``_cs_n[device]), .reset_n(hr``port``_reset_n), \
       .rwds(hr``port``_rwds[device]), .dq(hr``port``_dq[8*device +: 8]));
 
-  `HYPERRAM(0, 0, 2.5)
-  `HYPERRAM(0, 1, 2.9)
-  `HYPERRAM(1, 0, 3.3)
-  `HYPERRAM(1, 1, 3.7)
-  `HYPERRAM(2, 0, 4.1)
-  `HYPERRAM(2, 1, 4.5)
+  `HYPERRAM(0, 0)
+  `HYPERRAM(0, 1)
+  `HYPERRAM(1, 0)
+  `HYPERRAM(1, 1)
+  `HYPERRAM(2, 0)
+  `HYPERRAM(2, 1)
 
   qspi_host host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
 
@@ -217,8 +219,8 @@ module tb_fullrate;
   bit          in_frame = 0;
   real         first_display_ns = -1.0;
   longint      first_display_reads = 0;
-  real         last_boundary_ns;
-  longint      last_boundary_reads;
+  real         last_boundary_ns = 0.0;
+  longint      last_boundary_reads = 0;
 
   task automatic close_frame();
     logic [31:0] crc = ~frame_crc;
@@ -241,6 +243,10 @@ module tb_fullrate;
       failures++;
       return;
     end
+    if (displays.size() == 0) begin
+      first_display_ns = last_boundary_ns;
+      first_display_reads = last_boundary_reads;
+    end
     displays.push_back(number);
     if (number == last_shown) begin
       $display("[%0t] frame %0d displayed again", $time, number);
@@ -255,10 +261,6 @@ module tb_fullrate;
     if (vid_vs && in_frame) begin
       if (frame_pixels != 0) close_frame();
       frames_captured++;
-      if (last_shown >= 0 && first_display_ns < 0) begin
-        first_display_ns = $realtime;
-        first_display_reads = read_words_total();
-      end
       last_boundary_ns = $realtime;
       last_boundary_reads = read_words_total();
       frame_crc = '1;
@@ -324,32 +326,6 @@ module tb_fullrate;
     return read_words[0] + read_words[1] + read_words[2];
   endfunction
 
-  // house sync, locked to the nodes' frame starts
-  int   house_edges = 0;
-  real  edge_ns [$];
-
-  initial begin
-    wait (config_loaded);
-    #(first_edge_ps * 1ps);
-    forever begin
-      house_sync = 1;
-      house_edges++;
-      edge_ns.push_back($realtime);
-      dut.receiver[0].rx.edges = house_edges;
-      dut.receiver[1].rx.edges = house_edges;
-      dut.receiver[2].rx.edges = house_edges;
-      dut.receiver[3].rx.edges = house_edges;
-      $display("[%0t] house sync edge %0d: passes accepted %0d %0d %0d %0d, links up %b, frames complete %0d, late %0d, crc errors %0d, framing errors %0d, overflows %0d, genlock %b, displaying %b frame %0d",
-               $time, house_edges, accepted[0], accepted[1], accepted[2], accepted[3], dut.link_up,
-               frames_complete, frames_late, crc_errors, framing_errors, overflows,
-               dut.genlock_locked, dut.displaying, dut.displayed_frame);
-      $fflush();
-      #(1us);
-      house_sync = 0;
-      #((house_period_ps - 1000000) * 1ps);
-    end
-  end
-
   // snapshots at the first and last edge of the traffic
   real    window_ns [2];
   longint window_accepted [2][4];
@@ -372,12 +348,46 @@ module tb_fullrate;
     end
   endtask
 
+  // house sync, locked to the nodes' frame starts
+  int   house_edges = 0;
+  real  edge_ns [$];
+
   initial begin
     wait (config_loaded);
-    wait (house_edges >= 2);
-    snapshot(0);
-    wait (house_edges >= traffic_frames + 2);
-    snapshot(1);
+    #(first_edge_ps * 1ps);
+    forever begin
+      house_sync = 1;
+      house_edges++;
+      edge_ns.push_back($realtime);
+      dut.receiver[0].rx.edges = house_edges;
+      dut.receiver[1].rx.edges = house_edges;
+      dut.receiver[2].rx.edges = house_edges;
+      dut.receiver[3].rx.edges = house_edges;
+      $display("[%0t] house sync edge %0d: passes accepted %0d %0d %0d %0d, links up %b, frames complete %0d, late %0d, crc errors %0d, framing errors %0d, overflows %0d, genlock %b, displaying %b frame %0d",
+               $time, house_edges, accepted[0], accepted[1], accepted[2], accepted[3], dut.link_up,
+               frames_complete, frames_late, crc_errors, framing_errors, overflows,
+               dut.genlock_locked, dut.displaying, dut.displayed_frame);
+      if (house_edges > 2 && house_edges <= traffic_frames + 2)
+        $display("[%0t] since edge 2: %.3f %.3f %.3f %.3f Msamples/s, %.1f MB/s written, chip select low %.1f%% %.1f%% %.1f%%, packets waiting at most %0d %0d %0d %0d",
+                 $time,
+                 (accepted[0] - window_accepted[0][0]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
+                 (accepted[1] - window_accepted[0][1]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
+                 (accepted[2] - window_accepted[0][2]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
+                 (accepted[3] - window_accepted[0][3]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
+                 (write_words[0] + write_words[1] + write_words[2] - window_written[0][0]
+                  - window_written[0][1] - window_written[0][2]) * 4.0e3 / ($realtime - window_ns[0]),
+                 100.0 * (busy_clocks[0] - window_busy[0][0]) / real'(memory_clocks - window_clocks[0]),
+                 100.0 * (busy_clocks[1] - window_busy[0][1]) / real'(memory_clocks - window_clocks[0]),
+                 100.0 * (busy_clocks[2] - window_busy[0][2]) / real'(memory_clocks - window_clocks[0]),
+                 dut.receiver[0].rx.most_waiting, dut.receiver[1].rx.most_waiting,
+                 dut.receiver[2].rx.most_waiting, dut.receiver[3].rx.most_waiting);
+      if (house_edges == 2) snapshot(0);
+      if (house_edges == traffic_frames + 2) snapshot(1);
+      $fflush();
+      #(1us);
+      house_sync = 0;
+      #((house_period_ps - 1000000) * 1ps);
+    end
   end
 
   // registers
@@ -434,6 +444,11 @@ module tb_fullrate;
     real read_seconds = (last_boundary_ns - first_display_ns) * 1e-9;
     real rate, sent_rate, written, read, busy;
     longint all_written = 0, all_read = 0;
+    int waiting [4];
+    waiting[0] = dut.receiver[0].rx.most_waiting;
+    waiting[1] = dut.receiver[1].rx.most_waiting;
+    waiting[2] = dut.receiver[2].rx.most_waiting;
+    waiting[3] = dut.receiver[3].rx.most_waiting;
     $display("window: house-sync edges 2 to %0d, %.6f s", traffic_frames + 2, seconds);
     for (int link = 0; link < 4; link++) begin
       rate = (window_accepted[1][link] - window_accepted[0][link]) * 1024.0 / seconds;
@@ -443,11 +458,11 @@ module tb_fullrate;
                window_accepted[1][link] - window_accepted[0][link],
                link == 0 ? dut.receiver[0].rx.words_sent : link == 1 ? dut.receiver[1].rx.words_sent
                : link == 2 ? dut.receiver[2].rx.words_sent : dut.receiver[3].rx.words_sent,
-               link == 0 ? dut.receiver[0].rx.most_waiting : link == 1 ? dut.receiver[1].rx.most_waiting
-               : link == 2 ? dut.receiver[2].rx.most_waiting : dut.receiver[3].rx.most_waiting,
+               waiting[link],
                resolve_waits[link]);
       check(rate >= SAMPLES_REQUIRED, $sformatf("link %0d accepts %.3f Msamples/s, below 78.6",
                                                 link, rate / 1e6));
+      check(waiting[link] < 3, $sformatf("link %0d had all three pass-buffer packets waiting", link));
     end
     for (int port = 0; port < 3; port++) begin
       written = (window_written[1][port] - window_written[0][port]) * 4.0 / seconds;
