@@ -211,10 +211,11 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, default=60)
     parser.add_argument("--ppm", type=float, default=PPM)
     parser.add_argument("--lead-us", type=float, nargs=4, default=[0.0] * 4)
+    parser.add_argument("--deadline", type=int, default=DEADLINE_LINE, help="DEADLINE line")
     parser.add_argument("--draws", type=int, default=12)
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
-    full_case = case(args.frames, args.ppm, tuple(args.lead_us))
+    full_case = case(args.frames, args.ppm, tuple(args.lead_us), deadline_line=args.deadline)
     try:
         outcome, crcs = expected(full_case, args.draws)
     except FullRateError as error:
