@@ -13,8 +13,9 @@ module tb_fullrate;
   localparam logic [15:0] REG_V_SYNC   = 16'h0054;
   localparam logic [15:0] REG_DEADLINE = 16'h0058;
 
-  localparam real SAMPLES_REQUIRED = 78.6e6;
-  localparam real BYTES_REQUIRED   = 472.0e6;
+  // a quarter of 1280 x 1024 x 4 samples, and 1280 x 1024 x 6 bytes, 60 times a second
+  localparam real SAMPLES_REQUIRED = 78.6432e6;
+  localparam real BYTES_REQUIRED   = 471.8592e6;
 
   // case
   string  case_dir;
@@ -460,7 +461,7 @@ module tb_fullrate;
                : link == 2 ? dut.receiver[2].rx.words_sent : dut.receiver[3].rx.words_sent,
                waiting[link],
                resolve_waits[link]);
-      check(rate >= SAMPLES_REQUIRED, $sformatf("link %0d accepts %.3f Msamples/s, below 78.6",
+      check(rate >= SAMPLES_REQUIRED, $sformatf("link %0d accepts %.3f Msamples/s, below 78.643",
                                                 link, rate / 1e6));
       check(waiting[link] < 3, $sformatf("link %0d had all three pass-buffer packets waiting", link));
     end
@@ -474,10 +475,10 @@ module tb_fullrate;
     end
     written = all_written * 4.0 / seconds;
     read = (last_boundary_reads - first_display_reads) * 4.0 / read_seconds;
-    $display("frame store: %.1f MB/s written, %.1f MB/s read over %.6f s of display",
+    $display("frame store: %.3f MB/s written, %.3f MB/s read over %.6f s of display",
              written / 1e6, read / 1e6, read_seconds);
-    check(written >= BYTES_REQUIRED, $sformatf("frame store writes %.1f MB/s, below 472", written / 1e6));
-    check(read >= BYTES_REQUIRED, $sformatf("frame store reads %.1f MB/s, below 472", read / 1e6));
+    check(written >= BYTES_REQUIRED, $sformatf("frame store writes %.3f MB/s, below 471.859", written / 1e6));
+    check(read >= BYTES_REQUIRED, $sformatf("frame store reads %.3f MB/s, below 471.859", read / 1e6));
   endtask
 
   task automatic wrap_up();
