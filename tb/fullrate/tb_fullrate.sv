@@ -426,8 +426,10 @@ module tb_fullrate;
     #(2us);
     program_registers();
 
+    // the frame that ends at a VS is closed on the pixel clock after it
     wait (house_edges >= frame_count + 1);
     repeat (2) @(posedge vid_vs);
+    repeat (2) @(posedge vid_clk);
     wrap_up();
   end
 
