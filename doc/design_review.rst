@@ -101,8 +101,11 @@ First review
        newest complete frame and counts skipped ones. A counter records late
        frames.
      - ``test_complete_without_deadline_and_late_counter`` (model), the
-       ``inphase`` case of ``make test-top``. The late edge of the window is
-       not driven at full raster yet.
+       ``inphase`` case of ``make test-top``, and the ``late3`` full-rate run
+       (``runs/fullrate.rst``): ``DEADLINE`` at line 1058, the four nodes in
+       phase ending 90 us before it, every frame shown at its own switch
+       point and none late. A frame closed by the deadline itself is not
+       driven at full raster.
    * - R9
      - The floorplan confined 136 block RAMs and up to 96 multipliers to the
        lower quadrants, which hold 104 RAMs and 52 multipliers.
@@ -120,8 +123,12 @@ First review
        in parallel. The pool holds eight tiles and the pass buffer three
        packets.
      - ``make test-writer``, the ``inphase`` case of ``make test-top``
-       (overflow counters checked at zero). The 60-frame full-rate run is not
-       built yet.
+       (overflow counters checked at zero), and ``make fullrate``
+       (``runs/fullrate.rst``): 24 frames with the four nodes in phase at
+       78.68 Msamples/s each, at most one packet waiting in any pass buffer,
+       no overflow, no frame repeated or late. The links are driven at word
+       level there, and the 60-frame run did not finish in the time
+       available.
    * - R11
      - PLL B was said to need a 1 MHz phase detector for 108 MHz.
      - low

@@ -15,7 +15,7 @@ import zlib
 import numpy as np
 
 from . import arith, casefile, registers
-from .stimulus import LINKS, PASSES, Builder, check_timing, weight, words
+from .stimulus import LINKS, PASSES, SMOKE_RASTER, Builder, check_timing, weight, words
 from .top import FULL_RASTER, TILE, Bounds, settle
 
 GRID = (40, 32)
@@ -213,9 +213,15 @@ def main(argv=None):
     parser.add_argument("--lead-us", type=float, nargs=4, default=[0.0] * 4)
     parser.add_argument("--deadline", type=int, default=DEADLINE_LINE, help="DEADLINE line")
     parser.add_argument("--draws", type=int, default=12)
+    parser.add_argument("--short", action="store_true",
+                        help="short raster and a 4 x 2 grid, for trying the testbench in seconds")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
-    full_case = case(args.frames, args.ppm, tuple(args.lead_us), deadline_line=args.deadline)
+    if args.short:
+        full_case = case(args.frames, args.ppm, tuple(args.lead_us), grid=(4, 2),
+                         raster=SMOKE_RASTER, deadline_line=40)
+    else:
+        full_case = case(args.frames, args.ppm, tuple(args.lead_us), deadline_line=args.deadline)
     try:
         outcome, crcs = expected(full_case, args.draws)
     except FullRateError as error:

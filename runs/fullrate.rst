@@ -1,0 +1,200 @@
+=============
+Full-rate run
+=============
+
+The whole design was simulated in Verilator at the full raster (1688 x 1066
+clocks, 1280 x 1024 active, 108 MHz, 16.661 ms per frame) with the full grid
+of 40 x 32 tiles. Each of the four nodes sends its 320 tiles of every frame,
+four passes each, back to back: 1280 packets of 1027 words and an
+end-of-frame word, 15.34 ms of its 16.66 ms period, which is 78.68 Msamples/s
+per link. Every displayed frame is checked against the model by a CRC-32 of
+its pixels, and the counters are read back at the end. The RTL is that of the
+commits named below; no RTL was changed.
+
+Commands::
+
+    make fullrate FULLRATE_FRAMES=24
+    make fullrate FULLRATE_FRAMES=20 FULLRATE_PPM=-140 FULLRATE_LEAD_US="0 100 200 300" FULLRATE_NAME=skewed20
+    make fullrate FULLRATE_FRAMES=3 FULLRATE_LEAD_US="1100 1100 1100 1100" FULLRATE_DEADLINE=1058 FULLRATE_NAME=late3
+    make fullrate                   # the 60-frame target
+
+Testbench
+=========
+
+The bit-level node model and the ``sim/ecp5`` models of IDDR71B, DELAYF,
+ECLKSYNCB and CLKDIVF cost fourteen simulator events per link bit, which is
+far too slow for a second of simulated time. ``tb/fullrate/link_rx_words.sv``
+therefore takes the place of ``rtl/link_rx.sv`` in this build. It contains
+the node, which makes its words on the fly, and a word-level gearbox: every
+lane keeps the last 28 bits it carried, delayed by its own skew in whole bits,
+and each ALIGNWD rising edge moves its 7-bit window two bits earlier, as the
+IDDR71B model does. ``link_logic`` is the unchanged RTL, so lane alignment,
+deskew, packet checks, the pass buffer and the descriptor crossing all run.
+What this run does not exercise is the link I/O itself: sub-bit skew, the
+DELAYF setting, and the ECLKSYNCB and CLKDIVF restart. The bit-level path is
+covered by ``make test-link`` and the seven cases of ``make test-top``.
+
+The node sends the packet order of the model's builder (three tiles at a
+time, round robin over the passes) with samples from a hash that
+``daloa_model.fullrate`` computes the same way. Colors depend on the frame,
+the pass, the pixel and one of eight tile classes, and depth on every field,
+so the model resolves 8 x 1024 pixels per frame and takes the depth minimum
+in integer numpy. The model reference explains why this is exact and which
+test shows it. The control part of the model (claims, frames, display,
+counters) runs on the same case under 13 latency draws, as for the other
+cases, and the generator refuses a case in which any tile misses a pass.
+
+To keep the simulation within hours, three things differ from ``tb_top``:
+
+* the four nodes share one link clock (1667 ps per bit) and start in phase,
+  with lane skews of up to 3 bits on nodes 1 to 3,
+* the six HyperRAM devices share one output delay (tCKD 3.3 ns, tCKDI
+  2.9 ns), so their edges and the calibrated input delays coincide,
+* the HyperRAM model drives a whole byte and RWDS from one process when its
+  DQ skew is zero, with the same timing as before (``make test-hyperram``
+  passed, 18 of 18).
+
+The testbench counts, between the house-sync edge that starts the traffic
+and the edge after the last frame, the passes accepted by every scheduler
+(times 1024 samples), the data words taken by the three HyperRAM
+controllers (4 bytes each) and the memory clocks with a chip select low on
+each port. Reads are counted from the start of the first displayed frame to
+the end of the run. It fails a run when a link accepts less than 78.643
+Msamples/s or the frame store moves less than 471.859 MB/s either way (the
+specification's 78.64 and 472 at exactly 60 frames per second), when a pass
+buffer ever holds three packets waiting for the lane, when a frame is shown
+twice before the last frame of the traffic, when the frames shown differ from
+the model's, and when any counter differs.
+
+Checks seen to fail
+-------------------
+
+``python3 -m daloa_model.fullrate --short`` writes a 4-frame case on the
+short raster and a 4 x 2 grid, which the same testbench runs in 20 seconds.
+There the six rate checks fail, as they must at 18 Msamples/s. With one
+expected CRC changed, the frame was reported as matching no complete frame
+and the shown list as differing. With the last frame cut from the expected
+list, the final repeat was reported as a repeated frame; this showed that
+the display closing at the last VS had been read one pixel clock too late,
+which was fixed in commit 3c4edea, after the three runs below had been
+started. Their verdicts are unaffected, because that display is the repeat
+of the last frame after the traffic. The pixel-count check, the pass-buffer
+check and the HyperRAM error count were not seen to fail.
+
+Results
+=======
+
+Three runs finished and passed. The 60-frame run was still going when this
+record was written (see below).
+
+=========  ======  =======  =============  ============  =======  ========  =======
+Run        Frames  House    Node leads     ``DEADLINE``  Commit   Checks    Wall
+                   sync     (us)                                            time
+=========  ======  =======  =============  ============  =======  ========  =======
+frames24   24      +140     0 0 0 0        1010          c3e7846  93 of 93  93 min
+skewed20   20      -140     0 100 200 300  1010          9fe5d34  89 of 89  78 min
+late3      3       +140     1100 (all)     1058          c3e7846  72 of 72  17 min
+=========  ======  =======  =============  ============  =======  ========  =======
+
+House sync is given in ppm against the raster's 60.017 frames per second.
+In every run each frame from 200 on was displayed exactly once and in order,
+with the CRC of the model, until the traffic ended and the last frame
+repeated. Every counter matched the model: all passes accepted, and no CRC
+error, framing error, overflow, realign, loss, skipped, discarded or late
+frame. The HyperRAM models reported no protocol error.
+
+Per link, over the traffic window (24 and 20 house-sync periods):
+
+==========  =============  ==========  =================  =========================
+Run, link   Msamples/s     Passes      Packets waiting,   Resolve clocks waiting
+            accepted                   at most            for the pool
+==========  =============  ==========  =================  =========================
+frames24 0  78.680         30,720      1                  7,680
+frames24 1  78.680         30,720      1                  7,680
+frames24 2  78.680         30,720      1                  1,383,571
+frames24 3  78.680         30,720      1                  2,909,665
+skewed20    78.658 (each)  25,600      1                  6,400 (each)
+late3 0, 1  78.680         3,840       1                  960
+late3 2, 3  78.680         3,840       1                  172,946 and 357,562
+==========  =============  ==========  =================  =========================
+
+Per HyperRAM port and for the frame store:
+
+==========  ===========  ================  ==============  ==============
+Run         Written per  Chip select low   Frame store     Frame store
+            port (MB/s)  per port          written (MB/s)  read (MB/s)
+==========  ===========  ================  ==============  ==============
+frames24    157.4        61.5 %            472.1           472.1
+skewed20    157.3        61.3 %            471.95          471.95
+late3       157.4        53.5 %            472.1           472.1
+==========  ===========  ================  ==============  ==============
+
+The three ports carry equal thirds. The chip-select share counts the first
+period, which has writes but no display yet; from edge 20 to edge 26 of
+``frames24`` it was 62.7 %, against the 74 % the specification derives as
+an upper bound. The targets were 78.64 Msamples/s per link and 471.86 MB/s
+each way, the specification's figures at exactly 60 frames per second,
+and every run is above them because house sync runs at about 60 frames per
+second or faster.
+
+No lane stalled. A pass buffer never held more than one packet waiting for
+its lane, where three would make the next packet overflow. The resolve
+paths did wait for pool buffers when the nodes were in phase: lanes 2 and 3,
+which share the second resolve unit, waited 1.4 and 2.9 million core clocks
+over 24 frames (about 0.6 and 1.3 ms per frame), lanes 0 and 1 only one
+clock per tile. With the nodes 100 us apart every lane waited one clock per
+tile. The waits never reached the pass buffers, but they show that the pool
+serves the two resolve units unevenly when all tiles finish together.
+
+In ``late3`` the nodes' last packets end 90 us before line 1058, the latest
+``DEADLINE`` the specification allows, and the twelve tiles that finish
+together were resolved, written and handed over in time for the switch
+point of line 1065 in every frame.
+
+The genlock never reported lock. ``genlock_locked`` stayed low at every
+house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
+(-140 ppm, 23 edges), while every displayed frame had all its lines and
+pixels and came at its own period. ``make
+test-video-full`` locked after 19 frames at 140 ppm from 20 lines out of
+phase, so lock near the tracking limit takes longer here than that run
+suggests. The README already lists slow pull-in near the limit.
+
+The 60-frame run
+----------------
+
+``make fullrate`` (60 frames, nodes in phase, +140 ppm, commit 9fe5d34) was
+started at 01:46 UTC in a second build folder (``BUILD=build/b2``).
+STATUS60
+
+Simulation speed
+================
+
+The first word-level build spent 18.6 CPU seconds per simulated
+millisecond once the display was running. A profile showed about a third of
+the time in Verilator's trigger evaluation and a quarter in its coroutine
+scheduling, with the design's own logic a few percent. Most events came from
+the six HyperRAM devices, each driving DQ from nine processes per byte at
+its own output delay, and from the DELAYF input models behind them. With one
+output delay for all devices, one process per byte and one node clock, it
+fell to 13.2, and the finished runs averaged 11.4 (``frames24``) and 11.5
+(``skewed20``). Verilator's ``--threads 4`` was seven times slower than one
+thread on this design, so the runs are single-threaded (``-O3``,
+``--x-assign fast``, no tracing).
+
+One frame is therefore about 190 CPU seconds, and 60 frames with the
+start-up (1.05 s simulated) about 3.3 CPU hours. The machine carried a load
+of 16 to 28 on 15 cores during these runs, so a run got 0.65 to 0.9 of a
+core and a frame took 3 to 5 minutes of wall time. That is why the complete
+runs are 24 and 20 frames, and why the 60-frame run could only just finish
+in the time set aside for it.
+
+Not checked
+===========
+
+* The link I/O primitives, sub-bit lane skew, and four node clocks that
+  differ from each other, in any full-rate run.
+* The late edge of the latency window with a frame closed by its deadline
+  rather than by the nodes' end-of-frame words.
+* A per-frame figure of the drain from the last packet to the frame's
+  completion. The switch point was met on every frame, but by how much was
+  not measured.

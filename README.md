@@ -43,6 +43,7 @@ Other targets:
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame checked by CRC against the model (outside CI, about five minutes per frame) |
 
 ## Full-size implementation
 
@@ -60,6 +61,7 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) | `make test-top`, commit 83146cb |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, and 20 frames with the nodes up to 300 us apart at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run was still going at the time of the record | `make fullrate`, `runs/fullrate.rst`, commits c3e7846 and 9fe5d34 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
@@ -88,9 +90,17 @@ Figures name the commit whose RTL they were made from.
   without regions was stopped after 50 minutes of router congestion.
 * Pre-route critical paths of the second run are unknown, because nextpnr
   reports paths only after routing.
-* The 60-frame full-size, full-rate Verilator run is not built, so no stall
-  or repeat has been shown at full rate. The model's own 60-frame control run
-  shows none.
+* The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
+  60-frame run takes about 3.3 CPU hours and had not finished when the record
+  was written. The full-rate runs drive the links at word level, with the
+  four nodes on one clock and the six HyperRAM devices on one output delay,
+  so the link I/O primitives and sub-bit skew are covered only by the short
+  cases. With the nodes in phase the second resolve unit waits up to 1.3 ms
+  per frame for pool buffers while the first hardly waits. The pass buffers
+  never held more than one packet waiting.
+* In the full-rate runs at +140 and -140 ppm the genlock never reported lock
+  in 27 and 23 house-sync edges, although every frame was displayed whole
+  and on time.
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
   (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
