@@ -5,6 +5,7 @@ FULLRATE_FRAMES ?= 60
 FULLRATE_PPM ?= 140
 FULLRATE_LEAD_US ?= 0 0 0 0
 FULLRATE_DEADLINE ?= 1010
+FULLRATE_BIT_PS ?= 1667 1667 1667 1667
 FULLRATE_THREADS ?= 1
 FULLRATE_NAME ?= frames$(FULLRATE_FRAMES)
 FULLRATE_DIR := $(BUILD)/fullrate
@@ -32,7 +33,7 @@ fullrate-sim: $(FULLRATE_SIM)
 $(FULLRATE_CASE)/expected.txt: $(wildcard model/daloa_model/*.py) mk/fullrate.mk
 	PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model python3 -m daloa_model.fullrate \
 	  --frames $(FULLRATE_FRAMES) --ppm $(FULLRATE_PPM) --lead-us $(FULLRATE_LEAD_US) \
-	  --deadline $(FULLRATE_DEADLINE) --out $(FULLRATE_CASE)
+	  --deadline $(FULLRATE_DEADLINE) --bit-ps $(FULLRATE_BIT_PS) --out $(FULLRATE_CASE)
 
 fullrate-case: $(FULLRATE_CASE)/expected.txt
 
