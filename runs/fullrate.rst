@@ -143,8 +143,10 @@ paths did wait for pool buffers when the nodes were in phase: lanes 2 and 3,
 which share the second resolve unit, waited 1.4 and 2.9 million core clocks
 over 24 frames (about 0.6 and 1.3 ms per frame), lanes 0 and 1 only one
 clock per tile. With the nodes 100 us apart every lane waited one clock per
-tile. The waits never reached the pass buffers, but they show that the pool
-serves the two resolve units unevenly when all tiles finish together.
+tile. The waits never reached the pass buffers. They come from the pool's
+fixed priority (``tile_writer`` grants the lowest requesting path first), so
+when all tiles finish together path 3 waits for every other path. A
+round-robin grant would share the wait; it was not needed at this load.
 
 In ``late3`` the nodes' last packets end 90 us before line 1058, the latest
 ``DEADLINE`` the specification allows, and the twelve tiles that finish

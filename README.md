@@ -95,9 +95,10 @@ Figures name the commit whose RTL they were made from.
   was written. The full-rate runs drive the links at word level, with the
   four nodes on one clock and the six HyperRAM devices on one output delay,
   so the link I/O primitives and sub-bit skew are covered only by the short
-  cases. With the nodes in phase the second resolve unit waits up to 1.3 ms
-  per frame for pool buffers while the first hardly waits. The pass buffers
-  never held more than one packet waiting.
+  cases. With the nodes in phase, resolve paths 2 and 3 wait up to 1.3 ms
+  per frame for pool buffers, because the pool grants by fixed priority,
+  while paths 0 and 1 hardly wait. The pass buffers never held more than one
+  packet waiting.
 * In the full-rate runs at +140 and -140 ppm the genlock never reported lock
   in 27 and 23 house-sync edges, although every frame was displayed whole
   and on time.
