@@ -155,11 +155,21 @@ point of line 1065 in every frame.
 
 The genlock never reported lock. ``genlock_locked`` stayed low at every
 house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
-(-140 ppm, 23 edges), while every displayed frame had all its lines and
-pixels and came at its own period. ``make
-test-video-full`` locked after 19 frames at 140 ppm from 20 lines out of
-phase, so lock near the tracking limit takes longer here than that run
-suggests. The README already lists slow pull-in near the limit.
+(-140 ppm, 23 edges), and up to edge 31 of the 60-frame run, while every
+displayed frame had all its lines and pixels and came in its own period.
+This fits the slow pull-in that the README lists, by the loop's arithmetic
+(worked out from ``video_genlock.sv``, the phase itself was not recorded in
+these runs). After the crash lock at
+the first edge the frequency term starts from zero and needs about ten
+frames to approach the 252 clocks per frame that 140 ppm means, so the phase
+error grows to roughly 250 clocks meanwhile. The step of 256 then leaves
+about 4 clocks per frame to pull it in, which takes some 60 frames before
+four frames within two clocks can declare lock. Until then the output runs
+up to about 2.3 us off house sync. Loading the frequency term from the first
+measured period at a crash lock would avoid most of that error. ``make
+test-video-full`` (20 lines out of phase, house sync slow) locked after 19
+frames, so the time to lock depends on where the crash lock leaves the
+phase.
 
 The 60-frame run
 ----------------

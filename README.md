@@ -99,9 +99,11 @@ Figures name the commit whose RTL they were made from.
   per frame for pool buffers, because the pool grants by fixed priority,
   while paths 0 and 1 hardly wait. The pass buffers never held more than one
   packet waiting.
-* In the full-rate runs at +140 and -140 ppm the genlock never reported lock
-  in 27 and 23 house-sync edges, although every frame was displayed whole
-  and on time.
+* In the full-rate runs at +140 and -140 ppm the genlock did not report lock
+  within 31 and 23 house-sync edges of a cold start, although every frame
+  was displayed whole and on time: the frequency term starts from zero, the
+  phase error grows to about 250 clocks, and the step leaves about 4 clocks
+  per frame to pull it in (`runs/fullrate.rst`).
 * The four-state run fails: Icarus 13 cannot parse the RTL's named
   assignment patterns, `inside` and packed-array localparams
   (`runs/coverage.rst`, `make fourstate`). The smoke test of the synthesized
