@@ -125,8 +125,9 @@ First review
      - ``make test-writer``, the ``inphase`` case of ``make test-top``
        (overflow counters checked at zero), and ``make fullrate``
        (``runs/fullrate.rst``): 24 frames with the four nodes in phase at
-       78.68 Msamples/s each, at most one packet waiting in any pass buffer,
-       no overflow, no frame repeated or late. The links are driven at word
+       78.68 Msamples/s each, and 16 in phase on four node clocks, at most
+       one packet waiting in any pass buffer, no overflow, no frame repeated
+       or late. The links are driven at word
        level there, and the 60-frame run did not finish in the time
        available.
    * - R11

@@ -16,6 +16,7 @@ Commands::
     make fullrate FULLRATE_FRAMES=24
     make fullrate FULLRATE_FRAMES=20 FULLRATE_PPM=-140 FULLRATE_LEAD_US="0 100 200 300" FULLRATE_NAME=skewed20
     make fullrate FULLRATE_FRAMES=3 FULLRATE_LEAD_US="1100 1100 1100 1100" FULLRATE_DEADLINE=1058 FULLRATE_NAME=late3
+    make fullrate FULLRATE_FRAMES=16 FULLRATE_PPM=-140 FULLRATE_BIT_PS="1667 1666 1668 1667" FULLRATE_NAME=clocks16
     make fullrate                   # the 60-frame target
 
 Testbench
@@ -46,8 +47,9 @@ cases, and the generator refuses a case in which any tile misses a pass.
 
 To keep the simulation within hours, three things differ from ``tb_top``:
 
-* the four nodes share one link clock (1667 ps per bit) and start in phase,
-  with lane skews of up to 3 bits on nodes 1 to 3,
+* the four nodes share one link clock (1667 ps per bit, except in
+  ``clocks16``) and start in phase, with lane skews of up to 3 bits on nodes
+  1 to 3,
 * the six HyperRAM devices share one output delay (tCKD 3.3 ns, tCKDI
   2.9 ns), so their edges and the calibrated input delays coincide,
 * the HyperRAM model drives a whole byte and RWDS from one process when its
@@ -84,8 +86,10 @@ check and the HyperRAM error count were not seen to fail.
 Results
 =======
 
-Three runs finished and passed. The 60-frame run was still going when this
-record was written (see below).
+Four runs finished and passed. The 60-frame run was still going when this
+record was written (see below). ``clocks16`` gives the nodes the bit periods
+of ``tb_top`` (1667, 1666, 1668 and 1667 ps), so they start in phase and
+drift up to 18 us apart over a frame.
 
 =========  ======  =======  =============  ============  =======  ========  =======
 Run        Frames  House    Node leads     ``DEADLINE``  Commit   Checks    Wall
@@ -94,6 +98,7 @@ Run        Frames  House    Node leads     ``DEADLINE``  Commit   Checks    Wall
 frames24   24      +140     0 0 0 0        1010          c3e7846  93 of 93  93 min
 skewed20   20      -140     0 100 200 300  1010          9fe5d34  89 of 89  78 min
 late3      3       +140     1100 (all)     1058          c3e7846  72 of 72  17 min
+clocks16   16      -140     0 0 0 0        1010          7e9a204  85 of 85  67 min
 =========  ======  =======  =============  ============  =======  ========  =======
 
 House sync is given in ppm against the raster's 60.017 frames per second.
@@ -103,7 +108,7 @@ repeated. Every counter matched the model: all passes accepted, and no CRC
 error, framing error, overflow, realign, loss, skipped, discarded or late
 frame. The HyperRAM models reported no protocol error.
 
-Per link, over the traffic window (24 and 20 house-sync periods):
+Per link, over the traffic window (one house-sync period per frame of the run):
 
 ==========  =============  ==========  =================  =========================
 Run, link   Msamples/s     Passes      Packets waiting,   Resolve clocks waiting
@@ -116,6 +121,7 @@ frames24 3  78.680         30,720      1                  2,909,665
 skewed20    78.658 (each)  25,600      1                  6,400 (each)
 late3 0, 1  78.680         3,840       1                  960
 late3 2, 3  78.680         3,840       1                  172,946 and 357,562
+clocks16    78.658 (each)  20,480      1                  5,120 5,120 347,757 634,198
 ==========  =============  ==========  =================  =========================
 
 Per HyperRAM port and for the frame store:
@@ -127,6 +133,7 @@ Run         Written per  Chip select low   Frame store     Frame store
 frames24    157.4        61.5 %            472.1           472.1
 skewed20    157.3        61.3 %            471.95          471.95
 late3       157.4        53.5 %            472.1           472.1
+clocks16    157.3        60.9 %            471.95          471.95
 ==========  ===========  ================  ==============  ==============
 
 The three ports carry equal thirds. The chip-select share counts the first
@@ -188,8 +195,8 @@ scheduling, with the design's own logic a few percent. Most events came from
 the six HyperRAM devices, each driving DQ from nine processes per byte at
 its own output delay, and from the DELAYF input models behind them. With one
 output delay for all devices, one process per byte and one node clock, it
-fell to 13.2, and the finished runs averaged 11.4 (``frames24``) and 11.5
-(``skewed20``). Verilator's ``--threads 4`` was seven times slower than one
+fell to 13.2, and the finished runs averaged 11.4 (``frames24``), 11.5
+(``skewed20``) and, with four node clocks, 12.8 (``clocks16``). Verilator's ``--threads 4`` was seven times slower than one
 thread on this design, so the runs are single-threaded (``-O3``,
 ``--x-assign fast``, no tracing).
 
@@ -203,8 +210,7 @@ in the time set aside for it.
 Not checked
 ===========
 
-* The link I/O primitives, sub-bit lane skew, and four node clocks that
-  differ from each other, in any full-rate run.
+* The link I/O primitives and sub-bit lane skew, in any full-rate run.
 * The late edge of the latency window with a frame closed by its deadline
   rather than by the nodes' end-of-frame words.
 * A per-frame figure of the drain from the last packet to the frame's
