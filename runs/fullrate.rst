@@ -78,9 +78,9 @@ expected CRC changed, the frame was reported as matching no complete frame
 and the shown list as differing. With the last frame cut from the expected
 list, the final repeat was reported as a repeated frame; this showed that
 the display closing at the last VS had been read one pixel clock too late,
-which was fixed in commit 3c4edea, after the three runs below had been
-started. Their verdicts are unaffected, because that display is the repeat
-of the last frame after the traffic. The pixel-count check, the pass-buffer
+which was fixed in commit 3c4edea, after ``frames24``, ``skewed20`` and
+``late3`` had been started. Their verdicts are unaffected, because that
+display is the repeat of the last frame after the traffic. The pixel-count check, the pass-buffer
 check and the HyperRAM error count were not seen to fail.
 
 Results
@@ -165,11 +165,11 @@ house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
 (-140 ppm, 23 edges), and up to edge 31 of the 60-frame run, while every
 displayed frame had all its lines and pixels and came in its own period.
 This fits the slow pull-in that the README lists, by the loop's arithmetic
-(worked out from ``video_genlock.sv``, the phase itself was not recorded in
-these runs). After the crash lock at
-the first edge the frequency term starts from zero and needs about ten
-frames to approach the 252 clocks per frame that 140 ppm means, so the phase
-error grows to roughly 250 clocks meanwhile. The step of 256 then leaves
+(worked out from ``video_genlock.sv``, because the phase itself was not
+recorded in these runs). After the crash lock at the first edge the
+frequency term starts from zero and needs about ten frames to approach the
+252 clocks per frame that 140 ppm means, so the phase error grows to roughly
+250 clocks meanwhile. The step of 256 then leaves
 about 4 clocks per frame to pull it in, which takes some 60 frames before
 four frames within two clocks can declare lock. Until then the output runs
 up to about 2.3 us off house sync. Loading the frequency term from the first
@@ -191,21 +191,22 @@ Simulation speed
 The first word-level build spent 18.6 CPU seconds per simulated
 millisecond once the display was running. A profile showed about a third of
 the time in Verilator's trigger evaluation and a quarter in its coroutine
-scheduling, with the design's own logic a few percent. Most events came from
-the six HyperRAM devices, each driving DQ from nine processes per byte at
-its own output delay, and from the DELAYF input models behind them. With one
-output delay for all devices, one process per byte and one node clock, it
-fell to 13.2, and the finished runs averaged 11.4 (``frames24``), 11.5
-(``skewed20``) and, with four node clocks, 12.8 (``clocks16``). Verilator's ``--threads 4`` was seven times slower than one
+scheduling, with the design's own logic a few percent. The events we could
+cut came from the six HyperRAM devices, each driving DQ from nine processes
+per byte at its own output delay, and from the DELAYF input models behind
+them. With one output delay for all devices, one process per byte and one
+node clock, it fell to 13.2, and the finished runs averaged 11.4
+(``frames24``), 11.5 (``skewed20``) and, with four node clocks, 12.8
+(``clocks16``). Verilator's ``--threads 4`` was seven times slower than one
 thread on this design, so the runs are single-threaded (``-O3``,
 ``--x-assign fast``, no tracing).
 
-One frame is therefore about 190 CPU seconds, and 60 frames with the
-start-up (1.05 s simulated) about 3.3 CPU hours. The machine carried a load
-of 16 to 28 on 15 cores during these runs, so a run got 0.65 to 0.9 of a
-core and a frame took 3 to 5 minutes of wall time. That is why the complete
-runs are 24 and 20 frames, and why the 60-frame run could only just finish
-in the time set aside for it.
+One displayed frame is therefore about 200 CPU seconds, and 60 frames with
+the start-up (1.05 s simulated) about 3.5 CPU hours. The machine carried a
+load of 16 to 28 on 15 cores during most of these runs, so a run got 0.65 to
+0.9 of a core and a frame took 3 to 5 minutes of wall time. That is why the
+complete runs are 24, 20 and 16 frames, and why the 60-frame run, started
+with three and a half hours left, could not finish in the time set aside.
 
 Not checked
 ===========

@@ -91,7 +91,7 @@ Figures name the commit whose RTL they were made from.
 * Pre-route critical paths of the second run are unknown, because nextpnr
   reports paths only after routing.
 * The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
-  60-frame run takes about 3.3 CPU hours and had not finished when the record
+  60-frame run takes about 3.5 CPU hours and had not finished when the record
   was written. The full-rate runs drive the links at word level, with the
   six HyperRAM devices on one output delay and, in all but one run, the four
   nodes on one clock, so the link I/O primitives and sub-bit skew are covered
