@@ -86,8 +86,8 @@ check and the HyperRAM error count were not seen to fail.
 Results
 =======
 
-Four runs finished and passed. The 60-frame run was still going when this
-record was written (see below). ``clocks16`` gives the nodes the bit periods
+Four runs finished and passed. The 60-frame run had displayed 45 frames
+correctly when this record was written (see below). ``clocks16`` gives the nodes the bit periods
 of ``tb_top`` (1667, 1666, 1668 and 1667 ps), so they start in phase and
 drift up to 18 us apart over a frame.
 
@@ -162,7 +162,7 @@ point of line 1065 in every frame.
 
 The genlock never reported lock. ``genlock_locked`` stayed low at every
 house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
-(-140 ppm, 23 edges), and up to edge 31 of the 60-frame run, while every
+(-140 ppm, 23 edges), and up to edge 48 of the 60-frame run, while every
 displayed frame had all its lines and pixels and came in its own period.
 This fits the slow pull-in that the README lists, by the loop's arithmetic
 (worked out from ``video_genlock.sv``, because the phase itself was not
@@ -183,7 +183,18 @@ The 60-frame run
 
 ``make fullrate`` (60 frames, nodes in phase, +140 ppm, commit 9fe5d34) was
 started at 01:46 UTC in a second build folder (``BUILD=build/b2``).
-STATUS60
+At 04:32 UTC, after 790 ms of simulated time, it had passed house-sync
+edge 48 and displayed frames 200 to 244 once each and in order, every one
+with the model's CRC. At that edge all 58,880 passes of each link had been
+accepted, 46 frames were complete, and there had been no CRC or framing
+error, no overflow and no late frame. The running figures since edge 2 were
+78.680 Msamples/s per link, 472.1 MB/s written and 62.1 % chip-select time
+per port, with at most one packet waiting in any pass buffer, and
+``genlock_locked`` was still low. At 12.2 CPU seconds per simulated
+millisecond it would end near 05:25 UTC, after the 05:15 limit, so it is
+stopped at 05:14 UTC if still going. Its end, the counter read-back and the
+frames from 245 on (the frame number wraps to 0 at the 57th) are not part
+of this record.
 
 Simulation speed
 ================

@@ -61,7 +61,7 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on seven short-raster cases at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) | `make test-top`, commit 83146cb |
-| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run was still going at the time of the record | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run had shown 45 frames correctly when recorded and cannot finish before the time limit | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passes in about 19 minutes | `.ci/run` on a clean clone, commit 9e15b2a |
 | Planted faults caught by CI | 4 of 4 | `tests/mutants.csv`, commit 9e15b2a |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
@@ -91,8 +91,8 @@ Figures name the commit whose RTL they were made from.
 * Pre-route critical paths of the second run are unknown, because nextpnr
   reports paths only after routing.
 * The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
-  60-frame run takes about 3.5 CPU hours and had not finished when the record
-  was written. The full-rate runs drive the links at word level, with the
+  60-frame run takes about 3.5 CPU hours and had displayed 45 frames
+  correctly, without a complete result, when the record was written. The full-rate runs drive the links at word level, with the
   six HyperRAM devices on one output delay and, in all but one run, the four
   nodes on one clock, so the link I/O primitives and sub-bit skew are covered
   only by the short cases. With the nodes in phase, resolve paths 2 and 3 wait up to 1.3 ms
@@ -100,7 +100,7 @@ Figures name the commit whose RTL they were made from.
   while paths 0 and 1 hardly wait. The pass buffers never held more than one
   packet waiting.
 * In the full-rate runs at +140 and -140 ppm the genlock did not report lock
-  within 31 and 23 house-sync edges of a cold start, although every frame
+  within 48 and 23 house-sync edges of a cold start, although every frame
   was displayed whole and on time: the frequency term starts from zero, the
   phase error grows to about 250 clocks, and the step leaves about 4 clocks
   per frame to pull it in (`runs/fullrate.rst`).
