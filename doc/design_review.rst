@@ -122,7 +122,11 @@ First review
        of the window and measure every frame from the end of its last packet
        to its first pixel at the pins against one frame period. They use the
        short raster, ``latency_late`` with ``DEADLINE`` 109 us before the
-       switch point. The full raster is not simulated.
+       switch point. At the full raster the ``late3`` full-rate run
+       (``runs/fullrate.rst``) puts ``DEADLINE`` at line 1058 with the four
+       nodes in phase ending 90 us before it, and every frame is shown at
+       its own switch point, none late. A frame closed by the deadline
+       itself is not driven at full raster.
    * - R9
      - The floorplan confined 136 block RAMs and up to 96 multipliers to the
        lower quadrants, which hold 104 RAMs and 52 multipliers.
@@ -145,8 +149,13 @@ First review
        in parallel. The pool holds eight tiles and the pass buffer three
        packets.
      - ``make test-writer``, the ``inphase`` case of ``make test-top``
-       (overflow counters checked at zero). The 60-frame full-rate run is not
-       built yet.
+       (overflow counters checked at zero), and ``make fullrate``
+       (``runs/fullrate.rst``): 24 frames with the four nodes in phase at
+       78.68 Msamples/s each, and 16 in phase on four node clocks, at most
+       one packet waiting in any pass buffer, no overflow, no frame repeated
+       or late. The links are driven at word level there, and the 60-frame
+       run had shown 45 frames correctly but did not finish in the time
+       available.
    * - R11
      - PLL B was said to need a 1 MHz phase detector for 108 MHz.
      - low

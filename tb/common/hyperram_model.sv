@@ -198,7 +198,27 @@ module hyperram_model #(
         end
     endtask
 
+    // Without skew one process drives the whole byte and RWDS, which keeps
+    // long full-rate simulations from spending their time on forks.
     task automatic drive_data(input logic [7:0] value, input logic strobe, input int unsigned tag);
+        if (skew_ns == 0.0) begin
+            fork
+                begin
+                    #(ckdi_ns);
+                    if (tag == generation) begin
+                        dq_enable = 1'b1;
+                        dq_value  = 8'($urandom);
+                    end
+                    #(ckd_ns - ckdi_ns);
+                    if (tag == generation) begin
+                        dq_value    = value;
+                        rwds_enable = 1'b1;
+                        rwds_value  = strobe;
+                    end
+                end
+            join_none
+            return;
+        end
         drive_rwds(strobe, ckd_ns, tag);
         for (int index = 0; index < 8; index++) begin
             fork

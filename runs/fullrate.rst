@@ -1,0 +1,230 @@
+=============
+Full-rate run
+=============
+
+The whole design was simulated in Verilator at the full raster (1688 x 1066
+clocks, 1280 x 1024 active, 108 MHz, 16.661 ms per frame) with the full grid
+of 40 x 32 tiles. Each of the four nodes sends its 320 tiles of every frame,
+four passes each, back to back: 1280 packets of 1027 words and an
+end-of-frame word, 15.34 ms of its 16.66 ms period, which is 78.68 Msamples/s
+per link. Every displayed frame is checked against the model by a CRC-32 of
+its pixels, and the counters are read back at the end. The RTL is that of the
+commits named below; no RTL was changed.
+
+Commands::
+
+    make fullrate FULLRATE_FRAMES=24
+    make fullrate FULLRATE_FRAMES=20 FULLRATE_PPM=-140 FULLRATE_LEAD_US="0 100 200 300" FULLRATE_NAME=skewed20
+    make fullrate FULLRATE_FRAMES=3 FULLRATE_LEAD_US="1100 1100 1100 1100" FULLRATE_DEADLINE=1058 FULLRATE_NAME=late3
+    make fullrate FULLRATE_FRAMES=16 FULLRATE_PPM=-140 FULLRATE_BIT_PS="1667 1666 1668 1667" FULLRATE_NAME=clocks16
+    make fullrate                   # the 60-frame target
+
+Testbench
+=========
+
+The bit-level node model and the ``sim/ecp5`` models of IDDR71B, DELAYF,
+ECLKSYNCB and CLKDIVF cost fourteen simulator events per link bit, which is
+far too slow for a second of simulated time. ``tb/fullrate/link_rx_words.sv``
+therefore takes the place of ``rtl/link_rx.sv`` in this build. It contains
+the node, which makes its words on the fly, and a word-level gearbox: every
+lane keeps the last 28 bits it carried, delayed by its own skew in whole bits,
+and each ALIGNWD rising edge moves its 7-bit window two bits earlier, as the
+IDDR71B model does. ``link_logic`` is the unchanged RTL, so lane alignment,
+deskew, packet checks, the pass buffer and the descriptor crossing all run.
+What this run does not exercise is the link I/O itself: sub-bit skew, the
+DELAYF setting, and the ECLKSYNCB and CLKDIVF restart. The bit-level path is
+covered by ``make test-link`` and the seven cases of ``make test-top``.
+
+The node sends the packet order of the model's builder (three tiles at a
+time, round robin over the passes) with samples from a hash that
+``daloa_model.fullrate`` computes the same way. Colors depend on the frame,
+the pass, the pixel and one of eight tile classes, and depth on every field,
+so the model resolves 8 x 1024 pixels per frame and takes the depth minimum
+in integer numpy. The model reference explains why this is exact and which
+test shows it. The control part of the model (claims, frames, display,
+counters) runs on the same case under 13 latency draws, as for the other
+cases, and the generator refuses a case in which any tile misses a pass.
+
+To keep the simulation within hours, three things differ from ``tb_top``:
+
+* the four nodes share one link clock (1667 ps per bit, except in
+  ``clocks16``) and start in phase, with lane skews of up to 3 bits on nodes
+  1 to 3,
+* the six HyperRAM devices share one output delay (tCKD 3.3 ns, tCKDI
+  2.9 ns), so their edges and the calibrated input delays coincide,
+* the HyperRAM model drives a whole byte and RWDS from one process when its
+  DQ skew is zero, with the same timing as before (``make test-hyperram``
+  passed, 18 of 18).
+
+The testbench counts, between the house-sync edge that starts the traffic
+and the edge after the last frame, the passes accepted by every scheduler
+(times 1024 samples), the data words taken by the three HyperRAM
+controllers (4 bytes each) and the memory clocks with a chip select low on
+each port. Reads are counted from the start of the first displayed frame to
+the end of the run. It fails a run when a link accepts less than 78.643
+Msamples/s or the frame store moves less than 471.859 MB/s either way (the
+specification's 78.64 and 472 at exactly 60 frames per second), when a pass
+buffer ever holds three packets waiting for the lane, when a frame is shown
+twice before the last frame of the traffic, when the frames shown differ from
+the model's, and when any counter differs.
+
+Checks seen to fail
+-------------------
+
+``python3 -m daloa_model.fullrate --short`` writes a 4-frame case on the
+short raster and a 4 x 2 grid, which the same testbench runs in 20 seconds.
+There the six rate checks fail, as they must at 18 Msamples/s. With one
+expected CRC changed, the frame was reported as matching no complete frame
+and the shown list as differing. With the last frame cut from the expected
+list, the final repeat was reported as a repeated frame; this showed that
+the display closing at the last VS had been read one pixel clock too late,
+which was fixed in commit 3c4edea, after ``frames24``, ``skewed20`` and
+``late3`` had been started. Their verdicts are unaffected, because that
+display is the repeat of the last frame after the traffic. The pixel-count check, the pass-buffer
+check and the HyperRAM error count were not seen to fail.
+
+Results
+=======
+
+Four runs finished and passed. The 60-frame run had displayed 45 frames
+correctly when this record was written (see below). ``clocks16`` gives the nodes the bit periods
+of ``tb_top`` (1667, 1666, 1668 and 1667 ps), so they start in phase and
+drift up to 18 us apart over a frame.
+
+=========  ======  =======  =============  ============  =======  ========  =======
+Run        Frames  House    Node leads     ``DEADLINE``  Commit   Checks    Wall
+                   sync     (us)                                            time
+=========  ======  =======  =============  ============  =======  ========  =======
+frames24   24      +140     0 0 0 0        1010          c3e7846  93 of 93  93 min
+skewed20   20      -140     0 100 200 300  1010          9fe5d34  89 of 89  78 min
+late3      3       +140     1100 (all)     1058          c3e7846  72 of 72  17 min
+clocks16   16      -140     0 0 0 0        1010          7e9a204  85 of 85  67 min
+=========  ======  =======  =============  ============  =======  ========  =======
+
+House sync is given in ppm against the raster's 60.017 frames per second.
+In every run each frame from 200 on was displayed exactly once and in order,
+with the CRC of the model, until the traffic ended and the last frame
+repeated. Every counter matched the model: all passes accepted, and no CRC
+error, framing error, overflow, realign, loss, skipped, discarded or late
+frame. The HyperRAM models reported no protocol error.
+
+Per link, over the traffic window (one house-sync period per frame of the run):
+
+==========  =============  ==========  =================  =========================
+Run, link   Msamples/s     Passes      Packets waiting,   Resolve clocks waiting
+            accepted                   at most            for the pool
+==========  =============  ==========  =================  =========================
+frames24 0  78.680         30,720      1                  7,680
+frames24 1  78.680         30,720      1                  7,680
+frames24 2  78.680         30,720      1                  1,383,571
+frames24 3  78.680         30,720      1                  2,909,665
+skewed20    78.658 (each)  25,600      1                  6,400 (each)
+late3 0, 1  78.680         3,840       1                  960
+late3 2, 3  78.680         3,840       1                  172,946 and 357,562
+clocks16    78.658 (each)  20,480      1                  5,120 5,120 347,757 634,198
+==========  =============  ==========  =================  =========================
+
+Per HyperRAM port and for the frame store:
+
+==========  ===========  ================  ==============  ==============
+Run         Written per  Chip select low   Frame store     Frame store
+            port (MB/s)  per port          written (MB/s)  read (MB/s)
+==========  ===========  ================  ==============  ==============
+frames24    157.4        61.5 %            472.1           472.1
+skewed20    157.3        61.3 %            471.95          471.95
+late3       157.4        53.5 %            472.1           472.1
+clocks16    157.3        60.9 %            471.95          471.95
+==========  ===========  ================  ==============  ==============
+
+The three ports carry equal thirds. The chip-select share counts the first
+period, which has writes but no display yet; from edge 20 to edge 26 of
+``frames24`` it was 62.7 %, against the 74 % the specification derives as
+an upper bound. The targets were 78.64 Msamples/s per link and 471.86 MB/s
+each way, the specification's figures at exactly 60 frames per second,
+and every run is above them because house sync runs at about 60 frames per
+second or faster.
+
+No lane stalled. A pass buffer never held more than one packet waiting for
+its lane, where three would make the next packet overflow. The resolve
+paths did wait for pool buffers when the nodes were in phase: lanes 2 and 3,
+which share the second resolve unit, waited 1.4 and 2.9 million core clocks
+over 24 frames (about 0.6 and 1.3 ms per frame), lanes 0 and 1 only one
+clock per tile. With the nodes 100 us apart every lane waited one clock per
+tile. The waits never reached the pass buffers. They come from the pool's
+fixed priority (``tile_writer`` grants the lowest requesting path first), so
+when all tiles finish together path 3 waits for every other path. A
+round-robin grant would share the wait; it was not needed at this load.
+
+In ``late3`` the nodes' last packets end 90 us before line 1058, the latest
+``DEADLINE`` the specification allows, and the twelve tiles that finish
+together were resolved, written and handed over in time for the switch
+point of line 1065 in every frame.
+
+The genlock never reported lock. ``genlock_locked`` stayed low at every
+house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
+(-140 ppm, 23 edges), and up to edge 48 of the 60-frame run, while every
+displayed frame had all its lines and pixels and came in its own period.
+This fits the slow pull-in that the README lists, by the loop's arithmetic
+(worked out from ``video_genlock.sv``, because the phase itself was not
+recorded in these runs). After the crash lock at the first edge the
+frequency term starts from zero and needs about ten frames to approach the
+252 clocks per frame that 140 ppm means, so the phase error grows to roughly
+250 clocks meanwhile. The step of 256 then leaves
+about 4 clocks per frame to pull it in, which takes some 60 frames before
+four frames within two clocks can declare lock. Until then the output runs
+up to about 2.3 us off house sync. Loading the frequency term from the first
+measured period at a crash lock would avoid most of that error. ``make
+test-video-full`` (20 lines out of phase, house sync slow) locked after 19
+frames, so the time to lock depends on where the crash lock leaves the
+phase.
+
+The 60-frame run
+----------------
+
+``make fullrate`` (60 frames, nodes in phase, +140 ppm, commit 9fe5d34) was
+started at 01:46 UTC in a second build folder (``BUILD=build/b2``).
+At 04:32 UTC, after 790 ms of simulated time, it had passed house-sync
+edge 48 and displayed frames 200 to 244 once each and in order, every one
+with the model's CRC. At that edge all 58,880 passes of each link had been
+accepted, 46 frames were complete, and there had been no CRC or framing
+error, no overflow and no late frame. The running figures since edge 2 were
+78.680 Msamples/s per link, 472.1 MB/s written and 62.1 % chip-select time
+per port, with at most one packet waiting in any pass buffer, and
+``genlock_locked`` was still low. At 12.2 CPU seconds per simulated
+millisecond it would end near 05:25 UTC, after the 05:15 limit, so it is
+stopped at 05:14 UTC if still going. Its end, the counter read-back and the
+frames from 245 on (the frame number wraps to 0 at the 57th) are not part
+of this record.
+
+Simulation speed
+================
+
+The first word-level build spent 18.6 CPU seconds per simulated
+millisecond once the display was running. A profile showed about a third of
+the time in Verilator's trigger evaluation and a quarter in its coroutine
+scheduling, with the design's own logic a few percent. The events we could
+cut came from the six HyperRAM devices, each driving DQ from nine processes
+per byte at its own output delay, and from the DELAYF input models behind
+them. With one output delay for all devices, one process per byte and one
+node clock, it fell to 13.2, and the finished runs averaged 11.4
+(``frames24``), 11.5 (``skewed20``) and, with four node clocks, 12.8
+(``clocks16``). Verilator's ``--threads 4`` was seven times slower than one
+thread on this design, so the runs are single-threaded (``-O3``,
+``--x-assign fast``, no tracing).
+
+One displayed frame is therefore about 200 CPU seconds, and 60 frames with
+the start-up (1.05 s simulated) about 3.5 CPU hours. The machine carried a
+load of 16 to 28 on 15 cores during most of these runs, so a run got 0.65 to
+0.9 of a core and a frame took 3 to 5 minutes of wall time. That is why the
+complete runs are 24, 20 and 16 frames, and why the 60-frame run, started
+with three and a half hours left, could not finish in the time set aside.
+
+Not checked
+===========
+
+* The link I/O primitives and sub-bit lane skew, in any full-rate run.
+* The late edge of the latency window with a frame closed by its deadline
+  rather than by the nodes' end-of-frame words.
+* A per-frame figure of the drain from the last packet to the frame's
+  completion. The switch point was met on every frame, but by how much was
+  not measured.

@@ -46,6 +46,7 @@ Other targets:
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
 | `make top-extra` | the top-level cases for lost links, the latency window, genlock and the link bit order (`TOP_EXTRA_CASES`, about an hour on three jobs, outside CI) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame checked by CRC against the model (outside CI, about five minutes per frame) |
 
 ## Full-size implementation
 
@@ -72,6 +73,7 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), and on the cases of `make test-top-extra` | `make test-top` in `.ci/run`, commit 5b5c05e; `runs/top-extra.rst`, `runs/reset-cases.rst` |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run had shown 45 frames correctly when recorded and cannot finish before the time limit | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
 | Each domain reset alone in mid-traffic, outcome as specified | each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's; `resetvideo` passes since the writer's clear starts with a memory soft reset | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 (failing), passing again at commit 60d3d21 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passed in 702 s on a clean clone with an empty HOME, on a loaded machine | `.ci/run`, commit 5b5c05e |
@@ -111,9 +113,20 @@ Figures name the commit whose RTL they were made from.
   is timed only in the full design, where the memory clock meets its rate
   (run 8); the out-of-context runs do not cover it (`runs/hyperram-ooc.rst`,
   `runs/writer-ooc.rst`).
-* The 60-frame full-size, full-rate Verilator run is not built, so no stall
-  or repeat has been shown at full rate. The model's own 60-frame control run
-  shows none.
+* The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
+  60-frame run takes about 3.5 CPU hours and had displayed 45 frames
+  correctly, without a complete result, when the record was written. The full-rate runs drive the links at word level, with the
+  six HyperRAM devices on one output delay and, in all but one run, the four
+  nodes on one clock, so the link I/O primitives and sub-bit skew are covered
+  only by the short cases. With the nodes in phase, resolve paths 2 and 3 wait up to 1.3 ms
+  per frame for pool buffers, because the pool grants by fixed priority,
+  while paths 0 and 1 hardly wait. The pass buffers never held more than one
+  packet waiting.
+* In the full-rate runs at +140 and -140 ppm the genlock did not report lock
+  within 48 and 23 house-sync edges of a cold start, although every frame
+  was displayed whole and on time: the frequency term starts from zero, the
+  phase error grows to about 250 clocks, and the step leaves about 4 clocks
+  per frame to pull it in (`runs/fullrate.rst`).
 * The four-state run has no host traffic, tiles or displayed frame; it
   covers reset, calibration and the idle raster (`runs/fourstate.rst`).
 * The netlist runs (`runs/netlist-smoke.rst`) are zero-delay and two-state,
