@@ -37,7 +37,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
-| `make test-top-extra` | the top-level cases that reset one domain at a time and exercise every register (`resetcore`, `resetvideo`, `hostregs`), about 10 minutes on three cores, outside CI |
+| `make test-top-extra` (or `make top-extra`) | twelve more top-level cases: one domain reset at a time and every register (`resetcore`, `resetvideo`, `hostregs`), lost links, the latency window, genlock and the link bit order (`TOP_EXTRA_CASES`, about 40 minutes on four jobs, outside CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
@@ -45,7 +45,6 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
-| `make top-extra` | the top-level cases for lost links, the latency window, genlock and the link bit order (`TOP_EXTRA_CASES`, about an hour on three jobs, outside CI) |
 | `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame checked by CRC against the model (outside CI, about five minutes per frame) |
 
 ## Full-size implementation
@@ -72,16 +71,16 @@ Figures name the commit whose RTL they were made from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), and on the cases of `make test-top-extra` | `make test-top` in `.ci/run`, commit 5b5c05e; `runs/top-extra.rst`, `runs/reset-cases.rst` |
+| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and on the twelve cases of `make test-top-extra` (resets, host port, lost links, latency window, genlock, link bit order) | `.ci/run`, commit 5b5c05e; `make test-top-extra` on the RTL of commit f882481, 12 of 12 |
 | No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run had shown 45 frames correctly when recorded and cannot finish before the time limit | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
-| Each domain reset alone in mid-traffic, outcome as specified | each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's; `resetvideo` passes since the writer's clear starts with a memory soft reset | `make test-top-extra`, `runs/reset-cases.rst`, commit 0cec5a0 (failing), passing again at commit 60d3d21 |
-| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 0cec5a0 |
+| Each domain reset alone in mid-traffic, outcome as specified | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's, with no port taking a transfer during a reset (`resetcore`, `resetvideo`) | `make test-top-extra`, `runs/reset-cases.rst`, RTL of commit f882481 |
+| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit f882481 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passed in 702 s on a clean clone with an empty HOME, on a loaded machine | `.ci/run`, commit 5b5c05e |
 | Planted faults caught by CI | 4 of 4 (three in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run`, commit 5b5c05e |
-| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make top-extra`, `runs/top-extra.rst`, commit a2a16c9 |
+| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make test-top-extra`, `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit f882481 |
 | First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9 |
-| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm | `make test-video`, `make top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9 |
-| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions, a link reset while packets flow | `make test-link`, `make top-extra` (`bitorder`), commit a2a16c9 |
+| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm; not met at the full raster, where the full-rate runs at +140 and -140 ppm did not report lock within 48 and 23 edges of a cold start (known issues) | `make test-video`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9, again on the RTL of commit f882481 |
+| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions, a link reset while packets flow | `make test-link`, `make test-top-extra` (`bitorder`), commit a2a16c9, again on the RTL of commit f882481 |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
 | Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
@@ -133,8 +132,6 @@ Figures name the commit whose RTL they were made from.
   before placement, and their block RAM and multiplier models are the
   project's own. `make netlist-smoke` runs only the smoke case; the other
   six cases passed once by hand.
-* The reset and host cases run outside CI (`make test-top-extra`), because
-  with them `make test-top` would grow by about ten minutes.
 * From the pins, a register read cannot reach the core in the first clock
   after a core soft reset at 25 MHz. The top-level probe sends its first
   five SCK edges at 50 MHz, and the unit test covers the clocks around the
