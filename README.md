@@ -114,11 +114,12 @@ Figures name the commit whose RTL they were made from.
   `runs/writer-ooc.rst`).
 * The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
   60-frame run takes about 3.5 CPU hours and had displayed 45 frames
-  correctly, without a complete result, when the record was written. The full-rate runs drive the links at word level, with the
-  six HyperRAM devices on one output delay and, in all but one run, the four
-  nodes on one clock, so the link I/O primitives and sub-bit skew are covered
-  only by the short cases. With the nodes in phase, resolve paths 2 and 3 wait up to 1.3 ms
-  per frame for pool buffers, because the pool grants by fixed priority,
+  correctly, without a complete result, when the record was written. The
+  full-rate runs drive the links at word level, with the six HyperRAM
+  devices on one output delay and, in all but one run, the four nodes on one
+  clock, so the link I/O primitives and sub-bit skew are covered only by the
+  short cases. With the nodes in phase, resolve paths 2 and 3 wait up to
+  1.3 ms per frame for pool buffers, because the pool grants by fixed priority,
   while paths 0 and 1 hardly wait. The pass buffers never held more than one
   packet waiting.
 * In the full-rate runs at +140 and -140 ppm the genlock did not report lock
@@ -142,10 +143,15 @@ Figures name the commit whose RTL they were made from.
 * A pixel reset that drops a waiting frame does not count it as skipped,
   and no case drives it. `STATUS` bit 8 (genlock locked) is not modelled,
   and `GRID` is only written and read back at the top level.
-* The latency window and the genlock limit are simulated on the short raster
-  only, with `DEADLINE` 109 us before the switch point and `GENLOCK_STEP`
-  scaled to 7 (`runs/top-extra.rst`). The cases of `make top-extra` are not
-  in CI, which would grow by a full round of top-level cases.
+* The genlock limit is simulated on the short raster only, with
+  `GENLOCK_STEP` scaled to 7, and both edges of the latency window with
+  `DEADLINE` 109 us before the switch point (`runs/top-extra.rst`). At the
+  full raster only the late edge runs (`late3` in `runs/fullrate.rst`), and
+  no frame there is closed by the deadline itself. The twelve cases of
+  `make test-top-extra` are not in CI, which would grow by about forty
+  minutes.
+* Line coverage (94.7%) was measured at commit 83146cb and not again since
+  the later RTL changes.
 * The frame CRC of each displayed frame (the later change) is not built.
 * Units exceed the requirement's LUT estimates: two resolve units use about
   9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
