@@ -86,8 +86,9 @@ check and the HyperRAM error count were not seen to fail.
 Results
 =======
 
-Four runs finished and passed. The 60-frame run had displayed 45 frames
-correctly when this record was written (see below). ``clocks16`` gives the nodes the bit periods
+Four runs finished and passed. The 60-frame run ended at 792 ms of
+simulated time, after 45 displayed frames that all matched the model (see
+below). ``clocks16`` gives the nodes the bit periods
 of ``tb_top`` (1667, 1666, 1668 and 1667 ps), so they start in phase and
 drift up to 18 us apart over a frame.
 
@@ -191,10 +192,13 @@ error, no overflow and no late frame. The running figures since edge 2 were
 78.680 Msamples/s per link, 472.1 MB/s written and 62.1 % chip-select time
 per port, with at most one packet waiting in any pass buffer, and
 ``genlock_locked`` was still low. At 12.2 CPU seconds per simulated
-millisecond it would end near 05:25 UTC, after the 05:15 limit, so it is
-stopped at 05:14 UTC if still going. Its end, the counter read-back and the
-frames from 245 on (the frame number wraps to 0 at the 57th) are not part
-of this record.
+millisecond it would have ended near 05:25 UTC. It stopped at 04:33 UTC,
+792 ms into the run, when the process that was to stop it at the time limit
+was ended by hand to let it run on, and took the simulation with it. Its
+last 15 frames, the end-of-run counter read-back and the checks at the end
+therefore never ran, and the 60-frame target stands as not reached. The 45
+displayed frames (200 to 244) were compared afterwards with the model's
+list: every CRC matches.
 
 Simulation speed
 ================

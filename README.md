@@ -72,7 +72,7 @@ Figures name the commit whose RTL they were made from.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and on the twelve cases of `make test-top-extra` (resets, host port, lost links, latency window, genlock, link bit order) | `.ci/run`, commit 5b5c05e; `make test-top-extra` on the RTL of commit f882481, 12 of 12 |
-| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run had shown 45 frames correctly when recorded and cannot finish before the time limit | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run stopped after 45 correct frames and is not met (known issues) | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
 | Each domain reset alone in mid-traffic, outcome as specified | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's, with no port taking a transfer during a reset (`resetcore`, `resetvideo`) | `make test-top-extra`, `runs/reset-cases.rst`, RTL of commit f882481 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit f882481 |
 | Unit tests, model tests, lint, synthesis and packing in CI | met, CI passed in 702 s on a clean clone with an empty HOME, on a loaded machine | `.ci/run`, commit 5b5c05e |
@@ -112,9 +112,11 @@ Figures name the commit whose RTL they were made from.
   is timed only in the full design, where the memory clock meets its rate
   (run 8); the out-of-context runs do not cover it (`runs/hyperram-ooc.rst`,
   `runs/writer-ooc.rst`).
-* The longest complete full-rate run is 24 frames (`runs/fullrate.rst`); the
-  60-frame run takes about 3.5 CPU hours and had displayed 45 frames
-  correctly, without a complete result, when the record was written. The
+* The 60-frame full-rate run did not complete: it stopped 792 ms in, after
+  45 displayed frames that all match the model's CRCs, when its time-limit
+  process was ended by hand and took the simulation with it, so its last 15
+  frames and end-of-run checks never ran. The longest complete full-rate run
+  is 24 frames (`runs/fullrate.rst`); 60 frames take about 3.5 CPU hours. The
   full-rate runs drive the links at word level, with the six HyperRAM
   devices on one output delay and, in all but one run, the four nodes on one
   clock, so the link I/O primitives and sub-bit skew are covered only by the
