@@ -177,3 +177,15 @@ What was not covered
   was not exercised.
 * ``make netlist-smoke`` is not part of CI, because the build alone takes
   about 20 minutes.
+
+Repeat on the final RTL
+=======================
+
+After the timing fixes of runs 3 to 8, the block RAM output registers of
+the writer FIFOs and the new top-level checks, ``make netlist-smoke`` was
+run again on the RTL of commit f882481, with the testbench built with
+``NETLIST`` defined, which leaves out the probes that name RTL hierarchy.
+The smoke case passed, 68 checks of 68, in 1,110 s of simulation on a loaded
+machine. The block RAM model now also covers the output register
+(``REGMODE`` ``OUTREG``), which the writer FIFOs and the HyperRAM write
+buffers use. The other six cases were not repeated on this netlist.

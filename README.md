@@ -82,7 +82,7 @@ Figures name the commit whose RTL they were made from.
 | Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm; not met at the full raster, where the full-rate runs at +140 and -140 ppm did not report lock within 48 and 23 edges of a cold start (known issues) | `make test-video`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9, again on the RTL of commit f882481 |
 | Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions, a link reset while packets flow | `make test-link`, `make test-top-extra` (`bitorder`), commit a2a16c9, again on the RTL of commit f882481 |
 | Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
-| Synthesized netlist bit-exact to the model | met on all seven top-level cases; the smoke log is the same as the RTL's | `make netlist-smoke` and the other six cases by hand, `runs/netlist-smoke.rst`, commit 9a6e488 |
+| Synthesized netlist bit-exact to the model | met: the smoke case passes on the netlist of the RTL of commit f882481 (68 of 68); the other six cases passed by hand on the netlist of commit 9a6e488 | `make netlist-smoke`, `runs/netlist-smoke.rst` |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 33,136 LUT4, 5,300 carry cells, 183 distributed RAMs (44,834 LUT4 sites), 38,522 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit f882481 |
