@@ -89,7 +89,7 @@ Figures name the commit whose RTL they were made from.
 | Every clock at its rate with no hold violation, on the committed seed and one of three others | met in run 8: seeds 2 (committed) and 4 meet every clock (core 98.3 and 93.1, memory 159.6 and 177.6, pixel 119.4 and 126.8 MHz); seed 1 misses the core clock at 88.5 MHz; seed 3 stalled in global placement | `make fullsize`, `runs/fullsize-r8.rst`, commit f882481, working checkout (not yet repeated from a fresh clone) |
 | Clock crossings listed, synchronized and bounded | met: 689 per seed in run 8, including 207 through distributed-RAM FIFO storage, all within their bounds | `flow/check_timing.py`, `runs/fullsize-r8.rst`, commit f882481 |
 | Bitstream packs | met for seed 2 of run 8 (1.5 MB compressed) | `flow/bitstream.sh`, commit f882481 |
-| Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6 |
+| Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6, again on the RTL of commit f882481 |
 
 ## Known issues
 
