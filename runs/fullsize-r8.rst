@@ -45,7 +45,25 @@ The committed seed was 1 through this run. After it the committed seed
 became 2, the lowest seed that meets every clock, and with seed 4 the
 release condition (the committed seed and one of three others) holds for
 this commit. The bitstream of seed 2 packs (``flow/bitstream.sh``, 1.5 MB
-compressed). The run has not been repeated from a fresh clone.
+compressed).
+
+Release run from a fresh clone
+==============================
+
+``make release`` was then run in a fresh clone of commit c65ce29, whose RTL
+and flow are those of f882481 (only testbench and documents changed), with
+``PNR_TIMEOUT=45m``. Synthesis gave the same cell counts, and seeds 1, 2 and
+4 reproduced the figures above to the last digit (core 88.48, 98.29 and
+93.05 MHz). Seed 3 stalled in global placement again and was stopped by its
+time limit. ``make release`` exited 0 and wrote the bitstream of seed 2.
+
+.. code-block:: text
+
+   floorplan 1, committed seed 2
+   seed 1: result: FAIL (2 failures, 689 crossings, worst clock core -1.7%)
+   seed 2: result: PASS (0 failures, 689 crossings, worst clock memory +6.4%)
+   seed 3: result: FAIL
+   seed 4: result: PASS (0 failures, 689 crossings, worst clock core +3.4%)
 
 What remains
 ============

@@ -86,9 +86,9 @@ Figures name the commit whose RTL they were made from.
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
 | Resources | 33,136 LUT4, 5,300 carry cells, 183 distributed RAMs (44,834 LUT4 sites), 38,522 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit f882481 |
-| Every clock at its rate with no hold violation, on the committed seed and one of three others | met in run 8: seeds 2 (committed) and 4 meet every clock (core 98.3 and 93.1, memory 159.6 and 177.6, pixel 119.4 and 126.8 MHz); seed 1 misses the core clock at 88.5 MHz; seed 3 stalled in global placement | `make fullsize`, `runs/fullsize-r8.rst`, commit f882481, working checkout (not yet repeated from a fresh clone) |
+| Every clock at its rate with no hold violation, on the committed seed and one of three others | met in run 8: seeds 2 (committed) and 4 meet every clock (core 98.3 and 93.1, memory 159.6 and 177.6, pixel 119.4 and 126.8 MHz); seed 1 misses the core clock at 88.5 MHz; seed 3 stalled in global placement | `make fullsize`, `runs/fullsize-r8.rst`, commit f882481; `make release` from a fresh clone of commit c65ce29 gave the same figures |
 | Clock crossings listed, synchronized and bounded | met: 689 per seed in run 8, including 207 through distributed-RAM FIFO storage, all within their bounds | `flow/check_timing.py`, `runs/fullsize-r8.rst`, commit f882481 |
-| Bitstream packs | met for seed 2 of run 8 (1.5 MB compressed) | `flow/bitstream.sh`, commit f882481 |
+| Bitstream packs | met for seed 2 (1.5 MB compressed), in the working checkout and in the fresh-clone `make release` | `flow/bitstream.sh`, `runs/fullsize-r8.rst`, commit c65ce29 |
 | Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6, again on the RTL of commit f882481 |
 
 ## Known issues
@@ -97,8 +97,9 @@ Figures name the commit whose RTL they were made from.
   seed 1 misses the core clock by 1.7 percent (the pool's bus select fanned
   out to all eight buffers), and seed 3 stalled in global placement. The
   committed seed was changed from 1 to 2 after run 8, because seed 2 was the
-  lowest seed to meet every clock. Run 8 used the working checkout at commit
-  f882481; the release run from a fresh clone has not been made. Runs 3 to 8
+  lowest seed to meet every clock. `make release` from a fresh clone of
+  commit c65ce29 (same RTL and flow as f882481) reproduced run 8 and wrote
+  the bitstream. Runs 3 to 8
   (`runs/fullsize-r3.rst` to `runs/fullsize-r8.rst`) took the core clock from
   45.5 MHz in run 1 to 98.3 MHz, each with fixes taken from the previous
   run's routed paths.
