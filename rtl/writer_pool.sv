@@ -51,10 +51,14 @@ module writer_pool (
     end
   end
 
+  logic [2:0]  port_buffer [4];
+
   always_ff @(posedge clk_core)
     for (int p = 0; p < 4; p++)
-      if (pool_we[p])
-        port[p] <= {pool_buffer[p], pool_addr[p], pool_data[p]};
+      if (pool_we[p]) begin
+        port[p]        <= {pool_buffer[p], pool_addr[p], pool_data[p]};
+        port_buffer[p] <= pool_buffer[p];
+      end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core)
@@ -64,21 +68,29 @@ module writer_pool (
 `endif
 
   // buses, paths 0 and 1 on bus 0, paths 2 and 3 on bus 1
-  logic [1:0]  bus_valid;
   pool_write_t [1:0] bus;
-
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      bus_valid <= '0;
-    end else begin
-      bus_valid[0] <= taken[0] || taken[1];
-      bus_valid[1] <= taken[2] || taken[3];
-    end
-  end
 
   always_ff @(posedge clk_core) begin
     bus[0] <= phase ? port[1] : port[0];
     bus[1] <= phase ? port[3] : port[2];
+  end
+
+  // Each buffer gets its own registered bus select. One shared select flop
+  // drove the address and data multiplexers of all eight buffers and was the
+  // core clock's worst path on some placements.
+  logic [7:0] select_lower;
+  logic [7:0] select_upper;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      select_lower <= '0;
+      select_upper <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        select_lower[b] <= (taken[0] || taken[1]) && (phase ? port_buffer[1] : port_buffer[0]) == 3'(b);
+        select_upper[b] <= (taken[2] || taken[3]) && (phase ? port_buffer[3] : port_buffer[2]) == 3'(b);
+      end
+    end
   end
 
   // buffers
@@ -93,8 +105,8 @@ module writer_pool (
     logic [8:0]  write_addr;
     logic [95:0] write_data;
 
-    assign write_upper  = bus_valid[1] && bus[1].buffer == 3'(b);
-    assign write_enable = write_upper || (bus_valid[0] && bus[0].buffer == 3'(b));
+    assign write_upper  = select_upper[b];
+    assign write_enable = select_upper[b] || select_lower[b];
     assign write_addr   = write_upper ? bus[1].addr : bus[0].addr;
     assign write_data   = write_upper ? bus[1].data : bus[0].data;
 

@@ -424,6 +424,11 @@ module writer_tb;
         wait (done_order.size() >= 2 * TILES / 3);
         repeat ($urandom_range(0, 400)) @(posedge clk_core);
         memory_reset();
+
+        // a third one in the middle of a group, so the clear meets words in flight
+        wait (done_order.size() >= 5 * TILES / 6);
+        do @(posedge clk_core); while (dut.words_left[0] != 2'd3);
+        memory_reset();
       end
     join_none
 
