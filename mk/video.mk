@@ -30,14 +30,25 @@ test-video: lint-video sim-video
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Genlock on the full raster, a few minutes of simulation, outside CI
+# Genlock on the full raster at 140 ppm from several start phases, outside
+# CI: some five minutes of simulation a case, three cases at a time.
+VIDEO_FULL_TESTS ?= genlock_full genlock_start_fast_run genlock_start_slow_run \
+                    genlock_start_fast_near genlock_start_slow_near \
+                    genlock_start_fast_pull genlock_start_slow_pull
+VIDEO_FULL_JOBS ?= 3
+
 test-video-full: sim-video
-	@if $(VIDEO_OUT)/obj/video_tb +test=genlock_full > $(VIDEO_OUT)/genlock_full.log 2>&1 && \
-	    grep -q "^PASS genlock_full" $(VIDEO_OUT)/genlock_full.log; then \
-	  grep "genlock full" $(VIDEO_OUT)/genlock_full.log; echo "1 passed, 0 failed"; \
-	else \
-	  grep -E "ERROR|FAIL" $(VIDEO_OUT)/genlock_full.log | head -5; echo "0 passed, 1 failed"; exit 1; \
-	fi
+	@printf '%s\n' $(VIDEO_FULL_TESTS) | xargs -P $(VIDEO_FULL_JOBS) -I {} \
+	  sh -c '$(VIDEO_OUT)/obj/video_tb +test={} > $(VIDEO_OUT)/{}.log 2>&1 || true'
+	@passed=0; failed=0; \
+	for test in $(VIDEO_FULL_TESTS); do \
+	  if grep -q "^PASS $$test" $(VIDEO_OUT)/$$test.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$test"; grep "^genlock" $(VIDEO_OUT)/$$test.log; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$test"; grep -E "ERROR|FAIL" $(VIDEO_OUT)/$$test.log | head -5; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 test-video-faults:
 	python3 tb/video/plant_faults.py --faults tb/video/faults.txt --target test-video \

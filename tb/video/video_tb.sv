@@ -511,7 +511,13 @@ module video_tb;
   end
 
   initial begin
-    #($test$plusargs("test=genlock_full") ? 600ms : 20ms);
+    string name;
+    int limit_ms;
+    if (!$value$plusargs("test=%s", name)) name = "raster";
+    // the full raster takes 16.7 ms a frame
+    if (!$value$plusargs("timeout_ms=%d", limit_ms))
+      limit_ms = name == "genlock_full" || name.substr(0, 12) == "genlock_start" ? 600 : 20;
+    #(limit_ms * 1ms);
     $display("FAIL %s (timeout)", test_name);
     $finish;
   end

@@ -190,6 +190,26 @@ int    crash_count = 0;
 always @(posedge clk_pixel) if (u_dut.u_genlock.crash) crash_count++;
 logic  lock_watch = 1'b0;
 
+// per-frame trace of the loop at its decision, with +genlock_trace
+logic genlock_trace = 1'b0;
+initial genlock_trace = $test$plusargs("genlock_trace");
+
+always @(posedge clk_pixel)
+  if (genlock_trace && u_dut.u_genlock.measuring && u_dut.u_genlock.measure_step == 4'd8) begin
+    $display("%t trace phase %0d corrected %0d frequency %0d/16 clocks %0d beyond %0b within %0d good %0d locked %0b held %0b armed %0b usable %0b crashes %0d edges %0d",
+             $realtime, u_dut.u_genlock.phase, u_dut.u_genlock.phase_corrected,
+             u_dut.u_genlock.frequency, u_dut.u_genlock.frequency_clocks,
+             u_dut.u_genlock.beyond_line, u_dut.u_genlock.within_two, u_dut.u_genlock.good_frames,
+             u_dut.u_genlock.locked, u_dut.u_genlock.held, u_dut.u_genlock.armed,
+             u_dut.u_genlock.usable, crash_count, house_edges);
+    $fflush();
+  end
+
+always @(posedge clk_pixel)
+  if (genlock_trace && u_dut.u_genlock.crash)
+    $display("%t trace crash to line %0d pixel %0d", $realtime, u_dut.u_genlock.crash_line,
+             u_dut.u_genlock.crash_pixel);
+
 always @(negedge genlock_locked) if (lock_watch) lock_drops++;
 
 task automatic wait_lock(input int limit, output int frames_taken);
@@ -199,6 +219,18 @@ task automatic wait_lock(input int limit, output int frames_taken);
     frames_taken++;
   end
   if (!genlock_locked) fail($sformatf("no lock within %0d frames", limit));
+endtask
+
+// The pixel clock's half period is rounded to 1 ps here, so it runs 80 ppm
+// slow. House sync is set ppm off the clock as it runs, not the nominal one.
+real clock_ratio = 1.0;
+
+task automatic house_against_clock(input real ppm);
+  realtime start;
+  @(posedge clk_pixel) start = $realtime;
+  repeat (1000) @(posedge clk_pixel);
+  clock_ratio = ($realtime - start) / 1000.0 / pixel_period;
+  house_ppm   = ((1.0 + ppm * 1.0e-6) * clock_ratio - 1.0) * 1.0e6;
 endtask
 
 // first line time of each frame against the most recent house edge
@@ -268,7 +300,7 @@ task automatic test_genlock_full();
   cfg_genlock_offset = 24'd1000;
   expected_line      = 0;
   start_all();
-  house_ppm   = 140.0;
+  house_against_clock(140.0);
   house_phase = 20.0 * frame_period() / 1066.0;
   house_on    = 1'b1;
   wait_lock(20, taken);
@@ -280,6 +312,60 @@ task automatic test_genlock_full();
     fail($sformatf("phase at the pins %0.2f to %0.2f clocks", phase_min, phase_max));
   $display("genlock full raster at 140 ppm: locked after %0d frames, phase %0.2f to %0.2f clocks",
            taken, phase_min, phase_max);
+endtask
+
+// Cold start at the full raster with the reset values of GENLOCK_STEP: the
+// first house edge comes phase clocks after the raster starts, and house sync
+// runs ppm off the pixel clock (negative is a shorter period). Lock must come
+// within the bound of the specification's Genlock section, in frame periods
+// from the first edge, and the first pixel must then sit within two clocks of
+// the edge plus the offset.
+localparam real FULL_LOCK_FRAMES = 10.0;
+
+task automatic test_genlock_start(input real ppm, input real phase, input int offset);
+  realtime first_edge;
+  real taken;
+  house_on = 1'b0;
+  cfg_h_total        = 12'd1688;
+  cfg_h_active       = 12'd1280;
+  cfg_hsync_start    = 12'd1328;
+  cfg_hsync_end      = 12'd1440;
+  cfg_v_total        = 12'd1066;
+  cfg_v_active       = 12'd1024;
+  cfg_vsync_start    = 12'd1025;
+  cfg_vsync_end      = 12'd1028;
+  cfg_deadline       = 12'd1030;
+  cfg_genlock_step   = 12'd256;
+  cfg_genlock_offset = 24'(offset);
+  expected_line      = 0;
+  house_against_clock(ppm);
+  house_phase = phase * pixel_period * clock_ratio;
+  fork
+    start_all();
+    begin
+      wait (u_dut.u_timing.running);
+      house_on = 1'b1;
+    end
+  join
+  wait (house_edges != 0);
+  first_edge = house_edge_time;
+  fork
+    wait (genlock_locked);
+    #(FULL_LOCK_FRAMES * frame_period() * clock_ratio);
+  join_any
+  disable fork;
+  taken = ($realtime - first_edge) / (frame_period() * clock_ratio);
+  if (!genlock_locked) fail($sformatf("no lock within %0.0f frames of the first edge", FULL_LOCK_FRAMES));
+
+  lock_watch = 1'b1;
+  lock_drops = 0;
+  measure_phase(5);
+  if (lock_drops != 0 || !genlock_locked) fail($sformatf("lock dropped %0d times", lock_drops));
+  if (phase_min < -2.0 || phase_max > 2.0)
+    fail($sformatf("phase at the pins %0.2f to %0.2f clocks", phase_min, phase_max));
+  $display("genlock start %0.0f ppm, first edge %0.0f clocks in, offset %0d: locked %0.2f frames after it, phase %0.2f to %0.2f clocks, %0d crash locks",
+           ppm, phase, offset, taken, phase_min, phase_max, crash_count);
+  lock_watch = 1'b0;
 endtask
 
 task automatic test_genlock_loss();
@@ -319,8 +405,6 @@ endtask
 // the pixel clock as it runs here (its half period is rounded to 1 ps).
 task automatic test_genlock_limit(input real ppm);
   int taken;
-  realtime start;
-  real clock_ratio;
   house_on = 1'b0;
   cfg_h_total        = 12'd512;
   cfg_h_active       = 12'd128;
@@ -335,10 +419,7 @@ task automatic test_genlock_limit(input real ppm);
   cfg_genlock_offset = 24'd0;
   expected_line      = 512;
   start_all();
-  @(posedge clk_pixel) start = $realtime;
-  repeat (1000) @(posedge clk_pixel);
-  clock_ratio = ($realtime - start) / 1000.0 / pixel_period;
-  house_ppm   = ((1.0 + ppm * 1.0e-6) * clock_ratio - 1.0) * 1.0e6;
+  house_against_clock(ppm);
   house_phase = 0.3 * frame_period();
   house_on    = 1'b1;
   wait_lock(12, taken);
@@ -636,6 +717,23 @@ task automatic run_test(input string name);
     "genlock_fast":  test_genlock(2500.0, 16);
     "genlock_full":  test_genlock_full();
     "genlock_loss":  test_genlock_loss();
+    // the first edge as in the full-rate run, 290.02 us after the raster starts
+    "genlock_start_fast_run":  test_genlock_start(-140.0, 31322.0, 0);
+    "genlock_start_slow_run":  test_genlock_start(140.0, 31322.0, 0);
+    // the first edge 100 clocks before a frame start, or after one
+    "genlock_start_fast_near": test_genlock_start(-140.0, 1799308.0, 0);
+    "genlock_start_slow_near": test_genlock_start(140.0, 100.0, 0);
+    // the longest pull-in, 14 clocks the slow way and 1000 the fast way
+    "genlock_start_fast_pull": test_genlock_start(-140.0, 752.0, 0);
+    "genlock_start_slow_pull": test_genlock_start(140.0, 1798414.0, 0);
+    "genlock_start":  begin
+      real ppm, phase;
+      int offset;
+      if (!$value$plusargs("ppm=%f", ppm)) ppm = -140.0;
+      if (!$value$plusargs("phase=%f", phase)) phase = 0.0;
+      if (!$value$plusargs("offset=%d", offset)) offset = 0;
+      test_genlock_start(ppm, phase, offset);
+    end
     "genlock_glitch": test_genlock_glitch();
     "genlock_limit_slow": test_genlock_limit(142.0);
     "genlock_limit_fast": test_genlock_limit(-142.0);
