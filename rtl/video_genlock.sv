@@ -5,10 +5,10 @@
 // filtered over about four frames, and the phase error at each frame start
 // gives the rest of the correction, which trims the last line of vertical
 // blanking by at most genlock_step clocks. Four frames within two clocks
-// declare lock, and two frames outside in a row lose it. Unlocked and more
-// than a line out, we load the raster counters at the next edge instead
-// (crash lock), from a crash position that a slow divider keeps ready. Edges
-// and frame starts are far apart, so every sum gets a clock of its own.
+// declare lock, and two frames outside in a row lose it. Unlocked and further
+// out than the step can pull in within four frames (at most a line), we load
+// the raster counters at the next edge instead (crash lock), from a crash
+// position that a slow divider keeps ready. Every sum gets a clock of its own.
 
 module video_genlock #(
   // clocks from the synchronized edge to the first pixel at the pins
@@ -174,9 +174,18 @@ module video_genlock #(
   logic signed [27:0] phase_twice;
   logic signed [27:0] phase_magnitude;
   logic signed [27:0] phase_corrected;
+  logic signed [27:0] slack_late;
+  logic signed [27:0] slack_early;
+  logic signed [27:0] reach_late_four;
+  logic signed [27:0] reach_early_four;
+  logic               late_short;
+  logic               early_short;
+  logic signed [27:0] reach_late;
+  logic signed [27:0] reach_early;
+  logic signed [27:0] reach;
   logic               above;
   logic               below;
-  logic               beyond_line;
+  logic               beyond_reach;
   logic               within_two;
   logic               above_step;
   logic               below_step;
@@ -189,30 +198,54 @@ module video_genlock #(
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
-      house_length    <= '0;
-      house_negative  <= '0;
-      measuring       <= 1'b0;
-      measure_step    <= '0;
-      phase           <= '0;
-      phase_magnitude <= '0;
-      phase_corrected <= '0;
-      above           <= 1'b0;
-      below           <= 1'b0;
-      beyond_line     <= 1'b0;
-      within_two      <= 1'b0;
-      above_step      <= 1'b0;
-      below_step      <= 1'b0;
-      correction      <= '0;
-      armed           <= 1'b0;
-      held            <= 1'b0;
-      frequency_only  <= 1'b0;
-      good_frames     <= '0;
-      locked          <= 1'b0;
-      crash           <= 1'b0;
+      house_length     <= '0;
+      house_negative   <= '0;
+      slack_late       <= '0;
+      slack_early      <= '0;
+      reach_late_four  <= '0;
+      reach_early_four <= '0;
+      late_short       <= 1'b0;
+      early_short      <= 1'b0;
+      reach_late       <= '0;
+      reach_early      <= '0;
+      reach            <= '0;
+      measuring        <= 1'b0;
+      measure_step     <= '0;
+      phase            <= '0;
+      phase_magnitude  <= '0;
+      phase_corrected  <= '0;
+      above            <= 1'b0;
+      below            <= 1'b0;
+      beyond_reach     <= 1'b0;
+      within_two       <= 1'b0;
+      above_step       <= 1'b0;
+      below_step       <= 1'b0;
+      correction       <= '0;
+      armed            <= 1'b0;
+      held             <= 1'b0;
+      frequency_only   <= 1'b0;
+      good_frames      <= '0;
+      locked           <= 1'b0;
+      crash            <= 1'b0;
     end else begin
       crash          <= 1'b0;
       house_length   <= length_signed - 28'(frequency_clocks);
       house_negative <= -house_length;
+
+      // Phase that the step pulls in within four frames, each way. A late
+      // raster gets what the step leaves after the frequency term, an early
+      // one what it leaves before it. Near the tracking limit that is a few
+      // clocks a frame (4 at 140 ppm and a step of 256), too slow to wait
+      // for, so a larger error takes a crash lock. With nothing left, out of
+      // range, a line is the limit as before.
+      slack_late       <= step_signed - 28'(frequency_clocks);
+      slack_early      <= step_signed + 28'(frequency_clocks);
+      reach_late_four  <= slack_late <<< 2;
+      reach_early_four <= slack_early <<< 2;
+      late_short       <= slack_late > 28'sd0 && (slack_late <<< 2) < line_signed;
+      early_short      <= slack_early > 28'sd0 && (slack_early <<< 2) < line_signed;
+      reach_late       <= late_short ? reach_late_four : line_signed;
+      reach_early      <= early_short ? reach_early_four : line_signed;
 
       if (running && frame_start) begin
         measuring    <= 1'b1;
@@ -233,12 +266,13 @@ module video_genlock #(
           4'd6: begin
             phase_magnitude <= phase < 0 ? -phase : phase;
             phase_corrected <= phase + 28'(frequency_clocks);
+            reach           <= phase < 0 ? reach_early : reach_late;
           end
           4'd7: begin
-            beyond_line <= phase_magnitude > line_signed;
-            within_two  <= phase_magnitude <= 28'sd2;
-            above_step  <= phase_corrected > step_signed;
-            below_step  <= phase_corrected < step_negative;
+            beyond_reach <= phase_magnitude > reach;
+            within_two   <= phase_magnitude <= 28'sd2;
+            above_step   <= phase_corrected > step_signed;
+            below_step   <= phase_corrected < step_negative;
           end
           default: begin
             measuring <= 1'b0;
@@ -257,7 +291,7 @@ module video_genlock #(
               frequency_only <= 1'b1;
               armed          <= 1'b0;
               held           <= 1'b1;
-            end else if ((!locked || held) && beyond_line) begin
+            end else if ((!locked || held) && beyond_reach) begin
               correction     <= frequency_clocks;
               frequency_only <= 1'b1;
               armed          <= 1'b1;

@@ -349,6 +349,27 @@ module tb_fullrate;
     end
   endtask
 
+  // genlock state at each decision and crash, with +genlock_trace
+  bit genlock_trace = 0;
+  initial genlock_trace = $test$plusargs("genlock_trace");
+
+  always @(posedge dut.video.u_timing.running)
+    if (genlock_trace) $display("[%0t] genlock trace: raster running", $time);
+
+  always @(posedge dut.clk_pixel)
+    if (genlock_trace && dut.video.u_genlock.measuring && dut.video.u_genlock.measure_step == 4'd8)
+      $display("[%0t] genlock trace: phase %0d corrected %0d frequency %0d/16 beyond %0b within %0b good %0d locked %0b held %0b armed %0b usable %0b",
+               $time, dut.video.u_genlock.phase, dut.video.u_genlock.phase_corrected,
+               dut.video.u_genlock.frequency, dut.video.u_genlock.beyond_reach,
+               dut.video.u_genlock.within_two, dut.video.u_genlock.good_frames,
+               dut.video.u_genlock.locked, dut.video.u_genlock.held, dut.video.u_genlock.armed,
+               dut.video.u_genlock.usable);
+
+  always @(posedge dut.clk_pixel)
+    if (genlock_trace && dut.video.u_genlock.crash)
+      $display("[%0t] genlock trace: crash to line %0d pixel %0d", $time,
+               dut.video.u_genlock.crash_line, dut.video.u_genlock.crash_pixel);
+
   // house sync, locked to the nodes' frame starts
   int   house_edges = 0;
   real  edge_ns [$];

@@ -199,7 +199,7 @@ always @(posedge clk_pixel)
     $display("%t trace phase %0d corrected %0d frequency %0d/16 clocks %0d beyond %0b within %0d good %0d locked %0b held %0b armed %0b usable %0b crashes %0d edges %0d",
              $realtime, u_dut.u_genlock.phase, u_dut.u_genlock.phase_corrected,
              u_dut.u_genlock.frequency, u_dut.u_genlock.frequency_clocks,
-             u_dut.u_genlock.beyond_line, u_dut.u_genlock.within_two, u_dut.u_genlock.good_frames,
+             u_dut.u_genlock.beyond_reach, u_dut.u_genlock.within_two, u_dut.u_genlock.good_frames,
              u_dut.u_genlock.locked, u_dut.u_genlock.held, u_dut.u_genlock.armed,
              u_dut.u_genlock.usable, crash_count, house_edges);
     $fflush();
@@ -265,7 +265,7 @@ task automatic test_genlock(input real ppm, input int step);
   crashes = crash_count;
 
   // start far from our phase, so the first edges end in a crash lock
-  house_ppm   = ppm;
+  house_against_clock(ppm);
   house_phase = 0.41 * frame_period();
   house_on    = 1'b1;
   wait_lock(30, taken);
@@ -445,7 +445,7 @@ task automatic test_genlock_glitch();
   cfg_genlock_offset = 24'd37;
   start_all();
   frames_wait(2);
-  house_ppm   = 100.0;
+  house_against_clock(100.0);
   house_phase = 0.1 * frame_period();
   house_on    = 1'b1;
   wait_lock(30, taken);
