@@ -731,30 +731,64 @@ error above 2 clocks, locked  the first such frame keeps lock and is corrected
                               edge period more than 2 clocks off the filtered
                               frequency does not update the filter
 loss of lock                  a second frame error above 2 clocks in a row
-crash lock                    an error above one line when unlocked or at the
-                              second such frame: the counters are loaded at the
-                              next edge, cutting one frame
+crash lock                    when unlocked or at the second such frame, an
+                              error that the step cannot pull in within four
+                              frames (at most one line): the counters are
+                              loaded at the next edge, cutting one frame
 house sync absent             no edge for three frame periods (checked against
                               ``3 * H_TOTAL * V_TOTAL``), then free run at
                               the nominal timing and ``house_sync_present`` low
 genlock disabled              free run at the nominal timing
 ============================  ==================================================
 
+The testbench pixel clock runs 80 ppm slow (its half period is rounded to
+1 ps), so every house sync rate below is set against the clock as it runs.
 In simulation on a 200 x 24 raster with a step of 16, lock came 5 frames after
 house sync appeared at 0.41 of a frame from the raster's phase, through one
 crash lock, at +100, -100 and +2500 ppm. Once locked, the first pixel of line
-0 stayed within -0.6 to +0.4 pixel clocks of the target at 100 ppm and -0.1
-to +0.9 at 2500 ppm (``tb/video``, tests ``genlock_plus``, ``genlock_minus``
+0 stayed within -0.98 to +1.02 pixel clocks of the target at 100 ppm and at
+-0.34 at 2500 ppm (``tb/video``, tests ``genlock_plus``, ``genlock_minus``
 and ``genlock_fast``). On the 512 x 96 raster of the top-level cases with a
 step of 7, which tracks 142.4 ppm as a step of 256 does on the full raster,
 house sync at +142 and -142 ppm locked after 6 frames and then stayed within
--0.5 to +0.5 clocks (tests ``genlock_limit_slow`` and ``genlock_limit_fast``).
-On the full raster with the reset values, house sync at 140 ppm and 20 lines
-out of phase locked after 5 frames and then stayed within -0.2 to +0.3 clocks
-(``make test-video-full``). Locked on the 200 x 24 raster at 100 ppm, an edge
-40 clocks late, one 40 clocks early, an extra edge in mid-frame and a missing
-edge each left lock and the raster alone, and the first pixel of line 0
-stayed within -0.5 to +0.4 clocks afterwards (test ``genlock_glitch``).
+-0.45 to +0.53 clocks (tests ``genlock_limit_slow`` and ``genlock_limit_fast``).
+Locked on the 200 x 24 raster at 100 ppm, an edge 40 clocks late, one 40
+clocks early, an extra edge in mid-frame and a missing edge each left lock
+and the raster alone, and the first pixel of line 0 stayed within -0.94 to
++0.70 clocks afterwards (test ``genlock_glitch``).
+
+On the full raster with the reset values of ``GENLOCK`` and
+``GENLOCK_STEP``, the tests below start the raster cold and bring the first
+house sync edge in at a set number of clocks after the raster starts, 140 ppm
+fast (a shorter period, as in the full-rate run at +140 ppm) or slow. The
+specification's bound is lock within ten frame periods of the first edge,
+and the first pixel of line 0 must then stay within two clocks over five
+frames. Lock is given in frame periods from the first edge, and the first
+pixel against the target.
+
+===========================  ================  ===================  =============  ===========  ====================
+Test                         House sync (ppm)  First edge (clocks)  Lock (frames)  Crash locks  First pixel (clocks)
+===========================  ================  ===================  =============  ===========  ====================
+``genlock_start_fast_run``   140 fast          31322                5.00           1            -0.25 to +0.09
+``genlock_start_slow_run``   140 slow          31322                5.00           1            -0.09 to +0.25
+``genlock_start_fast_near``  140 fast          1799308              6.00           1            -0.33 to 0.00
+``genlock_start_slow_near``  140 slow          100                  6.00           1            0.00 to +0.33
+``genlock_start_fast_pull``  140 fast          752                  8.00           0            -0.49 to -0.16
+``genlock_start_slow_pull``  140 slow          1798414              5.00           0            -0.09 to +0.25
+===========================  ================  ===================  =============  ===========  ====================
+
+The ``_run`` tests put the first edge where the full-rate run has it
+(290.02 us after the raster starts), and the ``_near`` tests 100 clocks from
+a frame start. The ``_near`` tests leave a 252-clock error the slow way, which
+the loop used to pull in at 4 clocks per frame over some 60 frames and now
+takes by a crash lock. ``genlock_start_fast_pull`` is close to the longest
+case of the bound, a 13-clock error the slow way pulled in over four frames,
+and ``genlock_start_slow_pull`` a 1000-clock error pulled in the fast way.
+``genlock_full`` (house sync 140 ppm slow, 20 lines out, offset 1000) locked
+after 5 frames and then stayed within -1.30 to +0.03 clocks. Before these
+tests it ran house sync against the nominal clock, which made 140 ppm into
+60 ppm. The seven tests make up ``make test-video-full``, which ran in 13
+minutes on two jobs.
 
 Host port
 ---------

@@ -799,11 +799,30 @@ locked, the first frame with a larger error is taken as a disturbed edge
 rather than a move of house sync: that frame is corrected by the frequency
 term alone, and an edge period more than two clocks away from the filtered
 frequency is kept out of the filter. A single late, early, extra or missing
-edge therefore neither drops lock nor moves the raster. When unlocked, or at
-the second such frame, and the error exceeds one line, the frame counters
-jump to the house sync phase at the next edge (a crash lock), which can
-shorten one output frame. Without a house sync edge for three frame periods the unit runs
-free at the nominal timing and clears ``house_sync_present``.
+edge therefore neither drops lock nor moves the raster.
+
+When unlocked, or at the second such frame, an error that the step cannot
+pull in within four frames makes the frame counters jump to the house sync
+phase at the next edge (a crash lock), which can shorten one output frame.
+The step pulls a late raster in by the step less the frequency term per
+frame, and an early one by the step plus that term, so the limit is four
+times that amount, and never more than one line. Near the tracking limit the
+pull-in is slow. At 140 ppm on the full raster a step of 256 leaves 4 clocks
+per frame one way, so an error above 16 clocks that way is taken by a crash
+lock, where waiting would take up to 420 frames. With the frequency term at
+its limit (house sync out of range) the limit is one line. Without a house
+sync edge for three frame periods the unit runs free at the nominal timing
+and clears ``house_sync_present``.
+
+From a cold start, with house sync within the step's range, lock is declared
+by the tenth frame start after the first house sync edge. The first edge
+only starts the period measurement, and a slow house sync can put the second
+edge after the second frame start, so the third frame start at the latest
+decides with the measured period. From there the loop either crash locks or
+pulls the error in within four frames, and then needs four frames in the
+window. At ±140 ppm with a step of 256 the longest case (a 16-clock error the
+slow way) locks at the ninth frame start, so lock is due within ten frame
+periods of the first edge.
 
 
 Host interface
