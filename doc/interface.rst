@@ -493,6 +493,8 @@ Address    Name             Access  Reset       Function
 0x05C      GENLOCK          R/W     0x00000001  enable [0], polarity [1], offset [31:8]
 0x060      GENLOCK_STEP     R/W     256         largest last-line correction [11:0], clocks
 0x064      LINK_DELAY       R/W     0           DELAYF setting of every link lane [6:0]
+0x068      CRC_STATUS       R       0           frame CRC report: frame, displayed, valid, sequence
+0x06C      FRAME_CRC        R       0           CRC-32 of the colors of the reported frame
 0x100      link counters    R/W     0           see Counters
 0x200      global counters  R/W     0           see Counters
 =========  ===============  ======  ==========  =============================================
@@ -547,6 +549,30 @@ FRAME_STATUS   Meaning
 15:8           last closed frame number
 16             last closed frame number valid
 =============  ===================================================
+
+Frame CRC
+---------
+
+``FRAME_CRC`` holds the CRC-32 of the colors of the last frame whose active
+area has ended, and ``CRC_STATUS`` the rest of that report (see the
+specification, section Frame CRC, for the bits covered and the CRC
+parameters). Both change in the same core clock, once per frame.
+
+============  ===================================================================
+CRC_STATUS    Meaning
+============  ===================================================================
+7:0           number of the frame on display (as ``FRAME_STATUS`` bits 7:0)
+8             displayed: every active pixel of the frame came from the frame store
+9             valid: a report has arrived since the last core or pixel reset
+31:16         sequence count, 1 for the first report after a reset
+============  ===================================================================
+
+To read a consistent pair, the host reads ``CRC_STATUS``, ``FRAME_CRC`` and
+``CRC_STATUS`` again, and repeats the three reads when the two status values
+differ. A step of more than one in the sequence count between two pairs means
+that frames went by unread. For example, ``CRC_STATUS`` = 0x002C0321 and
+``FRAME_CRC`` = 0x66A30F2D report frame 0x21 (33), displayed, as the 44th
+frame since the last reset.
 
 Interrupts
 ----------
@@ -989,6 +1015,17 @@ Host, registers and resets
        before to three after the release) and ``control``. At the top level
        the ``resetcore`` case reads ``WEIGHT0`` over QSPI in the first core
        clock after a core reset and gets its reset value.
+   * - A frame CRC report arriving between the host's reads of
+       ``CRC_STATUS`` and ``FRAME_CRC``
+     - The two reads can belong to different frames. Both registers change
+       in one core clock and the sequence count steps with every report, so
+       a second ``CRC_STATUS`` read after ``FRAME_CRC`` that differs from the
+       first shows it, and the host reads the three again (see Frame CRC).
+     - host
+     - ``make test-host``, test ``registers`` (fields and read-only), and
+       every case of ``make test-top``, which reads the three registers over
+       QSPI just after a frame ends and again one frame later. A report
+       landing between the reads was not driven.
    * - A counter read in the same clock as its event
      - The read does not include that pulse, which shows in the next read
        (see Counters).

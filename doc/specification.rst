@@ -805,6 +805,64 @@ jump to the house sync phase at the next edge (a crash lock), which can
 shorten one output frame. Without a house sync edge for three frame periods the unit runs
 free at the nominal timing and clears ``house_sync_present``.
 
+Frame CRC
+---------
+
+The video unit computes a CRC-32 of the colors of every frame it sends, so
+that the host can check the image during simulator qualification without
+capturing it. The CRC covers the 30 color bits of each active pixel (DE
+high) as they leave on the pins, with a blanked pixel counting as zero, in
+raster order from the first pixel of line 0 to the last pixel of the last
+active line. Each pixel adds its bits in the order ``red[0]`` to ``red[9]``,
+``green[0]`` to ``green[9]``, ``blue[0]`` to ``blue[9]``, one pixel per pixel
+clock. Depth is not covered.
+
+The CRC is that of Ethernet and zlib: polynomial 0x04C11DB7 taken in
+reflected bit order (feedback constant 0xEDB88320), initial value
+0xFFFFFFFF and final XOR 0xFFFFFFFF. For a frame whose pixel count is a
+multiple of four it equals ``zlib.crc32`` of the color bit stream packed
+into bytes bit 0 first, four pixels to 15 bytes. For example, four pixels
+with every color bit set give 0x09AAB77F, and a full 1280x1024 frame of
+zero colors gives 0x7032FEF8.
+
+At the end of each active area, the start of vertical blanking, the unit
+latches the CRC with the number of the frame on display, and sends both to
+the core domain within a microsecond, long before the next active area.
+The host reads them in ``CRC_STATUS`` and ``FRAME_CRC`` (see the interface
+specification, section Frame CRC). The report says whether the frame was
+displayed, which means that every active pixel came from the frame store.
+A frame that repeats at a switch point is reported again with the same
+number and CRC. When the output is blanked (before the first frame, while
+the memory domain is down, after a late line or a crash lock) the report is
+not displayed and its CRC covers the zeros that were sent. Free run changes
+nothing, since the raster and its reports go on at the nominal timing.
+
+Each report carries a 16-bit sequence count, which is 1 for the first
+report after a core or pixel reset and steps by one at every end of an
+active area. A host reads ``CRC_STATUS``, then ``FRAME_CRC``, then
+``CRC_STATUS`` again, and keeps the pair when both status reads agree. We
+chose this over a copy taken when one of the registers is read, because it
+keeps every register read free of side effects, and the count also shows
+the host how many frames it did not see. Reports are 16.7 ms apart and the
+three reads take about 3 us, so a retry is rare.
+
+After a core or a pixel reset both registers read 0 until the first report.
+A core reset leaves the pixel side alone, so the frame then in progress is
+reported whole when it ends. A pixel reset restarts the CRC with the
+raster, and the first report covers the first active area after it.
+
+The CRC runs on the pixel clock beside the output register, which it
+shadows with its own input register. We keep the state as the remainder of
+the color stream alone, without the factor x^32 of the usual CRC, so a
+pixel enters the state by plain wiring and the loop holds only the multiply
+by x^30 modulo the polynomial, an XOR of at most 14 state bits and one
+color bit per state bit (three LUT levels). When the active area ends the
+state is latched and multiplied by x^32 in 32 single steps, one per clock.
+XOR with the starting value before those steps also gives the final
+inversion. The state rests at a starting value through vertical blanking,
+chosen so that 32 single steps take it to 0xFFFFFFFF, the usual initial
+value.
+
 
 Host interface
 ==============
@@ -863,7 +921,8 @@ Memory      Bursts in progress are abandoned and the controllers recalibrate.
             shown. The devices keep their contents through the reset.
 Pixel       Video outputs go low and timing restarts at line 0. The video unit
             releases all its buffers by a holds report that names none, and
-            genlock reacquires.
+            genlock reacquires. The frame CRC registers read 0 until the
+            first report after the restart.
 Host        Chip select high resets the QSPI shift logic.
 ==========  ================================================================
 
@@ -891,6 +950,7 @@ Frame handover, release     core, pixel   pixel, core   toggle handshake
 Deadline, switch events     pixel         core          toggle
 Registers to pixel domain   core          pixel         toggle handshake
 Calibration status          memory        core          level
+Frame CRC report            pixel         core          toggle handshake
 House sync                  pin           pixel         two-flop
 Register access             host (SCK)    core          toggle handshake
 ==========================  ============  ============  ====================

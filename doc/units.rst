@@ -230,6 +230,9 @@ core-domain part the handover, release, holds, deadline and switch ports
 listed under the frame manager, with the same names and opposite directions.
 Its configuration inputs are core-domain register values, carried across by a
 toggle handshake and loaded at the start of vertical blanking.
+The frame CRC report leaves on the core clock as ``frame_crc[31:0]``,
+``frame_crc_number[7:0]``, ``frame_crc_displayed``, ``frame_crc_valid`` and
+``frame_crc_sequence[15:0]``, all changing in the same clock.
 
 Host port (``host_qspi``) and registers (``registers``)
 =======================================================
