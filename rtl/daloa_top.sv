@@ -398,6 +398,10 @@ module daloa_top
   logic       genlock_locked, house_sync_present, repeating, displaying;
   logic [7:0] displayed_frame;
   logic       ev_frame_repeated, ev_line_late;
+  logic [31:0] frame_crc;
+  logic [7:0]  frame_crc_number;
+  logic        frame_crc_displayed, frame_crc_valid;
+  logic [15:0] frame_crc_sequence;
 
   video_unit video (
     .clk_core, .rst_core(rst_core_video), .clk_pixel, .rst_pixel(rst_pixel_video),
@@ -412,6 +416,7 @@ module daloa_top
     .deadline, .switch_point,
     .genlock_locked, .house_sync_present, .repeating, .displaying, .displayed_frame,
     .ev_frame_repeated, .ev_line_late,
+    .frame_crc, .frame_crc_number, .frame_crc_displayed, .frame_crc_valid, .frame_crc_sequence,
     .rd_valid, .rd_ready, .rd_addr, .rd_len, .rd_data_valid, .rd_data, .calibrated,
     .house_sync,
     .vid_clk, .vid_de, .vid_hs, .vid_vs, .vid_red, .vid_green, .vid_blue, .vid_depth
@@ -477,6 +482,18 @@ module daloa_top
         status_displayed_frame, status_last_closed, status_last_closed_valid})
   );
 
+  // The frame CRC report changes once a frame, all fields in one clock.
+  logic [31:0] report_crc;
+  logic [7:0]  report_number;
+  logic        report_displayed, report_valid;
+  logic [15:0] report_sequence;
+
+  pipeline_register #(.WIDTH(58)) frame_crc_copy (
+    .clk(clk_core),
+    .d({frame_crc_sequence, frame_crc_valid, frame_crc_displayed, frame_crc_number, frame_crc}),
+    .q({report_sequence, report_valid, report_displayed, report_number, report_crc})
+  );
+
   registers regs (
     .clk_core, .rst_core(rst_core_regs), .rst_board,
     .req(host_req), .req_write(host_req_write), .req_addr(host_req_addr),
@@ -494,6 +511,9 @@ module daloa_top
     .displaying(status_displaying), .displayed_frame(status_displayed_frame),
     .last_closed(status_last_closed), .last_closed_valid(status_last_closed_valid),
     .mem_calibrated(calibrated), .mem_cal_fail(cal_fail),
+    .frame_crc(report_crc), .frame_crc_number(report_number),
+    .frame_crc_displayed(report_displayed), .frame_crc_valid(report_valid),
+    .frame_crc_sequence(report_sequence),
     .ev_crc_error(ev_crc_error_a), .ev_framing_error(ev_framing_error_a),
     .ev_overflow(ev_overflow_a), .ev_realign(ev_realign_a), .ev_lost(ev_lost_a),
     .ev_accepted(ev_accepted_a), .ev_bad_header(ev_bad_header_a),

@@ -62,6 +62,11 @@ module registers (
   input  logic         last_closed_valid,
   input  logic         mem_calibrated [3],
   input  logic         mem_cal_fail [3],
+  input  logic [31:0]  frame_crc,
+  input  logic [7:0]   frame_crc_number,
+  input  logic         frame_crc_displayed,
+  input  logic         frame_crc_valid,
+  input  logic [15:0]  frame_crc_sequence,
 
   // events, one-clock pulses
   input  logic         ev_crc_error [4],
@@ -110,6 +115,8 @@ module registers (
   localparam logic [13:0] GENLOCK       = 14'h017;
   localparam logic [13:0] GENLOCK_STEP  = 14'h018;
   localparam logic [13:0] LINK_DELAY    = 14'h019;
+  localparam logic [13:0] CRC_STATUS    = 14'h01A;
+  localparam logic [13:0] FRAME_CRC     = 14'h01B;
 
   // host handshake
   (* async_reg = "true" *) logic req_meta;
@@ -484,7 +491,7 @@ module registers (
   // The read multiplexer is split over two clocks: a one-hot select is
   // registered from the word, and the clock after ORs the selected values.
   // A read answers two clocks after the access, so nothing waits for it.
-  localparam int READABLE = 23;
+  localparam int READABLE = 25;
 
   logic [31:0]         readable [READABLE];
   logic [READABLE-1:0] select_next;
@@ -538,6 +545,10 @@ module registers (
     readable[22] = {16'd0, |cal_fail, calibrated, displaying, repeating,
                     house_sync_present, genlock_locked, link_lost, link_up};
     select_next[22] = word == STATUS;
+    readable[23] = {frame_crc_sequence, 6'd0, frame_crc_valid, frame_crc_displayed, frame_crc_number};
+    select_next[23] = word == CRC_STATUS;
+    readable[24] = frame_crc;
+    select_next[24] = word == FRAME_CRC;
   end
 
   always_ff @(posedge clk_core)

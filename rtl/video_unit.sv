@@ -57,6 +57,13 @@ module video_unit
   output logic        ev_frame_repeated,
   output logic        ev_line_late,
 
+  // frame CRC, core clock
+  output logic [31:0] frame_crc,
+  output logic [7:0]  frame_crc_number,
+  output logic        frame_crc_displayed,
+  output logic        frame_crc_valid,
+  output logic [15:0] frame_crc_sequence,
+
   // controller read ports, memory clock
   output logic        rd_valid [3],
   input  logic        rd_ready [3],
@@ -480,13 +487,13 @@ module video_unit
     end
 
   // raster signals follow the line reader's three-clock pipeline
-  logic [3:0] raster_delay [3];
+  logic [4:0] raster_delay [3];
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
       for (int i = 0; i < 3; i++) raster_delay[i] <= '0;
     end else begin
-      raster_delay[0] <= {show_raster, raster_vs, raster_hs, raster_de};
+      raster_delay[0] <= {active_line, show_raster, raster_vs, raster_hs, raster_de};
       raster_delay[1] <= raster_delay[0];
       raster_delay[2] <= raster_delay[1];
     end
@@ -507,6 +514,24 @@ module video_unit
     .vid_green (vid_green),
     .vid_blue  (vid_blue),
     .vid_depth (vid_depth)
+  );
+
+  video_frame_crc u_frame_crc (
+    .clk_pixel      (clk_pixel),
+    .rst_pixel      (rst_pixel),
+    .rst_pixel_link (rst_pixel_link),
+    .de             (raster_delay[2][0]),
+    .show           (raster_delay[2][3]),
+    .active_line    (raster_delay[2][4]),
+    .color          (pixel[29:0]),
+    .frame          (displayed_number),
+    .clk_core       (clk_core),
+    .rst_core_link  (rst_core_link),
+    .crc            (frame_crc),
+    .crc_frame      (frame_crc_number),
+    .crc_displayed  (frame_crc_displayed),
+    .crc_valid      (frame_crc_valid),
+    .crc_sequence   (frame_crc_sequence)
   );
 
   // status and events out

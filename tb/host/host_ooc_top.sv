@@ -24,6 +24,7 @@ module host_ooc_top (
   input  logic [8:0]   frame_status,
   input  logic [2:0]   mem_calibrated,
   input  logic [2:0]   mem_cal_fail,
+  input  logic [57:0]  crc_report,
   input  logic [47:0]  link_events,
   input  logic [6:0]   global_events
 );
@@ -79,6 +80,11 @@ module host_ooc_top (
     .last_closed_valid    (frame_status[8]),
     .mem_calibrated       (calibrated),
     .mem_cal_fail         (cal_fail),
+    .frame_crc            (crc_report[31:0]),
+    .frame_crc_number     (crc_report[39:32]),
+    .frame_crc_displayed  (crc_report[40]),
+    .frame_crc_valid      (crc_report[41]),
+    .frame_crc_sequence   (crc_report[57:42]),
     .ev_crc_error         (ev_link[0]),
     .ev_framing_error     (ev_link[1]),
     .ev_overflow          (ev_link[2]),

@@ -84,6 +84,11 @@ module host_tb;
   logic         last_closed_valid = 1'b0;
   logic         mem_calibrated [3] = '{1'b0, 1'b0, 1'b0};
   logic         mem_cal_fail [3] = '{1'b0, 1'b0, 1'b0};
+  logic [31:0]  frame_crc = '0;
+  logic [7:0]   frame_crc_number = '0;
+  logic         frame_crc_displayed = 1'b0;
+  logic         frame_crc_valid = 1'b0;
+  logic [15:0]  frame_crc_sequence = '0;
 
   logic [63:0]  events = '0;
   logic         ev_link [12][4];
@@ -135,6 +140,11 @@ module host_tb;
     .last_closed_valid    (last_closed_valid),
     .mem_calibrated       (mem_calibrated),
     .mem_cal_fail         (mem_cal_fail),
+    .frame_crc            (frame_crc),
+    .frame_crc_number     (frame_crc_number),
+    .frame_crc_displayed  (frame_crc_displayed),
+    .frame_crc_valid      (frame_crc_valid),
+    .frame_crc_sequence   (frame_crc_sequence),
     .ev_crc_error         (ev_link[0]),
     .ev_framing_error     (ev_link[1]),
     .ev_overflow          (ev_link[2]),

@@ -10,6 +10,8 @@ localparam logic [15:0] FRAME_STATUS_ADDRESS  = 16'h018;
 localparam logic [15:0] WEIGHT0_ADDRESS       = 16'h020;
 localparam logic [15:0] COMMIT_ADDRESS        = 16'h030;
 localparam logic [15:0] DEADLINE_ADDRESS      = 16'h058;
+localparam logic [15:0] CRC_STATUS_ADDRESS    = 16'h068;
+localparam logic [15:0] FRAME_CRC_ADDRESS     = 16'h06C;
 
 int commit_pulses = 0;
 int commit_last = 0;
@@ -24,6 +26,8 @@ task automatic check_reset_values(input string where);
   expect_read(VERSION_ADDRESS, 32'h0001_0000, {where, " VERSION"});
   expect_read(IRQ_STATUS_ADDRESS, 32'h0, {where, " IRQ_STATUS"});
   expect_read(COMMIT_ADDRESS, 32'h0, {where, " WEIGHT_COMMIT"});
+  expect_read(CRC_STATUS_ADDRESS, 32'h0, {where, " CRC_STATUS"});
+  expect_read(FRAME_CRC_ADDRESS, 32'h0, {where, " FRAME_CRC"});
   foreach (table_rw[i]) begin
     expect_read(table_rw[i].address, table_rw[i].reset, {where, " ", table_rw[i].name});
     if (port_value(table_rw[i].address) != table_rw[i].reset)
@@ -81,6 +85,20 @@ task automatic test_registers();
   expect_read(FRAME_STATUS_ADDRESS, 32'h0001_C35A, "FRAME_STATUS");
   repeating = 1'b1;
   expect_read(STATUS_ADDRESS, 32'h0000_5F0F, "STATUS repeating");
+
+  // frame CRC report, and writes to it ignored
+  frame_crc           = 32'hC704_DD7B;
+  frame_crc_number    = 8'hA5;
+  frame_crc_displayed = 1'b1;
+  frame_crc_valid     = 1'b1;
+  frame_crc_sequence  = 16'h8001;
+  expect_read(CRC_STATUS_ADDRESS, 32'h8001_03A5, "CRC_STATUS");
+  expect_read(FRAME_CRC_ADDRESS, 32'hC704_DD7B, "FRAME_CRC");
+  u_host.reg_write(CRC_STATUS_ADDRESS, 32'h0);
+  u_host.reg_write(FRAME_CRC_ADDRESS, 32'h0);
+  frame_crc_displayed = 1'b0;
+  expect_read(CRC_STATUS_ADDRESS, 32'h8001_02A5, "CRC_STATUS not displayed");
+  expect_read(FRAME_CRC_ADDRESS, 32'hC704_DD7B, "FRAME_CRC after a write");
 
   // sticky events and the interrupt pin
   u_host.reg_write(IRQ_ENABLE_ADDRESS, 32'h0);

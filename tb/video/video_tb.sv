@@ -54,6 +54,11 @@ module video_tb;
   logic [7:0] displayed_frame;
   logic       ev_frame_repeated;
   logic       ev_line_late;
+  logic [31:0] frame_crc;
+  logic [7:0]  frame_crc_number;
+  logic        frame_crc_displayed;
+  logic        frame_crc_valid;
+  logic [15:0] frame_crc_sequence;
 
   // controllers
   logic        rd_valid [3];
@@ -329,6 +334,25 @@ module video_tb;
   logic    last_vs = 1'b0;
   logic    monitor_on = 1'b0;
 
+  // frame CRC at the pins, and the unit's report as each frame ends
+  typedef struct {
+    logic [31:0] pins;
+    logic [31:0] crc;
+    int          number;
+    bit          displayed;
+    bit          valid;
+    int          count;
+  } crc_seen_t;
+
+  logic [31:0] pin_crc = '1;
+  crc_seen_t   crc_seen [$];
+
+  function automatic logic [31:0] crc_color(input logic [31:0] crc, input logic [29:0] color);
+    for (int b = 0; b < 30; b++)
+      crc = (crc[0] ^ color[b]) ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
   function automatic void close_line();
     if (line_data != 0 && line_blank != 0) fail($sformatf("line %0d mixes data and blank", y));
     if (line_data != 0) begin
@@ -371,7 +395,12 @@ module video_tb;
 
     if (vid_vs && !last_vs) begin
       current.vs_lines = vs_lines;
-      if (x != 0 || y >= 0) frames.push_back(current);
+      if (x != 0 || y >= 0) begin
+        frames.push_back(current);
+        crc_seen.push_back('{~pin_crc, frame_crc, int'(frame_crc_number), frame_crc_displayed,
+                             frame_crc_valid, int'(frame_crc_sequence)});
+      end
+      pin_crc = '1;
       current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
                   vs_lines: 0, first_line_time: 0};
       vs_lines = 0;
@@ -388,6 +417,7 @@ module video_tb;
     if (vid_de) begin
       logic [47:0] seen;
       seen = {2'b00, vid_depth, vid_blue, vid_green, vid_red};
+      pin_crc = crc_color(pin_crc, {vid_blue, vid_green, vid_red});
       if (seen == '0) begin
         line_blank++;
       end else begin

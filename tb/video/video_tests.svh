@@ -114,6 +114,24 @@ task automatic test_config();
 endtask
 
 // ------------------------------------------------------------------ handover, release, skip and repeat
+// Every frame's CRC report matches the colors at the pins, names the frame
+// shown, and follows the last report by one.
+task automatic check_frame_crc(input int first, input string name);
+  int checked = 0;
+  for (int i = first + 1; i < frames.size(); i++) begin
+    crc_seen_t seen = crc_seen[i];
+    bit        displayed = frames[i].shown >= 0 && frames[i].blank_lines == 0;
+    checked++;
+    if (!seen.valid || seen.crc !== seen.pins || seen.displayed != displayed ||
+        (displayed && seen.number != frames[i].shown) || seen.count != crc_seen[i - 1].count + 1)
+      fail($sformatf("%s: frame %0d report CRC %h valid %b displayed %b frame %0d count %0d; pins %h, shown %0d, count before %0d",
+                     name, i, seen.crc, seen.valid, seen.displayed, seen.number, seen.count, seen.pins,
+                     frames[i].shown, crc_seen[i - 1].count));
+  end
+  if (checked < 5) fail($sformatf("%s: only %0d frame CRC reports checked", name, checked));
+  $display("%s: %0d frame CRC reports match the pins", name, checked);
+endtask
+
 task automatic test_display();
   int first, store, repeats_before;
   house_on = 1'b0;
@@ -150,6 +168,7 @@ task automatic test_display();
   if (!repeating) fail("repeating not set while the last frame repeats");
   if (!displaying || displayed_frame != 8'd9) fail($sformatf("status shows frame %0d", displayed_frame));
   if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+  check_frame_crc(first, "display");
   $display("display: shown%s", shown_list(first));
 endtask
 
