@@ -838,8 +838,7 @@ not displayed and its CRC covers the zeros that were sent. Free run changes
 nothing, since the raster and its reports go on at the nominal timing.
 
 Each report carries a 16-bit sequence count, which is 1 for the first
-report after a core or pixel reset and steps by one at every end of an
-active area. A host reads ``CRC_STATUS``, then ``FRAME_CRC``, then
+report after a core or pixel reset and steps by one with every report. A host reads ``CRC_STATUS``, then ``FRAME_CRC``, then
 ``CRC_STATUS`` again, and keeps the pair when both status reads agree. We
 chose this over a copy taken when one of the registers is read, because it
 keeps every register read free of side effects, and the count also shows

@@ -119,7 +119,7 @@ module video_frame_crc (
 
   always_ff @(posedge clk_pixel or posedge rst_pixel_link)
     if (rst_pixel_link) report_count <= '0;
-    else if (active_end) report_count <= report_count + 16'd1;
+    else if (send)       report_count <= report_count + 16'd1;
 
   // to the core clock
   logic        report_pending;
@@ -130,7 +130,7 @@ module video_frame_crc (
     .rst_source      (rst_pixel_link),
     .ready           (send_ready),
     .send            (send),
-    .data_in         ({report_count, 1'b1, result_shown, result_frame, remainder}),
+    .data_in         ({report_count + 16'd1, 1'b1, result_shown, result_frame, remainder}),
     .clk_destination (clk_core),
     .rst_destination (rst_core_link),
     .pending         (report_pending),
