@@ -3,6 +3,7 @@
 import os
 
 from . import registers
+from .display import color_crc
 from .top import LINKS, Case, Raster
 
 GENERATOR = "daloa_model.gen"
@@ -59,8 +60,9 @@ def write_expected(path, case, outcome):
         out.write(f"# complete frames {result.complete()}\n")
         out.write(f"# discarded frames {result.discarded()}\n")
         for number in result.complete():
-            out.write(f"F {number}\n")
-            out.write("".join(f"{int(p):012x}\n" for p in result.image(number)))
+            image = result.image(number)
+            out.write(f"F {number} {color_crc(image):08x}\n")
+            out.write("".join(f"{int(p):012x}\n" for p in image))
         for name in registers.counter_names():
             if name in outcome.counters:
                 out.write(f"# {name}\n")

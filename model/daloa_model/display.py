@@ -1,6 +1,25 @@
 """Video side of the frame handover: the frame on display and the one waiting."""
 
+import zlib
 from dataclasses import dataclass
+
+import numpy as np
+
+CRC_POLYNOMIAL = 0xEDB88320
+
+
+def color_crc(pixels):
+    """Frame CRC of the video unit: CRC-32 over the 30 color bits of each pixel,
+    bit 0 (red bit 0) first, pixels in raster order. Whole bytes of that bit
+    stream go through zlib, the remaining bits one at a time."""
+    colors = np.asarray(pixels, dtype=np.uint64) & np.uint64(0x3FFFFFFF)
+    raw = colors.astype("<u4").view(np.uint8).reshape(-1, 4)
+    bits = np.unpackbits(raw, axis=1, bitorder="little")[:, :30].ravel()
+    whole = len(bits) - len(bits) % 8
+    state = zlib.crc32(np.packbits(bits[:whole], bitorder="little").tobytes()) ^ 0xFFFFFFFF
+    for bit in bits[whole:]:
+        state = (state >> 1) ^ CRC_POLYNOMIAL if (state ^ int(bit)) & 1 else state >> 1
+    return state ^ 0xFFFFFFFF
 
 
 @dataclass

@@ -15,6 +15,7 @@ import zlib
 import numpy as np
 
 from . import arith, casefile, registers
+from .display import color_crc
 from .stimulus import LINKS, PASSES, SMOKE_RASTER, Builder, check_timing, weight, words
 from .top import FULL_RASTER, TILE, Bounds, settle
 
@@ -173,7 +174,10 @@ def expected(full_case, draws=12):
     if problems:
         raise FullRateError("full-rate case depends on timing or drops passes:\n  "
                             + "\n  ".join(problems[:20]))
-    crcs = {number: frame_crc(image(number, full_case.grid)) for number in result.complete()}
+    crcs = {}
+    for number in result.complete():
+        picture = image(number, full_case.grid)
+        crcs[number] = (frame_crc(picture), color_crc(picture))
     return outcome, crcs
 
 
@@ -197,7 +201,7 @@ def write(directory, full_case, outcome, crcs, bit_ps=BIT_PS):
         out.write(f"# complete frames {result.complete()}\n")
         out.write(f"# discarded frames {result.discarded()}\n")
         for number in result.complete():
-            out.write(f"F {number} {crcs[number]:08x}\n")
+            out.write(f"F {number} {crcs[number][0]:08x} {crcs[number][1]:08x}\n")
         for name in registers.counter_names():
             if name in outcome.counters:
                 out.write(f"# {name}\n")

@@ -20,6 +20,16 @@ for _k, _name in enumerate(UNIT_COUNTERS):
     ADDRESSES[_name] = 0x200 + 4 * _k
 
 
+# Frame CRC report of the video unit
+CRC_STATUS = 0x68
+FRAME_CRC = 0x6C
+
+
+def crc_status(number, displayed, sequence):
+    """CRC_STATUS of a reported frame: number, displayed flag, valid, sequence."""
+    return (sequence & 0xFFFF) << 16 | 1 << 9 | int(displayed) << 8 | (number & 0xFF)
+
+
 def counter_names():
     names = [f"{name}[{link}]" for link in range(4) for name in LINK_COUNTERS]
     return names + list(UNIT_COUNTERS)

@@ -138,6 +138,7 @@ module tb_fullrate;
 
   // expected frame checksums, the order of frames shown, counters
   logic [31:0] expected_crc [int];
+  logic [31:0] expected_color_crc [int];
   int          must_show [$];
   logic [15:0] counter_address [$];
   logic [31:0] counter_value [$];
@@ -153,8 +154,9 @@ module tb_fullrate;
       void'($sscanf(line, "%s", kind));
       case (kind)
         "F": begin
-          if ($sscanf(line, "F %d %h", number, a) != 2) $fatal(1, "bad expected line: %s", line);
+          if ($sscanf(line, "F %d %h %h", number, a, b) != 3) $fatal(1, "bad expected line: %s", line);
           expected_crc[number] = a;
+          expected_color_crc[number] = b;
         end
         "S": begin
           void'($sscanf(line, "S %d", number));
@@ -207,8 +209,18 @@ module tb_fullrate;
     return crc;
   endfunction
 
+  // the frame CRC of the video unit: the 30 color bits, bit 0 first
+  function automatic logic [31:0] crc_color(input logic [31:0] crc, input logic [29:0] color);
+    for (int b = 0; b < 30; b++)
+      crc = (crc[0] ^ color[b]) ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
   // video capture
   logic [31:0] frame_crc = '1;
+  logic [31:0] color_crc = '1;
+  int          report_checks = 0;
+  int          last_report = -1;
   int          frame_pixels = 0;
   bit          frame_blank = 1;
   int          shown [$];
@@ -223,11 +235,34 @@ module tb_fullrate;
   real         last_boundary_ns = 0.0;
   longint      last_boundary_reads = 0;
 
+  // The video unit's report of the frame that just ended, read inside the
+  // design: it must match the colors at the pins, and the model's CRC of the
+  // frame it names when that frame was displayed.
+  task automatic check_report(input int number);
+    logic [31:0] pins = ~color_crc;
+    int          count = int'(dut.video.frame_crc_sequence);
+    checks++;
+    report_checks++;
+    if (!dut.video.frame_crc_valid || dut.video.frame_crc !== pins ||
+        (last_report >= 0 && count != last_report + 1) ||
+        dut.video.frame_crc_displayed !== (number >= 0) ||
+        (number >= 0 && (dut.video.frame_crc_number !== 8'(number) ||
+                         dut.video.frame_crc !== expected_color_crc[number]))) begin
+      $display("FAIL: frame CRC report %0d: valid %b, CRC %08h, frame %0d, displayed %b, count %0d; pins %08h, frame %0d, model %08h, last count %0d",
+               frames_captured, dut.video.frame_crc_valid, dut.video.frame_crc,
+               dut.video.frame_crc_number, dut.video.frame_crc_displayed, count, pins, number,
+               number >= 0 ? expected_color_crc[number] : 32'h0, last_report);
+      failures++;
+    end
+    last_report = count;
+  endtask
+
   task automatic close_frame();
     logic [31:0] crc = ~frame_crc;
     int number = -1;
     if (frame_blank && last_shown < 0) begin
       blank_frames++;
+      if (frame_pixels == h_active * v_active) check_report(-1);
       return;
     end
     checks++;
@@ -244,6 +279,7 @@ module tb_fullrate;
       failures++;
       return;
     end
+    check_report(number);
     if (displays.size() == 0) begin
       first_display_ns = last_boundary_ns;
       first_display_reads = last_boundary_reads;
@@ -265,6 +301,7 @@ module tb_fullrate;
       last_boundary_ns = $realtime;
       last_boundary_reads = read_words_total();
       frame_crc = '1;
+      color_crc = '1;
       frame_pixels = 0;
       frame_blank = 1;
       in_frame = 0;
@@ -275,6 +312,7 @@ module tb_fullrate;
       logic [47:0] pixel;
       pixel = {2'b00, vid_depth, vid_blue, vid_green, vid_red};
       frame_crc = crc_pixel(frame_crc, pixel);
+      color_crc = crc_color(color_crc, pixel[29:0]);
       frame_pixels++;
       if (pixel != 48'h0) frame_blank = 0;
     end
@@ -505,12 +543,16 @@ module tb_fullrate;
                                                   counter_address[i], value, counter_value[i]));
     end
 
+    check(report_checks >= displays.size() && displays.size() > 0,
+          $sformatf("%0d frame CRC reports checked for %0d displayed frames", report_checks, displays.size()));
+
     memory_errors = hr00.errors + hr01.errors + hr10.errors + hr11.errors + hr20.errors + hr21.errors;
     check(memory_errors == 0, $sformatf("%0d HyperRAM protocol errors", memory_errors));
 
     report_figures();
     $display("displayed frames: %0d, blank before the first: %0d, shown: %p", displays.size(),
              blank_frames, shown);
+    $display("frame CRC reports checked: %0d", report_checks);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "full-rate testbench failed");
     $finish;

@@ -14,6 +14,8 @@ module tb_top;
   localparam logic [15:0] REG_V_ACTIVE = 16'h0050;
   localparam logic [15:0] REG_V_SYNC   = 16'h0054;
   localparam logic [15:0] REG_DEADLINE = 16'h0058;
+  localparam logic [15:0] REG_CRC_STATUS = 16'h0068;
+  localparam logic [15:0] REG_FRAME_CRC  = 16'h006C;
 
   // case
   string  case_dir;
@@ -152,6 +154,7 @@ module tb_top;
   logic [47:0] expected_pixels [$];
   int          expected_start [int];
   int          expected_order [int];
+  logic [31:0] expected_crc [int];
   int          must_show [$];
   logic [15:0] counter_address [$];
   logic [31:0] counter_value [$];
@@ -167,7 +170,8 @@ module tb_top;
       if (line == "") break;
       void'($sscanf(line, "%s", kind));
       if (kind == "F") begin
-        void'($sscanf(line, "F %d", number));
+        if ($sscanf(line, "F %d %h", number, a) != 2) $fatal(1, "bad expected line: %s", line);
+        expected_crc[number] = a;
         expected_start[number] = expected_pixels.size();
         expected_order[number] = expected_order.num();
       end else if (kind == "S") begin
@@ -298,9 +302,22 @@ module tb_top;
         end
   endtask
 
+  // CRC of the colors at the pins, as the video unit's frame CRC
+  logic [31:0] pin_crc = '1;
+  logic [31:0] closed_crc;
+  int          closed_number = -1;
+
+  function automatic logic [31:0] crc_color(input logic [31:0] crc, input logic [29:0] color);
+    for (int b = 0; b < 30; b++)
+      crc = (crc[0] ^ color[b]) ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
   task automatic close_frame();
     bit blank = 1;
     int number;
+    closed_crc = ~pin_crc;
+    closed_number = -1;
     foreach (captured[i]) if (captured[i] !== 48'h0) blank = 0;
     // frames cut by the raster restart or a crash lock come before any image,
     // and a pixel or memory reset blanks the output until the next frame
@@ -325,6 +342,7 @@ module tb_top;
         $display("FAIL: frame %0d shown after frame %0d", number, last_shown);
         failures++;
       end
+      closed_number = number;
       if (number != last_shown) shown.push_back(number);
       last_shown = number;
       reset_blanking = 0;
@@ -337,12 +355,15 @@ module tb_top;
       if (captured.size() != 0) close_frame();
       frames_captured++;
       captured.delete();
+      pin_crc = '1;
       in_frame = 0;
     end else if (!vid_vs) begin
       in_frame = 1;
     end
-    if (vid_de)
+    if (vid_de) begin
       captured.push_back({2'b00, vid_depth, vid_blue, vid_green, vid_red});
+      pin_crc = crc_color(pin_crc, {vid_blue, vid_green, vid_red});
+    end
   end
 
   // registers
@@ -414,6 +435,7 @@ module tb_top;
         failures++;
       end
     end
+    check_frame_crc();
     foreach (counter_address[i]) begin
       host.reg_read(counter_address[i], value);
       checks++;
@@ -434,6 +456,43 @@ module tb_top;
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "top-level testbench failed");
     $finish;
+  endtask
+
+  // Frame CRC over QSPI, read as a host would: CRC_STATUS, FRAME_CRC and
+  // CRC_STATUS again, once just after a frame ends and once a frame later.
+  // The last frame of a run repeats, so the second report names it again.
+  task automatic read_frame_crc(output logic [31:0] status, output logic [31:0] crc);
+    logic [31:0] again;
+    @(posedge vid_vs);
+    repeat (8) @(posedge vid_clk);
+    host.reg_read(REG_CRC_STATUS, status);
+    host.reg_read(REG_FRAME_CRC, crc);
+    host.reg_read(REG_CRC_STATUS, again);
+    $display("[%0t] CRC_STATUS %08h, FRAME_CRC %08h; pins %08h, frame %0d", $time, status, crc,
+             closed_crc, closed_number);
+    judge(again === status, $sformatf("CRC_STATUS changed between reads, %08h then %08h", status, again));
+    judge(status[9] === 1'b1, "CRC_STATUS not valid");
+    judge(crc === closed_crc, $sformatf("FRAME_CRC %08h, the colors at the pins give %08h", crc, closed_crc));
+    judge(status[8] === (closed_number >= 0),
+          $sformatf("CRC_STATUS displayed bit %b for frame %0d at the pins", status[8], closed_number));
+    if (closed_number >= 0) begin
+      judge(status[7:0] === 8'(closed_number),
+            $sformatf("CRC_STATUS names frame %0d, the pins showed %0d", status[7:0], closed_number));
+      judge(crc === expected_crc[closed_number],
+            $sformatf("FRAME_CRC %08h, the model gives %08h for frame %0d", crc,
+                      expected_crc[closed_number], closed_number));
+    end
+  endtask
+
+  task automatic check_frame_crc();
+    logic [31:0] status, crc, next_status, next_crc;
+    read_frame_crc(status, crc);
+    read_frame_crc(next_status, next_crc);
+    judge(next_status[31:16] == status[31:16] + 16'd1,
+          $sformatf("CRC_STATUS sequence %0d after %0d", next_status[31:16], status[31:16]));
+    if (status[8] && next_status[8] && status[7:0] == next_status[7:0])
+      judge(next_crc === crc, $sformatf("repeated frame %0d has CRC %08h, first %08h", status[7:0],
+                                        next_crc, crc));
   endtask
 
 `include "tb_top_checks.svh"
