@@ -838,8 +838,9 @@ not displayed and its CRC covers the zeros that were sent. Free run changes
 nothing, since the raster and its reports go on at the nominal timing.
 
 Each report carries a 16-bit sequence count, which is 1 for the first
-report after a core or pixel reset and steps by one with every report. A host reads ``CRC_STATUS``, then ``FRAME_CRC``, then
-``CRC_STATUS`` again, and keeps the pair when both status reads agree. We
+report after a core or pixel reset and steps by one with every report. A
+host reads ``CRC_STATUS``, then ``FRAME_CRC``, then ``CRC_STATUS`` again,
+and keeps the pair when both status reads agree. We
 chose this over a copy taken when one of the registers is read, because it
 keeps every register read free of side effects, and the count also shows
 the host how many frames it did not see. Reports are 16.7 ms apart and the
@@ -847,20 +848,23 @@ three reads take about 3 us, so a retry is rare.
 
 After a core or a pixel reset both registers read 0 until the first report.
 A core reset leaves the pixel side alone, so the frame then in progress is
-reported whole when it ends. A pixel reset restarts the CRC with the
+reported whole when it ends, and a frame that ends while the core domain
+is in reset is not reported. A pixel reset restarts the CRC with the
 raster, and the first report covers the first active area after it.
 
 The CRC runs on the pixel clock beside the output register, which it
-shadows with its own input register. We keep the state as the remainder of
-the color stream alone, without the factor x^32 of the usual CRC, so a
-pixel enters the state by plain wiring and the loop holds only the multiply
-by x^30 modulo the polynomial, an XOR of at most 14 state bits and one
-color bit per state bit (three LUT levels). When the active area ends the
-state is latched and multiplied by x^32 in 32 single steps, one per clock.
-XOR with the starting value before those steps also gives the final
-inversion. The state rests at a starting value through vertical blanking,
-chosen so that 32 single steps take it to 0xFFFFFFFF, the usual initial
-value.
+shadows with its own input register. The state is not the usual CRC
+register but that register divided by x^30 modulo the polynomial, and
+inverted. In that form a pixel enters the state by plain
+wiring (``red[0]`` at bit 0), and the loop holds only the multiply by x^30
+modulo the polynomial and a constant, an XOR of 11 to 16 state bits and
+one color bit per state bit (three LUT levels). One more step of the loop
+with zero colors after the last pixel turns the state into the final CRC,
+which the handshake takes in the next clock. The state rests at 0x36CEC187
+through vertical blanking. Its inverse is the value that 30 steps take to
+the usual initial value 0xFFFFFFFF. Because the output stays blank from its first
+blanked pixel to the next frame start, the show flag at the end of the
+active area tells whether the whole frame was displayed.
 
 
 Host interface

@@ -2,11 +2,11 @@
 //
 // We take the 30 color bits of each active pixel as they go to the output
 // register and fold them into the CRC, one pixel per clock. The state holds
-// the remainder of the message alone, without the factor x^32 of the usual
-// CRC, so a pixel enters with plain wiring and the loop is only the multiply
-// by x^30. When the active area ends the state is latched, multiplied by x^32
-// in 32 single steps during blanking, inverted and sent to the core clock
-// with the frame number, through a handshake that restarts with either reset.
+// the inverted remainder of the colors times x^2 rather than the usual CRC
+// register, so a pixel enters by plain wiring, the loop is only the multiply
+// by x^30, and one more loop step after the last pixel turns the state into
+// the final CRC. That value goes to the core clock with the frame number the
+// clock after, through a handshake that restarts with either reset.
 module video_frame_crc (
   input  logic        clk_pixel,
   input  logic        rst_pixel,
@@ -28,11 +28,13 @@ module video_frame_crc (
   output logic [15:0] crc_sequence
 );
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
-  // 32 steps take this state to all ones, the initial value of the usual CRC
-  localparam logic [31:0] START = 32'h9226F562;
+  // 30 steps of the inverted state from here give all ones, the usual start
+  localparam logic [31:0] START = 32'h36CEC187;
+  // what the inversion adds to each step, all ones times x^30 plus all ones
+  localparam logic [31:0] INVERSION = 32'h33F170F1;
 
-  function automatic logic [31:0] multiply_x(input logic [31:0] state, input int steps);
-    for (int i = 0; i < steps; i++)
+  function automatic logic [31:0] multiply_x30(input logic [31:0] state);
+    for (int i = 0; i < 30; i++)
       state = state[0] ? (state >> 1) ^ POLYNOMIAL : state >> 1;
     return state;
   endfunction
@@ -60,77 +62,55 @@ module video_frame_crc (
       line_before <= line_in;
     end
 
-  // accumulate
+  // accumulate, one extra step when the active area ends
+  logic        active_end;
+  logic        finished;
   logic [31:0] state;
-  logic        all_shown;
   logic [7:0]  frame_seen;
 
+  assign active_end = line_before && !line_in;
+
   // The state rests at its start value through vertical blanking and after a
-  // reset, so it needs no reset of its own and loads by a synchronous set.
+  // reset, so it needs no reset of its own. It holds the result for the one
+  // clock after the extra step, which is when the handshake takes it.
   always_ff @(posedge clk_pixel)
-    if (!line_in) begin
-      state     <= START;
-      all_shown <= 1'b1;
-    end else if (de_in) begin
-      state      <= multiply_x(state, 30) ^ {color_in, 2'b00};
-      all_shown  <= all_shown && show_in;
+    if (!line_in && !line_before) begin
+      state <= START;
+    end else if (de_in || active_end) begin
+      state      <= multiply_x30(state) ^ INVERSION ^ {2'b00, color_in};
       frame_seen <= frame;
     end
 
-  // latch, finish and send
-  logic        active_end;
-  logic [31:0] remainder;
-  logic [5:0]  steps_left;
-  logic        unsent;
-  logic [7:0]  result_frame;
-  logic        result_shown;
-  logic [15:0] report_count;
+  always_ff @(posedge clk_pixel or posedge rst_pixel)
+    if (rst_pixel) finished <= 1'b0;
+    else           finished <= active_end;
+
+  // send
   logic        send_ready;
   logic        send;
+  logic [15:0] report_count;
 
-  assign active_end = line_before && !line_in;
-  assign send       = unsent && send_ready;
-
-  // Multiplying the state by x^32 and inverting it is the same as
-  // multiplying the state XOR START, so the final inversion costs nothing.
-  always_ff @(posedge clk_pixel)
-    if (active_end) begin
-      remainder    <= state ^ START;
-      result_frame <= frame_seen;
-      // the show flag at the end also catches a frame cut short by a crash lock
-      result_shown <= all_shown && show_in;
-    end else if (steps_left != 6'd0) begin
-      remainder <= multiply_x(remainder, 1);
-    end
-
-  always_ff @(posedge clk_pixel or posedge rst_pixel)
-    if (rst_pixel) begin
-      steps_left <= '0;
-      unsent     <= 1'b0;
-    end else if (active_end) begin
-      steps_left <= 6'd32;
-      unsent     <= 1'b0;
-    end else if (steps_left != 6'd0) begin
-      steps_left <= steps_left - 6'd1;
-      unsent     <= steps_left == 6'd1;
-    end else if (send) begin
-      unsent <= 1'b0;
-    end
+  // Reports are a frame apart, so the handshake is always ready except in
+  // the clocks after a core reset, and a report that finds it busy is dropped.
+  assign send = finished && send_ready;
 
   always_ff @(posedge clk_pixel or posedge rst_pixel_link)
     if (rst_pixel_link) report_count <= '0;
-    else if (send)       report_count <= report_count + 16'd1;
+    else if (send)      report_count <= report_count + 16'd1;
 
   // to the core clock
   logic        report_pending;
   logic [57:0] report;
 
+  // Once blanked, the output stays blank until the next frame starts, so the
+  // show flag at the end says whether every pixel was shown. It also catches
+  // a frame cut short by a crash lock.
   video_handshake #(.WIDTH(58)) u_report_link (
     .clk_source      (clk_pixel),
     .rst_source      (rst_pixel_link),
     .ready           (send_ready),
     .send            (send),
-    .data_in         ({report_count + 16'd1, 1'b1, result_shown, result_frame, remainder}),
+    .data_in         ({report_count + 16'd1, 1'b1, show_in, frame_seen, state}),
     .clk_destination (clk_core),
     .rst_destination (rst_core_link),
     .pending         (report_pending),

@@ -82,12 +82,14 @@ def multiply_x(state, steps):
     return state
 
 
-def video_unit_crc(pixels, start=0x9226F562):
-    """The video unit's form: remainder without x^32, colors wired in at bit 2."""
+def video_unit_crc(pixels, start=0x36CEC187):
+    """The video unit's form: the usual register over x^30, inverted, colors
+    wired in at bit 0, and one more step after the last pixel."""
+    inversion = multiply_x(0xFFFFFFFF, 30) ^ 0xFFFFFFFF
     state = start
     for pixel in pixels:
-        state = multiply_x(state, 30) ^ ((int(pixel) & 0x3FFFFFFF) << 2)
-    return multiply_x(state ^ start, 32)
+        state = multiply_x(state, 30) ^ inversion ^ (int(pixel) & 0x3FFFFFFF)
+    return multiply_x(state, 30) ^ inversion
 
 
 def test_color_crc_is_bitwise_crc32_of_the_colors():
@@ -104,7 +106,8 @@ def test_color_crc_ignores_depth_and_matches_zlib_on_whole_bytes():
 
 
 def test_video_unit_form_gives_the_same_crc():
-    assert multiply_x(0x9226F562, 32) == 0xFFFFFFFF
+    assert multiply_x(0x36CEC187 ^ 0xFFFFFFFF, 30) == 0xFFFFFFFF
+    assert multiply_x(0xFFFFFFFF, 30) ^ 0xFFFFFFFF == 0x33F170F1
     rng = np.random.default_rng(7)
     for count in (1, 5, 128):
         pixels = rng.integers(0, 1 << 30, count, dtype=np.uint64)

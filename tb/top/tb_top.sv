@@ -435,7 +435,6 @@ module tb_top;
         failures++;
       end
     end
-    check_frame_crc();
     foreach (counter_address[i]) begin
       host.reg_read(counter_address[i], value);
       checks++;
@@ -446,6 +445,8 @@ module tb_top;
       end
     end
     finish_checks();
+    // after the counters, because it lets two more frames go by
+    check_frame_crc();
     checks++;
     if (shown.size() == 0) begin
       $display("FAIL: no frame was shown");
