@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Behavioural model of the ECP5 7:1 input gearbox; Q0 is the oldest bit of the word
+// Behavioural model of the ECP5 7:1 input gearbox
 // Timing model: blocking updates in clocked processes, initial values and
 // the unused GSR and mode parameters are intended.
 /* verilator lint_off BLKSEQ */
@@ -29,6 +29,10 @@ module IDDR71B (
   // whole-design testbench can change it without a rebuild.
   parameter integer ALIGNWD_EARLIER = 1;
 
+  // 1: Q0 holds the oldest bit of the word, 0: Q6 does. The plusarg
+  // +IDDR71B_FIRST_BIT_Q6 selects 0 for every instance.
+  parameter integer FIRST_BIT_Q0 = 1;
+
   // newest sample in bit 0, one per ECLK edge
   reg [12:0] history = 13'b0;
   reg        align_last = 1'b0;
@@ -37,11 +41,14 @@ module IDDR71B (
   time       last_change = 0;
 
   integer step = ALIGNWD_EARLIER != 0 ? 2 : 5;
+  reg     first_q0 = FIRST_BIT_Q0 != 0;
 
   initial begin
     {Q6, Q5, Q4, Q3, Q2, Q1, Q0} = 7'b0;
     if ($test$plusargs("IDDR71B_ALIGNWD_LATER"))
       step = 5;
+    if ($test$plusargs("IDDR71B_FIRST_BIT_Q6"))
+      first_q0 = 1'b0;
   end
 
   // data that moves inside the setup or hold window is sampled as X
@@ -67,9 +74,14 @@ module IDDR71B (
       offset = 0;
       align_last = 1'b0;
     end else begin
-      {Q6, Q5, Q4, Q3, Q2, Q1, Q0} <= {history[offset],     history[offset + 1], history[offset + 2],
-                                       history[offset + 3], history[offset + 4], history[offset + 5],
-                                       history[offset + 6]};
+      if (first_q0)
+        {Q6, Q5, Q4, Q3, Q2, Q1, Q0} <= {history[offset],     history[offset + 1], history[offset + 2],
+                                         history[offset + 3], history[offset + 4], history[offset + 5],
+                                         history[offset + 6]};
+      else
+        {Q0, Q1, Q2, Q3, Q4, Q5, Q6} <= {history[offset],     history[offset + 1], history[offset + 2],
+                                         history[offset + 3], history[offset + 4], history[offset + 5],
+                                         history[offset + 6]};
       if (ALIGNWD && !align_last)
         offset = (offset + step) % 7;
       align_last = ALIGNWD;

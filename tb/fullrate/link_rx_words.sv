@@ -237,11 +237,16 @@ module link_rx
     if (idle) idle_b = !idle_b;
   end
 
-  // gearbox: each ALIGNWD rising edge moves the window two bits earlier
+  // Gearbox: each ALIGNWD rising edge moves the window two bits earlier. The
+  // first bit in time goes to bit 0 of the word, or to bit 6 with the plusarg
+  // +IDDR71B_FIRST_BIT_Q6, as in the IDDR71B model.
   logic [7:0][6:0] lane_word;
   logic [7:0]      align_step;
   int              window [8];
   logic [7:0]      align_last;
+  bit              first_q0;
+
+  initial first_q0 = !$test$plusargs("IDDR71B_FIRST_BIT_Q6");
 
   always @(posedge clk_link or posedge divider_reset)
     if (divider_reset) begin
@@ -251,7 +256,7 @@ module link_rx
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         for (int b = 0; b < 7; b++)
-          lane_word[lane][b] <= history[lane][lane_skew[lane] + window[lane] + 6 - b];
+          lane_word[lane][first_q0 ? b : 6 - b] <= history[lane][lane_skew[lane] + window[lane] + 6 - b];
         if (align_step[lane] && !align_last[lane])
           window[lane] = (window[lane] + 2) % 7;
       end

@@ -89,6 +89,8 @@ module tb_models;
   integer steps;
   reg     found;
   reg     [6:0] previous;
+  reg     [6:0] lane_a = 7'b0000111;
+  reg     [6:0] lane_b = 7'b0001111;
 
   task find_words;
     integer tries;
@@ -101,7 +103,7 @@ module tb_models;
         previous = q;
         @(posedge sclk);
         #1;
-        if ((previous == 7'b0000111 && q == 7'b0001111) || (previous == 7'b0001111 && q == 7'b0000111))
+        if ((previous == lane_a && q == lane_b) || (previous == lane_b && q == lane_a))
           found = 1'b1;
         else begin
           @(negedge sclk) align = 1'b1;
@@ -135,6 +137,14 @@ module tb_models;
     check(period == IN_STEP, "divider in step again");
     find_words;
     check(found, "gearbox frames idle words again");
+
+    // with Q6 first the gearbox shows both patterns reversed
+    gearbox.first_q0 = 1'b0;
+    lane_a = 7'b1110000;
+    lane_b = 7'b1111000;
+    find_words;
+    check(found, "gearbox frames idle words with Q6 first");
+    gearbox.first_q0 = 1'b1;
 
     // divider reset without stopping the edge clock
     #1000 divider_reset = 1'b1;
