@@ -16,8 +16,14 @@ LINK_TB     := $(LINK_TB_DIR)/link/link_tb_pkg.sv $(LINK_TB_DIR)/link/link_core_
 # Testbench delays are computed at run time, which ZERODLY reports.
 LINK_VERILATE := verilator --binary --timing -j 0 --timescale 1ps/1ps -Wno-ZERODLY
 
+# The bit-level test runs with each ALIGNWD direction and each first-bit order
+# of the IDDR71B model.
+LINK_ORDERS := tb_link: tb_link_later:+IDDR71B_ALIGNWD_LATER tb_link_q6:+IDDR71B_FIRST_BIT_Q6 \
+	tb_link_q6_later:+IDDR71B_FIRST_BIT_Q6,+IDDR71B_ALIGNWD_LATER
+
 LINK_LOGS := $(LINK_DIR)/synth.log $(LINK_DIR)/models_verilator.log $(LINK_DIR)/models_icarus.log \
-	$(LINK_DIR)/tb_link.log $(LINK_DIR)/tb_link_later.log $(foreach seed,$(LINK_SEEDS),$(LINK_DIR)/tb_pass_cross_$(seed).log)
+	$(foreach run,$(LINK_ORDERS),$(LINK_DIR)/$(firstword $(subst :, ,$(run))).log) \
+	$(foreach seed,$(LINK_SEEDS),$(LINK_DIR)/tb_pass_cross_$(seed).log)
 
 .PHONY: test-link lint-link synth-link fault-link ooc-link
 
@@ -25,8 +31,9 @@ test-link: lint-link synth-link $(LINK_DIR)/tb_models/tb_models $(LINK_DIR)/tb_m
 		$(LINK_DIR)/tb_link/tb_link $(LINK_DIR)/tb_pass_cross/tb_pass_cross
 	$(LINK_DIR)/tb_models/tb_models > $(LINK_DIR)/models_verilator.log 2>&1 || true
 	vvp -n $(LINK_DIR)/tb_models.vvp > $(LINK_DIR)/models_icarus.log 2>&1 || true
-	$(LINK_DIR)/tb_link/tb_link > $(LINK_DIR)/tb_link.log 2>&1 || true
-	$(LINK_DIR)/tb_link/tb_link +IDDR71B_ALIGNWD_LATER > $(LINK_DIR)/tb_link_later.log 2>&1 || true
+	for run in $(LINK_ORDERS); do \
+	  $(LINK_DIR)/tb_link/tb_link $$(echo $${run#*:} | tr , ' ') > $(LINK_DIR)/$${run%%:*}.log 2>&1 || true; \
+	done
 	for seed in $(LINK_SEEDS); do \
 	  $(LINK_DIR)/tb_pass_cross/tb_pass_cross +seed=$$seed > $(LINK_DIR)/tb_pass_cross_$$seed.log 2>&1 || true; \
 	done

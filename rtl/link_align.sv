@@ -1,10 +1,13 @@
 // Lane alignment, word deskew and alignment loss, on the divided link clock.
 // Each lane steps its IDDR71B word alignment until it shows idle patterns A
-// and B alternating for 16 words. A lane whose A/B phase differs from lane 0
-// is a whole word off, and the window positions, counted in the direction
-// that lane 0's bit phase shows across a step, tell us which lanes are ahead,
-// so those get a one-word delay. After 16 more idle words that agree on all
-// lanes the link is aligned, and 4 bad words in a row send it back to training.
+// and B alternating for 16 words, read with the first bit in time on Q0 or on
+// Q6, and from then on reverses its words if the pattern came in Q6 first.
+// A lane whose A/B phase differs from lane 0 is a whole word off, and the
+// window positions, counted in the direction that lane 0's bit phase shows
+// across a step, tell us which lanes are ahead, so those get a one-word delay.
+// The link goes on to verify only when every lane found the same bit order.
+// After 16 more idle words that agree on all lanes the link is aligned, and 4
+// bad words in a row send it back to training.
 module link_align (
   input  logic            clk_link,
   input  logic            rst_link,
@@ -19,6 +22,8 @@ module link_align (
 
   localparam logic [6:0] LANE_A = 7'b0000111;
   localparam logic [6:0] LANE_B = 7'b0001111;
+  localparam logic [6:0] LANE_A_REVERSED = 7'b1110000;
+  localparam logic [6:0] LANE_B_REVERSED = 7'b1111000;
 
   localparam logic [2:0] SETTLE    = 3'd4;
   localparam logic [4:0] RUN_WORDS = 5'd16;
@@ -35,6 +40,8 @@ module link_align (
   logic [7:0]      word_delay;
   logic [7:0][2:0] offset;
   logic [2:0]      phase_before;
+  logic            order_before;
+  logic [7:0]      reversed;
   logic            measure;
   logic            direction_seen;
   logic            step_later;
@@ -48,22 +55,33 @@ module link_align (
 
   logic [7:0]      is_a;
   logic [7:0]      is_b;
+  logic [7:0]      is_other;
+  logic [7:0]      is_other_b;
   logic [2:0]      word_phase;
   logic            word_known;
   logic [2:0]      last_phase;
   logic            last_known;
+  logic [2:0]      reversed_phase;
+  logic            reversed_known;
+  logic [2:0]      last_reversed_phase;
+  logic            last_reversed_known;
+  logic            pair_normal;
+  logic            pair_reversed;
   logic [2:0]      phase;
   logic            phase_valid;
   logic [7:0][2:0] window;
   logic [7:0]      differ;
   logic [7:0]      ahead;
   logic [7:0]      behind;
+  logic [7:0][6:0] ordered;
+  logic [7:0][6:0] lane_in;
   logic [7:0][6:0] lane_out;
   logic [7:0]      ctrl;
   logic [47:0]     data;
   logic            all_a;
   logic            all_b;
   logic            all_locked;
+  logic            same_order;
   logic            skew_ok;
   logic            bad;
 
@@ -73,11 +91,17 @@ module link_align (
     return sum >= 4'd7 ? 3'(sum - 4'd7) : sum[2:0];
   endfunction
 
+  function automatic logic [6:0] reverse7(input logic [6:0] word);
+    for (int b = 0; b < 7; b++)
+      reverse7[b] = word[6 - b];
+  endfunction
+
   // Bit position of the window in the idle stream, modulo 7. Every 7-bit
   // window of the A, B, A, B stream is one of these 14 words, and a window
   // that moves one bit earlier has a phase one lower. Data words can look
   // like one of them, so lane 0's phase counts only when two words in a row
-  // are the two windows of one position, as idle words are.
+  // are the two windows of one position, as idle words are. The words are
+  // read in both bit orders, and no pair of one order is a pair of the other.
   function automatic logic [3:0] idle_phase(input logic [6:0] word);
     case (word)
       7'b0000111, 7'b0001111: return 4'h8;
@@ -93,23 +117,33 @@ module link_align (
 
   // lane decode and deskew
   always_comb begin
-    {word_known, word_phase} = idle_phase(lane_word[0]);
-    phase       = word_phase;
-    phase_valid = word_known && last_known && word_phase == last_phase && lane_word[0] != previous[0];
+    {word_known, word_phase}         = idle_phase(lane_word[0]);
+    {reversed_known, reversed_phase} = idle_phase(reverse7(lane_word[0]));
+    pair_normal   = word_known && last_known && word_phase == last_phase && lane_word[0] != previous[0];
+    pair_reversed = reversed_known && last_reversed_known && reversed_phase == last_reversed_phase
+                 && lane_word[0] != previous[0];
+    phase         = pair_reversed ? reversed_phase : word_phase;
+    phase_valid   = pair_normal || pair_reversed;
+
     for (int lane = 0; lane < 8; lane++) begin
-      is_a[lane]     = lane_word[lane] == LANE_A;
-      is_b[lane]     = lane_word[lane] == LANE_B;
-      window[lane]   = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];
-      differ[lane]   = is_b[lane] != is_b[0];
-      ahead[lane]    = differ[lane] && window[lane] < window[0];
-      behind[lane]   = differ[lane] && window[lane] > window[0];
-      lane_out[lane] = word_delay[lane] ? previous[lane] : lane_word[lane];
+      ordered[lane]    = reversed[lane] ? reverse7(lane_word[lane]) : lane_word[lane];
+      is_a[lane]       = ordered[lane] == LANE_A;
+      is_b[lane]       = ordered[lane] == LANE_B;
+      is_other_b[lane] = ordered[lane] == LANE_B_REVERSED;
+      is_other[lane]   = ordered[lane] == LANE_A_REVERSED || is_other_b[lane];
+      window[lane]     = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];
+      differ[lane]     = is_b[lane] != is_b[0];
+      ahead[lane]      = differ[lane] && window[lane] < window[0];
+      behind[lane]     = differ[lane] && window[lane] > window[0];
+      lane_in[lane]    = word_delay[lane] ? previous[lane] : lane_word[lane];
+      lane_out[lane]   = reversed[lane] ? reverse7(lane_in[lane]) : lane_in[lane];
       {data[6*lane +: 6], ctrl[lane]} = lane_out[lane];
     end
 
     all_a      = lane_out == {8{LANE_A}};
     all_b      = lane_out == {8{LANE_B}};
     all_locked = &locked && &(is_a | is_b);
+    same_order = reversed == '0 || reversed == '1;
     skew_ok    = !(|ahead && |behind) && (differ & ~ahead & ~behind) == '0;
     bad        = ctrl > 8'h04 && !all_a && !all_b;
   end
@@ -120,9 +154,13 @@ module link_align (
       previous       <= '0;
       last_phase     <= '0;
       last_known     <= 1'b0;
+      last_reversed_phase <= '0;
+      last_reversed_known <= 1'b0;
       word_delay     <= '0;
       offset         <= '0;
       phase_before   <= '0;
+      order_before   <= 1'b0;
+      reversed       <= '0;
       measure        <= '0;
       direction_seen <= 1'b0;
       step_later     <= 1'b0;
@@ -140,28 +178,39 @@ module link_align (
       previous   <= lane_word;
       last_phase <= word_phase;
       last_known <= word_known;
+      last_reversed_phase <= reversed_phase;
+      last_reversed_known <= reversed_known;
       align_step <= '0;
       realign    <= 1'b0;
 
       case (state)
         TRAIN: begin
           // Window index counted as if each step moved two bits earlier.
-          // Lane 0's phase read after a step settles shows whether it did.
+          // Lane 0's phase read after a step settles, in the bit order it
+          // was read in before the step, shows whether it did.
           if (settle[0] == '0 && measure) begin
             measure <= 1'b0;
-            if (phase_valid && phase == add_mod7(phase_before, 3'd5)) begin
-              direction_seen <= 1'b1;
-              step_later     <= 1'b0;
-            end else if (phase_valid && phase == add_mod7(phase_before, 3'd2)) begin
-              direction_seen <= 1'b1;
-              step_later     <= 1'b1;
+            if (phase_valid && pair_reversed == order_before) begin
+              if (phase == add_mod7(phase_before, 3'd5)) begin
+                direction_seen <= 1'b1;
+                step_later     <= 1'b0;
+              end else if (phase == add_mod7(phase_before, 3'd2)) begin
+                direction_seen <= 1'b1;
+                step_later     <= 1'b1;
+              end
             end
           end
 
-          // per-lane search for the idle pattern
+          // Per-lane search for the idle pattern. A pattern in the other bit
+          // order turns the lane round and starts its run again.
           for (int lane = 0; lane < 8; lane++) begin
             if (settle[lane] != '0) begin
               settle[lane] <= settle[lane] - 3'd1;
+            end else if (is_other[lane]) begin
+              reversed[lane] <= !reversed[lane];
+              run[lane]      <= 5'd1;
+              locked[lane]   <= 1'b0;
+              expect_b[lane] <= !is_other_b[lane];
             end else if (is_a[lane] || is_b[lane]) begin
               if (run[lane] != '0 && is_b[lane] != expect_b[lane]) begin
                 run[lane]    <= 5'd1;
@@ -179,6 +228,7 @@ module link_align (
               settle[lane]     <= SETTLE;
               if (lane == 0) begin
                 phase_before <= phase;
+                order_before <= pair_reversed;
                 measure      <= phase_valid;
               end
               run[lane]        <= '0;
@@ -187,11 +237,12 @@ module link_align (
           end
 
           // The lanes that are a word ahead wait one word. Lanes both ahead
-          // and behind lane 0 mean more than a word of skew, so we start
-          // over. Lanes a word apart before a step of lane 0 has shown the
+          // and behind lane 0 mean more than a word of skew, and lanes that
+          // disagree on the bit order mean a false lock, so we start over.
+          // Lanes a word apart before a step of lane 0 has shown the
           // direction cannot be ordered, so every lane takes one step more.
           if (all_locked) begin
-            if (skew_ok && (direction_seen || differ == '0)) begin
+            if (skew_ok && same_order && (direction_seen || differ == '0)) begin
               word_delay   <= |behind ? ~differ : differ;
               state        <= VERIFY;
               verify_count <= '0;
@@ -205,6 +256,7 @@ module link_align (
                   settle[lane]     <= SETTLE;
                 end
                 phase_before <= phase;
+                order_before <= pair_reversed;
                 measure      <= 1'b1;
               end
             end

@@ -70,6 +70,10 @@ FAULTS = [
      "{Q6, Q5, Q4, Q3, Q2, Q1, Q0} <= {history[offset],",
      "{Q0, Q1, Q2, Q3, Q4, Q5, Q6} <= {history[offset],",
      "models", "gearbox frames idle words again"),
+    ("IDDR71B model ignores the Q6-first setting", "sim/ecp5/IDDR71B.v",
+     "{Q0, Q1, Q2, Q3, Q4, Q5, Q6} <= {history[offset],",
+     "{Q6, Q5, Q4, Q3, Q2, Q1, Q0} <= {history[offset],",
+     "models", "gearbox frames idle words with Q6 first"),
     ("ECLKSYNCB model passes no runt", "sim/ecp5/ECLKSYNCB.v",
      "#(RUNT_PS) out = !ECLKI;",
      "#(RUNT_PS) out = ECLKI;",
@@ -89,9 +93,21 @@ FAULTS = [
      "word_delay   <= differ;",
      "link", "delivered_good"),
     ("ALIGNWD assumed to step earlier", "rtl/link_align.sv",
-     "window[lane]   = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];",
-     "window[lane]   = offset[lane];",
+     "window[lane]     = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];",
+     "window[lane]     = offset[lane];",
      "link_later", "delivered_good"),
+    ("first bit assumed on Q0", "rtl/link_align.sv",
+     "is_other[lane]   = ordered[lane] == LANE_A_REVERSED || is_other_b[lane];",
+     "is_other[lane]   = 1'b0;",
+     "link_q6", "link_up_power"),
+    ("lane 0's phase read with Q0 first only", "rtl/link_align.sv",
+     "phase_valid   = pair_normal || pair_reversed;",
+     "phase_valid   = pair_normal;",
+     "link_q6_later", "link_up_power"),
+    ("lanes in different bit orders accepted", "rtl/link_align.sv",
+     "if (skew_ok && same_order && (direction_seen || differ == '0)) begin",
+     "if (skew_ok && (direction_seen || differ == '0)) begin",
+     "link", "mixed_order_stays_down"),
     ("realign not counted", "rtl/link_align.sv",
      "            realign    <= 1'b1;",
      "            realign    <= 1'b0;",
@@ -246,6 +262,10 @@ FAULTS = [
      "check(cursor == sent.size() - 1, \"drained_during_loss\",",
      "check(cursor == sent.size() - 3, \"drained_during_loss\",",
      "link", "drained_during_loss"),
+    ("bit order expected the other way round", "tb/link/tb_link.sv",
+     "? 8'hFF : 8'h00;",
+     "? 8'h00 : 8'hFF;",
+     "link", "bit_order"),
     ("simulation limit too short", "tb/link/tb_link.sv",
      "#3_000_000_000;",
      "#300_000_000;",
@@ -276,9 +296,14 @@ def plant(tree, name, path, old, new):
     return True
 
 
+# bit-level link runs and the IDDR71B model settings of each
+LINK_RUNS = {"link": [], "link_later": ["+IDDR71B_ALIGNWD_LATER"], "link_q6": ["+IDDR71B_FIRST_BIT_Q6"],
+             "link_q6_later": ["+IDDR71B_FIRST_BIT_Q6", "+IDDR71B_ALIGNWD_LATER"]}
+
+
 def build(tree, test, log):
-    goal = {"link": "tb_link/tb_link", "link_later": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross",
-            "models": "tb_models/tb_models", "synth": None}[test]
+    goal = {"cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models", "synth": None}.get(
+        test, "tb_link/tb_link")
     make = ["make", "-s", "-f", f"{tree}/mk/link.mk", f"BUILD={tree}/build", f"LINK_DIR={tree}/build",
             f"LINK_RTL_DIR={tree}/rtl", f"LINK_SIM_DIR={tree}/sim/ecp5", f"LINK_TB_DIR={tree}/tb"]
     make.append("synth-link" if goal is None else f"{tree}/build/{goal}")
@@ -287,15 +312,14 @@ def build(tree, test, log):
 
 def simulate(tree, test, build_text):
     out = tree / "build"
-    binary = {"link": "tb_link/tb_link", "link_later": "tb_link/tb_link", "cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models"}
+    binary = {"cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models",
+              **{name: "tb_link/tb_link" for name in LINK_RUNS}}
     if test in binary and not (out / binary[test]).exists():
         return build_text
     if test == "synth":
         return (out / "synth.log").read_text() if (out / "synth.log").exists() else build_text
-    if test == "link":
-        return run([str(out / "tb_link/tb_link")], out / "run.log", 600)
-    if test == "link_later":
-        return run([str(out / "tb_link/tb_link"), "+IDDR71B_ALIGNWD_LATER"], out / "run.log", 600)
+    if test in LINK_RUNS:
+        return run([str(out / "tb_link/tb_link")] + LINK_RUNS[test], out / "run.log", 600)
     if test == "models":
         return run([str(out / "tb_models/tb_models")], out / "run.log", 120)
     text = ""
@@ -306,7 +330,8 @@ def simulate(tree, test, build_text):
 
 def all_checks():
     names = set()
-    for log in ["build/link/tb_link.log", "build/link/tb_link_later.log", "build/link/tb_pass_cross_1.log"]:
+    for log in ["build/link/tb_link.log", "build/link/tb_link_later.log", "build/link/tb_link_q6.log",
+                "build/link/tb_link_q6_later.log", "build/link/tb_pass_cross_1.log"]:
         path = ROOT / log
         if path.exists():
             names |= set(re.findall(r"^  (\w+)\s+\d+ passed\s+\d+\s+failed", path.read_text(), re.M))

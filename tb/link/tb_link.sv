@@ -112,6 +112,11 @@ module tb_link;
 
   logic [6:0] windows_seen = '0;
 
+  // the bit order every lane found, against the one the IDDR71B model uses
+  logic [7:0] order_expected;
+
+  initial order_expected = $test$plusargs("IDDR71B_FIRST_BIT_Q6") ? 8'hFF : 8'h00;
+
   always @(posedge dut.fabric.align.aligned) begin
     for (int lane = 0; lane < 8; lane++)
       windows_seen[dut.fabric.align.window[lane]] = 1'b1;
@@ -119,8 +124,11 @@ module tb_link;
       lane0_delayed++;
     else if (dut.fabric.align.word_delay != '0)
       others_delayed++;
-    $display("%0t aligned, word delay %b, windows %h, ALIGNWD %s", $time, dut.fabric.align.word_delay,
-             dut.fabric.align.window, dut.fabric.align.step_later ? "later" : "earlier");
+    $display("%0t aligned, word delay %b, windows %h, ALIGNWD %s, reversed lanes %b", $time,
+             dut.fabric.align.word_delay, dut.fabric.align.window, dut.fabric.align.step_later ? "later" : "earlier",
+             dut.fabric.align.reversed);
+    check(dut.fabric.align.reversed == order_expected, "bit_order",
+          $sformatf("reversed lanes %b, expected %b", dut.fabric.align.reversed, order_expected));
   end
 
   int unsigned next_id = 1;
@@ -236,6 +244,7 @@ module tb_link;
   initial begin
     link_word_t words[$];
     int         downs;
+    logic       order_q0;
 
     // CRC of the packet builder against a known value (zlib.crc32 of b"123456")
     check(~crc_bytes(32'hFFFFFFFF, 48'h363534333231) == 32'h0972D361, "crc_reference", "tb CRC function wrong");
@@ -447,6 +456,22 @@ module tb_link;
       wait_delivered(60, $sformatf("delivered_position_%0d", shift));
       check_counts($sformatf("boundary shifted by %0d bits", shift));
     end
+
+    // One lane in the other bit order can only be a false lock, so the link
+    // stays down until the lane is put back.
+    order_q0 = dut.lanes[3].gearbox.first_q0;
+    dut.lanes[3].gearbox.first_q0 = !order_q0;
+    downs = link_down_count;
+    @(negedge clk_core) soft_reset = 1'b1;
+    @(negedge clk_core) soft_reset = 1'b0;
+    #60_000_000;
+    check(!link_up && link_down_count == downs + 1, "mixed_order_stays_down",
+          $sformatf("link up %b with lane 3 in the other bit order", link_up));
+    dut.lanes[3].gearbox.first_q0 = order_q0;
+    wait_up(60, "link_up_order_restored");
+    send_good();
+    wait_delivered(60, "delivered_order_restored");
+    check_counts("one lane in the other bit order");
 
     close_entries();
     check(missing_count == overflow_count, "dropped_equals_overflow",
