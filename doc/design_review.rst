@@ -221,7 +221,8 @@ Testbench findings
 ==================
 
 The cases added for lost links, the latency window, genlock and the link bit
-order found the faults below, each fixed in the RTL.
+order found the faults T1 to T3 below. T4 was a stated limit of the receiver
+until the cases for the first-bit order were added. Each is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +242,10 @@ order found the faults below, each fixed in the RTL.
        after a step and counts window positions in the direction it sees. A
        phase counts only on two idle windows in a row, so data words seen
        during training cannot set it.
-     - ``make test-link`` (both directions, word boundary at each of the
-       seven positions, a link reset while packets flow), the ``bitorder``
-       case of ``make top-extra``
+     - ``make test-link`` (both directions with each first-bit order, word
+       boundary at each of the seven positions, a link reset while packets
+       flow), the ``bitorder`` and ``bitreverse_later`` cases of
+       ``make top-extra``
    * - T2
      - Genlock dropped lock on a single frame with an error above two clocks,
        so one disturbed house-sync pulse cost four frames of lock.
@@ -265,6 +267,19 @@ order found the faults below, each fixed in the RTL.
        lock follow the frequency term.
      - ``make test-video`` (``genlock_limit_slow``, ``genlock_limit_fast``),
        the ``genlock_fast`` and ``genlock_slow`` cases of ``make top-extra``
+   * - T4
+     - The receiver trained only if the IDDR71B puts the first bit in time
+       on Q0, which no data sheet we have states. With the first bit on Q6
+       no window shows A and B alternating, and the link stayed down.
+     - high
+     - Each lane accepts the idle patterns in either bit order and reverses
+       its words when it found them with the first bit on Q6. The link
+       verifies only when all eight lanes found the same order. The
+       specification derives that a wrong order cannot lock without 16 bit
+       errors in one lane's run.
+     - ``make test-link`` (each first-bit order with each ALIGNWD direction,
+       one lane in the other order keeping the link down), the
+       ``bitreverse`` and ``bitreverse_later`` cases of ``make top-extra``
 
 Model-check findings
 ====================

@@ -409,7 +409,8 @@ range of 3.2 ns or almost two unit intervals, so any static offset can be
 centred. Whole bits of skew between the pairs of one link are taken up by the
 word alignment of each pair, and up to one word (7 bits) by the one-word
 delay of the lanes that arrive early. What is left of the skew within a bit
-must fit in the eye.
+must fit in the eye. Training also finds whether the IDDR71B puts the first
+bit in time on Q0 or on Q6, so neither order has to be known in advance.
 
 ==========================================  ========  ===============
 Term                                        Value     Source

@@ -134,9 +134,9 @@ Alignment and loss
 
 After its reset the receiver trains on idle words. For each lane it steps the
 IDDR71B word alignment (ALIGNWD) until the lane shows pattern A or B for 16
-words in a row with the alternation intact. Lanes whose phase disagrees with
-lane 0 are a whole word off, and the window position each lane has reached
-tells which side is ahead. The receiver then delays by one word the lanes
+words in a row with the alternation intact, in either bit order (see below).
+Lanes whose phase disagrees with lane 0 are a whole word off, and the window
+position each lane has reached tells which side is ahead. The receiver then delays by one word the lanes
 that are ahead, which may be lane 0 and the lanes in step with it, and
 declares the link aligned when all eight lanes agree for 16 more words. Skew
 between lanes of up to one word (7 bit times) is absorbed this way. Each lane
@@ -152,9 +152,51 @@ of one position, as idle words are, so data words seen during training do
 not set it. If lanes a word apart lock before lane 0 has stepped, every lane
 takes one more step, which shows the direction, and trains again. A step
 moves the window by two bits and 7 is prime, so the word is found from any of
-the seven starting positions. The IDDR71B must put the first bit in time on
-Q0. With the bits in the other order no window shows A and B alternating, so
-the link stays down rather than pass wrong words.
+the seven starting positions.
+
+Nor does the receiver assume which output of the IDDR71B carries the first
+bit in time. With the first bit on Q0 a lane reads pattern A as ``0000111``
+and B as ``0001111``, and with the first bit on Q6 it reads them reversed,
+``1110000`` and ``1111000``. Every lane keeps its own order flag and accepts
+the patterns in either order. A pattern in the other order turns the flag
+round and starts the lane's run of 16 again. From then on the lane's words
+are reversed, when the flag is set, before the deskew and the word assembly.
+All lanes of a link use the same primitive, so the link goes on to the 16
+verifying words only when all eight lanes locked in the same order. A
+disagreement can only be a false lock, and training starts over. Lane 0's
+bit phase for the ALIGNWD direction is read in both orders as well, and a
+measurement counts only when lane 0 was read in the same order before and
+after the step.
+
+A single word does not tell the order. Reversed, pattern A is the window of
+the idle stream three bits after the word boundary and B the window four bits
+after it, and the 14 windows of the idle stream read in the other order are
+again the same 14 words. Only the alternation tells. The table gives the two
+words a lane sees at each window position, read in the right and in the
+wrong order, and the bit errors that would make the wrong reading show A and
+B in turn (position 0 is the word boundary).
+
+========  ===================  ===================  ==============
+Position  Right order          Wrong order          Errors needed
+========  ===================  ===================  ==============
+0         0000111, 0001111     1110000, 1111000     12
+1         1000011, 1000111     1100001, 1110001     10
+2         1100001, 1100011     1000011, 1100011     6
+3         1110000, 1110001     0000111, 1000111     2
+4         1111000, 0111000     0001111, 0001110     2
+5         0111100, 0011100     0011110, 0011100     6
+6         0011110, 0001110     0111100, 0111000     10
+========  ===================  ===================  ==============
+
+So no position shows A and B alternating in the wrong order. A lane could lock
+wrongly only with at least two bit errors in every other word of its 16-word
+run, that is 16 errors, and the link would still have to pass the agreement
+of all eight lanes and the 16 verifying words. The other way round, a received idle
+word is at least 6 bits from either pattern of the other order, so a single
+bit error during training breaks a run but never turns a lane round. Lane 0's
+phase pairs of the two orders are disjoint and at least 2 bits apart over the
+two words, so one bit error cannot give a phase in the wrong order either. A
+wrong order therefore keeps the link down rather than passing wrong words.
 
 An aligned link loses alignment after 4 consecutive bad words, a bad word
 being one with an invalid control value or an idle word whose lanes are not
