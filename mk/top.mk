@@ -5,7 +5,7 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # hour on three jobs, so they run outside CI.
 TOP_RESET_CASES ?= resetcore resetvideo hostregs
 TOP_LINK_CASES ?= loss_replay loss_blanking latency_late latency_early genlock_fast genlock_slow \
-  housesync freerun bitorder
+  housesync freerun bitorder bitreverse bitreverse_later
 TOP_EXTRA_CASES ?= $(TOP_RESET_CASES) $(TOP_LINK_CASES)
 TOP_EXTRA_JOBS ?= 3
 TOP_DIR := $(BUILD)/top

@@ -299,22 +299,41 @@ def freerun():
 
 # Link bit order
 
-def bitorder():
-    """Every IDDR71B model steps its window two bits later per ALIGNWD."""
-    b = LinkBuilder("bitorder", (4, 2), SMOKE_RASTER, 40, 5, seed=19)
+def skewed_links(name, plusargs, note):
+    """Smoke frames with the lanes of links 0 and 2 skewed by up to six bits,
+    both ways round lane 0, so lanes end a word apart."""
+    b = LinkBuilder(name, (4, 2), SMOKE_RASTER, 40, 5, seed=19)
     b.weights([W_03] * 4, 10)
     smoke_frames(b, 9, range(1, 5))
-    b.plusargs.append("+IDDR71B_ALIGNWD_LATER")
-    # lanes up to six bits apart, both ways round lane 0, so lanes end a word apart
+    b.plusargs += plusargs
     ui = 1667
     skews = {0: (0, ui + 150, 0, 2 * ui - 120, 5 * ui, 6 * ui + 120, 3 * ui, 150),
              2: (6 * ui + 100, 0, 6 * ui - 140, ui, 0, 2 * ui + 120, 150, 5 * ui)}
     for link, lanes in skews.items():
         b.checks += [f"skew {link} {lane} {ps}" for lane, ps in enumerate(lanes)]
     b.final(REG_STATUS, 0xFF, 0x0F, "links_up_at_end")
-    b.notes.append("ALIGNWD moves the IDDR71B window later in the primitive model. The lanes "
-                   "of links 0 and 2 are skewed by up to six bits, links 1 and 3 by up to two.")
+    b.notes.append(note + " The lanes of links 0 and 2 are skewed by up to six bits, links 1 and 3 by "
+                   "up to two.")
     return b.build()
+
+
+def bitorder():
+    """Every IDDR71B model steps its window two bits later per ALIGNWD."""
+    return skewed_links("bitorder", ["+IDDR71B_ALIGNWD_LATER"],
+                        "ALIGNWD moves the IDDR71B window later in the primitive model.")
+
+
+def bitreverse():
+    """Every IDDR71B model puts the first bit in time on Q6."""
+    return skewed_links("bitreverse", ["+IDDR71B_FIRST_BIT_Q6"],
+                        "The IDDR71B model puts the first bit in time on Q6.")
+
+
+def bitreverse_later():
+    """First bit on Q6 and ALIGNWD stepping later, in every IDDR71B model."""
+    return skewed_links("bitreverse_later", ["+IDDR71B_FIRST_BIT_Q6", "+IDDR71B_ALIGNWD_LATER"],
+                        "The IDDR71B model puts the first bit in time on Q6, and ALIGNWD moves its "
+                        "window later.")
 
 
 CASES = {
@@ -327,6 +346,8 @@ CASES = {
     "housesync": housesync,
     "freerun": freerun,
     "bitorder": bitorder,
+    "bitreverse": bitreverse,
+    "bitreverse_later": bitreverse_later,
 }
 
 # status and recovery of the older lost-link cases
