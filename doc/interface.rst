@@ -438,8 +438,8 @@ After its clock returns, a link comes up within about 10 us: 256 core
 clocks to see the clock steady, the restart sequence with four core clocks
 per DELAYF tap, then training. Training must find all of its idle words in
 one run, because any other word restarts it. A lane may need six word
-alignment steps of five words each, then 16 matching words, and the link
-another 16 on all lanes, so a run of about 64 idle words is needed. At full
+alignment steps of six words each, then 16 matching words, and the link
+another 16 on all lanes, so a run of about 70 idle words is needed. At full
 rate a node has about 89 spare words per packet, so it must send its idle
 words as one run between packets. When lane 0 needs no step but other lanes
 end a word apart, every lane takes one more step to show the ALIGNWD

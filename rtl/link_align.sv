@@ -2,6 +2,9 @@
 // Each lane steps its IDDR71B word alignment until it shows idle patterns A
 // and B alternating for 16 words, read with the first bit in time on Q0 or on
 // Q6, and from then on reverses its words if the pattern came in Q6 first.
+// The pattern matches and the lane words in order are registered, so
+// training, the deskew, the checks after training and the word output all
+// see each word a clock late, and the reversal stays off the compare paths.
 // A lane whose A/B phase differs from lane 0 is a whole word off, and the
 // window positions, counted in the direction that lane 0's bit phase shows
 // across a step, tell us which lanes are ahead, so those get a one-word delay.
@@ -25,7 +28,7 @@ module link_align (
   localparam logic [6:0] LANE_A_REVERSED = 7'b1110000;
   localparam logic [6:0] LANE_B_REVERSED = 7'b1111000;
 
-  localparam logic [2:0] SETTLE    = 3'd4;
+  localparam logic [2:0] SETTLE    = 3'd5;
   localparam logic [4:0] RUN_WORDS = 5'd16;
   localparam logic [1:0] BAD_WORDS = 2'd3;
 
@@ -36,7 +39,9 @@ module link_align (
   } state_t;
 
   state_t          state;
-  logic [7:0][6:0] previous;
+  logic [6:0]      previous;
+  logic [7:0][6:0] word_in_order;
+  logic [7:0][6:0] last_in_order;
   logic [7:0]      word_delay;
   logic [7:0][2:0] offset;
   logic [2:0]      phase_before;
@@ -53,6 +58,10 @@ module link_align (
   logic            verify_b;
   logic [1:0]      bad_count;
 
+  logic [7:0]      match_a;
+  logic [7:0]      match_b;
+  logic [7:0]      match_a_reversed;
+  logic [7:0]      match_b_reversed;
   logic [7:0]      is_a;
   logic [7:0]      is_b;
   logic [7:0]      is_other;
@@ -74,7 +83,6 @@ module link_align (
   logic [7:0]      ahead;
   logic [7:0]      behind;
   logic [7:0][6:0] ordered;
-  logic [7:0][6:0] lane_in;
   logic [7:0][6:0] lane_out;
   logic [7:0]      ctrl;
   logic [47:0]     data;
@@ -119,24 +127,23 @@ module link_align (
   always_comb begin
     {word_known, word_phase}         = idle_phase(lane_word[0]);
     {reversed_known, reversed_phase} = idle_phase(reverse7(lane_word[0]));
-    pair_normal   = word_known && last_known && word_phase == last_phase && lane_word[0] != previous[0];
+    pair_normal   = word_known && last_known && word_phase == last_phase && lane_word[0] != previous;
     pair_reversed = reversed_known && last_reversed_known && reversed_phase == last_reversed_phase
-                 && lane_word[0] != previous[0];
+                 && lane_word[0] != previous;
     phase         = pair_reversed ? reversed_phase : word_phase;
     phase_valid   = pair_normal || pair_reversed;
 
     for (int lane = 0; lane < 8; lane++) begin
       ordered[lane]    = reversed[lane] ? reverse7(lane_word[lane]) : lane_word[lane];
-      is_a[lane]       = ordered[lane] == LANE_A;
-      is_b[lane]       = ordered[lane] == LANE_B;
-      is_other_b[lane] = ordered[lane] == LANE_B_REVERSED;
-      is_other[lane]   = ordered[lane] == LANE_A_REVERSED || is_other_b[lane];
+      is_a[lane]       = reversed[lane] ? match_a_reversed[lane] : match_a[lane];
+      is_b[lane]       = reversed[lane] ? match_b_reversed[lane] : match_b[lane];
+      is_other_b[lane] = reversed[lane] ? match_b[lane] : match_b_reversed[lane];
+      is_other[lane]   = is_other_b[lane] || (reversed[lane] ? match_a[lane] : match_a_reversed[lane]);
       window[lane]     = step_later && offset[lane] != '0 ? 3'd7 - offset[lane] : offset[lane];
       differ[lane]     = is_b[lane] != is_b[0];
       ahead[lane]      = differ[lane] && window[lane] < window[0];
       behind[lane]     = differ[lane] && window[lane] > window[0];
-      lane_in[lane]    = word_delay[lane] ? previous[lane] : lane_word[lane];
-      lane_out[lane]   = reversed[lane] ? reverse7(lane_in[lane]) : lane_in[lane];
+      lane_out[lane]   = word_delay[lane] ? last_in_order[lane] : word_in_order[lane];
       {data[6*lane +: 6], ctrl[lane]} = lane_out[lane];
     end
 
@@ -148,40 +155,60 @@ module link_align (
     bad        = ctrl > 8'h04 && !all_a && !all_b;
   end
 
+  // pattern matches in both bit orders
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin
-      state          <= TRAIN;
-      previous       <= '0;
-      last_phase     <= '0;
-      last_known     <= 1'b0;
+      match_a          <= '0;
+      match_b          <= '0;
+      match_a_reversed <= '0;
+      match_b_reversed <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        match_a[lane]          <= lane_word[lane] == LANE_A;
+        match_b[lane]          <= lane_word[lane] == LANE_B;
+        match_a_reversed[lane] <= lane_word[lane] == LANE_A_REVERSED;
+        match_b_reversed[lane] <= lane_word[lane] == LANE_B_REVERSED;
+      end
+    end
+
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) begin
+      state               <= TRAIN;
+      previous            <= '0;
+      word_in_order       <= '0;
+      last_in_order       <= '0;
+      last_phase          <= '0;
+      last_known          <= 1'b0;
       last_reversed_phase <= '0;
       last_reversed_known <= 1'b0;
-      word_delay     <= '0;
-      offset         <= '0;
-      phase_before   <= '0;
-      order_before   <= 1'b0;
-      reversed       <= '0;
-      measure        <= '0;
-      direction_seen <= 1'b0;
-      step_later     <= 1'b0;
-      run            <= '0;
-      expect_b       <= '0;
-      settle         <= '0;
-      locked         <= '0;
-      verify_count   <= '0;
-      verify_b       <= 1'b0;
-      bad_count      <= '0;
-      align_step     <= '0;
-      aligned        <= 1'b0;
-      realign        <= 1'b0;
+      word_delay          <= '0;
+      offset              <= '0;
+      phase_before        <= '0;
+      order_before        <= 1'b0;
+      reversed            <= '0;
+      measure             <= '0;
+      direction_seen      <= 1'b0;
+      step_later          <= 1'b0;
+      run                 <= '0;
+      expect_b            <= '0;
+      settle              <= '0;
+      locked              <= '0;
+      verify_count        <= '0;
+      verify_b            <= 1'b0;
+      bad_count           <= '0;
+      align_step          <= '0;
+      aligned             <= 1'b0;
+      realign             <= 1'b0;
     end else begin
-      previous   <= lane_word;
-      last_phase <= word_phase;
-      last_known <= word_known;
+      previous            <= lane_word[0];
+      word_in_order       <= ordered;
+      last_in_order       <= word_in_order;
+      last_phase          <= word_phase;
+      last_known          <= word_known;
       last_reversed_phase <= reversed_phase;
       last_reversed_known <= reversed_known;
-      align_step <= '0;
-      realign    <= 1'b0;
+      align_step          <= '0;
+      realign             <= 1'b0;
 
       case (state)
         TRAIN: begin

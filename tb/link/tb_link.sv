@@ -431,8 +431,6 @@ module tb_link;
     send_good();
     wait_delivered(60, "delivered_new_skew");
     check_counts("second skew set");
-    check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
-          $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
 
     train_under_traffic();
 
@@ -456,6 +454,11 @@ module tb_link;
       wait_delivered(60, $sformatf("delivered_position_%0d", shift));
       check_counts($sformatf("boundary shifted by %0d bits", shift));
     end
+
+    // Which lanes end a word early depends on the divided clock's phase after
+    // each restart, so both deskew cases are counted over the whole run.
+    check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
+          $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
 
     // One lane in the other bit order can only be a false lock, so the link
     // stays down until the lane is put back.
