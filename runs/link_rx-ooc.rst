@@ -82,6 +82,35 @@ discard now lasts to the next tile header, and a realignment is reported
 only if no loss follows). The link clock moved by 4 to 11 MHz with them,
 which we did not look into.
 
+Both first-bit orders
+=====================
+
+Teaching the lane training both IDDR71B first-bit orders put a 7-bit reverse
+mux per lane in front of the pattern compares and the word assembly. We ran
+``make ooc-link`` again, same flow and seeds, on three states of
+``link_align``. The first row is the ``link_align`` of commit 099d383, run in
+a copy of that commit, and shows that the figures above no longer held
+before this change either, after the later training changes.
+
+==============================================  ==================  ==================
+``link_align``                                  clk_link            clk_core
+==============================================  ==================  ==================
+Commit 099d383, first bit on Q0 only            119.09 / 115.11     156.72 / 155.50
+Commit 53c36f9, reverse mux before compares     111.26 / 115.92     153.00 / 148.24
+Commit ac36af6, matches and words registered    123.53 / 121.18     151.35 / 156.10
+==============================================  ==================  ==================
+
+In commit 53c36f9 seed 1 missed the 115 MHz target. Its worst path ran from
+``word_delay`` through the deskew and reverse muxes and the 56-bit idle
+compare into a clock enable (8.99 ns). Commit ac36af6 registers each lane's
+matches against A, B and their reversals, and the order flag only selects
+among them. The lane words are reversed into a register as well, ahead of
+the deskew mux, so the compare paths are as long as before the change. The
+worst link path is now inside the training logic (8.10 ns on seed 1, 6.26 ns
+of it routing). ``link_logic`` grew from 1582 to 1800 LUT and carry cells and
+from 770 to 877 flip-flops. The divided clock runs at 85.7 MHz, so the margin
+is 41 percent on the slower seed.
+
 Not checked
 ===========
 

@@ -97,7 +97,7 @@ FAULTS = [
      "window[lane]     = offset[lane];",
      "link_later", "delivered_good"),
     ("first bit assumed on Q0", "rtl/link_align.sv",
-     "is_other[lane]   = ordered[lane] == LANE_A_REVERSED || is_other_b[lane];",
+     "is_other[lane]   = is_other_b[lane] || (reversed[lane] ? match_a[lane] : match_a_reversed[lane]);",
      "is_other[lane]   = 1'b0;",
      "link_q6", "link_up_power"),
     ("lane 0's phase read with Q0 first only", "rtl/link_align.sv",
