@@ -121,6 +121,33 @@ direction never mattered and the case also passed on the old
 ``link_align``. The case now skews the lanes of links 0 and 2 by up to six
 bits, both ways round lane 0, which the old ``link_align`` fails.
 
+First-bit order
+===============
+
+``bitreverse`` and ``bitreverse_later`` were added later. They reuse the
+``bitorder`` stimulus, with the lanes of links 0 and 2 skewed by up to six
+bits both ways round lane 0, and run every IDDR71B model with the first bit
+in time on Q6 (``+IDDR71B_FIRST_BIT_Q6``), the second also with ALIGNWD
+stepping later. We ran them with ``bitorder`` on the RTL and testbench of
+commit ac36af6, three at a time with ``flow/run_cases.py``:
+
+================  ======  ========  =======================================
+Case              Checks  CPU time  Result
+================  ======  ========  =======================================
+bitorder          66      632 s     all links up at the end, frames 10 to
+                                    13 shown
+bitreverse        66      642 s     the same
+bitreverse_later  66      633 s     the same
+================  ======  ========  =======================================
+
+Both new cases were seen failing once, on the ``link_align`` of commit
+099d383 with the testbench and primitive models of commit ee7e94e. Each
+passed 49 checks and failed 12: no link came up (``STATUS`` bits 3:0 read 0
+at the end), none of frames 10 to 13 was shown, and the ``accepted`` counter
+of every link read 0 instead of 32. The seven cases of ``make test-top``
+passed on commit ac36af6 as well (smoke 69 checks, errors 68, weights 69,
+inphase 61, linkloss 77, alllinks 85, drift 69).
+
 Not run
 =======
 
