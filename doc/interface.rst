@@ -409,7 +409,8 @@ range of 3.2 ns or almost two unit intervals, so any static offset can be
 centred. Whole bits of skew between the pairs of one link are taken up by the
 word alignment of each pair, and up to one word (7 bits) by the one-word
 delay of the lanes that arrive early. What is left of the skew within a bit
-must fit in the eye.
+must fit in the eye. Training also finds whether the IDDR71B puts the first
+bit in time on Q0 or on Q6, so neither order has to be known in advance.
 
 ==========================================  ========  ===============
 Term                                        Value     Source
@@ -437,8 +438,8 @@ After its clock returns, a link comes up within about 10 us: 256 core
 clocks to see the clock steady, the restart sequence with four core clocks
 per DELAYF tap, then training. Training must find all of its idle words in
 one run, because any other word restarts it. A lane may need six word
-alignment steps of five words each, then 16 matching words, and the link
-another 16 on all lanes, so a run of about 64 idle words is needed. At full
+alignment steps of six words each, then 16 matching words, and the link
+another 16 on all lanes, so a run of about 70 idle words is needed. At full
 rate a node has about 89 spare words per packet, so it must send its idle
 words as one run between packets. When lane 0 needs no step but other lanes
 end a word apart, every lane takes one more step to show the ALIGNWD
