@@ -4,12 +4,15 @@
 // frame waiting for the switch point. Every buffer we let go is queued for
 // release, in order, and the same message channel carries our holds reports,
 // so the frame manager always sees a report after the releases before it.
-// A reset of the crossing empties the queue and sends a fresh report.
+// A reset of the crossing empties the queue and sends a fresh report. A copy
+// of the waiting frame outlives a pixel reset, so that a frame it drops is
+// released as skipped ahead of that report.
 
 module video_ownership (
   input  logic       clk_pixel,
   input  logic       rst_pixel,
   input  logic       rst_link,
+  input  logic       rst_keep,
 
   input  logic       handover_pending,
   input  logic [9:0] handover_data,
@@ -45,6 +48,11 @@ module video_ownership (
   logic       report_pending;
   logic       request_last;
   logic [3:0] holds;
+
+  logic       kept_valid;
+  logic [1:0] kept_store;
+  logic       dropped;
+  logic       dropped_send;
 
   // a handover arriving on the switch clock waits one clock
   assign handover_take = handover_pending && !switch_point;
@@ -106,14 +114,41 @@ module video_ownership (
   assign holds = (displayed_valid ? 4'b0001 << displayed_store : 4'b0000) |
                  (waiting_valid   ? 4'b0001 << waiting_store   : 4'b0000);
 
+  // Waiting frame as seen before the last pixel reset. It follows the
+  // waiting frame and differs from it only after a pixel reset has dropped
+  // one, which is then released as skipped. rst_keep is the core reset, so
+  // the copy is cleared at a board reset and follows again after a core reset.
+  assign dropped = kept_valid && !waiting_valid;
+
+  always_ff @(posedge clk_pixel or posedge rst_keep)
+    if (rst_keep) begin
+      kept_valid <= 1'b0;
+      kept_store <= '0;
+    end else if (handover_take) begin
+      kept_valid <= 1'b1;
+      kept_store <= handover_data[9:8];
+    end else if (switch_point && waiting_valid) begin
+      kept_valid <= 1'b0;
+    end else if (dropped_send) begin
+      kept_valid <= 1'b0;
+    end else if (waiting_valid) begin
+      kept_valid <= 1'b1;
+      kept_store <= waiting_store;
+    end
+
   always_comb begin
     pop          = 1'b0;
     message_send = 1'b0;
     message_data = '0;
+    dropped_send = 1'b0;
     if (queue_count != 3'd0) begin
       message_send = message_ready;
       pop          = message_ready;
       message_data = {1'b0, queue[0], 4'b0000};
+    end else if (dropped) begin
+      message_send = message_ready;
+      dropped_send = message_ready;
+      message_data = {1'b0, kept_store, 1'b1, 4'b0000};
     end else if (report_pending) begin
       message_send = message_ready;
       message_data = {1'b1, 3'b000, holds};
@@ -138,7 +173,7 @@ module video_ownership (
       queue_count <= queue_count + (push ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
 
       if (holds_request && !request_last) report_pending <= 1'b1;
-      else if (message_send && queue_count == 3'd0) report_pending <= 1'b0;
+      else if (message_send && queue_count == 3'd0 && !dropped) report_pending <= 1'b0;
 
 `ifndef SYNTHESIS
       assert (!(push && !pop && queue_count == 3'd4)) else $error("release queue overflow");

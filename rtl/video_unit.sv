@@ -93,6 +93,12 @@ module video_unit
   video_reset_bridge u_pixel_fetch_bridge (
     .clk (clk_pixel), .rst_local (rst_pixel), .rst_remote (rst_mem), .rst (rst_pixel_fetch));
 
+  // pixel flops that outlive a pixel reset
+  logic rst_pixel_keep;
+
+  video_reset_bridge u_pixel_keep_bridge (
+    .clk (clk_pixel), .rst_local (1'b0), .rst_remote (rst_core), .rst (rst_pixel_keep));
+
   // registers in
   video_config_t config_core;
   video_config_t config_sent;
@@ -329,6 +335,7 @@ module video_unit
     .clk_pixel        (clk_pixel),
     .rst_pixel        (rst_pixel),
     .rst_link         (rst_pixel_link),
+    .rst_keep         (rst_pixel_keep),
     .handover_pending (handover_pending),
     .handover_data    (handover_data),
     .handover_take    (handover_take),

@@ -458,19 +458,20 @@ always @(posedge clk_pixel)
   if (rst_pixel && u_dut.u_output.outputs != '0) reset_output_errors++;
 
 task automatic test_pixel_reset();
-  int first, store, frame_reports;
+  int first, store, frame_reports, waiting_store, releases;
   house_on = 1'b0;
   start_all();
   after_switch();
   hand_over(1, store);
   frames_wait(2);
   after_switch();
-  hand_over(2, store);
+  hand_over(2, waiting_store);
 
-  // reset in the middle of active video, off the clock edge
+  // reset in the middle of active video, off the clock edge, with frame 2 waiting
   wait (u_dut.u_timing.v == 12'd8);
   #(3.3);
   frame_reports = holds_log.size();
+  releases      = release_log.size();
   rst_pixel     = 1'b1;
   handover_gate = 1'b1;
   monitor_on    = 1'b0;
@@ -484,6 +485,8 @@ task automatic test_pixel_reset();
   if (early_handovers != 0) fail("handover accepted before the holds report");
   if (holds_log.size() != frame_reports + 1 || holds_log[holds_log.size() - 1] != 0)
     fail("no empty holds report after the pixel reset");
+  if (release_log.size() != releases + 1 || release_log[releases] != waiting_store * 2 + 1)
+    fail("the waiting frame was not released as skipped after the pixel reset");
   if (reset_output_errors != 0) fail("outputs not low during the pixel reset");
 
   // raster restarts at line 0: the first frame after the reset has every line
