@@ -14,6 +14,9 @@
 
   script_step_t script [$];
   bit           script_done = 1;
+  // port checks that must meet a transfer: core, memory, pixel
+  bit           attempts_required [3] = '{0, 0, 0};
+  int           attempts [3] = '{0, 0, 0};
   bit           board_reset_requested = 0;
   int           hidden_frames [$];
 
@@ -58,6 +61,11 @@
         "H": begin
           if ($sscanf(line, "%s %d", kind, a) != 2) $fatal(1, "bad script line: %s", line);
           hidden_frames.push_back(a);
+          continue;
+        end
+        "A": begin
+          if ($sscanf(line, "%s %d", kind, a) != 2 || a < 0 || a > 2) $fatal(1, "bad script line: %s", line);
+          attempts_required[a] = 1;
           continue;
         end
         default: $fatal(1, "unknown script line: %s", line);
@@ -199,7 +207,19 @@
 
   // Frames that went on display after a memory reset must show zero, so
   // they are never captured whole. Then the board reset, if asked for.
+  localparam string ATTEMPT_NAMES [3] = '{
+    "packet committed during a core reset", "line request during a memory reset",
+    "handover during a pixel reset"};
+
   task automatic script_final_checks();
+    for (int k = 0; k < 3; k++) begin
+      if (attempts[k] != 0 || attempts_required[k])
+        $display("port check \"%s\": %0d transfers met", ATTEMPT_NAMES[k], attempts[k]);
+      if (attempts_required[k]) begin
+        checks++;
+        if (attempts[k] == 0) script_fail($sformatf("the check \"%s\" met no transfer", ATTEMPT_NAMES[k]));
+      end
+    end
     foreach (hidden_frames[i]) begin
       checks++;
       foreach (shown[j])
@@ -373,6 +393,24 @@
     if (dut.rst_mem_port[0] === 1'b1 && dut.video.request_write && !dut.video.request_full[0])
       port_fail("line request taken during a memory reset");
 
+  // A line request is due at the switch point and where a line leaves active
+  // video, whenever a frame is held for display. The line reader is itself
+  // reset by the memory reset, so a request due then is counted here.
+  always @(negedge dut.clk_pixel)
+    if (dut.rst_mem_port[0] === 1'b1 && dut.video.u_ownership.displayed_valid
+        && (dut.video.raster_switch
+            || (dut.video.u_timing.h == dut.video.active.h_active
+                && 13'(dut.video.u_timing.v) + 13'd2 < 13'(dut.video.active.v_active)))) begin
+      attempts[1]++;
+      $display("[%0t] line request due at line %0d during a memory reset, written %b, FIFO full %b",
+               $time, dut.video.u_timing.v, dut.video.request_write, dut.video.request_full[0]);
+    end
+
+  always @(posedge dut.rst_mem_port[0])
+    if ($time > 0)
+      $display("[%0t] memory reset at line %0d pixel %0d, frame held for display %b", $time,
+               dut.video.u_timing.v, dut.video.u_timing.h, dut.video.u_ownership.displayed_valid);
+
   // memory, first clock after the release: every controller reports not
   // ready until it has calibrated again
   logic mem_reset_last = 0;
@@ -404,6 +442,27 @@
     if (dut.rst_pixel_video === 1'b1 && dut.handover_valid && dut.handover_ready)
       port_fail("handover taken during a pixel reset");
 
+  // A frame completes and is offered to the video unit while the reset is
+  // asserted. Each offer is counted once.
+  logic handover_offered = 0;
+
+  always @(negedge dut.clk_core) begin
+    if (dut.rst_pixel_video === 1'b1 && dut.handover_valid && !handover_offered) begin
+      attempts[2]++;
+      $display("[%0t] frame %0d offered to the video unit during a pixel reset, ready %b", $time,
+               dut.frames.handover_frame, dut.handover_ready);
+    end
+    handover_offered <= dut.handover_valid && dut.rst_pixel_video === 1'b1;
+  end
+
+  always @(posedge dut.handover_valid)
+    if (script.size() != 0 || !script_done)
+      $display("[%0t] frame %0d offered to the video unit", $time, dut.frames.handover_frame);
+
+  always @(posedge dut.rst_pixel_video)
+    if ($time > 0)
+      $display("[%0t] pixel reset, frame waiting %b", $time, dut.video.u_ownership.waiting_valid);
+
   // pixel, first clock after the release: the raster restarts at line 0,
   // so the first frame after it has every active line
   logic pixel_reset_last = 0;
@@ -430,15 +489,44 @@
 
   // core: the links stop committing packets and the video side stops taking
   // handovers, each once the reset has crossed
-  int core_reset_age = 0;
+  int     core_reset_age = 0;
+  longint packet_end_time [4] = '{0, 0, 0, 0};
+  bit     packet_end_report [4] = '{0, 0, 0, 0};
 
   always @(negedge dut.clk_core)
     core_reset_age <= dut.rst_core_frames ? core_reset_age + 1 : 0;
+
+  always @(posedge dut.rst_core_frames)
+    if ($time > 0) begin
+      $display("[%0t] core reset, last packet ends on the links at %0d %0d %0d %0d", $time,
+               packet_end_time[0], packet_end_time[1], packet_end_time[2], packet_end_time[3]);
+      packet_end_report = '{1, 1, 1, 1};
+    end
 
   for (genvar n = 0; n < 4; n++) begin : link_ports
     always @(negedge dut.receiver[n].rx.clk_link)
       if (core_reset_age > 4 && dut.receiver[n].rx.fabric.desc_push)
         port_fail($sformatf("link %0d committed a packet during a core reset", n));
+
+    // A packet with a good CRC word, or an end of frame, reaches the point
+    // where it would be committed. The word is counted once.
+    always @(negedge dut.receiver[n].rx.clk_link)
+      if (dut.receiver[n].rx.fabric.packet.in_valid
+          && ((dut.receiver[n].rx.fabric.packet.state == 3'd4 && dut.receiver[n].rx.fabric.packet.is_crc
+               && dut.receiver[n].rx.fabric.packet.crc_match)
+              || (dut.receiver[n].rx.fabric.packet.state == 3'd0 && dut.receiver[n].rx.fabric.packet.is_eof))
+          && $time != packet_end_time[n]) begin
+        packet_end_time[n] = $time;
+        if (packet_end_report[n] && core_reset_age == 0) begin
+          $display("[%0t] link %0d ends its first packet after the core reset", $time, n);
+          packet_end_report[n] = 0;
+        end
+        if (core_reset_age > 4) begin
+          attempts[0]++;
+          $display("[%0t] link %0d ended a packet during a core reset, committed %b", $time, n,
+                   dut.receiver[n].rx.fabric.desc_push);
+        end
+      end
 
     // link in reset: the core sees it down
     always @(negedge dut.clk_core)
