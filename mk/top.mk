@@ -3,7 +3,7 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # Resets of one domain at a time and the host port, then lost links, the
 # latency window, genlock and the link bit order. They take well over an
 # hour on three jobs, so they run outside CI.
-TOP_RESET_CASES ?= resetcore resetvideo hostregs
+TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs
 TOP_LINK_CASES ?= loss_replay loss_blanking latency_late latency_early genlock_fast genlock_slow \
   housesync freerun bitorder
 TOP_EXTRA_CASES ?= $(TOP_RESET_CASES) $(TOP_LINK_CASES)

@@ -6,13 +6,18 @@ config.txt, offsets in ns after the edge:
 
   W edge offset address value           write
   R edge offset address mask value      read, compared under mask
-  X edge offset bit address mask value  CONTROL bit reset, then for the core a
-                                        read in its first clock after release
+  X edge offset bit address mask value [frame]
+                                        CONTROL bit reset, then for the core a
+                                        read in its first clock after release.
+                                        A pixel reset with a frame is timed onto
+                                        that frame's handover.
   B edge offset address value           write cut by chip select after the address
   U edge offset address                 read cut by chip select in the dummy cycles
   Q edge offset level                   host_irq_n must be at this level
   H frame                               this frame goes on display blanked
                                         by a memory reset and is never seen
+  A check                               the port check of the core (0), memory (1)
+                                        or pixel (2) reset must meet a transfer
   Z                                     board reset after the final checks
 """
 
@@ -39,6 +44,7 @@ class Script:
         self.actions = []
         self.checks = []
         self.board_reset = False
+        self.attempts = []
 
     def write(self, edge, offset_us, address, value):
         self.actions.append(Action(edge, offset_us, "write", address, value))
@@ -46,8 +52,8 @@ class Script:
     def read(self, edge, offset_us, address, mask=0xFFFFFFFF):
         self.actions.append(Action(edge, offset_us, "read", address, mask=mask))
 
-    def reset(self, edge, offset_us, domain, probe=ID, mask=0xFFFFFFFF):
-        self.actions.append(Action(edge, offset_us, "reset", probe, mask=mask, domain=domain))
+    def reset(self, edge, offset_us, domain, probe=ID, mask=0xFFFFFFFF, hold=-1):
+        self.actions.append(Action(edge, offset_us, "reset", probe, mask=mask, domain=domain, hold=hold))
 
     def abort_write(self, edge, offset_us, address, value):
         self.actions.append(Action(edge, offset_us, "abort_write", address, value))
@@ -94,6 +100,7 @@ def finish(b, script, **extra):
                            case.bounds, case.reset_weights, case.notes, script=script.actions,
                            **extra)
     reset_case.board_reset = script.board_reset
+    reset_case.attempts = script.attempts
     return reset_case
 
 
@@ -268,9 +275,70 @@ def hostregs():
     return finish(b, s, deadline_changes={4: 44})
 
 
+def resetports():
+    """Core, memory and pixel resets timed onto the transfers their ports must refuse."""
+    b = builder("resetports", seed=14)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 4):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # Frames 4 and 5 back to back at the end of period 4, so that frame 4
+    # completes after the switch point and waits, and frame 5 completes
+    # early in period 5. Frame 6 comes late, after frame 5 has been shown.
+    for link in range(LINKS):
+        b.frame(link, 4, 4, SKEW_US[link] + EARLY_US)
+        b.send(link, interleave(b.tiles_of(link, 5)))
+        b.eof(link, 5)
+        # the wait for edge 5 has passed by then
+        b.lost_until[link] = 6
+        b.frame(link, 6, 6, SKEW_US[link] + LATE_US)
+
+    # core reset on the CRC word of the third packet of link 0 in frame 2
+    s.reset(2, CORE_RESET_US, "core", probe=WEIGHTS[0])
+    s.raster(2, CORE_RESET_US, b.raster, b.deadline_line, b.grid)
+    s.read(2, CORE_RESET_US, CONTROL)
+    s.read(2, 250.0, FRAME_STATUS)
+    s.attempts.append(0)
+
+    # memory reset at the switch point, where lines 0 and 1 are requested
+    s.read(3, 200.0, FRAME_STATUS)
+    s.reset(3, MEMORY_RESET_US, "memory")
+    s.read(4, 20.0, STATUS, STATUS_MASK)
+    s.attempts.append(1)
+
+    # pixel reset as frame 5 completes, with frame 4 waiting
+    s.read(5, 20.0, 0x200 + 4 * 2)
+    s.reset(5, PIXEL_RESET_US, "pixel", hold=5)
+    s.read(5, 200.0, 0x200 + 4 * 2)
+    s.read(5, 202.0, STATUS, STATUS_MASK)
+    s.attempts.append(2)
+
+    b.notes += [
+        "The core is reset while the CRC word of the third packet of link 0 in frame 2 "
+        "arrives. The memory domain is reset at the switch point of frame 3, where its first "
+        "two lines are requested, so frame 3 goes on display blanked.",
+        "Frames 4 and 5 are sent back to back at the end of period 4. The pixel domain is "
+        "reset as frame 5 completes, while frame 4 waits for the switch point. Frame 4 is "
+        "counted as skipped, and frame 5 is handed over after the reset and shown.",
+    ]
+    return finish(b, s)
+
+
+# Reset offsets of resetports, set from the testbench's timing so that each
+# reset meets its transfer
+CORE_RESET_US = 35.3
+MEMORY_RESET_US = 449.676
+PIXEL_RESET_US = 131.717
+EARLY_US = 335.0
+LATE_US = 186.0
+
+
 CASES = {
     "resetcore": resetcore,
     "resetvideo": resetvideo,
+    "resetports": resetports,
     "hostregs": hostregs,
 }
 
@@ -335,7 +403,8 @@ def write_script(path, case, outcome):
                 out.write(f"R {when} {action.address:04x} {mask:08x} {value & mask:08x}\n")
             elif action.kind == "reset":
                 bit = DOMAINS.index(action.domain)
-                out.write(f"X {when} {bit} {action.address:04x} {mask:08x} {value & mask:08x}\n")
+                hold = f" {action.hold}" if action.hold >= 0 else ""
+                out.write(f"X {when} {bit} {action.address:04x} {mask:08x} {value & mask:08x}{hold}\n")
             elif action.kind == "abort_write":
                 out.write(f"B {when} {action.address:04x} {action.value:08x}\n")
             elif action.kind == "abort_read":
@@ -344,6 +413,8 @@ def write_script(path, case, outcome):
                 out.write(f"Q {when} {1 if value is None else value}\n" if mask else f"# Q {when}\n")
         for frame in outcome.hidden:
             out.write(f"H {frame}\n")
+        for check in getattr(case, "attempts", []):
+            out.write(f"A {check}\n")
         if getattr(case, "board_reset", False):
             out.write("Z\n")
 
@@ -352,7 +423,7 @@ def read_script(path):
     actions, board_reset = [], False
     for fields in casefile._lines(path):
         kind = fields[0]
-        if kind in ("Z", "H"):
+        if kind in ("Z", "H", "A"):
             board_reset = board_reset or kind == "Z"
             continue
         edge, offset = int(fields[1]) - 1, int(fields[2]) / 1000.0
@@ -362,7 +433,8 @@ def read_script(path):
             actions.append(Action(edge, offset, "read", int(fields[3], 16), mask=int(fields[4], 16)))
         elif kind == "X":
             actions.append(Action(edge, offset, "reset", int(fields[4], 16), mask=int(fields[5], 16),
-                                  domain=DOMAINS[int(fields[3])]))
+                                  domain=DOMAINS[int(fields[3])],
+                                  hold=int(fields[7]) if len(fields) > 7 else -1))
         elif kind == "B":
             actions.append(Action(edge, offset, "abort_write", int(fields[3], 16), int(fields[4], 16)))
         elif kind == "U":

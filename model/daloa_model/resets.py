@@ -95,6 +95,7 @@ class Action:
     mask: int = 0xFFFFFFFF
     domain: str = ""
     start_us: float = 0.0
+    hold: int = -1       # pixel reset timed onto the handover of this frame
 
     @property
     def duration_us(self):
@@ -138,8 +139,15 @@ class FreshDisplay(Display):
         self.repeating = False
         self.fresh = {}
         self.blanked = []
+        self.held_until = {}
+        self.deferred = None
 
     def handover(self, frame, store, time):
+        # A pixel reset timed onto this handover refuses it, and the frame
+        # manager offers it again after the holds report.
+        if time < self.held_until.get(frame, 0.0):
+            self.deferred = (frame, store)
+            return
         super().handover(frame, store, time)
         self.fresh[store] = True
 
@@ -164,11 +172,8 @@ class FreshDisplay(Display):
                 self.fresh[held.store] = False
 
     def pixel_reset(self):
-        # a holds report that names no buffer, so nothing is counted as skipped
-        for held in (self.displayed, self.waiting):
-            if held is not None:
-                self.release(held.store, False)
-        self.displayed = self.waiting = None
+        # the waiting frame was never shown, so it counts as skipped
+        super().pixel_reset()
         self.repeating = False
 
     def displaying(self):
@@ -237,6 +242,8 @@ class ResetEngine(Engine):
                 self.memory_down.append((time, time + 1000.0 * self.timing._draw(*MEMORY_CALIBRATION_US)))
             elif action.domain == "pixel":
                 self.pixel_resets.append(time)
+                if action.hold >= 0:
+                    self.display.held_until[action.hold] = time
 
     def _links(self):
         for link, items in enumerate(self.case.links):
@@ -348,18 +355,28 @@ class ResetEngine(Engine):
         self.display.memory_reset()
         self.generation += 1
 
+    def _cut_first_showing(self, time, blanked):
+        """A frame whose first showing the reset cuts is never seen whole."""
+        shown = self.display.shown
+        line = self.case.raster.line_ns
+        if shown and time < shown[-1][0] + (1 + self.case.raster.v_active) * line:
+            cut = shown.pop()
+            if blanked:
+                self.display.blanked.append(cut)
+
     def _reset(self, domain, time):
         if domain == "core":
             self._core_reset(time)
         elif domain == "memory":
+            self._cut_first_showing(time, True)
             self._memory_reset(time)
         elif domain == "pixel":
-            # a frame whose first showing the reset cuts is never seen whole
-            shown = self.display.shown
-            line = self.case.raster.line_ns
-            if shown and time < shown[-1][0] + (1 + self.case.raster.v_active) * line:
-                shown.pop()
+            self._cut_first_showing(time, False)
             self.display.pixel_reset()
+            if self.display.deferred is not None:
+                frame, store = self.display.deferred
+                self.display.deferred = None
+                self.display.handover(frame, store, time)
 
     # Registers
 

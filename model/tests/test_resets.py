@@ -74,6 +74,29 @@ def test_pixel_then_memory_reset(outcomes):
     assert status[2] & (0b111 << 12) == 0
 
 
+def test_resets_timed_onto_port_transfers(outcomes):
+    case, outcome = outcome_of(outcomes, "resetports")
+    result = outcome.nominal
+    assert result.complete() == [1, 2, 3, 4, 5, 6]
+    # frame 3 goes on display blanked after the memory reset, frame 4 is
+    # dropped while waiting and counted as skipped, frame 5 is handed over
+    # after the pixel reset
+    assert outcome.hidden == [3]
+    assert outcome.shown == [1, 2, 5]
+    assert reads_of(case, outcome, 0x208) == [0, 1]
+    assert outcome.counters["frame_skipped"] == 1
+
+
+def test_pixel_reset_counts_the_waiting_frame_as_skipped():
+    released = []
+    display = resets.FreshDisplay(release=lambda store, skipped: released.append((store, skipped)))
+    display.handover(1, 0, 0.0)
+    display.switch(10.0)
+    display.handover(2, 1, 20.0)
+    display.pixel_reset()
+    assert released == [(0, False), (1, True)]
+
+
 def test_host_registers_and_commits(outcomes):
     case, outcome = outcome_of(outcomes, "hostregs")
     result = outcome.nominal
