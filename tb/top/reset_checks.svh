@@ -350,6 +350,15 @@
     reset_blanking = 1;
   end
 
+  // A crash lock after a pixel reset lands a few clocks into line 0 and
+  // blanks the output until the next switch point, so the frame it starts
+  // is short and blank.
+  always @(posedge dut.clk_pixel)
+    if (dut.video.crash && last_shown >= 0) begin
+      reset_blanking = 1;
+      $display("[%0t] crash lock to line %0d pixel %0d", $time, dut.video.crash_line, dut.video.crash_pixel);
+    end
+
   always @(posedge dut.rst_mem_port[0]) begin
     reset_blanking = 1;
     if ($time > 0)
