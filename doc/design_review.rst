@@ -59,7 +59,8 @@ First review
        clock after it), and the ``resetcore`` case of ``make test-top-extra``
        (core reset in the middle of a packet on all four links, the next
        packet of every link accepted, a register read in the first core
-       clock after the release)
+       clock after the release), and the ``resetports`` case (a CRC word
+       arriving during a core reset is not committed)
    * - R4
      - After the forwarded clock stops and returns, ECLKSYNCB and CLKDIVF need
        a stop, reset and restart sequence from a clock that never stops.
@@ -379,3 +380,26 @@ cases below.
        tile restarts from its first row and its frame is discarded.
      - ``resetvideo`` case of ``make test-top-extra``, which failed before
        the fix and passes since
+   * - T5
+     - A pixel reset that dropped a frame waiting for the switch point did
+       not count it as skipped, because the reset cleared the video unit's
+       buffers at once and the holds report after it names none. The
+       specification counts every complete frame that is never shown.
+     - low
+     - Fixed. The video unit keeps a copy of the waiting frame that only a
+       core reset clears, and after a pixel reset it releases that buffer
+       as skipped before the holds report. A handover still crossing when
+       the reset asserts is freed uncounted.
+     - ``resetports`` case, the ``pixel_reset`` test of ``make test-video``
+       and ``test_pixel_reset_counts_the_waiting_frame_as_skipped``
+       (model), each failing on the previous RTL or model
+   * - T6
+     - Three port checks of the reset cases never met a transfer to refuse:
+       a packet committed during a core reset, a line request during a
+       memory reset and a handover during a pixel reset.
+     - low
+     - The ``resetports`` case times each reset onto such a transfer, and
+       the testbench counts the transfers each check meets and fails the
+       case when a check meets none.
+     - ``resetports`` case of ``make test-top-extra``, each check seen to
+       fail with the refusal removed from a copy of the RTL

@@ -851,19 +851,25 @@ Link n      The packet being received is dropped. Packets whose descriptors
 Core        The links keep their alignment. Open frames and slots are
             discarded, counters and registers
             other than ``CONTROL`` return to their reset values, and every
-            pass buffer restarts empty at a packet boundary. No frame opens
+            pass buffer restarts empty at a packet boundary, so a packet that
+            ends during the reset is dropped. No frame opens
             until the video unit has reported which buffers it holds, so the
             buffer on display is never written.
 Memory      Bursts in progress are abandoned and the controllers recalibrate.
             Write data pushed during the reset are not accepted and the
-            writer holds. The frame manager sees the reset and discards every
+            writer holds. The video line reader is reset with the memory
+            domain and requests no line until the controllers have
+            calibrated. The frame manager sees the reset and discards every
             open frame and every complete frame not yet handed over, as when
             all links are down, because any of them may have lost a row.
             Video data outputs are zero until the next complete frame is
             shown. The devices keep their contents through the reset.
-Pixel       Video outputs go low and timing restarts at line 0. The video unit
-            releases all its buffers by a holds report that names none, and
-            genlock reacquires.
+Pixel       Video outputs go low and timing restarts at line 0. A frame
+            waiting for the switch point is released first and counted as
+            skipped, because it was never shown. The video unit then releases
+            all its buffers by a holds report that names none, and genlock
+            reacquires. A frame that completes during the reset is handed over
+            after that report.
 Host        Chip select high resets the QSPI shift logic.
 ==========  ================================================================
 

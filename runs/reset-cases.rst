@@ -2,7 +2,7 @@
 Reset and host cases at the top level
 =====================================
 
-Three cases of the top-level testbench reset one domain at a time in the
+Four cases of the top-level testbench reset one domain at a time in the
 middle of traffic and exercise the host port, each compared with the model
 pixel for pixel, with counters and status bits read over QSPI and compared
 with the model's. They run with ``make test-top-extra`` and are not part of
@@ -13,7 +13,7 @@ of a packet on every link at once.
 
 Commands::
 
-    make test-top-extra                  # resetcore, resetvideo, hostregs
+    make test-top-extra                  # resetcore, resetvideo, resetports, hostregs
     python3 -m pytest model/tests/test_resets.py
 
 Cases
@@ -44,6 +44,14 @@ Case            What happens
                 frame 4, while every controller is in a burst and the writer
                 is in a tile. Frame 4 is discarded, frame 3 goes on display
                 blanked, and frame 5 is the next one seen.
+``resetports``  Each reset is timed onto a transfer that its port must
+                refuse. The core reset lands as the CRC word of a packet of
+                link 0 arrives. The memory domain is reset at the switch
+                point, where lines 0 and 1 of the next frame are requested.
+                Frames 4 and 5 are sent back to back at the end of period 4,
+                and the pixel domain is reset as frame 5 is offered, while
+                frame 4 waits. Frame 4 is counted as skipped, frame 5 goes to
+                the video unit after the holds report and is shown.
 ``hostregs``    Every register is read, every writable one written and read
                 back, read-only registers and holes are written and read.
                 Commits naming open frame 2, past frame 1, and one with
@@ -161,10 +169,8 @@ testbench checks the pins from the second falling edge of the reset on.
 
 **Not tested.** ``GRID`` is written and read back only, because the
 interface specification applies it at once and leaves a change with a frame
-open undefined. A pixel reset that drops a waiting frame does not count it
-as skipped in the RTL (the holds report names no buffer), the model follows
-the RTL, and the cases avoid that moment. ``STATUS`` bit 8 (genlock locked)
-is not modelled and is masked in every read.
+open undefined. ``STATUS`` bit 8 (genlock locked) is not modelled and is
+masked in every read.
 
 Planted faults
 ==============
@@ -227,7 +233,117 @@ also fail there). The table gives the first failure that the check named.
 A fault that holds HyperRAM chip select low during every reset was caught
 first by the device model's own assertion (chip select low while RESET# is
 low), which stops the run. The RESET# fault above shows the testbench's
-check. Three checks never met a transfer to refuse in these cases and were
-not seen to fail: a link committing a packet during a core reset (every
-core reset lands in the middle of a packet), a line request during a memory
-reset, and a handover during a pixel reset.
+check. Three checks never met a transfer to refuse in the first three cases
+(a link committing a packet during a core reset, a line request during a
+memory reset and a handover during a pixel reset). ``resetports``, below,
+was added for them.
+
+Port checks met
+===============
+
+The case ``resetports`` places each reset on the transfer its check is
+meant to refuse. The offsets in ``model/daloa_model/cases_reset.py`` were
+taken from the testbench's own timing in three calibration runs, and each
+reset lasts only 16 clocks of its domain, so they hold to about 100 ns. The
+testbench therefore counts every transfer that meets a reset, and the case
+fails when a check meets none (script line ``A``), so a drift in timing
+shows as a failure and not as a silent pass. For the pixel reset the model
+holds the handover of frame 5 until after the reset in every draw, which is
+what the testbench's count confirms.
+
+The pixel reset had to land in the first 150 us of a house period. The
+raster runs free from the reset and genlock crash-locks at the second edge
+after it, and the jump must fall after the vertical sync of the frame on
+display, because a frame cut without VS is captured as one long frame. The
+memory reset sits at the switch point, in vertical blanking, for the same
+reason: a memory reset in active video cuts the frame on display, which the
+testbench then sees as a mixed frame.
+
+The first full run of the case failed on one frame of 8183 pixels. The
+crash lock lands nine clocks into line 0 and blanks the output until the
+next switch point, which the genlock section of the specification allows
+("can shorten one output frame"). The testbench took blank frames only
+before the first image or after a reset, and ``resetvideo`` had met its
+crash lock just after a memory reset. The testbench now takes the short
+blank frame after a crash lock too (commit e501f5c).
+
+Run on the RTL and testbench of commit e501f5c with ``make
+test-top-extra``, ``resetports`` passes 79 checks with none failed, and
+each check meets its transfer once::
+
+    [1246122000] core reset, last packet ends on the links at 1234244 1235233 1236254 1237243
+    [1246228000] link 0 ended a packet during a core reset, committed 0
+    [2115611000] memory reset at line 94 pixel 507, frame held for display 1
+    [2115660000] line request due at line 95 during a memory reset, written 0, FIFO full 1
+    [2707878000] pixel reset, frame waiting 1
+    [2707939000] frame 5 offered to the video unit during a pixel reset, ready 0
+    [3485813000] crash lock to line 0 pixel 9
+    port check "packet committed during a core reset": 1 transfers met
+    port check "line request during a memory reset": 1 transfers met
+    port check "handover during a pixel reset": 1 transfers met
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 12 28
+
+   * - Check
+     - Transfer met
+     - Met
+     - Outcome, as the model and the reset table
+   * - no packet committed during a core reset
+     - CRC word of the third packet of link 0 in frame 2, 106 ns after the reset asserts
+     - 1
+     - packet dropped, frame 2 completes from the packets after the reset and is shown
+   * - no line request during a memory reset
+     - line 0 request at the switch point, 49 ns after the reset asserts, with frame 2 on display
+     - 1
+     - line reader held in reset, frame 3 goes on display blanked and is never seen
+   * - no handover during a pixel reset
+     - frame 5 offered 61 ns after the reset asserts
+     - 1
+     - frame 5 handed over after the holds report and shown, frame 4 counted as skipped (``0x208`` reads 0, then 1)
+
+Frames 1, 2, 5 and 6 are shown, matching the model pixel for pixel, and
+every counter and register read matches. A line request due at the switch
+point is counted even though the line reader never writes it, because the
+reader is itself held in reset by the memory reset (``written 0``). The
+FIFO's full flag is a second refusal behind it.
+
+**A pixel reset that drops a waiting frame now counts it as skipped.** The
+specification's rule is that a complete frame that is never shown is
+counted as skipped, and a frame waiting for the switch point when the pixel
+domain is reset is never shown. Before, the reset cleared the video unit's
+buffers at once and the holds report named none, so the frame manager freed
+the buffer without counting it. The video unit now keeps a copy of the
+waiting frame that the pixel reset does not clear (only the core reset
+does), and after the reset it sends that buffer back as skipped ahead of the
+empty holds report. A handover still crossing into the video unit when the
+reset asserts is freed by the report and not counted. That window is a few
+pixel clocks and no case drives it.
+
+Each check was seen to fail once on a copy of the RTL with the refusal
+removed, built into its own simulation and run on an earlier timing of
+``resetports`` that met the same three transfers (the pixel reset then met
+the handover of frame 4). The runs were stopped once the check had failed.
+The last row was run on the first timing of the case, where the first
+pixel reset dropped a waiting frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Fault
+     - Case
+     - First failure
+   * - ``link_packet`` commits without ``open`` and the descriptor FIFO is never cleared
+     - resetports
+     - link 0 committed a packet during a core reset (the run later stopped on a counter assertion)
+   * - line reader and request FIFO ignore the memory reset, fetch not gated by calibration
+     - resetports
+     - line request taken during a memory reset
+   * - core side of the video crossings not reset by the pixel reset
+     - resetports
+     - ``FRAME_STATUS`` after the core reset reads 00010200, expected 00010201, then handover taken during a pixel reset
+   * - pixel reset releases the waiting frame without the skipped flag (the RTL before commit b30691e)
+     - resetports, ``make test-video``
+     - read of 0208 reads 00000000, expected 00000001, and the waiting frame was not released as skipped after the pixel reset
