@@ -304,7 +304,11 @@ each check meets its transfer once::
      - frame 5 handed over after the holds report and shown, frame 4 counted as skipped (``0x208`` reads 0, then 1)
 
 Frames 1, 2, 5 and 6 are shown, matching the model pixel for pixel, and
-every counter and register read matches. A line request due at the switch
+every counter and register read matches. The same run passed all thirteen
+cases of ``make test-top-extra``, three at a time on a shared machine:
+``resetcore`` 89 checks, ``resetvideo`` 76, ``resetports`` 79 (549 s),
+``hostregs`` 163, and the nine cases of the top-level extra run
+(``runs/top-extra.rst``) with 66 to 87 checks each. A line request due at the switch
 point is counted even though the line reader never writes it, because the
 reader is itself held in reset by the memory reset (``written 0``). The
 FIFO's full flag is a second refusal behind it.
