@@ -412,6 +412,13 @@ module tb_fullrate;
   int   house_edges = 0;
   real  edge_ns [$];
 
+  // genlock lock, sampled at every edge
+  int   lock_edge_bound = 12;
+  initial void'($value$plusargs("lock_edge_bound=%d", lock_edge_bound));
+  int   lock_edge = 0;
+  int   lock_drops = 0;
+  bit   lock_before = 0;
+
   initial begin
     wait (config_loaded);
     #(first_edge_ps * 1ps);
@@ -441,6 +448,9 @@ module tb_fullrate;
                  100.0 * (busy_clocks[2] - window_busy[0][2]) / real'(memory_clocks - window_clocks[0]),
                  dut.receiver[0].rx.most_waiting, dut.receiver[1].rx.most_waiting,
                  dut.receiver[2].rx.most_waiting, dut.receiver[3].rx.most_waiting);
+      if (dut.genlock_locked && lock_edge == 0) lock_edge = house_edges;
+      if (!dut.genlock_locked && lock_before) lock_drops++;
+      lock_before = dut.genlock_locked;
       if (house_edges == 2) snapshot(0);
       if (house_edges == traffic_frames + 2) snapshot(1);
       $fflush();
@@ -567,6 +577,16 @@ module tb_fullrate;
     check(report_checks >= displays.size() && displays.size() > 0,
           $sformatf("%0d frame CRC reports checked for %0d displayed frames", report_checks, displays.size()));
 
+    // Lock is due ten frames after the first edge. A run shorter than that
+    // cannot show the bound, and says so.
+    if (house_edges >= lock_edge_bound)
+      check(lock_edge != 0 && lock_edge <= lock_edge_bound,
+            $sformatf("genlock locked at edge %0d, due by edge %0d", lock_edge, lock_edge_bound));
+    else
+      $display("genlock lock bound not checked: the run ends at edge %0d, before edge %0d",
+               house_edges, lock_edge_bound);
+    check(lock_drops == 0, $sformatf("genlock lost lock %0d times after edge %0d", lock_drops, lock_edge));
+
     memory_errors = hr00.errors + hr01.errors + hr10.errors + hr11.errors + hr20.errors + hr21.errors;
     check(memory_errors == 0, $sformatf("%0d HyperRAM protocol errors", memory_errors));
 
@@ -574,6 +594,7 @@ module tb_fullrate;
     $display("displayed frames: %0d, blank before the first: %0d, shown: %p", displays.size(),
              blank_frames, shown);
     $display("frame CRC reports checked: %0d", report_checks);
+    $display("genlock locked at edge %0d, lost %0d times", lock_edge, lock_drops);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "full-rate testbench failed");
     $finish;
