@@ -223,7 +223,8 @@ Testbench findings
 
 The cases added for lost links, the latency window, genlock and the link bit
 order found the faults T1 to T3 below. T4 was a stated limit of the receiver
-until the cases for the first-bit order were added. Each is fixed in the RTL.
+until the cases for the first-bit order were added, and T5 was found by the
+full-raster genlock tests. Each is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +282,20 @@ until the cases for the first-bit order were added. Each is fixed in the RTL.
      - ``make test-link`` (each first-bit order with each ALIGNWD direction,
        one lane in the other order keeping the link down), the
        ``bitreverse`` and ``bitreverse_later`` cases of ``make top-extra``
+   * - T5
+     - At the tracking limit a cold start could take 60 to 420 frames to
+       lock. A crash lock came only above one line, and at 140 ppm a step of
+       256 leaves about 4 clocks per frame to pull the phase in one way, so
+       a first edge 100 to 1,688 clocks from a frame start was pulled in
+       slowly instead. The unit tests had run at 60 ppm, because the
+       testbench's pixel clock ran 80 ppm slow.
+     - medium
+     - A crash lock now also takes an error that the step cannot pull in
+       within four frames, so lock comes within ten frames of the first
+       edge from any phase. The testbench sets house sync against the pixel
+       clock as it runs.
+     - ``make test-video-full`` (six start phases at +140 and -140 ppm),
+       the lock check of ``make fullrate``
 
 Model-check findings
 ====================
@@ -356,7 +371,7 @@ cases below.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - T1
+   * - H1
      - DE, the syncs and the data stayed up for a clock and a half after a
        pixel reset asserted, because the output ODDRs had no reset, so a
        frame cut by the reset ended with one pixel too many.
@@ -365,7 +380,7 @@ cases below.
        moment the reset asserts.
      - ``resetvideo`` case (pins checked in every pixel clock of the
        reset), ``make test-video``
-   * - T2
+   * - H2
      - A register read cannot reach the core in the first clock after a
        core soft reset from the pins at 25 MHz, because the ``CONTROL``
        write leaves 254 ns before the release.
@@ -373,7 +388,7 @@ cases below.
      - None needed. The unit test covers the clocks around the release, and
        the top-level probe sends its first five SCK edges at 50 MHz.
      - ``make test-host``, ``resetcore`` case
-   * - T3
+   * - H3
      - CS_N and RESET# of the HyperRAM ports follow a memory reset up to one
        memory clock late, because their pin registers carry no reset for
        timing. The specification says the reset sets them at once.
@@ -382,7 +397,7 @@ cases below.
        happen. The specification now allows one memory clock.
      - ``resetvideo`` case (checked from the second falling edge of the
        reset on)
-   * - T4
+   * - H4
      - The write FIFOs take words in the first two core clocks of a memory
        reset, because the writer sees ``rst_mem`` only through a two-flop
        synchronizer. The reset then throws the words away, while the
@@ -395,7 +410,7 @@ cases below.
        tile restarts from its first row and its frame is discarded.
      - ``resetvideo`` case of ``make test-top-extra``, which failed before
        the fix and passes since
-   * - T5
+   * - H5
      - A pixel reset that dropped a frame waiting for the switch point did
        not count it as skipped, because the reset cleared the video unit's
        buffers at once and the holds report after it names none. The
@@ -408,7 +423,7 @@ cases below.
      - ``resetports`` case, the ``pixel_reset`` test of ``make test-video``
        and ``test_pixel_reset_counts_the_waiting_frame_as_skipped``
        (model), each failing on the previous RTL or model
-   * - T6
+   * - H6
      - Three port checks of the reset cases never met a transfer to refuse:
        a packet committed during a core reset, a line request during a
        memory reset and a handover during a pixel reset.

@@ -1,6 +1,6 @@
-==============
+===============
 Unit boundaries
-==============
+===============
 
 These are the ports between the units inside the FPGA. Types come from
 ``rtl/daloa_pkg.sv``. Every reset is active high, asserted asynchronously and
@@ -16,28 +16,28 @@ shifted by 90 degrees, ``clk_pixel`` 108 MHz, link divided clocks 85.7 MHz
 Link receiver (``link_rx``, one per link)
 =========================================
 
-===================  =====  =========  ============================================
-Port                 Dir    Clock      Meaning
-===================  =====  =========  ============================================
-clk_core, rst_core   in                core clock and reset
-soft_reset           in     core       one-clock pulse, resets this link alone
-delay_value[6:0]     in     core       DELAYF setting of every data lane, static
-link_clk             in     pin        forwarded clock (P pin, LVDS)
-link_data[7:0]       in     pin        data lanes (P pins, LVDS)
-desc_valid/ready     out/in core       descriptor FIFO read side
-desc                 out    core       ``descriptor_t``
-pb_addr[11:0]        in     core       ``{buffer[1:0], sample[9:0]}``
-pb_data[47:0]        out    core       sample, two clocks after ``pb_addr``
-pb_free              in     core       pulse: the oldest pass buffer handed out is
-                                       free again (one per pass descriptor, in
-                                       descriptor order, never for end of frame)
-link_up              out    core       aligned and out of reset
-ev_crc_error         out    core       packet dropped for CRC
-ev_framing_error     out    core       packet dropped for control or length
-ev_overflow          out    core       good packet dropped, no free pass buffer
-ev_realign           out    core       alignment lost and retrained
-ev_lost              out    core       forwarded clock lost
-===================  =====  =========  ============================================
+===================  ======  =========  ============================================
+Port                 Dir     Clock      Meaning
+===================  ======  =========  ============================================
+clk_core, rst_core   in                 core clock and reset
+soft_reset           in      core       one-clock pulse, resets this link alone
+delay_value[6:0]     in      core       DELAYF setting of every data lane, static
+link_clk             in      pin        forwarded clock (P pin, LVDS)
+link_data[7:0]       in      pin        data lanes (P pins, LVDS)
+desc_valid/ready     out/in  core       descriptor FIFO read side
+desc                 out     core       ``descriptor_t``
+pb_addr[11:0]        in      core       ``{buffer[1:0], sample[9:0]}``
+pb_data[47:0]        out     core       sample, two clocks after ``pb_addr``
+pb_free              in      core       pulse: the oldest pass buffer handed out is
+                                        free again (one per pass descriptor, in
+                                        descriptor order, never for end of frame)
+link_up              out     core       aligned and out of reset
+ev_crc_error         out     core       packet dropped for CRC
+ev_framing_error     out     core       packet dropped for control or length
+ev_overflow          out     core       good packet dropped, no free pass buffer
+ev_realign           out     core       alignment lost and retrained
+ev_lost              out     core       forwarded clock lost
+===================  ======  =========  ============================================
 
 Pass buffers are handed out in the order 0, 1, 2, 0, ... and freed in the same
 order, so the free count that crosses back is a Gray counter that steps by one.
@@ -45,42 +45,42 @@ order, so the free count that crosses back is a Gray counter that steps by one.
 Scheduler (``scheduler``, one per link)
 =======================================
 
-======================  =====  ==============================================
-Port                    Dir    Meaning
-======================  =====  ==============================================
-grid_cols[5:0]          in     tile columns of the grid
-grid_rows[5:0]          in     tile rows of the grid
-desc_valid/ready, desc  in     from the receiver
-pb_free                 out    to the receiver
-claim_valid/ready       out/in claim request to the frame manager
-claim_tile              out    ``tile_id_t``, ``store`` ignored
-claim_done              in     one-clock answer to the accepted request
-claim_status            in     ``claim_status_t``, with ``claim_done``
-claim_store[1:0]        in     frame-store buffer, with ``claim_done``
-claim_weights[127:0]    in     the frame's weights, pass ``p`` at
-                               ``[32p+31:32p]``, with ``claim_done``
-eof_valid/ready         out/in end-of-frame report
-eof_frame[7:0]          out    its frame number
-close_valid             in     pulse: close every open tile whose frame is
-                               ``close_frame`` or older
-close_frame[7:0]        in     with ``close_valid``
-close_done              out    pulse: every tile named by the last close has
-                               been handed to resolve
-lane_cmd_valid/ready    out/in one pass to accumulate
-lane_cmd                out    ``lane_cmd_t``
-lane_done               in     pulse: the oldest lane command is fully written
-resolve_valid/ready     out/in one tile to resolve
-resolve_req             out    ``resolve_req_t``
-slot_free               in     pulse: resolve has read the slot
-slot_free_id[1:0]       in     with ``slot_free``
-ev_accepted             out    pass accepted
-ev_bad_header           out    dropped, tile outside grid or node slot 3
-ev_out_of_order         out    dropped, pass index not higher
-ev_stale_frame          out    dropped, claim answered stale
-ev_frame_full           out    dropped, claim answered full
-ev_duplicate_tile       out    dropped, claim answered duplicate
-ev_closed_short         out    tile resolved with fewer than four passes
-======================  =====  ==============================================
+======================  ======  ==============================================
+Port                    Dir     Meaning
+======================  ======  ==============================================
+grid_cols[5:0]          in      tile columns of the grid
+grid_rows[5:0]          in      tile rows of the grid
+desc_valid/ready, desc  in      from the receiver
+pb_free                 out     to the receiver
+claim_valid/ready       out/in  claim request to the frame manager
+claim_tile              out     ``tile_id_t``, ``store`` ignored
+claim_done              in      one-clock answer to the accepted request
+claim_status            in      ``claim_status_t``, with ``claim_done``
+claim_store[1:0]        in      frame-store buffer, with ``claim_done``
+claim_weights[127:0]    in      the frame's weights, pass ``p`` at
+                                ``[32p+31:32p]``, with ``claim_done``
+eof_valid/ready         out/in  end-of-frame report
+eof_frame[7:0]          out     its frame number
+close_valid             in      pulse: close every open tile whose frame is
+                                ``close_frame`` or older
+close_frame[7:0]        in      with ``close_valid``
+close_done              out     pulse: every tile named by the last close has
+                                been handed to resolve
+lane_cmd_valid/ready    out/in  one pass to accumulate
+lane_cmd                out     ``lane_cmd_t``
+lane_done               in      pulse: the oldest lane command is fully written
+resolve_valid/ready     out/in  one tile to resolve
+resolve_req             out     ``resolve_req_t``
+slot_free               in      pulse: resolve has read the slot
+slot_free_id[1:0]       in      with ``slot_free``
+ev_accepted             out     pass accepted
+ev_bad_header           out     dropped, tile outside grid or node slot 3
+ev_out_of_order         out     dropped, pass index not higher
+ev_stale_frame          out     dropped, claim answered stale
+ev_frame_full           out     dropped, claim answered full
+ev_duplicate_tile       out     dropped, claim answered duplicate
+ev_closed_short         out     tile resolved with fewer than four passes
+======================  ======  ==============================================
 
 The scheduler keeps ``W`` per tile and adds ``w[p]`` of each accepted pass in
 binary32 with the same rounding as the lane, using ``fp32_add`` (six clocks,
@@ -89,43 +89,43 @@ one add per clock).
 Frame manager (``frame_manager``)
 =================================
 
-=============================  =====  ========================================
-Port                           Dir    Meaning
-=============================  =====  ========================================
-grid_cols, grid_rows           in     grid
-claim_* [4]                    io     one port per scheduler, as above; claims
-                                      are served one at a time, lowest link
-                                      first among those waiting
-eof_* [4]                      io     end-of-frame reports
-close_valid, close_frame       out    broadcast to all schedulers
-close_done[3:0]                in     per scheduler
-written_valid, written_tile    in     from the writer: tile is in the frame
-                                      store
-handover_valid/ready           out/in complete frame to the video unit
-handover_store, handover_frame out
-release_valid                  in     pulse: video released a buffer
-release_store, release_skipped in     which, and whether it was never shown
-holds_valid                    in     pulse: video reports the buffers it holds;
-                                      it may come at any time and more than
-                                      once, names none after a pixel reset,
-                                      and is authoritative
-holds[3:0]                     in     with ``holds_valid``
-holds_request                  out    level: frame manager waits for a report
-deadline, switch_point         in     pulses from the video unit
-link_up[3:0]                   in
-memory_reset                   in     level, core clock: memory domain in
-                                      reset (from the reset controller)
-weights_staged[127:0]          in     staging registers
-commit_valid, commit_frame     in     host commit of the staged set
-commit_refused                 out    pulse when a commit is refused
-last_closed[7:0], _valid       out    status
-ev_frame_complete              out
-ev_frame_discarded             out
-ev_frame_skipped               out    counted on a release with skipped set
-                                      or a complete frame that is not newer
-ev_frame_late                  out
-ev_weight_refused              out
-=============================  =====  ========================================
+==============================  ======  ========================================
+Port                            Dir     Meaning
+==============================  ======  ========================================
+grid_cols, grid_rows            in      grid
+claim_* [4]                     io      one port per scheduler, as above; claims
+                                        are served one at a time, lowest link
+                                        first among those waiting
+eof_* [4]                       io      end-of-frame reports
+close_valid, close_frame        out     broadcast to all schedulers
+close_done[3:0]                 in      per scheduler
+written_valid, written_tile     in      from the writer: tile is in the frame
+                                        store
+handover_valid/ready            out/in  complete frame to the video unit
+handover_store, handover_frame  out
+release_valid                   in      pulse: video released a buffer
+release_store, release_skipped  in      which, and whether it was never shown
+holds_valid                     in      pulse: video reports the buffers it holds;
+                                        it may come at any time and more than
+                                        once, names none after a pixel reset,
+                                        and is authoritative
+holds[3:0]                      in      with ``holds_valid``
+holds_request                   out     level: frame manager waits for a report
+deadline, switch_point          in      pulses from the video unit
+link_up[3:0]                    in
+memory_reset                    in      level, core clock: memory domain in
+                                        reset (from the reset controller)
+weights_staged[127:0]           in      staging registers
+commit_valid, commit_frame      in      host commit of the staged set
+commit_refused                  out     pulse when a commit is refused
+last_closed[7:0], _valid        out     status
+ev_frame_complete               out
+ev_frame_discarded              out
+ev_frame_skipped                out     counted on a release with skipped set
+                                        or a complete frame that is not newer
+ev_frame_late                   out
+ev_weight_refused               out
+==============================  ======  ========================================
 
 The frame manager works through its operations one at a time: a claim, a
 weight commit, a deadline, a finished frame, the start of a discard and each
@@ -159,24 +159,24 @@ t+1039, and back-to-back commands follow with no gap. The resolve path must
 drive ``rd_slot`` and ``rd_addr`` from registers.
 
 Resolve path (``resolve_path``, one per lane, two in each ``resolve_unit``)
-==========================================================================
+===========================================================================
 
-=======================  =====  ===========================================
-Port                     Dir    Meaning
-=======================  =====  ===========================================
-req_valid/ready, req     in     ``resolve_req_t`` from the scheduler
-rd_slot, rd_addr,        io     to the lane's read port
+=======================  ======  ===========================================
+Port                     Dir     Meaning
+=======================  ======  ===========================================
+req_valid/ready, req     in      ``resolve_req_t`` from the scheduler
+rd_slot, rd_addr,        io      to the lane's read port
 rd_data
-slot_free, slot_free_id  out    to the scheduler
-alloc_request            out    level: wants a pool buffer
-alloc_grant              in     pulse, with ``alloc_buffer[2:0]``
-pool_we                  out    write two pixels
+slot_free, slot_free_id  out     to the scheduler
+alloc_request            out     level: wants a pool buffer
+alloc_grant              in      pulse, with ``alloc_buffer[2:0]``
+pool_we                  out     write two pixels
 pool_buffer[2:0]         out
-pool_addr[8:0]           out    pixel pair ``k`` holds pixels ``2k``, ``2k+1``
-pool_data[95:0]          out    ``{pixel 2k+1, pixel 2k}``
-done_valid/ready         out/in tile resolved into the pool
-done_tile, done_buffer   out    ``tile_id_t`` and pool buffer
-=======================  =====  ===========================================
+pool_addr[8:0]           out     pixel pair ``k`` holds pixels ``2k``, ``2k+1``
+pool_data[95:0]          out     ``{pixel 2k+1, pixel 2k}``
+done_valid/ready         out/in  tile resolved into the pool
+done_tile, done_buffer   out     ``tile_id_t`` and pool buffer
+=======================  ======  ===========================================
 
 ``pool_we`` is asserted at most every second clock, ``alloc_request`` drops
 the clock after the grant, and ``done_ready`` answers one clock after
@@ -186,39 +186,39 @@ the clock after the grant, and ``done_ready`` answers one clock after
 Writer (``tile_writer``, with the pool and the write FIFOs)
 ===========================================================
 
-=========================  =====  =========  ================================
-Port                       Dir    Clock      Meaning
-=========================  =====  =========  ================================
-alloc_*, pool_*, done_*    io     core       four resolve-path ports
-written_valid, _tile       out    core       tile read out of the write FIFOs
-                                             by every controller
-wr_valid/ready [3]         out/in mem        burst words to the controllers
-wr_word[32:0] [3]          out    mem        ``{1, addr[21:0]}`` header, then
-                                             48 words ``{0, data[31:0]}``
-=========================  =====  =========  ================================
+=========================  ======  =========  ================================
+Port                       Dir     Clock      Meaning
+=========================  ======  =========  ================================
+alloc_*, pool_*, done_*    io      core       four resolve-path ports
+written_valid, _tile       out     core       tile read out of the write FIFOs
+                                              by every controller
+wr_valid/ready [3]         out/in  mem        burst words to the controllers
+wr_word[32:0] [3]          out     mem        ``{1, addr[21:0]}`` header, then
+                                              48 words ``{0, data[31:0]}``
+=========================  ======  =========  ================================
 
 HyperRAM controller (``hyperram_ctrl``, three)
 ==============================================
 
-=======================  =====  ============================================
-Port                     Dir    Meaning (memory clock)
-=======================  =====  ============================================
+=======================  ======  ============================================
+Port                     Dir     Meaning (memory clock)
+=======================  ======  ============================================
 clk_mem, clk_mem90, rst  in
-wr_valid/ready, wr_word  in     from the writer's FIFO
-rd_valid/ready           in/out line read request
-rd_addr[21:0]            in     port word address
-rd_len[9:0]              in     port words, 1 to 1023, split into bursts
-                                of at most 336
-rd_data_valid            out    one per word, in request order
+wr_valid/ready, wr_word  in      from the writer's FIFO
+rd_valid/ready           in/out  line read request
+rd_addr[21:0]            in      port word address
+rd_len[9:0]              in      port words, 1 to 1023, split into bursts
+                                 of at most 336
+rd_data_valid            out     one per word, in request order
 rd_data[31:0]            out
-calibrated, cal_fail     out    status levels
-hr_ck[1:0]               out    CK of devices A and B (P pins)
-hr_ck_n[1:0]             out    CK# of devices A and B, used by port 2 only
+calibrated, cal_fail     out     status levels
+hr_ck[1:0]               out     CK of devices A and B (P pins)
+hr_ck_n[1:0]             out     CK# of devices A and B, used by port 2 only
 hr_cs_n[1:0]             out
 hr_rwds[1:0]             inout
-hr_dq[15:0]              inout  device A ``[7:0]``, device B ``[15:8]``
+hr_dq[15:0]              inout   device A ``[7:0]``, device B ``[15:8]``
 hr_reset_n               out
-=======================  =====  ============================================
+=======================  ======  ============================================
 
 Video unit (``video_unit``)
 ===========================

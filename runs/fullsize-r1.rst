@@ -30,16 +30,16 @@ Yosys counted 46,594 LUT4 sites (LUT4, two per CCU2C, six per DPR16X4).
 Clocks, seed 2
 ==============
 
-===========  ========  ========  ======
-Clock        Required  Achieved  Result
-===========  ========  ========  ======
-core         90.0      45.46     fail
-memory       150.0     107.89    fail
-memory 90    150.0     232.45    pass
-pixel        108.0     95.26     fail
-QSPI SCK     25.0      89.17     pass
-link words   85.714    104.7 to 112.8  pass
-===========  ========  ========  ======
+===========  ========  ===============  ======
+Clock        Required  Achieved         Result
+===========  ========  ===============  ======
+core         90.0      45.46            fail
+memory       150.0     107.89           fail
+memory 90    150.0     232.45           pass
+pixel        108.0     95.26            fail
+QSPI SCK     25.0      89.17            pass
+link words   85.714    104.7 to 112.8   pass
+===========  ========  ===============  ======
 
 No hold violation was reported. 594 crossings were found. The worst are
 ``rst_mem`` into ``clk_mem90`` flops (7.48 ns against 5.0 ns) and the

@@ -1,6 +1,6 @@
-=================================
+==================================
 Resolve unit out-of-context timing
-=================================
+==================================
 
 The resolve unit (``rtl/resolve_unit.sv`` with two ``resolve_path`` and six
 ``resolve_channel``) was placed and routed alone at 120 MHz, a third above
