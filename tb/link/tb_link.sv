@@ -26,7 +26,8 @@ module tb_link;
   logic        ev_lost;
 
   // Lane 4 and 5 arrive up to six bit times after lane 0, with fractions of
-  // a bit on some lanes. The second skew set below makes lane 0 the late one.
+  // a bit on some lanes, so lane 0 and the lanes in its word wait a word. The
+  // second skew set below makes lane 0 the late one, and the others wait.
   link_node_tx #(
     .BIT_PS  (UI),
     .SKEW_PS ('{0, UI + 150, 0, 2 * UI - 120, 5 * UI, 6 * UI + 120, 3 * UI, 150})
@@ -106,10 +107,8 @@ module tb_link;
     if (dut.fabric.hold)
       restart_seen = 1'b1;
 
-  // deskew cases seen at each alignment
-  int lane0_delayed;
-  int others_delayed;
-
+  // deskew and windows of the last alignment
+  logic [7:0] last_delay;
   logic [6:0] windows_seen = '0;
 
   // the bit order every lane found, against the one the IDDR71B model uses
@@ -120,10 +119,7 @@ module tb_link;
   always @(posedge dut.fabric.align.aligned) begin
     for (int lane = 0; lane < 8; lane++)
       windows_seen[dut.fabric.align.window[lane]] = 1'b1;
-    if (dut.fabric.align.word_delay[0])
-      lane0_delayed++;
-    else if (dut.fabric.align.word_delay != '0)
-      others_delayed++;
+    last_delay = dut.fabric.align.word_delay;
     $display("%0t aligned, word delay %b, windows %h, ALIGNWD %s, reversed lanes %b", $time,
              dut.fabric.align.word_delay, dut.fabric.align.window, dut.fabric.align.step_later ? "later" : "earlier",
              dut.fabric.align.reversed);
@@ -235,6 +231,36 @@ module tb_link;
           $sformatf("%s: %0d good packets missing, %0d overflows", scenario, missing_count, overflow_count));
   endtask
 
+  // Where the divided clock puts the word boundary decides which lanes share
+  // lane 0's word. The whole-bit skews of each set span six bits, so one of
+  // the seven boundary positions leaves every lane in the same word and no
+  // lane waits. A realignment keeps the divided clock running, so moving
+  // every lane a bit later then gives the next position, which splits the
+  // lanes. The skews change under a run of bad words, which has already sent
+  // the link back to training, so no garbled word reaches the packet logic.
+  task automatic check_deskew(input bit lane0_waits, input string name);
+    int downs;
+    if (last_delay == '0) begin
+      $display("%0t every lane in one word, all lanes moved a bit later", $time);
+      downs = link_down_count;
+      for (int i = 0; i < 10; i++)
+        node.send_word(8'hA5, 48'h5A5A_5A5A_5A5A);
+      for (int lane = 0; lane < 8; lane++)
+        node.set_skew(lane, node.skew_ps[lane] + UI);
+      for (int i = 0; i < 4; i++)
+        node.send_word(8'hA5, 48'h5A5A_5A5A_5A5A);
+      node.send_idle(2);
+      node.flush();
+      check(!link_up && link_down_count == downs + 1, "link_down_on_realign",
+            "link did not go down under the bad words");
+      expected_realign += 1;
+      expected_framing += 1;
+      wait_up(30, "link_up_realign");
+    end
+    check(last_delay != '0 && last_delay[0] == lane0_waits, name,
+          $sformatf("word delay %b, lane 0 %s", last_delay, lane0_waits ? "expected to wait" : "expected on time"));
+  endtask
+
   task automatic check_taps(input int value, input string name);
     check(dut.lanes[0].delay.tap == value && dut.lanes[3].delay.tap == value && dut.lanes[7].delay.tap == value,
           name, $sformatf("DELAYF taps %0d %0d %0d, expected %0d", dut.lanes[0].delay.tap,
@@ -254,6 +280,7 @@ module tb_link;
     rst_core = 1'b0;
     wait_up(60, "link_up_power");
     check_taps(4, "delay_applied");
+    check_deskew(1'b1, "deskew_lane0_delayed");
 
     // good packets and an end of frame
     node.send_idle(20);
@@ -407,7 +434,7 @@ module tb_link;
     wait_delivered(40, "delivered_after_soft_reset");
     check_counts("soft reset");
 
-    // lane 0 late, the others early, so lane 0 and its group wait a word
+    // lane 0 late, the others early, so the lanes ahead of lane 0 wait a word
     node.set_skew(0, 6 * UI + 100);
     node.set_skew(1, 0);
     node.set_skew(2, 6 * UI - 140);
@@ -427,6 +454,7 @@ module tb_link;
     expected_lost += 1;
     expected_framing += 1;
     wait_up(60, "link_up_new_skew");
+    check_deskew(1'b0, "deskew_others_delayed");
     send_good();
     send_good();
     wait_delivered(60, "delivered_new_skew");
@@ -454,11 +482,6 @@ module tb_link;
       wait_delivered(60, $sformatf("delivered_position_%0d", shift));
       check_counts($sformatf("boundary shifted by %0d bits", shift));
     end
-
-    // Which lanes end a word early depends on the divided clock's phase after
-    // each restart, so both deskew cases are counted over the whole run.
-    check(lane0_delayed > 0 && others_delayed > 0, "deskew_both_ways",
-          $sformatf("lane 0 group delayed %0d times, other lanes %0d times", lane0_delayed, others_delayed));
 
     // One lane in the other bit order can only be a false lock, so the link
     // stays down until the lane is put back.
