@@ -2,7 +2,7 @@
 Full-size run 9: three of four seeds after the frame CRC
 ========================================================
 
-Run 9 took the RTL of commit 3fa952a, which adds to run 8 the frame CRC in
+Run 9 took the RTL of commit bc5aa75, which adds to run 8 the frame CRC in
 the video unit and its two host registers, the link receiver's first-bit
 order detection, the genlock's crash lock beyond its four-frame reach, the
 pixel reset's count of a dropped waiting frame and a registered bus select
