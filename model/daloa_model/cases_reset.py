@@ -120,14 +120,16 @@ def resetcore():
                 b.frame(link, edge, edge, SKEW_US[link])
 
     # links 0 and 2, then 1 and 3, in the middle of their fourth packet
+    # CONTROL is read first, because a link that has only restarted its clock
+    # can be up again 4.5 us after its reset
     s.reset(2, 44.0, "link0")
     s.reset(2, 45.5, "link2")
+    s.read(2, 46.0, CONTROL)
     s.read(2, 47.0, STATUS, STATUS_MASK)
-    s.read(2, 48.5, CONTROL)
     s.reset(3, 44.0, "link1")
     s.reset(3, 45.5, "link3")
+    s.read(3, 46.0, CONTROL)
     s.read(3, 47.0, STATUS, STATUS_MASK)
-    s.read(3, 48.5, CONTROL)
     s.read(3, 150.0, STATUS, STATUS_MASK)
     s.read(3, 152.0, CONTROL)
 
@@ -208,12 +210,12 @@ def hostregs():
     for address in (ID, VERSION, CONTROL, STATUS, IRQ_STATUS, IRQ_ENABLE, FRAME_STATUS,
                     *WEIGHTS, WEIGHT_COMMIT, GRID, H_TOTAL, H_ACTIVE, H_SYNC, V_TOTAL, V_ACTIVE,
                     V_SYNC, DEADLINE, GENLOCK, GENLOCK_STEP, LINK_DELAY,
-                    0x01C, 0x038, 0x068, 0x130, 0x21C):
+                    0x01C, 0x038, 0x070, 0x130, 0x21C):
         s.read(1, 220.0, address, STATUS_MASK if address == STATUS else 0xFFFFFFFF)
 
     # writes read back, read-only registers and holes ignored
     for address, value in ((ID, 0x12345678), (VERSION, 0), (STATUS, 0xFFFF), (FRAME_STATUS, 0x1FFFF),
-                           (0x068, 0xFFFFFFFF), (0x21C, 5), (LINK_DELAY, 0x45), (GENLOCK_STEP, 200),
+                           (0x070, 0xFFFFFFFF), (0x21C, 5), (LINK_DELAY, 0x45), (GENLOCK_STEP, 200),
                            (GENLOCK, 0x00000001), (GRID, 0x0204), (H_TOTAL, 512), (H_ACTIVE, 128),
                            (V_TOTAL, 96), (V_ACTIVE, 64), (IRQ_ENABLE, 0x100)):
         s.write(1, 260.0, address, value)
