@@ -68,6 +68,38 @@ The summary was seen to fail on bad input. Each of these exits with 1 and a
 the middle of a record, a file with only the header line (no ``rtl/`` lines),
 and the merged file with ``--minimum 95``.
 
+Repeats on later RTL
+====================
+
+``make coverage`` was run again on the RTL of commit 099d383 (95.1 %, 3,201
+of 3,367 lines) and on that of commit bc5aa75, which adds the frame CRC,
+the link's first-bit order detection and the genlock and pixel-reset fixes.
+On bc5aa75 the three cases passed (85, 84 and 93 checks, 628 to 689 s each)
+and the figure is 94.7 %:
+
+=============================  =====  =======  =======  =======
+File                           Lines  Covered  Partial  Percent
+=============================  =====  =======  =======  =======
+``rtl/link_event.sv``             12        9        1     75.0
+``rtl/link_packet.sv``           145      112        5     77.2
+``rtl/link_align.sv``            184      144        5     78.3
+``rtl/hyperram_capture.sv``       61       54        2     88.5
+``rtl/link_restart.sv``           93       84        4     90.3
+``rtl/video_ownership.sv``        84       76        1     90.5
+``rtl/video_timing.sv``           75       68        2     90.7
+``rtl/link_pass_control.sv``      28       26        0     92.9
+``rtl/frame_manager.sv``         404      376       10     93.1
+``rtl/video_genlock.sv``         206      196        8     95.1
+Total (43 files)                3481     3298       59     94.7
+=============================  =====  =======  =======  =======
+
+The link alignment grew by the first-bit order detection. Its uncovered
+lines are one of the two bit-phase tables, the step direction it sees only
+when ALIGNWD moves the window later, and retraining after bad words, which
+the ``bitreverse`` cases and ``make test-link`` reach but these three cases
+do not. In ``video_ownership`` the eight lines that release a waiting frame
+after a pixel reset are uncovered, because only ``resetports`` drives that.
+
 Not run
 =======
 

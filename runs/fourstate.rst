@@ -217,3 +217,12 @@ Not checked
   edge or interrupt is exercised. Data outputs (``vid_red`` and so on, DQ levels)
   are not watched.
 * The netlist after synthesis was not simulated.
+
+Repeats on later RTL
+====================
+
+The run was repeated without change to the testbench on the RTL of commit
+f882481 and again on that of commit bc5aa75, which adds the frame CRC, the
+link's first-bit order detection and the genlock and pixel-reset fixes.
+Both passed all 45 checks (the 43 watched signals and the two checks
+above); the second took 64 s.

@@ -18,6 +18,7 @@ Commands::
     make fullrate FULLRATE_FRAMES=3 FULLRATE_LEAD_US="1100 1100 1100 1100" FULLRATE_DEADLINE=1058 FULLRATE_NAME=late3
     make fullrate FULLRATE_FRAMES=16 FULLRATE_PPM=-140 FULLRATE_BIT_PS="1667 1666 1668 1667" FULLRATE_NAME=clocks16
     make fullrate                   # the 60-frame target
+    make fullrate FULLRATE_FRAMES=12 FULLRATE_PPM=-140 FULLRATE_LEAD_US="0 100 200 300" FULLRATE_NAME=skewed12
 
 Testbench
 =========
@@ -66,7 +67,10 @@ Msamples/s or the frame store moves less than 471.859 MB/s either way (the
 specification's 78.64 and 472 at exactly 60 frames per second), when a pass
 buffer ever holds three packets waiting for the lane, when a frame is shown
 twice before the last frame of the traffic, when the frames shown differ from
-the model's, and when any counter differs.
+the model's, and when any counter differs. Since commit 45ebbd2 it also
+checks every frame CRC report of the video unit against the CRC of the same
+frame at its pins and in the model, and fails a run of twelve or more edges
+in which ``genlock_locked`` is not high by edge 12 or drops after it.
 
 Checks seen to fail
 -------------------
@@ -80,8 +84,12 @@ list, the final repeat was reported as a repeated frame; this showed that
 the display closing at the last VS had been read one pixel clock too late,
 which was fixed in commit 3c4edea, after ``frames24``, ``skewed20`` and
 ``late3`` had been started. Their verdicts are unaffected, because that
-display is the repeat of the last frame after the traffic. The pixel-count check, the pass-buffer
-check and the HyperRAM error count were not seen to fail.
+display is the repeat of the last frame after the traffic. With one
+expected CRC changed in a short case, the frame CRC report check failed. The
+lock check failed on a 12-frame short case with the bound set to edge 5
+(``+lock_edge_bound=5``: ``genlock locked at edge 7, due by edge 5``). The
+pixel-count check, the pass-buffer check and the HyperRAM error count were
+not seen to fail.
 
 Results
 =======
@@ -161,26 +169,26 @@ In ``late3`` the nodes' last packets end 90 us before line 1058, the latest
 together were resolved, written and handed over in time for the switch
 point of line 1065 in every frame.
 
-The genlock never reported lock. ``genlock_locked`` stayed low at every
-house-sync edge of ``frames24`` (+140 ppm, 27 edges) and ``skewed20``
-(-140 ppm, 23 edges), and up to edge 48 of the 60-frame run, while every
-displayed frame had all its lines and pixels and came in its own period.
-This fits the slow pull-in that the README lists, by the loop's arithmetic
-(worked out from ``video_genlock.sv``, because the phase itself was not
-recorded in these runs). After the crash lock at the first edge the
-frequency term starts from zero and needs about ten frames to approach the
-252 clocks per frame that 140 ppm means, so the phase error grows to roughly
-250 clocks meanwhile. The step of 256 then leaves
-about 4 clocks per frame to pull it in, which takes some 60 frames before
-four frames within two clocks can declare lock. Until then the output runs
-up to about 2.3 us off house sync. Loading the frequency term from the first
-measured period at a crash lock would avoid most of that error. ``make
-test-video-full`` (20 lines out of phase, house sync slow) locked after 19
-frames, so the time to lock depends on where the crash lock leaves the
-phase.
+The genlock never reported lock in ``frames24`` (+140 ppm, 27 edges),
+``skewed20`` (-140 ppm, 23 edges) and the first 60-frame attempt (48
+edges), while every displayed frame had all its lines and pixels and came in
+its own period. These runs were built from commits 9fe5d34, c3e7846 and
+7e9a204, which lack two later genlock fixes (the phase wrapped by the
+measured house-sync period rather than the frame length, and lock kept
+through one disturbed frame). An earlier version of this record explained
+the miss by a frequency term starting from zero after the crash lock. That
+was reasoned, not observed, and it was wrong: a per-frame trace
+(``+genlock_trace``) of the old RTL under the same conditions showed the
+phase stuck about 250 clocks off, because it was wrapped by the frame
+length, with the step used up and only about 4 clocks per frame left to pull
+it in. On the RTL of commit 099d383, which has both fixes, a 4-frame run
+locked at edge 7. The trace also showed that some start phases still took
+60 to 420 frames to lock, because a crash lock came only above one line;
+that was fixed in the RTL of commit bc5aa75 (finding T5 of the design
+review), and the runs below check lock by edge 12.
 
-The 60-frame run
-----------------
+The first 60-frame attempt
+--------------------------
 
 ``make fullrate`` (60 frames, nodes in phase, +140 ppm, commit 9fe5d34) was
 started at 01:46 UTC in a second build folder (``BUILD=build/b2``).
@@ -199,6 +207,36 @@ last 15 frames, the end-of-run counter read-back and the checks at the end
 therefore never ran, and the 60-frame target stands as not reached. The 45
 displayed frames (200 to 244) were compared afterwards with the model's
 list: every CRC matches.
+
+Runs on the later RTL
+---------------------
+
+Two more runs were made after the genlock fixes, each from a worktree of
+its own commit. ``frames60`` is the 60-frame target on the RTL of commit
+099d383. ``skewed12`` runs on commit 45ebbd2, whose RTL is that of
+bc5aa75 (the frame CRC, the link's first-bit order detection, the genlock's
+crash lock beyond its four-frame reach and the pixel reset's count of a
+skipped frame), with the nodes 100 us apart and house sync at -140 ppm.
+
+=========  ======  =======  =============  =======  =========  ========
+Run        Frames  House    Node leads     Commit   Checks     Wall
+                   sync     (us)                               time
+=========  ======  =======  =============  =======  =========  ========
+frames60   60      +140     0 0 0 0        099d383  XXF60CHK   XXF60T
+skewed12   12      -140     0 100 200 300  45ebbd2  97 of 97   67 min
+=========  ======  =======  =============  =======  =========  ========
+
+In ``skewed12`` frames 200 to 211 were each displayed once and in order with
+the model's CRC, and the last repeated after the traffic. All 13 frame CRC
+reports matched the pins and the model, every counter matched, and the lock
+came at edge 7 and held. Each link accepted 78.658 Msamples/s (15,360
+passes), each HyperRAM port wrote 157.3 MB/s with its chip select low
+60.3 to 60.4 % of memory clocks, and the frame store moved 471.948 MB/s
+each way. No pass buffer held more than one packet waiting, and every
+resolve path waited one clock per tile for the pool.
+
+``frames60`` locked at edge 7 and had shown frames 200 onwards, each once
+and with the model's CRC, when this record was written; it had not ended.
 
 Simulation speed
 ================

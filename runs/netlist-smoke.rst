@@ -189,3 +189,10 @@ The smoke case passed, 68 checks of 68, in 1,110 s of simulation on a loaded
 machine. The block RAM model now also covers the output register
 (``REGMODE`` ``OUTREG``), which the writer FIFOs and the HyperRAM write
 buffers use. The other six cases were not repeated on this netlist.
+
+The smoke case was run once more on the netlist of the RTL of commit
+bc5aa75, which adds the frame CRC (the case now also reads ``CRC_STATUS``
+and ``FRAME_CRC`` over QSPI and compares them with the pins and the model),
+the link's first-bit order detection and the genlock and pixel-reset
+fixes. It passed, 84 checks of 84, in 1,284 s of simulation with three
+other simulations and a place-and-route run on the machine.

@@ -148,6 +148,44 @@ of every link read 0 instead of 32. The seven cases of ``make test-top``
 passed on commit ac36af6 as well (smoke 69 checks, errors 68, weights 69,
 inphase 61, linkloss 77, alllinks 85, drift 69).
 
+All cases on the merged RTL
+===========================
+
+After the frame CRC, the first-bit order detection, the genlock crash lock
+and the pixel-reset fix were merged, ``make test-top-extra`` ran all fifteen
+cases on commit bc5aa75 (a clean worktree, three at a time, about 70 minutes
+next to place-and-route and full-rate runs). Thirteen passed. ``resetcore``
+failed one check: its ``CONTROL`` read 4.5 us after link 0's reset found the
+link already trained again (0x4, the model gives 0x5), because the read was
+placed too close to the end of the retraining. ``hostregs`` failed two: it
+still read 0x068 as an address that names no register, and that is
+``CRC_STATUS`` now. Commit e837248 moved the read to 2 us after the reset and
+the unnamed address to 0x070, and both cases then passed with the same
+simulator build.
+
+==================  ======  ========
+Case                Checks  Time (s)
+==================  ======  ========
+resetcore           105     621
+resetvideo          92      588
+resetports          95      580
+hostregs            179     627
+loss_replay         98      735
+loss_blanking       99      673
+latency_late        85      803
+latency_early       91      603
+genlock_fast        92      713
+genlock_slow        97      810
+housesync           103     1075
+freerun             90      604
+bitorder            82      811
+bitreverse          82      804
+bitreverse_later    82      771
+==================  ======  ========
+
+The check counts grew against the earlier passes because every case now
+reads the frame CRC registers after the run and a frame later.
+
 Not run
 =======
 
@@ -155,4 +193,4 @@ The full raster is not simulated, so both edges of the latency window and the
 genlock limit are shown on the short raster only, with ``DEADLINE`` placed
 109 us before the switch point and ``GENLOCK_STEP`` scaled to 7 (142.4 ppm on
 49152 clocks, as 256 is on the full raster). The extra cases are not in CI:
-together they take about 80 CPU minutes, an hour on three jobs here.
+together they take about 180 CPU minutes, about 70 minutes on three jobs here.

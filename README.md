@@ -37,7 +37,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
-| `make test-top-extra` (or `make top-extra`) | twelve more top-level cases: one domain reset at a time and every register (`resetcore`, `resetvideo`, `hostregs`), lost links, the latency window, genlock and the link bit order (`TOP_EXTRA_CASES`, about 40 minutes on four jobs, outside CI) |
+| `make test-top-extra` (or `make top-extra`) | fifteen more top-level cases: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), lost links, the latency window, genlock and both link bit orders (`TOP_EXTRA_CASES`, about 70 minutes on three jobs, outside CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
@@ -45,7 +45,7 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
-| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame checked by CRC against the model (outside CI, about five minutes per frame) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge (outside CI, three to five minutes per frame) |
 
 ## Full-size implementation
 
@@ -54,8 +54,8 @@ synthesis script has changed), prints the cell counts, checks the floorplan
 regions, places and routes seeds 1 to 4 side by side (static placer,
 router2, `flow/floorplan.py`), checks each seed with `flow/check_timing.py`,
 and draws the committed seed into `build/pnr/placement.png`. `FLOORPLAN=0`
-runs without regions. `make release` writes `build/daloa_top.bit` from seed 1
-once its check passes.
+runs without regions. `make release` writes `build/daloa_top.bit` from the
+committed seed (`SEED`, 2) once its check passes.
 
 Each seed folder holds `report_excerpt.txt`, the placement and routing dumps
 (`placement.txt`, `routed.txt`, from `flow/dump_placement.py`), the
@@ -67,105 +67,109 @@ placement by wire demand.
 
 ## Status
 
-Figures name the commit whose RTL they were made from.
+Figures name the commit whose RTL they were made from. The RTL of commits
+bc5aa75 and later is the same up to the commit this README comes with.
 
 | Target | State | Evidence |
 |---|---|---|
-| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync) and on the twelve cases of `make test-top-extra` (resets, host port, lost links, latency window, genlock, link bit order) | `.ci/run`, commit 5b5c05e; `make test-top-extra` on the RTL of commit f882481, 12 of 12 |
-| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24 frames with the four nodes in phase and house sync at +140 ppm, 20 frames with the nodes up to 300 us apart at -140 ppm and 16 frames with four node clocks at -140 ppm, every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run stopped after 45 correct frames and is not met (known issues) | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34 and 7e9a204 |
-| Each domain reset alone in mid-traffic, outcome as specified | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters and status as the model's, with no port taking a transfer during a reset (`resetcore`, `resetvideo`) | `make test-top-extra`, `runs/reset-cases.rst`, RTL of commit f882481 |
-| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit f882481 |
-| Unit tests, model tests, lint, synthesis and packing in CI | met, CI passed in 702 s on a clean clone with an empty HOME, on a loaded machine | `.ci/run`, commit 5b5c05e |
-| Planted faults caught by CI | 4 of 4 (three in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run`, commit 5b5c05e |
-| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make test-top-extra`, `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit f882481 |
-| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster: 0.23 periods at the late edge, 0.98 at the early edge | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9 |
-| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met on the short raster with `GENLOCK_STEP` scaled to 7: locked within 0.6 clocks at +142 and -142 ppm; not met at the full raster, where the full-rate runs at +140 and -140 ppm did not report lock within 48 and 23 edges of a cold start (known issues) | `make test-video`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit a2a16c9, again on the RTL of commit f882481 |
-| Link alignment whichever way ALIGNWD steps | met: both directions, word boundary at each of the seven positions, a link reset while packets flow | `make test-link`, `make test-top-extra` (`bitorder`), commit a2a16c9, again on the RTL of commit f882481 |
-| Line coverage of the RTL by the top-level testbench, 90% | met, 94.7% over the smoke, errors and linkloss cases | `make coverage`, `runs/coverage.rst`, commit 83146cb |
-| Synthesized netlist bit-exact to the model | met: the smoke case passes on the netlist of the RTL of commit f882481 (68 of 68); the other six cases passed by hand on the netlist of commit 9a6e488 | `make netlist-smoke`, `runs/netlist-smoke.rst` |
+| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), each also checking the frame CRC registers, and on the fifteen cases of `make test-top-extra` | `make test`, `make test-top-extra`, RTL of commit bc5aa75 (the seven cases pass in CI; fifteen of fifteen extra cases pass with the case scripts of commit e837248, `runs/top-extra.rst`) |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24, 20, 16 and 12 frames (in phase at +140 ppm, up to 300 us apart at -140 ppm, four node clocks, and up to 300 us apart at -140 ppm on the RTL of commit bc5aa75 with every frame CRC report checked), every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run has not completed (known issues) | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34, 7e9a204 and 45ebbd2 |
+| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met: at the full raster, lock within ten frames of the first edge from six start phases at +140 and -140 ppm (first pixel within 0.5 clocks after lock), and in the full-rate run `skewed12` (lock at edge 7 and held); on the short raster with `GENLOCK_STEP` scaled to 7 at +142 and -142 ppm, one disturbed pulse, house sync lost and free run | `make test-video-full`, `make test-video`, `make fullrate`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), RTL of commit bc5aa75 |
+| Each domain reset alone in mid-traffic, outcome as specified, no port taking a transfer in reset | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters as the model's; in `resetports` each port check meets a transfer to refuse (a CRC word in a core reset, the line requests of a switch point in a memory reset, a handover in a pixel reset), and a pixel reset counts a dropped waiting frame as skipped | `make test-top-extra` (`resetcore`, `resetvideo`, `resetports`), `runs/reset-cases.rst`, RTL of commit bc5aa75 |
+| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit bc5aa75 |
+| Frame CRC readable by the host, video and host units grown by under a tenth | met: CRC-32 of the 30 color bits of every displayed frame with its frame number and a sequence count (`CRC_STATUS` 0x068, `FRAME_CRC` 0x06C), checked over QSPI against the pins and the model in the CI cases and for every displayed frame of the full-rate runs; the video unit grew by 5.1 % and the host unit by 3.0 % in LUT4 sites (8.5 % and 3.6 % in LUT4 alone) | `make test`, `make fullrate`, `make synth` before and after, commit bc5aa75 |
+| Unit tests, model tests, lint, synthesis and packing in CI | met: CI passed in 847 s on a clean clone of commit e837248 with an empty HOME, next to a full-rate run | `.ci/run` |
+| Planted faults caught by CI | 4 of 4 (three in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run` |
+| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make test-top-extra`, `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit bc5aa75 |
+| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster (0.23 periods at the late edge, 0.98 at the early edge), and at the late edge at the full raster (`late3`) | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit bc5aa75; `runs/fullrate.rst` |
+| Link alignment whichever way ALIGNWD steps and whichever IDDR71B output carries the first bit | met: all four combinations, word boundary at each of the seven positions, lanes in mixed order kept down, a link reset while packets flow, both deskew cases in every combination | `make test-link` (4,423 checks, 64 of 64 planted faults caught), `make test-top-extra` (`bitorder`, `bitreverse`, `bitreverse_later`), RTL of commit bc5aa75 |
+| Line coverage of the RTL by the top-level testbench, 90% | met, 94.7 % over the smoke, errors and linkloss cases on the RTL of commit bc5aa75 (95.1 % at commit 099d383) | `make coverage`, `runs/coverage.rst` |
+| Synthesized netlist bit-exact to the model | met: the smoke case passes on the netlist of the RTL of commit bc5aa75 (84 of 84, frame CRC registers included); the other six cases passed by hand on the netlist of commit 9a6e488 | `make netlist-smoke`, `runs/netlist-smoke.rst` |
 | Protocol model checks | both Murphi models pass, cut down to bounded runs | `runs/murphi.rst` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
-| Resources | 33,136 LUT4, 5,300 carry cells, 183 distributed RAMs (44,834 LUT4 sites), 38,522 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, commit f882481 |
-| Every clock at its rate with no hold violation, on the committed seed and one of three others | met in run 8: seeds 2 (committed) and 4 meet every clock (core 98.3 and 93.1, memory 159.6 and 177.6, pixel 119.4 and 126.8 MHz); seed 1 misses the core clock at 88.5 MHz; seed 3 stalled in global placement | `make fullsize`, `runs/fullsize-r8.rst`, commit f882481; `make release` from a fresh clone of commit c65ce29 gave the same figures |
-| Clock crossings listed, synchronized and bounded | met: 689 per seed in run 8, including 207 through distributed-RAM FIFO storage, all within their bounds | `flow/check_timing.py`, `runs/fullsize-r8.rst`, commit f882481 |
-| Bitstream packs | met for seed 2 (1.5 MB compressed), in the working checkout and in the fresh-clone `make release` | `flow/bitstream.sh`, `runs/fullsize-r8.rst`, commit c65ce29 |
-| Four-state run, no unknown control output after reset | met, 43 outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit a39eda6, again on the RTL of commit f882481 |
+| Resources | 34,168 LUT4, 5,336 carry cells, 183 distributed RAMs (45,938 LUT4 sites, 54.9 %), 39,348 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, `runs/fullsize-r9.rst`, commit bc5aa75 |
+| Every clock at its rate with no hold violation, on the committed seed and one of three others | met in run 9: seeds 2 (committed), 3 and 4 meet every clock (core 94.6, 95.3 and 94.2, memory 153.5, 160.8 and 164.5, pixel 111.9, 117.5 and 132.8 MHz); seed 1 misses the core clock at 88.8 MHz and the memory clock at 149.1 MHz | `make fullsize`, `runs/fullsize-r9.rst`, commit bc5aa75; `make release` from a fresh clone of commit af30c62 gave the same figures |
+| Clock crossings listed, synchronized and bounded | met: 750 per seed in run 9, including 207 through distributed-RAM FIFO storage, all within their bounds on seeds 2 to 4 | `flow/check_timing.py`, `runs/fullsize-r9.rst`, commit bc5aa75 |
+| Bitstream packs | met for seed 2 (1.5 MB compressed), in the fresh-clone `make release` of commit af30c62 | `flow/bitstream.sh` |
+| Four-state run, no unknown control output after reset | met, 45 checks, outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, RTL of commit bc5aa75 |
 
 ## Known issues
 
-* Timing closure is met on seeds 2 and 4 of run 8 but not on all seeds:
-  seed 1 misses the core clock by 1.7 percent (the pool's bus select fanned
-  out to all eight buffers), and seed 3 stalled in global placement. The
-  committed seed was changed from 1 to 2 after run 8, because seed 2 was the
-  lowest seed to meet every clock. `make release` from a fresh clone of
-  commit c65ce29 (same RTL and flow as f882481) reproduced run 8 and wrote
-  the bitstream. Runs 3 to 8
-  (`runs/fullsize-r3.rst` to `runs/fullsize-r8.rst`) took the core clock from
-  45.5 MHz in run 1 to 98.3 MHz, each with fixes taken from the previous
-  run's routed paths.
-* The static placer sometimes never finishes global placement on this
-  design (block RAM overlap stuck near 16 percent): seed 2 of run 5, seeds 2
-  to 4 of run 6 and seed 3 of run 8. Leaving the HyperRAM controllers' block
-  RAMs out of their regions made it rarer; its cause inside the placer was
-  not found, and `make fullsize` stops such a seed only at its time limit
-  (`PNR_TIMEOUT`).
+* Timing closure is met on seeds 2 (committed), 3 and 4 of run 9 but not on
+  seed 1, which misses the core clock by 1.3 percent (the pool's read
+  side, a block RAM output without its output register through the OR over
+  eight buffers; registering the block RAM outputs would cost one more
+  clock of read latency in the tile writer and was not done) and the memory
+  clock by 0.6 percent (a `rst_mem` branch routed across the left memory
+  region). The committed seed's margins
+  shrank from run 8 (core 98.3 to 94.6, memory 159.6 to 153.5, pixel 119.4
+  to 111.9 MHz) with the frame CRC and the other changes
+  (`runs/fullsize-r9.rst`).
+* The static placer has in earlier runs stalled in global placement on this
+  design (block RAM overlap stuck near 16 percent: seed 2 of run 5, seeds 2
+  to 4 of run 6, seed 3 of run 8). It did not happen in run 9. Its cause
+  inside the placer was not found, and `make fullsize` stops such a seed
+  only at its time limit (`PNR_TIMEOUT`).
 * The HyperRAM controller's combinational `wr_ready` into the writer's FIFO
   is timed only in the full design, where the memory clock meets its rate
-  (run 8); the out-of-context runs do not cover it (`runs/hyperram-ooc.rst`,
+  (run 9); the out-of-context runs do not cover it (`runs/hyperram-ooc.rst`,
   `runs/writer-ooc.rst`).
-* The 60-frame full-rate run did not complete: it stopped 792 ms in, after
-  45 displayed frames that all match the model's CRCs, when its time-limit
-  process was ended by hand and took the simulation with it, so its last 15
-  frames and end-of-run checks never ran. The longest complete full-rate run
-  is 24 frames (`runs/fullrate.rst`); 60 frames take about 3.5 CPU hours. The
-  full-rate runs drive the links at word level, with the six HyperRAM
-  devices on one output delay and, in all but one run, the four nodes on one
-  clock, so the link I/O primitives and sub-bit skew are covered only by the
-  short cases. With the nodes in phase, resolve paths 2 and 3 wait up to
-  1.3 ms per frame for pool buffers, because the pool grants by fixed priority,
-  while paths 0 and 1 hardly wait. The pass buffers never held more than one
-  packet waiting.
-* In the full-rate runs at +140 and -140 ppm the genlock did not report lock
-  within 48 and 23 house-sync edges of a cold start, although every frame
-  was displayed whole and on time: the frequency term starts from zero, the
-  phase error grows to about 250 clocks, and the step leaves about 4 clocks
-  per frame to pull it in (`runs/fullrate.rst`).
+* The 60-frame full-rate run has not completed: an earlier attempt stopped
+  after 45 frames that all matched the model, and the run on the RTL of
+  commit 099d383 was still going when this README was written. The longest
+  complete full-rate run is 24 frames (`runs/fullrate.rst`); 60 frames take
+  about 3.5 to 5 CPU hours.
+* The full-rate runs drive the links at word level, with the six HyperRAM
+  devices on one output delay and, in all but one run, the four nodes on
+  one clock, so the link I/O primitives and sub-bit skew are covered only
+  by the short cases. With the nodes in phase, resolve paths 2 and 3 wait
+  up to 1.3 ms per frame for pool buffers, because the pool grants by fixed
+  priority, while paths 0 and 1 hardly wait. The pass buffers never held
+  more than one packet waiting. No full-rate frame is closed by its
+  deadline rather than by the nodes' end-of-frame words.
 * The four-state run has no host traffic, tiles or displayed frame; it
   covers reset, calibration and the idle raster (`runs/fourstate.rst`).
 * The netlist runs (`runs/netlist-smoke.rst`) are zero-delay and two-state,
   before placement, and their block RAM and multiplier models are the
   project's own. `make netlist-smoke` runs only the smoke case; the other
-  six cases passed once by hand.
+  six cases passed once by hand on an older netlist.
 * From the pins, a register read cannot reach the core in the first clock
   after a core soft reset at 25 MHz. The top-level probe sends its first
   five SCK edges at 50 MHz, and the unit test covers the clocks around the
   release at the register port (`runs/reset-cases.rst`).
-* Three of the reset port checks never met a transfer to refuse and were not
-  seen to fail: a packet committed during a core reset, a line request
-  during a memory reset and a handover during a pixel reset.
-* A pixel reset that drops a waiting frame does not count it as skipped,
-  and no case drives it. `STATUS` bit 8 (genlock locked) is not modelled,
-  and `GRID` is only written and read back at the top level.
-* The genlock limit is simulated on the short raster only, with
-  `GENLOCK_STEP` scaled to 7, and both edges of the latency window with
-  `DEADLINE` 109 us before the switch point (`runs/top-extra.rst`). At the
-  full raster only the late edge runs (`late3` in `runs/fullrate.rst`), and
-  no frame there is closed by the deadline itself. The twelve cases of
-  `make test-top-extra` are not in CI, which would grow by about forty
-  minutes.
-* Line coverage (94.7%) was measured at commit 83146cb and not again since
-  the later RTL changes.
-* The frame CRC of each displayed frame (the later change) is not built.
-* Units exceed the requirement's LUT estimates: two resolve units use about
-  9,450 LUT positions against 7,000, the writer 3,374 against 2,000, the video
-  unit 3,630 and the host port 1,845 against 1,500 each (figures of an
-  earlier synthesis, not remeasured). The whole design (44,834 LUT4 sites at
-  commit f882481) is within the 46,900 estimate.
+* The reset port checks each meet one transfer in `resetports`. Its reset
+  offsets come from the testbench's timing and hold to about 100 ns, and
+  the case fails if a check meets none. A line request during a memory
+  reset is refused by the line reader's own reset, so the request FIFO's
+  full flag behind it is not exercised at the top level. A handover still
+  crossing into the video unit when a pixel reset asserts is freed without
+  being counted as skipped (a few pixel clocks wide, not driven by a case).
+* `STATUS` bit 8 (genlock locked) is not modelled; the testbenches check it
+  against the specification's lock bound instead. `GRID` is only written
+  and read back at the top level.
+* The genlock limit is simulated at the top level on the short raster only,
+  with `GENLOCK_STEP` scaled to 7; at the full raster the unit tests and
+  the full-rate runs cover it. Both edges of the latency window run on the
+  short raster with `DEADLINE` 109 us before the switch point
+  (`runs/top-extra.rst`); at the full raster only the late edge runs
+  (`late3` in `runs/fullrate.rst`). The fifteen cases of
+  `make test-top-extra` are not in CI, which would grow by about an hour.
+* The frame CRC covers the 30 color bits only, not depth or blanking, and a
+  host that reads `CRC_STATUS` and `FRAME_CRC` around a report must compare
+  the sequence counts of two status reads. Its repeats during a link outage
+  are checked at the pins and in the video unit test, not over QSPI. The
+  video unit grew by 10.5 percent in LUT4 when synthesized alone, against
+  8.5 percent counted in the whole design and 5.1 percent in LUT4 sites.
+* Units exceed the requirement's LUT estimates in LUT4 sites of the run 9
+  synthesis: two resolve units 9,500 against 7,000, the writer 3,169
+  against 2,000, the video unit 3,810 against 1,500, and the host port
+  1,855 against 1,500. The whole design (45,938 LUT4 sites) is within the
+  46,900 of the estimates.
 * HyperRAM and link pin timing rest on assumed device and board figures
   (`doc/interface.rst`, `doc/specification.rst` section Frame store); no tool
-  checks them. The link assumes that the IDDR71B puts the first bit in time
-  on Q0 (with the other order it never trains). The ALIGNWD direction is
-  measured during training, and `make test-link` runs both directions.
+  checks them. The link trains whichever IDDR71B output carries the first
+  bit and whichever way ALIGNWD steps; `make test-link` runs all four
+  combinations, and `make top-extra` runs three of them on the whole design.
 * The Murphi models are bounded (two or three house frames, two tiles, two
   passes, frame numbers modulo 8) and do not check display order
   (`model/murphi/README.rst`).
