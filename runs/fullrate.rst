@@ -222,7 +222,7 @@ skipped frame), with the nodes 100 us apart and house sync at -140 ppm.
 Run        Frames  House    Node leads     Commit   Checks     Wall
                    sync     (us)                               time
 =========  ======  =======  =============  =======  =========  ========
-frames60   60      +140     0 0 0 0        099d383  XXF60CHK   XXF60T
+frames60   60      +140     0 0 0 0        099d383  running    -
 skewed12   12      -140     0 100 200 300  45ebbd2  97 of 97   67 min
 =========  ======  =======  =============  =======  =========  ========
 
@@ -235,8 +235,10 @@ passes), each HyperRAM port wrote 157.3 MB/s with its chip select low
 each way. No pass buffer held more than one packet waiting, and every
 resolve path waited one clock per tile for the pool.
 
-``frames60`` locked at edge 7 and had shown frames 200 onwards, each once
-and with the model's CRC, when this record was written; it had not ended.
+``frames60`` locked at edge 7 and held, and by 693 ms of simulated time it
+had shown frames 200 to 238, each once, in order and with the model's CRC
+(compared with its expected file while it ran); it had not ended when this
+record was written.
 
 Simulation speed
 ================
