@@ -1,9 +1,9 @@
-# What CI runs: lint, every unit test, the model, the top-level cases,
-# synthesis and packing of the whole design, and the planted faults
+# What CI runs: lint, the documents, every unit test, the model, the top-level
+# cases, synthesis and packing of the whole design, and the planted faults
 UNIT_TESTS := test-model test-pins test-reset test-fp32 test-lane test-link test-resolve \
   test-writer test-hyperram test-video test-host test-sched test-flowcheck
 
-.PHONY: test ci units mutants
+.PHONY: test ci units mutants docs
 
 units: $(UNIT_TESTS)
 
@@ -12,7 +12,10 @@ test: units test-top
 mutants:
 	python3 flow/mutate.py run --jobs 3
 
+docs:
+	python3 flow/check_docs.py doc/*.rst runs/*.rst model/README.rst model/murphi/README.rst
+
 # The long parts run side by side, so the whole run stays near 20 minutes.
-ci: lint
+ci: lint docs
 	$(MAKE) units test-top synth mutants
 	$(MAKE) pack

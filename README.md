@@ -27,8 +27,8 @@ The tools are those of this machine: Yosys (with `read_slang`), nextpnr-ecp5,
 ecppack, Verilator, Icarus Verilog and Python 3.11. `build/` is a scratch
 folder and is never committed.
 
-Test command (what CI runs, through `.ci/run`, after it has put pytest into
-a virtual environment under `build/venv`):
+Test command (what CI runs, through `.ci/run`, after it has put pytest and
+docutils into a virtual environment under `build/venv`):
 
     make -j8 ci
 
@@ -38,6 +38,7 @@ Other targets:
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
 | `make test-top-extra` (or `make top-extra`) | fifteen more top-level cases: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), lost links, the latency window, genlock and both link bit orders (`TOP_EXTRA_CASES`, about 70 minutes on three jobs, outside CI) |
+| `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
 | `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
