@@ -79,7 +79,7 @@ bc5aa75 and later is the same up to the commit this README comes with.
 | Each domain reset alone in mid-traffic, outcome as specified, no port taking a transfer in reset | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters as the model's; in `resetports` each port check meets a transfer to refuse (a CRC word in a core reset, the line requests of a switch point in a memory reset, a handover in a pixel reset), and a pixel reset counts a dropped waiting frame as skipped | `make test-top-extra` (`resetcore`, `resetvideo`, `resetports`), `runs/reset-cases.rst`, RTL of commit bc5aa75 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit bc5aa75 |
 | Frame CRC readable by the host, video and host units grown by under a tenth | met: CRC-32 of the 30 color bits of every displayed frame with its frame number and a sequence count (`CRC_STATUS` 0x068, `FRAME_CRC` 0x06C), checked over QSPI against the pins and the model in the CI cases and for every displayed frame of the full-rate runs; the video unit grew by 5.1 % and the host unit by 3.0 % in LUT4 sites (8.5 % and 3.6 % in LUT4 alone) | `make test`, `make fullrate`, `make synth` before and after, commit bc5aa75 |
-| Unit tests, model tests, lint, synthesis and packing in CI | met: CI passed in 847 s on a clean clone of commit e837248 with an empty HOME, next to a full-rate run | `.ci/run` |
+| Unit tests, model tests, lint, synthesis and packing in CI | met: CI passed in 802 s on a clean clone of commit c02d6a9 with an empty HOME, next to a full-rate run, all 34 documents converting cleanly | `.ci/run` |
 | Planted faults caught by CI | 4 of 4 (three in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run` |
 | Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return | `make test-top` (`linkloss`, `alllinks`) and `make test-top-extra`, `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit bc5aa75 |
 | First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster (0.23 periods at the late edge, 0.98 at the early edge), and at the late edge at the full raster (`late3`) | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, commit a2a16c9, again on the RTL of commit bc5aa75; `runs/fullrate.rst` |
