@@ -38,7 +38,7 @@ Other targets:
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
 | `make test-top-extra` (or `make top-extra`) | fifteen more top-level cases: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), lost links, the latency window, genlock and both link bit orders (`TOP_EXTRA_CASES`, about 70 minutes on three jobs, outside CI) |
-| `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock within ten frames and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
+| `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
