@@ -154,9 +154,9 @@ First review
        (``runs/fullrate.rst``): 24 frames with the four nodes in phase at
        78.68 Msamples/s each, and 16 in phase on four node clocks, at most
        one packet waiting in any pass buffer, no overflow, no frame repeated
-       or late. The links are driven at word level there, and the 60-frame
-       run had shown 45 frames correctly but did not finish in the time
-       available.
+       or late, and the 60-frame run ``frames60`` with the nodes in phase,
+       which shows all 60 frames once and bit-exact. The links are driven at
+       word level there.
    * - R11
      - PLL B was said to need a 1 MHz phase detector for 108 MHz.
      - low

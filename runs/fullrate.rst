@@ -94,9 +94,9 @@ not seen to fail.
 Results
 =======
 
-Four runs finished and passed. The 60-frame run ended at 792 ms of
-simulated time, after 45 displayed frames that all matched the model (see
-below). ``clocks16`` gives the nodes the bit periods
+Four runs finished and passed. The first 60-frame attempt ended at 792 ms
+of simulated time, after 45 displayed frames that all matched the model, and
+the 60-frame run was then made again to its end on later RTL (see below). ``clocks16`` gives the nodes the bit periods
 of ``tb_top`` (1667, 1666, 1668 and 1667 ps), so they start in phase and
 drift up to 18 us apart over a frame.
 
@@ -204,7 +204,7 @@ millisecond it would have ended near 05:25 UTC. It stopped at 04:33 UTC,
 792 ms into the run, when the process that was to stop it at the time limit
 was ended by hand to let it run on, and took the simulation with it. Its
 last 15 frames, the end-of-run counter read-back and the checks at the end
-therefore never ran, and the 60-frame target stands as not reached. The 45
+therefore never ran. The 45
 displayed frames (200 to 244) were compared afterwards with the model's
 list: every CRC matches.
 
@@ -218,13 +218,13 @@ bc5aa75 (the frame CRC, the link's first-bit order detection, the genlock's
 crash lock beyond its four-frame reach and the pixel reset's count of a
 skipped frame), with the nodes 100 us apart and house sync at -140 ppm.
 
-=========  ======  =======  =============  =======  =========  ========
-Run        Frames  House    Node leads     Commit   Checks     Wall
-                   sync     (us)                               time
-=========  ======  =======  =============  =======  =========  ========
-frames60   60      +140     0 0 0 0        099d383  running    -
-skewed12   12      -140     0 100 200 300  45ebbd2  97 of 97   67 min
-=========  ======  =======  =============  =======  =========  ========
+=========  ======  =======  =============  =======  ==========  ========
+Run        Frames  House    Node leads     Commit   Checks      Wall
+                   sync     (us)                                time
+=========  ======  =======  =============  =======  ==========  ========
+frames60   60      +140     0 0 0 0        099d383  129 of 129  296 min
+skewed12   12      -140     0 100 200 300  45ebbd2  97 of 97    67 min
+=========  ======  =======  =============  =======  ==========  ========
 
 In ``skewed12`` frames 200 to 211 were each displayed once and in order with
 the model's CRC, and the last repeated after the traffic. All 13 frame CRC
@@ -235,10 +235,29 @@ passes), each HyperRAM port wrote 157.3 MB/s with its chip select low
 each way. No pass buffer held more than one packet waiting, and every
 resolve path waited one clock per tile for the pool.
 
-``frames60`` locked at edge 7 and held, and by 693 ms of simulated time it
-had shown frames 200 to 238, each once, in order and with the model's CRC
-(compared with its expected file while it ran); it had not ended when this
-record was written.
+``frames60`` ran to its end (1.05 s of simulated time, 17,756 CPU seconds
+on one core) and passed every check. Frames 200 to 255 and 0 to 3 were each
+displayed exactly once and in order with the model's CRC, and frame 3
+repeated after the traffic. Every counter matched the model: all 76,800
+passes of each link accepted, and no CRC error, framing error, overflow,
+realign, loss, skipped, discarded or late frame. ``genlock_locked`` came at
+edge 7 and stayed high to edge 63. Its testbench is that of commit 099d383,
+which has neither the frame CRC report check nor the lock check, so the
+lock was read from the edge lines of the log. Over edges 2 to 62 (0.9995 s):
+
+===========================  ============================================
+Figure                       ``frames60``
+===========================  ============================================
+Samples accepted, each link  78.680 Msamples/s (target 78.643)
+Packets waiting, at most     1 on every link
+Resolve clocks waiting for   19,200 (lanes 0 and 1), 3,458,929 (lane 2),
+the pool                     7,199,207 (lane 3)
+Written per HyperRAM port    157.4 MB/s, chip select low 62.2 %
+Frame store written, read    472.081 MB/s each (target 471.859)
+===========================  ============================================
+
+Lanes 2 and 3 waited 0.64 and 1.33 ms per frame for pool buffers, as in
+``frames24``, and the waits never reached the pass buffers.
 
 Simulation speed
 ================
@@ -260,8 +279,12 @@ One displayed frame is therefore about 200 CPU seconds, and 60 frames with
 the start-up (1.05 s simulated) about 3.5 CPU hours. The machine carried a
 load of 16 to 28 on 15 cores during most of these runs, so a run got 0.65 to
 0.9 of a core and a frame took 3 to 5 minutes of wall time. That is why the
-complete runs are 24, 20 and 16 frames, and why the 60-frame run, started
-with three and a half hours left, could not finish in the time set aside.
+first runs are 24, 20 and 16 frames, and why the first 60-frame attempt,
+started with three and a half hours left, could not finish in the time set
+aside. ``frames60`` had a core to itself most of the time and still took
+16.9 CPU seconds per simulated millisecond (296 minutes in all), and
+``skewed12`` 16.1, against 11.4 to 12.8 for the earlier builds. The cause
+was not looked into.
 
 Not checked
 ===========

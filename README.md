@@ -75,8 +75,8 @@ bc5aa75 and later is the same up to the commit this README comes with.
 | Target | State | Evidence |
 |---|---|---|
 | Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), each also checking the frame CRC registers, and on the fifteen cases of `make test-top-extra` | `make test`, `make test-top-extra`, RTL of commit bc5aa75 (the seven cases pass in CI; fifteen of fifteen extra cases pass with the case scripts of commit e837248, `runs/top-extra.rst`) |
-| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator for 24, 20, 16 and 12 frames (in phase at +140 ppm, up to 300 us apart at -140 ppm, four node clocks, and up to 300 us apart at -140 ppm on the RTL of commit bc5aa75 with every frame CRC report checked), every displayed frame bit-exact by CRC; links driven at word level; the 60-frame run has not completed (known issues) | `make fullrate`, `runs/fullrate.rst`, commits c3e7846, 9fe5d34, 7e9a204 and 45ebbd2 |
-| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met: at the full raster, lock within ten frames of the first edge from six start phases at +140 and -140 ppm (first pixel within 0.5 clocks after lock), and in the full-rate run `skewed12` (lock at edge 7 and held); on the short raster with `GENLOCK_STEP` scaled to 7 at +142 and -142 ppm, one disturbed pulse, house sync lost and free run | `make test-video-full`, `make test-video`, `make fullrate`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), RTL of commit bc5aa75 |
+| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator: 60 frames with the nodes in phase at +140 ppm (`frames60`, RTL of commit 099d383: 78.680 Msamples/s per link, 472.08 MB/s written and read, every frame shown once and bit-exact by CRC, genlock locked from edge 7), and 24, 20, 16 and 12 frames with the nodes in phase, up to 300 us apart and on four clocks at +140 and -140 ppm (`skewed12` on the RTL of commit bc5aa75 with every frame CRC report checked); links driven at word level | `make fullrate`, `runs/fullrate.rst`, commits 099d383, 45ebbd2, c3e7846, 9fe5d34 and 7e9a204 |
+| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met: at the full raster, lock within ten frames of the first edge from six start phases at +140 and -140 ppm (first pixel within 0.5 clocks after lock), and in the full-rate runs `frames60` and `skewed12` (lock at edge 7 and held); on the short raster with `GENLOCK_STEP` scaled to 7 at +142 and -142 ppm, one disturbed pulse, house sync lost and free run | `make test-video-full`, `make test-video`, `make fullrate`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), RTL of commit bc5aa75 |
 | Each domain reset alone in mid-traffic, outcome as specified, no port taking a transfer in reset | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters as the model's; in `resetports` each port check meets a transfer to refuse (a CRC word in a core reset, the line requests of a switch point in a memory reset, a handover in a pixel reset), and a pixel reset counts a dropped waiting frame as skipped | `make test-top-extra` (`resetcore`, `resetvideo`, `resetports`), `runs/reset-cases.rst`, RTL of commit bc5aa75 |
 | Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, RTL of commit bc5aa75 |
 | Frame CRC readable by the host, video and host units grown by under a tenth | met: CRC-32 of the 30 color bits of every displayed frame with its frame number and a sequence count (`CRC_STATUS` 0x068, `FRAME_CRC` 0x06C), checked over QSPI against the pins and the model in the CI cases and for every displayed frame of the full-rate runs; the video unit grew by 5.1 % and the host unit by 3.0 % in LUT4 sites (8.5 % and 3.6 % in LUT4 alone) | `make test`, `make fullrate`, `make synth` before and after, commit bc5aa75 |
@@ -116,11 +116,6 @@ bc5aa75 and later is the same up to the commit this README comes with.
   is timed only in the full design, where the memory clock meets its rate
   (run 9); the out-of-context runs do not cover it (`runs/hyperram-ooc.rst`,
   `runs/writer-ooc.rst`).
-* The 60-frame full-rate run has not completed: an earlier attempt stopped
-  after 45 frames that all matched the model, and the run on the RTL of
-  commit 099d383 was still going when this README was written. The longest
-  complete full-rate run is 24 frames (`runs/fullrate.rst`); 60 frames take
-  about 3.5 to 5 CPU hours.
 * The full-rate runs drive the links at word level, with the six HyperRAM
   devices on one output delay and, in all but one run, the four nodes on
   one clock, so the link I/O primitives and sub-bit skew are covered only
