@@ -10,10 +10,12 @@
 // across a step, tell us which lanes are ahead, so those get a one-word delay.
 // The link goes on to verify only when every lane found the same bit order.
 // After 16 more idle words that agree on all lanes the link is aligned, and 4
-// bad words in a row send it back to training.
+// bad words in a row send it back to training. While hold is set the link
+// waits in training without stepping, keeping what it knows of the windows.
 module link_align (
   input  logic            clk_link,
   input  logic            rst_link,
+  input  logic            hold,
   input  logic [7:0][6:0] lane_word,
   output logic [7:0]      align_step,
   output logic            aligned,
@@ -210,7 +212,17 @@ module link_align (
       align_step          <= '0;
       realign             <= 1'b0;
 
-      case (state)
+      // The IDDR71B windows keep their positions while we wait, so the
+      // offsets, bit orders and ALIGNWD direction stay. A pending direction
+      // measurement does not, because the DELAYF taps may move meanwhile.
+      if (hold) begin
+        state      <= TRAIN;
+        aligned    <= 1'b0;
+        word_delay <= '0;
+        run        <= '0;
+        locked     <= '0;
+        measure    <= 1'b0;
+      end else case (state)
         TRAIN: begin
           // Window index counted as if each step moved two bits earlier.
           // Lane 0's phase read after a step settles, in the bit order it

@@ -2,14 +2,18 @@
 // The link side runs on the divided clock from CLKDIVF and is held in reset by
 // the restart sequencer. Packet descriptors cross to the core in an 8-deep
 // asynchronous FIFO, freed packets come back as a Gray count, and the pass
-// buffer RAM carries the samples across.
+// buffer RAM carries the samples across. The DELAYF taps are loaded by the
+// restart sequencer, and in automatic mode found by the sweep on the link side.
 module link_logic
   import daloa_pkg::*;
-(
+#(
+  parameter int SWEEP_WINDOW_WORDS = 1152
+) (
   input  logic            clk_core,
   input  logic            rst_core,
   input  logic            soft_reset,
   input  logic [6:0]      delay_value,
+  input  logic            link_fixed,
 
   input  logic            clk_link,
   input  logic [7:0][6:0] lane_word_in,
@@ -17,7 +21,7 @@ module link_logic
   output logic            eclk_stop,
   output logic            divider_reset,
   output logic            delay_loadn,
-  output logic            delay_move,
+  output logic [7:0]      delay_move,
 
   output logic            desc_valid,
   input  logic            desc_ready,
@@ -31,7 +35,10 @@ module link_logic
   output logic            ev_framing_error,
   output logic            ev_overflow,
   output logic            ev_realign,
-  output logic            ev_lost
+  output logic            ev_lost,
+  output logic            ev_eye_fail,
+  output logic [7:0][6:0] lane_tap,
+  output logic [7:0][7:0] lane_width
 );
 
   logic            hold;
@@ -49,6 +56,23 @@ module link_logic
   logic [47:0]     word_data;
   logic            realign;
   logic            realign_core;
+  logic            align_hold;
+
+  logic            mode_fixed;
+  logic            mode_sweep;
+  logic            mode_fixed_link;
+  logic            mode_sweep_link;
+  logic            failed;
+  logic            failed_core;
+  logic            restart_loadn;
+  logic [7:0]      restart_move;
+  logic            sweep_loadn;
+  logic [7:0]      sweep_move;
+  logic            result_toggle;
+  logic            result_seen;
+  logic            result_failed;
+  logic [7:0][6:0] result_tap;
+  logic [7:0][7:0] result_width;
 
   logic            open;
   logic            open_link;
@@ -100,25 +124,94 @@ module link_logic
     .rst_core       (rst_core),
     .soft_reset     (soft_reset),
     .delay_value    (delay_value),
+    .link_fixed     (link_fixed),
     .beat           (beat_core),
     .realign        (realign_core),
+    .result_seen    (result_seen),
+    .result_failed  (result_failed),
+    .link_failed    (failed_core),
+    .result_tap     (result_tap),
+    .result_width   (result_width),
     .hold           (hold),
     .hold_link      (hold_link),
+    .mode_fixed     (mode_fixed),
+    .mode_sweep     (mode_sweep),
     .eclk_stop      (eclk_stop),
     .divider_reset  (divider_reset),
-    .delay_loadn    (delay_loadn),
-    .delay_move     (delay_move),
+    .delay_loadn    (restart_loadn),
+    .delay_move     (restart_move),
     .lost           (ev_lost),
-    .realign_report (ev_realign)
+    .realign_report (ev_realign),
+    .eye_fail       (ev_eye_fail),
+    .lane_tap       (lane_tap),
+    .lane_width     (lane_width)
   );
+
+  // The sequencer drives the DELAYFs only while the link side is held in
+  // reset, and the sweep only while it runs. The idle side holds LOADN high
+  // and MOVE low, so the gates below pass one side at a time without glitches.
+  assign delay_loadn = restart_loadn && sweep_loadn;
+  assign delay_move  = restart_move | sweep_move;
 
   // words
   always_ff @(posedge clk_link)
     lane_word <= lane_word_in;
 
+  // Mode and sweep decision are quasi-static. The sequencer sets them while
+  // the link side is held in reset, and they stay until the next restart.
+  // They still pass two flops on the divided clock, which runs for at least
+  // 16 core clocks before the link side leaves reset, and those flops have
+  // no reset so that they are settled by then.
+  cdc_sync #(.WIDTH(2)) mode_sync (
+    .clk   (clk_link),
+    .rst   (1'b0),
+    .clear (1'b0),
+    .d     ({mode_fixed, mode_sweep}),
+    .q     ({mode_fixed_link, mode_sweep_link})
+  );
+
+  cdc_sync failed_sync (
+    .clk   (clk_core),
+    .rst   (rst_core),
+    .clear (1'b0),
+    .d     (failed),
+    .q     (failed_core)
+  );
+
+  link_sweep #(
+    .WINDOW_WORDS (SWEEP_WINDOW_WORDS)
+  ) sweep (
+    .clk_link      (clk_link),
+    .rst_link      (rst_link),
+    .fixed         (mode_fixed_link),
+    .sweep_first   (mode_sweep_link),
+    .lane_word     (lane_word),
+    .aligned       (aligned),
+    .realign       (realign),
+    .align_hold    (align_hold),
+    .delay_loadn   (sweep_loadn),
+    .delay_move    (sweep_move),
+    .result_toggle (result_toggle),
+    .result_failed (result_failed),
+    .failed        (failed),
+    .result_tap    (result_tap),
+    .result_width  (result_width)
+  );
+
+  // The results themselves are held on the link side until the next sweep
+  // and are read by the sequencer only after it has seen the toggle.
+  cdc_sync result_sync (
+    .clk   (clk_core),
+    .rst   (rst_core),
+    .clear (1'b0),
+    .d     (result_toggle),
+    .q     (result_seen)
+  );
+
   link_align align (
     .clk_link   (clk_link),
     .rst_link   (rst_link),
+    .hold       (align_hold),
     .lane_word  (lane_word),
     .align_step (align_step),
     .aligned    (aligned),

@@ -1,28 +1,34 @@
 // 7:1 LVDS link receiver: edge clock, divider, per-lane delay and gearbox, and the fabric logic
 module link_rx
   import daloa_pkg::*;
-(
-  input  logic        clk_core,
-  input  logic        rst_core,
-  input  logic        soft_reset,
-  input  logic [6:0]  delay_value,
+#(
+  parameter int SWEEP_WINDOW_WORDS = 1152
+) (
+  input  logic            clk_core,
+  input  logic            rst_core,
+  input  logic            soft_reset,
+  input  logic [6:0]      delay_value,
+  input  logic            link_fixed,
 
-  input  logic        link_clk,
-  input  logic [7:0]  link_data,
+  input  logic            link_clk,
+  input  logic [7:0]      link_data,
 
-  output logic        desc_valid,
-  input  logic        desc_ready,
-  output descriptor_t desc,
-  input  logic [11:0] pb_addr,
-  output logic [47:0] pb_data,
-  input  logic        pb_free,
+  output logic            desc_valid,
+  input  logic            desc_ready,
+  output descriptor_t     desc,
+  input  logic [11:0]     pb_addr,
+  output logic [47:0]     pb_data,
+  input  logic            pb_free,
 
-  output logic        link_up,
-  output logic        ev_crc_error,
-  output logic        ev_framing_error,
-  output logic        ev_overflow,
-  output logic        ev_realign,
-  output logic        ev_lost
+  output logic            link_up,
+  output logic            ev_crc_error,
+  output logic            ev_framing_error,
+  output logic            ev_overflow,
+  output logic            ev_realign,
+  output logic            ev_lost,
+  output logic            ev_eye_fail,
+  output logic [7:0][6:0] lane_tap,
+  output logic [7:0][7:0] lane_width
 );
 
   logic            eclk;
@@ -30,7 +36,7 @@ module link_rx
   logic            eclk_stop;
   logic            divider_reset;
   logic            delay_loadn;
-  logic            delay_move;
+  logic [7:0]      delay_move;
   logic [7:0]      data_delayed;
   logic [7:0]      align_step;
   logic [7:0][6:0] lane_word;
@@ -59,7 +65,7 @@ module link_rx
     ) delay (
       .A         (link_data[lane]),
       .LOADN     (delay_loadn),
-      .MOVE      (delay_move),
+      .MOVE      (delay_move[lane]),
       .DIRECTION (1'b0),
       .Z         (data_delayed[lane]),
       // verilator lint_off PINCONNECTEMPTY
@@ -83,11 +89,14 @@ module link_rx
     );
   end
 
-  link_logic fabric (
+  link_logic #(
+    .SWEEP_WINDOW_WORDS (SWEEP_WINDOW_WORDS)
+  ) fabric (
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .soft_reset       (soft_reset),
     .delay_value      (delay_value),
+    .link_fixed       (link_fixed),
     .clk_link         (clk_link),
     .lane_word_in     (lane_word),
     .align_step       (align_step),
@@ -106,7 +115,10 @@ module link_rx
     .ev_framing_error (ev_framing_error),
     .ev_overflow      (ev_overflow),
     .ev_realign       (ev_realign),
-    .ev_lost          (ev_lost)
+    .ev_lost          (ev_lost),
+    .ev_eye_fail      (ev_eye_fail),
+    .lane_tap         (lane_tap),
+    .lane_width       (lane_width)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Behavioural model of the ECP5 input delay: 25 ps per tap, LOADN loads DEL_VALUE, MOVE steps, DIRECTION 0 adds
+// Behavioural model of the ECP5 input delay: 25 ps per tap by default, LOADN loads DEL_VALUE, MOVE steps, DIRECTION 0 adds
 // Timing model: blocking updates in clocked processes, initial values and
 // the unused GSR and mode parameters are intended.
 /* verilator lint_off BLKSEQ */
@@ -22,6 +22,14 @@ module DELAYF (
   integer tap = DEL_VALUE;
   reg     z = 1'b0;
 
+  // The plusarg +DELAYF_TAP_PS=n sets the tap size of every instance, and a
+  // testbench can give one instance its own by writing tap_ps.
+  integer tap_ps = TAP_PS;
+
+  initial
+    if ($value$plusargs("DELAYF_TAP_PS=%d", tap_ps) == 0)
+      tap_ps = TAP_PS;
+
   assign Z = z;
   assign CFLAG = DIRECTION ? tap == 0 : tap == 127;
 
@@ -33,7 +41,7 @@ module DELAYF (
   initial forever begin
     @(A);
     fork
-      arrive(A, tap * TAP_PS);
+      arrive(A, tap * tap_ps);
     join_none
   end
 

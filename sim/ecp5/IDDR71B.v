@@ -43,26 +43,35 @@ module IDDR71B (
   integer step = ALIGNWD_EARLIER != 0 ? 2 : 5;
   reg     first_q0 = FIRST_BIT_Q0 != 0;
 
+  // The plusargs +IDDR71B_SETUP_PS=n and +IDDR71B_HOLD_PS=n set the sampling
+  // window of every instance, to narrow the eye.
+  integer setup_ps = SETUP_PS;
+  integer hold_ps  = HOLD_PS;
+
   initial begin
     {Q6, Q5, Q4, Q3, Q2, Q1, Q0} = 7'b0;
     if ($test$plusargs("IDDR71B_ALIGNWD_LATER"))
       step = 5;
     if ($test$plusargs("IDDR71B_FIRST_BIT_Q6"))
       first_q0 = 1'b0;
+    if ($value$plusargs("IDDR71B_SETUP_PS=%d", setup_ps) == 0)
+      setup_ps = SETUP_PS;
+    if ($value$plusargs("IDDR71B_HOLD_PS=%d", hold_ps) == 0)
+      hold_ps = HOLD_PS;
   end
 
   // data that moves inside the setup or hold window is sampled as X
   initial forever begin
     @(ECLK);
     if (ECLK === 1'b0 || ECLK === 1'b1) begin
-      history = {history[11:0], $time - last_change < time'(SETUP_PS) ? 1'bx : D};
+      history = {history[11:0], $time - last_change < time'(setup_ps) ? 1'bx : D};
       last_edge = $time;
     end
   end
 
   initial forever begin
     @(D);
-    if ($time - last_edge < time'(HOLD_PS))
+    if ($time - last_edge < time'(hold_ps))
       history[0] = 1'bx;
     last_change = $time;
   end

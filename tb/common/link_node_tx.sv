@@ -2,7 +2,8 @@
 // Render node transmitter model: 56-bit words onto the forwarded clock and eight data lanes
 module link_node_tx #(
   parameter int BIT_PS      = 1667,
-  parameter int SKEW_PS [8] = '{0, 0, 0, 0, 0, 0, 0, 0}
+  parameter int SKEW_PS [8] = '{0, 0, 0, 0, 0, 0, 0, 0},
+  parameter int FILL        = 0
 ) (
   output logic       link_clk,
   output logic [7:0] link_data
@@ -17,8 +18,19 @@ module link_node_tx #(
     logic [47:0] data;
   } token_t;
 
+  // what goes out when nothing is queued
+  localparam int FILL_IDLE     = 0;
+  localparam int FILL_CONSTANT = 1;
+  localparam int FILL_RANDOM   = 2;
+
   token_t queue[$];
   int     skew_ps [8];
+  int     clock_ps = 0;
+  int     jitter_ps = 0;
+  bit     [7:0] stuck = '0;
+  int     fill = FILL;
+  token_t fill_word = '{1'b0, 8'hA5, 48'h5A5A_5A5A_5A5A};
+  bit     clock_level = 1'b0;
   bit     idle_b = 1'b0;
   bit     stop_request = 1'b0;
   bit     stopped = 1'b0;
@@ -62,9 +74,31 @@ module link_node_tx #(
     skew_ps[lane] = ps;
   endtask
 
+  // The forwarded clock is delayed by clock_ps. Each data edge is delayed by
+  // a further 0 to 2 x jitter_ps, uniformly. A stuck lane stays low.
+  task automatic set_clock_delay(input int ps);
+    clock_ps = ps;
+  endtask
+
+  task automatic set_jitter(input int ps);
+    jitter_ps = ps;
+  endtask
+
+  task automatic set_stuck(input bit [7:0] lanes);
+    stuck = lanes;
+  endtask
+
+  task automatic set_fill(input int mode);
+    fill = mode;
+  endtask
+
   // skewed lanes, every edge travels on its own
   task automatic drive_lane(input int lane, input logic value, input int delay_ps);
     #(delay_ps) link_data[lane] = value;
+  endtask
+
+  task automatic drive_clock(input logic value, input int delay_ps);
+    #(delay_ps) link_clk = value;
   endtask
 
   // Data change at the start of each bit and the clock toggles half a bit
@@ -85,6 +119,10 @@ module link_node_tx #(
 
       if (queue.size() != 0)
         token = queue.pop_front();
+      else if (fill == FILL_CONSTANT)
+        token = fill_word;
+      else if (fill == FILL_RANDOM)
+        token = '{1'b0, 8'($urandom), {16'($urandom), $urandom}};
       else
         token = '{1'b1, 8'hFF, 48'h0};
 
@@ -105,15 +143,23 @@ module link_node_tx #(
       for (int b = 0; b < 7; b++) begin
         for (int lane = 0; lane < 8; lane++) begin
           automatic int   which = lane;
-          automatic logic value = lanes[lane][b];
-          if (skew_ps[lane] == 0)
+          automatic logic value = stuck[lane] ? 1'b0 : lanes[lane][b];
+          automatic int   delay = skew_ps[lane] + (jitter_ps == 0 ? 0 : $urandom_range(2 * jitter_ps));
+          if (delay == 0)
             link_data[lane] = value;
           else
             fork
-              drive_lane(which, value, skew_ps[which]);
+              drive_lane(which, value, delay);
             join_none
         end
-        #(BIT_PS / 2) link_clk = ~link_clk;
+        #(BIT_PS / 2);
+        clock_level = !clock_level;
+        if (clock_ps == 0)
+          link_clk = clock_level;
+        else
+          fork
+            drive_clock(clock_level, clock_ps);
+          join_none
         #(BIT_PS - BIT_PS / 2);
       end
     end

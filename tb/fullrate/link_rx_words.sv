@@ -2,31 +2,39 @@
 // Word-level stand-in for link_rx in the full-rate run. A render node makes
 // its words on the fly, and the I/O primitives shrink to a per-lane bit
 // window that steps like IDDR71B, so each link costs one event per word
-// instead of fourteen per bit. link_logic is the RTL unchanged.
+// instead of fourteen per bit. link_logic is the RTL unchanged. There is no
+// DELAYF here, so the link logic always runs in fixed mode and reports
+// LINK_DELAY on every lane.
 module link_rx
   import daloa_pkg::*;
-(
-  input  logic        clk_core,
-  input  logic        rst_core,
-  input  logic        soft_reset,
-  input  logic [6:0]  delay_value,
+#(
+  parameter int SWEEP_WINDOW_WORDS = 1152
+) (
+  input  logic            clk_core,
+  input  logic            rst_core,
+  input  logic            soft_reset,
+  input  logic [6:0]      delay_value,
+  input  logic            link_fixed,
 
-  input  logic        link_clk,
-  input  logic [7:0]  link_data,
+  input  logic            link_clk,
+  input  logic [7:0]      link_data,
 
-  output logic        desc_valid,
-  input  logic        desc_ready,
-  output descriptor_t desc,
-  input  logic [11:0] pb_addr,
-  output logic [47:0] pb_data,
-  input  logic        pb_free,
+  output logic            desc_valid,
+  input  logic            desc_ready,
+  output descriptor_t     desc,
+  input  logic [11:0]     pb_addr,
+  output logic [47:0]     pb_data,
+  input  logic            pb_free,
 
-  output logic        link_up,
-  output logic        ev_crc_error,
-  output logic        ev_framing_error,
-  output logic        ev_overflow,
-  output logic        ev_realign,
-  output logic        ev_lost
+  output logic            link_up,
+  output logic            ev_crc_error,
+  output logic            ev_framing_error,
+  output logic            ev_overflow,
+  output logic            ev_realign,
+  output logic            ev_lost,
+  output logic            ev_eye_fail,
+  output logic [7:0][6:0] lane_tap,
+  output logic [7:0][7:0] lane_width
 );
 
   localparam logic [6:0] LANE_A = 7'b0000111;
@@ -79,7 +87,8 @@ module link_rx
   end
 
   // ECLKSYNCB stops the clock while it is low, CLKDIVF holds it in reset
-  logic eclk_stop, divider_reset, delay_loadn, delay_move;
+  logic       eclk_stop, divider_reset, delay_loadn;
+  logic [7:0] delay_move;
 
   always @(negedge clk_word)
     running <= !eclk_stop && !divider_reset;
@@ -274,11 +283,22 @@ module link_rx
       align_last = align_step;
     end
 
-  link_logic fabric (
+  logic            fabric_eye_fail;
+  logic [7:0][6:0] fabric_tap;
+  logic [7:0][7:0] fabric_width;
+
+  assign ev_eye_fail = 1'b0;
+  assign lane_tap    = {8{delay_value}};
+  assign lane_width  = '0;
+
+  link_logic #(
+    .SWEEP_WINDOW_WORDS (SWEEP_WINDOW_WORDS)
+  ) fabric (
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .soft_reset       (soft_reset),
     .delay_value      (delay_value),
+    .link_fixed       (1'b1),
     .clk_link         (clk_link),
     .lane_word_in     (lane_word),
     .align_step       (align_step),
@@ -297,7 +317,10 @@ module link_rx
     .ev_framing_error (ev_framing_error),
     .ev_overflow      (ev_overflow),
     .ev_realign       (ev_realign),
-    .ev_lost          (ev_lost)
+    .ev_lost          (ev_lost),
+    .ev_eye_fail      (fabric_eye_fail),
+    .lane_tap         (fabric_tap),
+    .lane_width       (fabric_width)
   );
 
   // pass-buffer fill: packets handed to the core and not yet freed

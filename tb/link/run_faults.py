@@ -27,8 +27,8 @@ FAULTS = [
      "            divider_reset <= 1'b0;\n            delay_loadn   <= 1'b0;",
      "link", "link_up_power"),
     ("DELAYF one tap short", "rtl/link_restart.sv",
-     "steps         <= delay_value;",
-     "steps         <= delay_value - 7'd1;",
+     "lane_tap   <= {8{delay_value}};",
+     "lane_tap   <= {8{delay_value - 7'd1}};",
      "link", "delay_applied"),
     ("soft reset not connected", "rtl/link_logic.sv",
      ".soft_reset     (soft_reset),",
@@ -280,6 +280,54 @@ FAULTS = [
      "link", "timeout"),
 ]
 
+# Eye sweep faults, each run against one scenario of the sweep testbench
+SWEEP_FAULTS = [
+    ("sweep without its own LOADN", "rtl/link_sweep.sv",
+     "delay_loadn <= !(tap == '0 && count <= LOAD_LAST);",
+     "delay_loadn <= 1'b1;",
+     "sweep_skew", "sweep_from_tap_0"),
+    ("first passing run taken", "rtl/link_sweep_lane.sv",
+     "          fail_seen <= 1'b1;\n          found     <= tap != '0;",
+     "          fail_seen <= 1'b1;\n          search    <= tap != '0 ? RUN_ENDED : SEARCH;\n"
+     "          found     <= tap != '0;",
+     "sweep_tap22", "lane_centred"),
+    ("centre rounded up", "rtl/link_sweep.sv",
+     "7'((8'(run_start[lane]) + 8'(run_end[lane])) >> 1)",
+     "7'((8'(run_start[lane]) + 8'(run_end[lane]) + 8'd1) >> 1)",
+     "sweep_tap30", "lane_centred"),
+    ("held taps given three windows", "rtl/link_sweep.sv",
+     "count == WINDOW_LAST && tap[1:0] == 2'd3",
+     "count == WINDOW_LAST && tap[1:0] == 2'd2",
+     "sweep_skew", "held_timeout"),
+    ("no sweep after a loss of alignment", "rtl/link_sweep.sv",
+     "&& (realign || (timeout_on",
+     "&& (1'b0 || (timeout_on",
+     "sweep_skew", "sweep_on_realign"),
+    ("mode passed on live", "rtl/link_restart.sv",
+     "    if (capture) begin\n      mode_fixed <= link_fixed;\n      mode_sweep <= sweep;\n    end",
+     "    mode_fixed <= link_fixed;\n    if (capture)\n      mode_sweep <= sweep;",
+     "sweep_fixed", "auto_sequence_sweeps"),
+    ("failed sweep never restarted", "rtl/link_restart.sv",
+     "assign eye_restart   = state == WATCH && ((result_take && result_failed) || (link_failed && !hold));",
+     "assign eye_restart   = 1'b0;",
+     "sweep_stuck", "stuck_eye_fail_repeats"),
+    ("DELAYF model ignores its tap size setting", "sim/ecp5/DELAYF.v",
+     "arrive(A, tap * tap_ps);",
+     "arrive(A, tap * TAP_PS);",
+     "sweep_tap22", "lane_centred"),
+]
+
+
+# scenarios of the sweep testbench and the model plusargs of each, as the make target runs them
+def sweep_runs():
+    text = (ROOT / "mk/sweep.mk").read_text()
+    body = re.search(r"^SWEEP_RUNS := (.*?)\n\n", text, re.M | re.S).group(1).replace("\\\n", " ")
+    return {run.split(":")[0]: [arg for arg in run.split(":", 1)[1].split(",") if arg] for run in body.split()}
+
+
+SWEEP_RUNS = sweep_runs()
+
+
 def run(command, log, timeout):
     with open(log, "w") as out:
         try:
@@ -296,6 +344,7 @@ def plant(tree, name, path, old, new):
     (tree / "build").mkdir(parents=True)
     (tree / "mk").mkdir()
     shutil.copy(ROOT / "mk/link.mk", tree / "mk/link.mk")
+    shutil.copy(ROOT / "mk/sweep.mk", tree / "mk/sweep.mk")
     target = tree / path
     text = target.read_text()
     if text.count(old) != 1:
@@ -311,9 +360,10 @@ LINK_RUNS = {"link": [], "link_later": ["+IDDR71B_ALIGNWD_LATER"], "link_q6": ["
 
 def build(tree, test, log):
     goal = {"cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models", "synth": None}.get(
-        test, "tb_link/tb_link")
-    make = ["make", "-s", "-f", f"{tree}/mk/link.mk", f"BUILD={tree}/build", f"LINK_DIR={tree}/build",
-            f"LINK_RTL_DIR={tree}/rtl", f"LINK_SIM_DIR={tree}/sim/ecp5", f"LINK_TB_DIR={tree}/tb"]
+        test, "tb_sweep/tb_sweep" if test.startswith("sweep_") else "tb_link/tb_link")
+    make = ["make", "-s", "-f", f"{tree}/mk/link.mk", "-f", f"{tree}/mk/sweep.mk", f"BUILD={tree}/build",
+            f"LINK_DIR={tree}/build", f"SWEEP_DIR={tree}/build", f"LINK_RTL_DIR={tree}/rtl",
+            f"LINK_SIM_DIR={tree}/sim/ecp5", f"LINK_TB_DIR={tree}/tb"]
     make.append("synth-link" if goal is None else f"{tree}/build/{goal}")
     return run(make, log, 900)
 
@@ -321,13 +371,17 @@ def build(tree, test, log):
 def simulate(tree, test, build_text):
     out = tree / "build"
     binary = {"cross": "tb_pass_cross/tb_pass_cross", "models": "tb_models/tb_models",
-              **{name: "tb_link/tb_link" for name in LINK_RUNS}}
+              **{name: "tb_link/tb_link" for name in LINK_RUNS},
+              **{f"sweep_{name}": "tb_sweep/tb_sweep" for name in SWEEP_RUNS}}
     if test in binary and not (out / binary[test]).exists():
         return build_text
     if test == "synth":
         return (out / "synth.log").read_text() if (out / "synth.log").exists() else build_text
     if test in LINK_RUNS:
         return run([str(out / "tb_link/tb_link")] + LINK_RUNS[test], out / "run.log", 600)
+    if test.startswith("sweep_"):
+        name = test[len("sweep_"):]
+        return run([str(out / "tb_sweep/tb_sweep"), f"+scenario={name}"] + SWEEP_RUNS[name], out / "run.log", 600)
     if test == "models":
         return run([str(out / "tb_models/tb_models")], out / "run.log", 120)
     text = ""
@@ -352,12 +406,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/link/faults")
     parser.add_argument("--only", help="run the faults whose name contains this text")
+    parser.add_argument("--sweep", action="store_true", help="run the eye sweep faults instead")
     args = parser.parse_args()
     base = (ROOT / args.build).resolve()
     caught = 0
     missed = 0
     seen_failing = set()
-    for index, (name, path, old, new, test, check) in enumerate(FAULTS):
+    faults = SWEEP_FAULTS if args.sweep else FAULTS
+    for index, (name, path, old, new, test, check) in enumerate(faults):
         if args.only and args.only not in name:
             continue
         tree = base / f"{index:02d}"
@@ -367,7 +423,7 @@ def main():
             continue
         build_text = build(tree, test, tree / "build.log")
         text = simulate(tree, test, build_text)
-        for objects in ["tb_link", "tb_pass_cross", "tb_models"]:
+        for objects in ["tb_link", "tb_pass_cross", "tb_models", "tb_sweep"]:
             shutil.rmtree(tree / "build" / objects, ignore_errors=True)
         failing = sorted(set(re.findall(r"FAIL ([^:\n]+?)\s*(?::|$)", text, re.M)))
         seen_failing |= set(failing)
@@ -378,7 +434,7 @@ def main():
         else:
             missed += 1
             print(f"MISSED  {name} ({path}): {check} did not fail, failing: {', '.join(failing) or 'none'}")
-    if not args.only:
+    if not args.only and not args.sweep:
         never = sorted(all_checks() - seen_failing)
         print(f"checks never seen failing: {', '.join(never) or 'none'}")
         missed += len(never)

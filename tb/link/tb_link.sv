@@ -6,24 +6,27 @@ module tb_link;
 
   localparam int UI = 1667;
 
-  logic        clk_core = 1'b0;
-  logic        rst_core = 1'b1;
-  logic        soft_reset = 1'b0;
-  logic [6:0]  delay_value = 7'd4;
-  logic        link_clk;
-  logic [7:0]  link_data;
-  logic        desc_valid;
-  logic        desc_ready;
-  descriptor_t desc;
-  logic [11:0] pb_addr;
-  logic [47:0] pb_data;
-  logic        pb_free;
-  logic        link_up;
-  logic        ev_crc_error;
-  logic        ev_framing_error;
-  logic        ev_overflow;
-  logic        ev_realign;
-  logic        ev_lost;
+  logic            clk_core = 1'b0;
+  logic            rst_core = 1'b1;
+  logic            soft_reset = 1'b0;
+  logic [6:0]      delay_value = 7'd4;
+  logic            link_clk;
+  logic [7:0]      link_data;
+  logic            desc_valid;
+  logic            desc_ready;
+  descriptor_t     desc;
+  logic [11:0]     pb_addr;
+  logic [47:0]     pb_data;
+  logic            pb_free;
+  logic            link_up;
+  logic            ev_crc_error;
+  logic            ev_framing_error;
+  logic            ev_overflow;
+  logic            ev_realign;
+  logic            ev_lost;
+  logic            ev_eye_fail;
+  logic [7:0][6:0] lane_tap;
+  logic [7:0][7:0] lane_width;
 
   // Lane 4 and 5 arrive up to six bit times after lane 0, with fractions of
   // a bit on some lanes, so lane 0 and the lanes in its word wait a word. The
@@ -41,6 +44,7 @@ module tb_link;
     .rst_core         (rst_core),
     .soft_reset       (soft_reset),
     .delay_value      (delay_value),
+    .link_fixed       (1'b1),
     .link_clk         (link_clk),
     .link_data        (link_data),
     .desc_valid       (desc_valid),
@@ -54,7 +58,10 @@ module tb_link;
     .ev_framing_error (ev_framing_error),
     .ev_overflow      (ev_overflow),
     .ev_realign       (ev_realign),
-    .ev_lost          (ev_lost)
+    .ev_lost          (ev_lost),
+    .ev_eye_fail      (ev_eye_fail),
+    .lane_tap         (lane_tap),
+    .lane_width       (lane_width)
   );
 
   link_core_bfm bfm (

@@ -18,7 +18,7 @@ module tb_pass_cross;
   logic            eclk_stop;
   logic            divider_reset;
   logic            delay_loadn;
-  logic            delay_move;
+  logic [7:0]      delay_move;
   logic            desc_valid;
   logic            desc_ready;
   descriptor_t     desc;
@@ -31,12 +31,16 @@ module tb_pass_cross;
   logic            ev_overflow;
   logic            ev_realign;
   logic            ev_lost;
+  logic            ev_eye_fail;
+  logic [7:0][6:0] lane_tap;
+  logic [7:0][7:0] lane_width;
 
   link_logic dut (
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .soft_reset       (soft_reset),
     .delay_value      (7'd0),
+    .link_fixed       (1'b1),
     .clk_link         (clk_link),
     .lane_word_in     (lane_word),
     .align_step       (align_step),
@@ -55,7 +59,10 @@ module tb_pass_cross;
     .ev_framing_error (ev_framing_error),
     .ev_overflow      (ev_overflow),
     .ev_realign       (ev_realign),
-    .ev_lost          (ev_lost)
+    .ev_lost          (ev_lost),
+    .ev_eye_fail      (ev_eye_fail),
+    .lane_tap         (lane_tap),
+    .lane_width       (lane_width)
   );
 
   link_core_bfm bfm (

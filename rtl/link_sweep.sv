@@ -1,0 +1,356 @@
+// Link-side control of the DELAYF eye sweep, on the divided link clock.
+// After the link reset we either train at once or first sweep the 128 DELAYF
+// taps of all eight lanes together, one window of idle traffic per tap, and
+// load every lane with the centre of its passing run. The results go to the
+// core as held data behind a toggle. In automatic mode a loss of alignment,
+// or held taps that do not align in time, start a new sweep. A lane without
+// an eye stops the link until the core restarts it.
+// A sweep counts only while the node sends idle words. If no lane passes
+// tap 0, the lanes look for idle words at tap 32 and tap 0 in turn, and the
+// sweep starts again from tap 0 once a lane passes one of them, so idle
+// words that start during a sweep cannot cut a run short.
+module link_sweep #(
+  parameter int WINDOW_WORDS = 1152
+) (
+  input  logic            clk_link,
+  input  logic            rst_link,
+  input  logic            fixed,
+  input  logic            sweep_first,
+  input  logic [7:0][6:0] lane_word,
+  input  logic            aligned,
+  input  logic            realign,
+  output logic            align_hold,
+  output logic            delay_loadn,
+  output logic [7:0]      delay_move,
+  output logic            result_toggle,
+  output logic            result_failed,
+  output logic            failed,
+  output logic [7:0][6:0] result_tap,
+  output logic [7:0][7:0] result_width
+);
+
+  localparam int SETTLE_WORDS = 4;
+  localparam int LOAD_CLOCKS  = 4;
+  localparam int COUNT_BITS   = $clog2(WINDOW_WORDS) > 4 ? $clog2(WINDOW_WORDS) : 4;
+
+  localparam logic [COUNT_BITS-1:0] WINDOW_LAST = COUNT_BITS'(WINDOW_WORDS - 1);
+  localparam logic [COUNT_BITS-1:0] SETTLE_LAST = COUNT_BITS'(SETTLE_WORDS - 1);
+  localparam logic [COUNT_BITS-1:0] LOAD_LAST   = COUNT_BITS'(LOAD_CLOCKS - 1);
+
+  // The last tap is recorded three clocks after its window, once its words
+  // have passed the lane pipeline, so the results are taken a little later.
+  localparam logic [COUNT_BITS-1:0] RESULT_CLOCK = COUNT_BITS'(7);
+
+  // tap of the second idle check, about half a unit interval from tap 0
+  localparam logic [6:0] CHECK_TAP = 7'd32;
+
+  // room for the settling words and a run of 16 clean words
+  if (WINDOW_WORDS < 24) begin : window_check
+    $error("link_sweep: a window needs at least 24 words");
+  end
+
+  typedef enum logic [3:0] {
+    START,
+    SWEEP,
+    EVALUATE,
+    CENTRE_LOAD,
+    CENTRE_STEP,
+    CENTRE_SETTLE,
+    TRAIN,
+    FAILED,
+    CHECK_LOAD,
+    CHECK_STEP,
+    CHECK_WINDOW,
+    CHECK_DECIDE
+  } state_t;
+
+  state_t                state;
+  logic [COUNT_BITS-1:0] count;
+  logic [6:0]            tap;
+  logic                  timeout_on;
+  logic                  observe;
+  logic [2:0]            observe_delay;
+  logic                  record;
+  logic [6:0]            record_tap;
+  logic [6:0]            record_tap_before;
+  logic                  lane_clear;
+  logic                  evaluate;
+  logic                  publish;
+  logic                  sweep_start;
+  logic [7:0]            found;
+  logic [7:0]            passed;
+  logic [7:0]            moving;
+  logic                  presence_pending;
+  logic                  check_far;
+  logic                  check_seen;
+  logic [6:0]            check_count;
+  logic                  check_fail;
+  logic [7:0][6:0]       run_start;
+  logic [7:0][6:0]       run_end;
+
+  // the first clock of a sweep clears the lanes
+  assign lane_clear = state == SWEEP && tap == '0 && count == '0;
+  assign evaluate   = state == EVALUATE && count == RESULT_CLOCK;
+  assign check_fail = state == CHECK_DECIDE && count == RESULT_CLOCK && !check_seen
+                   && check_count == 7'd126;
+  assign publish    = (state == EVALUATE && count == RESULT_CLOCK + 1'b1 && result_failed)
+                   || (state == CENTRE_SETTLE && count == SETTLE_LAST) || check_fail;
+
+  // loss of alignment, or held taps that did not align within four windows
+  assign sweep_start = state == TRAIN && !fixed
+                    && (realign || (timeout_on && !aligned && count == WINDOW_LAST && tap[1:0] == 2'd3));
+
+  // sequence
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) begin
+      state       <= START;
+      count       <= '0;
+      tap         <= '0;
+      timeout_on  <= 1'b0;
+      presence_pending <= 1'b0;
+      check_far   <= 1'b0;
+      check_seen  <= 1'b0;
+      check_count <= '0;
+      align_hold  <= 1'b1;
+      delay_loadn <= 1'b1;
+      delay_move  <= '0;
+      observe     <= 1'b0;
+    end else begin
+      count       <= count + 1'b1;
+      delay_loadn <= 1'b1;
+      delay_move  <= '0;
+      observe     <= 1'b0;
+
+      case (state)
+        START: begin
+          count <= '0;
+          tap   <= '0;
+          if (fixed) begin
+            state       <= TRAIN;
+            align_hold  <= 1'b0;
+          end else if (sweep_first) begin
+            state            <= SWEEP;
+            presence_pending <= 1'b1;
+          end else begin
+            state       <= TRAIN;
+            align_hold  <= 1'b0;
+            timeout_on  <= 1'b1;
+          end
+        end
+
+        // LOADN for tap 0, one MOVE for every later tap, then observe the rest of the window
+        SWEEP: begin
+          delay_loadn <= !(tap == '0 && count <= LOAD_LAST);
+          delay_move  <= {8{tap != '0 && count < COUNT_BITS'(2)}};
+          observe     <= count > SETTLE_LAST;
+          if (count == WINDOW_LAST) begin
+            count <= '0;
+            tap   <= tap + 7'd1;
+            if (tap == 7'd127)
+              state <= EVALUATE;
+          end
+          // tap 0 is recorded early in the window of tap 1
+          if (presence_pending && record) begin
+            presence_pending <= 1'b0;
+            if (passed == '0) begin
+              state       <= CHECK_LOAD;
+              count       <= '0;
+              check_far   <= 1'b1;
+              check_count <= '0;
+            end
+          end
+        end
+
+        // idle check: tap 0 by LOADN, or tap 32 by LOADN and 32 MOVE pulses
+        CHECK_LOAD: begin
+          delay_loadn <= !(count <= LOAD_LAST);
+          if (count == LOAD_LAST) begin
+            state <= CHECK_STEP;
+            count <= '0;
+            tap   <= '0;
+          end
+        end
+
+        CHECK_STEP: begin
+          delay_move <= {8{count[1] && check_far && tap != CHECK_TAP}};
+          if (count[1:0] == 2'd3) begin
+            if (!check_far || tap == CHECK_TAP) begin
+              state      <= CHECK_WINDOW;
+              count      <= '0;
+              check_seen <= 1'b0;
+            end else begin
+              tap <= tap + 7'd1;
+            end
+          end
+        end
+
+        CHECK_WINDOW: begin
+          observe <= count > SETTLE_LAST;
+          if (count == WINDOW_LAST) begin
+            state <= CHECK_DECIDE;
+            count <= '0;
+          end
+        end
+
+        // idle words seen: sweep from tap 0; none: try the other tap, and
+        // after 128 windows without any the sweep fails
+        CHECK_DECIDE: begin
+          if (record && passed != '0)
+            check_seen <= 1'b1;
+          if (count == RESULT_CLOCK) begin
+            count <= '0;
+            if (check_seen) begin
+              state <= SWEEP;
+              tap   <= '0;
+            end else if (check_count == 7'd126) begin
+              state <= FAILED;
+            end else begin
+              state       <= CHECK_LOAD;
+              check_far   <= !check_far;
+              check_count <= check_count + 7'd1;
+            end
+          end
+        end
+
+        EVALUATE:
+          if (count == RESULT_CLOCK + 1'b1) begin
+            count <= '0;
+            if (result_failed)
+              state <= FAILED;
+            else
+              state <= CENTRE_LOAD;
+          end
+
+        CENTRE_LOAD: begin
+          delay_loadn <= 1'b0;
+          if (count == LOAD_LAST) begin
+            state <= CENTRE_STEP;
+            count <= '0;
+            tap   <= '0;
+          end
+        end
+
+        // step s = 0 to 126, MOVE high in the second half of the step for the
+        // lanes whose centre is above s: a lane stops for good at its centre
+        CENTRE_STEP: begin
+          for (int lane = 0; lane < 8; lane++)
+            delay_move[lane] <= count[1] && moving[lane] && tap != result_tap[lane];
+          if (count[1:0] == 2'd3) begin
+            if (tap == 7'd126) begin
+              state <= CENTRE_SETTLE;
+              count <= '0;
+            end else begin
+              tap <= tap + 7'd1;
+            end
+          end
+        end
+
+        CENTRE_SETTLE:
+          if (count == SETTLE_LAST) begin
+            state       <= TRAIN;
+            count       <= '0;
+            tap         <= '0;
+            align_hold  <= 1'b0;
+          end
+
+        TRAIN:
+          if (aligned) begin
+            timeout_on <= 1'b0;
+          end
+
+        default: ;
+      endcase
+
+      // the held-tap timeout counts windows in the low bits of tap
+      if (state == TRAIN && count == WINDOW_LAST) begin
+        count <= '0;
+        tap   <= tap + 7'd1;
+      end
+
+      if (sweep_start) begin
+        state            <= SWEEP;
+        count            <= '0;
+        tap              <= '0;
+        timeout_on       <= 1'b0;
+        align_hold       <= 1'b1;
+        presence_pending <= 1'b1;
+      end
+    end
+
+  // The observation gate follows the words through the fabric register in
+  // front of us and the lane stage, so that each tap is judged on words that
+  // crossed the DELAYF at that tap.
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) begin
+      observe_delay     <= '0;
+      record_tap        <= '0;
+      record_tap_before <= '1;
+    end else begin
+      observe_delay <= {observe_delay[1:0], observe};
+      if (lane_clear) begin
+        record_tap        <= '0;
+        record_tap_before <= '1;
+      end else if (record) begin
+        record_tap        <= record_tap + 7'd1;
+        record_tap_before <= record_tap;
+      end
+    end
+
+  assign record = observe_delay[2] && !observe_delay[1];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    link_sweep_lane sweep_lane (
+      .clk_link   (clk_link),
+      .rst_link   (rst_link),
+      .word       (lane_word[lane]),
+      .clear      (lane_clear),
+      .observe    (observe_delay[1]),
+      .record     (record),
+      .tap        (record_tap),
+      .tap_before (record_tap_before),
+      .found      (found[lane]),
+      .passed     (passed[lane]),
+      .run_start  (run_start[lane]),
+      .run_end    (run_end[lane])
+    );
+  end
+
+  // Results have no reset. They are written once per sweep and then held
+  // while the core reads them, which a link reset must not disturb.
+  initial begin
+    result_toggle = 1'b0;
+    result_failed = 1'b0;
+    result_tap    = '0;
+    result_width  = '0;
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (check_fail)
+      result_failed <= 1'b1;
+    if (evaluate) begin
+      result_failed <= !(&found);
+      for (int lane = 0; lane < 8; lane++) begin
+        result_tap[lane]   <= 7'((8'(run_start[lane]) + 8'(run_end[lane])) >> 1);
+        result_width[lane] <= 8'(run_end[lane]) - 8'(run_start[lane]) + 8'd1;
+      end
+    end
+    if (publish)
+      result_toggle <= !result_toggle;
+  end
+
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link)
+      moving <= '0;
+    else if (state == CENTRE_LOAD)
+      moving <= '1;
+    else if (state == CENTRE_STEP)
+      for (int lane = 0; lane < 8; lane++)
+        if (tap == result_tap[lane])
+          moving[lane] <= 1'b0;
+
+  // the core restarts a link that waits here, even if it missed the toggle
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) failed <= 1'b0;
+    else          failed <= state == FAILED;
+
+endmodule
