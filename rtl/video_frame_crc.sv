@@ -17,6 +17,8 @@ module video_frame_crc (
   input  logic        show,
   input  logic        active_line,
   input  logic [29:0] color,
+  input  logic [29:0] pattern_color,
+  input  logic        pattern,
   input  logic [7:0]  frame,
 
   input  logic        clk_core,
@@ -24,6 +26,7 @@ module video_frame_crc (
   output logic [31:0] crc,
   output logic [7:0]  crc_frame,
   output logic        crc_displayed,
+  output logic        crc_pattern,
   output logic        crc_valid,
   output logic [15:0] crc_sequence
 );
@@ -43,21 +46,24 @@ module video_frame_crc (
   logic [29:0] color_in;
   logic        de_in;
   logic        show_in;
+  logic        pattern_in;
   logic        line_in;
   logic        line_before;
 
   always_ff @(posedge clk_pixel)
-    color_in <= (de && show) ? color : 30'd0;
+    color_in <= ((de && show) ? color : 30'd0) | pattern_color;
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
       de_in       <= 1'b0;
       show_in     <= 1'b0;
+      pattern_in  <= 1'b0;
       line_in     <= 1'b0;
       line_before <= 1'b0;
     end else begin
       de_in       <= de;
       show_in     <= show;
+      pattern_in  <= pattern;
       line_in     <= active_line;
       line_before <= line_in;
     end
@@ -100,17 +106,17 @@ module video_frame_crc (
 
   // to the core clock
   logic        report_pending;
-  logic [57:0] report;
+  logic [58:0] report;
 
   // Once blanked, the output stays blank until the next frame starts, so the
   // show flag at the end says whether every pixel was shown. It also catches
   // a frame cut short by a crash lock.
-  video_handshake #(.WIDTH(58)) u_report_link (
+  video_handshake #(.WIDTH(59)) u_report_link (
     .clk_source      (clk_pixel),
     .rst_source      (rst_pixel_link),
     .ready           (send_ready),
     .send            (send),
-    .data_in         ({report_count + 16'd1, 1'b1, show_in, frame_seen, state}),
+    .data_in         ({report_count + 16'd1, 1'b1, pattern_in, show_in, frame_seen, state}),
     .clk_destination (clk_core),
     .rst_destination (rst_core_link),
     .pending         (report_pending),
@@ -118,5 +124,5 @@ module video_frame_crc (
     .take            (report_pending)
   );
 
-  assign {crc_sequence, crc_valid, crc_displayed, crc_frame, crc} = report;
+  assign {crc_sequence, crc_valid, crc_pattern, crc_displayed, crc_frame, crc} = report;
 endmodule

@@ -8,6 +8,7 @@ module video_output (
   input  logic        vs,
   input  logic        show,
   input  logic [45:0] pixel,
+  input  logic [29:0] pattern,
 
   output logic        vid_clk,
   output logic        vid_de,
@@ -29,8 +30,8 @@ module video_output (
     reset_branch u_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pins[g]));
   end
 
-  // {vs, hs, de, depth, blue, green, red}
-  assign next = {vs, hs, de, (de && show) ? pixel : 46'd0};
+  // {vs, hs, de, depth, blue, green, red}, the pattern already blanked
+  assign next = {vs, hs, de, ((de && show) ? pixel : 46'd0) | {16'd0, pattern}};
 
   for (genvar i = 0; i < 49; i++) begin : g_output
     logic held;

@@ -4,9 +4,11 @@
 // frame waiting for the switch point. Every buffer we let go is queued for
 // release, in order, and the same message channel carries our holds reports,
 // so the frame manager always sees a report after the releases before it.
-// A reset of the crossing empties the queue and sends a fresh report. A copy
-// of the waiting frame outlives a pixel reset, so that a frame it drops is
-// released as skipped ahead of that report.
+// The queue, a copy of the waiting frame and a count bit of the handovers
+// taken outlive a pixel reset. After one, releases still queued or cut off
+// in the crossing are sent again, a waiting frame that the reset dropped is
+// released as skipped, and a fresh report follows with the count bit, from
+// which the core side finds a handover that the reset lost in the crossing.
 
 module video_ownership (
   input  logic       clk_pixel,
@@ -44,6 +46,9 @@ module video_ownership (
   logic       push;
   logic [2:0] push_entry;
   logic       pop;
+  logic       head_sent;
+  logic       release_parity;
+  logic       taken_parity;
 
   logic       report_pending;
   logic       request_last;
@@ -52,20 +57,25 @@ module video_ownership (
   logic       kept_valid;
   logic [1:0] kept_store;
   logic       dropped;
-  logic       dropped_send;
+  logic       dropped_push;
 
   // a handover arriving on the switch clock waits one clock
   assign handover_take = handover_pending && !switch_point;
 
   always_comb begin
-    push       = 1'b0;
-    push_entry = '0;
+    push         = 1'b0;
+    push_entry   = '0;
+    dropped_push = 1'b0;
     if (switch_point && waiting_valid && displayed_valid) begin
       push       = 1'b1;
       push_entry = {displayed_store, 1'b0};
     end else if (handover_take && waiting_valid) begin
       push       = 1'b1;
       push_entry = {waiting_store, 1'b1};
+    end else if (dropped) begin
+      push         = 1'b1;
+      push_entry   = {kept_store, 1'b1};
+      dropped_push = 1'b1;
     end
   end
 
@@ -116,67 +126,81 @@ module video_ownership (
 
   // Waiting frame as seen before the last pixel reset. It follows the
   // waiting frame and differs from it only after a pixel reset has dropped
-  // one, which is then released as skipped. rst_keep is the core reset, so
-  // the copy is cleared at a board reset and follows again after a core reset.
+  // one, which is then queued for release as skipped. rst_keep is the core
+  // reset, so the copy is cleared at a board reset and follows again after a
+  // core reset.
   assign dropped = kept_valid && !waiting_valid;
 
   always_ff @(posedge clk_pixel or posedge rst_keep)
     if (rst_keep) begin
-      kept_valid <= 1'b0;
-      kept_store <= '0;
-    end else if (handover_take) begin
-      kept_valid <= 1'b1;
-      kept_store <= handover_data[9:8];
-    end else if (switch_point && waiting_valid) begin
-      kept_valid <= 1'b0;
-    end else if (dropped_send) begin
-      kept_valid <= 1'b0;
-    end else if (waiting_valid) begin
-      kept_valid <= 1'b1;
-      kept_store <= waiting_store;
+      kept_valid   <= 1'b0;
+      kept_store   <= '0;
+      taken_parity <= 1'b0;
+    end else begin
+      if (handover_take) taken_parity <= !taken_parity;
+
+      if (handover_take) begin
+        kept_valid <= 1'b1;
+        kept_store <= handover_data[9:8];
+      end else if (switch_point && waiting_valid) begin
+        kept_valid <= 1'b0;
+      end else if (dropped_push) begin
+        kept_valid <= 1'b0;
+      end else if (waiting_valid) begin
+        kept_valid <= 1'b1;
+        kept_store <= waiting_store;
+      end
     end
 
+  // The head of the queue leaves it only when the core side has answered,
+  // and goes again if a reset cuts the crossing before that. Its sequence
+  // bit lets the core side drop the copy of one that had arrived.
   always_comb begin
-    pop          = 1'b0;
     message_send = 1'b0;
     message_data = '0;
-    dropped_send = 1'b0;
     if (queue_count != 3'd0) begin
+      message_send = message_ready && !head_sent;
+      message_data = {1'b0, queue[0], release_parity, 3'b000};
+    end else if (report_pending && !dropped) begin
       message_send = message_ready;
-      pop          = message_ready;
-      message_data = {1'b0, queue[0], 4'b0000};
-    end else if (dropped) begin
-      message_send = message_ready;
-      dropped_send = message_ready;
-      message_data = {1'b0, kept_store, 1'b1, 4'b0000};
-    end else if (report_pending) begin
-      message_send = message_ready;
-      message_data = {1'b1, 3'b000, holds};
+      message_data = {1'b1, 2'b00, taken_parity, holds};
     end
   end
 
-  always_ff @(posedge clk_pixel or posedge rst_link)
-    if (rst_link) begin
+  assign pop = head_sent && message_ready;
+
+  always_ff @(posedge clk_pixel or posedge rst_keep)
+    if (rst_keep) begin
       for (int i = 0; i < 4; i++) queue[i] <= '0;
       queue_count    <= '0;
-      report_pending <= 1'b1;
-      request_last   <= 1'b0;
+      release_parity <= 1'b0;
     end else begin
-      request_last <= holds_request;
-
       if (pop) begin
         for (int i = 0; i < 3; i++) queue[i] <= queue[i+1];
+        release_parity <= !release_parity;
       end
       if (push) begin
         queue[2'(pop ? queue_count - 3'd1 : queue_count)] <= push_entry;
       end
       queue_count <= queue_count + (push ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
 
-      if (holds_request && !request_last) report_pending <= 1'b1;
-      else if (message_send && queue_count == 3'd0 && !dropped) report_pending <= 1'b0;
-
 `ifndef SYNTHESIS
       assert (!(push && !pop && queue_count == 3'd4)) else $error("release queue overflow");
 `endif
+    end
+
+  always_ff @(posedge clk_pixel or posedge rst_link)
+    if (rst_link) begin
+      head_sent      <= 1'b0;
+      report_pending <= 1'b1;
+      request_last   <= 1'b0;
+    end else begin
+      request_last <= holds_request;
+
+      if (message_send && !message_data[7]) head_sent <= 1'b1;
+      else if (pop)                         head_sent <= 1'b0;
+
+      if (holds_request && !request_last) report_pending <= 1'b1;
+      else if (message_send && message_data[7]) report_pending <= 1'b0;
     end
 endmodule

@@ -33,6 +33,7 @@ module video_unit
   input  logic        cfg_genlock_polarity,
   input  logic [23:0] cfg_genlock_offset,
   input  logic [11:0] cfg_genlock_step,
+  input  logic        cfg_pattern,
 
   // frame manager, core clock
   input  logic        handover_valid,
@@ -61,6 +62,7 @@ module video_unit
   output logic [31:0] frame_crc,
   output logic [7:0]  frame_crc_number,
   output logic        frame_crc_displayed,
+  output logic        frame_crc_pattern,
   output logic        frame_crc_valid,
   output logic [15:0] frame_crc_sequence,
 
@@ -210,6 +212,7 @@ module video_unit
   logic [7:0] message_data;
   logic       message_pending;
   logic [7:0] message_received;
+  logic       message_take;
 
   video_handshake #(.WIDTH(8)) u_message_link (
     .clk_source      (clk_pixel),
@@ -221,32 +224,83 @@ module video_unit
     .rst_destination (rst_core_link),
     .pending         (message_pending),
     .data_out        (message_received),
-    .take            (message_pending)
+    .take            (message_take)
   );
+
+  // A release is {0, store, skipped, sequence bit, 000} and a holds report
+  // {1, 00, handover count bit, holds}. The pixel side sends a release again
+  // after a reset of the crossing until one got through, so a release whose
+  // sequence bit we have already seen is a copy and is dropped.
+  logic       report_arrived;
+  logic       release_arrived;
+  logic       release_new;
+  logic       release_expected;
+  logic       handover_lost;
+  logic       offered;
+  logic       sent_parity;
+  logic [1:0] sent_store;
+  logic       sent_released;
+
+  assign report_arrived  = message_pending && message_received[7];
+  assign release_arrived = message_pending && !message_received[7];
+  assign release_new     = release_arrived && message_received[3] == release_expected;
+
+  // The first report after a reset of the crossing carries the count bit of
+  // handovers the pixel side has taken. If it differs from ours, the last
+  // handover was lost in the crossing and never shown, so we release it as
+  // skipped ahead of the report, unless the pixel side has released it.
+  assign handover_lost = report_arrived && awaiting_holds && message_received[4] != sent_parity &&
+                         !sent_released;
+  assign message_take  = message_pending && !handover_lost;
+
+  // Kept through a pixel reset. A handover counts as sent once the frame
+  // manager has dropped its valid, so both sides agree on it even when the
+  // reset cuts the handshake in that clock.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      offered          <= 1'b0;
+      sent_parity      <= 1'b0;
+      sent_store       <= '0;
+      release_expected <= 1'b0;
+      release_valid    <= 1'b0;
+      release_store    <= '0;
+      release_skipped  <= 1'b0;
+    end else begin
+      offered <= handover_valid;
+      if (report_arrived && awaiting_holds) begin
+        sent_parity <= message_received[4];
+      end else if (offered && !handover_valid) begin
+        sent_parity <= !sent_parity;
+        sent_store  <= handover_store;
+      end
+
+      if (release_new) release_expected <= !release_expected;
+
+      release_valid <= release_new || handover_lost;
+      if (handover_lost) begin
+        release_store   <= sent_store;
+        release_skipped <= 1'b1;
+      end else if (release_new) begin
+        release_store   <= message_received[6:5];
+        release_skipped <= message_received[4];
+      end
+    end
 
   always_ff @(posedge clk_core or posedge rst_core_link)
     if (rst_core_link) begin
-      release_valid   <= 1'b0;
-      release_store   <= '0;
-      release_skipped <= 1'b0;
-      holds_valid     <= 1'b0;
-      holds           <= '0;
-      awaiting_holds  <= 1'b1;
+      holds_valid    <= 1'b0;
+      holds          <= '0;
+      awaiting_holds <= 1'b1;
+      sent_released  <= 1'b0;
     end else begin
-      release_valid <= message_pending && !message_received[7];
-      holds_valid   <= message_pending && message_received[7];
+      holds_valid <= report_arrived && !handover_lost;
       // handovers resume only after the frame manager has seen the report
       if (holds_valid) awaiting_holds <= 1'b0;
-      if (message_pending) begin
-        // A report can leave the pixel side before a handover in flight
-        // arrives there. That buffer will be held, so we add it.
-        if (message_received[7]) begin
-          holds <= message_received[3:0] | (in_flight ? 4'b0001 << in_flight_store : 4'b0000);
-        end else begin
-          release_store   <= message_received[6:5];
-          release_skipped <= message_received[4];
-        end
-      end
+      // A report can leave the pixel side before a handover in flight
+      // arrives there. That buffer will be held, so we add it.
+      if (report_arrived)
+        holds <= message_received[3:0] | (in_flight ? 4'b0001 << in_flight_store : 4'b0000);
+      if (release_new && message_received[6:5] == sent_store) sent_released <= 1'b1;
     end
 
   // pixel side
@@ -464,25 +518,33 @@ module video_unit
 
   // Whole frames only: a frame is shown when its lines 0 and 1 were fetched
   // from a buffer written since the last memory reset, and the first line
-  // that misses its fetch blanks the rest of the frame.
-  logic fetch_ok;
-  logic crash_blank;
-  logic show;
-  logic show_now;
-  logic line_miss;
-  logic show_raster;
+  // that misses its fetch blanks the rest of the frame. A pattern frame
+  // needs no memory and is blanked only by a crash lock.
+  logic        pattern_on;
+  logic [29:0] pattern_color;
+  logic        fetch_ok;
+  logic        crash_blank;
+  logic        show;
+  logic        show_now;
+  logic        line_miss;
+  logic        show_raster;
+  logic        pattern_show;
+  logic        pattern_now;
 
   always_comb begin
-    show_now    = frame_start ? displayed_valid && displayed_fresh && fetch_ok && !crash_blank : show;
+    show_now    = frame_start ? !pattern_on && displayed_valid && displayed_fresh && fetch_ok && !crash_blank
+                              : show;
     line_miss   = line_start && active_line && show_now && memory_up && !line_ready;
     show_raster = show_now && !line_miss && memory_up;
+    pattern_now = frame_start ? pattern_on && !crash_blank : pattern_show;
   end
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
-      fetch_ok    <= 1'b0;
-      crash_blank <= 1'b0;
-      show        <= 1'b0;
+      fetch_ok     <= 1'b0;
+      crash_blank  <= 1'b0;
+      show         <= 1'b0;
+      pattern_show <= 1'b0;
     end else begin
       if (raster_switch)  fetch_ok <= memory_up;
       else if (!memory_up) fetch_ok <= 1'b0;
@@ -490,20 +552,36 @@ module video_unit
       if (crash)              crash_blank <= 1'b1;
       else if (raster_switch) crash_blank <= 1'b0;
 
-      show <= show_raster && !crash;
+      show         <= show_raster && !crash;
+      pattern_show <= pattern_now && !crash;
     end
 
   // raster signals follow the line reader's three-clock pipeline
-  logic [4:0] raster_delay [3];
+  logic [6:0] raster_delay [3];
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
       for (int i = 0; i < 3; i++) raster_delay[i] <= '0;
     end else begin
-      raster_delay[0] <= {active_line, show_raster, raster_vs, raster_hs, raster_de};
+      raster_delay[0] <= {pattern_on, raster_de && pattern_now, active_line, show_raster, raster_vs,
+                          raster_hs, raster_de};
       raster_delay[1] <= raster_delay[0];
       raster_delay[2] <= raster_delay[1];
     end
+
+  video_pattern u_pattern (
+    .clk_pixel       (clk_pixel),
+    .rst_pixel       (rst_pixel),
+    .pattern_request (cfg_pattern),
+    .switch_point    (raster_switch),
+    .h_active        (active.h_active),
+    .v_active        (active.v_active),
+    .h               (h),
+    .v               (v),
+    .visible         (raster_delay[1][5]),
+    .pattern_on      (pattern_on),
+    .color           (pattern_color)
+  );
 
   video_output u_output (
     .clk_pixel (clk_pixel),
@@ -513,6 +591,7 @@ module video_unit
     .vs        (raster_delay[2][2]),
     .show      (raster_delay[2][3]),
     .pixel     (pixel[45:0]),
+    .pattern   (pattern_color),
     .vid_clk   (vid_clk),
     .vid_de    (vid_de),
     .vid_hs    (vid_hs),
@@ -531,12 +610,15 @@ module video_unit
     .show           (raster_delay[2][3]),
     .active_line    (raster_delay[2][4]),
     .color          (pixel[29:0]),
+    .pattern_color  (pattern_color),
+    .pattern        (raster_delay[2][6]),
     .frame          (displayed_number),
     .clk_core       (clk_core),
     .rst_core_link  (rst_core_link),
     .crc            (frame_crc),
     .crc_frame      (frame_crc_number),
     .crc_displayed  (frame_crc_displayed),
+    .crc_pattern    (frame_crc_pattern),
     .crc_valid      (frame_crc_valid),
     .crc_sequence   (frame_crc_sequence)
   );

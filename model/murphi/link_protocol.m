@@ -7,7 +7,10 @@
 -- first frame and of the restart after every link was lost is free, so the
 -- modulo wrap is covered. Steps that the hardware does in a few clocks
 -- without another event in between (claim and answer, close and the
--- closing of tiles that need no write) are one rule.
+-- closing of tiles that need no write) are one rule. A pixel reset may come
+-- at any point, also while a handover or a release is crossing. COUNT_BITS
+-- false gives the release 1.0 video unit, whose pixel reset empties the
+-- release queue and the crossing, and whose releases carry no sequence bit.
 
 const
   LINKS:       2;
@@ -21,9 +24,12 @@ const
   RUN:         3;
   RESETS:      0;
   LOSSES:      0;
+  PIXEL_RESETS: 0;
+  COUNT_BITS:  true;
   RESTART_STEP: 4;
   ENTRIES:     2;
   STORES:      4;
+  QUEUE:       4;
 
 type
   link_t:        0..LINKS-1;
@@ -35,6 +41,7 @@ type
   house_t:       0..RUN-1;
   resets_t:      0..RESETS;
   losses_t:      0..LOSSES;
+  pixel_resets_t: 0..PIXEL_RESETS;
   entry_t:       scalarset(ENTRIES);
   store_t:       scalarset(STORES);
   lslot_count_t: 0..LSLOTS;
@@ -98,20 +105,47 @@ type
     handover:      store_t;
   end;
 
-  -- video unit; releases and the holds report share one ordered crossing
+  -- video unit; releases and holds reports share one ordered crossing
   vkind_t: enum { V_RELEASE, V_HOLDS };
 
   video_msg_t: record
-    kind:  vkind_t;
-    store: store_t;
-    holds: array [store_t] of boolean;
+    kind:     vkind_t;
+    store:    store_t;
+    skipped:  boolean;
+    sequence: boolean;
+    holds:    array [store_t] of boolean;
+    taken:    boolean;          -- count bit of handovers taken
   end;
 
+  release_t: record
+    store:   store_t;
+    skipped: boolean;
+  end;
+
+  queue_index_t: 0..QUEUE-1;
+  queue_count_t: 0..QUEUE;
+
+  -- pixel side
   video_t: record
-    shown:    store_t;
-    waiting:  store_t;
-    reported: boolean;
-    message:  video_msg_t;
+    shown:          store_t;
+    waiting:        store_t;
+    queue:          array [queue_index_t] of release_t;
+    count:          queue_count_t;
+    head_sent:      boolean;
+    release_parity: boolean;
+    taken_parity:   boolean;
+    report_pending: boolean;
+  end;
+
+  -- core side, with both crossings
+  video_core_t: record
+    handover:         store_t;  -- sent, not yet taken by the pixel side
+    message:          video_msg_t;
+    awaiting:         boolean;
+    sent_parity:      boolean;
+    sent_store:       store_t;
+    sent_released:    boolean;
+    release_expected: boolean;
   end;
 
 var
@@ -120,10 +154,13 @@ var
   base:    frame_t;
   resets:  resets_t;
   losses:  losses_t;
+  pixel_resets: pixel_resets_t;
   sched:   array [link_t] of scheduler_t;
   fm:      manager_t;
   video:   video_t;
+  vcore:   video_core_t;
   content: array [store_t] of array [tile_t] of boolean;   -- ghost
+  owed:    array [store_t] of boolean;   -- ghost, handed over, not yet shown or counted
 
 -- frame order
 
@@ -154,6 +191,18 @@ begin
          (!isundefined(video.waiting) & video.waiting = b);
 end;
 
+function crossing(b: store_t): boolean;
+begin
+  return !isundefined(vcore.handover) & vcore.handover = b;
+end;
+
+function queued(b: store_t): boolean;
+begin
+  return (exists i: queue_index_t do i < video.count & video.queue[i].store = b end)
+         | (!isundefined(vcore.message.kind) & vcore.message.kind = V_RELEASE
+            & vcore.message.store = b);
+end;
+
 -- frame manager steps
 
 procedure note_closed(f: frame_t);
@@ -179,6 +228,19 @@ begin
   for t: tile_t do
     content[b][t] := false;
   end;
+end;
+
+-- A buffer back from the video unit. A frame that was never shown must come
+-- back counted as skipped, and a frame is counted once.
+procedure take_back(b: store_t; skipped: boolean);
+begin
+  if skipped then
+    assert owed[b] "frame counted as skipped after it was shown or counted";
+  else
+    assert !owed[b] "frame freed without being shown or counted as skipped";
+  end;
+  owed[b] := false;
+  free_buffer(b);
 end;
 
 procedure free_entry(e: entry_t);
@@ -209,6 +271,7 @@ begin
     fm.last_handed := fm.entry[e].frame;
     fm.handed_epoch := fm.entry[e].epoch;
     fm.buffer[fm.entry[e].store] := B_VIDEO;
+    owed[fm.entry[e].store] := true;
   else
     free_buffer(fm.entry[e].store);
   end;
@@ -268,7 +331,7 @@ begin
     if video_holds(w.store) then
       error "frame-store buffer written while the video holds it";
     end;
-    if !isundefined(fm.handover) & fm.handover = w.store then
+    if (!isundefined(fm.handover) & fm.handover = w.store) | crossing(w.store) then
       error "frame-store buffer written while it is handed over";
     end;
     content[w.store][w.tile] := true;
@@ -488,13 +551,32 @@ end;
 
 -- video steps
 
-procedure video_release(b: store_t);
+procedure queue_release(b: store_t; skipped: boolean);
 begin
-  if !isundefined(video.message.kind) then
-    error "video crossing overrun";
+  if video.count = QUEUE then
+    error "release queue overflow";
   end;
-  video.message.kind := V_RELEASE;
-  video.message.store := b;
+  video.queue[video.count].store := b;
+  video.queue[video.count].skipped := skipped;
+  video.count := video.count + 1;
+end;
+
+procedure pop_release();
+begin
+  for i: queue_index_t do
+    if i + 1 < video.count then
+      video.queue[i] := video.queue[i + 1];
+    end;
+  end;
+  video.count := video.count - 1;
+  undefine video.queue[video.count];
+end;
+
+procedure clear_queue();
+begin
+  undefine video.queue;
+  video.count := 0;
+  video.head_sent := false;
 end;
 
 procedure video_take(b: store_t);
@@ -503,9 +585,40 @@ begin
     error "handover of a buffer the video holds";
   end;
   if !isundefined(video.waiting) then
-    video_release(video.waiting);
+    queue_release(video.waiting, true);
   end;
   video.waiting := b;
+  if COUNT_BITS then
+    video.taken_parity := !video.taken_parity;
+  end;
+end;
+
+-- frame manager side of a release and a holds report
+
+procedure manager_release(b: store_t; skipped: boolean);
+begin
+  if fm.buffer[b] != B_VIDEO & fm.buffer[b] != B_UNKNOWN then
+    error "release of a buffer the video does not hold";
+  end;
+  take_back(b, skipped);
+end;
+
+-- a holds report frees every other buffer given to the video, except a
+-- handover not yet sent
+procedure manager_holds();
+begin
+  for b: store_t do
+    if vcore.message.holds[b] then
+      if fm.buffer[b] != B_VIDEO & fm.buffer[b] != B_UNKNOWN then
+        error "holds report names a buffer the video was not given";
+      end;
+      fm.buffer[b] := B_VIDEO;
+    elsif (fm.buffer[b] = B_VIDEO | fm.buffer[b] = B_UNKNOWN)
+          & (isundefined(fm.handover) | fm.handover != b) then
+      take_back(b, false);
+    end;
+  end;
+  fm.holds_pending := false;
 end;
 
 -- nodes
@@ -669,70 +782,144 @@ begin
   update_frames();
 end;
 
-rule "frame manager takes a video message"
-  !isundefined(video.message.kind)
+-- video unit, core side
+
+rule "video unit sends a handover"
+  !isundefined(fm.handover) & isundefined(vcore.handover) & !vcore.awaiting
 ==>
 begin
-  alias m: video.message do
-    if m.kind = V_RELEASE then
-      if !fm.holds_pending then
-        if fm.buffer[m.store] != B_VIDEO then
-          error "release of a buffer the video does not hold";
-        end;
-        free_buffer(m.store);
-      end;
-    else
-      if !fm.holds_pending then
-        error "holds report without a request";
-      end;
-      for b: store_t do
-        if m.holds[b] then
-          fm.buffer[b] := B_VIDEO;
-        else
-          free_buffer(b);
-        end;
-      end;
-      fm.holds_pending := false;
-      video.reported := false;
-    end;
+  vcore.handover := fm.handover;
+  if COUNT_BITS then
+    vcore.sent_parity := !vcore.sent_parity;
+    vcore.sent_store := fm.handover;
   end;
-  undefine video.message;
-end;
-
--- video unit
-
-rule "video takes a handover"
-  !isundefined(fm.handover) & isundefined(video.message.kind)
-==>
-begin
-  video_take(fm.handover);
   undefine fm.handover;
   update_frames();
 end;
 
+-- A copy of a release already taken is dropped by its sequence bit. At the
+-- first report after a reset of the crossing, a count bit that differs from
+-- ours means the last handover was lost, and it is released as skipped one
+-- step before the report is taken.
+rule "video unit takes a message"
+  !isundefined(vcore.message.kind)
+==>
+begin
+  alias m: vcore.message do
+    if m.kind = V_RELEASE then
+      if !COUNT_BITS | m.sequence = vcore.release_expected then
+        if COUNT_BITS then
+          vcore.release_expected := !vcore.release_expected;
+          if !isundefined(vcore.sent_store) then
+            if m.store = vcore.sent_store then
+              vcore.sent_released := true;
+            end;
+          end;
+        end;
+        manager_release(m.store, m.skipped);
+      end;
+      undefine vcore.message;
+    elsif COUNT_BITS & vcore.awaiting & m.taken != vcore.sent_parity & !vcore.sent_released then
+      vcore.sent_parity := m.taken;
+      manager_release(vcore.sent_store, true);
+    else
+      if COUNT_BITS & vcore.awaiting then
+        vcore.sent_parity := m.taken;
+      end;
+      manager_holds();
+      vcore.awaiting := false;
+      undefine vcore.message;
+    end;
+  end;
+end;
+
+-- video unit, pixel side
+
+rule "video takes a handover"
+  !isundefined(vcore.handover)
+==>
+begin
+  video_take(vcore.handover);
+  undefine vcore.handover;
+end;
+
 rule "switch point"
-  isundefined(video.message.kind) & !isundefined(video.waiting)
+  !isundefined(video.waiting)
 ==>
 begin
   for t: tile_t do
     assert content[video.waiting][t] "displayed frame is not complete";
   end;
   if !isundefined(video.shown) then
-    video_release(video.shown);
+    queue_release(video.shown, false);
   end;
   video.shown := video.waiting;
+  owed[video.waiting] := false;
   undefine video.waiting;
 end;
 
-rule "video reports its buffers"
-  fm.holds_pending & !video.reported & isundefined(video.message.kind)
+-- releases in order, then a pending holds report
+rule "video sends a message"
+  isundefined(vcore.message.kind) & !video.head_sent
+  & (video.count > 0 | video.report_pending)
 ==>
 begin
-  video.message.kind := V_HOLDS;
-  for b: store_t do
-    video.message.holds[b] := video_holds(b);
+  if video.count > 0 then
+    vcore.message.kind := V_RELEASE;
+    vcore.message.store := video.queue[0].store;
+    vcore.message.skipped := video.queue[0].skipped;
+    vcore.message.sequence := video.release_parity;
+    if COUNT_BITS then
+      video.head_sent := true;
+    else
+      pop_release();
+    end;
+  else
+    vcore.message.kind := V_HOLDS;
+    for b: store_t do
+      vcore.message.holds[b] := video_holds(b);
+    end;
+    vcore.message.taken := video.taken_parity;
+    video.report_pending := false;
   end;
-  video.reported := true;
+end;
+
+rule "video sees its release answered"
+  video.head_sent & isundefined(vcore.message.kind)
+==>
+begin
+  pop_release();
+  video.release_parity := !video.release_parity;
+  video.head_sent := false;
+end;
+
+-- pixel reset
+
+-- The handover and the message crossing are lost. The release queue, the
+-- count bits and the waiting frame's copy outlive the reset, so the copy is
+-- queued as skipped and a release cut off in the crossing goes again. The
+-- release 1.0 unit empties its queue first.
+rule "pixel reset"
+  pixel_resets < PIXEL_RESETS
+==>
+begin
+  pixel_resets := pixel_resets + 1;
+
+  undefine vcore.handover;
+  undefine vcore.message;
+  vcore.awaiting := true;
+  vcore.sent_released := false;
+
+  video.head_sent := false;
+  if !COUNT_BITS then
+    clear_queue();
+  end;
+  if !isundefined(video.waiting) then
+    queue_release(video.waiting, true);
+  end;
+  undefine video.shown;
+  undefine video.waiting;
+  video.report_pending := true;
 end;
 
 -- core reset
@@ -745,12 +932,25 @@ ruleset delivered: boolean do
     resets := resets + 1;
 
     -- a handover already crossing either lands before the reset ends or is
-    -- lost, and a release still crossing is lost
-    undefine video.message;
-    if delivered & !isundefined(fm.handover) then
-      video_take(fm.handover);
+    -- lost, and both sides of the video crossings restart with their count
+    -- bits and the release queue
+    if delivered & !isundefined(vcore.handover) then
+      video_take(vcore.handover);
     end;
-    video.reported := false;
+    undefine vcore;
+    vcore.awaiting := true;
+    vcore.sent_parity := false;
+    vcore.sent_released := false;
+    vcore.release_expected := false;
+    clear_queue();
+    video.release_parity := false;
+    video.taken_parity := false;
+    video.report_pending := true;
+
+    -- counters restart, so only frames the video still holds are owed
+    for b: store_t do
+      owed[b] := owed[b] & video_holds(b);
+    end;
 
     for l: link_t do
       clear_scheduler(l);
@@ -770,6 +970,7 @@ begin
   base := 0;
   resets := 0;
   losses := 0;
+  pixel_resets := 0;
   for l: link_t do
     clear_scheduler(l);
   end;
@@ -778,11 +979,21 @@ begin
     fm.buffer[b] := B_FREE;
   end;
   undefine video;
-  video.reported := false;
+  video.count := 0;
+  video.head_sent := false;
+  video.release_parity := false;
+  video.taken_parity := false;
+  video.report_pending := false;
+  undefine vcore;
+  vcore.awaiting := false;
+  vcore.sent_parity := false;
+  vcore.sent_released := false;
+  vcore.release_expected := false;
   for b: store_t do
     for t: tile_t do
       content[b][t] := false;
     end;
+    owed[b] := false;
   end;
 end;
 
@@ -807,12 +1018,25 @@ invariant "every frame-store buffer has one owner"
            -> fm.entry[e1].store != fm.entry[e2].store
        end end)
     & (fm.buffer[b] = B_VIDEO
-       -> (video_holds(b)
-           | (!isundefined(fm.handover) & fm.handover = b)
-           | (!isundefined(video.message.kind) & video.message.kind = V_RELEASE
-              & video.message.store = b)))
-    & (fm.buffer[b] = B_FREE
-       -> !video_holds(b) & (isundefined(fm.handover) | fm.handover != b))
+       -> (video_holds(b) | crossing(b) | queued(b) | vcore.awaiting
+           | (!isundefined(fm.handover) & fm.handover = b)))
+    & ((video_holds(b) | crossing(b) | (!isundefined(fm.handover) & fm.handover = b))
+       -> (fm.buffer[b] = B_VIDEO | fm.buffer[b] = B_UNKNOWN))
+  end;
+
+-- a release leaves the queue only once it has been applied, and the head
+-- alone may have been applied already
+invariant "every queued release is applied once"
+  forall i: queue_index_t do
+    i < video.count
+      -> (fm.buffer[video.queue[i].store] = B_VIDEO
+          | fm.buffer[video.queue[i].store] = B_UNKNOWN
+          | (COUNT_BITS & i = 0 & video.release_parity != vcore.release_expected))
+  end;
+
+invariant "a frame owed to the display is given to the video"
+  forall b: store_t do
+    owed[b] -> (fm.buffer[b] = B_VIDEO | fm.buffer[b] = B_UNKNOWN)
   end;
 
 invariant "the written bitmap matches the buffer"
@@ -826,4 +1050,9 @@ liveness "every frame closes and every slot and buffer comes back"
   & forall l: link_t do forall k: lslot_t do
       sched[l].lslot[k].state = L_FREE
     end end
-  & forall b: store_t do fm.buffer[b] = B_FREE | fm.buffer[b] = B_VIDEO end;
+  & isundefined(fm.handover) & isundefined(vcore.handover)
+  & isundefined(vcore.message.kind) & video.count = 0
+  & !video.report_pending & !vcore.awaiting
+  & forall b: store_t do
+      fm.buffer[b] = B_FREE | (fm.buffer[b] = B_VIDEO & video_holds(b))
+    end;

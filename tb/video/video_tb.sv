@@ -33,6 +33,7 @@ module video_tb;
   logic        cfg_genlock_polarity = 1'b0;
   logic [23:0] cfg_genlock_offset   = 24'd0;
   logic [11:0] cfg_genlock_step     = 12'd16;
+  logic        cfg_pattern          = 1'b0;
 
   // frame manager side
   logic       handover_valid = 1'b0;
@@ -57,6 +58,7 @@ module video_tb;
   logic [31:0] frame_crc;
   logic [7:0]  frame_crc_number;
   logic        frame_crc_displayed;
+  logic        frame_crc_pattern;
   logic        frame_crc_valid;
   logic [15:0] frame_crc_sequence;
 
@@ -210,12 +212,16 @@ module video_tb;
   realtime switch_time = 0;
   realtime deadline_time = 0;
 
+  // releases as store * 2 + skipped, and holds reports as 16 + holds, in order
+  int message_log [$];
+
   always @(posedge clk_core) begin
     if (release_valid) begin
       if (owner[release_store] != VIDEO)
         fail($sformatf("release of buffer %0d that video does not hold", release_store));
       owner[release_store] = FREE;
       release_log.push_back(int'(release_store) * 2 + int'(release_skipped));
+      message_log.push_back(int'(release_store) * 2 + int'(release_skipped));
     end
     if (holds_valid) begin
       for (int b = 0; b < 4; b++) begin
@@ -223,6 +229,7 @@ module video_tb;
         if (!holds[b]) owner[b] = FREE;
       end
       holds_log.push_back(int'(holds));
+      message_log.push_back(16 + int'(holds));
     end
     if (ev_frame_repeated) repeat_count++;
     if (ev_line_late)      late_count++;
@@ -298,9 +305,59 @@ module video_tb;
     while (switch_count == count) @(posedge clk_core);
   endtask
 
+  // ------------------------------------------------------------------ test pattern reference
+  // Source and block position of the next frame, taken at each switch point
+  // of the raster from the register as the testbench set it.
+  bit pattern_model_on = 1'b0;
+  int pattern_model_x0 = 0;
+  int pattern_wraps = 0;
+
+  always @(posedge clk_pixel)
+    if (rst_pixel) begin
+      pattern_model_on = 1'b0;
+      pattern_model_x0 = 0;
+    end else if (u_dut.raster_switch) begin
+      if (cfg_pattern && !pattern_model_on) begin
+        pattern_model_x0 = 0;
+      end else if (cfg_pattern) begin
+        if (pattern_model_x0 == int'(cfg_h_active) - 32) begin
+          pattern_model_x0 = 0;
+          pattern_wraps++;
+        end else begin
+          pattern_model_x0++;
+        end
+      end
+      pattern_model_on = cfg_pattern;
+    end
+
+  function automatic logic [47:0] pattern_pixel(input int x, input int y, input int x0);
+    int   width, middle, bar;
+    logic red, green, blue;
+    width  = int'(cfg_h_active) / 8;
+    middle = int'(cfg_v_active) / 2;
+    if (y >= middle && y < middle + 32 && x >= x0 && x < x0 + 32)
+      return {38'd0, 10'd1023};
+    if (y < middle) begin
+      bar = x / width > 7 ? 7 : x / width;
+      case (bar)
+        0:       {red, green, blue} = 3'b111;   // white
+        1:       {red, green, blue} = 3'b110;   // yellow
+        2:       {red, green, blue} = 3'b011;   // cyan
+        3:       {red, green, blue} = 3'b010;   // green
+        4:       {red, green, blue} = 3'b101;   // magenta
+        5:       {red, green, blue} = 3'b100;   // red
+        6:       {red, green, blue} = 3'b001;   // blue
+        default: {red, green, blue} = 3'b000;   // black
+      endcase
+      return {18'd0, {10{blue}}, {10{green}}, {10{red}}};
+    end
+    return {18'd0, 10'(x % 1024), 10'(x % 1024), 10'(x % 1024)};
+  endfunction
+
   // ------------------------------------------------------------------ video monitor
   // Frames are counted from VS rising. Every line of a frame is either whole
-  // data of one stored frame or blank, and once blank stays blank.
+  // data of one stored frame or blank, and once blank stays blank. A frame
+  // that the reference gives to the pattern must match it pixel for pixel.
   typedef struct {
     int      shown;        // -1 blank, else stored frame number
     int      store;
@@ -310,6 +367,9 @@ module video_tb;
     int      clocks;
     int      vs_lines;
     realtime first_line_time;
+    bit      pattern;
+    int      x0;
+    int      pattern_errors;
   } frame_record_t;
 
   frame_record_t frames [$];
@@ -341,6 +401,7 @@ module video_tb;
     int          number;
     bit          displayed;
     bit          valid;
+    bit          pattern;
     int          count;
   } crc_seen_t;
 
@@ -354,6 +415,12 @@ module video_tb;
   endfunction
 
   function automatic void close_line();
+    if (current.pattern) begin
+      current.data_lines++;
+      line_data  = 0;
+      line_blank = 0;
+      return;
+    end
     if (line_data != 0 && line_blank != 0) fail($sformatf("line %0d mixes data and blank", y));
     if (line_data != 0) begin
       if (current.blank_lines != 0) fail($sformatf("line %0d shows data after a blank line", y));
@@ -398,11 +465,11 @@ module video_tb;
       if (x != 0 || y >= 0) begin
         frames.push_back(current);
         crc_seen.push_back('{~pin_crc, frame_crc, int'(frame_crc_number), frame_crc_displayed,
-                             frame_crc_valid, int'(frame_crc_sequence)});
+                             frame_crc_valid, frame_crc_pattern, int'(frame_crc_sequence)});
       end
       pin_crc = '1;
       current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
-                  vs_lines: 0, first_line_time: 0};
+                  vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
       vs_lines = 0;
       y = -1;
     end
@@ -411,14 +478,25 @@ module video_tb;
       y++;
       x = 0;
       current.lines++;
-      if (y == 0) current.first_line_time = $realtime;
+      if (y == 0) begin
+        current.first_line_time = $realtime;
+        current.pattern         = pattern_model_on;
+        current.x0              = pattern_model_x0;
+      end
     end
 
     if (vid_de) begin
       logic [47:0] seen;
       seen = {2'b00, vid_depth, vid_blue, vid_green, vid_red};
       pin_crc = crc_color(pin_crc, {vid_blue, vid_green, vid_red});
-      if (seen == '0) begin
+      if (current.pattern) begin
+        if (seen != pattern_pixel(x, y, current.x0)) begin
+          current.pattern_errors++;
+          if (current.pattern_errors <= 3)
+            fail($sformatf("pattern pixel %0d,%0d with x0 %0d is %h, expected %h", x, y, current.x0,
+                           seen, pattern_pixel(x, y, current.x0)));
+        end
+      end else if (seen == '0) begin
         line_blank++;
       end else begin
         int frame_number, store;
@@ -448,6 +526,22 @@ module video_tb;
     last_hs = vid_hs;
     last_vs = vid_vs;
   end
+
+  function automatic string pattern_list(input int first);
+    string text;
+    text = "";
+    for (int i = first; i < frames.size(); i++)
+      text = {text, $sformatf(" %0d", frames[i].pattern)};
+    return text;
+  endfunction
+
+  function automatic string message_list(input int first);
+    string text;
+    text = "";
+    for (int i = first; i < message_log.size(); i++)
+      text = {text, $sformatf(" %0d", message_log[i])};
+    return text;
+  endfunction
 
   function automatic string shown_list(input int first);
     string text;

@@ -123,10 +123,11 @@ task automatic check_frame_crc(input int first, input string name);
     bit        displayed = frames[i].shown >= 0 && frames[i].blank_lines == 0;
     checked++;
     if (!seen.valid || seen.crc !== seen.pins || seen.displayed != displayed ||
+        seen.pattern != frames[i].pattern ||
         (displayed && seen.number != frames[i].shown) || seen.count != crc_seen[i - 1].count + 1)
-      fail($sformatf("%s: frame %0d report CRC %h valid %b displayed %b frame %0d count %0d; pins %h, shown %0d, count before %0d",
-                     name, i, seen.crc, seen.valid, seen.displayed, seen.number, seen.count, seen.pins,
-                     frames[i].shown, crc_seen[i - 1].count));
+      fail($sformatf("%s: frame %0d report CRC %h valid %b displayed %b pattern %b frame %0d count %0d; pins %h, shown %0d, pattern %b, count before %0d",
+                     name, i, seen.crc, seen.valid, seen.displayed, seen.pattern, seen.number, seen.count,
+                     seen.pins, frames[i].shown, frames[i].pattern, crc_seen[i - 1].count));
   end
   if (checked < 5) fail($sformatf("%s: only %0d frame CRC reports checked", name, checked));
   $display("%s: %0d frame CRC reports match the pins", name, checked);
@@ -592,7 +593,7 @@ task automatic test_pixel_reset();
   // raster restarts at line 0: the first frame after the reset has every line
   frames.delete();
   current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
-              vs_lines: 0, first_line_time: 0};
+              vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
   y = -1;
   monitor_on = 1'b1;
   frames_wait(3);
@@ -728,6 +729,253 @@ task automatic test_memory_reset();
   $display("memory reset: shown%s", shown_list(index));
 endtask
 
+// ------------------------------------------------------------------ test pattern
+function automatic int count_pattern_frames(input int first);
+  int count = 0;
+  for (int i = first; i < frames.size(); i++) if (frames[i].pattern) count++;
+  return count;
+endfunction
+
+// Pattern on and off in the middle of frames and a few clocks either side of
+// a switch point, with the frame store going on behind it and a memory reset
+// while it is shown. The monitor checks every pattern pixel.
+task automatic test_pattern();
+  int first, store, index, earlier;
+  house_on = 1'b0;
+  start_all();
+  after_switch();
+  hand_over(1, store);
+  frames_wait(2);
+  first = frames.size();
+
+  wait (u_dut.u_timing.v == 12'd8);
+  cfg_pattern = 1'b1;
+  frames_wait(3);
+  if (displaying) fail("displaying set while the pattern is shown");
+  if (!frames[frames.size() - 1].pattern) fail("no pattern one frame after it was switched on");
+
+  // handovers go on: frame 2 replaces nothing, frame 3 replaces frame 2
+  after_switch();
+  hand_over(2, store);
+  frames_wait(2);
+  after_switch();
+  hand_over(3, store);
+  repeat (100) @(posedge clk_core);
+  hand_over(4, store);
+
+  // the memory goes down across a frame start, which the pattern does not notice
+  wait (u_dut.u_timing.v == 12'd3);
+  index = frames.size();
+  rst_mem = 1'b1;
+  memory_calibrated = 1'b0;
+  release_reset_mem();
+  repeat (6000) @(posedge clk_pixel);
+  memory_calibrated = 1'b1;
+  frames_wait(2);
+  after_switch();
+  hand_over(5, store);
+  frames_wait(2);
+  for (int i = index; i < frames.size(); i++)
+    if (!frames[i].pattern || frames[i].data_lines != 16)
+      fail($sformatf("frame %0d around the memory reset is not the whole pattern", i));
+
+  // off in the middle of a frame: the next one shows frame 5
+  wait (u_dut.u_timing.v == 12'd8);
+  cfg_pattern = 1'b0;
+  frames_wait(2);
+  repeat (300) @(posedge clk_core);
+  if (frames[frames.size() - 1].pattern || frames[frames.size() - 1].shown != 5)
+    fail($sformatf("frame %0d after the pattern, expected 5", frames[frames.size() - 1].shown));
+  if (!displaying || displayed_frame != 8'd5) fail("status does not show frame 5 after the pattern");
+
+  // 20 clocks before a switch point decides the next frame, 5 after it the one after
+  wait (u_dut.u_timing.v == 12'd8);
+  wait (u_dut.u_timing.v == cfg_v_total - 12'd2 && u_dut.u_timing.h == cfg_h_total - 12'd20);
+  earlier = frames.size();
+  cfg_pattern = 1'b1;
+  wait (u_dut.u_timing.v == cfg_v_total - 12'd1 && u_dut.u_timing.h == 12'd5);
+  cfg_pattern = 1'b0;
+  wait (u_dut.u_timing.v == 12'd8);
+  wait (u_dut.u_timing.v == cfg_v_total - 12'd1 && u_dut.u_timing.h == 12'd5);
+  cfg_pattern = 1'b1;
+  wait (u_dut.u_timing.v == 12'd8);
+  wait (u_dut.u_timing.v == cfg_v_total - 12'd1 && u_dut.u_timing.h == 12'd100);
+  wait (u_dut.u_timing.v == 12'd8);
+  wait (u_dut.u_timing.v == cfg_v_total - 12'd2 && u_dut.u_timing.h == cfg_h_total - 12'd20);
+  cfg_pattern = 1'b0;
+  frames_wait(2);
+  repeat (300) @(posedge clk_core);
+  if (frames.size() < earlier + 4 || !frames[earlier].pattern || frames[earlier + 1].pattern ||
+      !frames[earlier + 2].pattern || frames[earlier + 3].pattern)
+    fail($sformatf("sources around the switch points, pattern frames%s", pattern_list(earlier)));
+
+  check_releases("pattern");
+  if (repeat_count != model_repeats)
+    fail($sformatf("%0d repeats counted, expected %0d", repeat_count, model_repeats));
+  if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+  check_frame_crc(first, "pattern");
+  if (count_pattern_frames(first) < 12)
+    fail($sformatf("only %0d pattern frames", count_pattern_frames(first)));
+  $display("pattern: %0d pattern frames, shown%s, pattern%s", count_pattern_frames(first),
+           shown_list(first), pattern_list(first));
+endtask
+
+// A raster with the whole block in view, odd sizes and a block that wraps
+task automatic test_pattern_wrap();
+  int first;
+  house_on = 1'b0;
+  cfg_h_total     = 12'd100;
+  cfg_h_active    = 12'd45;
+  cfg_hsync_start = 12'd60;
+  cfg_hsync_end   = 12'd70;
+  cfg_v_total     = 12'd76;
+  cfg_v_active    = 12'd70;
+  cfg_vsync_start = 12'd71;
+  cfg_vsync_end   = 12'd73;
+  cfg_deadline    = 12'd72;
+  expected_line   = 100;
+  start_all();
+  frames_wait(2);
+  first = frames.size();
+  wait (u_dut.u_timing.v == 12'd30);
+  cfg_pattern = 1'b1;
+  frames_wait(32);
+  repeat (100) @(posedge clk_core);
+  if (pattern_wraps < 2) fail($sformatf("block wrapped %0d times", pattern_wraps));
+  if (count_pattern_frames(first) < 30)
+    fail($sformatf("only %0d pattern frames", count_pattern_frames(first)));
+  check_frame_crc(first, "pattern wrap");
+  $display("pattern wrap: %0d pattern frames, %0d wraps", count_pattern_frames(first), pattern_wraps);
+endtask
+
+// ------------------------------------------------------------------ pixel reset onto the handover crossing
+int handover_takes = 0;
+always @(posedge clk_pixel) if (u_dut.u_ownership.handover_take) handover_takes++;
+
+task automatic reset_pixel_until_report();
+  int reports;
+  reports       = holds_log.size();
+  rst_pixel     = 1'b1;
+  handover_gate = 1'b1;
+  release_reset_pixel();
+  wait (holds_log.size() > reports);
+  repeat (20) @(posedge clk_core);
+endtask
+
+task automatic check_messages(input int first, input int expected [$], input string where);
+  string seen, wanted;
+  seen   = "";
+  wanted = "";
+  for (int i = first; i < message_log.size(); i++) seen = {seen, $sformatf(" %0d", message_log[i])};
+  foreach (expected[i]) wanted = {wanted, $sformatf(" %0d", expected[i])};
+  if (seen != wanted) fail($sformatf("%s: messages%s, expected%s", where, seen, wanted));
+endtask
+
+// The pixel reset lands on a frame still in the handover crossing (with and
+// without a frame waiting), on a skipped release that has not reached the
+// core, and on the answer to one that has. Every frame that was never shown
+// is released as skipped once, ahead of an empty holds report.
+task automatic test_handover_reset();
+  int shown, waiting, flying, index, takes;
+  house_on = 1'b0;
+  start_all();
+  after_switch();
+  hand_over(1, shown);
+  frames_wait(2);
+  monitor_on = 1'b0;
+
+  // frame 2 in the crossing, nothing waiting
+  after_switch();
+  index = message_log.size();
+  fork
+    hand_over(2, flying);
+    begin
+      @(posedge clk_core iff (handover_valid && handover_ready));
+      takes = handover_takes;
+      #(1.0);
+      rst_pixel = 1'b1;
+    end
+  join
+  if (handover_takes != takes) fail("crossing: the handover was taken before the reset");
+  reset_pixel_until_report();
+  check_messages(index, '{flying * 2 + 1, 16}, "crossing");
+
+  // frame 5 taken in place of waiting frame 4, whose release has not left
+  frames_wait(1);
+  hand_over(3, shown);
+  frames_wait(2);
+  after_switch();
+  hand_over(4, waiting);
+  repeat (100) @(posedge clk_core);
+  index = message_log.size();
+  fork
+    hand_over(5, flying);
+    begin
+      @(posedge clk_pixel iff (u_dut.u_ownership.handover_take && u_dut.u_ownership.waiting_valid));
+      #(1.0);
+      rst_pixel = 1'b1;
+    end
+  join
+  if (message_log.size() != index) fail("queued release: the release arrived before the reset");
+  reset_pixel_until_report();
+  check_messages(index, '{waiting * 2 + 1, flying * 2 + 1, 16}, "queued release");
+
+  // the release of waiting frame 7 has arrived, its answer has not
+  frames_wait(1);
+  hand_over(6, shown);
+  frames_wait(2);
+  after_switch();
+  hand_over(7, waiting);
+  repeat (100) @(posedge clk_core);
+  index = message_log.size();
+  fork
+    hand_over(8, flying);
+    begin
+      @(posedge clk_core iff (u_dut.release_new && u_dut.message_received[6:5] == 2'(waiting)));
+      #(1.0);
+      if (u_dut.u_ownership.head_sent !== 1'b1) fail("answered release: the answer came before the reset");
+      rst_pixel = 1'b1;
+    end
+  join
+  reset_pixel_until_report();
+  check_messages(index, '{waiting * 2 + 1, flying * 2 + 1, 16}, "answered release");
+
+  // frame 11 in the crossing while frame 10 waits
+  frames_wait(1);
+  hand_over(9, shown);
+  frames_wait(2);
+  after_switch();
+  hand_over(10, waiting);
+  repeat (100) @(posedge clk_core);
+  index = message_log.size();
+  fork
+    hand_over(11, flying);
+    begin
+      @(posedge clk_core iff (handover_valid && handover_ready));
+      takes = handover_takes;
+      #(1.0);
+      rst_pixel = 1'b1;
+    end
+  join
+  if (handover_takes != takes) fail("crossing with a waiting frame: the handover was taken before the reset");
+  reset_pixel_until_report();
+  check_messages(index, '{waiting * 2 + 1, flying * 2 + 1, 16}, "crossing with a waiting frame");
+  if (early_handovers != 0) fail("handover accepted before the holds report");
+
+  // display resumes
+  frames.delete();
+  current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
+              vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
+  y = -1;
+  monitor_on = 1'b1;
+  frames_wait(1);
+  hand_over(12, shown);
+  frames_wait(3);
+  if (frames.size() < 2 || frames[frames.size() - 1].shown != 12 || frames[frames.size() - 1].data_lines != 16)
+    fail("display does not resume after the resets");
+  $display("handover reset: messages after the first reset%s", message_list(0));
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "raster":        test_raster();
@@ -764,6 +1012,9 @@ task automatic run_test(input string name);
     "core_reset":    test_core_reset();
     "line_late":     test_line_late();
     "memory_reset":  test_memory_reset();
+    "pattern":       test_pattern();
+    "pattern_wrap":  test_pattern_wrap();
+    "handover_reset": test_handover_reset();
     default:         fail({"unknown test ", name});
   endcase
 endtask
