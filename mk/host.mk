@@ -1,7 +1,7 @@
 # Host port and registers: lint, simulation and planted faults
 HOST_OUT   := $(BUILD)/host
 HOST_RTL   := rtl/host_qspi.sv rtl/registers.sv
-HOST_TESTS ?= registers counters core_reset control timing
+HOST_TESTS ?= registers counters core_reset control timing link_tap chip_select
 HOST_SIM_FLAGS := --binary --timing -j 0 --assert --timescale 1ns/1ps \
                   -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY
 
@@ -32,12 +32,14 @@ test-host-faults:
 	python3 tb/video/plant_faults.py --faults tb/host/faults.txt --target test-host \
 	  --out $(HOST_OUT)/faults
 
-# Out of context at a third above the nominal clocks, two seeds side by side
+# Out of context at a third above the nominal clocks, two seeds side by side.
+# There are no I/O cells out of context, so the pin registers lose their
+# syn_useioff and stay in the fabric.
 ooc-host:
 	mkdir -p $(HOST_OUT)/ooc
 	yosys -q -l $(HOST_OUT)/ooc/synth.log -p "read_slang $(HOST_RTL) tb/host/host_ooc_top.sv \
-	  --top host_ooc_top; synth_ecp5 -top host_ooc_top -nowidelut -json $(HOST_OUT)/ooc/host.json; \
-	  tee -o $(HOST_OUT)/ooc/stat.txt stat"
+	  --top host_ooc_top; synth_ecp5 -top host_ooc_top -nowidelut; setattr -unset syn_useioff t:TRELLIS_FF; \
+	  write_json $(HOST_OUT)/ooc/host.json; tee -o $(HOST_OUT)/ooc/stat.txt stat"
 	for seed in 1 2; do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed $$seed \
 	    --json $(HOST_OUT)/ooc/host.json --freq 120 --pre-pack tb/host/ooc_clocks.py \

@@ -8,7 +8,8 @@
 module daloa_top
   import daloa_pkg::*;
 #(
-  parameter int MEMORY_POWER_UP_CLOCKS = 22500
+  parameter int MEMORY_POWER_UP_CLOCKS = 22500,
+  parameter int SWEEP_WINDOW_WORDS     = 1152
 ) (
   input  logic        osc_25m,
   input  logic        reset_n,
@@ -87,6 +88,7 @@ module daloa_top
   // register values
   logic [5:0]   grid_cols, grid_rows;
   logic [6:0]   link_delay;
+  logic         link_fixed, video_pattern;
   logic [127:0] weights_staged;
   logic         commit_valid;
   logic [7:0]   commit_frame;
@@ -107,6 +109,17 @@ module daloa_top
   logic             pb_free [LINKS];
   logic [LINKS-1:0] link_up;
   logic [LINKS-1:0] ev_crc_error, ev_framing_error, ev_overflow, ev_realign, ev_lost;
+  logic             ev_eye_fail [LINKS];
+  logic [7:0][6:0]  lane_tap [LINKS];
+  logic [7:0][7:0]  lane_width [LINKS];
+  logic [2:0]       tap_lane;
+  logic [14:0]      tap_pick [LINKS];
+
+  // LINK_TAP read: each link's lane is picked next to its restart logic
+  for (genvar link = 0; link < LINKS; link++) begin : tap_read_pick
+    always_ff @(posedge clk_core)
+      tap_pick[link] <= {lane_width[link][tap_lane], lane_tap[link][tap_lane]};
+  end
 
   assign link_clk  = '{link0_clk, link1_clk, link2_clk, link3_clk};
   assign link_data = '{link0_data, link1_data, link2_data, link3_data};
@@ -116,10 +129,11 @@ module daloa_top
 
     reset_branch core_reset (.clk(clk_core), .rst_root(rst_core), .rst(rst_core_local));
 
-    link_rx rx (
+    link_rx #(.SWEEP_WINDOW_WORDS(SWEEP_WINDOW_WORDS)) rx (
       .clk_core, .rst_core(rst_core_local),
       .soft_reset(soft_reset_link[link]),
       .delay_value(link_delay),
+      .link_fixed,
       .link_clk(link_clk[link]),
       .link_data(link_data[link]),
       .desc_valid(desc_valid[link]), .desc_ready(desc_ready[link]), .desc(desc[link]),
@@ -129,7 +143,10 @@ module daloa_top
       .ev_framing_error(ev_framing_error[link]),
       .ev_overflow(ev_overflow[link]),
       .ev_realign(ev_realign[link]),
-      .ev_lost(ev_lost[link])
+      .ev_lost(ev_lost[link]),
+      .ev_eye_fail(ev_eye_fail[link]),
+      .lane_tap(lane_tap[link]),
+      .lane_width(lane_width[link])
     );
   end
 
@@ -396,7 +413,7 @@ module daloa_top
   logic       ev_frame_repeated, ev_line_late;
   logic [31:0] frame_crc;
   logic [7:0]  frame_crc_number;
-  logic        frame_crc_displayed, frame_crc_valid;
+  logic        frame_crc_displayed, frame_crc_valid, frame_crc_pattern;
   logic [15:0] frame_crc_sequence;
 
   video_unit video (
@@ -406,6 +423,7 @@ module daloa_top
     .cfg_v_total, .cfg_v_active, .cfg_vsync_start, .cfg_vsync_end,
     .cfg_deadline, .cfg_genlock_enable, .cfg_genlock_polarity,
     .cfg_genlock_offset, .cfg_genlock_step,
+    .cfg_pattern(video_pattern),
     .handover_valid, .handover_ready, .handover_store, .handover_frame,
     .release_valid, .release_store, .release_skipped,
     .holds_valid, .holds, .holds_request,
@@ -413,6 +431,7 @@ module daloa_top
     .genlock_locked, .house_sync_present, .repeating, .displaying, .displayed_frame,
     .ev_frame_repeated, .ev_line_late,
     .frame_crc, .frame_crc_number, .frame_crc_displayed, .frame_crc_valid, .frame_crc_sequence,
+    .frame_crc_pattern,
     .rd_valid, .rd_ready, .rd_addr, .rd_len, .rd_data_valid, .rd_data, .calibrated,
     .house_sync,
     .vid_clk, .vid_de, .vid_hs, .vid_vs, .vid_red, .vid_green, .vid_blue, .vid_depth
@@ -422,16 +441,28 @@ module daloa_top
   logic        host_req, host_req_write, host_ack;
   logic [15:0] host_req_addr;
   logic [31:0] host_req_wdata, host_rdata;
-  logic [3:0]  qspi_io_out;
-  logic        qspi_io_oe;
+  logic [3:0]  qspi_io_in, qspi_io_out, qspi_io_release;
   logic [6:0]  soft_reset, reset_active;
 
-  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+  // The pads are instantiated so that the tristate registers in host_qspi
+  // drive T directly. Written as a conditional assignment, the tristate
+  // reaches T through an inverter and nextpnr cannot put its register into
+  // the I/O cell.
+  for (genvar pin = 0; pin < 4; pin++) begin : qspi_pad
+    BB pad (.I(qspi_io_out[pin]), .T(qspi_io_release[pin]), .O(qspi_io_in[pin]), .B(qspi_io[pin]));
+  end
+
+  // pins driven, watched by the top-level testbench only
+  // verilator lint_off UNUSEDSIGNAL
+  logic qspi_io_oe;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign qspi_io_oe = qspi_io_release != 4'b1111;
 
   host_qspi host (
     .rst_board,
     .qspi_sck, .qspi_cs_n,
-    .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
+    .qspi_io_in, .qspi_io_out, .qspi_io_release,
     .req(host_req), .req_write(host_req_write), .req_addr(host_req_addr),
     .req_wdata(host_req_wdata), .ack(host_ack), .rdata(host_rdata)
   );
@@ -481,13 +512,14 @@ module daloa_top
   // The frame CRC report changes once a frame, all fields in one clock.
   logic [31:0] report_crc;
   logic [7:0]  report_number;
-  logic        report_displayed, report_valid;
+  logic        report_displayed, report_valid, report_pattern;
   logic [15:0] report_sequence;
 
-  pipeline_register #(.WIDTH(58)) frame_crc_copy (
+  pipeline_register #(.WIDTH(59)) frame_crc_copy (
     .clk(clk_core),
-    .d({frame_crc_sequence, frame_crc_valid, frame_crc_displayed, frame_crc_number, frame_crc}),
-    .q({report_sequence, report_valid, report_displayed, report_number, report_crc})
+    .d({frame_crc_sequence, frame_crc_pattern, frame_crc_valid, frame_crc_displayed, frame_crc_number,
+        frame_crc}),
+    .q({report_sequence, report_pattern, report_valid, report_displayed, report_number, report_crc})
   );
 
   registers regs (
@@ -496,7 +528,7 @@ module daloa_top
     .req_wdata(host_req_wdata), .ack(host_ack), .rdata(host_rdata),
     .host_irq_n,
     .soft_reset, .reset_active,
-    .grid_cols, .grid_rows, .delay_value(link_delay),
+    .grid_cols, .grid_rows, .delay_value(link_delay), .link_fixed, .video_pattern,
     .weights_staged, .commit_valid, .commit_frame, .commit_refused,
     .cfg_h_total, .cfg_h_active, .cfg_hsync_start, .cfg_hsync_end,
     .cfg_v_total, .cfg_v_active, .cfg_vsync_start, .cfg_vsync_end,
@@ -509,13 +541,14 @@ module daloa_top
     .mem_calibrated(calibrated), .mem_cal_fail(cal_fail),
     .frame_crc(report_crc), .frame_crc_number(report_number),
     .frame_crc_displayed(report_displayed), .frame_crc_valid(report_valid),
-    .frame_crc_sequence(report_sequence),
+    .frame_crc_pattern(report_pattern), .frame_crc_sequence(report_sequence),
+    .tap_lane, .tap_pick,
     .ev_crc_error(ev_crc_error_a), .ev_framing_error(ev_framing_error_a),
     .ev_overflow(ev_overflow_a), .ev_realign(ev_realign_a), .ev_lost(ev_lost_a),
     .ev_accepted(ev_accepted_a), .ev_bad_header(ev_bad_header_a),
     .ev_out_of_order(ev_out_of_order_a), .ev_stale_frame(ev_stale_frame_a),
     .ev_frame_full(ev_frame_full_a), .ev_duplicate_tile(ev_duplicate_tile_a),
-    .ev_closed_short(ev_closed_short_a),
+    .ev_closed_short(ev_closed_short_a), .ev_eye_fail,
     .ev_frame_complete, .ev_frame_discarded, .ev_frame_skipped, .ev_frame_repeated,
     .ev_frame_late, .ev_weight_refused, .ev_line_late
   );

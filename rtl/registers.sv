@@ -4,7 +4,7 @@
 // handshake itself runs on the board reset, so an access that meets a core
 // reset is still answered, but the registers behind it are held in reset:
 // a write is lost and a read answers with the reset value of the read data,
-// all ones. The 55 event counters live in a small distributed RAM that one
+// all ones. The 59 event counters live in a small distributed RAM that one
 // adder walks through, adding the pulses each counter has collected since
 // the last visit. Reads add the uncollected pulses, so they are exact.
 
@@ -33,6 +33,8 @@ module registers (
   output logic [5:0]   grid_cols,
   output logic [5:0]   grid_rows,
   output logic [6:0]   delay_value,
+  output logic         link_fixed,
+  output logic         video_pattern,
   output logic [127:0] weights_staged,
   output logic         commit_valid,
   output logic [7:0]   commit_frame,
@@ -65,8 +67,11 @@ module registers (
   input  logic [31:0]  frame_crc,
   input  logic [7:0]   frame_crc_number,
   input  logic         frame_crc_displayed,
+  input  logic         frame_crc_pattern,
   input  logic         frame_crc_valid,
   input  logic [15:0]  frame_crc_sequence,
+  output logic [2:0]   tap_lane,
+  input  logic [14:0]  tap_pick [4],
 
   // events, one-clock pulses
   input  logic         ev_crc_error [4],
@@ -81,6 +86,7 @@ module registers (
   input  logic         ev_frame_full [4],
   input  logic         ev_duplicate_tile [4],
   input  logic         ev_closed_short [4],
+  input  logic         ev_eye_fail [4],
   input  logic         ev_frame_complete,
   input  logic         ev_frame_discarded,
   input  logic         ev_frame_skipped,
@@ -90,9 +96,9 @@ module registers (
   input  logic         ev_line_late
 );
   localparam logic [31:0] ID_VALUE      = 32'h4441_4C4F;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0100;
   localparam logic [31:0] WEIGHT_RESET  = 32'h3E80_0000;
-  localparam int          COUNTERS      = 55;
+  localparam int          COUNTERS      = 59;
 
   // word addresses
   localparam logic [13:0] ID            = 14'h000;
@@ -117,6 +123,8 @@ module registers (
   localparam logic [13:0] LINK_DELAY    = 14'h019;
   localparam logic [13:0] CRC_STATUS    = 14'h01A;
   localparam logic [13:0] FRAME_CRC     = 14'h01B;
+  localparam logic [13:0] LINK_MODE     = 14'h01C;
+  localparam logic [13:0] VIDEO_SOURCE  = 14'h01D;
 
   // host handshake
   (* async_reg = "true" *) logic req_meta;
@@ -260,6 +268,8 @@ module registers (
       cfg_genlock_offset   <= '0;
       cfg_genlock_step     <= 12'd256;
       delay_value          <= '0;
+      link_fixed           <= 1'b0;
+      video_pattern        <= 1'b0;
       irq_status           <= '0;
       irq_enable           <= '0;
       link_lost            <= '0;
@@ -303,6 +313,8 @@ module registers (
           end
           GENLOCK_STEP: cfg_genlock_step <= request_data[11:0];
           LINK_DELAY:   delay_value      <= request_data[6:0];
+          LINK_MODE:    link_fixed       <= request_data[0];
+          VIDEO_SOURCE: video_pattern    <= request_data[0];
           IRQ_ENABLE:   irq_enable       <= request_data[10:0];
           default: ;
         endcase
@@ -367,12 +379,15 @@ module registers (
     events[52] = ev_frame_late;
     events[53] = ev_weight_refused;
     events[54] = ev_line_late;
+    for (int n = 0; n < 4; n++)
+      events[55 + n] = ev_eye_fail[n];
   end
 
   // Per-link counters at 0x100 + 0x40 * link + 4 * k, global ones from 0x200.
-  // The address is decoded in the access clock and the counters are read or
-  // cleared in the next, so the path from the copied address to the RAM
-  // has a register in it.
+  // Counters 0 to 11 of link n are entries 12 * n + k, the global ones 48 to
+  // 54, and eye_fail (k = 12) of link n is entry 55 + n. The address is
+  // decoded in the access clock and the counters are read or cleared in the
+  // next, so the path from the copied address to the RAM has a register in it.
   always_ff @(posedge clk_core or posedge rst_board)
     if (rst_board) begin
       counter_word  <= 1'b0;
@@ -383,6 +398,9 @@ module registers (
       if (word[13:6] == 8'h01 && word[3:0] < 4'd12) begin
         counter_word  <= 1'b1;
         counter_index <= 6'({word[5:4], 3'b000}) + 6'({word[5:4], 2'b00}) + 6'(word[3:0]);
+      end else if (word[13:6] == 8'h01 && word[3:0] == 4'd12) begin
+        counter_word  <= 1'b1;
+        counter_index <= 6'(55 + word[5:4]);
       end else if (word[13:3] == 11'h010 && word[2:0] < 3'd7) begin
         counter_word  <= 1'b1;
         counter_index <= 6'(48 + word[2:0]);
@@ -393,7 +411,7 @@ module registers (
   // the scan. The scan looks at one counter's pending pulses per clock,
   // takes them with the counter's value in the next clock and writes the
   // sum in the clock after. It skips a counter while the host is at the
-  // counters, which costs at most one more round of 55 clocks.
+  // counters, which costs at most one more round of 59 clocks.
   logic        host_read;
   logic        host_clear;
   logic [5:0]  look_index;
@@ -491,7 +509,7 @@ module registers (
   // The read multiplexer is split over two clocks: a one-hot select is
   // registered from the word, and the clock after ORs the selected values.
   // A read answers two clocks after the access, so nothing waits for it.
-  localparam int READABLE = 25;
+  localparam int READABLE = 27;
 
   logic [31:0]         readable [READABLE];
   logic [READABLE-1:0] select_next;
@@ -545,10 +563,15 @@ module registers (
     readable[22] = {16'd0, |cal_fail, calibrated, displaying, repeating,
                     house_sync_present, genlock_locked, link_lost, link_up};
     select_next[22] = word == STATUS;
-    readable[23] = {frame_crc_sequence, 6'd0, frame_crc_valid, frame_crc_displayed, frame_crc_number};
+    readable[23] = {frame_crc_sequence, 5'd0, frame_crc_pattern, frame_crc_valid, frame_crc_displayed,
+                    frame_crc_number};
     select_next[23] = word == CRC_STATUS;
     readable[24] = frame_crc;
     select_next[24] = word == FRAME_CRC;
+    readable[25] = {31'd0, link_fixed};
+    select_next[25] = word == LINK_MODE;
+    readable[26] = {31'd0, video_pattern};
+    select_next[26] = word == VIDEO_SOURCE;
   end
 
   always_ff @(posedge clk_core)
@@ -560,6 +583,25 @@ module registers (
       if (select[k]) register_value = register_value | readable[k];
   end
 
+  // LINK_TAP at 0x300 + 0x20 * link + 4 * lane answers a clock later than
+  // the other registers, like a counter. Each link picks the lane from the
+  // address beside its own restart logic (tap_pick, registered in
+  // daloa_top), so only the chosen 15 bits of each link come to this corner
+  // of the die, and we pick the link here.
+  logic            tap_select;
+  logic [1:0]      tap_link;
+  logic [6:0]      tap_value;
+  logic [7:0]      width_value;
+  logic            tap_read;
+
+  assign tap_lane = word[2:0];
+
+  always_ff @(posedge clk_core) begin
+    tap_select  <= word[13:5] == 9'h006;
+    tap_link    <= word[4:3];
+    {width_value, tap_value} <= tap_pick[tap_link];
+  end
+
   // An entry the sweep has not reached yet still holds a value from before
   // the reset. Pulses on their way to the RAM are added to a read.
   assign counter_cleared = !sweeping || counter_index < sweep;
@@ -567,6 +609,7 @@ module registers (
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       counter_read   <= 1'b0;
+      tap_read       <= 1'b0;
       counter_stored <= '0;
       counter_extra  <= '0;
       rdata          <= 32'hFFFF_FFFF;
@@ -577,10 +620,12 @@ module registers (
         rdata <= register_value;
       if (access_late) begin
         counter_read   <= host_read;
+        tap_read       <= !request_write && tap_select;
         counter_stored <= counter_cleared ? stored : 32'd0;
         counter_extra  <= 3'(pending[counter_index]) +
                           (collect_valid && collect_index == counter_index ? 3'(collect_amount) : 3'd0);
       end
       if (access_last && counter_read) rdata <= counter_stored + 32'(counter_extra);
+      if (access_last && tap_read)     rdata <= {16'd0, width_value, 1'b0, tap_value};
     end
 endmodule

@@ -13,17 +13,28 @@ module host_tb;
   // pins
   logic       qspi_sck;
   logic       qspi_cs_n;
+  logic       host_cs_n;
+  logic       cs_cut = 1'b0;
   wire  [3:0] qspi_io;
   logic [3:0] qspi_io_out;
+  logic [3:0] qspi_io_release;
   logic       qspi_io_oe;
   logic       host_irq_n;
 
-  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+  for (genvar pin = 0; pin < 4; pin++) begin : g_pad
+    assign qspi_io[pin] = qspi_io_release[pin] ? 1'bz : qspi_io_out[pin];
+  end
 
-  qspi_host u_host (.sck (qspi_sck), .cs_n (qspi_cs_n), .io (qspi_io));
+  // A test can raise chip select ahead of the host model through cs_cut.
+  assign qspi_cs_n = host_cs_n || cs_cut;
 
-  // the unit drives IO exactly in the data phase of a read
+  qspi_host u_host (.sck (qspi_sck), .cs_n (host_cs_n), .io (qspi_io));
+
+  // the unit drives IO exactly in the data phase of a read, all four pins together
+  assign qspi_io_oe = qspi_io_release == 4'b0000;
+
   always @(posedge qspi_sck) begin
+    if (qspi_io_release != 4'b0000 && qspi_io_release != 4'b1111) u_host.bus_errors++;
     if (qspi_io_oe && (u_host.driving || u_host.in_dummy)) u_host.bus_errors++;
     if (!qspi_io_oe && u_host.in_read_data) u_host.bus_errors++;
   end
@@ -40,9 +51,9 @@ module host_tb;
     .rst_board   (rst_board),
     .qspi_sck    (qspi_sck),
     .qspi_cs_n   (qspi_cs_n),
-    .qspi_io_in  (qspi_io),
-    .qspi_io_out (qspi_io_out),
-    .qspi_io_oe  (qspi_io_oe),
+    .qspi_io_in      (qspi_io),
+    .qspi_io_out     (qspi_io_out),
+    .qspi_io_release (qspi_io_release),
     .req         (req),
     .req_write   (req_write),
     .req_addr    (req_addr),
@@ -57,6 +68,8 @@ module host_tb;
   logic [5:0]   grid_cols;
   logic [5:0]   grid_rows;
   logic [6:0]   delay_value;
+  logic         link_fixed;
+  logic         video_pattern;
   logic [127:0] weights_staged;
   logic         commit_valid;
   logic [7:0]   commit_frame;
@@ -87,15 +100,32 @@ module host_tb;
   logic [31:0]  frame_crc = '0;
   logic [7:0]   frame_crc_number = '0;
   logic         frame_crc_displayed = 1'b0;
+  logic         frame_crc_pattern = 1'b0;
   logic         frame_crc_valid = 1'b0;
   logic [15:0]  frame_crc_sequence = '0;
+  logic [7:0][6:0] lane_tap [4] = '{default: '0};
+  logic [7:0][7:0] lane_width [4] = '{default: '0};
+  logic [2:0]      tap_lane;
+  logic [14:0]     tap_pick [4];
+
+  // the lane pick that daloa_top places beside each link
+  for (genvar n = 0; n < 4; n++) begin : g_tap_pick
+    always_ff @(posedge clk_core)
+      tap_pick[n] <= {lane_width[n][tap_lane], lane_tap[n][tap_lane]};
+  end
+
+  // events 0 to 47 are link n's counter k at 12 * n + k, 48 to 54 the
+  // global ones and 55 + n eye_fail of link n, as the register file stores them
+  localparam int COUNTERS = 59;
 
   logic [63:0]  events = '0;
-  logic         ev_link [12][4];
+  logic         ev_link [13][4];
 
   always_comb
-    for (int k = 0; k < 12; k++)
-      for (int n = 0; n < 4; n++) ev_link[k][n] = events[12 * n + k];
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 12; k++) ev_link[k][n] = events[12 * n + k];
+      ev_link[12][n] = events[55 + n];
+    end
 
   registers u_registers (
     .clk_core             (clk_core),
@@ -113,6 +143,8 @@ module host_tb;
     .grid_cols            (grid_cols),
     .grid_rows            (grid_rows),
     .delay_value          (delay_value),
+    .link_fixed           (link_fixed),
+    .video_pattern        (video_pattern),
     .weights_staged       (weights_staged),
     .commit_valid         (commit_valid),
     .commit_frame         (commit_frame),
@@ -143,8 +175,11 @@ module host_tb;
     .frame_crc            (frame_crc),
     .frame_crc_number     (frame_crc_number),
     .frame_crc_displayed  (frame_crc_displayed),
+    .frame_crc_pattern    (frame_crc_pattern),
     .frame_crc_valid      (frame_crc_valid),
     .frame_crc_sequence   (frame_crc_sequence),
+    .tap_lane             (tap_lane),
+    .tap_pick             (tap_pick),
     .ev_crc_error         (ev_link[0]),
     .ev_framing_error     (ev_link[1]),
     .ev_overflow          (ev_link[2]),
@@ -157,6 +192,7 @@ module host_tb;
     .ev_frame_full        (ev_link[9]),
     .ev_duplicate_tile    (ev_link[10]),
     .ev_closed_short      (ev_link[11]),
+    .ev_eye_fail          (ev_link[12]),
     .ev_frame_complete    (events[48]),
     .ev_frame_discarded   (events[49]),
     .ev_frame_skipped     (events[50]),
@@ -205,7 +241,9 @@ module host_tb;
     '{16'h058, 32'h0000_0406, 32'h0000_0FFF, "DEADLINE"},
     '{16'h05C, 32'h0000_0001, 32'hFFFF_FF03, "GENLOCK"},
     '{16'h060, 32'h0000_0100, 32'h0000_0FFF, "GENLOCK_STEP"},
-    '{16'h064, 32'h0000_0000, 32'h0000_007F, "LINK_DELAY"}
+    '{16'h064, 32'h0000_0000, 32'h0000_007F, "LINK_DELAY"},
+    '{16'h070, 32'h0000_0000, 32'h0000_0001, "LINK_MODE"},
+    '{16'h074, 32'h0000_0000, 32'h0000_0001, "VIDEO_SOURCE"}
   };
 
   // value of a read-write register as seen on the output ports
@@ -226,6 +264,8 @@ module host_tb;
       16'h05C: return {cfg_genlock_offset, 6'd0, cfg_genlock_polarity, cfg_genlock_enable};
       16'h060: return {20'd0, cfg_genlock_step};
       16'h064: return {25'd0, delay_value};
+      16'h070: return {31'd0, link_fixed};
+      16'h074: return {31'd0, video_pattern};
       default: return u_registers.irq_enable;
     endcase
   endfunction
@@ -233,7 +273,8 @@ module host_tb;
   // counter address of event i
   function automatic logic [15:0] counter_address(input int index);
     if (index < 48) return 16'(16'h100 + 16'h40 * (index / 12) + 4 * (index % 12));
-    return 16'(16'h200 + 4 * (index - 48));
+    if (index < 55) return 16'(16'h200 + 4 * (index - 48));
+    return 16'(16'h130 + 16'h40 * (index - 55));
   endfunction
 
   // pulse a set of events for one clock

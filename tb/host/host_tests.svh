@@ -12,6 +12,10 @@ localparam logic [15:0] COMMIT_ADDRESS        = 16'h030;
 localparam logic [15:0] DEADLINE_ADDRESS      = 16'h058;
 localparam logic [15:0] CRC_STATUS_ADDRESS    = 16'h068;
 localparam logic [15:0] FRAME_CRC_ADDRESS     = 16'h06C;
+localparam logic [15:0] LINK_MODE_ADDRESS     = 16'h070;
+localparam logic [15:0] VIDEO_SOURCE_ADDRESS  = 16'h074;
+localparam logic [15:0] LINK_TAP_ADDRESS      = 16'h300;
+localparam logic [31:0] VERSION_VALUE         = 32'h0001_0100;
 
 int commit_pulses = 0;
 int commit_last = 0;
@@ -23,7 +27,7 @@ always @(posedge clk_core)
 
 task automatic check_reset_values(input string where);
   expect_read(ID_ADDRESS, 32'h4441_4C4F, {where, " ID"});
-  expect_read(VERSION_ADDRESS, 32'h0001_0000, {where, " VERSION"});
+  expect_read(VERSION_ADDRESS, VERSION_VALUE, {where, " VERSION"});
   expect_read(IRQ_STATUS_ADDRESS, 32'h0, {where, " IRQ_STATUS"});
   expect_read(COMMIT_ADDRESS, 32'h0, {where, " WEIGHT_COMMIT"});
   expect_read(CRC_STATUS_ADDRESS, 32'h0, {where, " CRC_STATUS"});
@@ -41,7 +45,9 @@ task automatic test_registers();
   start();
   check_reset_values("reset");
   expect_read(16'h07C, 32'h0, "unmapped");
-  expect_read(16'h130, 32'h0, "hole in the counters");
+  expect_read(16'h134, 32'h0, "hole in the counters");
+  expect_read(16'h2FC, 32'h0, "below LINK_TAP");
+  expect_read(16'h380, 32'h0, "above LINK_TAP");
 
   // write and read back, with the value on the ports
   for (int round = 0; round < 3; round++) begin
@@ -55,11 +61,21 @@ task automatic test_registers();
     end
   end
 
+  // LINK_MODE and VIDEO_SOURCE in every combination
+  for (int both = 0; both < 4; both++) begin
+    u_host.reg_write(LINK_MODE_ADDRESS, 32'(both & 1));
+    u_host.reg_write(VIDEO_SOURCE_ADDRESS, 32'(both >> 1));
+    expect_read(LINK_MODE_ADDRESS, 32'(both & 1), $sformatf("LINK_MODE in combination %0d", both));
+    expect_read(VIDEO_SOURCE_ADDRESS, 32'(both >> 1), $sformatf("VIDEO_SOURCE in combination %0d", both));
+    if ({video_pattern, link_fixed} != 2'(both))
+      fail($sformatf("combination %0d: video_pattern %b, link_fixed %b", both, video_pattern, link_fixed));
+  end
+
   // read-only words keep their value, bits 1:0 of the address are ignored
   u_host.reg_write(ID_ADDRESS, 32'h0);
   u_host.reg_write(VERSION_ADDRESS, 32'h0);
   expect_read(ID_ADDRESS, 32'h4441_4C4F, "ID after a write");
-  expect_read(VERSION_ADDRESS + 16'd3, 32'h0001_0000, "VERSION at an odd address");
+  expect_read(VERSION_ADDRESS + 16'd3, VERSION_VALUE, "VERSION at an odd address");
 
   // weight commit: one pulse with the frame number, refusal flag cleared by the next commit
   u_host.reg_write(COMMIT_ADDRESS, 32'h1234_5617);
@@ -99,6 +115,10 @@ task automatic test_registers();
   frame_crc_displayed = 1'b0;
   expect_read(CRC_STATUS_ADDRESS, 32'h8001_02A5, "CRC_STATUS not displayed");
   expect_read(FRAME_CRC_ADDRESS, 32'hC704_DD7B, "FRAME_CRC after a write");
+  frame_crc_pattern = 1'b1;
+  expect_read(CRC_STATUS_ADDRESS, 32'h8001_06A5, "CRC_STATUS test pattern");
+  frame_crc_valid = 1'b0;
+  expect_read(CRC_STATUS_ADDRESS, 32'h8001_04A5, "CRC_STATUS test pattern, not valid");
 
   // sticky events and the interrupt pin
   u_host.reg_write(IRQ_ENABLE_ADDRESS, 32'h0);
@@ -132,13 +152,13 @@ task automatic test_registers();
 endtask
 
 // ------------------------------------------------------------------ counters
-task automatic read_counters(input int expected [55], input string where);
-  for (int i = 0; i < 55; i++)
+task automatic read_counters(input int expected [COUNTERS], input string where);
+  for (int i = 0; i < COUNTERS; i++)
     expect_read(counter_address(i), 32'(expected[i]), $sformatf("%s counter %0d", where, i));
 endtask
 
 task automatic test_counters();
-  int expected [55];
+  int expected [COUNTERS];
   logic [63:0] which;
   start();
   foreach (expected[i]) expected[i] = 0;
@@ -146,27 +166,37 @@ task automatic test_counters();
   // Random pulses, many counters at once. Each event pulses at most once in
   // 64 clocks, as the inputs are specified.
   for (int round = 0; round < 40; round++) begin
-    which = {$urandom, $urandom} & {9'd0, {55{1'b1}}};
+    which = {$urandom, $urandom} & {5'd0, {COUNTERS{1'b1}}};
     pulse(which);
-    for (int i = 0; i < 55; i++) if (which[i]) expected[i]++;
+    for (int i = 0; i < COUNTERS; i++) if (which[i]) expected[i]++;
     repeat (64) @(posedge clk_core);
   end
   read_counters(expected, "counted");
 
   // clear every other counter with any value, then count on
-  for (int i = 0; i < 55; i += 2) begin
+  for (int i = 0; i < COUNTERS; i += 2) begin
     u_host.reg_write(counter_address(i), $urandom);
     expected[i] = 0;
   end
   read_counters(expected, "cleared");
-  pulse({9'd0, {55{1'b1}}});
-  for (int i = 0; i < 55; i++) expected[i]++;
+  pulse({5'd0, {COUNTERS{1'b1}}});
+  for (int i = 0; i < COUNTERS; i++) expected[i]++;
   read_counters(expected, "after clear");
 
   // a pulse read back at once, before the scan has collected it
   pulse(64'(1) << 54);
   expect_read(counter_address(54), 32'(expected[54] + 1), "counter read right after its pulse");
   expected[54]++;
+
+  // eye_fail of each link alone, at 0x130 + 0x40 * link
+  for (int n = 0; n < 4; n++) begin
+    pulse(64'(1) << (55 + n));
+    expected[55 + n]++;
+    repeat (64) @(posedge clk_core);
+    for (int m = 0; m < 4; m++)
+      expect_read(16'(16'h130 + 16'h40 * m), 32'(expected[55 + m]),
+                  $sformatf("eye_fail of link %0d after a pulse on link %0d", m, n));
+  end
 
   // wrap at 32 bits
   u_registers.counter_memory[5] = 32'hFFFF_FFFE;
@@ -175,7 +205,7 @@ task automatic test_counters();
     repeat (64) @(posedge clk_core);
   end
   expect_read(counter_address(5), 32'h1, "counter wrap");
-  expect_read(16'h130, 32'h0, "hole after link 0 counters");
+  expect_read(16'h134, 32'h0, "hole after link 0 counters");
   expect_read(16'h21C, 32'h0, "past the global counters");
 endtask
 
@@ -214,6 +244,9 @@ task automatic test_core_reset();
   u_host.reg_write(16'h034, 32'h0000_1010);
   u_host.reg_write(DEADLINE_ADDRESS, 32'h0000_0123);
   u_host.reg_write(IRQ_ENABLE_ADDRESS, 32'h0000_07FF);
+  u_host.reg_write(LINK_MODE_ADDRESS, 32'h0000_0001);
+  u_host.reg_write(VIDEO_SOURCE_ADDRESS, 32'h0000_0001);
+  if (!link_fixed || !video_pattern) fail("LINK_MODE or VIDEO_SOURCE not set before the reset");
   u_host.reg_write(CONTROL_ADDRESS, 32'h0000_0020);
   pulse(64'h0040_0000_0000_0001);
   pulse(64'h0040_0000_0000_0001);
@@ -317,6 +350,103 @@ task automatic test_timing();
   end
 endtask
 
+// ------------------------------------------------------------------ LINK_TAP
+task automatic test_link_tap();
+  logic [15:0] address;
+  start();
+  for (int n = 0; n < 4; n++)
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_tap[n][lane]   = 7'($urandom);
+      lane_width[n][lane] = 8'($urandom);
+    end
+  lane_tap[1][5]   = 7'h7F;
+  lane_width[1][5] = 8'h80;
+
+  for (int n = 0; n < 4; n++)
+    for (int lane = 0; lane < 8; lane++) begin
+      address = 16'(LINK_TAP_ADDRESS + 16'h20 * n + 4 * lane);
+      expect_read(address, {16'd0, lane_width[n][lane], 1'b0, lane_tap[n][lane]},
+                  $sformatf("LINK_TAP link %0d lane %0d", n, lane));
+    end
+
+  // read-only, and bits 1:0 of the address ignored
+  address = 16'(LINK_TAP_ADDRESS + 16'h20 * 1 + 4 * 5);
+  u_host.reg_write(address, 32'h0000_0000);
+  expect_read(address + 16'd2, 32'h0000_807F, "LINK_TAP after a write");
+
+  // the value follows its inputs
+  lane_tap[3][7]   = 7'h00;
+  lane_width[3][7] = 8'h00;
+  expect_read(16'h37C, 32'h0, "LINK_TAP link 3 lane 7 cleared");
+  lane_tap[3][7]   = 7'h41;
+  lane_width[3][7] = 8'h17;
+  expect_read(16'h37C, 32'h0000_1741, "LINK_TAP link 3 lane 7");
+endtask
+
+// ------------------------------------------------------------------ chip select raised early
+// The host raises chip select right after the last falling edge of SCK, 20
+// ns after the last rising edge at 25 MHz, before the core has copied the
+// request. The last nibble of a write must still arrive.
+task automatic cut_after_edge(input int edges, input realtime delay);
+  wait (!host_cs_n);
+  repeat (edges) @(posedge qspi_sck);
+  @(negedge qspi_sck);
+  #(delay);
+  cs_cut = 1'b1;
+  wait (host_cs_n);
+  #(1.0);
+  cs_cut = 1'b0;
+endtask
+
+task automatic test_chip_select();
+  logic [11:0] value;
+  logic [31:0] read_value;
+  int          errors_before;
+  real         megahertz [2] = '{25.0, 10.0};
+  start();
+  if (qspi_io_release != 4'b1111) fail($sformatf("pins driven after the board reset: release %b", qspi_io_release));
+
+  foreach (megahertz[m]) begin
+    u_host.set_frequency(megahertz[m]);
+    for (int k = 0; k < 8; k++) begin
+      value = 12'($urandom) | 12'h001;
+      fork
+        u_host.reg_write(DEADLINE_ADDRESS, 32'(value));
+        cut_after_edge(14, 0.5);
+      join
+      repeat (8) @(posedge clk_core);
+      if (cfg_deadline != value)
+        fail($sformatf("write at %0.1f MHz with chip select raised early: DEADLINE %h, wrote %h",
+                       megahertz[m], cfg_deadline, value));
+    end
+  end
+
+  // A read cut short in its data phase releases the pins at once. The host
+  // model goes on clocking and sampling, so its bus errors from there on
+  // are expected.
+  u_host.set_frequency(25.0);
+  errors_before = u_host.bus_errors;
+  fork
+    u_host.reg_read(ID_ADDRESS, read_value);
+    begin
+      wait (!host_cs_n);
+      repeat (17) @(posedge qspi_sck);
+      @(negedge qspi_sck);
+      #(5.0);
+      if (qspi_io_release != 4'b0000) fail($sformatf("pins not driven in the data phase: release %b", qspi_io_release));
+      cs_cut = 1'b1;
+      #(1.0);
+      if (qspi_io_release != 4'b1111) fail($sformatf("pins still driven 1 ns after chip select: release %b", qspi_io_release));
+      wait (host_cs_n);
+      #(1.0);
+      cs_cut = 1'b0;
+    end
+  join
+  u_host.bus_errors = errors_before;
+  expect_read(ID_ADDRESS, 32'h4441_4C4F, "ID after a read cut short");
+  expect_read(DEADLINE_ADDRESS, 32'(value), "DEADLINE after a read cut short");
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "registers":  test_registers();
@@ -324,6 +454,8 @@ task automatic run_test(input string name);
     "core_reset": test_core_reset();
     "control":    test_control();
     "timing":     test_timing();
+    "link_tap":   test_link_tap();
+    "chip_select": test_chip_select();
     default:      fail({"unknown test ", name});
   endcase
 endtask
