@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import json
 import sys
 from pathlib import Path
@@ -53,6 +54,9 @@ def confined(cells, plan):
         usage[key].update(demand_of(cell["type"]))
         if region:
             prefix_hits[next(p for p in region.prefixes if name.startswith(p))] += 1
+        for prefix in floorplan.FREE_PREFIXES:
+            if name.startswith(prefix):
+                prefix_hits[prefix] += 1
     return usage, prefix_hits
 
 
@@ -148,6 +152,30 @@ def main():
     free = usage[None]
     print(f"{'(not confined)':16s} {'':15s}  {free['lut']:6d}        {free['ff']:6d}        "
           f"{free['dp16kd']:3d}      {free['mult18']:3d}")
+    for prefix in floorplan.FREE_PREFIXES:
+        print(f"free: {prefix_hits[prefix]:6d} cells under {prefix}")
+        if prefix_hits[prefix] == 0:
+            failures.append(f"free: no cell of the netlist starts with '{prefix}'")
+
+    # Pinned block RAMs: every DP16KD has one site of its own, inside its
+    # region when it has one.
+    if os.environ.get("RAM_PINS", "1") != "0":
+        sites = floorplan.ram_sites()
+        used = collections.Counter(sites.values())
+        for name, cell in cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            if name not in sites:
+                failures.append(f"ram sites: {name} has no site")
+                continue
+            x, y = (int(part[1:]) for part in sites[name].split("/")[:2])
+            if (x, y) not in grid.dp16kd:
+                failures.append(f"ram sites: {name} at {sites[name]} is not a block RAM site")
+            region = floorplan.region_of(name, plan, "DP16KD")
+            if region and not (region.x0 <= x <= region.x1 and region.y0 <= y <= region.y1):
+                failures.append(f"ram sites: {name} at {sites[name]} lies outside region {region.name}")
+        failures.extend(f"ram sites: {site} holds {count} cells" for site, count in used.items() if count > 1)
+        print(f"ram sites: {len(sites)} pinned from {floorplan.RAM_SITES}")
 
     # Overlapping regions compete for the same sites, so every resource is
     # also checked for all regions at once.

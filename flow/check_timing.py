@@ -35,8 +35,8 @@ RELATED = {("memory", "memory 90"): 0.25, ("memory 90", "memory"): 0.75}
 EXCEPTIONS = [
     (r"(.+\.)?(rst_\w+|(\w+_)?preset|hold_\w+)", r"LSR",
      "asynchronous reset assertion into a release chain, released on the destination clock"),
-    (r"receiver\[\d\]\.rx\.(delay_loadn|delay_move|divider_reset)", r"LOADN|MOVE|LSR",
-     "DELAYF, CLKDIVF and IDDR71B controls, changed only while ECLKSYNCB is stopped"),
+    (r"receiver\[\d\]\.rx\.(delay_loadn|delay_move(\[\d\])?|divider_reset)", r"LOADN|MOVE|LSR",
+     "DELAYF, CLKDIVF and IDDR71B controls, changed from the core only while ECLKSYNCB is stopped"),
     (r"receiver\[\d\]\.rx\.fabric\.pass_buffer\..+", r"(DI|AD|CE|OCE|WE|CS|RST)[AB]\d*",
      "pass buffer, dual-clock RAM with its write and read ports on their own clocks"),
     (r"video\..*line_buffer.*", r"(DI|AD|CE|OCE|WE|CS|RST)[AB]\d*",
@@ -44,7 +44,8 @@ EXCEPTIONS = [
 ]
 
 FLOP_DATA_PORTS = {"DI", "M"}
-FLOP_OUTPUT_PORTS = {"Q"}
+# Q of a fabric flop, INFF of the input register in an I/O cell
+FLOP_OUTPUT_PORTS = {"Q", "INFF"}
 TOLERANCE = 1e-3
 EXCERPT_CROSSINGS = 15
 

@@ -119,6 +119,10 @@ def regions(grid):
         Region("lane2", ["lane_path[2]."], grid.columns(24, 36), lane_band, hard),
         Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band, hard),
         Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(46, 52), lane_band),
+    ] + ([
+        Region("sweep_left", SWEEP_PREFIXES[0], grid.columns(0, 10), lane_band, soft),
+        Region("sweep_right", SWEEP_PREFIXES[1], grid.columns(42, 52), lane_band, soft),
+    ] if SWEEP_REGIONS else []) + [
         Region("pool", ["writer.pool."], grid.columns(0, 52), pool_band, hard),
         Region("memory0", port_prefixes(0), grid.columns(0, 6), upper_side, soft),
         Region("memory1", port_prefixes(1), grid.columns(46, 52), upper_side, soft),
@@ -130,6 +134,15 @@ def regions(grid):
     ]
 
 
+# Cells under these prefixes stay free even inside a region's hierarchy. The
+# eye sweeps do not fit beside the receivers. SWEEP_REGIONS=1 gives them
+# boxes of their own instead, four block RAM columns wider than the
+# receivers' and for logic only.
+SWEEP_PREFIXES = [[f"receiver[{link}].rx.fabric.sweep." for link in pair] for pair in ((0, 1), (2, 3))]
+SWEEP_REGIONS = os.environ.get("SWEEP_REGIONS", "0") != "0"
+FREE_PREFIXES = [] if SWEEP_REGIONS else SWEEP_PREFIXES[0] + SWEEP_PREFIXES[1]
+
+
 def region_of(name, plan, kind=None):
     """Region whose longest prefix starts the cell name and that holds its type, or None."""
     best, length = None, 0
@@ -139,6 +152,8 @@ def region_of(name, plan, kind=None):
         for prefix in region.prefixes:
             if name.startswith(prefix) and len(prefix) > length:
                 best, length = region, len(prefix)
+    if any(name.startswith(prefix) and len(prefix) > length for prefix in FREE_PREFIXES):
+        return None
     return best
 
 
@@ -204,5 +219,34 @@ def constrain(ctx, plan):
               f"y {region.y0:2d}..{region.y1:2d}  {placed.get(region.name, 0):6d} cells")
 
 
+# Block RAM sites taken from a placement that met every clock
+# (flow/ram_sites.txt, written by flow/ram_sites.py). With the eye sweeps in
+# the design the static placer stalled on the block RAM overlap on most
+# seeds, so every DP16KD named there is pinned to its site before placement.
+# RAM_PINS=0 leaves them free.
+RAM_SITES = os.environ.get("RAM_SITES", "flow/ram_sites.txt")
+
+
+def ram_sites(path=RAM_SITES):
+    sites = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                sites[fields[0]] = f"X{fields[1]}/Y{fields[2]}/EBR{fields[3]}"
+    return sites
+
+
+def pin_rams(ctx, sites):
+    pinned = 0
+    for name, cell in ctx.cells:
+        if str(cell.type) == "DP16KD" and str(name) in sites:
+            cell.setAttr("BEL", sites[str(name)])
+            pinned += 1
+    print(f"floorplan: {pinned} block RAMs pinned from {RAM_SITES}")
+
+
 if "ctx" in globals():
     constrain(ctx, regions(TileGrid()))  # noqa: F821 (nextpnr provides ctx)
+    if os.environ.get("RAM_PINS", "1") != "0":
+        pin_rams(ctx, ram_sites())  # noqa: F821

@@ -1,5 +1,6 @@
 # check_floorplan.py and the region table of floorplan.py
 import json
+import os
 import subprocess
 import sys
 
@@ -11,9 +12,12 @@ sys.path.insert(0, str(ROOT / "flow"))
 import floorplan  # noqa: E402
 
 
-def run(folder):
+def run(folder, ram_pins=False):
+    # The made-up netlists have block RAMs of made-up names, so their sites
+    # are checked only where a test asks for it.
+    env = dict(os.environ, RAM_PINS="1" if ram_pins else "0")
     result = subprocess.run([sys.executable, str(ROOT / "flow" / "check_floorplan.py"), str(folder)],
-                            capture_output=True, text=True)
+                            capture_output=True, text=True, env=env)
     return result.returncode, result.stdout
 
 
@@ -63,6 +67,27 @@ def test_prefix_without_cells(tmp_path):
     del table["writer.pool."]
     code, output = run(write_netlist(tmp_path / "synth", table))
     assert code == 1 and "FAIL pool: no cell of the netlist starts with 'writer.pool.'" in output
+
+
+def test_block_ram_without_site(tmp_path):
+    code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True)
+    assert code == 1 and "FAIL ram sites: receiver[0].rx.fabric.dp16kd_0 has no site" in output
+
+
+def test_committed_ram_sites_are_block_ram_sites():
+    sites = floorplan.ram_sites(str(ROOT / "flow" / "ram_sites.txt"))
+    grid = floorplan.TileGrid()
+    assert len(sites) == 187 and len(set(sites.values())) == 187
+    for site in sites.values():
+        x, y = (int(part[1:]) for part in site.split("/")[:2])
+        assert (x, y) in grid.dp16kd, site
+
+
+def test_sweep_cells_are_free():
+    plan = floorplan.regions(floorplan.TileGrid())
+    assert floorplan.region_of("receiver[2].rx.fabric.sweep.state_TRELLIS_FF_Q", plan, "TRELLIS_FF") is None
+    assert floorplan.region_of("receiver[2].rx.fabric.restart.hold_TRELLIS_FF_Q", plan,
+                               "TRELLIS_FF").name == "links_right"
 
 
 def test_unreadable_netlist(tmp_path):
