@@ -419,7 +419,9 @@ cases below.
      - Fixed. The video unit keeps a copy of the waiting frame that only a
        core reset clears, and after a pixel reset it releases that buffer
        as skipped before the holds report. A handover still crossing when
-       the reset asserts is freed uncounted.
+       the reset asserted was still freed uncounted in release 1.0; release
+       1.1 counts it too (see the interface specification, section Where
+       requests meet, Display).
      - ``resetports`` case, the ``pixel_reset`` test of ``make test-video``
        and ``test_pixel_reset_counts_the_waiting_frame_as_skipped``
        (model), each failing on the previous RTL or model
@@ -503,3 +505,79 @@ covered by the run or test named.
      - Budget tables with each term's value and source, assumed figures
        marked.
      - Interface specification, section Video and host port timing
+
+Release 1.1 review
+==================
+
+The plan for per-pair eye centring and the test pattern was reviewed before
+its RTL was written. The findings changed the plan as below, and the
+specification, section Eye centring, carries the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Centring only on a complete eye (a passing run with a failing tap on
+       each side) fails a clean lane when the taps are small. At 22 ps the
+       span is 2.82 ns; a lane with a 1.52 ns eye and tap 0 0.10 ns inside
+       an eye passes taps 0 to 64, fails 65 to 71 and passes 72 to 127, so
+       no run is complete and the link never comes up, for about 23 % of
+       phases.
+     - high
+     - Each lane centres on the passing run after its first failing tap,
+       ended by tap 127 if no failing tap closes it, and fails only with no
+       failing or no passing tap.
+     - ``make test-sweep``: taps of 22, 25 and 30 ps, wide and narrow eyes,
+       tap 0 at the start, middle and end of an eye, each lane's tap and
+       width against the testbench's own eye centre; planted first-passing-
+       run fault
+   * - D2
+     - A failed sweep left every DELAYF at tap 127 and only the core-clock
+       restart loaded tap 0. A node that starts its clock before its idle
+       words failed every window, and the retrain swept against the clamp
+       at 127 and never recovered without the host.
+     - high
+     - The sweep pulls LOADN itself before tap 0, and a failed sweep counts
+       an eye failure and starts the full restart sequence.
+     - ``make test-sweep``: forwarded clock 5 ms before the first idle word,
+       stuck pair (link stays down, failures counted); planted fault that
+       keeps the taps after a failure
+   * - D3
+     - A 3.5 ms sweep broke the three-frame return bound in part of the
+       latency window. With the frame end at line 2 and ``DEADLINE`` 3, a
+       link returning 0.5 ms before frame k missed it, and frame k+1
+       reached the pins 50.45 ms after the return, against 49.98 ms.
+     - medium
+     - Observation window of one packet period and two runs, sweep at most
+       1.72 ms. A returning link trains first with its held taps and
+       sweeps only when they do not lock within 53.8 us. The specification
+       derives the lower edge of the window for a return that needs a
+       sweep (line 119 at the full raster).
+     - top-level cases ``return_held`` and ``return_sweep`` (the second at
+       the derived lower edge), ``make test-sweep`` (return with held taps,
+       return whose held taps fail)
+   * - D4
+     - Nothing re-centres a link that stays up, and the link budget had no
+       drift term. A centre near tap 97 moves 24 ps for each percent of tap
+       size.
+     - low
+     - The chosen run starts within one unit interval of tap 0, which keeps
+       the centre low. The link budget drops the shared skew term and gains
+       the tap quantization and a drift term, and a soft reset or a loss of
+       alignment re-centres.
+     - Interface specification, section Link protocol at the pins; ``make
+       test-sweep``, loss of alignment while up sweeps again
+   * - D5
+     - A mode or ``LINK_DELAY`` write between the restart sequence and the
+       sweep could make the sweep start from ``LINK_DELAY`` or skip at
+       tap 0.
+     - low
+     - The restart sequencer captures the mode with the delays and its
+       decision to sweep, and hands them over with the release.
+     - ``make test-sweep``, mode write during a restart

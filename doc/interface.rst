@@ -402,15 +402,31 @@ change, as the node model of the testbenches does (``tb/common``).
 
 Inside the FPGA the clock reaches the IDDR71B through ECLKSYNCB and the edge
 clock tree, while each data pair passes a DELAYF. The extra insertion delay
-of the clock path is not in any data sheet we have, so the DELAYF of every
-data pair is set from ``LINK_DELAY`` to put the sample point back in the
-middle of the eye. The DELAYF has 128 taps of 25 ps (assumed typical), a
-range of 3.2 ns or almost two unit intervals, so any static offset can be
-centred. Whole bits of skew between the pairs of one link are taken up by the
-word alignment of each pair, and up to one word (7 bits) by the one-word
-delay of the lanes that arrive early. What is left of the skew within a bit
-must fit in the eye. Training also finds whether the IDDR71B puts the first
-bit in time on Q0 or on Q6, so neither order has to be known in advance.
+of the clock path is not in any data sheet we have, and the board's pairs
+differ, so by default each pair finds its own eye at every training: the
+link sweeps the DELAYF of all eight pairs through its 128 taps and centres
+each pair in its own passing run (see the specification, section Eye
+centring). The DELAYF has 128 taps of 25 ps (assumed typical, 22 to 30 ps
+allowed), a range of 2.8 to 3.8 ns, more than one and a half unit
+intervals, so any static offset of a pair can be centred. Training also
+finds whether the IDDR71B puts the first bit in time on Q0 or on Q6, so
+neither order has to be known in advance.
+
+The board and the node must meet two rules for this:
+
+* **Idle runs.** A node sends its idle words as one run of at least 70 words
+  in every packet period, as training already needs. At full rate a packet
+  period is 1,116 words, the 1,027-word packet and about 89 spare words.
+  The sweep observes each tap for 1,148 words, enough to find 16 clean idle
+  words from any start phase.
+* **Skew.** Whole bits of skew between the pairs of one link are taken up by
+  the word alignment of each pair and up to one word (7 bits) by the
+  one-word delay of the lanes that arrive early. The sweep can add one bit,
+  since a pair may centre in the next eye, so the board's skew between the
+  pairs of one link must stay within 6 bits (10.0 ns at 600 Mb/s),
+  including the node's own skew. No skew limit holds between links.
+
+The budget of one pair, after centring:
 
 ==========================================  ========  ===============
 Term                                        Value     Source
@@ -418,35 +434,50 @@ Term                                        Value     Source
 Unit interval                               1.667 ns
 Clock edge to data centre at the pins       0.20 ns   assumed
 Clock and data jitter, peak to peak         0.15 ns   assumed
-Skew between pairs within a bit             0.20 ns   assumed
 Receiver input skew and duty cycle          0.10 ns   assumed
 IDDR71B setup plus hold                     0.30 ns   assumed
-One DELAYF tap                              0.025 ns  assumed typical
+Tap quantization of the centre, 2 taps      0.05 ns   at 25 ps
+Drift after centring, tap size and clock    0.17 ns   assumed
 Margin, each side                           0.35 ns
 ==========================================  ========  ===============
 
-The link testbench drives skews of up to 0.15 ns within a bit on top of
-whole-bit skews (``make test-link``, both skew sets). One ``LINK_DELAY``
-value serves every pair of every link, so the offset left by the board and
-the clock path must agree across all four links within the margin. The
-value is applied at the next reset of each link. On the board the passing
-range is found by stepping ``LINK_DELAY`` over its range, resetting the
-links through ``CONTROL`` at each step and watching ``crc_error`` and
-``realign``, and the middle of that range is kept.
+Release 1.0 spent 0.20 ns on the skew between pairs within a bit, which one
+shared delay had to serve. Each pair now has its own centre, so that term
+goes. In its place come the quantization of the centre, whose run edges are
+known to a tap each side, and a drift term: nothing re-centres a link that
+stays up, and a centre near tap 97, the highest that the choice of run
+allows at 22 ps, moves 24 ps for each percent that the tap size changes.
+The drift term allows 5 % on the tap size at that tap (0.12 ns) and 0.05 ns
+on the clock path. A link whose eye has moved further must be re-centred by
+a soft reset through ``CONTROL`` or by its next loss of alignment.
 
-After its clock returns, a link comes up within about 10 us: 256 core
-clocks to see the clock steady, the restart sequence with four core clocks
-per DELAYF tap, then training. Training must find all of its idle words in
-one run, because any other word restarts it. A lane may need six word
-alignment steps of six words each, then 16 matching words, and the link
-another 16 on all lanes, so a run of about 70 idle words is needed. At full
-rate a node has about 89 spare words per packet, so it must send its idle
-words as one run between packets. When lane 0 needs no step but other lanes
-end a word apart, every lane takes one more step to show the ALIGNWD
-direction, and training takes a second run. The direction is kept until the
-next link reset. In ``make test-link`` a link reset during packets with 80
-idle words between them came up in the first gap and lost no later packet,
-whichever way ALIGNWD stepped.
+The link testbench (``make test-sweep``) drives offsets within the bit that
+differ by more than a unit interval between the pairs of one link, whole-bit
+skews of up to six bits and an unknown clock-path offset, with taps of 22,
+25 and 30 ps and a setup and hold window that leaves a narrow eye.
+
+``LINK_MODE`` bit 0 selects the fixed mode of release 1.0 instead, for
+bring-up: every pair of every link takes ``LINK_DELAY``, so the offset left
+by the board and the clock path must then agree across all pairs within the
+margin. The passing range is found by stepping ``LINK_DELAY``, resetting the
+links through ``CONTROL`` at each step and watching ``crc_error`` and
+``realign``. Both registers apply at the next restart of each link.
+
+After its clock returns, a link comes up within about 10 us when its held
+taps still lock: 256 core clocks to see the clock steady, the restart
+sequence with four core clocks per DELAYF tap, then training. At the first
+training after configuration, after a soft reset or a mode change, the link
+sweeps first and comes up within 1.76 ms, and a return whose held taps no
+longer lock within 1.82 ms (see the specification, section Eye centring,
+for the steps). Training must find all of its idle words in one run,
+because any other word restarts it. A lane may need six word alignment
+steps of six words each, then 16 matching words, and the link another 16
+on all lanes, so a run of about 70 idle words is needed. When lane 0 needs
+no step but other lanes end a word apart, every lane takes one more step to
+show the ALIGNWD direction, and training takes a second run. The direction
+is kept until the next link reset. In ``make test-link`` (fixed mode) a link
+reset during packets with 80 idle words between them came up in the first
+gap and lost no later packet, whichever way ALIGNWD stepped.
 
 
 Registers
@@ -472,7 +503,7 @@ Register map
 Address    Name             Access  Reset       Function
 =========  ===============  ======  ==========  =============================================
 0x000      ID               R       0x44414C4F  constant, "DALO" in ASCII
-0x004      VERSION          R       0x00010000  register map version 1.0
+0x004      VERSION          R       0x00010100  register map version 1.1
 0x008      CONTROL          R/W1    0           soft resets, see below
 0x00C      STATUS           R       inputs      link, genlock, display and memory state
 0x010      IRQ_STATUS       R/W1C   0           sticky events
@@ -496,8 +527,11 @@ Address    Name             Access  Reset       Function
 0x064      LINK_DELAY       R/W     0           DELAYF setting of every link lane [6:0]
 0x068      CRC_STATUS       R       0           frame CRC report: frame, displayed, valid, sequence
 0x06C      FRAME_CRC        R       0           CRC-32 of the colors of the reported frame
+0x070      LINK_MODE        R/W     0           fixed delay [0]: 1 = ``LINK_DELAY`` on every pair
+0x074      VIDEO_SOURCE     R/W     0           test pattern [0]: 1 = pattern, 0 = frame store
 0x100      link counters    R/W     0           see Counters
 0x200      global counters  R/W     0           see Counters
+0x300      LINK_TAP         R       0           tap and run width of each pair, see below
 =========  ===============  ======  ==========  =============================================
 
 The sync ranges include the first value and exclude the second, so the
@@ -505,7 +539,27 @@ default HS is high for pixels 1328 to 1439 and VS for lines 1025 to 1027.
 ``GRID`` is passed to the schedulers and the frame manager as it is written.
 The video timing registers, ``DEADLINE``, ``GENLOCK`` and ``GENLOCK_STEP``
 take effect at the next start of vertical blanking (see Video and host port
-timing). ``LINK_DELAY`` is applied at the next reset of each link.
+timing). ``LINK_MODE`` and ``LINK_DELAY`` are applied at the next restart of
+each link, and ``VIDEO_SOURCE`` at the next switch point.
+
+Link taps
+---------
+
+``LINK_TAP`` of lane ``i`` of link ``n`` is at ``0x300 + 0x20 * n + 4 * i``.
+
+=======  ===================================================================
+Bits     Meaning
+=======  ===================================================================
+6:0      DELAYF tap in use
+15:8     width of the chosen passing run, in taps (1 to 128); 0 in the
+         fixed mode and before the first sweep
+=======  ===================================================================
+
+The values change once per sweep, or at each restart in the fixed mode,
+where the tap reads ``LINK_DELAY``. They hold through a loss of the link and
+a core reset, and describe the link only while it is up (``STATUS`` bits
+3:0). The width times the tap size (25 ps typical) is the eye opening that
+the sweep measured, to within a tap.
 
 CONTROL
 -------
@@ -565,6 +619,7 @@ CRC_STATUS    Meaning
 7:0           number of the frame on display (as ``FRAME_STATUS`` bits 7:0)
 8             displayed: every active pixel of the frame came from the frame store
 9             valid: a report has arrived since the last core or pixel reset
+10            test pattern: the frame was the test pattern (see the specification)
 31:16         sequence count, 1 for the first report after a reset
 ============  ===================================================================
 
@@ -611,7 +666,7 @@ a pulse in the same clock as the clear is counted after it, so the counter
 then reads 1. A read returns every pulse that came before the clock in which
 the core handles the read. A pulse in that clock is counted after the read
 and shows in the next one. Each counter input may pulse at most three times
-in any 112 core clocks, which every event source meets with a wide margin.
+in any 120 core clocks, which every event source meets with a wide margin.
 
 The counter of event ``k`` of link ``n`` is at ``0x100 + 0x40 * n + 4 * k``,
 the global counters start at 0x200.
@@ -631,6 +686,7 @@ k    Link counter        Counted when
 9    frame_full          a pass is dropped, no frame or buffer free
 10   duplicate_tile      a pass is dropped, tile already claimed
 11   closed_short        a tile is resolved with fewer than four passes
+12   eye_fail            an eye sweep fails and the link restarts
 ===  ==================  ====================================================
 
 =======  ================  ====================================================
@@ -845,15 +901,19 @@ Host port
 ---------
 
 The QSPI port follows the specification, section Host interface. SCK comes
-in on PCLKT0_0 and reaches the port's flip-flops through the primary clock
-tree. The unit samples IO on the rising edge of SCK in fabric flip-flops. In
-a read, fabric flip-flops on the falling edge drive IO and its enable. The
-unit drives IO from the falling edge after the 14th rising edge and releases
-it on the falling edge after the 22nd, once the host has sampled the last
-nibble, or at once when chip select goes high. At 25 MHz with a host duty
-cycle of 45/55 (assumed), each half period of SCK is at least 18 ns.
+in on PCLKT0_0 and reaches the port's registers through the primary clock
+tree. Each IO pin has its input register, its output register and its
+tristate register in its I/O cell (``syn_useioff``, packed by nextpnr, which
+stops with an error if it cannot), so no fabric route lies between a pin and
+its registers. The input registers sample on the rising edge of SCK, and in a
+read the output and tristate registers drive IO and its enable from the
+falling edge. The unit drives IO from the falling edge after the 14th rising
+edge and releases it on the falling edge after the 22nd, once the host has
+sampled the last nibble, or at once when chip select goes high. At 25 MHz
+with a host duty cycle of 45/55 (assumed), each half period of SCK is at
+least 18 ns.
 
-Opcode, address and write data, host to unit, at the unit's flip-flops:
+Opcode, address and write data, host to unit, at the input registers:
 
 =====================================================  ========  ========  ======================
 Term                                                   Setup     Hold      Source
@@ -862,9 +922,9 @@ SCK low before the rising edge, high after it          18.00 ns  18.00 ns  assum
 Host clock to IO out, max and min                      5.00 ns   0.00 ns   assumed
 Board skew, IO trace to SCK trace                      0.20 ns   0.20 ns   assumed
 IO input buffer, LVCMOS33                              1.00 ns             assumed
-IO buffer to the sampling flip-flop, with setup        5.11 ns             run 9, seed 2
-SCK ball to the flip-flops less the shortest IO route            0.35 ns   3.00 ns assumed less 2.65 ns, run 9, seed 2
-Margin                                                 6.69 ns   17.45 ns
+SCK ball to the input registers, buffer and tree                 3.00 ns   assumed
+Input register in the I/O cell, setup and hold         1.00 ns   1.00 ns   assumed
+Margin                                                 10.80 ns  13.80 ns
 =====================================================  ========  ========  ======================
 
 Read data, unit to host, at the host's inputs:
@@ -873,40 +933,42 @@ Read data, unit to host, at the host's inputs:
 Term                                                   Setup     Hold      Source
 =====================================================  ========  ========  ======================
 SCK low after the falling edge, high before it         18.00 ns  18.00 ns  assumed duty cycle
-SCK ball to the flip-flops, buffer and clock tree      3.00 ns             assumed
-Clock to out and route to the IO buffer                4.16 ns             run 9, seed 2
+SCK ball to the output registers, buffer and tree      3.00 ns             assumed
+Output register in the I/O cell, clock to out          1.00 ns             assumed
 IO output buffer, LVCMOS33 8 mA slow slew              3.00 ns             assumed
 Board, SCK to the unit and IO back, 1 ns each way      2.00 ns             assumed
 Host input setup and hold                              3.00 ns   1.00 ns   assumed
-Margin                                                 2.84 ns   17.00 ns
+Margin                                                 6.00 ns   17.00 ns
 =====================================================  ========  ========  ======================
 
 Delays that would help are not counted. The setup of the first table takes no
-SCK insertion, and the hold of the second takes no unit or board delay. The
-routed figures are from the nextpnr report of full-size run 9, seed 2, which
-is the committed placement. nextpnr times the fabric between the IO buffers
-and the flip-flops but neither the buffers nor the clock tree. Its worst
-input path to rising SCK (5.11 ns) is the chip select's reset, which bounds
-the IO paths as well. The worst output path is the enable of ``qspi_io[3]``
-(4.16 ns), against 3.89 ns for the data. The flip-flops sit in the fabric
-well away from the pins, so this route changes with placement. The other
-seeds of run 9 took 4.63 to 5.20 ns, and 5.20 ns would leave 1.80 ns of read
-setup, the smallest margin of the port.
+SCK insertion, and the hold of the second takes no unit or board delay.
+Every term is fixed by the I/O cell and the clock tree, so none moves with
+placement. Release 1.0 kept these registers in the fabric, and its routed
+terms moved from seed to seed (read setup 2.84 ns on run 9's committed
+placement, 2.47 ns on run 12's). nextpnr has no timing model for the I/O
+cell registers, so their figures are assumed until a data sheet value is
+taken. nextpnr does time the fabric paths into the output registers (half an
+SCK period) and out of the input registers (a whole period). In the
+placement without regions that checked the packing, their estimates were
+2.4 to 3.8 ns and 2.5 to 3.3 ns.
 
-The release placement (full-size run 12, seed 2) routes the worst input path
-to rising SCK, ``qspi_io[0]`` into its sampling flip-flop, in 5.21 ns, and
-the enable of ``qspi_io[1]`` in 4.53 ns. With the other terms as above that
-leaves 6.59 ns of write setup and 2.47 ns of read setup. Its shortest input
-route, which sets the hold margin, was not read out.
+One I/O cell has one clock, one enable and one set/reset for its three
+registers. Chip select therefore resets the pin registers only when the
+transfer is not a write, because the last nibble of a write is held only in
+the input registers until the core has copied it (within four core clocks,
+against at least 58 ns before the next transfer's first rising edge). The
+input registers take a new sample only while chip select is low.
 
-A read raises its request to the core on the 6th rising edge (the last
-address nibble). The answer must be back at the 13th rising edge, seven SCK
-periods later (280 ns at 25 MHz). The core side needs at most 7 core clocks
-(78 ns) to answer, and the answer crosses back through two SCK flops. A read
-whose answer has not come back returns 0xFFFFFFFF. A write raises its request
-on its last rising edge, and in simulation the register changed 36 to 41 ns
-later at 10 to 33.3 MHz (``tb/host``, test ``timing``), within the 100 ns of
-the specification.
+A read raises its request to the core on the 7th rising edge, one edge later
+than with the registers in the fabric, because the last address nibble now
+spends an edge in the input register. The answer must be back by the 12th
+rising edge, five SCK periods later (200 ns at 25 MHz). The core side needs
+at most 7 core clocks (78 ns) to answer, and the answer crosses back through
+two SCK flops. A read whose answer has not come back returns 0xFFFFFFFF. A
+write raises its request on its last rising edge, and in simulation the
+register changed 36.0 to 40.8 ns later at 10 to 33.3 MHz (``tb/host``, test
+``timing``), within the 100 ns of the specification.
 
 Chip select high resets the shift logic at once. The 40 ns of the
 specification are more than the unit needs, and the next request cannot come
@@ -1029,6 +1091,28 @@ Display
        report.
      - video unit, frame manager
      - ``make test-video``, test ``core_reset``, Murphi model.
+   * - A pixel reset while a handover crosses, or while the release of a
+       replaced waiting frame is on its way back
+     - The frame is released and counted as skipped, never freed uncounted
+       and never released twice. The core side of the video unit keeps the
+       buffer of the last handover and a count bit that only a core reset
+       clears. The pixel side keeps a count bit of the handovers it has
+       taken, which survives a pixel reset and travels in every holds
+       report, so the first report after the reset shows a handover lost in
+       the crossing, and the core side releases its buffer as skipped one
+       clock before it passes the report on. Releases wait in a queue that
+       a pixel reset keeps, each leaves it only once the core side has
+       answered, and a sequence bit lets the core side drop a copy that had
+       already arrived.
+     - video unit
+     - ``make test-video``, test ``handover_reset`` (the reset timed onto
+       both windows, each fix seen to fail when removed), the
+       ``pixelreset_handover`` case of ``make test-top-extra``, Murphi
+       model run ``pixel``.
+   * - A ``VIDEO_SOURCE`` write and a switch point
+     - See Host, registers and resets.
+     - video unit
+     - ``pattern`` case.
 
 Resolve and frame store
 -----------------------
@@ -1171,12 +1255,41 @@ Host, registers and resets
        restart goes on.
      - reset controller, link receiver
      - No test yet.
-   * - A ``LINK_DELAY`` write during a link restart
-     - The restart reads ``LINK_DELAY`` after it has stopped the edge clock
-       and reset the divider. A value written before that is applied by this
-       restart, a later one by the next.
+   * - A ``LINK_MODE`` or ``LINK_DELAY`` write during a link restart or a
+       sweep
+     - The restart sequence captures both registers, with its decision to
+       sweep, once it has stopped the edge clock and before it resets the
+       divider, and hands the mode and the decision to the link side with
+       the release. A write before the capture applies to this restart, a
+       later one to the next, and a sweep in progress goes on with the mode
+       it was given. A write never makes a restart load ``LINK_DELAY`` and
+       then sweep, or sweep from ``LINK_DELAY``. A change of mode takes
+       effect only at the next restart, which the host can start by a link
+       reset through ``CONTROL``.
      - link receiver
-     - ``make test-link``, soft reset with a new delay setting.
+     - ``make test-sweep``, mode write during a restart; ``make test-link``
+       (fixed mode), soft reset with a new delay setting.
+   * - A loss of the forwarded clock or a link reset during a sweep
+     - The sweep is abandoned with the link logic. The restart that follows
+       the return sweeps again if no taps were held before, after a soft
+       reset, or after a failed sweep, and otherwise trains with the held
+       taps of the last passing sweep. No failure is counted for the
+       abandoned sweep.
+     - link receiver
+     - ``make test-sweep``, link lost and soft reset in mid-sweep.
+   * - An eye failure while the core domain is in reset
+     - The failure still restarts the link, since the restart sequencer is
+       not reset with the core, but the count is lost with the counters.
+     - link receiver
+     - No test yet.
+   * - A ``VIDEO_SOURCE`` write near a switch point
+     - The bit crosses to the pixel clock in two or three pixel clocks and is
+       sampled at the switch point. A write that arrives in time selects the
+       source of the next frame, a later one that of the frame after it.
+       Either way the whole frame comes from one source.
+     - video unit
+     - ``pattern`` case of ``make test-top`` (writes at arbitrary points of
+       the frame, every frame checked to be wholly pattern or wholly image).
    * - A link reset during the replay of an accepted pass
      - The replay completes. The core finishes every pass whose descriptor
        has crossed, from the pass buffer, and the link side writes no slot

@@ -140,8 +140,9 @@ position each lane has reached tells which side is ahead. The receiver then dela
 that are ahead, which may be lane 0 and the lanes in step with it, and
 declares the link aligned when all eight lanes agree for 16 more words. Skew
 between lanes of up to one word (7 bit times) is absorbed this way. Each lane
-also has a DELAYF, set to a fixed value from the ``LINK_DELAY`` register
-(default 0) and applied at the next link reset.
+also has a DELAYF, which the eye sweep below sets for each lane on its own,
+or which takes the fixed value of ``LINK_DELAY`` on every lane when
+``LINK_MODE`` asks for it.
 
 The receiver does not assume which way ALIGNWD moves the window. Every 7-bit
 window of the idle stream is one of 14 words and shows its bit position, so
@@ -209,10 +210,146 @@ divided clock through a toggle synchronizer. When no toggle is seen for 64
 core clocks (0.7 us) the link is declared lost, its receiver is held in reset,
 and its status bit is set. When toggles are seen again for 256 core clocks,
 the sequencer stops ECLKSYNCB, resets CLKDIVF and the IDDR71Bs, loads the
-DELAYF setting, restarts the edge clock, and releases the link logic through
-a synchronizer on the divided clock. A soft reset of the link runs the same
-sequence. The
-receiver then trains as above.
+DELAYF taps (see Eye centring), restarts the edge clock, and releases the
+link logic through a synchronizer on the divided clock. A soft reset of the
+link runs the same sequence. The receiver then sweeps its eye if the
+sequence asked for it, and trains as above.
+
+Eye centring
+------------
+
+The clock reaches the IDDR71Bs through ECLKSYNCB and the edge clock tree,
+each data pair through its own DELAYF, and the board adds its own skew
+between pairs. No single delay suits every pair, so by default each lane
+finds its own eye. ``LINK_MODE`` bit 0 selects the fixed mode instead, in
+which every lane takes ``LINK_DELAY``, as in release 1.0; it stays for
+bring-up. Either mode applies from the next restart of each link.
+
+*Sweep.* A sweep runs on the divided clock after the restart sequencer has
+released the link logic and before training. It first pulls LOADN low on all
+eight DELAYFs, so it never depends on where an earlier sweep or restart left
+them, and then visits taps 0 to 127 with all lanes together, one MOVE pulse
+per tap. After each LOADN or MOVE the next 4 words are ignored while the
+delay settles, and the next 1,148 words are observed, 1,152 words (13.44 us)
+per tap. A lane passes a tap when it shows 16 clean words in a row inside the
+observation window. A clean word is one that, with the word before it on the
+same lane, forms the two windows of one bit position of the idle stream, in
+either bit order: the phase test that training applies to lane 0, here
+applied to every lane. It needs no word alignment, and data words of the
+packets that the node keeps sending do not pass it.
+
+The window length follows from the idle rule of the interface specification
+(section Link protocol at the pins): a node sends its idle words as one run
+of at least 70 words in each packet period of 1,116 words (a 1,027-word
+packet and 89 spare words). Runs are then at most 1,046 words apart, and a
+window that starts just too late to see 16 clean words of one run (15 of
+the run's 69 clean words left) still sees 16 of the next after 1,078 words.
+1,148 words, one packet period and two runs of 16, leave 70 words over.
+A sweep takes 128 x 1,152 words, 1.720 ms, and the lanes step together, so
+it always takes that long.
+
+*Idle check.* A sweep means something only while the node sends idle words.
+If they start during a sweep, every tap before them fails and the run that
+follows begins where they began, not where the eye opens. So when no lane
+passes tap 0, the sweep stops and looks for idle words: one window at tap 32
+(32 MOVE pulses after a LOADN, 0.70 to 0.96 ns at 22 to 30 ps, about half a
+unit interval), then one at tap 0, and so on in turn. A lane whose tap 0
+sits in the closed part of its eye passes at tap 32, as long as the closed
+part is narrower than 0.70 ns, which the link budget leaves (0.55 ns). Once
+any lane passes one of them the sweep starts again from tap 0 with a new
+window. After 128 windows without idle words, including the sweep's own
+tap 0, the sweep fails. A sweep whose tap 0 passes on some lane goes on at
+once.
+
+*Choice of tap.* Each lane keeps, in tap order, where its first failing tap
+lies and the passing run that follows it. The run ends at the last passing
+tap before the next failing one, or at tap 127 if no failing tap closes it.
+The lane is centred on the middle of that run, rounding down, and its width
+is the number of taps in the run. A lane with no failing tap, or no passing
+tap, fails the sweep. A lane whose taps all fail after its first failure
+takes the run that the failure ended, which starts at tap 0.
+
+The tap size is not known well: we assume 25 ps typical and allow 22 to
+30 ps over process, voltage and temperature. At 22 ps the 128 taps span
+2.82 ns, 1.69 unit intervals. So we do not ask for a run closed on both
+sides: a run cut off by tap 127 starts within one unit interval and one tap
+of tap 0 and still spans at least 1.13 ns, and its middle lies 0.56 ns
+inside the eye. The chosen run always starts within one unit interval of
+tap 0, which keeps the centre low, where a change of tap size moves the
+sample point least.
+
+*Centring.* After the last tap the sweep pulls LOADN low again and then
+steps: in each step of four divided clocks, each lane whose tap count is
+below its centre gets one MOVE pulse, so every lane reaches its own centre
+in at most 127 steps (6 us). After 4 settling words training begins.
+
+*Skew.* A lane that centres one eye later samples one bit later, and every
+chosen run starts within one unit interval of tap 0, so the sweep adds at
+most one bit of skew between the lanes of a link. Training absorbs up to 7
+bits (the word alignment of each lane and the one-word deskew), so the
+board's skew between the pairs of one link must stay within 6 bits (see the
+interface specification).
+
+*Failure.* A sweep fails when any lane fails. The link side then reports an
+eye failure to the core and waits, with training held off. The core counts
+it (link counter ``eye_fail``) and starts the full restart sequence, which
+sweeps again. A node that runs its forwarded clock before it sends idle
+words therefore costs a failed sweep every 1.75 ms until its idle words
+come, and the link comes up by itself.
+
+*Held taps.* The core-clock restart sequencer, which is never stopped by a
+link reset or a loss, holds the taps and run widths of the link's last
+passing sweep. At the start of each restart sequence, once it has stopped
+the edge clock, it captures ``LINK_MODE``, ``LINK_DELAY`` and its decision
+to sweep, and passes the mode and the decision to the link side with the
+release, so a register write during a restart or a sweep never mixes two
+settings. The sequence loads the DELAYFs by LOADN and then MOVE pulses per
+lane: ``LINK_DELAY`` on every lane in the fixed mode, tap 0 before a sweep,
+and the held taps otherwise. In the automatic mode the link sweeps:
+
+* at the first restart after configuration, when no taps are held;
+* after a soft reset of the link through ``CONTROL``;
+* after a change of mode, since a restart in the fixed mode drops the held
+  taps;
+* after a failed sweep;
+* after a loss of alignment while the link is up, from the link side and
+  without a restart;
+* when training with the held taps has not reached alignment within 4
+  windows (4,608 words, 53.8 us) of the release, again from the link side.
+
+A returning link (its forwarded clock lost and back) therefore trains first
+with the held taps and comes up about as fast as in the fixed mode, about
+10 us. If its eye has moved while it was away, it sweeps after the
+time-out. Nothing re-centres a link that stays up. A link whose eye has
+drifted is re-centred by a soft reset, or by its next loss of alignment.
+
+*Link-up times.* From a steady clock, in the automatic mode, with the core
+clock at 90 MHz:
+
+=====================================  ===============  ===============
+Step                                   Held taps lock   Held taps fail
+=====================================  ===============  ===============
+Clock seen steady, 256 core clocks     2.8 us           2.8 us
+Restart steps, 48 core clocks          0.5 us           0.5 us
+DELAYF loading, 4 core clocks per tap  up to 5.6 us     up to 5.6 us
+Held-tap time-out, 4 windows           none             53.8 us
+Idle check, tap 0 and tap 32 windows   none             28.6 us
+Sweep, 128 windows                     none             1,720.3 us
+Centring, 127 steps of 4 clocks        none             5.9 us
+Training, up to two packet periods     26.0 us          26.0 us
+Total at most                          35.1 us          1,843.7 us
+=====================================  ===============  ===============
+
+The second column is the worst
+return, whose held taps fail first, and whose tap 0 fails on every lane so
+that the idle check runs once with idle words present. A restart that
+sweeps at once, at configuration or after a soft reset, loads no taps and
+has no time-out, and takes at most 1,784.3 us once the node sends idle
+words. Totals are summed before rounding. The sweep results, the tap in use and the width of the
+chosen run of each lane, cross to the core once per sweep through a toggle
+with held data and are read in ``LINK_TAP``. In the fixed mode each lane
+reads ``LINK_DELAY`` with width 0, and before the first sweep both read 0.
+They are valid while the link is up, which ``STATUS`` shows.
 
 
 Sample format
@@ -524,7 +661,10 @@ A lost link leaves its tiles unclaimed, so the frames it was part of are
 discarded, the last full frame repeats, and the link's status bit is set.
 When the link returns it trains by itself, its status bit clears, and its
 next whole frame completes. Output resumes within three frames of the
-return without any host access.
+return without any host access. In the automatic mode the link trains first
+with its held taps. A return whose held taps no longer lock sweeps after the
+held-tap time-out, and keeps the three frames only when the nodes' frame end
+lies inside the window that Latency window derives.
 
 
 Frame store
@@ -933,6 +1073,46 @@ blanked pixel to the next frame start, the show flag at the end of the
 active area tells whether the whole frame was displayed.
 
 
+Test pattern
+------------
+
+For bring-up without render nodes, ``VIDEO_SOURCE`` bit 0 puts a test
+pattern on the video output in place of the frame store. The pattern is made
+on the pixel clock in the video unit and follows the raster and genlock like
+any frame. The bit crosses to the pixel clock through a two-flop
+synchronizer and is sampled at each switch point, which decides the source
+of the whole next frame, so no frame is part pattern and part image.
+
+In the active area, with ``x`` the pixel and ``y`` the line, and every
+value 10 bits:
+
+* Lines ``y < V_ACTIVE / 2`` (rounded down) hold eight vertical color bars
+  of ``w = H_ACTIVE / 8`` pixels (rounded down). Bar ``b`` covers pixels
+  ``b * w`` to ``(b + 1) * w - 1``, and the last bar runs to the end of the
+  line. The bars are white, yellow, cyan, green, magenta, red, blue and
+  black, each color at 0 or 1023.
+* The other lines hold a ramp, the same on red, green and blue: ``x`` modulo
+  1024, so every code appears once per line at the full raster.
+* A red block (1023, 0, 0) of 32 by 32 pixels covers lines ``V_ACTIVE / 2``
+  to ``V_ACTIVE / 2 + 31`` and pixels ``x0`` to ``x0 + 31``. ``x0`` is 0 in
+  the first frame of the pattern and steps by one pixel per frame, back to 0
+  in the frame after it reaches ``H_ACTIVE - 32`` (or lies beyond it after a
+  raster change), so a frozen output shows at once.
+* Depth is 0.
+
+Outside the active area the outputs are zero as for any frame. ``STATUS``
+bit 11 (displaying) reads 0 while the pattern is shown. The pattern
+needs no memory, so it is not blanked while the memory domain is down. A
+pixel reset turns the pattern off until the next switch point after it and
+sets ``x0`` back to 0.
+
+The frame CRC covers a pattern frame like any other. Its report is not
+displayed (no pixel came from the frame store) and carries the pattern flag
+(``CRC_STATUS`` bit 10). While the pattern is shown, the frame store goes on
+as usual: frames are handed over, fetched and released, and counted as
+repeated or skipped, so switching back shows the newest frame at once.
+
+
 Host interface
 ==============
 
@@ -974,7 +1154,9 @@ Domain      Effect of its reset alone
 Link n      The packet being received is dropped. Packets whose descriptors
             have crossed are finished by the core. The pass buffer's two
             sides restart their pointers together once it is empty. The link
-            retrains, and its status bit stays set until it is aligned.
+            retrains, and its status bit stays set until it is aligned. In
+            the automatic mode a link reset through ``CONTROL`` sweeps the
+            eye again first, a loss trains with the held taps.
 Core        The links keep their alignment. Open frames and slots are
             discarded, counters and registers
             other than ``CONTROL`` return to their reset values, and every
@@ -993,7 +1175,8 @@ Memory      Bursts in progress are abandoned and the controllers recalibrate.
             shown. The devices keep their contents through the reset.
 Pixel       Video outputs go low and timing restarts at line 0. A frame
             waiting for the switch point is released first and counted as
-            skipped, because it was never shown. The video unit then releases
+            skipped, because it was never shown, and so is a frame whose
+            handover was still crossing when the reset asserted. The video unit then releases
             all its buffers by a holds report that names none, and genlock
             reacquires. A frame that completes during the reset is handed over
             after that report. The frame CRC registers read 0 until the first
@@ -1016,6 +1199,8 @@ Packet descriptors          link n        core          async FIFO, 8 deep
 Freed packets               core          link n        Gray count
 Pass buffer data            link n        core          dual-clock RAM
 Link events, link up        link n        core          toggle, level
+Eye sweep results           link n        core          toggle handshake
+Mode and sweep decision     core          link n        level, held
 Divided clock alive         link n        core          toggle
 Write bursts                core          memory        async FIFO, 512 deep
 Line requests               pixel         memory        async FIFO
@@ -1105,6 +1290,25 @@ tile of a frame completes after the switch point of the previous period plus
 one line, and before the deadline. The nodes' frame end, which is locked to
 house sync, must fall in that window, and the host sets ``DEADLINE`` just
 after it. A frame that completes after its switch point is counted as late.
+
+A returning link must also bring its output back within three frames (see
+Lost link). Let the frame end lie a time ``e`` after the switch point, and
+let the link need a time ``U`` from its return to training. A link that
+returns just less than ``U`` before the start of a node frame misses that
+frame, and the next one completes one period later, goes on display at the
+following switch point and reaches the pins one line after it. Its first
+line then comes ``3P + U + line - e`` after the return, for a frame period
+``P``, which stays within three frames only when ``e >= U + line``. With the
+held taps ``U`` is at most 35.1 us, so a frame end from line 3 on keeps the
+bound. A return whose held taps no longer lock needs ``U`` = 1,843.7 us
+(see Eye centring), so the three frames then hold only for a frame end at
+or after the start of line 118, 1,859.9 us after the switch point at the
+full raster, and we keep one more line for the counts that this sum rounds,
+line 119. The window for the nodes' frame end is therefore from line 119
+to the deadline for the three-frame return in every case, from line 3 for
+a return with the held taps, and from line 0 for the latency alone. A frame end earlier
+than line 119 is allowed, and a return that needs a sweep then takes up to
+four frames.
 
 Block RAMs and multipliers
 --------------------------

@@ -16,28 +16,35 @@ shifted by 90 degrees, ``clk_pixel`` 108 MHz, link divided clocks 85.7 MHz
 Link receiver (``link_rx``, one per link)
 =========================================
 
-===================  ======  =========  ============================================
-Port                 Dir     Clock      Meaning
-===================  ======  =========  ============================================
-clk_core, rst_core   in                 core clock and reset
-soft_reset           in      core       one-clock pulse, resets this link alone
-delay_value[6:0]     in      core       DELAYF setting of every data lane, static
-link_clk             in      pin        forwarded clock (P pin, LVDS)
-link_data[7:0]       in      pin        data lanes (P pins, LVDS)
-desc_valid/ready     out/in  core       descriptor FIFO read side
-desc                 out     core       ``descriptor_t``
-pb_addr[11:0]        in      core       ``{buffer[1:0], sample[9:0]}``
-pb_data[47:0]        out     core       sample, two clocks after ``pb_addr``
-pb_free              in      core       pulse: the oldest pass buffer handed out is
-                                        free again (one per pass descriptor, in
-                                        descriptor order, never for end of frame)
-link_up              out     core       aligned and out of reset
-ev_crc_error         out     core       packet dropped for CRC
-ev_framing_error     out     core       packet dropped for control or length
-ev_overflow          out     core       good packet dropped, no free pass buffer
-ev_realign           out     core       alignment lost and retrained
-ev_lost              out     core       forwarded clock lost
-===================  ======  =========  ============================================
+====================  ======  =========  ============================================
+Port                  Dir     Clock      Meaning
+====================  ======  =========  ============================================
+clk_core, rst_core    in                 core clock and reset
+soft_reset            in      core       one-clock pulse, resets this link alone
+delay_value[6:0]      in      core       ``LINK_DELAY``, taken at each restart
+link_fixed            in      core       ``LINK_MODE`` bit 0, taken at each restart
+link_clk              in      pin        forwarded clock (P pin, LVDS)
+link_data[7:0]        in      pin        data lanes (P pins, LVDS)
+desc_valid/ready      out/in  core       descriptor FIFO read side
+desc                  out     core       ``descriptor_t``
+pb_addr[11:0]         in      core       ``{buffer[1:0], sample[9:0]}``
+pb_data[47:0]         out     core       sample, two clocks after ``pb_addr``
+pb_free               in      core       pulse: the oldest pass buffer handed out is
+                                         free again (one per pass descriptor, in
+                                         descriptor order, never for end of frame)
+link_up               out     core       aligned and out of reset
+ev_crc_error          out     core       packet dropped for CRC
+ev_framing_error      out     core       packet dropped for control or length
+ev_overflow           out     core       good packet dropped, no free pass buffer
+ev_realign            out     core       alignment lost and retrained
+ev_lost               out     core       forwarded clock lost
+ev_eye_fail           out     core       an eye sweep failed (the link restarts)
+lane_tap[7:0][6:0]    out     core       DELAYF tap in use of each lane, held
+lane_width[7:0][7:0]  out     core       width in taps of each lane's chosen run
+====================  ======  =========  ============================================
+
+The parameter ``SWEEP_WINDOW_WORDS`` (1152) sets the words per tap of the eye
+sweep, and the held-tap time-out is four such windows.
 
 Pass buffers are handed out in the order 0, 1, 2, 0, ... and freed in the same
 order, so the free count that crosses back is a Gray counter that steps by one.
@@ -232,7 +239,10 @@ Its configuration inputs are core-domain register values, carried across by a
 toggle handshake and loaded at the start of vertical blanking.
 The frame CRC report leaves on the core clock as ``frame_crc[31:0]``,
 ``frame_crc_number[7:0]``, ``frame_crc_displayed``, ``frame_crc_valid`` and
-``frame_crc_sequence[15:0]``, all changing in the same clock.
+``frame_crc_sequence[15:0]``, all changing in the same clock, and
+``frame_crc_pattern``, set when the reported frame was the test pattern.
+``cfg_pattern`` (``VIDEO_SOURCE`` bit 0) is a core-domain level that the
+video unit synchronizes and samples at each switch point.
 
 Host port (``host_qspi``) and registers (``registers``)
 =======================================================
@@ -242,4 +252,7 @@ time through a toggle handshake: ``req`` (toggle), ``req_write``,
 ``req_addr[15:0]``, ``req_wdata[31:0]`` held until the next request, and
 ``ack`` (toggle) with ``rdata[31:0]`` held. ``registers`` is in the core
 domain, holds the register map of the interface specification, and counts
-every ``ev_*`` pulse.
+every ``ev_*`` pulse. For ``LINK_TAP`` it drives ``tap_lane[2:0]`` from the
+access address, and ``daloa_top`` registers, beside each link, the chosen
+lane's ``{lane_width, lane_tap}`` into ``tap_pick[14:0]``, so only 15 bits
+per link cross the die.
