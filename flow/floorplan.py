@@ -113,12 +113,16 @@ def regions(grid):
     # region across the whole edge let it spread 51 tiles from its reset
     # branch in run 6. Its two PHYs have corner regions of their own.
     return [
-        Region("links_left", ["receiver[0].", "receiver[1]."], grid.columns(0, 6), lane_band),
+        # The receivers' boxes reach two block RAM columns into lanes 0 and 3,
+        # for their logic only (all block RAMs are pinned): with the eye
+        # sweeps beside them, run 14's densest wiring outside the pool band was
+        # in the six columns of the left receivers.
+        Region("links_left", ["receiver[0].", "receiver[1]."], grid.columns(0, 8), lane_band),
         Region("lane0", ["lane_path[0]."], grid.columns(6, 16), lane_band, hard),
         Region("lane1", ["lane_path[1]."], grid.columns(16, 28), lane_band, hard),
         Region("lane2", ["lane_path[2]."], grid.columns(24, 36), lane_band, hard),
         Region("lane3", ["lane_path[3]."], grid.columns(36, 46), lane_band, hard),
-        Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(46, 52), lane_band),
+        Region("links_right", ["receiver[2].", "receiver[3]."], grid.columns(44, 52), lane_band),
     ] + ([
         Region("sweep_left", SWEEP_PREFIXES[0], grid.columns(0, 10), lane_band, soft),
         Region("sweep_right", SWEEP_PREFIXES[1], grid.columns(42, 52), lane_band, soft),
@@ -237,9 +241,15 @@ def ram_sites(path=RAM_SITES):
     return sites
 
 
+# RAM_PIN_PREFIXES (comma-separated) pins only the block RAMs under them.
+RAM_PIN_PREFIXES = [prefix for prefix in os.environ.get("RAM_PIN_PREFIXES", "").split(",") if prefix]
+
+
 def pin_rams(ctx, sites):
     pinned = 0
     for name, cell in ctx.cells:
+        if RAM_PIN_PREFIXES and not any(str(name).startswith(prefix) for prefix in RAM_PIN_PREFIXES):
+            continue
         if str(cell.type) == "DP16KD" and str(name) in sites:
             cell.setAttr("BEL", sites[str(name)])
             pinned += 1

@@ -115,10 +115,16 @@ module daloa_top
   logic [2:0]       tap_lane;
   logic [14:0]      tap_pick [LINKS];
 
-  // LINK_TAP read: each link's lane is picked next to its restart logic
+  // LINK_TAP read: each link takes the lane number into a flop of its own and
+  // picks the lane next to its restart logic, so the only wires across the
+  // die are three bits out and fifteen back, each with a clock to itself.
   for (genvar link = 0; link < LINKS; link++) begin : tap_read_pick
-    always_ff @(posedge clk_core)
-      tap_pick[link] <= {lane_width[link][tap_lane], lane_tap[link][tap_lane]};
+    logic [2:0] lane;
+
+    always_ff @(posedge clk_core) begin
+      lane           <= tap_lane;
+      tap_pick[link] <= {lane_width[link][lane], lane_tap[link][lane]};
+    end
   end
 
   assign link_clk  = '{link0_clk, link1_clk, link2_clk, link3_clk};

@@ -501,6 +501,7 @@ module registers (
   // read data
   logic [31:0] register_value;
   logic        read_late;
+  logic        read_last;
   logic        counter_read;
   logic        counter_cleared;
   logic [31:0] counter_stored;
@@ -577,19 +578,36 @@ module registers (
   always_ff @(posedge clk_core)
     select <= select_next;
 
-  always_comb begin
-    register_value = '0;
+  // The multiplexer is cut in two halves with a register after each, and
+  // the read data take their OR a clock later, still before the counters'
+  // and the answer's clock. Its inputs sit all over the register file.
+  logic [31:0] value_lower;
+  logic [31:0] value_upper;
+
+  always_ff @(posedge clk_core) begin
+    logic [31:0] lower;
+    logic [31:0] upper;
+    lower = '0;
+    upper = '0;
     for (int k = 0; k < READABLE; k++)
-      if (select[k]) register_value = register_value | readable[k];
+      if (select[k]) begin
+        if (k < READABLE / 2) lower = lower | readable[k];
+        else                  upper = upper | readable[k];
+      end
+    value_lower <= lower;
+    value_upper <= upper;
   end
 
-  // LINK_TAP at 0x300 + 0x20 * link + 4 * lane answers a clock later than
-  // the other registers, like a counter. Each link picks the lane from the
-  // address beside its own restart logic (tap_pick, registered in
-  // daloa_top), so only the chosen 15 bits of each link come to this corner
-  // of the die, and we pick the link here.
+  assign register_value = value_lower | value_upper;
+
+  // LINK_TAP at 0x300 + 0x20 * link + 4 * lane answers two clocks later than
+  // the other registers, in the clock of the answer. Each link takes the
+  // lane number into a flop of its own and picks the lane beside its restart
+  // logic (tap_pick, in daloa_top), so only the chosen 15 bits of each link
+  // come to this corner of the die, and we pick the link here.
   logic            tap_select;
   logic [1:0]      tap_link;
+  logic [1:0]      tap_link_late;
   logic [6:0]      tap_value;
   logic [7:0]      width_value;
   logic            tap_read;
@@ -597,9 +615,10 @@ module registers (
   assign tap_lane = word[2:0];
 
   always_ff @(posedge clk_core) begin
-    tap_select  <= word[13:5] == 9'h006;
-    tap_link    <= word[4:3];
-    {width_value, tap_value} <= tap_pick[tap_link];
+    tap_select    <= word[13:5] == 9'h006;
+    tap_link      <= word[4:3];
+    tap_link_late <= tap_link;
+    {width_value, tap_value} <= tap_pick[tap_link_late];
   end
 
   // An entry the sweep has not reached yet still holds a value from before
@@ -614,9 +633,11 @@ module registers (
       counter_extra  <= '0;
       rdata          <= 32'hFFFF_FFFF;
       read_late      <= 1'b0;
+      read_last      <= 1'b0;
     end else begin
       read_late <= read;
-      if (read_late)
+      read_last <= read_late;
+      if (read_last)
         rdata <= register_value;
       if (access_late) begin
         counter_read   <= host_read;
@@ -626,6 +647,6 @@ module registers (
                           (collect_valid && collect_index == counter_index ? 3'(collect_amount) : 3'd0);
       end
       if (access_last && counter_read) rdata <= counter_stored + 32'(counter_extra);
-      if (access_last && tap_read)     rdata <= {16'd0, width_value, 1'b0, tap_value};
+      if (answer && tap_read)          rdata <= {16'd0, width_value, 1'b0, tap_value};
     end
 endmodule

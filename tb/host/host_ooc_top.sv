@@ -48,8 +48,12 @@ module host_ooc_top (
 
   // the lane pick that daloa_top places beside each link
   for (genvar n = 0; n < 4; n++) begin : g_tap_pick
-    always_ff @(posedge clk_core)
-      tap_pick[n] <= {lane_width[n][tap_lane], lane_tap[n][tap_lane]};
+    logic [2:0] lane;
+
+    always_ff @(posedge clk_core) begin
+      lane        <= tap_lane;
+      tap_pick[n] <= {lane_width[n][lane], lane_tap[n][lane]};
+    end
   end
 
   always_comb begin

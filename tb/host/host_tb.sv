@@ -110,8 +110,12 @@ module host_tb;
 
   // the lane pick that daloa_top places beside each link
   for (genvar n = 0; n < 4; n++) begin : g_tap_pick
-    always_ff @(posedge clk_core)
-      tap_pick[n] <= {lane_width[n][tap_lane], lane_tap[n][tap_lane]};
+    logic [2:0] lane;
+
+    always_ff @(posedge clk_core) begin
+      lane        <= tap_lane;
+      tap_pick[n] <= {lane_width[n][lane], lane_tap[n][lane]};
+    end
   end
 
   // events 0 to 47 are link n's counter k at 12 * n + k, 48 to 54 the

@@ -29,18 +29,18 @@ def test_expected_design_fits(tmp_path):
 
 def test_region_one_block_ram_short(tmp_path):
     table = counts()
-    table["receiver[1].rx.fabric."]["DP16KD"] = 10
+    table["receiver[1].rx.fabric."]["DP16KD"] = 16
     code, output = run(write_netlist(tmp_path / "synth", table))
-    assert code == 1 and "FAIL links_left: 19 dp16kd x 1.0 does not fit in 18" in output
+    assert code == 1 and "FAIL links_left: 25 dp16kd x 1.0 does not fit in 24" in output
 
 
 def test_logic_margin(tmp_path):
-    # links_left holds 5400 LUT4 sites, so 1.3 x 4410 is too much
+    # links_left holds 7200 LUT4 sites, so 1.3 x 5580 is too much
     table = counts()
-    table["receiver[0].rx.fabric."] = {"LUT4": 2830 - 2 * 63, "CCU2C": 63, "TRELLIS_DPR16X4": 7,
+    table["receiver[0].rx.fabric."] = {"LUT4": 4000 - 2 * 63, "CCU2C": 63, "TRELLIS_DPR16X4": 7,
                                       "TRELLIS_FF": 790, "DP16KD": 9}
     code, output = run(write_netlist(tmp_path / "synth", table))
-    assert code == 1 and "FAIL links_left: 4410 lut x 1.3 does not fit in 5400" in output
+    assert code == 1 and "FAIL links_left: 5580 lut x 1.3 does not fit in 7200" in output
 
 
 def test_overlapping_regions_checked_together(tmp_path):
