@@ -13,7 +13,9 @@ them against the synthesized netlist before every placement.
 
 The figures in this document come from full-size run 12, the sign-off run of
 release 1.0 on commit 09479f6, and the picture is the placement of its
-committed seed (seed 2), from which the release is built.
+committed seed (seed 2), from which the release is built. Release 1.1
+changed the floorplan in three ways, described under Release 1.1 at the
+end; the table of regions below is release 1.0's.
 
 .. contents::
    :local:
@@ -320,6 +322,37 @@ above the pool band (y 2 to 10) on the left half, and the bottom band between
 port 2's controller region and its right device region. ``make fullsize`` draws the committed seed into
 ``build/pnr/placement.png`` with ``flow/placement_png.py``, which draws the
 outlines from the region list in ``flow/floorplan.py``.
+
+
+Release 1.1
+===========
+
+The eye sweeps added about 1,300 cells per link inside the receivers'
+hierarchy, which overfilled their regions (6,368 LUT4 sites for 5,400).
+Runs 13 to 16 (``runs/fullsize-r13.rst``, ``runs/fullsize-r15.rst``) led to
+these changes:
+
+* The sweeps, ``receiver[N].rx.fabric.sweep.``, are left out of every
+  region (``FREE_PREFIXES`` in ``flow/floorplan.py``). Boxes of their own,
+  four block RAM columns wide over the lanes' RAM columns, stalled the placer
+  before the block RAMs were pinned and overfilled the routing after
+  (``SWEEP_REGIONS=1`` still builds them).
+* ``links_left`` and ``links_right`` reach two block RAM columns further
+  into the die, x 2 to 21 and 105 to 124, for logic: their block RAMs are
+  pinned, so the lanes' RAM sites inside the boxes stay the lanes'. The
+  receivers fill 53 percent of the wider boxes.
+* Every DP16KD is pinned, before placement, to its site in the release 1.0
+  placement (seed 2 of run 12), listed in ``flow/ram_sites.txt`` and written
+  by ``flow/ram_sites.py``. With the sweeps in the design, three or four
+  seeds of every run stalled in global placement as described above; with
+  the pins none of twenty seeds in runs 13 to 16 did. ``RAM_PINS=0`` leaves them free, and
+  ``RAM_PIN_PREFIXES`` pins only the RAMs under the given prefixes (pinning
+  only the receivers' and lanes' RAMs left routing congested in run 16).
+  ``flow/check_floorplan.py`` checks that every block RAM of the netlist has
+  a site of its own, on a block RAM site, inside its region.
+
+No seed of runs 13 to 16 met the core, memory and pixel clocks together, so
+release 1.1 has no placement picture yet.
 
 
 Changing the floorplan
