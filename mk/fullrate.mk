@@ -3,31 +3,78 @@
 # every displayed frame against the model. The simulator is built twice with
 # gcc: once instrumented for a 5 ms profiling run with traffic, and once
 # optimized with that profile. A displayed frame takes about 3.5 CPU minutes.
+#
+# FULLRATE_WITHHOLD takes FRAME:LINK:KEPT tokens (the link sends only the
+# first KEPT passes of its last tiles of that frame of the run, and no end of
+# frame, so the deadline closes them). FULLRATE_LINKS=bit builds the RTL
+# receivers with bit-level nodes on the pins, in a simulator of its own, and
+# FULLRATE_LOSE=LINK:FRAME:US stops one of those links for US microseconds
+# in place of that frame. The bit-level build takes the I/O models of
+# tb/fullrate/ecp5, or with FULLRATE_IO=ecp5 those of sim/ecp5, which cost
+# fifteen to twenty times the run time.
 FULLRATE_FRAMES ?= 60
 FULLRATE_PPM ?= -140
 FULLRATE_LEAD_US ?= 0 100 200 300
 FULLRATE_DEADLINE ?= 1010
 FULLRATE_BIT_PS ?= 1667 1666 1668 1667
 FULLRATE_THREADS ?= 1
+FULLRATE_WITHHOLD ?=
+FULLRATE_LINKS ?= word
+FULLRATE_LOSE ?=
+FULLRATE_IO ?= fast
+FULLRATE_TIMEOUT ?= 36000
 FULLRATE_NAME ?= frames$(FULLRATE_FRAMES)
 FULLRATE_DIR := $(BUILD)/fullrate
 FULLRATE_CASE := $(FULLRATE_DIR)/$(FULLRATE_NAME)
-FULLRATE_SIM := $(FULLRATE_DIR)/obj/Vtb_fullrate
-FULLRATE_PROFILE_CASE := $(FULLRATE_DIR)/profile
-FULLRATE_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/fullrate/link_rx_words.sv \
+
+ifeq ($(FULLRATE_LINKS),bit)
+FULLRATE_LINK_RTL :=
+FULLRATE_PROFILE_MS := 6
+ifeq ($(FULLRATE_IO),fast)
+FULLRATE_BUILD := -bit
+FULLRATE_LINK_TB := $(wildcard tb/fullrate/ecp5/*.v) tb/fullrate/fullrate_node.sv
+FULLRATE_LINK_OPTIONS := +define+FULLRATE_BIT_LINKS +define+FULLRATE_BOARD_OFFSETS
+else ifeq ($(FULLRATE_IO),ecp5)
+FULLRATE_BUILD := -bit-ecp5
+FULLRATE_LINK_TB := tb/fullrate/fullrate_node.sv
+FULLRATE_LINK_OPTIONS := +define+FULLRATE_BIT_LINKS
+else
+$(error FULLRATE_IO is fast or ecp5, not $(FULLRATE_IO))
+endif
+else ifeq ($(FULLRATE_LINKS),word)
+FULLRATE_BUILD :=
+FULLRATE_LINK_TB := tb/fullrate/link_rx_words.sv
+FULLRATE_LINK_RTL := rtl/link_rx.sv
+FULLRATE_LINK_OPTIONS :=
+FULLRATE_PROFILE_MS := 5
+ifneq ($(strip $(FULLRATE_LOSE)),)
+$(error FULLRATE_LOSE needs FULLRATE_LINKS=bit)
+endif
+else
+$(error FULLRATE_LINKS is word or bit, not $(FULLRATE_LINKS))
+endif
+
+FULLRATE_OBJ := $(FULLRATE_DIR)/obj$(FULLRATE_BUILD)
+FULLRATE_PROFILE_CASE := $(FULLRATE_DIR)/profile$(FULLRATE_BUILD)
+FULLRATE_SIM := $(FULLRATE_OBJ)/Vtb_fullrate
+FULLRATE_LOG := $(FULLRATE_DIR)/build$(FULLRATE_BUILD).log
+FULLRATE_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv $(FULLRATE_LINK_TB) \
   tb/fullrate/tb_fullrate.sv
 FULLRATE_RTL := rtl/daloa_pkg.sv rtl/video_pkg.sv \
-  $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv rtl/link_rx.sv,$(sort $(wildcard rtl/*.sv)))
+  $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv $(FULLRATE_LINK_RTL),$(sort $(wildcard rtl/*.sv)))
 FULLRATE_MODEL := PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model python3 -m daloa_model.fullrate \
   --ppm $(FULLRATE_PPM) --lead-us $(FULLRATE_LEAD_US) --deadline $(FULLRATE_DEADLINE) \
   --bit-ps $(FULLRATE_BIT_PS)
+FULLRATE_CHANGES := $(if $(strip $(FULLRATE_WITHHOLD)),--withhold $(FULLRATE_WITHHOLD)) \
+  $(if $(strip $(FULLRATE_LOSE)),--lose $(FULLRATE_LOSE))
 
-# The word-level receivers take the place of rtl/link_rx.sv, so the IDDR71B,
-# DELAYF, ECLKSYNCB and CLKDIVF models are not in this build.
+# With word-level links the receivers are the stand-ins of
+# tb/fullrate/link_rx_words.sv, so the IDDR71B, DELAYF, ECLKSYNCB and CLKDIVF
+# models are not in that build.
 FULLRATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 3 -O3 \
   --x-assign fast --x-initial fast --threads $(FULLRATE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_fullrate -Isim/ecp5 -y sim/ecp5 -Itb/common \
-  --Mdir $(FULLRATE_DIR)/obj -o Vtb_fullrate -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
+  --top-module tb_fullrate -Isim/ecp5 -y sim/ecp5 -Itb/common $(FULLRATE_LINK_OPTIONS) \
+  --Mdir $(FULLRATE_OBJ) -o Vtb_fullrate -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
   tb/top/waivers.vlt $(FULLRATE_RTL) $(FULLRATE_TB)
 
 .PHONY: fullrate fullrate-sim fullrate-case
@@ -38,24 +85,35 @@ FULLRATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 3 -O3 \
 # so both builds use the same folder.
 $(FULLRATE_SIM): $(FULLRATE_RTL) $(FULLRATE_TB) $(wildcard sim/ecp5/*.v) tb/top/waivers.vlt \
   $(wildcard model/daloa_model/*.py) mk/fullrate.mk
-	rm -rf $(FULLRATE_DIR)/obj
+	rm -rf $(FULLRATE_OBJ)
 	mkdir -p $(FULLRATE_DIR)
 	$(FULLRATE_VERILATOR) -CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate \
-	  > $(FULLRATE_DIR)/build.log 2>&1 || { tail -30 $(FULLRATE_DIR)/build.log; exit 1; }
-	$(FULLRATE_MODEL) --frames 1 --out $(FULLRATE_PROFILE_CASE) > $(FULLRATE_DIR)/profile.log
-	$(FULLRATE_SIM) +case=$(FULLRATE_PROFILE_CASE) +house_period_ps=2000000000 +stop_ms=5 \
-	  >> $(FULLRATE_DIR)/profile.log 2>&1 || { tail -30 $(FULLRATE_DIR)/profile.log; exit 1; }
-	rm -f $(FULLRATE_DIR)/obj/*.o $(FULLRATE_SIM)
+	  > $(FULLRATE_LOG) 2>&1 || { tail -30 $(FULLRATE_LOG); exit 1; }
+	$(FULLRATE_MODEL) --frames 1 --out $(FULLRATE_PROFILE_CASE) > $(FULLRATE_PROFILE_CASE).log
+	$(FULLRATE_SIM) +case=$(FULLRATE_PROFILE_CASE) +house_period_ps=2000000000 \
+	  +stop_ms=$(FULLRATE_PROFILE_MS) >> $(FULLRATE_PROFILE_CASE).log 2>&1 \
+	  || { tail -30 $(FULLRATE_PROFILE_CASE).log; exit 1; }
+	rm -f $(FULLRATE_OBJ)/*.o $(FULLRATE_SIM)
 	$(FULLRATE_VERILATOR) -CFLAGS "-fprofile-use -fprofile-partial-training -Wno-missing-profile" \
-	  >> $(FULLRATE_DIR)/build.log 2>&1 || { tail -30 $(FULLRATE_DIR)/build.log; exit 1; }
+	  >> $(FULLRATE_LOG) 2>&1 || { tail -30 $(FULLRATE_LOG); exit 1; }
 
 fullrate-sim: $(FULLRATE_SIM)
 
-$(FULLRATE_CASE)/expected.txt: $(wildcard model/daloa_model/*.py) mk/fullrate.mk
-	$(FULLRATE_MODEL) --frames $(FULLRATE_FRAMES) --out $(FULLRATE_CASE)
+# The case folder is made again whenever a setting of the case differs from
+# the one it was made with.
+FULLRATE_CASE_ARGS := --frames $(FULLRATE_FRAMES) $(FULLRATE_CHANGES)
+
+$(FULLRATE_CASE)/expected.txt: $(wildcard model/daloa_model/*.py) mk/fullrate.mk \
+  $(FULLRATE_CASE)/settings.txt
+	$(FULLRATE_MODEL) $(FULLRATE_CASE_ARGS) --out $(FULLRATE_CASE)
+
+$(FULLRATE_CASE)/settings.txt: FORCE
+	@mkdir -p $(FULLRATE_CASE)
+	@echo "$(FULLRATE_MODEL) $(FULLRATE_CASE_ARGS)" | cmp -s - $@ \
+	  || echo "$(FULLRATE_MODEL) $(FULLRATE_CASE_ARGS)" > $@
 
 fullrate-case: $(FULLRATE_CASE)/expected.txt
 
 fullrate: $(FULLRATE_SIM) fullrate-case
-	python3 flow/run_cases.py --sim $(FULLRATE_SIM) --cases $(FULLRATE_DIR) --jobs 1 --timeout 36000 \
-	  $(FULLRATE_NAME)
+	python3 flow/run_cases.py --sim $(FULLRATE_SIM) --cases $(FULLRATE_DIR) --jobs 1 \
+	  --timeout $(FULLRATE_TIMEOUT) $(FULLRATE_NAME)

@@ -5,6 +5,7 @@ The nodes make their words themselves in the testbench, so no link stream is
 written. Colors depend on the frame, the pass, the pixel and one of eight tile
 classes, and depth on every field, so the expected image needs eight resolves
 of 1024 pixels per frame, and the depth minimum over the whole frame in numpy.
+Tiles that a node cut short (--withhold) are resolved one by one.
 """
 
 import argparse
@@ -16,7 +17,7 @@ import numpy as np
 
 from . import arith, casefile, registers
 from .display import color_crc
-from .stimulus import LINKS, PASSES, SMOKE_RASTER, Builder, check_timing, weight, words
+from .stimulus import LINKS, PASSES, SMOKE_RASTER, Builder, check_timing, interleave, weight, words
 from .top import FULL_RASTER, TILE, Bounds, settle
 
 GRID = (40, 32)
@@ -34,6 +35,14 @@ PPM = 140.0
 BIT_PS = (1667, 1667, 1667, 1667)
 LANE_SKEW = ((0, 0, 0, 0, 0, 0, 0, 0), (0, 1, 0, 1, 0, 0, 2, 0),
              (0, 0, 0, 0, 0, 3, 0, 0), (1, 0, 0, 0, 0, 0, 0, 0))
+
+# Offset of each pair's edges within the bit, in ps, for the bit-level nodes.
+# At most 470 ps, so that a fixed delay of tap 0 (release 1.0, or the fixed
+# mode) still samples every pair at least 360 ps from an edge.
+LANE_OFFSET_PS = ((0, 120, -80, 250, -300, 60, 400, -150),
+                  (-200, 0, 330, -60, 150, -420, 90, 210),
+                  (310, -110, 0, 180, -240, 470, -350, 40),
+                  (-50, 260, -380, 0, 420, -190, 130, -290))
 
 COLOR_SALT = 0x243F6A8885A308D3
 DEPTH_SALT = 0x13198A2E03707344
@@ -93,10 +102,34 @@ def packet_order(link, grid):
     return order
 
 
+def withheld_start(link, grid, kept):
+    """Index of the first packet a node leaves out when the last group of tiles
+    of its frame keeps passes 0 to kept - 1 only."""
+    order = packet_order(link, grid)
+    group = len(order) // PASSES % 3 or 3
+    return len(order) - PASSES * group + kept * group
+
+
 # Expected image
 
-def image(frame, grid, weights=WEIGHTS):
-    """Resolved frame in raster order over the grid, every tile with all four passes."""
+def tile_pixels(frame, col, row, passes, weights=WEIGHTS):
+    """One tile resolved from the given passes, in pixel order."""
+    pixel = np.arange(TILE * TILE, dtype=np.uint64)
+    cls = tile_class(col, row)
+    sums = depth = None
+    for pass_index in passes:
+        colors, _ = arith.decode_samples(color_bits(frame, cls, pass_index, pixel))
+        product = arith.products(colors, weights[pass_index])
+        near = depth_bits(frame, col, row, pass_index, pixel)
+        sums = product if sums is None else arith.add(sums, product)
+        depth = near if depth is None else np.minimum(depth, near)
+    w = arith.weight_sum([weights[p] for p in passes])
+    return arith.resolved_pixels(sums, depth, w)
+
+
+def image(frame, grid, weights=WEIGHTS, short=None):
+    """Resolved frame in raster order over the grid. Every tile has all four
+    passes except those in short, a map of (col, row) to the passes it has."""
     cols, rows = grid
     pixel = np.arange(TILE * TILE, dtype=np.uint64)
     w = arith.weight_sum(list(weights))
@@ -121,6 +154,8 @@ def image(frame, grid, weights=WEIGHTS):
 
     classes = tile_class(np.arange(cols)[:, None], np.arange(rows)[None, :])
     tiles = codes[classes] | (depth << np.uint64(30))
+    for (col, row), passes in (short or {}).items():
+        tiles[col, row] = tile_pixels(frame, col, row, passes, weights)
     picture = tiles.reshape(cols, rows, TILE, TILE).transpose(1, 2, 0, 3)
     return picture.reshape(-1)
 
@@ -133,31 +168,84 @@ def frame_crc(pixels):
 
 # Case
 
+class FullRateError(Exception):
+    pass
+
+
 def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, grid=GRID,
-         raster=FULL_RASTER, deadline_line=DEADLINE_LINE):
+         raster=FULL_RASTER, deadline_line=DEADLINE_LINE, withhold=(), lose=()):
     """Control-only case: each link sends its tiles of every frame, starting
-    lead_us after the house-sync edge."""
+    lead_us after the house-sync edge.
+
+    withhold lists (frame, link, kept): in that frame of the run (1 is the
+    first) the link sends only passes 0 to kept - 1 of its last group of tiles
+    and no end-of-frame word, so the deadline closes those tiles. lose lists
+    (link, frame, us): the link stops its clock for us microseconds where that
+    frame would start, and sends the frame after it."""
+    cut = {}
+    for index, link, kept in withhold:
+        if not 1 <= index <= frames or not 0 <= link < LINKS or not 1 <= kept < PASSES:
+            raise FullRateError(f"cannot withhold frame {index} link {link} keeping {kept} passes")
+        cut[(index, link)] = kept
+    for index in {index for index, _ in cut}:
+        if all((index, link) in cut for link in range(LINKS)):
+            raise FullRateError(f"frame {index}: every link withholds its end of frame, "
+                                "so no deadline would close it")
+    silent = {}
+    for link, index, us in lose:
+        if not 1 <= index <= frames or not 0 <= link < LINKS or (index, link) in cut:
+            raise FullRateError(f"cannot stop link {link} in frame {index}")
+        silent[(index, link)] = us
+
     bounds = Bounds(accept_ns=60000.0, drain_ns=100000.0)
     b = Builder("fullrate", grid, raster, deadline_line, frames + 1, seed=0, ppm=ppm,
                 bounds=bounds, pixels=False)
     b.weights(list(WEIGHTS), first)
+    short = {}
+    withheld = []
     for edge in range(1, frames + 1):
+        number = (first + edge - 1) % 256
         for link in range(LINKS):
-            b.frame(link, (first + edge - 1) % 256, edge, lead_us[link])
+            if (edge, link) in silent:
+                b.at_edge(link, edge, lead_us[link])
+                b.lose(link, silent[(edge, link)], resume_edge=edge + 1)
+            elif (edge, link) in cut:
+                kept = cut[(edge, link)]
+                start = withheld_start(link, grid, kept)
+                order = interleave(b.tiles_of(link, number))
+                b.at_edge(link, edge, lead_us[link])
+                b.send(link, order[:start])
+                for col, row, _, _ in packet_order(link, grid)[start:]:
+                    short.setdefault(number, {})[(col, row)] = tuple(range(kept))
+                withheld.append((edge, link, start, kept))
+            else:
+                b.frame(link, number, edge, lead_us[link])
     b.notes += [
         f"{frames} frames of {grid[0]} x {grid[1]} tiles from frame {first}, house sync "
         f"{ppm:+.0f} ppm, node leads {' '.join(f'{v:g}' for v in lead_us)} us.",
-        "Node words are made in the testbench (tb/fullrate/link_rx_words.sv) from "
-        "daloa_model.fullrate.samples, so no link stream is written.",
+        "Node words are made in the testbench from daloa_model.fullrate.samples, so no "
+        "link stream is written.",
     ]
+    for edge, link, start, kept in withheld:
+        b.notes.append(f"Frame {(first + edge - 1) % 256}: link {link} sends only the first "
+                       f"{kept} passes of its last tiles and no end of frame.")
+    for (edge, link), us in sorted(silent.items()):
+        b.notes.append(f"Frame {(first + edge - 1) % 256}: link {link} stops for {us:g} us "
+                       "instead of sending it.")
     result = b.build()
     result.lead_words = [words(us) for us in lead_us]
     result.first_frame = first
+    result.short = short
+    result.withheld = withheld
+    result.silent = sorted((link, edge, us) for (edge, link), us in silent.items())
     return result
 
 
-class FullRateError(Exception):
-    pass
+def repeats_before_last(full_case, result):
+    """Frame periods in which a frame other than the last one shown stayed on display."""
+    times = [time for time, _ in result.shown]
+    period = full_case.period_ps / 1000.0
+    return sum(round((later - earlier) / period) - 1 for earlier, later in zip(times, times[1:]))
 
 
 def expected(full_case, draws=12):
@@ -166,17 +254,22 @@ def expected(full_case, draws=12):
     outcome = settle(full_case, draws=draws, pixels=False)
     problems += outcome.problems
     result = outcome.nominal
+    short = getattr(full_case, "short", {})
     for number, tiles in result.recipes().items():
         for key, (link, passes, weights) in tiles.items():
-            if tuple(passes) != tuple(range(PASSES)) or tuple(weights) != WEIGHTS:
+            planned = short.get(number, {}).get(key, tuple(range(PASSES)))
+            if tuple(passes) != planned or tuple(weights) != tuple(WEIGHTS[p] for p in planned):
                 problems.append(f"frame {number} tile {key}: passes {passes}, weights {weights}")
                 break
+    for number, tiles in short.items():
+        if number not in result.complete():
+            problems.append(f"frame {number}, with tiles closed short, is not complete")
     if problems:
         raise FullRateError("full-rate case depends on timing or drops passes:\n  "
                             + "\n  ".join(problems[:20]))
     crcs = {}
     for number in result.complete():
-        picture = image(number, full_case.grid)
+        picture = image(number, full_case.grid, short=short.get(number))
         crcs[number] = (frame_crc(picture), color_crc(picture))
     return outcome, crcs
 
@@ -195,6 +288,13 @@ def write(directory, full_case, outcome, crcs, bit_ps=BIT_PS):
         for link in range(LINKS):
             skew = " ".join(str(v) for v in LANE_SKEW[link])
             out.write(f"K {link} {bit_ps[link]} {full_case.lead_words[link]} {skew}\n")
+        for link in range(LINKS):
+            offsets = " ".join(str(v) for v in LANE_OFFSET_PS[link])
+            out.write(f"O {link} {offsets}\n")
+        for edge, link, start, kept in getattr(full_case, "withheld", ()):
+            out.write(f"W {edge} {link} {start} {kept}\n")
+        for link, edge, us in getattr(full_case, "silent", ()):
+            out.write(f"L {link} {edge} {round(us * 1e6)}\n")
     result = outcome.nominal
     with open(os.path.join(directory, "expected.txt"), "w") as out:
         out.write("# expected results of the full-rate run, generated by daloa_model.fullrate\n")
@@ -208,6 +308,20 @@ def write(directory, full_case, outcome, crcs, bit_ps=BIT_PS):
                 out.write(f"C {registers.address_token(name)} {outcome.counters[name]:x}\n")
         for number in outcome.shown:
             out.write(f"S {number}\n")
+        repeats = repeats_before_last(full_case, result)
+        if repeats:
+            out.write(f"# frame periods with an earlier frame shown again\nY {repeats}\n")
+
+
+def plan(tokens, fields, what):
+    """FRAME:LINK:N style arguments as tuples of numbers."""
+    entries = []
+    for token in tokens or ():
+        parts = token.split(":")
+        if len(parts) != fields:
+            raise FullRateError(f"{what} takes {fields} numbers joined by colons, not {token}")
+        entries.append(tuple(int(v) if v.isdigit() else float(v) for v in parts))
+    return entries
 
 
 def main(argv=None):
@@ -221,14 +335,23 @@ def main(argv=None):
     parser.add_argument("--draws", type=int, default=12)
     parser.add_argument("--short", action="store_true",
                         help="short raster and a 4 x 2 grid, for trying the testbench in seconds")
+    parser.add_argument("--withhold", nargs="*", metavar="FRAME:LINK:KEPT",
+                        help="the link keeps only passes 0 to KEPT - 1 of its last tiles of "
+                             "that frame of the run and sends no end of frame")
+    parser.add_argument("--lose", nargs="*", metavar="LINK:FRAME:US",
+                        help="the link stops for US microseconds instead of sending that "
+                             "frame of the run (bit-level links only)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
-    if args.short:
-        full_case = case(args.frames, args.ppm, tuple(args.lead_us), grid=(4, 2),
-                         raster=SMOKE_RASTER, deadline_line=40)
-    else:
-        full_case = case(args.frames, args.ppm, tuple(args.lead_us), deadline_line=args.deadline)
     try:
+        changes = dict(withhold=plan(args.withhold, 3, "--withhold"),
+                       lose=plan(args.lose, 3, "--lose"))
+        if args.short:
+            full_case = case(args.frames, args.ppm, tuple(args.lead_us), grid=(4, 2),
+                             raster=SMOKE_RASTER, deadline_line=40, **changes)
+        else:
+            full_case = case(args.frames, args.ppm, tuple(args.lead_us),
+                             deadline_line=args.deadline, **changes)
         outcome, crcs = expected(full_case, args.draws)
     except FullRateError as error:
         print(error, file=sys.stderr)
@@ -237,7 +360,8 @@ def main(argv=None):
     result = outcome.nominal
     print(f"fullrate: {args.frames} frames, complete {len(result.complete())}, "
           f"discarded {result.discarded()}, shown {len(outcome.shown)}, "
-          f"counters {len(outcome.counters)}")
+          f"counters {len(outcome.counters)}, closed short "
+          f"{sum(outcome.counters.get(f'closed_short[{link}]', 0) for link in range(LINKS))}")
     return 0
 
 

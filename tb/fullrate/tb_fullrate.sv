@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
-// Full-rate testbench: four word-level nodes, six HyperRAM devices, a QSPI
-// host, and a CRC-32 of every displayed frame against the model's
+// Full-rate testbench: four nodes, six HyperRAM devices, a QSPI host, and a
+// CRC-32 of every displayed frame against the model's. The nodes are the
+// word-level stand-ins inside link_rx, or with FULLRATE_BIT_LINKS bit-level
+// nodes on the pins of the RTL receivers.
 module tb_fullrate;
 
   localparam logic [15:0] REG_CONTROL  = 16'h0008;
@@ -12,6 +14,28 @@ module tb_fullrate;
   localparam logic [15:0] REG_V_ACTIVE = 16'h0050;
   localparam logic [15:0] REG_V_SYNC   = 16'h0054;
   localparam logic [15:0] REG_DEADLINE = 16'h0058;
+  localparam logic [15:0] REG_LINK_TAP = 16'h0300;
+
+  // A waiting resolve path sees at most three grants to other paths, and
+  // four clocks while a buffer is free (Interface specification, section
+  // Where requests meet). A pass buffer holds three packets. The plusargs
+  // +pool_other_grants=, +pool_free_clocks= and +pass_buffer_packets= set
+  // tighter bounds, to see the checks fail.
+  int other_grants_bound  = 3;
+  int free_clocks_bound   = 4;
+  int pass_buffer_packets = 3;
+
+  initial begin
+    void'($value$plusargs("pool_other_grants=%d", other_grants_bound));
+    void'($value$plusargs("pool_free_clocks=%d", free_clocks_bound));
+    void'($value$plusargs("pass_buffer_packets=%d", pass_buffer_packets));
+  end
+
+  // A link whose held taps still lock is up well inside one sweep (1.72 ms).
+  // +return_up_us= sets another bound.
+  real return_up_us = 100.0;
+
+  initial void'($value$plusargs("return_up_us=%f", return_up_us));
 
   // a quarter of 1280 x 1024 x 4 samples, and 1280 x 1024 x 6 bytes, 60 times a second
   localparam real SAMPLES_REQUIRED = 78.6432e6;
@@ -24,7 +48,11 @@ module tb_fullrate;
   int     grid_cols, grid_rows, deadline_line, frame_count;
   int     first_frame, traffic_frames;
   longint house_period_ps, first_edge_ps;
-  int     node_bit_ps [4], node_lead [4], node_skew [4][8];
+  int     node_bit_ps [4], node_lead [4], node_skew [4][8], node_offset_ps [4][8];
+  int     withhold_frame [$], withhold_link [$], withhold_start [$], withhold_kept [$];
+  int     lose_link = -1, lose_frame = 0;
+  longint lose_ps = 0;
+  int     expected_repeats = 0;
   bit     config_loaded = 0;
   int     failures = 0;
   int     checks = 0;
@@ -48,13 +76,26 @@ module tb_fullrate;
 
   always #20 osc_25m = ~osc_25m;
 
-  // The link pins stay still: the receivers are the word-level stand-ins.
+  // Bit-level nodes drive the link pins. With the word-level stand-ins the
+  // pins stay still.
+`ifdef FULLRATE_BIT_LINKS
+  logic       link_clk [4];
+  logic [7:0] link_data [4];
+
+  fullrate_node node0 (.link_clk(link_clk[0]), .link_data(link_data[0]));
+  fullrate_node node1 (.link_clk(link_clk[1]), .link_data(link_data[1]));
+  fullrate_node node2 (.link_clk(link_clk[2]), .link_data(link_data[2]));
+  fullrate_node node3 (.link_clk(link_clk[3]), .link_data(link_data[3]));
+`define LINK_PINS(n) .link``n``_clk(link_clk[n]), .link``n``_data(link_data[n])
+`else
+`define LINK_PINS(n) .link``n``_clk(1'b0), .link``n``_data(8'h00)
+`endif
+
   daloa_top #(.MEMORY_POWER_UP_CLOCKS(300)) dut (
     .osc_25m, .reset_n, .house_sync,
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_irq_n,
     .vid_clk, .vid_de, .vid_hs, .vid_vs, .vid_red, .vid_green, .vid_blue, .vid_depth,
-    .link0_clk(1'b0), .link0_data(8'h00), .link1_clk(1'b0), .link1_data(8'h00),
-    .link2_clk(1'b0), .link2_data(8'h00), .link3_clk(1'b0), .link3_data(8'h00),
+    `LINK_PINS(0), `LINK_PINS(1), `LINK_PINS(2), `LINK_PINS(3),
     .hr0_ck, .hr0_cs_n, .hr0_rwds, .hr0_dq, .hr0_reset_n,
     .hr1_ck, .hr1_cs_n, .hr1_rwds, .hr1_dq, .hr1_reset_n,
     .hr2_ck, .hr2_ck_n, .hr2_cs_n, .hr2_rwds, .hr2_dq, .hr2_reset_n,
@@ -125,6 +166,29 @@ module tb_fullrate;
           node_lead[link] = b;
           node_skew[link] = s;
         end
+        "O": begin
+          if ($sscanf(line, "O %d %d %d %d %d %d %d %d %d", link, s[0], s[1], s[2], s[3], s[4],
+                      s[5], s[6], s[7]) != 9 || link < 0 || link > 3)
+            $fatal(1, "bad config line: %s", line);
+          node_offset_ps[link] = s;
+        end
+        "W": begin
+          int first, kept;
+          if ($sscanf(line, "W %d %d %d %d", a, link, first, kept) != 4 || link < 0 || link > 3)
+            $fatal(1, "bad config line: %s", line);
+          withhold_frame.push_back(a);
+          withhold_link.push_back(link);
+          withhold_start.push_back(first);
+          withhold_kept.push_back(kept);
+        end
+        "L": begin
+          longint ps;
+          if ($sscanf(line, "L %d %d %d", link, a, ps) != 3 || link < 0 || link > 3 || lose_link >= 0)
+            $fatal(1, "bad config line: %s", line);
+          lose_link = link;
+          lose_frame = a;
+          lose_ps = ps;
+        end
         "R": begin
           if ($sscanf(line, "R %h %h", a, b) != 2) $fatal(1, "bad config line: %s", line);
           setup_address.push_back(a[15:0]);
@@ -137,6 +201,9 @@ module tb_fullrate;
     if (h_total == 0 || grid_cols == 0 || house_period_ps == 0 || frame_count == 0
         || traffic_frames == 0 || node_bit_ps[3] == 0)
       $fatal(1, "config.txt is missing T, G, P, N, Q or K");
+`ifndef FULLRATE_BIT_LINKS
+    if (lose_link >= 0) $fatal(1, "a link can be stopped only with the bit-level nodes");
+`endif
     config_loaded = 1;
   endtask
 
@@ -171,6 +238,7 @@ module tb_fullrate;
           counter_address.push_back(a[15:0]);
           counter_value.push_back(b);
         end
+        "Y": void'($sscanf(line, "Y %d", expected_repeats));
         default: $fatal(1, "unknown expected line: %s", line);
       endcase
     end
@@ -178,22 +246,74 @@ module tb_fullrate;
   endtask
 
   // nodes
+`ifdef FULLRATE_BIT_LINKS
+`define NODE_OF(n) node``n
+`define NODE_EXTRA(n) \
+    for (int lane = 0; lane < 8; lane++) node``n.lane_offset_ps[lane] = node_offset_ps[n][lane]; \
+    `BOARD_OFFSETS(n) \
+    if (lose_link == n) begin \
+      node``n.lose_frame = lose_frame - 1; \
+      node``n.lose_ps = lose_ps; \
+    end
+`ifdef FULLRATE_BOARD_OFFSETS
+`define BOARD_OFFSETS(n) \
+    node``n.offsets_at_receiver = 1; \
+    `BOARD(n, 0) `BOARD(n, 1) `BOARD(n, 2) `BOARD(n, 3) \
+    `BOARD(n, 4) `BOARD(n, 5) `BOARD(n, 6) `BOARD(n, 7)
+`define BOARD(n, lane) \
+    dut.receiver[n].rx.lanes[lane].delay.board_ps = node``n.receiver_delay_ps(lane);
+`else
+`define BOARD_OFFSETS(n)
+`endif
+`else
+`define NODE_OF(n) dut.receiver[n].rx
+`define NODE_EXTRA(n)
+`endif
+
   task automatic configure_nodes();
 `define NODE(n) \
-    dut.receiver[n].rx.link = n; \
-    dut.receiver[n].rx.bit_ps = node_bit_ps[n]; \
-    dut.receiver[n].rx.lead_words = node_lead[n]; \
-    dut.receiver[n].rx.cols = grid_cols; \
-    dut.receiver[n].rx.rows = grid_rows; \
-    dut.receiver[n].rx.first_frame = first_frame; \
-    dut.receiver[n].rx.frames = traffic_frames; \
-    for (int lane = 0; lane < 8; lane++) dut.receiver[n].rx.lane_skew[lane] = node_skew[n][lane]; \
-    dut.receiver[n].rx.configured = 1;
+    `NODE_OF(n).link = n; \
+    `NODE_OF(n).bit_ps = node_bit_ps[n]; \
+    `NODE_OF(n).lead_words = node_lead[n]; \
+    `NODE_OF(n).cols = grid_cols; \
+    `NODE_OF(n).rows = grid_rows; \
+    `NODE_OF(n).first_frame = first_frame; \
+    `NODE_OF(n).frames = traffic_frames; \
+    for (int lane = 0; lane < 8; lane++) `NODE_OF(n).lane_skew[lane] = node_skew[n][lane]; \
+    `NODE_EXTRA(n) \
+    `NODE_OF(n).configured = 1;
     `NODE(0)
     `NODE(1)
     `NODE(2)
     `NODE(3)
   endtask
+
+  // A node withholds the rest of a frame, end-of-frame word included, by
+  // going back to wait for the next edge as soon as it has sent the packet
+  // before the first one left out.
+  int withheld [4] = '{0, 0, 0, 0};
+
+`define WITHHOLD(n) \
+  initial begin \
+    wait (config_loaded); \
+    foreach (withhold_link[i]) \
+      if (withhold_link[i] == n) begin \
+        wait (`NODE_OF(n).frame_index == withhold_frame[i] - 1 && `NODE_OF(n).state == 2'd2 \
+              && `NODE_OF(n).packet == withhold_start[i] && `NODE_OF(n).word == 0); \
+        `NODE_OF(n).frame_index++; \
+        `NODE_OF(n).state = `NODE_OF(n).frame_index == `NODE_OF(n).frames \
+                            ? `NODE_OF(n).state.last() : `NODE_OF(n).state.first(); \
+        withheld[n]++; \
+        $display("[%0t] link %0d withholds frame %0d from packet %0d: the first %0d passes of its last tiles sent, no end of frame", \
+                 $time, n, (first_frame + withhold_frame[i] - 1) % 256, withhold_start[i], \
+                 withhold_kept[i]); \
+      end \
+  end
+
+  `WITHHOLD(0)
+  `WITHHOLD(1)
+  `WITHHOLD(2)
+  `WITHHOLD(3)
 
   // CRC-32 of the displayed pixels, six bytes each, low byte first
   logic [31:0] crc_table [256];
@@ -264,9 +384,12 @@ module tb_fullrate;
   task automatic close_frame();
     logic [31:0] crc = ~frame_crc;
     int number = -1;
+    // A blank frame cut short by the genlock's first lock is reported too,
+    // so its count is taken without a check.
     if (frame_blank && last_shown < 0) begin
       blank_frames++;
       if (frame_pixels == h_active * v_active) check_report(-1);
+      else if (dut.video.frame_crc_valid) last_report = int'(dut.video.frame_crc_sequence);
       return;
     end
     checks++;
@@ -354,6 +477,118 @@ module tb_fullrate;
       if (dut.alloc_request[link] && !dut.alloc_grant[link]) resolve_waits[link]++;
     end
 
+  // Pool wait of each resolve path, from its request to its grant: the
+  // clocks, the grants to other paths after the first clock, and the clocks
+  // in which a buffer was free. The free map is read inside the writer.
+  bit     pool_waiting [4];
+  int     pool_clocks [4], pool_others [4], pool_free [4];
+  int     pool_most_clocks [4], pool_most_others [4], pool_most_free [4];
+  longint pool_empty_clocks [4];
+  longint pool_period [4], pool_most_period [4];
+  int     pool_breaks = 0;
+
+  initial
+    for (int path = 0; path < 4; path++) begin
+      pool_waiting[path] = 0;
+      pool_most_clocks[path] = 0;
+      pool_most_others[path] = 0;
+      pool_most_free[path] = 0;
+      pool_empty_clocks[path] = 0;
+      pool_period[path] = 0;
+      pool_most_period[path] = 0;
+    end
+
+  always @(posedge dut.clk_core)
+    for (int path = 0; path < 4; path++) begin
+      int others;
+      others = 0;
+      for (int other = 0; other < 4; other++)
+        if (other != path && dut.alloc_grant[other]) others++;
+      if (dut.alloc_request[path] && !dut.alloc_grant[path]) begin
+        if (!pool_waiting[path]) begin
+          pool_waiting[path] = 1;
+          pool_clocks[path] = 0;
+          pool_others[path] = 0;
+          pool_free[path] = 0;
+        end else begin
+          pool_others[path] += others;
+        end
+        pool_clocks[path]++;
+        pool_period[path]++;
+        if (dut.writer.buffer_free != 8'h00) pool_free[path]++;
+        else pool_empty_clocks[path]++;
+      end else if (pool_waiting[path]) begin
+        pool_waiting[path] = 0;
+        pool_others[path] += others;
+        if (pool_clocks[path] > pool_most_clocks[path]) pool_most_clocks[path] = pool_clocks[path];
+        if (pool_others[path] > pool_most_others[path]) pool_most_others[path] = pool_others[path];
+        if (pool_free[path] > pool_most_free[path]) pool_most_free[path] = pool_free[path];
+        if (pool_others[path] > other_grants_bound || pool_free[path] > free_clocks_bound) begin
+          pool_breaks++;
+          if (pool_breaks <= 10)
+            $display("[%0t] FAIL: resolve path %0d waited %0d clocks for the pool, %0d of them with a buffer free, past %0d grants to other paths",
+                     $time, path, pool_clocks[path], pool_free[path], pool_others[path]);
+        end
+      end
+    end
+
+  // Lane stalls of each link, as clocks and the longest run: a new tile
+  // waiting for a lane slot, a closed tile waiting for its resolve path, and
+  // an accepted pass waiting for the lane. The scheduler's state is read
+  // inside it (6 is SLOT_WAIT).
+  longint stall_total [4][3];
+  int     stall_run [4][3], stall_most [4][3];
+
+  initial
+    for (int link = 0; link < 4; link++)
+      for (int kind = 0; kind < 3; kind++) begin
+        stall_total[link][kind] = 0;
+        stall_run[link][kind] = 0;
+        stall_most[link][kind] = 0;
+      end
+
+`define STALLS(n) \
+  always @(posedge dut.clk_core) begin \
+    bit stalled [3]; \
+    stalled[0] = dut.lane_path[n].sched.state == 4'd6 && !dut.lane_path[n].sched.free_slot_found; \
+    stalled[1] = dut.resolve_valid[n] && !dut.resolve_ready[n]; \
+    stalled[2] = dut.lane_cmd_valid[n] && !dut.lane_cmd_ready[n]; \
+    for (int kind = 0; kind < 3; kind++) \
+      if (stalled[kind]) begin \
+        stall_total[n][kind]++; \
+        stall_run[n][kind]++; \
+        if (stall_run[n][kind] > stall_most[n][kind]) stall_most[n][kind] = stall_run[n][kind]; \
+      end else begin \
+        stall_run[n][kind] = 0; \
+      end \
+  end
+
+  `STALLS(0)
+  `STALLS(1)
+  `STALLS(2)
+  `STALLS(3)
+
+  // Pass-buffer fill: packets handed to the core and not yet freed
+  int packets_pushed [4] = '{0, 0, 0, 0};
+  int packets_freed [4] = '{0, 0, 0, 0};
+  int most_waiting [4] = '{0, 0, 0, 0};
+
+`define FILL(n) \
+  always @(posedge dut.receiver[n].rx.clk_link) \
+    if (dut.receiver[n].rx.fabric.desc_push && dut.receiver[n].rx.fabric.desc_space \
+        && !dut.receiver[n].rx.fabric.desc_data.eof) begin \
+      packets_pushed[n]++; \
+      if (packets_pushed[n] - packets_freed[n] > most_waiting[n]) \
+        most_waiting[n] = packets_pushed[n] - packets_freed[n]; \
+    end \
+  always @(posedge dut.clk_core) \
+    if (dut.receiver[n].rx.fabric.pass_control.free_taken) packets_freed[n]++;
+
+  `FILL(0)
+  `FILL(1)
+  `FILL(2)
+  `FILL(3)
+
   always @(posedge dut.clk_mem) begin
     memory_clocks++;
     for (int port = 0; port < 3; port++) begin
@@ -381,10 +616,10 @@ module tb_fullrate;
     window_ns[which] = $realtime;
     window_clocks[which] = memory_clocks;
     for (int link = 0; link < 4; link++) window_accepted[which][link] = accepted[link];
-    window_sent[which][0] = dut.receiver[0].rx.samples_sent;
-    window_sent[which][1] = dut.receiver[1].rx.samples_sent;
-    window_sent[which][2] = dut.receiver[2].rx.samples_sent;
-    window_sent[which][3] = dut.receiver[3].rx.samples_sent;
+    window_sent[which][0] = `NODE_OF(0).samples_sent;
+    window_sent[which][1] = `NODE_OF(1).samples_sent;
+    window_sent[which][2] = `NODE_OF(2).samples_sent;
+    window_sent[which][3] = `NODE_OF(3).samples_sent;
     for (int port = 0; port < 3; port++) begin
       window_written[which][port] = write_words[port];
       window_busy[which][port] = busy_clocks[port];
@@ -430,10 +665,10 @@ module tb_fullrate;
       house_sync = 1;
       house_edges++;
       edge_ns.push_back($realtime);
-      dut.receiver[0].rx.edges = house_edges;
-      dut.receiver[1].rx.edges = house_edges;
-      dut.receiver[2].rx.edges = house_edges;
-      dut.receiver[3].rx.edges = house_edges;
+      `NODE_OF(0).edges = house_edges;
+      `NODE_OF(1).edges = house_edges;
+      `NODE_OF(2).edges = house_edges;
+      `NODE_OF(3).edges = house_edges;
       $display("[%0t] house sync edge %0d: passes accepted %0d %0d %0d %0d, links up %b, frames complete %0d, late %0d, crc errors %0d, framing errors %0d, overflows %0d, genlock %b, displaying %b frame %0d",
                $time, house_edges, accepted[0], accepted[1], accepted[2], accepted[3], dut.link_up,
                frames_complete, frames_late, crc_errors, framing_errors, overflows,
@@ -450,8 +685,16 @@ module tb_fullrate;
                  100.0 * (busy_clocks[0] - window_busy[0][0]) / real'(memory_clocks - window_clocks[0]),
                  100.0 * (busy_clocks[1] - window_busy[0][1]) / real'(memory_clocks - window_clocks[0]),
                  100.0 * (busy_clocks[2] - window_busy[0][2]) / real'(memory_clocks - window_clocks[0]),
-                 dut.receiver[0].rx.most_waiting, dut.receiver[1].rx.most_waiting,
-                 dut.receiver[2].rx.most_waiting, dut.receiver[3].rx.most_waiting);
+                 most_waiting[0], most_waiting[1], most_waiting[2], most_waiting[3]);
+      if (house_edges > 2 && house_edges <= traffic_frames + 2)
+        $display("[%0t] pool wait in the period before edge %0d: %0d %0d %0d %0d clocks, at most %0d %0d %0d %0d clocks per tile",
+                 $time, house_edges, pool_period[0], pool_period[1], pool_period[2], pool_period[3],
+                 pool_most_clocks[0], pool_most_clocks[1], pool_most_clocks[2], pool_most_clocks[3]);
+      for (int path = 0; path < 4; path++) begin
+        if (house_edges > 2 && house_edges <= traffic_frames + 2 && pool_period[path] > pool_most_period[path])
+          pool_most_period[path] = pool_period[path];
+        pool_period[path] = 0;
+      end
       if (dut.genlock_locked && lock_edge == 0) lock_edge = house_edges;
       if (!dut.genlock_locked && lock_before) lock_drops++;
       lock_before = dut.genlock_locked;
@@ -500,6 +743,12 @@ module tb_fullrate;
     reset_n = 1;
     #(2us);
     program_registers();
+`ifdef FULLRATE_BIT_LINKS
+    wait (dut.link_up == 4'hF);
+    #(20us);
+    read_taps(taps_first);
+    show_taps("after the first training", taps_first);
+`endif
 
     // the frame that ends at a VS is closed on the pixel clock after it
     wait (house_edges >= frame_count + 1);
@@ -507,6 +756,85 @@ module tb_fullrate;
     repeat (2) @(posedge vid_clk);
     wrap_up();
   end
+
+  // link state: every change of link_up, and the taps read over QSPI once all
+  // links are first up and again at the end
+  realtime     link_changes [4][$];
+  logic [3:0]  link_up_before = 4'h0;
+  logic [31:0] taps_first [4][8], taps_last [4][8];
+
+  always @(dut.link_up)
+    for (int link = 0; link < 4; link++)
+      if (dut.link_up[link] !== link_up_before[link]) begin
+        link_changes[link].push_back($realtime);
+        if (dut.link_up[link]) $display("[%0t] link %0d up", $time, link);
+        else $display("[%0t] link %0d down", $time, link);
+        link_up_before[link] = dut.link_up[link];
+      end
+
+  task automatic read_taps(output logic [31:0] taps [4][8]);
+    for (int link = 0; link < 4; link++)
+      for (int lane = 0; lane < 8; lane++)
+        host.reg_read(REG_LINK_TAP + 16'(32 * link + 4 * lane), taps[link][lane]);
+  endtask
+
+  task automatic show_taps(input string when, input logic [31:0] taps [4][8]);
+    for (int link = 0; link < 4; link++)
+      $display("LINK_TAP %s, link %0d: taps %0d %0d %0d %0d %0d %0d %0d %0d, widths %0d %0d %0d %0d %0d %0d %0d %0d",
+               when, link, taps[link][0][6:0], taps[link][1][6:0], taps[link][2][6:0],
+               taps[link][3][6:0], taps[link][4][6:0], taps[link][5][6:0], taps[link][6][6:0],
+               taps[link][7][6:0], taps[link][0][15:8], taps[link][1][15:8], taps[link][2][15:8],
+               taps[link][3][15:8], taps[link][4][15:8], taps[link][5][15:8], taps[link][6][15:8],
+               taps[link][7][15:8]);
+  endtask
+
+  // The stopped link must go down, and come back with its held taps: up
+  // within return_up_us of its clock, which a sweep could not do, and with
+  // the taps it had before.
+  task automatic check_links();
+`ifdef FULLRATE_BIT_LINKS
+    bit swept = 0;
+    for (int link = 0; link < 4; link++) begin
+      check(link_changes[link].size() != 0, $sformatf("link %0d never came up", link));
+      if (link_changes[link].size() != 0)
+        $display("link %0d first up at %.1f us", link, link_changes[link][0] / 1000.0);
+    end
+    read_taps(taps_last);
+    show_taps("at the end", taps_last);
+    for (int link = 0; link < 4; link++)
+      for (int lane = 0; lane < 8; lane++)
+        if (taps_last[link][lane][15:8] != 0) swept = 1;
+    if (swept)
+      check(taps_first == taps_last, "LINK_TAP changed between the first training and the end");
+    else
+      $display("LINK_TAP reports no sweep (fixed delay), so the held taps are not compared");
+    if (lose_link >= 0) begin
+      realtime stopped, restarted, down = -1, up = -1;
+      case (lose_link)
+        0: begin stopped = node0.stopped_ps; restarted = node0.restarted_ps; end
+        1: begin stopped = node1.stopped_ps; restarted = node1.restarted_ps; end
+        2: begin stopped = node2.stopped_ps; restarted = node2.restarted_ps; end
+        default: begin stopped = node3.stopped_ps; restarted = node3.restarted_ps; end
+      endcase
+      stopped /= 1000.0;
+      restarted /= 1000.0;
+      foreach (link_changes[lose_link][i]) begin
+        if (i % 2 == 1 && down < 0 && link_changes[lose_link][i] > stopped)
+          down = link_changes[lose_link][i];
+        if (i % 2 == 0 && i > 0 && up < 0 && link_changes[lose_link][i] > restarted)
+          up = link_changes[lose_link][i];
+      end
+      $display("link %0d stopped at %.1f us for %.1f us, down at %.1f us, clock back at %.1f us, up at %.1f us (%.1f us after its clock)",
+               lose_link, stopped / 1000.0, lose_ps / 1.0e6, down / 1000.0, restarted / 1000.0,
+               up / 1000.0, (up - restarted) / 1000.0);
+      check(restarted > stopped && stopped > 0, $sformatf("link %0d never stopped", lose_link));
+      check(down > 0 && down < restarted, $sformatf("link %0d did not go down while stopped", lose_link));
+      check(up > 0 && up - restarted <= return_up_us * 1000.0,
+            $sformatf("link %0d up %.1f us after its clock returned, bound %.0f us", lose_link,
+                      (up - restarted) / 1000.0, return_up_us));
+    end
+`endif
+  endtask
 
   // results
   task automatic check(input bit good, input string what);
@@ -522,26 +850,51 @@ module tb_fullrate;
     real read_seconds = (last_boundary_ns - first_display_ns) * 1e-9;
     real rate, sent_rate, written, read, busy;
     longint all_written = 0, all_read = 0;
-    int waiting [4];
-    waiting[0] = dut.receiver[0].rx.most_waiting;
-    waiting[1] = dut.receiver[1].rx.most_waiting;
-    waiting[2] = dut.receiver[2].rx.most_waiting;
-    waiting[3] = dut.receiver[3].rx.most_waiting;
+    longint words_sent [4];
+    words_sent[0] = `NODE_OF(0).words_sent;
+    words_sent[1] = `NODE_OF(1).words_sent;
+    words_sent[2] = `NODE_OF(2).words_sent;
+    words_sent[3] = `NODE_OF(3).words_sent;
     $display("window: house-sync edges 2 to %0d, %.6f s", traffic_frames + 2, seconds);
     for (int link = 0; link < 4; link++) begin
+      // Passes a node leaves out, and a stopped node's frame, lower its target
+      int  tiles = 0, planned;
+      real required;
+      for (int t = link; t < grid_cols * grid_rows; t += 4) tiles++;
+      planned = 4 * tiles * traffic_frames;
+      foreach (withhold_link[i]) if (withhold_link[i] == link) planned -= 4 * tiles - withhold_start[i];
+      if (lose_link == link) planned -= 4 * tiles;
+      required = SAMPLES_REQUIRED * planned / (4.0 * tiles * traffic_frames);
+      if (planned != 4 * tiles * traffic_frames)
+        $display("link %0d: %0d of %0d passes sent as planned, target %.3f Msamples/s", link,
+                 planned, 4 * tiles * traffic_frames, required / 1e6);
       rate = (window_accepted[1][link] - window_accepted[0][link]) * 1024.0 / seconds;
       sent_rate = (window_sent[1][link] - window_sent[0][link]) / seconds;
       $display("link %0d: %.3f Msamples/s accepted, %.3f Msamples/s sent, %0d passes, %0d words sent, at most %0d packets waiting, %0d resolve clocks waiting for the pool",
                link, rate / 1e6, sent_rate / 1e6,
-               window_accepted[1][link] - window_accepted[0][link],
-               link == 0 ? dut.receiver[0].rx.words_sent : link == 1 ? dut.receiver[1].rx.words_sent
-               : link == 2 ? dut.receiver[2].rx.words_sent : dut.receiver[3].rx.words_sent,
-               waiting[link],
-               resolve_waits[link]);
-      check(rate >= SAMPLES_REQUIRED, $sformatf("link %0d accepts %.3f Msamples/s, below 78.643",
-                                                link, rate / 1e6));
-      check(waiting[link] < 3, $sformatf("link %0d had all three pass-buffer packets waiting", link));
+               window_accepted[1][link] - window_accepted[0][link], words_sent[link],
+               most_waiting[link], resolve_waits[link]);
+      check(rate >= required, $sformatf("link %0d accepts %.3f Msamples/s, below %.3f",
+                                        link, rate / 1e6, required / 1e6));
+      check(most_waiting[link] < pass_buffer_packets,
+            $sformatf("link %0d had %0d packets waiting, the pass buffer holds %0d", link,
+                      most_waiting[link], pass_buffer_packets));
     end
+
+    // pool waits against the bound, and the lane stalls
+    for (int path = 0; path < 4; path++) begin
+      $display("pool, path %0d: at most %0d clocks per tile (%0d with a buffer free, %0d grants to other paths), at most %0d clocks in a frame period, %0d in all, %0d clocks with no buffer free",
+               path, pool_most_clocks[path], pool_most_free[path], pool_most_others[path],
+               pool_most_period[path], resolve_waits[path], pool_empty_clocks[path]);
+      check(pool_most_others[path] <= other_grants_bound && pool_most_free[path] <= free_clocks_bound,
+            $sformatf("resolve path %0d saw %0d grants to other paths and waited %0d clocks with a buffer free",
+                      path, pool_most_others[path], pool_most_free[path]));
+    end
+    for (int link = 0; link < 4; link++)
+      $display("lane %0d stalls: waiting for a lane slot %0d clocks (longest %0d), closed tile waiting for its resolve path %0d (longest %0d), pass waiting for the lane %0d (longest %0d), pass buffer at most %0d of %0d packets",
+               link, stall_total[link][0], stall_most[link][0], stall_total[link][1],
+               stall_most[link][1], stall_total[link][2], stall_most[link][2], most_waiting[link],
+               pass_buffer_packets);
     for (int port = 0; port < 3; port++) begin
       written = (window_written[1][port] - window_written[0][port]) * 4.0 / seconds;
       busy = real'(window_busy[1][port] - window_busy[0][port])
@@ -554,7 +907,19 @@ module tb_fullrate;
     read = (last_boundary_reads - first_display_reads) * 4.0 / read_seconds;
     $display("frame store: %.3f MB/s written, %.3f MB/s read over %.6f s of display",
              written / 1e6, read / 1e6, read_seconds);
-    check(written >= BYTES_REQUIRED, $sformatf("frame store writes %.3f MB/s, below 471.859", written / 1e6));
+    // the tiles of a stopped node's frame are never written
+    begin
+      int  tiles = 0;
+      real required = BYTES_REQUIRED;
+      if (lose_link >= 0) begin
+        for (int t = lose_link; t < grid_cols * grid_rows; t += 4) tiles++;
+        required *= 1.0 - real'(tiles) / (grid_cols * grid_rows * traffic_frames);
+        $display("frame store: %0d tiles of the stopped link not sent, target %.3f MB/s written",
+                 tiles, required / 1e6);
+      end
+      check(written >= required, $sformatf("frame store writes %.3f MB/s, below %.3f",
+                                           written / 1e6, required / 1e6));
+    end
     check(read >= BYTES_REQUIRED, $sformatf("frame store reads %.3f MB/s, below 471.859", read / 1e6));
   endtask
 
@@ -571,8 +936,17 @@ module tb_fullrate;
         repeats_in_run++;
         if (first_repeat < 0) first_repeat = displays[i];
       end
-    check(repeats_in_run == 0, $sformatf("%0d frames repeated before the last frame, the first %0d",
-                                        repeats_in_run, first_repeat));
+    check(repeats_in_run == expected_repeats,
+          $sformatf("%0d frames repeated before the last frame, the first %0d; the model repeats %0d",
+                    repeats_in_run, first_repeat, expected_repeats));
+    for (int link = 0; link < 4; link++) begin
+      int planned = 0;
+      foreach (withhold_link[i]) if (withhold_link[i] == link) planned++;
+      if (planned != 0)
+        check(withheld[link] == planned, $sformatf("link %0d withheld %0d frames of %0d planned",
+                                                   link, withheld[link], planned));
+    end
+    check_links();
 
     foreach (counter_address[i]) begin
       host.reg_read(counter_address[i], value);
