@@ -403,12 +403,69 @@ frame's expected CRC changed by one bit failed 6 of 72 checks, first with
 ``displayed frame 2 has CRC 25364a7c, which no complete frame of the model
 has``.
 
+Release 1.1 options, short runs
+===============================
+
+The testbench gained three options for the release 1.1 runs, each proved on
+3-frame cases (100 ms simulated, frames 200 to 202) on the release 1.0 RTL
+and on the release 1.1 RTL as it stood at commits 9f1e2cb to 36ffdbd with
+the register and model changes of the working tree. None of the 60-frame
+runs has been made yet.
+
+* **Pool monitor.** For each resolve path, every wait for a pool buffer is
+  measured in clocks, with the grants to other paths and the clocks with a
+  buffer free during it, and the run fails if a wait sees more than three
+  grants to others or more than four clocks with a buffer free (the bound of
+  the interface specification). It also reports the longest wait per tile,
+  the largest total in a frame period, lane stalls and the largest pass
+  buffer fill, checked against three packets.
+* **Withheld passes** (``FULLRATE_WITHHOLD=FRAME:LINK:KEPT ...``). The node
+  of that link sends only the first KEPT passes of its tiles in that frame,
+  so they resolve at the deadline; the model predicts the frames and the
+  ``closed_short`` counts.
+* **Bit-level links** (``FULLRATE_LINKS=bit``). The real ``link_rx`` with its
+  sweep, fed by bit-level nodes with different offsets on every pair of
+  every link, and a lost link (``FULLRATE_LOSE=LINK:FRAME:US``). With the
+  ``sim/ecp5`` models this ran at 187 CPU seconds per simulated millisecond,
+  about 50 hours for 60 frames. Models of the same primitives for this
+  testbench only (``tb/fullrate/ecp5``), which compute each sample from the
+  pair's offset and tap instead of scheduling every edge, and one time slot
+  per bit in the node brought it to 11.5 s/ms (7.9 with equal bit periods).
+  Both sets of models gave identical logs on the short raster, every
+  ``LINK_TAP`` included, and over the first 4 ms of a full-raster case.
+
+========================  ==============  ==============  ==========
+3-frame run               Release 1.0     Release 1.1     s/ms
+========================  ==============  ==============  ==========
+Defaults                  82 of 82        -               9.3
+Nodes in phase            82 of 82        86 of 86        9.3
+Withheld passes           86 of 86        90 of 90        9.3 to 10.2
+Bit level, lost link,     91 of 91        96 of 96        11.5
+withheld passes
+========================  ==============  ==============  ==========
+
+With the nodes in phase, on both RTLs, paths 0 and 1 waited one clock per
+tile, path 2 up to 543 clocks for one tile and 57,967 in a frame period,
+and path 3 up to 1,249 and 120,391 (1.34 ms). Within those waits there
+were at most two grants to other paths and three clocks with a buffer
+free, so the round-robin bound held; the rest of each wait is the pool
+being full. No lane stalled and no pass buffer held more than one packet.
+The specification, section Pool and pass buffer, says that the eight
+buffers hold the in-phase case without stopping a resolve path, which these
+runs contradict; frames were still complete and shown in order.
+
+On the bit-level run of the release 1.1 RTL every link was up after about
+1.733 ms with taps of 58 to 59 taps' width on every pair, and the stopped
+link came back 7.7 us after its clock with its taps unchanged; the model's
+discarded frame and repeat matched.
+
 Not checked
 ===========
 
-* The link I/O primitives and sub-bit lane skew, in any full-rate run.
+* The link I/O primitives and sub-bit lane skew over a whole 60-frame run
+  (three frames only, above).
 * The late edge of the latency window with a frame closed by its deadline
-  rather than by the nodes' end-of-frame words.
+  rather than by the nodes' end-of-frame words, at 60 frames.
 * A per-frame figure of the drain from the last packet to the frame's
   completion. The switch point was met on every frame, but by how much was
   not measured.
