@@ -308,7 +308,7 @@ SWEEP_FAULTS = [
      "    mode_fixed <= link_fixed;\n    if (capture)\n      mode_sweep <= sweep;",
      "sweep_fixed", "auto_sequence_sweeps"),
     ("failed sweep never restarted", "rtl/link_restart.sv",
-     "assign eye_restart   = state == WATCH && ((result_take && result_failed) || (link_failed && !hold));",
+     "assign eye_restart   = state == WATCH && ((result_take && taken_failed) || (link_failed && !hold));",
      "assign eye_restart   = 1'b0;",
      "sweep_stuck", "stuck_eye_fail_repeats"),
     ("DELAYF model ignores its tap size setting", "sim/ecp5/DELAYF.v",
