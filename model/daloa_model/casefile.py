@@ -3,7 +3,7 @@
 import os
 
 from . import registers
-from .display import color_crc
+from .display import color_crc, pattern_image
 from .top import LINKS, Case, Raster
 
 GENERATOR = "daloa_model.gen"
@@ -69,13 +69,44 @@ def write_expected(path, case, outcome):
                 out.write(f"C {registers.address_token(name)} {outcome.counters[name]:x}\n")
         for number in outcome.shown:
             out.write(f"S {number}\n")
+        write_video(out, case, outcome)
+
+
+def write_video(out, case, outcome):
+    """Test pattern frames and what each output frame shows, for cases that
+    turn the pattern on."""
+    plan = outcome.video
+    if not any(output.pattern for output in plan.values()):
+        return
+    raster = case.raster
+    for x0 in sorted({output.x0 for output in plan.values() if output.pattern}):
+        image = pattern_image(raster.h_active, raster.v_active, x0)
+        out.write(f"P {x0} {color_crc(image):08x}\n")
+        out.write("".join(f"{int(p):012x}\n" for p in image))
+    # from the first frame that shows anything, as the raster may still be
+    # locking before it
+    edges = sorted(plan)
+    while edges and not plan[edges[0]].pattern and not plan[edges[0]].shown:
+        edges.pop(0)
+    for edge in edges:
+        output = plan[edge]
+        frame = -1 if output.frame is None else output.frame
+        if output.pattern:
+            out.write(f"O {edge} P {output.x0} {frame}\n")
+        elif output.shown:
+            out.write(f"O {edge} F 0 {frame}\n")
+        else:
+            out.write(f"O {edge} B 0 {frame}\n")
 
 
 def write_case(directory, case, outcome):
     os.makedirs(directory, exist_ok=True)
     for link in range(LINKS):
         write_link(os.path.join(directory, f"link{link}.txt"), case, case.links[link])
-    write_config(os.path.join(directory, "config.txt"), case)
+    config = os.path.join(directory, "config.txt")
+    write_config(config, case)
+    with open(config, "a") as out:
+        out.write(f"W {case.window_words}\n")
     write_expected(os.path.join(directory, "expected.txt"), case, outcome)
 
 
@@ -116,18 +147,27 @@ def read_case(directory, name=None, bounds=None):
     links = [read_link(os.path.join(directory, f"link{link}.txt")) for link in range(LINKS)]
     case = Case(name or os.path.basename(os.path.normpath(directory)), tuple(values["G"]),
                 Raster(*values["T"]), values["D"][0], values["P"][0], values["P"][1],
-                values["N"][0], links, setup, timed)
+                values["N"][0], links, setup, timed, window_words=values.get("W", [0])[0])
     if bounds is not None:
         case.bounds = bounds
     return case
 
 
-def read_expected(path):
+def read_expected(path, video=None):
+    """Frames, counters and frames to show. Pattern frames and the output plan
+    go into video, a dict, when one is given."""
     frames, counters, shown = {}, {}, []
     current = None
     for fields in _lines(path):
         if fields[0] == "F":
             current = frames.setdefault(int(fields[1]), [])
+        elif fields[0] == "P":
+            current = [] if video is None else video.setdefault("patterns", {}).setdefault(
+                int(fields[1]), [])
+        elif fields[0] == "O":
+            if video is not None:
+                video.setdefault("plan", {})[int(fields[1])] = (fields[2], int(fields[3]),
+                                                                int(fields[4]))
         elif fields[0] == "C":
             counters[registers.name_of(fields[1])] = int(fields[2], 16)
         elif fields[0] == "S":

@@ -2,10 +2,10 @@
 
 import os
 
-from . import registers
+from . import eye, registers, stimulus
 from .link import PACKET_WORDS, WORD_NS
 from .stimulus import INPHASE_RASTER, LINKS, SKEW_US, SMOKE_RASTER, W_03, Builder, interleave
-from .top import Bounds
+from .top import Bounds, Raster
 
 REG_STATUS = 0x00C
 REG_IRQ_STATUS = 0x010
@@ -336,6 +336,179 @@ def bitreverse_later():
                         "window later.")
 
 
+# Eye sweep
+
+# bit time of each node of the testbench
+NODE_BIT_PS = (1667, 1666, 1668, 1667)
+TAP_CHECK_DELAY_US = 200.0
+
+
+def set_skews(b, link, skews):
+    b.checks += [f"skew {link} {lane} {ps}" for lane, ps in enumerate(skews)]
+
+
+def check_taps(b, edge, delay_us, link, skews, name):
+    """LINK_TAP of every lane of the link read at the edge plus the delay, with
+    the tap and width the sweep takes for those lane offsets."""
+    values = []
+    for ps in skews:
+        chosen = eye.lane_tap(ps, NODE_BIT_PS[link])
+        assert chosen is not None, f"link {link}: a lane {ps} ps late has no eye"
+        values += list(chosen)
+    b.checks.append(f"taps {edge + 1} {round(delay_us * 1e6)} {link} {name} " + " ".join(map(str, values)))
+
+
+def spread_skews(link, whole, order, step_ps=208, phase_ps=52):
+    """Lane offsets of whole bits plus fractions spread evenly over the bit."""
+    bit = NODE_BIT_PS[link]
+    return [whole[lane] * bit + (order[lane] * step_ps + phase_ps * link) % bit for lane in range(8)]
+
+
+LINKBITS_SKEWS = [
+    spread_skews(0, (0, 1, 2, 3, 4, 5, 0, 1), (0, 1, 2, 3, 4, 5, 6, 7)),
+    spread_skews(1, (6, 4, 2, 0, 5, 3, 1, 0), (0, 2, 4, 6, 1, 3, 5, 7)),
+    spread_skews(2, (2, 0, 3, 1, 4, 2, 5, 0), (7, 0, 2, 4, 6, 1, 3, 5)),
+    spread_skews(3, (1, 5, 1, 4, 2, 3, 2, 6), (3, 7, 2, 6, 1, 5, 0, 4)),
+]
+
+
+def linkbits():
+    """Every lane of every link on its own offset within the bit, spread over
+    the whole bit, with whole-bit skews of up to six bits on top."""
+    b = LinkBuilder("linkbits", (4, 2), SMOKE_RASTER, 40, 5, seed=20)
+    b.weights([W_03] * 4, 30)
+    smoke_frames(b, 29, range(1, 5))
+    for link in range(LINKS):
+        set_skews(b, link, LINKBITS_SKEWS[link])
+        check_taps(b, 4, TAP_CHECK_DELAY_US, link, LINKBITS_SKEWS[link], f"link{link}_taps")
+    b.final(REG_STATUS, 0xFF, 0x0F, "links_up_at_end")
+    b.notes += [
+        "The fractions of a bit by which the lanes of a link arrive are spread evenly over "
+        "the bit, 208 ps apart and in a different order on each link, so no one DELAYF "
+        "setting keeps every lane of a link more than 5 ps from its setup or hold window. "
+        "Whole-bit skews of up to six bits come on top.",
+        "After the last frame every LINK_TAP is read and compared with the eye centre of "
+        "its lane.",
+    ]
+    return b.build()
+
+
+# idle words that carry the last packet through the receiver before a loss
+FLUSH_US = 2.0
+
+RETURN_SKEWS = [0, 1 * 1666 + 400, 900, 2 * 1666 + 1300, 250, 3 * 1666 + 1000, 600, 1200]
+
+
+def return_held():
+    """Link 1 lost and back with its lane offsets unchanged: it trains with the
+    taps it holds, without a sweep."""
+    b = LinkBuilder("return_held", (4, 2), SMOKE_RASTER, 40, 7, seed=21)
+    b.weights([W_03] * 4, 50)
+    set_skews(b, 1, RETURN_SKEWS)
+    smoke_frames(b, 49, (1, 2))
+    for link in (0, 2, 3):
+        b.frame(link, 52, 3, SKEW_US[link])
+    b.at_edge(1, 3, SKEW_US[1])
+    order = interleave(b.tiles_of(1, 52))
+    b.send(1, order[:1])
+    b.idle_us(1, FLUSH_US)
+    b.lose(1, 300.0, resume_edge=4)
+    smoke_frames(b, 49, (4, 5, 6))
+
+    check_taps(b, 2, TAP_CHECK_DELAY_US, 1, RETURN_SKEWS, "held")
+    b.checks.append(f"up_within 1 0 {round(eye.held_return_ns()[1] * 1000)}")
+    b.checks.append("sweeps 1 1")
+    b.checks.append(f"taps_same {5 + 1} {round(TAP_CHECK_DELAY_US * 1e6)} 1 held")
+    b.final(REG_STATUS, 0xFF, 0x0F, "links_up_at_end")
+    b.final(REG_IRQ_STATUS, 0xFF, 0x22, "irq_link1_lost_and_back")
+    b.resume(1)
+    b.latency()
+    b.notes += [
+        "Link 1 stops 2 us after the first packet of frame 52, which is discarded, and "
+        "returns 300 us later with the same lane offsets. It trains with the taps it holds, "
+        "without a sweep, is up within the 35.1 us of a return on held taps, and LINK_TAP "
+        "reads as before the loss once output has resumed.",
+    ]
+    return b.build()
+
+
+def return_sweep():
+    """Link 2 lost, and back with every lane half a bit later, so its held taps
+    sit on the data edges: training times out and the link sweeps while the
+    nodes keep sending. The frame end lies at the lower edge of the window
+    for a three-frame return, one line plus the link-up time U after the
+    switch point, and the link returns as late as it can before the start of
+    a node frame and still miss that frame for any link-up time the bounds
+    allow, so output comes back close to three frames after the return."""
+    window = stimulus.sweep_window_words
+    low, high = eye.return_sweep_ns(window)
+    line = SMOKE_RASTER.line_ns / 1000.0
+    burst_us = 8 * (PACKET_WORDS + stimulus.SPARE_WORDS) * WORD_NS / 1000.0
+    # the last end of frame of every node, at the switch point plus U plus a line
+    end_us = high / 1000.0
+    deadline = int(-(-(end_us + 25.0) // line))
+    v_total = deadline + int(-(-115.0 // line)) + 1
+    raster = Raster(512, 128, 144, 176, v_total, 64, 65, 68)
+    bounds = Bounds(up_ns=(low, high))
+    b = LinkBuilder("return_sweep", (4, 2), raster, deadline, 5, seed=22, bounds=bounds)
+    b.idle_run = stimulus.SPARE_WORDS
+    b.weights([W_03] * 4, 70)
+    set_skews(b, 2, RETURN_SKEWS)
+    later = [ps + NODE_BIT_PS[2] // 2 for ps in RETURN_SKEWS]
+    b.checks += [f"reskew 2 {lane} {ps}" for lane, ps in enumerate(later)]
+    start = [end_us - burst_us - late for late in (2.0, 1.0, 0.0, 3.0)]
+
+    def node_frame(link, edge, offset_us):
+        b.at_edge(link, edge, offset_us)
+        b.send(link, interleave(b.tiles_of(link, 70 + edge)))
+        b.eof(link, 70 + edge)
+
+    for edge in range(1, 6):
+        for link in (0, 1, 3):
+            node_frame(link, edge, start[link])
+    for edge in (1, 2):
+        node_frame(2, edge, start[2])
+
+    # Link 2 sends frame 74 at the start of its node frame, just after the
+    # deadline of 73, and returns so late that no link-up time in the bounds
+    # brings it up before the last of those packets.
+    early_us = deadline * line + 6.0
+    returned_us = b.edge_us(3) + early_us + burst_us + 30.0 - low / 1000.0
+    b.idle_until(2, now_us(b, 2) + 20.0)
+    b.lose(2, returned_us - now_us(b, 2), resume_edge=4)
+    for frame, offset_us in ((73, start[2]), (74, early_us)):
+        b.idle_until(2, b.edge_us(3) + offset_us)
+        b.send(2, interleave(b.tiles_of(2, frame)))
+        b.eof(2, frame)
+    node_frame(2, 5, start[2])
+
+    # register reads only before the loss and after output has resumed
+    check_taps(b, 2, 100.0, 2, RETURN_SKEWS, "before")
+    check_taps(b, 6, TAP_CHECK_DELAY_US, 2, later, "after")
+    b.final(REG_STATUS, 0xFF, 0x0F, "links_up_at_end")
+    b.final(REG_IRQ_STATUS, 0xFF, 0x44, "irq_link2_lost_and_back")
+    b.checks.append(f"up_within 2 {round(eye.held_return_ns()[1] * 1000)} {round(high * 1000)}")
+    b.checks.append("sweeps 2 2")
+    b.resume(2)
+    b.latency()
+    period_us = b.period_ps / 1e6
+    b.notes += [
+        f"Raster of {v_total} lines of 512 clocks, {period_us:.0f} us per frame. The nodes "
+        f"end their frames {end_us:.0f} us after the edge, one line plus U = "
+        f"{high / 1000.0:.1f} us after the switch point, the link-up time of a return whose "
+        "held taps fail. Every node sends 89 idle words after each packet, as at full rate, "
+        "which the sweep needs while packets go on.",
+        f"Link 2 stops after frame 72 and returns {returned_us - b.edge_us(3):.0f} us after "
+        "the edge of 73 with every lane half a bit later. Its held taps then sample on the "
+        "data edges, training times out after four windows and the link sweeps. It sends "
+        f"frame 73 as usual and frame 74 6 us after the deadline of 73, the start of its node "
+        "frame, both while it sweeps, so both are discarded, and frame 75 is the first "
+        f"whole frame, {(b.edge_us(6) - returned_us) / period_us:.2f} frame periods from the "
+        "return to its first line at the pins.",
+    ]
+    return b.build()
+
+
 CASES = {
     "loss_replay": loss_replay,
     "loss_blanking": loss_blanking,
@@ -348,6 +521,9 @@ CASES = {
     "bitorder": bitorder,
     "bitreverse": bitreverse,
     "bitreverse_later": bitreverse_later,
+    "linkbits": linkbits,
+    "return_held": return_held,
+    "return_sweep": return_sweep,
 }
 
 # status and recovery of the older lost-link cases

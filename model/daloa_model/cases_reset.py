@@ -13,11 +13,17 @@ config.txt, offsets in ns after the edge:
                                         that frame's handover.
   B edge offset address value           write cut by chip select after the address
   U edge offset address                 read cut by chip select in the dummy cycles
+  Y edge offset frame delay             pixel reset prepared at the offset and
+                                        aimed at the handover of the frame: the
+                                        last SCK edge of the CONTROL write
+                                        follows the write of its last tile by
+                                        the delay (ps)
   Q edge offset level                   host_irq_n must be at this level
   H frame                               this frame goes on display blanked
                                         by a memory reset and is never seen
   A check                               the port check of the core (0), memory (1)
-                                        or pixel (2) reset must meet a transfer
+                                        or pixel (2) reset must meet a transfer,
+                                        or (3) a pixel reset a handover crossing
   Z                                     board reset after the final checks
 """
 
@@ -27,11 +33,12 @@ import numpy as np
 
 from . import casefile
 from .resets import (CONTROL, DEADLINE, DOMAINS, FRAME_STATUS, GENLOCK, GENLOCK_STEP, GRID, H_ACTIVE,
-                     H_SYNC, H_TOTAL, ID, IRQ_ENABLE, IRQ_STATUS, LINE_LATE, LINK_DELAY, STATUS,
+                     H_SYNC, H_TOTAL, ID, IRQ_ENABLE, IRQ_STATUS, LINE_LATE, LINK_DELAY, LINK_MODE,
+                     STATUS, VIDEO_SOURCE,
                      STATUS_MASK, V_ACTIVE, V_SYNC, V_TOTAL, VERSION, WEIGHT_COMMIT, Action,
                      ResetCase, ResetEngine)
 from .stimulus import LINKS, PASSES, SMOKE_RASTER, W_03, Builder, check_timing, interleave, weight
-from .top import Bounds, Outcome, Timing
+from .top import Bounds, Outcome, Timing, settle_video
 
 SKEW_US = (0.0, 1.0, 2.0, 3.0)
 ACCEPT_NS = 4000.0
@@ -54,6 +61,11 @@ class Script:
 
     def reset(self, edge, offset_us, domain, probe=ID, mask=0xFFFFFFFF, hold=-1):
         self.actions.append(Action(edge, offset_us, "reset", probe, mask=mask, domain=domain, hold=hold))
+
+    def crossing_reset(self, edge, offset_us, frame, delay_ps):
+        """Pixel reset prepared at the offset and aimed at the handover of the frame."""
+        self.actions.append(Action(edge, offset_us, "reset", CONTROL, domain="pixel", crossing=frame,
+                                   delay_ps=delay_ps))
 
     def abort_write(self, edge, offset_us, address, value):
         self.actions.append(Action(edge, offset_us, "abort_write", address, value))
@@ -97,8 +109,8 @@ def finish(b, script, **extra):
     case = b.build()
     reset_case = ResetCase(case.name, case.grid, case.raster, case.deadline_line, case.period_ps,
                            case.first_edge_ps, case.frames, case.links, case.setup, case.timed,
-                           case.bounds, case.reset_weights, case.notes, script=script.actions,
-                           **extra)
+                           case.bounds, case.reset_weights, case.notes, case.window_words,
+                           script=script.actions, **extra)
     reset_case.board_reset = script.board_reset
     reset_case.attempts = script.attempts
     return reset_case
@@ -110,6 +122,9 @@ def resetcore():
     """Each link alone, then the core, each while packets are on the links."""
     b = builder("resetcore", seed=11)
     s = Script()
+    # A link reset in automatic mode sweeps for longer than a frame, so the
+    # links restart in fixed mode here, as in release 1.0
+    b.setup.append(("LINK_MODE", 1))
     b.weights([W_03] * PASSES, 1)
     for edge in range(1, 7):
         for link in range(LINKS):
@@ -150,6 +165,8 @@ def resetcore():
     s.read(5, 252.0, STATUS, STATUS_MASK)
 
     b.notes += [
+        "LINK_MODE selects fixed delays, so the link resets load LINK_DELAY and train at once "
+        "without a sweep.",
         "Links 0 and 2 are reset in the middle of their fourth packet of frame 2, links 1 "
         "and 3 in frame 3. Each link then sends idle words to train on, and the tile of the "
         "cut packet closes with passes 0, 2 and 3.",
@@ -209,17 +226,23 @@ def hostregs():
     # every register once, and addresses that name none
     for address in (ID, VERSION, CONTROL, STATUS, IRQ_STATUS, IRQ_ENABLE, FRAME_STATUS,
                     *WEIGHTS, WEIGHT_COMMIT, GRID, H_TOTAL, H_ACTIVE, H_SYNC, V_TOTAL, V_ACTIVE,
-                    V_SYNC, DEADLINE, GENLOCK, GENLOCK_STEP, LINK_DELAY,
-                    0x01C, 0x038, 0x070, 0x130, 0x21C):
+                    V_SYNC, DEADLINE, GENLOCK, GENLOCK_STEP, LINK_DELAY, LINK_MODE, VIDEO_SOURCE,
+                    0x130, 0x170, 0x1B0, 0x1F0, 0x300, 0x37C,
+                    0x01C, 0x038, 0x078, 0x134, 0x21C, 0x380):
         s.read(1, 220.0, address, STATUS_MASK if address == STATUS else 0xFFFFFFFF)
 
     # writes read back, read-only registers and holes ignored
     for address, value in ((ID, 0x12345678), (VERSION, 0), (STATUS, 0xFFFF), (FRAME_STATUS, 0x1FFFF),
-                           (0x070, 0xFFFFFFFF), (0x21C, 5), (LINK_DELAY, 0x45), (GENLOCK_STEP, 200),
-                           (GENLOCK, 0x00000001), (GRID, 0x0204), (H_TOTAL, 512), (H_ACTIVE, 128),
-                           (V_TOTAL, 96), (V_ACTIVE, 64), (IRQ_ENABLE, 0x100)):
+                           (0x078, 0xFFFFFFFF), (0x21C, 5), (0x300, 0x1234), (0x380, 0x55),
+                           (LINK_DELAY, 0x45), (GENLOCK_STEP, 200), (GENLOCK, 0x00000001),
+                           (GRID, 0x0204), (H_TOTAL, 512), (H_ACTIVE, 128), (V_TOTAL, 96),
+                           (V_ACTIVE, 64), (IRQ_ENABLE, 0x100), (LINK_MODE, 0xFFFFFFFF),
+                           (VIDEO_SOURCE, 0xFFFFFFFF)):
         s.write(1, 260.0, address, value)
         s.read(1, 260.0, address, STATUS_MASK if address == STATUS else 0xFFFFFFFF)
+    # back to automatic centring and the frame store, long before the switch point
+    s.write(1, 260.0, VIDEO_SOURCE, 0)
+    s.write(1, 260.0, LINK_MODE, 0)
     s.write(1, 260.0, LINK_DELAY, 0)
 
     # commits naming an open frame, a past frame, with an illegal weight, then a good one
@@ -268,7 +291,7 @@ def hostregs():
 
     b.notes += [
         "Every register is read and every writable one written and read back at the first "
-        "edge. Commits naming open frame 2, past frame 1 and one with -0.5 are refused, and "
+        "edge, LINK_MODE and VIDEO_SOURCE written back to 0 at once. Commits naming open frame 2, past frame 1 and one with -0.5 are refused, and "
         "0.5 0.5 0.125 0.5 is used from frame 4.",
         "H_SYNC, V_SYNC and DEADLINE are written early in frame 3 and take over at its "
         "vertical blanking. Frame 4 misses one tile and is discarded, which raises the "
@@ -328,6 +351,91 @@ def resetports():
     return finish(b, s)
 
 
+def pattern():
+    """VIDEO_SOURCE written at arbitrary places in the frame: the test pattern
+    starts and stops only at switch points, its block steps once per frame
+    from 0, and a memory reset does not blank it."""
+    b = builder("pattern", seed=15, frames=10)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 10):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # on in the active area of frame 2, again while on, off 3 us before the
+    # switch point of period 5
+    s.write(2, 100.0, VIDEO_SOURCE, 1)
+    s.read(2, 101.0, VIDEO_SOURCE)
+    s.write(3, 30.0, VIDEO_SOURCE, 1)
+    s.reset(3, 110.0, "memory")
+    s.write(5, 447.0, VIDEO_SOURCE, 0)
+
+    # on 3 us after the switch point of period 6, so from the next one
+    s.write(6, 453.5, VIDEO_SOURCE, 1)
+    s.write(8, 250.0, VIDEO_SOURCE, 0)
+
+    # on and off within one frame, never sampled
+    s.write(9, 50.0, VIDEO_SOURCE, 1)
+    s.write(9, 200.0, VIDEO_SOURCE, 0)
+    s.read(9, 201.0, VIDEO_SOURCE)
+
+    case = finish(b, s)
+    case.checks = ["crc_frames"]
+    b.notes += [
+        "VIDEO_SOURCE is set in the active area of frame 2, set again in frame 3, and cleared "
+        "3 us before the switch point of period 5, so the output frames from edges 4 to 6 "
+        "show the test pattern with its block at x0 = 0, 1 and 2. The frame store frames 2 "
+        "to 4 go on display under the pattern and never reach the pins.",
+        "The memory domain is reset 110 us after edge 4 while the pattern is on, which "
+        "discards frame 3 and does not blank the pattern.",
+        "Set again 3 us after the switch point of period 6, it takes effect a period later "
+        "at x0 = 0 (edge 9) and is cleared in frame 8. A set and a clear within frame 9 are "
+        "never sampled. Every frame CRC report is read from edge 4 on.",
+    ]
+    return case
+
+
+def pixelreset_handover():
+    """Pixel reset while the handover of frame 3 crosses into the video unit:
+    the frame counts as skipped, as a waiting frame would."""
+    b = builder("pixelreset_handover", seed=16, frames=8)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 4):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # Frame 4 comes late in its period, clear of the switch point of the free
+    # running raster after the reset, and period 5 has no frame, so frame 4
+    # is shown at the first switch point after the crash lock.
+    for link in range(LINKS):
+        b.frame(link, 4, 4, SKEW_US[link] + LATE_FRAME_US)
+    for edge in (6, 7):
+        for link in range(LINKS):
+            b.frame(link, edge - 1, edge, SKEW_US[link])
+
+    s.read(3, 50.0, 0x200 + 4 * 2)
+    s.crossing_reset(3, 100.0, 3, HANDOVER_RESET_DELAY_PS)
+    s.read(4, 30.0, 0x200 + 4 * 2)
+    s.read(4, 32.0, STATUS, STATUS_MASK)
+    s.attempts.append(3)
+    b.notes += [
+        "The pixel domain is reset while the handover of frame 3 crosses from the frame "
+        "manager into the video unit: the CONTROL write is sent up to its last SCK edge and "
+        "that edge follows the write of the frame's last tile. Frame 3 counts as skipped "
+        "and frame 2, on display, is released.",
+        "Frame 4 is sent 200 us late in its period and period 5 has no frame, so frame 4 is "
+        "shown after genlock has crash locked.",
+    ]
+    return finish(b, s)
+
+
+# Last SCK edge of the pixel reset after the write of the last tile of the
+# frame, set from the testbench's timing so that the reset asserts while the
+# handover crosses
+HANDOVER_RESET_DELAY_PS = 3400
+LATE_FRAME_US = 200.0
+
 # Reset offsets of resetports, set from the testbench's timing so that each
 # reset meets its transfer
 CORE_RESET_US = 35.3
@@ -342,6 +450,8 @@ CASES = {
     "resetvideo": resetvideo,
     "resetports": resetports,
     "hostregs": hostregs,
+    "pattern": pattern,
+    "pixelreset_handover": pixelreset_handover,
 }
 
 
@@ -358,7 +468,7 @@ def settle(case, draws=12):
     timings += [Timing(case.bounds, "random", seed) for seed in range(draws - draws // 2)]
     others = [run(case, timing, pixels=False) for timing in timings]
 
-    problems = []
+    problems = sorted({result.crossing_problem for result in [nominal] + others if result.crossing_problem})
     recipes = nominal.recipes()
     for index, (timing, other) in enumerate(zip(timings, others)):
         label = f"{timing.mode} draw {index}"
@@ -376,7 +486,8 @@ def settle(case, draws=12):
              if all(frame in other.shown_before(case.shown_by_ns) for other in others)]
     reads = {index: value for index, value in nominal.reads.items()
              if all(other.reads.get(index) == value for other in others)}
-    outcome = Outcome(nominal, counters, shown, problems)
+    video = settle_video(case, nominal, others, problems)
+    outcome = Outcome(nominal, counters, shown, problems, video)
     outcome.reads = reads
     shown_anywhere = {frame for result in [nominal] + others for _, frame in result.shown}
     outcome.hidden = [frame for frame in nominal.blanked
@@ -403,6 +514,8 @@ def write_script(path, case, outcome):
                 out.write(f"W {when} {action.address:04x} {action.value:08x}\n")
             elif action.kind == "read":
                 out.write(f"R {when} {action.address:04x} {mask:08x} {value & mask:08x}\n")
+            elif action.kind == "reset" and action.crossing >= 0:
+                out.write(f"Y {when} {action.crossing} {action.delay_ps}\n")
             elif action.kind == "reset":
                 bit = DOMAINS.index(action.domain)
                 hold = f" {action.hold}" if action.hold >= 0 else ""
@@ -441,6 +554,9 @@ def read_script(path):
             actions.append(Action(edge, offset, "abort_write", int(fields[3], 16), int(fields[4], 16)))
         elif kind == "U":
             actions.append(Action(edge, offset, "abort_read", int(fields[3], 16)))
+        elif kind == "Y":
+            actions.append(Action(edge, offset, "reset", CONTROL, domain="pixel", crossing=int(fields[3]),
+                                  delay_ps=int(fields[4])))
         elif kind == "Q":
             actions.append(Action(edge, offset, "irq"))
         else:
@@ -462,7 +578,8 @@ def verify(directory, case, outcome, error):
     script, board_reset = read_script(os.path.join(directory, "host.txt"))
     again_case = ResetCase(plain.name, plain.grid, plain.raster, plain.deadline_line, plain.period_ps,
                            plain.first_edge_ps, plain.frames, plain.links, plain.setup, plain.timed,
-                           case.bounds, script=script, deadline_changes=case.deadline_changes)
+                           case.bounds, window_words=plain.window_words, script=script,
+                           deadline_changes=case.deadline_changes)
     again = run(again_case, Timing(case.bounds, "nominal"))
     first = outcome.nominal
     if again.complete() != first.complete() or again.discarded() != first.discarded():
@@ -477,9 +594,30 @@ def verify(directory, case, outcome, error):
             raise error(f"{directory}: read {index} differs when read back")
 
 
+# the testbench reads every frame CRC report from the start of vertical sync
+CRC_READ_US = (-1.0, 5.0)
+
+
+def crc_read_clashes(case):
+    """Script steps that would meet the testbench's frame CRC reads."""
+    if "crc_frames" not in getattr(case, "checks", []):
+        return []
+    case.schedule()
+    line = case.raster.line_ns / 1000.0
+    problems = []
+    for action in case.script:
+        for k in range(case.frames + 3):
+            sync = case.edge_ns(k) / 1000.0 + case.raster.vs_start * line
+            if (action.start_us < sync + CRC_READ_US[1]
+                    and action.start_us + action.duration_us > sync + CRC_READ_US[0]):
+                problems.append(f"step at edge {action.edge + 1} + {action.offset_us} us meets the frame "
+                                f"CRC reads after edge {k + 1}")
+    return problems
+
+
 def generate(name, directory, check, error):
     case = CASES[name]()
-    problems = check_timing(case)
+    problems = check_timing(case) + crc_read_clashes(case)
     outcome = settle(case)
     problems += outcome.problems
     if problems:

@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from . import casefile, cases_link, cases_reset
+from . import casefile, cases_link, cases_reset, stimulus
 from .stimulus import CASES, check_timing
 from .top import Timing, run, settle
 
@@ -47,6 +47,7 @@ def verify(directory, case, outcome):
 def generate(name, directory, check=True, first_edge_us=None):
     if name in cases_reset.CASES:
         case, outcome = cases_reset.generate(name, directory, check, CaseError)
+        cases_link.write_extras(directory, case)
     else:
         case, outcome = build(name, first_edge_us)
         casefile.write_case(directory, case, outcome)
@@ -71,7 +72,11 @@ def main(argv=None):
                         help="time of the first house-sync edge, default 300 us")
     parser.add_argument("--no-verify", action="store_true",
                         help="skip reading the files back through the model")
+    parser.add_argument("--sweep-window", type=int, default=stimulus.sweep_window_words,
+                        help="words per tap of the link sweep in the simulated design "
+                             "(SWEEP_WINDOW_WORDS), default %(default)s")
     args = parser.parse_args(argv)
+    stimulus.sweep_window_words = args.sweep_window
 
     known = list(CASES) + list(cases_reset.CASES)
     names = known if args.case == "all" else [args.case]

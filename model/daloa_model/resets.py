@@ -16,7 +16,8 @@ from .display import Display
 from .frames import BUFFERS, FREE, MAX_OPEN, OPEN, RESET_WEIGHTS, VIDEO, WINDOW
 from .scheduler import CLAIM_FULL, CLAIM_STALE
 from .link import PACKET_WORDS, WORD_NS, EndOfFrame
-from .top import LINKS, Case, Engine, Result, walk_link
+from . import eye
+from .top import LINKS, PATTERN_SYNC_NS, Case, Engine, Result, walk_link
 
 DOMAINS = ("link0", "link1", "link2", "link3", "core", "memory", "pixel")
 
@@ -31,6 +32,8 @@ SLACK_US = 0.1
 # Where an access takes effect in the core, after its start
 WRITE_EFFECT_US = (0.5, 0.7)
 READ_SAMPLE_US = (0.2, 0.4)
+# A pixel reset aimed at a handover asserts this long after the frame completes
+CROSSING_RESET_NS = 200.0
 
 # Domain reset effects
 CORE_REOPEN_US = 0.6
@@ -68,7 +71,10 @@ PLAIN = {
     GENLOCK_STEP: (256, 0xFFF),
     LINK_DELAY: (0, 0x7F),
 }
-CONSTANT = {ID: 0x44414C4F, VERSION: 0x00010000}
+LINK_MODE, VIDEO_SOURCE = registers.LINK_MODE, registers.VIDEO_SOURCE
+PLAIN[LINK_MODE] = (0, 0x1)
+PLAIN[VIDEO_SOURCE] = (0, 0x1)
+CONSTANT = {ID: 0x44414C4F, VERSION: registers.VERSION_VALUE}
 
 # STATUS bit 8 (genlock locked) is not modelled
 STATUS_MASK = 0xFFFF & ~(1 << 8)
@@ -96,6 +102,8 @@ class Action:
     domain: str = ""
     start_us: float = 0.0
     hold: int = -1       # pixel reset timed onto the handover of this frame
+    crossing: int = -1   # pixel reset while this frame's handover crosses
+    delay_ps: int = 0    # from the write of that frame's last tile to the last SCK edge
 
     @property
     def duration_us(self):
@@ -134,13 +142,15 @@ class FreshDisplay(Display):
     Those still go on display but show zero, so they are not recorded as shown.
     """
 
-    def __init__(self, release=None):
-        super().__init__(release)
+    def __init__(self, release=None, h_active=1280):
+        super().__init__(release, h_active)
         self.repeating = False
         self.fresh = {}
         self.blanked = []
         self.held_until = {}
         self.deferred = None
+        self.crossing_frame = None
+        self.on_crossing = None
 
     def handover(self, frame, store, time):
         # A pixel reset timed onto this handover refuses it, and the frame
@@ -150,8 +160,12 @@ class FreshDisplay(Display):
             return
         super().handover(frame, store, time)
         self.fresh[store] = True
+        # a frame still crossing when the pixel reset asserts counts as waiting
+        if frame == self.crossing_frame and self.on_crossing is not None:
+            self.crossing_frame = None
+            self.on_crossing(time)
 
-    def switch(self, time):
+    def _take(self, time):
         if self.waiting is not None:
             if self.displayed is not None:
                 self.release(self.displayed.store, False)
@@ -183,7 +197,7 @@ class FreshDisplay(Display):
 class ResetEngine(Engine):
     def __init__(self, case, timing, pixels):
         super().__init__(case, timing, pixels)
-        self.display = FreshDisplay(release=self._release)
+        self.display = FreshDisplay(release=self._release, h_active=case.raster.h_active)
         self.manager.display = self.display
         port = _Port(self)
         for scheduler in self.schedulers:
@@ -191,8 +205,10 @@ class ResetEngine(Engine):
         self.generation = 0
         self.core_resets = []
         self.link_windows = [[] for _ in range(LINKS)]
+        self.link_fixed_taps = [[] for _ in range(LINKS)]
         self.memory_down = []
         self.pixel_resets = []
+        self.early_crossing = False
         self.draining = []
         self.registers = {address: values[0] for address, values in PLAIN.items()}
         self._programmed()
@@ -230,12 +246,19 @@ class ResetEngine(Engine):
                 low, high = WRITE_EFFECT_US
             self.times.append(start + (low + high) / 2 * 1000.0
                               + self.timing._draw(-(high - low) / 2, (high - low) / 2) * 1000.0)
+        self.dynamic_free = []
         for action, time in zip(case.script, self.times):
-            if action.kind != "reset":
+            if action.kind != "reset" or action.crossing >= 0:
                 continue
             if action.domain.startswith("link"):
                 link = int(action.domain[4:])
-                self.link_windows[link].append([time, None])
+                # a link reset sweeps in automatic mode, before it trains
+                sweep = 0.0
+                fixed = self._fixed_mode_at(action)
+                if not fixed:
+                    sweep = eye.sweep_ns(case.window_words or eye.WINDOW_WORDS) + eye.centre_ns()
+                self.link_windows[link].append([time, None, sweep])
+                self.link_fixed_taps[link].append(self._link_delay_at(action) if fixed else None)
             elif action.domain == "core":
                 self.core_resets.append(time)
             elif action.domain == "memory":
@@ -245,11 +268,42 @@ class ResetEngine(Engine):
                 if action.hold >= 0:
                     self.display.held_until[action.hold] = time
 
+    def _link_delay_at(self, reset):
+        """LINK_DELAY as the restart of this reset captures it."""
+        delay = PLAIN[LINK_DELAY][0]
+        for name, value in self.case.setup:
+            if name == "LINK_DELAY":
+                delay = value & 0x7F
+        for action in self.case.script:
+            if action is reset:
+                break
+            if action.kind == "write" and action.address == LINK_DELAY:
+                delay = action.value & 0x7F
+            elif action.kind == "reset" and action.domain == "core":
+                delay = PLAIN[LINK_DELAY][0]
+        return delay
+
+    def _fixed_mode_at(self, reset):
+        """LINK_MODE bit 0 as set by the writes before this reset in the script."""
+        fixed = False
+        for name, value in self.case.setup:
+            if name == "LINK_MODE":
+                fixed = bool(value & 1)
+        for action in self.case.script:
+            if action is reset:
+                break
+            if action.kind == "write" and action.address == LINK_MODE:
+                fixed = bool(action.value & 1)
+            elif action.kind == "reset" and action.domain == "core":
+                fixed = False
+        return fixed
+
     def _links(self):
         for link, items in enumerate(self.case.links):
             receiver = self.receivers[link]
             windows = self.link_windows[link]
             last = 0.0
+            up_at = self.link_start[link]
             for kind, time, value in walk_link(items, self.case.edge_ns):
                 if kind == "edge":
                     self.link_edges[link].append((time, value[0]))
@@ -257,17 +311,21 @@ class ResetEngine(Engine):
                 if kind == "lost":
                     receiver.reset()
                     self.link_counters[link]["lost"] += 1
+                    up_at = time + value + self.timing.up()
                     self.push(time + self.timing.down(), "down", link)
-                    self.push(time + value + self.timing.up(), "up", link)
+                    self.push(up_at, "up", link)
                     continue
                 if kind == "end":
                     break
+                if time < up_at:
+                    receiver.reset()
+                    continue
                 start = time - (PACKET_WORDS if kind == "packet" else 1) * WORD_NS
                 # a link reset drops what it cuts, and training waits for idle words
                 cut = False
                 for window in windows:
                     if window[1] is None and time > window[0]:
-                        window[1] = max(window[0] + LINK_RESTART_US * 1000.0,
+                        window[1] = max(window[0] + LINK_RESTART_US * 1000.0 + window[2],
                                         time if start < window[0] else window[0])
                         window[1] += 1000.0 * self.timing._draw(*LINK_TRAIN_US)
                     if window[1] is not None and start < window[1] and time > window[0]:
@@ -284,7 +342,8 @@ class ResetEngine(Engine):
                     self.push(last, "link", (link, event, time))
             for window in windows:
                 if window[1] is None:
-                    window[1] = window[0] + 1000.0 * (LINK_RESTART_US + self.timing._draw(*LINK_TRAIN_US))
+                    window[1] = (window[0] + window[2]
+                                 + 1000.0 * (LINK_RESTART_US + self.timing._draw(*LINK_TRAIN_US)))
 
     def _video(self):
         """Nominal deadlines and switch points, except where a pixel reset lets
@@ -305,15 +364,41 @@ class ResetEngine(Engine):
             for kind, lines in (("deadline", case.deadline_at(k)), ("switch", case.raster.v_total - 1)):
                 time = case.edge_ns(k) + lines * line
                 if not any(reset <= time < crash for reset, crash, _ in free):
-                    self.push(time + self.timing.jitter(), kind)
+                    self.push(time + self.timing.jitter(), kind, "nominal")
         for reset, crash, start in free:
-            n = 0
-            while start + n * frame < crash:
-                for kind, lines in (("deadline", case.deadline_line), ("switch", case.raster.v_total - 1)):
-                    time = start + n * frame + lines * line
-                    if time < crash:
-                        self.push(time + self.timing.jitter(), kind)
-                n += 1
+            self._free_run(reset, crash, start)
+
+    def _free_window(self, reset):
+        """The raster runs free from a pixel reset until genlock crash locks."""
+        case = self.case
+        frame = case.raster.frame_ns
+        edges = [case.edge_ns(k) for k in range(case.frames + 4)]
+        seen = next(e for e in edges if e > reset)
+        start = reset + 500.0
+        armed = start + frame * (int((seen - start) // frame) + 1)
+        crash = next(e for e in edges if e > armed)
+        return reset, crash, start
+
+    def _free_run(self, reset, crash, start):
+        case = self.case
+        line = case.raster.line_ns
+        frame = case.raster.frame_ns
+        n = 0
+        while start + n * frame < crash:
+            for kind, lines in (("deadline", case.deadline_line), ("switch", case.raster.v_total - 1)):
+                time = start + n * frame + lines * line
+                if time < crash and time >= reset:
+                    self.push(time + self.timing.jitter(), kind, "free")
+            n += 1
+
+    def _crossing_reset(self, time):
+        """Pixel reset aimed at a handover in flight: it comes with the handover,
+        so the raster's free run starts from there."""
+        reset = time + CROSSING_RESET_NS
+        self.push(reset, "crossing_reset")
+        self.dynamic_free.append(self._free_window(reset))
+        self._free_run(*self.dynamic_free[-1])
+        self.pixel_resets.append(reset)
 
     def _host(self):
         super()._host()
@@ -332,6 +417,8 @@ class ResetEngine(Engine):
         manager._clear()
         self.draining = []
         self.staged = list(RESET_WEIGHTS)
+        if self.registers[VIDEO_SOURCE]:
+            self.display.select(time + PATTERN_SYNC_NS, 0)
         self.registers = {address: values[0] for address, values in PLAIN.items()}
         self.commit = (0, False)
         raw = self._raw_counters()
@@ -388,7 +475,7 @@ class ResetEngine(Engine):
         return {name: value - self.base.get(name, 0) for name, value in raw.items()}
 
     def _link_up(self, link, time):
-        return not any(down <= time < up for down, up in self.link_windows[link])
+        return not any(window[0] <= time < window[1] for window in self.link_windows[link])
 
     def _memory_up(self, time):
         return not any(down <= time < up for down, up in self.memory_down)
@@ -437,16 +524,31 @@ class ResetEngine(Engine):
         if address == WEIGHT_COMMIT:
             number, refused = self.commit
             return number | (int(refused) << 8)
+        if 0x300 <= address < 0x380:
+            return self._link_tap((address - 0x300) // 0x20, time)
         name = registers.name_of(f"{address:04x}")
         counters = self._counters()
         if name in counters:
             return counters[name]
         return 0
 
+    def _link_tap(self, link, time):
+        """LINK_TAP after a restart in fixed mode is LINK_DELAY with width 0.
+        After a sweep only the bits that must read 0 are known."""
+        tap = None
+        for window, fixed_tap in zip(self.link_windows[link], self.link_fixed_taps[link]):
+            if window[0] <= time:
+                tap = fixed_tap
+        if tap is None or not self._link_up(link, time):
+            return 0, 0xFFFF0080
+        return tap
+
     def _write(self, address, value, time):
         address &= 0xFFFC
         if address in PLAIN:
             self.registers[address] = value & PLAIN[address][1]
+            if address == VIDEO_SOURCE:
+                self.display.select(time + PATTERN_SYNC_NS, value & 1)
             stage = (address - 0x020) // 4
             if 0 <= stage < 4:
                 self.staged[stage] = value
@@ -473,6 +575,15 @@ class ResetEngine(Engine):
 
     def _action(self, index, time):
         action = self.case.script[index]
+        if action.kind == "reset" and action.crossing >= 0:
+            # the reset waits for the frame's handover
+            if any(frame == action.crossing for _, frame in self.display.shown) or any(
+                    held.frame == action.crossing for held in (self.display.displayed, self.display.waiting)
+                    if held is not None):
+                self.early_crossing = True
+            self.display.crossing_frame = action.crossing
+            self.display.on_crossing = self._crossing_reset
+            return
         if action.kind == "write":
             self._write(action.address, action.value, time)
         elif action.kind == "reset":
@@ -510,6 +621,11 @@ class ResetEngine(Engine):
                     self.schedulers[link].end_of_frame(event.frame, time)
                 else:
                     self.schedulers[link].descriptor(event, time)
+            elif kind in ("deadline", "switch") and payload == "nominal" and any(
+                    reset <= time < crash for reset, crash, _ in self.dynamic_free):
+                continue
+            elif kind == "crossing_reset":
+                self._reset("pixel", time)
             elif kind == "deadline":
                 frame = manager.deadline(time)
                 if frame is not None:
@@ -543,9 +659,15 @@ class ResetEngine(Engine):
 
     def _result(self):
         result = Result(self.case.grid, self.manager.finished, self.display.shown, self._counters(),
-                        [self.case.edge_ns(k) for k in range(self.case.frames + 2)], self.link_edges)
+                        [self.case.edge_ns(k) for k in range(self.case.frames + 2)], self.link_edges,
+                        self.display.outputs, self.display.hidden())
         result.reads = self.reads
         result.blanked = [frame for _, frame in self.display.blanked]
+        result.crossing_problem = None
+        if self.early_crossing:
+            result.crossing_problem = "the frame aimed at was handed over before the reset was ready"
+        elif self.display.crossing_frame is not None:
+            result.crossing_problem = f"frame {self.display.crossing_frame} was never handed over"
         return result
 
 

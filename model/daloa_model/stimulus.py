@@ -2,16 +2,27 @@
 
 import numpy as np
 
-from . import arith, registers
-from .link import CTRL_EOF, CTRL_PASS, WORD_NS, Packet
+from . import arith, eye, registers
+from .link import CTRL_EOF, CTRL_PASS, PACKET_WORDS, WORD_NS, Packet
 from .top import FULL_RASTER, Bounds, Case, Raster, walk_link
 
 LINKS = 4
 PASSES = 4
 TRAINING_WORDS = 2000
+# spare words per packet period of a node at full rate (1116 - 1027)
+SPARE_WORDS = 89
 FIRST_EDGE_US = 300.0
 EDGE_SLACK_US = 5.0
 DEADLINE_MARGIN_US = 5.0
+# first word other than idle after the latest link-up at start
+START_MARGIN_US = 20.0
+# The receiver's pipeline runs on the forwarded clock, so a packet needs some
+# words after it before the clock may stop.
+LOSS_FLUSH_NS = 1000.0
+
+# Words per tap of the link sweep that the testbench's design is built with.
+# The generator's --sweep-window sets it for every case it writes.
+sweep_window_words = eye.WINDOW_WORDS
 
 SMOKE_RASTER = Raster(512, 128, 144, 176, 96, 64, 65, 68)
 INPHASE_RASTER = Raster(512, 128, 144, 176, 160, 96, 97, 100)
@@ -91,7 +102,11 @@ class Builder:
         self.pixels = pixels
         self.period_ps = round(raster.frame_ns * 1000.0 / (1.0 + ppm * 1e-6))
         self.bounds = bounds or Bounds()
+        self.window_words = sweep_window_words
+        self.bounds.start_ns = eye.startup_ns(self.window_words)
         self.links = [[("I", TRAINING_WORDS)] for _ in range(LINKS)]
+        # idle words after every packet, as a node at full rate sends its spare words
+        self.idle_run = 0
         self.next_edge = [0] * LINKS
         self.lost_until = [0] * LINKS
         self.setup = []
@@ -124,6 +139,8 @@ class Builder:
             samples = ZERO_SAMPLES
         self.links[link].append(("P", Packet(frame, col, row, slot, pass_index, samples,
                                              corrupt=corrupt)))
+        if self.idle_run:
+            self.links[link].append(("I", self.idle_run))
 
     def send(self, link, order, corrupt=(), drop=()):
         """Send (tile, node_slot, pass) entries, where a tile is (frame, col, row)."""
@@ -164,20 +181,57 @@ class Builder:
     def build(self):
         for items in self.links:
             items.append(("E",))
-        return Case(self.name, self.grid, self.raster, self.deadline_line, self.period_ps,
+        case = Case(self.name, self.grid, self.raster, self.deadline_line, self.period_ps,
                     round(FIRST_EDGE_US * 1e6), self.frames, self.links, self.setup,
-                    self.timed, self.bounds, notes=self.notes)
+                    self.timed, self.bounds, notes=self.notes, window_words=self.window_words)
+        delay_for_startup(case)
+        return case
+
+
+def first_traffic_ns(case):
+    """End of the first word other than idle on any link."""
+    first = None
+    for items in case.links:
+        for kind, time, value in walk_link(items, case.edge_ns):
+            if kind in ("word", "packet"):
+                start = time - (PACKET_WORDS if kind == "packet" else 1) * WORD_NS
+                first = start if first is None else min(first, start)
+                break
+    return first
+
+
+def delay_for_startup(case):
+    """Move the house-sync edges, and the traffic locked to them, late enough
+    that no node sends anything but idle words before every link can be up."""
+    first = first_traffic_ns(case)
+    if first is None:
+        return
+    needed = case.bounds.start_ns[1] + START_MARGIN_US * 1000.0 - first
+    if needed > 0:
+        case.first_edge_ps += round(-(-needed // 10000.0) * 10000.0) * 1000
+        case.notes.append(f"The first house-sync edge comes at {case.first_edge_ps / 1e6:.0f} us, "
+                          f"after the links' sweep at start ({case.window_words} words per tap).")
 
 
 def check_timing(case):
-    """Every link reaches its house-sync waits in time, and no packet ends close
-    to a deadline."""
+    """Every link reaches its house-sync waits in time, no packet ends close
+    to a deadline, and the nodes send only idle words until the links are up."""
     problems = []
+    first = first_traffic_ns(case)
+    if first is not None and first < case.bounds.start_ns[1]:
+        problems.append(f"traffic starts at {first:.0f} ns, before the links are up at "
+                        f"{case.bounds.start_ns[1]:.0f} ns")
     deadlines = [case.deadline_ns(k) for k in range(case.frames + 2)]
     before = max(DEADLINE_MARGIN_US * 1000.0, case.bounds.accept_ns)
     after = DEADLINE_MARGIN_US * 1000.0
     for link, items in enumerate(case.links):
+        packet_end = None
         for kind, time, value in walk_link(items, case.edge_ns):
+            if kind == "packet":
+                packet_end = time
+            elif kind == "lost" and packet_end is not None and time - packet_end < LOSS_FLUSH_NS:
+                problems.append(f"link {link} stops its clock {time - packet_end:.0f} ns after a packet, "
+                                "which may not have left the receiver")
             if kind == "edge":
                 edge, item = value
                 slack = case.edge_ns(edge) - time

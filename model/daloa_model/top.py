@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import registers
+from . import eye, registers
 from .display import Display
 from .frames import RESET_WEIGHTS, FrameManager
 from .link import PACKET_WORDS, WORD_NS, EndOfFrame, Receiver
@@ -15,6 +15,9 @@ from .scheduler import Scheduler
 LINKS = 4
 PIXEL_HZ = 108e6
 TILE = 32
+
+# VIDEO_SOURCE reaches the pixel side through a two-flop synchronizer
+PATTERN_SYNC_NS = 30.0
 
 
 @dataclass
@@ -54,7 +57,8 @@ class Bounds:
     write_ns: float = 600.0
     jitter_ns: float = 1000.0
     down_ns: tuple = (500.0, 1500.0)
-    up_ns: tuple = (3000.0, 30000.0)
+    up_ns: tuple = (3000.0, eye.held_return_ns()[1])
+    start_ns: tuple = (0.0, 0.0)
 
 
 class Timing:
@@ -94,6 +98,9 @@ class Timing:
     def up(self):
         return self._draw(*self.bounds.up_ns)
 
+    def start(self):
+        return self._draw(*self.bounds.start_ns)
+
 
 @dataclass
 class Case:
@@ -110,6 +117,7 @@ class Case:
     bounds: Bounds = field(default_factory=Bounds)
     reset_weights: tuple = RESET_WEIGHTS
     notes: list = field(default_factory=list)
+    window_words: int = 0
 
     def edge_ns(self, k):
         return (self.first_edge_ps + k * self.period_ps) / 1000.0
@@ -171,6 +179,8 @@ class Result:
     counters: dict
     edges_ns: list
     link_edges: list
+    outputs: list = field(default_factory=list)
+    hidden: set = field(default_factory=set)
 
     def complete(self):
         return [f.number for f in self.finished if f.complete]
@@ -197,7 +207,8 @@ class Result:
         return image.ravel()
 
     def shown_before(self, time):
-        return [frame for when, frame in self.shown if when < time]
+        """Frames taken at switch points before the time that reach the pins."""
+        return [frame for when, frame in self.shown if when < time and frame not in self.hidden]
 
 
 class _Port:
@@ -220,13 +231,15 @@ class Engine:
     def __init__(self, case, timing, pixels):
         self.case = case
         self.timing = timing
-        self.display = Display(release=self._release)
+        self.display = Display(release=self._release, h_active=case.raster.h_active)
         self.manager = FrameManager(case.grid, self.display, case.reset_weights)
         port = _Port(self)
         self.schedulers = [Scheduler(link, case.grid, port, pixels) for link in range(LINKS)]
         self.receivers = [Receiver() for _ in range(LINKS)]
-        self.link_counters = [{"overflow": 0, "realign": 0, "lost": 0} for _ in range(LINKS)]
+        self.link_counters = [{"overflow": 0, "realign": 0, "lost": 0, "eye_fail": 0}
+                              for _ in range(LINKS)]
         self.link_down = [False] * LINKS
+        self.link_start = [timing.start() for _ in range(LINKS)]
         self.staged = list(RESET_WEIGHTS)
         self.heap = []
         self.sequence = 0
@@ -245,7 +258,13 @@ class Engine:
         for link, items in enumerate(self.case.links):
             receiver = self.receivers[link]
             last = 0.0
+            up_at = self.link_start[link]
             for kind, time, value in walk_link(items, self.case.edge_ns):
+                if kind in ("word", "packet") and time < up_at:
+                    # the link sweeps and trains after configuration, and
+                    # trains again after its clock returns
+                    receiver.reset()
+                    continue
                 if kind == "word":
                     out = receiver.word(*value)
                 elif kind == "packet":
@@ -256,8 +275,9 @@ class Engine:
                 elif kind == "lost":
                     receiver.reset()
                     self.link_counters[link]["lost"] += 1
+                    up_at = time + value + self.timing.up()
                     self.push(time + self.timing.down(), "down", link)
-                    self.push(time + value + self.timing.up(), "up", link)
+                    self.push(up_at, "up", link)
                     continue
                 else:
                     break
@@ -288,6 +308,8 @@ class Engine:
             self.staged[registers.WEIGHT_STAGE.index(name)] = value
         elif name == registers.WEIGHT_COMMIT:
             self.manager.commit(value & 0xFF, self.staged, time)
+        elif name == "VIDEO_SOURCE":
+            self.display.select(time + PATTERN_SYNC_NS, value & 1)
 
     def run(self):
         self._links()
@@ -325,7 +347,7 @@ class Engine:
         return Result(self.case.grid, self.manager.finished, self.display.shown,
                       self._counters(),
                       [self.case.edge_ns(k) for k in range(self.case.frames + 2)],
-                      self.link_edges)
+                      self.link_edges, self.display.outputs, self.display.hidden())
 
     def _counters(self):
         counters = {}
@@ -352,6 +374,37 @@ class Outcome:
     counters: dict
     shown: list
     problems: list
+    video: dict = field(default_factory=dict)
+
+
+def video_plan(case, result):
+    """Outputs of the switch points at their nominal place, by the file number
+    of the house-sync edge that starts the output frame they select."""
+    plan = {}
+    slack = case.bounds.jitter_ns + 500.0
+    for output in result.outputs:
+        for k in range(case.frames + 2):
+            if abs(output.time - case.switch_ns(k)) <= slack and output.time < case.end_ns:
+                plan[k + 2] = output
+    return plan
+
+
+def settle_video(case, nominal, others, problems):
+    """Test pattern selections that every latency choice agrees on. A pattern
+    frame whose place or block position depends on latency is a problem."""
+    plan = video_plan(case, nominal)
+    if not any(output.pattern for output in nominal.outputs):
+        return plan
+    for other in others:
+        other_plan = video_plan(case, other)
+        for edge, output in list(plan.items()):
+            theirs = other_plan.get(edge)
+            if theirs is None or (theirs.pattern, theirs.x0) != (output.pattern, output.x0):
+                problems.append(f"test pattern of the frame at edge {edge} depends on timing")
+                plan.pop(edge)
+            elif (theirs.frame, theirs.shown) != (output.frame, output.shown):
+                plan.pop(edge)
+    return plan
 
 
 def settle(case, draws=12, pixels=True):
@@ -378,4 +431,5 @@ def settle(case, draws=12, pixels=True):
                 if all(other.counters[name] == value for other in others)}
     shown = [frame for frame in nominal.shown_before(case.shown_by_ns)
              if all(frame in other.shown_before(case.shown_by_ns) for other in others)]
-    return Outcome(nominal, counters, shown, problems)
+    video = settle_video(case, nominal, others, problems)
+    return Outcome(nominal, counters, shown, problems, video)

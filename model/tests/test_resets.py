@@ -129,3 +129,37 @@ def test_draining_frame_holds_a_frame_slot():
     engine.draining = [(4, 2)]
     status, _, _ = engine.schedulers[0].manager.claim(0, 9, 0, 0, 0.0)
     assert status == "frame_full"
+
+
+def test_pixel_reset_on_a_crossing_handover_counts_it_skipped(outcomes):
+    case, outcome = outcome_of(outcomes, "pixelreset_handover")
+    result = outcome.nominal
+    assert result.complete() == [1, 2, 3, 4, 5, 6]
+    assert outcome.shown == [1, 4, 5, 6]
+    assert outcome.counters["frame_skipped"] == 1
+    assert reads_of(case, outcome, 0x208) == [0, 1]
+
+
+def test_crossing_reset_follows_the_handover():
+    case = cases_reset.pixelreset_handover()
+    engine = resets.ResetEngine(case, Timing(case.bounds, "max"), False)
+    result = engine.run()
+    assert result.crossing_problem is None
+    assert len(engine.pixel_resets) == 1 and engine.dynamic_free
+    # a reset prepared after the frame has gone over is refused
+    late = cases_reset.pixelreset_handover()
+    action = next(a for a in late.script if a.crossing >= 0)
+    action.offset_us = 400.0
+    assert cases_reset.settle(late).problems
+
+
+def test_link_reset_in_automatic_mode_sweeps():
+    case = cases_reset.resetcore()
+    case.setup = [(name, value) for name, value in case.setup if name != "LINK_MODE"]
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    engine.run()
+    down = [window[1] - window[0] for window in engine.link_windows[0]]
+    assert down and all(d > 1.7e6 for d in down)
+    fixed = resets.ResetEngine(cases_reset.resetcore(), Timing(case.bounds), False)
+    fixed.run()
+    assert all(window[1] - window[0] < 50e3 for window in fixed.link_windows[0])

@@ -17,12 +17,25 @@ module tb_top;
   localparam logic [15:0] REG_CRC_STATUS = 16'h0068;
   localparam logic [15:0] REG_FRAME_CRC  = 16'h006C;
 
+  // Words per tap of the links' eye sweep. A short window is legitimate only
+  // where the nodes send idle words during every sweep, which the sweep
+  // monitor checks.
+`ifdef TB_SWEEP_WINDOW_WORDS
+  localparam int SWEEP_WINDOW = `TB_SWEEP_WINDOW_WORDS;
+`else
+  localparam int SWEEP_WINDOW = 1152;
+`endif
+
+  // node bit times
+  localparam int NODE_BIT_PS [4] = '{1667, 1666, 1668, 1667};
+
   // case
   string  case_dir;
   int     h_total, h_active, hsync_start, hsync_end;
   int     v_total, v_active, vsync_start, vsync_end;
   int     grid_cols, grid_rows, deadline_line, frame_count;
   longint house_period_ps, first_edge_ps;
+  int     case_window = 0;
   bit     config_loaded = 0;
   int     failures = 0;
   int     checks = 0;
@@ -49,7 +62,12 @@ module tb_top;
 
   always #20 osc_25m = ~osc_25m;
 
-  daloa_top #(.MEMORY_POWER_UP_CLOCKS(300)) dut (
+  daloa_top #(
+    .MEMORY_POWER_UP_CLOCKS(300)
+`ifdef TB_SWEEP_WINDOW_WORDS
+    , .SWEEP_WINDOW_WORDS(SWEEP_WINDOW)
+`endif
+  ) dut (
     .osc_25m, .reset_n, .house_sync,
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_irq_n,
     .vid_clk, .vid_de, .vid_hs, .vid_vs, .vid_red, .vid_green, .vid_blue, .vid_depth,
@@ -79,11 +97,11 @@ module tb_top;
   `HYPERRAM(2, 1, 4.5)
 
   // nodes, lanes skewed by up to a bit on links 1 and 3
-  link_node_tx node0 (.link_clk(link_clk[0]), .link_data(link_data[0]));
-  link_node_tx #(.BIT_PS(1666), .SKEW_PS('{0, 300, 0, 1967, 0, 0, 3634, 0})) node1 (
+  link_node_tx #(.BIT_PS(NODE_BIT_PS[0])) node0 (.link_clk(link_clk[0]), .link_data(link_data[0]));
+  link_node_tx #(.BIT_PS(NODE_BIT_PS[1]), .SKEW_PS('{0, 300, 0, 1967, 0, 0, 3634, 0})) node1 (
     .link_clk(link_clk[1]), .link_data(link_data[1]));
-  link_node_tx #(.BIT_PS(1668)) node2 (.link_clk(link_clk[2]), .link_data(link_data[2]));
-  link_node_tx #(.BIT_PS(1667), .SKEW_PS('{1500, 0, 0, 0, 200, 0, 0, 0})) node3 (
+  link_node_tx #(.BIT_PS(NODE_BIT_PS[2])) node2 (.link_clk(link_clk[2]), .link_data(link_data[2]));
+  link_node_tx #(.BIT_PS(NODE_BIT_PS[3]), .SKEW_PS('{1500, 0, 0, 0, 200, 0, 0, 0})) node3 (
     .link_clk(link_clk[3]), .link_data(link_data[3]));
 
   qspi_host host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
@@ -128,6 +146,7 @@ module tb_top;
         "D": void'($sscanf(line, "D %d", deadline_line));
         "P": void'($sscanf(line, "P %d %d", house_period_ps, first_edge_ps));
         "N": void'($sscanf(line, "N %d", frame_count));
+        "W": void'($sscanf(line, "W %d", case_window));
         "R": begin
           if ($sscanf(line, "R %h %h", a, b) != 2) $fatal(1, "bad config line: %s", line);
           setup_address.push_back(a[15:0]);
@@ -147,6 +166,9 @@ module tb_top;
     $fclose(file);
     if (h_total == 0 || grid_cols == 0 || house_period_ps == 0 || frame_count == 0)
       $fatal(1, "config.txt is missing T, G, P or N");
+    // the case's start-up and link-up times assume the sweep window it was made for
+    if (case_window != SWEEP_WINDOW)
+      $fatal(1, "case made for %0d words per sweep tap, this build has %0d", case_window, SWEEP_WINDOW);
     config_loaded = 1;
   endtask
 
@@ -159,9 +181,20 @@ module tb_top;
   logic [15:0] counter_address [$];
   logic [31:0] counter_value [$];
 
+  // test pattern frames by block position, and what each output frame shows,
+  // by the house-sync edge that starts it
+  logic [47:0] pattern_pixels [$];
+  int          pattern_start [int];
+  logic [31:0] pattern_crc [int];
+  byte         plan_kind [int];
+  int          plan_x0 [int];
+  int          plan_frame [int];
+  bit          plan_checked [int];
+
   task automatic load_expected();
-    int file, number, a, b;
+    int file, number, a, b, c;
     string line, kind;
+    bit in_pattern = 0;
     logic [47:0] pixel;
     file = $fopen({case_dir, "/expected.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/expected.txt", case_dir);
@@ -174,6 +207,18 @@ module tb_top;
         expected_crc[number] = a;
         expected_start[number] = expected_pixels.size();
         expected_order[number] = expected_order.num();
+        in_pattern = 0;
+      end else if (kind == "P") begin
+        if ($sscanf(line, "P %d %h", number, a) != 2) $fatal(1, "bad expected line: %s", line);
+        pattern_crc[number] = a;
+        pattern_start[number] = pattern_pixels.size();
+        in_pattern = 1;
+      end else if (kind == "O") begin
+        string what;
+        if ($sscanf(line, "O %d %s %d %d", number, what, b, c) != 4) $fatal(1, "bad expected line: %s", line);
+        plan_kind[number] = what[0];
+        plan_x0[number] = b;
+        plan_frame[number] = c;
       end else if (kind == "S") begin
         void'($sscanf(line, "S %d", number));
         must_show.push_back(number);
@@ -183,7 +228,8 @@ module tb_top;
         counter_value.push_back(b);
       end else begin
         if ($sscanf(line, "%h", pixel) != 1) $fatal(1, "bad expected line: %s", line);
-        expected_pixels.push_back(pixel);
+        if (in_pattern) pattern_pixels.push_back(pixel);
+        else expected_pixels.push_back(pixel);
       end
     end
     $fclose(file);
@@ -306,6 +352,9 @@ module tb_top;
   logic [31:0] pin_crc = '1;
   logic [31:0] closed_crc;
   int          closed_number = -1;
+  int          closed_pattern = -1;
+  int          closed_edge = 0;
+  int          pattern_frames = 0;
 
   function automatic logic [31:0] crc_color(input logic [31:0] crc, input logic [29:0] color);
     for (int b = 0; b < 30; b++)
@@ -313,12 +362,112 @@ module tb_top;
     return crc;
   endfunction
 
+  function automatic int match_pattern();
+    foreach (pattern_start[x0]) begin
+      int start = pattern_start[x0];
+      bit same = 1;
+      for (int i = 0; i < captured.size() && same; i++)
+        if (pattern_pixels[start + i] !== captured[i]) same = 0;
+      if (same) return x0;
+    end
+    return -1;
+  endfunction
+
+  // Line y of the test pattern, with its block at any position: bars in the
+  // upper half, a gray ramp below, and a red block of 32 x 32 pixels on the
+  // first lines of the lower half.
+  localparam logic [29:0] PATTERN_RED = 30'h3FF;
+  localparam logic [2:0] BAR_RGB [8] = '{3'b111, 3'b011, 3'b110, 3'b010, 3'b101, 3'b001, 3'b100, 3'b000};
+
+  function automatic bit pattern_line(input int y);
+    int half = v_active >> 1;
+    int width = (h_active >> 3) == 0 ? 1 : h_active >> 3;
+    int x0 = -1;
+    for (int x = 0; x < h_active; x++) begin
+      logic [47:0] got = captured[y * h_active + x];
+      logic [9:0]  level = 10'(x);
+      logic [29:0] want;
+      if (y < half) begin
+        logic [2:0] rgb = BAR_RGB[x / width > 7 ? 7 : x / width];
+        want = {{10{rgb[2]}}, {10{rgb[1]}}, {10{rgb[0]}}};
+      end else begin
+        want = {level, level, level};
+        if (y < half + 32) begin
+          if (x0 < 0 && got[29:0] == PATTERN_RED) x0 = x;
+          if (x0 >= 0 && x < x0 + 32) want = PATTERN_RED;
+        end
+      end
+      if (got !== {18'h0, want}) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A frame is never part pattern and part image: either every line of a
+  // frame is a pattern line or none is.
+  task automatic check_mixed();
+    int pattern_lines = 0, image_lines = 0;
+    if (pattern_start.num() == 0 || captured.size() != h_active * v_active) return;
+    for (int y = 0; y < v_active; y++) begin
+      bit is_image = 0;
+      foreach (expected_start[number]) begin
+        bit same = 1;
+        for (int x = 0; x < h_active && same; x++)
+          if (expected_pixels[expected_start[number] + y * h_active + x] !== captured[y * h_active + x]) same = 0;
+        if (same) is_image = 1;
+      end
+      pattern_lines += pattern_line(y);
+      image_lines += is_image;
+    end
+    checks++;
+    if (pattern_lines != 0 && pattern_lines != v_active) begin
+      $display("FAIL: displayed frame %0d is part pattern and part image: %0d pattern lines, %0d frame-store lines",
+               frames_captured, pattern_lines, image_lines);
+      failures++;
+    end
+  endtask
+
   task automatic close_frame();
     bit blank = 1;
     int number;
     closed_crc = ~pin_crc;
     closed_number = -1;
+    closed_pattern = -1;
+    closed_edge = frame_edge();
     foreach (captured[i]) if (captured[i] !== 48'h0) blank = 0;
+    check_mixed();
+    if (plan_kind.exists(closed_edge) && captured.size() == h_active * v_active) begin
+      // the model's plan for this output frame
+      checks++;
+      plan_checked[closed_edge] = 1;
+      if (plan_kind[closed_edge] == "P") begin
+        closed_pattern = match_pattern();
+        if (closed_pattern != plan_x0[closed_edge]) begin
+          $display("FAIL: frame at edge %0d should be the test pattern at x0 = %0d, matches %0d",
+                   closed_edge, plan_x0[closed_edge], closed_pattern);
+          failures++;
+        end else begin
+          pattern_frames++;
+          $display("[%0t] displayed the test pattern at x0 = %0d (edge %0d)", $time, closed_pattern, closed_edge);
+        end
+        return;
+      end else if (plan_kind[closed_edge] == "B") begin
+        if (!blank) begin
+          $display("FAIL: frame at edge %0d should be blank", closed_edge);
+          failures++;
+        end
+        blank_frames++;
+        return;
+      end else begin
+        number = match_frame();
+        if (number != plan_frame[closed_edge]) begin
+          $display("FAIL: frame at edge %0d should be frame %0d, matches %0d", closed_edge,
+                   plan_frame[closed_edge], number);
+          failures++;
+          if (number < 0) report_mismatch();
+          return;
+        end
+      end
+    end
     // frames cut by the raster restart or a crash lock come before any image,
     // and a pixel or memory reset blanks the output until the next frame
     if (blank && (last_shown < 0 || reset_blanking)) begin
@@ -333,6 +482,11 @@ module tb_top;
       return;
     end
     number = match_frame();
+    if (number < 0 && pattern_start.num() != 0 && !plan_kind.exists(closed_edge)) begin
+      // after the model's plan ends the pattern may be on
+      closed_pattern = match_pattern();
+      if (closed_pattern >= 0) return;
+    end
     if (number < 0) begin
       report_mismatch();
       failures++;
@@ -414,7 +568,9 @@ module tb_top;
       play_link(3);
       foreach (timed_writes[i]) begin
         wait (house_edges >= timed_writes[i].edge_number);
+        host_lock();
         host.reg_write(timed_writes[i].address, timed_writes[i].value);
+        host_unlock();
       end
     join_none
 
@@ -426,6 +582,16 @@ module tb_top;
   task automatic wrap_up();
     logic [31:0] value;
     wait (script_done);
+    crc_frames_stop = 1;
+    wait (!crc_frames_busy);
+    if (crc_frames_on) begin
+      $display("frame CRC reports read during the run: %0d, test pattern frames at the pins: %0d",
+               crc_frames_read, pattern_frames);
+      judge(crc_frames_read > 0, "no frame CRC report was read during the run");
+    end
+    foreach (plan_kind[edge_number])
+      judge(plan_checked.exists(edge_number),
+            $sformatf("the output frame at edge %0d was never compared with the model's plan", edge_number));
     foreach (must_show[i]) begin
       bit found = 0;
       foreach (shown[j]) if (shown[j] == must_show[i]) found = 1;
@@ -436,7 +602,9 @@ module tb_top;
       end
     end
     foreach (counter_address[i]) begin
+      host_lock();
       host.reg_read(counter_address[i], value);
+      host_unlock();
       checks++;
       if (value !== counter_value[i]) begin
         $display("FAIL: counter at %04h reads %0d, expected %0d", counter_address[i], value,
@@ -445,6 +613,7 @@ module tb_top;
       end
     end
     finish_checks();
+    report_sweeps();
     // after the counters, because it lets two more frames go by
     check_frame_crc();
     checks++;
@@ -460,29 +629,50 @@ module tb_top;
   endtask
 
   // Frame CRC over QSPI, read as a host would: CRC_STATUS, FRAME_CRC and
-  // CRC_STATUS again, once just after a frame ends and once a frame later.
-  // The last frame of a run repeats, so the second report names it again.
+  // CRC_STATUS again, just after a frame ends. At the end of every run this
+  // is done twice, and the last frame of a run repeats, so the second report
+  // names it again. Cases with crc_frames in their checks read every report.
   task automatic read_frame_crc(output logic [31:0] status, output logic [31:0] crc);
     logic [31:0] again;
+    int          edge_number, pattern, number;
+    logic [31:0] pins;
     @(posedge vid_vs);
     repeat (8) @(posedge vid_clk);
+    // the frame just closed at the pins
+    edge_number = closed_edge;
+    pattern = closed_pattern;
+    number = closed_number;
+    pins = closed_crc;
+    host_lock();
     host.reg_read(REG_CRC_STATUS, status);
     host.reg_read(REG_FRAME_CRC, crc);
     host.reg_read(REG_CRC_STATUS, again);
-    $display("[%0t] CRC_STATUS %08h, FRAME_CRC %08h; pins %08h, frame %0d", $time, status, crc,
-             closed_crc, closed_number);
+    host_unlock();
+    $display("[%0t] CRC_STATUS %08h, FRAME_CRC %08h; pins %08h, frame %0d, pattern %0d", $time, status, crc,
+             pins, number, pattern);
     judge(again === status, $sformatf("CRC_STATUS changed between reads, %08h then %08h", status, again));
     judge(status[9] === 1'b1, "CRC_STATUS not valid");
-    judge(crc === closed_crc, $sformatf("FRAME_CRC %08h, the colors at the pins give %08h", crc, closed_crc));
-    judge(status[8] === (closed_number >= 0),
-          $sformatf("CRC_STATUS displayed bit %b for frame %0d at the pins", status[8], closed_number));
-    if (closed_number >= 0) begin
-      judge(status[7:0] === 8'(closed_number),
-            $sformatf("CRC_STATUS names frame %0d, the pins showed %0d", status[7:0], closed_number));
-      judge(crc === expected_crc[closed_number],
-            $sformatf("FRAME_CRC %08h, the model gives %08h for frame %0d", crc,
-                      expected_crc[closed_number], closed_number));
+    judge(crc === pins, $sformatf("FRAME_CRC %08h, the colors at the pins give %08h", crc, pins));
+    judge(status[8] === (number >= 0),
+          $sformatf("CRC_STATUS displayed bit %b for frame %0d at the pins", status[8], number));
+    judge(status[10] === (pattern >= 0),
+          $sformatf("CRC_STATUS pattern bit %b, test pattern %s at the pins", status[10],
+                    pattern >= 0 ? "shown" : "not shown"));
+    if (number >= 0) begin
+      judge(status[7:0] === 8'(number),
+            $sformatf("CRC_STATUS names frame %0d, the pins showed %0d", status[7:0], number));
+      judge(crc === expected_crc[number],
+            $sformatf("FRAME_CRC %08h, the model gives %08h for frame %0d", crc, expected_crc[number], number));
     end
+    if (pattern >= 0)
+      judge(crc === pattern_crc[pattern],
+            $sformatf("FRAME_CRC %08h, the model gives %08h for the pattern at x0 = %0d", crc,
+                      pattern_crc[pattern], pattern));
+    // under the pattern the report names the frame-store frame on display
+    if (plan_kind.exists(edge_number) && plan_frame[edge_number] >= 0)
+      judge(status[7:0] === 8'(plan_frame[edge_number]),
+            $sformatf("CRC_STATUS names frame %0d for the output at edge %0d, the model has %0d", status[7:0],
+                      edge_number, plan_frame[edge_number]));
   endtask
 
   task automatic check_frame_crc();
@@ -494,6 +684,43 @@ module tb_top;
     if (status[8] && next_status[8] && status[7:0] == next_status[7:0])
       judge(next_crc === crc, $sformatf("repeated frame %0d has CRC %08h, first %08h", status[7:0],
                                         next_crc, crc));
+  endtask
+
+  // every report, from the first output frame the model plans
+  bit crc_frames_on = 0;
+  bit crc_frames_stop = 0;
+  bit crc_frames_busy = 0;
+  int crc_frames_read = 0;
+
+  task automatic read_every_frame_crc();
+    logic [31:0] status, crc;
+    logic [31:0] last_status = '0;
+    int          first = 1 << 30;
+    foreach (plan_kind[edge_number]) if (edge_number < first) first = edge_number;
+    wait (house_edges >= first);
+    crc_frames_busy = 1;
+    while (!crc_frames_stop) begin
+      read_frame_crc(status, crc);
+      if (crc_frames_read > 0)
+        judge(status[31:16] == last_status[31:16] + 16'd1,
+              $sformatf("CRC_STATUS sequence %0d after %0d", status[31:16], last_status[31:16]));
+      last_status = status;
+      crc_frames_read++;
+    end
+    crc_frames_busy = 0;
+  endtask
+
+  // one QSPI access at a time between the script, the register checks and
+  // the frame CRC reads
+  bit host_held = 0;
+
+  task automatic host_lock();
+    while (host_held) @(host_held);
+    host_held = 1;
+  endtask
+
+  task automatic host_unlock();
+    host_held = 0;
   endtask
 
 `include "tb_top_checks.svh"
