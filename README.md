@@ -38,6 +38,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
+| `make test-sweep` | the link eye sweep at bit level: eight scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart), each lane's tap and width against the testbench's own eye centre (in CI, about 3 minutes on four jobs); `make fault-sweep` plants eight faults (about 20 minutes) |
 | `make test-top-extra` (or `make top-extra`) | fifteen more top-level cases: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), lost links, the latency window, genlock and both link bit orders (`TOP_EXTRA_CASES`, about 70 minutes on three jobs, outside CI) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
@@ -48,7 +49,7 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
-| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run (`runs/fullrate.rst`) |
 
 ## Full-size implementation
 
@@ -92,10 +93,33 @@ these runs; what they leave unchecked is in the known issues.
 | CI on a clean clone | passed in 827 s with an empty HOME, 5 of 5 planted faults caught | `.ci/run` |
 | Resources | 34,304 LUT4, 5,336 carry cells, 183 distributed RAMs (46,074 LUT4 sites, 55.1 %), 40,176 flip-flops (48.0 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 12 |
 
+## Release 1.1 work
+
+The RTL of this commit is not a release. It adds, to release 1.0, per-pair
+eye centring on the links, a video test pattern, QSPI pin registers in the
+I/O cells, and a count for a frame whose handover is crossing at a pixel
+reset (the specification, sections Eye centring and Test pattern; the
+interface specification, sections Link protocol at the pins, Registers and
+Host port). Figures name the commit or run they come from.
+
+| Item | State | Evidence |
+|---|---|---|
+| Eye sweep, held taps, idle check, failure restart, fixed mode | built; 2,721 of 2,721 checks on eight bit-level scenarios, 8 of 8 planted faults caught, one drawn mutant in CI | `make test-sweep` (CI), `make fault-sweep`, commit 9f1e2cb |
+| Review findings D1 to D5 | each covered by a test, listed in the review table | `doc/design_review.rst`, section Release 1.1 review |
+| Registers: `VERSION` 1.1, `LINK_MODE`, `VIDEO_SOURCE`, `LINK_TAP`, `eye_fail` counters, `CRC_STATUS` bit 10 | built; 7 of 7 host tests, 31 of 31 planted host faults caught | `make test-host`, commit e057870 |
+| Test pattern at the switch point, covered by the frame CRC | built; video unit 19 of 19 with `pattern`, `pattern_wrap` and the planted faults | `make test-video`, commit d259faf |
+| Handover crossing at a pixel reset counted as skipped | built; `handover_reset` test fails with either fix removed; Murphi link model with pixel resets, 6 runs pass and the release 1.0 variant fails as it must | `make test-video`, `make model`, commit d259faf |
+| QSPI data, enable and input registers in the I/O cells | built and packed (nextpnr stops if it cannot); budget terms now fixed: write setup 10.80 ns, read setup 6.00 ns with assumed register figures | interface specification, section Host port |
+| Full-rate options: nodes in phase, withheld passes, bit-level links with a lost link | built; 3-frame runs pass on the release 1.1 RTL (86/86, 90/90, 96/96); no 60-frame run yet | `make fullrate`, `runs/fullrate.rst`, commit 9028ed0 |
+| Every clock met on the new RTL | **missed**: no seed of runs 13 to 16 meets core, memory and pixel together; best seed 1 of run 16 at core 91.90, memory 155.13, pixel 85.66 MHz | `runs/fullsize-r13.rst`, `runs/fullsize-r15.rst` |
+| Resources | 51,491 LUT4 sites (61.6 %), 187 block RAMs, 25 multipliers | `make synth`, run 16 |
+| Release 1.1 sign-off on one frozen commit | not started | |
+
 ## Status
 
-Figures name the commit they were made from. Release 1.0 is the RTL of
-every commit from 09479f6 up to the commit this README comes with.
+Figures name the commit they were made from. The rows below are release
+1.0's, on commit 09479f6; the RTL of this commit differs from it as listed
+under Release 1.1 work, and only the runs named there have been made on it.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -123,6 +147,43 @@ every commit from 09479f6 up to the commit this README comes with.
 | Four-state run, no unknown control output after reset | met, 45 checks, outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit 09479f6 |
 
 ## Known issues
+
+Release 1.1 work (the RTL of this commit):
+
+* **No full-size run meets every clock on the release 1.1 RTL.** Runs 13 to
+  16 (`runs/fullsize-r13.rst`, `runs/fullsize-r15.rst`): best seed 1 of run
+  16 at core 91.90, memory 155.13 and pixel 85.66 MHz against 90, 150 and
+  108; three of its four seeds, and one or two seeds of runs 13 to 15, did
+  not converge in routing. The design grew by about 5,400 LUT4 sites to
+  51,491 (61.6 %), against about 2,000 in the architecture's estimate; the
+  four eye sweeps take about 3,700. The failing paths sit in the crowded top
+  middle of the die, and the pixel path gained a LUT level from the test
+  pattern's OR. The next steps are in the run 15 record. The release
+  bitstream is still release 1.0's.
+* The whole design is now 51,491 LUT4 sites against about 46,900 in the
+  requirement's unit estimates.
+* No 60-frame full-rate run has been made on the release 1.1 RTL: nodes in
+  phase, withheld passes and bit-level links ran for three frames only
+  (`runs/fullrate.rst`). With the nodes in phase, path 3 waited up to 1.34
+  ms per frame for the pool (within the round-robin bound, but the pool was
+  full), which contradicts the specification's statement that the eight
+  pool buffers hold the in-phase case without stopping a resolve path; the
+  frames were still complete and in order.
+* The top-level CI cases run the eye sweep with a window of 128 words
+  (`SWEEP_WINDOW_WORDS`) so that CI stays within its time, with nodes that
+  send only idle words during every sweep; the production window of 1,152
+  words runs in `make test-sweep` and in the bit-level full-rate runs.
+* `make test-top-extra`, `make netlist-smoke`, `make fourstate` and `make
+  coverage` have not been run on the release 1.1 RTL.
+* The Murphi link model takes each reset as one step, so a pixel reset that
+  lands in the few pixel clocks after a core reset, before the copy of the
+  waiting frame follows it again, is not covered; reading the RTL, such a
+  frame would be freed uncounted. The core side's exception for a release
+  that arrived since the reset never decided anything in the model.
+* The QSPI I/O cell register figures are assumed (nextpnr has no timing
+  model for them), and the read request now rises one SCK edge later.
+
+Release 1.0 (commit 09479f6):
 
 * The committed seed meets every clock with at least 14 percent margin, but
   seed 4 of run 12 meets the core clock by only 2.5 percent (the register
@@ -166,7 +227,8 @@ every commit from 09479f6 up to the commit this README comes with.
   reset is refused by the line reader's own reset, so the request FIFO's
   full flag behind it is not exercised at the top level. A handover still
   crossing into the video unit when a pixel reset asserts is freed without
-  being counted as skipped (a few pixel clocks wide, not driven by a case).
+  being counted as skipped (a few pixel clocks wide, not driven by a case);
+  the release 1.1 RTL counts it.
 * `STATUS` bit 8 (genlock locked) is not modelled; the testbenches check it
   against the specification's lock bound instead. `GRID` is only written
   and read back at the top level.
@@ -194,7 +256,8 @@ every commit from 09479f6 up to the commit this README comes with.
   `doc/specification.rst` section Frame store); no tool checks them, and nextpnr does not time the
   paths between the I/O registers and the pins. The QSPI read setup margin
   moves with placement (2.84 ns on run 9's committed placement, 2.47 ns on
-  the release placement of run 12). The link
+  the release placement of run 12); the release 1.1 RTL puts those
+  registers in the I/O cells. The link
   trains whichever IDDR71B output carries the first bit and whichever way
   ALIGNWD steps; `make test-link` runs all four combinations, and
   `make top-extra` runs three of them on the whole design.
