@@ -547,7 +547,7 @@ specification, section Eye centring, carries the result.
        an eye failure and starts the full restart sequence.
      - ``make test-sweep``: forwarded clock 5 ms before the first idle word,
        stuck pair (link stays down, failures counted); planted fault that
-       keeps the taps after a failure
+       keeps the taps after a failure. No top-level case yet.
    * - D3
      - A 3.5 ms sweep broke the three-frame return bound in part of the
        latency window. With the frame end at line 2 and ``DEADLINE`` 3, a
@@ -559,9 +559,11 @@ specification, section Eye centring, carries the result.
        sweeps only when they do not lock within 53.8 us. The specification
        derives the lower edge of the window for a return that needs a
        sweep (line 119 at the full raster).
-     - top-level cases ``return_held`` and ``return_sweep`` (the second at
-       the derived lower edge), ``make test-sweep`` (return with held taps,
-       return whose held taps fail)
+     - ``make test-sweep`` (return with held taps, return whose held taps
+       fail, the time-out measured at 54.0 us); top-level cases
+       ``return_held`` and ``return_sweep`` (the second at the derived lower
+       edge) in ``make test-top-extra``, which passed in development runs
+       but have not been rerun on the committed RTL
    * - D4
      - Nothing re-centres a link that stays up, and the link budget had no
        drift term. A centre near tap 97 moves 24 ps for each percent of tap
