@@ -1112,7 +1112,7 @@ Display
    * - A ``VIDEO_SOURCE`` write and a switch point
      - See Host, registers and resets.
      - video unit
-     - ``pattern`` case.
+     - ``pattern`` case of ``make test-top-extra``.
 
 Resolve and frame store
 -----------------------
@@ -1288,8 +1288,10 @@ Host, registers and resets
        source of the next frame, a later one that of the frame after it.
        Either way the whole frame comes from one source.
      - video unit
-     - ``pattern`` case of ``make test-top`` (writes at arbitrary points of
-       the frame, every frame checked to be wholly pattern or wholly image).
+     - ``pattern`` case of ``make test-top-extra`` (writes at arbitrary
+       points of the frame, every frame checked to be wholly pattern or
+       wholly image), and test ``pattern`` of ``make test-video`` (writes 20
+       clocks before and 5 after a switch point).
    * - A link reset during the replay of an accepted pass
      - The replay completes. The core finishes every pass whose descriptor
        has crossed, from the pass buffer, and the link side writes no slot
