@@ -113,7 +113,7 @@ Host port). Figures name the commit or run they come from.
 | Full-rate options: nodes in phase, withheld passes, bit-level links with a lost link | built; 3-frame runs pass on the release 1.1 RTL (86/86, 90/90, 96/96); no 60-frame run yet | `make fullrate`, `runs/fullrate.rst`, commit 9028ed0 |
 | Every clock met on the new RTL | **missed**: no seed of runs 13 to 16 meets core, memory and pixel together; best seed 1 of run 16 at core 91.90, memory 155.13, pixel 85.66 MHz | `runs/fullsize-r13.rst`, `runs/fullsize-r15.rst` |
 | Resources | 51,491 LUT4 sites (61.6 %), 187 block RAMs, 25 multipliers | `make synth`, run 16 |
-| CI on a clean clone | passed in 925 s with an empty HOME on commit 2673e7a: lint, documents, every unit test with `make test-sweep`, the seven top-level cases, synthesis, packing, 6 of 6 planted faults caught | `.ci/run` |
+| CI on a clean clone | passed in 925 s with an empty HOME on commit 2673e7a: lint, documents, every unit test with `make test-sweep`, the seven top-level cases, synthesis, packing, 6 of 6 planted faults caught; the commits after it change only documents | `.ci/run` |
 | Release 1.1 sign-off on one frozen commit | not started | |
 
 ## Status
