@@ -87,8 +87,9 @@ module video_unit
   output logic [15:0] vid_depth
 );
   // clocks from a frame start in the raster to line 0 at the pins, plus the
-  // house sync synchronizer
-  localparam int PIPELINE_LEAD = 7;
+  // house sync synchronizer: the line reader's three clocks, the pixel
+  // register, the output register and the synchronizer's two
+  localparam int PIPELINE_LEAD = 8;
 
   // crossing resets
   logic rst_core_link;
@@ -556,18 +557,32 @@ module video_unit
       pattern_show <= pattern_now && !crash;
     end
 
-  // raster signals follow the line reader's three-clock pipeline
-  logic [6:0] raster_delay [3];
+  // Raster signals follow the line reader's three-clock pipeline and then the
+  // pixel register. The line buffers sit beside their controllers and the
+  // output pins along the top edge, so the picked pixel and the pattern
+  // colour are registered before the blanking and the pattern's OR, which
+  // leaves one LUT between this register and the output and CRC registers.
+  logic [6:0]  raster_delay [4];
+  logic [45:0] pixel_q;
+  logic [29:0] pattern_q;
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
-      for (int i = 0; i < 3; i++) raster_delay[i] <= '0;
+      for (int i = 0; i < 4; i++) raster_delay[i] <= '0;
     end else begin
       raster_delay[0] <= {pattern_on, raster_de && pattern_now, active_line, show_raster, raster_vs,
                           raster_hs, raster_de};
       raster_delay[1] <= raster_delay[0];
       raster_delay[2] <= raster_delay[1];
+      raster_delay[3] <= raster_delay[2];
     end
+
+  always_ff @(posedge clk_pixel)
+    pixel_q <= pixel[45:0];
+
+  always_ff @(posedge clk_pixel or posedge rst_pixel)
+    if (rst_pixel) pattern_q <= '0;
+    else           pattern_q <= pattern_color;
 
   video_pattern u_pattern (
     .clk_pixel       (clk_pixel),
@@ -586,12 +601,12 @@ module video_unit
   video_output u_output (
     .clk_pixel (clk_pixel),
     .rst_pixel (rst_pixel),
-    .de        (raster_delay[2][0]),
-    .hs        (raster_delay[2][1]),
-    .vs        (raster_delay[2][2]),
-    .show      (raster_delay[2][3]),
-    .pixel     (pixel[45:0]),
-    .pattern   (pattern_color),
+    .de        (raster_delay[3][0]),
+    .hs        (raster_delay[3][1]),
+    .vs        (raster_delay[3][2]),
+    .show      (raster_delay[3][3]),
+    .pixel     (pixel_q),
+    .pattern   (pattern_q),
     .vid_clk   (vid_clk),
     .vid_de    (vid_de),
     .vid_hs    (vid_hs),
@@ -606,12 +621,12 @@ module video_unit
     .clk_pixel      (clk_pixel),
     .rst_pixel      (rst_pixel),
     .rst_pixel_link (rst_pixel_link),
-    .de             (raster_delay[2][0]),
-    .show           (raster_delay[2][3]),
-    .active_line    (raster_delay[2][4]),
-    .color          (pixel[29:0]),
-    .pattern_color  (pattern_color),
-    .pattern        (raster_delay[2][6]),
+    .de             (raster_delay[3][0]),
+    .show           (raster_delay[3][3]),
+    .active_line    (raster_delay[3][4]),
+    .color          (pixel_q[29:0]),
+    .pattern_color  (pattern_q),
+    .pattern        (raster_delay[3][6]),
     .frame          (displayed_number),
     .clk_core       (clk_core),
     .rst_core_link  (rst_core_link),

@@ -77,6 +77,12 @@ module writer_pool (
     bus[1] <= phase ? port[3] : port[2];
   end
 
+  logic [7:0] next_upper;
+
+  always_comb
+    for (int b = 0; b < 8; b++)
+      next_upper[b] = (taken[2] || taken[3]) && (phase ? port_buffer[3] : port_buffer[2]) == 3'(b);
+
   // Each buffer gets its own registered bus select. One shared select flop
   // drove the address and data multiplexers of all eight buffers and was the
   // core clock's worst path on some placements.
@@ -90,10 +96,36 @@ module writer_pool (
     end else begin
       for (int b = 0; b < 8; b++) begin
         select_lower[b] <= (taken[0] || taken[1]) && (phase ? port_buffer[1] : port_buffer[0]) == 3'(b);
-        select_upper[b] <= (taken[2] || taken[3]) && (phase ? port_buffer[3] : port_buffer[2]) == 3'(b);
+        select_upper[b] <= next_upper[b];
       end
     end
   end
+
+  // The three block RAMs of a buffer hold bits 0 to 35, 36 to 71 and 72 to
+  // 95, and the placer spreads each of them along the pool band with the
+  // same bits of the other buffers, so one select flop per buffer crossed
+  // the die to its data multiplexers and was the core clock's worst path on
+  // some placements. Each block RAM's data multiplexer therefore takes its
+  // own copy of the bus select, each in an instance of its own so that
+  // synthesis keeps them apart. The copies have no reset: they steer only
+  // data, and the write enable and address keep the reset select above.
+  logic [2:0] slice_upper [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_select
+    for (genvar s = 0; s < 3; s++) begin : g_slice
+      logic copy;
+      pipeline_register #(.WIDTH(1)) u_copy (.clk (clk_core), .d (next_upper[b]), .q (copy));
+      assign slice_upper[b][s] = copy;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the copies agree with the select wherever the buffer is written
+  always_ff @(posedge clk_core)
+    for (int b = 0; b < 8; b++)
+      if (!rst_core && (select_upper[b] || select_lower[b]) && slice_upper[b] != {3{select_upper[b]}})
+        $error("writer_pool: buffer %0d data select copies disagree", b);
+`endif
 
   // buffers
   logic [95:0] buffer_data [8];
@@ -110,7 +142,9 @@ module writer_pool (
     assign write_upper  = select_upper[b];
     assign write_enable = select_upper[b] || select_lower[b];
     assign write_addr   = write_upper ? bus[1].addr : bus[0].addr;
-    assign write_data   = write_upper ? bus[1].data : bus[0].data;
+    assign write_data   = {slice_upper[b][2] ? bus[1].data[95:72] : bus[0].data[95:72],
+                           slice_upper[b][1] ? bus[1].data[71:36] : bus[0].data[71:36],
+                           slice_upper[b][0] ? bus[1].data[35:0]  : bus[0].data[35:0]};
 
     always_ff @(posedge clk_core)
       if (write_enable)
