@@ -296,6 +296,9 @@ def main():
     try:
         exit_code, report, log = read_inputs(folder)
     except (OSError, ValueError) as error:
+        stopped = folder / "exit"
+        if stopped.exists() and stopped.read_text().strip() == "124":
+            print(f"check_timing: {folder}: nextpnr was stopped at the time limit (exit 124)")
         print(f"check_timing: {folder}: cannot read the run: {error}")
         print("result: FAIL")
         return 1

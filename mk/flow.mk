@@ -5,7 +5,13 @@ TOP := daloa_top
 # The committed seed. Seed 1 was committed until run 8, in which seed 2 was
 # the lowest seed to meet every clock (runs/fullsize-r8.rst).
 SEED ?= 2
-PNR_SEEDS ?= 1 2 3 4
+# Eight seeds side by side since run 17, in which seeds 1, 3 and 4 of the
+# release 1.1 RTL did not converge in routing while 2 and 7 met every clock
+# (runs/fullsize-r17.rst). A seed still routing after PNR_TIMEOUT is stopped
+# and fails; the seeds that routed in run 17 took at most 27 minutes.
+PNR_SEEDS ?= 1 2 3 4 5 6 7 8
+PNR_TIMEOUT ?= 75m
+export PNR_TIMEOUT
 FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
