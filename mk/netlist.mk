@@ -1,7 +1,11 @@
-# Smoke case on the synthesized netlist with the ECP5 cell models (outside CI)
+# The top-level CI cases on the synthesized netlist with the ECP5 cell models
+# (outside CI). The netlist is made for the CI cases' sweep window.
 NETLIST_DIR ?= $(BUILD)/netlist
 NETLIST_SYNTH_DIR := $(BUILD)/netlist-synth
 NETLIST_POWER_UP_CLOCKS := 300
+NETLIST_WINDOW = $(TOP_CI_WINDOW)
+NETLIST_CASES ?= $(TOP_CASES)
+NETLIST_CASE_JOBS ?= 4
 NETLIST_JSON := $(NETLIST_SYNTH_DIR)/$(TOP).json
 NETLIST_EDIT ?=
 NETLIST_VERILOG := $(NETLIST_DIR)/daloa_top_netlist.v
@@ -15,12 +19,13 @@ NETLIST_TB := tb/netlist/daloa_top.sv tb/common/hyperram_model.sv tb/common/qspi
 
 .PHONY: netlist-smoke netlist-sim
 
-# tb_top powers the memories up after 300 clocks instead of the default, and
-# the netlist cannot take a parameter, so it has its own synthesis run.
+# tb_top powers the memories up after 300 clocks instead of the default, the
+# CI cases sweep 128 words per tap, and the netlist cannot take a parameter,
+# so it has its own synthesis run.
 $(NETLIST_JSON): $(RTL_FILES) flow/synth.tcl
 	mkdir -p $(NETLIST_SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" ECP5_CELLS="$(ECP5_CELLS)" OUT=$(NETLIST_SYNTH_DIR) \
-	  TOP_PARAMETERS="MEMORY_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS)" \
+	  TOP_PARAMETERS="MEMORY_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) SWEEP_WINDOW_WORDS=$(NETLIST_WINDOW)" \
 	  yosys -q -l $(NETLIST_SYNTH_DIR)/yosys.log -c flow/synth.tcl
 
 # NETLIST_EDIT takes Yosys commands that plant a fault, for a run in its own
@@ -38,6 +43,7 @@ $(NETLIST_SIM): $(NETLIST_VERILOG) $(NETLIST_TB) $(wildcard sim/ecp5/*.v) tb/net
 	verilator --binary --timing --timescale 1ns/1ps -j $(NETLIST_JOBS) --build-jobs $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common -Itb/top \
 	  +define+NO_INCLUDES +define+NETLIST +define+NETLIST_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) \
+	  +define+TB_SWEEP_WINDOW_WORDS=$(NETLIST_WINDOW) +define+NETLIST_SWEEP_WINDOW=$(NETLIST_WINDOW) \
 	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top tb/netlist/waivers.vlt $(NETLIST_CELLS) $(NETLIST_VERILOG) $(NETLIST_TB) \
 	  > $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }
 
@@ -45,6 +51,9 @@ netlist-sim: $(NETLIST_SIM)
 
 netlist-smoke: $(NETLIST_SIM)
 	rm -rf $(NETLIST_DIR)/cases
-	PYTHONPATH=model python3 -m daloa_model.gen --case smoke --out $(NETLIST_DIR)/cases/smoke
-	python3 flow/run_cases.py --sim $(NETLIST_SIM) --cases $(NETLIST_DIR)/cases --jobs 1 \
-	  --timeout $(NETLIST_TIMEOUT) smoke
+	for name in $(NETLIST_CASES); do \
+	  PYTHONPATH=model python3 -m daloa_model.gen --case $$name --out $(NETLIST_DIR)/cases/$$name \
+	    --sweep-window $(NETLIST_WINDOW) || exit 1; \
+	done
+	python3 flow/run_cases.py --sim $(NETLIST_SIM) --cases $(NETLIST_DIR)/cases --jobs $(NETLIST_CASE_JOBS) \
+	  --timeout $(NETLIST_TIMEOUT) $(NETLIST_CASES)

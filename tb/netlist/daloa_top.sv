@@ -1,6 +1,7 @@
-// Synthesized netlist under the RTL's name and parameter, for tb_top
+// Synthesized netlist under the RTL's name and parameters, for tb_top
 module daloa_top #(
-  parameter int MEMORY_POWER_UP_CLOCKS = 22500
+  parameter int MEMORY_POWER_UP_CLOCKS = 22500,
+  parameter int SWEEP_WINDOW_WORDS     = 1152
 ) (
   input  logic        osc_25m,
   input  logic        reset_n,
@@ -55,6 +56,12 @@ module daloa_top #(
     if (MEMORY_POWER_UP_CLOCKS != `NETLIST_POWER_UP_CLOCKS)
       $fatal(1, "netlist was synthesized with MEMORY_POWER_UP_CLOCKS = %0d, testbench asks for %0d",
              `NETLIST_POWER_UP_CLOCKS, MEMORY_POWER_UP_CLOCKS);
+
+  // likewise the words per tap of the eye sweep
+  initial
+    if (SWEEP_WINDOW_WORDS != `NETLIST_SWEEP_WINDOW)
+      $fatal(1, "netlist was synthesized with SWEEP_WINDOW_WORDS = %0d, testbench asks for %0d",
+             `NETLIST_SWEEP_WINDOW, SWEEP_WINDOW_WORDS);
 
   daloa_top_netlist netlist (.*);
 
