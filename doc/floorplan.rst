@@ -351,8 +351,14 @@ these changes:
   ``flow/check_floorplan.py`` checks that every block RAM of the netlist has
   a site of its own, on a block RAM site, inside its region.
 
-No seed of runs 13 to 16 met the core, memory and pixel clocks together, so
-release 1.1 has no placement picture yet.
+No seed of runs 13 to 16 met the core, memory and pixel clocks together.
+Run 17 (``runs/fullsize-r17.rst``), with the same floorplan and two RTL
+fixes on the pixel and pool paths, met every clock on seeds 2 and 7 of
+eight; its seed 2 placement is ``runs/fullsize-r17-placement.png``. The
+densest wiring is still in the top middle of the die (109.9 per tile in
+x 64 to 71, y 16 to 23, on seed 2), where the pool's block RAMs and the line
+buffers share the top block RAM row with the line reader and the frame CRC
+beside them.
 
 
 Changing the floorplan

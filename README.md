@@ -44,19 +44,21 @@ Other targets:
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
-| `make fullsize` | place and route of the whole design on four seeds, with the timing and crossing checks (outside CI) |
+| `make fullsize` | place and route of the whole design on eight seeds side by side, each stopped after 75 minutes (`PNR_TIMEOUT`), with the timing and crossing checks (outside CI, about an hour) |
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
-| `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models, about 40 minutes (outside CI) |
+| `make netlist-smoke` | the seven CI top-level cases on the synthesized netlist with the ECP5 cell models, synthesized for their 128-word sweep window (`NETLIST_CASES`, outside CI) |
 | `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run (`runs/fullrate.rst`) |
 
 ## Full-size implementation
 
 `make fullsize` synthesizes if needed (when the content of the RTL or the
 synthesis script has changed), prints the cell counts, checks the floorplan
-regions, places and routes seeds 1 to 4 side by side (static placer on
-one thread, router2, `flow/floorplan.py`), checks each seed with
+regions, places and routes seeds 1 to 8 side by side (static placer on
+one thread, router2, `flow/floorplan.py`, every block RAM pinned to its
+site in `flow/ram_sites.txt`), stops a seed still routing after 75
+minutes, checks each seed with
 `flow/check_timing.py`,
 and draws the committed seed into `build/pnr/placement.png`. `FLOORPLAN=0`
 runs without regions. `make release` writes `build/daloa_top.bit` from the
@@ -111,10 +113,10 @@ Host port). Figures name the commit or run they come from.
 | Handover crossing at a pixel reset counted as skipped | built; `handover_reset` test fails with either fix removed; Murphi link model with pixel resets, 6 runs pass and the release 1.0 variant fails as it must | `make test-video`, `make model`, commit d259faf |
 | QSPI data, enable and input registers in the I/O cells | built and packed (nextpnr stops if it cannot); budget terms now fixed: write setup 10.80 ns, read setup 6.00 ns with assumed register figures | interface specification, section Host port |
 | Full-rate options: nodes in phase, withheld passes, bit-level links with a lost link | built; 3-frame runs pass on the release 1.1 RTL (86/86, 90/90, 96/96); no 60-frame run yet | `make fullrate`, `runs/fullrate.rst`, commit 9028ed0 |
-| Every clock met on the new RTL | **missed**: no seed of runs 13 to 16 meets core, memory and pixel together; best seed 1 of run 16 at core 91.90, memory 155.13, pixel 85.66 MHz | `runs/fullsize-r13.rst`, `runs/fullsize-r15.rst` |
-| Resources | 51,491 LUT4 sites (61.6 %), 187 block RAMs, 25 multipliers | `make synth`, run 16 |
+| Every clock met on the new RTL | met in run 17 on seeds 2 (committed) and 7 of eight, all 1,260 crossings in bound: seed 2 at core 94.00, memory 153.47, pixel 113.66 MHz, links 92.37 at worst; seeds 1, 3 and 4 did not converge in routing and seeds 5, 6 and 8 miss one or two clocks. Runs 13 to 16 missed (`runs/fullsize-r13.rst`, `runs/fullsize-r15.rst`) | `runs/fullsize-r17.rst`, RTL of commit 132f8e7 |
+| Resources | 38,412 LUT4, 5,988 carry cells, 183 distributed RAMs (51,486 LUT4 sites, 61.6 %), 43,577 flip-flops; 55,022 of 83,640 logic cells after packing (65.8 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 17 |
 | CI on a clean clone | passed in 925 s with an empty HOME on commit 2673e7a: lint, documents, every unit test with `make test-sweep`, the seven top-level cases, synthesis, packing, 6 of 6 planted faults caught; the commits after it change only documents | `.ci/run` |
-| Release 1.1 sign-off on one frozen commit | not started | |
+| Release 1.1 sign-off on one frozen commit | under way on commit 53ac689 (RTL, constraints, flow and testbenches frozen there): fresh-clone `make release`, the four 60-frame full-rate runs, `make test-top-extra`, `make netlist-smoke`, `make fourstate`, `make coverage`, `make test-video-full`, `make model` and CI | |
 
 ## Status
 
@@ -151,18 +153,16 @@ under Release 1.1 work, and only the runs named there have been made on it.
 
 Release 1.1 work (the RTL of this commit):
 
-* **No full-size run meets every clock on the release 1.1 RTL.** Runs 13 to
-  16 (`runs/fullsize-r13.rst`, `runs/fullsize-r15.rst`): best seed 1 of run
-  16 at core 91.90, memory 155.13 and pixel 85.66 MHz against 90, 150 and
-  108; three of its four seeds, and one or two seeds of runs 13 to 15, did
-  not converge in routing. The design grew by about 5,400 LUT4 sites to
-  51,491 (61.6 %), against about 2,000 in the architecture's estimate; the
-  four eye sweeps take about 3,700. The failing paths sit in the crowded top
-  middle of the die, and the pixel path gained a LUT level from the test
-  pattern's OR. The next steps are in the run 15 record. The release
-  bitstream is still release 1.0's.
-* The whole design is now 51,491 LUT4 sites against about 46,900 in the
-  requirement's unit estimates.
+* **Thin memory-clock margin on the release 1.1 RTL.** Run 17
+  (`runs/fullsize-r17.rst`) meets every clock on seeds 2 and 7 only, with
+  the memory clock 2.3 and 1.0 percent above its rate; seeds 1, 3 and 4 did
+  not converge in routing, and seeds 5, 6 and 8 miss the memory, core or
+  pixel clock (worst 80.17 MHz core on seed 6). The failing paths are long
+  wires through the top middle of the die, where the pool, the line reader
+  and the frame CRC share rows 16 to 28; seed 2's worst memory path is the
+  memory reset's release into the bottom controller's line-fetch branch.
+* The whole design is now 51,486 LUT4 sites (38,412 LUT4 and 5,988 carry
+  cells) against about 46,900 in the requirement's unit estimates.
 * No 60-frame full-rate run has been made on the release 1.1 RTL: nodes in
   phase, withheld passes and bit-level links ran for three frames only
   (`runs/fullrate.rst`). With the nodes in phase, path 3 waited up to 1.34
