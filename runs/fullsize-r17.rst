@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Full-size run 17: the release 1.1 RTL meets timing
-=================================================
+==================================================
 
 Run 17 follows runs 15 and 16 (``runs/fullsize-r15.rst``) with two RTL
 changes taken from their routed paths. It ran ``flow/pnr.sh`` on seeds 1
