@@ -1264,14 +1264,28 @@ Pool and pass buffer
 The worst case is the four nodes in phase, when every link finishes its three
 open tiles within about 36 us and twelve tiles complete within 39 us. Each
 resolve path takes about 1048 clocks (11.6 us) per tile, so the four paths deliver
-the twelve tiles into the pool in about 36 us. The frame store absorbs a tile
-in 5.1 us of bursts, 7.4 us when line reads take their share, so about five
-tiles leave the pool during those 36 us and at most seven wait, which the
-eight pool buffers hold without stopping a resolve path. A link whose four
-lane slots are busy (three open tiles and one resolving) waits at most one
-resolve, 11.6 us, for a slot. The pass buffer holds three packets, 36 us of
-link traffic, and a waiting link needs at most two of them, so no packet is
-lost for lack of space. The ``inphase`` case of the top-level testbench drives
+the twelve tiles in three rounds of four, which start a packet period (12 us)
+apart. A path takes its pool buffer when it starts a tile, and the writer
+gives the buffer back once the tile's last row group is in the write FIFOs.
+The writer moves one tile at a time, a row to each controller every 49 core
+clocks, so a tile leaves the pool every 550 clocks (6.1 us), or 7.2 us on
+average when line reads take their share. The first tiles finish resolving
+11.6 us into the burst, so only two have left when the third round starts
+24 us in, and ten buffers are then wanted. Two paths wait for the next two
+releases, about 6 us and 12 us, or up to 13.9 us when a line read delays the
+second. The allocator serves the paths in the same order in every round, so
+the waits fall on paths 2 and 3. The full-rate run with the nodes in phase
+measured 543 and 1,249 clocks (run record Full-rate run). Ten buffers would
+hold the case with 0.1 us to spare, eleven with one release period. The
+unit keeps eight, because a waiting path only holds its lane slot longer,
+and a link waits for a lane slot only when all four of its slots are busy
+(three open tiles and one resolving). Without pool waits that wait is at
+most one resolve, 11.6 us, and the pass buffer, which holds three packets
+(36 us of link traffic), needs at most two. A pool wait of up to 13.9 us
+on the resolving slot would lengthen it to 25.5 us in the worst alignment,
+which this section does not bound further. In the full-rate runs with the
+nodes in phase no pass buffer held more than one packet and no lane
+stalled, so no packet was lost for lack of space. The ``inphase`` case of the top-level testbench drives
 this case and checks that the overflow counters stay at zero.
 
 Latency window
