@@ -28,11 +28,15 @@ $(NETLIST_JSON): $(RTL_FILES) flow/synth.tcl
 	  TOP_PARAMETERS="MEMORY_POWER_UP_CLOCKS=$(NETLIST_POWER_UP_CLOCKS) SWEEP_WINDOW_WORDS=$(NETLIST_WINDOW)" \
 	  yosys -q -l $(NETLIST_SYNTH_DIR)/yosys.log -c flow/synth.tcl
 
+# The QSPI pads, which carry their registers into the I/O cells, are
+# TRELLIS_IO cells, whose Yosys model Verilator cannot take at the top level,
+# so they become tristate buffers first.
 # NETLIST_EDIT takes Yosys commands that plant a fault, for a run in its own
 # NETLIST_DIR, because the netlist is not rebuilt when only the edit changes.
-$(NETLIST_VERILOG): $(NETLIST_JSON)
+$(NETLIST_VERILOG): $(NETLIST_JSON) tb/netlist/trellis_io.v
 	mkdir -p $(NETLIST_DIR)
 	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; rename $(TOP) daloa_top_netlist; \
+	  techmap -map tb/netlist/trellis_io.v t:TRELLIS_IO; opt_clean; \
 	  $(NETLIST_EDIT); select daloa_top_netlist; write_verilog -noattr -selected $@"
 
 # cells_sim.v itself is not read, because its DP16KD is an empty blackbox.
