@@ -196,3 +196,43 @@ and ``FRAME_CRC`` over QSPI and compares them with the pins and the model),
 the link's first-bit order detection and the genlock and pixel-reset
 fixes. It passed, 84 checks of 84, in 1,284 s of simulation with three
 other simulations and a place-and-route run on the machine.
+
+Release 1.1: every CI case
+==========================
+
+For release 1.1 ``make netlist-smoke`` runs all seven CI cases on the
+netlist, four at a time. The CI cases sweep 128 words per tap, so the
+netlist is synthesized with ``SWEEP_WINDOW_WORDS=128`` as well as the short
+power-up count, and the wrapper stops when the testbench asks for another
+window. With the testbench asking for 1,152 against a netlist made for 128,
+the wrapper stopped at time 0 as it should:
+
+.. code-block:: text
+
+   %Fatal: daloa_top.sv:63: Assertion failed in t.dut: netlist was
+   synthesized with SWEEP_WINDOW_WORDS = 128, testbench asks for 1152
+
+The first build on commit 53ac689 failed in Verilator: the QSPI pads, whose
+registers now sit in the I/O cells, synthesize to ``TRELLIS_IO`` cells, and
+Verilator rejects the tristate of their Yosys model at the top level
+("Unsupported: tristate in top-level IO"). Commit 29e4733 maps them to
+``$_TBUF_`` cells with ``tb/netlist/trellis_io.v`` before the netlist is
+written, and the run was repeated from a fresh clone of that commit. The
+RTL, constraints and synthesis are those of 53ac689.
+
+.. code-block:: text
+
+   case smoke: pass (exit 0, 90 passed, 0 failed, 1970 s)
+   case errors: pass (exit 0, 89 passed, 0 failed, 1862 s)
+   case weights: pass (exit 0, 90 passed, 0 failed, 1979 s)
+   case inphase: pass (exit 0, 82 passed, 0 failed, 1975 s)
+   case linkloss: pass (exit 0, 98 passed, 0 failed, 1857 s)
+   case alllinks: pass (exit 0, 106 passed, 0 failed, 1840 s)
+   case drift: pass (exit 0, 90 passed, 0 failed, 1878 s)
+   7 passed, 0 failed
+
+The whole target took 92 minutes. Each netlist case has five checks fewer
+than on the RTL (95 against 90 for ``smoke``). The four sweep monitors and
+one reset check read RTL hierarchy and are left out with ``NETLIST``. The
+rest of the smoke log, every displayed frame and its simulated time
+included, is the same as the RTL's.
