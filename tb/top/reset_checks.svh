@@ -231,9 +231,11 @@
   endfunction
 
   // Register read timed to reach the core in the first clock after a core
-  // reset. The CONTROL write and the reset leave too little time for six SCK
-  // periods at 25 MHz, so the opcode and the first address nibbles go at
-  // 50 MHz, and the last address edge waits for the release.
+  // reset. The CONTROL write and the reset leave too little time for seven SCK
+  // periods at 25 MHz, so the opcode and the address go at 50 MHz. The read
+  // request toggles on the edge after the last address nibble, because the
+  // nibble first passes the pin's input register, so the first dummy edge
+  // waits for the release.
   logic probe_armed = 0;
   int   probe_hits = 0;
 
@@ -245,10 +247,10 @@
     host.set_frequency(50.0);
     host.start();
     host.send(32'hEB, 2);
-    host.send(32'(address >> 4), 3);
+    host.send(32'(address), 4);
     host.sck_period = period;
+    host.driving = 1'b0;
     // the request must cross two flops before the clock in which rst_core falls
-    host.drive = address[3:0];
     if (dut.resets.core_chain[15] !== 1'b1 || dut.resets.core_chain[12] !== 1'b1)
       script_fail($sformatf("probe read ready too late, reset chain at %04h", dut.resets.core_chain));
     else
@@ -257,8 +259,7 @@
     host.sck = 1'b1;
     #(host.sck_period / 2.0);
     host.sck = 1'b0;
-    host.driving = 1'b0;
-    repeat (8) host.clock_cycle(sampled);
+    repeat (7) host.clock_cycle(sampled);
     for (int i = 7; i >= 0; i--) begin
       host.clock_cycle(sampled);
       data[4*i +: 4] = sampled;
@@ -348,8 +349,8 @@
 
     host.start();
     host.send(32'hEB, 2);
-    host.send(32'h0000_0000, 3);
-    host.drive = 4'h0;
+    host.send(32'h0000_0000, 4);
+    host.driving = 1'b0;
     reset_n = 1;
     do @(negedge dut.clk_core); while (dut.rst_board !== 1'b0);
     #(1ns);
@@ -363,8 +364,7 @@
     join_none
     #(host.sck_period / 2.0);
     host.sck = 1'b0;
-    host.driving = 1'b0;
-    repeat (8) host.clock_cycle(sampled);
+    repeat (6) host.clock_cycle(sampled);
     for (int i = 7; i >= 0; i--) begin
       host.clock_cycle(sampled);
       value[4*i +: 4] = sampled;
