@@ -364,7 +364,7 @@
     join_none
     #(host.sck_period / 2.0);
     host.sck = 1'b0;
-    repeat (6) host.clock_cycle(sampled);
+    repeat (7) host.clock_cycle(sampled);
     for (int i = 7; i >= 0; i--) begin
       host.clock_cycle(sampled);
       value[4*i +: 4] = sampled;
