@@ -562,8 +562,8 @@ specification, section Eye centring, carries the result.
      - ``make test-sweep`` (return with held taps, return whose held taps
        fail, the time-out measured at 54.0 us); top-level cases
        ``return_held`` and ``return_sweep`` (the second at the derived lower
-       edge) in ``make test-top-extra``, which passed in development runs
-       but have not been rerun on the committed RTL
+       edge) in ``make test-top-extra``, both passed on the release 1.1
+       commit
    * - D4
      - Nothing re-centres a link that stays up, and the link budget had no
        drift term. A centre near tap 97 moves 24 ps for each percent of tap
