@@ -469,3 +469,36 @@ Not checked
 * A per-frame figure of the drain from the last packet to the frame's
   completion. The switch point was met on every frame, but by how much was
   not measured.
+
+Release 1.1
+===========
+
+The four 60-frame runs of release 1.1 ran side by side on commit 53ac689,
+each from a fresh clone with a build folder of its own, beside the other
+sign-off runs. ``frames60`` is ``make fullrate`` with its defaults (nodes on
+four clocks, 0 to 300 us apart, house sync at -140 ppm). ``inphase60`` has
+the four nodes in phase on equal bit periods, the worst contention for the
+pool. ``withhold60`` withholds the last passes of the tiles of two links in
+each of five frames (``FULLRATE_WITHHOLD="5:0:1 5:2:3 17:1:2 17:3:1 29:0:3
+29:1:1 41:2:2 41:3:3 53:0:2 53:3:2"``), so those tiles resolve at the
+deadline from the passes they have. ``bit60`` drives the real receivers at
+bit level with a different offset on every pair of every link
+(``FULLRATE_LINKS=bit``) and stops link 2 for 2,000 us in place of the 30th
+frame of the run (``FULLRATE_LOSE=2:30:2000``), so that it comes back on its
+held taps.
+
+The runs were still going when this record was written. Up to then, every
+displayed frame matched the model's CRC, no link lost a packet and the pool
+waits stayed within the round-robin bound:
+
+=============  ========  =========  ==================  ==================
+Run            Reached   Frames     Pool wait per tile  Pool wait per
+               (ms)      shown,     paths 0 to 3        frame period,
+                         CRC match  (clocks, largest)   paths 2 and 3
+=============  ========  =========  ==================  ==================
+frames60       889       51 of 51   1, 1, 1, 1          320, 320
+inphase60      915       52 of 52   1, 1, 543, 1249     57,968, 120,385
+withhold60     844       48 of 48   1, 2, 2, 2          321, 321
+bit60          865       48 of 48   1, 1, 1, 1          320, 320
+=============  ========  =========  ==================  ==================
+

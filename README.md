@@ -39,7 +39,7 @@ Other targets:
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
 | `make test-sweep` | the link eye sweep at bit level: eight scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart), each lane's tap and width against the testbench's own eye centre (in CI, about 3 minutes on four jobs); `make fault-sweep` plants eight faults (about 20 minutes) |
-| `make test-top-extra` (or `make top-extra`) | fifteen more top-level cases: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), lost links, the latency window, genlock and both link bit orders (`TOP_EXTRA_CASES`, about 70 minutes on three jobs, outside CI) |
+| `make test-top-extra` (or `make top-extra`) | twenty more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, lost links and returns on held or new taps, the latency window, genlock, both link bit orders and per-pair link offsets (`TOP_EXTRA_CASES`, about three hours on three jobs, outside CI) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
@@ -95,34 +95,45 @@ these runs; what they leave unchecked is in the known issues.
 | CI on a clean clone | passed in 827 s with an empty HOME, 5 of 5 planted faults caught | `.ci/run` |
 | Resources | 34,304 LUT4, 5,336 carry cells, 183 distributed RAMs (46,074 LUT4 sites, 55.1 %), 40,176 flip-flops (48.0 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 12 |
 
-## Release 1.1 work
+## Release 1.1
 
-The RTL of this commit is not a release. It adds, to release 1.0, per-pair
-eye centring on the links, a video test pattern, QSPI pin registers in the
-I/O cells, and a count for a frame whose handover is crossing at a pixel
-reset (the specification, sections Eye centring and Test pattern; the
+Release 1.1 is commit 53ac689. It adds, to release 1.0, per-pair eye
+centring on the links, a video test pattern, QSPI pin registers in the I/O
+cells, a count for a frame whose handover is crossing at a pixel reset, a
+pixel register ahead of the video output and per-block-RAM pool data
+selects (the specification, sections Eye centring and Test pattern; the
 interface specification, sections Link protocol at the pins, Registers and
-Host port). Figures name the commit or run they come from.
+Host port). Its RTL, constraints, flow and testbenches were frozen there, and
+the sign-off runs below ran on it from fresh clones
+(`runs/signoff-1.1.rst`). Two testbench faults that these runs found were
+fixed after the freeze, in the netlist simulation's pad mapping (29e4733)
+and in the timing of two reset probes (1839152, 25af5a8), and the runs they touch
+were repeated on those commits; none of them changes the RTL or the
+implementation flow. The other commits after 53ac689 change only documents
+and run records.
 
-| Item | State | Evidence |
+| Target | Figure in the release runs | Run |
 |---|---|---|
-| Eye sweep, held taps, idle check, failure restart, fixed mode | built; 2,721 of 2,721 checks on eight bit-level scenarios, 8 of 8 planted faults caught, one drawn mutant in CI | `make test-sweep` (CI), `make fault-sweep`, commit 9f1e2cb |
-| Review findings D1 to D5 | each covered by a test, listed in the review table | `doc/design_review.rst`, section Release 1.1 review |
-| Registers: `VERSION` 1.1, `LINK_MODE`, `VIDEO_SOURCE`, `LINK_TAP`, `eye_fail` counters, `CRC_STATUS` bit 10 | built; 7 of 7 host tests, 31 of 31 planted host faults caught | `make test-host`, commit e057870 |
-| Test pattern at the switch point, covered by the frame CRC | built; video unit 19 of 19 with `pattern`, `pattern_wrap` and the planted faults | `make test-video`, commit d259faf |
-| Handover crossing at a pixel reset counted as skipped | built; `handover_reset` test fails with either fix removed; Murphi link model with pixel resets, 6 runs pass and the release 1.0 variant fails as it must | `make test-video`, `make model`, commit d259faf |
-| QSPI data, enable and input registers in the I/O cells | built and packed (nextpnr stops if it cannot); budget terms now fixed: write setup 10.80 ns, read setup 6.00 ns with assumed register figures | interface specification, section Host port |
-| Full-rate options: nodes in phase, withheld passes, bit-level links with a lost link | built; 3-frame runs pass on the release 1.1 RTL (86/86, 90/90, 96/96); no 60-frame run yet | `make fullrate`, `runs/fullrate.rst`, commit 9028ed0 |
-| Every clock met on the new RTL | met in run 17 on seeds 2 (committed) and 7 of eight, all 1,260 crossings in bound: seed 2 at core 94.00, memory 153.47, pixel 113.66 MHz, links 92.37 at worst; seeds 1, 3 and 4 did not converge in routing and seeds 5, 6 and 8 miss one or two clocks. Runs 13 to 16 missed (`runs/fullsize-r13.rst`, `runs/fullsize-r15.rst`) | `runs/fullsize-r17.rst`, RTL of commit 132f8e7 |
-| Resources | 38,412 LUT4, 5,988 carry cells, 183 distributed RAMs (51,486 LUT4 sites, 61.6 %), 43,577 flip-flops; 55,022 of 83,640 logic cells after packing (65.8 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 17 |
-| CI on a clean clone | passed in 925 s with an empty HOME on commit 2673e7a: lint, documents, every unit test with `make test-sweep`, the seven top-level cases, synthesis, packing, 6 of 6 planted faults caught; the commits after it change only documents | `.ci/run` |
-| Release 1.1 sign-off on one frozen commit | under way on commit 53ac689 (RTL, constraints, flow and testbenches frozen there): fresh-clone `make release`, the four 60-frame full-rate runs, `make test-top-extra`, `make netlist-smoke`, `make fourstate`, `make coverage`, `make test-video-full`, `make model` and CI | |
+| Every clock at its rate, no hold violation, all crossings bounded, on the committed seed and at least one other | met on seeds 2 (committed) and 7 of eight: core 94.00 and 93.41 MHz (90), memory 153.47 and 151.47 (150), pixel 113.66 and 110.27 (108), links 92.37 and 92.20 at worst (85.7), 1,260 crossings within bounds on each; seeds 1, 3 and 4 did not route within 75 minutes, seeds 5, 6 and 8 miss the memory, core or pixel clock | `make release` (runs `make fullsize`), `runs/release-1.1.rst`, `runs/fullsize-r17.rst` |
+| Release build from a fresh clone | seed 2 packed, 1,616,450 bytes; netlist and the configurations of seeds 2 and 7 identical to run 17 | `make release`, `runs/release-1.1.rst` |
+| Full rate, nodes on four clocks 100 us apart, house sync at -140 ppm | **running**: at 888 ms of about 1,020 simulated when this was written, 51 of 51 displayed frames matching the model's CRC up to then; every link at 78.658 Msamples/s, at most 1 packet waiting, pool wait one clock per tile | `make fullrate`, `runs/fullrate.rst` section Release 1.1 |
+| Pool wait with the nodes in phase | **running**: at 914 ms of about 1,020 simulated when this was written, 52 of 52 displayed frames matching the model's CRC up to then; largest wait per tile 1, 1, 543 and 1249 clocks on paths 0 to 3, largest per frame period 57,968 and 120,385 clocks on paths 2 and 3 (the pool full, within the round-robin bound); no lane stall, pass buffers at most 1 of 3 packets | `make fullrate FULLRATE_LEAD_US="0 0 0 0"` |
+| Frames closed by the deadline with withheld passes | **running**: at 843 ms of about 1,020 simulated when this was written, 48 of 48 displayed frames matching the model's CRC up to then | `make fullrate FULLRATE_WITHHOLD=...` |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | **running**: at 864 ms of about 1,020 simulated when this was written, 48 of 48 displayed frames matching the model's CRC up to then; every pair centred with runs of 58 or 59 taps; link 2 lost for 2 ms at frame 229, back on its held taps, frame 228 shown again as the model predicts | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
+| Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders, eye sweep at the top level, test pattern | 7 of 7 CI cases; 17 of 20 extra cases on 53ac689, where `resetcore`, `resetports` and `hostregs` failed one probe-timing check each; all three pass with the probe timing fixed after the freeze (1839152, 25af5a8); the five new release 1.1 cases (`linkbits`, `return_held`, `return_sweep` at the lower edge of the latency window, `pattern`, `pixelreset_handover`) passed on 53ac689 | `make test`, `make test-top-extra`, `runs/signoff-1.1.rst` |
+| Eye sweep at bit level | 2,721 of 2,721 checks on eight scenarios in CI; 8 of 8 planted faults caught at commit 9f1e2cb (not rerun) | `make test-sweep`, `make fault-sweep` |
+| Synthesized netlist bit-exact to the model | all seven CI cases on the netlist (29e4733) | `make netlist-smoke`, `runs/netlist-smoke.rst` |
+| Four-state run | 45 of 45 | `make fourstate` |
+| Line coverage 90 % | 93.5 % | `make coverage` |
+| Genlock at the full raster with the longer pixel pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` |
+| Protocol models | 7 of 7 Murphi runs, the release 1.0 variant failing as it must | `make model` |
+| CI on a clean clone | passed with an empty HOME beside the full-rate runs, in 1,246 s on commit 039dee7 and in 1,305 s on 25af5a8 (both testbench fixes), 6 of 6 planted faults caught | `.ci/run` |
+| Resources | 38,412 LUT4, 5,988 carry cells, 183 distributed RAMs (51,486 LUT4 sites, 61.6 %), 43,577 flip-flops (52.1 %); 55,022 of 83,640 logic cells after packing (65.8 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 17 |
 
 ## Status
 
 Figures name the commit they were made from. The rows below are release
-1.0's, on commit 09479f6; the RTL of this commit differs from it as listed
-under Release 1.1 work, and only the runs named there have been made on it.
+1.0's, on commit 09479f6. Release 1.1's figures are in the section above.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -151,31 +162,48 @@ under Release 1.1 work, and only the runs named there have been made on it.
 
 ## Known issues
 
-Release 1.1 work (the RTL of this commit):
+Release 1.1 (commit 53ac689):
 
-* **Thin memory-clock margin on the release 1.1 RTL.** Run 17
-  (`runs/fullsize-r17.rst`) meets every clock on seeds 2 and 7 only, with
-  the memory clock 2.3 and 1.0 percent above its rate; seeds 1, 3 and 4 did
-  not converge in routing, and seeds 5, 6 and 8 miss the memory, core or
-  pixel clock (worst 80.17 MHz core on seed 6). The failing paths are long
-  wires through the top middle of the die, where the pool, the line reader
-  and the frame CRC share rows 16 to 28; seed 2's worst memory path is the
-  memory reset's release into the bottom controller's line-fetch branch.
-* The whole design is now 51,486 LUT4 sites (38,412 LUT4 and 5,988 carry
-  cells) against about 46,900 in the requirement's unit estimates.
-* No 60-frame full-rate run has been made on the release 1.1 RTL: nodes in
-  phase, withheld passes and bit-level links ran for three frames only
-  (`runs/fullrate.rst`). With the nodes in phase, path 3 waited up to 1.34
-  ms per frame for the pool (within the round-robin bound, but the pool was
-  full), which contradicts the specification's statement that the eight
-  pool buffers hold the in-phase case without stopping a resolve path; the
-  frames were still complete and in order.
+* **Thin memory-clock margin, two of eight seeds.** Only seeds 2 and 7 meet
+  every clock, with the memory clock 2.3 and 1.0 percent above its rate;
+  seeds 1, 3 and 4 do not converge in routing within 75 minutes, and seeds
+  5, 6 and 8 miss the memory, core or pixel clock (worst core 80.17 MHz on
+  seed 6). The failing paths are long wires through the top middle of the
+  die, where the pool, the line reader and the frame CRC share rows 16 to
+  28; seed 2's worst memory path is the memory reset's release into the
+  bottom controller's line-fetch branch (`runs/fullsize-r17.rst`). A
+  different nextpnr build or device database may well lose timing.
+* The whole design is 51,486 LUT4 sites (38,412 LUT4 and 5,988 carry
+  cells) against about 46,900 in the requirement's unit estimates; the four
+  eye sweeps take about 3,700.
+* With the nodes in phase, resolve paths 2 and 3 wait for a pool buffer in
+  every burst, about 6 and 12 us (up to 13.9 us with a line read), because
+  the writer releases a tile every 550 core clocks and only two have left
+  when the third round starts. The specification now derives this (section
+  Pool and pass buffer); ten buffers would avoid it. No lane stalled and no
+  pass buffer held more than one packet in the runs, but the lane-slot bound
+  with these waits is not derived.
+* The four 60-frame full-rate runs of the release commit were still
+  running when this README was written; their figures so far are in the
+  table above and `runs/fullrate.rst`, section Release 1.1.
+* `resetcore`, `resetports` and `hostregs` failed one check each on the
+  frozen commit, because their reset probes still timed the read request
+  for release 1.0's QSPI port. The probes were fixed after the freeze
+  (1839152, 25af5a8), and those three cases passed on those commits, not
+  on 53ac689.
+  The netlist run likewise needed a pad mapping added after the freeze
+  (29e4733).
 * The top-level CI cases run the eye sweep with a window of 128 words
   (`SWEEP_WINDOW_WORDS`) so that CI stays within its time, with nodes that
   send only idle words during every sweep; the production window of 1,152
-  words runs in `make test-sweep` and in the bit-level full-rate runs.
-* `make test-top-extra`, `make netlist-smoke`, `make fourstate` and `make
-  coverage` have not been run on the release 1.1 RTL.
+  words runs in `make test-sweep`, the extra top-level cases and the
+  bit-level full-rate run. The netlist run uses the 128-word window and has
+  five checks fewer than the RTL run, which read RTL hierarchy.
+* `make fault-sweep` (8 of 8) ran at commit 9f1e2cb and was not repeated
+  on the release commit.
+* CI took 1,246 and 1,305 s on clean clones beside the four full-rate
+  runs, just over the 20 minutes it should take; on an idle machine it took
+  925 s on commit 2673e7a.
 * The Murphi link model takes each reset as one step, so a pixel reset that
   lands in the few pixel clocks after a core reset, before the copy of the
   waiting frame follows it again, is not covered; reading the RTL, such a
