@@ -487,18 +487,84 @@ bit level with a different offset on every pair of every link
 frame of the run (``FULLRATE_LOSE=2:30:2000``), so that it comes back on its
 held taps.
 
-The runs were still going when this record was written. Up to then, every
-displayed frame matched the model's CRC, no link lost a packet and the pool
-waits stayed within the round-robin bound:
+``frames60`` and ``inphase60`` finished. ``withhold60`` and ``bit60`` had not finished when these records were written, and their figures are those of their log up to then, frame by frame against the model's CRC list; the end-of-run checks (counters, frame order, CRC reports) did not run for them. In every run every displayed frame matched the model's CRC, no lane stalled, no pass buffer held more than one packet, and no pool wait saw more than three grants to other paths or four clocks with a buffer free.
 
-=============  ========  =========  ==================  ==================
-Run            Reached   Frames     Pool wait per tile  Pool wait per
-               (ms)      shown,     paths 0 to 3        frame period,
-                         CRC match  (clocks, largest)   paths 2 and 3
-=============  ========  =========  ==================  ==================
-frames60       889       51 of 51   1, 1, 1, 1          320, 320
-inphase60      915       52 of 52   1, 1, 543, 1249     57,968, 120,385
-withhold60     844       48 of 48   1, 2, 2, 2          321, 321
-bit60          865       48 of 48   1, 1, 1, 1          320, 320
-=============  ========  =========  ==================  ==================
+============  ==================  =========  ================  ================
+Run           Checks              Frames     Pool wait per     Pool wait per
+                                  shown,     tile, paths 0     frame period,
+                                  CRC match  to 3 (clocks)     paths 2 and 3
+============  ==================  =========  ================  ================
+frames60      201 of 201          60 of 60   1, 1, 1, 1        320, 320
+inphase60     201 of 201          60 of 60   1, 1, 543, 1249   57,968, 120,385
+withhold60    stopped at 999 ms   57 of 57   2, 2, 2, 2        321, 321
+bit60         stopped at 1020 ms  58 of 58   1, 1, 1, 1        320, 320
+============  ==================  =========  ================  ================
 
+``frames60``:
+
+.. code-block:: text
+
+   window: house-sync edges 2 to 62, 0.999811 s
+   link 0: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 1: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 2: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 3: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   pool, path 0: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 1: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 2: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 3: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   lane 0 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 1 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 2 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 3 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   port 0: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 1: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 2: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   frame store: 471.948 MB/s written, 471.948 MB/s read over 1.016475 s of display
+   displayed frames: 61, blank before the first: 2, shown: '{'hc8, 'hc9, 'hca, 'hcb, 'hcc, 'hcd, 'hce, 'hcf, 'hd0, 'hd1, 'hd2, 'hd3, 'hd4, 'hd5, 'hd6, 'hd7, 'hd...
+   frame CRC reports checked: 61
+   genlock locked at edge 7, lost 0 times
+   201 passed, 0 failed
+
+``inphase60``:
+
+.. code-block:: text
+
+   window: house-sync edges 2 to 62, 0.999811 s
+   link 0: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 1: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 2: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 3478006 resolve clocks waiting for ...
+   link 3: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 7218728 resolve clocks waiting for ...
+   pool, path 0: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 1: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 2: at most 543 clocks per tile (2 with a buffer free, 1 grants to other paths), at most 57968 clocks in a frame period, 3478006 in all, 3439606 cl...
+   pool, path 3: at most 1249 clocks per tile (3 with a buffer free, 2 grants to other paths), at most 120385 clocks in a frame period, 7218728 in all, 7161128 ...
+   lane 0 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 1 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 2 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 3 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   port 0: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 1: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 2: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   frame store: 471.948 MB/s written, 471.948 MB/s read over 1.016475 s of display
+   displayed frames: 61, blank before the first: 2, shown: '{'hc8, 'hc9, 'hca, 'hcb, 'hcc, 'hcd, 'hce, 'hcf, 'hd0, 'hd1, 'hd2, 'hd3, 'hd4, 'hd5, 'hd6, 'hd7, 'hd...
+   frame CRC reports checked: 61
+   genlock locked at edge 7, lost 0 times
+   201 passed, 0 failed
+
+``bit60`` up to 1020 ms:
+
+.. code-block:: text
+
+   LINK_TAP after the first training, link 0: taps 67 62 70 57 79 64 51 73, widths 59 59 59 59 59 59 59 59
+   LINK_TAP after the first training, link 1: taps 74 66 53 69 60 83 63 58, widths 58 58 58 59 58 58 59 59
+   LINK_TAP after the first training, link 2: taps 54 71 67 59 76 48 81 65, widths 59 59 59 58 59 59 59 59
+   LINK_TAP after the first training, link 3: taps 69 56 82 67 50 74 61 78, widths 59 59 59 59 59 59 58 59
+
+In ``withhold60`` the five frames with withheld passes (204, 216, 228, 240
+and 252) were closed at the deadline and displayed with the model's CRC. In
+``bit60`` every pair was centred on a run of 58 or 59 taps, link 2 was lost
+for 2 ms in place of frame 229 and came back on its held taps, and frame 228
+was shown again as the model predicts. In ``inphase60`` paths 2 and 3 waited
+for the pool in every burst, as the specification's section Pool and pass
+buffer now derives, and no lane stalled.

@@ -28,7 +28,9 @@ Run                         Result                                            Ti
 ``make coverage``           93.5 % of RTL lines, three cases passed           18 min
 ``make test-video-full``    7 passed, 0 failed                                17 min
 ``make model``              7 of 7 Murphi runs passed                         8 min
-``make fullrate``           four 60-frame runs, see below
+``make fullrate``           60 frames: default and in-phase runs passed       4.6 h
+                            (201 of 201 each); withheld-pass and bit-level
+                            runs not finished, all frames so far matching
 ==========================  ================================================  ========
 
 All of them ran side by side with the four full-rate runs, so their times

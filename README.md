@@ -116,10 +116,10 @@ and run records.
 |---|---|---|
 | Every clock at its rate, no hold violation, all crossings bounded, on the committed seed and at least one other | met on seeds 2 (committed) and 7 of eight: core 94.00 and 93.41 MHz (90), memory 153.47 and 151.47 (150), pixel 113.66 and 110.27 (108), links 92.37 and 92.20 at worst (85.7), 1,260 crossings within bounds on each; seeds 1, 3 and 4 did not route within 75 minutes, seeds 5, 6 and 8 miss the memory, core or pixel clock | `make release` (runs `make fullsize`), `runs/release-1.1.rst`, `runs/fullsize-r17.rst` |
 | Release build from a fresh clone | seed 2 packed, 1,616,450 bytes; netlist and the configurations of seeds 2 and 7 identical to run 17 | `make release`, `runs/release-1.1.rst` |
-| Full rate, nodes on four clocks 100 us apart, house sync at -140 ppm | **running**: at 888 ms of about 1,020 simulated when this was written, 51 of 51 displayed frames matching the model's CRC up to then; every link at 78.658 Msamples/s, at most 1 packet waiting, pool wait one clock per tile | `make fullrate`, `runs/fullrate.rst` section Release 1.1 |
-| Pool wait with the nodes in phase | **running**: at 914 ms of about 1,020 simulated when this was written, 52 of 52 displayed frames matching the model's CRC up to then; largest wait per tile 1, 1, 543 and 1249 clocks on paths 0 to 3, largest per frame period 57,968 and 120,385 clocks on paths 2 and 3 (the pool full, within the round-robin bound); no lane stall, pass buffers at most 1 of 3 packets | `make fullrate FULLRATE_LEAD_US="0 0 0 0"` |
-| Frames closed by the deadline with withheld passes | **running**: at 843 ms of about 1,020 simulated when this was written, 48 of 48 displayed frames matching the model's CRC up to then | `make fullrate FULLRATE_WITHHOLD=...` |
-| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | **running**: at 864 ms of about 1,020 simulated when this was written, 48 of 48 displayed frames matching the model's CRC up to then; every pair centred with runs of 58 or 59 taps; link 2 lost for 2 ms at frame 229, back on its held taps, frame 228 shown again as the model predicts | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
+| Full rate, nodes on four clocks 100 us apart, house sync at -140 ppm | 201 of 201 checks; 60 displayed frames with the model's CRC; every link at 78.658 Msamples/s, at most 1 packet waiting, pool wait one clock per tile | `make fullrate`, `runs/fullrate.rst` section Release 1.1 |
+| Pool wait with the nodes in phase | 201 of 201 checks; largest wait per tile 1, 1, 543 and 1249 clocks on paths 0 to 3, largest per frame period 57,968 and 120,385 clocks on paths 2 and 3 (the pool full, within the round-robin bound); no lane stall, pass buffers at most 1 of 3 packets | `make fullrate FULLRATE_LEAD_US="0 0 0 0"` |
+| Frames closed by the deadline with withheld passes | **not finished**: stopped at 999 ms of about 1,050 when these records were written, 57 of 57 displayed frames matching the model's CRC up to then, the five frames with withheld passes (204, 216, 228, 240 and 252, closed at the deadline) among them | `make fullrate FULLRATE_WITHHOLD=...` |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | **not finished**: stopped at 1020 ms of about 1,050 when these records were written, 58 of 58 displayed frames matching the model's CRC up to then; every pair centred with runs of 58 or 59 taps; link 2 lost for 2 ms at frame 229, back on its held taps, frame 228 shown again as the model predicts | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
 | Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders, eye sweep at the top level, test pattern | 7 of 7 CI cases; 17 of 20 extra cases on 53ac689, where `resetcore`, `resetports` and `hostregs` failed one probe-timing check each; all three pass with the probe timing fixed after the freeze (1839152, 25af5a8); the five new release 1.1 cases (`linkbits`, `return_held`, `return_sweep` at the lower edge of the latency window, `pattern`, `pixelreset_handover`) passed on 53ac689 | `make test`, `make test-top-extra`, `runs/signoff-1.1.rst` |
 | Eye sweep at bit level | 2,721 of 2,721 checks on eight scenarios in CI; 8 of 8 planted faults caught at commit 9f1e2cb (not rerun) | `make test-sweep`, `make fault-sweep` |
 | Synthesized netlist bit-exact to the model | all seven CI cases on the netlist (29e4733) | `make netlist-smoke`, `runs/netlist-smoke.rst` |
@@ -183,9 +183,14 @@ Release 1.1 (commit 53ac689):
   Pool and pass buffer); ten buffers would avoid it. No lane stalled and no
   pass buffer held more than one packet in the runs, but the lane-slot bound
   with these waits is not derived.
-* The four 60-frame full-rate runs of the release commit were still
-  running when this README was written; their figures so far are in the
-  table above and `runs/fullrate.rst`, section Release 1.1.
+* **Full-rate runs not finished:** `withhold60` and `bit60` of the release
+  commit had not reached their 60th frame when these records were written
+  (`withhold60` at 999 ms of about 1,050, 57 of 57 displayed frames matching
+  the model's CRC; `bit60` at 1020 ms of about 1,050, 58 of 58 displayed
+  frames matching the model's CRC). At 14 to 18 CPU seconds per simulated
+  millisecond, with the other sign-off runs beside them, a 60-frame run took
+  about four and a half hours. Their end-of-run checks of counters, frame
+  order and CRC reports did not run.
 * `resetcore`, `resetports` and `hostregs` failed one check each on the
   frozen commit, because their reset probes still timed the read request
   for release 1.0's QSPI port. The probes were fixed after the freeze
