@@ -28,6 +28,7 @@ Run                         Result                                            Ti
 ``make coverage``           93.5 % of RTL lines, three cases passed           18 min
 ``make test-video-full``    7 passed, 0 failed                                17 min
 ``make model``              7 of 7 Murphi runs passed                         8 min
+``make fault-sweep``        8 of 8 planted sweep faults caught                23 min
 ``make fullrate``           60 frames: default and in-phase runs passed       4.6 h
                             (201 of 201 each); withheld-pass and bit-level
                             runs not finished, all frames so far matching
@@ -166,6 +167,25 @@ link model included, which must fail its invariant:
    link_protocol_release10: 4578 states, 27244 rules fired in 0s.
    lane_slots: 406276 states, 13098756 rules fired in 126s.
    7 passed, 0 failed
+
+Planted sweep faults
+====================
+
+``make fault-sweep`` ran on 53ac689 after the other sign-off runs, in a
+clone of its own beside the withheld-pass and bit-level full-rate runs.
+Each of the eight faults failed at least one sweep scenario:
+
+.. code-block:: text
+
+   caught  sweep without its own LOADN (rtl/link_sweep.sv): sweep_from_tap_0 fails, also ...
+   caught  first passing run taken (rtl/link_sweep_lane.sv): lane_centred fails
+   caught  centre rounded up (rtl/link_sweep.sv): lane_centred fails
+   caught  held taps given three windows (rtl/link_sweep.sv): held_timeout fails
+   caught  no sweep after a loss of alignment (rtl/link_sweep.sv): sweep_on_realign fails
+   caught  mode passed on live (rtl/link_restart.sv): auto_sequence_sweeps fails, also tap_in_use
+   caught  failed sweep never restarted (rtl/link_restart.sv): stuck_eye_fail_repeats fails, also timeout
+   caught  DELAYF model ignores its tap size setting (sim/ecp5/DELAYF.v): lane_centred fails
+   8 passed, 0 failed
 
 Video unit at the full raster
 =============================

@@ -121,7 +121,7 @@ and run records.
 | Frames closed by the deadline with withheld passes | **not finished**: stopped at 999 ms of about 1,050 when these records were written, 57 of 57 displayed frames matching the model's CRC up to then, the five frames with withheld passes (204, 216, 228, 240 and 252, closed at the deadline) among them | `make fullrate FULLRATE_WITHHOLD=...` |
 | Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | **not finished**: stopped at 1020 ms of about 1,050 when these records were written, 58 of 58 displayed frames matching the model's CRC up to then; every pair centred with runs of 58 or 59 taps; link 2 lost for 2 ms at frame 229, back on its held taps, frame 228 shown again as the model predicts | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
 | Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders, eye sweep at the top level, test pattern | 7 of 7 CI cases; 17 of 20 extra cases on 53ac689, where `resetcore`, `resetports` and `hostregs` failed one probe-timing check each; all three pass with the probe timing fixed after the freeze (1839152, 25af5a8); the five new release 1.1 cases (`linkbits`, `return_held`, `return_sweep` at the lower edge of the latency window, `pattern`, `pixelreset_handover`) passed on 53ac689 | `make test`, `make test-top-extra`, `runs/signoff-1.1.rst` |
-| Eye sweep at bit level | 2,721 of 2,721 checks on eight scenarios in CI; 8 of 8 planted faults caught at commit 9f1e2cb (not rerun) | `make test-sweep`, `make fault-sweep` |
+| Eye sweep at bit level | 2,721 of 2,721 checks on eight scenarios in CI; 8 of 8 planted faults caught on 53ac689 | `make test-sweep`, `make fault-sweep` |
 | Synthesized netlist bit-exact to the model | all seven CI cases on the netlist (29e4733) | `make netlist-smoke`, `runs/netlist-smoke.rst` |
 | Four-state run | 45 of 45 | `make fourstate` |
 | Line coverage 90 % | 93.5 % | `make coverage` |
@@ -204,8 +204,6 @@ Release 1.1 (commit 53ac689):
   words runs in `make test-sweep`, the extra top-level cases and the
   bit-level full-rate run. The netlist run uses the 128-word window and has
   five checks fewer than the RTL run, which read RTL hierarchy.
-* `make fault-sweep` (8 of 8) ran at commit 9f1e2cb and was not repeated
-  on the release commit.
 * CI took 1,246 and 1,305 s on clean clones beside the four full-rate
   runs, just over the 20 minutes it should take; on an idle machine it took
   925 s on commit 2673e7a.
