@@ -478,7 +478,8 @@ covered by the run or test named.
        every clock and with buffers scarce), planted fixed priority in
        ``make test-writer-faults`` and reversed rotation in CI's planted
        faults, each path's pool wait in the full-rate run (section Release
-       1.0 of ``runs/fullrate.rst``)
+       1.0 of ``runs/fullrate.rst``) and in the release 1.1 run with the
+       nodes in phase (``inphase60``, section Release 1.1)
    * - G3
      - Thin margins on the committed seed of run 9 (memory +2.3 %, pixel
        +3.6 %, core +5.1 %), and seed 1's misses on the pool read and a

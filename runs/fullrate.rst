@@ -487,7 +487,16 @@ bit level with a different offset on every pair of every link
 frame of the run (``FULLRATE_LOSE=2:30:2000``), so that it comes back on its
 held taps.
 
-``frames60`` and ``inphase60`` finished. ``withhold60`` and ``bit60`` had not finished when these records were written, and their figures are those of their log up to then, frame by frame against the model's CRC list; the end-of-run checks (counters, frame order, CRC reports) did not run for them. In every run every displayed frame matched the model's CRC, no lane stalled, no pass buffer held more than one packet, and no pool wait saw more than three grants to other paths or four clocks with a buffer free.
+All four runs finished, each with every check passing, every displayed
+frame matching the model's CRC and every counter read over QSPI at the end
+equal to the model's. No lane waited for a lane slot, no pass buffer held
+more than one packet, and no pool wait saw more than three grants to other
+paths or four clocks with a buffer free. ``frames60`` and ``inphase60`` took
+16,627 and 16,230 s beside the other sign-off runs; ``withhold60`` (16,961 s)
+and ``bit60`` (16,505 s) were run again from the start in the same clone of
+53ac689, with the simulators their first runs had built, after those first
+runs had been stopped at 999 and 1020 ms with every frame shown up to then
+matching.
 
 ============  ==================  =========  ================  ================
 Run           Checks              Frames     Pool wait per     Pool wait per
@@ -496,8 +505,8 @@ Run           Checks              Frames     Pool wait per     Pool wait per
 ============  ==================  =========  ================  ================
 frames60      201 of 201          60 of 60   1, 1, 1, 1        320, 320
 inphase60     201 of 201          60 of 60   1, 1, 543, 1249   57,968, 120,385
-withhold60    stopped at 999 ms   57 of 57   2, 2, 2, 2        321, 321
-bit60         stopped at 1020 ms  58 of 58   1, 1, 1, 1        320, 320
+withhold60    205 of 205          60 of 60   2, 2, 2, 2        321, 321
+bit60         209 of 209          59 of 59   1, 1, 1, 1        320, 320
 ============  ==================  =========  ================  ================
 
 ``frames60``:
@@ -552,7 +561,37 @@ bit60         stopped at 1020 ms  58 of 58   1, 1, 1, 1        320, 320
    genlock locked at edge 7, lost 0 times
    201 passed, 0 failed
 
-``bit60`` up to 1020 ms:
+``withhold60``:
+
+.. code-block:: text
+
+   window: house-sync edges 2 to 62, 0.999811 s
+   link 0: 76788 of 76800 passes sent as planned, target 78.631 Msamples/s
+   link 0: 78.646 Msamples/s accepted, 78.646 Msamples/s sent, 76788 passes, 78861333 words sent, at most 1 packets waiting, 19201 resolve clocks waiting for th...
+   link 1: 76790 of 76800 passes sent as planned, target 78.633 Msamples/s
+   link 1: 78.648 Msamples/s accepted, 78.648 Msamples/s sent, 76790 passes, 78863388 words sent, at most 1 packets waiting, 19202 resolve clocks waiting for th...
+   link 2: 76794 of 76800 passes sent as planned, target 78.637 Msamples/s
+   link 2: 78.652 Msamples/s accepted, 78.652 Msamples/s sent, 76794 passes, 78867496 words sent, at most 1 packets waiting, 19201 resolve clocks waiting for th...
+   link 3: 76788 of 76800 passes sent as planned, target 78.631 Msamples/s
+   link 3: 78.646 Msamples/s accepted, 78.646 Msamples/s sent, 76788 passes, 78861333 words sent, at most 1 packets waiting, 19201 resolve clocks waiting for th...
+   pool, path 0: at most 2 clocks per tile (2 with a buffer free, 1 grants to other paths), at most 321 clocks in a frame period, 19201 in all, 0 clocks with no...
+   pool, path 1: at most 2 clocks per tile (2 with a buffer free, 1 grants to other paths), at most 321 clocks in a frame period, 19202 in all, 0 clocks with no...
+   pool, path 2: at most 2 clocks per tile (2 with a buffer free, 1 grants to other paths), at most 321 clocks in a frame period, 19201 in all, 0 clocks with no...
+   pool, path 3: at most 2 clocks per tile (2 with a buffer free, 1 grants to other paths), at most 321 clocks in a frame period, 19201 in all, 0 clocks with no...
+   lane 0 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 3139 (longest 1047), pass waiting for the lane 0 (longe...
+   lane 1 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 2094 (longest 1047), pass waiting for the lane 0 (longe...
+   lane 2 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 2093 (longest 1047), pass waiting for the lane 0 (longe...
+   lane 3 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 3139 (longest 1047), pass waiting for the lane 0 (longe...
+   port 0: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 1: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   port 2: 157.3 MB/s written, 62.2% of memory clocks with chip select low
+   frame store: 471.948 MB/s written, 471.948 MB/s read over 1.016475 s of display
+   displayed frames: 61, blank before the first: 2, shown: '{'hc8, 'hc9, 'hca, 'hcb, 'hcc, 'hcd, 'hce, 'hcf, 'hd0, 'hd1, 'hd2, 'hd3, 'hd4, 'hd5, 'hd6, 'hd7, 'hd...
+   frame CRC reports checked: 61
+   genlock locked at edge 7, lost 0 times
+   205 passed, 0 failed
+
+``bit60``:
 
 .. code-block:: text
 
@@ -560,11 +599,50 @@ bit60         stopped at 1020 ms  58 of 58   1, 1, 1, 1        320, 320
    LINK_TAP after the first training, link 1: taps 74 66 53 69 60 83 63 58, widths 58 58 58 59 58 58 59 59
    LINK_TAP after the first training, link 2: taps 54 71 67 59 76 48 81 65, widths 59 59 59 58 59 59 59 59
    LINK_TAP after the first training, link 3: taps 69 56 82 67 50 74 61 78, widths 59 59 59 59 59 59 58 59
+   link 0 first up at 1733.5 us
+   link 1 first up at 1732.8 us
+   link 2 first up at 1734.9 us
+   link 3 first up at 1733.7 us
+   link 2 stopped at 500405.7 us for 2000.0 us, down at 500406.5 us, clock back at 502405.7 us, up at 502413.6 us (7.9 us after its clock)
+   window: house-sync edges 2 to 62, 0.999811 s
+   link 0: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 1: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   link 2: 75520 of 76800 passes sent as planned, target 77.332 Msamples/s
+   link 2: 77.347 Msamples/s accepted, 77.347 Msamples/s sent, 75520 passes, 77559099 words sent, at most 1 packets waiting, 18880 resolve clocks waiting for th...
+   link 3: 78.658 Msamples/s accepted, 78.658 Msamples/s sent, 76800 passes, 78873660 words sent, at most 1 packets waiting, 19200 resolve clocks waiting for th...
+   pool, path 0: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 1: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   pool, path 2: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 18880 in all, 0 clocks with no...
+   pool, path 3: at most 1 clocks per tile (1 with a buffer free, 0 grants to other paths), at most 320 clocks in a frame period, 19200 in all, 0 clocks with no...
+   lane 0 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 1 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 2 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   lane 3 stalls: waiting for a lane slot 0 clocks (longest 0), closed tile waiting for its resolve path 0 (longest 0), pass waiting for the lane 0 (longest 0),...
+   port 0: 156.7 MB/s written, 62.0% of memory clocks with chip select low
+   port 1: 156.7 MB/s written, 62.0% of memory clocks with chip select low
+   port 2: 156.7 MB/s written, 62.0% of memory clocks with chip select low
+   frame store: 469.982 MB/s written, 471.948 MB/s read over 1.016475 s of display
+   frame store: 320 tiles of the stopped link not sent, target 469.893 MB/s written
+   displayed frames: 61, blank before the first: 2, shown: '{'hc8, 'hc9, 'hca, 'hcb, 'hcc, 'hcd, 'hce, 'hcf, 'hd0, 'hd1, 'hd2, 'hd3, 'hd4, 'hd5, 'hd6, 'hd7, 'hd...
+   frame CRC reports checked: 61
+   genlock locked at edge 7, lost 0 times
+   209 passed, 0 failed
 
 In ``withhold60`` the five frames with withheld passes (204, 216, 228, 240
-and 252) were closed at the deadline and displayed with the model's CRC. In
-``bit60`` every pair was centred on a run of 58 or 59 taps, link 2 was lost
-for 2 ms in place of frame 229 and came back on its held taps, and frame 228
-was shown again as the model predicts. In ``inphase60`` paths 2 and 3 waited
-for the pool in every burst, as the specification's section Pool and pass
-buffer now derives, and no lane stalled.
+and 252) were closed at the deadline and displayed with the model's CRC,
+and the links' closed-short counters read 6, 4, 4 and 6 tiles, 20 in all,
+as the model counts. At each of those deadlines every lane closed its open
+tiles at once, so a closed tile waited up to 1,047 core clocks for its
+resolve path (3,139 clocks in all on lanes 0 and 3); no pass waited for its
+lane and no lane waited for a lane slot. In ``bit60`` every pair was
+centred on a run of 58 or 59 taps, and the taps read at the end equal
+those after the first training. Link 2 was stopped at 500,405.7 us for
+2 ms, in place of frame 229, went down 0.8 us later and came up on its
+held taps 7.9 us after its clock came back; frame 228 was shown again and
+frame 229 never, as the model predicts, and 320 tiles of link 2 were not
+sent, which is why its rate and the frame store's write rate are below
+the others (77.347 Msamples/s and 469.982 MB/s, each at or above the
+target for the passes sent). In ``inphase60`` paths 2 and 3 waited for the
+pool in every burst, as the specification's section Pool and pass buffer
+now derives, and no lane stalled. In every run the last frame (3) shows
+again after the traffic ends, as the model expects.

@@ -29,13 +29,16 @@ Run                         Result                                            Ti
 ``make test-video-full``    7 passed, 0 failed                                17 min
 ``make model``              7 of 7 Murphi runs passed                         8 min
 ``make fault-sweep``        8 of 8 planted sweep faults caught                23 min
-``make fullrate``           60 frames: default and in-phase runs passed       4.6 h
-                            (201 of 201 each); withheld-pass and bit-level
-                            runs not finished, all frames so far matching
+``make fullrate``           60 frames, four runs passed: default and          4.5 to
+                            in-phase 201 of 201 each, withheld passes 205     4.7 h
+                            of 205, bit-level links 209 of 209
 ==========================  ================================================  ========
 
 All of them ran side by side with the four full-rate runs, so their times
-are those of a loaded machine.
+are those of a loaded machine. The withheld-pass and bit-level full-rate
+runs were stopped at 999 and 1020 ms the first time, and were run again
+from the start in the same clone and build folders, with the simulators
+built there from 53ac689, beside ``make fault-sweep`` only.
 
 CI
 ==

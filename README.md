@@ -118,8 +118,8 @@ and run records.
 | Release build from a fresh clone | seed 2 packed, 1,616,450 bytes; netlist and the configurations of seeds 2 and 7 identical to run 17 | `make release`, `runs/release-1.1.rst` |
 | Full rate, nodes on four clocks 100 us apart, house sync at -140 ppm | 201 of 201 checks; 60 displayed frames with the model's CRC; every link at 78.658 Msamples/s, at most 1 packet waiting, pool wait one clock per tile | `make fullrate`, `runs/fullrate.rst` section Release 1.1 |
 | Pool wait with the nodes in phase | 201 of 201 checks; largest wait per tile 1, 1, 543 and 1249 clocks on paths 0 to 3, largest per frame period 57,968 and 120,385 clocks on paths 2 and 3 (the pool full, within the round-robin bound); no lane stall, pass buffers at most 1 of 3 packets | `make fullrate FULLRATE_LEAD_US="0 0 0 0"` |
-| Frames closed by the deadline with withheld passes | **not finished**: stopped at 999 ms of about 1,050 when these records were written, 57 of 57 displayed frames matching the model's CRC up to then, the five frames with withheld passes (204, 216, 228, 240 and 252, closed at the deadline) among them | `make fullrate FULLRATE_WITHHOLD=...` |
-| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | **not finished**: stopped at 1020 ms of about 1,050 when these records were written, 58 of 58 displayed frames matching the model's CRC up to then; every pair centred with runs of 58 or 59 taps; link 2 lost for 2 ms at frame 229, back on its held taps, frame 228 shown again as the model predicts | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
+| Frames closed by the deadline with withheld passes | 205 of 205 checks; 60 displayed frames with the model's CRC, the five frames with withheld passes (204, 216, 228, 240 and 252) closed at the deadline, 20 tiles counted as closed short (6, 4, 4 and 6 on links 0 to 3) and every other counter as the model's; a closed tile waited up to 1,047 core clocks for its resolve path at those deadlines, no lane waited for a lane slot, pass buffers at most 1 of 3 packets | `make fullrate FULLRATE_WITHHOLD=...` |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 209 of 209 checks; 59 displayed frames with the model's CRC; every pair centred with runs of 58 or 59 taps, the same taps at the end; link 2 stopped for 2 ms in place of frame 229, up on its held taps 7.9 us after its clock returned, frame 228 shown again and 229 never, as the model predicts; 16,505 s for the run (15.7 CPU seconds per simulated millisecond) | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:30:2000` |
 | Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders, eye sweep at the top level, test pattern | 7 of 7 CI cases; 17 of 20 extra cases on 53ac689, where `resetcore`, `resetports` and `hostregs` failed one probe-timing check each; all three pass with the probe timing fixed after the freeze (1839152, 25af5a8); the five new release 1.1 cases (`linkbits`, `return_held`, `return_sweep` at the lower edge of the latency window, `pattern`, `pixelreset_handover`) passed on 53ac689 | `make test`, `make test-top-extra`, `runs/signoff-1.1.rst` |
 | Eye sweep at bit level | 2,721 of 2,721 checks on eight scenarios in CI; 8 of 8 planted faults caught on 53ac689 | `make test-sweep`, `make fault-sweep` |
 | Synthesized netlist bit-exact to the model | all seven CI cases on the netlist (29e4733) | `make netlist-smoke`, `runs/netlist-smoke.rst` |
@@ -183,14 +183,6 @@ Release 1.1 (commit 53ac689):
   Pool and pass buffer); ten buffers would avoid it. No lane stalled and no
   pass buffer held more than one packet in the runs, but the lane-slot bound
   with these waits is not derived.
-* **Full-rate runs not finished:** `withhold60` and `bit60` of the release
-  commit had not reached their 60th frame when these records were written
-  (`withhold60` at 999 ms of about 1,050, 57 of 57 displayed frames matching
-  the model's CRC; `bit60` at 1020 ms of about 1,050, 58 of 58 displayed
-  frames matching the model's CRC). At 14 to 18 CPU seconds per simulated
-  millisecond, with the other sign-off runs beside them, a 60-frame run took
-  about four and a half hours. Their end-of-run checks of counters, frame
-  order and CRC reports did not run.
 * `resetcore`, `resetports` and `hostregs` failed one check each on the
   frozen commit, because their reset probes still timed the read request
   for release 1.0's QSPI port. The probes were fixed after the freeze
