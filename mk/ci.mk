@@ -15,7 +15,8 @@ mutants:
 docs:
 	python3 flow/check_docs.py doc/*.rst runs/*.rst model/README.rst model/murphi/README.rst
 
-# The long parts run side by side, so the whole run stays near 20 minutes.
-ci: lint docs
-	$(MAKE) units test-top synth mutants
-	$(MAKE) pack
+# Every part runs side by side, packing as soon as synthesis is done, so the
+# top-level cases, the longest part, start at once and the whole run stays
+# near 20 minutes.
+ci:
+	$(MAKE) lint docs units test-top synth pack mutants
