@@ -196,9 +196,12 @@ Release 1.1 (commit 53ac689):
   words runs in `make test-sweep`, the extra top-level cases and the
   bit-level full-rate run. The netlist run uses the 128-word window and has
   five checks fewer than the RTL run, which read RTL hierarchy.
-* CI took 1,246 and 1,305 s on clean clones beside the four full-rate
-  runs, just over the 20 minutes it should take; on an idle machine it took
-  925 s on commit 2673e7a.
+* CI takes about 20 minutes on this machine, set by the seven top-level
+  cases (each 940 to 1,080 s with the rest of CI beside them): 1,246 and
+  1,305 s on clean clones beside the four full-rate runs, 1,307 s on
+  af310b5 with no other run of the project beside it, and 1,218 s on
+  583fbdf, which runs lint, the documents and packing beside the other
+  parts instead of before and after them.
 * The Murphi link model takes each reset as one step, so a pixel reset that
   lands in the few pixel clocks after a core reset, before the copy of the
   waiting frame follows it again, is not covered; reading the RTL, such a
