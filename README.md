@@ -110,7 +110,7 @@ fixed after the freeze, in the netlist simulation's pad mapping (29e4733)
 and in the timing of two reset probes (1839152, 25af5a8), and the runs they touch
 were repeated on those commits; none of them changes the RTL or the
 implementation flow. The other commits after 53ac689 change only documents
-and run records.
+and run records, except 583fbdf, which only reorders the CI target's parts.
 
 | Target | Figure in the release runs | Run |
 |---|---|---|
