@@ -95,7 +95,12 @@ def read_inputs(folder):
     return exit_code, report, log
 
 
-def check_clocks(report, log, failures):
+def margin_of(achieved, mhz):
+    """Percent by which a clock's achieved frequency exceeds its rate."""
+    return 100.0 * (achieved / mhz - 1.0)
+
+
+def check_clocks(report, log, failures, min_margin=None):
     rows = []
     timed = {}
     for net, figures in sorted(report["fmax"].items()):
@@ -125,6 +130,11 @@ def check_clocks(report, log, failures):
                 if achieved < mhz:
                     verdict = "FAIL"
                     failures.append(f"clock {name} ('{net}') reaches {achieved:.2f} MHz, needs {mhz:.3f} MHz")
+                elif min_margin is not None and margin_of(achieved, mhz) < min_margin:
+                    verdict = "FAIL"
+                    failures.append(f"clock {name} ('{net}') margin {margin_of(achieved, mhz):+.2f}% "
+                                    f"is under {min_margin:.2f}% ({achieved:.2f} MHz, needs "
+                                    f"{mhz * (1.0 + min_margin / 100.0):.3f} MHz)")
                 rows.append((name, net, mhz, achieved, verdict))
             continue
         nets = sorted(net for net in constrained if classify(net) and classify(net)[0] == name)
@@ -253,13 +263,17 @@ def check_storage(folder, failures):
     return rows
 
 
-def format_report(folder, exit_code, clock_rows, crossing_rows, utilisation, failures, limit=None):
+def format_report(folder, exit_code, clock_rows, crossing_rows, utilisation, failures, limit=None,
+                  min_margin=None):
     """The printed report, or with `limit` set the excerpt that keeps only the tightest crossings."""
     lines = [f"{folder.name}: nextpnr exit {exit_code}", ""]
-    lines.append(f"{'clock':14s} {'net':36s} {'required':>9s} {'achieved':>9s}  result")
+    if min_margin is not None:
+        lines += [f"every clock with fabric paths needs a margin of {min_margin:.2f}% over its rate", ""]
+    lines.append(f"{'clock':14s} {'net':36s} {'required':>9s} {'achieved':>9s} {'margin':>8s}  result")
     for name, net, mhz, achieved, verdict in clock_rows:
         shown = f"{achieved:9.2f}" if achieved is not None else f"{'-':>9s}"
-        lines.append(f"{name:14s} {net:36s} {mhz:9.3f} {shown}  {verdict}")
+        margin = f"{margin_of(achieved, mhz):+7.2f}%" if achieved is not None else f"{'-':>8s}"
+        lines.append(f"{name:14s} {net:36s} {mhz:9.3f} {shown} {margin}  {verdict}")
 
     lines += ["", f"{len(crossing_rows)} clock-domain crossings (max ns is the arrival at the endpoint)"]
     lines.append(f"{'net':64s} {'from':12s} {'to':12s} {'max ns':>7s} {'bound':>7s} {'slack':>7s}  result")
@@ -280,16 +294,19 @@ def format_report(folder, exit_code, clock_rows, crossing_rows, utilisation, fai
 
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]
-    margins = [(achieved / mhz - 1.0, name) for name, _, mhz, achieved, _ in clock_rows if achieved is not None]
-    worst = f", worst clock {min(margins)[1]} {100.0 * min(margins)[0]:+.1f}%" if margins else ""
+    margins = [(margin_of(achieved, mhz), name) for name, _, mhz, achieved, _ in clock_rows if achieved is not None]
+    worst = f", worst clock {min(margins)[1]} {min(margins)[0]:+.1f}%" if margins else ""
+    bar = f", margin bar {min_margin:g}%" if min_margin is not None else ""
     verdict = "FAIL" if failures else "PASS"
-    lines.append(f"result: {verdict} ({len(failures)} failures, {len(crossing_rows)} crossings{worst})")
+    lines.append(f"result: {verdict} ({len(failures)} failures, {len(crossing_rows)} crossings{worst}{bar})")
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("seed_folder", type=Path)
+    parser.add_argument("--min-margin", type=float, metavar="PERCENT",
+                        help="fail when a clock's achieved frequency is less than this far above its rate")
     args = parser.parse_args()
     folder = args.seed_folder
 
@@ -307,7 +324,7 @@ def main():
     if exit_code != 0:
         failures.append(f"nextpnr exited with {exit_code}")
     try:
-        clock_rows = check_clocks(report, log, failures)
+        clock_rows = check_clocks(report, log, failures, args.min_margin)
         crossing_rows = check_crossings(report, failures)
         crossing_rows += check_storage(folder, failures)
     except (KeyError, TypeError, ValueError, IndexError) as error:
@@ -316,8 +333,9 @@ def main():
         return 1
 
     figures = (folder, exit_code, clock_rows, crossing_rows, report["utilization"], failures)
-    (folder / "report_excerpt.txt").write_text(format_report(*figures, limit=EXCERPT_CROSSINGS))
-    print(format_report(*figures), end="")
+    (folder / "report_excerpt.txt").write_text(format_report(*figures, limit=EXCERPT_CROSSINGS,
+                                                             min_margin=args.min_margin))
+    print(format_report(*figures, min_margin=args.min_margin), end="")
     return 1 if failures else 0
 
 

@@ -9,6 +9,8 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "flow" / "seed"
+# the clock figures of run 17's seed 2: every rate met, memory only 2.31 % above its rate
+THIN_CASE = ROOT / "tests" / "cases" / "flow" / "seed_thin"
 
 
 @pytest.fixture
@@ -18,8 +20,15 @@ def seed(tmp_path):
     return folder
 
 
-def run(folder):
-    result = subprocess.run([sys.executable, str(ROOT / "flow" / "check_timing.py"), str(folder)],
+@pytest.fixture
+def thin_seed(tmp_path):
+    folder = tmp_path / "seed2"
+    shutil.copytree(THIN_CASE, folder)
+    return folder
+
+
+def run(folder, *options):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "check_timing.py"), str(folder), *options],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -189,3 +198,51 @@ def test_storage_check_with_an_unparsed_line(seed):
     dump.write_text(dump.read_text() + "X something\n")
     code, output = run(seed)
     assert code == 1 and "result: FAIL" in output
+
+
+def test_margin_of_every_clock_is_printed(thin_seed):
+    code, output = run(thin_seed)
+    assert code == 0, output
+    assert "$glbnet$clk_mem                        150.000    153.47   +2.31%  PASS" in output
+    assert "$glbnet$qspi_sck$TRELLIS_IO_IN          25.000    183.99 +635.96%  PASS" in output
+    assert "$glbnet$receiver[2].rx.clk_link         85.714     92.37   +7.77%  PASS" in output
+    assert "link0_clk                              300.000         -        -  no fabric paths" in output
+    assert "result: PASS (0 failures, 8 crossings, worst clock memory +2.3%)" in output
+
+
+def test_thin_margin_passes_a_low_bar(thin_seed):
+    code, output = run(thin_seed, "--min-margin", "2")
+    assert code == 0, output
+    assert "result: PASS (0 failures, 8 crossings, worst clock memory +2.3%, margin bar 2%)" in output
+
+
+def test_thin_margin_fails_the_release_bar(thin_seed):
+    code, output = run(thin_seed, "--min-margin", "5")
+    assert code == 1
+    assert ("FAIL clock memory ('$glbnet$clk_mem') margin +2.31% is under 5.00% "
+            "(153.47 MHz, needs 157.500 MHz)") in output
+    assert "FAIL clock core ('$glbnet$clk_core') margin +4.44% is under 5.00%" in output
+    assert "result: FAIL (2 failures, 8 crossings, worst clock memory +2.3%, margin bar 5%)" in output
+    assert "margin bar 5%" in (thin_seed / "report_excerpt.txt").read_text()
+
+
+def test_margin_bar_keeps_the_rate_check(thin_seed):
+    edit_report(thin_seed, lambda report: report["fmax"]["$glbnet$clk_pixel"].update(achieved=107.5))
+    code, output = run(thin_seed, "--min-margin", "2")
+    assert code == 1
+    assert "clock pixel ('$glbnet$clk_pixel') reaches 107.50 MHz, needs 108.000 MHz" in output
+    assert "clock pixel ('$glbnet$clk_pixel') margin" not in output
+
+
+def test_margin_bar_with_a_missing_clock(thin_seed):
+    edit_report(thin_seed, lambda report: report["fmax"].pop("$glbnet$clk_mem90"))
+    log = thin_seed / "nextpnr.log"
+    log.write_text(log.read_text().replace("clk_mem90", "clk_gone"))
+    code, output = run(thin_seed, "--min-margin", "2")
+    assert code == 1 and "required clock memory 90 (150.000 MHz) is missing" in output
+
+
+def test_margin_bar_with_an_unparsed_report(thin_seed):
+    edit_report(thin_seed, lambda report: report["fmax"]["$glbnet$clk_core"].pop("achieved"))
+    code, output = run(thin_seed, "--min-margin", "2")
+    assert code == 1 and "malformed report.json" in output
