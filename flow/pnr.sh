@@ -63,8 +63,14 @@ if [ "${PLACE_ONLY:-0}" = 1 ]; then
   exit 0
 fi
 
+# MARGIN (percent) is a bar for the committed seed only. The other seeds are
+# judged at the clock rates, so that they show which placements still meet them.
 for seed in $seeds; do
-  python3 flow/check_timing.py "$out/seed$seed" > "$out/seed$seed/check.txt" || true
+  bar=()
+  if [ "$seed" = "$committed" ] && [ -n "${MARGIN:-}" ]; then
+    bar=(--min-margin "$MARGIN")
+  fi
+  python3 flow/check_timing.py "$out/seed$seed" "${bar[@]}" > "$out/seed$seed/check.txt" || true
 done
 
 regions=()
@@ -74,7 +80,7 @@ fi
 python3 flow/placement_png.py "${regions[@]}" "$out/seed$committed/placement.svg" "$out/placement.png" || true
 
 echo
-echo "floorplan ${FLOORPLAN:-1}, committed seed $committed"
+echo "floorplan ${FLOORPLAN:-1}, committed seed $committed${MARGIN:+, margin bar $MARGIN %}"
 for seed in $seeds; do
   echo "seed $seed: $(tail -n 1 "$out/seed$seed/check.txt")"
 done

@@ -12,6 +12,11 @@ SEED ?= 2
 PNR_SEEDS ?= 1 2 3 4 5 6 7 8
 PNR_TIMEOUT ?= 75m
 export PNR_TIMEOUT
+# The committed seed must reach every clock this many percent above its
+# rate. Run 17's seed 2 met every rate with the memory clock only 2.3 %
+# above it, which another nextpnr build or device database could well lose.
+# MARGIN= turns the bar off.
+MARGIN ?= 5
 FLOORPLAN ?= 1
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -61,7 +66,7 @@ floorplan: $(SYNTH_DIR)/$(TOP).json
 
 # Place and route on every seed, outside CI. FLOORPLAN=0 runs without the regions.
 fullsize: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf
-	FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json $(PNR_DIR) "$(PNR_SEEDS)" $(SEED)
+	FLOORPLAN=$(FLOORPLAN) MARGIN=$(MARGIN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json $(PNR_DIR) "$(PNR_SEEDS)" $(SEED)
 
 # Placement only, with the estimated worst paths of every seed
 place: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf

@@ -1,0 +1,83 @@
+# flow/pnr.sh's verdict on the committed seed, with a stand-in for nextpnr that copies hand-made seeds
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "flow"
+
+# Writes the report, log and routed dump of the case named for its seed into
+# the folder of --report, as a finished run would leave them.
+STAND_IN = f"""#!{sys.executable}
+import os, shutil, sys
+from pathlib import Path
+args = sys.argv[1:]
+seed = args[args.index("--seed") + 1]
+folder = Path(args[args.index("--report") + 1]).parent
+case = Path(os.environ["PNR_CASES"]) / ("seed" + seed)
+for name in ("report.json", "nextpnr.log", "routed.txt"):
+    shutil.copy(case / name, folder / name)
+"""
+
+
+@pytest.fixture
+def flow(tmp_path):
+    tools = tmp_path / "bin"
+    tools.mkdir()
+    stand_in = tools / "nextpnr-ecp5"
+    stand_in.write_text(STAND_IN)
+    stand_in.chmod(0o755)
+    cases = tmp_path / "cases"
+    cases.mkdir()
+    # seed 1: core clock 4.1 % above its rate; seed 2: memory clock 2.3 % above it
+    shutil.copytree(CASES / "seed", cases / "seed1")
+    shutil.copytree(CASES / "seed_thin", cases / "seed2")
+
+    def run(committed, margin=None):
+        env = dict(os.environ, PATH=f"{tools}:{os.environ['PATH']}", PNR_CASES=str(cases))
+        env.pop("MARGIN", None)
+        if margin is not None:
+            env["MARGIN"] = margin
+        result = subprocess.run(["flow/pnr.sh", str(tmp_path / "netlist.json"), str(tmp_path / "pnr"), "1 2",
+                                 str(committed)], cwd=ROOT, env=env, capture_output=True, text=True, timeout=600)
+        return result.returncode, result.stdout
+
+    return run
+
+
+def test_committed_seed_under_the_bar_fails(flow):
+    code, output = flow(2, "5")
+    assert code != 0, output
+    assert "committed seed 2, margin bar 5 %" in output
+    assert "seed 1: result: PASS (0 failures, 8 crossings, worst clock core +4.1%)" in output
+    assert "seed 2: result: FAIL (2 failures, 8 crossings, worst clock memory +2.3%, margin bar 5%)" in output
+
+
+def test_committed_seed_over_the_bar_passes(flow):
+    code, output = flow(2, "2")
+    assert code == 0, output
+    assert "seed 2: result: PASS (0 failures, 8 crossings, worst clock memory +2.3%, margin bar 2%)" in output
+
+
+def test_bar_applies_to_the_committed_seed_only(flow):
+    code, output = flow(1, "5")
+    assert code != 0, output
+    assert "seed 1: result: FAIL (1 failures, 8 crossings, worst clock core +4.1%, margin bar 5%)" in output
+    assert "seed 2: result: PASS (0 failures, 8 crossings, worst clock memory +2.3%)" in output
+
+
+def test_without_a_bar_the_rates_decide(flow):
+    code, output = flow(2)
+    assert code == 0, output
+    assert "margin bar" not in output
+
+
+@pytest.mark.parametrize("target", ["fullsize", "release"])
+def test_make_passes_the_default_bar(tmp_path, target):
+    result = subprocess.run(["make", "-n", target, f"BUILD={tmp_path}"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "MARGIN=5 flow/pnr.sh" in result.stdout
