@@ -1219,11 +1219,28 @@ nextpnr ignores false paths, so ``flow/check_timing.py`` reads every crossing
 from each seed's timing report and checks the arrival at its endpoint against
 the shorter of the source and destination periods. A crossing must go from a
 flop output straight to a flop data input. The exceptions are asynchronous
-reset assertion into a flop reset, the DELAYF, CLKDIVF and IDDR71B controls of
-the link restart sequencer (which change only while ECLKSYNCB is stopped), and
-the ports of the dual-clock RAMs. ``clk_mem`` and ``clk_mem90`` come from one
-PLL 90 degrees apart, so paths between them are held to the spacing of their
-edges (1.667 ns rise to rise).
+reset assertion into a flop reset, the reset of CLKDIVF and the IDDR71Bs, the
+LOADN and MOVE inputs of the DELAYFs, and the ports of the dual-clock RAMs.
+``clk_mem`` and ``clk_mem90`` come from one PLL 90 degrees apart, so paths
+between them are held to the spacing of their edges (1.667 ns rise to rise).
+
+The link restart sequencer (``rtl/link_restart.sv``) drives the CLKDIVF and
+IDDR71B reset and the DELAYF controls from the core clock, but only while
+ECLKSYNCB is stopped, so nothing on the link side is clocked when they
+change. The eye sweep (``rtl/link_sweep.sv``) drives LOADN and MOVE through
+the same nets from the divided link clock while the link runs. That path
+needs no timing because the DELAYF has no clock. LOADN low loads its start
+value and a falling edge of MOVE steps it by one tap, whenever they arrive.
+The sweep holds LOADN low for four divided clocks and each MOVE pulse for
+two, and ignores the next four words before it observes (see Eye centring),
+so an edge that arrives early or late only changes which of the ignored
+words is the first to see the new tap. nextpnr times the path all the same,
+because it takes every input of an I/O logic cell as a register input on the
+cell's clock (here the divided link clock) with a nominal 0.1 ns setup, so
+the sweep's path counts in the link word clock's figure. The sequencer and the
+sweep meet in one LUT ahead of each control, and the report gives a net only
+one launch clock, so a control net that it launches from the core shows up
+as a crossing and is listed as an exception.
 
 
 Derived sizes and margins

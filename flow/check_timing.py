@@ -32,11 +32,25 @@ RELATED = {("memory", "memory 90"): 0.25, ("memory 90", "memory"): 0.75}
 # Endpoints that may be reached from another clock without a flop at each end,
 # by net name and endpoint port, with the reason. Anything else that crosses
 # must go from a flop output straight to a flop data input.
+#
+# The DELAYF has no clock. LOADN low loads DEL_VALUE and a falling edge of
+# MOVE steps one tap. The restart sequencer (rtl/link_restart.sv) drives them
+# from the core only while ECLKSYNCB is stopped. The eye sweep
+# (rtl/link_sweep.sv) drives them from the divided link clock while the link
+# runs, but holds LOADN for four clocks and each MOVE for two, and judges no
+# word until four have passed, so an early or late edge only moves the tap
+# change among words it throws away. nextpnr still times every I/O logic
+# input as a register input on the cell's clock (here the divided link
+# clock) with a nominal 0.1 ns setup, so the sweep's path counts in the link
+# word clock. Only nets that the report launches from the core show up here.
 EXCEPTIONS = [
     (r"(.+\.)?(rst_\w+|(\w+_)?preset|hold_\w+)", r"LSR",
      "asynchronous reset assertion into a release chain, released on the destination clock"),
-    (r"receiver\[\d\]\.rx\.(delay_loadn|delay_move(\[\d\])?|divider_reset)", r"LOADN|MOVE|LSR",
-     "DELAYF, CLKDIVF and IDDR71B controls, changed from the core only while ECLKSYNCB is stopped"),
+    (r"receiver\[\d\]\.rx\.divider_reset", r"LSR",
+     "CLKDIVF and IDDR71B reset, changed from the core only while ECLKSYNCB is stopped"),
+    (r"receiver\[\d\]\.rx\.(delay_loadn|delay_move(\[\d\])?)", r"LOADN|MOVE",
+     "DELAYF LOADN and MOVE, from the core only while ECLKSYNCB is stopped, "
+     "from the sweep as held pulses that the DELAYF takes without a clock"),
     (r"receiver\[\d\]\.rx\.fabric\.pass_buffer\..+", r"(DI|AD|CE|OCE|WE|CS|RST)[AB]\d*",
      "pass buffer, dual-clock RAM with its write and read ports on their own clocks"),
     (r"video\..*line_buffer.*", r"(DI|AD|CE|OCE|WE|CS|RST)[AB]\d*",

@@ -246,3 +246,12 @@ def test_margin_bar_with_an_unparsed_report(thin_seed):
     edit_report(thin_seed, lambda report: report["fmax"]["$glbnet$clk_core"].pop("achieved"))
     code, output = run(thin_seed, "--min-margin", "2")
     assert code == 1 and "malformed report.json" in output
+
+
+def test_link_control_exceptions_keep_to_their_ports(seed):
+    edit_report(seed, lambda report: net(report, "receiver[1].rx.delay_loadn").update(net="receiver[1].rx.divider_reset"))
+    code, output = run(seed)
+    assert code == 1 and "crossing receiver[1].rx.divider_reset (core to link 1 word): ends at port(s) LOADN" in output
+    edit_report(seed, lambda report: net(report, "receiver[1].rx.divider_reset").update(net="receiver[1].rx.delay_move[3]"))
+    code, output = run(seed)
+    assert code == 0 and "exception: DELAYF LOADN and MOVE" in output
