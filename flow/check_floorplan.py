@@ -161,12 +161,21 @@ def main():
     # region when it has one.
     if os.environ.get("RAM_PINS", "1") != "0":
         sites = floorplan.ram_sites()
-        used = collections.Counter(sites.values())
-        for name, cell in cells.items():
-            if cell["type"] != "DP16KD":
-                continue
-            if name not in sites:
+        unlisted, stale = floorplan.compare_ram_sites(
+            [name for name, cell in cells.items() if cell["type"] == "DP16KD"], sites)
+        used = collections.Counter(site for name, site in sites.items() if name not in stale)
+        for name in unlisted:
+            if floorplan.RAM_PARTIAL:
+                print(f"ram sites: {name} has no site, placed freely (RAM_PARTIAL)")
+            else:
                 failures.append(f"ram sites: {name} has no site")
+        for name in stale:
+            if floorplan.RAM_PARTIAL:
+                print(f"ram sites: {name} is no block RAM of the netlist, ignored (RAM_PARTIAL)")
+            else:
+                failures.append(f"ram sites: {name} is listed but is no block RAM of the netlist")
+        for name, cell in cells.items():
+            if cell["type"] != "DP16KD" or name not in sites:
                 continue
             x, y = (int(part[1:]) for part in sites[name].split("/")[:2])
             if (x, y) not in grid.dp16kd:
@@ -175,7 +184,9 @@ def main():
             if region and not (region.x0 <= x <= region.x1 and region.y0 <= y <= region.y1):
                 failures.append(f"ram sites: {name} at {sites[name]} lies outside region {region.name}")
         failures.extend(f"ram sites: {site} holds {count} cells" for site, count in used.items() if count > 1)
-        print(f"ram sites: {len(sites)} pinned from {floorplan.RAM_SITES}")
+        pinned = sum(1 for name, cell in cells.items()
+                     if cell["type"] == "DP16KD" and name in sites and floorplan.pinned_here(name))
+        print(f"ram sites: {pinned} pinned from {floorplan.RAM_SITES}")
 
     # Overlapping regions compete for the same sites, so every resource is
     # also checked for all regions at once.

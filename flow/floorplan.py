@@ -244,16 +244,49 @@ def ram_sites(path=RAM_SITES):
 # RAM_PIN_PREFIXES (comma-separated) pins only the block RAMs under them.
 RAM_PIN_PREFIXES = [prefix for prefix in os.environ.get("RAM_PIN_PREFIXES", "").split(",") if prefix]
 
+# A block RAM that the list does not name, or a name that is no block RAM of
+# the netlist, means the list belongs to another netlist, so the run stops.
+# RAM_PARTIAL=1 places the unlisted block RAMs freely and ignores the stale
+# names instead, each named in the log. That is how a placement to
+# regenerate the list from is made after the RTL has changed.
+RAM_PARTIAL = os.environ.get("RAM_PARTIAL", "0") != "0"
 
-def pin_rams(ctx, sites):
-    pinned = 0
+
+def pinned_here(name, prefixes=RAM_PIN_PREFIXES):
+    return not prefixes or any(name.startswith(prefix) for prefix in prefixes)
+
+
+def compare_ram_sites(rams, sites, prefixes=RAM_PIN_PREFIXES):
+    """(block RAMs of the netlist without a site, listed cells that are no block RAM of it), under the prefixes."""
+    rams = {name for name in rams if pinned_here(name, prefixes)}
+    unlisted = sorted(name for name in rams if name not in sites)
+    stale = sorted(name for name in sites if pinned_here(name, prefixes) and name not in rams)
+    return unlisted, stale
+
+
+def pin_rams(ctx, sites, partial=RAM_PARTIAL, prefixes=RAM_PIN_PREFIXES):
+    # nextpnr's cell iterator has no __iter__, so a comprehension over ctx.cells fails in its Python 3.13
+    rams = {}
     for name, cell in ctx.cells:
-        if RAM_PIN_PREFIXES and not any(str(name).startswith(prefix) for prefix in RAM_PIN_PREFIXES):
-            continue
-        if str(cell.type) == "DP16KD" and str(name) in sites:
-            cell.setAttr("BEL", sites[str(name)])
+        if str(cell.type) == "DP16KD":
+            rams[str(name)] = cell
+    unlisted, stale = compare_ram_sites(rams, sites, prefixes)
+    for name in unlisted:
+        print(f"floorplan: block RAM {name} has no site in {RAM_SITES}" + (", placed freely" if partial else ""))
+    for name in stale:
+        print(f"floorplan: {name} in {RAM_SITES} is no block RAM of the netlist" + (", ignored" if partial else ""))
+    if (unlisted or stale) and not partial:
+        raise RuntimeError(f"floorplan: {RAM_SITES} does not match the netlist ({len(unlisted)} block RAMs "
+                           f"without a site, {len(stale)} names that are no block RAM); regenerate it with "
+                           f"flow/ram_sites.py, or set RAM_PARTIAL=1 to place the unlisted block RAMs freely")
+
+    pinned = 0
+    for name, cell in sorted(rams.items()):
+        if name in sites and pinned_here(name, prefixes):
+            cell.setAttr("BEL", sites[name])
             pinned += 1
-    print(f"floorplan: {pinned} block RAMs pinned from {RAM_SITES}")
+    print(f"floorplan: {pinned} block RAMs pinned from {RAM_SITES}, {len(unlisted)} placed freely, "
+          f"{len(stale)} listed names ignored")
 
 
 if "ctx" in globals():

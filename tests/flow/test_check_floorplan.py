@@ -1,4 +1,4 @@
-# check_floorplan.py and the region table of floorplan.py
+# check_floorplan.py, the region table of floorplan.py and its block RAM pinning
 import json
 import os
 import subprocess
@@ -12,10 +12,10 @@ sys.path.insert(0, str(ROOT / "flow"))
 import floorplan  # noqa: E402
 
 
-def run(folder, ram_pins=False):
+def run(folder, ram_pins=False, partial=False):
     # The made-up netlists have block RAMs of made-up names, so their sites
     # are checked only where a test asks for it.
-    env = dict(os.environ, RAM_PINS="1" if ram_pins else "0")
+    env = dict(os.environ, RAM_PINS="1" if ram_pins else "0", RAM_PARTIAL="1" if partial else "0")
     result = subprocess.run([sys.executable, str(ROOT / "flow" / "check_floorplan.py"), str(folder)],
                             capture_output=True, text=True, env=env)
     return result.returncode, result.stdout
@@ -72,6 +72,20 @@ def test_prefix_without_cells(tmp_path):
 def test_block_ram_without_site(tmp_path):
     code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True)
     assert code == 1 and "FAIL ram sites: receiver[0].rx.fabric.dp16kd_0 has no site" in output
+
+
+def test_listed_block_ram_missing_from_the_netlist(tmp_path):
+    code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True)
+    assert code == 1
+    assert "FAIL ram sites: writer.pool.g_buffer[0].memory.0.0 is listed but is no block RAM of the netlist" in output
+
+
+def test_partial_ram_sites_are_named(tmp_path):
+    code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True, partial=True)
+    assert code == 0, output
+    assert "ram sites: receiver[0].rx.fabric.dp16kd_0 has no site, placed freely (RAM_PARTIAL)" in output
+    assert "ram sites: writer.pool.g_buffer[0].memory.0.0 is no block RAM of the netlist, ignored" in output
+    assert "ram sites: 0 pinned from" in output
 
 
 def test_committed_ram_sites_are_block_ram_sites():
@@ -152,3 +166,76 @@ def test_tile_grid_matches_nextpnr_bels(tmp_path):
     assert {tuple(site) for site in bels["DP16KD"]} == grid.dp16kd
     assert {tuple(site) for site in bels["MULT18X18D"]} == grid.mult18
     assert {tuple(site) for site in bels["TRELLIS_COMB"]} == grid.logic
+
+
+# floorplan.py's pinning, on a stand-in for nextpnr's context
+class Cell:
+    def __init__(self, kind):
+        self.type = kind
+        self.attributes = {}
+
+    def setAttr(self, key, value):  # noqa: N802 (nextpnr's name)
+        self.attributes[key] = value
+
+
+class CellIterator:
+    # an iterator without __iter__, as nextpnr's cell map gives
+    def __init__(self, cells):
+        self.items = iter(cells.items())
+
+    def __next__(self):
+        return next(self.items)
+
+
+class Cells(dict):
+    def __iter__(self):
+        return CellIterator(self)
+
+
+class Context:
+    def __init__(self, names):
+        self.cells = Cells({name: Cell("DP16KD") for name in names})
+        self.cells["writer.pool.bus_TRELLIS_FF_Q"] = Cell("TRELLIS_FF")
+
+
+SITES = {"lane_path[0].accumulate.slot[0].memory.0.0": "X28/Y70/EBR3",
+         "writer.pool.g_buffer[0].memory.0.0": "X107/Y22/EBR1"}
+
+
+def test_every_block_ram_pinned(capsys):
+    ctx = Context(SITES)
+    floorplan.pin_rams(ctx, SITES, partial=False, prefixes=[])
+    assert {name: cell.attributes.get("BEL") for name, cell in ctx.cells.items() if cell.type == "DP16KD"} == SITES
+    assert "2 block RAMs pinned" in capsys.readouterr().out
+
+
+def test_block_ram_without_site_stops_the_run(capsys):
+    ctx = Context(list(SITES) + ["writer.pool.g_buffer[8].memory.0.0"])
+    with pytest.raises(RuntimeError, match=r"\(1 block RAMs without a site, 0 names that are no block RAM\)"):
+        floorplan.pin_rams(ctx, SITES, partial=False, prefixes=[])
+    assert "block RAM writer.pool.g_buffer[8].memory.0.0 has no site" in capsys.readouterr().out
+
+
+def test_listed_name_missing_from_the_netlist_stops_the_run(capsys):
+    ctx = Context(["writer.pool.g_buffer[0].memory.0.0"])
+    with pytest.raises(RuntimeError, match=r"\(0 block RAMs without a site, 1 names that are no block RAM\)"):
+        floorplan.pin_rams(ctx, SITES, partial=False, prefixes=[])
+    assert "lane_path[0].accumulate.slot[0].memory.0.0 in" in capsys.readouterr().out
+
+
+def test_partial_list_says_what_it_does(capsys):
+    ctx = Context(["writer.pool.g_buffer[0].memory.0.0", "writer.pool.g_buffer[8].memory.0.0"])
+    floorplan.pin_rams(ctx, SITES, partial=True, prefixes=[])
+    output = capsys.readouterr().out
+    assert "block RAM writer.pool.g_buffer[8].memory.0.0 has no site in" in output and "placed freely" in output
+    assert "lane_path[0].accumulate.slot[0].memory.0.0 in" in output and ", ignored" in output
+    assert "1 block RAMs pinned" in output and "1 placed freely, 1 listed names ignored" in output
+    assert ctx.cells["writer.pool.g_buffer[0].memory.0.0"].attributes == {"BEL": "X107/Y22/EBR1"}
+    assert ctx.cells["writer.pool.g_buffer[8].memory.0.0"].attributes == {}
+
+
+def test_prefixes_leave_other_block_rams_free(capsys):
+    ctx = Context(["writer.pool.g_buffer[0].memory.0.0", "memory0.write_buffer.memory"])
+    floorplan.pin_rams(ctx, SITES, partial=False, prefixes=["writer.pool."])
+    assert "1 block RAMs pinned" in capsys.readouterr().out
+    assert ctx.cells["memory0.write_buffer.memory"].attributes == {}
