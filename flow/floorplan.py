@@ -36,9 +36,12 @@ class TileGrid:
         # members 0, 1, 4 and 5. The centre group of rows 22 and 70 has a clock
         # mux tile in place of MIB_EBR0, so groups are found from member 1.
         self.dp16kd = set()
+        self.ebr_index = {}
         for (column, row), member in ebr.items():
             if member == 1:
-                self.dp16kd.update((column - 1 + offset, row) for offset in (0, 2, 4, 6))
+                for index, offset in enumerate((0, 2, 4, 6)):
+                    self.dp16kd.add((column - 1 + offset, row))
+                    self.ebr_index[(column - 1 + offset, row)] = index
         self.mult18 = {site for site, member in dsp.items() if member in (0, 1, 4, 5)}
 
         columns = sorted({column for column, _ in self.logic})
