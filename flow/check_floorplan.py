@@ -173,7 +173,7 @@ def main():
             if floorplan.RAM_PARTIAL:
                 print(f"ram sites: {name} is no block RAM of the netlist, ignored (RAM_PARTIAL)")
             else:
-                failures.append(f"ram sites: {name} is listed but is no block RAM of the netlist")
+                failures.append(f"ram sites: {name} is not in the netlist")
         for name, cell in cells.items():
             if cell["type"] != "DP16KD" or name not in sites:
                 continue

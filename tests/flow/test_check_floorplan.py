@@ -77,7 +77,7 @@ def test_block_ram_without_site(tmp_path):
 def test_listed_block_ram_missing_from_the_netlist(tmp_path):
     code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True)
     assert code == 1
-    assert "FAIL ram sites: writer.pool.g_buffer[0].memory.0.0 is listed but is no block RAM of the netlist" in output
+    assert "FAIL ram sites: writer.pool.g_buffer[0].memory.0.0 is not in the netlist" in output
 
 
 def test_partial_ram_sites_are_named(tmp_path):
