@@ -399,6 +399,9 @@ Message                                        Cause
                                                all be placed at once (here block RAMs).
 ``cannot read input``                          The netlist is missing or unreadable, or has
                                                not exactly one top module.
+``ram sites: C has no site``                   Block RAM C is not in ``flow/ram_sites.txt``.
+``ram sites: C is not in the netlist``         The list names a cell that the netlist lacks,
+                                               usually a renamed or removed block RAM.
 =============================================  ==============================================
 
 The joint test groups the sites by the set of regions they lie in and solves
@@ -411,6 +414,40 @@ makes nextpnr's legaliser loop until ``PNR_TIMEOUT`` (exit 124). ``make
 place`` gives the placer's clock estimates for every seed without routing,
 which is the quickest comparison between two floorplans, and ``FLOORPLAN=0``
 gives the same without regions.
+
+Block RAM sites
+---------------
+
+``flow/floorplan.py`` also stops nextpnr when ``flow/ram_sites.txt`` misses a
+block RAM of the netlist or names one that the netlist lacks, so a list made
+for another netlist never pins part of the design without notice. After an
+RTL change that adds, removes or renames block RAMs, ``RAM_PARTIAL=1`` places
+the unlisted block RAMs freely and ignores the stale names, listing each in
+the nextpnr log and in the check. The list is then regenerated from a
+placement that meets every clock:
+
+.. code-block:: text
+
+   python3 flow/ram_sites.py build/pnr/seed2/placement.txt --group-pool \
+       --source "the placement of seed 2 of full-size run N (commit C)" > flow/ram_sites.txt
+
+``--group-pool`` moves the three block RAMs of each pool buffer
+(``writer.pool.g_buffer[N].memory.0.0`` to ``0.2``) into neighbouring block
+RAM columns of one row, because run 17 found a buffer's select flop unable to
+reach block RAMs in three thirds of the row (``runs/fullsize-r17.rst``). The
+pool takes its own sites and the free sites of its rows, every other block
+RAM keeps its site, and the buffers keep their left-to-right order. Among the
+groupings that allows, the script takes the one that moves the block RAMs
+the fewest tiles in all. It fails, naming how many groups fit, when the row
+has no room for them.
+
+On seed 2 of run 17 (``flow/ram_sites.py --group-pool`` on its
+``placement.txt``) each buffer's block RAMs spanned 56 to 94 tiles of the
+row, and 4 to 7 tiles once grouped, with 23 block RAMs moved and 6 free
+sites taken. Beside that placement's line buffers and write FIFOs, row 22
+has room for only ten groups of three, so a pool of eleven buffers fails
+there (``tests/flow/test_ram_sites.py``) and needs those block RAMs placed
+anew first.
 
 The tests of ``make test-flowcheck``, part of CI, run the check on hand-made
 netlists and hold a table of sample cell names with the region each must go

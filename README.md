@@ -59,10 +59,19 @@ regions, places and routes seeds 1 to 8 side by side (static placer on
 one thread, router2, `flow/floorplan.py`, every block RAM pinned to its
 site in `flow/ram_sites.txt`), stops a seed still routing after 75
 minutes, checks each seed with
-`flow/check_timing.py`,
-and draws the committed seed into `build/pnr/placement.png`. `FLOORPLAN=0`
-runs without regions. `make release` writes `build/daloa_top.bit` from the
-committed seed (`SEED`, 2) once its check passes.
+`flow/check_timing.py`, which prints every clock's margin over its rate,
+and draws the committed seed into `build/pnr/placement.png`. The committed
+seed (`SEED`, 2) must reach every clock at least 5 % above its rate
+(`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
+`FLOORPLAN=0` runs without regions. `make release` writes
+`build/daloa_top.bit` from the committed seed once its check passes.
+
+A block RAM that `flow/ram_sites.txt` does not list, or a listed name that
+the netlist lacks, stops the run. `RAM_PARTIAL=1` places such block RAMs
+freely instead, for a placement to regenerate the list from with
+`flow/ram_sites.py`, whose `--group-pool` option puts the three block RAMs
+of each pool buffer in neighbouring columns of one block RAM row
+(`doc/floorplan.rst`, section Changing the floorplan).
 
 Each seed folder holds `report_excerpt.txt`, the placement and routing dumps
 (`placement.txt`, `routed.txt`, from `flow/dump_placement.py`), the
