@@ -688,8 +688,8 @@ def figures(result):
     }
 
 
-def evaluate(alignment, buffers):
-    return figures(simulate(alignment.case(buffers)))
+def evaluate(alignment, buffers, **settings):
+    return figures(simulate(alignment.case(buffers, **settings)))
 
 
 def inphase(packets=48, switch_after=None, line_phase=0.815):

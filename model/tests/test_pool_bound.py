@@ -49,6 +49,12 @@ def test_inphase_worst_pool_wait(buffers, alignment, pool_wait):
     assert round(found["room"]) == 1079
 
 
+def test_longest_wait_follows_the_last_link_to_ask():
+    # link 0 a clock late asks last in every round, so round robin serves it last
+    found = pool.evaluate(pool.inphase(switch_after=3235), 8, latencies=(1, 0, 0, 0))
+    assert found["pool"] == [1454, 1, 355, 905]
+
+
 @pytest.mark.parametrize("buffers, slot_wait, fill, room", [
     (8, 244, 2, 836),
     (10, 0, 1, 1080),
