@@ -1,11 +1,5 @@
-"""Pool waits, lane-slot waits and pass-buffer room at the full rate:
-python3 model/pool_bound.py inphase | worst | search ...
-
-Event-level model of the four links, schedulers, lanes, resolve paths, the
-round-robin pool grant, the tile writer, its write FIFOs and the three HyperRAM
-burst engines with the line reads of the full raster. Times are in core clocks.
-Every delay below is counted from the RTL; the figures it gives are those of the
-specification, section Pool and pass buffer.
+"""Pool waits, lane-slot waits and pass-buffer room at the full rate, from the
+RTL's clock counts: python3 model/pool_bound.py inphase | worst | search ...
 """
 
 import argparse
@@ -80,38 +74,48 @@ class Signal:
     def notify(self):
         waiters, self.waiters = self.waiters, []
         for waiter in waiters:
-            waiter.wake()
+            waiter.wake(self)
 
 
 class Process:
+    """A generator that yields a time, a signal, or a signal with a time out.
+    Every resumption carries the count of the wait it ends, so a notification or
+    a time out left over from an earlier wait never resumes it."""
+
     def __init__(self, kernel, generator, rank):
         self.kernel = kernel
         self.generator = generator
         self.rank = rank
         self.token = 0
+        self.waiting = None
 
-    def step(self, token=None):
-        if token is not None and token != self.token:
+    def resume(self, time):
+        token = self.token
+        self.kernel.call(time, lambda: self.step(token), self.rank)
+
+    def step(self, token):
+        if token != self.token:
             return
         self.token += 1
+        self.waiting = None
         try:
             target = next(self.generator)
         except StopIteration:
             return
-        kernel = self.kernel
+        now = self.kernel.now
         if isinstance(target, tuple):
-            signal, timeout = target
-            signal.waiters.append(self)
-            token = self.token
-            kernel.call(max(timeout, kernel.now), lambda: self.step(token), self.rank)
+            self.waiting, timeout = target
+            self.waiting.waiters.append(self)
+            self.resume(max(timeout, now))
         elif isinstance(target, Signal):
+            self.waiting = target
             target.waiters.append(self)
         else:
-            kernel.call(max(target, kernel.now), self.step, self.rank)
+            self.resume(max(target, now))
 
-    def wake(self):
-        token = self.token
-        self.kernel.call(self.kernel.now, lambda: self.step(token), self.rank)
+    def wake(self, signal):
+        if signal is self.waiting:
+            self.resume(self.kernel.now)
 
 
 class Relay:
@@ -120,7 +124,7 @@ class Relay:
     def __init__(self, signal):
         self.signal = signal
 
-    def wake(self):
+    def wake(self, _):
         self.signal.notify()
 
 
@@ -135,8 +139,7 @@ class Kernel:
         self.count += 1
 
     def start(self, generator, rank=5):
-        process = Process(self, generator, rank)
-        self.call(self.now, process.step, rank)
+        Process(self, generator, rank).resume(self.now)
 
     def run(self, until):
         queue = self.queue
@@ -812,8 +815,10 @@ def us(clocks):
 
 def show(name, found):
     pool = ", ".join(str(w) for w in found["pool"])
-    print(f"{name}: pool wait {pool} clocks (longest {us(max(found['pool']))}), "
-          f"lane-slot wait {found['slot']} clocks ({us(found['slot'])}), "
+    slot = f"lane-slot wait {found['slot']} clocks ({us(found['slot'])})"
+    if found["slot"] == 0 and found["pressure"] > -1e6:
+        slot += f", {-found['pressure']} clocks short of one"
+    print(f"{name}: pool wait {pool} clocks (longest {us(max(found['pool']))}), {slot}, "
           f"pass buffer at most {found['fill']} of {PASS_BUFFER_PACKETS} packets, "
           f"room {found['room']:.0f} clocks ({us(found['room'])}), {found['drops']} dropped")
 
@@ -857,13 +862,18 @@ def main(argv=None):
         print(f"pass buffer at most {max(max(r.fill) for r in results)} packets, "
               f"lane-slot wait {max(max(r.slot_wait) for r in results)} clocks")
     elif arguments.command == "worst":
+        blanking = inphase()
+        blanking.switch_at = Unit(blanking.case(8)).last_packet + 5000
         for buffers in (8, 10, 11):
-            show(f"{buffers} buffers, in phase, single line reads",
-                 evaluate(inphase(), buffers))
-            show(f"{buffers} buffers, in phase, switch point", evaluate(inphase(switch_after=3235), buffers))
+            show(f"{buffers} buffers, in phase, no reads", evaluate(blanking, buffers))
+            show(f"{buffers} buffers, in phase, single line reads", evaluate(inphase(), buffers))
+            show(f"{buffers} buffers, in phase, switch point",
+                 evaluate(inphase(switch_after=3235), buffers))
             show(f"{buffers} buffers, one tile closed short", evaluate(closed_short(), buffers))
     else:
-        seeds = [inphase(switch_after=s) for s in (3235, 3480, 4000)] + [inphase(), closed_short()]
+        seeds = [inphase(switch_after=s) for s in (3235, 3480, 4000)] + [inphase()]
+        if arguments.kind == "short":
+            seeds.append(closed_short())
         best, found = search(arguments.buffers, arguments.objective, arguments.kind,
                              arguments.evaluations, arguments.seed, seeds)
         show("worst found", found)

@@ -77,6 +77,22 @@ def test_standard_order_is_the_full_rate_nodes(link):
     assert ours == fullrate.packet_order(link, (40, 32))[:60]
 
 
+def test_a_late_notification_never_resumes_a_process_early():
+    kernel = pool.Kernel()
+    signal = pool.Signal(kernel)
+    resumed = []
+
+    def process():
+        yield (signal, 10)
+        yield 100
+        resumed.append(kernel.now)
+
+    kernel.start(process())
+    kernel.call(50, signal.notify)
+    kernel.run(1000)
+    assert resumed == [100]
+
+
 def test_check_order_refuses_a_reused_open_slot():
     with pytest.raises(ValueError):
         pool.check_order(pool.decode([0, 1, 3]))
