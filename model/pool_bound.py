@@ -706,16 +706,30 @@ def inphase(packets=48, switch_after=None, line_phase=0.815):
     return Alignment([standard_actions(packets) for _ in range(4)], [0.0] * 4, switch_at)
 
 
+def link3_order(rounds, packets):
+    """Link 3 in the others' phase: its first three tiles in the full-rate order,
+    then tiles 3, 4 and 5 to pass 2, then the given choices from the others'
+    first round on."""
+    order = standard_actions(12) + [0, 1, 2] * 3 + rounds + [1, 0, 2] * 4
+    return order + [len(order) % 3 for _ in range(packets - len(order))]
+
+
 def closed_short(switch_after=3235, lag=1, packets=48):
-    """In-phase bursts on links 0 to 2 with the switch point of inphase. Link 3
-    starts two packets and a clock later and gives up its tile 3 after pass 2.
-    Tile 4's pass 3 comes in the third round of the others' burst and waits for
-    the pool, tile 6 takes tile 3's node slot and closes it, and tile 7 finds all
-    four lane slots busy behind tile 4."""
-    order = standard_actions(12) + [0, 1, 2] * 3 + [1, 3, 1, 2, 0, 1, 0, 1, 0, 1, 2, 0, 1, 2]
-    order += [len(order) % 3 for _ in range(packets - len(order))]
-    actions = [standard_actions(packets) for _ in range(3)] + [order[:packets]]
-    return Alignment(actions, [0.0, 0.0, 0.0, 2 * PACKET + lag], 21 * PACKET + switch_after)
+    """Links 0 to 2 as in inphase. Link 3, a clock behind them, sends tile 4's
+    pass 3 with their first round and tile 3's with their third, and withholds
+    tile 5's. Tile 8 takes tile 5's node slot and closes it, and finds all four
+    lane slots busy behind tile 3, which waits for the pool."""
+    actions = [standard_actions(packets) for _ in range(3)]
+    actions.append(link3_order([1, 1, 0, 0, 5], packets)[:packets])
+    return Alignment(actions, [0.0, 0.0, 0.0, lag], 21 * PACKET + switch_after)
+
+
+def complete_tiles(switch_after=3235, lag=1, packets=48):
+    """As closed_short, but tile 5 gets its pass 3 after tile 3's, and tile 8
+    comes in a free node slot a packet later."""
+    actions = [standard_actions(packets) for _ in range(3)]
+    actions.append(link3_order([1, 1, 0, 2, 0, 2], packets)[:packets])
+    return Alignment(actions, [0.0, 0.0, 0.0, lag], 21 * PACKET + switch_after)
 
 
 def score(found, objective):
@@ -869,6 +883,8 @@ def main(argv=None):
             show(f"{buffers} buffers, in phase, single line reads", evaluate(inphase(), buffers))
             show(f"{buffers} buffers, in phase, switch point",
                  evaluate(inphase(switch_after=3235), buffers))
+            show(f"{buffers} buffers, two tiles of link 3 in the burst",
+                 evaluate(complete_tiles(), buffers))
             show(f"{buffers} buffers, one tile closed short", evaluate(closed_short(), buffers))
     else:
         seeds = [inphase(switch_after=s) for s in (3235, 3480, 4000)] + [inphase()]

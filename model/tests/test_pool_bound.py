@@ -56,7 +56,7 @@ def test_longest_wait_follows_the_last_link_to_ask():
 
 
 @pytest.mark.parametrize("buffers, slot_wait, fill, room", [
-    (8, 244, 2, 836),
+    (8, 795, 2, 286),
     (10, 0, 1, 1080),
     (11, 0, 1, 1080),
 ])
@@ -66,6 +66,14 @@ def test_closed_short_tile(buffers, slot_wait, fill, room):
     assert found["fill"] == fill
     assert round(found["room"]) == room
     assert found["drops"] == 0
+
+
+def test_complete_tiles_never_hold_a_lane():
+    alignment = pool.complete_tiles()
+    pool.check_order(pool.decode(alignment.actions[3]))
+    found = pool.evaluate(alignment, 8)
+    assert found["slot"] == 0
+    assert found["pressure"] == -283
 
 
 @pytest.mark.parametrize("link", range(4))
