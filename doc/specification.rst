@@ -1261,32 +1261,150 @@ in 16 MB, one buffer per MB-aligned quarter.
 Pool and pass buffer
 --------------------
 
-The worst case is the four nodes in phase, when every link finishes its three
-open tiles within about 36 us and twelve tiles complete within 39 us. Each
-resolve path takes about 1048 clocks (11.6 us) per tile, so the four paths deliver
-the twelve tiles in three rounds of four, which start a packet period (12 us)
-apart. A path takes its pool buffer when it starts a tile, and the writer
-gives the buffer back once the tile's last row group is in the write FIFOs.
-The writer moves one tile at a time, a row to each controller every 49 core
-clocks, so a tile leaves the pool every 550 clocks (6.1 us), or 7.2 us on
-average when line reads take their share. The first tiles finish resolving
-11.6 us into the burst, so only two have left when the third round starts
-24 us in, and ten buffers are then wanted. Two paths wait for the next two
-releases, about 6 us and 12 us, or up to 13.9 us when a line read delays the
-second. The allocator serves the paths in the same order in every round, so
-the waits fall on paths 2 and 3. The full-rate run with the nodes in phase
-measured 543 and 1,249 clocks (run record Full-rate run). Ten buffers would
-hold the case with 0.1 us to spare, eleven with one release period. The
-unit keeps eight, because a waiting path only holds its lane slot longer,
-and a link waits for a lane slot only when all four of its slots are busy
-(three open tiles and one resolving). Without pool waits that wait is at
-most one resolve, 11.6 us, and the pass buffer, which holds three packets
-(36 us of link traffic), needs at most two. A pool wait of up to 13.9 us
-on the resolving slot would lengthen it to 25.5 us in the worst alignment,
-which this section does not bound further. In the full-rate runs with the
-nodes in phase no pass buffer held more than one packet and no lane
-stalled, so no packet was lost for lack of space. The ``inphase`` case of the top-level testbench drives
-this case and checks that the overflow counters stay at zero.
+A resolve path takes its pool buffer when it starts a tile and keeps it until
+the writer has pushed the tile's last row group into the write FIFOs. From
+its grant the path reads the lane slot, frees the slot 1,028 clocks later and
+hands the tile to the writer after 1,046, so it takes 1,047 clocks (11.6 us)
+per tile. The writer moves one tile at a time in eleven row groups of 49
+clocks and gives the buffer back 552 clocks after it took the tile, one tile
+every 551 clocks (6.1 us) while the FIFOs have room. A group starts only when
+each of its FIFOs has room for a whole row (at most 463 of the 512 words
+reserved and not yet taken), and a controller holds two more rows in its row
+buffer, so the writer runs up to about eleven rows ahead of a controller.
+
+The pool is busiest with the four nodes in phase. In the full-rate node's
+order every link finishes three tiles with three consecutive packets, so the
+four paths ask for twelve buffers in three rounds of four, one packet period
+(1,078.6 clocks at the full link rate) apart. The first buffer is back
+1,598 clocks after the first round asks and the others follow 551 clocks
+apart, so the second is back 8 clocks before the third round. With eight
+buffers the third round finds two buffers for four paths, and the last two
+wait 545 and 1,095 clocks for the third and fourth releases. With ten, all
+four find one, with those 8 clocks to spare.
+
+Line reads take more than 8 clocks. A controller reads its share of a
+line (624 or 672 words in two bursts) in 4.5 or 4.8 us of every 15.6 us
+line, and at the switch point it reads lines 0 and 1 back to back in 9.3 us.
+A row write takes 72 memory clocks (43.2 core clocks) against the writer's
+49, so after a read a controller catches up only 5.8 clocks per row. Two
+single line reads within the first four tiles of a burst hold the fourth
+release back by up to 155 clocks. The switch point's reads, when they start
+as the writer begins the burst's first tile, hold the second release back
+until 354 clocks after the third round. The round-robin grant serves the
+paths in the order in which they ask, so the longest wait falls on the link
+whose pass 3 reaches its scheduler last, by a clock or more.
+
+These figures come from an event-level model of the unit at the full rate
+(``model/pool_bound.py``), which follows the clock counts of the RTL for the
+links, schedulers, lanes, resolve paths, pool grant, writer, write FIFOs and
+HyperRAM bursts, with the line reads of the full raster. It reproduces the
+full-rate run with the nodes in phase (run record Full-rate run). With the
+links reaching their schedulers up to one clock apart, as that run's first
+round waits show, it gives longest waits of 1, 1, 543 and 1,249 clocks on
+paths 0 to 3, as measured, and third-round waits of 542.9 and 1,139 clocks on
+average over the line phase, against 542.8 and 1,129.6 in the run
+(``python3 model/pool_bound.py inphase``). Pool waits of the four paths in the
+worst burst, in clocks (``python3 model/pool_bound.py worst``):
+
+=======  ====================  ====================  ====================
+Buffers  No line read          Single line reads     Switch point
+=======  ====================  ====================  ====================
+8        1, 2, 545, 1,095      1, 2, 545, 1,250      1, 355, 906, 1,456
+10       1, 2, 3, 4            1, 2, 3, 4            1, 2, 3, 355
+11       1, 2, 3, 4            1, 2, 3, 4            1, 2, 3, 4
+=======  ====================  ====================  ====================
+
+A pool wait reaches a link only through the lane slots, because a waiting
+path keeps the slot of its tile. A link waits for a lane slot only when a new
+tile reaches the head of its pass buffer while all four slots are busy. The
+node then has at most two other tiles open, so at least two closed tiles
+still hold slots, and the new tile waits for the older one, X, to be read.
+If every tile is closed by its pass 3, the node can open its second open tile
+only after X's pass 3, so the new tile is at least the third packet after it.
+X asks for the pool 1,046 clocks after its pass 3 reaches the scheduler, and
+the new tile looks for a slot 3,247 clocks after it, so the lane waits for
+X's pool wait less 1,173 clocks (13.0 us). A tile closed short by node-slot
+reuse (the node withheld its pass 3, or the pass was lost) keeps its lane
+slot until the next tile of its node slot arrives. That tile can then be the
+new one, in the second packet after X's pass 3, and the lane waits for X's
+pool wait less about 100 clocks (1.1 us).
+
+The longest pool waits fall in the third round on a link's third tile of the
+burst, which no closed tile follows. A link can still put two tiles into a
+burst, with its pass 3 packets in the first and third rounds and a pass 0 in
+between, and keep two tiles open. Its third-round tile, X, then waits up to
+905 clocks with eight buffers, for the third release, because eleven tiles
+ask before the third round ends. If the link's next packets are the pass 3 of
+its third tile and the pass 0 of two new tiles, the second new tile finds all
+four slots busy, but X's slot comes free 283 clocks before it looks. If the
+link has instead withheld its third tile's pass 3, the second new tile takes
+that node slot, closes the tile and finds all four slots busy a packet
+earlier. This is the worst alignment for the lane slots. Links 0 to 2 run as
+above. Link 3 runs in phase with them, one clock later, and sends its first
+three tiles in the same order. It then opens tiles 3, 4 and 5 in node slots
+0, 1 and 2 and sends their passes 0 to 2 round robin. Tile 4's pass 3 comes
+with the others' first round, then tile 6's pass 0 in node slot 1, tile 3's
+pass 3 with the others' third round, and tile 7's pass 0 in node slot 0. Tile
+5 gets no pass 3, so tile 8's pass 0 in node slot 2 closes it, and tile 8
+waits 795 clocks (8.8 us) for a lane slot behind tile 3, which waits 905
+clocks for the pool. With ten or eleven buffers the third round finds four
+buffers even when the switch point's reads hold the second release back, so
+tile 3 does not wait.
+
+The pass buffer holds three packets of 1,024 samples (3,072 words). A packet
+takes a slot at its tile header only if fewer than three committed packets
+are still held, as the link side sees the lane's frees, and it is dropped and
+counted as an overflow otherwise. With packets back to back at the full link
+rate the lane replays each in 1,024 clocks, so a tile header finds one packet
+held, or two when the lane started the one before a few clocks late. The
+oldest packet that must be freed for the new one to fit was freed 1,079
+clocks (12.0 us) before, so the lane could stand still for one more packet
+period before a packet is lost. We call that time the room. A lane-slot wait
+takes its length off the room, and the lane then makes up 54.6 clocks per
+packet at the full link rate and 148 at the average of 1,116 words per
+packet. The claims of new tiles, which the frame manager serves one at a
+time in six clocks, put the last of four links up to 26 clocks behind, which
+it makes up within a packet.
+
+The worst alignments found for each pool size (``python3 model/pool_bound.py
+worst``, and searches of 6,000 alignments for each size and figure over the
+node leads, the packet orders and the phase of the line reads, ``python3
+model/pool_bound.py search``):
+
+=======  ============  =====================  =====================  ==========
+Buffers  Longest pool  Lane-slot wait and     Lane-slot wait and     Block RAMs
+         wait          room, every tile       room, one tile
+                       complete               closed short
+=======  ============  =====================  =====================  ==========
+8        16.2 us       0, 12.0 us             9.0 us, 3.2 us         187 of 208
+10       3.9 us        0, 12.0 us             0, 12.0 us             193 of 208
+11       4 clocks      0, 12.0 us             0, 12.0 us             196 of 208
+=======  ============  =====================  =====================  ==========
+
+With complete tiles no pool size makes a lane wait for a slot, so the waits
+never reach a pass buffer. With eight buffers a tile closed short beside the
+switch point's reads leaves 3.2 us of room, less than a third of a packet
+period, and the lane needs 15 packets to make up the longest lane-slot wait,
+812 clocks, that the search found. That wait needs the switch point's reads,
+once a frame. With single line reads the same order holds the lane for at
+most 433 clocks (7.2 us of room left), which the lane makes up in eight
+packets, before that link's next burst twelve packets later, so the lane does
+not fall behind across repeated waits. With ten buffers the longest wait,
+3.9 us, falls on a tile whose slot no new tile needs, and the room stays
+12.0 us. With eleven no path waits longer than the four clocks of the
+round-robin grant. Whatever the pool size, a tile closed short leaves about
+100 clocks (1.1 us) of pool wait before its link waits for a lane slot.
+
+For a testbench, the worst alignment for the pool is the four nodes in phase
+on equal bit periods in the full-rate node's order, with the raster's switch
+point 35 to 41 us after the start of the first pass-3 packet of a burst. The
+longest waits come with the switch point 35.9 us after it, when the writer
+starts the burst's first tile. With the nodes' frame end anywhere from line 0
+to line 980 the switch point falls inside the nodes' traffic. In the
+full-rate runs with the nodes in phase no pass buffer held more than one
+packet and no lane stalled. The ``inphase`` case of the top-level testbench
+drives the in-phase case and checks that the overflow counters stay at zero.
+
 
 Latency window
 --------------
