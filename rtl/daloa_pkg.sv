@@ -20,6 +20,17 @@ package daloa_pkg;
   localparam int MAX_COLS      = 40;
   localparam int MAX_ROWS      = 32;
 
+  // Resolved-tile pool. A build for another size defines DALOA_POOL_BUFFERS
+  // (make POOL_BUFFERS=n), so every unit and testbench takes the same size.
+`ifdef DALOA_POOL_BUFFERS
+  localparam int POOL_BUFFERS    = `DALOA_POOL_BUFFERS;
+`else
+  localparam int POOL_BUFFERS    = 8;
+`endif
+  localparam int POOL_INDEX_BITS = $clog2(POOL_BUFFERS);
+
+  typedef logic [POOL_INDEX_BITS-1:0] pool_index_t;
+
   // packet descriptor, link receiver to scheduler
   typedef struct packed {
     logic       eof;         // end-of-frame marker, no buffer

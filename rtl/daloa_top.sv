@@ -243,14 +243,14 @@ module daloa_top
 
   // resolve, two lanes per side
   logic         alloc_request [LINKS], alloc_grant [LINKS];
-  logic [2:0]   alloc_buffer [LINKS];
+  pool_index_t  alloc_buffer [LINKS];
   logic         pool_we [LINKS];
-  logic [2:0]   pool_buffer [LINKS];
+  pool_index_t  pool_buffer [LINKS];
   logic [8:0]   pool_addr [LINKS];
   logic [95:0]  pool_data [LINKS];
   logic         done_valid [LINKS], done_ready [LINKS];
   tile_id_t     done_tile [LINKS];
-  logic [2:0]   done_buffer [LINKS];
+  pool_index_t  done_buffer [LINKS];
 
   // Each side gets its own two-entry arrays, because Icarus cannot connect a
   // slice of an unpacked array to a port.
@@ -264,14 +264,14 @@ module daloa_top
     logic         free [2];
     logic [1:0]   free_id [2];
     logic         request [2], grant [2];
-    logic [2:0]   buffer [2];
+    pool_index_t  buffer [2];
     logic         we [2];
-    logic [2:0]   we_buffer [2];
+    pool_index_t  we_buffer [2];
     logic [8:0]   we_addr [2];
     logic [95:0]  we_data [2];
     logic         valid [2], ready [2];
     tile_id_t     tile [2];
-    logic [2:0]   tile_buffer [2];
+    pool_index_t  tile_buffer [2];
 
     for (genvar n = 0; n < 2; n++) begin : path
       assign req_valid[n]              = resolve_valid[2*side + n];

@@ -6,7 +6,7 @@
 // word every second clock. W is held for the whole tile, so the next request
 // is only taken once the tile has been handed to the writer.
 module resolve_path
-  import daloa_pkg::resolve_req_t, daloa_pkg::tile_id_t;
+  import daloa_pkg::resolve_req_t, daloa_pkg::tile_id_t, daloa_pkg::pool_index_t;
 (
   input  logic         clk_core,
   input  logic         rst_core,
@@ -24,17 +24,17 @@ module resolve_path
 
   output logic         alloc_request,
   input  logic         alloc_grant,
-  input  logic [2:0]   alloc_buffer,
+  input  pool_index_t  alloc_buffer,
 
   output logic         pool_we,
-  output logic [2:0]   pool_buffer,
+  output pool_index_t  pool_buffer,
   output logic [8:0]   pool_addr,
   output logic [95:0]  pool_data,
 
   output logic         done_valid,
   input  logic         done_ready,
   output tile_id_t     done_tile,
-  output logic [2:0]   done_buffer
+  output pool_index_t  done_buffer
 );
 
   localparam int READ_LATENCY    = 2;

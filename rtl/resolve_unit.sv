@@ -1,6 +1,6 @@
 // Resolve unit: the two resolve paths of one side of the die
 module resolve_unit
-  import daloa_pkg::resolve_req_t, daloa_pkg::tile_id_t;
+  import daloa_pkg::resolve_req_t, daloa_pkg::tile_id_t, daloa_pkg::pool_index_t;
 (
   input  logic         clk_core,
   input  logic         rst_core,
@@ -18,17 +18,17 @@ module resolve_unit
 
   output logic         alloc_request [2],
   input  logic         alloc_grant [2],
-  input  logic [2:0]   alloc_buffer [2],
+  input  pool_index_t  alloc_buffer [2],
 
   output logic         pool_we [2],
-  output logic [2:0]   pool_buffer [2],
+  output pool_index_t  pool_buffer [2],
   output logic [8:0]   pool_addr [2],
   output logic [95:0]  pool_data [2],
 
   output logic         done_valid [2],
   input  logic         done_ready [2],
   output tile_id_t     done_tile [2],
-  output logic [2:0]   done_buffer [2]
+  output pool_index_t  done_buffer [2]
 );
 
   for (genvar n = 0; n < 2; n++) begin : g_path

@@ -8,7 +8,8 @@
 // started. A tile is reported written when the controllers have popped its
 // last word from all three FIFOs.
 module tile_writer
-  import daloa_pkg::tile_id_t;
+  import daloa_pkg::tile_id_t, daloa_pkg::pool_index_t,
+         daloa_pkg::POOL_BUFFERS, daloa_pkg::POOL_INDEX_BITS;
 (
   input  logic        clk_core,
   input  logic        rst_core,
@@ -18,17 +19,17 @@ module tile_writer
 
   input  logic        alloc_request [4],
   output logic        alloc_grant [4],
-  output logic [2:0]  alloc_buffer [4],
+  output pool_index_t alloc_buffer [4],
 
   input  logic        pool_we [4],
-  input  logic [2:0]  pool_buffer [4],
+  input  pool_index_t pool_buffer [4],
   input  logic [8:0]  pool_addr [4],
   input  logic [95:0] pool_data [4],
 
   input  logic        done_valid [4],
   output logic        done_ready [4],
   input  tile_id_t    done_tile [4],
-  input  logic [2:0]  done_buffer [4],
+  input  pool_index_t done_buffer [4],
 
   output logic        written_valid,
   output tile_id_t    written_tile,
@@ -78,22 +79,22 @@ module tile_writer
   assign clear_read = core_reset_sync_mem[1];
 
   // allocator
-  logic [7:0] buffer_free;
-  logic       release_buffer_valid;
-  logic [2:0] release_buffer;
+  logic [POOL_BUFFERS-1:0] buffer_free;
+  logic        release_buffer_valid;
+  pool_index_t release_buffer;
 
-  logic       free_found;
-  logic [2:0] lowest_free;
-  logic [3:0] grant_next;
-  logic [1:0] grant_last;
+  logic        free_found;
+  pool_index_t lowest_free;
+  logic [3:0]  grant_next;
+  logic [1:0]  grant_last;
 
   always_comb begin
     free_found  = 1'b0;
     lowest_free = '0;
-    for (int b = 7; b >= 0; b--)
+    for (int b = POOL_BUFFERS - 1; b >= 0; b--)
       if (buffer_free[b]) begin
         free_found  = 1'b1;
-        lowest_free = 3'(b);
+        lowest_free = pool_index_t'(b);
       end
 
     // Round robin from the path after the last one granted, so a waiting
@@ -153,17 +154,22 @@ module tile_writer
     end
   end
 
-  // done queue, one entry per pool buffer
+  // Done queue. It never holds more entries than there are pool buffers,
+  // and its depth is rounded up to a power of two so the pointers wrap by
+  // themselves.
+  localparam int DONE_ENTRIES    = 2 ** POOL_INDEX_BITS;
+  localparam int DONE_COUNT_BITS = $clog2(POOL_BUFFERS + 1);
+
   typedef struct packed {
-    tile_id_t   tile;
-    logic [2:0] buffer;
+    tile_id_t    tile;
+    pool_index_t buffer;
   } done_entry_t;
 
-  done_entry_t done_queue [8];
+  done_entry_t done_queue [DONE_ENTRIES];
   done_entry_t done_next;
-  logic [2:0]  done_head;
-  logic [2:0]  done_tail;
-  logic [3:0]  done_count;
+  logic [POOL_INDEX_BITS-1:0] done_head;
+  logic [POOL_INDEX_BITS-1:0] done_tail;
+  logic [DONE_COUNT_BITS-1:0] done_count;
   logic        done_pop;
 
   always_ff @(posedge clk_core)
@@ -183,14 +189,14 @@ module tile_writer
         done_tail <= done_tail + 1'b1;
       if (done_pop)
         done_head <= done_head + 1'b1;
-      done_count <= done_count + 4'(accept != 4'd0) - 4'(done_pop);
+      done_count <= done_count + DONE_COUNT_BITS'(accept != 4'd0) - DONE_COUNT_BITS'(done_pop);
     end
   end
 
   // current tile
   logic        tile_valid;
   tile_id_t    tile;
-  logic [2:0]  tile_buffer;
+  pool_index_t tile_buffer;
   logic [1:0]  tile_setup;
   logic [4:0]  column_third;
   logic [1:0]  first_controller;
@@ -200,7 +206,7 @@ module tile_writer
   logic [3:0]  next_group;
   logic        tile_finish;
 
-  assign done_pop = !tile_valid && done_count != 4'd0;
+  assign done_pop = !tile_valid && done_count != '0;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -270,7 +276,7 @@ module tile_writer
   logic [2:0]  group_present;
   logic [5:0]  group_row [3];
   logic [2:0][21:0] group_address;
-  logic [2:0]  group_buffer;
+  pool_index_t group_buffer;
   logic [1:0]  issue_controller;
   logic [3:0]  issue_pair;
   logic        group_tail;
@@ -357,7 +363,7 @@ module tile_writer
 
   read_tag_t [3:0] read_tag;
   logic        read_enable;
-  logic [2:0]  read_buffer;
+  pool_index_t read_buffer;
   logic [8:0]  read_addr;
   logic [95:0] read_data;
   logic        issue;
@@ -563,7 +569,7 @@ module tile_writer
       for (int c = 0; c < 3; c++)
         if (push[c] && fifo_full[c] && !clear_write)
           $error("tile_writer: push into full FIFO %0d", c);
-      if (done_count > 4'd8)
+      if (32'(done_count) > POOL_BUFFERS)
         $error("tile_writer: done queue overflow");
       if (sent_count > 3'd4)
         $error("tile_writer: sent queue overflow");

@@ -1,30 +1,32 @@
-// Resolved-tile pool: eight buffers of 512 pixel pairs.
+// Resolved-tile pool: POOL_BUFFERS buffers of 512 pixel pairs.
 //
 // Every resolve path writes at most one pair every second clock, so we run
 // two write buses, one per resolve unit, and give each bus to its two paths
 // on alternate clocks. A write that arrives on the wrong clock waits one
 // clock in its port register. Each buffer then picks one of two buses
 // instead of one of four ports. On the read side only the selected buffer
-// drives its output latch, the others are held at zero, and we OR the eight
+// drives its output latch, the others are held at zero, and we OR them all
 // after one more register, because the block RAM's clock-to-out through the
 // OR did not fit a core clock on every placement.
-module writer_pool (
+module writer_pool
+  import daloa_pkg::POOL_BUFFERS, daloa_pkg::pool_index_t;
+(
   input  logic        clk_core,
   input  logic        rst_core,
 
   input  logic        pool_we [4],
-  input  logic [2:0]  pool_buffer [4],
+  input  pool_index_t pool_buffer [4],
   input  logic [8:0]  pool_addr [4],
   input  logic [95:0] pool_data [4],
 
   input  logic        read_enable,
-  input  logic [2:0]  read_buffer,
+  input  pool_index_t read_buffer,
   input  logic [8:0]  read_addr,
   output logic [95:0] read_data
 );
 
   typedef struct packed {
-    logic [2:0]  buffer;
+    pool_index_t buffer;
     logic [8:0]  addr;
     logic [95:0] data;
   } pool_write_t;
@@ -53,7 +55,7 @@ module writer_pool (
     end
   end
 
-  logic [2:0]  port_buffer [4];
+  pool_index_t port_buffer [4];
 
   always_ff @(posedge clk_core)
     for (int p = 0; p < 4; p++)
@@ -77,25 +79,25 @@ module writer_pool (
     bus[1] <= phase ? port[3] : port[2];
   end
 
-  logic [7:0] next_upper;
+  logic [POOL_BUFFERS-1:0] next_upper;
 
   always_comb
-    for (int b = 0; b < 8; b++)
-      next_upper[b] = (taken[2] || taken[3]) && (phase ? port_buffer[3] : port_buffer[2]) == 3'(b);
+    for (int b = 0; b < POOL_BUFFERS; b++)
+      next_upper[b] = (taken[2] || taken[3]) && (phase ? port_buffer[3] : port_buffer[2]) == pool_index_t'(b);
 
   // Each buffer gets its own registered bus select. One shared select flop
-  // drove the address and data multiplexers of all eight buffers and was the
+  // drove the address and data multiplexers of every buffer and was the
   // core clock's worst path on some placements.
-  logic [7:0] select_lower;
-  logic [7:0] select_upper;
+  logic [POOL_BUFFERS-1:0] select_lower;
+  logic [POOL_BUFFERS-1:0] select_upper;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       select_lower <= '0;
       select_upper <= '0;
     end else begin
-      for (int b = 0; b < 8; b++) begin
-        select_lower[b] <= (taken[0] || taken[1]) && (phase ? port_buffer[1] : port_buffer[0]) == 3'(b);
+      for (int b = 0; b < POOL_BUFFERS; b++) begin
+        select_lower[b] <= (taken[0] || taken[1]) && (phase ? port_buffer[1] : port_buffer[0]) == pool_index_t'(b);
         select_upper[b] <= next_upper[b];
       end
     end
@@ -109,9 +111,9 @@ module writer_pool (
   // own copy of the bus select, each in an instance of its own so that
   // synthesis keeps them apart. The copies have no reset: they steer only
   // data, and the write enable and address keep the reset select above.
-  logic [2:0] slice_upper [8];
+  logic [2:0] slice_upper [POOL_BUFFERS];
 
-  for (genvar b = 0; b < 8; b++) begin : g_select
+  for (genvar b = 0; b < POOL_BUFFERS; b++) begin : g_select
     for (genvar s = 0; s < 3; s++) begin : g_slice
       logic copy;
       pipeline_register #(.WIDTH(1)) u_copy (.clk (clk_core), .d (next_upper[b]), .q (copy));
@@ -122,15 +124,15 @@ module writer_pool (
 `ifndef SYNTHESIS
   // the copies agree with the select wherever the buffer is written
   always_ff @(posedge clk_core)
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < POOL_BUFFERS; b++)
       if (!rst_core && (select_upper[b] || select_lower[b]) && slice_upper[b] != {3{select_upper[b]}})
         $error("writer_pool: buffer %0d data select copies disagree", b);
 `endif
 
   // buffers
-  logic [95:0] buffer_data [8];
+  logic [95:0] buffer_data [POOL_BUFFERS];
 
-  for (genvar b = 0; b < 8; b++) begin : g_buffer
+  for (genvar b = 0; b < POOL_BUFFERS; b++) begin : g_buffer
     (* no_rw_check *)
     logic [95:0] memory [512];
 
@@ -153,7 +155,7 @@ module writer_pool (
     logic [95:0] latched;
 
     always_ff @(posedge clk_core)
-      if (read_enable && read_buffer == 3'(b))
+      if (read_enable && read_buffer == pool_index_t'(b))
         latched <= memory[read_addr];
       else
         latched <= '0;
@@ -165,7 +167,7 @@ module writer_pool (
   always_ff @(posedge clk_core) begin
     logic [95:0] merged;
     merged = '0;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < POOL_BUFFERS; b++)
       merged |= buffer_data[b];
     read_data <= merged;
   end
