@@ -515,7 +515,7 @@ module tb_fullrate;
         end
         pool_clocks[path]++;
         pool_period[path]++;
-        if (dut.writer.buffer_free != 8'h00) pool_free[path]++;
+        if (dut.writer.buffer_free != '0) pool_free[path]++;
         else pool_empty_clocks[path]++;
       end else if (pool_waiting[path]) begin
         pool_waiting[path] = 0;

@@ -2,6 +2,7 @@
 
 module resolve_tb;
   import daloa_pkg::resolve_req_t, daloa_pkg::tile_id_t;
+  import daloa_pkg::POOL_BUFFERS, daloa_pkg::pool_index_t;
 
   localparam int MAX_TILES = 256;
   // req handshake to done_valid when the grant follows the request at once
@@ -23,15 +24,15 @@ module resolve_tb;
   logic [1:0]   slot_free_id [2];
   logic         alloc_request [2];
   logic         alloc_grant [2];
-  logic [2:0]   alloc_buffer [2];
+  pool_index_t  alloc_buffer [2];
   logic         pool_we [2];
-  logic [2:0]   pool_buffer [2];
+  pool_index_t  pool_buffer [2];
   logic [8:0]   pool_addr [2];
   logic [95:0]  pool_data [2];
   logic         done_valid [2];
   logic         done_ready [2];
   tile_id_t     done_tile [2];
-  logic [2:0]   done_buffer [2];
+  pool_index_t  done_buffer [2];
 
   resolve_unit dut (.*);
 
@@ -56,13 +57,13 @@ module resolve_tb;
   int          request_time [2];
   int          grant_delay [2];
   logic [1:0]  current_slot [2];
-  logic [2:0]  granted_buffer [2];
+  pool_index_t granted_buffer [2];
   logic        granted [2];
   int          writes [2];
   logic [511:0] written [2];
   int          slot_frees [2];
-  logic [95:0] pool [8][512];
-  logic [7:0]  buffer_busy;
+  logic [95:0] pool [POOL_BUFFERS][512];
+  logic [POOL_BUFFERS-1:0] buffer_busy;
 
   int passed = 0;
   int failed = 0;
@@ -107,11 +108,11 @@ module resolve_tb;
           grant_countdown[n] = grant_delay[n];
         if (grant_countdown[n] == 0) begin
           int b;
-          do b = $urandom_range(0, 7); while (buffer_busy[b]);
+          do b = $urandom_range(0, POOL_BUFFERS - 1); while (buffer_busy[b]);
           buffer_busy[b]    = 1'b1;
           alloc_grant[n]    <= 1'b1;
-          alloc_buffer[n]   <= 3'(b);
-          granted_buffer[n] = 3'(b);
+          alloc_buffer[n]   <= pool_index_t'(b);
+          granted_buffer[n] = pool_index_t'(b);
           granted[n]        = 1'b1;
           grant_countdown[n] = -1;
         end else begin

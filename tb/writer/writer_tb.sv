@@ -1,6 +1,6 @@
 // Tile writer testbench: four resolve ports, three controllers, memory reset
 module writer_tb;
-  import daloa_pkg::tile_id_t;
+  import daloa_pkg::tile_id_t, daloa_pkg::POOL_BUFFERS, daloa_pkg::pool_index_t;
 
   localparam int TILES       = 96;
   localparam int ROW_WORDS   = 49;
@@ -23,15 +23,15 @@ module writer_tb;
 
   logic        alloc_request [4];
   logic        alloc_grant [4];
-  logic [2:0]  alloc_buffer [4];
+  pool_index_t alloc_buffer [4];
   logic        pool_we [4];
-  logic [2:0]  pool_buffer [4];
+  pool_index_t pool_buffer [4];
   logic [8:0]  pool_addr [4];
   logic [95:0] pool_data [4];
   logic        done_valid [4];
   logic        done_ready [4];
   tile_id_t    done_tile [4];
-  logic [2:0]  done_buffer [4];
+  pool_index_t done_buffer [4];
   logic        written_valid;
   tile_id_t    written_tile;
   logic        wr_valid [3];
@@ -141,12 +141,13 @@ module writer_tb;
 
   // resolve ports, driving on the falling core edge
   logic        grant_seen [4];
-  logic [2:0]  grant_buffer [4];
+  pool_index_t grant_buffer [4];
   logic        done_seen [4];
   logic [3:0]  request_sampled;
   logic [3:0]  grant_sampled;
-  logic [7:0]  free_sampled;
-  logic [7:0]  buffer_owned;
+  logic [POOL_BUFFERS-1:0] free_sampled;
+  logic [POOL_BUFFERS-1:0] buffer_owned;
+  logic [POOL_BUFFERS-1:0] buffer_granted = '0;
 
   task automatic run_port(int p);
     for (int t = p; t < TILES; t += 4) begin
@@ -192,8 +193,8 @@ module writer_tb;
   int          longest_wait [4];
   int          most_seen [4];
 
-  function automatic int lowest_buffer(logic [7:0] free);
-    for (int b = 0; b < 8; b++)
+  function automatic int lowest_buffer(logic [POOL_BUFFERS-1:0] free);
+    for (int b = 0; b < POOL_BUFFERS; b++)
       if (free[b])
         return b;
     return -1;
@@ -219,7 +220,7 @@ module writer_tb;
     for (int p = 0; p < 4; p++)
       if (waiting[p]) begin
         wait_clocks[p]++;
-        if (free_sampled == 8'd0)
+        if (free_sampled == '0)
           free_whole_wait[p] = 1'b0;
       end
 
@@ -234,7 +235,7 @@ module writer_tb;
       end
 
     if (granted < 0) begin
-      if (waiting != 4'd0 && free_sampled != 8'd0)
+      if (waiting != 4'd0 && free_sampled != '0)
         fail($sformatf("no grant while ports%s waited and buffer %0d was free",
                        port_list(waiting), lowest_buffer(free_sampled)));
       return;
@@ -253,7 +254,7 @@ module writer_tb;
 
     // The free map is the allocator's own, so this checks its choice. A
     // buffer handed out twice is caught by buffer_owned.
-    if (free_sampled == 8'd0)
+    if (free_sampled == '0)
       fail($sformatf("grant to port %0d with no buffer free", granted));
     else if (int'(alloc_buffer[granted]) != lowest_buffer(free_sampled))
       fail($sformatf("buffer %0d granted to port %0d, lowest free was %0d",
@@ -261,6 +262,7 @@ module writer_tb;
     if (buffer_owned[alloc_buffer[granted]])
       fail($sformatf("buffer %0d granted to port %0d while still filled", alloc_buffer[granted], granted));
     buffer_owned[alloc_buffer[granted]] = 1'b1;
+    buffer_granted[alloc_buffer[granted]] = 1'b1;
     grant_buffer[granted] = alloc_buffer[granted];
     grant_seen[granted]   = 1'b1;
 
@@ -436,7 +438,7 @@ module writer_tb;
     if (!rst_core) begin
       if (dut.space != 3'b111)
         space_stalls++;
-      if (dut.buffer_free == 8'd0)
+      if (dut.buffer_free == '0)
         pool_full++;
     end
 
@@ -455,13 +457,13 @@ module writer_tb;
   endtask
 
   // allocator alone, the testbench standing in for the writer's releases
-  logic       freed_valid = 1'b0;
-  logic [2:0] freed_buffer = '0;
-  logic       request_gaps = 1'b0;
-  logic       scarce = 1'b0;
-  logic       allocator_run = 1'b0;
-  logic [7:0] release_scheduled = '0;
-  int         release_due [8];
+  logic        freed_valid = 1'b0;
+  pool_index_t freed_buffer = '0;
+  logic        request_gaps = 1'b0;
+  logic        scarce = 1'b0;
+  logic        allocator_run = 1'b0;
+  logic [POOL_BUFFERS-1:0] release_scheduled = '0;
+  int          release_due [POOL_BUFFERS];
 
   // A port drops its request for the one clock after it sees its grant and
   // then asks again, after a random gap when request_gaps is set.
@@ -478,9 +480,9 @@ module writer_tb;
   endtask
 
   // With buffers plentiful a buffer goes back 0 to 4 clocks after its grant
-  // is seen, one per clock, so fewer than eight are ever held. With buffers
-  // scarce one goes back only while all eight are held, at most one every 1
-  // to 10 clocks.
+  // is seen, one per clock, so the pool never runs full. With buffers
+  // scarce one goes back only while every buffer is held, at most one every
+  // 1 to 10 clocks.
   task automatic release_buffers();
     int countdown;
     countdown = 0;
@@ -490,26 +492,26 @@ module writer_tb;
       freed_valid = 1'b0;
       pick = -1;
       if (!scarce) begin
-        for (int b = 0; b < 8; b++)
+        for (int b = 0; b < POOL_BUFFERS; b++)
           if (buffer_owned[b] && !release_scheduled[b]) begin
             release_scheduled[b] = 1'b1;
             release_due[b] = core_cycle + $urandom_range(0, 4);
           end
-        for (int b = 0; b < 8; b++)
+        for (int b = 0; b < POOL_BUFFERS; b++)
           if (release_scheduled[b] && release_due[b] <= core_cycle &&
               (pick < 0 || release_due[b] < release_due[pick]))
             pick = b;
       end else begin
         if (countdown > 0)
           countdown--;
-        if (countdown == 0 && buffer_owned == 8'hff) begin
-          pick = $urandom_range(0, 7);
+        if (countdown == 0 && buffer_owned == '1) begin
+          pick = $urandom_range(0, POOL_BUFFERS - 1);
           countdown = $urandom_range(1, 10);
         end
       end
       if (pick >= 0) begin
         freed_valid  = 1'b1;
-        freed_buffer = 3'(pick);
+        freed_buffer = pool_index_t'(pick);
         buffer_owned[pick]      = 1'b0;
         release_scheduled[pick] = 1'b0;
       end
@@ -518,7 +520,7 @@ module writer_tb;
 
   // the four-clock bound needs a free buffer on every clock
   always @(posedge clk_core)
-    if (allocator_run && !scarce && dut.buffer_free == 8'd0)
+    if (allocator_run && !scarce && dut.buffer_free == '0)
       fail("no buffer free although the testbench keeps one free");
 
   task automatic run_allocator();
@@ -566,9 +568,13 @@ module writer_tb;
     phase_name = "";
     if (pool_full == full_start)
       fail("coverage: the pool was never full", 1'b1);
+    for (int b = 0; b < POOL_BUFFERS; b++)
+      if (!buffer_granted[b])
+        fail($sformatf("coverage: buffer %0d never granted", b), 1'b1);
 
-    $display("allocator: %0d grants in 1000 clocks with all ports asking, %0d in 2000 with random requests, %0d in 3000 with buffers scarce (%0d clocks with none free)",
-             grants[1] - grants[0], grants[2] - grants[1], grant_count - grants[2], pool_full - full_start);
+    $display("allocator: pool of %0d buffers, %0d grants in 1000 clocks with all ports asking, %0d in 2000 with random requests, %0d in 3000 with buffers scarce (%0d clocks with none free)",
+             POOL_BUFFERS, grants[1] - grants[0], grants[2] - grants[1], grant_count - grants[2],
+             pool_full - full_start);
   endtask
 
   // per-port figures since the last report
@@ -633,6 +639,12 @@ module writer_tb;
       wr_ready[c] = 1'b0;
       resync[c]   = 1'b0;
     end
+
+    // the writer and its pool must be built for the testbench's size
+    if ($bits(dut.buffer_free) != POOL_BUFFERS || $size(dut.pool.buffer_data) != POOL_BUFFERS)
+      fail($sformatf("pool of %0d buffers with %0d free flags, testbench built for %0d",
+                     $size(dut.pool.buffer_data), $bits(dut.buffer_free), POOL_BUFFERS), 1'b1);
+    $display("pool of %0d buffers", POOL_BUFFERS);
 
     repeat (20) @(negedge clk_core);
     rst_core = 1'b0;
@@ -717,6 +729,11 @@ module writer_tb;
       fail($sformatf("coverage: %0d clocks short of FIFO space, %0d with the pool full", space_stalls, pool_full));
       failed++;
     end
+    for (int b = 0; b < POOL_BUFFERS; b++)
+      if (!buffer_granted[b]) begin
+        fail($sformatf("coverage: buffer %0d never granted", b));
+        failed++;
+      end
     if (error_count != 0 && failed == 0)
       failed = 1;
     $display("clk_core %.3f ns, clk_mem %.3f ns, %0d clocks short of FIFO space, %0d with the pool full",
