@@ -19,7 +19,7 @@ PNR_DIR := $(BUILD)/pnr
 .PHONY: lint lint-icarus synth pack floorplan place fullsize release
 
 lint: lint-icarus
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
+	verilator --lint-only -Wall --timescale 1ns/1ps $(POOL_DEFINE) --top-module $(TOP) -Isim/ecp5 -y sim/ecp5 \
 	  flow/lint.vlt $(RTL_FILES)
 
 # the memory controllers and the tile writer also elaborate in Icarus
@@ -29,7 +29,7 @@ ICARUS_RTL := rtl/daloa_pkg.sv rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hype
 
 lint-icarus:
 	mkdir -p $(BUILD)/icarus
-	iverilog -g2012 -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)
+	iverilog -g2012 $(POOL_DEFINE) -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)
 
 
 # Synthesis reruns when the content of its inputs changes, not their dates,

@@ -1,6 +1,6 @@
 # Resolve unit: exact codes against rational arithmetic
 RESOLVE_RTL_DIR ?= rtl
-RESOLVE_OUT     ?= $(BUILD)/resolve
+RESOLVE_OUT     ?= $(BUILD)/resolve$(POOL_SUFFIX)
 RESOLVE_TILES   ?= 48
 RESOLVE_SEED    ?= 1
 RESOLVE_RTL := $(RESOLVE_RTL_DIR)/daloa_pkg.sv $(RESOLVE_RTL_DIR)/resolve_channel.sv \
@@ -10,14 +10,14 @@ RESOLVE_RTL := $(RESOLVE_RTL_DIR)/daloa_pkg.sv $(RESOLVE_RTL_DIR)/resolve_channe
 .PHONY: test-resolve lint-resolve sim-resolve test-resolve-faults ooc-resolve
 
 lint-resolve:
-	verilator --lint-only -Wall --top-module resolve_unit tb/resolve/waivers.vlt $(RESOLVE_RTL)
+	verilator --lint-only -Wall $(POOL_DEFINE) --top-module resolve_unit tb/resolve/waivers.vlt $(RESOLVE_RTL)
 
 test-resolve: lint-resolve sim-resolve
 
 sim-resolve:
 	mkdir -p $(RESOLVE_OUT)
 	python3 tb/resolve/vectors.py --out $(RESOLVE_OUT)/vectors --tiles $(RESOLVE_TILES) --seed $(RESOLVE_SEED)
-	verilator --binary --timing -j 0 --assert --timescale 1ns/1ps --Mdir $(RESOLVE_OUT)/obj --top-module resolve_tb \
+	verilator --binary --timing -j 0 --assert --timescale 1ns/1ps $(POOL_DEFINE) --Mdir $(RESOLVE_OUT)/obj --top-module resolve_tb \
 	  -o resolve_tb $(RESOLVE_RTL) tb/resolve/resolve_tb.sv
 	$(RESOLVE_OUT)/obj/resolve_tb +vectors=$(RESOLVE_OUT)/vectors +tiles=$(RESOLVE_TILES) $(RESOLVE_SIM_ARGS) \
 	  | tee $(RESOLVE_OUT)/test.log

@@ -11,7 +11,7 @@ TOP_EXTRA_CASES ?= $(TOP_LINK_CASES) $(TOP_RESET_CASES)
 TOP_EXTRA_JOBS ?= 3
 # return_sweep simulates 12.6 ms (about an hour) and linkbits skews every lane (half an hour)
 TOP_EXTRA_TIMEOUT ?= 5400
-TOP_DIR := $(BUILD)/top
+TOP_DIR := $(BUILD)/top$(POOL_SUFFIX)
 TOP_SIM := $(TOP_DIR)/obj/Vtb_top
 TOP_TB := tb/common/hyperram_model.sv tb/common/qspi_host.sv tb/common/link_node_tx.sv tb/top/tb_top.sv
 TOP_RTL := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -27,7 +27,7 @@ TOP_CI_SIM := $(TOP_CI_DIR)/obj/Vtb_top
 
 define TOP_VERILATE
 	mkdir -p $(1)
-	verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style $(POOL_DEFINE) \
 	  --top-module tb_top -Isim/ecp5 -y sim/ecp5 -Itb/common -Itb/top $(2) \
 	  --Mdir $(1)/obj -o Vtb_top tb/top/waivers.vlt $(TOP_RTL) $(TOP_TB) \
 	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }

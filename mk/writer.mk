@@ -1,22 +1,22 @@
 # Tile writer: pool, allocator, write FIFOs and the frame-store word stream
 WRITER_RTL_DIR ?= rtl
-WRITER_OUT     ?= $(BUILD)/writer
+WRITER_OUT     ?= $(BUILD)/writer$(POOL_SUFFIX)
 WRITER_JOBS    ?= 0
 WRITER_RTL := $(WRITER_RTL_DIR)/daloa_pkg.sv $(WRITER_RTL_DIR)/block_ram.sv \
               $(WRITER_RTL_DIR)/writer_fifo.sv $(WRITER_RTL_DIR)/writer_pool.sv \
               $(WRITER_RTL_DIR)/tile_writer.sv \
               $(WRITER_RTL_DIR)/reset_branch.sv $(WRITER_RTL_DIR)/pipeline_register.sv
 
-.PHONY: test-writer lint-writer sim-writer test-writer-faults ooc-writer
+.PHONY: test-writer lint-writer sim-writer test-writer-faults ooc-writer test-writer-sizes
 
 lint-writer:
-	verilator --lint-only -Wall --top-module tile_writer -y sim/ecp5 tb/writer/waivers.vlt $(WRITER_RTL)
+	verilator --lint-only -Wall $(POOL_DEFINE) --top-module tile_writer -y sim/ecp5 tb/writer/waivers.vlt $(WRITER_RTL)
 
 test-writer: lint-writer sim-writer
 
 sim-writer:
 	mkdir -p $(WRITER_OUT)
-	verilator --binary --timing -j $(WRITER_JOBS) --assert --timescale 1ns/1ps --Mdir $(WRITER_OUT)/obj \
+	verilator --binary --timing -j $(WRITER_JOBS) --assert --timescale 1ns/1ps $(POOL_DEFINE) --Mdir $(WRITER_OUT)/obj \
 	  -Wno-ZERODLY --unroll-count 4 --top-module writer_tb -o writer_tb -y sim/ecp5 \
 	  $(WRITER_RTL) tb/writer/writer_tb.sv
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+1 $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test.log
@@ -25,17 +25,27 @@ sim-writer:
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test-slow.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test-allocator.log
+	$(if $(POOL_BUFFERS),grep -q '^allocator: pool of $(POOL_BUFFERS) buffers' $(WRITER_OUT)/test-allocator.log)
+
+# every pool size still in question, each in its own folder
+WRITER_SIZES ?= 8 10 11
+
+test-writer-sizes:
+	failed=; for size in $(WRITER_SIZES); do \
+	  $(MAKE) test-writer POOL_BUFFERS=$$size || failed="$$failed $$size"; \
+	done; \
+	test -z "$$failed" || { echo "test-writer failed with pool sizes$$failed"; exit 1; }
 
 test-writer-faults:
 	python3 tb/resolve/planted.py --faults tb/writer/faults.json --target sim-writer \
-	  --unit writer --out $(BUILD)/writer/faults
+	  --unit writer --out $(WRITER_OUT)/faults
 
 # Out-of-context place and route at 120 MHz core and 200 MHz memory, two seeds
-WRITER_OOC := $(BUILD)/writer/ooc
+WRITER_OOC := $(BUILD)/writer/ooc$(POOL_SUFFIX)
 
 ooc-writer:
 	mkdir -p $(WRITER_OOC)
-	yosys -q -l $(WRITER_OOC)/yosys.log -p "read_slang -v sim/ecp5/DP16KD.v $(WRITER_RTL) --top tile_writer; \
+	yosys -q -l $(WRITER_OOC)/yosys.log -p "read_slang $(POOL_DEFINE) -v sim/ecp5/DP16KD.v $(WRITER_RTL) --top tile_writer; \
 	  synth_ecp5 -nowidelut -top tile_writer -json $(WRITER_OOC)/tile_writer.json; \
 	  tee -o $(WRITER_OOC)/stat.txt stat"
 	printf 'ctx.addClock("clk_core", 120)\nctx.addClock("clk_mem", 200)\n' > $(WRITER_OOC)/clocks.py
