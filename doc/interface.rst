@@ -1145,8 +1145,11 @@ Resolve and frame store
        lowest free buffer and the three-grant bound. Its allocator run
        (``+mode=allocator``) has every path asking again as soon as it has
        dropped its request, first with a buffer always free (grant within
-       four clocks, order 0, 1, 2, 3) and then with all eight held. The
-       testbench returns the buffers in that run, in place of the writer.
+       four clocks, order 0, 1, 2, 3) and then with all eight held, and
+       fails unless every buffer was granted. The testbench returns the
+       buffers in that run, in place of the writer. ``make test-writer
+       POOL_BUFFERS=11`` runs the same for a pool of another size, and
+       ``make test-writer-sizes`` for 8, 10 and 11 buffers.
    * - Resolve done ports
      - One tile is accepted per clock, lowest port first, and tiles are
        written out in the order accepted.

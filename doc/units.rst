@@ -176,9 +176,9 @@ rd_slot, rd_addr,        io      to the lane's read port
 rd_data
 slot_free, slot_free_id  out     to the scheduler
 alloc_request            out     level: wants a pool buffer
-alloc_grant              in      pulse, with ``alloc_buffer[2:0]``
+alloc_grant              in      pulse, with ``alloc_buffer``
 pool_we                  out     write two pixels
-pool_buffer[2:0]         out
+pool_buffer              out     ``pool_index_t``
 pool_addr[8:0]           out     pixel pair ``k`` holds pixels ``2k``, ``2k+1``
 pool_data[95:0]          out     ``{pixel 2k+1, pixel 2k}``
 done_valid/ready         out/in  tile resolved into the pool
@@ -189,6 +189,10 @@ done_tile, done_buffer   out     ``tile_id_t`` and pool buffer
 the clock after the grant, and ``done_ready`` answers one clock after
 ``done_valid``, lowest port first. A request is taken to ``done_valid`` in
 1046 clocks when a pool buffer is free.
+
+``alloc_buffer``, ``pool_buffer`` and ``done_buffer`` are pool buffer
+indices of type ``pool_index_t``, which is ``$clog2(POOL_BUFFERS)`` bits
+wide. ``POOL_BUFFERS`` in the package is 8, so the indices have three bits.
 
 Writer (``tile_writer``, with the pool and the write FIFOs)
 ===========================================================
