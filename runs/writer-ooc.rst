@@ -126,3 +126,86 @@ FIFO it drives the move and fetch enables. Neither out-of-context run times
 that path, because the writer sees ``wr_ready`` as an untimed input and the
 controller sees the FIFO's ``wr_valid`` and ``wr_word`` the same way. Only
 the full design times it.
+
+Pool of 8, 10 and 11 buffers
+============================
+
+The pool's size became the package parameter ``POOL_BUFFERS`` (commit
+f2bf305), so we placed and routed the writer at 8, 10 and 11 buffers on
+seeds 1 to 8 each, with the RTL and flow of commit f853a53 and the tools
+named above. Seeds 1 and 2
+are ``make ooc-writer POOL_BUFFERS=n``, and seeds 3 to 8 ran the same
+nextpnr command on the same netlist, two at a time. At 8 buffers the
+synthesized writer is the one from before the change, cell for cell and
+net for net, and so is the whole design from ``flow/synth.tcl`` apart from
+source-line attributes.
+
+=======  ===========================================  ========  ================
+Buffers  clk_core (MHz), seeds 1 to 8                 clk_core  clk_mem seeds
+                                                      worst     below 200 MHz
+=======  ===========================================  ========  ================
+8        158.0, 139.9, 156.3, 148.8, 157.6, 146.5,    139.9     3 (192.9 worst)
+         150.9, 149.4
+10       151.7, 147.0, 132.5, 155.1, 146.8, 152.3,    132.5     2 (188.8 worst)
+         147.8, 155.2
+11       157.6, 153.8, 152.8, 159.9, 160.3, 161.6,    152.8     1 (198.9 worst)
+         154.0, 162.5
+=======  ===========================================  ========  ================
+
+The core clock meets 120 MHz on all 24 runs. The spread between seeds is
+larger than any trend with the size, because the worst path is mostly not
+in the pool. In 23 of the 24 runs it is either the allocator's grant
+decision, from the free map or the last grants through the round robin
+back to the free map and the granted index (7.15 ns at 8 on seed 2), or
+the group sequencer from the group start to the clock enable of
+``issue_pair`` or ``reserved`` (7.55 ns at 10 on seed 3). The pool itself is the worst path once, at 10 on seed 2, where
+the placer put a block RAM 48 columns from its output register:
+
+.. code-block:: text
+
+   clk-to-q  4.26  4.26 Source pool.g_buffer[3].memory.0.1.DOB11
+   routing   2.54  6.80 Net pool.g_buffer[3].latched[65] (8,46) -> (56,47)
+   setup     0.00  6.80 Source pool.buffer_data[3]_TRELLIS_FF_Q_65.M
+
+The memory clock misses its 200 MHz on some seeds at every size, on the
+FIFO fetch logic (``g_fifo[n].fifo.fetch``), which the pool size does not
+touch. Its worst run, 188.8 MHz, is still above 157.5 MHz.
+
+Cost
+----
+
+Cell counts are Yosys's for the writer alone (``stat``) and those of
+``flow/check_synth.py`` for the whole design. The whole design went through
+``flow/synth.tcl`` with ``-DDALOA_POOL_BUFFERS=n`` put in front of its file
+list, because ``make synth`` builds the package's size only.
+
+=======  ======  ======  ======  ======  ======  ======
+Buffers  Writer                  Whole design
+-------  ----------------------  ----------------------
+\        LUT4    FF      DP16KD  LUT4    FF      DP16KD
+                                 sites
+=======  ======  ======  ======  ======  ======  ======
+8        2,529   2,732   27      51,486  43,577  187
+10       2,781   2,946   33      51,734  43,799  193
+11       2,986   3,046   36      51,955  43,901  196
+=======  ======  ======  ======  ======  ======  ======
+
+Against 8 buffers the writer grows by 252 LUT4 and 214 flip-flops at 10
+buffers and by 457 LUT4 and 314 flip-flops at 11, and the whole design by
+248 and 469 LUT4 sites and 222 and 324 flip-flops (0.5 % and 0.9 % of its
+LUT4 sites). The device has 208 block RAMs. Each buffer adds its
+96-bit write data select and output register, the wider read OR, three
+select copies and two selects. The carry cells (269) and the distributed
+RAMs of the queues (22) stay the same, since the done queue of 16 entries
+at 10 and 11 buffers takes the same distributed RAMs as the queue of 8.
+
+What these runs leave open
+--------------------------
+
+Out of context the pool's 24 to 33 block RAMs are placed wherever the
+placer likes. In the full design they are pinned in the crowded top band,
+where the pool's data selects have been the core clock's worst path on
+some placements, and only a full-size run shows those paths. ``flow/ram_sites.txt`` has no site for
+``writer.pool.g_buffer[8]`` to ``[10]``, so ``flow/check_floorplan.py``
+fails at 10 or 11 buffers until the sites are regenerated. The pool region
+holds 52 block RAM sites, enough for 33.
