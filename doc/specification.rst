@@ -538,7 +538,7 @@ Resolve, pool and writer
 A tile is done when its pass 3 has been accumulated, when its node slot is
 reused, when its link's end-of-frame word arrives, or when its frame is closed
 by a deadline. The resolve path of its lane then reads the slot at one pixel
-per core clock and writes resolved pixels into one of eight buffers of the
+per core clock and writes resolved pixels into one of ten buffers of the
 resolved-tile pool. Each pool buffer holds one tile as 512 words of two
 pixels (96 bits). A resolve path waits for a free pool buffer before it
 starts, and frees the lane slot when it has read the last pixel. Free
@@ -550,7 +550,7 @@ The writer takes full pool buffers in the order they were filled. It moves
 three tile rows at once, one to each HyperRAM controller, reading two pixels
 per core clock in turn from the three rows. A pool read takes four core
 clocks from the writer's request to its data, because the block RAM output
-is registered before the eight buffers are merged. Before each row it pushes a
+is registered before the ten buffers are merged. Before each row it pushes a
 header word with the row's frame-store address. When the last row of a tile
 has been pushed it frees the pool buffer, and when every controller has taken
 the tile's last word out of its write FIFO it reports the tile as written to
@@ -1412,6 +1412,17 @@ not fall behind across repeated waits. With ten buffers the longest wait,
 round-robin grant. Whatever the pool size, a tile closed short leaves about
 100 clocks (1.1 us) of pool wait before its link waits for a lane slot.
 
+The unit has ten buffers. Eight fail the rule that every pass buffer keeps
+one packet period of room. With ten, the longest wait, 3.9 us, falls on a
+tile whose slot no new tile needs, so every pass buffer keeps its 12.0 us of
+room in every alignment the model found. Eleven would also end the waits
+themselves, but block RAM row 22, which holds the pool beside the write
+FIFOs and line buffers, has room for only ten groups of three adjacent
+block RAMs, and the eleventh buffer would put the pool's read merge across
+two rows of the crowded band. The margin that ten leave is small: the third
+round finds its buffers with 8 clocks to spare when no line read
+intervenes.
+
 For a testbench, the worst alignment for the pool is the four nodes in phase
 on equal bit periods in the full-rate node's order, with the raster's switch
 point 35 to 41 us after the start of the first pass-3 packet of a burst. The
@@ -1467,13 +1478,13 @@ Use                              Block RAMs  Multipliers
 ===============================  ==========  ===========
 Pass buffers, 4 x 3K x 48        36
 Tile slots, 4 x 4 x 7            112
-Resolved-tile pool, 8 x 512x96   24
+Resolved-tile pool, 10 x 512x96  30
 HyperRAM write FIFOs             3
 HyperRAM row buffers             3
 Line buffers, 3 x 3              9
 Lane products, 4 x 3 x 2                     24
 Video unit                                   1
-Total, of 208 and 156            187         25
+Total, of 208 and 156            193         25
 ===============================  ==========  ===========
 
 Each lane product is a 9-bit by 24-bit significand multiply, which takes two

@@ -192,7 +192,7 @@ the clock after the grant, and ``done_ready`` answers one clock after
 
 ``alloc_buffer``, ``pool_buffer`` and ``done_buffer`` are pool buffer
 indices of type ``pool_index_t``, which is ``$clog2(POOL_BUFFERS)`` bits
-wide. ``POOL_BUFFERS`` in the package is 8, so the indices have three bits.
+wide. ``POOL_BUFFERS`` in the package is 10, so the indices have four bits.
 
 Writer (``tile_writer``, with the pool and the write FIFOs)
 ===========================================================

@@ -25,7 +25,7 @@ package daloa_pkg;
 `ifdef DALOA_POOL_BUFFERS
   localparam int POOL_BUFFERS    = `DALOA_POOL_BUFFERS;
 `else
-  localparam int POOL_BUFFERS    = 8;
+  localparam int POOL_BUFFERS    = 10;
 `endif
   localparam int POOL_INDEX_BITS = $clog2(POOL_BUFFERS);
 
