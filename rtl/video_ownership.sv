@@ -9,6 +9,8 @@
 // in the crossing are sent again, a waiting frame that the reset dropped is
 // released as skipped, and a fresh report follows with the count bit, from
 // which the core side finds a handover that the reset lost in the crossing.
+// The copy also outlives a core reset, so a pixel reset during or just after
+// one still releases the waiting frame as skipped.
 
 module video_ownership (
   input  logic       clk_pixel,
@@ -58,6 +60,8 @@ module video_ownership (
   logic [1:0] kept_store;
   logic       dropped;
   logic       dropped_push;
+  logic       queue_running;
+  logic       core_down;
 
   // a handover arriving on the switch clock waits one clock
   assign handover_take = handover_pending && !switch_point;
@@ -72,7 +76,7 @@ module video_ownership (
     end else if (handover_take && waiting_valid) begin
       push       = 1'b1;
       push_entry = {waiting_store, 1'b1};
-    end else if (dropped) begin
+    end else if (dropped && !core_down) begin
       push         = 1'b1;
       push_entry   = {kept_store, 1'b1};
       dropped_push = 1'b1;
@@ -124,32 +128,55 @@ module video_ownership (
   assign holds = (displayed_valid ? 4'b0001 << displayed_store : 4'b0000) |
                  (waiting_valid   ? 4'b0001 << waiting_store   : 4'b0000);
 
-  // Waiting frame as seen before the last pixel reset. It follows the
-  // waiting frame and differs from it only after a pixel reset has dropped
-  // one, which is then queued for release as skipped. rst_keep is the core
-  // reset, so the copy is cleared at a board reset and follows again after a
-  // core reset.
-  assign dropped = kept_valid && !waiting_valid;
-
+  // handovers taken, compared by the core side after a reset
   always_ff @(posedge clk_pixel or posedge rst_keep)
     if (rst_keep) begin
-      kept_valid   <= 1'b0;
-      kept_store   <= '0;
       taken_parity <= 1'b0;
     end else begin
       if (handover_take) taken_parity <= !taken_parity;
+    end
 
-      if (handover_take) begin
-        kept_valid <= 1'b1;
-        kept_store <= handover_data[9:8];
-      end else if (switch_point && waiting_valid) begin
-        kept_valid <= 1'b0;
-      end else if (dropped_push) begin
-        kept_valid <= 1'b0;
-      end else if (waiting_valid) begin
-        kept_valid <= 1'b1;
-        kept_store <= waiting_store;
-      end
+  // Waiting frame as seen before the last pixel reset. It follows the
+  // waiting frame and differs from it only after a pixel reset has dropped
+  // one, which is then queued for release as skipped. The copy has no
+  // reset, so it outlives a core reset as well, and powers up empty.
+  assign dropped = kept_valid && !waiting_valid;
+
+  // rst_keep is the core reset, which empties the queue. A drop during it
+  // waits in the copy and is queued, ahead of the report, once the queue
+  // runs again. The reset reaches the copy through a synchronizer, two
+  // clocks late, so a drop in those clocks is lost with the queue: a pixel
+  // reset that comes with a core reset, as at a board reset, frees the
+  // frame uncounted.
+  always_ff @(posedge clk_pixel or posedge rst_keep)
+    if (rst_keep) queue_running <= 1'b0;
+    else          queue_running <= 1'b1;
+
+  (* async_reg = "true" *) logic [1:0] running_sync;
+
+  initial running_sync = '0;
+
+  always_ff @(posedge clk_pixel)
+    running_sync <= {running_sync[0], queue_running};
+
+  assign core_down = !running_sync[1];
+
+  initial begin
+    kept_valid = 1'b0;
+    kept_store = '0;
+  end
+
+  always_ff @(posedge clk_pixel)
+    if (handover_take) begin
+      kept_valid <= 1'b1;
+      kept_store <= handover_data[9:8];
+    end else if (switch_point && waiting_valid) begin
+      kept_valid <= 1'b0;
+    end else if (dropped_push) begin
+      kept_valid <= 1'b0;
+    end else if (waiting_valid) begin
+      kept_valid <= 1'b1;
+      kept_store <= waiting_store;
     end
 
   // The head of the queue leaves it only when the core side has answered,

@@ -976,6 +976,72 @@ task automatic test_handover_reset();
   $display("handover reset: messages after the first reset%s", message_list(0));
 endtask
 
+// ------------------------------------------------------------------ pixel reset after a core reset
+// A core reset with a frame waiting, and a pixel reset 1 ns after each of
+// the first pixel clock edges from the core reset's assertion, then from its
+// release. The waiting frame must come back counted as skipped exactly once,
+// except when the pixel reset comes within two pixel clocks of the core
+// reset, which counts as both at once and frees it uncounted.
+task automatic test_core_pixel_reset();
+  int shown, waiting, frame, index, skipped, others;
+  bit during, expect_skip;
+  int clocks;
+  string outcome;
+  house_on = 1'b0;
+  start_all();
+  monitor_on = 1'b0;
+  frame = 1;
+  outcome = "";
+  for (int trial = 0; trial < 16; trial++) begin
+    during = trial < 6;
+    clocks = during ? trial : trial - 6;
+
+    // frame on display, the next one waiting
+    after_switch();
+    hand_over(frame++, shown);
+    after_switch();
+    hand_over(frame++, waiting);
+    repeat (20) @(posedge clk_pixel);
+    if (!u_dut.u_ownership.waiting_valid) fail($sformatf("trial %0d: no frame waiting", trial));
+    index = message_log.size();
+
+    @(posedge clk_core);
+    #(1.0);
+    rst_core      = 1'b1;
+    handover_gate = 1'b1;
+    for (int b = 0; b < 4; b++) owner[b] = VIDEO;
+    model_forget();
+    fork
+      release_reset_core();
+      begin
+        if (!during) @(negedge rst_core);
+        repeat (clocks) @(posedge clk_pixel);
+        #(1.0);
+        rst_pixel = 1'b1;
+      end
+    join
+    holds_request <= 1'b1;
+    release_reset_pixel();
+    repeat (400) @(posedge clk_core);
+    holds_request <= 1'b0;
+
+    skipped = 0;
+    others  = 0;
+    for (int i = index; i < message_log.size(); i++)
+      if (message_log[i] == waiting * 2 + 1) skipped++;
+      else if (message_log[i] < 16)          others++;
+    expect_skip = !(during && clocks < 2);
+    if (skipped != int'(expect_skip) || others != 0)
+      fail($sformatf("pixel reset %0d clocks after the core reset %s: %0d skipped releases of the waiting frame and %0d other releases, expected %0d and 0",
+                     clocks, during ? "asserts" : "is released", skipped, others, int'(expect_skip)));
+    if (message_log.size() == index || message_log[message_log.size() - 1] != 16)
+      fail($sformatf("trial %0d: the last message is not an empty holds report", trial));
+    outcome = {outcome, $sformatf(" %s%0d:%0d", during ? "a" : "r", clocks, skipped)};
+  end
+  if (early_handovers != 0) fail("handover accepted before the holds report");
+  $display("core and pixel reset: skipped releases by pixel clocks after assertion (a) or release (r)%s", outcome);
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "raster":        test_raster();
@@ -1015,6 +1081,7 @@ task automatic run_test(input string name);
     "pattern":       test_pattern();
     "pattern_wrap":  test_pattern_wrap();
     "handover_reset": test_handover_reset();
+    "core_pixel_reset": test_core_pixel_reset();
     default:         fail({"unknown test ", name});
   endcase
 endtask
