@@ -18,12 +18,17 @@ config.txt, offsets in ns after the edge:
                                         last SCK edge of the CONTROL write
                                         follows the write of its last tile by
                                         the delay (ps)
+  K edge offset                         core reset, then a pixel reset written
+                                        to reach the core in its first clock
+                                        after the release
   Q edge offset level                   host_irq_n must be at this level
   H frame                               this frame goes on display blanked
                                         by a memory reset and is never seen
   A check                               the port check of the core (0), memory (1)
                                         or pixel (2) reset must meet a transfer,
-                                        or (3) a pixel reset a handover crossing
+                                        (3) a pixel reset a handover crossing, or
+                                        (4) a pixel reset a frame waiting just
+                                        after a core reset
   Z                                     board reset after the final checks
 """
 
@@ -66,6 +71,10 @@ class Script:
         """Pixel reset prepared at the offset and aimed at the handover of the frame."""
         self.actions.append(Action(edge, offset_us, "reset", CONTROL, domain="pixel", crossing=frame,
                                    delay_ps=delay_ps))
+
+    def core_then_pixel(self, edge, offset_us):
+        """Core reset, then a pixel reset in the core's first clock after its release."""
+        self.actions.append(Action(edge, offset_us, "reset", domain="core", then_pixel=True))
 
     def abort_write(self, edge, offset_us, address, value):
         self.actions.append(Action(edge, offset_us, "abort_write", address, value))
@@ -430,6 +439,54 @@ def pixelreset_handover():
     return finish(b, s)
 
 
+def pixelreset_corereset():
+    """Pixel reset just after a core reset, with frame 4 waiting: the frame
+    counts as skipped."""
+    b = builder("pixelreset_corereset", seed=17, frames=8)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 5):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # Frame 5 completes after the switch point of the raster running free
+    # after the resets, and period 6 has no frame, so frame 5 is shown at
+    # the first switch point after the crash lock.
+    for link in range(LINKS):
+        b.frame(link, 5, 5, SKEW_US[link] + GAP_LATE_FRAME_US)
+        b.frame(link, 6, 7, SKEW_US[link])
+
+    # Frame 3 on display and frame 4 waiting. The pixel reset restarts the
+    # raster from the reset values of the registers, so the host writes them
+    # again and restarts the raster with a second pixel reset.
+    s.read(4, 250.0, 0x200 + 4 * 2)
+    s.core_then_pixel(4, GAP_RESET_US)
+    s.raster(4, GAP_RESET_US, b.raster, b.deadline_line, b.grid)
+    s.reset(4, GAP_RESET_US, "pixel")
+    s.read(4, GAP_RESET_US, 0x200 + 4 * 2)
+    s.read(4, GAP_RESET_US, FRAME_STATUS)
+    s.read(5, 250.0, FRAME_STATUS)
+    s.read(5, 252.0, STATUS, STATUS_MASK)
+    s.attempts.append(4)
+    b.notes += [
+        "The core is reset in vertical blanking of period 4, while frame 3 is on display and "
+        "frame 4 waits. The pixel reset is written to reach the core in the first clock after "
+        "the core reset's release and asserts three core clocks later, before the video unit's "
+        "core reset has crossed into the pixel clock. Frame 4 counts as skipped after the "
+        "counters were cleared, so frame_skipped reads 1.",
+        "The host then writes the grid and raster again and resets the pixel domain once more, "
+        "so that the raster restarts from the case's timing.",
+        "Frame 5 is sent 250 us late in its period and period 6 has no frame, so frame 5 is "
+        "shown after genlock has crash locked.",
+    ]
+    return finish(b, s)
+
+
+# Core and pixel resets of pixelreset_corereset in vertical blanking, after
+# the first showing of frame 3 and before the switch point
+GAP_RESET_US = 330.0
+GAP_LATE_FRAME_US = 250.0
+
 # Last SCK edge of the pixel reset after the write of the last tile of the
 # frame, set from the testbench's timing so that the reset asserts while the
 # handover crosses
@@ -452,6 +509,7 @@ CASES = {
     "hostregs": hostregs,
     "pattern": pattern,
     "pixelreset_handover": pixelreset_handover,
+    "pixelreset_corereset": pixelreset_corereset,
 }
 
 
@@ -501,7 +559,8 @@ def write_script(path, case, outcome):
         for index, action in enumerate(case.script):
             when = f"{action.edge + 1} {round(action.offset_us * 1000)}"
             mask = value = 0
-            if action.kind in ("read", "irq") or (action.kind == "reset" and action.domain == "core"):
+            if action.kind in ("read", "irq") or (action.kind == "reset" and action.domain == "core"
+                                                  and not action.then_pixel):
                 value = outcome.reads.get(index)
                 mask = action.mask
                 if isinstance(value, tuple):
@@ -516,6 +575,8 @@ def write_script(path, case, outcome):
                 out.write(f"R {when} {action.address:04x} {mask:08x} {value & mask:08x}\n")
             elif action.kind == "reset" and action.crossing >= 0:
                 out.write(f"Y {when} {action.crossing} {action.delay_ps}\n")
+            elif action.kind == "reset" and action.then_pixel:
+                out.write(f"K {when}\n")
             elif action.kind == "reset":
                 bit = DOMAINS.index(action.domain)
                 hold = f" {action.hold}" if action.hold >= 0 else ""
@@ -557,6 +618,8 @@ def read_script(path):
         elif kind == "Y":
             actions.append(Action(edge, offset, "reset", CONTROL, domain="pixel", crossing=int(fields[3]),
                                   delay_ps=int(fields[4])))
+        elif kind == "K":
+            actions.append(Action(edge, offset, "reset", domain="core", then_pixel=True))
         elif kind == "Q":
             actions.append(Action(edge, offset, "irq"))
         else:

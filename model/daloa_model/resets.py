@@ -34,6 +34,9 @@ WRITE_EFFECT_US = (0.5, 0.7)
 READ_SAMPLE_US = (0.2, 0.4)
 # A pixel reset aimed at a handover asserts this long after the frame completes
 CROSSING_RESET_NS = 200.0
+# A pixel reset written to reach the core in its first clock after a core
+# reset asserts 20 core clocks after that core reset
+CORE_THEN_PIXEL_NS = 222.0
 
 # Domain reset effects
 CORE_REOPEN_US = 0.6
@@ -104,6 +107,7 @@ class Action:
     hold: int = -1       # pixel reset timed onto the handover of this frame
     crossing: int = -1   # pixel reset while this frame's handover crosses
     delay_ps: int = 0    # from the write of that frame's last tile to the last SCK edge
+    then_pixel: bool = False   # core reset followed by a pixel reset in its first clock after release
 
     @property
     def duration_us(self):
@@ -261,6 +265,8 @@ class ResetEngine(Engine):
                 self.link_fixed_taps[link].append(self._link_delay_at(action) if fixed else None)
             elif action.domain == "core":
                 self.core_resets.append(time)
+                if action.then_pixel:
+                    self.pixel_resets.append(time + CORE_THEN_PIXEL_NS)
             elif action.domain == "memory":
                 self.memory_down.append((time, time + 1000.0 * self.timing._draw(*MEMORY_CALIBRATION_US)))
             elif action.domain == "pixel":
@@ -354,11 +360,15 @@ class ResetEngine(Engine):
         frame = case.raster.frame_ns
         edges = [case.edge_ns(k) for k in range(case.frames + 4)]
         free = []
-        for reset in self.pixel_resets:
+        resets = sorted(self.pixel_resets)
+        for index, reset in enumerate(resets):
             seen = next(e for e in edges if e > reset)
             start = reset + 500.0
             armed = start + frame * (int((seen - start) // frame) + 1)
             crash = next(e for e in edges if e > armed)
+            # a later pixel reset starts the raster again
+            if index + 1 < len(resets):
+                crash = min(crash, resets[index + 1])
             free.append((reset, crash, start))
         for k in range(case.frames + 2):
             for kind, lines in (("deadline", case.deadline_at(k)), ("switch", case.raster.v_total - 1)):
@@ -588,7 +598,9 @@ class ResetEngine(Engine):
             self._write(action.address, action.value, time)
         elif action.kind == "reset":
             self._reset(action.domain, time)
-            if action.domain == "core":
+            if action.then_pixel:
+                self.push(time + CORE_THEN_PIXEL_NS, "crossing_reset")
+            elif action.domain == "core":
                 self.reads[index] = reset_value(action.address)
         elif action.kind == "read":
             self.reads[index] = self._read(action.address, time)

@@ -140,6 +140,26 @@ def test_pixel_reset_on_a_crossing_handover_counts_it_skipped(outcomes):
     assert reads_of(case, outcome, 0x208) == [0, 1]
 
 
+def test_pixel_reset_just_after_a_core_reset_counts_the_waiting_frame(outcomes):
+    case, outcome = outcome_of(outcomes, "pixelreset_corereset")
+    result = outcome.nominal
+    assert result.complete() == [1, 2, 3, 4, 5, 6]
+    assert outcome.shown == [1, 2, 3, 5, 6]
+    assert reads_of(case, outcome, 0x208) == [0, 1]
+    assert outcome.counters["frame_skipped"] == 1
+
+
+def test_second_pixel_reset_restarts_the_free_raster():
+    case = cases_reset.pixelreset_corereset()
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    engine._video()
+    first, second = sorted(engine.pixel_resets)
+    assert first < second < first + 20000.0
+    # one free switch point before the crash lock at edge 6, from the second reset
+    switches = [time for time, _, kind, _ in engine.heap if kind == "switch" and first <= time < case.edge_ns(6)]
+    assert len(switches) == 1 and switches[0] > second + 400000.0
+
+
 def test_crossing_reset_follows_the_handover():
     case = cases_reset.pixelreset_handover()
     engine = resets.ResetEngine(case, Timing(case.bounds, "max"), False)

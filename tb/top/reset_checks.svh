@@ -14,10 +14,11 @@
 
   script_step_t script [$];
   bit           script_done = 1;
-  // port checks that must meet a transfer: core, memory, pixel, and a pixel
-  // reset on a handover crossing into the video unit
-  bit           attempts_required [4] = '{0, 0, 0, 0};
-  int           attempts [4] = '{0, 0, 0, 0};
+  // port checks that must meet a transfer: core, memory, pixel, a pixel
+  // reset on a handover crossing into the video unit, and one just after a
+  // core reset with a frame waiting
+  bit           attempts_required [5] = '{0, 0, 0, 0, 0};
+  int           attempts [5] = '{0, 0, 0, 0, 0};
   bit           board_reset_requested = 0;
   int           hidden_frames [$];
 
@@ -55,6 +56,8 @@
         "Y":
           if ($sscanf(line, "%s %d %d %d %d", kind, a, b, c, d) != 5) $fatal(1, "bad script line: %s", line);
           else begin step.value = c; step.mask = d; end
+        "K":
+          if ($sscanf(line, "%s %d %d", kind, a, b) != 3) $fatal(1, "bad script line: %s", line);
         "Q":
           if ($sscanf(line, "%s %d %d %d", kind, a, b, c) != 4) $fatal(1, "bad script line: %s", line);
           else step.value = c;
@@ -68,7 +71,7 @@
           continue;
         end
         "A": begin
-          if ($sscanf(line, "%s %d", kind, a) != 2 || a < 0 || a > 3) $fatal(1, "bad script line: %s", line);
+          if ($sscanf(line, "%s %d", kind, a) != 2 || a < 0 || a > 4) $fatal(1, "bad script line: %s", line);
           attempts_required[a] = 1;
           continue;
         end
@@ -128,6 +131,7 @@
         "B": abort_write(script[i].address, script[i].value);
         "U": abort_read(script[i].address);
         "Y": handover_pixel_reset(script[i].value, script[i].mask);
+        "K": core_then_pixel_reset();
         "Q": begin
           checks++;
           if (host_irq_n !== script[i].value[0])
@@ -237,6 +241,7 @@
   // nibble first passes the pin's input register, so the first dummy edge
   // waits for the release.
   logic probe_armed = 0;
+  logic probe_write = 0;
   int   probe_hits = 0;
 
   task automatic core_reset_probe(input logic [15:0] address, output logic [31:0] data);
@@ -276,11 +281,111 @@
 
   always @(negedge dut.clk_core) begin
     if (core_reset_last && !dut.rst_core_frames && probe_armed) begin
-      if (dut.regs.access && !dut.regs.request_write) probe_hits++;
+      if (dut.regs.access && dut.regs.request_write == probe_write) probe_hits++;
       $display("[%0t] core reset released, access %b in the first clock", $time, dut.regs.access);
     end
     core_reset_last <= dut.rst_core_frames;
   end
+
+  // Core reset, then a pixel reset written to reach the core in the first
+  // clock after the core reset's release, so that it asserts three core
+  // clocks later while the video unit's core reset still crosses into the
+  // pixel clock. A host at 25 MHz cannot follow a core reset that closely,
+  // so the pixel reset write runs at 100 MHz up to its last SCK edge. Core
+  // and pixel clocks come from one oscillator and meet in the same phase
+  // every five core clocks, so the last edge of the core reset write waits
+  // for a core clock edge LAUNCH_PHASE_NS after a pixel clock edge. That puts
+  // the first pixel clock edge 7.41 ns after the release of the video unit's
+  // core reset, and the pixel reset 1.85 ns before the fourth.
+  localparam real LAUNCH_PHASE_NS = 5.56;
+  localparam real CORE_PERIOD_NS = 1000.0 / 90.0;
+  localparam real PIXEL_PERIOD_NS = 1000.0 / 108.0;
+
+  realtime last_pixel_edge = 0;
+
+  always @(posedge dut.clk_pixel) last_pixel_edge = $realtime;
+
+  task automatic core_then_pixel_reset();
+    real period, launch_phase, release_time, next_pixel;
+    $display("[%0t] core reset, then a pixel reset in its first clock after the release", $time);
+    host.start();
+    host.send(32'h38, 2);
+    host.send(32'(REG_CONTROL), 4);
+    host.send(32'h0000_0001, 7);
+    host.drive = 4'h0;
+    do @(posedge dut.clk_core);
+    while ($realtime - last_pixel_edge < LAUNCH_PHASE_NS - 0.5 || $realtime - last_pixel_edge > LAUNCH_PHASE_NS + 0.5);
+    launch_phase = $realtime - last_pixel_edge;
+    #(1.0);
+    host.sck = 1'b1;
+    #(host.sck_period / 2.0);
+    host.sck = 1'b0;
+    host.finish();
+
+    period = host.sck_period;
+    host.set_frequency(100.0);
+    host.start();
+    host.send(32'h38, 2);
+    host.send(32'(REG_CONTROL), 4);
+    host.send(32'h0000_0004, 7);
+    host.drive = 4'h0;
+    host.sck_period = period;
+    if (dut.resets.core_chain[15] !== 1'b1 || dut.resets.core_chain[12] !== 1'b1)
+      script_fail($sformatf("pixel reset write ready too late, reset chain at %04h", dut.resets.core_chain));
+    else
+      do @(negedge dut.clk_core); while (dut.resets.core_chain !== 16'hE000);
+    release_time = $realtime + 2.5 * CORE_PERIOD_NS;
+    next_pixel = last_pixel_edge;
+    while (next_pixel <= release_time + 0.01) next_pixel += PIXEL_PERIOD_NS;
+    $display("[%0t] launch phase %0.2f ns, first pixel clock edge %0.2f ns after the release of the core reset",
+             $time, launch_phase, next_pixel - release_time);
+    probe_armed = 1;
+    probe_write = 1;
+    host.sck = 1'b1;
+    #(host.sck_period / 2.0);
+    host.sck = 1'b0;
+    host.finish();
+    checks++;
+    if (probe_hits != 1) script_fail("the pixel reset write did not reach the core in the first clock after the reset");
+    probe_armed = 0;
+    probe_write = 0;
+    probe_hits = 0;
+  endtask
+
+  // A pixel reset with a frame waiting, from a core reset until the first
+  // pixel clock edge after the video unit's core reset has left its bridge
+  // into the pixel clock. The copy of the waiting frame of release 1.1 was
+  // empty all that time, so such a frame went uncounted.
+  realtime keep_release_time = 0;
+  bit      keep_followed = 1;
+  bit      waiting_seen = 0;
+  realtime gap_reset_time = 0;
+  realtime core_video_release_time = 0;
+
+  always @(negedge dut.rst_core_video)
+    if ($time > 0) core_video_release_time = $realtime;
+
+  always @(negedge dut.clk_pixel) waiting_seen = dut.video.u_ownership.waiting_valid;
+
+  always @(posedge dut.video.rst_pixel_keep)
+    if ($time > 0) keep_followed = 0;
+
+  always @(negedge dut.video.rst_pixel_keep)
+    if ($time > 0) keep_release_time = $realtime;
+
+  always @(posedge dut.clk_pixel)
+    if (!keep_followed && !dut.video.rst_pixel_keep && keep_release_time > 0 && $realtime > keep_release_time) begin
+      keep_followed = 1;
+      if (gap_reset_time > 0) begin
+        attempts[4]++;
+        $display("[%0t] pixel reset with a frame waiting %0.2f ns after the video unit's core reset was released and %0.2f ns before the first pixel clock edge after its bridge",
+                 $time, gap_reset_time - core_video_release_time, $realtime - gap_reset_time);
+      end
+      gap_reset_time = 0;
+    end
+
+  always @(posedge dut.rst_pixel_video)
+    if ($time > 0 && !keep_followed && waiting_seen) gap_reset_time = $realtime;
 
   // transfers cut short by chip select
   task automatic abort_write(input logic [15:0] address, input logic [31:0] value);
@@ -303,12 +408,13 @@
 
   // Frames that went on display after a memory reset must show zero, so
   // they are never captured whole. Then the board reset, if asked for.
-  localparam string ATTEMPT_NAMES [4] = '{
+  localparam string ATTEMPT_NAMES [5] = '{
     "packet committed during a core reset", "line request during a memory reset",
-    "handover during a pixel reset", "pixel reset on a handover crossing into the video unit"};
+    "handover during a pixel reset", "pixel reset on a handover crossing into the video unit",
+    "pixel reset with a frame waiting before the video unit has left a core reset"};
 
   task automatic script_final_checks();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       if (attempts[k] != 0 || attempts_required[k])
         $display("port check \"%s\": %0d transfers met", ATTEMPT_NAMES[k], attempts[k]);
       if (attempts_required[k]) begin
@@ -415,21 +521,35 @@
     endcase
   endfunction
 
+  int pixel_resets_seen = 0;
+
+  always @(posedge dut.rst_pixel_video) pixel_resets_seen++;
+
   task automatic shadow_check(input string name, input int field, input logic [11:0] value);
     logic [11:0] old_value;
+    int          resets;
     old_value = active_field(field);
     // a write of the value in use changes nothing
     if (old_value == value) return;
+    resets = pixel_resets_seen;
     // the write reaches the core at its last SCK edge, and crosses in a few clocks
     #(1200ns);
     checks++;
-    if (active_field(field) != old_value) begin
+    if (active_field(field) != old_value && pixel_resets_seen == resets) begin
       script_fail($sformatf("%s took effect before vertical blanking", name));
       return;
     end
-    do @(negedge dut.clk_pixel); while (active_field(field) == old_value);
+    // a pixel reset restarts the raster at line 0 with the new value
+    do @(negedge dut.clk_pixel);
+    while (active_field(field) == old_value || (pixel_resets_seen != resets && active_field(field) != value));
     checks++;
-    if (active_field(field) != value || dut.video.u_timing.v != dut.video.u_timing.active.v_active
+    if (pixel_resets_seen != resets) begin
+      if (dut.video.u_timing.v != 0 || dut.video.u_timing.h != 0)
+        script_fail($sformatf("%s changed to %0d at line %0d pixel %0d after a pixel reset, expected at the restart",
+                              name, active_field(field), dut.video.u_timing.v, dut.video.u_timing.h));
+      else
+        $display("[%0t] %s took %0d at the restart after a pixel reset", $time, name, value);
+    end else if (active_field(field) != value || dut.video.u_timing.v != dut.video.u_timing.active.v_active
         || dut.video.u_timing.h != 0)
       script_fail($sformatf("%s changed to %0d at line %0d pixel %0d, expected %0d at the start of line %0d",
                             name, active_field(field), dut.video.u_timing.v, dut.video.u_timing.h, value,
