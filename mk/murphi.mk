@@ -6,9 +6,11 @@ MURPHI_TIMEOUT ?= 300
 # link_protocol runs: name, house frames, core resets, link losses, pixel resets
 MURPHI_LINK_RUNS := frames:3:0:0:0 reset:2:1:0:0 loss:2:0:1:0 pixel:2:0:0:2 resets:2:1:0:1
 
-# The release 1.0 video unit (COUNT_BITS false) must fail, with a lost handover
-# freed uncounted, so these runs pass only on that error.
-MURPHI_FAULT_RUNS := release10:2:0:0:1
+# Earlier video units must fail with a frame freed uncounted, so these runs
+# pass only on that error. Each names the constant it sets false: release 1.0
+# (COUNT_BITS) loses a handover in the crossing, release 1.1 (COPY_SURVIVES)
+# loses a waiting frame to a pixel reset after a core reset.
+MURPHI_FAULT_RUNS := release10:2:0:0:1:COUNT_BITS release11:2:1:0:1:COPY_SURVIVES
 MURPHI_FAULT_ERROR := frame freed without being shown or counted as skipped
 
 .PHONY: model
@@ -17,20 +19,20 @@ model:
 	@mkdir -p $(MURPHI_OUT)
 	@failed=0; passed=0; \
 	for run in $(MURPHI_LINK_RUNS) $(addprefix fault:,$(MURPHI_FAULT_RUNS)) lane; do \
-	  expect="No error found"; \
+	  expect="No error found"; off=NONE; \
 	  if [ $$run = lane ]; then \
 	    name=lane_slots; cp model/murphi/lane_slots.m $(MURPHI_OUT)/$$name.m; deadlock=stuttering; \
 	  else \
-	    count_bits=true; \
-	    case $$run in fault:*) run=$${run#fault:}; count_bits=false; expect="$(MURPHI_FAULT_ERROR)";; esac; \
+	    case $$run in fault:*) run=$${run#fault:}; expect="$(MURPHI_FAULT_ERROR)";; esac; \
 	    set -- $$(echo $$run | tr : " "); tag=$$1; frames=$$2; resets=$$3; losses=$$4; pixel=$$5; \
-	    name=link_protocol_$$tag; deadlock=off; \
+	    off=$${6:-NONE}; name=link_protocol_$$tag; deadlock=off; \
 	    sed -e "s/^  RUN: .*/  RUN:         $$frames;/" -e "s/^  RESETS: .*/  RESETS:      $$resets;/" \
 	        -e "s/^  LOSSES: .*/  LOSSES:      $$losses;/" -e "s/^  PIXEL_RESETS: .*/  PIXEL_RESETS: $$pixel;/" \
-	        -e "s/^  COUNT_BITS: .*/  COUNT_BITS:  $$count_bits;/" \
+	        -e "s/^  $$off: .*/  $$off: false;/" \
 	        model/murphi/link_protocol.m > $(MURPHI_OUT)/$$name.m; \
 	  fi; \
-	  if rumur --quiet --deadlock-detection $$deadlock --threads $(MURPHI_THREADS) --pack-state off \
+	  if { [ $$off = NONE ] || grep -q "^  $$off: false;" $(MURPHI_OUT)/$$name.m; } \
+	     && rumur --quiet --deadlock-detection $$deadlock --threads $(MURPHI_THREADS) --pack-state off \
 	       --output $(MURPHI_OUT)/$$name.c $(MURPHI_OUT)/$$name.m \
 	     && cc -O2 -mcx16 -o $(MURPHI_OUT)/$$name $(MURPHI_OUT)/$$name.c -lpthread \
 	     && { timeout $(MURPHI_TIMEOUT) $(MURPHI_OUT)/$$name > $(MURPHI_OUT)/$$name.log 2>&1; \

@@ -75,3 +75,51 @@ An early link model with frame numbers modulo 4 failed its liveness check
 because a late end-of-frame word became the newest one and no later word
 could pass it within the bounded run. That was an effect of the small
 modulus, and the runs above use modulo 8.
+
+Core reset in steps
+===================
+
+The link model first took a core reset as one step and the copy of the
+waiting frame to be the waiting frame itself, so it could not see a pixel
+reset landing while the core reset was crossing into the pixel clock. In
+release 1.1 the core reset cleared the copy, which took the waiting frame
+again only at the fourth pixel clock edge after the video unit's core reset
+was released. A pixel reset in between dropped the frame uncounted, which
+``make test-video`` test ``core_pixel_reset`` showed on the release 1.1 RTL
+for a pixel reset anywhere from the core reset's assertion to 1 ns after the
+third pixel clock edge after its release.
+
+The model now splits the core reset as the pixel side sees it (asserted,
+seen by the copy, released, copy running again) and models the copy. With
+``COPY_SURVIVES`` false, the release 1.1 copy, the run with two frames, one
+core reset and one pixel reset failed within 25,246 states::
+
+   Rule "video unit sends a handover" fired.
+   Rule "core reset asserted", delivered: true fired.
+   Rule "the core reset reaches the copy" fired.
+   Rule "pixel reset" fired.
+   Rule "core reset released" fired.
+   Rule "video sends a message" fired.
+   Rule "video unit takes a message" fired.
+   Assertion failed: frame freed without being shown or counted as skipped
+
+``make model`` on the fixed model (rumur v2025.02.02, ``cc -O2 -mcx16``,
+two threads each)::
+
+   link_protocol_frames: 250325 states, 2682711 rules fired in 38s.
+   link_protocol_reset: 170402 states, 2002227 rules fired in 29s.
+   link_protocol_loss: 593410 states, 6413676 rules fired in 91s.
+   link_protocol_pixel: 178231 states, 2070559 rules fired in 30s.
+   link_protocol_resets: 801208 states, 9646303 rules fired in 157s.
+   link_protocol_release10: 16908 states, 103077 rules fired in 1s.
+   link_protocol_release11: 25246 states, 213467 rules fired in 2s.
+   lane_slots: 406276 states, 13098756 rules fired in 123s.
+   8 passed, 0 failed
+
+The whole target took 8 minutes 55 seconds, next to top-level simulations.
+The two failing variants stop at their first error, so their state counts
+change from run to run with two threads. The target itself fails when a
+variant finds no error: with the release 1.1 variant run without a core
+reset (``release11:2:0:0:1:COPY_SURVIVES``, 92,753 states, no error) and
+with a constant name that the model does not have, it reported ``1 passed,
+2 failed`` and stopped with an error.

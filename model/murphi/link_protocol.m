@@ -8,9 +8,13 @@
 -- modulo wrap is covered. Steps that the hardware does in a few clocks
 -- without another event in between (claim and answer, close and the
 -- closing of tiles that need no write) are one rule. A pixel reset may come
--- at any point, also while a handover or a release is crossing. COUNT_BITS
--- false gives the release 1.0 video unit, whose pixel reset empties the
--- release queue and the crossing, and whose releases carry no sequence bit.
+-- at any point, also while a handover or a release is crossing, and between
+-- the steps of a core reset as the pixel side sees them. COUNT_BITS false
+-- gives the release 1.0 video unit, whose pixel reset empties the release
+-- queue and the crossing, and whose releases carry no sequence bit.
+-- COPY_SURVIVES false gives the release 1.1 copy of the waiting frame, which
+-- the core reset clears and which follows the waiting frame again only once
+-- that reset has ended.
 
 const
   LINKS:       2;
@@ -26,6 +30,7 @@ const
   LOSSES:      0;
   PIXEL_RESETS: 0;
   COUNT_BITS:  true;
+  COPY_SURVIVES: true;
   RESTART_STEP: 4;
   ENTRIES:     2;
   STORES:      4;
@@ -125,10 +130,17 @@ type
   queue_index_t: 0..QUEUE-1;
   queue_count_t: 0..QUEUE;
 
+  -- A core reset as the pixel side sees it: asserted, which empties the
+  -- release queue and holds it and the crossings in reset, then seen by the
+  -- copy of the waiting frame, released, and the copy running freely again.
+  core_phase_t: enum { CORE_RUNNING, CORE_ASSERTED, CORE_SEEN, CORE_RELEASED };
+
   -- pixel side
   video_t: record
     shown:          store_t;
     waiting:        store_t;
+    kept:           store_t;    -- copy of the waiting frame
+    core:           core_phase_t;
     queue:          array [queue_index_t] of release_t;
     count:          queue_count_t;
     head_sent:      boolean;
@@ -201,6 +213,29 @@ begin
   return (exists i: queue_index_t do i < video.count & video.queue[i].store = b end)
          | (!isundefined(vcore.message.kind) & vcore.message.kind = V_RELEASE
             & vcore.message.store = b);
+end;
+
+-- the release queue and the pixel side of the crossings are in reset
+function queue_in_reset(): boolean;
+begin
+  return video.core = CORE_ASSERTED | video.core = CORE_SEEN;
+end;
+
+-- the copy holds a frame dropped by a pixel reset until the core reset ends
+function copy_held(): boolean;
+begin
+  return COPY_SURVIVES & (video.core = CORE_SEEN | video.core = CORE_RELEASED);
+end;
+
+-- the release 1.1 copy is empty from the core reset until it follows again
+function copy_follows(): boolean;
+begin
+  return COPY_SURVIVES | video.core = CORE_RUNNING;
+end;
+
+function dropped(): boolean;
+begin
+  return !isundefined(video.kept) & isundefined(video.waiting);
 end;
 
 -- frame manager steps
@@ -551,8 +586,12 @@ end;
 
 -- video steps
 
+-- a queue in reset takes nothing
 procedure queue_release(b: store_t; skipped: boolean);
 begin
+  if queue_in_reset() then
+    return;
+  end;
   if video.count = QUEUE then
     error "release queue overflow";
   end;
@@ -588,8 +627,21 @@ begin
     queue_release(video.waiting, true);
   end;
   video.waiting := b;
+  if copy_follows() then
+    video.kept := b;
+  end;
   if COUNT_BITS then
     video.taken_parity := !video.taken_parity;
+  end;
+end;
+
+-- a frame dropped by a pixel reset is queued as skipped unless the copy
+-- holds it
+procedure queue_dropped();
+begin
+  if COUNT_BITS & dropped() & !copy_held() then
+    queue_release(video.kept, true);
+    undefine video.kept;
   end;
 end;
 
@@ -856,12 +908,14 @@ begin
   video.shown := video.waiting;
   owed[video.waiting] := false;
   undefine video.waiting;
+  undefine video.kept;
 end;
 
 -- releases in order, then a pending holds report
+-- a report waits while the copy holds a dropped frame
 rule "video sends a message"
-  isundefined(vcore.message.kind) & !video.head_sent
-  & (video.count > 0 | video.report_pending)
+  isundefined(vcore.message.kind) & !video.head_sent & !queue_in_reset()
+  & (video.count > 0 | (video.report_pending & !dropped()))
 ==>
 begin
   if video.count > 0 then
@@ -897,8 +951,9 @@ end;
 
 -- The handover and the message crossing are lost. The release queue, the
 -- count bits and the waiting frame's copy outlive the reset, so the copy is
--- queued as skipped and a release cut off in the crossing goes again. The
--- release 1.0 unit empties its queue first.
+-- queued as skipped in the next clock, or held through a core reset, and a
+-- release cut off in the crossing goes again. The release 1.0 unit empties
+-- its queue and queues the waiting frame itself.
 rule "pixel reset"
   pixel_resets < PIXEL_RESETS
 ==>
@@ -913,20 +968,24 @@ begin
   video.head_sent := false;
   if !COUNT_BITS then
     clear_queue();
-  end;
-  if !isundefined(video.waiting) then
-    queue_release(video.waiting, true);
+    if !isundefined(video.waiting) then
+      queue_release(video.waiting, true);
+    end;
+    undefine video.kept;
   end;
   undefine video.shown;
   undefine video.waiting;
+  queue_dropped();
   video.report_pending := true;
 end;
 
 -- core reset
 
+-- The core side restarts at once. The pixel side sees the reset in four
+-- steps, and a pixel reset may land between any two of them.
 ruleset delivered: boolean do
-  rule "core reset"
-    resets < RESETS
+  rule "core reset asserted"
+    resets < RESETS & video.core = CORE_RUNNING
   ==>
   begin
     resets := resets + 1;
@@ -943,13 +1002,12 @@ ruleset delivered: boolean do
     vcore.sent_released := false;
     vcore.release_expected := false;
     clear_queue();
+    video.core := CORE_ASSERTED;
     video.release_parity := false;
     video.taken_parity := false;
     video.report_pending := true;
-
-    -- counters restart, so only frames the video still holds are owed
-    for b: store_t do
-      owed[b] := owed[b] & video_holds(b);
+    if !COPY_SURVIVES then
+      undefine video.kept;
     end;
 
     for l: link_t do
@@ -960,6 +1018,38 @@ ruleset delivered: boolean do
       fm.buffer[b] := B_UNKNOWN;
     end;
     fm.holds_pending := true;
+  end;
+end;
+
+-- Counters restart, so only frames that the video or the copy still holds
+-- when the copy sees the reset are owed. A pixel reset before that frees
+-- the waiting frame uncounted.
+rule "the core reset reaches the copy"
+  video.core = CORE_ASSERTED
+==>
+begin
+  video.core := CORE_SEEN;
+  for b: store_t do
+    owed[b] := owed[b] & (video_holds(b) | (!isundefined(video.kept) & video.kept = b));
+  end;
+end;
+
+rule "core reset released"
+  video.core = CORE_SEEN
+==>
+begin
+  video.core := CORE_RELEASED;
+end;
+
+rule "the copy follows the waiting frame again"
+  video.core = CORE_RELEASED
+==>
+begin
+  video.core := CORE_RUNNING;
+  if COPY_SURVIVES then
+    queue_dropped();
+  elsif !isundefined(video.waiting) then
+    video.kept := video.waiting;
   end;
 end;
 
@@ -979,6 +1069,7 @@ begin
     fm.buffer[b] := B_FREE;
   end;
   undefine video;
+  video.core := CORE_RUNNING;
   video.count := 0;
   video.head_sent := false;
   video.release_parity := false;
@@ -1020,7 +1111,8 @@ invariant "every frame-store buffer has one owner"
     & (fm.buffer[b] = B_VIDEO
        -> (video_holds(b) | crossing(b) | queued(b) | vcore.awaiting
            | (!isundefined(fm.handover) & fm.handover = b)))
-    & ((video_holds(b) | crossing(b) | (!isundefined(fm.handover) & fm.handover = b))
+    & ((video_holds(b) | crossing(b) | (!isundefined(fm.handover) & fm.handover = b)
+        | (dropped() & video.kept = b))
        -> (fm.buffer[b] = B_VIDEO | fm.buffer[b] = B_UNKNOWN))
   end;
 
