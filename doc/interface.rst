@@ -703,6 +703,13 @@ Address  Global counter    Counted when
 
 Addresses in the counter ranges that name no counter read 0.
 
+A core reset clears every counter. A frame waiting for the switch point when
+the core reset asserts is still counted as skipped if a pixel reset then
+drops it, also during the core reset, so ``frame_skipped`` can read 1 right
+after the two resets (see the specification, section Resets). A pixel reset
+that asserts before the video unit's second pixel clock edge after the core
+reset counts as coming with it and adds nothing.
+
 
 Video and host port timing
 ==========================
@@ -1109,6 +1116,23 @@ Display
        both windows, each fix seen to fail when removed), the
        ``pixelreset_handover`` case of ``make test-top-extra``, Murphi
        model run ``pixel``.
+   * - A pixel reset during or just after a core reset, with a frame waiting
+     - The frame is released and counted as skipped after the core reset,
+       ahead of the holds report. The video unit keeps its copy of the
+       waiting frame through the core reset, and the copy holds a dropped
+       frame until the release queue runs again. The core reset reaches the
+       copy through a two-flop synchronizer, so a pixel reset before the
+       second pixel clock edge after the core reset, as at a board reset,
+       frees the frame uncounted. Release 1.1 cleared the copy with the core
+       reset and loaded it again at the fourth pixel clock edge after the
+       video unit's core reset was released, and lost the frame in between.
+     - video unit
+     - ``make test-video``, test ``core_pixel_reset`` (sixteen pixel
+       resets, each 1 ns after the core reset's assertion or release or
+       after a pixel clock edge, from the assertion to nine pixel clocks
+       after the release), the ``pixelreset_corereset`` case of ``make
+       test-top-extra``, Murphi model run ``resets`` and the failing release
+       1.1 variant.
    * - A ``VIDEO_SOURCE`` write and a switch point
      - See Host, registers and resets.
      - video unit

@@ -636,7 +636,9 @@ and counted as skipped. At the switch point, the start of the last vertical
 blanking line, a waiting frame goes on display and the previous one is
 released. Without a waiting frame the current one repeats, which is counted.
 Released buffers return to the frame manager as free. With two frames open,
-one waiting and one on display, all four frame-store buffers are in use.
+one waiting and one on display, all four frame-store buffers are in use. A
+waiting frame that a pixel reset drops is counted as skipped too, also when
+the pixel reset comes during or just after a core reset (see Resets).
 
 Before any frame is displayed, and while the memory domain is in reset or
 recalibrating, the video data outputs are zero.
@@ -1183,6 +1185,15 @@ Pixel       Video outputs go low and timing restarts at line 0. A frame
             report after the restart.
 Host        Chip select high resets the QSPI shift logic.
 ==========  ================================================================
+
+A frame waiting for the switch point when the core domain is reset stays with
+the video unit. If a pixel reset drops it, during the core reset or after it,
+the frame is released as skipped once the video unit's side of the crossing
+runs again, ahead of the holds report, so ``frame_skipped`` reads 1 after the
+two resets. The video unit sees a core reset at its second pixel clock edge
+after the reset asserts. A pixel reset that asserts before that edge counts
+as coming with the core reset, as at a board reset, and the waiting frame is
+freed uncounted by the report that names no buffer.
 
 
 Clock crossings
