@@ -7,7 +7,7 @@ LINK_TB_DIR  ?= tb
 LINK_SEEDS   ?= 1 2 3 4 5 6
 
 LINK_FABRIC := $(addprefix $(LINK_RTL_DIR)/,daloa_pkg.sv cdc_sync.sv cdc_toggle.sv cdc_async_fifo.sv \
-	link_event.sv link_restart.sv link_align.sv link_sweep_lane.sv link_sweep.sv link_packet.sv \
+	link_event.sv link_restart.sv link_align.sv link_sweep_lane.sv link_sweep_eval.sv link_sweep.sv link_packet.sv \
 	link_pass_buffer.sv link_pass_control.sv link_logic.sv)
 LINK_RTL    := $(LINK_FABRIC) $(LINK_RTL_DIR)/link_rx.sv
 LINK_MODELS := $(addprefix $(LINK_SIM_DIR)/,ECLKSYNCB.v CLKDIVF.v DELAYF.v IDDR71B.v)

@@ -1,10 +1,12 @@
 // Link-side control of the DELAYF eye sweep, on the divided link clock.
 // After the link reset we either train at once or first sweep the 128 DELAYF
-// taps of all eight lanes together, one window of idle traffic per tap, and
+// taps of all eight lanes together, one window of idle traffic per tap, then
+// find each lane's run from the stored pass flags, one lane at a time, and
 // load every lane with the centre of its passing run. The results go to the
-// core as held data behind a toggle. In automatic mode a loss of alignment,
-// or held taps that do not align in time, start a new sweep. A lane without
-// an eye stops the link until the core restarts it.
+// core as held data behind a toggle once all eight lanes are evaluated. In
+// automatic mode a loss of alignment, or held taps that do not align in time,
+// start a new sweep. A lane without an eye stops the link until the core
+// restarts it.
 // A sweep counts only while the node sends idle words. If no lane passes
 // tap 0, the lanes look for idle words at tap 32 and tap 0 in turn, and the
 // sweep starts again from tap 0 once a lane passes one of them, so idle
@@ -53,6 +55,8 @@ module link_sweep #(
     START,
     SWEEP,
     EVALUATE,
+    SCAN,
+    RESULT,
     CENTRE_LOAD,
     CENTRE_STEP,
     CENTRE_SETTLE,
@@ -71,29 +75,28 @@ module link_sweep #(
   logic                  observe;
   logic [2:0]            observe_delay;
   logic                  record;
-  logic [6:0]            record_tap;
-  logic [6:0]            record_tap_before;
-  logic                  lane_clear;
   logic                  evaluate;
   logic                  publish;
   logic                  sweep_start;
-  logic [7:0]            found;
   logic [7:0]            passed;
-  logic [7:0]            moving;
+  logic [7:0]            below;
+  logic                  lane_done;
+  logic [7:0]            lane_result;
+  logic                  lane_last;
+  logic                  lane_found;
+  logic [6:0]            lane_centre;
+  logic [7:0]            lane_width;
+  logic                  all_found;
   logic                  presence_pending;
   logic                  check_far;
   logic                  check_seen;
   logic [6:0]            check_count;
   logic                  check_fail;
-  logic [7:0][6:0]       run_start;
-  logic [7:0][6:0]       run_end;
 
-  // the first clock of a sweep clears the lanes
-  assign lane_clear = state == SWEEP && tap == '0 && count == '0;
   assign evaluate   = state == EVALUATE && count == RESULT_CLOCK;
   assign check_fail = state == CHECK_DECIDE && count == RESULT_CLOCK && !check_seen
                    && check_count == 7'd126;
-  assign publish    = (state == EVALUATE && count == RESULT_CLOCK + 1'b1 && result_failed)
+  assign publish    = (state == RESULT && result_failed)
                    || (state == CENTRE_SETTLE && count == SETTLE_LAST) || check_fail;
 
   // loss of alignment, or held taps that did not align within four windows
@@ -140,9 +143,9 @@ module link_sweep #(
 
         // LOADN for tap 0, one MOVE for every later tap, then observe the rest of the window
         SWEEP: begin
-          delay_loadn <= !(tap == '0 && count <= LOAD_LAST);
-          delay_move  <= {8{tap != '0 && count < COUNT_BITS'(2)}};
-          observe     <= count > SETTLE_LAST;
+          delay_loadn <= !(tap == '0 && count[COUNT_BITS-1:2] == '0);
+          delay_move  <= {8{tap != '0 && count[COUNT_BITS-1:1] == '0}};
+          observe     <= count[COUNT_BITS-1:2] != '0;
           if (count == WINDOW_LAST) begin
             count <= '0;
             tap   <= tap + 7'd1;
@@ -163,7 +166,7 @@ module link_sweep #(
 
         // idle check: tap 0 by LOADN, or tap 32 by LOADN and 32 MOVE pulses
         CHECK_LOAD: begin
-          delay_loadn <= !(count <= LOAD_LAST);
+          delay_loadn <= count[COUNT_BITS-1:2] != '0;
           if (count == LOAD_LAST) begin
             state <= CHECK_STEP;
             count <= '0;
@@ -185,7 +188,7 @@ module link_sweep #(
         end
 
         CHECK_WINDOW: begin
-          observe <= count > SETTLE_LAST;
+          observe <= count[COUNT_BITS-1:2] != '0;
           if (count == WINDOW_LAST) begin
             state <= CHECK_DECIDE;
             count <= '0;
@@ -213,30 +216,42 @@ module link_sweep #(
         end
 
         EVALUATE:
-          if (count == RESULT_CLOCK + 1'b1) begin
-            count <= '0;
-            if (result_failed)
-              state <= FAILED;
-            else
-              state <= CENTRE_LOAD;
+          if (evaluate) begin
+            state <= SCAN;
+            tap   <= 7'd1;
           end
+
+        // the evaluator reads the store one address per clock
+        SCAN: begin
+          tap <= tap + 7'd1;
+          if (lane_last)
+            state <= RESULT;
+        end
+
+        RESULT: begin
+          count <= '0;
+          if (result_failed)
+            state <= FAILED;
+          else
+            state <= CENTRE_LOAD;
+        end
 
         CENTRE_LOAD: begin
           delay_loadn <= 1'b0;
           if (count == LOAD_LAST) begin
             state <= CENTRE_STEP;
             count <= '0;
-            tap   <= '0;
+            tap   <= 7'd1;
           end
         end
 
-        // step s = 0 to 126, MOVE high in the second half of the step for the
-        // lanes whose centre is above s: a lane stops for good at its centre
+        // Step s = 0 to 126 reads address s + 1, whose bits say which lanes
+        // have their centre above s. MOVE is high in the second half of the
+        // step for those lanes.
         CENTRE_STEP: begin
-          for (int lane = 0; lane < 8; lane++)
-            delay_move[lane] <= count[1] && moving[lane] && tap != result_tap[lane];
+          delay_move <= {8{count[1]}} & below;
           if (count[1:0] == 2'd3) begin
-            if (tap == 7'd126) begin
+            if (tap == 7'd127) begin
               state <= CENTRE_SETTLE;
               count <= '0;
             end else begin
@@ -281,42 +296,50 @@ module link_sweep #(
   // front of us and the lane stage, so that each tap is judged on words that
   // crossed the DELAYF at that tap.
   always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) begin
-      observe_delay     <= '0;
-      record_tap        <= '0;
-      record_tap_before <= '1;
-    end else begin
+    if (rst_link)
+      observe_delay <= '0;
+    else
       observe_delay <= {observe_delay[1:0], observe};
-      if (lane_clear) begin
-        record_tap        <= '0;
-        record_tap_before <= '1;
-      end else if (record) begin
-        record_tap        <= record_tap + 7'd1;
-        record_tap_before <= record_tap;
-      end
-    end
 
   assign record = observe_delay[2] && !observe_delay[1];
 
   for (genvar lane = 0; lane < 8; lane++) begin : lanes
     link_sweep_lane sweep_lane (
-      .clk_link   (clk_link),
-      .rst_link   (rst_link),
-      .word       (lane_word[lane]),
-      .clear      (lane_clear),
-      .observe    (observe_delay[1]),
-      .record     (record),
-      .tap        (record_tap),
-      .tap_before (record_tap_before),
-      .found      (found[lane]),
-      .passed     (passed[lane]),
-      .run_start  (run_start[lane]),
-      .run_end    (run_end[lane])
+      .clk_link (clk_link),
+      .word     (lane_word[lane]),
+      .observe  (observe_delay[1]),
+      .passed   (passed[lane])
     );
   end
 
-  // Results have no reset. They are written once per sweep and then held
-  // while the core reads them, which a link reset must not disturb.
+  link_sweep_eval evaluator (
+    .clk_link  (clk_link),
+    .rst_link  (rst_link),
+    .address   (tap),
+    .record    (record),
+    .passed    (passed),
+    .start     (evaluate),
+    .word      (below),
+    .lane_done (lane_done),
+    .lane      (lane_result),
+    .last      (lane_last),
+    .found     (lane_found),
+    .centre    (lane_centre),
+    .width     (lane_width)
+  );
+
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link)
+      all_found <= 1'b0;
+    else if (evaluate)
+      all_found <= 1'b1;
+    else if (lane_done && !lane_found)
+      all_found <= 1'b0;
+
+  // Results have no reset. They are held while the core reads them, which a
+  // link reset must not disturb. The lanes are written one at a time, and a
+  // sweep cut short leaves a mix of two sweeps here, but the toggle turns
+  // only after the eighth lane, so the core never copies the mix.
   initial begin
     result_toggle = 1'b0;
     result_failed = 1'b0;
@@ -327,26 +350,16 @@ module link_sweep #(
   always_ff @(posedge clk_link) begin
     if (check_fail)
       result_failed <= 1'b1;
-    if (evaluate) begin
-      result_failed <= !(&found);
-      for (int lane = 0; lane < 8; lane++) begin
-        result_tap[lane]   <= 7'((8'(run_start[lane]) + 8'(run_end[lane])) >> 1);
-        result_width[lane] <= 8'(run_end[lane]) - 8'(run_start[lane]) + 8'd1;
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_done && lane_result[lane]) begin
+        result_tap[lane]   <= lane_centre;
+        result_width[lane] <= lane_width;
       end
-    end
+    if (lane_last)
+      result_failed <= !(all_found && lane_found);
     if (publish)
       result_toggle <= !result_toggle;
   end
-
-  always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link)
-      moving <= '0;
-    else if (state == CENTRE_LOAD)
-      moving <= '1;
-    else if (state == CENTRE_STEP)
-      for (int lane = 0; lane < 8; lane++)
-        if (tap == result_tap[lane])
-          moving[lane] <= 1'b0;
 
   // the core restarts a link that waits here, even if it missed the toggle
   always_ff @(posedge clk_link or posedge rst_link)

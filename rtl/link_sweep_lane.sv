@@ -1,32 +1,19 @@
-// One lane of the DELAYF eye sweep, on the divided link clock.
+// One lane of the DELAYF eye sweep: the clean-word test and its run counter.
 // A lane word is clean when it and the word before it are the two windows of
 // one bit position of the idle stream, in either bit order, which needs no
 // word alignment. The lane passes a tap when 16 clean words in a row arrive
-// within the observation window. From the pass/fail sequence in tap order we
-// keep the first passing run after the first failing tap, or else the run
-// that the first failing tap ended.
+// within the observation window.
 module link_sweep_lane (
   input  logic       clk_link,
-  input  logic       rst_link,
   input  logic [6:0] word,
-  input  logic       clear,
   input  logic       observe,
-  input  logic       record,
-  input  logic [6:0] tap,
-  input  logic [6:0] tap_before,
-  output logic       found,
-  output logic       passed,
-  output logic [6:0] run_start,
-  output logic [6:0] run_end
+  output logic       passed
 );
 
-  localparam logic [4:0] CLEAN_WORDS = 5'd16;
-
-  typedef enum logic [1:0] {
-    SEARCH,
-    IN_RUN,
-    RUN_ENDED
-  } search_t;
+  // The run counter is a 5-bit LFSR (x^5 + x^3 + 1, in XNOR form so that it
+  // starts from zero), which needs no carry logic. This is its state after 15
+  // clean words.
+  localparam logic [4:0] RUN_15 = 5'b01011;
 
   logic [6:0] word_last;
   logic       idle_now;
@@ -34,8 +21,6 @@ module link_sweep_lane (
   logic [6:0] change;
   logic       clean;
   logic [4:0] run;
-  logic       fail_seen;
-  search_t    search;
 
   // The 14 windows of the idle stream, which are the same 14 words in
   // either bit order.
@@ -65,68 +50,24 @@ module link_sweep_lane (
   assign idle_now = idle_window(word);
   assign change   = word ^ word_last;
 
-  // clean word test and run of clean words
-  always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) begin
-      word_last <= '0;
-      idle_last <= 1'b0;
-      clean     <= 1'b0;
-      run       <= '0;
-    end else begin
-      word_last <= word;
-      idle_last <= idle_now;
-      clean     <= idle_now && idle_last && one_bit(change);
+  // Clean word test and run of clean words. There is no reset here: the
+  // gate is closed while the link side is in reset, and a closed gate
+  // clears the run and the pass flag, which the flops take as a
+  // synchronous reset.
+  always_ff @(posedge clk_link) begin
+    word_last <= word;
+    idle_last <= idle_now;
+    clean     <= idle_now && idle_last && one_bit(change);
 
-      if (!observe)
-        run <= '0;
-      else if (run != CLEAN_WORDS)
-        run <= clean ? run + 5'd1 : '0;
-    end
+    if (!observe || !clean)
+      run <= '0;
+    else
+      run <= {run[3:0], !(run[4] ^ run[2])};
 
-  // run stops at 16, so its top bit alone says the lane passed
-  assign passed = run[4];
-
-  // run selection, one step per tap
-  always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) begin
-      fail_seen <= 1'b0;
-      found     <= 1'b0;
-      search    <= SEARCH;
-      run_start <= '0;
-      run_end   <= '0;
-    end else if (clear) begin
-      fail_seen <= 1'b0;
-      found     <= 1'b0;
-      search    <= SEARCH;
-      run_start <= '0;
-      run_end   <= '0;
-    end else if (record) begin
-      if (!fail_seen) begin
-        if (!passed) begin
-          fail_seen <= 1'b1;
-          found     <= tap != '0;
-          run_start <= '0;
-          run_end   <= tap_before;
-        end
-      end else begin
-        case (search)
-          SEARCH:
-            if (passed) begin
-              search    <= IN_RUN;
-              found     <= 1'b1;
-              run_start <= tap;
-              run_end   <= tap;
-            end
-
-          IN_RUN:
-            if (passed)
-              run_end <= tap;
-            else
-              search <= RUN_ENDED;
-
-          default: ;
-        endcase
-      end
-    end
+    if (!observe)
+      passed <= 1'b0;
+    else if (clean && run == RUN_15)
+      passed <= 1'b1;
+  end
 
 endmodule
