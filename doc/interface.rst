@@ -467,8 +467,8 @@ After its clock returns, a link comes up within about 10 us when its held
 taps still lock: 256 core clocks to see the clock steady, the restart
 sequence with four core clocks per DELAYF tap, then training. At the first
 training after configuration, after a soft reset or a mode change, the link
-sweeps first and comes up within 1.76 ms, and a return whose held taps no
-longer lock within 1.82 ms (see the specification, section Eye centring,
+sweeps first and comes up within 1.77 ms, and a return whose held taps no
+longer lock within 1.83 ms (see the specification, section Eye centring,
 for the steps). Training must find all of its idle words in one run,
 because any other word restarts it. A lane may need six word alignment
 steps of six words each, then 16 matching words, and the link another 16
@@ -1269,14 +1269,19 @@ Host, registers and resets
      - link receiver
      - ``make test-sweep``, mode write during a restart; ``make test-link``
        (fixed mode), soft reset with a new delay setting.
-   * - A loss of the forwarded clock or a link reset during a sweep
+   * - A loss of the forwarded clock or a link reset during a sweep or its
+       evaluation
      - The sweep is abandoned with the link logic. The restart that follows
        the return sweeps again if no taps were held before, after a soft
        reset, or after a failed sweep, and otherwise trains with the held
        taps of the last passing sweep. No failure is counted for the
-       abandoned sweep.
+       abandoned sweep. The results cross to the core only once all eight
+       lanes are evaluated, so ``LINK_TAP`` keeps those of the last
+       complete sweep.
      - link receiver
-     - ``make test-sweep``, link lost and soft reset in mid-sweep.
+     - ``make test-sweep``, link lost and soft reset in mid-sweep;
+       ``make test-sweep-eval``, link resets in the sweep, the evaluation
+       and the centring, with no result published.
    * - An eye failure while the core domain is in reset
      - The failure still restarts the link, since the restart sequencer is
        not reset with the core, but the count is lost with the counters.

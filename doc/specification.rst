@@ -261,13 +261,15 @@ window. After 128 windows without idle words, including the sweep's own
 tap 0, the sweep fails. A sweep whose tap 0 passes on some lane goes on at
 once.
 
-*Choice of tap.* Each lane keeps, in tap order, where its first failing tap
-lies and the passing run that follows it. The run ends at the last passing
-tap before the next failing one, or at tap 127 if no failing tap closes it.
+*Choice of tap.* In tap order, we look for each lane's first failing tap
+and the passing run that follows it. The run ends at the last passing tap
+before the next failing one, or at tap 127 if no failing tap closes it.
 The lane is centred on the middle of that run, rounding down, and its width
 is the number of taps in the run. A lane with no failing tap, or no passing
 tap, fails the sweep. A lane whose taps all fail after its first failure
-takes the run that the failure ended, which starts at tap 0.
+takes the run that the failure ended, which starts at tap 0. For example, a
+lane that passes taps 0 to 9, fails 10 to 17, passes 18 to 76 and fails
+from 77 on takes the run 18 to 76, with centre 47 and width 59.
 
 The tap size is not known well: we assume 25 ps typical and allow 22 to
 30 ps over process, voltage and temperature. At 22 ps the 128 taps span
@@ -278,10 +280,23 @@ inside the eye. The chosen run always starts within one unit interval of
 tap 0, which keeps the centre low, where a change of tap size moves the
 sample point least.
 
-*Centring.* After the last tap the sweep pulls LOADN low again and then
+*Evaluation.* The lanes only test for clean words during the sweep. Each
+tap's eight pass flags go into a store of 128 words of 8 bits in distributed
+RAM, and after the last tap a single evaluator applies the choice of tap to
+one lane at a time. It reads the store in nine passes of 128 clocks, one tap
+per clock. Pass n finds the run of lane n, and rewrites the flags of lane
+n - 1, whose centre is known by then, as one bit per tap that says whether
+the tap lies below that centre. Pass 8 only rewrites lane 7. With eight
+clocks of wait for the last tap's flags, two of pipeline and one to take
+the result, the evaluation takes 1,163 divided clocks (13.6 us) after the
+last window, whatever the eyes look like. A lane without an eye fails the
+sweep when the evaluation ends.
+
+*Centring.* After the evaluation the sweep pulls LOADN low again and then
 steps: in each step of four divided clocks, each lane whose tap count is
-below its centre gets one MOVE pulse, so every lane reaches its own centre
-in at most 127 steps (6 us). After 4 settling words training begins.
+below its centre gets one MOVE pulse, which the bits the evaluation left
+in the store give for each step. Every lane reaches its own centre in at
+most 127 steps (6 us). After 4 settling words training begins.
 
 *Skew.* A lane that centres one eye later samples one bit later, and every
 chosen run starts within one unit interval of tap 0, so the sweep adds at
@@ -335,21 +350,28 @@ DELAYF loading, 4 core clocks per tap  up to 5.6 us     up to 5.6 us
 Held-tap time-out, 4 windows           none             53.8 us
 Idle check, tap 0 and tap 32 windows   none             28.6 us
 Sweep, 128 windows                     none             1,720.3 us
+Evaluation, 1,163 clocks               none             13.6 us
 Centring, 127 steps of 4 clocks        none             5.9 us
 Training, up to two packet periods     26.0 us          26.0 us
-Total at most                          35.1 us          1,843.7 us
+Total at most                          35.1 us          1,857.3 us
 =====================================  ===============  ===============
 
 The second column is the worst
 return, whose held taps fail first, and whose tap 0 fails on every lane so
 that the idle check runs once with idle words present. A restart that
 sweeps at once, at configuration or after a soft reset, loads no taps and
-has no time-out, and takes at most 1,784.3 us once the node sends idle
-words. Totals are summed before rounding. The sweep results, the tap in use and the width of the
-chosen run of each lane, cross to the core once per sweep through a toggle
-with held data and are read in ``LINK_TAP``. In the fixed mode each lane
-reads ``LINK_DELAY`` with width 0, and before the first sweep both read 0.
-They are valid while the link is up, which ``STATUS`` shows.
+has no time-out, and takes at most 1,797.9 us once the node sends idle
+words. Totals are summed before rounding.
+
+The sweep results, the tap in use and the width of the chosen run of each
+lane, cross to the core once per sweep through a toggle with held data.
+The evaluator writes them one lane at a time, but the toggle turns only
+once all eight lanes are written. ``LINK_TAP`` reads the core's copy, which
+changes only when the core sees the toggle turn, so a sweep cut short by a
+loss or a link reset, even in its evaluation, never shows there, and the
+link comes back on the taps of its last complete sweep. In the fixed mode
+each lane reads ``LINK_DELAY`` with width 0, and before the first sweep
+both read 0. They are valid while the link is up, which ``STATUS`` shows.
 
 
 Sample format
@@ -1314,14 +1336,14 @@ following switch point and reaches the pins one line after it. Its first
 line then comes ``3P + U + line - e`` after the return, for a frame period
 ``P``, which stays within three frames only when ``e >= U + line``. With the
 held taps ``U`` is at most 35.1 us, so a frame end from line 3 on keeps the
-bound. A return whose held taps no longer lock needs ``U`` = 1,843.7 us
+bound. A return whose held taps no longer lock needs ``U`` = 1,857.3 us
 (see Eye centring), so the three frames then hold only for a frame end at
-or after the start of line 118, 1,859.9 us after the switch point at the
+or after the start of line 119, 1,875.6 us after the switch point at the
 full raster, and we keep one more line for the counts that this sum rounds,
-line 119. The window for the nodes' frame end is therefore from line 119
+line 120. The window for the nodes' frame end is therefore from line 120
 to the deadline for the three-frame return in every case, from line 3 for
 a return with the held taps, and from line 0 for the latency alone. A frame end earlier
-than line 119 is allowed, and a return that needs a sweep then takes up to
+than line 120 is allowed, and a return that needs a sweep then takes up to
 four frames.
 
 Block RAMs and multipliers

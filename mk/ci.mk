@@ -1,6 +1,6 @@
 # What CI runs: lint, the documents, every unit test, the model, the top-level
 # cases, synthesis and packing of the whole design, and the planted faults
-UNIT_TESTS := test-model test-pins test-reset test-fp32 test-lane test-link test-sweep test-resolve \
+UNIT_TESTS := test-model test-pins test-reset test-fp32 test-lane test-link test-sweep test-sweep-eval test-resolve \
   test-writer test-hyperram test-video test-host test-sched test-flowcheck
 
 .PHONY: test ci units mutants docs

@@ -14,7 +14,7 @@ SWEEP_VERILATE := verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-ZERO
 SWEEP_RUNS := skew:+IDDR71B_SETUP_PS=150,+IDDR71B_HOLD_PS=150 tap22:+DELAYF_TAP_PS=22 tap30:+DELAYF_TAP_PS=30,+IDDR71B_SETUP_PS=106,+IDDR71B_HOLD_PS=106 \
 	narrow:+IDDR71B_SETUP_PS=450,+IDDR71B_HOLD_PS=450 stuck: clock_first: in_band: fixed:
 
-.PHONY: test-sweep test-sweep-eval fault-sweep synth-sweep
+.PHONY: test-sweep test-sweep-eval fault-sweep synth-sweep ooc-sweep
 
 # Each run prints its wall time, and a run without a result line counts as failed.
 test-sweep: $(SWEEP_DIR)/tb_sweep/tb_sweep
@@ -73,4 +73,17 @@ synth-sweep:
 	  END { printf "LUT4 %d, CCU2C %d, DPR16X4 %d, FF %d, LUT4 sites %d\n", n["LUT4"], n["CCU2C"], \
 	  n["TRELLIS_DPR16X4"], n["TRELLIS_FF"], n["LUT4"] + 2 * n["CCU2C"] + 6 * n["TRELLIS_DPR16X4"] }' \
 	  $(SWEEP_SYNTH_DIR)/stat.txt
+
+# Place and route of that sweep alone, with the divided link clock a third
+# above its 85.7 MHz, on two seeds side by side.
+ooc-sweep: synth-sweep
+	printf 'create_clock -period 8.75 [get_ports clk_link]\n' > $(SWEEP_SYNTH_DIR)/link_sweep.sdc
+	pids=; for seed in 1 2; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --json $(SWEEP_SYNTH_DIR)/link_sweep.json --sdc $(SWEEP_SYNTH_DIR)/link_sweep.sdc --seed $$seed \
+	    --report $(SWEEP_SYNTH_DIR)/report_$$seed.json > $(SWEEP_SYNTH_DIR)/nextpnr_$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -H "Max frequency" $(SWEEP_SYNTH_DIR)/nextpnr_*.log; exit $$status
 

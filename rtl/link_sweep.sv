@@ -39,8 +39,12 @@ module link_sweep #(
   localparam logic [COUNT_BITS-1:0] SETTLE_LAST = COUNT_BITS'(SETTLE_WORDS - 1);
   localparam logic [COUNT_BITS-1:0] LOAD_LAST   = COUNT_BITS'(LOAD_CLOCKS - 1);
 
+  // Settling and LOADN both take four clocks, and the tests for counts below
+  // four look at the upper count bits alone, which keeps carry chains out.
+
   // The last tap is recorded three clocks after its window, once its words
-  // have passed the lane pipeline, so the results are taken a little later.
+  // have passed the lane pipeline, so the results are taken, and the
+  // evaluation started, a little later.
   localparam logic [COUNT_BITS-1:0] RESULT_CLOCK = COUNT_BITS'(7);
 
   // tap of the second idle check, about half a unit interval from tap 0
@@ -337,9 +341,10 @@ module link_sweep #(
       all_found <= 1'b0;
 
   // Results have no reset. They are held while the core reads them, which a
-  // link reset must not disturb. The lanes are written one at a time, and a
-  // sweep cut short leaves a mix of two sweeps here, but the toggle turns
-  // only after the eighth lane, so the core never copies the mix.
+  // link reset must not disturb. The lanes are written one at a time, so a
+  // sweep cut short in its evaluation leaves a mix of two sweeps here, but
+  // the toggle turns only once every lane is written, and the core copies
+  // the results only when it sees the toggle turn.
   initial begin
     result_toggle = 1'b0;
     result_failed = 1'b0;
@@ -356,7 +361,7 @@ module link_sweep #(
         result_width[lane] <= lane_width;
       end
     if (lane_last)
-      result_failed <= !(all_found && lane_found);
+      result_failed <= !all_found;
     if (publish)
       result_toggle <= !result_toggle;
   end

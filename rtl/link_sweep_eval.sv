@@ -51,9 +51,9 @@ module link_sweep_eval (
   logic [6:0] run_end;
 
   // The sweep's tap counter is the address, and it has already moved on
-  // when a tap's flags are recorded, so tap k is stored at k + 1. The scan
-  // and the centring step the address from 1 to 127 and then 0, one step
-  // per clock or per centring step.
+  // when a tap's flags are recorded, so tap k is stored at k + 1. Each pass
+  // of the scan steps the address from 1 to 127 and then 0, one per clock,
+  // and the centring from 1 to 127, one per step.
   assign word = flags[address];
 
   // Read, evaluate a clock later, write back a clock after that. While the
@@ -72,7 +72,7 @@ module link_sweep_eval (
       flags[write_address] <= write_word;
   end
 
-  // the write-back stage holds tap tap_before
+  // the word in the write-back stage is that of tap tap_before
   assign below = tap_before < centre_before;
 
   for (genvar index = 0; index < 8; index++) begin : merge

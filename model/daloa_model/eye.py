@@ -17,6 +17,11 @@ HELD_TIMEOUT_WINDOWS = 4
 CENTRE_CLOCKS_PER_STEP = 4
 PACKET_PERIOD_WORDS = 1116
 
+# Evaluation after the last window: the wait for the last tap's flags, nine
+# passes over the flag store (one per lane and one that rewrites the last
+# lane's flags for the centring), two clocks of pipeline and the result clock
+EVALUATION_CLOCKS = 8 + 9 * 128 + 2 + 1
+
 # Core-side restart sequencer
 CORE_MHZ = (90.0, 120.0)
 STEADY_CLOCKS = 256
@@ -84,6 +89,10 @@ def sweep_ns(window_words):
     return (SETTLE_WORDS + TAPS * window_words) * WORD_NS
 
 
+def evaluation_ns():
+    return EVALUATION_CLOCKS * WORD_NS
+
+
 def centre_ns():
     """Centring: LOADN, 127 MOVE steps of four link clocks, settle."""
     return (4 + (TAPS - 1) * CENTRE_CLOCKS_PER_STEP + SETTLE_WORDS) * WORD_NS
@@ -114,8 +123,8 @@ def restart_ns(held_steps=TAPS - 1):
 
 def startup_ns(window_words=WINDOW_WORDS):
     """Link up after configuration: restart without taps to load, idle check,
-    a sweep from tap 0, centring and training."""
-    sweep = sweep_ns(window_words)
+    a sweep from tap 0, its evaluation, centring and training."""
+    sweep = sweep_ns(window_words) + evaluation_ns()
     high = (START_ALLOWANCE_NS + steady_ns()[1] + restart_ns(0)[1] + idle_check_ns(window_words)
             + sweep + centre_ns() + training_ns())
     return sweep, high
@@ -133,9 +142,10 @@ def held_return_ns():
 def return_sweep_ns(window_words=WINDOW_WORDS):
     """Link up after its clock returns when the held taps no longer lock:
     steady clock, restart with up to 127 steps, held-tap time-out, one round
-    of the idle check, sweep, centring and training."""
+    of the idle check, sweep, evaluation, centring and training."""
     low = (steady_ns()[0] + restart_ns(0)[0] + held_timeout_ns(window_words)
-           + sweep_ns(window_words))
+           + sweep_ns(window_words) + evaluation_ns())
     high = (steady_ns()[1] + restart_ns()[1] + held_timeout_ns(window_words)
-            + idle_check_ns(window_words) + sweep_ns(window_words) + centre_ns() + training_ns())
+            + idle_check_ns(window_words) + sweep_ns(window_words) + evaluation_ns() + centre_ns()
+            + training_ns())
     return low, high

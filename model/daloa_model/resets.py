@@ -256,7 +256,8 @@ class ResetEngine(Engine):
                 sweep = 0.0
                 fixed = self._fixed_mode_at(action)
                 if not fixed:
-                    sweep = eye.sweep_ns(case.window_words or eye.WINDOW_WORDS) + eye.centre_ns()
+                    sweep = (eye.sweep_ns(case.window_words or eye.WINDOW_WORDS) + eye.evaluation_ns()
+                             + eye.centre_ns())
                 self.link_windows[link].append([time, None, sweep])
                 self.link_fixed_taps[link].append(self._link_delay_at(action) if fixed else None)
             elif action.domain == "core":

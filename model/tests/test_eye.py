@@ -84,20 +84,27 @@ def test_sweep_takes_1_72_ms_at_the_production_window():
     assert eye.window_ns(1152) == pytest.approx(13440.0, abs=1.0)
     assert eye.sweep_ns(1152) == pytest.approx(1720.37e3, abs=50.0)
     low, high = eye.startup_ns(1152)
-    assert 1.72e6 < low < high < 1.80e6
+    assert 1.72e6 < low < high < 1.82e6
+
+
+def test_evaluation_takes_1163_clocks():
+    """Eye centring, Evaluation: 1,163 divided clocks, 13.6 us, the figure
+    that tb_sweep_eval measures on the RTL."""
+    assert eye.EVALUATION_CLOCKS == 1163
+    assert eye.evaluation_ns() == pytest.approx(13.6e3, abs=50.0)
 
 
 def test_link_up_times_match_the_specification_table():
-    """Eye centring, Link-up times: 35.1 us with held taps, 1,843.7 us when
-    they fail, 1,784.3 us for a restart that sweeps at once."""
+    """Eye centring, Link-up times: 35.1 us with held taps, 1,857.3 us when
+    they fail, 1,797.9 us for a restart that sweeps at once."""
     assert eye.held_return_ns()[1] == pytest.approx(35.1e3, abs=50.0)
     low, high = eye.return_sweep_ns(1152)
-    assert high == pytest.approx(1843.7e3, abs=100.0)
+    assert high == pytest.approx(1857.3e3, abs=100.0)
     assert eye.held_timeout_ns(1152) == pytest.approx(4608 * WORD_NS)
     assert eye.idle_check_ns(1152) == pytest.approx(28.6e3, abs=50.0)
     assert high - low < 70e3
     start = eye.startup_ns(1152)[1] - eye.START_ALLOWANCE_NS
-    assert start == pytest.approx(1784.3e3, abs=100.0)
+    assert start == pytest.approx(1797.9e3, abs=100.0)
 
 
 def test_short_window_start_up_ends_before_the_first_edge():

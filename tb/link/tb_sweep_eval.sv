@@ -298,6 +298,8 @@ module tb_sweep_eval;
       sweep(i % 8 == 7 ? -3 : i % 2 == 0 ? -1 : -2, "", -1);
     $display("%0t %0d sweeps published, at most %0d clocks from the end of the last window to the centring",
              $time, published, evaluation_longest);
+    check(evaluation_longest == 1163, "evaluation_clocks",
+          $sformatf("%0d clocks, the specification gives 1,163", evaluation_longest));
     $display("%0d sweeps started again from the idle check, %0d failed in it", idle_restarts, idle_failures);
     check(idle_restarts > 0 && idle_failures > 0, "idle_check_covered",
           $sformatf("%0d restarts, %0d failures", idle_restarts, idle_failures));
