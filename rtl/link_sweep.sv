@@ -39,9 +39,6 @@ module link_sweep #(
   localparam logic [COUNT_BITS-1:0] SETTLE_LAST = COUNT_BITS'(SETTLE_WORDS - 1);
   localparam logic [COUNT_BITS-1:0] LOAD_LAST   = COUNT_BITS'(LOAD_CLOCKS - 1);
 
-  // Settling and LOADN both take four clocks, and the tests for counts below
-  // four look at the upper count bits alone, which keeps carry chains out.
-
   // The last tap is recorded three clocks after its window, once its words
   // have passed the lane pipeline, so the results are taken, and the
   // evaluation started, a little later.
@@ -53,6 +50,12 @@ module link_sweep #(
   // room for the settling words and a run of 16 clean words
   if (WINDOW_WORDS < 24) begin : window_check
     $error("link_sweep: a window needs at least 24 words");
+  end
+
+  // The tests for counts below four look at the upper count bits alone,
+  // which keeps carry chains out of them.
+  if (SETTLE_WORDS != 4 || LOAD_CLOCKS != 4) begin : four_check
+    $error("link_sweep: the count tests assume four settling words and four LOADN clocks");
   end
 
   typedef enum logic [3:0] {
