@@ -369,7 +369,7 @@ The evaluator writes them one lane at a time, but the toggle turns only
 once all eight lanes are written. ``LINK_TAP`` reads the core's copy, which
 changes only when the core sees the toggle turn, so a sweep cut short by a
 loss or a link reset, even in its evaluation, never shows there, and the
-link comes back on the taps of its last complete sweep. In the fixed mode
+link comes back on the held taps of its last passing sweep. In the fixed mode
 each lane reads ``LINK_DELAY`` with width 0, and before the first sweep
 both read 0. They are valid while the link is up, which ``STATUS`` shows.
 
