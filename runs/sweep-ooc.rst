@@ -35,6 +35,12 @@ outside the lanes, and we take its figures as the reference. The sweep now
 takes 63 percent of the LUT4 sites it took, and the four links about 2,420
 instead of 3,870.
 
+The whole design (``make synth``, ``flow/check_synth.py``) went from
+51,486 to 49,995 LUT4 sites of 83,640 (61.6 to 59.8 percent, 1,491 fewer
+for the four sweeps) and from 43,577 to 43,301 flip-flops, with the same
+187 DP16KD. The before figure is commit c40fa49, synthesized from an
+exported copy.
+
 The same synthesis with ``--best-effort-hierarchy`` and ``-noflatten``
 shows where the sites went (its totals differ from the flat ones by a few
 cells):
