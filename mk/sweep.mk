@@ -11,7 +11,8 @@ SWEEP_TB := $(addprefix $(LINK_TB_DIR)/,link/link_tb_pkg.sv link/link_core_bfm.s
 SWEEP_VERILATE := verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-ZERODLY
 
 # Scenario and the model plusargs of each run: tap size, sampling window.
-SWEEP_RUNS := skew:+IDDR71B_SETUP_PS=150,+IDDR71B_HOLD_PS=150 tap22:+DELAYF_TAP_PS=22 tap30:+DELAYF_TAP_PS=30,+IDDR71B_SETUP_PS=106,+IDDR71B_HOLD_PS=106 \
+# The longest run comes first so that it starts first.
+SWEEP_RUNS := eval_loss: skew:+IDDR71B_SETUP_PS=150,+IDDR71B_HOLD_PS=150 tap22:+DELAYF_TAP_PS=22 tap30:+DELAYF_TAP_PS=30,+IDDR71B_SETUP_PS=106,+IDDR71B_HOLD_PS=106 \
 	narrow:+IDDR71B_SETUP_PS=450,+IDDR71B_HOLD_PS=450 stuck: clock_first: in_band: fixed:
 
 .PHONY: test-sweep fault-sweep

@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Eye sweep of the link receiver at bit level: pair offsets, tap sizes, eye widths, restarts and modes
+// Eye sweep of the link receiver at bit level: pair offsets, tap sizes, eye widths, restarts, modes and losses
 module tb_sweep;
   import daloa_pkg::*;
   import link_tb_pkg::*;
@@ -825,6 +825,360 @@ module tb_sweep;
     traffic(2, "fixed_next_restart");
   endtask
 
+  // Read-back of every lane's tap and width as one value, taps above widths
+  typedef logic [119:0] read_back_t;
+
+  function automatic string read_back_text(input read_back_t value);
+    logic [7:0][6:0] taps = value[119:64];
+    logic [7:0][7:0] widths = value[63:0];
+    string           text = "taps";
+    for (int lane = 0; lane < 8; lane++)
+      text = {text, $sformatf(" %0d", taps[lane])};
+    text = {text, ", widths"};
+    for (int lane = 0; lane < 8; lane++)
+      text = {text, $sformatf(" %0d", widths[lane])};
+    return text;
+  endfunction
+
+  // the result the eye model expects for the offsets in skew
+  function automatic read_back_t model_read_back();
+    logic [7:0][6:0] taps;
+    logic [7:0][7:0] widths;
+    expect_t         want;
+    for (int lane = 0; lane < 8; lane++) begin
+      want = expected(lane);
+      taps[lane]   = 7'(want.tap_low);
+      widths[lane] = 8'(want.width_low);
+    end
+    return {taps, widths};
+  endfunction
+
+  // Every clock must read either the result before the sweep or the one it
+  // publishes, never some lanes of each.
+  bit         watching;
+  read_back_t result_before;
+  read_back_t result_after;
+  read_back_t read_back_last;
+  int         watched_clocks;
+  int         mixed_clocks;
+  int         read_back_changes;
+
+  always @(negedge clk_core)
+    if (watching) begin
+      automatic read_back_t now = {lane_tap, lane_width};
+      watched_clocks++;
+      if (now != result_before && now != result_after) begin
+        mixed_clocks++;
+        if (mixed_clocks <= 5)
+          $display("%0t read back %s; before %s; after %s", $time, read_back_text(now),
+                   read_back_text(result_before), read_back_text(result_after));
+      end
+      if (now != read_back_last) begin
+        read_back_changes++;
+        $display("%0t read back changes to %s", $time, read_back_text(now));
+      end
+      read_back_last = now;
+    end
+
+  task automatic start_watch(input read_back_t old_result, input read_back_t new_result);
+    result_before     = old_result;
+    result_after      = new_result;
+    read_back_last    = {lane_tap, lane_width};
+    watched_clocks    = 0;
+    mixed_clocks      = 0;
+    read_back_changes = 0;
+    watching          = 1'b1;
+  endtask
+
+  task automatic end_watch(input string name);
+    check({lane_tap, lane_width} == result_after, "read_back_final",
+          $sformatf("%s: read back %s, expected %s", name, read_back_text({lane_tap, lane_width}),
+                    read_back_text(result_after)));
+    check(mixed_clocks == 0, "read_back_whole",
+          $sformatf("%s: %0d of %0d clocks read neither result", name, mixed_clocks, watched_clocks));
+    check(read_back_changes == 1, "read_back_changes_once",
+          $sformatf("%s: read back changed %0d times", name, read_back_changes));
+    $display("%0t %s: read back watched for %0d clocks, %0d changes, %0d mixed", $time, name, watched_clocks,
+             read_back_changes, mixed_clocks);
+  endtask
+
+  // The evaluation, as the DELAYF controls show it: from the end of tap
+  // 127's window (the sweep step that takes lane 0 to tap 127, plus one
+  // window) to the centring LOADN, the first LOADN after that step.
+  longint delay_event_at;
+  longint tap127_at = -1;
+  longint centring_at = -1;
+  longint evaluation_ps;
+  event   tap127_seen;
+
+  always @(negedge dut.lanes[0].delay.LOADN) begin
+    delay_event_at = $time;
+    if (tap127_at >= 0 && centring_at < tap127_at)
+      centring_at = $time;
+  end
+
+  always @(posedge dut.lanes[0].delay.MOVE) begin
+    automatic longint gap = $time - delay_event_at;
+    delay_event_at = $time;
+    #1;
+    if (gap > 2_000_000 && model_tap(0) == 127) begin
+      tap127_at = $time - 1;
+      ->tap127_seen;
+    end
+  end
+
+  function automatic longint last_evaluation();
+    return centring_at > tap127_at && tap127_at >= 0 ? centring_at - tap127_at - WINDOW_WORDS * WORD_PS : -1;
+  endfunction
+
+  // two sets of pair offsets and the result of each
+  int         offsets [2][8];
+  read_back_t results [2];
+  int         offsets_in_use;
+  longint     returned_at;
+  int         full_at_restart;
+  int         steps_at_restart;
+
+  task automatic use_offsets(input int set);
+    for (int lane = 0; lane < 8; lane++)
+      skew[lane] = offsets[set][lane];
+    apply_skews();
+    offsets_in_use = set;
+  endtask
+
+  // Loses the link at one point of the sweep that has just stepped to tap
+  // 127, and checks the restart that follows. The clock stops for 40 us at
+  // before_end (8 words before tap 127's window ends), early, middle and
+  // late (a tenth, half and nine tenths of the evaluation, at most two words
+  // before its end) and published (once the new result reads back). Reset
+  // is a soft reset in the middle of the evaluation.
+  task automatic lose_at(input string point, input int from, input int to);
+    longint          window_end;
+    longint          target;
+    longint          late;
+    longint          lost_at;
+    read_back_t      held;
+    logic [7:0][6:0] held_taps;
+
+    window_end = tap127_at + WINDOW_WORDS * WORD_PS;
+    late = evaluation_ps * 9 / 10;
+    if (late > evaluation_ps - 2 * WORD_PS)
+      late = evaluation_ps - 2 * WORD_PS;
+    case (point)
+      "before_end":      target = window_end - 8 * WORD_PS;
+      "early":           target = window_end + evaluation_ps / 10;
+      "middle", "reset": target = window_end + evaluation_ps / 2;
+      "late":            target = window_end + late;
+      default:           target = $time;
+    endcase
+
+    if (point == "published")
+      wait ({lane_tap, lane_width} == results[to]);
+    else
+      #(target - $time);
+
+    if (point == "reset") begin
+      lost_at = $time;
+      pulse_soft_reset();
+      returned_at = lost_at;
+    end else begin
+      fork
+        lose_link(40);
+        begin
+          wait (node.stopped);
+          lost_at = $time;
+        end
+      join
+      returned_at = $time;
+    end
+    held = {lane_tap, lane_width};
+    held_taps = lane_tap;
+    $display("%0t %s: link lost %0d ns after the end of tap 127's window, evaluation %0d ns", $time, point,
+             (lost_at - window_end) / 1000, evaluation_ps / 1000);
+
+    if (point == "before_end")
+      check(lost_at < window_end && lost_at >= window_end - 9 * WORD_PS, "loss_placed",
+            $sformatf("%s: lost %0d ps from the end of the window", point, lost_at - window_end));
+    else if (point != "published")
+      check(lost_at >= window_end && lost_at < window_end + evaluation_ps, "loss_placed",
+            $sformatf("%s: lost %0d ps after the window, evaluation %0d ps", point, lost_at - window_end,
+                      evaluation_ps));
+
+    if (point == "published")
+      check(held == results[to], "published_result_kept",
+            $sformatf("%s: read back %s at the loss", point, read_back_text(held)));
+    else
+      check(held == results[from], "no_result_before_publication",
+            $sformatf("%s: read back %s at the loss", point, read_back_text(held)));
+
+    // the restart loads the held taps, or tap 0 for the sweep of a soft reset
+    @(negedge dut.edge_sync.STOP);
+    #1;
+    for (int lane = 0; lane < 8; lane++)
+      check(model_tap(lane) == (point == "reset" ? 0 : int'(held_taps[lane])), "restart_load",
+            $sformatf("%s lane %0d: delay model at tap %0d after the restart, read back %0d", point, lane,
+                      model_tap(lane), held_taps[lane]));
+    full_at_restart = sweeps_full;
+    steps_at_restart = sweep_steps;
+  endtask
+
+  // The held taps of the other set fail, so after a loss on them the link
+  // sweeps once the held-tap time-out has passed.
+  task automatic check_held_timeout(input string point);
+    check(sweep_loadn - clock_started >= HELD_WORDS * WORD_PS &&
+          sweep_loadn - clock_started <= HELD_WORDS * WORD_PS + 2_000_000, "held_timeout",
+          $sformatf("%s: sweep began %0d ns after the edge clock restarted, expected %0d ns and up to 2 us more",
+                    point, (sweep_loadn - clock_started) / 1000, HELD_WORDS * WORD_PS / 1000));
+  endtask
+
+  // One round: the link is up on one set's result, the offsets change to
+  // the other set, a sweep starts after a soft reset or a loss of alignment,
+  // and the link is lost at each point in turn. Each loss before publication
+  // brings the link back on the held taps, which fail, so the sweep after
+  // the time-out is where the next point is taken. The last sweep runs to
+  // the end and its result must be read back.
+  task automatic eval_round(input string name, input string points [$], input bit by_realign);
+    int     from = offsets_in_use;
+    int     to = 1 - offsets_in_use;
+    string  last = points[points.size() - 1];
+    longint evaluation;
+    int     downs;
+
+    start_watch(results[from], results[to]);
+    if (by_realign) begin
+      // the held taps now sit between eyes, which ends the alignment
+      downs = down_count;
+      use_offsets(to);
+      expected_realign += 1;
+      #2_000_000;
+      check(down_count == downs + 1, "down_on_realign", $sformatf("%s: link still up on new offsets", name));
+      $display("%0t %s: %0d framing errors as the alignment was lost", $time, name,
+               framing_count - expected_framing);
+      expected_framing = framing_count;
+    end else begin
+      pulse_soft_reset();
+      use_offsets(to);
+    end
+
+    foreach (points[i]) begin
+      @(tap127_seen);
+      if (i > 0) begin
+        #2_100_000;
+        check(sweeps_full == full_at_restart + 1, "one_sweep_after_loss",
+              $sformatf("%s: %0d full sweeps after the restart", points[i - 1], sweeps_full - full_at_restart));
+        if (points[i - 1] != "reset")
+          check_held_timeout(points[i - 1]);
+      end
+      lose_at(points[i], from, to);
+    end
+
+    wait_up(2500, {"link_up_", name});
+    if (last == "published") begin
+      check(sweep_steps == steps_at_restart, "no_sweep_held",
+            $sformatf("%s: %0d sweep steps", name, sweep_steps - steps_at_restart));
+      check(up_time - returned_at < 25_000_000, "held_taps_fast",
+            $sformatf("%s: up %0d ns after the clock returned", name, (up_time - returned_at) / 1000));
+    end else begin
+      check(sweeps_full == full_at_restart + 1, "one_sweep_after_loss",
+            $sformatf("%s: %0d full sweeps after the restart", last, sweeps_full - full_at_restart));
+      if (last != "reset")
+        check_held_timeout(last);
+      evaluation = last_evaluation();
+      check(evaluation >= evaluation_ps - 2 * WORD_PS && evaluation <= evaluation_ps + 2 * WORD_PS,
+            "evaluation_steady", $sformatf("%s: evaluation %0d ps, first sweep %0d ps", name, evaluation,
+                                           evaluation_ps));
+    end
+
+    check_centred(name);
+    traffic(2, name);
+    end_watch(name);
+  endtask
+
+  // Without jitter the run must not change when the band grows or shrinks
+  // by 5 ps, or the model and the receiver may round one tap apart.
+  function automatic bit clear_of_band(input int lane);
+    run_t nominal = predict(lane, 0);
+    run_t narrowed = predict(lane, 5);
+    run_t widened = predict(lane, -5);
+    return nominal.ok && narrowed == nominal && widened == nominal;
+  endfunction
+
+  // Move a lane's offset by the fewest ps, up to two taps, that keeps its
+  // taps clear of the band and, if a tap is given, keeps that tap failing.
+  task automatic nudge(input int lane, input int held);
+    int start = skew[lane];
+    for (int shift = 0; shift <= 2 * tap_ps; shift = shift > 0 ? -shift : 1 - shift) begin
+      skew[lane] = start + shift;
+      if (clear_of_band(lane) && (held < 0 || fails(lane, held, -tap_ps)))
+        return;
+    end
+    skew[lane] = start;
+  endtask
+
+  // Two sets of pair offsets, the second moving each lane's data edge into
+  // the band at the tap that the first finds, so the sweeps of the two sets
+  // find different taps on every lane and each set's taps fail on the other.
+  // Lanes move a few ps more where needed to keep every tap clear of the
+  // band's edges, and a whole bit later where the offset would be negative.
+  task automatic run_eval_loss();
+    int taps [2][8];
+    jitter_ps = 0;
+    clock_ps  = 700;
+    place_lanes('{1, 4, 0, 5, 2, 3, 0, 5}, '{START, 0.2, 0.4, START, 0.1, 0.3, 0.15, 0.05});
+    for (int lane = 0; lane < 8; lane++) begin
+      nudge(lane, -1);
+      offsets[0][lane] = skew[lane];
+      taps[0][lane] = expected(lane).tap_low;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = offsets[0][lane] + to_band(lane, taps[0][lane]);
+      if (skew[lane] < 0)
+        skew[lane] += UI;
+      nudge(lane, taps[0][lane]);
+      offsets[1][lane] = skew[lane];
+    end
+    for (int set = 1; set >= 0; set--) begin
+      for (int lane = 0; lane < 8; lane++)
+        skew[lane] = offsets[set][lane];
+      results[set] = model_read_back();
+      for (int lane = 0; lane < 8; lane++) begin
+        taps[set][lane] = expected(lane).tap_low;
+        check(clear_of_band(lane), "scenario_clear_of_band",
+              $sformatf("set %0d lane %0d: a tap within 5 ps of the band", set, lane));
+      end
+      $display("offsets %0d: %s", set, read_back_text(results[set]));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      check(taps[0][lane] != taps[1][lane], "scenario_taps_differ",
+            $sformatf("lane %0d finds tap %0d on both sets", lane, taps[0][lane]));
+      for (int set = 0; set < 2; set++) begin
+        for (int i = 0; i < 8; i++)
+          skew[i] = offsets[1 - set][i];
+        check(fails(lane, taps[set][lane], -tap_ps), "scenario_held_taps_fail",
+              $sformatf("lane %0d: tap %0d of set %0d not in the band of set %0d", lane, taps[set][lane], set,
+                        1 - set));
+      end
+    end
+    use_offsets(0);
+
+    start_watch('0, results[0]);
+    release_reset();
+    wait_up(2500, "link_up_power");
+    evaluation_ps = last_evaluation();
+    $display("%0t evaluation %0d ns, from %0d ns after tap 127's step to the centring LOADN", $time,
+             evaluation_ps / 1000, (centring_at - tap127_at) / 1000);
+    check(evaluation_ps >= 4 * WORD_PS && evaluation_ps < 100_000_000, "scenario_evaluation_seen",
+          $sformatf("evaluation %0d ps", evaluation_ps));
+    check(sweeps_full == 1, "one_sweep", $sformatf("%0d full sweeps", sweeps_full));
+    check_centred("power");
+    traffic(2, "power");
+    end_watch("power");
+
+    eval_round("soft_reset", '{"before_end", "early", "middle"}, 1'b0);
+    eval_round("realign", '{"reset", "late"}, 1'b1);
+    eval_round("published", '{"published"}, 1'b0);
+  endtask
+
   task automatic release_reset();
     repeat (20) @(negedge clk_core);
     rst_core = 1'b0;
@@ -857,6 +1211,7 @@ module tb_sweep;
       "clock_first": run_clock_first();
       "in_band":     run_in_band();
       "fixed":       run_fixed();
+      "eval_loss":   run_eval_loss();
       default:       check(1'b0, "scenario", $sformatf("unknown scenario '%s'", scenario));
     endcase
 
@@ -868,8 +1223,12 @@ module tb_sweep;
     $finish;
   end
 
+  // eval_loss runs nine sweeps, the others at most four
   initial begin
-    #20_000_000_000;
+    string name;
+    if (!$value$plusargs("scenario=%s", name))
+      name = "";
+    #(name == "eval_loss" ? 40_000_000_000 : 20_000_000_000);
     check(1'b0, "timeout", "simulation did not finish");
     report();
     $finish;
