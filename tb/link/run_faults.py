@@ -315,6 +315,11 @@ SWEEP_FAULTS = [
      "arrive(A, tap * tap_ps);",
      "arrive(A, tap * TAP_PS);",
      "sweep_tap22", "lane_centred"),
+    ("lanes 4 to 7 read back from the link side before the toggle", "rtl/link_restart.sv",
+     "      lane_width <= taken_width;\n      held_valid <= 1'b1;\n    end\n",
+     "      lane_width <= taken_width;\n      held_valid <= 1'b1;\n    end\n"
+     "    lane_tap[7:4]   <= result_tap[7:4];\n    lane_width[7:4] <= result_width[7:4];\n",
+     "sweep_eval_loss", "read_back_whole"),
 ]
 
 
