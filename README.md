@@ -38,7 +38,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
-| `make test-sweep` | the link eye sweep at bit level: eight scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart), each lane's tap and width against the testbench's own eye centre (in CI, about 3 minutes on four jobs); `make fault-sweep` plants eight faults (about 20 minutes) |
+| `make test-sweep` | the link eye sweep at bit level: nine scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart, and a link lost before, during and just after the evaluation that follows the last tap, with `LINK_TAP` read at every core clock), each lane's tap and width against the testbench's own eye centre (about 6 minutes on three jobs with the build); `make fault-sweep` plants nine faults (42 minutes) |
 | `make test-top-extra` (or `make top-extra`) | twenty more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, lost links and returns on held or new taps, the latency window, genlock, both link bit orders and per-pair link offsets (`TOP_EXTRA_CASES`, about three hours on three jobs, outside CI) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
