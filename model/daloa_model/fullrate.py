@@ -9,6 +9,7 @@ Tiles that a node cut short (--withhold) are resolved one by one.
 """
 
 import argparse
+import dataclasses
 import os
 import sys
 import zlib
@@ -17,8 +18,9 @@ import numpy as np
 
 from . import arith, casefile, registers
 from .display import color_crc
+from .link import WORD_NS
 from .stimulus import LINKS, PASSES, SMOKE_RASTER, Builder, check_timing, interleave, weight, words
-from .top import FULL_RASTER, TILE, Bounds, settle
+from .top import FULL_RASTER, PIXEL_HZ, TILE, Bounds, Case, settle
 
 GRID = (40, 32)
 DEADLINE_LINE = 1010
@@ -43,6 +45,18 @@ LANE_OFFSET_PS = ((0, 120, -80, 250, -300, 60, 400, -150),
                   (-200, 0, 330, -60, 150, -420, 90, 210),
                   (310, -110, 0, 180, -240, 470, -350, 40),
                   (-50, 260, -380, 0, 420, -190, 130, -290))
+
+# Worst alignment of the pool derivation (Specification, section Pool and
+# pass buffer). The GENLOCK offset moves the raster against house sync so
+# that the switch point of the frame before an edge falls SWITCH_US after the
+# start of packet AIM_PACKET, the first pass-3 packet of the nodes' second
+# burst, where the pool model puts it. The nodes start their first frame
+# SETTLE_EDGES edges late, once the genlock has pulled the raster in.
+AIM_PACKET = 21
+SWITCH_US = 35.9
+SETTLE_EDGES = 3
+REORDER_LINK = 3
+registers.ADDRESSES.setdefault("GENLOCK", 0x05C)
 
 COLOR_SALT = 0x243F6A8885A308D3
 DEPTH_SALT = 0x13198A2E03707344
@@ -110,6 +124,70 @@ def withheld_start(link, grid, kept):
     return len(order) - PASSES * group + kept * group
 
 
+def lane_slot_order(link, grid):
+    """Packets of a frame in the pool model's worst order for the lane slots,
+    as (col, row, node_slot, pass), and the tile that a reused node slot
+    closes short. The model's order runs until no tile is open after that
+    tile, and the other tiles follow three at a time."""
+    import pool_bound
+
+    cols, rows = grid
+    tiles = [(index % cols, index // cols) for index in range(link, cols * rows, LINKS)]
+    packets = pool_bound.decode(pool_bound.closed_short().actions[REORDER_LINK])
+    open_slots = {}
+    short = None
+    for end, packet in enumerate(packets, 1):
+        held = open_slots.get(packet.node_slot)
+        if packet.pass_index == 0 and held is not None:
+            short = held
+        if packet.pass_index == PASSES - 1:
+            del open_slots[packet.node_slot]
+        else:
+            open_slots[packet.node_slot] = packet.tile
+        if short is not None and not open_slots:
+            break
+    order = [tiles[p.tile] + (p.node_slot, p.pass_index) for p in packets[:end]]
+    rest = tiles[max(p.tile for p in packets[:end]) + 1:]
+    for start in range(0, len(rest), 3):
+        group = rest[start:start + 3]
+        for pass_index in range(PASSES):
+            order += [tile + (slot, pass_index) for slot, tile in enumerate(group)]
+    return order, tiles[short]
+
+
+def genlock_offset(period_ps, bit_ps, lead_words, switch_us, raster=FULL_RASTER):
+    """GENLOCK offset in pixel clocks that puts the switch point of the frame
+    before an edge switch_us after the start of packet AIM_PACKET of a node
+    that leads by lead_words. The node's first word leaves one or two words
+    after the edge."""
+    word_ps = 7 * bit_ps
+    header_ps = (lead_words + 1.5 + AIM_PACKET * 1027) * word_ps
+    switch_ps = period_ps + header_ps + switch_us * 1e6
+    return round(switch_ps * PIXEL_HZ * 1e-12) - (raster.v_total - 1) * raster.h_total
+
+
+@dataclasses.dataclass
+class DelayedRaster(Case):
+    """A case whose raster starts raster_delay_ns after each house-sync edge,
+    as a GENLOCK offset puts it."""
+
+    raster_delay_ns: float = 0.0
+
+    def deadline_ns(self, k):
+        return super().deadline_ns(k) + self.raster_delay_ns
+
+    def switch_ns(self, k):
+        return super().switch_ns(k) + self.raster_delay_ns
+
+    @property
+    def end_ns(self):
+        return super().end_ns + self.raster_delay_ns
+
+    @property
+    def shown_by_ns(self):
+        return super().shown_by_ns + self.raster_delay_ns
+
+
 # Expected image
 
 def tile_pixels(frame, col, row, passes, weights=WEIGHTS):
@@ -173,7 +251,8 @@ class FullRateError(Exception):
 
 
 def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, grid=GRID,
-         raster=FULL_RASTER, deadline_line=DEADLINE_LINE, withhold=(), lose=()):
+         raster=FULL_RASTER, deadline_line=DEADLINE_LINE, withhold=(), lose=(), align=None,
+         bit_ps=BIT_PS, switch_us=SWITCH_US, settle_edges=SETTLE_EDGES):
     """Control-only case: each link sends its tiles of every frame, starting
     lead_us after the house-sync edge.
 
@@ -181,7 +260,12 @@ def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, gr
     first) the link sends only passes 0 to kept - 1 of its last group of tiles
     and no end-of-frame word, so the deadline closes those tiles. lose lists
     (link, frame, us): the link stops its clock for us microseconds where that
-    frame would start, and sends the frame after it."""
+    frame would start, and sends the frame after it.
+
+    align "worst" sets the pool derivation's worst alignment: link 3 one word
+    behind the others, the switch point switch_us after the start of packet
+    AIM_PACKET, and link 3 in the lane-slot order in the even frames of the
+    run, all from settle_edges edges later than the other cases."""
     cut = {}
     for index, link, kept in withhold:
         if not 1 <= index <= frames or not 0 <= link < LINKS or not 1 <= kept < PASSES:
@@ -197,27 +281,50 @@ def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, gr
             raise FullRateError(f"cannot stop link {link} in frame {index}")
         silent[(index, link)] = us
 
+    skip = 0
+    reordered = {}
+    if align == "worst":
+        if cut or silent:
+            raise FullRateError("the worst alignment takes no withheld passes and no lost link")
+        if len(set(lead_us)) != 1 or len(set(bit_ps)) != 1:
+            raise FullRateError("the worst alignment needs equal node leads and bit periods, not "
+                                f"{list(lead_us)} us and {list(bit_ps)} ps")
+        lead_us = tuple(lead_us[:3]) + (lead_us[3] + WORD_NS / 1000.0,)
+        skip = settle_edges
+        order, short_tile = lane_slot_order(REORDER_LINK, grid)
+        reordered = {(index, REORDER_LINK): order for index in range(2, frames + 1, 2)}
+    elif align is not None:
+        raise FullRateError(f"unknown alignment {align}")
+
     bounds = Bounds(accept_ns=60000.0, drain_ns=100000.0)
-    b = Builder("fullrate", grid, raster, deadline_line, frames + 1, seed=0, ppm=ppm,
+    b = Builder("fullrate", grid, raster, deadline_line, frames + 1 + skip, seed=0, ppm=ppm,
                 bounds=bounds, pixels=False)
     b.weights(list(WEIGHTS), first)
     short = {}
     withheld = []
-    for edge in range(1, frames + 1):
-        number = (first + edge - 1) % 256
+    for index in range(1, frames + 1):
+        number = (first + index - 1) % 256
+        edge = index + skip
         for link in range(LINKS):
-            if (edge, link) in silent:
+            if (index, link) in silent:
                 b.at_edge(link, edge, lead_us[link])
-                b.lose(link, silent[(edge, link)], resume_edge=edge + 1)
-            elif (edge, link) in cut:
-                kept = cut[(edge, link)]
+                b.lose(link, silent[(index, link)], resume_edge=edge + 1)
+            elif (index, link) in cut:
+                kept = cut[(index, link)]
                 start = withheld_start(link, grid, kept)
                 order = interleave(b.tiles_of(link, number))
                 b.at_edge(link, edge, lead_us[link])
                 b.send(link, order[:start])
                 for col, row, _, _ in packet_order(link, grid)[start:]:
                     short.setdefault(number, {})[(col, row)] = tuple(range(kept))
-                withheld.append((edge, link, start, kept))
+                withheld.append((index, link, start, kept))
+            elif (index, link) in reordered:
+                order = reordered[(index, link)]
+                b.at_edge(link, edge, lead_us[link])
+                b.send(link, [((number, col, row), slot, p) for col, row, slot, p in order])
+                b.eof(link, number)
+                passes = tuple(p for col, row, _, p in order if (col, row) == short_tile)
+                short.setdefault(number, {})[short_tile] = passes
             else:
                 b.frame(link, number, edge, lead_us[link])
     b.notes += [
@@ -226,18 +333,33 @@ def case(frames=60, ppm=PPM, lead_us=(0.0, 0.0, 0.0, 0.0), first=FIRST_FRAME, gr
         "Node words are made in the testbench from daloa_model.fullrate.samples, so no "
         "link stream is written.",
     ]
-    for edge, link, start, kept in withheld:
-        b.notes.append(f"Frame {(first + edge - 1) % 256}: link {link} sends only the first "
+    for index, link, start, kept in withheld:
+        b.notes.append(f"Frame {(first + index - 1) % 256}: link {link} sends only the first "
                        f"{kept} passes of its last tiles and no end of frame.")
-    for (edge, link), us in sorted(silent.items()):
-        b.notes.append(f"Frame {(first + edge - 1) % 256}: link {link} stops for {us:g} us "
+    for (index, link), us in sorted(silent.items()):
+        b.notes.append(f"Frame {(first + index - 1) % 256}: link {link} stops for {us:g} us "
                        "instead of sending it.")
+    offset = None
+    if align == "worst":
+        offset = genlock_offset(b.period_ps, bit_ps[0], words(lead_us[0]), switch_us, raster)
+        b.setup.append(("GENLOCK", offset << 8 | 1))
+        b.notes.append(f"GENLOCK offset {offset} pixel clocks: the switch point comes {switch_us:g} us "
+                       f"after the start of packet {AIM_PACKET} of links 0 to 2. Traffic from edge "
+                       f"{2 + skip}; link {REORDER_LINK} sends the lane-slot order in frames "
+                       f"{' '.join(str(index) for index, _ in sorted(reordered))} of the run.")
     result = b.build()
+    if offset is not None:
+        fields = {f.name: getattr(result, f.name) for f in dataclasses.fields(result)}
+        result = DelayedRaster(**fields, raster_delay_ns=offset * 1e9 / PIXEL_HZ)
     result.lead_words = [words(us) for us in lead_us]
     result.first_frame = first
+    result.traffic_edge = 2 + skip
+    result.traffic_frames = frames
     result.short = short
     result.withheld = withheld
-    result.silent = sorted((link, edge, us) for (edge, link), us in silent.items())
+    result.silent = sorted((link, index, us) for (index, link), us in silent.items())
+    result.reordered = reordered
+    result.aim = (AIM_PACKET, switch_us) if offset is not None else None
     return result
 
 
@@ -281,10 +403,9 @@ def write(directory, full_case, outcome, crcs, bit_ps=BIT_PS):
     with open(config) as source:
         lines = source.readlines()
     lines[0] = "# configuration of the full-rate run, generated by daloa_model.fullrate\n"
-    frames = full_case.frames - 1
     with open(config, "w") as out:
         out.writelines(lines)
-        out.write(f"Q {full_case.first_frame} {frames}\n")
+        out.write(f"Q {full_case.first_frame} {full_case.traffic_frames} {full_case.traffic_edge}\n")
         for link in range(LINKS):
             skew = " ".join(str(v) for v in LANE_SKEW[link])
             out.write(f"K {link} {bit_ps[link]} {full_case.lead_words[link]} {skew}\n")
@@ -295,6 +416,12 @@ def write(directory, full_case, outcome, crcs, bit_ps=BIT_PS):
             out.write(f"W {edge} {link} {start} {kept}\n")
         for link, edge, us in getattr(full_case, "silent", ()):
             out.write(f"L {link} {edge} {round(us * 1e6)}\n")
+        for (edge, link), order in sorted(getattr(full_case, "reordered", {}).items()):
+            for col, row, slot, pass_index in order:
+                out.write(f"X {edge} {link} {col} {row} {slot} {pass_index}\n")
+        if getattr(full_case, "aim", None):
+            packet, switch_us = full_case.aim
+            out.write(f"V {packet} {switch_us * 1000:.0f}\n")
     result = outcome.nominal
     with open(os.path.join(directory, "expected.txt"), "w") as out:
         out.write("# expected results of the full-rate run, generated by daloa_model.fullrate\n")
@@ -341,11 +468,17 @@ def main(argv=None):
     parser.add_argument("--lose", nargs="*", metavar="LINK:FRAME:US",
                         help="the link stops for US microseconds instead of sending that "
                              "frame of the run (bit-level links only)")
+    parser.add_argument("--align", choices=("worst",),
+                        help="the pool derivation's worst alignment of the nodes and the raster")
+    parser.add_argument("--switch-us", type=float, default=SWITCH_US,
+                        help="with --align worst, the switch point after the start of the "
+                             "aimed pass-3 packet")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     try:
         changes = dict(withhold=plan(args.withhold, 3, "--withhold"),
-                       lose=plan(args.lose, 3, "--lose"))
+                       lose=plan(args.lose, 3, "--lose"), align=args.align,
+                       bit_ps=tuple(args.bit_ps), switch_us=args.switch_us)
         if args.short:
             full_case = case(args.frames, args.ppm, tuple(args.lead_us), grid=(4, 2),
                              raster=SMOKE_RASTER, deadline_line=40, **changes)

@@ -108,3 +108,52 @@ def test_full_case_settles_over_three_frames():
     assert sorted(crcs) == [fullrate.FIRST_FRAME + k for k in range(3)]
     assert outcome.shown == sorted(crcs)
     assert len(set(crcs.values())) == 3
+
+
+def test_lane_slot_order_is_the_pool_models_then_groups_of_three():
+    import pool_bound
+
+    order, short = fullrate.lane_slot_order(3, fullrate.GRID)
+    tiles = [(i % 40, i // 40) for i in range(3, 40 * 32, 4)]
+    model = pool_bound.decode(pool_bound.closed_short().actions[3])
+    head = [tiles[p.tile] + (p.node_slot, p.pass_index) for p in model[:35]]
+    assert order[:35] == head
+    assert order[:12] == fullrate.packet_order(3, fullrate.GRID)[:12]
+    assert short == tiles[5]
+    passes = {}
+    for col, row, _, pass_index in order:
+        passes.setdefault((col, row), []).append(pass_index)
+    assert list(passes) == tiles
+    assert all(p == ([0, 1, 2] if tile == short else [0, 1, 2, 3]) for tile, p in passes.items())
+
+
+def test_worst_alignment_aims_the_switch_point():
+    case = fullrate.case(frames=2, ppm=-140.0, align="worst", bit_ps=(1667,) * 4)
+    offset = dict(case.setup)["GENLOCK"] >> 8
+    assert case.raster_delay_ns == pytest.approx(offset / 0.108)
+    skip = case.traffic_edge - 2
+    for index in (1, 2):
+        edge = index + skip
+        header = case.edge_ns(edge) + (case.lead_words[0] + 1.5 + 21 * 1027) * 7 * 1.667
+        assert case.switch_ns(edge - 1) - header == pytest.approx(35900.0, abs=10.0)
+    assert sorted(case.reordered) == [(2, 3)]
+    assert case.lead_words == [0, 0, 0, 1]
+
+
+def test_worst_alignment_refuses_nodes_out_of_phase():
+    with pytest.raises(fullrate.FullRateError):
+        fullrate.case(frames=2, lead_us=(0.0, 100.0, 200.0, 300.0), align="worst",
+                      bit_ps=(1667,) * 4)
+    with pytest.raises(fullrate.FullRateError):
+        fullrate.case(frames=2, align="worst", bit_ps=(1667, 1666, 1668, 1667))
+
+
+def test_worst_case_closes_one_tile_short_in_even_frames():
+    case = fullrate.case(frames=2, ppm=-140.0, align="worst", bit_ps=(1667,) * 4)
+    outcome, crcs = fullrate.expected(case, draws=2)
+    assert sorted(crcs) == [fullrate.FIRST_FRAME, fullrate.FIRST_FRAME + 1]
+    assert outcome.shown == sorted(crcs)
+    assert outcome.counters["closed_short[3]"] == 1
+    assert outcome.counters["overflow[3]"] == 0
+    _, short = fullrate.lane_slot_order(3, fullrate.GRID)
+    assert case.short == {fullrate.FIRST_FRAME + 1: {short: (0, 1, 2)}}
