@@ -12,6 +12,38 @@
 # in place of that frame. The bit-level build takes the I/O models of
 # tb/fullrate/ecp5, or with FULLRATE_IO=ecp5 those of sim/ecp5, which cost
 # fifteen to twenty times the run time.
+#
+# FULLRATE_ALIGN=worst drives the worst alignment of the pool derivation
+# (Specification, section Pool and pass buffer). The nodes run in phase on
+# equal bit periods with link 3 one word behind, the GENLOCK offset puts the
+# switch point FULLRATE_SWITCH_US after the start of the first pass-3 packet
+# of the nodes' second burst, and link 3 sends the lane-slot order in the
+# even frames of the run. Traffic starts three edges later than in the other
+# runs, once the genlock has pulled the raster in.
+FULLRATE_ALIGN ?=
+ifeq ($(FULLRATE_ALIGN),worst)
+FULLRATE_LEAD_US ?= 0 0 0 0
+FULLRATE_BIT_PS ?= 1667 1667 1667 1667
+FULLRATE_NAME ?= worst$(FULLRATE_FRAMES)
+else ifneq ($(FULLRATE_ALIGN),)
+$(error FULLRATE_ALIGN is worst or empty, not $(FULLRATE_ALIGN))
+endif
+
+# Bounds of that run, the derivation's figures for ten pool buffers: the
+# longest pool wait in core clocks (the table of pool waits in the worst
+# burst, switch point column, 355 clocks or 3.9 us), the packets held in a
+# pass buffer at a tile header and the longest lane-slot wait in core clocks
+# (the same in every alignment of `python3 model/pool_bound.py worst`), and
+# the window for the switch point in us.
+FULLRATE_POOL_WAIT ?= 355
+FULLRATE_FILL ?= 1
+FULLRATE_SLOT_WAIT ?= 0
+FULLRATE_SWITCH_US ?= 35.9
+FULLRATE_SWITCH_WINDOW_US ?= 35 41
+FULLRATE_BOUNDS = +pool_wait_bound=$(FULLRATE_POOL_WAIT) +fill_bound=$(FULLRATE_FILL) \
+  +slot_wait_bound=$(FULLRATE_SLOT_WAIT) +switch_low_us=$(word 1,$(FULLRATE_SWITCH_WINDOW_US)) \
+  +switch_high_us=$(word 2,$(FULLRATE_SWITCH_WINDOW_US))
+
 FULLRATE_FRAMES ?= 60
 FULLRATE_PPM ?= -140
 FULLRATE_LEAD_US ?= 0 100 200 300
@@ -66,7 +98,8 @@ FULLRATE_MODEL := PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model python3 -m daloa_mo
   --ppm $(FULLRATE_PPM) --lead-us $(FULLRATE_LEAD_US) --deadline $(FULLRATE_DEADLINE) \
   --bit-ps $(FULLRATE_BIT_PS)
 FULLRATE_CHANGES := $(if $(strip $(FULLRATE_WITHHOLD)),--withhold $(FULLRATE_WITHHOLD)) \
-  $(if $(strip $(FULLRATE_LOSE)),--lose $(FULLRATE_LOSE))
+  $(if $(strip $(FULLRATE_LOSE)),--lose $(FULLRATE_LOSE)) \
+  $(if $(FULLRATE_ALIGN),--align $(FULLRATE_ALIGN) --switch-us $(FULLRATE_SWITCH_US))
 
 # With word-level links the receivers are the stand-ins of
 # tb/fullrate/link_rx_words.sv, so the IDDR71B, DELAYF, ECLKSYNCB and CLKDIVF
@@ -114,6 +147,8 @@ $(FULLRATE_CASE)/settings.txt: FORCE
 
 fullrate-case: $(FULLRATE_CASE)/expected.txt
 
+# The bounds reach the simulator through the case folder's plusargs.txt.
 fullrate: $(FULLRATE_SIM) fullrate-case
+	$(if $(FULLRATE_ALIGN),echo "$(FULLRATE_BOUNDS)" > $(FULLRATE_CASE)/plusargs.txt,rm -f $(FULLRATE_CASE)/plusargs.txt)
 	python3 flow/run_cases.py --sim $(FULLRATE_SIM) --cases $(FULLRATE_DIR) --jobs 1 \
 	  --timeout $(FULLRATE_TIMEOUT) $(FULLRATE_NAME)

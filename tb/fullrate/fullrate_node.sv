@@ -21,8 +21,17 @@ module fullrate_node
   int          cols, rows;
   int          first_frame;
   int          frames;
+  int          first_edge = 2;
   int          lose_frame = -1;
   longint      lose_ps = 0;
+
+  // Packet order of chosen frames of the run (1 is the first), one entry per
+  // packet, pushed by the testbench. Those frames send exactly these packets.
+  int          order_frame [$];
+  int          order_col [$];
+  int          order_row [$];
+  int          order_slot [$];
+  int          order_pass [$];
 
   // With offsets_at_receiver the pairs all change with the clock, and the
   // testbench gives their offsets to the delay models of tb/fullrate/ecp5,
@@ -39,6 +48,11 @@ module fullrate_node
   int          frames_sent = 0;
   longint      stopped_ps = 0;
   longint      restarted_ps = 0;
+
+  // start of the first pass-3 packet of the latest burst
+  longint      burst_pass3_ps = 0;
+  int          burst_pass3_packet = -1;
+  int          burst_pass3_frame = -1;
 
   // CRC-32 and the sample hash, as in daloa_model.fullrate
   logic [31:0] crc_table [256];
@@ -95,6 +109,7 @@ module fullrate_node
   int          packet = 0;
   int          word = 0;
   int          tiles_per_link, full_groups, last_group;
+  int          frame_packets, order_start, last_pass;
   logic [31:0] crc = '1;
   bit          idle_b = 0;
   bit          stop_now = 0;
@@ -102,6 +117,13 @@ module fullrate_node
 
   task automatic locate(input int index);
     int group_index, position, tile_index, grid_index;
+    if (order_start >= 0) begin
+      tile_col = order_col[order_start + index];
+      tile_row = order_row[order_start + index];
+      tile_slot = order_slot[order_start + index];
+      tile_pass = order_pass[order_start + index];
+      return;
+    end
     if (index < 12 * full_groups) begin
       group_index = index / 12;
       position = index % 12;
@@ -130,7 +152,7 @@ module fullrate_node
 
     case (state)
       WAIT_EDGE:
-        if (edges >= frame_index + 2) begin
+        if (edges >= frame_index + first_edge) begin
           state = LEAD;
           lead_left = lead_words;
           tiles_per_link = 0;
@@ -138,6 +160,17 @@ module fullrate_node
           full_groups = tiles_per_link / 3;
           last_group = tiles_per_link % 3;
           tile_frame = (first_frame + frame_index) % 256;
+          frame_packets = 4 * tiles_per_link;
+          order_start = -1;
+          last_pass = -1;
+          foreach (order_frame[i])
+            if (order_frame[i] == frame_index + 1) begin
+              if (order_start < 0) begin
+                order_start = i;
+                frame_packets = 0;
+              end
+              frame_packets++;
+            end
         end
       LEAD:
         if (lead_left > 0) lead_left--;
@@ -155,7 +188,7 @@ module fullrate_node
 
     if (state == SEND) begin
       idle = 0;
-      if (packet == 4 * tiles_per_link) begin
+      if (packet == frame_packets) begin
         ctrl = CTRL_EOF;
         data = 48'(tile_frame);
         frames_sent++;
@@ -164,6 +197,12 @@ module fullrate_node
       end else begin
         if (word == 0) begin
           locate(packet);
+          if (tile_pass == 3 && last_pass != 3) begin
+            burst_pass3_ps = $time;
+            burst_pass3_packet = packet;
+            burst_pass3_frame = frame_index;
+          end
+          last_pass = tile_pass;
           crc = '1;
           ctrl = CTRL_TILE;
           data = 48'(tile_frame) | (48'(tile_col) << 8) | (48'(tile_row) << 14)

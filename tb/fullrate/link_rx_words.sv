@@ -49,6 +49,15 @@ module link_rx
   int          cols, rows;
   int          first_frame;
   int          frames;
+  int          first_edge = 2;
+
+  // Packet order of chosen frames of the run (1 is the first), one entry per
+  // packet, pushed by the testbench. Those frames send exactly these packets.
+  int          order_frame [$];
+  int          order_col [$];
+  int          order_row [$];
+  int          order_slot [$];
+  int          order_pass [$];
 
   // house-sync edges seen, written by the testbench
   int          edges = 0;
@@ -61,6 +70,11 @@ module link_rx
   int          packets_freed = 0;
   int          most_waiting = 0;
   int          frames_sent = 0;
+
+  // start of the first pass-3 packet of the latest burst
+  longint      burst_pass3_ps = 0;
+  int          burst_pass3_packet = -1;
+  int          burst_pass3_frame = -1;
 
   // word clock of the node, and the receiver's gated copy
   logic clk_word = 1'b0;
@@ -150,6 +164,7 @@ module link_rx
   int          packet = 0;
   int          word = 0;
   int          tiles_per_link, full_groups, last_group;
+  int          frame_packets, order_start, last_pass;
   logic [31:0] crc = '1;
   bit          idle_b = 0;
   int          tile_frame, tile_col, tile_row, tile_slot, tile_pass;
@@ -159,6 +174,13 @@ module link_rx
 
   task automatic locate(input int index);
     int group_index, position, tile_index, grid_index;
+    if (order_start >= 0) begin
+      tile_col = order_col[order_start + index];
+      tile_row = order_row[order_start + index];
+      tile_slot = order_slot[order_start + index];
+      tile_pass = order_pass[order_start + index];
+      return;
+    end
     if (index < 12 * full_groups) begin
       group_index = index / 12;
       position = index % 12;
@@ -186,7 +208,7 @@ module link_rx
 
     case (state)
       WAIT_EDGE:
-        if (edges >= frame_index + 2) begin
+        if (edges >= frame_index + first_edge) begin
           state = LEAD;
           lead_left = lead_words;
           tiles_per_link = 0;
@@ -194,6 +216,17 @@ module link_rx
           full_groups = tiles_per_link / 3;
           last_group = tiles_per_link % 3;
           tile_frame = (first_frame + frame_index) % 256;
+          frame_packets = 4 * tiles_per_link;
+          order_start = -1;
+          last_pass = -1;
+          foreach (order_frame[i])
+            if (order_frame[i] == frame_index + 1) begin
+              if (order_start < 0) begin
+                order_start = i;
+                frame_packets = 0;
+              end
+              frame_packets++;
+            end
         end
       LEAD:
         if (lead_left > 0) lead_left--;
@@ -207,7 +240,7 @@ module link_rx
 
     if (state == SEND) begin
       idle = 0;
-      if (packet == 4 * tiles_per_link) begin
+      if (packet == frame_packets) begin
         ctrl = CTRL_EOF;
         data = 48'(tile_frame);
         frames_sent++;
@@ -216,6 +249,12 @@ module link_rx
       end else begin
         if (word == 0) begin
           locate(packet);
+          if (tile_pass == 3 && last_pass != 3) begin
+            burst_pass3_ps = $time;
+            burst_pass3_packet = packet;
+            burst_pass3_frame = frame_index;
+          end
+          last_pass = tile_pass;
           crc = '1;
           ctrl = CTRL_TILE;
           data = 48'(tile_frame) | (48'(tile_col) << 8) | (48'(tile_row) << 14)

@@ -37,6 +37,26 @@ module tb_fullrate;
 
   initial void'($value$plusargs("return_up_us=%f", return_up_us));
 
+  // Bounds for the worst alignment of the pool derivation, given by make:
+  // the longest pool wait in core clocks, the packets held in a pass buffer
+  // at a tile header, the longest lane-slot wait in core clocks, and the
+  // window for the switch point after the aimed packet, in us. Each is
+  // checked when given, and a case that aims its switch point fails without
+  // them.
+  int  pool_wait_bound = -1;
+  int  fill_bound      = -1;
+  int  slot_wait_bound = -1;
+  real switch_low_us   = -1.0;
+  real switch_high_us  = -1.0;
+
+  initial begin
+    void'($value$plusargs("pool_wait_bound=%d", pool_wait_bound));
+    void'($value$plusargs("fill_bound=%d", fill_bound));
+    void'($value$plusargs("slot_wait_bound=%d", slot_wait_bound));
+    void'($value$plusargs("switch_low_us=%f", switch_low_us));
+    void'($value$plusargs("switch_high_us=%f", switch_high_us));
+  end
+
   // a quarter of 1280 x 1024 x 4 samples, and 1280 x 1024 x 6 bytes, 60 times a second
   localparam real SAMPLES_REQUIRED = 78.6432e6;
   localparam real BYTES_REQUIRED   = 471.8592e6;
@@ -47,10 +67,14 @@ module tb_fullrate;
   int     v_total, v_active, vsync_start, vsync_end;
   int     grid_cols, grid_rows, deadline_line, frame_count;
   int     first_frame, traffic_frames;
+  int     traffic_edge = 2;
   longint house_period_ps, first_edge_ps;
   int     node_bit_ps [4], node_lead [4], node_skew [4][8], node_offset_ps [4][8];
   int     withhold_frame [$], withhold_link [$], withhold_start [$], withhold_kept [$];
   int     lose_link = -1, lose_frame = 0;
+  int     order_frame [$], order_link [$], order_col [$], order_row [$], order_slot [$],
+          order_pass [$];
+  int     aim_packet = -1, aim_ns = 0;
   longint lose_ps = 0;
   int     expected_repeats = 0;
   bit     config_loaded = 0;
@@ -157,7 +181,8 @@ module tb_fullrate;
         "D": void'($sscanf(line, "D %d", deadline_line));
         "P": void'($sscanf(line, "P %d %d", house_period_ps, first_edge_ps));
         "N": void'($sscanf(line, "N %d", frame_count));
-        "Q": void'($sscanf(line, "Q %d %d", first_frame, traffic_frames));
+        "Q": if ($sscanf(line, "Q %d %d %d", first_frame, traffic_frames, traffic_edge) < 2)
+               $fatal(1, "bad config line: %s", line);
         "K": begin
           if ($sscanf(line, "K %d %d %d %d %d %d %d %d %d %d %d", link, a, b, s[0], s[1], s[2],
                       s[3], s[4], s[5], s[6], s[7]) != 11 || link < 0 || link > 3)
@@ -189,6 +214,20 @@ module tb_fullrate;
           lose_frame = a;
           lose_ps = ps;
         end
+        "X": begin
+          int col, row, slot, pass;
+          if ($sscanf(line, "X %d %d %d %d %d %d", a, link, col, row, slot, pass) != 6
+              || link < 0 || link > 3)
+            $fatal(1, "bad config line: %s", line);
+          order_frame.push_back(a);
+          order_link.push_back(link);
+          order_col.push_back(col);
+          order_row.push_back(row);
+          order_slot.push_back(slot);
+          order_pass.push_back(pass);
+        end
+        "V": if ($sscanf(line, "V %d %d", aim_packet, aim_ns) != 2)
+               $fatal(1, "bad config line: %s", line);
         "R": begin
           if ($sscanf(line, "R %h %h", a, b) != 2) $fatal(1, "bad config line: %s", line);
           setup_address.push_back(a[15:0]);
@@ -279,6 +318,15 @@ module tb_fullrate;
     `NODE_OF(n).rows = grid_rows; \
     `NODE_OF(n).first_frame = first_frame; \
     `NODE_OF(n).frames = traffic_frames; \
+    `NODE_OF(n).first_edge = traffic_edge; \
+    foreach (order_link[i]) \
+      if (order_link[i] == n) begin \
+        `NODE_OF(n).order_frame.push_back(order_frame[i]); \
+        `NODE_OF(n).order_col.push_back(order_col[i]); \
+        `NODE_OF(n).order_row.push_back(order_row[i]); \
+        `NODE_OF(n).order_slot.push_back(order_slot[i]); \
+        `NODE_OF(n).order_pass.push_back(order_pass[i]); \
+      end \
     for (int lane = 0; lane < 8; lane++) `NODE_OF(n).lane_skew[lane] = node_skew[n][lane]; \
     `NODE_EXTRA(n) \
     `NODE_OF(n).configured = 1;
@@ -481,6 +529,7 @@ module tb_fullrate;
   // clocks, the grants to other paths after the first clock, and the clocks
   // in which a buffer was free. The free map is read inside the writer.
   bit     pool_waiting [4];
+  int     period_pool_most [4], period_fill [4], period_slot_most [4];
   int     pool_clocks [4], pool_others [4], pool_free [4];
   int     pool_most_clocks [4], pool_most_others [4], pool_most_free [4];
   longint pool_empty_clocks [4];
@@ -521,6 +570,7 @@ module tb_fullrate;
         pool_waiting[path] = 0;
         pool_others[path] += others;
         if (pool_clocks[path] > pool_most_clocks[path]) pool_most_clocks[path] = pool_clocks[path];
+        if (pool_clocks[path] > period_pool_most[path]) period_pool_most[path] = pool_clocks[path];
         if (pool_others[path] > pool_most_others[path]) pool_most_others[path] = pool_others[path];
         if (pool_free[path] > pool_most_free[path]) pool_most_free[path] = pool_free[path];
         if (pool_others[path] > other_grants_bound || pool_free[path] > free_clocks_bound) begin
@@ -558,6 +608,7 @@ module tb_fullrate;
         stall_total[n][kind]++; \
         stall_run[n][kind]++; \
         if (stall_run[n][kind] > stall_most[n][kind]) stall_most[n][kind] = stall_run[n][kind]; \
+        if (kind == 0 && stall_run[n][0] > period_slot_most[n]) period_slot_most[n] = stall_run[n][0]; \
       end else begin \
         stall_run[n][kind] = 0; \
       end \
@@ -570,6 +621,8 @@ module tb_fullrate;
 
   // Pass-buffer fill: packets handed to the core and not yet freed
   int packets_pushed [4] = '{0, 0, 0, 0};
+  int header_fill [4] = '{0, 0, 0, 0};
+  int link_overflows [4] = '{0, 0, 0, 0};
   int packets_freed [4] = '{0, 0, 0, 0};
   int most_waiting [4] = '{0, 0, 0, 0};
 
@@ -582,12 +635,66 @@ module tb_fullrate;
         most_waiting[n] = packets_pushed[n] - packets_freed[n]; \
     end \
   always @(posedge dut.clk_core) \
-    if (dut.receiver[n].rx.fabric.pass_control.free_taken) packets_freed[n]++;
+    if (dut.receiver[n].rx.fabric.pass_control.free_taken) packets_freed[n]++; \
+  always @(posedge dut.receiver[n].rx.clk_link) \
+    if (dut.receiver[n].rx.fabric.packet.is_tile) begin \
+      int held; \
+      held = int'(dut.receiver[n].rx.fabric.packet.in_use); \
+      if (held > header_fill[n]) header_fill[n] = held; \
+      if (held > period_fill[n]) period_fill[n] = held; \
+    end
 
   `FILL(0)
   `FILL(1)
   `FILL(2)
   `FILL(3)
+
+  always @(posedge dut.clk_core)
+    for (int link = 0; link < 4; link++)
+      if (dut.ev_overflow[link]) link_overflows[link]++;
+
+  // Switch point of each frame period of the traffic, against the start of
+  // the first pass-3 packet of link 0's latest burst in the same frame
+  int  switch_frame [$], switch_packet [$];
+  real switch_offset_ns [$];
+
+  always @(posedge dut.clk_pixel)
+    if (dut.video.raster_switch && house_edges >= traffic_edge
+        && house_edges < traffic_edge + traffic_frames) begin
+      int  frame, packet;
+      real offset;
+      frame = house_edges - traffic_edge + 1;
+      packet = `NODE_OF(0).burst_pass3_frame == frame - 1 ? `NODE_OF(0).burst_pass3_packet : -1;
+      offset = $realtime - `NODE_OF(0).burst_pass3_ps / 1000.0;
+      switch_frame.push_back(frame);
+      switch_packet.push_back(packet);
+      switch_offset_ns.push_back(offset);
+      if (aim_packet >= 0)
+        $display("[%0t] switch point of frame %0d of the run: %.3f us after the start of packet %0d of link 0",
+                 $time, frame, offset / 1000.0, packet);
+    end
+
+  task automatic clear_period();
+    for (int i = 0; i < 4; i++) begin
+      period_pool_most[i] = 0;
+      period_fill[i] = 0;
+      period_slot_most[i] = 0;
+    end
+  endtask
+
+  initial clear_period();
+
+  task automatic show_period(input int frame);
+    string where = "no switch point";
+    foreach (switch_frame[i])
+      if (switch_frame[i] == frame)
+        where = $sformatf("switch point %.3f us after packet %0d of link 0", switch_offset_ns[i] / 1000.0,
+                          switch_packet[i]);
+    $display("[%0t] frame %0d of the run: %s; longest pool wait %0d %0d %0d %0d clocks; at most %0d %0d %0d %0d packets held at a tile header; longest lane-slot wait %0d %0d %0d %0d clocks",
+             $time, frame, where, period_pool_most[0], period_pool_most[1], period_pool_most[2],
+             period_pool_most[3], period_fill[0], period_fill[1], period_fill[2], period_fill[3],
+             period_slot_most[0], period_slot_most[1], period_slot_most[2], period_slot_most[3]);
+  endtask
 
   always @(posedge dut.clk_mem) begin
     memory_clocks++;
@@ -673,9 +780,9 @@ module tb_fullrate;
                $time, house_edges, accepted[0], accepted[1], accepted[2], accepted[3], dut.link_up,
                frames_complete, frames_late, crc_errors, framing_errors, overflows,
                dut.genlock_locked, dut.displaying, dut.displayed_frame);
-      if (house_edges > 2 && house_edges <= traffic_frames + 2)
-        $display("[%0t] since edge 2: %.3f %.3f %.3f %.3f Msamples/s, %.1f MB/s written, chip select low %.1f%% %.1f%% %.1f%%, packets waiting at most %0d %0d %0d %0d",
-                 $time,
+      if (house_edges > traffic_edge && house_edges <= traffic_frames + traffic_edge)
+        $display("[%0t] since edge %0d: %.3f %.3f %.3f %.3f Msamples/s, %.1f MB/s written, chip select low %.1f%% %.1f%% %.1f%%, packets waiting at most %0d %0d %0d %0d",
+                 $time, traffic_edge,
                  (accepted[0] - window_accepted[0][0]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
                  (accepted[1] - window_accepted[0][1]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
                  (accepted[2] - window_accepted[0][2]) * 1024.0 / (($realtime - window_ns[0]) * 1e-3),
@@ -686,20 +793,24 @@ module tb_fullrate;
                  100.0 * (busy_clocks[1] - window_busy[0][1]) / real'(memory_clocks - window_clocks[0]),
                  100.0 * (busy_clocks[2] - window_busy[0][2]) / real'(memory_clocks - window_clocks[0]),
                  most_waiting[0], most_waiting[1], most_waiting[2], most_waiting[3]);
-      if (house_edges > 2 && house_edges <= traffic_frames + 2)
+      if (house_edges > traffic_edge && house_edges <= traffic_frames + traffic_edge) begin
         $display("[%0t] pool wait in the period before edge %0d: %0d %0d %0d %0d clocks, at most %0d %0d %0d %0d clocks per tile",
                  $time, house_edges, pool_period[0], pool_period[1], pool_period[2], pool_period[3],
                  pool_most_clocks[0], pool_most_clocks[1], pool_most_clocks[2], pool_most_clocks[3]);
+        show_period(house_edges - traffic_edge);
+      end
+      clear_period();
       for (int path = 0; path < 4; path++) begin
-        if (house_edges > 2 && house_edges <= traffic_frames + 2 && pool_period[path] > pool_most_period[path])
+        if (house_edges > traffic_edge && house_edges <= traffic_frames + traffic_edge
+            && pool_period[path] > pool_most_period[path])
           pool_most_period[path] = pool_period[path];
         pool_period[path] = 0;
       end
       if (dut.genlock_locked && lock_edge == 0) lock_edge = house_edges;
       if (!dut.genlock_locked && lock_before) lock_drops++;
       lock_before = dut.genlock_locked;
-      if (house_edges == 2) snapshot(0);
-      if (house_edges == traffic_frames + 2) snapshot(1);
+      if (house_edges == traffic_edge) snapshot(0);
+      if (house_edges == traffic_frames + traffic_edge) snapshot(1);
       $fflush();
       #(1us);
       house_sync = 0;
@@ -855,7 +966,8 @@ module tb_fullrate;
     words_sent[1] = `NODE_OF(1).words_sent;
     words_sent[2] = `NODE_OF(2).words_sent;
     words_sent[3] = `NODE_OF(3).words_sent;
-    $display("window: house-sync edges 2 to %0d, %.6f s", traffic_frames + 2, seconds);
+    $display("window: house-sync edges %0d to %0d, %.6f s", traffic_edge,
+             traffic_frames + traffic_edge, seconds);
     for (int link = 0; link < 4; link++) begin
       // Passes a node leaves out, and a stopped node's frame, lower its target
       int  tiles = 0, planned;
@@ -863,6 +975,12 @@ module tb_fullrate;
       for (int t = link; t < grid_cols * grid_rows; t += 4) tiles++;
       planned = 4 * tiles * traffic_frames;
       foreach (withhold_link[i]) if (withhold_link[i] == link) planned -= 4 * tiles - withhold_start[i];
+      foreach (order_link[i])
+        if (order_link[i] == link) begin
+          planned++;
+          if (i == 0 || order_link[i - 1] != link || order_frame[i - 1] != order_frame[i])
+            planned -= 4 * tiles;
+        end
       if (lose_link == link) planned -= 4 * tiles;
       required = SAMPLES_REQUIRED * planned / (4.0 * tiles * traffic_frames);
       if (planned != 4 * tiles * traffic_frames)
@@ -895,6 +1013,7 @@ module tb_fullrate;
                link, stall_total[link][0], stall_most[link][0], stall_total[link][1],
                stall_most[link][1], stall_total[link][2], stall_most[link][2], most_waiting[link],
                pass_buffer_packets);
+    check_bounds();
     for (int port = 0; port < 3; port++) begin
       written = (window_written[1][port] - window_written[0][port]) * 4.0 / seconds;
       busy = real'(window_busy[1][port] - window_busy[0][port])
@@ -921,6 +1040,62 @@ module tb_fullrate;
                                            written / 1e6, required / 1e6));
     end
     check(read >= BYTES_REQUIRED, $sformatf("frame store reads %.3f MB/s, below 471.859", read / 1e6));
+  endtask
+
+  // The worst alignment's bounds. A bound that was not given is reported as
+  // such, and fails a case that aims its switch point.
+  task automatic bounded(input string what, input int value, input int bound);
+    if (bound >= 0) begin
+      $display("%s: %0d, bound %0d", what, value, bound);
+      check(value <= bound, $sformatf("%s: %0d, above the bound of %0d", what, value, bound));
+    end else if (aim_packet >= 0) begin
+      check(0, $sformatf("%s: %0d, no bound given", what, value));
+    end
+  endtask
+
+  task automatic check_bounds();
+    int  in_window = 0, measured = 0;
+    real low = 1.0e9, high = -1.0e9;
+    real window_low = switch_low_us * 1000.0, window_high = switch_high_us * 1000.0;
+    for (int path = 0; path < 4; path++)
+      bounded($sformatf("pool, path %0d: longest wait in clocks", path), pool_most_clocks[path],
+              pool_wait_bound);
+    for (int link = 0; link < 4; link++) begin
+      bounded($sformatf("link %0d: packets held at a tile header, at most", link), header_fill[link],
+              fill_bound);
+      bounded($sformatf("lane %0d: longest lane-slot wait in clocks", link), stall_most[link][0],
+              slot_wait_bound);
+      if (fill_bound >= 0 || aim_packet >= 0)
+        check(link_overflows[link] == 0, $sformatf("link %0d dropped %0d packets", link,
+                                                   link_overflows[link]));
+    end
+    if (aim_packet < 0) return;
+    check(switch_low_us >= 0.0 && switch_high_us >= switch_low_us,
+          $sformatf("switch point window %.3f to %.3f us", switch_low_us, switch_high_us));
+    for (int frame = 1; frame <= traffic_frames; frame++) begin
+      int  found = 0;
+      real offset = 0.0;
+      int  packet = -1;
+      foreach (switch_frame[i])
+        if (switch_frame[i] == frame) begin
+          found++;
+          offset = switch_offset_ns[i];
+          packet = switch_packet[i];
+        end
+      if (found == 1 && packet == aim_packet) begin
+        measured++;
+        if (offset < low) low = offset;
+        if (offset > high) high = offset;
+        if (offset >= window_low && offset <= window_high) in_window++;
+      end
+      check(found == 1 && packet == aim_packet && offset >= window_low && offset <= window_high,
+            $sformatf("frame %0d of the run: %0d switch points, the last %.3f us after the start of packet %0d of link 0, aimed %.3f us after packet %0d within %.3f to %.3f us",
+                      frame, found, offset / 1000.0, packet, aim_ns / 1000.0, aim_packet,
+                      switch_low_us, switch_high_us));
+    end
+    $display("switch point: %0d of %0d frames within %.3f to %.3f us after the start of packet %0d of link 0 (aimed at %.3f us), measured %.3f to %.3f us",
+             in_window, traffic_frames, switch_low_us, switch_high_us, aim_packet,
+             aim_ns / 1000.0, measured > 0 ? low / 1000.0 : 0.0, measured > 0 ? high / 1000.0 : 0.0);
   endtask
 
   task automatic wrap_up();
