@@ -49,7 +49,7 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
 | `make netlist-smoke` | the seven CI top-level cases on the synthesized netlist with the ECP5 cell models, synthesized for their 128-word sweep window (`NETLIST_CASES`, outside CI) |
-| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run (`runs/fullrate.rst`) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run. `FULLRATE_ALIGN=worst` drives the worst alignment of the pool derivation (nodes in phase, the switch point 35.9 us after a burst's first pass-3 packet, link 3 closing a tile short in the even frames) and checks every frame's pool waits, pass-buffer fill, lane-slot waits and switch point against the ten-buffer bounds in `mk/fullrate.mk` (about 25 minutes for `FULLRATE_FRAMES=4`) (`runs/fullrate.rst`) |
 
 ## Full-size implementation
 
