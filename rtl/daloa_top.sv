@@ -66,7 +66,7 @@ module daloa_top
   // clocks and resets
   logic clk_core, clk_mem, clk_mem90, clk_pixel;
   logic pll_a_locked, pll_b_locked;
-  logic rst_board, rst_core, rst_mem, rst_pixel;
+  logic rst_board, rst_core, rst_mem, rst_mem_level, rst_pixel;
   logic in_reset_core, in_reset_mem, in_reset_pixel;
   logic soft_reset_core, soft_reset_mem, soft_reset_pixel;
   logic [LINKS-1:0] soft_reset_link;
@@ -81,7 +81,7 @@ module daloa_top
     .clk_core, .clk_mem, .clk_pixel,
     .reset_n, .pll_a_locked, .pll_b_locked,
     .soft_reset_core, .soft_reset_mem, .soft_reset_pixel,
-    .rst_board, .rst_core, .rst_mem, .rst_pixel,
+    .rst_board, .rst_core, .rst_mem, .rst_mem_level, .rst_pixel,
     .in_reset_core, .in_reset_mem, .in_reset_pixel
   );
 
@@ -323,8 +323,17 @@ module daloa_top
   // ports 0 and 1 drive CK# through a differential output standard
   logic [1:0]   hr0_ck_n_unused, hr1_ck_n_unused;
 
+  // The memory reset reaches the three ports through one stage each,
+  // which the floorplan places part-way out. Every clk_mem branch of a port
+  // takes its root from that port's stage.
+  logic rst_mem_port [PORTS];
+
+  for (genvar port = 0; port < PORTS; port++) begin : memory_reset
+    reset_branch #(.STAGES(1)) stage (.clk(clk_mem), .rst_root(rst_mem), .rst(rst_mem_port[port]));
+  end
+
   // Reset branches of the units outside generate loops. The HyperRAM
-  // controllers take the memory reset root and branch it inside.
+  // controllers take their port's stage and branch it inside.
   logic rst_core_writer, rst_core_frames, rst_core_regs;
   logic rst_core_video, rst_pixel_video;
 
@@ -335,7 +344,7 @@ module daloa_top
   reset_branch video_pixel_reset (.clk(clk_pixel), .rst_root(rst_pixel), .rst(rst_pixel_video));
 
   tile_writer writer (
-    .clk_core, .rst_core(rst_core_writer), .clk_mem, .rst_mem,
+    .clk_core, .rst_core(rst_core_writer), .clk_mem, .rst_mem(rst_mem_level), .rst_mem_port,
     .memory_reset_request(soft_reset_mem || in_reset_mem),
     .alloc_request, .alloc_grant, .alloc_buffer,
     .pool_we, .pool_buffer, .pool_addr, .pool_data,
@@ -345,7 +354,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory0 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[0]),
     .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]), .wr_word(wr_word[0]),
     .rd_valid(rd_valid[0]), .rd_ready(rd_ready[0]), .rd_addr(rd_addr[0]), .rd_len(rd_len[0]),
     .rd_data_valid(rd_data_valid[0]), .rd_data(rd_data[0]),
@@ -355,7 +364,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory1 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[1]),
     .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]), .wr_word(wr_word[1]),
     .rd_valid(rd_valid[1]), .rd_ready(rd_ready[1]), .rd_addr(rd_addr[1]), .rd_len(rd_len[1]),
     .rd_data_valid(rd_data_valid[1]), .rd_data(rd_data[1]),
@@ -365,7 +374,7 @@ module daloa_top
   );
 
   hyperram_ctrl #(.POWER_UP_CLOCKS(MEMORY_POWER_UP_CLOCKS)) memory2 (
-    .clk_mem, .clk_mem90, .rst(rst_mem),
+    .clk_mem, .clk_mem90, .rst(rst_mem_port[2]),
     .wr_valid(wr_valid[2]), .wr_ready(wr_ready[2]), .wr_word(wr_word[2]),
     .rd_valid(rd_valid[2]), .rd_ready(rd_ready[2]), .rd_addr(rd_addr[2]), .rd_len(rd_len[2]),
     .rd_data_valid(rd_data_valid[2]), .rd_data(rd_data[2]),
@@ -424,7 +433,7 @@ module daloa_top
 
   video_unit video (
     .clk_core, .rst_core(rst_core_video), .clk_pixel, .rst_pixel(rst_pixel_video),
-    .clk_mem, .rst_mem,
+    .clk_mem, .rst_mem(rst_mem_level), .rst_mem_port,
     .cfg_h_total, .cfg_h_active, .cfg_hsync_start, .cfg_hsync_end,
     .cfg_v_total, .cfg_v_active, .cfg_vsync_start, .cfg_vsync_end,
     .cfg_deadline, .cfg_genlock_enable, .cfg_genlock_polarity,

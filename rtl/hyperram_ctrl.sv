@@ -57,7 +57,7 @@ module hyperram_ctrl #(
 
     // Local reset branches. One branch for the whole controller reached 535
     // flops across its region and missed the memory clock on one placement,
-    // so each group of logic takes its own copy of the memory reset root.
+    // so each group of logic takes its own copy of the port's reset stage.
     logic rst_burst, rst_write, rst_read, rst_calibration, rst_control;
 
     reset_branch burst_reset (.clk(clk_mem), .rst_root(rst), .rst(rst_burst));

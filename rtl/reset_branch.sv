@@ -3,8 +3,9 @@
 // A domain reset fans out to thousands of flops across the die, which no
 // single net reaches in a memory clock. Every unit therefore takes its own
 // branch, placed near the unit. The root presets the branch, so assertion
-// stays asynchronous, and the release arrives BRANCH_STAGES clocks after the
-// root's, which the reset controller allows for.
+// stays asynchronous, and the release arrives STAGES clocks after the
+// root's, which the reset controller allows for. With STAGES = 1 it is one
+// stage of the memory reset tree.
 module reset_branch #(
   parameter int STAGES = 2
 ) (
@@ -17,7 +18,7 @@ module reset_branch #(
 
   always_ff @(posedge clk or posedge rst_root)
     if (rst_root) chain <= '1;
-    else          chain <= {chain[STAGES-2:0], 1'b0};
+    else          chain <= chain << 1;
 
   assign rst = chain[STAGES-1];
 

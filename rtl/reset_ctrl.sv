@@ -4,12 +4,15 @@
 // flop is the reset, so it falls on the 16th clock edge after the last source
 // goes away. The outputs are the roots of the per-unit reset branches, so
 // they leave the chain BRANCH_STAGES flops early and every unit's reset still
-// falls on the 16th edge. Soft requests arrive as clk_core pulses from CONTROL, and we hold
+// falls on the 16th edge. The memory reset passes one more stage on its way,
+// a flop part-way to each HyperRAM port, so its root leaves MEMORY_TREE_STAGES
+// flops earlier still. Soft requests arrive as clk_core pulses from CONTROL, and we hold
 // a memory or pixel request until the core domain sees that reset asserted.
 // The request registers are reset by rst_board alone, so a core soft reset
 // cannot cut short the request that started it.
 module reset_ctrl #(
-  parameter int BRANCH_STAGES = 2
+  parameter int BRANCH_STAGES      = 2,
+  parameter int MEMORY_TREE_STAGES = 1
 ) (
   input  logic clk_core,
   input  logic clk_mem,
@@ -26,6 +29,7 @@ module reset_ctrl #(
   output logic rst_board,
   output logic rst_core,
   output logic rst_mem,
+  output logic rst_mem_level,
   output logic rst_pixel,
 
   output logic in_reset_core,
@@ -78,8 +82,13 @@ module reset_ctrl #(
 
   assign rst_board = board_chain[STAGES-1];
   assign rst_core  = core_chain[ROOT];
-  assign rst_mem   = mem_chain[ROOT];
+  assign rst_mem   = mem_chain[ROOT-MEMORY_TREE_STAGES];
   assign rst_pixel = pixel_chain[ROOT];
+
+  // The tile writer's clear and the video unit's fetch bridge sample the
+  // memory reset in their own domains. They take this tap, which falls on the
+  // same edge as the port stages.
+  assign rst_mem_level = mem_chain[ROOT];
 
   // Core-domain view of the other resets
   logic [1:0] mem_seen;

@@ -14,6 +14,7 @@ module tile_writer
   input  logic        rst_core,
   input  logic        clk_mem,
   input  logic        rst_mem,
+  input  logic        rst_mem_port [3],
   input  logic        memory_reset_request,
 
   input  logic        alloc_request [4],
@@ -572,12 +573,13 @@ module tile_writer
 
   // write FIFOs
   // The read sides sit beside their controllers at three edges of the die,
-  // so each takes its own reset branch and its own copy of the clear.
+  // so each takes its own reset branch, from its port's stage, and its own
+  // copy of the clear.
   for (genvar c = 0; c < 3; c++) begin : g_fifo
     logic rst_read;
     logic clear_read_local;
 
-    reset_branch read_reset (.clk(clk_mem), .rst_root(rst_mem), .rst(rst_read));
+    reset_branch read_reset (.clk(clk_mem), .rst_root(rst_mem_port[c]), .rst(rst_read));
     pipeline_register clear_copy (.clk(clk_mem), .d(clear_read), .q(clear_read_local));
 
     // The popped count comes from beside the controller, so it is registered

@@ -18,6 +18,7 @@ module video_unit
   input  logic        rst_pixel,
   input  logic        clk_mem,
   input  logic        rst_mem,
+  input  logic        rst_mem_port [3],
 
   // registers, core clock
   input  logic [11:0] cfg_h_total,
@@ -464,7 +465,7 @@ module video_unit
     logic rst_mem_local;
     logic rst_pixel_local;
 
-    reset_branch u_mem_reset (.clk (clk_mem), .rst_root (rst_mem), .rst (rst_mem_local));
+    reset_branch u_mem_reset (.clk (clk_mem), .rst_root (rst_mem_port[c]), .rst (rst_mem_local));
     reset_branch u_pixel_reset (.clk (clk_pixel), .rst_root (rst_pixel), .rst (rst_pixel_local));
 
     video_reset_bridge u_pixel_request_bridge (

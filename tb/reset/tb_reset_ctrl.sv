@@ -27,6 +27,7 @@ module tb_reset_ctrl;
   logic soft_pixel = 1'b0;
   logic rst_board, rst_core, rst_mem, rst_pixel;
   logic root_core, root_mem, root_pixel;
+  logic mem_level, mem_stage;
   logic in_reset_core, in_reset_mem, in_reset_pixel;
 
   reset_ctrl dut (
@@ -42,15 +43,19 @@ module tb_reset_ctrl;
     .rst_board        (rst_board),
     .rst_core         (root_core),
     .rst_mem          (root_mem),
+    .rst_mem_level    (mem_level),
     .rst_pixel        (root_pixel),
     .in_reset_core    (in_reset_core),
     .in_reset_mem     (in_reset_mem),
     .in_reset_pixel   (in_reset_pixel)
   );
 
-  // each domain seen at a unit, through its own branch
+  // each domain seen at a unit, through its own branch, the memory domain
+  // through a port stage first as in daloa_top
+  reset_branch #(.STAGES(1)) mem_port_stage (.clk(clk[1]), .rst_root(root_mem), .rst(mem_stage));
+
   reset_branch core_branch  (.clk(clk[0]), .rst_root(root_core),  .rst(rst_core));
-  reset_branch mem_branch   (.clk(clk[1]), .rst_root(root_mem),   .rst(rst_mem));
+  reset_branch mem_branch   (.clk(clk[1]), .rst_root(mem_stage),  .rst(rst_mem));
   reset_branch pixel_branch (.clk(clk[2]), .rst_root(root_pixel), .rst(rst_pixel));
 
   logic [2:0] rst;
@@ -114,6 +119,16 @@ module tb_reset_ctrl;
       if (exact[d] ? edges[d] != 16 : (edges[d] < 16 || edges[d] > 17))
         fail($sformatf("rst_%s released after %0d edges", NAME[d], edges[d]));
     end
+  end
+
+  // The memory tree must not move a release. Between clock edges a memory
+  // unit's reset equals the end of the chain, whose 16th edge the monitor
+  // above checks, and the tap for other domains equals the port stage.
+  always @(negedge clk[1]) begin
+    if (rst_mem !== dut.mem_chain[15])
+      fail($sformatf("memory unit reset %b beside chain end %b", rst_mem, dut.mem_chain[15]));
+    if (mem_level !== mem_stage)
+      fail($sformatf("rst_mem_level %b beside the port stage %b", mem_level, mem_stage));
   end
 
   // Nothing may reset a domain that the current test leaves alone

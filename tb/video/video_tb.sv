@@ -19,6 +19,11 @@ module video_tb;
   logic rst_pixel = 1'b1;
   logic rst_mem   = 1'b1;
 
+  // the port stages of the memory reset, here without their clock of delay
+  logic rst_mem_port [3];
+
+  assign rst_mem_port = '{rst_mem, rst_mem, rst_mem};
+
   // registers
   logic [11:0] cfg_h_total     = 12'd200;
   logic [11:0] cfg_h_active    = 12'd128;

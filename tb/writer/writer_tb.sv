@@ -42,6 +42,11 @@ module writer_tb;
   // driven directly, so the writer sees it through its synchronizer alone.
   logic        memory_reset_request = 1'b0;
 
+  // the port stages of the memory reset, here without their clock of delay
+  logic        rst_mem_port [3];
+
+  assign rst_mem_port = '{rst_mem, rst_mem, rst_mem};
+
   tile_writer dut (.*);
 
   // tiles, each with its own store, tile row and column third
