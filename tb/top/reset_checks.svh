@@ -322,6 +322,9 @@
         if (shown[j] == hidden_frames[i])
           script_fail($sformatf("frame %0d was shown, but it was written before a memory reset", hidden_frames[i]));
     end
+    checks++;
+    $display("memory reset tree: %0d releases, %0d units each", memory_releases, MEMORY_UNITS);
+    if (memory_releases == 0) script_fail("no release of the memory reset was seen");
     if (board_reset_requested) board_reset_check();
   endtask
 
@@ -523,6 +526,34 @@
     if ($time > 0)
       $display("[%0t] memory reset at line %0d pixel %0d, frame held for display %b", $time,
                dut.video.u_timing.v, dut.video.u_timing.h, dut.video.u_ownership.displayed_valid);
+
+  // Memory reset tree: the reset of every clk_mem unit, behind its port's
+  // stage and its own branch, must fall on the edge on which the end of the
+  // reset controller's chain falls, the 16th memory clock of the release.
+  localparam int MEMORY_UNITS = 27;
+
+  wire [MEMORY_UNITS-1:0] memory_unit_resets = {
+    dut.memory0.rst_burst, dut.memory0.rst_write, dut.memory0.rst_read, dut.memory0.rst_calibration,
+    dut.memory0.rst_control, dut.memory0.g_device[0].rst_capture, dut.memory0.g_device[1].rst_capture,
+    dut.memory1.rst_burst, dut.memory1.rst_write, dut.memory1.rst_read, dut.memory1.rst_calibration,
+    dut.memory1.rst_control, dut.memory1.g_device[0].rst_capture, dut.memory1.g_device[1].rst_capture,
+    dut.memory2.rst_burst, dut.memory2.rst_write, dut.memory2.rst_read, dut.memory2.rst_calibration,
+    dut.memory2.rst_control, dut.memory2.g_device[0].rst_capture, dut.memory2.g_device[1].rst_capture,
+    dut.writer.g_fifo[0].rst_read, dut.writer.g_fifo[1].rst_read, dut.writer.g_fifo[2].rst_read,
+    dut.video.g_controller[0].rst_mem_local, dut.video.g_controller[1].rst_mem_local,
+    dut.video.g_controller[2].rst_mem_local
+  };
+
+  int   memory_releases = 0;
+  logic memory_chain_last = 1'b1;
+
+  always @(negedge dut.clk_mem) begin
+    if (memory_unit_resets !== {MEMORY_UNITS{dut.resets.mem_chain[15]}})
+      port_fail($sformatf("memory unit resets %b beside the end of the reset chain %b", memory_unit_resets,
+                          dut.resets.mem_chain[15]));
+    if (memory_chain_last && !dut.resets.mem_chain[15]) memory_releases++;
+    memory_chain_last <= dut.resets.mem_chain[15];
+  end
 
   // memory, first clock after the release: every controller reports not
   // ready until it has calibrated again
