@@ -88,9 +88,10 @@ module video_unit
   output logic [15:0] vid_depth
 );
   // clocks from a frame start in the raster to line 0 at the pins, plus the
-  // house sync synchronizer: the line reader's three clocks, the pixel
-  // register, the output register and the synchronizer's two
-  localparam int PIPELINE_LEAD = 8;
+  // house sync synchronizer: the line reader's three clocks, the two stages of
+  // the pixel register, the output register, the output ODDR and the
+  // synchronizer's two
+  localparam int PIPELINE_LEAD = 9;
 
   // crossing resets
   logic rst_core_link;
@@ -559,31 +560,35 @@ module video_unit
     end
 
   // Raster signals follow the line reader's three-clock pipeline and then the
-  // pixel register. The line buffers sit beside their controllers and the
-  // output pins along the top edge, so the picked pixel and the pattern
-  // colour are registered before the blanking and the pattern's OR, which
-  // leaves one LUT between this register and the output and CRC registers.
-  logic [6:0]  raster_delay [4];
+  // two stages of the pixel register with the picked pixel and the pattern
+  // colour. The blanking and the pattern's OR come after it, so one LUT is
+  // left between its last stage and the output and CRC registers.
+  logic [6:0]  raster_delay [3];
+  // {pattern_on, active_line, show, vs, hs, de}, the pattern's visible flag stays behind
+  logic [5:0]  raster_out;
   logic [45:0] pixel_q;
   logic [29:0] pattern_q;
 
   always_ff @(posedge clk_pixel or posedge rst_pixel)
     if (rst_pixel) begin
-      for (int i = 0; i < 4; i++) raster_delay[i] <= '0;
+      for (int i = 0; i < 3; i++) raster_delay[i] <= '0;
     end else begin
       raster_delay[0] <= {pattern_on, raster_de && pattern_now, active_line, show_raster, raster_vs,
                           raster_hs, raster_de};
       raster_delay[1] <= raster_delay[0];
       raster_delay[2] <= raster_delay[1];
-      raster_delay[3] <= raster_delay[2];
     end
 
-  always_ff @(posedge clk_pixel)
-    pixel_q <= pixel[45:0];
-
-  always_ff @(posedge clk_pixel or posedge rst_pixel)
-    if (rst_pixel) pattern_q <= '0;
-    else           pattern_q <= pattern_color;
+  video_pixel_register u_pixel_register (
+    .clk_pixel  (clk_pixel),
+    .rst_pixel  (rst_pixel),
+    .flags_in   ({raster_delay[2][6], raster_delay[2][4:0]}),
+    .pixel_in   (pixel[45:0]),
+    .pattern_in (pattern_color),
+    .flags      (raster_out),
+    .pixel      (pixel_q),
+    .pattern    (pattern_q)
+  );
 
   video_pattern u_pattern (
     .clk_pixel       (clk_pixel),
@@ -602,10 +607,10 @@ module video_unit
   video_output u_output (
     .clk_pixel (clk_pixel),
     .rst_pixel (rst_pixel),
-    .de        (raster_delay[3][0]),
-    .hs        (raster_delay[3][1]),
-    .vs        (raster_delay[3][2]),
-    .show      (raster_delay[3][3]),
+    .de        (raster_out[0]),
+    .hs        (raster_out[1]),
+    .vs        (raster_out[2]),
+    .show      (raster_out[3]),
     .pixel     (pixel_q),
     .pattern   (pattern_q),
     .vid_clk   (vid_clk),
@@ -622,12 +627,12 @@ module video_unit
     .clk_pixel      (clk_pixel),
     .rst_pixel      (rst_pixel),
     .rst_pixel_link (rst_pixel_link),
-    .de             (raster_delay[3][0]),
-    .show           (raster_delay[3][3]),
-    .active_line    (raster_delay[3][4]),
+    .de             (raster_out[0]),
+    .show           (raster_out[3]),
+    .active_line    (raster_out[4]),
     .color          (pixel_q[29:0]),
     .pattern_color  (pattern_q),
-    .pattern        (raster_delay[3][6]),
+    .pattern        (raster_out[5]),
     .frame          (displayed_number),
     .clk_core       (clk_core),
     .rst_core_link  (rst_core_link),
