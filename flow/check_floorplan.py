@@ -148,6 +148,11 @@ def main():
         for prefix in region.prefixes:
             if prefix_hits[prefix] == 0:
                 failures.append(f"{region.name}: no cell of the netlist starts with '{prefix}'")
+        if region.flops is not None:
+            others = need["lut"] + need["dp16kd"] + need["mult18"]
+            if need["ff"] != region.flops or others:
+                failures.append(f"{region.name}: holds {need['ff']} flip-flops and {others} other sites, "
+                                f"expected {region.flops} flip-flop{'' if region.flops == 1 else 's'} and nothing else")
 
     free = usage[None]
     print(f"{'(not confined)':16s} {'':15s}  {free['lut']:6d}        {free['ff']:6d}        "

@@ -65,12 +65,14 @@ class TileGrid:
 class Region:
     """A box for the cells whose names start with a prefix, of the given types only."""
 
-    def __init__(self, name, prefixes, x_span, y_span, kinds=FABRIC_TYPES):
+    def __init__(self, name, prefixes, x_span, y_span, kinds=FABRIC_TYPES, flops=None):
         self.name = name
         self.prefixes = prefixes
         self.x0, self.x1 = x_span
         self.y0, self.y1 = y_span
         self.kinds = set(kinds)
+        # the exact flip-flop count, and no other cell, for a region that holds one stage
+        self.flops = flops
 
     @property
     def box(self):
@@ -90,6 +92,9 @@ def regions(grid):
     pool_band = (grid.dsp_rows[0] + 1, grid.ebr_rows[0] + 1)
     upper_side = (grid.top, grid.ebr_rows[1] - 2)
     bottom_band = (grid.ebr_rows[-1], grid.bottom)
+    top_band = (grid.top, grid.dsp_rows[0] - 1)
+    below_pool = (grid.ebr_rows[0] + 1, grid.dsp_rows[1] - 1)
+    mid_lanes = (grid.dsp_rows[2] + 1, grid.ebr_rows[2] - 1)
 
     # Only block RAMs and multipliers are held in the lanes and the pool, and
     # the logic is placed freely around them. Full regions around
@@ -135,6 +140,21 @@ def regions(grid):
         Region("memory1_phy", ["memory1.g_device["], grid.columns(46, 52), upper_side),
         Region("memory2_device0", ["memory2.g_device[0]."], grid.columns(0, 8), bottom_band),
         Region("memory2_device1", ["memory2.g_device[1]."], grid.columns(44, 52), bottom_band),
+        # One flop per port splits the memory reset's release on its way from
+        # the reset controller, which settles near the middle of the die, to
+        # the port's branches. Run 17's root reached the line fetch of port 2
+        # over 54 rows in 5.83 ns. Port 2's stage sits in the lane band above
+        # its controller, the others halfway along the rows below the pool.
+        Region("memory_reset0", ["memory_reset[0]."], grid.columns(10, 14), below_pool, soft, flops=1),
+        Region("memory_reset1", ["memory_reset[1]."], grid.columns(36, 40), below_pool, soft, flops=1),
+        Region("memory_reset2", ["memory_reset[2]."], grid.columns(24, 28), mid_lanes, soft, flops=1),
+        # The frame CRC and the pixel register sit above the pool band, under
+        # the video pins, so only the pixel crosses the band, into the pixel
+        # register's first stage. Placed freely, the CRC's x^30 loop and the
+        # line reader's select into the pixel register lay in the band and
+        # were the worst pixel paths of seeds 5, 6 and 8 in run 17.
+        Region("video_crc", ["video.u_frame_crc.", "video.u_pixel_register."], grid.columns(16, 40),
+               top_band, soft),
     ]
 
 

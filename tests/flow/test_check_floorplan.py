@@ -69,6 +69,22 @@ def test_prefix_without_cells(tmp_path):
     assert code == 1 and "FAIL pool: no cell of the netlist starts with 'writer.pool.'" in output
 
 
+def test_memory_reset_stage_is_one_flop(tmp_path):
+    # a second flop in a port stage would move every release of that port by a clock
+    table = counts()
+    table["memory_reset[2]."]["TRELLIS_FF"] = 2
+    code, output = run(write_netlist(tmp_path / "synth", table))
+    assert code == 1
+    assert "FAIL memory_reset2: holds 2 flip-flops and 0 other sites, expected 1 flip-flop and nothing else" in output
+
+
+def test_memory_reset_stage_holds_no_logic(tmp_path):
+    table = counts()
+    table["memory_reset[0]."]["LUT4"] = 1
+    code, output = run(write_netlist(tmp_path / "synth", table))
+    assert code == 1 and "FAIL memory_reset0: holds 1 flip-flops and 1 other sites" in output
+
+
 def test_block_ram_without_site(tmp_path):
     code, output = run(write_netlist(tmp_path / "synth", counts()), ram_pins=True)
     assert code == 1 and "FAIL ram sites: receiver[0].rx.fabric.dp16kd_0 has no site" in output
@@ -115,6 +131,12 @@ def test_unreadable_netlist(tmp_path):
     ("regs.counter_memory.0.15", "TRELLIS_COMB", None),
     ("clocks.pll_a", "EHXPLLL", None),
     ("lane_path[10].sched.x", "DP16KD", None),
+    ("memory_reset[1].stage.rst_TRELLIS_FF_Q", "TRELLIS_FF", "memory_reset1"),
+    ("memory2.burst_reset.rst_TRELLIS_FF_Q", "TRELLIS_FF", "memory2"),
+    ("video.u_frame_crc.state_TRELLIS_FF_Q_3", "TRELLIS_FF", "video_crc"),
+    ("video.u_pixel_register.pixel_edge_TRELLIS_FF_Q_45", "TRELLIS_FF", "video_crc"),
+    ("video.u_line_reader.controller_q_TRELLIS_FF_Q", "TRELLIS_FF", None),
+    ("video.u_output.g_output[3].held_TRELLIS_FF_Q", "TRELLIS_FF", None),
 ])
 def test_longest_prefix_wins(name, kind, region):
     plan = floorplan.regions(floorplan.TileGrid())
