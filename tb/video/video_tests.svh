@@ -993,8 +993,9 @@ task automatic run_test(input string name);
     // the first edge 100 clocks before a frame start, or after one
     "genlock_start_fast_near": test_genlock_start(-140.0, 1799308.0, 0);
     "genlock_start_slow_near": test_genlock_start(140.0, 100.0, 0);
-    // the longest pull-in, 14 clocks the slow way and 1000 the fast way
-    "genlock_start_fast_pull": test_genlock_start(-140.0, 752.0, 0);
+    // the longest pull-in, 14 clocks the slow way and 1000 the fast way; the
+    // first edge moves a clock later with every clock of PIPELINE_LEAD
+    "genlock_start_fast_pull": test_genlock_start(-140.0, 753.0, 0);
     "genlock_start_slow_pull": test_genlock_start(140.0, 1798414.0, 0);
     "genlock_start":  begin
       real ppm, phase;
