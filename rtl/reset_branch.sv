@@ -18,7 +18,7 @@ module reset_branch #(
 
   always_ff @(posedge clk or posedge rst_root)
     if (rst_root) chain <= '1;
-    else          chain <= chain << 1;
+    else          chain <= STAGES'({chain, 1'b0});
 
   assign rst = chain[STAGES-1];
 
