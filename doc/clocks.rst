@@ -172,6 +172,37 @@ memory                 five in each HyperRAM controller (burst engine,
 pixel                  video
 =====================  =================================================
 
+The memory branches sit at three edges of the die, and one root could not
+reach them all in a memory clock either. On seed 2 of run 17 the root's
+release took 5.83 ns of routing over 54 rows to the line fetch branch of
+port 2, the path that held that seed's memory clock to 153.47 MHz. The
+memory reset is therefore a tree. The root presets three stages in
+``daloa_top`` (``memory_reset[N]``, one flop each, a ``reset_branch`` with
+``STAGES = 1``), and every memory branch of port N takes its root from stage N.
+The floorplan places each stage part-way between the middle of the die and
+its port (``doc/floorplan.rst``). The reset controller hands out the memory
+root one flop earlier than the others, so a memory unit still releases on
+the 16th edge. Counting memory clock edges from the first one after the last
+source goes away, the flops fall as follows.
+
+===========================  =====================  ========================
+Flop                         Falls on memory edge   Drives
+===========================  =====================  ========================
+chain flop 12 (``rst_mem``)  13                     the three port stages
+chain flop 13                14                     ``rst_mem_level``
+port stage N                 14                     the branches of port N
+branch, first flop           15
+branch, second flop          16                     the unit
+chain flop 15                16                     ``in_reset_mem``
+===========================  =====================  ========================
+
+Two places sample the memory reset in another domain: the tile writer's
+clear of its write side (core clock) and the video unit's reset of the line
+reader (pixel clock, through a ``video_reset_bridge``). They take
+``rst_mem_level``, a tap that falls on the same edge as the port stages.
+``in_reset_mem`` follows the last flop of the chain, which falls with the
+units' resets. The PHY pin registers take no reset.
+
 The crossing resets of the video unit (``rtl/video_reset_bridge.sv``) end in
 a flop as well and release three clocks after both sides are released.
 
@@ -230,7 +261,9 @@ soft_reset_mem                in     ``clk_core`` pulse from ``CONTROL``
 soft_reset_pixel              in     ``clk_core`` pulse from ``CONTROL``
 rst_board                     out    on ``clk_core``, see above
 rst_core                      out    on ``clk_core``
-rst_mem                       out    on ``clk_mem``
+rst_mem                       out    on ``clk_mem``, root of the memory tree
+rst_mem_level                 out    on ``clk_mem``, falls with the port stages,
+                                     for logic in other domains
 rst_pixel                     out    on ``clk_pixel``
 in_reset_core                 out    on ``clk_core``, for ``CONTROL``
 in_reset_mem                  out    on ``clk_core``, for ``CONTROL``
@@ -247,8 +280,20 @@ them with ``synth_ecp5``, and runs two Verilator testbenches in
 watches every release. A release must fall on a rising edge of the domain's
 own clock after 16 edges (exactly 16 for a core request, which is removed in
 step with ``clk_core``), and a domain that a test leaves alone must never
-reset. The clock testbench runs ``clock_gen`` on the EHXPLLL model with a
-2 ps tolerance on every edge.
+reset. The memory domain is watched behind a port stage and a branch, as a
+memory unit sees it. At every falling memory clock its reset must equal the
+last flop of the chain, and ``rst_mem_level`` must equal the stage. The
+edge count alone would accept a release one edge late whenever the source
+goes away between edges, and these two comparisons do not. The clock
+testbench runs ``clock_gen`` on the EHXPLLL model with a 2 ps tolerance on
+every edge.
+
+In the whole design, every top-level case compares the resets of all 27
+memory units with the last flop of the memory chain at every falling memory
+clock (``tb/top/reset_checks.svh``). These are the five branches and two
+capture branches of each controller, the read branch of each write FIFO and
+the memory branch of each line fetch. A case fails if one differs, or if it
+saw no release at all.
 
 =====================================  ================================================
 Test                                   What it shows
@@ -275,6 +320,9 @@ loss of lock                           locks fall within 100 ns of the oscillato
 relock                                 lock returns with the same rates and phase
 =====================================  ================================================
 
-All 18 checks pass (4 lint and synthesis steps, 8 reset tests and 6 clock
-tests). The testbenches do not model metastability, so the 17-edge case of
-an asynchronous release is allowed but never seen in simulation.
+``make test-reset`` passes all 19 checks (5 lint and synthesis steps, 8 reset
+tests and 6 clock tests). With ``MEMORY_TREE_STAGES`` set to 0, so that the
+port stage adds a clock to every memory release, the same target fails 5 of
+the 8 reset tests on the two comparisons above. The testbenches do not
+model metastability, so the 17-edge case of an asynchronous release is
+allowed but never seen in simulation.

@@ -2,20 +2,23 @@
 Floorplan
 =========
 
-Most of the design is placed freely by the static placer of nextpnr. Fourteen
+Most of the design is placed freely by the static placer of nextpnr. Eighteen
 regions hold only what has to stay together or beside its pins: the link
 receivers and the HyperRAM PHYs next to their banks, the block RAMs and
-multipliers of the four lanes and of the pool in their rows, and each
-HyperRAM controller together with the memory-clock ends of its write FIFO and
-line fetch. The regions are defined in ``flow/floorplan.py``, which nextpnr
-runs before placement (``--pre-place``). ``flow/check_floorplan.py`` checks
-them against the synthesized netlist before every placement.
+multipliers of the four lanes and of the pool in their rows, each HyperRAM
+controller together with the memory-clock ends of its write FIFO and line
+fetch, one flop of the memory reset part-way to each port, and the frame CRC
+with the pixel register under the video pins. The regions are defined in
+``flow/floorplan.py``, which nextpnr runs before placement (``--pre-place``).
+``flow/check_floorplan.py`` checks them against the synthesized netlist
+before every placement.
 
 The figures in this document come from full-size run 12, the sign-off run of
 release 1.0 on commit 09479f6, and the picture is the placement of its
 committed seed (seed 2), from which the release is built. Release 1.1
-changed the floorplan in three ways, described under Release 1.1 at the
-end; the table of regions below is release 1.0's.
+changed the floorplan in three ways and release 1.2 added four regions,
+described in their sections at the end; the table of regions below is
+release 1.0's.
 
 .. contents::
    :local:
@@ -361,6 +364,84 @@ buffers share the top block RAM row with the line reader and the frame CRC
 beside them.
 
 
+Release 1.2
+===========
+
+Two groups of long paths in run 17 (``runs/fullsize-r17.rst``) come from
+cells that were placed freely although their ends are fixed: the memory
+reset's release, and the frame CRC with the pixel register. Release 1.2
+gives them four regions.
+
+================  ===========  ========  ===================  ==========================================
+Region            x            y         Holds                Cell-name prefixes
+================  ===========  ========  ===================  ==========================================
+memory_reset0     26 to 34     23 to 33  all but block RAMs,  ``memory_reset[0].``
+                                         exactly one flop
+memory_reset1     87 to 95     23 to 33  all but block RAMs,  ``memory_reset[1].``
+                                         exactly one flop
+memory_reset2     58 to 68     59 to 69  all but block RAMs,  ``memory_reset[2].``
+                                         exactly one flop
+video_crc         40 to 95     2 to 9    all but block RAMs   ``video.u_frame_crc.``,
+                                                              ``video.u_pixel_register.``
+================  ===========  ========  ===================  ==========================================
+
+Memory reset stages
+-------------------
+
+Seed 2's worst memory path in run 17 was the memory reset root's release
+into the branch of port 2's line fetch, 5.83 ns of routing over 54 rows. The
+reset now passes one flop per port on its way (the tree is described in
+``doc/clocks.rst``, section Resets), and each of these flops has a small
+box. The reset controller is still placed freely and settled near the
+middle of the die in run 17 (its memory chain at x 53 to 54, y 39 to 41 on
+seed 2), while the branches of ports 0 and 1 lie in their controllers'
+regions at the upper left and right edges and those of port 2 along the
+bottom edge. The boxes of ports 0 and 1 take nine columns halfway along,
+in the rows between block RAM row 22 and multiplier row 34, and the box of
+port 2 takes eleven columns over the middle of its controller's region, in
+the rows between multiplier row 58 and block RAM row 70. If the reset
+controller settles as it did in run 17, each stage splits its distance
+roughly in half. The capture branches of port 2's
+two PHYs stay the farthest, 37 to 57 columns from the stage's box where they
+sat in run 17 (x 21 and 115).
+
+Video region
+------------
+
+The frame CRC's x^30 loop (five LUT levels) and the line reader's controller
+select into the pixel register were the worst pixel paths of seeds 5, 6
+and 8, with 7.8 to 8.3 ns of routing through the pool band. The CRC and the
+pixel register now sit in the rows above multiplier row 10, under the video
+pins (the depth and sync bits leave bank 0 at x 9 to 56, the colour bits
+bank 1 at x 69 to 112), across the columns of the line buffers (x 42 to 82
+in block RAM row 22). The pixel register has two stages. The first takes the
+line reader's pixel and has only the line reader's select before it, so the
+placer can put it at the region's lower edge and let the pixel cross the
+pool band in a clock of its own. The second feeds the output and CRC
+registers through one LUT. The output registers themselves
+stay free, beside their pins.
+
+Fill
+----
+
+``make floorplan`` on the release 1.2 RTL (netlist of ``make synth``) gives
+the rows below for the new regions. The other regions keep the cells they
+held in release 1.1.
+
+.. code-block:: text
+
+   memory_reset0     26..34  23..33       0/792          1/792       0/0      0/0
+   memory_reset1     87..95  23..33       0/792          1/792       0/0      0/0
+   memory_reset2     58..68  59..69       0/968          1/968       0/0      0/0
+   video_crc         40..95   2..9      221/3584       382/3584      0/0      0/0
+   floorplan fits: 18 regions, logic margin 1.3
+
+A stage region must hold exactly its one flop and nothing else, which the
+check tests as well, because a second flop there would move every release of
+its port by a clock. None of these regions has been through a full-size run
+yet.
+
+
 Changing the floorplan
 ======================
 
@@ -382,7 +463,7 @@ After a change, the check is run on the current synthesis:
    make floorplan        # python3 flow/check_floorplan.py build/synth
 
 ``make place`` and ``make fullsize`` run it first unless ``FLOORPLAN=0``.
-It prints the fill table above and ends with ``floorplan fits: 14 regions,
+It prints the fill table above and ends with ``floorplan fits: 18 regions,
 logic margin 1.3``. Otherwise it prints one line per failure and exits 1:
 
 =============================================  ==============================================
@@ -395,6 +476,9 @@ Message                                        Cause
 ``R: N distributed RAMs for T tiles``          A tile holds one distributed RAM.
 ``R: no cell of the netlist starts with 'P'``  Prefix P matches no cell, usually because an
                                                instance was renamed.
+``R: holds F flip-flops and N other sites,``   Region R must hold exactly one flop (a stage
+``expected 1 flip-flop and nothing else``      of the memory reset) and holds something
+                                               else.
 ``dp16kd: the regions together do not fit``    Overlapping regions and the free cells cannot
                                                all be placed at once (here block RAMs).
 ``cannot read input``                          The netlist is missing or unreadable, or has

@@ -980,6 +980,26 @@ value 0 included) is measured from the edge before, so the phase is wrapped
 by the measured house sync period, not by the frame length. Otherwise the
 loop would settle off by the drift per frame. ``GENLOCK`` bit 1 selects the falling edge of house sync.
 
+The frame start is taken from the raster counters, which run ahead of the
+pins, and the edge reaches the loop through the synchronizer, so the loop
+adds a lead of nine clocks (``PIPELINE_LEAD`` in ``rtl/video_unit.sv``) to
+every phase it measures:
+
+===========================================================  ======
+Stage                                                        Clocks
+===========================================================  ======
+line reader (read address, line buffer, output register)     3
+pixel register, first stage at the edge of the video region  1
+pixel register, second stage                                 1
+output register                                              1
+ODDRX1F                                                      1
+house sync synchronizer                                      2
+total                                                        9
+===========================================================  ======
+
+A register added to the video pipeline or the synchronizer must raise the
+lead by one, or the output settles a clock off its place after lock.
+
 Lock is declared after four frames in a row with an error of at most two
 clocks, and lost after two frames in a row with a larger error. While
 locked, the first frame with a larger error is taken as a disturbed edge
@@ -1141,9 +1161,12 @@ Resets
 
 A board reset and the PLL lock signals feed one reset controller. It asserts
 each domain's reset asynchronously and releases it on that domain's own clock
-after 16 clocks. Each link, the memory domain, the pixel domain and the core
-domain can also be reset alone by writing the ``CONTROL`` register, and a
-link also by loss detection.
+after 16 clocks. Every unit of a domain is released on the same edge. The
+reset reaches the units through branches of their own, the memory reset
+through one stage per HyperRAM port before those, and the controller hands
+out each root early by the clocks that these flops take. Each link, the
+memory domain, the pixel domain and the core domain can also be reset alone
+by writing the ``CONTROL`` register, and a link also by loss detection.
 
 While a domain is in reset every FIFO or handshake that faces it reports full
 or busy, so no port accepts a transfer while the logic behind it is in reset.

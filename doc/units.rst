@@ -196,6 +196,11 @@ Writer (``tile_writer``, with the pool and the write FIFOs)
 =========================  ======  =========  ================================
 Port                       Dir     Clock      Meaning
 =========================  ======  =========  ================================
+rst_mem                    in      mem        memory reset as the port stages
+                                              fall (``rst_mem_level``), sampled
+                                              for the write side's clear
+rst_mem_port [3]           in      mem        port stages of the memory reset,
+                                              roots of the read-side branches
 alloc_*, pool_*, done_*    io      core       four resolve-path ports
 written_valid, _tile       out     core       tile read out of the write FIFOs
                                               by every controller
@@ -210,7 +215,8 @@ HyperRAM controller (``hyperram_ctrl``, three)
 =======================  ======  ============================================
 Port                     Dir     Meaning (memory clock)
 =======================  ======  ============================================
-clk_mem, clk_mem90, rst  in
+clk_mem, clk_mem90, rst  in      ``rst`` is the port's stage of the memory
+                                 reset, the root of the controller's branches
 wr_valid/ready, wr_word  in      from the writer's FIFO
 rd_valid/ready           in/out  line read request
 rd_addr[21:0]            in      port word address
@@ -237,6 +243,10 @@ core-domain part the handover, release, holds, deadline and switch ports
 listed under the frame manager, with the same names and opposite directions.
 Its configuration inputs are core-domain register values, carried across by a
 toggle handshake and loaded at the start of vertical blanking.
+The memory branch of each line fetch takes its root from that controller's
+stage of the memory reset (``rst_mem_port[3]``), and the line reader's reset
+bridges from ``rst_mem`` (``rst_mem_level`` of the reset controller), which
+falls with the stages.
 The frame CRC report leaves on the core clock as ``frame_crc[31:0]``,
 ``frame_crc_number[7:0]``, ``frame_crc_displayed``, ``frame_crc_valid`` and
 ``frame_crc_sequence[15:0]``, all changing in the same clock, and
