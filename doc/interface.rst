@@ -880,7 +880,7 @@ Test                         House sync (ppm)  First edge (clocks)  Lock (frames
 ``genlock_start_slow_run``   140 slow          31322                5.00           1            -0.09 to +0.25
 ``genlock_start_fast_near``  140 fast          1799308              6.00           1            -0.33 to 0.00
 ``genlock_start_slow_near``  140 slow          100                  6.00           1            0.00 to +0.33
-``genlock_start_fast_pull``  140 fast          752                  8.00           0            -0.49 to -0.16
+``genlock_start_fast_pull``  140 fast          753                  8.00           0            -0.49 to -0.16
 ``genlock_start_slow_pull``  140 slow          1798414              5.00           0            -0.09 to +0.25
 ===========================  ================  ===================  =============  ===========  ====================
 
@@ -889,13 +889,25 @@ The ``_run`` tests put the first edge where the full-rate run has it
 a frame start. The ``_near`` tests leave a 252-clock error the slow way, which
 the loop used to pull in at 4 clocks per frame over some 60 frames and now
 takes by a crash lock. ``genlock_start_fast_pull`` is close to the longest
-case of the bound, a 13-clock error the slow way pulled in over four frames,
+case of the bound, a 14-clock error the slow way pulled in over four frames,
 and ``genlock_start_slow_pull`` a 1000-clock error pulled in the fast way.
+The first error grows by a clock with every clock of the genlock lead, so
+that test's first edge moved from 752 to 753 clocks when the lead grew from
+8 to 9. At 752 the error is 15 clocks, and the case locked after 9.00 frames
+with the first pixel at -0.58 to -0.25 clocks.
 ``genlock_full`` (house sync 140 ppm slow, 20 lines out, offset 1000) locked
 after 5 frames and then stayed within -1.30 to +0.03 clocks. Before these
 tests it ran house sync against the nominal clock, which made 140 ppm into
 60 ppm. The seven tests make up ``make test-video-full``, which ran in 13
 minutes on two jobs.
+
+The first pixel figures cover the five frames after lock. We ran
+``genlock_start_fast_pull`` with its first edge at 752 clocks on a copy of
+the testbench that prints every frame for 27 frames after lock, once with
+the lead of 8 and once with the lead of 9. In both the error falls by about
+0.083 clocks a frame and steps back by a clock after -0.66, so it runs from
+-0.66 to +0.26 clocks. The tests' two-clock limit holds, but a window of
+five frames shows a part of that range that depends on the frame of lock.
 
 Host port
 ---------
