@@ -293,7 +293,9 @@ memory units with the last flop of the memory chain at every falling memory
 clock (``tb/top/reset_checks.svh``). These are the five branches and two
 capture branches of each controller, the read branch of each write FIFO and
 the memory branch of each line fetch. A case fails if one differs, or if it
-saw no release at all.
+saw no release at all. With ``MEMORY_TREE_STAGES`` set to 0, the ``smoke``
+case of ``make test-top`` failed this comparison at the power-up release
+(95 checks passed, 1 failed).
 
 =====================================  ================================================
 Test                                   What it shows
