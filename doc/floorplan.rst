@@ -438,8 +438,41 @@ held in release 1.1.
 
 A stage region must hold exactly its one flop and nothing else, which the
 check tests as well, because a second flop there would move every release of
-its port by a clock. None of these regions has been through a full-size run
-yet.
+its port by a clock.
+
+Placement without routing
+-------------------------
+
+None of these regions has been through a full-size run yet. ``make place
+PNR_SEEDS=2`` placed seed 2 of the release 1.2 netlist, and of the release
+1.1 netlist (commit c40fa49) for comparison, with the same tools. The
+estimates come from ``flow/estimate_paths.py``, and the hops are Manhattan
+distances in tiles from the placement dump.
+
+=========================================  ============  ============
+Seed 2, placed, not routed                 Release 1.1   Release 1.2
+=========================================  ============  ============
+core estimate (MHz)                        90.6          91.6
+memory estimate (MHz)                      119.5         135.1
+pixel estimate (MHz)                       107.8         100.4
+longest memory reset hop, port 0 (tiles)   68            32
+longest memory reset hop, port 1 (tiles)   84            38
+longest memory reset hop, port 2 (tiles)   108           78
+=========================================  ============  ============
+
+The reset controller's memory root landed at x 57, y 37, and the stages at
+x 32, y 30, at x 88, y 30 and at x 58, y 59, each towards the side of its
+box that faces the root. Release 1.1's worst memory estimate was the root's
+release into the capture branch of port 2's right PHY (8.37 ns over 108
+tiles), and no reset path is among the failing memory endpoints of release
+1.2. Port 2's stage still has 78 tiles to that capture branch, the longest
+hop of the tree. The worst memory paths left are the writer's clear into
+the read side of a write FIFO (97 tiles, also in release 1.1) and the burst
+logic of port 2's controller. The first stage of the pixel register sits in
+rows 8 and 9, the lower edge of the video region. In both netlists the
+worst pixel estimate is a line request register of the line reader placed
+some 120 tiles from its controller's request FIFO (9.28 ns before, 9.96 ns
+now), which these changes do not address.
 
 
 Changing the floorplan
