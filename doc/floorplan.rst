@@ -472,7 +472,10 @@ logic of port 2's controller. The first stage of the pixel register sits in
 rows 8 and 9, the lower edge of the video region. In both netlists the
 worst pixel estimate is a line request register of the line reader placed
 some 120 tiles from its controller's request FIFO (9.28 ns before, 9.96 ns
-now), which these changes do not address.
+now), which these changes do not address. None of the 40 worst pixel
+estimates of either netlist touches the frame CRC or the pixel register, so
+this seed shows nothing of the video region's effect, which run 17 saw on
+seeds 5, 6 and 8 after routing.
 
 
 Changing the floorplan
