@@ -5,7 +5,7 @@
 // on alternate clocks. A write that arrives on the wrong clock waits one
 // clock in its port register. Each buffer then picks one of two buses
 // instead of one of four ports. On the read side only the selected buffer
-// drives its output latch, the others are held at zero, and we OR them all
+// drives its output latch, the others are held at zero, and we OR them
 // after one more register, because the block RAM's clock-to-out through the
 // OR did not fit a core clock on every placement.
 module writer_pool
@@ -164,12 +164,27 @@ module writer_pool
       buffer_data[b] <= latched;
   end
 
-  always_ff @(posedge clk_core) begin
-    logic [95:0] merged;
-    merged = '0;
+  // The lower and the upper half of the buffers are merged apart, and the
+  // floorplan puts each half on its own side of the block RAM row. One OR
+  // over every buffer drew all 960 output bits to the middle of the pool
+  // band, which was the most crowded routing of the die. The kept halves
+  // stop synthesis from rebuilding that tree.
+  localparam int LOWER_BUFFERS = (POOL_BUFFERS + 1) / 2;
+
+  (* keep *) logic [95:0] merged_lower;
+  (* keep *) logic [95:0] merged_upper;
+
+  always_comb begin
+    merged_lower = '0;
+    merged_upper = '0;
     for (int b = 0; b < POOL_BUFFERS; b++)
-      merged |= buffer_data[b];
-    read_data <= merged;
+      if (b < LOWER_BUFFERS)
+        merged_lower |= buffer_data[b];
+      else
+        merged_upper |= buffer_data[b];
   end
+
+  always_ff @(posedge clk_core)
+    read_data <= merged_lower | merged_upper;
 
 endmodule
