@@ -161,13 +161,16 @@ def regions(grid):
     ]
 
 
-# Cells under these prefixes stay free even inside a region's hierarchy. The
-# eye sweeps do not fit beside the receivers. SWEEP_REGIONS=1 gives them
-# boxes of their own instead, four block RAM columns wider than the
-# receivers' and for logic only.
+# Cells under these prefixes stay free even inside a region's hierarchy.
+# Release 1.1's eye sweeps did not fit beside the receivers and were left
+# free (SWEEP_FREE=1 still does that). Release 1.2's smaller sweeps sit in
+# the receivers' regions. SWEEP_REGIONS=1 gives them boxes of their own
+# instead, four block RAM columns wider than the receivers' and for logic
+# only.
 SWEEP_PREFIXES = [[f"receiver[{link}].rx.fabric.sweep." for link in pair] for pair in ((0, 1), (2, 3))]
 SWEEP_REGIONS = os.environ.get("SWEEP_REGIONS", "0") != "0"
-FREE_PREFIXES = [] if SWEEP_REGIONS else SWEEP_PREFIXES[0] + SWEEP_PREFIXES[1]
+SWEEP_FREE = os.environ.get("SWEEP_FREE", "0") != "0"
+FREE_PREFIXES = SWEEP_PREFIXES[0] + SWEEP_PREFIXES[1] if SWEEP_FREE and not SWEEP_REGIONS else []
 
 
 def region_of(name, plan, kind=None):
