@@ -15,10 +15,11 @@ before every placement.
 
 The figures in this document come from full-size run 12, the sign-off run of
 release 1.0 on commit 09479f6, and the picture is the placement of its
-committed seed (seed 2), from which the release is built. Release 1.1
-changed the floorplan in three ways and release 1.2 added four regions,
-described in their sections at the end; the table of regions below is
-release 1.0's.
+committed seed of that run (seed 2). Release 1.1 changed the floorplan in
+three ways and release 1.2 added four regions, grouped the pool's block
+RAMs and put the eye sweeps back into the receivers' regions, described in
+their sections at the end; the table of regions below is release 1.0's.
+Release 1.2 builds from seed 3 (``runs/fullsize-r19.rst``).
 
 .. contents::
    :local:
@@ -443,8 +444,7 @@ its port by a clock.
 Placement without routing
 -------------------------
 
-None of these regions has been through a full-size run yet. ``make place
-PNR_SEEDS=2`` placed seed 2 of the release 1.2 netlist, and of the release
+Before the full-size runs, ``make place PNR_SEEDS=2`` placed seed 2 of the release 1.2 netlist, and of the release
 1.1 netlist (commit c40fa49) for comparison, with the same tools. The
 estimates come from ``flow/estimate_paths.py``, and the hops are Manhattan
 distances in tiles from the placement dump.
@@ -476,6 +476,39 @@ now), which these changes do not address. None of the 40 worst pixel
 estimates of either netlist touches the frame CRC or the pixel register, so
 this seed shows nothing of the video region's effect, which run 17 saw on
 seeds 5, 6 and 8 after routing.
+
+Runs 18 and 19
+--------------
+
+Run 18 (``runs/fullsize-r18.rst``) placed these regions with the ten pool
+buffers, whose six new block RAMs went into row 22 unpinned. Seven of eight
+seeds did not converge in routing. The overused wires sat in x 56 to 71,
+y 16 to 23, where the pool's ten outputs of 96 bits met in one OR. Run 19
+(``runs/fullsize-r19.rst``) made three changes, and all eight seeds routed
+in under 20 minutes:
+
+* The pool merges buffers 0 to 4 and buffers 5 to 9 apart before the final
+  OR (``writer_pool``), and the block RAM sites put the first half on the
+  left of row 22 and the second on the right, each buffer's three block
+  RAMs in adjacent columns. ``flow/ram_sites.py --group-pool --by-index``
+  wrote ``flow/ram_sites.txt`` from the placement of seed 2 of run 18, the
+  release 1.2 netlist before the smaller eye sweeps, which add no block RAM.
+  Row 22 has room for ten such groups beside the line buffers and write
+  FIFOs, not eleven.
+* The smaller eye sweeps sit in the receivers' regions, which they fill to
+  70 % of their LUT sites (5,056 of 7,200 on each side). ``SWEEP_FREE=1``
+  leaves them free as in release 1.1.
+
+The fill of ``make floorplan`` for run 19:
+
+.. code-block:: text
+
+   links_left         2..21  45..93    5056/7200      3106/7200     18/24     0/8
+   links_right      105..124 45..93    5056/7200      3106/7200     18/24     0/8
+   pool               2..124 11..23       0/11808        0/11808    30/52     0/0
+   video_crc         40..95   2..9      221/3584       382/3584      0/0      0/0
+   ram sites: 193 pinned from flow/ram_sites.txt
+   floorplan fits: 18 regions, logic margin 1.3
 
 
 Changing the floorplan

@@ -3,8 +3,11 @@ RTL_FILES := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOP := daloa_top
 # The committed seed. Seed 1 was committed until run 8, in which seed 2 was
-# the lowest seed to meet every clock (runs/fullsize-r8.rst).
-SEED ?= 2
+# the lowest seed to meet every clock (runs/fullsize-r8.rst). Seed 3 is
+# committed since run 19, the first run of the release 1.2 RTL, in which it
+# was the lowest seed to meet every clock with 5 % to spare and seed 2 missed
+# the core clock (runs/fullsize-r19.rst).
+SEED ?= 3
 # Eight seeds side by side since run 17, in which seeds 1, 3 and 4 of the
 # release 1.1 RTL did not converge in routing while 2 and 7 met every clock
 # (runs/fullsize-r17.rst). A seed still routing after PNR_TIMEOUT is stopped

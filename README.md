@@ -62,7 +62,7 @@ site in `flow/ram_sites.txt`), stops a seed still routing after 75
 minutes, checks each seed with
 `flow/check_timing.py`, which prints every clock's margin over its rate,
 and draws the committed seed into `build/pnr/placement.png`. The committed
-seed (`SEED`, 2) must reach every clock at least 5 % above its rate
+seed (`SEED`, 3) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
 `FLOORPLAN=0` runs without regions. `make release` writes
 `build/daloa_top.bit` from the committed seed once its check passes.
