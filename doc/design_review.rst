@@ -559,7 +559,8 @@ specification, section Eye centring, carries the result.
        1.72 ms. A returning link trains first with its held taps and
        sweeps only when they do not lock within 53.8 us. The specification
        derives the lower edge of the window for a return that needs a
-       sweep (line 119 at the full raster).
+       sweep (line 119 at the full raster in release 1.1, line 120 since
+       release 1.2 evaluates the lanes one at a time).
      - ``make test-sweep`` (return with held taps, return whose held taps
        fail, the time-out measured at 54.0 us); top-level cases
        ``return_held`` and ``return_sweep`` (the second at the derived lower
@@ -584,3 +585,94 @@ specification, section Eye centring, carries the result.
      - The restart sequencer captures the mode with the delays and its
        decision to sweep, and hands them over with the release.
      - ``make test-sweep``, mode write during a restart
+
+Release 1.2 review
+==================
+
+The plan for the timing margin of release 1.2 was reviewed against the
+release 1.1 specification, run records and RTL before its RTL was written.
+The findings changed the plan as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Giving each memory unit its own release flop adds nothing, because
+       the controllers and the line fetch already have branches. Run 17's
+       worst memory path on seed 2 was the root's release into such a
+       branch, 5.83 ns over 54 rows, against 6.35 ns at the 5 % bar.
+       Resets added to the PHY slices in the bottom corners would make
+       longer hops.
+     - high
+     - The memory reset's release passes one stage per HyperRAM port,
+       placed part-way to the port, and the root leaves the chain a clock
+       earlier, so every unit releases on the same edge. The PHY pin
+       registers keep no reset.
+     - ``make test-reset`` and every top-level case compare the 27
+       memory-clock unit resets with the end of the chain (a planted root
+       one clock late fails both); ``resetports``, ``resetvideo``; full-size
+       runs 18 and 19. In run 19 the hop from port 2's stage to its right
+       PHY's capture branch still sets seed 5's memory clock (156.30 MHz)
+   * - E2
+     - Sharing the centre and width adder across lanes saves about 21 LUT4
+       sites per lane and costs multiplexers and a store back, so the
+       sweeps stay near 3,350 sites and still do not fit the receivers'
+       regions.
+     - medium
+     - Each tap's pass flags go into a 128 x 8 store, one evaluator finds
+       the runs, centres and widths lane by lane after the sweep, and each
+       lane keeps only its clean-word test. Sized out of context before any
+       full-size run.
+     - ``make synth-sweep`` (606 LUT4 sites per link against 967, about
+       63 %, not the half aimed at; ``runs/sweep-ooc.rst``); the sweeps fit
+       the receivers' regions in run 19; ``make test-sweep`` (nine
+       scenarios), ``make test-sweep-eval``, ``make fault-sweep``
+   * - E3
+     - Four of eight seeds with 5 % margin is above anything measured: no
+       seed of run 17 reaches it, and release 1.0 reached it on two of
+       four.
+     - medium
+     - The committed seed keeps the 5 % margin. Four of eight seeds must
+       meet every clock at its rate, and all eight must finish routing
+       within ``PNR_TIMEOUT``.
+     - ``flow/check_timing.py --min-margin`` and ``make fullsize``
+       (``MARGIN``, failing on run 17's seed 2); run 19: seeds 3, 5, 7 and
+       8 meet every clock, seeds 3 (committed) and 7 with 5 % to spare, all
+       eight routed in 17 minutes or less
+   * - E4
+     - Ten pool buffers do not end the in-phase waits once line reads
+       count: the second release comes 26.0 us into the burst, after the
+       third round starts at 24 us, so path 3 still waits 2 to 4 us and the
+       resolving slot is held longer than the 11.6 us the pass buffer bound
+       rests on.
+     - medium
+     - The specification, section Pool and pass buffer, derives the waits,
+       lane-slot waits and pass buffer room for 8, 10 and 11 buffers with
+       an event-level model, and names the worst alignments. Ten buffers:
+       eight leave 3.2 us of room with a tile closed short, eleven do not
+       fit the block RAM row as groups of three.
+     - ``model/pool_bound.py`` and its tests; ``make test-writer`` at ten
+       buffers with the planted fixed-priority grant; ``make fullrate
+       FULLRATE_ALIGN=worst`` (four frames: longest wait 338 clocks against
+       the derived 355, one packet held, no lane-slot wait; the 60-frame
+       run is a release 1.2 sign-off run)
+   * - E5
+     - With the results written one lane at a time into an unreset store, a
+       link lost during the evaluation leaves lanes 0 to 3 from the new
+       sweep and 4 to 7 from the old, and ``LINK_TAP`` would show the mix
+       while the link runs on the old held taps.
+     - low
+     - ``LINK_TAP`` and the widths read the core's held copy, which changes
+       only when a complete result is published; the link side publishes
+       only after the last lane.
+     - ``make test-sweep`` scenario ``eval_loss`` (``LINK_TAP`` read every
+       core clock across losses before, during and after the evaluation),
+       with a planted fault that reads lanes 4 to 7 from the link side;
+       ``make test-sweep-eval`` (80 link resets in the sweep, the evaluation
+       and the centring publish nothing)
