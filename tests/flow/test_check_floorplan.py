@@ -35,12 +35,13 @@ def test_region_one_block_ram_short(tmp_path):
 
 
 def test_logic_margin(tmp_path):
-    # links_left holds 7200 LUT4 sites, so 1.3 x 5580 is too much
+    # links_left holds 7200 LUT4 sites, so 1.3 x 6792 is too much (the
+    # receiver and both links' sweeps)
     table = counts()
     table["receiver[0].rx.fabric."] = {"LUT4": 4000 - 2 * 63, "CCU2C": 63, "TRELLIS_DPR16X4": 7,
                                       "TRELLIS_FF": 790, "DP16KD": 9}
     code, output = run(write_netlist(tmp_path / "synth", table))
-    assert code == 1 and "FAIL links_left: 5580 lut x 1.3 does not fit in 7200" in output
+    assert code == 1 and "FAIL links_left: 6792 lut x 1.3 does not fit in 7200" in output
 
 
 def test_overlapping_regions_checked_together(tmp_path):
@@ -107,17 +108,27 @@ def test_partial_ram_sites_are_named(tmp_path):
 def test_committed_ram_sites_are_block_ram_sites():
     sites = floorplan.ram_sites(str(ROOT / "flow" / "ram_sites.txt"))
     grid = floorplan.TileGrid()
-    assert len(sites) == 187 and len(set(sites.values())) == 187
+    assert len(sites) == 193 and len(set(sites.values())) == 193
     for site in sites.values():
         x, y = (int(part[1:]) for part in site.split("/")[:2])
         assert (x, y) in grid.dp16kd, site
 
 
-def test_sweep_cells_are_free():
+def test_sweep_cells_in_receiver_regions():
     plan = floorplan.regions(floorplan.TileGrid())
-    assert floorplan.region_of("receiver[2].rx.fabric.sweep.state_TRELLIS_FF_Q", plan, "TRELLIS_FF") is None
+    assert floorplan.region_of("receiver[2].rx.fabric.sweep.state_TRELLIS_FF_Q", plan,
+                               "TRELLIS_FF").name == "links_right"
     assert floorplan.region_of("receiver[2].rx.fabric.restart.hold_TRELLIS_FF_Q", plan,
                                "TRELLIS_FF").name == "links_right"
+
+
+def test_sweep_cells_free_on_request():
+    script = ("import floorplan; plan = floorplan.regions(floorplan.TileGrid()); "
+              "print(floorplan.region_of('receiver[2].rx.fabric.sweep.state_TRELLIS_FF_Q', plan, 'TRELLIS_FF'))")
+    result = subprocess.run([sys.executable, "-c", script], capture_output=True, text=True,
+                            cwd=ROOT / "flow", env=dict(os.environ, SWEEP_FREE="1"))
+    assert result.returncode == 0, result.stderr
+    assert result.stdout.strip() == "None"
 
 
 def test_unreadable_netlist(tmp_path):

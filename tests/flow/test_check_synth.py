@@ -14,7 +14,7 @@ def run(folder):
 def test_counts_printed(tmp_path):
     code, output = run(write_netlist(tmp_path, counts()))
     assert code == 0, output
-    for line in ("LUT4               35868", "TRELLIS_FF         37646", "DP16KD               187",
+    for line in ("LUT4               34768", "TRELLIS_FF         37370", "DP16KD               187",
                  "MULT18X18D            25"):
         assert line in output
 
