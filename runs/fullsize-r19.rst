@@ -131,9 +131,10 @@ Worst paths left
   the service decision, 5.57 ns of routing.
 
 These are single long wires or wide fanouts, which a replicated register
-would shorten. They are listed in the README's known issues rather than
-changed, because the RTL is frozen for the release 1.2 sign-off with these
-figures.
+would shorten. Run 20 (``runs/fullsize-r20.rst``) tried that for the pool's
+write bus, the mode bit and the video reset branch, and left no seed 5 %
+over its rates, so main keeps this run's RTL and these paths stand in the
+README's known issues.
 
 Commands::
 
