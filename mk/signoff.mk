@@ -42,18 +42,33 @@ coverage: $(COVERAGE_SIM) coverage-cases
 	  $(SIGNOFF_DIR)/coverage/merged.dat > $(SIGNOFF_DIR)/coverage/annotate.log
 	python3 flow/coverage_summary.py --minimum $(COVERAGE_MINIMUM) $(SIGNOFF_DIR)/coverage/merged.dat
 
-# four-state run in Icarus, RTL list replaceable to try rewritten copies
+# Four-state run in Icarus on a top-level case at the CI sweep window, RTL
+# list replaceable to try rewritten copies
 FOURSTATE_DIR := $(SIGNOFF_DIR)/fourstate
 FOURSTATE_RTL ?= $(SIGNOFF_RTL)
 FOURSTATE_SOURCES := tb/fourstate/tb_fourstate.sv $(FOURSTATE_RTL) tb/common/hyperram_model.sv tb/common/qspi_host.sv
+FOURSTATE_CASE ?= linkloss
+FOURSTATE_WINDOW ?= 128
+FOURSTATE_TIMEOUT ?= 5400
 
+# Icarus warns about the unique case of fp32_add on every clock in which a
+# lane adds unknown data, so those lines are counted instead of kept.
 fourstate:
 	mkdir -p $(FOURSTATE_DIR)
-	iverilog -g2012 -s tb_fourstate -Isim/ecp5 -y sim/ecp5 -Itb/common -o $(FOURSTATE_DIR)/tb_fourstate.vvp \
-	  $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/compile.log 2>&1 || { \
+	rm -rf $(FOURSTATE_DIR)/case $(FOURSTATE_DIR)/status
+	PYTHONPATH=model python3 -m daloa_model.gen --case $(FOURSTATE_CASE) --out $(FOURSTATE_DIR)/case \
+	  --sweep-window $(FOURSTATE_WINDOW) > $(FOURSTATE_DIR)/case.log 2>&1 || { cat $(FOURSTATE_DIR)/case.log; exit 1; }
+	iverilog -g2012 -s tb_fourstate -DTB_SWEEP_WINDOW_WORDS=$(FOURSTATE_WINDOW) -Isim/ecp5 -y sim/ecp5 -Itb/common \
+	  -o $(FOURSTATE_DIR)/tb_fourstate.vvp $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/compile.log 2>&1 || { \
 	  grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/compile.log | head -20; \
 	  echo "FAIL: Icarus Verilog cannot compile the design (runs/fourstate.rst), so the four-state run did not happen"; \
 	  echo "0 passed, 1 failed"; exit 1; }
-	vvp -n $(FOURSTATE_DIR)/tb_fourstate.vvp > $(FOURSTATE_DIR)/sim.log 2>&1; status=$$?; \
+	start=$$(date +%s); \
+	{ timeout $(FOURSTATE_TIMEOUT) vvp -n $(FOURSTATE_DIR)/tb_fourstate.vvp +case=$(FOURSTATE_DIR)/case 2>&1; \
+	  echo $$? > $(FOURSTATE_DIR)/status; } | \
+	  awk '/value is unhandled for priority or unique case/ { count++; next } { print; fflush() } \
+	       END { print "unique case warnings left out: " count + 0 }' > $(FOURSTATE_DIR)/sim.log; \
+	  status=$$(cat $(FOURSTATE_DIR)/status); \
+	  echo "four-state run: $$(( $$(date +%s) - start )) s, vvp exit status $$status"; \
 	  grep -E '^FAIL|passed, [0-9]+ failed$$' $(FOURSTATE_DIR)/sim.log; \
-	  grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(FOURSTATE_DIR)/sim.log && exit $$status; exit 1
+	  [ "$$status" = 0 ] && grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(FOURSTATE_DIR)/sim.log
