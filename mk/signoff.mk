@@ -52,7 +52,8 @@ FOURSTATE_WINDOW ?= 128
 FOURSTATE_TIMEOUT ?= 5400
 
 # Icarus warns about the unique case of fp32_add on every clock in which a
-# lane adds unknown data, so those lines are counted instead of kept.
+# lane adds unknown data, so those warnings and their scope lines are
+# counted instead of kept.
 fourstate:
 	mkdir -p $(FOURSTATE_DIR)
 	rm -rf $(FOURSTATE_DIR)/case $(FOURSTATE_DIR)/status
@@ -66,7 +67,8 @@ fourstate:
 	start=$$(date +%s); \
 	{ timeout $(FOURSTATE_TIMEOUT) vvp -n $(FOURSTATE_DIR)/tb_fourstate.vvp +case=$(FOURSTATE_DIR)/case 2>&1; \
 	  echo $$? > $(FOURSTATE_DIR)/status; } | \
-	  awk '/value is unhandled for priority or unique case/ { count++; next } { print; fflush() } \
+	  awk '/value is unhandled for priority or unique case/ { count++; scope = 1; next } \
+	       scope && /^ +Time: [0-9]+ +Scope: / { scope = 0; next } { scope = 0; print; fflush() } \
 	       END { print "unique case warnings left out: " count + 0 }' > $(FOURSTATE_DIR)/sim.log; \
 	  status=$$(cat $(FOURSTATE_DIR)/status); \
 	  echo "four-state run: $$(( $$(date +%s) - start )) s, vvp exit status $$status"; \

@@ -916,7 +916,8 @@ module tb_fourstate;
       host.reg_read(REG_CRC_STATUS, again);
       host_unlock();
       $display("[%0t] CRC_STATUS %08h, FRAME_CRC %08h; pins %08h, frame %0d", $time, status, crc, pins, number);
-      judge(again === status, $sformatf("CRC_STATUS changed between reads, %08h then %08h", status, again));
+      judge(!$isunknown(status) && again === status,
+            $sformatf("CRC_STATUS changed between reads, %08h then %08h", status, again));
       judge(status[9] === 1'b1 && status[15:10] === 6'h0,
             $sformatf("CRC_STATUS %08h, expected valid and not the test pattern", status));
       judge(whole && crc === pins, $sformatf("FRAME_CRC %08h, the colors at the pins give %08h", crc, pins));
@@ -995,7 +996,8 @@ module tb_fourstate;
     // interrupts raised during the run, then cleared
     read_register(REG_IRQ_STATUS, value);
     $display("IRQ_STATUS %08h, host_irq_n fell %0d times", value, irq_falls);
-    judge(value[31:11] === '0 && host_irq_n === (value[10:0] == '0) && (irq_falls > 0) === (value[10:0] != '0),
+    judge(!$isunknown(value) && value[31:11] == '0 && host_irq_n === (value[10:0] == '0)
+          && (irq_falls > 0) == (value[10:0] != '0),
           $sformatf("IRQ_STATUS %08h with every interrupt enabled, host_irq_n %b", value, host_irq_n));
     write_register(REG_IRQ_STATUS, 32'(IRQ_ALL));
     expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after write 1 to clear");
