@@ -31,8 +31,9 @@ module tb_fourstate;
   localparam logic [15:0] REG_FRAME_CRC    = 16'h006C;
   localparam logic [15:0] REG_LINK_MODE    = 16'h0070;
   localparam logic [15:0] REG_VIDEO_SOURCE = 16'h0074;
-  localparam logic [15:0] REG_ACCEPTED     = 16'h0114;
-  localparam logic [15:0] REG_COMPLETE     = 16'h0200;
+  localparam logic [15:0] REG_LINK_COUNTER = 16'h0100;
+  localparam logic [15:0] REG_COUNTER      = 16'h0200;
+  localparam logic [15:0] REG_LINE_LATE    = 16'h0218;
   localparam logic [15:0] REG_LINK_TAP     = 16'h0300;
 
   localparam logic [31:0] ID_VALUE = 32'h4441_4C4F;
@@ -468,7 +469,6 @@ module tb_fourstate;
         end
         "L": begin
           if ($sscanf(line, "L %d", count) != 1) $fatal(1, "bad link line: %s", line);
-          $display("[%0t] link %0d: forwarded clock stops for %0d ns after the words queued", $time, link, count);
           node_stop(link, count);
         end
         default: $fatal(1, "unknown link line: %s", line);
@@ -938,8 +938,11 @@ module tb_fourstate;
     crc_busy = 0;
   endtask
 
-  // interrupt pin while the links come and go
+  // interrupt pin while the links come and go, and the host's accesses
   int irq_falls = 0;
+  int host_accesses = 0;
+
+  always @(negedge qspi_cs_n) host_accesses++;
 
   always @(negedge host_irq_n)
     if (watching) begin
@@ -981,9 +984,11 @@ module tb_fourstate;
       judge(found, $sformatf("frame %0d was never shown", must_show[i]));
     end
 
-    // counters and register reads of the case
+    // counters and register reads of the case, and the counter the model
+    // leaves out
     foreach (counter_address[i])
       expect_register(counter_address[i], 32'hFFFF_FFFF, counter_value[i], "counter of the case");
+    expect_register(REG_LINE_LATE, 32'hFFFF_FFFF, 32'h0, "line_late");
     foreach (final_address[i]) begin
       read_register(final_address[i], value);
       $display("%s: register %03h reads %08h", final_name[i], final_address[i], value);
@@ -1003,13 +1008,25 @@ module tb_fourstate;
     expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after write 1 to clear");
     judge(host_irq_n === 1'b1, $sformatf("host_irq_n is %b after IRQ_STATUS was cleared", host_irq_n));
 
-    // the case's commit, and counters cleared by a write
+    // the case's commit
     if (commit_written)
       expect_register(REG_COMMIT, 32'h0000_00FF, commit_value, "WEIGHT_COMMIT at the end");
-    write_register(REG_ACCEPTED, 32'h1234_5678);
-    expect_register(REG_ACCEPTED, 32'hFFFF_FFFF, 32'h0, "accepted counter of link 0 after a write");
-    write_register(REG_COMPLETE, 32'h0);
-    expect_register(REG_COMPLETE, 32'hFFFF_FFFF, 32'h0, "frame_complete after a write");
+
+    // Every counter cleared by a write and read back. The repeat counter
+    // steps at each switch point, so this starts on line 0, 450 us before
+    // the next one.
+    @(posedge vid_vs);
+    @(posedge vid_de);
+    for (int link = 0; link < 4; link++)
+      for (int k = 0; k < 13; k++) begin
+        write_register(REG_LINK_COUNTER + 16'(64 * link + 4 * k), 32'h1234_5678);
+        expect_register(REG_LINK_COUNTER + 16'(64 * link + 4 * k), 32'hFFFF_FFFF, 32'h0,
+                        "link counter after a write");
+      end
+    for (int k = 0; k < 7; k++) begin
+      write_register(REG_COUNTER + 16'(4 * k), 32'h0);
+      expect_register(REG_COUNTER + 16'(4 * k), 32'hFFFF_FFFF, 32'h0, "counter after a write");
+    end
 
     // sweeps and the nodes
     for (int n = 0; n < 4; n++) begin
@@ -1028,7 +1045,8 @@ module tb_fourstate;
     watching = 0;
     foreach (unknown_names[i])
       $display("FAIL: %s is X or Z at %0t", unknown_names[i], unknown_times[i]);
-    $display("watched outputs: %0d, of which %0d were X or Z", watched_count, unknown_names.size());
+    $display("watched outputs: %0d, of which %0d were X or Z; %0d QSPI accesses", watched_count,
+             unknown_names.size(), host_accesses);
     list = "";
     foreach (shown[i]) list = {list, $sformatf(" %0d", shown[i])};
     $display("shown frames:%s", list);
@@ -1169,6 +1187,7 @@ module fourstate_node #(
         entry = queue.pop_front();
         -> taken;
         if (entry[89:88] == KIND_STOP) begin
+          $display("[%0t] %m: forwarded clock stopped for %0d ns", $time, entry[87:56]);
           stopped = 1;
           #(entry[87:56] * 1ns);
           stopped = 0;
