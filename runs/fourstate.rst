@@ -4,21 +4,297 @@ Four-state run (Icarus)
 
 Verilator is a two-state simulator, so a register without a reset starts at
 zero there and can hide an unknown value on an output. The four-state run
-builds the whole top level in Icarus Verilog 13 with the six HyperRAM models
-and the QSPI host, sends idle words on the four links, pulses ``reset_n`` low
-for 200 ns and runs to 100 us. There is no host traffic and no tile, so the
-run covers reset, PLL lock, link alignment, the memory power-up
-(``MEMORY_POWER_UP_CLOCKS`` of 300) and the calibration of the three memory
-controllers, which ends near 70 us, and then 30 us of idle operation. No
-frame is displayed and ``vid_vs`` never toggles, because a frame takes
-16.7 ms.
+builds the whole top level in Icarus Verilog 13 with the six HyperRAM models,
+the QSPI host and four node models, and checks that no control output, video
+data bit or QSPI data bit is ever unknown after reset. Since release 1.2 the
+run carries traffic. The host reads and writes every register over QSPI, and
+then the ``linkloss`` case of the top-level testbench plays on the four
+links: tiles on every link, four frames shown at the pins and compared with
+the model pixel by pixel, and link 2 losing its forwarded clock for 670 us in
+the middle of a packet and coming back.
 
 Command::
 
-    make fourstate      # Icarus build and the 100 us run, about 60 s
+    make fourstate      # case, Icarus build and the 4.9 ms run, about 50 minutes
+
+The target writes the case with the model's generator, builds the design and
+the testbench for the same sweep window, and runs ``vvp`` under a time
+limit. A case made for another window stops the testbench at once.
+
+=====================  ==============  ==============================================
+Variable               Default         Meaning
+=====================  ==============  ==============================================
+``FOURSTATE_CASE``     ``linkloss``    top-level case played on the links
+``FOURSTATE_WINDOW``   128             words per sweep tap, in the case and the build
+                                       (``TB_SWEEP_WINDOW_WORDS``)
+``FOURSTATE_RTL``      ``rtl/*.sv``    RTL list, to try rewritten copies
+``FOURSTATE_TIMEOUT``  5400            limit of the run in seconds of wall time
+=====================  ==============  ==============================================
+
+Icarus warns about the ``unique case`` of ``fp32_add`` on every clock in
+which a lane adds unknown data (see What the run leaves out). The target
+leaves those warnings out of ``sim.log`` and gives their number on its last
+line, 842,527 in the run below.
+
+The run
+=======
+
+We use the case's short raster (128 x 64 active pixels in 512 x 96, a frame
+of 455.1 us), its 4 x 2 tile grid and the CI cases' sweep window of 128
+words, so that the links are up after 204 us instead of 1.8 ms. The times
+below are those of the run on commit 16a5237.
+
+==============  ===========================================================
+Time            Step
+==============  ===========================================================
+0.01 us         ``reset_n`` low for 200 ns, outputs watched from its release
+2.8 us          both PLLs locked and the domain resets released
+4.75 us         register tour over QSPI at 25 MHz, until 151 us
+151 us          the case's grid, raster and deadline written, the pixel
+                domain restarted through ``CONTROL`` bit 6, and the case's
+                weights committed from frame 101
+204 us          all four links up, link checks
+300 us          first house-sync edge, one every 455.1 us after it
+755 us          frame 101 on every link
+1,210 us        frame 102 on every link
+1,245 us        link 2 stops its forwarded clock for 670 us after one pass
+                and 500 words of the next, ``host_irq_n`` falls 0.8 us later
+1,518 us        frame 101 shown, and repeated in the next two frames
+1,922 us        link 2 up again on its held taps, 7.3 us after its clock
+                returned
+2,884 us        frames 104, 105 and 106 shown, one per frame, 102 and 103
+                discarded
+4,249 us        last frame of the case, then the final reads, the counters
+                cleared on line 0 of the next frame, and the end at 4,943 us
+==============  ===========================================================
+
+The register tour reads the reset value of every register in the map, the 32
+``LINK_TAP`` entries and seven addresses that name no register. It then
+writes all ones and then a mixed pattern to the weights, ``IRQ_ENABLE``,
+``GRID``, the raster and genlock registers and ``VIDEO_SOURCE``, and reads
+each back through its field mask. It writes to every read-only register
+(``LINK_TAP`` at its first and last address) and to three holes and reads
+them unchanged, and finally puts the reset values back and enables every
+interrupt. The timing and genlock registers act only at the start of vertical
+blanking, which the full raster reaches 16 ms after reset, and
+``VIDEO_SOURCE`` only at a switch point, so none of the test values reaches
+the raster before the case values replace them. ``CONTROL`` is written by the
+raster restart.
+
+Once every link is up, the testbench reads ``STATUS`` and ``CONTROL``,
+checks each ``LINK_TAP`` against the eye of the DELAYF and IDDR71B models
+(tap within 1 of the centre and width within 2, as in ``tb_top``), and
+writes and reads back ``LINK_MODE`` and ``LINK_DELAY``. These two act only
+at the next restart of a link, and they are 0 again long before link 2 is
+lost, so the loss restarts the link in the automatic mode.
+
+From the first frame shown, the testbench reads ``CRC_STATUS``,
+``FRAME_CRC`` and ``CRC_STATUS`` again just after every frame ends at the
+pins, and compares the report with the CRC of the colors at the pins and
+with the model's CRC of the frame. At the end it reads the model's 58
+counters, ``line_late``, which the model leaves out, and the case's final
+registers. It checks ``IRQ_STATUS`` against ``host_irq_n`` and clears it,
+and then writes every counter and reads it back as 0, starting on line 0 so
+that no repeat at a switch point lands between a write and its read.
 
 Checks
 ======
+
+From the release of ``reset_n`` (210 ns) to the end, every change of a
+watched signal is checked, so a short X between clock edges is caught. Each
+signal that is X or Z at any time is one failure, reported with the time it
+was first seen. The 43 signals of the first version are the first rows of
+the table, and the levels of the six PHYs now go through wires (see Icarus
+problems met).
+
+=====================================  ==============================================
+Group                                  Watched signals
+=====================================  ==============================================
+Video                                  ``vid_clk``, ``vid_de``, ``vid_hs``, ``vid_vs``
+Host                                   ``host_irq_n``, ``qspi_io_oe``, ``cfg_flash_cs_n``
+Frame store pins                       ``hrN_cs_n``, ``hrN_ck``, ``hr2_ck_n``, ``hrN_reset_n``
+Each of the six PHYs                   RWDS and DQ output enables, RWDS level while driven
+STATUS register inputs                 ``link_up``, ``link_lost``, ``genlock_locked``,
+                                       ``house_sync_present``, ``repeating``,
+                                       ``displaying``, ``calibrated``, ``cal_fail``
+Video data, new                        ``vid_red``, ``vid_green``, ``vid_blue``, ``vid_depth``
+QSPI, new                              the four tristate registers, and the output
+                                       register of each IO pin while it drives the pin
+Each of the six PHYs, new              the DQ level while driven
+=====================================  ==============================================
+
+That makes 55 watched signals. The other checks, with their number in the
+run on commit 16a5237:
+
+=========================================  ======  =============================================
+Checks                                     Number  Passes when
+=========================================  ======  =============================================
+Register tour                                 112  every read gives the reset value, the written
+                                                   fields or the unchanged value, and
+                                                   ``host_irq_n`` stays high
+Case raster                                     2  ``GRID`` and ``V_SYNC`` read back
+Every link up                                  40  ``STATUS``, ``CONTROL``, 32 ``LINK_TAP``, the
+                                                   link mode registers written and read back
+Memory calibrated at 100 us                     1  ``calibrated`` is 111
+Frames at the pins                             24  each of the 8 frames shown has every pixel,
+                                                   matches a frame of the model and comes in
+                                                   the model's order
+Frame CRC reports                              41  each of the 6 reports is stable, valid, equal
+                                                   to the pins' CRC and the model's, names the
+                                                   frame shown, and steps its sequence by one
+Reads of the case                               3  ``STATUS`` with link 2 lost and the frame
+                                                   repeating, links up and ``IRQ_STATUS`` at
+                                                   the end
+Counters                                       59  the model's 58 counters read its values, and
+                                                   ``line_late`` reads 0
+Counters cleared                               59  every counter reads 0 after a write
+End of run                                     21  every frame the model shows was shown, the
+                                                   interrupt and its clear, the weight commit, one
+                                                   sweep per link with only idle words during
+                                                   it, four link streams played to their ends,
+                                                   no X or Z read by the host, no HyperRAM
+                                                   model violation
+=========================================  ======  =============================================
+
+The first version's 45 checks are all kept: the 43 watched signals, the
+HyperRAM model violations and calibration by 100 us. The testbench also
+fails unless both PLLs lock and the three domain resets are released within
+20 us, and its watchdog ends the run six frames after the case's last edge.
+It prints ``FAIL`` lines and ``N passed, M failed``, and ``make fourstate``
+fails unless ``vvp`` ended with status 0 and every check passed.
+
+What the run leaves out
+=======================
+
+* The node models drive every lane in phase with the forwarded clock. The
+  per-lane offsets of the top-level testbench are left out, because Icarus
+  rejects ``link_node_tx`` (see Icarus problems met).
+* Each link sweeps once, at start, and link 2 returns on its held taps, so
+  no sweep after a loss is run.
+* The links sweep 128 words per tap, not the production 1,152, which would
+  put the links up at 1.8 ms.
+* Only the ``linkloss`` case runs. There is no packet error, no soft reset
+  other than the pixel restart, no board reset after the start, no genlock
+  drift, no test pattern and no full raster. The case's resume and latency
+  checks are printed as not checked.
+* The DQ and RWDS levels that the HyperRAM models drive on reads are not
+  watched, since they come from the testbench.
+* The QSPI watch takes the pins' output registers, so contention on the
+  pins shows only where the host samples them, in the data of its reads.
+* The lanes' adders still compute on unknown data while idle, because the
+  data path has no reset, which gives the ``unique case`` warnings above.
+  These are not outputs.
+* The netlist after synthesis was not simulated.
+
+Release 1.2 results
+===================
+
+The run below is ``make fourstate`` on commit 16a5237, whose RTL is that of
+c40fa49. It passed every check, with 427 QSPI accesses. From ``sim.log``::
+
+    [210.0 ns] reset released, watching 55 outputs
+    [151270.0 ns] case raster set and the pixel domain restarted
+    [204178.0 ns] every link is up
+    [1518373.0 ns] displayed frame 101, as the model
+    [1766273.0 ns] link2_lost_and_frame_repeating: register 000c reads 00007e4b
+    [2883706.0 ns] displayed frame 104, as the model
+    [2886591.0 ns] CRC_STATUS 00060368, FRAME_CRC 264f004b; pins 264f004b, frame 104
+    irq_link2_lost_and_back: register 0010 reads 00000144
+    watched outputs: 55, of which 0 were X or Z; 427 QSPI accesses
+    shown frames: 101 104 105 106
+    417 passed, 0 failed
+
+=============================  =======================  =======================
+Figure                         First version, bc5aa75   Release 1.2, 16a5237
+=============================  =======================  =======================
+simulated time                 100 us                   4.94 ms
+watched signals                43                       55
+checks                         45                       417
+frames shown and compared      none                     8 (101 and 106 three
+                                                        times, 104, 105)
+frame CRC reports read         none                     6
+wall time                      64 s                     2,827 s of ``vvp``
+=============================  =======================  =======================
+
+The target measured the wall time of ``vvp`` on a machine shared with other
+jobs, with a load average between 4 and 20 on its 15 cores. The whole
+target, with the case and the Icarus build, took 47 min 11 s, and the run
+with the planted fault below 3,084 s of ``vvp``. On commit 2710def, which
+cleared two counters instead of all and ended at 4.31 ms, the run passed
+356 checks in 2,839 s of ``vvp``.
+
+Checks seen to fail
+-------------------
+
+We planted a register without its reset in a copy of ``registers.sv`` outside
+the repository: ``irq_status`` lost its clear from the reset branch, so it
+starts unknown and stays so until it is written. The first version could not
+see this, because ``host_irq_n`` stays high while ``IRQ_ENABLE`` is 0 and
+nobody reads the register. ``make fourstate`` with the copy in
+``FOURSTATE_RTL`` (commit 16a5237) failed, with ``vvp`` ending on status 1::
+
+    FAIL: IRQ_STATUS reset: register 0010 reads 00000Xxx, expected 00000000 under mask ffffffff (at 9450.0 ns)
+    FAIL: host_irq_n is x with every interrupt enabled and none pending (at 140710.0 ns)
+    FAIL: irq_link2_lost_and_back: register 0010 & 000000ff reads 000000XX, expected 00000044 (at 4309265.0 ns)
+    FAIL: IRQ_STATUS 00000XXX with every interrupt enabled, host_irq_n 0 (at 4310205.0 ns)
+    FAIL: the QSPI host sampled X or Z in 9 read nibbles (at 4943149.0 ns)
+    FAIL: qspi_io driven by the unit is X or Z at 9270.0 ns
+    FAIL: host_irq_n is X or Z at 79856.0 ns
+    410 passed, 7 failed
+
+The same target on the real RTL passed, as above, and on commit 2710def the
+planted fault gave the same seven failures. On the testbench of commit
+000dd8c it gave six, because the interrupt check at the end compared an
+unknown ``host_irq_n`` with an unknown expectation and passed. Commit 2710def
+makes that check and the ``CRC_STATUS`` check fail on any unknown bit.
+
+The level watches of the PHYs were tried with forces in a copy of the
+testbench of commit 000dd8c, which was not committed. With ``pad_out`` bit 8
+of device 10 forced to X at 60 us, nothing was reported while its RWDS was
+released, and forcing the release low for 2 ns gave ``hr10 rwds_drive is X or
+Z at 60002.0 ns``. With bit 3 of device 21 forced to X from 60 us, the report
+came when the controller next drove DQ, ``hr21 dq_drive is X or Z at
+69507.0 ns``.
+
+Icarus problems met
+-------------------
+
+* ``tb/common/link_node_tx.sv`` does not compile in Icarus 13 (unpacked
+  array parameter, unpacked struct, a variable lifetime override), so the
+  testbench has its own node model, ``fourstate_node``, which queues words,
+  idle runs and stops in order and sends them at bit level without lane
+  offsets. A stop takes effect after the words queued before it.
+* Icarus 13 reports some expressions as unknown when no bit of them is. In
+  a small test ``$isunknown`` returned 1 for a conditional, a unary and a
+  concatenation of known values. The first version's form of the RWDS level
+  watch, a conditional inside the watch, reported the DQ levels of all six
+  devices as unknown at 5,023 ns in the first run of this version, where a
+  print showed 00000000. Every level now goes through a wire, and
+  ``$isunknown`` sees only signals. The first version's passing RWDS level
+  watch is therefore weak evidence.
+* ``vvp`` crashed with a segmentation fault at the first frame compared, on
+  a variable declared with an initial value inside a block of an automatic
+  function. Such variables are now declared at the top of the function.
+* The QSPI pad reads Z for a delta cycle after its tristate register drives
+  it, before the buffer follows, so the watch takes the pin's output
+  register instead of the pad.
+
+History
+=======
+
+The sections below record the first version of the run, with its figures.
+The first version built the whole top level in Icarus Verilog 13 with the
+six HyperRAM models and the QSPI host, sent idle words on the four links,
+pulsed ``reset_n`` low for 200 ns and ran to 100 us. There was no host traffic
+and no tile, so the run covered reset, PLL lock, link alignment, the memory
+power-up (``MEMORY_POWER_UP_CLOCKS`` of 300) and the calibration of the three
+memory controllers, which ends near 70 us, and then 30 us of idle operation.
+No frame was displayed and ``vid_vs`` never toggled, because a frame of the
+full raster takes 16.7 ms. The Icarus build and the 100 us run took about
+60 s.
+
+Checks
+------
 
 From the release of ``reset_n`` (210 ns) to the end, every change of a
 watched signal is checked, so a short X between clock edges is caught. Each
@@ -45,7 +321,7 @@ and ``N passed, M failed``, and ``make fourstate`` fails unless every check
 passed.
 
 Getting Icarus to compile the design
-====================================
+------------------------------------
 
 Icarus 13 rejects several constructs that Verilator and ``read_slang``
 accept. They were rewritten in plain SystemVerilog that all three tools
@@ -93,7 +369,7 @@ MULT18X18D                25         25
 =================  =========  =========
 
 Still rejected
---------------
+~~~~~~~~~~~~~~
 
 Five files still stop Icarus. They are changed in other work, so they were
 left alone here. The rewrites below were tried in copies outside the
@@ -139,7 +415,7 @@ bounded check of the old and rewritten frame manager found no difference
 over 8 clocks. Over 10 clocks it did not finish in 25 minutes.
 
 Causes of unknown values
-========================
+------------------------
 
 Once the design compiled, the first run flagged 11 of the 24 signals the
 testbench watched then: ``vid_clk``, ``vid_de``, ``vid_hs`` and every CK and
@@ -193,7 +469,7 @@ were not committed:
   calibrated (000)``.
 
 Other tests
-===========
+-----------
 
 On this branch ``make lint``, ``make synth`` (``check_synth`` passes),
 ``test-lane``, ``test-sched``, ``test-resolve``, ``test-video``,
@@ -204,7 +480,7 @@ they still fire: with ``MUL_LATENCY`` set to 6 in a copy of ``lane.sv``,
 ``test-lane`` stopped with ``fp32_mul latency differs from MUL_LATENCY``.
 
 Not checked
-===========
+-----------
 
 * ``make fourstate`` on this branch alone still stops at the five files
   above. The passing run used the rewritten copies.
@@ -219,7 +495,7 @@ Not checked
 * The netlist after synthesis was not simulated.
 
 Repeats on later RTL
-====================
+--------------------
 
 The run was repeated without change to the testbench on the RTL of commit
 f882481 and again on that of commit bc5aa75, which adds the frame CRC, the
