@@ -385,7 +385,9 @@ def simulate(tree, test, build_text):
         return run([str(out / "tb_link/tb_link")] + LINK_RUNS[test], out / "run.log", 600)
     if test.startswith("sweep_"):
         name = test[len("sweep_"):]
-        return run([str(out / "tb_sweep/tb_sweep"), f"+scenario={name}"] + SWEEP_RUNS[name], out / "run.log", 600)
+        # A fault that stops the restarts leaves the stuck scenario running to
+        # its 20 ms limit, about six minutes alone and over ten under load.
+        return run([str(out / "tb_sweep/tb_sweep"), f"+scenario={name}"] + SWEEP_RUNS[name], out / "run.log", 1800)
     if test == "models":
         return run([str(out / "tb_models/tb_models")], out / "run.log", 120)
     text = ""

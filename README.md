@@ -48,7 +48,9 @@ Other targets:
 | `make fullsize` | place and route of the whole design on eight seeds side by side, each stopped after 75 minutes (`PNR_TIMEOUT`), with the timing and crossing checks (outside CI, about an hour) |
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
-| `make coverage`, `make fourstate` | line coverage of the top-level cases, and the four-state Icarus run (outside CI) |
+| `make coverage` | line coverage of the top-level cases (outside CI) |
+| `make fourstate` | the whole design in Icarus Verilog, four-state: reset, calibration, every register written and read over QSPI, the `linkloss` case's tiles on all four links at the 128-word sweep window with every displayed frame and frame CRC against the model, link 2's clock lost and back, and 55 outputs and levels watched for X and Z after their reset (outside CI, about 47 minutes, `runs/fourstate.rst`) |
+| `make test-writer-sizes` | the writer's tests at pool sizes 8, 10 and 11 (`POOL_BUFFERS=n` builds another size in folders of its own) |
 | `make netlist-smoke` | the seven CI top-level cases on the synthesized netlist with the ECP5 cell models, synthesized for their 128-word sweep window (`NETLIST_CASES`, outside CI) |
 | `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run. `FULLRATE_ALIGN=worst` drives the worst alignment of the pool derivation (nodes in phase, the switch point 35.9 us after a burst's first pass-3 packet, link 3 closing a tile short in the even frames) and checks every frame's pool waits, pass-buffer fill, lane-slot waits and switch point against the ten-buffer bounds in `mk/fullrate.mk` (about 25 minutes for `FULLRATE_FRAMES=4`) (`runs/fullrate.rst`) |
 
@@ -64,6 +66,7 @@ minutes, checks each seed with
 and draws the committed seed into `build/pnr/placement.png`. The committed
 seed (`SEED`, 3) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
+Seed 3 is committed since run 19, as the lowest seed over the bar.
 `FLOORPLAN=0` runs without regions. `make release` writes
 `build/daloa_top.bit` from the committed seed once its check passes.
 
@@ -71,8 +74,9 @@ A block RAM that `flow/ram_sites.txt` does not list, or a listed name that
 the netlist lacks, stops the run. `RAM_PARTIAL=1` places such block RAMs
 freely instead, for a placement to regenerate the list from with
 `flow/ram_sites.py`, whose `--group-pool` option puts the three block RAMs
-of each pool buffer in neighbouring columns of one block RAM row
-(`doc/floorplan.rst`, section Changing the floorplan).
+of each pool buffer in neighbouring columns of one block RAM row, with
+`--by-index` in buffer order from left to right (`doc/floorplan.rst`,
+sections Release 1.2 and Changing the floorplan).
 
 Each seed folder holds `report_excerpt.txt`, the placement and routing dumps
 (`placement.txt`, `routed.txt`, from `flow/dump_placement.py`), the
