@@ -144,10 +144,41 @@ and run records, except 583fbdf, which only reorders the CI target's parts.
 | CI on a clean clone | passed with an empty HOME beside the full-rate runs, in 1,246 s on commit 039dee7 and in 1,305 s on 25af5a8 (both testbench fixes), 6 of 6 planted faults caught | `.ci/run` |
 | Resources | 38,412 LUT4, 5,988 carry cells, 183 distributed RAMs (51,486 LUT4 sites, 61.6 %), 43,577 flip-flops (52.1 %); 55,022 of 83,640 logic cells after packing (65.8 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 17 |
 
+## Release 1.2 candidate
+
+Release 1.2 buys back timing margin and bounds the worst case of the pool
+(the specification, sections Pool and pass buffer, Eye centring and
+Latency window; `doc/floorplan.rst`, section Release 1.2). It has ten pool
+buffers, chosen from a derivation over the nodes' alignments, a memory
+reset that leaves its root through one stage per HyperRAM port, a video
+region for the frame CRC and a two-stage pixel register, eye sweeps that
+evaluate the lanes one at a time from a store of pass flags, a pool that
+merges its buffers in two halves with its block RAMs grouped by buffer,
+and a count of a waiting frame that a pixel reset drops just after a core
+reset. Its RTL, constraints, flow and testbenches are frozen at commit
+ec0c240 for the release 1.2 sign-off runs, which have not all run yet; the
+figures below name the run and the commit or branch that made them. The
+RTL of ec0c240 is the RTL of runs 19 and bb53fe2.
+
+| Target | Figure | Run |
+|---|---|---|
+| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight routed in 13.5 to 17 minutes; 1,260 crossings within bounds on every seed | `make fullsize`, run 19, `runs/fullsize-r19.rst` (RTL of bb53fe2) |
+| The bar fails a thin seed | `flow/check_timing.py --min-margin 5` fails run 17's seed 2 (memory +2.31 %, core +4.45 %) | `tests/flow/test_check_timing.py`, `runs/fullsize-r19.rst` |
+| Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches; eight leave 3.2 us of room with a tile closed short, eleven do not fit block RAM row 22 | `model/pool_bound.py`, specification section Pool and pass buffer |
+| Worst alignment at full rate | 112 of 112 checks over four frames: longest pool wait 338 clocks against the derived 355, one packet held at a tile header, no lane-slot wait, switch point 35.83 to 35.85 us after the aimed packet; an eight-buffer build follows the model within 26 clocks | `make fullrate FULLRATE_ALIGN=worst FULLRATE_FRAMES=4`, `runs/fullrate.rst`, on the RTL of d0a7342 (before the reset tree, the video region, the smaller sweeps and the pool's halves) |
+| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios, including a link lost during the evaluation; 18,386 checks on random pass maps; 9 of 9 planted sweep faults | `make synth-sweep` (`runs/sweep-ooc.rst`), `make test-sweep` on ee665fe, `make test-sweep-eval` in CI on 53e0e38, `make fault-sweep` (8 of 9 on ee665fe under load, the ninth timed out and was caught alone; its time limit was raised in ec0c240) |
+| Memory reset tree | every top-level case and `make test-reset` check the 27 memory-clock unit resets against the end of the chain; `resetports` 106 of 106 and `resetvideo` 103 of 103 | branch commit 6aa83fa |
+| Pixel reset just after a core reset | counted as skipped; the new case `pixelreset_corereset` passes 109 of 109 and fails two checks on the release 1.1 RTL; the Murphi model with the core reset in four steps passes and its release 1.1 variant fails | `make test-top-extra`, `make model` on branch commit 4e2f6dd |
+| Genlock with the longer pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` on branch commit 6aa83fa |
+| Four-state run with traffic | 417 of 417 checks; a planted register without reset fails 7 | `make fourstate` on branch commit 16a5237, release 1.1 RTL |
+| CI on a clean clone | passed in 1,246 s with an empty HOME beside run 20, 6 of 6 planted faults caught | `.ci/run` on 53e0e38 |
+| Resources | 37,694 LUT4, 5,640 carry cells, 247 distributed RAMs (50,456 LUT4 sites, 60.3 %), 43,611 flip-flops (52.1 %), 193 of 208 block RAMs, 25 multipliers | `make synth`, run 19 |
+
 ## Status
 
 Figures name the commit they were made from. The rows below are release
-1.0's, on commit 09479f6. Release 1.1's figures are in the section above.
+1.0's, on commit 09479f6. Release 1.1's figures and release 1.2's so far
+are in the sections above.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -175,6 +206,67 @@ Figures name the commit they were made from. The rows below are release
 | Four-state run, no unknown control output after reset | met, 45 checks, outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit 09479f6 |
 
 ## Known issues
+
+Release 1.2 candidate (RTL, flow and testbenches of commit ec0c240):
+
+* **Release 1.2 sign-off not finished.** None of the sign-off runs has
+  finished on the frozen commit ec0c240 yet: the fresh-clone `make release`,
+  the 60-frame `make fullrate` runs (nodes 100 us apart at -140 ppm, and the
+  worst alignment), the withheld-pass and bit-level full-rate runs, `make
+  test-top-extra`, `make netlist-smoke`, `make fourstate`, `make coverage`,
+  `make test-video-full`, `make model` and `make fault-sweep`. The figures of
+  the section Release 1.2 candidate come from the branches and commits it
+  names. The worst-alignment full-rate run has run four frames, on RTL from
+  before the reset tree, the video region, the smaller sweeps and the pool's
+  halves.
+* **Timing varies widely between seeds.** In run 19 seeds 3, 5, 7 and 8
+  meet every clock and seeds 3 and 7 have 5 % to spare, but the core clock
+  spans 73 to 101 MHz over the eight seeds (`runs/fullsize-r19.rst`). The
+  worst paths left are single long wires: the pool's write bus to block
+  RAMs at the far end of row 22 (seeds 1, 3 and 4), the `LINK_MODE` bit into
+  link 1's held widths (seed 2), the video pixel reset branch into the
+  raster timing in the top rows (seeds 4 and 6), the schedulers' claim and
+  close logic (seeds 5, 6 and 8), and port 2's reset stage into its right
+  PHY's capture branch, 68 tiles, which sets seed 5's memory clock
+  (156.30 MHz). Register copies for the first three (run 20,
+  `runs/fullsize-r20.rst`) left no seed 5 % over its rates and were not
+  kept. Another nextpnr build or device database may lose the margin.
+* The whole design is 50,456 LUT4 sites (37,694 LUT4, 5,640 carry cells, 247
+  distributed RAMs) against about 46,900 in the requirement's unit
+  estimates. Each eye sweep is 606 LUT4 sites, 63 % of release 1.1's 967
+  and not the half aimed at: its flag store and read multiplexer take 152
+  (`runs/sweep-ooc.rst`).
+* Ten pool buffers leave little spare: the third round of an in-phase burst
+  finds its buffers with 8 clocks to spare when no line read intervenes, and
+  a tile closed short leaves about 100 clocks of pool wait before its link
+  waits for a lane slot. The derivation rests on an event-level model whose
+  searches are heuristic (6,000 alignments per size and figure); it runs
+  about 17 clocks longer than the RTL at the switch point.
+* The full-rate worst-alignment mode checks the pass buffer fill through RTL
+  hierarchy, and its dropped-packet check has never seen a drop.
+* The pixel reset that lands just after a core reset is reached at the top
+  level only with the host's QSPI clock at 100 MHz, in a gap tuned to 1.85 ns
+  of margin (`pixelreset_corereset`); at the specified 25 MHz only a loss of
+  PLL B's lock reaches it. The copy of the waiting frame samples
+  `waiting_valid`, which the pixel reset clears asynchronously, so a
+  metastable sample could lose or double the skipped release. A pixel reset
+  that comes with the core reset, as at a board reset, still frees the
+  waiting frame uncounted.
+* The eye sweep's LOADN and MOVE controls into the DELAYF are timed by
+  nextpnr as register inputs with a nominal setup, and the DELAYF model
+  (`sim/ecp5/DELAYF.v`) steps on MOVE's rising edge; if the device steps on
+  the falling edge, two of the four settling words remain, which no
+  simulation checks.
+* The four-state run has its own node model without per-lane offsets (the
+  node transmitter does not compile in Icarus), covers one case at the
+  128-word sweep window, and takes about 47 minutes.
+* `genlock_start_fast_pull` keeps its 14-clock pull-in only with its first
+  edge moved from 752 to 753 clocks, because the pixel pipeline grew by a
+  clock; at 752 it locked a frame later, with the first pixel at -0.58 to
+  -0.25 clocks (`doc/interface.rst`).
+* `make fault-sweep` counted its ninth fault missed once under heavy load,
+  when the stuck scenario ran past the runner's 10-minute limit; the limit
+  is 30 minutes since ec0c240, and the fault was caught when run alone.
 
 Release 1.1 (commit 53ac689):
 
