@@ -35,9 +35,13 @@ ICARUS_RTL := rtl/daloa_pkg.sv rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hype
               rtl/hyperram_ctrl.sv rtl/writer_fifo.sv rtl/writer_pool.sv rtl/tile_writer.sv \
               rtl/reset_branch.sv rtl/pipeline_register.sv
 
+# The whole design elaborates in Icarus as well, because the four-state run
+# (make fourstate, outside CI) needs it; an enum picked by a conditional
+# once compiled in Verilator and Yosys but not there.
 lint-icarus:
 	mkdir -p $(BUILD)/icarus
 	iverilog -g2012 $(POOL_DEFINE) -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)
+	iverilog -g2012 $(POOL_DEFINE) -s $(TOP) -Isim/ecp5 -y sim/ecp5 -o $(BUILD)/icarus/$(TOP).vvp $(RTL_FILES)
 
 
 # Synthesis reruns when the content of its inputs changes, not their dates,
