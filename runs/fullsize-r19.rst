@@ -6,8 +6,9 @@ Run 19 follows run 18 (``runs/fullsize-r18.rst``) with the smaller eye
 sweeps and the two changes that run 18's congestion pointed to. It ran
 ``make fullsize`` on seeds 1 to 8 side by side (static placer on one
 thread, router2, every block RAM pinned, ``PNR_TIMEOUT`` 75 minutes) on the
-RTL, constraints and flow that main holds from commit bb53fe2 on (built
-from a merge of the same commits, with the same synthesis inputs). All eight seeds routed, in 13.5 to
+RTL, constraints and flow that main holds from commit bb53fe2 to ec0c240
+(built from a merge of the same commits, with the same synthesis inputs);
+d871513 then rewrote one line of the sweep evaluator for Icarus. All eight seeds routed, in 13.5 to
 17 minutes each. Seeds 3, 5, 7 and 8 meet every clock at its rate with all
 1,260 crossings in bound and no hold violation, and seeds 3 and 7 meet
 every clock with 5 % to spare. Seed 3 is now the committed seed.
