@@ -118,6 +118,31 @@ h2   counter walk and host read in stages          146.89      136.65
    Info:       TRELLIS_FF:     801/  83640     0%
    Info:     TRELLIS_RAMW:      32/  10455     0%
 
+Release 1.2: video region and pixel register in two stages
+===========================================================
+
+The video unit of branch commit 6aa83fa (a second pixel register stage for
+the video region, ``PIPELINE_LEAD`` 9, the memory branches taken from the
+port stages) ran ``make ooc-video`` on seeds 1 and 2 against release 1.1's
+unit, and the tile writer (now fed by the port stages) ran ``make
+ooc-writer`` the same way. Routed figures, release 1.1 then release 1.2:
+
+===========  ======  ===============  ===============
+Unit         Clock   Seed 1, MHz      Seed 2, MHz
+===========  ======  ===============  ===============
+video unit   pixel   154.42, 148.81   162.79, 152.44
+video unit   memory  223.51, 222.17   207.68, 237.98
+video unit   core    213.86, 216.17   218.53, 204.00
+tile writer  memory  197.8, 221.3     192.9, 231.9
+tile writer  core    158.0, 152.2     139.9, 162.7
+===========  ======  ===============  ===============
+
+Every clock stays above a third over its rate (pixel 144, core 120 MHz),
+and the worst pixel path of both versions is in the raster timing and the
+genlock, not the pixel path. The tile writer of release 1.1 misses its
+200 MHz memory target out of context on both seeds, on the write FIFO's
+fetch logic; release 1.2's meets it.
+
 What these runs do not show
 ===========================
 
