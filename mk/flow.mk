@@ -37,7 +37,7 @@ ICARUS_RTL := rtl/daloa_pkg.sv rtl/block_ram.sv rtl/hyperram_capture.sv rtl/hype
 
 # The whole design elaborates in Icarus as well, because the four-state run
 # (make fourstate, outside CI) needs it; an enum picked by a conditional
-# once compiled in Verilator and Yosys but not there.
+# without a cast once compiled in Verilator and Yosys but not there.
 lint-icarus:
 	mkdir -p $(BUILD)/icarus
 	iverilog -g2012 $(POOL_DEFINE) -y sim/ecp5 -o $(BUILD)/icarus/memory.vvp $(ICARUS_RTL)

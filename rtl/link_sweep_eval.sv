@@ -120,11 +120,8 @@ module link_sweep_eval (
       run_end    <= '0;
     end else if (held_valid && !pass_lane[8]) begin
       if (tap == '0) begin
-        if (pass)
-          search <= NO_FAIL;
-        else
-          search <= SEARCH;
-        found <= 1'b0;
+        search <= search_t'(pass ? NO_FAIL : SEARCH);
+        found  <= 1'b0;
       end else begin
         case (search)
           NO_FAIL:
