@@ -156,12 +156,13 @@ evaluate the lanes one at a time from a store of pass flags, a pool that
 merges its buffers in two halves with its block RAMs grouped by buffer,
 and a count of a waiting frame that a pixel reset drops just after a core
 reset. Its RTL, constraints, flow and testbenches are frozen at commit
-d871513 for the release 1.2 sign-off runs, which have not all run yet; the
+aa451ef for the release 1.2 sign-off runs, which have not all run yet; the
 figures below name the run and the commit or branch that made them. The
-RTL of d871513 is that of run 19 (bb53fe2) but for one line of the sweep
-evaluator, which Icarus refused (a state picked by a conditional, now an
-if), found when the first sign-off run of `make fourstate` did not compile
-on ec0c240.
+first sign-off run of `make fourstate`, on ec0c240, found that Icarus
+refused one line of the sweep evaluator (a state picked by a conditional
+without a cast). aa451ef adds the cast, and its netlist is byte for byte
+that of run 19 (bb53fe2); d871513, an `if` in its place, gave a different
+netlist and was not run.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -210,10 +211,10 @@ are in the sections above.
 
 ## Known issues
 
-Release 1.2 candidate (RTL, flow and testbenches of commit d871513):
+Release 1.2 candidate (RTL, flow and testbenches of commit aa451ef):
 
 * **Release 1.2 sign-off not finished.** None of the sign-off runs has
-  finished on the frozen commit d871513 yet: the fresh-clone `make release`,
+  finished on the frozen commit aa451ef yet: the fresh-clone `make release`,
   the 60-frame `make fullrate` runs (nodes 100 us apart at -140 ppm, and the
   worst alignment), the withheld-pass and bit-level full-rate runs, `make
   test-top-extra`, `make netlist-smoke`, `make fourstate`, `make coverage`,
@@ -271,8 +272,8 @@ Release 1.2 candidate (RTL, flow and testbenches of commit d871513):
   when the stuck scenario ran past the runner's 10-minute limit; the limit
   is 30 minutes since ec0c240, and the fault was caught when run alone.
 * CI elaborates the whole design in Icarus only since d871513 (`make
-  lint-icarus`); before, an Icarus-only error could reach the four-state
-  run, as it did on ec0c240.
+  lint-icarus`, which fails on ec0c240's line); before, an Icarus-only
+  error could reach the four-state run, as it did on ec0c240.
 
 Release 1.1 (commit 53ac689):
 
