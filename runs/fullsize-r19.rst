@@ -7,8 +7,9 @@ sweeps and the two changes that run 18's congestion pointed to. It ran
 ``make fullsize`` on seeds 1 to 8 side by side (static placer on one
 thread, router2, every block RAM pinned, ``PNR_TIMEOUT`` 75 minutes) on the
 RTL, constraints and flow that main holds from commit bb53fe2 to ec0c240
-(built from a merge of the same commits, with the same synthesis inputs);
-d871513 then rewrote one line of the sweep evaluator for Icarus. All eight seeds routed, in 13.5 to
+(built from a merge of the same commits, with the same synthesis inputs).
+The release 1.2 candidate, aa451ef, adds a cast to one line of the sweep
+evaluator for Icarus and synthesizes to this run's netlist byte for byte. All eight seeds routed, in 13.5 to
 17 minutes each. Seeds 3, 5, 7 and 8 meet every clock at its rate with all
 1,260 crossings in bound and no hold violation, and seeds 3 and 7 meet
 every clock with 5 % to spare. Seed 3 is now the committed seed.
