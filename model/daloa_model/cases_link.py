@@ -270,7 +270,9 @@ def housesync():
     smoke_frames(b, 220, range(1, 14))
     half = 0.5 * b.period_ps / 1e6
     b.checks.append("house_gap 7 10")
-    b.read(5, half, REG_STATUS, 0x300, 0x300, "locked_before")
+    # With the two-stage pixel register the raster starts a clock further
+    # from house sync, and lock comes an edge later than in release 1.1.
+    b.read(6, half, REG_STATUS, 0x300, 0x300, "locked_before")
     b.read(8, half, REG_STATUS, 0x300, 0x000, "absent_and_unlocked")
     b.read(13, half, REG_STATUS, 0x300, 0x300, "locked_again")
     b.checks.append("phase 6 3")
