@@ -166,17 +166,22 @@ netlist and was not run.
 
 | Target | Figure | Run |
 |---|---|---|
-| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight routed in 13.5 to 17 minutes; 1,260 crossings within bounds on every seed | `make fullsize`, run 19, `runs/fullsize-r19.rst` (RTL of bb53fe2) |
+| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight seeds routed; 1,260 crossings within bounds on every seed | `make release` on aa451ef, `runs/release-1.2.rst` (identical to run 19, `runs/fullsize-r19.rst`) |
+| Release build from a fresh clone | seed 3 packed, 1,627,812 bytes; netlist and all eight configurations identical to run 19 | `make release`, `runs/release-1.2.rst` |
 | The bar fails a thin seed | `flow/check_timing.py --min-margin 5` fails run 17's seed 2 (memory +2.31 %, core +4.45 %) | `tests/flow/test_check_timing.py`, `runs/fullsize-r19.rst` |
 | Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches; eight leave 3.2 us of room with a tile closed short, eleven do not fit block RAM row 22 | `model/pool_bound.py`, specification section Pool and pass buffer |
-| Worst alignment at full rate | 112 of 112 checks over four frames: longest pool wait 338 clocks against the derived 355, one packet held at a tile header, no lane-slot wait, switch point 35.83 to 35.85 us after the aimed packet; an eight-buffer build follows the model within 26 clocks | `make fullrate FULLRATE_ALIGN=worst FULLRATE_FRAMES=4`, `runs/fullrate.rst`, on the RTL of d0a7342 (before the reset tree, the video region, the smaller sweeps and the pool's halves) |
-| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios, including a link lost during the evaluation; 18,386 checks on random pass maps; 9 of 9 planted sweep faults | `make synth-sweep` (`runs/sweep-ooc.rst`), `make test-sweep` on ee665fe, `make test-sweep-eval` in CI on 53e0e38, `make fault-sweep` (8 of 9 on ee665fe under load, the ninth timed out and was caught alone; its time limit was raised in ec0c240) |
-| Memory reset tree | every top-level case and `make test-reset` check the 27 memory-clock unit resets against the end of the chain; `resetports` 106 of 106 and `resetvideo` 103 of 103 | branch commit 6aa83fa |
-| Pixel reset just after a core reset | counted as skipped; the new case `pixelreset_corereset` passes 109 of 109 and fails two checks on the release 1.1 RTL; the Murphi model with the core reset in four steps passes and its release 1.1 variant fails | `make test-top-extra`, `make model` on branch commit 4e2f6dd |
-| Genlock with the longer pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` on branch commit 6aa83fa |
-| Four-state run with traffic | 417 of 417 checks; a planted register without reset fails 7 | `make fourstate` on branch commit 16a5237, release 1.1 RTL |
-| CI on a clean clone | passed in 1,246 s with an empty HOME beside run 20, 6 of 6 planted faults caught | `.ci/run` on 53e0e38 |
-| Resources | 37,694 LUT4, 5,640 carry cells, 247 distributed RAMs (50,456 LUT4 sites, 60.3 %), 43,611 flip-flops (52.1 %), 193 of 208 block RAMs, 25 multipliers | `make synth`, run 19 |
+| Worst alignment at full rate | four frames only: 112 of 112 checks, longest pool wait 338 clocks against the derived 355, one packet held at a tile header, no lane-slot wait; the 60-frame run has not run | `make fullrate FULLRATE_ALIGN=worst FULLRATE_FRAMES=4`, `runs/fullrate.rst`, on the RTL of d0a7342 |
+| Frames closed by the deadline with withheld passes | 12 frames, 109 of 109 checks: frames 204 and 208 closed at the deadline, 8 tiles counted closed short as the model counts them, every frame and frame CRC report as the model's, no lane-slot wait, at most one packet in a pass buffer | `make fullrate FULLRATE_WITHHOLD=...` on aa451ef, `runs/signoff-1.2.rst` |
+| Bit-level links at full rate, a link lost and back on its held taps | 12 frames, 113 of 113 checks: every pair centred on 58 or 59 taps, the same at the end; link 2 up on its held taps 8.0 us after its clock returned, frame 205 discarded and never shown | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on aa451ef |
+| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 20 of 21 extra cases on aa451ef, where `housesync` read the genlock's lock one edge too early (STATUS 0x200 at edge 5.5, one of 114 checks), which the longer pixel pipeline explains; the case reads it at edge 6.5 since 7a5131d, where it passed 114 of 114 (on the simulator of aa451ef, which 7a5131d does not change) | `.ci/run`, `make test-top-extra` on aa451ef, `runs/signoff-1.2.rst` |
+| Synthesized netlist bit-exact to the model | 7 of 7 CI cases on the netlist | `make netlist-smoke` on aa451ef |
+| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios, including a link lost during the evaluation; 18,386 checks on random pass maps; 9 of 9 planted sweep faults | `make synth-sweep` (`runs/sweep-ooc.rst`), `make test-sweep` and `make test-sweep-eval` in CI, `make fault-sweep` on aa451ef |
+| Pixel reset just after a core reset | counted as skipped; `pixelreset_corereset` fails two checks on the release 1.1 RTL; the Murphi model with the core reset in four steps passes and its release 1.1 variant fails | `make test-top-extra`, `make model` (8 of 8 on aa451ef) |
+| Genlock with the longer pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` on aa451ef |
+| Four-state run with traffic | 417 of 417 checks; a planted register without reset fails 7 (on the release 1.1 RTL) | `make fourstate` on aa451ef, `runs/fourstate.rst` |
+| Line coverage 90 % | 93.2 % | `make coverage` on aa451ef |
+| CI on a clean clone | passed in 1,429 s with an empty HOME beside the sign-off runs, 6 of 6 planted faults caught | `.ci/run` on b8a2d3f |
+| Resources | 37,694 LUT4, 5,640 carry cells, 247 distributed RAMs (50,456 LUT4 sites, 60.3 %), 43,611 flip-flops (52.1 %), 193 of 208 block RAMs, 25 multipliers | `make synth`, run 19 and the release build |
 
 ## Status
 
@@ -213,16 +218,16 @@ are in the sections above.
 
 Release 1.2 candidate (RTL, flow and testbenches of commit aa451ef):
 
-* **Release 1.2 sign-off not finished.** None of the sign-off runs has
-  finished on the frozen commit aa451ef yet: the fresh-clone `make release`,
-  the 60-frame `make fullrate` runs (nodes 100 us apart at -140 ppm, and the
-  worst alignment), the withheld-pass and bit-level full-rate runs, `make
-  test-top-extra`, `make netlist-smoke`, `make fourstate`, `make coverage`,
-  `make test-video-full`, `make model` and `make fault-sweep`. The figures of
-  the section Release 1.2 candidate come from the branches and commits it
-  names. The worst-alignment full-rate run has run four frames, on RTL from
-  before the reset tree, the video region, the smaller sweeps and the pool's
-  halves.
+* **Release 1.2 sign-off not finished.** The two 60-frame `make fullrate`
+  runs on aa451ef, with the nodes 100 us apart at -140 ppm and at the pool
+  derivation's worst alignment (`FULLRATE_ALIGN=worst`), have not run
+  (about 4.5 hours each); the worst-alignment mode has run four frames, on
+  RTL from before the reset tree, the video region, the smaller sweeps and
+  the pool's halves. Every other sign-off run passed on aa451ef
+  (`runs/signoff-1.2.rst`) except one check of `housesync`, whose read of
+  the genlock's lock was an edge too early for the longer pixel pipeline;
+  the case was fixed after the freeze (7a5131d) and passed there. The withheld-pass
+  and bit-level full-rate runs are 12 frames, not 60.
 * **Timing varies widely between seeds.** In run 19 seeds 3, 5, 7 and 8
   meet every clock and seeds 3 and 7 have 5 % to spare, but the core clock
   spans 73 to 101 MHz over the eight seeds (`runs/fullsize-r19.rst`). The
