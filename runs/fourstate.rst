@@ -223,6 +223,15 @@ with the planted fault below 3,084 s of ``vvp``. On commit 2710def, which
 cleared two counters instead of all and ended at 4.31 ms, the run passed
 356 checks in 2,839 s of ``vvp``.
 
+On the release 1.2 candidate
+----------------------------
+
+The sign-off run of ``make fourstate`` on commit aa451ef, the release 1.2
+RTL, from a fresh clone beside the other sign-off runs, passed 417 of 417
+checks in 4,198 s of ``vvp``. Its first attempt, on ec0c240, did not
+compile: Icarus refused a conditional of two enum values in the new sweep
+evaluator, which aa451ef casts (``runs/signoff-1.2.rst``).
+
 Checks seen to fail
 -------------------
 
