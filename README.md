@@ -162,7 +162,9 @@ first sign-off run of `make fourstate`, on ec0c240, found that Icarus
 refused one line of the sweep evaluator (a state picked by a conditional
 without a cast). aa451ef adds the cast, and its netlist is byte for byte
 that of run 19 (bb53fe2); d871513, an `if` in its place, gave a different
-netlist and was not run.
+netlist and was not run. The commits after aa451ef change only documents
+and run records, except 7a5131d, which moves one read of the `housesync`
+case (below).
 
 | Target | Figure | Run |
 |---|---|---|
