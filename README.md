@@ -182,7 +182,7 @@ case (below).
 | Genlock with the longer pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` on aa451ef |
 | Four-state run with traffic | 417 of 417 checks; a planted register without reset fails 7 (on the release 1.1 RTL) | `make fourstate` on aa451ef, `runs/fourstate.rst` |
 | Line coverage 90 % | 93.2 % | `make coverage` on aa451ef |
-| CI on a clean clone | passed in 1,429 s with an empty HOME beside the sign-off runs, 6 of 6 planted faults caught | `.ci/run` on b8a2d3f |
+| CI on a clean clone | passed with an empty HOME in 1,429 s beside the sign-off runs (b8a2d3f) and in 922 s with no other run beside it (d9af41c), 6 of 6 planted faults caught | `.ci/run` |
 | Resources | 37,694 LUT4, 5,640 carry cells, 247 distributed RAMs (50,456 LUT4 sites, 60.3 %), 43,611 flip-flops (52.1 %), 193 of 208 block RAMs, 25 multipliers | `make synth`, run 19 and the release build |
 
 ## Status
