@@ -43,7 +43,9 @@ module hyperram_ctrl #(
     localparam int          WRITE_WORDS    = 48;
     localparam int          MAX_READ_WORDS = 336;
     localparam int          INPUTS         = 18;
-    localparam int          REFERENCE_TAP  = 64;
+    localparam int          REFERENCE_FIRST = 4;
+    localparam int          REFERENCE_STEP  = 8;
+    localparam int          REFERENCE_LAST  = 124;
 
     // slot 0 sets up chip select, the command takes slots 1 to 3, and the
     // latency count starts with the third command clock. Register writes
@@ -115,6 +117,7 @@ module hyperram_ctrl #(
         S_REF_MOVE,
         S_REF_READ,
         S_REF_WAIT,
+        S_REF_DECIDE,
         S_SWEEP_CLEAR,
         S_SWEEP_LOAD,
         S_SWEEP_READ,
@@ -599,7 +602,10 @@ module hyperram_ctrl #(
     logic [3:0]        check_index [2];
     logic [1:0]        check_done;
     logic [INPUTS-1:0] check_fail;
-    logic [5:0]        reference_position [2];
+    logic [1:0]        reference_shifted;
+    logic [4:0]        aligned_count [2];
+    logic [4:0]        shifted_count [2];
+    logic [6:0]        reference_tap;
     logic              read_complete;
     logic [INPUTS-1:0] pass_vector;
 
@@ -619,7 +625,7 @@ module hyperram_ctrl #(
 
     always_ff @(posedge clk_mem)
         for (int device = 0; device < 2; device++)
-            device_ok[device] <= !timed_out[device] && position[device] == reference_position[device];
+            device_ok[device] <= !timed_out[device] && position[device][0] == reference_shifted[device];
 
     always_comb
         for (int device = 0; device < 2; device++)
@@ -777,8 +783,12 @@ module hyperram_ctrl #(
             hr_reset_n            <= 1'b0;
             calibrated            <= 1'b0;
             cal_fail              <= 1'b0;
-            reference_position[0] <= '0;
-            reference_position[1] <= '0;
+            reference_shifted     <= '0;
+            aligned_count[0]      <= '0;
+            aligned_count[1]      <= '0;
+            shifted_count[0]      <= '0;
+            shifted_count[1]      <= '0;
+            reference_tap         <= '0;
             read_pending          <= 1'b0;
             read_address          <= '0;
             read_remaining        <= '0;
@@ -821,12 +831,20 @@ module hyperram_ctrl #(
                     if (!burst_active)
                         state <= S_REF_LOAD;
 
-                // reference alignment, taken at the middle of the delay range
+                // Reference alignment, by a vote of reads at taps 4 to 124 in
+                // steps of 8. A read inside the invalid window of RWDS can
+                // find its first strobe late or never, so no single tap can
+                // be trusted to give the alignment of the longer run.
                 S_REF_LOAD: begin
-                    delay_load_n <= 1'b0;
-                    tap          <= '0;
-                    move_phase   <= 1'b0;
-                    state        <= S_REF_MOVE;
+                    delay_load_n     <= 1'b0;
+                    tap              <= '0;
+                    move_phase       <= 1'b0;
+                    reference_tap    <= 7'(REFERENCE_FIRST);
+                    aligned_count[0] <= '0;
+                    aligned_count[1] <= '0;
+                    shifted_count[0] <= '0;
+                    shifted_count[1] <= '0;
+                    state            <= S_REF_MOVE;
                 end
 
                 // the first move waits a clock so that it never meets LOADN
@@ -837,7 +855,7 @@ module hyperram_ctrl #(
                             delay_move <= '1;
                         else begin
                             tap <= tap + 7'd1;
-                            if (tap == 7'(REFERENCE_TAP - 1))
+                            if (tap == reference_tap - 7'd1)
                                 state <= S_REF_READ;
                         end
                     end
@@ -848,14 +866,33 @@ module hyperram_ctrl #(
 
                 S_REF_WAIT:
                     if (!burst_active && read_complete) begin
-                        reference_position[0] <= position[0];
-                        reference_position[1] <= position[1];
-                        input_index           <= '0;
-                        if (|timed_out)
-                            state <= S_FAIL;
-                        else
-                            state <= S_SWEEP_CLEAR;
+                        for (int device = 0; device < 2; device++)
+                            if (!timed_out[device]) begin
+                                if (position[device][0])
+                                    shifted_count[device] <= shifted_count[device] + 5'd1;
+                                else
+                                    aligned_count[device] <= aligned_count[device] + 5'd1;
+                            end
+
+                        if (reference_tap == 7'(REFERENCE_LAST))
+                            state <= S_REF_DECIDE;
+                        else begin
+                            reference_tap <= reference_tap + 7'(REFERENCE_STEP);
+                            state         <= S_REF_MOVE;
+                        end
                     end
+
+                // a device that never showed its strobe fails at once
+                S_REF_DECIDE: begin
+                    for (int device = 0; device < 2; device++)
+                        reference_shifted[device] <= shifted_count[device] > aligned_count[device];
+                    input_index <= '0;
+                    if ((aligned_count[0] == 5'd0 && shifted_count[0] == 5'd0)
+                        || (aligned_count[1] == 5'd0 && shifted_count[1] == 5'd0))
+                        state <= S_FAIL;
+                    else
+                        state <= S_SWEEP_CLEAR;
+                end
 
                 // sweep every tap from 0 to 127
                 S_SWEEP_CLEAR: begin
