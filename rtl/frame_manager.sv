@@ -139,7 +139,7 @@ module frame_manager
   /* verilator lint_on UNUSEDSIGNAL */
 
   // registered lookup of the claim being served
-  logic         look_hit, look_slot, look_closing, look_stale, look_full;
+  logic         look_hit, look_slot, look_closing, look_stale, look_jump, look_open, look_full;
   logic [39:0]  look_row;
   logic [39:0]  look_col_mask;
   logic [31:0]  look_row_mask;
@@ -174,6 +174,7 @@ module frame_manager
   logic [1:0] free_buffer;
   logic [1:0] open_count;
   logic [7:0] window_distance;
+  logic [7:0] eof_distance;
 
   always_comb begin
     hit      = 1'b0;
@@ -201,6 +202,7 @@ module frame_manager
     open_count = 2'(frame_valid[0] && !frame_draining[0])
                  + 2'(frame_valid[1] && !frame_draining[1]);
     window_distance = claim_request.frame - last_closed;
+    eof_distance    = eof_held_frame - newest_eof;
   end
 
   // Claimed-tile rows go into distributed RAM one clock after the decision,
@@ -450,6 +452,8 @@ module frame_manager
       look_slot          <= 1'b0;
       look_closing       <= 1'b0;
       look_stale         <= 1'b0;
+      look_jump          <= 1'b0;
+      look_open          <= 1'b0;
       look_full          <= 1'b0;
       look_row           <= '0;
       look_word[0]       <= '0;
@@ -520,7 +524,8 @@ module frame_manager
       // newest frame it had set.
       eof_held       <= eof_take && !op_discard_start;
       eof_held_frame <= eof_number;
-      if (eof_held && (!newest_eof_valid || frame_newer(eof_held_frame, newest_eof))) begin
+      // it moves unless it is the newest or up to eight frames older
+      if (eof_held && (!newest_eof_valid || eof_distance != 8'd0 && eof_distance < 8'(256 - WINDOW))) begin
         newest_eof       <= eof_held_frame;
         newest_eof_valid <= 1'b1;
       end
@@ -612,8 +617,14 @@ module frame_manager
           look_word[0]     <= row_word[0];
           look_word[1]     <= row_word[1];
           look_word_valid  <= row_word_valid;
+          // Within eight frames of the last closed one a claim is either a
+          // late pass or the next frame. Any other number means the nodes'
+          // count jumped, after a render stall, and the count starts again.
           look_stale       <= last_closed_valid
-                              && !(window_distance >= 8'd1 && window_distance <= 8'(WINDOW));
+                              && (window_distance == 8'd0 || window_distance >= 8'(256 - WINDOW));
+          look_jump        <= last_closed_valid
+                              && window_distance > 8'(WINDOW) && window_distance < 8'(256 - WINDOW);
+          look_open        <= open_count != 2'd0;
           look_full        <= open_count == 2'd2 || !free_frame_found || !free_buffer_found;
           look_free_frame  <= free_frame;
           look_free_buffer <= free_buffer;
@@ -646,6 +657,9 @@ module frame_manager
             end
           end else if (look_stale) begin
             claim_status <= CLAIM_STALE;
+          end else if (look_jump && look_open) begin
+            claim_status    <= CLAIM_STALE;
+            discard_pending <= 1'b1;
           end else if (look_full) begin
             claim_status <= CLAIM_FULL;
           end else begin
@@ -669,6 +683,11 @@ module frame_manager
             end
             row_valid[look_free_frame] <= look_row_mask;
             write_row(look_free_frame, look_col_mask);
+            if (look_jump) begin
+              last_closed_valid <= 1'b0;
+              newest_eof_valid  <= 1'b0;
+              last_handed_valid <= 1'b0;
+            end
           end
         end
 
