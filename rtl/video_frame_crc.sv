@@ -19,6 +19,7 @@ module video_frame_crc (
   input  logic [29:0] color,
   input  logic [29:0] pattern_color,
   input  logic        pattern,
+  input  logic        last_pixel,
   input  logic [7:0]  frame,
 
   input  logic        clk_core,
@@ -46,6 +47,7 @@ module video_frame_crc (
   logic [29:0] color_in;
   logic        de_in;
   logic        show_in;
+  logic        last_in;
   logic        pattern_in;
   logic        line_in;
   logic        line_before;
@@ -57,12 +59,14 @@ module video_frame_crc (
     if (rst_pixel) begin
       de_in       <= 1'b0;
       show_in     <= 1'b0;
+      last_in     <= 1'b0;
       pattern_in  <= 1'b0;
       line_in     <= 1'b0;
       line_before <= 1'b0;
     end else begin
       de_in       <= de;
       show_in     <= show;
+      last_in     <= last_pixel;
       pattern_in  <= pattern;
       line_in     <= active_line;
       line_before <= line_in;
@@ -91,6 +95,25 @@ module video_frame_crc (
     if (rst_pixel) finished <= 1'b0;
     else           finished <= active_end;
 
+  // Displayed means every active pixel went out from the store, up to the
+  // last pixel of the last active line. The show flag can drop in the
+  // blanking after that pixel (memory reset, crash lock) and must not count,
+  // while a crash lock that cuts the area short never reaches that pixel.
+  logic every_shown;
+  logic end_shown;
+
+  always_ff @(posedge clk_pixel or posedge rst_pixel)
+    if (rst_pixel) begin
+      every_shown <= 1'b0;
+      end_shown   <= 1'b0;
+    end else if (!line_in && !line_before) begin
+      every_shown <= 1'b1;
+      end_shown   <= 1'b0;
+    end else if (de_in) begin
+      if (!show_in) every_shown <= 1'b0;
+      if (show_in && last_in) end_shown <= 1'b1;
+    end
+
   // send
   logic        send_ready;
   logic        send;
@@ -108,15 +131,12 @@ module video_frame_crc (
   logic        report_pending;
   logic [58:0] report;
 
-  // Once blanked, the output stays blank until the next frame starts, so the
-  // show flag at the end says whether every pixel was shown. It also catches
-  // a frame cut short by a crash lock.
   video_handshake #(.WIDTH(59)) u_report_link (
     .clk_source      (clk_pixel),
     .rst_source      (rst_pixel_link),
     .ready           (send_ready),
     .send            (send),
-    .data_in         ({report_count + 16'd1, 1'b1, pattern_in, show_in, frame_seen, state}),
+    .data_in         ({report_count + 16'd1, 1'b1, pattern_in, every_shown && end_shown, frame_seen, state}),
     .clk_destination (clk_core),
     .rst_destination (rst_core_link),
     .pending         (report_pending),

@@ -6,15 +6,15 @@ module video_pixel_register (
   input  logic        clk_pixel,
   input  logic        rst_pixel,
 
-  input  logic [5:0]  flags_in,
+  input  logic [6:0]  flags_in,
   input  logic [45:0] pixel_in,
   input  logic [29:0] pattern_in,
 
-  output logic [5:0]  flags,
+  output logic [6:0]  flags,
   output logic [45:0] pixel,
   output logic [29:0] pattern
 );
-  logic [5:0]  flags_edge;
+  logic [6:0]  flags_edge;
   logic [45:0] pixel_edge;
   logic [29:0] pattern_edge;
 

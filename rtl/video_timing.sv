@@ -27,6 +27,7 @@ module video_timing
   output logic [11:0]          h,
   output logic [11:0]          v,
   output logic                 de,
+  output logic                 last_pixel,
   output logic                 hs,
   output logic                 vs,
   output logic                 line_start,
@@ -44,6 +45,7 @@ module video_timing
   logic [11:0] h_last;
   logic [11:0] v_last;
   logic [11:0] before_blanking;
+  logic [11:0] h_active_last;
   logic [11:0] before_switch;
   logic [11:0] before_deadline;
 
@@ -52,6 +54,7 @@ module video_timing
       h_last          <= '0;
       v_last          <= '0;
       before_blanking <= '0;
+      h_active_last   <= '0;
       before_switch   <= '0;
       before_deadline <= '0;
       trim_start      <= '0;
@@ -60,6 +63,7 @@ module video_timing
       h_last          <= active.h_total - 12'd1;
       v_last          <= active.v_total - 12'd1;
       before_blanking <= active.v_active - 12'd1;
+      h_active_last   <= active.h_active - 12'd1;
       before_switch   <= active.v_total - 12'd2;
       before_deadline <= active.deadline - 12'd1;
 
@@ -142,6 +146,7 @@ module video_timing
     end
 
   assign de = active_line && h < active.h_active;
+  assign last_pixel = de && v == before_blanking && h == h_active_last;
   assign hs = running && h >= active.hsync_start && h < active.hsync_end;
   assign vs = running && v >= active.vsync_start && v < active.vsync_end;
 endmodule

@@ -324,6 +324,7 @@ module video_unit
   logic [11:0]        h;
   logic [11:0]        v;
   logic               raster_de;
+  logic               raster_last_pixel;
   logic               raster_hs;
   logic               raster_vs;
   logic               line_start;
@@ -358,6 +359,7 @@ module video_unit
     .h            (h),
     .v            (v),
     .de           (raster_de),
+    .last_pixel   (raster_last_pixel),
     .hs           (raster_hs),
     .vs           (raster_vs),
     .line_start   (line_start),
@@ -563,9 +565,9 @@ module video_unit
   // two stages of the pixel register with the picked pixel and the pattern
   // colour. The blanking and the pattern's OR come after it, so one LUT is
   // left between its last stage and the output and CRC registers.
-  logic [6:0]  raster_delay [3];
-  // {pattern_on, active_line, show, vs, hs, de}, the pattern's visible flag stays behind
-  logic [5:0]  raster_out;
+  logic [7:0]  raster_delay [3];
+  // {last_pixel, pattern_on, active_line, show, vs, hs, de}, the pattern's visible flag stays behind
+  logic [6:0]  raster_out;
   logic [45:0] pixel_q;
   logic [29:0] pattern_q;
 
@@ -573,8 +575,8 @@ module video_unit
     if (rst_pixel) begin
       for (int i = 0; i < 3; i++) raster_delay[i] <= '0;
     end else begin
-      raster_delay[0] <= {pattern_on, raster_de && pattern_now, active_line, show_raster, raster_vs,
-                          raster_hs, raster_de};
+      raster_delay[0] <= {raster_last_pixel, pattern_on, raster_de && pattern_now, active_line, show_raster,
+                          raster_vs, raster_hs, raster_de};
       raster_delay[1] <= raster_delay[0];
       raster_delay[2] <= raster_delay[1];
     end
@@ -582,7 +584,7 @@ module video_unit
   video_pixel_register u_pixel_register (
     .clk_pixel  (clk_pixel),
     .rst_pixel  (rst_pixel),
-    .flags_in   ({raster_delay[2][6], raster_delay[2][4:0]}),
+    .flags_in   ({raster_delay[2][7:6], raster_delay[2][4:0]}),
     .pixel_in   (pixel[45:0]),
     .pattern_in (pattern_color),
     .flags      (raster_out),
@@ -633,6 +635,7 @@ module video_unit
     .color          (pixel_q[29:0]),
     .pattern_color  (pattern_q),
     .pattern        (raster_out[5]),
+    .last_pixel     (raster_out[6]),
     .frame          (displayed_number),
     .clk_core       (clk_core),
     .rst_core_link  (rst_core_link),
