@@ -610,23 +610,34 @@ The frame manager keeps:
 Opening
 -------
 
-A claim for frame ``F`` that is not open opens it when all of these hold:
-``F`` is newer than the last closed frame, or the last closed frame is invalid,
-``F`` is at most 8 frames newer than the last closed frame when that is valid,
-fewer than two frames are open, and a frame-store buffer is free. A claim gives
-``stale_frame`` when its frame is closing, or is not 1 to 8 frames newer than a
-valid last closed frame. With
-two frames open, or no free buffer, the answer is ``frame_full``. When the
-frame opens, the pending weight set becomes current if its first frame is not
-newer than ``F``, and the frame copies the current set.
+A claim for frame ``F`` that is not open opens it when fewer than two frames
+are open and a frame-store buffer is free, unless ``F`` is the last closed
+frame or up to 8 frames older than it, which gives ``stale_frame`` (a late
+pass). A claim for a closing frame also gives ``stale_frame``. With two frames
+open, or no free buffer, the answer is ``frame_full``. When the frame opens,
+the pending weight set becomes current if its first frame is not newer than
+``F``, and the frame copies the current set.
+
+A valid last closed frame normally lies 1 to 8 frames behind the nodes. Any
+other ``F`` outside those 17 numbers means that the nodes' count has jumped,
+for example when every node stalled in rendering for nine frame periods or
+more while its frame count ran on with house sync. The count then starts
+again. With no frame open, ``F`` opens and the last closed, newest
+end-of-frame and last handed-over numbers become invalid. With a frame open,
+the claim gives ``stale_frame`` and the open frames are discarded as when all
+four links go down (see Closing), so the next claim opens its frame. For
+example, after frames 20 and 21 the nodes stall and resume with frame 31:
+its first claim opens it, and 31 is shown at its switch point as usual.
 
 Closing
 -------
 
 Each frame deadline, a host-set line of the output timing, closes every open
 frame that is not newer than the newest end-of-frame frame number, and
-broadcasts the newest closing frame to the schedulers. The newest end-of-frame
-number only ever moves to a newer frame. A frame
+broadcasts the newest closing frame to the schedulers. An end-of-frame report
+moves the newest end-of-frame number unless it is for that frame or one up to
+8 frames older, so a late report never moves it back, and a jump of the
+nodes' count moves it whatever its size. A frame
 that has just started therefore survives the deadline, which covers start-up
 in mid-frame and a link that has returned. Each scheduler resolves its open
 tiles of the closing frames. When all of them are resolved and written, the
@@ -878,15 +889,22 @@ low. Each read below is 16 words of the pattern at ``0x0FFF00``.
 1. Write CR0 with ``0x8F1F``, then write the 16-word pattern. No line of
    either device repeats its pattern under a shift of one or two half
    clocks, so a read taken in the wrong half clock never matches.
-2. Move every input to tap 64, read, and keep the RWDS position of each
-   device as its reference. One data transition splits a 128-tap sweep
-   into two runs, and tap 64 lies in the longer one unless the transition
-   is within a few taps of 64, where the two are about equal. The
-   reference therefore picks the alignment with the longer run.
+2. Read at taps 4, 12, 20 and so on to 124, 16 reads, and count for each
+   device the reads whose first RWDS high sample came aligned (in the
+   rising sample) or shifted (in the falling sample) without a timeout. The
+   alignment with more reads is the device's reference. One transition of
+   RWDS splits the 128-tap range into two runs, one per alignment, and a
+   read inside its 0.4 ns invalid window (16 taps at most) may find the
+   strobe late or not at all. So at most two reads are lost, and the
+   reference is the alignment of the longer run, or of either run when the
+   two are about equal. A device with no read that saw its strobe fails
+   the calibration at once.
 3. For each tap from 0 to 127, read the pattern. An input passes at that tap
-   when its device saw RWDS at the reference position without a timeout,
+   when its device saw RWDS in the reference alignment without a timeout,
    and, for DQ, both bits of every word match the pattern, or, for RWDS,
-   every word showed high then low.
+   every word showed high then low. A strobe found a whole clock late has
+   the reference alignment, but then the words are read a clock late and
+   fail the pattern.
 4. Per input, keep the longest run of consecutive passing taps and move the
    input from tap 0 to the middle of that run (halfway taps rounded towards
    the end of the run).
@@ -1112,9 +1130,12 @@ one color bit per state bit (three LUT levels). One more step of the loop
 with zero colors after the last pixel turns the state into the final CRC,
 which the handshake takes in the next clock. The state rests at 0x36CEC187
 through vertical blanking. Its inverse is the value that 30 steps take to
-the usual initial value 0xFFFFFFFF. Because the output stays blank from its first
-blanked pixel to the next frame start, the show flag at the end of the
-active area tells whether the whole frame was displayed.
+the usual initial value 0xFFFFFFFF. The displayed flag of a report starts
+set at each active area, clears on any active pixel that is not from the
+frame store, and counts only when the last pixel of the last active line
+went out from the store. A memory reset or crash lock in the blanking after
+that pixel therefore leaves a frame shown whole reported as displayed,
+while a crash lock that cuts the area short reports it not displayed.
 
 
 Test pattern
