@@ -208,12 +208,14 @@ The link is *down* while its forwarded clock is missing, while it is in reset
 and while it is training. The restart sequencer on the core clock watches the
 divided clock through a toggle synchronizer. When no toggle is seen for 64
 core clocks (0.7 us) the link is declared lost, its receiver is held in reset,
-and its status bit is set. When toggles are seen again for 256 core clocks,
-the sequencer stops ECLKSYNCB, resets CLKDIVF and the IDDR71Bs, loads the
-DELAYF taps (see Eye centring), restarts the edge clock, and releases the
-link logic through a synchronizer on the divided clock. A soft reset of the
-link runs the same sequence. The receiver then sweeps its eye if the
-sequence asked for it, and trains as above.
+and its status bit is set. A link whose clock has not run since
+configuration is down but not declared lost, and a core reset does not
+declare a lost link lost again. When toggles are seen again for 256 core
+clocks, the sequencer stops ECLKSYNCB, resets CLKDIVF and the IDDR71Bs,
+loads the DELAYF taps (see Eye centring), restarts the edge clock, and
+releases the link logic through a synchronizer on the divided clock. A soft
+reset of the link runs the same sequence. The receiver then sweeps its eye
+if the sequence asked for it, and trains as above.
 
 Eye centring
 ------------
@@ -309,7 +311,7 @@ interface specification).
 eye failure to the core and waits, with training held off. The core counts
 it (link counter ``eye_fail``) and starts the full restart sequence, which
 sweeps again. A node that runs its forwarded clock before it sends idle
-words therefore costs a failed sweep every 1.75 ms until its idle words
+words therefore costs a failed sweep every 1.84 ms until its idle words
 come, and the link comes up by itself.
 
 *Held taps.* The core-clock restart sequencer, which is never stopped by a
