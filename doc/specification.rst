@@ -590,8 +590,7 @@ waits at most for the reads of lines 0 and 1 and two row writes, about
 A memory reset empties the write FIFOs. Up to three tiles that were pushed but
 not yet taken are lost without a written report, so their frame is discarded,
 and the tile being pushed restarts from its first row. A tile whose frame was discarded in the meantime is still
-written, into a buffer that is free, which is harmless because a free buffer is
-never displayed.
+written, into the buffer its frame still holds.
 
 
 Frames
@@ -622,6 +621,9 @@ two frames open, or no free buffer, the answer is ``frame_full``. When the
 frame opens, the pending weight set becomes current if its first frame is not
 newer than ``F``, and the frame copies the current set.
 
+A claim that is both stale and full is ``stale_frame``, and a claim for a
+closing frame is ``stale_frame`` even for a tile already claimed.
+
 Closing
 -------
 
@@ -642,12 +644,20 @@ if the frame is newer. A late pass for a frame that completed early is
 therefore ``stale_frame``. A closing frame keeps its buffer and counts as open
 until it completes or is discarded.
 
-When all four links are down, and after a core reset, the open frames are
-counted as discarded, every scheduler closes its open tiles of those frames as
-a deadline would (so no tile of a discarded frame is written after its buffer
-can be reused), and the last closed, newest end-of-frame and last handed-over
-numbers become invalid. The frame number of the next good packet then starts
-the count again, whatever it is. Weight sets are kept.
+When all four links are down the open frames are counted as discarded,
+every scheduler closes its open tiles of those frames as a deadline would,
+and the last closed, newest end-of-frame and last handed-over numbers become
+invalid. Weight sets are kept. After a core reset the open frames are
+discarded uncounted. Either way the frame number of the next good packet
+starts the count again, whatever it is.
+
+A frame discarded by a memory reset or the loss of every link keeps its
+buffer and one of the two frame records until its claimed tiles are written,
+or for at most 65,535 core clocks (728 us), because a tile lost in the write
+FIFOs is never reported written. A claim that needs a third record meanwhile
+is ``frame_full``. For example, when a memory reset cuts frame ``F`` and the
+later passes of ``F`` open it again, the first passes of ``F + 1`` are
+refused as ``frame_full`` until the discarded ``F`` gives its record back.
 
 Display
 -------
@@ -678,7 +688,11 @@ The host stages four weights and commits them from a named frame ``N``. A
 commit is refused and counted when a staged weight is illegal, when ``N`` is
 open or closing, when an open frame is newer than ``N``, or when ``N`` is not
 newer than a valid last closed frame. An accepted commit replaces a pending
-set, and a refused one leaves it unchanged.
+set, and a refused one leaves it unchanged. A commit takes the staged weights
+at its write, so later writes to ``WEIGHT0`` to ``WEIGHT3`` change only the
+next commit. Until the first accepted commit takes effect, and after a core
+reset, which also drops a pending set, frames use the reset weights, 0.25
+each.
 
 Lost link
 ---------
@@ -1101,7 +1115,8 @@ three reads take about 3 us, so a retry is rare.
 After a core or a pixel reset both registers read 0 until the first report.
 A core reset leaves the pixel side alone, so the frame then in progress is
 reported whole when it ends, and a frame that ends while the core domain
-is in reset is not reported. A pixel reset restarts the CRC with the
+is in reset is not reported. A report still crossing when a core reset
+asserts is lost. A pixel reset restarts the CRC with the
 raster, and the first report covers the first active area after it.
 
 The CRC runs on the pixel clock beside the output register, which it
@@ -1141,9 +1156,9 @@ value 10 bits:
   1024, so every code appears once per line at the full raster.
 * A red block (1023, 0, 0) of 32 by 32 pixels covers lines ``V_ACTIVE / 2``
   to ``V_ACTIVE / 2 + 31`` and pixels ``x0`` to ``x0 + 31``. ``x0`` is 0 in
-  the first frame of the pattern and steps by one pixel per frame, back to 0
-  in the frame after it reaches ``H_ACTIVE - 32`` (or lies beyond it after a
-  raster change), so a frozen output shows at once.
+  the first frame of every run of pattern frames and steps by one pixel per
+  frame, back to 0 in the frame after it reaches ``H_ACTIVE - 32`` (or lies
+  beyond it after a raster change), so a frozen output shows at once.
 * Depth is 0.
 
 Outside the active area the outputs are zero as for any frame. ``STATUS``
@@ -1209,8 +1224,9 @@ Link n      The packet being received is dropped. Packets whose descriptors
 Core        The links keep their alignment. Open frames and slots are
             discarded, counters and registers
             other than ``CONTROL`` return to their reset values, and every
-            pass buffer restarts empty at a packet boundary, so a packet that
-            ends during the reset is dropped. No frame opens
+            pass buffer restarts empty at a packet boundary, so every packet
+            in progress at the reset, or begun before the pass buffer
+            reopens, is dropped without a count. No frame opens
             until the video unit has reported which buffers it holds, so the
             buffer on display is never written.
 Memory      Bursts in progress are abandoned and the controllers recalibrate.
@@ -1219,7 +1235,9 @@ Memory      Bursts in progress are abandoned and the controllers recalibrate.
             domain and requests no line until the controllers have
             calibrated. The frame manager sees the reset and discards every
             open frame and every complete frame not yet handed over, as when
-            all links are down, because any of them may have lost a row.
+            all links are down, because any of them may have lost a row. The
+            last closed, newest end-of-frame and last handed-over numbers
+            become invalid as well.
             Video data outputs are zero until the next complete frame is
             shown. The devices keep their contents through the reset.
 Pixel       Video outputs go low and timing restarts at line 0. A frame
@@ -1267,7 +1285,10 @@ Line data                   memory        pixel         dual-clock RAM, Gray
 Frame handover, release     core, pixel   pixel, core   toggle handshake
 Deadline, switch events     pixel         core          toggle
 Registers to pixel domain   core          pixel         toggle handshake
+``VIDEO_SOURCE`` bit        core          pixel         level
+Holds request               core          pixel         level
 Calibration status          memory        core          level
+Calibration status          memory        pixel         level
 Frame CRC report            pixel         core          toggle handshake
 House sync                  pin           pixel         two-flop
 Register access             host (SCK)    core          toggle handshake
