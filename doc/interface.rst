@@ -556,10 +556,13 @@ Bits     Meaning
 =======  ===================================================================
 
 The values change once per sweep, or at each restart in the fixed mode,
-where the tap reads ``LINK_DELAY``. They hold through a loss of the link and
-a core reset, and describe the link only while it is up (``STATUS`` bits
-3:0). The width times the tap size (25 ps typical) is the eye opening that
-the sweep measured, to within a tap.
+where the tap reads ``LINK_DELAY``. They hold through a loss of the link, a
+core reset and a board reset, and only configuration clears them. The same
+holds for the decision whether to sweep, so after a board reset a returning
+link in the automatic mode trains on its held taps. The values describe the
+link only while it is up (``STATUS`` bits 3:0). The width times the tap
+size (25 ps typical) is the eye opening that the sweep measured, to within a
+tap.
 
 CONTROL
 -------
@@ -592,7 +595,8 @@ STATUS   Meaning
 8        genlock locked
 9        house sync present
 10       the frame on display is repeating
-11       displaying: the current frame is being shown
+11       displaying: a frame from the frame store is on the pins, not blanked
+         (late line, crash lock, memory reset) and not the test pattern
 14:12    memory controller n calibrated
 15       a memory controller reports a calibration failure
 =======  ===========================================================================
@@ -600,7 +604,8 @@ STATUS   Meaning
 =============  ===================================================
 FRAME_STATUS   Meaning
 =============  ===================================================
-7:0            number of the frame on display
+7:0            number of the frame on display, 0 until a frame goes on
+               display after a pixel reset
 15:8           last closed frame number
 16             last closed frame number valid
 =============  ===================================================
@@ -694,7 +699,7 @@ Address  Global counter    Counted when
 =======  ================  ====================================================
 0x200    frame_complete    a frame completes
 0x204    frame_discarded   a frame is discarded
-0x208    frame_skipped     a complete frame is never shown
+0x208    frame_skipped     a complete frame never goes on display
 0x20C    frame_repeated    the frame on display repeats at a switch point
 0x210    frame_late        a frame completes after its switch point
 0x214    weight_refused    a weight commit is refused
@@ -702,6 +707,8 @@ Address  Global counter    Counted when
 =======  ================  ====================================================
 
 Addresses in the counter ranges that name no counter read 0.
+
+A link reset through ``CONTROL`` counts neither ``realign`` nor ``lost``.
 
 A core reset clears every counter. A frame waiting for the switch point when
 the core reset asserts is still counted as skipped if a pixel reset then
@@ -740,9 +747,11 @@ The raster registers must satisfy ``H_ACTIVE < H_TOTAL``,
 ``V_ACTIVE + 2 <= V_TOTAL``, ``DEADLINE < V_TOTAL`` and ``GENLOCK_STEP <
 HSYNC start``. Written values cross to the pixel clock within a few clocks
 and wait there until the raster enters line ``V_ACTIVE``, the start of
-vertical blanking, where all of them take over at once. A change written
-during vertical blanking waits for the next frame. After a pixel reset the
-raster starts at line 0 as soon as the first register values have crossed.
+vertical blanking, where all of them take over at once. After a core reset
+the reset values cross in the same way and take over at the next start of
+vertical blanking. A change written during vertical blanking waits for the
+next frame. After a pixel reset the raster starts at line 0 as soon as the
+first register values have crossed.
 
 The deadline pulse marks the start of line ``DEADLINE`` and the switch-point
 pulse the start of line ``V_TOTAL - 1``. Both reach the core domain three to
