@@ -25,7 +25,7 @@ for seed in $seeds; do
   mkdir -p "$dir"
   rm -rf "$dir"/exit "$dir"/report.json "$dir"/report_excerpt.txt "$dir"/nextpnr.log \
         "$dir"/console.txt "$dir"/placement.svg "$dir"/daloa_top.config "$dir"/placement.txt \
-        "$dir"/estimate.txt "$dir"/heatmap "$dir"/routed.txt
+        "$dir"/estimate.txt "$dir"/heatmap "$dir"/routed.txt "$dir"/check.txt
 
   # A region that cannot hold its cells makes the legaliser loop for ever,
   # so every run has a time limit (exit 124). The placement and the placer's
@@ -79,11 +79,12 @@ if [ "${FLOORPLAN:-1}" != 0 ]; then
 fi
 python3 flow/placement_png.py "${regions[@]}" "$out/seed$committed/placement.svg" "$out/placement.png" || true
 
+# Release gate. The committed seed must pass with its bar and at least one
+# other seed at the rates, so that a placement that meets timing on one lucky
+# seed alone is not released. A seed without a verdict fails the gate.
 echo
 echo "floorplan ${FLOORPLAN:-1}, committed seed $committed${MARGIN:+, margin bar $MARGIN %}"
-for seed in $seeds; do
-  echo "seed $seed: $(tail -n 1 "$out/seed$seed/check.txt")"
-done
+gate=0
+python3 flow/check_seeds.py "$out" $seeds --committed "$committed" ${MARGIN:+--margin "$MARGIN"} || gate=$?
 echo "details in $out/seed*/report_excerpt.txt, placement in $out/placement.png"
-
-grep -q "^result: PASS" "$out/seed$committed/check.txt"
+exit "$gate"

@@ -72,6 +72,8 @@ floorplan: $(SYNTH_DIR)/$(TOP).json
 	python3 flow/check_floorplan.py $(SYNTH_DIR)
 
 # Place and route on every seed, outside CI. FLOORPLAN=0 runs without the regions.
+# It fails unless the committed seed passes with its bar and at least one
+# other seed passes at the rates, so PNR_SEEDS needs two seeds or more.
 fullsize: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf
 	FLOORPLAN=$(FLOORPLAN) MARGIN=$(MARGIN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json $(PNR_DIR) "$(PNR_SEEDS)" $(SEED)
 

@@ -1,8 +1,6 @@
 # flow/pnr.sh's verdict on the committed seed, with a stand-in for nextpnr that copies hand-made seeds
-import os
 import shutil
 import subprocess
-import sys
 from pathlib import Path
 
 import pytest
@@ -10,43 +8,12 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "flow"
 
-# Writes the report, log and routed dump of the case named for its seed into
-# the folder of --report, as a finished run would leave them.
-STAND_IN = f"""#!{sys.executable}
-import os, shutil, sys
-from pathlib import Path
-args = sys.argv[1:]
-seed = args[args.index("--seed") + 1]
-folder = Path(args[args.index("--report") + 1]).parent
-case = Path(os.environ["PNR_CASES"]) / ("seed" + seed)
-for name in ("report.json", "nextpnr.log", "routed.txt"):
-    shutil.copy(case / name, folder / name)
-"""
-
-
 @pytest.fixture
-def flow(tmp_path):
-    tools = tmp_path / "bin"
-    tools.mkdir()
-    stand_in = tools / "nextpnr-ecp5"
-    stand_in.write_text(STAND_IN)
-    stand_in.chmod(0o755)
-    cases = tmp_path / "cases"
-    cases.mkdir()
+def flow(pnr):
     # seed 1: core clock 4.1 % above its rate; seed 2: memory clock 2.3 % above it
-    shutil.copytree(CASES / "seed", cases / "seed1")
-    shutil.copytree(CASES / "seed_thin", cases / "seed2")
-
-    def run(committed, margin=None):
-        env = dict(os.environ, PATH=f"{tools}:{os.environ['PATH']}", PNR_CASES=str(cases))
-        env.pop("MARGIN", None)
-        if margin is not None:
-            env["MARGIN"] = margin
-        result = subprocess.run(["flow/pnr.sh", str(tmp_path / "netlist.json"), str(tmp_path / "pnr"), "1 2",
-                                 str(committed)], cwd=ROOT, env=env, capture_output=True, text=True, timeout=600)
-        return result.returncode, result.stdout
-
-    return run
+    shutil.copytree(CASES / "seed", pnr.cases / "seed1")
+    shutil.copytree(CASES / "seed_thin", pnr.cases / "seed2")
+    return lambda committed, margin=None: pnr("1 2", committed, margin)
 
 
 def test_committed_seed_under_the_bar_fails(flow):
