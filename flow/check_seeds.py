@@ -57,10 +57,10 @@ def main():
         if not lines[args.committed].endswith(f", margin bar {args.margin:g}%)"):
             failures.append(f"committed seed {args.committed} was not checked with the {args.margin:g} % bar")
 
-    # the other seeds
-    if not others:
-        failures.append(f"only seed {args.committed} was run, the gate needs at least one other seed")
-    elif not passing:
+    # the other seeds, of which at least three are run and reported
+    if len(others) < 3:
+        failures.append(f"{len(others)} other seeds were run, the gate needs at least three")
+    if others and not passing:
         failures.append("no other seed passes")
 
     print("".join(f"FAIL {failure}\n" for failure in failures), end="")

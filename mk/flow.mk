@@ -73,7 +73,7 @@ floorplan: $(SYNTH_DIR)/$(TOP).json
 
 # Place and route on every seed, outside CI. FLOORPLAN=0 runs without the regions.
 # It fails unless the committed seed passes with its bar and at least one
-# other seed passes at the rates, so PNR_SEEDS needs two seeds or more.
+# of three or more other seeds passes at the rates (flow/check_seeds.py).
 fullsize: synth $(if $(filter 0,$(FLOORPLAN)),,floorplan) constraints/daloa.lpf
 	FLOORPLAN=$(FLOORPLAN) MARGIN=$(MARGIN) flow/pnr.sh $(SYNTH_DIR)/$(TOP).json $(PNR_DIR) "$(PNR_SEEDS)" $(SEED)
 

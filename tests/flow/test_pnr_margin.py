@@ -10,10 +10,11 @@ CASES = ROOT / "tests" / "cases" / "flow"
 
 @pytest.fixture
 def flow(pnr):
-    # seed 1: core clock 4.1 % above its rate; seed 2: memory clock 2.3 % above it
-    shutil.copytree(CASES / "seed", pnr.cases / "seed1")
+    # seeds 1, 3 and 4: core clock 4.1 % above its rate; seed 2: memory clock 2.3 % above it
+    for seed in (1, 3, 4):
+        shutil.copytree(CASES / "seed", pnr.cases / f"seed{seed}")
     shutil.copytree(CASES / "seed_thin", pnr.cases / "seed2")
-    return lambda committed, margin=None: pnr("1 2", committed, margin)
+    return lambda committed, margin=None: pnr("1 2 3 4", committed, margin)
 
 
 def test_committed_seed_under_the_bar_fails(flow):
