@@ -589,8 +589,10 @@ waits at most for the reads of lines 0 and 1 and two row writes, about
 
 A memory reset empties the write FIFOs. Up to three tiles that were pushed but
 not yet taken are lost without a written report, so their frame is discarded,
-and the tile being pushed restarts from its first row. A tile whose frame was discarded in the meantime is still
-written, into the buffer its frame still holds.
+and the tile being pushed restarts from its first row. A tile whose frame was
+discarded in the meantime is still written, into the buffer its frame still
+holds, unless the frame gave the buffer back after 728 us (see Frames,
+Closing), which only a memory that stays down longer allows.
 
 
 Frames
@@ -1151,8 +1153,11 @@ the usual initial value 0xFFFFFFFF. The displayed flag of a report starts
 set at each active area, clears on any active pixel that is not from the
 frame store, and counts only when the last pixel of the last active line
 went out from the store. A memory reset or crash lock in the blanking after
-that pixel therefore leaves a frame shown whole reported as displayed,
-while a crash lock that cuts the area short reports it not displayed.
+that pixel therefore leaves a frame shown whole reported as displayed. A
+crash lock into the blanking ends the active area it cuts, which is
+reported, not displayed. A crash lock into the active area continues it,
+blanked, so one report, not displayed, covers the lines before and after
+the jump. Either way the frame after is reported as usual.
 
 
 Test pattern
@@ -1296,6 +1301,9 @@ Packet descriptors          link n        core          async FIFO, 8 deep
 Freed packets               core          link n        Gray count
 Pass buffer data            link n        core          dual-clock RAM
 Link events, link up        link n        core          toggle, level
+Pass buffer open            core          link n        level
+Pass buffer flushed         link n        core          level
+Eye sweep failed            link n        core          level
 Eye sweep results           link n        core          toggle handshake
 Mode and sweep decision     core          link n        level, held
 Divided clock alive         link n        core          toggle
