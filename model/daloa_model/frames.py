@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from . import arith, frame_newer
+from . import FRAME_MODULUS, arith, frame_newer
 from .scheduler import CLAIM_DUPLICATE, CLAIM_FULL, CLAIM_OK, CLAIM_STALE
 
 BUFFERS = 4
@@ -16,6 +16,12 @@ FREE, OPEN, VIDEO = "free", "open", "video"
 
 # 0.25 per pass until the host commits a set
 RESET_WEIGHTS = (0x3E800000,) * 4
+
+
+def behind(a, b):
+    """True when frame a is b or at most WINDOW frames older."""
+    distance = (a - b) % FRAME_MODULUS
+    return distance == 0 or distance >= FRAME_MODULUS - WINDOW
 
 
 @dataclass
@@ -43,7 +49,9 @@ class FrameManager:
     """Tracks open frames by number and hands complete frames to the video side.
 
     The display object takes handover(frame, store, time) and switch(time),
-    and gives buffers back through release(store, skipped).
+    and gives buffers back through release(store, skipped). on_discard(numbers,
+    time), when set, closes the schedulers' open tiles of frames that a claim
+    has discarded.
     """
 
     def __init__(self, grid, display, weights=RESET_WEIGHTS):
@@ -53,15 +61,20 @@ class FrameManager:
         self.counters = dict.fromkeys(EVENTS, 0)
         self.finished = []
         self.buffers = [FREE] * BUFFERS
+        self.on_discard = None
         self._clear()
 
     def _clear(self):
         self.open = []
+        self.draining = []
+        self._forget()
+        self.current = self.reset_weights
+        self.pending = None
+
+    def _forget(self):
         self.last_closed = None
         self.newest_eof = None
         self.last_handed = None
-        self.current = self.reset_weights
-        self.pending = None
 
     @property
     def tile_count(self):
@@ -75,7 +88,8 @@ class FrameManager:
 
     # Claims
 
-    def claim(self, link, number, col, row, time):
+    def claim(self, link, number, col, row, time, held=0):
+        """held counts frame slots that frames draining outside the manager keep."""
         frame = self.find(number)
         if frame is not None:
             if frame.closing:
@@ -85,10 +99,25 @@ class FrameManager:
             frame.claimed.add((col, row))
             return CLAIM_OK, frame.store, frame.weights
 
-        if self.last_closed is not None and not 1 <= (number - self.last_closed) % 256 <= WINDOW:
-            return CLAIM_STALE, None, None
-        if len(self.open) >= MAX_OPEN or FREE not in self.buffers:
+        restart = False
+        if self.last_closed is not None:
+            if behind(number, self.last_closed):
+                return CLAIM_STALE, None, None
+            distance = (number - self.last_closed) % FRAME_MODULUS
+            if distance > WINDOW:
+                # The nodes' numbers jumped. With a frame open the claim only
+                # discards it, and the next claim starts the count again.
+                if self.open:
+                    numbers = self._discard_open(time)
+                    if self.on_discard is not None:
+                        self.on_discard(numbers, time)
+                    return CLAIM_STALE, None, None
+                restart = True
+        if (len(self.open) + len(self.draining) + held >= MAX_OPEN
+                or FREE not in self.buffers):
             return CLAIM_FULL, None, None
+        if restart:
+            self._forget()
 
         store = self.buffers.index(FREE)
         self.buffers[store] = OPEN
@@ -101,7 +130,9 @@ class FrameManager:
         return CLAIM_OK, store, frame.weights
 
     def end_of_frame(self, number, time):
-        if self.newest_eof is None or frame_newer(number, self.newest_eof):
+        # Moves forward and also across a jump of more than WINDOW frames
+        # either way, which after a jump of over 127 looks backwards.
+        if self.newest_eof is None or not behind(number, self.newest_eof):
             self.newest_eof = number
 
     # Closing
@@ -137,6 +168,13 @@ class FrameManager:
                 self._finish(frame, time)
 
     def tile_written(self, tile, time):
+        for frame in self.draining:
+            if frame.number == tile.frame and frame.store == tile.store:
+                frame.written[(tile.col, tile.row)] = tile
+                if set(frame.written) >= frame.claimed:
+                    self.draining.remove(frame)
+                    self.buffers[frame.store] = FREE
+                return
         frame = self.find(tile.frame)
         if frame is None or frame.store != tile.store or tile.key[1:] not in frame.claimed:
             return
@@ -182,7 +220,24 @@ class FrameManager:
         if skipped:
             self.counters["frame_skipped"] += 1
 
-    # Loss of every link and core reset
+    # Discards
+
+    def _discard_open(self, time):
+        """Discard the open frames after a jump. Each keeps its frame slot and
+        buffer until its claimed tiles are written, as the hardware's draining
+        slots do, so a claim that follows at once can find both slots taken."""
+        numbers = []
+        for frame in self.open:
+            numbers.append(frame.number)
+            self.counters["frame_discarded"] += 1
+            self.finished.append(FinishedFrame(frame.number, False, time, dict(frame.written)))
+            if set(frame.written) >= frame.claimed:
+                self.buffers[frame.store] = FREE
+            else:
+                self.draining.append(frame)
+        self.open = []
+        self._forget()
+        return numbers
 
     def all_links_down(self, time):
         """Discard open frames and forget frame history. Returns the discarded numbers."""
@@ -191,10 +246,8 @@ class FrameManager:
             self.counters["frame_discarded"] += 1
             self.buffers[frame.store] = FREE
             self.finished.append(FinishedFrame(frame.number, False, time, frame.written))
-        pending = self.pending
-        current = self.current
-        self._clear()
-        self.pending, self.current = pending, current
+        self.open = []
+        self._forget()
         return numbers
 
     def core_reset(self, video_holds):

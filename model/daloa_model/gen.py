@@ -6,12 +6,12 @@ import sys
 
 import numpy as np
 
-from . import casefile, cases_link, cases_reset, stimulus
+from . import casefile, cases_frames, cases_link, cases_reset, stimulus
 from .stimulus import CASES, check_timing
 from .top import Timing, run, settle
 
 
-CASES = {**CASES, **cases_link.CASES}
+CASES = {**CASES, **cases_link.CASES, **cases_frames.CASES}
 
 
 class CaseError(Exception):

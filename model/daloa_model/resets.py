@@ -13,8 +13,7 @@ from dataclasses import dataclass, field
 
 from . import registers
 from .display import Display
-from .frames import BUFFERS, FREE, MAX_OPEN, OPEN, RESET_WEIGHTS, VIDEO, WINDOW
-from .scheduler import CLAIM_FULL, CLAIM_STALE
+from .frames import BUFFERS, FREE, OPEN, RESET_WEIGHTS, VIDEO
 from .link import PACKET_WORDS, WORD_NS, EndOfFrame
 from . import eye
 from .top import LINKS, PATTERN_SYNC_NS, Case, Engine, Result, walk_link
@@ -441,10 +440,13 @@ class ResetEngine(Engine):
         its frame slot and buffer while its tiles drain."""
         manager = self.manager
         drained = time + 1000.0 * self.timing._draw(80.0, DRAIN_LIMIT_US)
-        for frame in manager.open:
+        # frames a jump discarded lose their last tiles in the write FIFOs too
+        frames = manager.open + manager.draining
+        manager.draining = []
+        for frame in frames:
             self.draining.append((frame.number, frame.store))
             self.push(drained, "drained", frame.store)
-        stores = [frame.store for frame in manager.open]
+        stores = [frame.store for frame in frames]
         numbers = manager.all_links_down(time)
         for store in stores:
             manager.buffers[store] = OPEN
@@ -689,14 +691,8 @@ class _Port:
         self.engine = engine
 
     def claim(self, link, number, col, row, time):
-        # a draining frame holds one of the two frame slots
-        manager = self.engine.manager
-        if (manager.find(number) is None and self.engine.draining
-                and len(manager.open) + len(self.engine.draining) >= MAX_OPEN):
-            if manager.last_closed is not None and not 1 <= (number - manager.last_closed) % 256 <= WINDOW:
-                return CLAIM_STALE, None, None
-            return CLAIM_FULL, None, None
-        return manager.claim(link, number, col, row, time)
+        # a frame draining after a memory reset holds one of the two frame slots
+        return self.engine.manager.claim(link, number, col, row, time, held=len(self.engine.draining))
 
     def end_of_frame(self, number, time):
         self.engine.manager.end_of_frame(number, time)

@@ -302,7 +302,9 @@ def errors():
     b.eof(2, f)
     b.at_edge(3, 3, 26.0)
     b.packet(3, frame[2], 3, 0, 0, 0)
-    b.packet(3, (f + 20) % 256, 3, 0, 0, 0)
+    # Eight frames behind the last closed one is still stale. A number more
+    # than eight ahead would be a jump and discard the open frame.
+    b.packet(3, (f - 8) % 256, 3, 0, 0, 0)
     b.send(3, interleave(b.tiles_of(3, f)))
     b.eof(3, f)
 
@@ -335,7 +337,7 @@ def errors():
         "already claimed by link 0 sent again by link 2, and A0 B0 C0 B1 B2 B3 D0 A1 A2 A3 "
         "with B3 corrupt on link 3.",
         "Frame 43: a pass sent twice and a pass 3 after its tile closed (link 0), a dropped "
-        "pass (link 1), tile column 4 and node slot 3 (link 2), passes for frames 42 and 63 "
+        "pass (link 1), tile column 4 and node slot 3 (link 2), passes for frames 42 and 35 "
         "(link 3).",
         "Frame 44: tile (2, 1) never sent, so the frame is discarded. A packet cut after 500 "
         "words by the next tile header (link 1), a packet without its pass header (link 3).",

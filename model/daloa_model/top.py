@@ -235,6 +235,7 @@ class Engine:
         self.manager = FrameManager(case.grid, self.display, case.reset_weights)
         port = _Port(self)
         self.schedulers = [Scheduler(link, case.grid, port, pixels) for link in range(LINKS)]
+        self.manager.on_discard = self._discarded
         self.receivers = [Receiver() for _ in range(LINKS)]
         self.link_counters = [{"overflow": 0, "realign": 0, "lost": 0, "eye_fail": 0}
                               for _ in range(LINKS)]
@@ -247,6 +248,10 @@ class Engine:
 
     def _release(self, store, skipped):
         self.manager.release(store, skipped)
+
+    def _discarded(self, numbers, time):
+        for scheduler in self.schedulers:
+            scheduler.discard(numbers, time)
 
     def push(self, time, kind, payload=None):
         heapq.heappush(self.heap, (time, self.sequence, kind, payload))
@@ -341,9 +346,7 @@ class Engine:
             elif kind in ("down", "up"):
                 self.link_down[payload] = kind == "down"
                 if kind == "down" and all(self.link_down):
-                    numbers = self.manager.all_links_down(time)
-                    for scheduler in self.schedulers:
-                        scheduler.discard(numbers, time)
+                    self._discarded(self.manager.all_links_down(time), time)
         return Result(self.case.grid, self.manager.finished, self.display.shown,
                       self._counters(),
                       [self.case.edge_ns(k) for k in range(self.case.frames + 2)],

@@ -44,18 +44,21 @@ def test_any_frame_opens_when_last_closed_is_invalid():
         assert manager.claim(0, number, 0, 0, 0.0)[0] == "ok"
 
 
-def test_window_is_eight_frames_modulo_256():
-    manager, _ = make()
-    fill(manager, 250)
-    assert manager.last_closed == 250
+def test_window_and_jumps_modulo_256():
     answers = {}
-    for number in list(range(240, 256)) + list(range(0, 8)):
-        manager2, _ = make()
-        fill(manager2, 250)
-        answers[number] = manager2.claim(0, number, 0, 0, 0.0)[0]
-    assert [n for n, a in answers.items() if a == "ok"] == [251, 252, 253, 254, 255, 0, 1, 2]
-    assert all(a == "stale_frame" for n, a in answers.items() if n not in (251, 252, 253, 254,
-                                                                         255, 0, 1, 2))
+    kept = {}
+    for number in range(256):
+        manager, _ = make()
+        fill(manager, 250)
+        assert manager.last_closed == 250
+        answers[number] = manager.claim(0, number, 0, 0, 0.0)[0]
+        kept[number] = manager.last_closed
+    stale = [242, 243, 244, 245, 246, 247, 248, 249, 250]
+    window = [251, 252, 253, 254, 255, 0, 1, 2]
+    assert [n for n, a in answers.items() if a == "stale_frame"] == stale
+    assert all(answers[n] == "ok" for n in range(256) if n not in stale)
+    assert all(kept[n] == 250 for n in stale + window)
+    assert all(kept[n] is None for n in range(256) if n not in stale + window)
 
 
 def test_duplicate_claim_in_open_frame():
