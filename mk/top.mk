@@ -1,13 +1,15 @@
 # Top-level testbench: the whole design against the model's case files
 TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # Resets of one domain at a time and the host port, the test pattern, then
-# lost links, the latency window, genlock, the link bit order and the eye
-# sweep. They take well over an hour on three jobs, so they run outside CI.
+# lost links, the latency window, genlock, the link bit order, the eye
+# sweep and jumps in the nodes' frame numbers. They take well over an hour
+# on three jobs, so they run outside CI.
 TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset
 TOP_LINK_CASES ?= return_sweep linkbits loss_replay loss_blanking latency_late latency_early genlock_fast \
   genlock_slow housesync freerun bitorder bitreverse bitreverse_later return_held
+TOP_FRAME_CASES ?= framejump framejump_open framejump_far
 # the two longest first, so that three jobs finish close together
-TOP_EXTRA_CASES ?= $(TOP_LINK_CASES) $(TOP_RESET_CASES)
+TOP_EXTRA_CASES ?= $(TOP_LINK_CASES) $(TOP_RESET_CASES) $(TOP_FRAME_CASES)
 TOP_EXTRA_JOBS ?= 3
 # return_sweep simulates 12.6 ms (about an hour) and linkbits skews every lane (half an hour)
 TOP_EXTRA_TIMEOUT ?= 5400
