@@ -1,7 +1,8 @@
 // Scheduler and frame manager testbench: scripted link traffic through four
 // schedulers and the frame manager, with stand-ins for lanes, resolve, writer
-// and video. Invariants are checked all along, event counts and displayed
-// frames against the case's expectations at the end.
+// and video. Invariants are checked all along, the last closed frame where
+// the script asks for it, and event counts and displayed frames against the
+// case's expectations at the end.
 
 module sched_tb;
   import daloa_pkg::*;
@@ -34,7 +35,7 @@ module sched_tb;
   // ---------------------------------------------------------------- script
 
   typedef enum { C_PASS, C_EOF, C_DEADLINE, C_SWITCH, C_LINKDOWN, C_LINKUP, C_CORERESET,
-                 C_WAIT } command_kind_t;
+                 C_WAIT, C_CLOSED } command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -84,6 +85,14 @@ module sched_tb;
       end else if (word == "wait") begin
         void'($sscanf(line, "wait %d", c.count));
         c.kind = C_WAIT;
+      end else if (word == "closed") begin
+        // a frame number, or none for an invalid last closed frame
+        c.kind = C_CLOSED;
+        if ($sscanf(line, "closed %d", c.frame) != 1) begin
+          if ($sscanf(line, "closed %s", word) != 1 || word != "none")
+            $fatal(1, "bad case line: %s", line);
+          c.frame = -1;
+        end
       end else begin
         n = $sscanf(line, "%d %d %d %d %d %d", c.link, c.frame, c.col, c.row,
                     c.node_slot, c.pass);
@@ -653,6 +662,16 @@ module sched_tb;
           end
         end
         C_WAIT: repeat (c.count) @(negedge clk_core);
+        C_CLOSED: begin
+          wait_quiet();
+          if (c.frame < 0 ? !last_closed_valid
+                          : last_closed_valid && int'(last_closed) == c.frame)
+            passed++;
+          else
+            fail($sformatf("last closed frame %s, expected %s",
+                           last_closed_valid ? $sformatf("%0d", last_closed) : "none",
+                           c.frame < 0 ? "none" : $sformatf("%0d", c.frame)));
+        end
         default: ;
       endcase
       i++;
