@@ -3,7 +3,8 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # Resets of one domain at a time and the host port, the test pattern, then
 # lost links, the latency window, genlock, the link bit order and the eye
 # sweep. They take well over an hour on three jobs, so they run outside CI.
-TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset
+TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset \
+  memoryreset_blanking
 TOP_LINK_CASES ?= return_sweep linkbits loss_replay loss_blanking latency_late latency_early genlock_fast \
   genlock_slow housesync freerun bitorder bitreverse bitreverse_later return_held
 # the two longest first, so that three jobs finish close together

@@ -37,6 +37,7 @@ import os
 import numpy as np
 
 from . import casefile
+from .registers import CRC_STATUS
 from .resets import (CONTROL, DEADLINE, DOMAINS, FRAME_STATUS, GENLOCK, GENLOCK_STEP, GRID, H_ACTIVE,
                      H_SYNC, H_TOTAL, ID, IRQ_ENABLE, IRQ_STATUS, LINE_LATE, LINK_DELAY, LINK_MODE,
                      STATUS, VIDEO_SOURCE,
@@ -61,8 +62,8 @@ class Script:
     def write(self, edge, offset_us, address, value):
         self.actions.append(Action(edge, offset_us, "write", address, value))
 
-    def read(self, edge, offset_us, address, mask=0xFFFFFFFF):
-        self.actions.append(Action(edge, offset_us, "read", address, mask=mask))
+    def read(self, edge, offset_us, address, mask=0xFFFFFFFF, must_check=0):
+        self.actions.append(Action(edge, offset_us, "read", address, mask=mask, must_check=must_check))
 
     def reset(self, edge, offset_us, domain, probe=ID, mask=0xFFFFFFFF, hold=-1):
         self.actions.append(Action(edge, offset_us, "reset", probe, mask=mask, domain=domain, hold=hold))
@@ -482,6 +483,50 @@ def pixelreset_corereset():
     return finish(b, s)
 
 
+def memoryreset_blanking():
+    """Memory reset in the horizontal blanking of the last active line, after
+    the last active pixel: the frame on display went out whole, and its frame
+    CRC report says displayed."""
+    b = builder("memoryreset_blanking", seed=18)
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in range(1, 7):
+        for link in range(LINKS):
+            b.frame(link, edge, edge, SKEW_US[link])
+
+    # reports of frames 2 and 3, each read after its active area
+    raster = b.raster
+    s.read(4, 250.0, CRC_STATUS, must_check=CRC_STATUS_KNOWN)
+    s.reset(4, TAIL_RESET_US, "memory")
+    s.read(4, TAIL_READ_US, CRC_STATUS, must_check=CRC_STATUS_KNOWN)
+    s.read(5, TAIL_READ_US, CRC_STATUS, must_check=CRC_STATUS_KNOWN)
+    s.read(6, TAIL_READ_US, CRC_STATUS, must_check=CRC_STATUS_KNOWN)
+    s.read(6, TAIL_READ_US + 2.0, STATUS, STATUS_MASK)
+
+    b.notes += [
+        "The memory domain is reset in the horizontal blanking of line 63, the last active "
+        "line, of the output frame at edge 5, about 1.8 us after its last active pixel at the "
+        "pins, while frame 3 is shown for the first time. Frame 3 went out whole, so it counts "
+        "as shown and its frame CRC report, read from edge 5 + 306 us, says displayed.",
+        "The frame that goes on display after the reset was written before it and shows "
+        "zero; its report says not displayed. Frame 5 is shown after it.",
+    ]
+    case = finish(b, s)
+    # memory_up must fall after the line reader's three pixels of the last
+    # active pixel, and within its line
+    case.checks = [f"memory_down_at {raster.v_active - 1} {raster.h_active + 3} {raster.h_total - 1}"]
+    return case
+
+
+# Memory reset of memoryreset_blanking: its effect lands in the middle of
+# the 3.56 us of horizontal blanking after the last active pixel, from
+# 299.85 us to 303.41 us after the edge, and each report is read a
+# microsecond after the latest arrival the model allows for it.
+TAIL_RESET_US = 301.0
+TAIL_READ_US = 306.0
+# frame number, displayed, valid and test pattern
+CRC_STATUS_KNOWN = 0x7FF
+
 # Core and pixel resets of pixelreset_corereset in vertical blanking, after
 # the first showing of frame 3 and before the switch point
 GAP_RESET_US = 330.0
@@ -510,6 +555,7 @@ CASES = {
     "pattern": pattern,
     "pixelreset_handover": pixelreset_handover,
     "pixelreset_corereset": pixelreset_corereset,
+    "memoryreset_blanking": memoryreset_blanking,
 }
 
 
@@ -678,11 +724,27 @@ def crc_read_clashes(case):
     return problems
 
 
+def unchecked_reads(case, outcome):
+    """Reads whose bits the case needs checked but which depend on timing."""
+    problems = []
+    for index, action in enumerate(case.script):
+        if not action.must_check:
+            continue
+        value, mask = outcome.reads.get(index), action.mask
+        if isinstance(value, tuple):
+            value, narrower = value
+            mask &= narrower
+        if value is None or mask & action.must_check != action.must_check:
+            problems.append(f"read of {action.address:04x} at edge {action.edge + 1} + {action.offset_us} us "
+                            f"leaves bits {action.must_check & ~mask:08x} unchecked")
+    return problems
+
+
 def generate(name, directory, check, error):
     case = CASES[name]()
     problems = check_timing(case) + crc_read_clashes(case)
     outcome = settle(case)
-    problems += outcome.problems
+    problems += outcome.problems + unchecked_reads(case, outcome)
     if problems:
         raise error(f"case {name} depends on timing:\n  " + "\n  ".join(problems))
     write_case(directory, case, outcome)

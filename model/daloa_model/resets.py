@@ -79,6 +79,10 @@ PLAIN[LINK_MODE] = (0, 0x1)
 PLAIN[VIDEO_SOURCE] = (0, 0x1)
 CONSTANT = {ID: 0x44414C4F, VERSION: registers.VERSION_VALUE}
 
+# A frame CRC report reaches the core within a microsecond of the end of the
+# last active line
+REPORT_NS = 1000.0
+
 # STATUS bit 8 (genlock locked) is not modelled
 STATUS_MASK = 0xFFFF & ~(1 << 8)
 
@@ -108,6 +112,7 @@ class Action:
     crossing: int = -1   # pixel reset while this frame's handover crosses
     delay_ps: int = 0    # from the write of that frame's last tile to the last SCK edge
     then_pixel: bool = False   # core reset followed by a pixel reset in its first clock after release
+    must_check: int = 0  # bits of a read that the case needs checked
 
     @property
     def duration_us(self):
@@ -453,14 +458,45 @@ class ResetEngine(Engine):
         self.display.memory_reset()
         self.generation += 1
 
+    def _last_pixel_ns(self, switch):
+        """End of the last active pixel of the output frame that a switch point starts."""
+        raster = self.case.raster
+        return switch + raster.v_active * raster.line_ns + raster.h_active * raster.line_ns / raster.h_total
+
     def _cut_first_showing(self, time, blanked):
-        """A frame whose first showing the reset cuts is never seen whole."""
+        """A frame whose first showing the reset cuts is never seen whole. A
+        memory reset blanks what is left of it, so after the last active pixel
+        it cuts nothing. A pixel reset restarts the raster, and the testbench
+        drops the frame it cuts."""
         shown = self.display.shown
-        line = self.case.raster.line_ns
-        if shown and time < shown[-1][0] + (1 + self.case.raster.v_active) * line:
+        if not shown:
+            return
+        if blanked:
+            end = self._last_pixel_ns(shown[-1][0])
+        else:
+            end = shown[-1][0] + (1 + self.case.raster.v_active) * self.case.raster.line_ns
+        if time < end:
             cut = shown.pop()
             if blanked:
                 self.display.blanked.append(cut)
+
+    def _crc_status(self, time):
+        """CRC_STATUS of the last frame CRC report, with the mask of what the
+        model knows: frame, displayed, valid and pattern, never the sequence
+        count, which counts frames from the raster's start. Nothing is known
+        before the first output or within a frame of a core or pixel reset."""
+        raster = self.case.raster
+        reports = [output for output in self.display.outputs
+                   if output.time + (1 + raster.v_active) * raster.line_ns + REPORT_NS <= time]
+        if not reports:
+            return 0, 0
+        output = reports[-1]
+        if any(output.time - raster.frame_ns <= reset <= time for reset in self.core_resets + self.pixel_resets):
+            return 0, 0
+        cut = any(output.time <= down < self._last_pixel_ns(output.time) for down, _ in self.memory_down)
+        if output.frame is None:
+            return registers.crc_status(0, False, 0, output.pattern), 0x700
+        return registers.crc_status(output.frame, output.shown and not cut, 0, output.pattern), 0x7FF
 
     def _reset(self, domain, time):
         if domain == "core":
@@ -532,6 +568,8 @@ class ResetEngine(Engine):
             if self.manager.last_closed is None:
                 return value, 0xFFFF00FF
             return value | (self.manager.last_closed << 8) | (1 << 16)
+        if address == registers.CRC_STATUS:
+            return self._crc_status(time)
         if address == WEIGHT_COMMIT:
             number, refused = self.commit
             return number | (int(refused) << 8)

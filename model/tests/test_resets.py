@@ -1,6 +1,7 @@
 import pytest
 
-from daloa_model import cases_reset, resets
+from daloa_model import cases_reset, registers, resets
+from daloa_model.display import Output
 from daloa_model.frames import RESET_WEIGHTS, OpenFrame
 from daloa_model.stimulus import W_03, weight
 from daloa_model.top import Timing
@@ -183,3 +184,50 @@ def test_link_reset_in_automatic_mode_sweeps():
     fixed = resets.ResetEngine(cases_reset.resetcore(), Timing(case.bounds), False)
     fixed.run()
     assert all(window[1] - window[0] < 50e3 for window in fixed.link_windows[0])
+
+
+def test_memory_reset_after_the_last_pixel_keeps_the_frame(outcomes):
+    case, outcome = outcome_of(outcomes, "memoryreset_blanking")
+    # frame 3 went out whole before the reset, frame 4 goes on display blanked
+    assert outcome.shown == [1, 2, 3, 5, 6]
+    assert outcome.hidden == [4]
+    assert reads_of(case, outcome, registers.CRC_STATUS) == [
+        (0x302, 0x7FF), (0x303, 0x7FF), (0x204, 0x7FF), (0x305, 0x7FF)]
+    assert cases_reset.unchecked_reads(case, outcome) == []
+
+
+def test_memory_reset_cuts_a_first_showing_only_before_its_last_pixel():
+    case = cases_reset.memoryreset_blanking()
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    last = engine._last_pixel_ns(1000.0)
+    for time, kept in ((last - 10.0, False), (last + 10.0, True)):
+        engine.display.shown = [(1000.0, 3)]
+        engine.display.blanked = []
+        engine._cut_first_showing(time, True)
+        assert (engine.display.shown == [(1000.0, 3)]) == kept
+        assert (engine.display.blanked == []) == kept
+
+
+def test_frame_crc_report_displayed_unless_cut_before_the_last_pixel():
+    case = cases_reset.memoryreset_blanking()
+    engine = resets.ResetEngine(case, Timing(case.bounds), False)
+    engine.display.outputs = [Output(1000.0, False, 0, 3, True)]
+    last = engine._last_pixel_ns(1000.0)
+    arrived = 1000.0 + (1 + case.raster.v_active) * case.raster.line_ns + resets.REPORT_NS
+    assert engine._crc_status(arrived - 1.0) == (0, 0)
+    for down, displayed in ((last - 10.0, False), (last + 10.0, True), (999.0, True)):
+        engine.memory_down = [(down, down + 60000.0)]
+        assert engine._crc_status(arrived) == (registers.crc_status(3, displayed, 0), 0x7FF)
+
+
+def test_a_read_the_case_needs_fails_the_case_when_unchecked(outcomes):
+    case, outcome = outcome_of(outcomes, "memoryreset_blanking")
+    index = next(i for i, action in enumerate(case.script) if action.must_check)
+    reads = dict(outcome.reads)
+    try:
+        outcome.reads[index] = (0x303, 0x700)
+        assert len(cases_reset.unchecked_reads(case, outcome)) == 1
+        del outcome.reads[index]
+        assert len(cases_reset.unchecked_reads(case, outcome)) == 1
+    finally:
+        outcome.reads = reads

@@ -567,6 +567,7 @@
     captured.delete();
     in_frame = 0;
     reset_blanking = 1;
+    reset_blanking_time = $realtime;
   end
 
   // A crash lock after a pixel reset lands a few clocks into line 0 and
@@ -575,11 +576,13 @@
   always @(posedge dut.clk_pixel)
     if (dut.video.crash && last_shown >= 0) begin
       reset_blanking = 1;
+      reset_blanking_time = $realtime;
       $display("[%0t] crash lock to line %0d pixel %0d", $time, dut.video.crash_line, dut.video.crash_pixel);
     end
 
   always @(posedge dut.memory0.rst_control) begin
     reset_blanking = 1;
+    reset_blanking_time = $realtime;
     if ($time > 0)
       $display("[%0t] memory reset with chip selects %b, writer %s", $time, {hr2_cs_n, hr1_cs_n, hr0_cs_n},
                dut.writer.tile_valid ? "in a tile" : "idle");

@@ -40,6 +40,7 @@ module tb_top;
   int     failures = 0;
   int     checks = 0;
   bit     reset_blanking = 0;
+  realtime reset_blanking_time = 0;
 
   // board
   logic osc_25m = 0;
@@ -499,7 +500,8 @@ module tb_top;
       closed_number = number;
       if (number != last_shown) shown.push_back(number);
       last_shown = number;
-      reset_blanking = 0;
+      // a frame that began before the reset and still went out whole leaves the blanking on
+      if (first_line_time > reset_blanking_time) reset_blanking = 0;
       $display("[%0t] displayed frame %0d", $time, number);
     end
   endtask

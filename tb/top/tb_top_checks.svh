@@ -137,6 +137,11 @@
           if ($sscanf(line, "sweeps %d %d", a, b) != 2) $fatal(1, "bad checks line: %s", line);
           sweeps_expected[a] = b;
         end
+        "memory_down_at": begin
+          if ($sscanf(line, "memory_down_at %d %d %d", memory_down_line, memory_down_first, memory_down_last) != 3)
+            $fatal(1, "bad checks line: %s", line);
+          memory_down_on = 1;
+        end
         default: $fatal(1, "unknown checks line: %s", line);
       endcase
     end
@@ -158,12 +163,42 @@
       fork
         read_every_frame_crc();
       join_none
+    if (memory_down_on)
+      fork
+        watch_memory_down();
+      join_none
     foreach (replay_links[i]) begin
       automatic int link = replay_links[i];
       fork
         watch_replay(link);
       join_none
     end
+  endtask
+
+  // Where a memory reset meets the raster: every fall of the video unit's
+  // memory_up after it first rose must find the raster in the given line and
+  // pixels, the first pixel it blanks.
+  bit memory_down_on = 0;
+  int memory_down_line, memory_down_first, memory_down_last;
+  int memory_down_seen = 0;
+
+  task automatic watch_memory_down();
+`ifdef NETLIST
+    $fatal(1, "the memory_up check reaches inside the RTL and has no netlist form");
+`else
+    wait (dut.video.memory_up === 1'b1);
+    forever begin
+      int v, h;
+      @(negedge dut.video.memory_up);
+      v = int'(dut.video.u_timing.v);
+      h = int'(dut.video.u_timing.h);
+      memory_down_seen++;
+      $display("[%0t] memory_up falls at raster line %0d pixel %0d", $time, v, h);
+      judge(v == memory_down_line && h >= memory_down_first && h <= memory_down_last,
+            $sformatf("memory_up fell at line %0d pixel %0d, expected line %0d pixels %0d to %0d", v, h,
+                      memory_down_line, memory_down_first, memory_down_last));
+    end
+`endif
   endtask
 
   // The lane must still be replaying a pass of the link when the link is
@@ -553,6 +588,7 @@
       judge(up_within_seen[link] > 0, $sformatf("link %0d never came up after a return of its clock", link));
     if (latency_on)
       $display("latency: %0d frames, worst %0.4f frame periods", latency_seen, latency_worst);
+    if (memory_down_on) judge(memory_down_seen > 0, "memory_up never fell");
 
     // first pixel of line 0 against the house-sync pulse nearest to it
     if (phase_from > 0) begin

@@ -419,6 +419,13 @@ module video_tb;
     return crc;
   endfunction
 
+  // A memory reset inside an active line blanks the rest of that line and
+  // spoils the pixels still in the line reader. Tests that aim one there
+  // count such lines and pixels instead of failing on them.
+  bit line_cut_allowed = 1'b0;
+  int cut_lines = 0;
+  int cut_pixels = 0;
+
   function automatic void close_line();
     if (current.pattern) begin
       current.data_lines++;
@@ -426,7 +433,10 @@ module video_tb;
       line_blank = 0;
       return;
     end
-    if (line_data != 0 && line_blank != 0) fail($sformatf("line %0d mixes data and blank", y));
+    if (line_data != 0 && line_blank != 0) begin
+      if (line_cut_allowed) cut_lines++;
+      else fail($sformatf("line %0d mixes data and blank", y));
+    end
     if (line_data != 0) begin
       if (current.blank_lines != 0) fail($sformatf("line %0d shows data after a blank line", y));
       current.data_lines++;
@@ -515,8 +525,10 @@ module video_tb;
         end else if (current.shown != frame_number || current.store != store) begin
           fail($sformatf("pixel %0d,%0d of frame %0d shows frame %0d", x, y, current.shown, frame_number));
         end
-        if (seen != stored_pixel(store, x, y) && store_frame[store] == frame_number)
-          fail($sformatf("pixel %0d,%0d is %h, stored %h", x, y, seen, stored_pixel(store, x, y)));
+        if (seen != stored_pixel(store, x, y) && store_frame[store] == frame_number) begin
+          if (line_cut_allowed) cut_pixels++;
+          else fail($sformatf("pixel %0d,%0d is %h, stored %h", x, y, seen, stored_pixel(store, x, y)));
+        end
         if (store_frame[store] != frame_number)
           fail($sformatf("pixel %0d,%0d from buffer %0d shows frame %0d after it was rewritten", x, y, store, frame_number));
       end

@@ -1042,6 +1042,214 @@ task automatic test_core_pixel_reset();
   $display("core and pixel reset: skipped releases by pixel clocks after assertion (a) or release (r)%s", outcome);
 endtask
 
+// ------------------------------------------------------------------ displayed bit at the end of the active area
+// CRC of a stored frame as sent up to pixel last_x of line last_y
+function automatic logic [31:0] stored_crc(input int store, input int last_y, input int last_x);
+  logic [31:0] crc;
+  crc = '1;
+  for (int y = 0; y <= last_y; y++)
+    for (int x = 0; x < int'(cfg_h_active) && (y < last_y || x <= last_x); x++) begin
+      logic [47:0] pixel;
+      pixel = stored_pixel(store, x, y);
+      crc = crc_color(crc, pixel[29:0]);
+    end
+  return ~crc;
+endfunction
+
+// the report of frame record index against the pins and the stored frame
+task automatic check_tail_report(input int index, input int frame, input bit displayed, input logic [31:0] crc,
+                                 input string where);
+  crc_seen_t seen;
+  if (index < 1 || crc_seen.size() <= index) begin
+    fail($sformatf("%s: no frame CRC report for frame record %0d", where, index));
+    return;
+  end
+  seen = crc_seen[index];
+  if (!seen.valid || seen.crc !== seen.pins || seen.crc !== crc || seen.number != frame ||
+      seen.displayed != displayed || seen.pattern || seen.count != crc_seen[index - 1].count + 1)
+    fail($sformatf("%s: report CRC %h valid %b displayed %b pattern %b frame %0d count %0d; pins %h, expected CRC %h, displayed %b, frame %0d, count %0d",
+                   where, seen.crc, seen.valid, seen.displayed, seen.pattern, seen.number, seen.count, seen.pins,
+                   crc, displayed, frame, crc_seen[index - 1].count + 1));
+  else
+    $display("%s: frame %0d reported with CRC %h, displayed %b", where, frame, seen.crc, seen.displayed);
+endtask
+
+// first raster pixel without memory after memory_up falls
+int memory_fall_line = -1;
+int memory_fall_pixel = -1;
+logic memory_up_last = 1'b0;
+
+always @(posedge clk_pixel) begin
+  if (memory_up_last && !u_dut.memory_up) begin
+    memory_fall_line  = int'(u_dut.u_timing.v);
+    memory_fall_pixel = int'(u_dut.u_timing.h);
+  end
+  memory_up_last = u_dut.memory_up;
+end
+
+// Memory resets whose memory_up fall first meets the raster d clocks after
+// the last active pixel's clock, in the last active line. The reset spoils
+// the three pixels still in the line reader, so from d = 3 on every pixel
+// of the frame has gone out from the store and the report must say
+// displayed. At d = -1 and -2 the last one or two pixels are blanked and the
+// report must not.
+task automatic test_crc_memory_tail();
+  int offsets [5] = '{-2, -1, 3, 36, 71};
+  int frame, store, index, cuts, spoiled;
+  house_on = 1'b0;
+  start_all();
+  frame = 0;
+  foreach (offsets[i]) begin
+    int d, last_line;
+    logic [31:0] crc;
+    string where;
+    d         = offsets[i];
+    last_line = int'(cfg_v_active) - 1;
+    where     = $sformatf("memory reset %0d clocks after the last active pixel", d);
+    frame++;
+    after_switch();
+    hand_over(frame, store);
+    frames_wait(2);
+
+    // on the clock edge that starts raster pixel h_active + d of the last line
+    wait (int'(u_dut.u_timing.v) == last_line && int'(u_dut.u_timing.h) == int'(cfg_h_active) + d);
+    if (!u_dut.show) fail($sformatf("%s: frame %0d not on display", where, frame));
+    index   = frames.size();
+    cuts    = cut_lines;
+    spoiled = cut_pixels;
+    line_cut_allowed = d < 0;
+    memory_fall_line = -1;
+    rst_mem = 1'b1;
+    memory_calibrated = 1'b0;
+    release_reset_mem();
+    wait (frames.size() > index + 1);
+    line_cut_allowed = 1'b0;
+    if (memory_fall_line != last_line || memory_fall_pixel != int'(cfg_h_active) + d)
+      fail($sformatf("%s: memory_up fell at line %0d pixel %0d", where, memory_fall_line, memory_fall_pixel));
+    if (frames[index].shown != frame || frames[index].data_lines != int'(cfg_v_active) ||
+        cut_lines != cuts + int'(d < 0))
+      fail($sformatf("%s: frame %0d shows %0d with %0d data lines, %0d lines cut", where, frame,
+                     frames[index].shown, frames[index].data_lines, cut_lines - cuts));
+    if (d < 0) begin
+      $display("%s: %0d lines cut, %0d pixels spoiled", where, cut_lines - cuts, cut_pixels - spoiled);
+      crc = crc_seen[index].pins;
+    end else begin
+      crc = stored_crc(store, last_line, int'(cfg_h_active) - 1);
+    end
+    check_tail_report(index, frame, d >= 0, crc, where);
+
+    // the store is gone, so the next frame is blank
+    if (frames[index + 1].shown != -1 || crc_seen[index + 1].displayed ||
+        crc_seen[index + 1].crc !== crc_seen[index + 1].pins)
+      fail($sformatf("%s: frame after it shows %0d, report displayed %b", where, frames[index + 1].shown,
+                     crc_seen[index + 1].displayed));
+    repeat (1000) @(posedge clk_pixel);
+    memory_calibrated = 1'b1;
+  end
+  if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+endtask
+
+// House sync counted in pixel clocks, one edge a frame length after the
+// other from the call on, so every edge meets the free-running raster at
+// the same place.
+bit house_counted = 1'b0;
+
+task automatic house_counted_start();
+  house_counted = 1'b1;
+  fork
+    begin
+      int length;
+      length = int'(cfg_h_total) * int'(cfg_v_total);
+      while (house_counted) begin
+        #(1.0);
+        house_sync = ~cfg_genlock_polarity;
+        house_edges++;
+        house_edge_time = $realtime;
+        repeat (100) @(posedge clk_pixel);
+        #(1.0);
+        house_sync = cfg_genlock_polarity;
+        for (int i = 100; i < length && house_counted; i++) @(posedge clk_pixel);
+      end
+    end
+  join_none
+endtask
+
+// raster position as the crash lock loads the counters, and the frame at the pins then
+int crash_line_seen = -1;
+int crash_pixel_seen = -1;
+int crash_load_line = -1;
+int crash_index = -1;
+
+always @(posedge clk_pixel)
+  if (u_dut.u_genlock.crash) begin
+    crash_line_seen  = int'(u_dut.u_timing.v);
+    crash_pixel_seen = int'(u_dut.u_timing.h);
+    crash_load_line  = int'(u_dut.u_genlock.crash_line);
+    crash_index      = frames.size();
+  end
+
+// An edge driven just after the clock edge of raster pixel p crash locks
+// with the raster at pixel p + 3: two synchronizer flops and the crash flop.
+localparam int CRASH_LATENCY = 3;
+
+// Crash locks with the raster at a chosen pixel: in mid-frame, on the last
+// active pixel and its neighbour, and in the last active line's horizontal
+// blanking. The raster goes on from the pixel where the crash lands and
+// then jumps, so the crash on pixel h_active - 1 still sends every pixel.
+// With the offset, the crash loads line V_ACTIVE, a hundred clocks ahead of
+// vertical sync, so the frame closes at the pins behind its report.
+task automatic test_crc_crash_tail();
+  int lines [6] = '{8, 15, 15, 15, 15, 15};
+  int pixels [6] = '{60, 126, 127, 128, 160, 199};
+  int frame, store, index, crashes, limit;
+  house_on = 1'b0;
+  cfg_genlock_offset = 24'd1511;
+  start_all();
+  frame = 0;
+  foreach (lines[i]) begin
+    int target;
+    string where;
+    bit displayed;
+    displayed = lines[i] == int'(cfg_v_active) - 1 && pixels[i] >= int'(cfg_h_active) - 1;
+    where     = $sformatf("crash lock at line %0d pixel %0d", lines[i], pixels[i]);
+    frame++;
+    after_switch();
+    hand_over(frame, store);
+    frames_wait(2);
+
+    // edges from a frame length before, with house sync absent for longer
+    // than three frames since the last point, so the loop starts unlocked
+    target = lines[i] * int'(cfg_h_total) + pixels[i] - CRASH_LATENCY;
+    wait (int'(u_dut.u_timing.v) * int'(cfg_h_total) + int'(u_dut.u_timing.h) == target);
+    crashes = crash_count;
+    limit   = switch_count + 8;
+    house_counted_start();
+    wait (crash_count > crashes || switch_count >= limit);
+    index = crash_index;
+    house_counted = 1'b0;
+    if (crash_count != crashes + 1) begin
+      fail($sformatf("%s: %0d crash locks", where, crash_count - crashes));
+      continue;
+    end
+    wait (frames.size() > index + 1);
+    if (crash_line_seen != lines[i] || crash_pixel_seen != pixels[i] || crash_load_line != int'(cfg_v_active))
+      fail($sformatf("%s: crashed at line %0d pixel %0d to line %0d", where, crash_line_seen, crash_pixel_seen,
+                     crash_load_line));
+    if (frames[index].shown != frame || frames[index].lines != lines[i] + 1)
+      fail($sformatf("%s: frame %0d shows %0d with %0d lines", where, frame, frames[index].shown,
+                     frames[index].lines));
+    check_tail_report(index, frame, displayed,
+                      stored_crc(store, lines[i], pixels[i] < int'(cfg_h_active) ? pixels[i] : int'(cfg_h_active) - 1),
+                      where);
+
+    // the frame after the crash is whole again
+    check_tail_report(index + 1, frame, 1'b1,
+                      stored_crc(store, int'(cfg_v_active) - 1, int'(cfg_h_active) - 1), {where, ", next frame"});
+    frames_wait(5);
+  end
+  if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "raster":        test_raster();
@@ -1083,6 +1291,8 @@ task automatic run_test(input string name);
     "pattern_wrap":  test_pattern_wrap();
     "handover_reset": test_handover_reset();
     "core_pixel_reset": test_core_pixel_reset();
+    "crc_memory_tail": test_crc_memory_tail();
+    "crc_crash_tail": test_crc_crash_tail();
     default:         fail({"unknown test ", name});
   endcase
 endtask
