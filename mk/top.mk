@@ -4,7 +4,8 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # lost links, the latency window, genlock, the link bit order, the eye
 # sweep and jumps in the nodes' frame numbers. They take well over an hour
 # on three jobs, so they run outside CI.
-TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset
+TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset \
+  memoryreset_blanking
 TOP_LINK_CASES ?= return_sweep linkbits loss_replay loss_blanking latency_late latency_early genlock_fast \
   genlock_slow housesync freerun bitorder bitreverse bitreverse_later return_held
 TOP_FRAME_CASES ?= framejump framejump_open framejump_far
