@@ -57,6 +57,18 @@ module hyperram_model #(
     real ckdi_ns = T_CKDI_NS;
     real skew_ns = T_DQ_SKEW_NS;
 
+    // what DQ and RWDS show from tCKDI to tCKD of each read byte, where
+    // hold keeps the previous level until tCKD
+    typedef enum int {
+        WINDOW_HOLD,
+        WINDOW_RANDOM,
+        WINDOW_LOW,
+        WINDOW_HIGH
+    } window_t;
+
+    window_t dq_window   = WINDOW_RANDOM;
+    window_t rwds_window = WINDOW_HOLD;
+
     logic [15:0] cr0;
     logic [15:0] cr1;
     // array in pages of 256 words, each filled with random data on its first
@@ -148,6 +160,24 @@ module hyperram_model #(
         skew_ns = dq_skew_ns;
     endtask
 
+    function automatic window_t window_named(input string mode);
+        if (mode == "hold")
+            return WINDOW_HOLD;
+        if (mode == "random")
+            return WINDOW_RANDOM;
+        if (mode == "low")
+            return WINDOW_LOW;
+        if (mode != "high")
+            $fatal(1, "%s: no invalid window mode %s", NAME, mode);
+        return WINDOW_HIGH;
+    endfunction
+
+    // modes by name: hold, random, low or high
+    task automatic set_window(input string dq_mode, input string rwds_mode);
+        dq_window   = window_named(dq_mode);
+        rwds_window = window_named(rwds_mode);
+    endtask
+
     function automatic logic [15:0] peek(input int unsigned word_address);
         return fetch(word_address);
     endfunction
@@ -169,8 +199,29 @@ module hyperram_model #(
 
     // ------------------------------------------------------------------
     // output drivers, dropped when the burst they belong to has ended
-    // DQ carries random bytes from the invalid point to the valid point
-    // after each CK edge, so a receiver has a real eye to find.
+    // From the invalid point to the valid point after each CK edge DQ and
+    // RWDS follow their window modes, by default random bytes on DQ while
+    // RWDS holds, so a receiver has a real eye to find.
+
+    // A random level takes one draw per bit or byte, so that runs in the
+    // default modes keep the random sequence of their seed.
+    function automatic logic window_bit(input window_t mode, input logic held);
+        case (mode)
+            WINDOW_RANDOM: return 1'($urandom);
+            WINDOW_LOW:    return 1'b0;
+            WINDOW_HIGH:   return 1'b1;
+            default:       return held;
+        endcase
+    endfunction
+
+    function automatic logic [7:0] window_byte(input window_t mode, input logic [7:0] held);
+        case (mode)
+            WINDOW_RANDOM: return 8'($urandom);
+            WINDOW_LOW:    return 8'h00;
+            WINDOW_HIGH:   return 8'hFF;
+            default:       return held;
+        endcase
+    endfunction
 
     task automatic release_pins();
         dq_enable   = 1'b0;
@@ -207,7 +258,11 @@ module hyperram_model #(
                     #(ckdi_ns);
                     if (tag == generation) begin
                         dq_enable = 1'b1;
-                        dq_value  = 8'($urandom);
+                        dq_value  = window_byte(dq_window, dq_value);
+                        if (rwds_window != WINDOW_HOLD) begin
+                            rwds_enable = 1'b1;
+                            rwds_value  = window_bit(rwds_window, rwds_value);
+                        end
                     end
                     #(ckd_ns - ckdi_ns);
                     if (tag == generation) begin
@@ -219,6 +274,8 @@ module hyperram_model #(
             join_none
             return;
         end
+        if (rwds_window != WINDOW_HOLD)
+            drive_rwds(window_bit(rwds_window, rwds_value), ckdi_ns, tag);
         drive_rwds(strobe, ckd_ns, tag);
         for (int index = 0; index < 8; index++) begin
             fork
@@ -233,7 +290,7 @@ module hyperram_model #(
         #(ckdi_ns + skew_ns * index / 7.0);
         if (tag == generation) begin
             dq_enable       = 1'b1;
-            dq_value[index] = 1'($urandom);
+            dq_value[index] = window_bit(dq_window, dq_value[index]);
         end
         #(ckd_ns - ckdi_ns);
         if (tag == generation)

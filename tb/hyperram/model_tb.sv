@@ -48,8 +48,10 @@ module model_tb;
     real cs_setup_ns;
     bit  break_ck_n;
 
-    // DQ and RWDS as seen a little after each CK edge settles
+    // DQ and RWDS as seen a little after each CK edge settles, and in_window
+    // the invalid window before that
     logic [8:0] samples [$];
+    logic [8:0] window_samples [$];
 
     task automatic cycle(input logic [7:0] rise_byte, input logic [7:0] fall_byte, input bit drive);
         dq_oe  = drive;
@@ -59,7 +61,9 @@ module model_tb;
         ck_n = break_ck_n;
         fork
             begin
-                #(CKD_NS + 0.2);
+                #(CKD_NS - 0.2);
+                window_samples.push_back({rwds, dq});
+                #0.4;
                 samples.push_back({rwds, dq});
             end
         join_none
@@ -70,7 +74,9 @@ module model_tb;
         ck_n = 1'b1;
         fork
             begin
-                #(CKD_NS + 0.2);
+                #(CKD_NS - 0.2);
+                window_samples.push_back({rwds, dq});
+                #0.4;
                 samples.push_back({rwds, dq});
             end
         join_none
@@ -93,6 +99,7 @@ module model_tb;
     );
         int clocks;
         samples.delete();
+        window_samples.delete();
         cs_n = 1'b0;
         #(cs_setup_ns);
         clocks = 0;
@@ -161,6 +168,33 @@ module model_tb;
         $display("%-24s %s", case_name, check_name == "" ? "clean" : {check_name, " fired"});
     endtask
 
+    // window samples of a read burst's data edges against the mode, which
+    // hold shows as the valid level of the edge before
+    task automatic check_window(input string case_name, input string mode, input int first_edge,
+                                input int edges);
+        int rwds_high;
+        int rwds_new;
+        int dq_new;
+        rwds_high = 0;
+        rwds_new  = 0;
+        dq_new    = 0;
+        for (int index = first_edge; index < first_edge + edges; index++) begin
+            automatic logic [8:0] in_window = window_samples[index];
+            automatic logic [8:0] previous  = samples[index - 1];
+            automatic logic [8:0] next      = samples[index];
+            rwds_high += int'(in_window[8]);
+            rwds_new  += int'(in_window[8] != previous[8]);
+            dq_new    += int'(in_window[7:0] != previous[7:0] && in_window[7:0] != next[7:0]);
+            if ((mode == "low" && in_window !== 9'h000) || (mode == "high" && in_window !== 9'h1FF)
+                || (mode == "hold" && index > first_edge && in_window !== previous))
+                fail($sformatf("%s: %b in the window of edge %0d", case_name, in_window, index));
+        end
+        if (mode == "random" && (rwds_high == 0 || rwds_high == edges || rwds_new == 0 || rwds_new == edges
+                                 || dq_new == 0))
+            fail($sformatf("%s: RWDS high in %0d of %0d windows and changed in %0d, DQ new in %0d",
+                           case_name, rwds_high, edges, rwds_new, dq_new));
+    endtask
+
     task automatic defaults();
         period_ns   = PERIOD_NS;
         cs_setup_ns = 3.5;
@@ -171,6 +205,8 @@ module model_tb;
 
     localparam logic [31:0] CR0 = 32'h0000_0800;
     localparam logic [31:0] ID0 = 32'h0000_0000;
+
+    string window_modes [4] = '{"hold", "random", "low", "high"};
 
     initial begin
         logic [15:0] none [$];
@@ -219,6 +255,29 @@ module model_tb;
         if (read_back != data)
             fail("read data differ from written data");
         expect_check("clean session", "");
+
+        // invalid window modes, without and with DQ skew
+        mark();
+        foreach (window_modes[mode_index])
+            for (int skewed = 0; skewed < 2; skewed++) begin
+                automatic string mode      = window_modes[mode_index];
+                automatic string case_name = $sformatf("window %s, skew %0.2f ns", mode, 0.15 * skewed);
+                device.set_timing(CKD_NS, CKD_NS - 0.4, 0.15 * skewed);
+                device.set_window(mode, mode);
+                burst(command(1'b1, 1'b0, 32'h0001_2340), 11, none, 16, -1, 50.0);
+                collect(16, read_back, first_edge);
+                if (first_edge != 28)
+                    fail($sformatf("%s: data at edge %0d", case_name, first_edge));
+                else begin
+                    for (int index = 0; index < 16; index++)
+                        if (read_back[index] !== device.peek(32'h0001_2340 + index))
+                            fail($sformatf("%s: word %0d read as %h", case_name, index, read_back[index]));
+                    check_window(case_name, mode, first_edge, 32);
+                end
+            end
+        device.set_timing(CKD_NS, CKD_NS - 0.4, 0.0);
+        device.set_window("random", "hold");
+        expect_check("invalid window modes", "");
 
         // reset
         mark();
