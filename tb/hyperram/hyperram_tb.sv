@@ -104,6 +104,8 @@ module hyperram_tb;
     string test_name;
     real   ckd [2];
     real   skew;
+    string dq_window;
+    string rwds_window;
     int    failures = 0;
 
     task automatic fail(input string message);
@@ -286,7 +288,8 @@ module hyperram_tb;
                 automatic int  input_index = 9 * device + bit_index;
                 automatic int  tap         = delay_tap(device, bit_index);
                 automatic real skew_bit    = bit_index < 8 ? skew * bit_index / 7.0 : 0.0;
-                automatic real invalid     = bit_index < 8 ? ckd[device] - INVALID_NS : ckd[device];
+                automatic real invalid     = bit_index < 8 || rwds_window != "hold" ? ckd[device] - INVALID_NS
+                                                                                        : ckd[device];
                 automatic real margin      = eye_margin(ckd[device] + skew_bit, invalid + skew_bit,
                                                         tap * DELAY_STEP_NS);
                 line = {line, $sformatf(" %0d", tap)};
@@ -296,6 +299,33 @@ module hyperram_tb;
             $display("%s", line);
         end
     endtask
+
+    // ------------------------------------------------------------------
+    // calibration attempts, counted from the last power-up
+
+    localparam logic [47:0] CR0_WRITE = 48'h6000_0100_0000;
+
+    int  cr0_writes [2] = '{0, 0};
+    int  cal_fail_rises = 0;
+    real reset_release_ns;
+    real calibrated_ns;
+
+    always @(device_a.command_count)
+        if (device_a.last_command == CR0_WRITE)
+            cr0_writes[0]++;
+
+    always @(device_b.command_count)
+        if (device_b.last_command == CR0_WRITE)
+            cr0_writes[1]++;
+
+    always @(posedge cal_fail)
+        cal_fail_rises++;
+
+    always @(posedge hr_reset_n)
+        reset_release_ns = $realtime;
+
+    always @(posedge calibrated)
+        calibrated_ns = $realtime;
 
     // ------------------------------------------------------------------
     // scenarios
@@ -453,6 +483,83 @@ module hyperram_tb;
         wait_reads_done(20000);
     endtask
 
+    // Every power-up must calibrate at the first attempt: one CR0 write,
+    // cal_fail never set, every input inside its eye. Each point takes
+    // device A's tCKD up and device B's down by +ckd_step.
+    task automatic run_calibrate_once();
+        int  points;
+        int  power_ups;
+        real step;
+        real first [2];
+        int  passed;
+        int  total;
+        real fastest;
+        real slowest;
+
+        if (!$value$plusargs("points=%d", points))
+            points = 1;
+        if (!$value$plusargs("power_ups=%d", power_ups))
+            power_ups = 1;
+        if (!$value$plusargs("ckd_step=%f", step))
+            step = 0.0;
+        first   = ckd;
+        passed  = 0;
+        total   = 0;
+        fastest = 0.0;
+        slowest = 0.0;
+
+        for (int point = 0; point < points; point++)
+            for (int power_up = 0; power_up < power_ups; power_up++) begin
+                int    failures_before;
+                string name;
+
+                // the first power-up is the one after the testbench reset
+                if (total != 0) begin
+                    @(posedge clk_mem);
+                    #1.0;
+                    rst = 1'b1;
+                    ckd[0] = first[0] + point * step;
+                    ckd[1] = first[1] - point * step;
+                    device_a.set_timing(ckd[0], ckd[0] - INVALID_NS, skew);
+                    device_b.set_timing(ckd[1], ckd[1] - INVALID_NS, skew);
+                    repeat (16) @(posedge clk_mem);
+                    #1.0;
+                    rst = 1'b0;
+                end
+                cr0_writes     = '{0, 0};
+                cal_fail_rises = 0;
+                total++;
+
+                failures_before = failures;
+                name = $sformatf("tCKD %0.2f/%0.2f ns power-up %0d", ckd[0], ckd[1], power_up + 1);
+                wait_calibrated(40000);
+                if (cr0_writes[0] != 1 || cr0_writes[1] != 1)
+                    fail($sformatf("%s: %0d and %0d CR0 writes", name, cr0_writes[0], cr0_writes[1]));
+                if (cal_fail_rises != 0)
+                    fail($sformatf("%s: cal_fail set %0d times", name, cal_fail_rises));
+                if (calibrated) begin
+                    real took_us;
+                    took_us = (calibrated_ns - reset_release_ns - POWER_UP_CLOCKS * PERIOD_NS) / 1000.0;
+                    if (fastest == 0.0 || took_us < fastest)
+                        fastest = took_us;
+                    if (took_us > slowest)
+                        slowest = took_us;
+                    $display("%s: calibrated %0.2f us after the power-up wait", name, took_us);
+                    check_calibration();
+                end
+                if (failures == failures_before)
+                    passed++;
+                else
+                    $display("%s: failed", name);
+            end
+
+        if (slowest == 0.0)
+            $display("%0d of %0d power-ups calibrated at the first attempt, none calibrated", passed, total);
+        else
+            $display("%0d of %0d power-ups calibrated at the first attempt, calibration took %0.2f to %0.2f us",
+                     passed, total, fastest, slowest);
+    endtask
+
     task automatic run_fault_cs_high();
         logic [21:0] row_address;
 
@@ -483,8 +590,14 @@ module hyperram_tb;
             ckd[1] = 3.0;
         if (!$value$plusargs("skew=%f", skew))
             skew = 0.0;
+        if (!$value$plusargs("dq_window=%s", dq_window))
+            dq_window = "random";
+        if (!$value$plusargs("rwds_window=%s", rwds_window))
+            rwds_window = "hold";
         device_a.set_timing(ckd[0], ckd[0] - INVALID_NS, skew);
         device_b.set_timing(ckd[1], ckd[1] - INVALID_NS, skew);
+        device_a.set_window(dq_window, rwds_window);
+        device_b.set_window(dq_window, rwds_window);
 
         repeat (16) @(posedge clk_mem);
         #1.0;
@@ -494,18 +607,30 @@ module hyperram_tb;
             fail("port ready in the first clock after reset");
 
         case (test_name)
-            "calibrate":     run_calibrate();
-            "traffic":       run_traffic();
-            "priority":      run_priority();
-            "reset":         run_reset();
-            "fault_cs_high": run_fault_cs_high();
-            default:         fail({"unknown test ", test_name});
+            "calibrate":      run_calibrate();
+            "calibrate_once": run_calibrate_once();
+            "traffic":        run_traffic();
+            "priority":       run_priority();
+            "reset":          run_reset();
+            "fault_cs_high":  run_fault_cs_high();
+            default:          fail({"unknown test ", test_name});
         endcase
         finish();
     end
 
+    // 5 ms, or 1 ms for each power-up of calibrate_once
     initial begin
-        #5ms;
+        int points;
+        int power_ups;
+        if (!$value$plusargs("points=%d", points))
+            points = 1;
+        if (!$value$plusargs("power_ups=%d", power_ups))
+            power_ups = 1;
+        if ($test$plusargs("test=calibrate_once"))
+            repeat (points * power_ups)
+                #1ms;
+        else
+            #5ms;
         fail("simulation time limit");
         finish();
     end

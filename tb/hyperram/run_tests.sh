@@ -85,6 +85,24 @@ for pair in "1.2 4.9" "4.1 2.6"; do
         "$out/obj_tb/hyperram_tb" +verilator+seed+"$seed" +test=traffic +ckd_a="$1" +ckd_b="$2" +skew=0.15
 done
 
+# Every power-up must calibrate at the first attempt whatever RWDS does in
+# its invalid window. Near tCKD 3.6 ns tap 64 samples inside that window.
+once() {
+    local name=$1 log=$2
+    shift 2
+    run "$name" "$log" "$out/obj_tb/hyperram_tb" +verilator+seed+"$seed" +test=calibrate_once +skew=0.15 "$@"
+    grep -h "power-ups calibrated" "$log" | sed 's/^/    /'
+}
+
+once "calibrate once tCKD 3.60/3.65 ns, random window, 16 power-ups" "$out/once_random.log" \
+    +ckd_a=3.60 +ckd_b=3.65 +rwds_window=random +power_ups=16
+once "calibrate once tCKD 3.60/3.65 ns, RWDS low in the window, 8 power-ups" "$out/once_low.log" \
+    +ckd_a=3.60 +ckd_b=3.65 +rwds_window=low +power_ups=8
+once "calibrate once over tCKD 1.0 to 5.5 ns in 0.05 ns steps, RWDS low in the window" "$out/sweep_low.log" \
+    +ckd_a=1.0 +ckd_b=5.5 +ckd_step=0.05 +points=91 +rwds_window=low
+once "calibrate once over tCKD 1.0 to 5.5 ns in 0.1 ns steps, random window" "$out/sweep_random.log" \
+    +ckd_a=1.0 +ckd_b=5.5 +ckd_step=0.1 +points=46 +rwds_window=random
+
 run "read before write" "$out/priority.log" \
     "$out/obj_tb/hyperram_tb" +verilator+seed+"$seed" +test=priority +ckd_a=2.5 +ckd_b=3.5
 run "memory reset in a burst" "$out/reset.log" \

@@ -41,6 +41,7 @@ Other targets:
 | `make test-sweep` | the link eye sweep at bit level: nine scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart, and a link lost before, during and just after the evaluation that follows the last tap, with `LINK_TAP` read at every core clock), each lane's tap and width against the testbench's own eye centre (about 6 minutes on three jobs with the build); `make fault-sweep` plants nine faults (42 minutes) |
 | `make test-sweep-eval`, `make synth-sweep` | the eye sweep alone at word level with a 24-word window: about 1,000 random pass maps against the run rules, the published results and the centring, and link resets in the sweep, the evaluation and the centring that must publish nothing (in CI, under a minute); `make synth-sweep` synthesizes one sweep out of context and prints its cell counts (`runs/sweep-ooc.rst`) |
 | `make test-top-extra` (or `make top-extra`) | twenty-one more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, a pixel reset just after a core reset, lost links and returns on held or new taps, the latency window, genlock, both link bit orders and per-pair link offsets (`TOP_EXTRA_CASES`, about three hours on three jobs, outside CI) |
+| `make test-hyperram-window` | HyperRAM calibration at every tCKD from 1.0 to 5.5 ns in 0.01 ns steps (device A going up while device B comes down), with DQ and RWDS random, low or high in their invalid window (`HYPERRAM_WINDOWS`); every power-up must calibrate at the first attempt with every input at least 0.5 ns inside its eye (outside CI, about 4 minutes on four jobs) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
