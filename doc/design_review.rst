@@ -676,3 +676,69 @@ The findings changed the plan as below.
        with a planted fault that reads lanes 4 to 7 from the link side;
        ``make test-sweep-eval`` (80 link resets in the sweep, the evaluation
        and the centring publish nothing)
+
+Release 1.2 sign-off findings
+=============================
+
+Simulation of the whole design at its pins after the release 1.2 candidate
+(aa451ef) found three faults in the RTL, and a reading of the flow found a
+release gate weaker than the sign-off rule. Each is fixed in the RTL or flow
+of release 1.2, and the first full-size run on the mended RTL is run 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Devices whose data transition put DELAYF tap 64 inside the 0.4 ns
+       invalid window (tCKD 3.60 and 3.65 ns) gave a wrong RWDS reference.
+       With random values in the window calibration often failed and
+       retried, and with RWDS low through the window no port ever
+       calibrated.
+     - high
+     - Each device takes its alignment from a vote of 16 reads at taps 4
+       to 124, and the sweep passes an input only in that alignment
+       (specification, Calibration, steps 2 and 3).
+     - ``make test-hyperram`` scenario ``calibrate_once`` (3.60/3.65 ns
+       with random windows and with RWDS low, and tCKD 1.0 to 5.5 ns with
+       RWDS low and random; one CR0 write and no ``cal_fail`` per
+       power-up), which fails on the candidate's RTL;
+       ``make test-hyperram-window`` (0.01 ns steps, four window modes)
+   * - S2
+     - A claim opened a frame only 1 to 8 frames after the last closed
+       one, so after a render stall of nine frame periods every pass was
+       ``stale_frame`` for ever and the display stayed on the last frame.
+       The newest end-of-frame number also refused a jump of more than 127.
+     - high
+     - A claim is stale only for the last closed frame or one up to 8
+       before it; any other number outside the window starts the count
+       again (specification, Frames, Opening and Closing).
+     - ``make test-sched`` cases ``frame_stale_window``,
+       ``frame_jump_idle``, ``frame_jump_open`` and ``frame_eof_distance``;
+       model tests ``test_frame_jump.py``; ``make test-top-extra`` cases
+       ``framejump``, ``framejump_open`` and ``framejump_far``; all but the
+       first fail on the candidate's RTL
+   * - S3
+     - A memory reset or crash lock in the blanking after the last active
+       pixel cleared ``CRC_STATUS`` bit 8 for a frame shown whole.
+     - medium
+     - The frame CRC reports displayed when every active pixel went out
+       from the store up to the last pixel of the last active line, which a
+       flag from the raster timing marks (specification, Frame CRC).
+     - ``make test-video`` tests ``crc_memory_tail`` and
+       ``crc_crash_tail``; ``make test-top-extra`` case
+       ``memoryreset_blanking``; each fails on the candidate's RTL
+   * - S4
+     - ``make release`` packed once the committed seed met its clocks, even
+       when no other seed did, which the sign-off rule does not allow.
+     - medium
+     - ``flow/check_seeds.py`` fails the run unless four or more seeds
+       report, the committed seed passes with its bar and at least one
+       other passes at the rates, and every seed has a readable verdict.
+     - ``tests/flow/test_seed_gate.py`` (in CI), which fails against the
+       candidate's ``flow/pnr.sh`` when only the committed seed passes
