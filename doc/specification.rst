@@ -931,9 +931,9 @@ low. Each read below is 16 words of the pattern at ``0x0FFF00``.
 If an input has no passing tap, or the last read fails, ``cal_fail`` is set
 and the controller starts again from the CR0 write, so a failing port keeps
 retrying. ``cal_fail`` clears and ``calibrated`` is set only when a
-calibration passes. In ``make test-hyperram`` one calibration took 64 to
-74 us (9,700 to 11,000 clocks) after the power-up wait, depending on how far
-the inputs had to be moved.
+calibration passes. In ``make test-hyperram`` one calibration took 66 to
+80 us (10,000 to 11,900 clocks) after the power-up wait, depending on how far
+the inputs had to be moved and on the device model's invalid window.
 
 In that testbench the device model drives data at a clock-to-out time tCKD
 from 1.0 to 5.5 ns after each CK edge, with random bytes from 0.4 ns before
