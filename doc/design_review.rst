@@ -701,9 +701,13 @@ of release 1.2, and the first full-size run on the mended RTL is run 21.
        retried, and with RWDS low through the window no port ever
        calibrated.
      - high
-     - Each device takes its alignment from a vote of 16 reads at taps 4
-       to 124, and the sweep passes an input only in that alignment
-       (specification, Calibration, steps 2 and 3).
+     - Each device takes its alignment from a vote of 32 reads at taps 2
+       to 126, in which only reads with a clean strobe in every word vote,
+       and the sweep passes an input only in that alignment (specification,
+       Calibration, steps 2 and 3). A first vote of 16 reads that counted
+       every read without a timeout picked the shorter run when RWDS was
+       high in its window, leaving inputs 0.48 ns inside their eye
+       (``make test-hyperram-window``, 443 of 451).
      - ``make test-hyperram`` scenario ``calibrate_once`` (3.60/3.65 ns
        with random windows and with RWDS low, and tCKD 1.0 to 5.5 ns with
        RWDS low and random; one CR0 write and no ``cal_fail`` per

@@ -907,16 +907,18 @@ low. Each read below is 16 words of the pattern at ``0x0FFF00``.
 1. Write CR0 with ``0x8F1F``, then write the 16-word pattern. No line of
    either device repeats its pattern under a shift of one or two half
    clocks, so a read taken in the wrong half clock never matches.
-2. Read at taps 4, 12, 20 and so on to 124, 16 reads, and count for each
-   device the reads whose first RWDS high sample came aligned (in the
-   rising sample) or shifted (in the falling sample) without a timeout. The
-   alignment with more reads is the device's reference. One transition of
-   RWDS splits the 128-tap range into two runs, one per alignment, and a
-   read inside its 0.4 ns invalid window (16 taps at most) may find the
-   strobe late or not at all. So at most two reads are lost, and the
-   reference is the alignment of the longer run, or of either run when the
-   two are about equal. A device with no read that saw its strobe fails
-   the calibration at once.
+2. Read at taps 2, 6, 10 and so on to 126, 32 reads. A read votes for
+   its device's alignment, aligned when the first RWDS high sample came in
+   the rising sample and shifted when it came in the falling one, if it
+   had no timeout and every word showed RWDS high then low. The alignment
+   with more votes is the device's reference. One transition of RWDS
+   splits the 128-tap range into two runs, one per alignment. A read inside
+   its 0.4 ns invalid window may find the strobe early, late or not at
+   all, but then its strobe is not clean in every word, so it has no vote
+   whatever RWDS does in the window. The reference is therefore the
+   alignment of the longer run, or of either run when the two are within a
+   few taps of each other. A device without a single vote fails the
+   calibration at once.
 3. For each tap from 0 to 127, read the pattern. An input passes at that tap
    when its device saw RWDS in the reference alignment without a timeout,
    and, for DQ, both bits of every word match the pattern, or, for RWDS,

@@ -43,9 +43,9 @@ module hyperram_ctrl #(
     localparam int          WRITE_WORDS    = 48;
     localparam int          MAX_READ_WORDS = 336;
     localparam int          INPUTS         = 18;
-    localparam int          REFERENCE_FIRST = 4;
-    localparam int          REFERENCE_STEP  = 8;
-    localparam int          REFERENCE_LAST  = 124;
+    localparam int          REFERENCE_FIRST = 2;
+    localparam int          REFERENCE_STEP  = 4;
+    localparam int          REFERENCE_LAST  = 126;
 
     // slot 0 sets up chip select, the command takes slots 1 to 3, and the
     // latency count starts with the third command clock. Register writes
@@ -603,8 +603,8 @@ module hyperram_ctrl #(
     logic [1:0]        check_done;
     logic [INPUTS-1:0] check_fail;
     logic [1:0]        reference_shifted;
-    logic [4:0]        aligned_count [2];
-    logic [4:0]        shifted_count [2];
+    logic [5:0]        aligned_count [2];
+    logic [5:0]        shifted_count [2];
     logic [6:0]        reference_tap;
     logic              read_complete;
     logic [INPUTS-1:0] pass_vector;
@@ -831,10 +831,10 @@ module hyperram_ctrl #(
                     if (!burst_active)
                         state <= S_REF_LOAD;
 
-                // Reference alignment, by a vote of reads at taps 4 to 124 in
-                // steps of 8. A read inside the invalid window of RWDS can
-                // find its first strobe late or never, so no single tap can
-                // be trusted to give the alignment of the longer run.
+                // Reference alignment, by a vote of reads at taps 2 to 126 in
+                // steps of 4. A read inside the invalid window of RWDS can
+                // find its first strobe early, late or never, so only reads
+                // whose strobe was clean in every word have a vote.
                 S_REF_LOAD: begin
                     delay_load_n     <= 1'b0;
                     tap              <= '0;
@@ -867,11 +867,11 @@ module hyperram_ctrl #(
                 S_REF_WAIT:
                     if (!burst_active && read_complete) begin
                         for (int device = 0; device < 2; device++)
-                            if (!timed_out[device]) begin
+                            if (!timed_out[device] && !check_fail[9*device + 8]) begin
                                 if (position[device][0])
-                                    shifted_count[device] <= shifted_count[device] + 5'd1;
+                                    shifted_count[device] <= shifted_count[device] + 6'd1;
                                 else
-                                    aligned_count[device] <= aligned_count[device] + 5'd1;
+                                    aligned_count[device] <= aligned_count[device] + 6'd1;
                             end
 
                         if (reference_tap == 7'(REFERENCE_LAST))
@@ -887,8 +887,8 @@ module hyperram_ctrl #(
                     for (int device = 0; device < 2; device++)
                         reference_shifted[device] <= shifted_count[device] > aligned_count[device];
                     input_index <= '0;
-                    if ((aligned_count[0] == 5'd0 && shifted_count[0] == 5'd0)
-                        || (aligned_count[1] == 5'd0 && shifted_count[1] == 5'd0))
+                    if ((aligned_count[0] == 6'd0 && shifted_count[0] == 6'd0)
+                        || (aligned_count[1] == 6'd0 && shifted_count[1] == 6'd0))
                         state <= S_FAIL;
                     else
                         state <= S_SWEEP_CLEAR;
