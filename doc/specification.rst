@@ -933,8 +933,8 @@ low. Each read below is 16 words of the pattern at ``0x0FFF00``.
 If an input has no passing tap, or the last read fails, ``cal_fail`` is set
 and the controller starts again from the CR0 write, so a failing port keeps
 retrying. ``cal_fail`` clears and ``calibrated`` is set only when a
-calibration passes. In ``make test-hyperram`` one calibration took 66 to
-80 us (10,000 to 11,900 clocks) after the power-up wait, depending on how far
+calibration passes. In ``make test-hyperram`` and ``make test-hyperram-window`` one calibration took 72.8 to
+84.2 us (10,900 to 12,600 clocks) after the power-up wait, depending on how far
 the inputs had to be moved and on the device model's invalid window.
 
 In that testbench the device model drives data at a clock-to-out time tCKD

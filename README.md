@@ -46,7 +46,7 @@ Other targets:
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
 | `make lint` | Verilator lint of the whole RTL, after `make lint-icarus` (the HyperRAM controller and tile writer elaborated in Icarus) |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
-| `make fullsize` | place and route of the whole design on eight seeds side by side, each stopped after 75 minutes (`PNR_TIMEOUT`), with the timing and crossing checks (outside CI, about an hour) |
+| `make fullsize` | place and route of the whole design on eight seeds side by side, each stopped after 75 minutes (`PNR_TIMEOUT`), with the timing and crossing checks and the release gate over the seeds (outside CI, about 45 minutes) |
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage` | line coverage of the top-level cases (outside CI) |
@@ -67,9 +67,14 @@ minutes, checks each seed with
 and draws the committed seed into `build/pnr/placement.png`. The committed
 seed (`SEED`, 3) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
-Seed 3 is committed since run 19, as the lowest seed over the bar.
+Seed 3 is committed since run 19, as the lowest seed over the bar, and it is
+again in run 21. The run ends with a release gate (`flow/check_seeds.py`)
+that prints every seed's verdict and fails unless four or more seeds report,
+the committed seed passes with its bar, and at least one other seed meets
+every clock at its rate with no hold violation and every crossing within
+its bound. A seed without a readable verdict fails the gate too.
 `FLOORPLAN=0` runs without regions. `make release` writes
-`build/daloa_top.bit` from the committed seed once its check passes.
+`build/daloa_top.bit` from the committed seed once the gate has passed.
 
 A block RAM that `flow/ram_sites.txt` does not list, or a listed name that
 the netlist lacks, stops the run. `RAM_PARTIAL=1` places such block RAMs
