@@ -230,7 +230,7 @@ The sign-off run of ``make fourstate`` on commit aa451ef, the release 1.2
 RTL, from a fresh clone beside the other sign-off runs, passed 417 of 417
 checks in 4,198 s of ``vvp``. Its first attempt, on ec0c240, did not
 compile: Icarus refused a conditional of two enum values in the new sweep
-evaluator, which aa451ef casts (``runs/signoff-1.2.rst``).
+evaluator, which aa451ef casts (``runs/signoff-1.2-candidate.rst``).
 
 Checks seen to fail
 -------------------

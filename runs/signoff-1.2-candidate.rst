@@ -1,6 +1,6 @@
-==========================
-Release 1.2 sign-off runs
-==========================
+==============================================
+Release 1.2 candidate sign-off runs (aa451ef)
+==============================================
 
 The release 1.2 candidate's RTL, constraints, flow and testbenches are
 frozen at commit aa451ef, and the sign-off runs below ran on it, each from
@@ -10,9 +10,12 @@ machine. The first round started on ec0c240, where ``make fourstate`` did
 not compile: Icarus refused a conditional of two enum values in the sweep
 evaluator. aa451ef adds a cast there, which synthesizes to run 19's netlist
 byte for byte, and every run was started again on it. The release build
-has its own record (``runs/release-1.2.rst``).
+has its own record (``runs/release-1.2-candidate.rst``).
 
-The sign-off is not finished. The two 60-frame full-rate runs (the default
+These runs were not finished when three RTL faults and a weak release gate
+were found (``doc/design_review.rst``, Release 1.2 sign-off findings), so
+aa451ef was not released. Release 1.2 is signed off on the mended RTL in
+``runs/signoff-1.2.rst``. The two 60-frame full-rate runs (the default
 nodes and the worst alignment of the pool derivation), about 4.5 hours
 each, were not started, and the runs marked so below had not finished when
 this record was written.
@@ -23,7 +26,7 @@ Run                         Result                                            Ti
 ``make release``            seeds 3, 5, 7 and 8 of eight meet every clock,    31 min
                             seed 3 with 5 % to spare and packed; netlist
                             and all eight configurations identical to run
-                            19 (``runs/release-1.2.rst``)
+                            19 (``runs/release-1.2-candidate.rst``)
 ``.ci/run``, clean clone    passed, empty HOME, 6 of 6 planted faults         1429 s
                             caught, 7 of 7 top-level cases (b8a2d3f, which
                             differs from aa451ef only in records)

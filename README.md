@@ -174,14 +174,14 @@ case (below).
 
 | Target | Figure | Run |
 |---|---|---|
-| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight seeds routed; 1,260 crossings within bounds on every seed | `make release` on aa451ef, `runs/release-1.2.rst` (identical to run 19, `runs/fullsize-r19.rst`) |
-| Release build from a fresh clone | seed 3 packed, 1,627,812 bytes; netlist and all eight configurations identical to run 19 | `make release`, `runs/release-1.2.rst` |
+| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight seeds routed; 1,260 crossings within bounds on every seed | `make release` on aa451ef, `runs/release-1.2-candidate.rst` (identical to run 19, `runs/fullsize-r19.rst`) |
+| Release build from a fresh clone | seed 3 packed, 1,627,812 bytes; netlist and all eight configurations identical to run 19 | `make release`, `runs/release-1.2-candidate.rst` |
 | The bar fails a thin seed | `flow/check_timing.py --min-margin 5` fails run 17's seed 2 (memory +2.31 %, core +4.45 %) | `tests/flow/test_check_timing.py`, `runs/fullsize-r19.rst` |
 | Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches; eight leave 3.2 us of room with a tile closed short, eleven do not fit block RAM row 22 | `model/pool_bound.py`, specification section Pool and pass buffer |
 | Worst alignment at full rate | four frames only: 112 of 112 checks, longest pool wait 338 clocks against the derived 355, one packet held at a tile header, no lane-slot wait; the 60-frame run has not run | `make fullrate FULLRATE_ALIGN=worst FULLRATE_FRAMES=4`, `runs/fullrate.rst`, on the RTL of d0a7342 |
-| Frames closed by the deadline with withheld passes | 12 frames, 109 of 109 checks: frames 204 and 208 closed at the deadline, 8 tiles counted closed short as the model counts them, every frame and frame CRC report as the model's, no lane-slot wait, at most one packet in a pass buffer | `make fullrate FULLRATE_WITHHOLD=...` on aa451ef, `runs/signoff-1.2.rst` |
+| Frames closed by the deadline with withheld passes | 12 frames, 109 of 109 checks: frames 204 and 208 closed at the deadline, 8 tiles counted closed short as the model counts them, every frame and frame CRC report as the model's, no lane-slot wait, at most one packet in a pass buffer | `make fullrate FULLRATE_WITHHOLD=...` on aa451ef, `runs/signoff-1.2-candidate.rst` |
 | Bit-level links at full rate, a link lost and back on its held taps | 12 frames, 113 of 113 checks: every pair centred on 58 or 59 taps, the same at the end; link 2 up on its held taps 8.0 us after its clock returned, frame 205 discarded and never shown | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on aa451ef |
-| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 20 of 21 extra cases on aa451ef, where `housesync` read the genlock's lock one edge too early (STATUS 0x200 at edge 5.5, one of 114 checks), which the longer pixel pipeline explains; the case reads it at edge 6.5 since 7a5131d, where it passed 114 of 114 (on the simulator of aa451ef, which 7a5131d does not change) | `.ci/run`, `make test-top-extra` on aa451ef, `runs/signoff-1.2.rst` |
+| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 20 of 21 extra cases on aa451ef, where `housesync` read the genlock's lock one edge too early (STATUS 0x200 at edge 5.5, one of 114 checks), which the longer pixel pipeline explains; the case reads it at edge 6.5 since 7a5131d, where it passed 114 of 114 (on the simulator of aa451ef, which 7a5131d does not change) | `.ci/run`, `make test-top-extra` on aa451ef, `runs/signoff-1.2-candidate.rst` |
 | Synthesized netlist bit-exact to the model | 7 of 7 CI cases on the netlist | `make netlist-smoke` on aa451ef |
 | Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios, including a link lost during the evaluation; 18,386 checks on random pass maps; 9 of 9 planted sweep faults | `make synth-sweep` (`runs/sweep-ooc.rst`), `make test-sweep` and `make test-sweep-eval` in CI, `make fault-sweep` on aa451ef |
 | Pixel reset just after a core reset | counted as skipped; `pixelreset_corereset` fails two checks on the release 1.1 RTL; the Murphi model with the core reset in four steps passes and its release 1.1 variant fails | `make test-top-extra`, `make model` (8 of 8 on aa451ef) |
@@ -232,7 +232,7 @@ Release 1.2 candidate (RTL, flow and testbenches of commit aa451ef):
   (about 4.5 hours each); the worst-alignment mode has run four frames, on
   RTL from before the reset tree, the video region, the smaller sweeps and
   the pool's halves. Every other sign-off run passed on aa451ef
-  (`runs/signoff-1.2.rst`) except one check of `housesync`, whose read of
+  (`runs/signoff-1.2-candidate.rst`) except one check of `housesync`, whose read of
   the genlock's lock was an edge too early for the longer pixel pipeline;
   the case was fixed after the freeze (7a5131d) and passed there. The withheld-pass
   and bit-level full-rate runs are 12 frames, not 60.
