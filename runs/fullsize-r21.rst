@@ -99,3 +99,9 @@ may need a different seed.
 
 .. image:: fullsize-r21-placement.png
    :alt: placement of seed 3 of run 21 with the floorplan regions
+
+After this run the calibration vote changed again, to 32 reads in which
+only reads with a clean strobe vote (commit 87cb5f4), because
+``make test-hyperram-window`` found the 16-read vote picking the shorter
+run. The release build of that RTL is the next full-size run
+(``runs/release-1.2.rst``).
