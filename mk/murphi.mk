@@ -3,15 +3,24 @@ MURPHI_OUT := $(BUILD)/murphi
 MURPHI_THREADS ?= 2
 MURPHI_TIMEOUT ?= 300
 
-# link_protocol runs: name, house frames, core resets, link losses, pixel resets
-MURPHI_LINK_RUNS := frames:3:0:0:0 reset:2:1:0:0 loss:2:0:1:0 pixel:2:0:0:2 resets:2:1:0:1
+# link_protocol runs: name, house frames, core resets, link losses, pixel
+# resets, render stalls
+MURPHI_LINK_RUNS := frames:3:0:0:0:0 reset:2:1:0:0:0 loss:2:0:1:0:0 pixel:2:0:0:2:0 \
+                    resets:2:1:0:1:0 stall:2:0:0:0:1
 
-# Earlier video units must fail with a frame freed uncounted, so these runs
-# pass only on that error. Each names the constant it sets false: release 1.0
-# (COUNT_BITS) loses a handover in the crossing, release 1.1 (COPY_SURVIVES)
-# loses a waiting frame to a pixel reset after a core reset.
-MURPHI_FAULT_RUNS := release10:2:0:0:1:COUNT_BITS release11:2:1:0:1:COPY_SURVIVES
-MURPHI_FAULT_ERROR := frame freed without being shown or counted as skipped
+# Earlier releases must fail, so these runs pass only on their error. Each
+# names the constant it sets false: release 1.0 (COUNT_BITS) loses a handover
+# in the crossing, release 1.1 (COPY_SURVIVES) loses a waiting frame to a
+# pixel reset after a core reset, and the release 1.2 frame manager
+# (JUMP_RESTART) answers stale_frame to every claim after the nodes' numbers
+# jumped.
+MURPHI_FAULT_RUNS := release10:2:0:0:1:0:COUNT_BITS release11:2:1:0:1:0:COPY_SURVIVES \
+                     release12:2:0:0:0:1:JUMP_RESTART
+MURPHI_ERROR_COUNT_BITS := frame freed without being shown or counted as skipped
+MURPHI_ERROR_COPY_SURVIVES := $(MURPHI_ERROR_COUNT_BITS)
+MURPHI_ERROR_JUMP_RESTART := claim stale with no frame open after the frame numbers jumped
+MURPHI_FAULT_CONSTANTS := $(sort $(foreach run,$(MURPHI_FAULT_RUNS),$(lastword $(subst :, ,$(run)))))
+murphi_expect = $(1)) expect="$(MURPHI_ERROR_$(1))";;
 
 .PHONY: model
 
@@ -23,12 +32,16 @@ model:
 	  if [ $$run = lane ]; then \
 	    name=lane_slots; cp model/murphi/lane_slots.m $(MURPHI_OUT)/$$name.m; deadlock=stuttering; \
 	  else \
-	    case $$run in fault:*) run=$${run#fault:}; expect="$(MURPHI_FAULT_ERROR)";; esac; \
+	    fault=no; case $$run in fault:*) run=$${run#fault:}; fault=yes;; esac; \
 	    set -- $$(echo $$run | tr : " "); tag=$$1; frames=$$2; resets=$$3; losses=$$4; pixel=$$5; \
-	    off=$${6:-NONE}; name=link_protocol_$$tag; deadlock=off; \
+	    stalls=$$6; off=$${7:-NONE}; name=link_protocol_$$tag; deadlock=off; \
+	    if [ $$fault = yes ]; then \
+	      case $$off in $(foreach constant,$(MURPHI_FAULT_CONSTANTS),$(call murphi_expect,$(constant))) \
+	        *) expect="no error named for $$off";; esac; \
+	    fi; \
 	    sed -e "s/^  RUN: .*/  RUN:         $$frames;/" -e "s/^  RESETS: .*/  RESETS:      $$resets;/" \
 	        -e "s/^  LOSSES: .*/  LOSSES:      $$losses;/" -e "s/^  PIXEL_RESETS: .*/  PIXEL_RESETS: $$pixel;/" \
-	        -e "s/^  $$off: .*/  $$off: false;/" \
+	        -e "s/^  STALLS: .*/  STALLS:      $$stalls;/" -e "s/^  $$off: .*/  $$off: false;/" \
 	        model/murphi/link_protocol.m > $(MURPHI_OUT)/$$name.m; \
 	  fi; \
 	  if { [ $$off = NONE ] || grep -q "^  $$off: false;" $(MURPHI_OUT)/$$name.m; } \

@@ -123,3 +123,115 @@ variant finds no error: with the release 1.1 variant run without a core
 reset (``release11:2:0:0:1:COPY_SURVIVES``, 92,753 states, no error) and
 with a constant name that the model does not have, it reported ``1 passed,
 2 failed`` and stopped with an error.
+
+Frame number jumps
+==================
+
+The release 1.2 frame manager answers ``stale_frame`` to a claim that is not
+1 to 8 frames newer than the last closed frame. After a render stall of 9
+frame periods or more, every claim is stale and nothing opens until the
+nodes' numbers come round to the window again. The model now follows the
+new rule. A claim 3 to 5 frames away from the last closed frame (modulo 8)
+opens its frame and forgets the history when no frame is open, and
+otherwise discards the open frames. An end of frame that far away moves the
+newest end-of-frame number. The nodes may skip frame numbers once per run,
+and a new check in the claim asserts that a claim that far away is never
+``stale_frame`` with no frame open. ``JUMP_RESTART`` false keeps the
+release 1.2 rule, and that variant fails the check within 618 states::
+
+   Rule "node sends a pass", l: 1, late: true, t: 1, s: 0, p: 1 fired.
+   Rule "deadline" fired.
+   Rule "node ends its frame", l: 0, late: false fired.
+   Rule "deadline" fired.
+   Rule "nodes skip frame numbers", k: 1 fired.
+   Rule "node sends a pass", l: 0, late: false, t: 0, s: 0, p: 0 fired.
+   Assertion failed: claim stale with no frame open after the frame numbers jumped
+
+Frame 7 closes as the last closed frame, the nodes come back at frame 2
+instead of 1, and the claim for frame 2 is stale. Without the stall the same
+variant finds no error in 20,589 states, and ``make model`` then fails.
+
+Every part of the new rule is needed. With one part taken out, the stall
+run (two house frames, one thread) fails:
+
+==========================================  ===========================================  ========
+Taken out                                   Error                                        States
+==========================================  ===========================================  ========
+History forgotten when a jump opens         a frame opened again after it was handed     15,152
+                                            over
+Open frames discarded at a jump             liveness, a frame of the old numbering       303,491
+                                            never closes
+End of frame moved by a jump                liveness, as above                           305,241
+==========================================  ===========================================  ========
+
+An error planted in each branch showed that the model reaches a jump that
+opens its frame (within 1,682 states), one that discards open frames
+(3,904) and an end of frame moved by a jump that looks older (1,700). The
+``frames`` and ``loss`` runs reach jumps without a stall too, when no claim
+opens a frame for two house frames or when a pass waits for a lane slot
+across the loss of every link.
+
+The stall first could come at any step, with any skip from 1 to 7. Each
+liveness failure below left a frame of the old numbering open that looked
+newer than every later end of frame, so no deadline closed it before the
+run ended. We added one condition after each (these runs came before the
+deadline change below):
+
+======================================================  ==================  ===========
+Stall allowed                                           States              Result
+======================================================  ==================  ===========
+At any step                                             7,362,248, 1711 s   liveness
+Every pass written, none waiting for a lane slot        33,105 (one frame)  liveness
+... and a frame closed, nodes not brought back behind   492,258             liveness
+... and only skips that jump                            311,712             liveness
+... and every frame up to the newest end of frame       307,188, 58 s       passes
+closed
+======================================================  ==================  ===========
+
+In the first, a pass of frame 1 waiting for a lane slot was claimed after
+a jump had discarded the open frames and made the last closed number
+invalid, so frame 1 opened again beside the new frames at 7. In the second,
+frame 0 was open when the nodes jumped to 5 before any frame had closed,
+and frame 5 opened beside it. The third brought the nodes one number back,
+and in the fourth a frame opened at the start was still open, though an
+end of frame covered it, when a jump of 3 made it look newer. The third
+stands for a stall of 255 frame periods, which no numbering can tell from
+nodes stepping one frame back. The fourth comes from the small modulus: in
+the RTL the open frame would look newer only after a jump of more than 125
+frames, and then the late link's claim is a jump as well and discards it.
+The first two are not effects of the model's size. The new rule opens any
+claim while the last closed number is invalid, so a pass of the old
+numbering that comes after the restart (a link still finishing its frame
+after a jump, or a frame open before any frame has closed) opens its frame
+again. In the RTL the house count goes on, so such
+a frame should close once the end-of-frame numbers pass it, or, after a
+jump of more than 127 frames, meet the new frame of the same number and
+take its passes beside its own old tiles. That is reasoning from the
+model's traces and has not been run on the RTL. The stall run keeps the
+last condition, and the Murphi models document (Link protocol) lists what
+it leaves out.
+
+With the new rule the deadline closed frames already discarded after the
+loss of every link, which made a discarded frame's number the last closed
+one (frame 0, and the new count's frame 5 was then a jump). The RTL's
+deadline skips draining frames, and the model's now skips discarded ones,
+which took the ``loss`` run from 966,880 to 926,197 states.
+
+``make model`` (rumur v2025.02.02-1, ``cc -O2 -mcx16``, two threads each)::
+
+   link_protocol_frames: 299205 states, 3183160 rules fired in 55s.
+   link_protocol_reset: 170402 states, 2002227 rules fired in 38s.
+   link_protocol_loss: 926197 states, 10143163 rules fired in 178s.
+   link_protocol_pixel: 178231 states, 2070559 rules fired in 33s.
+   link_protocol_resets: 801208 states, 9646303 rules fired in 170s.
+   link_protocol_stall: 306484 states, 3534911 rules fired in 69s.
+   link_protocol_release10: 8553 states, 55124 rules fired in 1s.
+   link_protocol_release11: 53475 states, 520792 rules fired in 8s.
+   link_protocol_release12: 618 states, 2750 rules fired in 0s.
+   lane_slots: 406276 states, 13098756 rules fired in 155s.
+   10 passed, 0 failed
+
+The whole target took 14 minutes 46 seconds on a machine loaded by other
+simulations (load average about 8). The ``loss`` run, the longest, used 178
+of its 300 s. Render stalls together with resets or losses, and more than
+one stall per run, were not run.

@@ -14,7 +14,11 @@
 -- queue and the crossing, and whose releases carry no sequence bit.
 -- COPY_SURVIVES false gives the release 1.1 copy of the waiting frame, which
 -- the core reset clears and which follows the waiting frame again only once
--- that reset has ended.
+-- that reset has ended. Up to STALLS times the nodes skip frame numbers, as
+-- after a render stall, and a claim that finds its frame more than WINDOW
+-- from the last closed one either way starts the numbering again.
+-- JUMP_RESTART false gives the release 1.2 frame manager, which answers such
+-- a claim stale_frame.
 
 const
   LINKS:       2;
@@ -29,8 +33,10 @@ const
   RESETS:      0;
   LOSSES:      0;
   PIXEL_RESETS: 0;
+  STALLS:      0;
   COUNT_BITS:  true;
   COPY_SURVIVES: true;
+  JUMP_RESTART: true;
   RESTART_STEP: 4;
   ENTRIES:     2;
   STORES:      4;
@@ -47,6 +53,7 @@ type
   resets_t:      0..RESETS;
   losses_t:      0..LOSSES;
   pixel_resets_t: 0..PIXEL_RESETS;
+  stalls_t:      0..STALLS;
   entry_t:       scalarset(ENTRIES);
   store_t:       scalarset(STORES);
   lslot_count_t: 0..LSLOTS;
@@ -93,7 +100,7 @@ type
     store:   store_t;
     claimed: array [tile_t] of boolean;
     written: array [tile_t] of boolean;
-    flushed: boolean;       -- closed because every link was lost
+    flushed: boolean;       -- discarded, after every link was lost or a jump
     epoch:   losses_t;      -- losses before it opened, ghost
   end;
 
@@ -167,6 +174,7 @@ var
   resets:  resets_t;
   losses:  losses_t;
   pixel_resets: pixel_resets_t;
+  stalls:  stalls_t;
   sched:   array [link_t] of scheduler_t;
   fm:      manager_t;
   video:   video_t;
@@ -188,6 +196,22 @@ begin
   return d >= 1 & d < MODULUS / 2;
 end;
 
+-- F is the last closed frame or up to WINDOW behind it
+function behind(f: frame_t; last: frame_t): boolean;
+var d: frame_t;
+begin
+  d := distance(f, last);
+  return d = 0 | d >= MODULUS - WINDOW;
+end;
+
+-- the nodes' numbers have moved more than WINDOW either way
+function jumped(f: frame_t; last: frame_t): boolean;
+var d: frame_t;
+begin
+  d := distance(f, last);
+  return d > WINDOW & d < MODULUS - WINDOW;
+end;
+
 function node_frame(late: boolean): frame_t;
 begin
   if late then
@@ -195,6 +219,12 @@ begin
   else
     return (base + house) % MODULUS;
   end;
+end;
+
+-- a closing or complete frame counts as open until it is discarded
+function frame_open(): boolean;
+begin
+  return exists e: entry_t do fm.entry[e].state != E_FREE & !fm.entry[e].flushed end;
 end;
 
 function video_holds(b: store_t): boolean;
@@ -247,6 +277,29 @@ begin
   elsif newer(f, fm.last_closed) then
     fm.last_closed := f;
   end;
+end;
+
+procedure forget_numbers();
+begin
+  undefine fm.last_closed;
+  undefine fm.newest_eof;
+  undefine fm.last_handed;
+  undefine fm.handed_epoch;
+end;
+
+-- Every frame not yet handed over is discarded once drained. Open frames
+-- take no more claims, and are closed as soon as no other close is pending.
+procedure discard_frames();
+begin
+  for e: entry_t do
+    if fm.entry[e].state != E_FREE then
+      fm.entry[e].flushed := true;
+    end;
+    if fm.entry[e].state = E_OPEN then
+      fm.flush_pending := true;
+    end;
+  end;
+  forget_numbers();
 end;
 
 -- a buffer may be freed only when no tile of it is left in a lane slot
@@ -460,36 +513,52 @@ end;
 -- answers at once
 procedure claim(l: link_t; d: descriptor_t);
 var f: frame_t; t: tile_t; status: status_t; e: entry_t; k: lslot_t;
-    found: boolean;
+    found: boolean; jump: boolean; any_open: boolean;
 begin
   f := d.frame;
   t := d.tile;
 
   found := false;
   for i: entry_t do
-    if !found & fm.entry[i].state = E_OPEN & !fm.entry[i].flushed then
+    if !found & fm.entry[i].state != E_FREE & !fm.entry[i].flushed then
       if fm.entry[i].frame = f then
         found := true;
         e := i;
       end;
     end;
   end;
+  any_open := frame_open();
+  jump := false;
+  if !isundefined(fm.last_closed) then
+    jump := jumped(f, fm.last_closed);
+  end;
 
+  -- a closing or complete frame takes no more claims
   if found then
-    if fm.entry[e].claimed[t] then
+    if fm.entry[e].state != E_OPEN then
+      status := CLAIM_STALE;
+    elsif fm.entry[e].claimed[t] then
       status := CLAIM_DUPLICATE;
     else
       status := CLAIM_OK;
     end;
-  elsif !isundefined(fm.last_closed)
+  elsif !isundefined(fm.last_closed) & !JUMP_RESTART
         & (!newer(f, fm.last_closed) | distance(f, fm.last_closed) > WINDOW) then
     status := CLAIM_STALE;
+  elsif !isundefined(fm.last_closed) & behind(f, fm.last_closed) then
+    status := CLAIM_STALE;
+  elsif jump & any_open then
+    status := CLAIM_STALE;
+    discard_frames();
   elsif fm.holds_pending | fm.flush_pending
         | !(exists i: entry_t do fm.entry[i].state = E_FREE end)
         | !(exists b: store_t do fm.buffer[b] = B_FREE end) then
     status := CLAIM_FULL;
   else
     status := CLAIM_OK;
+    if jump then
+      forget_numbers();
+    end;
     if !isundefined(fm.last_handed) then
       assert f != fm.last_handed "a frame opened again after it was handed over";
     end;
@@ -516,6 +585,13 @@ begin
       fm.entry[e].claimed[i] := false;
       fm.entry[e].written[i] := false;
     end;
+  end;
+
+  -- Nodes that jumped more than WINDOW frames must not be locked out until
+  -- their numbers come round again. Without a frame open nothing of the old
+  -- numbering is left to protect.
+  if jump & !any_open then
+    assert status != CLAIM_STALE "claim stale with no frame open after the frame numbers jumped";
   end;
 
   if status = CLAIM_OK then
@@ -715,7 +791,7 @@ ruleset l: link_t; late: boolean do
     close_older(l, f);
     if isundefined(fm.newest_eof) then
       fm.newest_eof := f;
-    elsif newer(f, fm.newest_eof) then
+    elsif newer(f, fm.newest_eof) | (JUMP_RESTART & jumped(f, fm.newest_eof)) then
       fm.newest_eof := f;
     end;
     update_frames();
@@ -723,27 +799,14 @@ ruleset l: link_t; late: boolean do
 end;
 
 -- A single lost link only stops its packets, which the nodes can do anyway,
--- so we model the loss of every link at once. Every frame not yet handed
--- over is discarded once drained and the frame count restarts. Open frames
--- take no more claims, and are closed as soon as no other close is pending.
+-- so we model the loss of every link at once. The frame count restarts.
 rule "every link is lost"
   up & losses < LOSSES
 ==>
 begin
   up := false;
   losses := losses + 1;
-  for e: entry_t do
-    if fm.entry[e].state != E_FREE then
-      fm.entry[e].flushed := true;
-    end;
-    if fm.entry[e].state = E_OPEN then
-      fm.flush_pending := true;
-    end;
-  end;
-  undefine fm.last_closed;
-  undefine fm.newest_eof;
-  undefine fm.last_handed;
-  undefine fm.handed_epoch;
+  discard_frames();
 end;
 
 -- the nodes come back at a frame count moved by a multiple of RESTART_STEP
@@ -754,6 +817,28 @@ ruleset f: frame_t do
   begin
     up := true;
     base := (base + f) % MODULUS;
+  end;
+end;
+
+-- A render stall of k frame periods that brings the nodes back more than
+-- WINDOW frames from the last closed one. It starts once every pass sent has
+-- been written and every frame up to the newest end of frame has closed, as
+-- the deadlines during the stall would do. Passes of the old numbering after
+-- the stall, and a stall before any frame has closed, are left out.
+ruleset k: 1..MODULUS-1 do
+  rule "nodes skip frame numbers"
+    up & stalls < STALLS & isundefined(sched[0].waiting.frame)
+    & forall l: link_t do busy_slots(l) = 0 end
+    & !isundefined(fm.last_closed) & !isundefined(fm.newest_eof)
+    & (forall e: entry_t do
+         (fm.entry[e].state = E_OPEN & !fm.entry[e].flushed)
+           -> newer(fm.entry[e].frame, fm.newest_eof)
+       end)
+    & jumped((node_frame(false) + k) % MODULUS, fm.last_closed)
+  ==>
+  begin
+    stalls := stalls + 1;
+    base := (base + k) % MODULUS;
   end;
 end;
 
@@ -782,8 +867,9 @@ end;
 
 -- frame manager
 
--- the house frame ends with the deadline, and a deadline during a close
--- waits for it to end
+-- The house frame ends with the deadline, and a deadline during a close
+-- waits for it to end. Discarded frames are left to their own close, so
+-- their numbers never become the last closed one.
 rule "deadline"
   isundefined(fm.closing)
 ==>
@@ -792,7 +878,7 @@ begin
   any := false;
   if !isundefined(fm.newest_eof) then
     for e: entry_t do
-      if fm.entry[e].state = E_OPEN then
+      if fm.entry[e].state = E_OPEN & !fm.entry[e].flushed then
         if !newer(fm.entry[e].frame, fm.newest_eof) then
           fm.entry[e].state := E_CLOSING;
           note_closed(fm.entry[e].frame);
@@ -810,7 +896,7 @@ begin
   update_frames();
 end;
 
-rule "frame manager closes the frames of the lost links"
+rule "frame manager closes the discarded frames"
   fm.flush_pending & isundefined(fm.closing)
 ==>
 var any: boolean; f: frame_t;
@@ -1061,6 +1147,7 @@ begin
   resets := 0;
   losses := 0;
   pixel_resets := 0;
+  stalls := 0;
   for l: link_t do
     clear_scheduler(l);
   end;
