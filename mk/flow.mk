@@ -2,17 +2,16 @@
 RTL_FILES := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl/video_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOP := daloa_top
-# The committed seed. Seed 1 was committed until run 8, in which seed 2 was
-# the lowest seed to meet every clock (runs/fullsize-r8.rst). Seed 3 is
-# committed since run 19, the first run of the release 1.2 RTL, in which it
-# was the lowest seed to meet every clock with 5 % to spare and seed 2 missed
-# the core clock (runs/fullsize-r19.rst).
-SEED ?= 3
+# The committed seed. Seed 1 was committed until run 8, seed 2 until run
+# 19 and seed 3 until run 22, in which no seed of 1 to 8 met every clock
+# with 5 % to spare (runs/fullsize-r22.rst). Seed 14 is the one seed of 9 to
+# 16 that does on the release 1.2 RTL (runs/fullsize-r23.rst).
+SEED ?= 14
 # Eight seeds side by side since run 17, in which seeds 1, 3 and 4 of the
 # release 1.1 RTL did not converge in routing while 2 and 7 met every clock
 # (runs/fullsize-r17.rst). A seed still routing after PNR_TIMEOUT is stopped
 # and fails; the seeds that routed in run 17 took at most 27 minutes.
-PNR_SEEDS ?= 1 2 3 4 5 6 7 8
+PNR_SEEDS ?= 9 10 11 12 13 14 15 16
 PNR_TIMEOUT ?= 75m
 export PNR_TIMEOUT
 # The committed seed must reach every clock this many percent above its
