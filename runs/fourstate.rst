@@ -511,3 +511,14 @@ f882481 and again on that of commit bc5aa75, which adds the frame CRC, the
 link's first-bit order detection and the genlock and pixel-reset fixes.
 Both passed all 45 checks (the 43 watched signals and the two checks
 above); the second took 64 s.
+
+Release 1.2
+-----------
+
+The sign-off run on 14fe400 ran out of its 5,400 s limit at 1.97 ms of the
+4.94 ms it simulates, beside every other sign-off run at a load average of
+about 28 (the candidate's run took 70 minutes at about 20). Up to there it
+had the links up, the first frame displayed as the model's, link 2 lost and
+back, and a frame CRC report as the pins', with no check failed. A second
+attempt at raised priority reached only 0.76 ms in 42 minutes and was
+stopped. The release RTL has therefore no finished four-state run.
