@@ -1,0 +1,77 @@
+=========================
+Release 1.2 sign-off runs
+=========================
+
+Release 1.2's RTL and testbenches are frozen at commit 14fe400, and its
+flow at f3b0a3a, which only commits seed 14 (``runs/fullsize-r23.rst``).
+The runs below ran on 14fe400 from fresh clones with empty build folders,
+except the release build, which ran on f3b0a3a, and ``make model``, which
+ran on 8ff0441, where the Murphi model learnt the new frame rule. They ran
+side by side on this machine, at a load average of 10 to 30 on 15 cores,
+so their times are those of a loaded machine. CI, the four-state run and
+one extra top-level case ran out of time on their first attempt because of
+it.
+
+==========================  ================================================  ========
+Run                         Result                                            Time
+==========================  ================================================  ========
+``make release``            on 14fe400 (run 22): every seed of 1 to 8         65 min
+                            routed, five meet every clock, none with 5 %
+                            to spare, so the gate failed and nothing was
+                            packed (``runs/fullsize-r22.rst``)
+``make fullsize``, seeds    run 23: four meet every clock, seed 14 with       47 min
+9 to 16                     5 % to spare (``runs/fullsize-r23.rst``)
+``make release``            on f3b0a3a: gate passed, seed 14 packed,          54 min
+                            1,630,817 bytes, netlist and all eight
+                            configurations identical to run 23
+                            (``runs/release-1.2.rst``)
+``.ci/run``, clean clone    on f3b0a3a: passed, empty HOME, 6 of 6 planted    2041 s
+                            faults caught, 7 of 7 top-level cases (1,318
+                            to 1,450 s each); a first attempt on 14fe400
+                            at a load of about 28 failed by time-outs
+``make test-top-extra``     TOPEXTRA
+``make netlist-smoke``      NETLIST
+``make coverage``           93.2 % of RTL lines (3,742 of 4,017), smoke,      37 min
+                            errors and linkloss passed
+``make test-video-full``    7 passed, 0 failed                                43 min
+``make model``              on 8ff0441: 10 of 10 Murphi runs, the release     21 min
+                            1.0, 1.1 and candidate variants failing as
+                            they must
+``make fourstate``          out of time at 1.97 of 4.94 ms, no check          90 min
+                            failed; a second attempt was stopped
+``make fullrate``           60 frames (default and worst alignment) and       stopped
+                            12 frames (withheld, default, worst): stopped
+                            unfinished, no check failed
+                            (``runs/fullrate.rst``)
+==========================  ================================================  ========
+
+The HyperRAM calibration tests that decided the vote ran on 87cb5f4, whose
+RTL is the release's: ``make test-hyperram`` 22 of 22 and
+``make test-hyperram-window`` 451 of 451 power-ups at the first attempt in
+each of its four window modes, with calibration taking 72.8 to 84.2 us.
+
+Runs that did not finish
+========================
+
+The full-rate runs and the four-state run were stopped or ran out of time
+because the machine carried every sign-off run at once; what they reached
+is in ``runs/fullrate.rst`` and ``runs/fourstate.rst``. The bit-level
+full-rate run and ``make fault-sweep`` were not run again. The link and
+sweep RTL has not changed since the candidate aa451ef, where they passed
+(113 of 113 and 9 of 9, ``runs/signoff-1.2-candidate.rst``), but the frame
+manager, calibration and frame CRC changes have no full-rate or four-state
+run behind them. The README lists all of this as known issues.
+
+Commands::
+
+    make release                      # on f3b0a3a
+    env -i PATH="$PATH" HOME=/var/cache/ci-home bash .ci/run
+    make test-top-extra TOP_EXTRA_JOBS=4
+    make fourstate
+    make coverage
+    make netlist-smoke NETLIST_CASES=smoke
+    make test-video-full
+    make model                        # on 8ff0441
+    make fullrate FULLRATE_FRAMES=12 FULLRATE_NAME=withhold12 FULLRATE_WITHHOLD="5:0:1 5:2:3 9:1:2 9:3:1"
+    make fullrate FULLRATE_FRAMES=12
+    make fullrate FULLRATE_FRAMES=12 FULLRATE_ALIGN=worst

@@ -92,28 +92,56 @@ router2's congestion maps (`heatmap/`). `make place` places without routing
 and prints the estimates, and `flow/wire_density.py` ranks the areas of a
 placement by wire demand.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 09479f6. Its RTL, constraints, flow and testbenches were
-frozen there, and every sign-off run below ran on that commit from an empty
-build folder (`runs/signoff-1.0.rst`). The commits after it change only
-documents and run records. Every target of the specification is met in
-these runs; what they leave unchecked is in the known issues.
+Release 1.2 is the current release, commit f3b0a3a. Its RTL, constraints
+and testbenches are those of commit 14fe400, where they were frozen and
+where the simulation sign-off runs ran from fresh clones with empty build
+folders (`runs/signoff-1.2.rst`). The commits between them add records, the
+Murphi model of the new frame rule (8ff0441, whose runs are in the table)
+and the committed seed 14, and `make release` ran on f3b0a3a. Later
+commits change only documents and run records. Rows name another commit
+where they differ. What these runs leave open is in the known issues.
+Releases 1.1 and 1.0 follow, with their own figures.
+
+## Release 1.2
+
+Release 1.2 buys back timing margin, bounds the worst case of the pool and
+mends three faults that simulation of the release 1.2 candidate (aa451ef)
+at its pins found: a calibration that never finished for devices whose data
+transition put DELAYF tap 64 in the invalid window, a frame window that
+refused every frame for good after the nodes' frame numbers jumped by more
+than eight, and a frame CRC that reported a frame shown whole as not
+displayed after a memory reset or crash lock in its last line's blanking
+(`doc/design_review.rst`, sections Release 1.2 review and Release 1.2
+sign-off findings). The release gate now needs four seeds reported and one
+besides the committed seed passing. The specification's sections Pool and
+pass buffer, Eye centring, Latency window, Calibration, Frames and Frame
+CRC, and `doc/floorplan.rst` section Release 1.2, describe the changes.
+The candidate's sign-off runs, which stopped when the faults were found,
+are in `runs/signoff-1.2-candidate.rst`.
 
 | Target | Figure in the release runs | Run |
 |---|---|---|
-| Every clock at its rate, no hold violation, all crossings bounded | all four seeds: core 95.7, 104.4, 99.4 and 92.3 MHz (90), memory 171.2, 175.8, 156.7 and 162.9 (150), pixel 133.5, 132.5, 116.1 and 119.8 (108), links 97.98 at worst (85.7); 750 crossings within bounds on each | `make fullsize`, run 12, `runs/fullsize-r12.rst` |
-| Release build from a fresh clone | seed 2 packed, 1,533,012 bytes; netlist and all four placements identical to run 12 | `make release`, `runs/release-1.0.rst` |
-| Full rate without lane stall or repeated frame, 78.6 Msamples/s per link, 472 MB/s each way | 60 frames with the nodes on four clocks 100 us apart and house sync at -140 ppm: 78.658 Msamples/s accepted on each link, 471.948 MB/s written and read, every frame shown once and in order with the model's CRC, all 61 frame CRC reports matched, at most one packet waiting in any pass buffer, 193 of 193 checks | `make fullrate`, `runs/fullrate.rst` section Release 1.0 |
-| Pool wait of every resolve path bounded | at most three grants to other paths, four clocks while a buffer is free, with all four paths asking; in the full-rate run one clock per tile on each path (19,200 clocks over 60 frames) | `make test-writer`, `make fullrate` |
-| Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders | 7 of 7 CI cases and 15 of 15 extra cases | `make test`, `make test-top-extra`, `runs/signoff-1.0.rst` |
-| Genlock at the full raster | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm; in the full-rate run lock at edge 7, never lost | `make test-video-full`, `make fullrate` |
-| Synthesized netlist bit-exact to the model | smoke case 84 of 84 | `make netlist-smoke` |
-| Four-state run | 45 of 45 | `make fourstate` |
-| Line coverage 90 % | 94.8 % | `make coverage` |
-| Protocol models | 4 of 4 Murphi runs | `make model` |
-| CI on a clean clone | passed in 827 s with an empty HOME, 5 of 5 planted faults caught | `.ci/run` |
-| Resources | 34,304 LUT4, 5,336 carry cells, 183 distributed RAMs (46,074 LUT4 sites, 55.1 %), 40,176 flip-flops (48.0 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 12 |
+| Every clock at its rate, no hold violation, all crossings bounded, on the committed seed and at least one of three others, all reported | met: committed seed 14 at core 98.36 MHz, memory 162.97, pixel 116.01, links 97.08 at worst; seeds 10, 12 and 16 also meet every clock; all eight seeds routed with no hold violation and 1,260 crossings within bounds on each | `make release` on f3b0a3a, `runs/release-1.2.rst` (identical to run 23, `runs/fullsize-r23.rst`) |
+| Committed seed 5 % over every rate | met on seed 14 alone of sixteen: core +9.3 %, memory +8.7 %, pixel +7.4 %, links +13.3 %; no seed of 1 to 8 met it (run 22, best +4.5 %), so seed 14 is committed | `runs/fullsize-r22.rst`, `runs/fullsize-r23.rst` |
+| Release gate of four seeds | `make fullsize` fails unless four or more seeds report, the committed seed passes with its bar and one other passes at the rates; run 22 failed it (committed seed 3 at +2.0 %, no bitstream) | `tests/flow/test_seed_gate.py` (in CI, fails on the candidate's `flow/pnr.sh`), `runs/fullsize-r22.rst` |
+| Release build from a fresh clone | seed 14 packed, 1,630,817 bytes; netlist and all eight configurations identical to run 23 | `make release`, `runs/release-1.2.rst` |
+| Calibration for every tCKD from 1.0 to 5.5 ns whatever DQ and RWDS do in their invalid window | one calibration and no `cal_fail` at every point: 3.60/3.65 ns with random windows (16 power-ups) and RWDS low (8), 91 points with RWDS low and 46 random in CI; 4 x 451 points in 0.01 ns steps with random, low and high windows; 72.8 to 84.2 us per calibration, every input at least 0.5 ns inside its eye | `make test-hyperram`, `make test-hyperram-window` on 87cb5f4 (the release RTL) |
+| Frames shown after the nodes' frame numbers jump | jumps of 10, 149 and of 10 with a frame left open: every new frame shown, counters as the model's; 134 scripted checks of the frame manager; the Murphi model with stalls passes, and its variant with the candidate's rule fails | `make test-top-extra` (`framejump`, `framejump_open`, `framejump_far`), `make test-sched`, `make model` (8ff0441) |
+| Frame CRC displayed bit | set for a frame shown whole with a memory reset or crash lock anywhere in the blanking after its last pixel, clear when one lands before it | `make test-video` (`crc_memory_tail`, `crc_crash_tail`), `make test-top-extra` (`memoryreset_blanking`) |
+| Output bit-exact to the model in every top-level case | TOP_FIGURE | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
+| Full rate without lane stall or repeated frame, 60 frames | not run to the end on the release RTL: the two 60-frame runs (nodes 100 us apart at -140 ppm, and `FULLRATE_ALIGN=worst`) and three 12-frame runs ran at about 1 to 2 simulated ms per minute on the loaded machine and were stopped unfinished (see known issues); the last full 60-frame run is release 1.1's, 201 of 201 | `make fullrate`, `runs/fullrate.rst` |
+| Synthesized netlist bit-exact to the model | NETLIST_FIGURE | `make netlist-smoke NETLIST_CASES=smoke` |
+| Four-state run with traffic | not finished on 14fe400: the first attempt ran out of the run's 90-minute limit on the loaded machine at 1.97 ms of the 4.94 ms it simulates, with no check failed, and the second was stopped when it could not finish in time; 417 of 417 on the candidate aa451ef | `make fourstate`, `runs/fourstate.rst` |
+| Line coverage 90 % | 93.2 % (3,742 of 4,017 lines) over smoke, errors and linkloss, each passing | `make coverage` |
+| Genlock at the full raster | 7 of 7: lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` |
+| Protocol models | 10 of 10 Murphi runs, among them the stall run; the release 1.0, 1.1 and candidate variants fail as they must | `make model` on 8ff0441, `runs/murphi.rst` |
+| Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches | `model/pool_bound.py`, specification section Pool and pass buffer |
+| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios; 18,386 checks on random pass maps; 9 of 9 planted sweep faults on aa451ef, whose sweep RTL is the release's | `make test-sweep`, `make test-sweep-eval` (CI), `make fault-sweep`, `runs/sweep-ooc.rst` |
+| CI on a clean clone | passed with an empty HOME on f3b0a3a in 2,041 s beside the other sign-off runs (load about 20), 6 of 6 planted faults caught, 7 of 7 top-level cases; a first attempt on 14fe400 at a load of about 28 failed by time-outs only (`runs/signoff-1.2.rst`) | `.ci/run` |
+| Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins` (CI), `doc/pins.rst` |
+| Resources | 37,861 LUT4, 5,718 carry cells, 247 distributed RAMs (50,779 LUT4 sites, 60.7 %), 43,671 flip-flops (52.2 %), 193 of 208 block RAMs, 25 multipliers | `make synth` in the release build |
 
 ## Release 1.1
 
@@ -150,96 +178,83 @@ and run records, except 583fbdf, which only reorders the CI target's parts.
 | CI on a clean clone | passed with an empty HOME beside the full-rate runs, in 1,246 s on commit 039dee7 and in 1,305 s on 25af5a8 (both testbench fixes), 6 of 6 planted faults caught | `.ci/run` |
 | Resources | 38,412 LUT4, 5,988 carry cells, 183 distributed RAMs (51,486 LUT4 sites, 61.6 %), 43,577 flip-flops (52.1 %); 55,022 of 83,640 logic cells after packing (65.8 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 17 |
 
-## Release 1.2 candidate
+## Release 1.0
 
-Release 1.2 buys back timing margin and bounds the worst case of the pool
-(the specification, sections Pool and pass buffer, Eye centring and
-Latency window; `doc/floorplan.rst`, section Release 1.2). It has ten pool
-buffers, chosen from a derivation over the nodes' alignments, a memory
-reset that leaves its root through one stage per HyperRAM port, a video
-region for the frame CRC and a two-stage pixel register, eye sweeps that
-evaluate the lanes one at a time from a store of pass flags, a pool that
-merges its buffers in two halves with its block RAMs grouped by buffer,
-and a count of a waiting frame that a pixel reset drops just after a core
-reset. Its RTL, constraints, flow and testbenches are frozen at commit
-aa451ef for the release 1.2 sign-off runs, which have not all run yet; the
-figures below name the run and the commit or branch that made them. The
-first sign-off run of `make fourstate`, on ec0c240, found that Icarus
-refused one line of the sweep evaluator (a state picked by a conditional
-without a cast). aa451ef adds the cast, and its netlist is byte for byte
-that of run 19 (bb53fe2); d871513, an `if` in its place, gave a different
-netlist and was not run. The commits after aa451ef change only documents
-and run records, except 7a5131d, which moves one read of the `housesync`
-case (below).
+Release 1.0 is commit 09479f6. Its RTL, constraints, flow and testbenches were
+frozen there, and every sign-off run below ran on that commit from an empty
+build folder (`runs/signoff-1.0.rst`). The commits after it change only
+documents and run records. Every target of the specification is met in
+these runs; what they leave unchecked is in the known issues.
 
-| Target | Figure | Run |
+| Target | Figure in the release runs | Run |
 |---|---|---|
-| Committed seed 5 % over every rate, four of eight seeds at the rates, every seed routed within 75 minutes, no hold violation, crossings bounded | met: seed 3 at core 95.71 MHz (+6.3 %), memory 171.61 (+14.4 %), pixel 123.81 (+14.6 %), links 93.45 at worst (+9.0 %); seeds 3, 5, 7 and 8 meet every clock, seed 7 also with 5 % to spare; all eight seeds routed; 1,260 crossings within bounds on every seed | `make release` on aa451ef, `runs/release-1.2-candidate.rst` (identical to run 19, `runs/fullsize-r19.rst`) |
-| Release build from a fresh clone | seed 3 packed, 1,627,812 bytes; netlist and all eight configurations identical to run 19 | `make release`, `runs/release-1.2-candidate.rst` |
-| The bar fails a thin seed | `flow/check_timing.py --min-margin 5` fails run 17's seed 2 (memory +2.31 %, core +4.45 %) | `tests/flow/test_check_timing.py`, `runs/fullsize-r19.rst` |
-| Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches; eight leave 3.2 us of room with a tile closed short, eleven do not fit block RAM row 22 | `model/pool_bound.py`, specification section Pool and pass buffer |
-| Worst alignment at full rate | four frames only: 112 of 112 checks, longest pool wait 338 clocks against the derived 355, one packet held at a tile header, no lane-slot wait; the 60-frame run has not run | `make fullrate FULLRATE_ALIGN=worst FULLRATE_FRAMES=4`, `runs/fullrate.rst`, on the RTL of d0a7342 |
-| Frames closed by the deadline with withheld passes | 12 frames, 109 of 109 checks: frames 204 and 208 closed at the deadline, 8 tiles counted closed short as the model counts them, every frame and frame CRC report as the model's, no lane-slot wait, at most one packet in a pass buffer | `make fullrate FULLRATE_WITHHOLD=...` on aa451ef, `runs/signoff-1.2-candidate.rst` |
-| Bit-level links at full rate, a link lost and back on its held taps | 12 frames, 113 of 113 checks: every pair centred on 58 or 59 taps, the same at the end; link 2 up on its held taps 8.0 us after its clock returned, frame 205 discarded and never shown | `make fullrate FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on aa451ef |
-| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 20 of 21 extra cases on aa451ef, where `housesync` read the genlock's lock one edge too early (STATUS 0x200 at edge 5.5, one of 114 checks), which the longer pixel pipeline explains; the case reads it at edge 6.5 since 7a5131d, where it passed 114 of 114 (on the simulator of aa451ef, which 7a5131d does not change) | `.ci/run`, `make test-top-extra` on aa451ef, `runs/signoff-1.2-candidate.rst` |
-| Synthesized netlist bit-exact to the model | 7 of 7 CI cases on the netlist | `make netlist-smoke` on aa451ef |
-| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios, including a link lost during the evaluation; 18,386 checks on random pass maps; 9 of 9 planted sweep faults | `make synth-sweep` (`runs/sweep-ooc.rst`), `make test-sweep` and `make test-sweep-eval` in CI, `make fault-sweep` on aa451ef |
-| Pixel reset just after a core reset | counted as skipped; `pixelreset_corereset` fails two checks on the release 1.1 RTL; the Murphi model with the core reset in four steps passes and its release 1.1 variant fails | `make test-top-extra`, `make model` (8 of 8 on aa451ef) |
-| Genlock with the longer pipeline | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` on aa451ef |
-| Four-state run with traffic | 417 of 417 checks; a planted register without reset fails 7 (on the release 1.1 RTL) | `make fourstate` on aa451ef, `runs/fourstate.rst` |
-| Line coverage 90 % | 93.2 % | `make coverage` on aa451ef |
-| CI on a clean clone | passed with an empty HOME in 1,429 s beside the sign-off runs (b8a2d3f) and in 922 s with no other run beside it (d9af41c), 6 of 6 planted faults caught | `.ci/run` |
-| Resources | 37,694 LUT4, 5,640 carry cells, 247 distributed RAMs (50,456 LUT4 sites, 60.3 %), 43,611 flip-flops (52.1 %), 193 of 208 block RAMs, 25 multipliers | `make synth`, run 19 and the release build |
-
-## Status
-
-Figures name the commit they were made from. The rows below are release
-1.0's, on commit 09479f6. Release 1.1's figures and release 1.2's so far
-are in the sections above.
-
-| Target | State | Evidence |
-|---|---|---|
-| Output bit-exact to the model | met on the seven short-raster cases of CI at full width (clean, errors, weights, in-phase nodes, one link lost, all links lost, drifting house sync), each also checking the frame CRC registers, and on the fifteen cases of `make test-top-extra` | `make test`, `make test-top-extra`, commit 09479f6 (`runs/signoff-1.0.rst`) |
-| No lane stall or repeated frame at full rate, 78.6 Msamples/s per link and 472 MB/s each way | met in Verilator on 60 frames with the nodes on four clocks 100 us apart and house sync at -140 ppm (`release60`: 78.658 Msamples/s per link, 471.948 MB/s each way, every frame shown once and bit-exact by CRC, genlock locked from edge 7), and in the earlier runs of 24, 20, 16 and 12 frames; links driven at word level | `make fullrate`, `runs/fullrate.rst`, commit 09479f6 |
-| Pool grant with a bounded wait for every resolve path | met: round-robin grant, at most three grants to other paths before a waiting path's own, within four clocks while a buffer is free; a planted return to fixed priority fails the writer test | `make test-writer` (allocator run), `make test-writer-faults`, `tests/mutants.csv`, commit 09479f6 |
-| Genlock at the 142 ppm limit, lock kept through one disturbed pulse, loss of house sync and free run | met: at the full raster, lock within ten frames of the first edge from six start phases at +140 and -140 ppm (first pixel within 0.5 clocks after lock), and in the full-rate run (in the full-rate run lock at edge 7, never lost); on the short raster with `GENLOCK_STEP` scaled to 7 at +142 and -142 ppm, one disturbed pulse, house sync lost and free run | `make test-video-full`, `make test-video`, `make fullrate`, `make test-top-extra` (`genlock_fast`, `genlock_slow`, `housesync`, `freerun`), commit 09479f6 |
-| Each domain reset alone in mid-traffic, outcome as specified, no port taking a transfer in reset | met: each link, the core, the memory and the pixel domain reset through `CONTROL`, chip select cut short and a board reset give frames bit-exact to the model and counters as the model's; in `resetports` each port check meets a transfer to refuse, and a pixel reset counts a dropped waiting frame as skipped | `make test-top-extra` (`resetcore`, `resetvideo`, `resetports`), `runs/reset-cases.rst`, commit 09479f6 |
-| Every register from the host | met: every register read, every writable one written and read back, refused commits counted, raster and deadline writes taking over at vertical blanking | `hostregs` case of `make test-top-extra`, commit 09479f6 |
-| Frame CRC readable by the host, video and host units grown by under a tenth | met: CRC-32 of the 30 color bits of every displayed frame with its frame number and a sequence count (`CRC_STATUS` 0x068, `FRAME_CRC` 0x06C), checked over QSPI against the pins and the model in the CI cases and for every displayed frame of the full-rate run; the video unit grew by 5.1 % and the host unit by 3.0 % in LUT4 sites (8.5 % and 3.6 % in LUT4 alone) | `make test`, `make fullrate`, `make synth` before and after the change, commit bc5aa75 |
-| Unit tests, model tests, lint, documents, synthesis and packing in CI | met: CI passed in 827 s on a clean clone of commit 09479f6 with an empty HOME, next to a full-rate run, and in 873 s on a clean clone of commit bac7f11, which adds only documents | `.ci/run` |
-| Planted faults caught by CI | 5 of 5 (four in the RTL, one in the constraints) | `tests/mutants.csv`, `.ci/run` |
-| Lost link: last full frame repeats, status bit set and cleared, output back within three frames with no host access | met on four cases (mid-packet, mid-replay, twice in vertical blanking, all links); output back 0.14 to 1.84 frame periods after the return at commit a2a16c9 | `make test-top` (`linkloss`, `alllinks`) and `make test-top-extra`, `runs/top-extra.rst`, again at commit 09479f6 |
-| First line at the pins within one frame period of the last tile, never a partial frame | met at both edges of the window on the short raster (0.23 periods at the late edge, 0.98 at the early edge, commit a2a16c9), and at the late edge at the full raster (`late3`) | `make top-extra` (`latency_late`, `latency_early`), `runs/top-extra.rst`, again at commit 09479f6; `runs/fullrate.rst` |
-| Link alignment whichever way ALIGNWD steps and whichever IDDR71B output carries the first bit | met: all four combinations, word boundary at each of the seven positions, lanes in mixed order kept down, a link reset while packets flow, both deskew cases in every combination | `make test-link` (64 of 64 planted faults caught at commit bc5aa75), `make test-top-extra` (`bitorder`, `bitreverse`, `bitreverse_later`), commit 09479f6 |
-| Line coverage of the RTL by the top-level testbench, 90% | met, 94.8 % over the smoke, errors and linkloss cases | `make coverage`, `runs/signoff-1.0.rst`, commit 09479f6 |
-| Synthesized netlist bit-exact to the model | met: the smoke case passes on the netlist of commit 09479f6 (84 of 84, frame CRC registers included); the other six cases passed by hand on the netlist of commit 9a6e488 | `make netlist-smoke`, `runs/signoff-1.0.rst`, `runs/netlist-smoke.rst` |
-| Protocol model checks | both Murphi models pass, cut down to bounded runs | `make model`, `runs/murphi.rst`, `runs/signoff-1.0.rst` |
-| Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins`, `doc/pins.rst` |
-| Resources | 34,304 LUT4, 5,336 carry cells, 183 distributed RAMs (46,074 LUT4 sites, 55.1 %), 40,176 flip-flops, 187 of 208 block RAMs, 25 multipliers | `make synth`, `runs/fullsize-r12.rst`, commit 09479f6 |
-| Every clock at its rate with no hold violation, on the committed seed and one of three others | met on all four seeds of run 12; committed seed 2 at core 104.37, memory 175.84, pixel 132.54 MHz and 97.98 MHz on its slowest link | `make fullsize`, `runs/fullsize-r12.rst`, commit 09479f6 |
-| A seed's result reproduces | met on this machine: run 11 (eight placer threads), run 12 and the fresh-clone release build (one thread) gave the same configuration for every seed; the flow runs the placer on one thread, which removes the race that let seed 1 of run 9 differ on another machine | `runs/seed-reproduction.rst`, `runs/release-1.0.rst` |
-| Clock crossings listed, synchronized and bounded | met: 750 per seed in run 12, including 207 through distributed-RAM FIFO storage, all within their bounds on every seed | `flow/check_timing.py`, `runs/fullsize-r12.rst`, commit 09479f6 |
-| Bitstream packs | met for seed 2 (1,533,012 bytes compressed), in the fresh-clone `make release` of commit 09479f6 | `flow/bitstream.sh`, `runs/release-1.0.rst` |
-| Four-state run, no unknown control output after reset | met, 45 checks, outputs watched to 100 us | `make fourstate`, `runs/fourstate.rst`, commit 09479f6 |
+| Every clock at its rate, no hold violation, all crossings bounded | all four seeds: core 95.7, 104.4, 99.4 and 92.3 MHz (90), memory 171.2, 175.8, 156.7 and 162.9 (150), pixel 133.5, 132.5, 116.1 and 119.8 (108), links 97.98 at worst (85.7); 750 crossings within bounds on each | `make fullsize`, run 12, `runs/fullsize-r12.rst` |
+| Release build from a fresh clone | seed 2 packed, 1,533,012 bytes; netlist and all four placements identical to run 12 | `make release`, `runs/release-1.0.rst` |
+| Full rate without lane stall or repeated frame, 78.6 Msamples/s per link, 472 MB/s each way | 60 frames with the nodes on four clocks 100 us apart and house sync at -140 ppm: 78.658 Msamples/s accepted on each link, 471.948 MB/s written and read, every frame shown once and in order with the model's CRC, all 61 frame CRC reports matched, at most one packet waiting in any pass buffer, 193 of 193 checks | `make fullrate`, `runs/fullrate.rst` section Release 1.0 |
+| Pool wait of every resolve path bounded | at most three grants to other paths, four clocks while a buffer is free, with all four paths asking; in the full-rate run one clock per tile on each path (19,200 clocks over 60 frames) | `make test-writer`, `make fullrate` |
+| Output bit-exact to the model, resets, registers, lost links, latency window, genlock, link bit orders | 7 of 7 CI cases and 15 of 15 extra cases | `make test`, `make test-top-extra`, `runs/signoff-1.0.rst` |
+| Genlock at the full raster | lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm; in the full-rate run lock at edge 7, never lost | `make test-video-full`, `make fullrate` |
+| Synthesized netlist bit-exact to the model | smoke case 84 of 84 | `make netlist-smoke` |
+| Four-state run | 45 of 45 | `make fourstate` |
+| Line coverage 90 % | 94.8 % | `make coverage` |
+| Protocol models | 4 of 4 Murphi runs | `make model` |
+| CI on a clean clone | passed in 827 s with an empty HOME, 5 of 5 planted faults caught | `.ci/run` |
+| Resources | 34,304 LUT4, 5,336 carry cells, 183 distributed RAMs (46,074 LUT4 sites, 55.1 %), 40,176 flip-flops (48.0 %), 187 of 208 block RAMs, 25 multipliers | `make synth`, run 12 |
 
 ## Known issues
 
-Release 1.2 candidate (RTL, flow and testbenches of commit aa451ef):
+Release 1.2 (RTL, flow and testbenches of commit 14fe400):
 
-* **Release 1.2 sign-off not finished.** The two 60-frame `make fullrate`
-  runs on aa451ef, with the nodes 100 us apart at -140 ppm and at the pool
-  derivation's worst alignment (`FULLRATE_ALIGN=worst`), have not run
-  (about 4.5 hours each); the worst-alignment mode has run four frames, on
-  RTL from before the reset tree, the video region, the smaller sweeps and
-  the pool's halves. Every other sign-off run passed on aa451ef
-  (`runs/signoff-1.2-candidate.rst`) except one check of `housesync`, whose read of
-  the genlock's lock was an edge too early for the longer pixel pipeline;
-  the case was fixed after the freeze (7a5131d) and passed there. The withheld-pass
-  and bit-level full-rate runs are 12 frames, not 60.
-* **Timing varies widely between seeds.** In run 19 seeds 3, 5, 7 and 8
-  meet every clock and seeds 3 and 7 have 5 % to spare, but the core clock
-  spans 73 to 101 MHz over the eight seeds (`runs/fullsize-r19.rst`). The
-  worst paths left are single long wires: the pool's write bus to block
+* **Release 1.2 sign-off not finished.** On the release RTL these runs
+  did not run to their end, because the machine carried every sign-off run
+  at once (load average 20 to 30 on 15 cores) and they were stopped to let
+  the release build and CI finish: the two 60-frame `make fullrate` runs
+  (the default nodes, stopped at 106 ms of about 1,050, and
+  `FULLRATE_ALIGN=worst`, stopped at 141 ms), the 12-frame withheld-pass,
+  default and worst-alignment runs (stopped at 62 to 90 ms) and
+  `make fourstate` (out of time at 1.97 of 4.94 ms, then stopped). The
+  bit-level full-rate run and `make fault-sweep` were not run again; the
+  links and the sweep are unchanged since the candidate aa451ef, where they
+  passed (`runs/signoff-1.2-candidate.rst`). No full-rate or four-state run
+  has covered the mended calibration, frame window or frame CRC; the
+  60-frame requirement is met only by release 1.1's runs, on older RTL.
+  The first CI attempt on 14fe400, beside every other run at a load of
+  about 28, failed by time-outs alone (a planted sweep fault's test past
+  its 20 minutes, four top-level cases past 40), with no check failing.
+* **A pass from before a jump can open its old frame.** After the nodes'
+  frame numbers jump, the last closed number is invalid until the new frame
+  closes, so a pass that still carries the old number (one waiting for a
+  lane slot on another link, say) opens its old frame beside the new one.
+  The Murphi model found this (`runs/murphi.rst`); it was not run on the
+  RTL. Reading the RTL, a jump of less than 128 frames discards that frame
+  at the first deadline after the new frame's end of frame. After a larger
+  jump the old frame looks newer and stays open, holding a frame record and
+  a buffer, until the count comes round to its number, about two seconds.
+  A late end of frame from the old numbering can likewise move the newest
+  end-of-frame number back, and a pending weight set named before a jump
+  of 128 or more waits until the count reaches its frame.
+* After a jump with a frame open, the first pass of the new frame is
+  refused as `stale_frame` while the old frames are discarded, so that
+  tile is resolved from its later passes (`framejump_open`: frame 52 shown
+  with passes 1 to 3 of its first tile, as the model predicts).
+* A memory reset that falls 0 to 2 pixel clocks after an active pixel clears
+  the line reader's addresses while that pixel is still in its pipeline, so
+  up to two pixels go out from the wrong address with the show flag set.
+  The frame is then reported displayed though those pixels are wrong. The
+  video unit test found it and counts such pixels at its control points;
+  it is not fixed.
+* A core or board reset that comes between a link reset through `CONTROL`
+  and the restart's capture of it drops the link's request to sweep, so
+  the link trains on its held taps.
+* **Timing varies widely between seeds.** On the release 1.2 netlist nine
+  of sixteen seeds meet every clock at its rate, but only seed 14 has 5 %
+  to spare, and the core clock spans 85.0 to 98.4 MHz and the memory clock
+  137.8 to 163.0 MHz over the sixteen (runs 22 and 23,
+  `runs/fullsize-r22.rst`, `runs/fullsize-r23.rst`). Run 21, on a netlist
+  that differs only in the calibration vote, had three of eight seeds over
+  the bar. Port 0's calibration tap counter into its state and DELAYF move
+  flops sets the memory clock on five of run 22's seeds and on seed 14, with
+  about 5 ns of routing. In run 19 the worst paths were single long wires: the pool's write bus to block
   RAMs at the far end of row 22 (seeds 1, 3 and 4), the `LINK_MODE` bit into
   link 1's held widths (seed 2), the video pixel reset branch into the
   raster timing in the top rows (seeds 4 and 6), the schedulers' claim and
@@ -248,7 +263,7 @@ Release 1.2 candidate (RTL, flow and testbenches of commit aa451ef):
   (156.30 MHz). Register copies for the first three (run 20,
   `runs/fullsize-r20.rst`) left no seed 5 % over its rates and were not
   kept. Another nextpnr build or device database may lose the margin.
-* The whole design is 50,456 LUT4 sites (37,694 LUT4, 5,640 carry cells, 247
+* The whole design is 50,779 LUT4 sites (37,861 LUT4, 5,718 carry cells, 247
   distributed RAMs) against about 46,900 in the requirement's unit
   estimates. Each eye sweep is 606 LUT4 sites, 63 % of release 1.1's 967
   and not the half aimed at: its flag store and read multiplexer take 152
