@@ -29,9 +29,9 @@ Run                         Result                                            Ti
                             faults caught, 7 of 7 top-level cases (1,318
                             to 1,450 s each); a first attempt on 14fe400
                             at a load of about 28 failed by time-outs
-``make test-top-extra``     19 of 25 passed so far; ``return_sweep``       running
-                            out of time at a load of about 28, running
-                            again; five cases still running
+``make test-top-extra``     19 of 25 passed so far, ``return_sweep`` out of   running
+                            time at a load of about 28 and running again,     
+                            five cases still running                          
 ``make netlist-smoke``      smoke case still running                          running
 ``make coverage``           93.2 % of RTL lines (3,742 of 4,017), smoke,      37 min
                             errors and linkloss passed
@@ -71,7 +71,7 @@ Commands::
     make test-top-extra TOP_EXTRA_JOBS=4
     make fourstate
     make coverage
-    make netlist-smoke smoke case still running                          running_CASES=smoke
+    make netlist-smoke NETLIST_CASES=smoke
     make test-video-full
     make model                        # on 8ff0441
     make fullrate FULLRATE_FRAMES=12 FULLRATE_NAME=withhold12 FULLRATE_WITHHOLD="5:0:1 5:2:3 9:1:2 9:3:1"
