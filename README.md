@@ -130,9 +130,9 @@ are in `runs/signoff-1.2-candidate.rst`.
 | Calibration for every tCKD from 1.0 to 5.5 ns whatever DQ and RWDS do in their invalid window | one calibration and no `cal_fail` at every point: 3.60/3.65 ns with random windows (16 power-ups) and RWDS low (8), 91 points with RWDS low and 46 random in CI; 4 x 451 points in 0.01 ns steps with random, low and high windows; 72.8 to 84.2 us per calibration, every input at least 0.5 ns inside its eye | `make test-hyperram`, `make test-hyperram-window` on 87cb5f4 (the release RTL) |
 | Frames shown after the nodes' frame numbers jump | jumps of 10, 149 and of 10 with a frame left open: every new frame shown, counters as the model's; 134 scripted checks of the frame manager; the Murphi model with stalls passes, and its variant with the candidate's rule fails | `make test-top-extra` (`framejump`, `framejump_open`, `framejump_far`), `make test-sched`, `make model` (8ff0441) |
 | Frame CRC displayed bit | set for a frame shown whole with a memory reset or crash lock anywhere in the blanking after its last pixel, clear when one lands before it | `make test-video` (`crc_memory_tail`, `crc_crash_tail`), `make test-top-extra` (`memoryreset_blanking`) |
-| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; of the 25 extra cases on 14fe400, the 19 finished so far passed (including `framejump`, `framejump_open`, `framejump_far` and `memoryreset_blanking`), and `return_sweep`, which ran past the 90-minute limit at a load of about 28, is running again with a longer limit; `resetcore`, `resetvideo`, `resetports`, `hostregs` and `pattern` had not finished when this was written | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
+| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; of the 25 extra cases on 14fe400, the 22 finished so far passed (including `framejump`, `framejump_open`, `framejump_far`, `memoryreset_blanking` and the reset cases), and `return_sweep`, which ran past the 90-minute limit at a load of about 28, is running again with a longer limit; `hostregs` and `pattern` had not finished when this was written | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
 | Full rate without lane stall or repeated frame, 60 frames | not run to the end on the release RTL: the two 60-frame runs (nodes 100 us apart at -140 ppm, and `FULLRATE_ALIGN=worst`) and three 12-frame runs ran at about 1 to 2 simulated ms per minute on the loaded machine and were stopped unfinished (see known issues); the last full 60-frame run is release 1.1's, 201 of 201 | `make fullrate`, `runs/fullrate.rst` |
-| Synthesized netlist bit-exact to the model | the smoke case on the netlist had not finished when this was written | `make netlist-smoke NETLIST_CASES=smoke` |
+| Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` |
 | Four-state run with traffic | not finished on 14fe400: the first attempt ran out of the run's 90-minute limit on the loaded machine at 1.97 ms of the 4.94 ms it simulates, with no check failed, and the second was stopped when it could not finish in time; 417 of 417 on the candidate aa451ef | `make fourstate`, `runs/fourstate.rst` |
 | Line coverage 90 % | 93.2 % (3,742 of 4,017 lines) over smoke, errors and linkloss, each passing | `make coverage` |
 | Genlock at the full raster | 7 of 7: lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` |
