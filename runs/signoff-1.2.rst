@@ -32,7 +32,7 @@ Run                         Result                                            Ti
 ``make test-top-extra``     22 of 25 passed so far, ``return_sweep`` out of   running
                             time at a load of about 28 and running again,     
                             five cases still running                          
-``make netlist-smoke``      smoke case on the netlist, 90 passed, 0 failed    57 min
+``make netlist-smoke``      smoke case on the netlist, 90 passed, 0 failed    96 min
 ``make coverage``           93.2 % of RTL lines (3,742 of 4,017), smoke,      37 min
                             errors and linkloss passed
 ``make test-video-full``    7 passed, 0 failed                                43 min
