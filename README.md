@@ -59,16 +59,16 @@ Other targets:
 
 `make fullsize` synthesizes if needed (when the content of the RTL or the
 synthesis script has changed), prints the cell counts, checks the floorplan
-regions, places and routes seeds 1 to 8 side by side (static placer on
+regions, places and routes seeds 9 to 16 (`PNR_SEEDS`) side by side (static placer on
 one thread, router2, `flow/floorplan.py`, every block RAM pinned to its
 site in `flow/ram_sites.txt`), stops a seed still routing after 75
 minutes, checks each seed with
 `flow/check_timing.py`, which prints every clock's margin over its rate,
 and draws the committed seed into `build/pnr/placement.png`. The committed
-seed (`SEED`, 3) must reach every clock at least 5 % above its rate
+seed (`SEED`, 14) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
-Seed 3 is committed since run 19, as the lowest seed over the bar, and it is
-again in run 21. The run ends with a release gate (`flow/check_seeds.py`)
+Seed 14 is committed since run 23, the only seed of 1 to 16 over the bar on
+the release 1.2 netlist. The run ends with a release gate (`flow/check_seeds.py`)
 that prints every seed's verdict and fails unless four or more seeds report,
 the committed seed passes with its bar, and at least one other seed meets
 every clock at its rate with no hold violation and every crossing within
