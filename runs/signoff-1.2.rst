@@ -29,9 +29,12 @@ Run                         Result                                            Ti
                             faults caught, 7 of 7 top-level cases (1,318
                             to 1,450 s each); a first attempt on 14fe400
                             at a load of about 28 failed by time-outs
-``make test-top-extra``     22 of 25 passed so far, ``return_sweep`` out of   running
-                            time at a load of about 28 and running again,     
-                            five cases still running                          
+``make test-top-extra``     25 of 25 passed: 23 on 14fe400 (``hostregs``      75 min
+                            205 of 205); ``return_sweep`` ran out of its
+                            90 minutes there at a load of about 28, and it
+                            and ``pattern`` were stopped unfinished; both
+                            passed on 1ea7775 (149 of 149 in 4,528 s and
+                            221 of 221 in 1,758 s)
 ``make netlist-smoke``      smoke case on the netlist, 90 passed, 0 failed    96 min
 ``make coverage``           93.2 % of RTL lines (3,742 of 4,017), smoke,      37 min
                             errors and linkloss passed
