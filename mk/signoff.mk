@@ -49,7 +49,7 @@ FOURSTATE_RTL ?= $(SIGNOFF_RTL)
 FOURSTATE_SOURCES := tb/fourstate/tb_fourstate.sv $(FOURSTATE_RTL) tb/common/hyperram_model.sv tb/common/qspi_host.sv
 FOURSTATE_CASE ?= linkloss
 FOURSTATE_WINDOW ?= 128
-FOURSTATE_TIMEOUT ?= 5400
+FOURSTATE_TIMEOUT ?= 10800
 
 # Icarus warns about the unique case of fp32_add on every clock in which a
 # lane adds unknown data, so those warnings and their scope lines are

@@ -15,7 +15,7 @@ the middle of a packet and coming back.
 
 Command::
 
-    make fourstate      # case, Icarus build and the 4.9 ms run, about 50 minutes
+    make fourstate      # case, Icarus build and the 4.9 ms run, about 110 minutes
 
 The target writes the case with the model's generator, builds the design and
 the testbench for the same sweep window, and runs ``vvp`` under a time
@@ -28,7 +28,7 @@ Variable               Default         Meaning
 ``FOURSTATE_WINDOW``   128             words per sweep tap, in the case and the build
                                        (``TB_SWEEP_WINDOW_WORDS``)
 ``FOURSTATE_RTL``      ``rtl/*.sv``    RTL list, to try rewritten copies
-``FOURSTATE_TIMEOUT``  5400            limit of the run in seconds of wall time
+``FOURSTATE_TIMEOUT``  10800           limit of the run in seconds of wall time
 =====================  ==============  ==============================================
 
 Icarus warns about the ``unique case`` of ``fp32_add`` on every clock in
@@ -521,4 +521,17 @@ about 28 (the candidate's run took 70 minutes at about 20). Up to there it
 had the links up, the first frame displayed as the model's, link 2 lost and
 back, and a frame CRC report as the pins', with no check failed. A second
 attempt at raised priority reached only 0.76 ms in 42 minutes and was
-stopped. The release RTL has therefore no finished four-state run.
+stopped.
+
+The run then ran to its end from a fresh clone of 1ea7775, whose RTL and
+testbenches are 14fe400's, with its limit raised on the command line
+(``make fourstate FOURSTATE_TIMEOUT=10800``), beside four single-thread
+simulations at a load average of about 6. It passed 417 of 417 checks in
+6,461 s, with 55 watched outputs never X or Z after their reset, 427 QSPI
+accesses and 842,527 ``unique case`` warnings left out. It showed frames
+101 (three times, while link 2 was lost), 104, 105 and 106 as the model's,
+and every frame CRC report matched the pins with its displayed bit set, for
+example ``CRC_STATUS`` 0x00040365 for frame 101. The run is slower than
+the candidate's (4,198 s) on this machine at a lower load; the limit's
+default is 10,800 s since this run, up from 5,400 s, which was too short
+for it here.

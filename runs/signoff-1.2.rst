@@ -42,8 +42,9 @@ Run                         Result                                            Ti
 ``make model``              on 8ff0441: 10 of 10 Murphi runs, the release     21 min
                             1.0, 1.1 and candidate variants failing as
                             they must
-``make fourstate``          out of time at 1.97 of 4.94 ms, no check          90 min
-                            failed; a second attempt was stopped
+``make fourstate``          out of time at 1.97 of 4.94 ms on 14fe400, no     108 min
+                            check failed; on 1ea7775 with a 3-hour limit,
+                            417 passed, 0 failed (``runs/fourstate.rst``)
 ``make fullrate``           60 frames (default and worst alignment) and       stopped
                             12 frames (withheld, default, worst): stopped
                             unfinished, no check failed

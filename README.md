@@ -50,7 +50,7 @@ Other targets:
 | `make release` | `fullsize` plus the bitstream, from a clean checkout |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make coverage` | line coverage of the top-level cases (outside CI) |
-| `make fourstate` | the whole design in Icarus Verilog, four-state: reset, calibration, every register written and read over QSPI, the `linkloss` case's tiles on all four links at the 128-word sweep window with every displayed frame and frame CRC against the model, link 2's clock lost and back, and 55 outputs and levels watched for X and Z after their reset (outside CI, about 47 minutes, `runs/fourstate.rst`) |
+| `make fourstate` | the whole design in Icarus Verilog, four-state: reset, calibration, every register written and read over QSPI, the `linkloss` case's tiles on all four links at the 128-word sweep window with every displayed frame and frame CRC against the model, link 2's clock lost and back, and 55 outputs and levels watched for X and Z after their reset (outside CI, about 110 minutes on this machine, limit 3 hours, `runs/fourstate.rst`) |
 | `make test-writer-sizes` | the writer's tests at pool sizes 8, 10 and 11 (`POOL_BUFFERS=n` builds another size in folders of its own) |
 | `make netlist-smoke` | the seven CI top-level cases on the synthesized netlist with the ECP5 cell models, synthesized for their 128-word sweep window (`NETLIST_CASES`, outside CI) |
 | `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run. `FULLRATE_ALIGN=worst` drives the worst alignment of the pool derivation (nodes in phase, the switch point 35.9 us after a burst's first pass-3 packet, link 3 closing a tile short in the even frames) and checks every frame's pool waits, pass-buffer fill, lane-slot waits and switch point against the ten-buffer bounds in `mk/fullrate.mk` (about 25 minutes for `FULLRATE_FRAMES=4`) (`runs/fullrate.rst`) |
@@ -130,10 +130,10 @@ are in `runs/signoff-1.2-candidate.rst`.
 | Calibration for every tCKD from 1.0 to 5.5 ns whatever DQ and RWDS do in their invalid window | one calibration and no `cal_fail` at every point: 3.60/3.65 ns with random windows (16 power-ups) and RWDS low (8), 91 points with RWDS low and 46 random in CI; 4 x 451 points in 0.01 ns steps with random, low and high windows; 72.8 to 84.2 us per calibration, every input at least 0.5 ns inside its eye | `make test-hyperram`, `make test-hyperram-window` on 87cb5f4 (the release RTL) |
 | Frames shown after the nodes' frame numbers jump | jumps of 10, 149 and of 10 with a frame left open: every new frame shown, counters as the model's; 134 scripted checks of the frame manager; the Murphi model with stalls passes, and its variant with the candidate's rule fails | `make test-top-extra` (`framejump`, `framejump_open`, `framejump_far`), `make test-sched`, `make model` (8ff0441) |
 | Frame CRC displayed bit | set for a frame shown whole with a memory reset or crash lock anywhere in the blanking after its last pixel, clear when one lands before it | `make test-video` (`crc_memory_tail`, `crc_crash_tail`), `make test-top-extra` (`memoryreset_blanking`) |
-| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; of the 25 extra cases on 14fe400, the 22 finished so far passed (including `framejump`, `framejump_open`, `framejump_far`, `memoryreset_blanking` and the reset cases), and `return_sweep`, which ran past the 90-minute limit at a load of about 28, is running again with a longer limit; `hostregs` and `pattern` had not finished when this was written | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
+| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 25 of 25 extra cases: 23 on 14fe400 (including `framejump`, `framejump_open`, `framejump_far`, `memoryreset_blanking` and the reset cases), and `pattern` and `return_sweep` on 1ea7775 (the release RTL), after `return_sweep` ran past its 90-minute limit at a load of about 28 on 14fe400 | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
 | Full rate without lane stall or repeated frame, 60 frames | not run to the end on the release RTL: the two 60-frame runs (nodes 100 us apart at -140 ppm, and `FULLRATE_ALIGN=worst`) and three 12-frame runs ran at about 1 to 2 simulated ms per minute on the loaded machine and were stopped unfinished (see known issues); the last full 60-frame run is release 1.1's, 201 of 201 | `make fullrate`, `runs/fullrate.rst` |
 | Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` |
-| Four-state run with traffic | not finished on 14fe400: the first attempt ran out of the run's 90-minute limit on the loaded machine at 1.97 ms of the 4.94 ms it simulates, with no check failed, and the second was stopped when it could not finish in time; 417 of 417 on the candidate aa451ef | `make fourstate`, `runs/fourstate.rst` |
+| Four-state run with traffic | 417 of 417 on 1ea7775 (the release RTL) in 6,461 s with a 3-hour limit: 55 outputs never X or Z after reset, frames 101, 104, 105 and 106 and every frame CRC report as the model's; the first attempt, on 14fe400 at a load of about 28, ran out of its 90-minute limit at 1.97 of 4.94 ms with no check failed | `make fourstate`, `runs/fourstate.rst` |
 | Line coverage 90 % | 93.2 % (3,742 of 4,017 lines) over smoke, errors and linkloss, each passing | `make coverage` |
 | Genlock at the full raster | 7 of 7: lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` |
 | Protocol models | 10 of 10 Murphi runs, among them the stall run; the release 1.0, 1.1 and candidate variants fail as they must | `make model` on 8ff0441, `runs/murphi.rst` |
@@ -291,7 +291,7 @@ Release 1.2 (RTL, flow and testbenches of commit 14fe400):
   simulation checks.
 * The four-state run has its own node model without per-lane offsets (the
   node transmitter does not compile in Icarus), covers one case at the
-  128-word sweep window, and takes about 47 minutes.
+  128-word sweep window, and takes about 110 minutes on this machine.
 * `genlock_start_fast_pull` keeps its 14-clock pull-in only with its first
   edge moved from 752 to 753 clocks, because the pixel pipeline grew by a
   clock; at 752 it locked a frame later, with the first pixel at -0.58 to
