@@ -45,10 +45,18 @@ Run                         Result                                            Ti
 ``make fourstate``          out of time at 1.97 of 4.94 ms on 14fe400, no     108 min
                             check failed; on 1ea7775 with a 3-hour limit,
                             417 passed, 0 failed (``runs/fourstate.rst``)
-``make fullrate``           60 frames (default and worst alignment) and       stopped
-                            12 frames (withheld, default, worst): stopped
-                            unfinished, no check failed
+``make fullrate``           on 14fe400, 60 frames (default and worst          stopped
+                            alignment) and 12 frames (withheld, default,
+                            worst): stopped unfinished, no check failed
                             (``runs/fullrate.rst``)
+``make fullrate``, 12       on 1ea7775: ``withhold12`` 109 of 109,            84 min
+frames                      ``bit12`` (bit-level links, link 2 lost and
+                            back) 113 of 113 (``runs/fullrate.rst``)
+``make fault-sweep``        on 1ea7775: 9 of 9 planted sweep faults caught    67 min
+``.ci/run``, clean clone    on 1ea7775: passed, empty HOME, 6 of 6 planted    1467 s
+                            faults caught, 7 of 7 top-level cases (about
+                            1,180 s each), beside four single-thread runs
+                            at a load of 6 to 12
 ==========================  ================================================  ========
 
 The HyperRAM calibration tests that decided the vote ran on 87cb5f4, whose
@@ -56,17 +64,17 @@ RTL is the release's: ``make test-hyperram`` 22 of 22 and
 ``make test-hyperram-window`` 451 of 451 power-ups at the first attempt in
 each of its four window modes, with calibration taking 72.8 to 84.2 us.
 
-Runs that did not finish
-========================
+Runs on 1ea7775
+===============
 
-The full-rate runs and the four-state run were stopped or ran out of time
-because the machine carried every sign-off run at once; what they reached
-is in ``runs/fullrate.rst`` and ``runs/fourstate.rst``. The bit-level
-full-rate run and ``make fault-sweep`` were not run again. The link and
-sweep RTL has not changed since the candidate aa451ef, where they passed
-(113 of 113 and 9 of 9, ``runs/signoff-1.2-candidate.rst``), but the frame
-manager, calibration and frame CRC changes have no full-rate or four-state
-run behind them. The README lists all of this as known issues.
+The runs on 14fe400 that ran out of time or were stopped, because the
+machine carried every sign-off run at once, ran again from fresh clones of
+1ea7775 on a machine of the same kind, together with the bit-level
+full-rate run, ``make fault-sweep`` and CI. 1ea7775's RTL and testbenches
+are 14fe400's and its flow is f3b0a3a's; the commits between change only
+documents and run records. These runs carried a load average of 2 to 12 on
+15 cores. The rows that name 1ea7775 above are theirs; the 60-frame runs
+are in ``runs/fullrate.rst``, section Release 1.2 runs on 1ea7775.
 
 Commands::
 
