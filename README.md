@@ -132,14 +132,16 @@ are in `runs/signoff-1.2-candidate.rst`.
 | Frame CRC displayed bit | set for a frame shown whole with a memory reset or crash lock anywhere in the blanking after its last pixel, clear when one lands before it | `make test-video` (`crc_memory_tail`, `crc_crash_tail`), `make test-top-extra` (`memoryreset_blanking`) |
 | Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 25 of 25 extra cases: 23 on 14fe400 (including `framejump`, `framejump_open`, `framejump_far`, `memoryreset_blanking` and the reset cases), and `pattern` and `return_sweep` on 1ea7775 (the release RTL), after `return_sweep` ran past its 90-minute limit at a load of about 28 on 14fe400 | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
 | Full rate without lane stall or repeated frame, 60 frames | not run to the end on the release RTL: the two 60-frame runs (nodes 100 us apart at -140 ppm, and `FULLRATE_ALIGN=worst`) and three 12-frame runs ran at about 1 to 2 simulated ms per minute on the loaded machine and were stopped unfinished (see known issues); the last full 60-frame run is release 1.1's, 201 of 201 | `make fullrate`, `runs/fullrate.rst` |
+| Frames closed by the deadline with withheld passes | 109 of 109 checks; 12 frames shown with the model's CRC, the frames with withheld passes closed at the deadline, a closed tile waiting up to 1,047 core clocks for its resolve path, no lane-slot wait | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 1ea7775, `runs/fullrate.rst` |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 113 of 113 checks; every pair centred on a run of 58 or 59 taps, the same taps at the end; link 2 stopped for 2 ms, up on its held taps 8.0 us after its clock returned, its frame 205 never shown and the other eleven shown with the model's CRC | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 1ea7775, `runs/fullrate.rst` |
 | Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` |
 | Four-state run with traffic | 417 of 417 on 1ea7775 (the release RTL) in 6,461 s with a 3-hour limit: 55 outputs never X or Z after reset, frames 101, 104, 105 and 106 and every frame CRC report as the model's; the first attempt, on 14fe400 at a load of about 28, ran out of its 90-minute limit at 1.97 of 4.94 ms with no check failed | `make fourstate`, `runs/fourstate.rst` |
 | Line coverage 90 % | 93.2 % (3,742 of 4,017 lines) over smoke, errors and linkloss, each passing | `make coverage` |
 | Genlock at the full raster | 7 of 7: lock 5 to 8 frames after the first edge from six cold starts at +140 and -140 ppm, first pixel within -0.49 to +0.33 clocks | `make test-video-full` |
 | Protocol models | 10 of 10 Murphi runs, among them the stall run; the release 1.0, 1.1 and candidate variants fail as they must | `make model` on 8ff0441, `runs/murphi.rst` |
 | Pool size from the worst alignment | ten buffers: longest pool wait 3.9 us with the switch point's line reads, no lane-slot wait, 12.0 us of room in every pass buffer, in every alignment of the model's searches | `model/pool_bound.py`, specification section Pool and pass buffer |
-| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios; 18,386 checks on random pass maps; 9 of 9 planted sweep faults on aa451ef, whose sweep RTL is the release's | `make test-sweep`, `make test-sweep-eval` (CI), `make fault-sweep`, `runs/sweep-ooc.rst` |
-| CI on a clean clone | passed with an empty HOME on f3b0a3a in 2,041 s beside the other sign-off runs (load about 20), 6 of 6 planted faults caught, 7 of 7 top-level cases; a first attempt on 14fe400 at a load of about 28 failed by time-outs only (`runs/signoff-1.2.rst`) | `.ci/run` |
+| Smaller eye sweep | 606 LUT4 sites per link against 967 (63 %, not the half aimed at); 4,175 of 4,175 checks in nine scenarios; 18,386 checks on random pass maps; 9 of 9 planted sweep faults on 1ea7775 (the release RTL) and on aa451ef | `make test-sweep`, `make test-sweep-eval` (CI), `make fault-sweep`, `runs/sweep-ooc.rst` |
+| CI on a clean clone | passed with an empty HOME on 1ea7775 in 1,467 s beside four single-thread runs (load 6 to 12), 6 of 6 planted faults caught, 7 of 7 top-level cases, each about 1,180 s; on f3b0a3a in 2,041 s beside the other sign-off runs (load about 20); a first attempt on 14fe400 at a load of about 28 failed by time-outs only (`runs/signoff-1.2.rst`) | `.ci/run` |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins` (CI), `doc/pins.rst` |
 | Resources | 37,861 LUT4, 5,718 carry cells, 247 distributed RAMs (50,779 LUT4 sites, 60.7 %), 43,671 flip-flops (52.2 %), 193 of 208 block RAMs, 25 multipliers | `make synth` in the release build |
 
