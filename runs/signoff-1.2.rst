@@ -89,3 +89,14 @@ Commands::
     make fullrate FULLRATE_FRAMES=12 FULLRATE_NAME=withhold12 FULLRATE_WITHHOLD="5:0:1 5:2:3 9:1:2 9:3:1"
     make fullrate FULLRATE_FRAMES=12
     make fullrate FULLRATE_FRAMES=12 FULLRATE_ALIGN=worst
+
+On 1ea7775, one fresh clone per line::
+
+    make fullrate
+    make fullrate FULLRATE_ALIGN=worst
+    make fullrate FULLRATE_FRAMES=12 FULLRATE_NAME=bit12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000
+    make fullrate FULLRATE_FRAMES=12 FULLRATE_NAME=withhold12 FULLRATE_WITHHOLD="5:0:1 5:2:3 9:1:2 9:3:1"
+    make fourstate FOURSTATE_TIMEOUT=10800
+    make test-top-extra TOP_EXTRA_CASES="pattern return_sweep" TOP_EXTRA_TIMEOUT=10800
+    make fault-sweep
+    env -i PATH="$PATH" HOME=/var/cache/ci1-home bash .ci/run
