@@ -53,7 +53,7 @@ Other targets:
 | `make fourstate` | the whole design in Icarus Verilog, four-state: reset, calibration, every register written and read over QSPI, the `linkloss` case's tiles on all four links at the 128-word sweep window with every displayed frame and frame CRC against the model, link 2's clock lost and back, and 55 outputs and levels watched for X and Z after their reset (outside CI, about 110 minutes on this machine, limit 3 hours, `runs/fourstate.rst`) |
 | `make test-writer-sizes` | the writer's tests at pool sizes 8, 10 and 11 (`POOL_BUFFERS=n` builds another size in folders of its own) |
 | `make netlist-smoke` | the seven CI top-level cases on the synthesized netlist with the ECP5 cell models, synthesized for their 128-word sweep window (`NETLIST_CASES`, outside CI) |
-| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about three minutes per frame). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run. `FULLRATE_ALIGN=worst` drives the worst alignment of the pool derivation (nodes in phase, the switch point 35.9 us after a burst's first pass-3 packet, link 3 closing a tile short in the even frames) and checks every frame's pool waits, pass-buffer fill, lane-slot waits and switch point against the ten-buffer bounds in `mk/fullrate.mk` (about 25 minutes for `FULLRATE_FRAMES=4`) (`runs/fullrate.rst`) |
+| `make fullrate` | the whole design at the full raster and full rate in Verilator, `FULLRATE_FRAMES` frames (default 60) from four word-level nodes, every displayed frame and every frame CRC report checked against the model, genlock lock by the twelfth house-sync edge; by default the nodes on four clocks 100 us apart and house sync at -140 ppm; the simulator is built with gcc profile-guided optimization, about four minutes before the run (outside CI, about five and a half minutes per frame on this machine, six hours for 60 frames). `FULLRATE_LEAD_US="0 0 0 0"` puts the nodes in phase, `FULLRATE_WITHHOLD` makes nodes withhold the last passes of chosen tiles, `FULLRATE_LINKS=bit` drives the real receivers at bit level with per-pair offsets and `FULLRATE_LOSE` loses a link; the pool wait of every resolve path is checked against its bound in every run. `FULLRATE_ALIGN=worst` drives the worst alignment of the pool derivation (nodes in phase, the switch point 35.9 us after a burst's first pass-3 packet, link 3 closing a tile short in the even frames) and checks every frame's pool waits, pass-buffer fill, lane-slot waits and switch point against the ten-buffer bounds in `mk/fullrate.mk` (about 25 minutes for `FULLRATE_FRAMES=4`) (`runs/fullrate.rst`) |
 
 ## Full-size implementation
 
