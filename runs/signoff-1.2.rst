@@ -52,6 +52,10 @@ Run                         Result                                            Ti
 ``make fullrate``, 12       on 1ea7775: ``withhold12`` 109 of 109,            84 min
 frames                      ``bit12`` (bit-level links, link 2 lost and
                             back) 113 of 113 (``runs/fullrate.rst``)
+``make fullrate``, 60       on 1ea7775: ``worst60`` 281 of 281, 60 frames     340 min
+frames                      with the model's CRC; the default run stopped
+                            unfinished at 1,000 ms of about 1,085, no
+                            check failed (``runs/fullrate.rst``)
 ``make fault-sweep``        on 1ea7775: 9 of 9 planted sweep faults caught    67 min
 ``.ci/run``, clean clone    on 1ea7775: passed, empty HOME, 6 of 6 planted    1467 s
                             faults caught, 7 of 7 top-level cases (about

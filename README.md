@@ -100,8 +100,10 @@ where the simulation sign-off runs ran from fresh clones with empty build
 folders (`runs/signoff-1.2.rst`). The commits between them add records, the
 Murphi model of the new frame rule (8ff0441, whose runs are in the table)
 and the committed seed 14, and `make release` ran on f3b0a3a. Later
-commits change only documents and run records. Rows name another commit
-where they differ. What these runs leave open is in the known issues.
+commits change only documents, run records and the four-state run's time
+limit. The runs that did not finish on 14fe400 ran again from fresh clones
+of 1ea7775, which has the same RTL, testbenches and flow. Rows name another
+commit where they differ. What these runs leave open is in the known issues.
 Releases 1.1 and 1.0 follow, with their own figures.
 
 ## Release 1.2
@@ -131,7 +133,7 @@ are in `runs/signoff-1.2-candidate.rst`.
 | Frames shown after the nodes' frame numbers jump | jumps of 10, 149 and of 10 with a frame left open: every new frame shown, counters as the model's; 134 scripted checks of the frame manager; the Murphi model with stalls passes, and its variant with the candidate's rule fails | `make test-top-extra` (`framejump`, `framejump_open`, `framejump_far`), `make test-sched`, `make model` (8ff0441) |
 | Frame CRC displayed bit | set for a frame shown whole with a memory reset or crash lock anywhere in the blanking after its last pixel, clear when one lands before it | `make test-video` (`crc_memory_tail`, `crc_crash_tail`), `make test-top-extra` (`memoryreset_blanking`) |
 | Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 25 of 25 extra cases: 23 on 14fe400 (including `framejump`, `framejump_open`, `framejump_far`, `memoryreset_blanking` and the reset cases), and `pattern` and `return_sweep` on 1ea7775 (the release RTL), after `return_sweep` ran past its 90-minute limit at a load of about 28 on 14fe400 | `.ci/run`, `make test-top-extra`, `runs/signoff-1.2.rst` |
-| Full rate without lane stall or repeated frame, 60 frames | not run to the end on the release RTL: the two 60-frame runs (nodes 100 us apart at -140 ppm, and `FULLRATE_ALIGN=worst`) and three 12-frame runs ran at about 1 to 2 simulated ms per minute on the loaded machine and were stopped unfinished (see known issues); the last full 60-frame run is release 1.1's, 201 of 201 | `make fullrate`, `runs/fullrate.rst` |
+| Full rate without lane stall or repeated frame, 60 frames | met at the worst alignment on 1ea7775 (the release RTL): 281 of 281 checks, frames 200 to 259 shown with the model's CRC, 64 frame CRC reports matched, 78.658 Msamples/s on links 0 to 2 and 78.627 on link 3 (closing short), 471.948 MB/s each way, longest pool waits 1, 1, 2 and 338 clocks (bound 355), no lane-slot wait, at most one packet held; the default run (nodes 100 us apart) stopped unfinished at 1,000 of about 1,085 ms, 59 frames complete, no check failed | `make fullrate FULLRATE_ALIGN=worst`, `make fullrate`, `runs/fullrate.rst` |
 | Frames closed by the deadline with withheld passes | 109 of 109 checks; 12 frames shown with the model's CRC, the frames with withheld passes closed at the deadline, a closed tile waiting up to 1,047 core clocks for its resolve path, no lane-slot wait | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 1ea7775, `runs/fullrate.rst` |
 | Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 113 of 113 checks; every pair centred on a run of 58 or 59 taps, the same taps at the end; link 2 stopped for 2 ms, up on its held taps 8.0 us after its clock returned, its frame 205 never shown and the other eleven shown with the model's CRC | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 1ea7775, `runs/fullrate.rst` |
 | Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` |
@@ -207,22 +209,22 @@ these runs; what they leave unchecked is in the known issues.
 
 Release 1.2 (RTL, flow and testbenches of commit 14fe400):
 
-* **Release 1.2 sign-off not finished.** On the release RTL these runs
-  did not run to their end, because the machine carried every sign-off run
-  at once (load average 20 to 30 on 15 cores) and they were stopped to let
-  the release build and CI finish: the two 60-frame `make fullrate` runs
-  (the default nodes, stopped at 106 ms of about 1,050, and
-  `FULLRATE_ALIGN=worst`, stopped at 141 ms), the 12-frame withheld-pass,
-  default and worst-alignment runs (stopped at 62 to 90 ms) and
-  `make fourstate` (out of time at 1.97 of 4.94 ms, then stopped). The
-  bit-level full-rate run and `make fault-sweep` were not run again; the
-  links and the sweep are unchanged since the candidate aa451ef, where they
-  passed (`runs/signoff-1.2-candidate.rst`). No full-rate or four-state run
-  has covered the mended calibration, frame window or frame CRC; the
-  60-frame requirement is met only by release 1.1's runs, on older RTL.
-  The first CI attempt on 14fe400, beside every other run at a load of
-  about 28, failed by time-outs alone (a planted sweep fault's test past
-  its 20 minutes, four top-level cases past 40), with no check failing.
+* **Default 60-frame full-rate run not finished.** The sign-off ran in
+  two rounds. The first, on 14fe400, ran every sign-off run at once (load
+  20 to 30 on 15 cores); its full-rate runs, the four-state run, two extra
+  top-level cases and a first CI attempt ran out of time or were stopped
+  with no check failed. They ran again from fresh clones of 1ea7775, whose
+  RTL, testbenches and flow are the release's, with the bit-level full-rate
+  run and `make fault-sweep`, and passed (`runs/signoff-1.2.rst`), except
+  the default `make fullrate` (nodes 100 us apart, -140 ppm). At about 3
+  simulated ms per minute it needs six hours, and it was stopped at 1,000
+  of about 1,085 ms with 59 frames complete and no check failed; its frame
+  checks come at its end. The 60-frame run at the worst alignment passed.
+  The four-state run needs about 110 minutes here, so its default limit was
+  raised from 90 minutes to three hours after the freeze.
+* CI takes about 24 minutes, over the 20 aimed at: 1,467 s on a clean clone
+  of 1ea7775 beside four single-thread simulations, set by the seven
+  top-level cases (about 1,180 s each) after their build.
 * **A pass from before a jump can open its old frame.** After the nodes'
   frame numbers jump, the last closed number is invalid until the new frame
   closes, so a pass that still carries the old number (one waiting for a
