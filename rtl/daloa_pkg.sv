@@ -66,11 +66,12 @@ package daloa_pkg;
   } resolve_req_t;
 
   // claim answer codes
-  typedef enum logic [1:0] {
-    CLAIM_OK        = 2'd0,
-    CLAIM_STALE     = 2'd1,
-    CLAIM_FULL      = 2'd2,
-    CLAIM_DUPLICATE = 2'd3
+  typedef enum logic [2:0] {
+    CLAIM_OK        = 3'd0,
+    CLAIM_STALE     = 3'd1,
+    CLAIM_FULL      = 3'd2,
+    CLAIM_DUPLICATE = 3'd3,
+    CLAIM_RETRY     = 3'd4
   } claim_status_t;
 
   // modulo-256 frame order: a newer than b

@@ -80,6 +80,7 @@ module frame_manager
   logic [1:0]   frame_deadline_closed;
   logic [1:0]   frame_switch_passed;
   logic [1:0]   frame_draining;
+  logic [1:0]   frame_jump_drain;
   logic [7:0]   frame_number [2];
   logic [1:0]   frame_store [2];
   logic [127:0] frame_weights [2];
@@ -109,6 +110,8 @@ module frame_manager
   logic [3:0]  close_acks;
   logic        discard_pending;
   logic        discard_now;
+  logic        discard_jump;
+  logic        discard_jump_run;
   logic        all_down_last;
   logic        memory_reset_last;
 
@@ -140,6 +143,7 @@ module frame_manager
 
   // registered lookup of the claim being served
   logic         look_hit, look_slot, look_closing, look_stale, look_jump, look_open, look_full;
+  logic         look_retry;
   logic [39:0]  look_row;
   logic [39:0]  look_col_mask;
   logic [31:0]  look_row_mask;
@@ -415,6 +419,7 @@ module frame_manager
       frame_deadline_closed <= '0;
       frame_switch_passed   <= '0;
       frame_draining        <= '0;
+      frame_jump_drain      <= '0;
       for (int b = 0; b < 4; b++) buffers[b] <= BUFFER_FREE;
       newest_eof         <= '0;
       newest_eof_valid   <= 1'b0;
@@ -441,6 +446,8 @@ module frame_manager
       close_frame        <= '0;
       discard_pending    <= 1'b0;
       discard_now        <= 1'b0;
+      discard_jump       <= 1'b0;
+      discard_jump_run   <= 1'b0;
       all_down_last      <= 1'b1;
       memory_reset_last  <= 1'b0;
       claim_state        <= CLAIM_IDLE;
@@ -455,6 +462,7 @@ module frame_manager
       look_jump          <= 1'b0;
       look_open          <= 1'b0;
       look_full          <= 1'b0;
+      look_retry         <= 1'b0;
       look_row           <= '0;
       look_word[0]       <= '0;
       look_word[1]       <= '0;
@@ -571,6 +579,8 @@ module frame_manager
           if (op_discard_start) begin
             discard_pending   <= 1'b0;
             discard_now       <= 1'b1;
+            discard_jump      <= 1'b0;
+            discard_jump_run  <= discard_jump;
             last_closed_valid <= 1'b0;
             newest_eof_valid  <= 1'b0;
             last_handed_valid <= 1'b0;
@@ -626,6 +636,10 @@ module frame_manager
                               && window_distance > 8'(WINDOW) && window_distance < 8'(256 - WINDOW);
           look_open        <= open_count != 2'd0;
           look_full        <= open_count == 2'd2 || !free_frame_found || !free_buffer_found;
+          // Frames that a jump discarded give their records back once their
+          // tiles are written, so a claim that finds no room meanwhile waits.
+          look_retry       <= open_count != 2'd2
+                              && |(frame_valid & frame_draining & frame_jump_drain);
           look_free_frame  <= free_frame;
           look_free_buffer <= free_buffer;
           look_col_mask    <= 40'd1 << claim_request.col;
@@ -658,8 +672,11 @@ module frame_manager
           end else if (look_stale) begin
             claim_status <= CLAIM_STALE;
           end else if (look_jump && look_open) begin
-            claim_status    <= CLAIM_STALE;
+            claim_status    <= CLAIM_RETRY;
             discard_pending <= 1'b1;
+            discard_jump    <= 1'b1;
+          end else if (look_full && look_retry) begin
+            claim_status <= CLAIM_RETRY;
           end else if (look_full) begin
             claim_status <= CLAIM_FULL;
           end else begin
@@ -670,6 +687,7 @@ module frame_manager
             frame_deadline_closed[look_free_frame] <= 1'b0;
             frame_switch_passed[look_free_frame]   <= 1'b0;
             frame_draining[look_free_frame]        <= 1'b0;
+            frame_jump_drain[look_free_frame]      <= 1'b0;
             frame_number[look_free_frame]          <= claim_request.frame;
             frame_store[look_free_frame]           <= look_free_buffer;
             frame_weights[look_free_frame]         <= open_weights(claim_request.frame);
@@ -696,6 +714,13 @@ module frame_manager
           claim_state            <= CLAIM_IDLE;
         end
       endcase
+
+      // tiles lost in the write FIFOs would hold a claim back for 728 us
+      if ((all_down && !all_down_last) || (memory_reset && !memory_reset_last)) begin
+        discard_jump     <= 1'b0;
+        discard_jump_run <= 1'b0;
+        frame_jump_drain <= '0;
+      end
     end
   end
 
@@ -713,6 +738,7 @@ module frame_manager
 
   task automatic discard(input logic slot);
     frame_draining[slot]    <= 1'b1;
+    frame_jump_drain[slot]  <= discard_jump_run;
     frame_drain_timer[slot] <= '0;
     ev_frame_discarded      <= 1'b1;
     close_valid             <= 1'b1;

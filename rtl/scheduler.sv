@@ -60,8 +60,8 @@ module scheduler
 
 
   typedef enum logic [3:0] {
-    IDLE, COMPARE, DECIDE, CLOSE_SCAN, CLAIM, CLAIM_WAIT, SLOT_WAIT, ACCEPT, ISSUE,
-    ADD_HOLD, EOF_SCAN, EOF_REPORT
+    IDLE, COMPARE, DECIDE, CLOSE_SCAN, CLAIM, CLAIM_WAIT, CLAIM_RETRY_WAIT, SLOT_WAIT, ACCEPT,
+    ISSUE, ADD_HOLD, EOF_SCAN, EOF_REPORT
   } state_t;
 
   state_t      state;
@@ -88,6 +88,11 @@ module scheduler
   logic [1:0]   tile_lane_slot  [NODE_SLOTS];
   logic [127:0] tile_weights    [NODE_SLOTS];
   logic [31:0]  tile_weight_sum [NODE_SLOTS];
+
+  // A tile claimed while a close is waiting is left out of that close, since
+  // the frame manager sent the close before it answered the claim. After a
+  // far jump the new frame can look older than the closed one.
+  logic [NODE_SLOTS-1:0] tile_exempt;
 
   // close request from the frame manager, kept until served
   logic        close_pending;
@@ -148,6 +153,11 @@ module scheduler
   assign resolve_room = resolve_count + 3'(push_resolve) < 3'd4;
 
   assign desc_ready  = state == IDLE && !close_pending && desc_valid;
+
+  // the tile a close scan has reached, and whether the scan closes it
+  logic scan_closes;
+  assign scan_closes = tile_open[scan] && same_or_older(tile_frame[scan], scan_frame)
+                       && !(tile_exempt[scan] && after_scan != EOF_REPORT);
   assign claim_valid = state == CLAIM;
   assign claim_tile  = {current.frame, current.col, current.row, 2'd0};
   assign eof_valid   = state == EOF_REPORT;
@@ -201,6 +211,7 @@ module scheduler
         tile_weights[n]    <= '0;
         tile_weight_sum[n] <= '0;
       end
+      tile_exempt         <= '0;
       slot_busy           <= '0;
     end else begin
       close_done        <= 1'b0;
@@ -221,6 +232,7 @@ module scheduler
         if (!close_pending || frame_newer(close_frame, close_pending_frame))
           close_pending_frame <= close_frame;
         close_pending <= 1'b1;
+        tile_exempt   <= '0;
       end
 
       if (add_valid)
@@ -299,9 +311,12 @@ module scheduler
               tile_store[current.node_slot]   <= claim_store;
               tile_weights[current.node_slot] <= claim_weights;
               tile_passes[current.node_slot]  <= '0;
+              tile_exempt[current.node_slot]  <= close_pending || close_valid;
               first_pass <= 1'b1;
               state      <= SLOT_WAIT;
             end
+            // the frame manager is discarding frames, so the claim goes again
+            CLAIM_RETRY: state <= CLAIM_RETRY_WAIT;
             CLAIM_STALE: begin
               ev_stale_frame <= 1'b1;
               push_release   <= 1'b1;
@@ -318,6 +333,19 @@ module scheduler
               state             <= IDLE;
             end
           endcase
+        end
+
+        // closes from the discard are served before the claim goes again
+        CLAIM_RETRY_WAIT: begin
+          if (close_pending) begin
+            scan       <= '0;
+            scan_frame <= close_pending_frame;
+            after_scan <= CLAIM_RETRY_WAIT;
+            state      <= CLOSE_SCAN;
+            if (!close_valid) close_pending <= 1'b0;
+          end else begin
+            state <= COMPARE;
+          end
         end
 
         SLOT_WAIT: if (free_slot_found) begin
@@ -370,12 +398,13 @@ module scheduler
         end
 
         CLOSE_SCAN: begin
-          if (!(tile_open[scan] && same_or_older(tile_frame[scan], scan_frame))
-              || resolve_room) begin
-            if (tile_open[scan] && same_or_older(tile_frame[scan], scan_frame))
-              close_tile(scan);
+          if (!scan_closes || resolve_room) begin
+            if (scan_closes) close_tile(scan);
             if (scan == 2'(NODE_SLOTS - 1)) begin
-              if (after_scan == IDLE) close_done <= 1'b1;
+              if (after_scan != EOF_REPORT) begin
+                close_done  <= 1'b1;
+                tile_exempt <= '0;
+              end
               state <= after_scan;
             end else begin
               scan <= scan + 2'd1;

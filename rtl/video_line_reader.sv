@@ -10,6 +10,7 @@
 module video_line_reader (
   input  logic        clk_pixel,
   input  logic        rst_pixel,
+  input  logic        rst_read,
 
   input  logic [11:0] h,
   input  logic [11:0] v,
@@ -200,7 +201,10 @@ module video_line_reader (
 
   assign line_ready = slot_ready[v[0]];
 
-  // read addresses, one clock behind the raster
+  // Read addresses, one clock behind the raster. The read side takes only the
+  // pixel reset, because the raster flags that follow its pixels do. A memory
+  // reset that cut the addresses would send pixels still in the pipeline from
+  // the wrong place with their show flag set.
   logic [11:0] x;
   logic [1:0]  tile_modulo;
   logic [3:0]  segment;
@@ -209,8 +213,8 @@ module video_line_reader (
   logic [1:0]  controller;
   logic        upper_half;
 
-  always_ff @(posedge clk_pixel or posedge rst_pixel)
-    if (rst_pixel) begin
+  always_ff @(posedge clk_pixel or posedge rst_read)
+    if (rst_read) begin
       x           <= '0;
       tile_modulo <= '0;
       segment     <= '0;
@@ -243,8 +247,8 @@ module video_line_reader (
   always_ff @(posedge clk_pixel)
     for (int c = 0; c < 3; c++) read_data_q[c] <= read_data[c];
 
-  always_ff @(posedge clk_pixel or posedge rst_pixel)
-    if (rst_pixel) begin
+  always_ff @(posedge clk_pixel or posedge rst_read)
+    if (rst_read) begin
       controller   <= '0;
       controller_q <= '0;
       upper_half   <= 1'b0;

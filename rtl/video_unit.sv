@@ -435,6 +435,7 @@ module video_unit
   video_line_reader u_line_reader (
     .clk_pixel       (clk_pixel),
     .rst_pixel       (rst_pixel_fetch),
+    .rst_read        (rst_pixel),
     .h               (h),
     .v               (v),
     .line_start      (line_start),
