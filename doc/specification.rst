@@ -505,7 +505,10 @@ For a pass packet with header frame ``F``, column ``x``, row ``y``, node slot
    has not been claimed in that frame by any link. On success the tile opens in
    node slot ``s`` with this pass as its first accepted pass, and receives the
    frame's weight set and frame-store buffer. On failure the pass is dropped
-   (``stale_frame``, ``frame_full`` or ``duplicate_tile``, as answered).
+   (``stale_frame``, ``frame_full`` or ``duplicate_tile``, as answered). When
+   the frame manager answers *retry*, the scheduler keeps the pass, closes
+   the tiles of any close the frame manager has sent meanwhile, and claims
+   again, and the link's later packets wait behind it.
 5. After a pass with ``p = 3`` has been accumulated, its tile closes and
    resolves.
 
@@ -627,10 +630,28 @@ for example when every node stalled in rendering for nine frame periods or
 more while its frame count ran on with house sync. The count then starts
 again. With no frame open, ``F`` opens and the last closed, newest
 end-of-frame and last handed-over numbers become invalid. With a frame open,
-the claim gives ``stale_frame`` and the open frames are discarded as when all
-four links go down (see Closing), so the next claim opens its frame. For
-example, after frames 20 and 21 the nodes stall and resume with frame 31:
-its first claim opens it, and 31 is shown at its switch point as usual.
+the claim is answered retry and the open frames are discarded as when all
+four links go down (see Closing), which makes those numbers invalid too. The
+claim then comes again and opens ``F`` with its first pass. For example,
+after frames 20 and 21 the nodes stall and resume with frame 31: its first
+claim opens it, and 31 is shown at its switch point as usual. Had the nodes
+stalled after two passes of a tile of 22, with no end of frame, the first
+claim of 31 discards 22 and its second opens 31, whose tile is resolved from
+all four passes.
+
+Frames that a jump discarded keep their records and buffers until their
+claimed tiles are written (see Closing). While one of them holds a record and
+fewer than two frames are open, a claim that finds no record or buffer free
+is answered retry instead of ``frame_full``, so that the pass waits for the
+record. With two frames open at the jump, the first pass of the new frame
+therefore waits until the open tiles of one discarded frame have been
+resolved and written. The link's packets queue in its pass buffers
+meanwhile.
+
+A scheduler leaves a tile that it claims while a close is waiting out of that
+close, because the frame manager sent the close before it answered the claim.
+After a jump of 128 frames or more the new frame looks older than the
+discarded ones, and the close would otherwise take its tile.
 
 A claim that is both stale and full is ``stale_frame``, and a claim for a
 closing frame is ``stale_frame`` even for a tile already claimed.
@@ -668,7 +689,8 @@ A frame discarded by a memory reset or the loss of every link keeps its
 buffer and one of the two frame records until its claimed tiles are written,
 or for at most 65,535 core clocks (728 us), because a tile lost in the write
 FIFOs is never reported written. A claim that needs a third record meanwhile
-is ``frame_full``. For example, when a memory reset cuts frame ``F`` and the
+is ``frame_full``, also when the frame had been discarded by a jump before
+the memory reset or the loss of the links. For example, when a memory reset cuts frame ``F`` and the
 later passes of ``F`` open it again, the first passes of ``F + 1`` are
 refused as ``frame_full`` until the discarded ``F`` gives its record back.
 
@@ -1259,9 +1281,12 @@ Core        The links keep their alignment. Open frames and slots are
             buffer on display is never written.
 Memory      Bursts in progress are abandoned and the controllers recalibrate.
             Write data pushed during the reset are not accepted and the
-            writer holds. The video line reader is reset with the memory
-            domain and requests no line until the controllers have
-            calibrated. The frame manager sees the reset and discards every
+            writer holds. The video line reader's requests and line slots
+            are reset with the memory domain, and it requests no line until
+            the controllers have calibrated. Its read addresses take the
+            pixel reset only, so the pixels already in its pipeline go out
+            as read, and the output blanks from the first pixel that enters
+            after the reset. The frame manager sees the reset and discards every
             open frame and every complete frame not yet handed over, as when
             all links are down, because any of them may have lost a row. The
             last closed, newest end-of-frame and last handed-over numbers

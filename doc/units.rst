@@ -89,6 +89,12 @@ ev_duplicate_tile       out     dropped, claim answered duplicate
 ev_closed_short         out     tile resolved with fewer than four passes
 ======================  ======  ==============================================
 
+A claim is answered ``CLAIM_OK``, ``CLAIM_STALE``, ``CLAIM_FULL``,
+``CLAIM_DUPLICATE`` or ``CLAIM_RETRY`` (three bits). On a retry the
+scheduler serves any close that is waiting and then claims the same tile
+again. A tile that opens while a close is waiting, or in the clock one
+arrives, is left out of that close.
+
 The scheduler keeps ``W`` per tile and adds ``w[p]`` of each accepted pass in
 binary32 with the same rounding as the lane, using ``fp32_add`` (six clocks,
 one add per clock).
@@ -248,9 +254,11 @@ listed under the frame manager, with the same names and opposite directions.
 Its configuration inputs are core-domain register values, carried across by a
 toggle handshake and loaded at the start of vertical blanking.
 The memory branch of each line fetch takes its root from that controller's
-stage of the memory reset (``rst_mem_port[3]``), and the line reader's reset
-bridges from ``rst_mem`` (``rst_mem_level`` of the reset controller), which
-falls with the stages.
+stage of the memory reset (``rst_mem_port[3]``), and the reset of the line
+reader's requests and slots bridges from ``rst_mem`` (``rst_mem_level`` of
+the reset controller), which falls with the stages. Its read addresses and
+controller pick take the pixel reset alone, as the raster flags beside them
+do.
 The frame CRC report leaves on the core clock as ``frame_crc[31:0]``,
 ``frame_crc_number[7:0]``, ``frame_crc_displayed``, ``frame_crc_valid`` and
 ``frame_crc_sequence[15:0]``, all changing in the same clock, and
