@@ -674,7 +674,8 @@ module frame_manager
           end else if (look_jump && look_open) begin
             claim_status    <= CLAIM_RETRY;
             discard_pending <= 1'b1;
-            discard_jump    <= 1'b1;
+            // a discard already waiting is a memory reset's or a link loss's
+            if (!discard_pending) discard_jump <= 1'b1;
           end else if (look_full && look_retry) begin
             claim_status <= CLAIM_RETRY;
           end else if (look_full) begin
