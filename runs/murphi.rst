@@ -235,3 +235,141 @@ The whole target took 14 minutes 46 seconds on a machine loaded by other
 simulations (load average about 8). The ``loss`` run, the longest, used 178
 of its 300 s. Render stalls together with resets or losses, and more than
 one stall per run, were not run.
+
+Retry after a jump
+==================
+
+The link model now follows the frame manager and schedulers of RTL commit
+44b5068. In release 1.2 a claim that found a jump with a frame open was
+answered ``stale_frame`` while the open frames were discarded, so the first
+pass of the new frame was lost and its tile opened with the next pass. The
+frame manager now answers retry, the scheduler keeps the pass and claims
+again once the discard has run, and while a frame that a jump discarded
+still holds its record, a claim that finds no room is answered retry
+instead of ``frame_full``. The loss of every link or a memory reset ends
+that wait. ``JUMP_RETRY`` true gives the new rule and false the release 1.2
+rule. In the model a pass answered retry waits in its scheduler, its link
+sends nothing more meanwhile, and the pass claims again at any later step.
+
+A new check in the claim covers the first pass of the newest frame. The
+claim that finds the jump, and every claim of a pass that waited, must not
+be ``stale_frame`` unless its frame has closed since, nor ``frame_full``
+while a frame discarded by a jump holds a record. Release 1.2 fails it in
+the new fault run ``release12jump`` (two frames, one stall) within 2,595
+states::
+
+   Rule "node sends a pass", l: 0, late: false, t: 1, s: 1, p: 0 fired.
+   Rule "node ends its frame", l: 0, late: false fired.
+   Rule "tile is resolved and written", k: lslot_t_1 fired.
+   Rule "deadline" fired.
+   Rule "node sends a pass", l: 1, late: false, t: 1, s: 0, p: 1 fired.
+   Rule "nodes skip frame numbers", k: 2 fired.
+   Rule "node sends a pass", l: 0, late: false, t: 0, s: 0, p: 0 fired.
+   Assertion failed: first pass of the newest frame refused after a jump with a frame open
+
+Frame 0 closes at the deadline with one tile, link 1 opens frame 1 with its
+tile, the nodes skip two numbers, and link 0's claim for frame 3 discards
+frame 1 and is answered ``stale_frame``.
+
+The first version of the check asked that the waiting pass be accepted in
+the end, unless its frame had closed. It failed four times, once on the
+model and three times on states that the rule allows:
+
+==========  ==============================================================  =========
+Run         State                                                           States
+==========  ==============================================================  =========
+``stall``   the discarded frame had gone with all its tiles written, but    37,659
+            the model still held claims for the discard's close, so the
+            retried pass was ``frame_full``
+``stall``   while link 0's first pass of frame 3 waited, the house frame    71,102
+            moved on and link 1 opened frames 2 and 4 in both records
+``loss``    a frame discarded by the loss of every link and link 1's        411,358
+            frame 4 held the records when link 0's frame 5 claimed again
+``loss``    the video unit held three buffers (one waiting, one in the      1,126,754
+            release queue, one handed over) and frame 4 the fourth
+==========  ==============================================================  =========
+
+The first was a fault of the model. Its discard waits to send its close
+until no other close is pending, and claims meanwhile were ``frame_full``
+even when nothing was left to close. A pending discard whose frames have
+all gone is now dropped at once, as the frame manager discards at once.
+The other three are ``frame_full`` answers that the rule gives on purpose,
+once no frame discarded by the jump holds a record, so the check now allows
+them. In the RTL a retry waits only until the discarded frames' tiles are
+written, 728 us at most, far less than the frame period that the second
+needs. The third and fourth came from passes of the old numbering that
+waited for a lane slot across the loss of every link and opened frames
+again after it.
+
+Each part of the new rule is needed. With one part taken out (the last two
+on one thread):
+
+===================================================  ==========  =========
+Taken out                                            Run         States
+===================================================  ==========  =========
+Retry at the jump (release 1.2, ``release12jump``)   ``stall``   2,595
+Retry while a record is held by a discarded frame    ``stall``   8,216
+The same, but kept while the discard's close waits   ``frames``  52,432
+===================================================  ==========  =========
+
+Each fails the new check. In the last, frames 0 and 1 are open with no end
+of frame, frame 2 is three past the last closed frame 7, the jump discards
+both, and link 0's second claim finds both records held until its own
+closed tiles are written. An error planted in the claim showed that the
+runs reach a retried pass of link 1 that is accepted (14,698 states in the
+``stall`` run), a retry for a record held after the discard's close has
+gone (25,581), a retried pass that is late and ``stale_frame`` (9,599), two
+frames open at a jump (``frames``, 37,905) and both records held by frames
+a jump discarded while a claim retries (``frames`` 52,432, ``loss``
+357,681). The ``stall`` run reaches neither of the last two in its 525,361
+states, because a stall starts only with every pass written.
+
+The assertion does not mark the first pass with a ghost bit. It holds
+every pass that waited, for a retry or a lane slot, to the same rule,
+because a ghost bit took the ``loss`` run to 2,113,699 states and 293 s
+against its 300 s limit.
+
+``make model`` (rumur v2025.02.02-1, ``cc -O2 -mcx16``, two threads each)::
+
+   link_protocol_frames: 317590 states, 3076702 rules fired in 49s.
+   link_protocol_reset: 170402 states, 2002227 rules fired in 35s.
+   link_protocol_loss: 1737819 states, 14491253 rules fired in 248s.
+   link_protocol_pixel: 178231 states, 2070559 rules fired in 35s.
+   link_protocol_resets: 801208 states, 9646303 rules fired in 182s.
+   link_protocol_stall: 525361 states, 4895329 rules fired in 83s.
+   link_protocol_release10: 8863 states, 49449 rules fired in 0s.
+   link_protocol_release11: 48426 states, 464650 rules fired in 5s.
+   link_protocol_release12: 1197 states, 5540 rules fired in 0s.
+   link_protocol_release12jump: 2595 states, 13212 rules fired in 0s.
+   lane_slots: 406276 states, 13098756 rules fired in 131s.
+   11 passed, 0 failed
+
+=================  =====================  =====================
+Run                Release 1.2 model      44b5068 model
+=================  =====================  =====================
+``frames``         299,205, 55 s          317,590, 49 s
+``reset``          170,402, 38 s          170,402, 35 s
+``loss``           926,197, 178 s         1,737,819, 248 s
+``pixel``          178,231, 33 s          178,231, 35 s
+``resets``         801,208, 170 s         801,208, 182 s
+``stall``          306,484, 69 s          525,361, 83 s
+``release12jump``  not run                fails, 2,595
+``lane_slots``     406,276, 155 s         406,276, 131 s
+=================  =====================  =====================
+
+The whole target took 15 minutes 4 seconds at a load average of 17 to 20.
+Every fault run failed with its own error, the release 1.0 and 1.1 variants
+on ``frame freed without being shown or counted as skipped`` and the
+release 1.2 candidate on ``claim stale with no frame open after the frame
+numbers jumped``. The ``loss`` run is the one at risk. It used 248 of its
+300 s, about 100 s of it in the liveness check, and 250 s in a run of its
+own at the same load, so a busier machine can push it over the limit. If
+it does, the ``loss`` run should get a limit of its own (450 s would do)
+rather than fewer states.
+
+Not checked: the schedulers' exemption of a tile claimed while a close
+waits, and two closes that meet in one scheduler, since the model applies
+a close in the step that sends it. Memory resets, the drain time-out, the
+pass buffers that fill while a pass waits, a retry that meets a memory reset
+or a loss of every link in the clocks of the claim, stalls in runs with
+resets or losses, and more than one stall per run are left out as well.

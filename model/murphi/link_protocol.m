@@ -17,8 +17,11 @@
 -- that reset has ended. Up to STALLS times the nodes skip frame numbers, as
 -- after a render stall, and a claim that finds its frame more than WINDOW
 -- from the last closed one either way starts the numbering again.
--- JUMP_RESTART false gives the release 1.2 frame manager, which answers such
--- a claim stale_frame.
+-- JUMP_RESTART false gives the release 1.2 candidate, which answers such a
+-- claim stale_frame. JUMP_RETRY false gives the release 1.2 frame manager,
+-- which answers stale_frame when the claim finds a frame open. The current
+-- one answers retry and keeps the pass, and answers retry instead of
+-- frame_full while a frame that the jump discarded holds a record.
 
 const
   LINKS:       2;
@@ -37,6 +40,7 @@ const
   COUNT_BITS:  true;
   COPY_SURVIVES: true;
   JUMP_RESTART: true;
+  JUMP_RETRY:  true;
   RESTART_STEP: 4;
   ENTRIES:     2;
   STORES:      4;
@@ -58,7 +62,7 @@ type
   store_t:       scalarset(STORES);
   lslot_count_t: 0..LSLOTS;
 
-  status_t: enum { CLAIM_OK, CLAIM_STALE, CLAIM_FULL, CLAIM_DUPLICATE };
+  status_t: enum { CLAIM_OK, CLAIM_STALE, CLAIM_FULL, CLAIM_DUPLICATE, CLAIM_RETRY };
 
   -- scheduler
   lstate_t: enum { L_FREE, L_OPEN, L_CLOSED };
@@ -85,7 +89,7 @@ type
   end;
 
   scheduler_t: record
-    waiting: descriptor_t;  -- pass waiting for a free lane slot
+    waiting: descriptor_t;  -- pass waiting for a free lane slot or a retry
     nslot:   array [nslot_t] of node_slot_t;
     lslot:   array [lslot_t] of lane_slot_t;
   end;
@@ -101,6 +105,7 @@ type
     claimed: array [tile_t] of boolean;
     written: array [tile_t] of boolean;
     flushed: boolean;       -- discarded, after every link was lost or a jump
+    jump:    boolean;       -- discarded by a jump, claims wait for its record
     epoch:   losses_t;      -- losses before it opened, ghost
   end;
 
@@ -289,10 +294,15 @@ end;
 
 -- Every frame not yet handed over is discarded once drained. Open frames
 -- take no more claims, and are closed as soon as no other close is pending.
-procedure discard_frames();
+-- A loss of every link clears the jump mark of frames a jump discarded
+-- earlier, as the frame manager does.
+procedure discard_frames(jump: boolean);
 begin
   for e: entry_t do
     if fm.entry[e].state != E_FREE then
+      if !jump | !fm.entry[e].flushed then
+        fm.entry[e].jump := jump;
+      end;
       fm.entry[e].flushed := true;
     end;
     if fm.entry[e].state = E_OPEN then
@@ -406,6 +416,13 @@ begin
       hand_over(e);
     end;
   end;
+
+  -- A pending discard whose frames have gone, their tiles all written, has
+  -- nothing left to close. The frame manager discards at once, so claims
+  -- stop waiting for it here.
+  if !exists e: entry_t do fm.entry[e].state = E_OPEN & fm.entry[e].flushed end then
+    fm.flush_pending := false;
+  end;
 end;
 
 -- scheduler steps
@@ -509,11 +526,20 @@ begin
   return n;
 end;
 
--- a new tile takes a free lane slot, then asks the frame manager, which
--- answers at once
-procedure claim(l: link_t; d: descriptor_t);
+-- a frame discarded by a jump still holds its record
+function jump_held(): boolean;
+begin
+  return exists e: entry_t do
+    fm.entry[e].state != E_FREE & fm.entry[e].flushed & fm.entry[e].jump
+  end;
+end;
+
+-- A new tile takes a free lane slot, then asks the frame manager, which
+-- answers at once. A pass answered retry waits in the scheduler and goes
+-- again.
+procedure claim(l: link_t; d: descriptor_t; waited: boolean);
 var f: frame_t; t: tile_t; status: status_t; e: entry_t; k: lslot_t;
-    found: boolean; jump: boolean; any_open: boolean;
+    found: boolean; jump: boolean; any_open: boolean; late: boolean;
 begin
   f := d.frame;
   t := d.tile;
@@ -533,6 +559,15 @@ begin
     jump := jumped(f, fm.last_closed);
   end;
 
+  -- its frame has closed since, so the pass is late
+  late := false;
+  if found then
+    late := fm.entry[e].state != E_OPEN;
+  end;
+  if !isundefined(fm.last_closed) then
+    late := late | behind(f, fm.last_closed);
+  end;
+
   -- a closing or complete frame takes no more claims
   if found then
     if fm.entry[e].state != E_OPEN then
@@ -548,12 +583,24 @@ begin
   elsif !isundefined(fm.last_closed) & behind(f, fm.last_closed) then
     status := CLAIM_STALE;
   elsif jump & any_open then
-    status := CLAIM_STALE;
-    discard_frames();
+    if JUMP_RETRY then
+      status := CLAIM_RETRY;
+    else
+      status := CLAIM_STALE;
+    end;
+    discard_frames(true);
   elsif fm.holds_pending | fm.flush_pending
         | !(exists i: entry_t do fm.entry[i].state = E_FREE end)
         | !(exists b: store_t do fm.buffer[b] = B_FREE end) then
-    status := CLAIM_FULL;
+    -- While a frame discarded by a jump holds its record and fewer than two
+    -- frames are open, a claim without room waits for the record instead of
+    -- dropping its pass.
+    if JUMP_RETRY & jump_held()
+       & exists i: entry_t do fm.entry[i].state = E_FREE | fm.entry[i].flushed end then
+      status := CLAIM_RETRY;
+    else
+      status := CLAIM_FULL;
+    end;
   else
     status := CLAIM_OK;
     if jump then
@@ -580,6 +627,7 @@ begin
     fm.entry[e].state := E_OPEN;
     fm.entry[e].frame := f;
     fm.entry[e].flushed := false;
+    fm.entry[e].jump := false;
     fm.entry[e].epoch := losses;
     for i: tile_t do
       fm.entry[e].claimed[i] := false;
@@ -592,6 +640,21 @@ begin
   -- numbering is left to protect.
   if jump & !any_open then
     assert status != CLAIM_STALE "claim stale with no frame open after the frame numbers jumped";
+  end;
+
+  -- The pass that finds a jump with a frame open is the first pass of the
+  -- newest frame. It is stale only once its frame has closed, and a frame
+  -- that the jump discarded never makes it frame_full. Buffers with the
+  -- video or a record held by another frame may. Every pass that waited,
+  -- for a retry or a lane slot, is held to the same, which takes in that
+  -- first pass when it claims again without a ghost bit to mark it.
+  if JUMP_RESTART & (waited | (jump & any_open)) then
+    assert (status != CLAIM_STALE | late) & (status != CLAIM_FULL | !jump_held())
+      "first pass of the newest frame refused after a jump with a frame open";
+  end;
+
+  if status = CLAIM_RETRY then
+    sched[l].waiting := d;
   end;
 
   if status = CLAIM_OK then
@@ -622,7 +685,7 @@ end;
 procedure new_tile(l: link_t; d: descriptor_t);
 begin
   if busy_slots(l) < slot_limit(l) then
-    claim(l, d);
+    claim(l, d, false);
   else
     sched[l].waiting := d;
   end;
@@ -806,7 +869,7 @@ rule "every link is lost"
 begin
   up := false;
   losses := losses + 1;
-  discard_frames();
+  discard_frames(false);
 end;
 
 -- the nodes come back at a frame count moved by a multiple of RESTART_STEP
@@ -827,7 +890,7 @@ end;
 -- the stall, and a stall before any frame has closed, are left out.
 ruleset k: 1..MODULUS-1 do
   rule "nodes skip frame numbers"
-    up & stalls < STALLS & isundefined(sched[0].waiting.frame)
+    up & stalls < STALLS & forall l: link_t do isundefined(sched[l].waiting.frame) end
     & forall l: link_t do busy_slots(l) = 0 end
     & !isundefined(fm.last_closed) & !isundefined(fm.newest_eof)
     & (forall e: entry_t do
@@ -844,15 +907,17 @@ end;
 
 -- scheduler and writer
 
-rule "scheduler gets a lane slot"
-  !isundefined(sched[0].waiting.frame) & busy_slots(0) < slot_limit(0)
-==>
-var d: descriptor_t;
-begin
-  d := sched[0].waiting;
-  undefine sched[0].waiting;
-  claim(0, d);
-  update_frames();
+ruleset l: link_t do
+  rule "scheduler claims a waiting pass"
+    !isundefined(sched[l].waiting.frame) & busy_slots(l) < slot_limit(l)
+  ==>
+  var d: descriptor_t;
+  begin
+    d := sched[l].waiting;
+    undefine sched[l].waiting;
+    claim(l, d, true);
+    update_frames();
+  end;
 end;
 
 ruleset k: lslot_t do
