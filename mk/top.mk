@@ -5,10 +5,11 @@ TOP_CASES ?= smoke errors weights inphase linkloss alllinks drift
 # sweep and jumps in the nodes' frame numbers. They take well over an hour
 # on three jobs, so they run outside CI.
 TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_handover pixelreset_corereset \
-  memoryreset_blanking
+  memoryreset_blanking memoryreset_line
 TOP_LINK_CASES ?= return_sweep linkbits loss_replay loss_blanking latency_late latency_early genlock_fast \
   genlock_slow housesync freerun bitorder bitreverse bitreverse_later return_held
-TOP_FRAME_CASES ?= framejump framejump_open framejump_far
+TOP_FRAME_CASES ?= framejump framejump_open framejump_far framejump_reuse framejump_two framejump_far_open \
+  framejump_two_burst
 # the two longest first, so that three jobs finish close together
 TOP_EXTRA_CASES ?= $(TOP_LINK_CASES) $(TOP_RESET_CASES) $(TOP_FRAME_CASES)
 TOP_EXTRA_JOBS ?= 3

@@ -5,7 +5,8 @@ VIDEO_MODELS := sim/ecp5/ODDRX1F.v
 VIDEO_TESTS ?= raster config display wide genlock_plus genlock_minus genlock_fast \
                genlock_loss genlock_glitch genlock_limit_slow \
                genlock_limit_fast crash pixel_reset core_reset line_late memory_reset \
-               pattern pattern_wrap handover_reset core_pixel_reset crc_memory_tail crc_crash_tail
+               pattern pattern_wrap handover_reset core_pixel_reset crc_memory_tail crc_crash_tail \
+               memory_reset_pixels
 VIDEO_SIM_FLAGS := --binary --timing -j 0 --assert --timescale 1ns/1ps \
                    -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY
 

@@ -83,8 +83,9 @@ def framejump():
 
 def framejump_open():
     """The node stops after two passes of a frame, with no end of frame, and
-    resumes ten frames on: the first pass after the jump discards the open
-    frame and is dropped, and the next pass opens the new frame."""
+    resumes ten frames on: the first pass after the jump is answered retry,
+    which discards the open frame, and opens the new frame when its
+    scheduler claims again, so nothing is lost."""
     b = jump_builder("framejump_open", 8, seed=32)
     b.weights([W_03] * 4, 40)
     send(b, 40, 1)
@@ -100,9 +101,10 @@ def framejump_open():
         "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from 2 us "
         "after the edge.",
         "Frames 40 and 41, then passes 0 and 1 of 42 in node slot 0 and no end of frame, "
-        "a period without traffic, and 52 to 54 in node slot 1. Pass 0 of 52 is "
-        "stale_frame and discards 42, whose tile closes short. Passes 1 to 3 open 52, "
-        "which is shown with W = 0.9.",
+        "a period without traffic, and 52 to 54 in node slot 1. The claim of pass 0 of "
+        "52 is answered retry and discards 42, whose tile closes short. The scheduler "
+        "claims again and opens 52 with that pass, so 52 is shown from all four "
+        "passes and nothing is counted stale_frame.",
     ]
     return b.build()
 
@@ -128,8 +130,143 @@ def framejump_far():
     return b.build()
 
 
+def framejump_reuse():
+    """The finding's input: frame F, then two passes of F+1 in node slot 0
+    with no end of frame, a period without traffic, and F+11 to F+14 in node
+    slot 0. The first pass of F+11 closes the tile of F+1 in that slot, is
+    answered retry while F+1 is discarded, and opens F+11."""
+    first = 60
+    b = jump_builder("framejump_reuse", 8, seed=34)
+    b.weights([W_03] * 4, first)
+    send(b, first, 1)
+    send(b, first + 1, 2, passes=(0, 1), eof=False)
+    numbers = [first + k for k in range(11, 15)]
+    for edge, number in enumerate(numbers, start=4):
+        send(b, number, edge)
+    check_frame_status(b, 4, OPEN_READ_US, first, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from 2 us "
+        "after the edge, every tile in node slot 0.",
+        f"Frame {first}, then passes 0 and 1 of {first + 1} and no end of frame, a "
+        f"period without traffic, and {numbers[0]} to {numbers[-1]}. Pass 0 of "
+        f"{numbers[0]} closes the tile of {first + 1} short in node slot 0, and its "
+        f"claim is answered retry while {first + 1} is discarded. The scheduler claims "
+        f"again and opens {numbers[0]}, which is shown from all four passes.",
+    ]
+    return b.build()
+
+
+def framejump_two():
+    """Two frames open at the jump, each with two passes of its tile and no
+    end of frame. The first pass of the new frame discards both and waits,
+    answered retry, until one of them has its tile written and gives its
+    frame record back, then opens the new frame."""
+    first = 80
+    b = jump_builder("framejump_two", 10, seed=35)
+    b.weights([W_03] * 4, first)
+    send(b, first, 1)
+    send(b, first + 1, 2, slot=0, passes=(0, 1), eof=False)
+    send(b, first + 2, 3, slot=1, passes=(0, 1), eof=False)
+    numbers = [first + k for k in range(12, 16)]
+    # Node slot 2, so both old tiles are still open when the new frame comes.
+    # The first pass of the new frame waits for a record, about 20 us, and
+    # holds its pass buffer until it has been replayed, while passes 1 and 2
+    # wait in the other two. Pass 3 right behind them would find all three
+    # held and be lost as an overflow, so it comes in the next period.
+    send(b, numbers[0], 5, slot=2, passes=(0, 1, 2), eof=False)
+    send(b, numbers[0], 6, slot=2, passes=(3,))
+    for edge, number in enumerate(numbers[1:], start=7):
+        send(b, number, edge, slot=2)
+    check_frame_status(b, 5, OPEN_READ_US, first, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from 2 us "
+        "after the edge.",
+        f"Frame {first}, then passes 0 and 1 of {first + 1} in node slot 0 and of "
+        f"{first + 2} in node slot 1, each without an end of frame, so both are open. "
+        f"After a period without traffic come {numbers[0]} to {numbers[-1]} in node "
+        f"slot 2: passes 0 to 2 of {numbers[0]} back to back, and its pass 3 and end of "
+        "frame in the next period (right behind the others, pass 3 would find the "
+        "three pass buffers held and be lost as an overflow while pass 0 waits). "
+        f"The claim of pass 0 of {numbers[0]} is answered retry and discards "
+        f"{first + 1} and {first + 2}, whose tiles close short. Both still hold their "
+        "frame records, so the claims again are answered retry until the first of the "
+        f"two tiles is written. Then {numbers[0]} opens with its pass 0, while the "
+        "link's later packets wait behind it, and is shown from all four passes.",
+    ]
+    return b.build()
+
+
+def framejump_two_burst():
+    """As framejump_two, with all four passes of the new frame back to back.
+    The first waits about 20 us for a frame record and holds its pass buffer,
+    passes 1 and 2 take the other two, and pass 3 overflows. The case keeps
+    the prediction that the tile resolves from all four passes, so it fails
+    on the RTL and is listed in the known issues."""
+    first = 80
+    b = jump_builder("framejump_two_burst", 10, seed=37)
+    b.weights([W_03] * 4, first)
+    send(b, first, 1)
+    send(b, first + 1, 2, slot=0, passes=(0, 1), eof=False)
+    send(b, first + 2, 3, slot=1, passes=(0, 1), eof=False)
+    numbers = [first + k for k in range(12, 16)]
+    for edge, number in enumerate(numbers, start=5):
+        send(b, number, edge, slot=2)
+    check_frame_status(b, 5, OPEN_READ_US, first, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from 2 us "
+        "after the edge.",
+        f"Frame {first}, then passes 0 and 1 of {first + 1} in node slot 0 and of "
+        f"{first + 2} in node slot 1, each without an end of frame. After a period "
+        f"without traffic come {numbers[0]} to {numbers[-1]} in node slot 2, four passes "
+        f"and the end of frame back to back. The expected result is {numbers[0]} shown "
+        "from all four passes with no overflow.",
+    ]
+    return b.build()
+
+
+def framejump_far_open():
+    """A far jump with a frame open: frames F and F+1, two passes of F+2 and
+    no end of frame, then F+152 to F+154. The new frames look older than
+    F+2 modulo 256, and the first pass of F+152 opens its frame all the same."""
+    first = 200
+    numbers = [n % 256 for n in (first + 152, first + 153, first + 154)]
+    b = jump_builder("framejump_far_open", 8, seed=36)
+    b.weights([W_03] * 4, first)
+    send(b, first, 1)
+    send(b, first + 1, 2)
+    send(b, first + 2, 3, passes=(0, 1), eof=False)
+    # node slot 1, so the tile of F+2 is still open when the new frame comes
+    for edge, number in enumerate(numbers, start=5):
+        send(b, number, edge, slot=1)
+    check_frame_status(b, 5, OPEN_READ_US, first + 1, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from 2 us "
+        "after the edge.",
+        f"Frames {first} and {first + 1}, then passes 0 and 1 of {first + 2} in node slot 0 "
+        f"and no end of frame, a period without traffic, and {numbers[0]} to {numbers[-1]} "
+        f"in node slot 1, 150 frames after {first + 2}, which modulo 256 is 106 frames "
+        f"before it. The claim of pass 0 of {numbers[0]} is answered retry and discards "
+        f"{first + 2}. The close of {first + 2} would close any tile of {numbers[0]}, "
+        f"which looks older, but the tile claimed after the discard is left out of it, "
+        f"so {numbers[0]} is shown from all four passes.",
+    ]
+    return b.build()
+
+
 CASES = {
     "framejump": framejump,
     "framejump_open": framejump_open,
     "framejump_far": framejump_far,
+    "framejump_reuse": framejump_reuse,
+    "framejump_two": framejump_two,
+    "framejump_far_open": framejump_far_open,
+    "framejump_two_burst": framejump_two_burst,
 }

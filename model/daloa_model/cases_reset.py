@@ -21,6 +21,10 @@ config.txt, offsets in ns after the edge:
   K edge offset                         core reset, then a pixel reset written
                                         to reach the core in its first clock
                                         after the release
+  M edge offset line delay              memory reset prepared at the offset: the
+                                        last SCK edge of the CONTROL write
+                                        follows the vid_clk edge of the line's
+                                        first active pixel by the delay (ps)
   Q edge offset level                   host_irq_n must be at this level
   H frame                               this frame goes on display blanked
                                         by a memory reset and is never seen
@@ -36,7 +40,7 @@ import os
 
 import numpy as np
 
-from . import casefile
+from . import casefile, registers
 from .registers import CRC_STATUS
 from .resets import (CONTROL, DEADLINE, DOMAINS, FRAME_STATUS, GENLOCK, GENLOCK_STEP, GRID, H_ACTIVE,
                      H_SYNC, H_TOTAL, ID, IRQ_ENABLE, IRQ_STATUS, LINE_LATE, LINK_DELAY, LINK_MODE,
@@ -44,7 +48,7 @@ from .resets import (CONTROL, DEADLINE, DOMAINS, FRAME_STATUS, GENLOCK, GENLOCK_
                      STATUS_MASK, V_ACTIVE, V_SYNC, V_TOTAL, VERSION, WEIGHT_COMMIT, Action,
                      ResetCase, ResetEngine)
 from .stimulus import LINKS, PASSES, SMOKE_RASTER, W_03, Builder, check_timing, interleave, weight
-from .top import Bounds, Outcome, Timing, settle_video
+from .top import PIXEL_HZ, Bounds, Outcome, Raster, Timing, settle_video
 
 SKEW_US = (0.0, 1.0, 2.0, 3.0)
 ACCEPT_NS = 4000.0
@@ -71,6 +75,11 @@ class Script:
     def crossing_reset(self, edge, offset_us, frame, delay_ps):
         """Pixel reset prepared at the offset and aimed at the handover of the frame."""
         self.actions.append(Action(edge, offset_us, "reset", CONTROL, domain="pixel", crossing=frame,
+                                   delay_ps=delay_ps))
+
+    def line_reset(self, edge, offset_us, line, delay_ps):
+        """Memory reset prepared at the offset and aimed at a line of the output frame at the edge."""
+        self.actions.append(Action(edge, offset_us, "reset", CONTROL, domain="memory", line=line,
                                    delay_ps=delay_ps))
 
     def core_then_pixel(self, edge, offset_us):
@@ -518,6 +527,65 @@ def memoryreset_blanking():
     return case
 
 
+def memoryreset_line():
+    """Memory resets inside active lines, each while a frame is shown for the
+    first time: the pixels up to the reset go out as stored, even those still
+    in the line reader, and the rest of the frame is zero."""
+    b = Builder("memoryreset_line", (1, 1), LINE_RASTER, LINE_DEADLINE, 12, seed=22,
+                bounds=Bounds(**LINE_BOUNDS))
+    b.setup.append(("GENLOCK_STEP", LINE_GENLOCK_STEP))
+    s = Script()
+    b.weights([W_03] * PASSES, 1)
+    for edge in (1, 2, 3, 6, 7, 10, 11):
+        b.frame(0, edge, edge, LINE_SEND_US)
+
+    checks = []
+    for edge, line, clocks, first, last in LINE_RESETS:
+        s.line_reset(edge, LINE_PREPARE_US, line, round(clocks * 1e12 / PIXEL_HZ))
+        for later in (0, 1, 3):
+            s.read(edge + later, LINE_READ_US, CRC_STATUS, must_check=CRC_STATUS_KNOWN)
+        checks.append(f"memory_down_at {line} {first} {last}")
+
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, the tile's four "
+        "passes from 2 us after the edge. No frame is sent at edges 5, 6, 9 and 10.",
+        "The memory domain is reset by a CONTROL write at 25 MHz whose last SCK edge comes "
+        "16.8 pixel clocks after the first active pixel of line 7 at the pins, in the output "
+        "frame at edge 5, while frame 3 is shown for the first time. memory_up falls on one of "
+        "the last three active pixels, so the line reader still holds pixels of line 7. They "
+        "go out as stored, every pixel after them is zero, and the report says not displayed.",
+        "The second reset comes 17.9 pixel clocks after the first active pixel of line 9 at "
+        "edge 9, while frame 7 is shown for the first time. memory_up falls just after the "
+        "last active pixel, so line 9 goes out whole, lines 10 to 31 are zero and the report "
+        "says not displayed.",
+        "The memory calibrates again within the period after each reset. Frames 6, 10 and 11, "
+        "written after it, are shown whole.",
+    ]
+    case = finish(b, s)
+    case.checks = checks
+    return case
+
+
+# Raster of memoryreset_line, one tile column and row, 106.7 us a frame.
+# The bounds keep every frame inside its own period, and GENLOCK_STEP stays
+# below the start of HS.
+LINE_RASTER = Raster(160, 32, 40, 56, 72, 32, 33, 36)
+LINE_DEADLINE = 64
+LINE_GENLOCK_STEP = 16
+LINE_BOUNDS = dict(accept_ns=5000.0, drain_ns=40000.0)
+LINE_SEND_US = 2.0
+# Memory resets of memoryreset_line: edge, line, last SCK edge after the
+# line's first active pixel in pixel clocks, and the pixels of that line on
+# which memory_up may fall. The write is ready on line 3 and each report is
+# read after vertical sync.
+LINE_RESETS = ((4, 7, 16.8, 29, 31), (8, 9, 17.9, 32, 34))
+LINE_PREPARE_US = 5.0
+LINE_READ_US = 60.0
+
+# registers the case writes that the model does not act on
+registers.ADDRESSES.setdefault("GENLOCK_STEP", GENLOCK_STEP)
+
+
 # Memory reset of memoryreset_blanking: its effect lands in the middle of
 # the 3.56 us of horizontal blanking after the last active pixel, from
 # 299.85 us to 303.41 us after the edge, and each report is read a
@@ -556,6 +624,7 @@ CASES = {
     "pixelreset_handover": pixelreset_handover,
     "pixelreset_corereset": pixelreset_corereset,
     "memoryreset_blanking": memoryreset_blanking,
+    "memoryreset_line": memoryreset_line,
 }
 
 
@@ -621,6 +690,8 @@ def write_script(path, case, outcome):
                 out.write(f"R {when} {action.address:04x} {mask:08x} {value & mask:08x}\n")
             elif action.kind == "reset" and action.crossing >= 0:
                 out.write(f"Y {when} {action.crossing} {action.delay_ps}\n")
+            elif action.kind == "reset" and action.line >= 0:
+                out.write(f"M {when} {action.line} {action.delay_ps}\n")
             elif action.kind == "reset" and action.then_pixel:
                 out.write(f"K {when}\n")
             elif action.kind == "reset":
@@ -666,6 +737,9 @@ def read_script(path):
                                   delay_ps=int(fields[4])))
         elif kind == "K":
             actions.append(Action(edge, offset, "reset", domain="core", then_pixel=True))
+        elif kind == "M":
+            actions.append(Action(edge, offset, "reset", CONTROL, domain="memory", line=int(fields[3]),
+                                  delay_ps=int(fields[4])))
         elif kind == "Q":
             actions.append(Action(edge, offset, "irq"))
         else:

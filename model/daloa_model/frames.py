@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from . import FRAME_MODULUS, arith, frame_newer
-from .scheduler import CLAIM_DUPLICATE, CLAIM_FULL, CLAIM_OK, CLAIM_STALE
+from .scheduler import CLAIM_DUPLICATE, CLAIM_FULL, CLAIM_OK, CLAIM_RETRY, CLAIM_STALE
 
 BUFFERS = 4
 MAX_OPEN = 2
@@ -34,6 +34,8 @@ class OpenFrame:
     closing: bool = False
     deadline_closed: bool = False
     switch_passed: bool = False
+    # discarded by a jump and draining: a claim that finds no room retries
+    jumped: bool = False
 
 
 @dataclass
@@ -89,7 +91,13 @@ class FrameManager:
     # Claims
 
     def claim(self, link, number, col, row, time, held=0):
-        """held counts frame slots that frames draining outside the manager keep."""
+        """held counts frame slots that frames draining outside the manager keep.
+
+        After a jump with frames open the answer is retry: the open frames are
+        discarded and the scheduler claims again. While a frame a jump
+        discarded still holds its record and fewer than two frames are open, a
+        claim that finds no room is answered retry too, so the pass waits for
+        the record instead of being dropped as frame_full."""
         frame = self.find(number)
         if frame is not None:
             if frame.closing:
@@ -105,16 +113,19 @@ class FrameManager:
                 return CLAIM_STALE, None, None
             distance = (number - self.last_closed) % FRAME_MODULUS
             if distance > WINDOW:
-                # The nodes' numbers jumped. With a frame open the claim only
-                # discards it, and the next claim starts the count again.
+                # The nodes' numbers jumped. With a frame open the claim
+                # discards it and is answered retry, and the scheduler's next
+                # claim starts the count again.
                 if self.open:
                     numbers = self._discard_open(time)
                     if self.on_discard is not None:
                         self.on_discard(numbers, time)
-                    return CLAIM_STALE, None, None
+                    return CLAIM_RETRY, None, None
                 restart = True
         if (len(self.open) + len(self.draining) + held >= MAX_OPEN
                 or FREE not in self.buffers):
+            if len(self.open) < MAX_OPEN and any(frame.jumped for frame in self.draining):
+                return CLAIM_RETRY, None, None
             return CLAIM_FULL, None, None
         if restart:
             self._forget()
@@ -225,7 +236,10 @@ class FrameManager:
     def _discard_open(self, time):
         """Discard the open frames after a jump. Each keeps its frame slot and
         buffer until its claimed tiles are written, as the hardware's draining
-        slots do, so a claim that follows at once can find both slots taken."""
+        slots do, so a claim that follows at once can find both slots taken.
+        Such a claim is answered retry, and the scheduler holds its pass until
+        a slot comes back (tile_written), or a memory reset or the loss of
+        every link ends the wait."""
         numbers = []
         for frame in self.open:
             numbers.append(frame.number)
@@ -234,13 +248,19 @@ class FrameManager:
             if set(frame.written) >= frame.claimed:
                 self.buffers[frame.store] = FREE
             else:
+                frame.jumped = True
                 self.draining.append(frame)
         self.open = []
         self._forget()
         return numbers
 
     def all_links_down(self, time):
-        """Discard open frames and forget frame history. Returns the discarded numbers."""
+        """Discard open frames and forget frame history. Returns the discarded numbers.
+
+        Frames a jump discarded keep their records while they drain, but a
+        claim that finds no room is frame_full again, as after a memory reset."""
+        for frame in self.draining:
+            frame.jumped = False
         numbers = [frame.number for frame in self.open]
         for frame in self.open:
             self.counters["frame_discarded"] += 1

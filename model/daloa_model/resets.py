@@ -33,6 +33,9 @@ WRITE_EFFECT_US = (0.5, 0.7)
 READ_SAMPLE_US = (0.2, 0.4)
 # A pixel reset aimed at a handover asserts this long after the frame completes
 CROSSING_RESET_NS = 200.0
+# A memory reset aimed at a raster line reaches the video unit this long
+# after its last SCK edge
+LINE_RESET_NS = (0.0, 300.0)
 # A pixel reset written to reach the core in its first clock after a core
 # reset asserts 20 core clocks after that core reset
 CORE_THEN_PIXEL_NS = 222.0
@@ -109,7 +112,8 @@ class Action:
     start_us: float = 0.0
     hold: int = -1       # pixel reset timed onto the handover of this frame
     crossing: int = -1   # pixel reset while this frame's handover crosses
-    delay_ps: int = 0    # from the write of that frame's last tile to the last SCK edge
+    delay_ps: int = 0    # to the last SCK edge from that frame's last tile or the line's first pixel
+    line: int = -1       # memory reset aimed at this line of the output frame at the edge
     then_pixel: bool = False   # core reset followed by a pixel reset in its first clock after release
     must_check: int = 0  # bits of a read that the case needs checked
 
@@ -248,6 +252,10 @@ class ResetEngine(Engine):
         self.times = []
         for action in case.script:
             start = action.start_us * 1000.0
+            if action.line >= 0:
+                self.times.append(case.edge_ns(action.edge) + action.line * case.raster.line_ns
+                                  + action.delay_ps / 1000.0 + self.timing._draw(*LINE_RESET_NS))
+                continue
             if action.kind == "read":
                 low, high = READ_SAMPLE_US
             else:
@@ -425,7 +433,7 @@ class ResetEngine(Engine):
     def _core_reset(self, time):
         self.generation += 1
         for scheduler in self.schedulers:
-            scheduler.slots = [None] * len(scheduler.slots)
+            scheduler.reset()
         manager = self.manager
         holds = self.display.holds()
         manager.buffers = [VIDEO if b in holds else FREE for b in range(BUFFERS)]
@@ -445,7 +453,9 @@ class ResetEngine(Engine):
         its frame slot and buffer while its tiles drain."""
         manager = self.manager
         drained = time + 1000.0 * self.timing._draw(80.0, DRAIN_LIMIT_US)
-        # frames a jump discarded lose their last tiles in the write FIFOs too
+        # Frames a jump discarded lose their last tiles in the write FIFOs
+        # too. They hold their records through `held` from here, so a claim
+        # that finds no room is frame_full again, not retry.
         frames = manager.open + manager.draining
         manager.draining = []
         for frame in frames:
@@ -705,6 +715,7 @@ class ResetEngine(Engine):
                     numbers = manager.all_links_down(time)
                     for scheduler in self.schedulers:
                         scheduler.discard(numbers, time)
+            self.wake(time)
         return self._result()
 
     def _pop(self):

@@ -16,6 +16,10 @@ CLAIM_OK = "ok"
 CLAIM_STALE = "stale_frame"
 CLAIM_FULL = "frame_full"
 CLAIM_DUPLICATE = "duplicate_tile"
+# A claim after a jump of the frame numbers with frames open, or one that finds
+# the frame records held by frames such a jump discarded. No counter moves: the
+# scheduler keeps the pass and claims again.
+CLAIM_RETRY = "retry"
 
 
 @dataclass
@@ -60,11 +64,34 @@ class Scheduler:
         self.pixels = pixels
         self.slots = [None] * NODE_SLOTS
         self.counters = dict.fromkeys(EVENTS, 0)
+        # a pass whose claim was answered retry, and the link's later
+        # descriptors and ends of frame, which wait behind it
+        self.parked = None
+        self.queue = []
+        # Times at which a pass came while three waited behind a claim
+        # answered retry. The link's three pass buffers were then all held by
+        # packets not yet replayed, so the hardware drops it as an overflow,
+        # which this model does not follow.
+        self.crowded = []
 
     def open_tiles(self):
         return [tile for tile in self.slots if tile is not None]
 
+    def reset(self):
+        """Core reset: open tiles, a parked pass and what waits behind it are gone."""
+        self.slots = [None] * NODE_SLOTS
+        self.parked = None
+        self.queue = []
+
     def descriptor(self, d, time):
+        if self.parked is not None:
+            if 1 + sum(kind == "pass" for kind, _ in self.queue) >= 3:
+                self.crowded.append(time)
+            self.queue.append(("pass", d))
+            return
+        self._descriptor(d, time)
+
+    def _descriptor(self, d, time):
         # rule 1
         if d.col >= self.cols or d.row >= self.rows or d.node_slot >= NODE_SLOTS:
             self.counters["bad_header"] += 1
@@ -84,7 +111,19 @@ class Scheduler:
             self._close(tile, time)
 
         # rule 4
+        self._claim(d, time)
+
+    def _claim(self, d, time):
         status, store, weights = self.manager.claim(self.link, d.frame, d.col, d.row, time)
+        if status == CLAIM_RETRY:
+            # The frame manager has discarded the open frames after a jump,
+            # or frames a jump discarded still hold the records. The closes of
+            # a discard are served at once here, so the pass claims again now,
+            # and waits if the answer is still retry.
+            status, store, weights = self.manager.claim(self.link, d.frame, d.col, d.row, time)
+            if status == CLAIM_RETRY:
+                self.parked = d
+                return
         if status != CLAIM_OK:
             self.counters[status] += 1
             return
@@ -119,7 +158,30 @@ class Scheduler:
             tile.sums = tile.depth = None
         self.manager.tile_resolved(tile, time)
 
+    def retry(self, time):
+        """Claim the parked pass again, and run what waited behind it while
+        no pass is parked. True when the parked pass was decided."""
+        if self.parked is None:
+            return False
+        d, self.parked = self.parked, None
+        self._claim(d, time)
+        if self.parked is not None:
+            return False
+        while self.queue and self.parked is None:
+            kind, item = self.queue.pop(0)
+            if kind == "pass":
+                self._descriptor(item, time)
+            else:
+                self._end_of_frame(item, time)
+        return True
+
     def end_of_frame(self, frame, time):
+        if self.parked is not None:
+            self.queue.append(("eof", frame))
+            return
+        self._end_of_frame(frame, time)
+
+    def _end_of_frame(self, frame, time):
         self.close(frame, time)
         self.manager.end_of_frame(frame, time)
 

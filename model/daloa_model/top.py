@@ -181,6 +181,8 @@ class Result:
     link_edges: list
     outputs: list = field(default_factory=list)
     hidden: set = field(default_factory=set)
+    # (link, time) of packets that overflow a pass buffer behind a waiting claim
+    crowded: list = field(default_factory=list)
 
     def complete(self):
         return [f.number for f in self.finished if f.complete]
@@ -252,6 +254,18 @@ class Engine:
     def _discarded(self, numbers, time):
         for scheduler in self.schedulers:
             scheduler.discard(numbers, time)
+
+    def wake(self, time):
+        """Claim the parked passes again. A scheduler whose claim was answered
+        retry claims again until the answer changes, so after every event
+        each parked pass is offered to the frame manager once more, in link
+        order, until none is decided."""
+        progress = True
+        while progress:
+            progress = False
+            for scheduler in self.schedulers:
+                if scheduler.parked is not None and scheduler.retry(time):
+                    progress = True
 
     def push(self, time, kind, payload=None):
         heapq.heappush(self.heap, (time, self.sequence, kind, payload))
@@ -347,10 +361,15 @@ class Engine:
                 self.link_down[payload] = kind == "down"
                 if kind == "down" and all(self.link_down):
                     self._discarded(self.manager.all_links_down(time), time)
+            self.wake(time)
         return Result(self.case.grid, self.manager.finished, self.display.shown,
                       self._counters(),
                       [self.case.edge_ns(k) for k in range(self.case.frames + 2)],
-                      self.link_edges, self.display.outputs, self.display.hidden())
+                      self.link_edges, self.display.outputs, self.display.hidden(),
+                      self.crowded())
+
+    def crowded(self):
+        return [(s.link, time) for s in self.schedulers for time in s.crowded]
 
     def _counters(self):
         counters = {}
@@ -410,6 +429,10 @@ def settle_video(case, nominal, others, problems):
     return plan
 
 
+# pass buffer overflows behind a retried claim, listed in the known issues
+OVERFLOW_MISSES = {"framejump_two_burst"}
+
+
 def settle(case, draws=12, pixels=True):
     """Run the case under many latency choices and keep what does not change."""
     nominal = run(case, Timing(case.bounds, "nominal"), pixels=pixels)
@@ -419,6 +442,19 @@ def settle(case, draws=12, pixels=True):
     others = [run(case, timing, pixels=False) for timing in timings]
 
     problems = []
+    # A pass that waits for a frame record after a jump holds a pass buffer,
+    # and the link's later packets queue behind it in the other two. The
+    # model does not follow the overflow of a fourth.
+    # Cases in OVERFLOW_MISSES keep the prediction that every pass is kept,
+    # which the requirements ask for and the RTL misses.
+    for timing, result in zip([None] + timings, [nominal] + others):
+        if case.name in OVERFLOW_MISSES:
+            break
+        for link, time in result.crowded:
+            label = "nominal" if timing is None else timing.mode
+            problems.append(f"link {link}: a packet at {time / 1000:.1f} us finds three passes waiting "
+                            f"behind a claim answered retry and overflows the pass buffer ({label})")
+            break
     recipes = nominal.recipes()
     for index, (timing, other) in enumerate(zip(timings, others)):
         label = f"{timing.mode} draw {index}"

@@ -1,9 +1,12 @@
+import heapq
+
 import pytest
 
-from daloa_model import gen
+from daloa_model import cases_frames, cases_reset, gen, resets
 from daloa_model.frames import FREE, OPEN
 from daloa_model.link import PassDescriptor
 from daloa_model.scheduler import Scheduler, Tile
+from daloa_model.top import Engine, Timing, settle
 
 from test_frames import W03, W05, close_at_deadline, fill, make, write
 
@@ -114,23 +117,27 @@ def test_example_of_the_rule_on_the_top_level_model():
 
 # Rule 3b: a jump with a frame open
 
-def test_jump_with_a_frame_open_discards_it():
+def test_jump_with_a_frame_open_discards_it_and_answers_retry():
     manager, display = two_frames_shown()
     discarded = []
     manager.on_discard = lambda numbers, time: discarded.append(numbers)
     manager.claim(0, F + 2, 0, 0, 0.0)
     store = manager.find(F + 2).store
+    counters = dict(manager.counters)
 
-    assert manager.claim(0, F + 12, 0, 0, 1.0)[0] == "stale_frame"
+    assert manager.claim(0, F + 12, 0, 0, 1.0)[0] == "retry"
     assert discarded == [[F + 2]]
     assert manager.open == []
     assert history(manager) == (None, None, None)
-    assert manager.counters["frame_discarded"] == 1
+    assert manager.counters == {**counters, "frame_discarded": 1}
     assert (manager.finished[-1].number, manager.finished[-1].complete) == (F + 2, False)
     assert manager.buffers[store] == OPEN
 
-    status, new_store, _ = manager.claim(0, F + 12, 0, 0, 2.0)
+    # the scheduler's claim again opens the new frame at once: F + 2 holds
+    # one of the two records while it drains
+    status, new_store, _ = manager.claim(0, F + 12, 0, 0, 1.0)
     assert status == "ok" and new_store != store
+    assert discarded == [[F + 2]]
     manager.tile_written(tile(F + 2, store), 3.0)
     assert manager.buffers[store] == FREE and manager.draining == []
     assert manager.find(F + 12) is not None
@@ -146,40 +153,91 @@ def test_jump_with_a_closing_frame_discards_it():
     manager.claim(0, F + 1, 0, 0, 0.0)
     close_at_deadline(manager, F + 1)
     assert manager.find(F + 1).closing and manager.last_closed == F + 1
-    assert manager.claim(0, F + 20, 0, 0, 0.0)[0] == "stale_frame"
+    assert manager.claim(0, F + 20, 0, 0, 0.0)[0] == "retry"
     assert manager.counters["frame_discarded"] == 1
     assert manager.open == [] and manager.last_closed is None
+    assert manager.claim(0, F + 20, 0, 0, 0.0)[0] == "ok"
 
 
-def test_frames_discarded_by_a_jump_hold_their_slots_until_written():
+def two_frames_open_then_jump(jump=100):
+    """Frame F written, F + 1 and F + 2 open with a claimed tile each, then
+    the claim of a jump: both are discarded and hold their records."""
     manager, _ = make()
     fill(manager, F)
     manager.claim(0, F + 1, 0, 0, 0.0)
     manager.claim(0, F + 2, 0, 0, 0.0)
     stores = [manager.find(F + 1).store, manager.find(F + 2).store]
-    assert manager.claim(0, F + 100, 0, 0, 0.0)[0] == "stale_frame"
+    number = (F + 2 + jump) % 256
+    assert manager.claim(0, number, 0, 0, 0.0)[0] == "retry"
     assert manager.counters["frame_discarded"] == 2
-    assert manager.claim(0, F + 100, 0, 0, 0.0)[0] == "frame_full"
+    return manager, stores, number
+
+
+def test_frames_discarded_by_a_jump_hold_their_records_and_claims_retry():
+    manager, stores, number = two_frames_open_then_jump()
+    # no counter moves while the claims retry, for any frame number
+    counters = dict(manager.counters)
+    assert manager.claim(0, number, 0, 0, 0.0)[0] == "retry"
+    assert manager.claim(1, (number + 1) % 256, 0, 0, 0.0)[0] == "retry"
+    assert manager.counters == counters
     manager.tile_written(tile(F + 2, stores[1]), 1.0)
-    assert manager.claim(0, F + 100, 0, 0, 2.0)[0] == "ok"
+    assert manager.claim(0, number, 0, 0, 2.0)[0] == "ok"
     assert manager.buffers.count(OPEN) == 2
+    # one open and one draining: the next frame retries until F + 1 drains
+    assert manager.claim(0, (number + 1) % 256, 0, 0, 2.0)[0] == "retry"
+    manager.tile_written(tile(F + 1, stores[0]), 3.0)
+    assert manager.draining == []
+    assert manager.claim(0, (number + 1) % 256, 0, 0, 4.0)[0] == "ok"
+    # and with two open the answer is frame_full again
+    assert manager.claim(0, (number + 2) % 256, 0, 0, 4.0)[0] == "frame_full"
+
+
+def test_claims_retry_only_while_a_frame_a_jump_discarded_holds_a_record():
+    manager, stores, number = two_frames_open_then_jump()
+    # a frame that a memory reset discarded holds its record through held
+    manager.tile_written(tile(F + 1, stores[0]), 1.0)
+    manager.tile_written(tile(F + 2, stores[1]), 1.0)
+    assert manager.claim(0, number, 0, 0, 2.0, held=2)[0] == "frame_full"
+    assert manager.claim(0, number, 0, 0, 2.0, held=1)[0] == "ok"
+
+
+def test_loss_of_every_link_ends_the_retries():
+    manager, stores, number = two_frames_open_then_jump()
+    assert manager.all_links_down(1.0) == []
+    # the discarded frames still hold their records and buffers
+    assert manager.claim(0, number, 0, 0, 2.0)[0] == "frame_full"
+    assert [manager.buffers[store] for store in stores] == [OPEN, OPEN]
+    manager.tile_written(tile(F + 1, stores[0]), 3.0)
+    assert manager.claim(0, number, 0, 0, 4.0)[0] == "ok"
+
+
+def test_far_jump_with_a_frame_open_answers_retry():
+    manager, display = two_frames_shown()
+    manager.claim(0, F + 2, 0, 0, 0.0)
+    far = (F + 2 + 150) % 256
+    # the new number looks older than the open frame
+    assert manager.claim(0, far, 0, 0, 1.0)[0] == "retry"
+    assert manager.counters["frame_discarded"] == 1
+    assert manager.claim(0, far, 0, 0, 1.0)[0] == "ok"
+    assert [frame.number for frame in manager.open] == [far]
+
+
+class Port:
+    def __init__(self, manager):
+        self.manager = manager
+        self.resolved = []
+
+    def claim(self, link, number, col, row, time):
+        return self.manager.claim(link, number, col, row, time)
+
+    def end_of_frame(self, number, time):
+        self.manager.end_of_frame(number, time)
+
+    def tile_resolved(self, tile, time):
+        self.resolved.append(tile)
 
 
 def test_jump_closes_the_tiles_of_the_discarded_frame_on_every_link():
-    class Port:
-        def __init__(self, manager):
-            self.manager = manager
-            self.resolved = []
-
-        def claim(self, link, number, col, row, time):
-            return self.manager.claim(link, number, col, row, time)
-
-        def end_of_frame(self, number, time):
-            self.manager.end_of_frame(number, time)
-
-        def tile_resolved(self, tile, time):
-            self.resolved.append(tile)
-
     manager, _ = make((2, 1))
     port = Port(manager)
     schedulers = [Scheduler(link, (2, 1), port, pixels=False) for link in range(2)]
@@ -193,14 +251,141 @@ def test_jump_closes_the_tiles_of_the_discarded_frame_on_every_link():
     send(1, F + 1, 1, 0, 0)
     send(1, F + 1, 1, 0, 1)
     send(1, F + 12, 1, 1, 0)
-    assert schedulers[1].counters["stale_frame"] == 1
+    # the claim of F + 12 was answered retry, and the claim again opened it
+    assert schedulers[1].counters["stale_frame"] == 0
+    assert schedulers[1].parked is None
     assert [(t.link, t.frame, t.passes) for t in port.resolved] == [(0, F + 1, [0]), (1, F + 1, [0, 1])]
     assert [s.counters["closed_short"] for s in schedulers] == [1, 1]
-    assert all(s.open_tiles() == [] for s in schedulers)
+    assert schedulers[0].open_tiles() == []
+    assert [(t.frame, t.passes) for t in schedulers[1].open_tiles()] == [(F + 12, [0])]
 
     send(1, F + 12, 1, 1, 1)
     assert manager.find(F + 12) is not None
-    assert schedulers[1].counters["accepted"] == 3
+    assert schedulers[1].counters["accepted"] == 4
+
+
+def jump_engine(engine_class=Engine, **case_changes):
+    """An engine on a one-tile case, driven by hand: F written and shown,
+    then F + 1 and F + 2 open, each with pass 0 of its tile on link 0."""
+    case = cases_frames.jump_builder("hand", 4, seed=1).build()
+    if engine_class is not Engine:
+        case = cases_reset.finish(cases_frames.jump_builder("hand", 4, seed=1), cases_reset.Script())
+    engine = engine_class(case, Timing(case.bounds), pixels=False)
+    scheduler = engine.schedulers[0]
+    for p in range(4):
+        scheduler.descriptor(PassDescriptor(F, 0, 0, 0, p, None), 0.0)
+    written(engine, 1.0)
+    scheduler.end_of_frame(F, 1.0)
+    assert engine.manager.last_closed == F
+    scheduler.descriptor(PassDescriptor(F + 1, 0, 0, 0, 0, None), 2.0)
+    scheduler.descriptor(PassDescriptor(F + 2, 0, 0, 1, 0, None), 3.0)
+    assert [frame.number for frame in engine.manager.open] == [F + 1, F + 2]
+    return engine, scheduler
+
+
+def written(engine, time, frame=None):
+    """Report the resolved tiles waiting in the engine's queue as written."""
+    keep = []
+    while engine.heap:
+        entry = heapq.heappop(engine.heap)
+        if entry[2] != "written":
+            keep.append(entry)
+            continue
+        tile = entry[3] if isinstance(entry[3], Tile) else entry[3][0]
+        if frame is not None and tile.frame != frame:
+            keep.append(entry)
+            continue
+        engine.manager.tile_written(tile, time)
+    for entry in keep:
+        heapq.heappush(engine.heap, entry)
+
+
+def test_two_frames_open_the_pass_waits_for_a_record_with_what_follows():
+    engine, scheduler = jump_engine()
+    number = F + 12
+    scheduler.descriptor(PassDescriptor(number, 0, 0, 2, 0, None), 10.0)
+    # both old frames discarded and their tiles closed short; the pass waits
+    assert engine.manager.counters["frame_discarded"] == 2
+    assert scheduler.counters["closed_short"] == 2
+    assert scheduler.parked is not None and engine.manager.open == []
+    # the link's later packets and end of frame wait behind it
+    for p in (1, 2, 3):
+        scheduler.descriptor(PassDescriptor(number, 0, 0, 2, p, None), 11.0 + p)
+    scheduler.end_of_frame(number, 15.0)
+    assert len(scheduler.queue) == 4 and engine.manager.newest_eof is None
+    engine.wake(16.0)
+    assert scheduler.parked is not None
+    counters = dict(scheduler.counters)
+
+    written(engine, 20.0, frame=F + 1)
+    engine.wake(20.0)
+    assert scheduler.parked is None and scheduler.queue == []
+    assert scheduler.counters == {**counters, "accepted": counters["accepted"] + 4}
+    assert scheduler.counters["stale_frame"] == 0 and scheduler.counters["frame_full"] == 0
+    assert engine.manager.newest_eof == number
+    # pass 3 closed the tile, which resolves from all four passes
+    assert [frame.number for frame in engine.manager.open] == [number]
+    written(engine, 30.0, frame=number)
+    assert engine.manager.finished[-1].number == number
+    assert engine.manager.finished[-1].complete
+    assert engine.manager.finished[-1].tiles[(0, 0)].passes == [0, 1, 2, 3]
+
+
+def test_a_fourth_pass_behind_a_waiting_claim_is_marked_as_an_overflow():
+    engine, scheduler = jump_engine()
+    for p in range(3):
+        scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, p, None), 10.0 + p)
+    assert scheduler.crowded == []
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 3, None), 13.0)
+    assert scheduler.crowded == [13.0]
+    assert engine.crowded() == [(0, 13.0)]
+
+
+def test_case_whose_packets_overflow_behind_a_waiting_claim_is_refused():
+    """framejump_two with pass 3 of the new frame right behind the others:
+    with the longest drain the fourth packet comes while three wait."""
+    b = cases_frames.jump_builder("framejump_two_back_to_back", 9, seed=35)
+    cases_frames.send(b, 80, 1)
+    cases_frames.send(b, 81, 2, slot=0, passes=(0, 1), eof=False)
+    cases_frames.send(b, 82, 3, slot=1, passes=(0, 1), eof=False)
+    for edge, number in enumerate(range(92, 96), start=5):
+        cases_frames.send(b, number, edge, slot=2)
+    outcome = settle(b.build(), pixels=False)
+    assert any("overflows the pass buffer" in problem for problem in outcome.problems)
+
+
+def test_loss_of_every_link_decides_a_waiting_pass_as_frame_full():
+    engine, scheduler = jump_engine()
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 1, None), 11.0)
+    assert scheduler.parked is not None
+    engine.manager.all_links_down(12.0)
+    engine.wake(12.0)
+    assert scheduler.parked is None and scheduler.queue == []
+    assert scheduler.counters["frame_full"] == 2
+    # the first record that comes back opens the frame for the next pass
+    written(engine, 20.0, frame=F + 1)
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 2, None), 21.0)
+    assert engine.manager.find(F + 12) is not None
+
+
+def test_memory_reset_decides_a_waiting_pass_as_frame_full():
+    engine, scheduler = jump_engine(resets.ResetEngine)
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
+    assert scheduler.parked is not None
+    engine._memory_reset(12.0)
+    assert engine.manager.draining == [] and len(engine.draining) == 2
+    engine.wake(12.0)
+    assert scheduler.parked is None
+    assert scheduler.counters["frame_full"] == 1 and scheduler.counters["stale_frame"] == 0
+
+
+def test_core_reset_forgets_a_waiting_pass():
+    engine, scheduler = jump_engine(resets.ResetEngine)
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 1, None), 11.0)
+    engine._core_reset(12.0)
+    assert scheduler.parked is None and scheduler.queue == []
 
 
 def test_discard_of_the_open_frame_on_the_top_level_model():
@@ -209,11 +394,33 @@ def test_discard_of_the_open_frame_on_the_top_level_model():
     assert outcome.nominal.discarded() == [42]
     assert outcome.shown == [40, 41, 52, 53, 54]
     passes = {number: recipe[(0, 0)][1] for number, recipe in outcome.nominal.recipes().items()}
-    assert passes[52] == (1, 2, 3) and passes[53] == (0, 1, 2, 3)
+    assert passes[52] == (0, 1, 2, 3) and passes[53] == (0, 1, 2, 3)
     counters = outcome.counters
-    assert counters["stale_frame[0]"] == 1
-    assert counters["closed_short[0]"] == 2
+    assert counters["stale_frame[0]"] == 0
+    assert counters["frame_full[0]"] == 0
+    assert counters["accepted[0]"] == 22
+    assert counters["closed_short[0]"] == 1
     assert counters["frame_discarded"] == 1
+
+
+@pytest.mark.parametrize("name,complete,discarded,closed_short", [
+    ("framejump_reuse", [60, 71, 72, 73, 74], [61], 1),
+    ("framejump_two", [80, 92, 93, 94, 95], [81, 82], 2),
+    ("framejump_far_open", [200, 201, 96, 97, 98], [202], 1),
+])
+def test_jump_with_frames_open_on_the_top_level_model(name, complete, discarded, closed_short):
+    case, outcome = gen.build(name)
+    assert outcome.nominal.complete() == complete
+    assert outcome.nominal.discarded() == discarded
+    assert outcome.shown == complete
+    passes = {number: recipe[(0, 0)][1] for number, recipe in outcome.nominal.recipes().items()}
+    assert all(passes[number] == (0, 1, 2, 3) for number in complete)
+    counters = outcome.counters
+    assert counters["stale_frame[0]"] == 0
+    assert counters["frame_full[0]"] == 0
+    assert counters["closed_short[0]"] == closed_short
+    assert counters["frame_discarded"] == len(discarded)
+    assert counters["accepted[0]"] == 4 * len(complete) + 2 * len(discarded)
 
 
 def test_jump_past_127_on_the_top_level_model():

@@ -53,7 +53,7 @@
         "U":
           if ($sscanf(line, "%s %d %d %h", kind, a, b, c) != 4) $fatal(1, "bad script line: %s", line);
           else step.address = c[15:0];
-        "Y":
+        "Y", "M":
           if ($sscanf(line, "%s %d %d %d %d", kind, a, b, c, d) != 5) $fatal(1, "bad script line: %s", line);
           else begin step.value = c; step.mask = d; end
         "K":
@@ -131,6 +131,7 @@
         "B": abort_write(script[i].address, script[i].value);
         "U": abort_read(script[i].address);
         "Y": handover_pixel_reset(script[i].value, script[i].mask);
+        "M": line_memory_reset(script[i].value, script[i].mask);
         "K": core_then_pixel_reset();
         "Q": begin
           checks++;
@@ -387,6 +388,127 @@
   always @(posedge dut.rst_pixel_video)
     if ($time > 0 && !keep_followed && waiting_seen) gap_reset_time = $realtime;
 
+  // Memory reset aimed at a line. The CONTROL write goes out up to its last
+  // SCK edge, and that edge follows the line's first active pixel at the
+  // pins, the vid_clk edge that takes it, by the given delay.
+  int      line_resets = 0;
+  realtime line_sck_time = 0;
+  int      pin_line = -1;
+  realtime pin_line_time = 0;
+  logic    pin_de_last = 0;
+  event    pin_line_start;
+
+  always @(posedge vid_clk) begin
+    if (vid_vs) begin
+      pin_line = -1;
+    end else if (vid_de && !pin_de_last) begin
+      pin_line++;
+      pin_line_time = $realtime;
+      -> pin_line_start;
+    end
+    pin_de_last = vid_de;
+  end
+
+  task automatic line_memory_reset(input int line, input int delay_ps);
+    int lines;
+    realtime start;
+    $display("[%0t] memory reset aimed %0d ps after the first active pixel of line %0d", $time, delay_ps, line);
+    host.start();
+    host.send(32'h38, 2);
+    host.send(32'(REG_CONTROL), 4);
+    host.send(32'h0000_0002, 7);
+    host.drive = 4'h0;
+    lines = 0;
+    do begin
+      @(pin_line_start);
+      lines++;
+    end while (pin_line != line && lines <= v_total);
+    start = pin_line_time;
+    if (pin_line != line) script_fail($sformatf("line %0d never reached the pins", line));
+    else if ($realtime > start + real'(delay_ps) / 1000.0)
+      script_fail($sformatf("the memory reset could not follow line %0d by its delay", line));
+    else #(start + real'(delay_ps) / 1000.0 - $realtime);
+    line_sck_time = $realtime;
+    line_resets++;
+    host.sck = 1'b1;
+    #(host.sck_period / 2.0);
+    host.sck = 1'b0;
+    host.finish();
+
+    // the cut frame's report, once the frame has closed at the pins
+    fork
+      begin
+        logic [31:0] status, crc;
+        read_frame_crc(status, crc);
+      end
+    join_none
+  endtask
+
+  // Where memory_up falls in the active area, the frame at the pins is zero
+  // from that raster pixel on. The raster is a few clocks ahead of the pins,
+  // so the frame it is in is still being captured. A pixel reset drops
+  // memory_up too, but it also drops the capture.
+  always @(negedge dut.video.memory_up)
+    if ($time > 0 && dut.rst_pixel_video !== 1'b1 && dut.video.u_timing.active_line) begin
+      int v, h;
+      v = int'(dut.video.u_timing.v);
+      h = int'(dut.video.u_timing.h);
+      memory_cut_index = h < h_active ? v * h_active + h : (v + 1) * h_active;
+      if (memory_cut_index >= h_active * v_active) memory_cut_index = -1;
+      if (line_resets != 0)
+        $display("[%0t] memory_up falls at raster line %0d pixel %0d, %0.2f pixel clocks after the last SCK edge",
+                 $time, v, h, ($realtime - line_sck_time) / PIXEL_PERIOD_NS);
+    end
+
+  // A frame that memory_up's fall cuts: the pixels before the cut are those
+  // of the frame on display, which may be one whose first showing the reset
+  // blanks, and every pixel from the cut on is zero.
+  int cut_frames = 0;
+
+  task automatic check_memory_cut(input int cut, output bit handled);
+    int number, zeros_broken, best, best_count;
+    handled = 0;
+    if (cut < 0 || captured.size() != h_active * v_active) return;
+    handled = 1;
+    checks++;
+    zeros_broken = -1;
+    for (int i = captured.size() - 1; i >= cut; i--)
+      if (captured[i] !== 48'h0) zeros_broken = i;
+    if (zeros_broken >= 0) begin
+      script_fail($sformatf("frame %0d cut at pixel (%0d, %0d) has %012h at (%0d, %0d)", frames_captured,
+                            cut % h_active, cut / h_active, captured[zeros_broken], zeros_broken % h_active,
+                            zeros_broken / h_active));
+      return;
+    end
+    number = -1;
+    best = -1;
+    best_count = -1;
+    foreach (expected_start[n]) begin
+      int same = 0;
+      bit allowed = n == last_shown;
+      foreach (hidden_frames[i]) if (hidden_frames[i] == n) allowed = 1;
+      for (int i = 0; i < cut; i++)
+        if (expected_pixels[expected_start[n] + i] === captured[i]) same++;
+      if (same == cut && allowed) number = n;
+      if (same > best_count) begin best = n; best_count = same; end
+    end
+    if (number < 0) begin
+      script_fail($sformatf("frame %0d cut at pixel (%0d, %0d) matches no frame on display before the cut; closest is %0d with %0d of %0d pixels",
+                            frames_captured, cut % h_active, cut / h_active, best, best_count, cut));
+      for (int i = 0, n = 0; i < cut && n < 5 && best >= 0; i++)
+        if (expected_pixels[expected_start[best] + i] !== captured[i]) begin
+          $display("  pixel (%0d, %0d): got %012h, frame %0d has %012h", i % h_active, i / h_active, captured[i],
+                   best, expected_pixels[expected_start[best] + i]);
+          n++;
+        end
+      return;
+    end
+    closed_cut = number;
+    cut_frames++;
+    $display("[%0t] displayed frame %0d up to pixel (%0d, %0d), zero from there", $time, number,
+             cut % h_active, cut / h_active);
+  endtask
+
   // transfers cut short by chip select
   task automatic abort_write(input logic [15:0] address, input logic [31:0] value);
     host.start();
@@ -421,6 +543,11 @@
         checks++;
         if (attempts[k] == 0) script_fail($sformatf("the check \"%s\" met no transfer", ATTEMPT_NAMES[k]));
       end
+    end
+    if (line_resets != 0) begin
+      checks++;
+      if (cut_frames != line_resets)
+        script_fail($sformatf("%0d frames cut by %0d memory resets aimed at lines", cut_frames, line_resets));
     end
     foreach (hidden_frames[i]) begin
       checks++;
@@ -565,6 +692,7 @@
   // frames stay blank until the next frame is shown
   always @(posedge dut.rst_pixel_video) begin
     captured.delete();
+    memory_cut_index = -1;
     in_frame = 0;
     reset_blanking = 1;
     reset_blanking_time = $realtime;

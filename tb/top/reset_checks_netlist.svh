@@ -14,3 +14,7 @@
 
   task automatic script_final_checks();
   endtask
+
+  task automatic check_memory_cut(input int cut, output bit handled);
+    handled = 0;
+  endtask

@@ -354,6 +354,10 @@ module tb_top;
   logic [31:0] closed_crc;
   int          closed_number = -1;
   int          closed_pattern = -1;
+  // frame shown up to a memory reset's cut, and the first pixel index that
+  // the cut blanks in the frame being captured
+  int          closed_cut = -1;
+  int          memory_cut_index = -1;
   int          closed_edge = 0;
   int          pattern_frames = 0;
 
@@ -429,10 +433,13 @@ module tb_top;
 
   task automatic close_frame();
     bit blank = 1;
-    int number;
+    int number, cut;
+    cut = memory_cut_index;
+    memory_cut_index = -1;
     closed_crc = ~pin_crc;
     closed_number = -1;
     closed_pattern = -1;
+    closed_cut = -1;
     closed_edge = frame_edge();
     foreach (captured[i]) if (captured[i] !== 48'h0) blank = 0;
     check_mixed();
@@ -474,6 +481,11 @@ module tb_top;
     if (blank && (last_shown < 0 || reset_blanking)) begin
       blank_frames++;
       return;
+    end
+    begin
+      bit handled;
+      check_memory_cut(cut, handled);
+      if (handled) return;
     end
     checks++;
     if (captured.size() != h_active * v_active) begin
@@ -636,7 +648,7 @@ module tb_top;
   // names it again. Cases with crc_frames in their checks read every report.
   task automatic read_frame_crc(output logic [31:0] status, output logic [31:0] crc);
     logic [31:0] again;
-    int          edge_number, pattern, number;
+    int          edge_number, pattern, number, cut;
     logic [31:0] pins;
     @(posedge vid_vs);
     repeat (8) @(posedge vid_clk);
@@ -644,6 +656,7 @@ module tb_top;
     edge_number = closed_edge;
     pattern = closed_pattern;
     number = closed_number;
+    cut = closed_cut;
     pins = closed_crc;
     host_lock();
     host.reg_read(REG_CRC_STATUS, status);
@@ -666,6 +679,9 @@ module tb_top;
       judge(crc === expected_crc[number],
             $sformatf("FRAME_CRC %08h, the model gives %08h for frame %0d", crc, expected_crc[number], number));
     end
+    if (cut >= 0)
+      judge(status[7:0] === 8'(cut),
+            $sformatf("CRC_STATUS names frame %0d, the pins showed %0d up to a memory reset", status[7:0], cut));
     if (pattern >= 0)
       judge(crc === pattern_crc[pattern],
             $sformatf("FRAME_CRC %08h, the model gives %08h for the pattern at x0 = %0d", crc,

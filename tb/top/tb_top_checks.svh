@@ -138,8 +138,10 @@
           sweeps_expected[a] = b;
         end
         "memory_down_at": begin
-          if ($sscanf(line, "memory_down_at %d %d %d", memory_down_line, memory_down_first, memory_down_last) != 3)
-            $fatal(1, "bad checks line: %s", line);
+          if ($sscanf(line, "memory_down_at %d %d %d", a, b, c) != 3) $fatal(1, "bad checks line: %s", line);
+          memory_down_line.push_back(a);
+          memory_down_first.push_back(b);
+          memory_down_last.push_back(c);
           memory_down_on = 1;
         end
         default: $fatal(1, "unknown checks line: %s", line);
@@ -175,11 +177,14 @@
     end
   endtask
 
-  // Where a memory reset meets the raster: every fall of the video unit's
-  // memory_up after it first rose must find the raster in the given line and
-  // pixels, the first pixel it blanks.
+  // Where a memory reset meets the raster: each fall of the video unit's
+  // memory_up after it first rose must find the raster in the line and
+  // pixels given for it in order, the first pixel it blanks. Falls past the
+  // list take its last entry.
   bit memory_down_on = 0;
-  int memory_down_line, memory_down_first, memory_down_last;
+  int memory_down_line [$];
+  int memory_down_first [$];
+  int memory_down_last [$];
   int memory_down_seen = 0;
 
   task automatic watch_memory_down();
@@ -188,15 +193,16 @@
 `else
     wait (dut.video.memory_up === 1'b1);
     forever begin
-      int v, h;
+      int v, h, n;
       @(negedge dut.video.memory_up);
       v = int'(dut.video.u_timing.v);
       h = int'(dut.video.u_timing.h);
+      n = memory_down_seen < memory_down_line.size() ? memory_down_seen : memory_down_line.size() - 1;
       memory_down_seen++;
       $display("[%0t] memory_up falls at raster line %0d pixel %0d", $time, v, h);
-      judge(v == memory_down_line && h >= memory_down_first && h <= memory_down_last,
+      judge(v == memory_down_line[n] && h >= memory_down_first[n] && h <= memory_down_last[n],
             $sformatf("memory_up fell at line %0d pixel %0d, expected line %0d pixels %0d to %0d", v, h,
-                      memory_down_line, memory_down_first, memory_down_last));
+                      memory_down_line[n], memory_down_first[n], memory_down_last[n]));
     end
 `endif
   endtask
@@ -588,7 +594,9 @@
       judge(up_within_seen[link] > 0, $sformatf("link %0d never came up after a return of its clock", link));
     if (latency_on)
       $display("latency: %0d frames, worst %0.4f frame periods", latency_seen, latency_worst);
-    if (memory_down_on) judge(memory_down_seen > 0, "memory_up never fell");
+    if (memory_down_on)
+      judge(memory_down_seen >= memory_down_line.size(),
+            $sformatf("memory_up fell %0d times, expected %0d", memory_down_seen, memory_down_line.size()));
 
     // first pixel of line 0 against the house-sync pulse nearest to it
     if (phase_from > 0) begin

@@ -360,9 +360,11 @@ module video_tb;
   endfunction
 
   // ------------------------------------------------------------------ video monitor
-  // Frames are counted from VS rising. Every line of a frame is either whole
-  // data of one stored frame or blank, and once blank stays blank. A frame
-  // that the reference gives to the pattern must match it pixel for pixel.
+  // Frames are counted from VS rising. Every active pixel is the stored pixel
+  // of one frame or zero, and after the first zero pixel of a frame every
+  // later one is zero. A line goes from data to zero only where a test aims a
+  // memory reset. A frame that the reference gives to the pattern must match
+  // it pixel for pixel.
   typedef struct {
     int      shown;        // -1 blank, else stored frame number
     int      store;
@@ -375,7 +377,14 @@ module video_tb;
     bit      pattern;
     int      x0;
     int      pattern_errors;
+    int      blank_x;      // first zero pixel, -1 if none
+    int      blank_y;
   } frame_record_t;
+
+  function automatic frame_record_t empty_record();
+    return '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0, vs_lines: 0,
+             first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0, blank_x: -1, blank_y: -1};
+  endfunction
 
   frame_record_t frames [$];
   frame_record_t current;
@@ -419,12 +428,10 @@ module video_tb;
     return crc;
   endfunction
 
-  // A memory reset inside an active line blanks the rest of that line and
-  // spoils the pixels still in the line reader. Tests that aim one there
-  // count such lines and pixels instead of failing on them.
+  // A memory reset inside an active line blanks the rest of that line. Tests
+  // that aim one there count such lines instead of failing on them.
   bit line_cut_allowed = 1'b0;
   int cut_lines = 0;
-  int cut_pixels = 0;
 
   function automatic void close_line();
     if (current.pattern) begin
@@ -483,8 +490,7 @@ module video_tb;
                              frame_crc_valid, frame_crc_pattern, int'(frame_crc_sequence)});
       end
       pin_crc = '1;
-      current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
-                  vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
+      current = empty_record();
       vs_lines = 0;
       y = -1;
     end
@@ -513,11 +519,18 @@ module video_tb;
         end
       end else if (seen == '0) begin
         line_blank++;
+        if (current.blank_y < 0) begin
+          current.blank_x = x;
+          current.blank_y = y;
+        end
       end else begin
         int frame_number, store;
         frame_number = int'(vid_blue[8:2]);
         store        = int'(vid_blue[1:0]);
         line_data++;
+        if (current.blank_y >= 0)
+          fail($sformatf("pixel %0d,%0d shows data after the zero pixel %0d,%0d", x, y, current.blank_x,
+                         current.blank_y));
         if (!vid_blue[9]) fail($sformatf("pixel %0d,%0d has no frame mark", x, y));
         if (current.shown < 0) begin
           current.shown = frame_number;
@@ -525,10 +538,8 @@ module video_tb;
         end else if (current.shown != frame_number || current.store != store) begin
           fail($sformatf("pixel %0d,%0d of frame %0d shows frame %0d", x, y, current.shown, frame_number));
         end
-        if (seen != stored_pixel(store, x, y) && store_frame[store] == frame_number) begin
-          if (line_cut_allowed) cut_pixels++;
-          else fail($sformatf("pixel %0d,%0d is %h, stored %h", x, y, seen, stored_pixel(store, x, y)));
-        end
+        if (seen != stored_pixel(store, x, y) && store_frame[store] == frame_number)
+          fail($sformatf("pixel %0d,%0d is %h, stored %h", x, y, seen, stored_pixel(store, x, y)));
         if (store_frame[store] != frame_number)
           fail($sformatf("pixel %0d,%0d from buffer %0d shows frame %0d after it was rewritten", x, y, store, frame_number));
       end

@@ -120,7 +120,7 @@ task automatic check_frame_crc(input int first, input string name);
   int checked = 0;
   for (int i = first + 1; i < frames.size(); i++) begin
     crc_seen_t seen = crc_seen[i];
-    bit        displayed = frames[i].shown >= 0 && frames[i].blank_lines == 0;
+    bit        displayed = frames[i].shown >= 0 && frames[i].blank_y < 0;
     checked++;
     if (!seen.valid || seen.crc !== seen.pins || seen.displayed != displayed ||
         seen.pattern != frames[i].pattern ||
@@ -592,8 +592,7 @@ task automatic test_pixel_reset();
 
   // raster restarts at line 0: the first frame after the reset has every line
   frames.delete();
-  current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
-              vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
+  current = empty_record();
   y = -1;
   monitor_on = 1'b1;
   frames_wait(3);
@@ -964,8 +963,7 @@ task automatic test_handover_reset();
 
   // display resumes
   frames.delete();
-  current = '{shown: -1, store: -1, data_lines: 0, blank_lines: 0, lines: 0, clocks: 0,
-              vs_lines: 0, first_line_time: 0, pattern: 0, x0: 0, pattern_errors: 0};
+  current = empty_record();
   y = -1;
   monitor_on = 1'b1;
   frames_wait(1);
@@ -1056,6 +1054,19 @@ function automatic logic [31:0] stored_crc(input int store, input int last_y, in
   return ~crc;
 endfunction
 
+// CRC of a stored frame sent with every pixel from blank_x of line blank_y on as zero
+function automatic logic [31:0] blanked_crc(input int store, input int blank_y, input int blank_x);
+  logic [31:0] crc;
+  crc = '1;
+  for (int y = 0; y < int'(cfg_v_active); y++)
+    for (int x = 0; x < int'(cfg_h_active); x++) begin
+      logic [47:0] pixel;
+      pixel = y < blank_y || (y == blank_y && x < blank_x) ? stored_pixel(store, x, y) : 48'd0;
+      crc = crc_color(crc, pixel[29:0]);
+    end
+  return ~crc;
+endfunction
+
 // the report of frame record index against the pins and the stored frame
 task automatic check_tail_report(input int index, input int frame, input bit displayed, input logic [31:0] crc,
                                  input string where);
@@ -1088,14 +1099,13 @@ always @(posedge clk_pixel) begin
 end
 
 // Memory resets whose memory_up fall first meets the raster d clocks after
-// the last active pixel's clock, in the last active line. The reset spoils
-// the three pixels still in the line reader, so from d = 3 on every pixel
-// of the frame has gone out from the store and the report must say
-// displayed. At d = -1 and -2 the last one or two pixels are blanked and the
-// report must not.
+// the last active pixel's clock, in the last active line. The pixels still
+// in the line reader go out as stored, so from d = 0 on every pixel of the
+// frame has gone out from the store and the report must say displayed. At
+// d = -1 and -2 the last one or two pixels are zero and the report must not.
 task automatic test_crc_memory_tail();
-  int offsets [5] = '{-2, -1, 3, 36, 71};
-  int frame, store, index, cuts, spoiled;
+  int offsets [6] = '{-2, -1, 0, 3, 36, 71};
+  int frame, store, index, cuts;
   house_on = 1'b0;
   start_all();
   frame = 0;
@@ -1114,9 +1124,8 @@ task automatic test_crc_memory_tail();
     // on the clock edge that starts raster pixel h_active + d of the last line
     wait (int'(u_dut.u_timing.v) == last_line && int'(u_dut.u_timing.h) == int'(cfg_h_active) + d);
     if (!u_dut.show) fail($sformatf("%s: frame %0d not on display", where, frame));
-    index   = frames.size();
-    cuts    = cut_lines;
-    spoiled = cut_pixels;
+    index = frames.size();
+    cuts  = cut_lines;
     line_cut_allowed = d < 0;
     memory_fall_line = -1;
     rst_mem = 1'b1;
@@ -1130,12 +1139,8 @@ task automatic test_crc_memory_tail();
         cut_lines != cuts + int'(d < 0))
       fail($sformatf("%s: frame %0d shows %0d with %0d data lines, %0d lines cut", where, frame,
                      frames[index].shown, frames[index].data_lines, cut_lines - cuts));
-    if (d < 0) begin
-      $display("%s: %0d lines cut, %0d pixels spoiled", where, cut_lines - cuts, cut_pixels - spoiled);
-      crc = crc_seen[index].pins;
-    end else begin
-      crc = stored_crc(store, last_line, int'(cfg_h_active) - 1);
-    end
+    if (d < 0) crc = blanked_crc(store, last_line, int'(cfg_h_active) + d);
+    else       crc = stored_crc(store, last_line, int'(cfg_h_active) - 1);
     check_tail_report(index, frame, d >= 0, crc, where);
 
     // the store is gone, so the next frame is blank
@@ -1147,6 +1152,102 @@ task automatic test_crc_memory_tail();
     memory_calibrated = 1'b1;
   end
   if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+endtask
+
+// Memory resets on every raster pixel of lines 7 and 8, from four clocks
+// before the line to four past its active part, then on the last active
+// pixel of the frame and four clocks either side of it. Each reset goes to
+// its own frame. The memory returns a hundred clocks later and the next
+// frame is handed over at once, so it is on display from the next switch
+// point. The pixels in the pipeline when memory_up falls must go out as
+// stored, and every pixel from the fall's raster position on must be zero.
+// Frame numbers wrap at 127, since the pixels carry seven bits of them.
+task automatic test_memory_reset_pixels();
+  int target_line [$];
+  int target_pixel [$];
+  int frame, store, next_store, index, cuts, whole;
+  int h_total, h_active, v_active;
+  house_on = 1'b0;
+  start_all();
+  h_total  = int'(cfg_h_total);
+  h_active = int'(cfg_h_active);
+  v_active = int'(cfg_v_active);
+
+  // raster positions of the resets
+  for (int line = 7; line <= 8; line++)
+    for (int d = -4; d < h_active + 4; d++) begin
+      target_line.push_back(d < 0 ? line - 1 : line);
+      target_pixel.push_back(d < 0 ? h_total + d : d);
+    end
+  for (int k = -4; k <= 4; k++) begin
+    target_line.push_back(v_active - 1);
+    target_pixel.push_back(h_active - 1 + k);
+  end
+
+  frame = 1;
+  after_switch();
+  hand_over(frame, store);
+  frames_wait(2);
+  cuts  = cut_lines;
+  whole = 0;
+  foreach (target_line[i]) begin
+    int line, pixel, blank_y, blank_x;
+    logic [31:0] crc;
+    string where;
+    line  = target_line[i];
+    pixel = target_pixel[i];
+    where = $sformatf("memory reset at line %0d pixel %0d", line, pixel);
+
+    // first pixel that the fall blanks, or none past the active area
+    blank_y = pixel < h_active ? line : line + 1;
+    blank_x = pixel < h_active ? pixel : 0;
+    if (blank_y >= v_active) begin
+      blank_y = -1;
+      blank_x = -1;
+    end
+
+    wait (int'(u_dut.u_timing.v) == line && int'(u_dut.u_timing.h) == pixel);
+    if (!u_dut.show) fail($sformatf("%s: frame %0d not on display", where, frame));
+    index = frames.size();
+    line_cut_allowed = 1'b1;
+    memory_fall_line = -1;
+    rst_mem = 1'b1;
+    memory_calibrated = 1'b0;
+    release_reset_mem();
+    repeat (100) @(posedge clk_pixel);
+    memory_calibrated = 1'b1;
+    wait (u_dut.memory_up);
+    hand_over(frame % 127 + 1, next_store);
+    wait (frames.size() > index);
+    line_cut_allowed = 1'b0;
+
+    if (memory_fall_line != line || memory_fall_pixel != pixel)
+      fail($sformatf("%s: memory_up fell at line %0d pixel %0d", where, memory_fall_line, memory_fall_pixel));
+    if (frames[index].shown != frame || frames[index].lines != v_active ||
+        frames[index].blank_y != blank_y || frames[index].blank_x != blank_x)
+      fail($sformatf("%s: frame %0d shows %0d over %0d lines with its first zero pixel at %0d,%0d, expected %0d,%0d",
+                     where, frame, frames[index].shown, frames[index].lines, frames[index].blank_x,
+                     frames[index].blank_y, blank_x, blank_y));
+    if (blank_y < 0) begin
+      crc = stored_crc(store, v_active - 1, h_active - 1);
+      whole++;
+    end else begin
+      crc = blanked_crc(store, blank_y, blank_x);
+    end
+    check_tail_report(index, frame, blank_y < 0, crc, where);
+
+    frame = frame % 127 + 1;
+    store = next_store;
+  end
+
+  // a reset after the first active pixel of a line and before its end cuts it
+  if (cut_lines - cuts != 2 * h_active + 3 || whole != 4)
+    fail($sformatf("%0d lines cut and %0d frames whole, expected %0d and 4", cut_lines - cuts, whole,
+                   2 * h_active + 3));
+  if (late_count != 0) fail($sformatf("%0d late lines", late_count));
+  check_releases("memory reset pixels");
+  $display("memory reset pixels: %0d resets, %0d lines cut, %0d frames whole", target_line.size(),
+           cut_lines - cuts, whole);
 endtask
 
 // House sync counted in pixel clocks, one edge a frame length after the
@@ -1292,6 +1393,7 @@ task automatic run_test(input string name);
     "handover_reset": test_handover_reset();
     "core_pixel_reset": test_core_pixel_reset();
     "crc_memory_tail": test_crc_memory_tail();
+    "memory_reset_pixels": test_memory_reset_pixels();
     "crc_crash_tail": test_crc_crash_tail();
     default:         fail({"unknown test ", name});
   endcase
