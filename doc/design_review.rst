@@ -746,3 +746,61 @@ of release 1.2, and the first full-size run on the mended RTL is run 21.
        other passes at the rates, and every seed has a readable verdict.
      - ``tests/flow/test_seed_gate.py`` (in CI), which fails against the
        candidate's ``flow/pnr.sh`` when only the committed seed passes
+
+Release 1.3 findings
+====================
+
+Simulation of the whole design at its pins on the release 1.2 RTL found two
+faults that lose or corrupt image data. Release 1.3 mends both, and the
+frame manager's change was then checked against the Murphi link model,
+which found that a jump claim could mark a discard started by a memory
+reset as a jump's. The first full-size run on the mended RTL is run 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - After a jump in the nodes' frame numbers with a frame open, the
+       claim of the new frame's first pass was answered ``stale_frame``
+       while the open frames were discarded. That pass was lost, and the
+       tile was resolved from passes 1 to 3 with their weight alone.
+     - high
+     - The claim is answered retry, the scheduler serves any waiting close
+       and claims again, and while a frame that the jump discarded holds a
+       record, a claim that finds no room is answered retry instead of
+       ``frame_full``. A tile claimed while a close waits is left out of it,
+       and a discard already pending from a memory reset or a link loss is
+       not marked as a jump's (specification, Frames, Opening).
+     - ``make test-sched`` cases ``frame_jump_open``,
+       ``frame_jump_two_open``, ``frame_jump_far_close`` and
+       ``frame_jump_linkdown``; ``make test-top-extra`` cases
+       ``framejump_open``, ``framejump_reuse`` (the finding's input),
+       ``framejump_two`` and ``framejump_far_open``; model tests
+       ``test_frame_jump.py``; Murphi fault run ``release12jump``; each
+       fails on the release 1.2 RTL or rule. ``framejump_two_burst``, with
+       the new frame's four passes back to back, still fails, because the
+       fourth overflows the pass buffers while the first waits (known
+       issues)
+   * - T2
+     - A memory reset during a line's active pixels moved the read address
+       and controller pick of the up to three pixels still in the line
+       reader, whose show flags ran on, so two or three pixels went out
+       that were neither the frame's nor zero. At a frame's last pixels the
+       frame CRC report then said displayed.
+     - high
+     - The line reader's read addresses and pick take the pixel reset only,
+       like the raster flags beside them. Its requests and line slots keep
+       the memory reset (specification, Resets). No other pixel pipeline
+       of the video unit has data and flags on different resets.
+     - ``make test-video`` test ``memory_reset_pixels`` (a memory reset at
+       every pixel clock of an active line and around a frame's last
+       pixel, each pixel checked at the pins and against the report's
+       displayed bit); ``make test-top-extra`` case ``memoryreset_line``
+       (the finding's two timings through the host port); both fail on the
+       release 1.2 RTL

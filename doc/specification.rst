@@ -646,7 +646,12 @@ is answered retry instead of ``frame_full``, so that the pass waits for the
 record. With two frames open at the jump, the first pass of the new frame
 therefore waits until the open tiles of one discarded frame have been
 resolved and written. The link's packets queue in its pass buffers
-meanwhile.
+meanwhile. Three packets fit, the waiting one included, and that pass holds
+its buffer until it has been replayed. A fourth packet sent back to back
+therefore overflows and is dropped, so the tile resolves without it. Once
+no frame discarded by the jump holds a record, a claim that finds no room
+is ``frame_full`` again, also for a pass that waited, for example when
+other links have opened two frames meanwhile.
 
 A scheduler leaves a tile that it claims while a close is waiting out of that
 close, because the frame manager sent the close before it answered the claim.
