@@ -53,7 +53,7 @@ Seed 14's check with the bar::
     link 2 word    $glbnet$receiver[2].rx.clk_link         85.714    112.16  +30.85%  PASS
     link 3 word    $glbnet$receiver[3].rx.clk_link         85.714    108.30  +26.34%  PASS
 
-Seed 14's worst paths are scheduler 2's claim state into its node-slot
+Seed 14's placement is ``runs/fullsize-r25-placement.png``. Its worst paths are scheduler 2's claim state into its node-slot
 compare (core, 10.51 ns), port 2's input index into its pass update
 (memory, 6.27 ns) and controller 2's line buffer output into the line
 reader's read register (pixel, 7.97 ns, 4.10 ns of it the block RAM's
