@@ -535,3 +535,10 @@ example ``CRC_STATUS`` 0x00040365 for frame 101. The run is slower than
 the candidate's (4,198 s) on this machine at a lower load; the limit's
 default is 10,800 s since this run, up from 5,400 s, which was too short
 for it here.
+
+Release 1.3
+-----------
+
+The run on a fresh clone of 114a0d9, which has the release 1.3 RTL, passed
+417 of 417 checks in 4,959 s at a load average of about 10 to 25. An
+earlier run on 44b5068 passed 417 of 417 in 5,428 s.

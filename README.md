@@ -40,7 +40,7 @@ Other targets:
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
 | `make test-sweep` | the link eye sweep at bit level: nine scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart, and a link lost before, during and just after the evaluation that follows the last tap, with `LINK_TAP` read at every core clock), each lane's tap and width against the testbench's own eye centre (about 6 minutes on three jobs with the build); `make fault-sweep` plants nine faults (42 minutes) |
 | `make test-sweep-eval`, `make synth-sweep` | the eye sweep alone at word level with a 24-word window: about 1,000 random pass maps against the run rules, the published results and the centring, and link resets in the sweep, the evaluation and the centring that must publish nothing (in CI, under a minute); `make synth-sweep` synthesizes one sweep out of context and prints its cell counts (`runs/sweep-ooc.rst`) |
-| `make test-top-extra` (or `make top-extra`) | twenty-five more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, a pixel reset just after a core reset, a memory reset after the last active pixel of a frame (`memoryreset_blanking`), lost links and returns on held or new taps, the latency window, genlock, both link bit orders, per-pair link offsets and jumps in the nodes' frame numbers (`TOP_EXTRA_CASES`, outside CI) |
+| `make test-top-extra` (or `make top-extra`) | thirty more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, a pixel reset just after a core reset, a memory reset after the last active pixel of a frame (`memoryreset_blanking`) and during a line's active pixels (`memoryreset_line`), lost links and returns on held or new taps, the latency window, genlock, both link bit orders, per-pair link offsets and jumps in the nodes' frame numbers with and without frames open (`TOP_EXTRA_CASES`, outside CI; `framejump_two_burst` fails, see the known issues) |
 | `make test-hyperram-window` | HyperRAM calibration at every tCKD from 1.0 to 5.5 ns in 0.01 ns steps (device A going up while device B comes down), with DQ and RWDS random, low or high in their invalid window (`HYPERRAM_WINDOWS`); every power-up must calibrate at the first attempt with every input at least 0.5 ns inside its eye (outside CI, about 4 minutes on four jobs) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
@@ -67,8 +67,8 @@ minutes, checks each seed with
 and draws the committed seed into `build/pnr/placement.png`. The committed
 seed (`SEED`, 14) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
-Seed 14 is committed since run 23, the only seed of 1 to 16 over the bar on
-the release 1.2 netlist. The run ends with a release gate (`flow/check_seeds.py`)
+Seed 14 is committed, the only seed of 9 to 16 over the bar on the release
+1.3 netlist (run 25, where seed 1 of 1 to 8 clears it too). The run ends with a release gate (`flow/check_seeds.py`)
 that prints every seed's verdict and fails unless four or more seeds report,
 the committed seed passes with its bar, and at least one other seed meets
 every clock at its rate with no hold violation and every crossing within
@@ -94,17 +94,55 @@ placement by wire demand.
 
 ## Status
 
-Release 1.2 is the current release, commit f3b0a3a. Its RTL, constraints
-and testbenches are those of commit 14fe400, where they were frozen and
-where the simulation sign-off runs ran from fresh clones with empty build
-folders (`runs/signoff-1.2.rst`). The commits between them add records, the
-Murphi model of the new frame rule (8ff0441, whose runs are in the table)
-and the committed seed 14, and `make release` ran on f3b0a3a. Later
-commits change only documents, run records and the four-state run's time
-limit. The runs that did not finish on 14fe400 ran again from fresh clones
-of 1ea7775, which has the same RTL, testbenches and flow. Rows name another
-commit where they differ. What these runs leave open is in the known issues.
-Releases 1.1 and 1.0 follow, with their own figures.
+Release 1.3 is the current release, commit 00a556f. It mends two faults of
+release 1.2 that lost or corrupted image data. Its RTL is that of commit
+3143cc6, its testbenches those of 80b3d26 and its flow that of 7861460,
+which commits seed 14; the later commits change documents and records
+only. The sign-off runs ran from fresh clones with empty build folders on
+commits whose RTL, and whose testbenches for the run in question, are the
+release's (`runs/signoff-1.3.rst`), except the two 60-frame full-rate runs,
+which ran on 44b5068, whose frame manager lacks one line of 3143cc6 that
+full-rate traffic never reaches. Rows name the commit where it is not
+00a556f. What these runs leave open is in the known issues. Releases 1.2,
+1.1 and 1.0 follow, with their own figures.
+
+## Release 1.3
+
+Release 1.3 mends two faults that simulation of release 1.2 at its pins
+found (`doc/design_review.rst`, section Release 1.3 findings). After a jump
+in the nodes' frame numbers with a frame open, the claim of the new frame's
+first pass was refused as `stale_frame`, so that tile was resolved without
+its first pass. The frame manager now answers such a claim retry and the
+scheduler claims again once the open frames are discarded, and a claim that
+finds the frame records held by frames the jump discarded waits for them
+(specification, Frames, Opening). A memory reset during a line's active
+pixels moved the read address of the pixels still in the line reader, so
+two or three pixels went out that were neither the frame's nor zero. The
+line reader's read side now takes the pixel reset only (specification,
+Resets). The design was placed and routed again (runs 24 and 25), and seed
+14 is committed.
+
+| Target | Figure in the release runs | Run |
+|---|---|---|
+| Every clock at its rate, no hold violation, all crossings bounded, on the committed seed and at least one of three others, all reported | met: committed seed 14 at core 95.16 MHz, memory 159.54, pixel 125.45, links 92.23 at worst; seeds 9 and 15 also meet every clock; all eight seeds routed with no hold violation and 1,260 crossings within bounds on each | `make release` on 7861460, `runs/release-1.3.rst` (identical to run 25, `runs/fullsize-r25.rst`) |
+| Committed seed 5 % over every rate | met on seed 14: core +5.7 %, memory +6.4 %, pixel +16.2 %, links +7.6 %; of sixteen seeds only 14 and 1 clear the bar, and the seed committed after run 24 (15) fell to +4.6 % | `runs/fullsize-r24.rst`, `runs/fullsize-r25.rst` |
+| Release build from a fresh clone | seed 14 packed, 1,629,630 bytes; netlist and all eight configurations identical to run 25 | `make release` on 7861460, `runs/release-1.3.rst` |
+| The first pass after a frame-number jump with frames open is kept | new frame opened with its first pass and shown from all four passes after a jump with one frame open, with two open, with the node slot reused (the finding's input) and after a jump of 150; no pass `stale_frame`; each case fails on release 1.2 | `make test-top-extra` (`framejump_open`, `framejump_two`, `framejump_reuse`, `framejump_far_open`): 103, 105, 103 and 103 checks passed; `make test-sched` 177 of 177 (`frame_jump_open`, `frame_jump_two_open`, `frame_jump_far_close`, `frame_jump_linkdown`); `make model` 11 of 11 (fault run `release12jump` fails on the release 1.2 rule) |
+| Every pixel at the pins the frame's or zero after a memory reset | a memory reset at every pixel clock of two active lines and around a frame's last pixel (281 resets), each pixel checked and the displayed bit exact; the finding's two timings through the host port; both fail on release 1.2 | `make test-video` 23 of 23 (`memory_reset_pixels`, `crc_memory_tail`), `make test-top-extra` (`memoryreset_line`: 121 of 121) |
+| Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 29 of 30 extra cases; `framejump_two_burst` fails as listed in the known issues (99 passed, 5 failed: link 0's overflow counter reads 1 and frame 92 resolves from three passes) | `.ci/run`, `make test-top-extra`, `runs/signoff-1.3.rst` |
+| Full rate without lane stall or repeated frame, 60 frames | met on 44b5068: nodes 100 us apart at -140 ppm 201 of 201 checks in 17,806 s, every displayed frame with the model's CRC; worst alignment 281 of 281 in 16,991 s, within the pool-wait, fill, lane-slot and switch-point bounds of `mk/fullrate.mk` | `make fullrate`, `make fullrate FULLRATE_ALIGN=worst` on 44b5068, `runs/fullrate.rst` |
+| Frames closed by the deadline with withheld passes | 109 of 109 checks in 4,469 s, 12 frames shown with the model's CRC, the frames with withheld passes closed at the deadline | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 114a0d9 |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 113 of 113 checks in 4,354 s, link 2 lost and back on its held taps, the other frames shown with the model's CRC | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 114a0d9 |
+| Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` on 03f4d21 |
+| Four-state run with traffic | 417 of 417 in 4,959 s: outputs never X or Z after reset, frames and frame CRC reports as the model's | `make fourstate` on 114a0d9, `runs/fourstate.rst` |
+| Line coverage 90 % | 92.9 % (3,758 of 4,047 lines) over smoke, errors and linkloss, each passing | `make coverage` on 03f4d21 |
+| Genlock at the full raster | 7 of 7: every start locked as required | `make test-video-full` |
+| Calibration for every tCKD from 1.0 to 5.5 ns | 4 x 451 power-ups calibrated at the first attempt, 72.8 to 84.2 us each | `make test-hyperram-window` on 27140da (HyperRAM sources as released) |
+| Eye sweep faults | 9 of 9 planted sweep faults caught | `make fault-sweep` on 27140da (link sources as released) |
+| Protocol models | 11 of 11 Murphi runs; the release 1.0, 1.1, 1.2 candidate and 1.2 variants fail as they must | `make model` on bf0ff90, `runs/murphi.rst` |
+| CI on a clean clone | passed with an empty HOME in 1,762 s beside eight other sign-off runs (load 10 to 25), 6 of 6 planted faults caught, 7 of 7 top-level cases (1,388 to 1,510 s each) | `.ci/run` on 00a556f |
+| Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins` (CI), `doc/pins.rst` |
+| Resources | 37,707 LUT4, 5,717 carry cells, 247 distributed RAMs (50,623 LUT4 sites, 60.5 %), 43,701 flip-flops (52.2 %), 193 of 208 block RAMs, 25 multipliers | `make synth` in the release build |
 
 ## Release 1.2
 
@@ -207,6 +245,62 @@ these runs; what they leave unchecked is in the known issues.
 
 ## Known issues
 
+Release 1.3 (commit 00a556f):
+
+* The two 60-frame full-rate runs passed on 44b5068, whose frame manager
+  lacks the one line of 3143cc6 that stops a jump claim from marking a
+  pending reset's discard; full-rate traffic has no jump or reset, so that
+  line is never reached there, but the runs were not repeated on 3143cc6.
+* **A pass buffer overflows behind a claim that waits.** With two frames
+  open at a jump, the first pass of the new frame waits until the tiles of
+  one discarded frame are resolved and written, and it holds its pass
+  buffer until it has been replayed. A fourth packet sent back to back
+  meanwhile finds the three pass buffers held and is dropped as an
+  overflow, so that tile resolves without it. `framejump_two_burst` keeps
+  the prediction that every pass is kept and fails on the RTL
+  (99 passed, 5 failed: overflow counter 1, accepted 23 of 24, frame 92 never shown whole); `framejump_two`, with that pass a period later, passes. The
+  model refuses to generate such a case otherwise, because it does not
+  follow the overflow.
+* **A pass from before a jump can open its old frame.** After the nodes'
+  frame numbers jump, the last closed number is invalid until the new frame
+  closes, so a pass that still carries the old number (one waiting for a
+  lane slot on another link, say) opens its old frame beside the new one.
+  The Murphi model found this (`runs/murphi.rst`); it was not run on the
+  RTL. Reading the RTL, a jump of less than 128 frames discards that frame
+  at the first deadline after the new frame's end of frame. After a larger
+  jump the old frame looks newer and stays open, holding a frame record and
+  a buffer, until the count comes round to its number, about two seconds.
+  A late end of frame from the old numbering can likewise move the newest
+  end-of-frame number back, and a pending weight set named before a jump
+  of 128 or more waits until the count reaches its frame. Two
+  closes of a jump's discard that meet in a scheduler after a jump of 128
+  or more, followed by a late end of frame and a deadline, could likewise
+  close the new frame's first tile after one pass (found by reading the
+  RTL, not simulated).
+* A core or board reset that comes between a link reset through `CONTROL`
+  and the restart's capture of it drops the link's request to sweep, so
+  the link trains on its held taps.
+* **Timing varies between seeds.** On the release 1.3 netlist seven of
+  sixteen seeds meet every clock at its rate and two (14 and 1) have 5 % to
+  spare, seed 14 by 0.7 % on the core clock. A one-line change of the frame
+  manager moved seed 15 from +8.1 % to +4.6 % and seed 14 from +1.4 % to
+  +5.7 % (runs 24 and 25). Seed 14's worst paths are scheduler 2's claim
+  state into its node-slot compare, port 2's input index into its pass
+  update and controller 2's line buffer into the line reader.
+* The whole design is 50,623 LUT4 sites (37,707 LUT4, 5,717 carry cells, 247
+  distributed RAMs) against about 46,900 in the requirement's unit
+  estimates.
+* CI takes about 29 minutes, over the 20 aimed at: 1,762 s on a clean clone
+  of 00a556f beside eight other sign-off runs (load 10 to 25), set by the
+  seven top-level cases (1,388 to 1,510 s each).
+* The Murphi `loss` run needed 248 s of its 300 s limit after the retry
+  rule was added (1,737,819 states), so a busier machine could time it out.
+* When every link goes down the model frees the records of the discarded
+  frames at once, while the RTL holds them until their tiles are written.
+  No case claims a frame in that time, so no case depends on it.
+* The release 1.2 items below from `Ten pool buffers` on hold for release
+  1.3 as well.
+
 Release 1.2 (RTL, flow and testbenches of commit 14fe400):
 
 * **Default 60-frame full-rate run not finished.** The sign-off ran in
@@ -225,31 +319,6 @@ Release 1.2 (RTL, flow and testbenches of commit 14fe400):
 * CI takes about 24 minutes, over the 20 aimed at: 1,467 s on a clean clone
   of 1ea7775 beside four single-thread simulations, set by the seven
   top-level cases (about 1,180 s each) after their build.
-* **A pass from before a jump can open its old frame.** After the nodes'
-  frame numbers jump, the last closed number is invalid until the new frame
-  closes, so a pass that still carries the old number (one waiting for a
-  lane slot on another link, say) opens its old frame beside the new one.
-  The Murphi model found this (`runs/murphi.rst`); it was not run on the
-  RTL. Reading the RTL, a jump of less than 128 frames discards that frame
-  at the first deadline after the new frame's end of frame. After a larger
-  jump the old frame looks newer and stays open, holding a frame record and
-  a buffer, until the count comes round to its number, about two seconds.
-  A late end of frame from the old numbering can likewise move the newest
-  end-of-frame number back, and a pending weight set named before a jump
-  of 128 or more waits until the count reaches its frame.
-* After a jump with a frame open, the first pass of the new frame is
-  refused as `stale_frame` while the old frames are discarded, so that
-  tile is resolved from its later passes (`framejump_open`: frame 52 shown
-  with passes 1 to 3 of its first tile, as the model predicts).
-* A memory reset that falls 0 to 2 pixel clocks after an active pixel clears
-  the line reader's addresses while that pixel is still in its pipeline, so
-  up to two pixels go out from the wrong address with the show flag set.
-  The frame is then reported displayed though those pixels are wrong. The
-  video unit test found it and counts such pixels at its control points;
-  it is not fixed.
-* A core or board reset that comes between a link reset through `CONTROL`
-  and the restart's capture of it drops the link's request to sweep, so
-  the link trains on its held taps.
 * **Timing varies widely between seeds.** On the release 1.2 netlist nine
   of sixteen seeds meet every clock at its rate, but only seed 14 has 5 %
   to spare, and the core clock spans 85.0 to 98.4 MHz and the memory clock
