@@ -311,6 +311,8 @@ module daloa_top
   // writer and frame store
   logic         written_valid;
   tile_id_t     written_tile;
+  logic [3:0]   store_live;
+  logic [7:0]   store_frame [4];
   logic         wr_valid [PORTS], wr_ready [PORTS];
   logic [32:0]  wr_word [PORTS];
   logic         rd_valid [PORTS], rd_ready [PORTS];
@@ -350,6 +352,7 @@ module daloa_top
     .pool_we, .pool_buffer, .pool_addr, .pool_data,
     .done_valid, .done_ready, .done_tile, .done_buffer,
     .written_valid, .written_tile,
+    .store_live, .store_frame,
     .wr_valid, .wr_ready, .wr_word
   );
 
@@ -418,6 +421,7 @@ module daloa_top
     .link_up, .memory_reset(in_reset_mem),
     .weights_staged, .commit_valid, .commit_frame, .commit_refused,
     .last_closed, .last_closed_valid,
+    .store_live, .store_frame,
     .ev_frame_complete, .ev_frame_discarded, .ev_frame_skipped,
     .ev_frame_late, .ev_weight_refused
   );

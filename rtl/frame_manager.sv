@@ -61,6 +61,9 @@ module frame_manager
   output logic [7:0]    last_closed,
   output logic          last_closed_valid,
 
+  output logic [3:0]    store_live,
+  output logic [7:0]    store_frame [4],
+
   output logic          ev_frame_complete,
   output logic          ev_frame_discarded,
   output logic          ev_frame_skipped,
@@ -80,7 +83,6 @@ module frame_manager
   logic [1:0]   frame_deadline_closed;
   logic [1:0]   frame_switch_passed;
   logic [1:0]   frame_draining;
-  logic [1:0]   frame_jump_drain;
   logic [7:0]   frame_number [2];
   logic [1:0]   frame_store [2];
   logic [127:0] frame_weights [2];
@@ -90,6 +92,9 @@ module frame_manager
   logic [15:0]  frame_drain_timer [2];
 
   buffer_t     buffers [4];
+  logic [3:0]  jumped;
+  logic [7:0]  jumped_frame [4];
+  logic [15:0] jumped_timer;
   logic [7:0]  newest_eof;
   logic        newest_eof_valid;
   logic        eof_held;
@@ -143,7 +148,6 @@ module frame_manager
 
   // registered lookup of the claim being served
   logic         look_hit, look_slot, look_closing, look_stale, look_jump, look_open, look_full;
-  logic         look_retry;
   logic [39:0]  look_row;
   logic [39:0]  look_col_mask;
   logic [31:0]  look_row_mask;
@@ -199,7 +203,8 @@ module frame_manager
     free_buffer       = '0;
     for (int b = 3; b >= 0; b--)
       if (buffers[b] == BUFFER_FREE
-          && !(handover_valid && handover_store == 2'(b))) begin
+          && !(handover_valid && handover_store == 2'(b))
+          && !(jumped[b] && jumped_frame[b] == claim_request.frame)) begin
         free_buffer_found = 1'b1;
         free_buffer       = 2'(b);
       end
@@ -419,8 +424,12 @@ module frame_manager
       frame_deadline_closed <= '0;
       frame_switch_passed   <= '0;
       frame_draining        <= '0;
-      frame_jump_drain      <= '0;
-      for (int b = 0; b < 4; b++) buffers[b] <= BUFFER_FREE;
+      for (int b = 0; b < 4; b++) begin
+        buffers[b]      <= BUFFER_FREE;
+        jumped_frame[b] <= '0;
+      end
+      jumped                <= '0;
+      jumped_timer          <= '0;
       newest_eof         <= '0;
       newest_eof_valid   <= 1'b0;
       eof_held           <= 1'b0;
@@ -462,7 +471,6 @@ module frame_manager
       look_jump          <= 1'b0;
       look_open          <= 1'b0;
       look_full          <= 1'b0;
-      look_retry         <= 1'b0;
       look_row           <= '0;
       look_word[0]       <= '0;
       look_word[1]       <= '0;
@@ -560,6 +568,14 @@ module frame_manager
           end
         end
 
+      // A buffer freed by a jump still takes the discarded frame's tiles that
+      // were on their way, so that frame may not open in it again for as long
+      // as a drain could last.
+      if (jumped != 4'd0) begin
+        jumped_timer <= jumped_timer + 16'd1;
+        if (jumped_timer == 16'(DRAIN_CLOCKS)) jumped <= '0;
+      end
+
       // A weight commit waits for its turn as an operation, so it never meets
       // a frame that opens in the same clock.
       if (commit_valid) begin
@@ -636,10 +652,6 @@ module frame_manager
                               && window_distance > 8'(WINDOW) && window_distance < 8'(256 - WINDOW);
           look_open        <= open_count != 2'd0;
           look_full        <= open_count == 2'd2 || !free_frame_found || !free_buffer_found;
-          // Frames that a jump discarded give their records back once their
-          // tiles are written, so a claim that finds no room meanwhile waits.
-          look_retry       <= open_count != 2'd2
-                              && |(frame_valid & frame_draining & frame_jump_drain);
           look_free_frame  <= free_frame;
           look_free_buffer <= free_buffer;
           look_col_mask    <= 40'd1 << claim_request.col;
@@ -676,8 +688,6 @@ module frame_manager
             discard_pending <= 1'b1;
             // a discard already waiting is a memory reset's or a link loss's
             if (!discard_pending) discard_jump <= 1'b1;
-          end else if (look_full && look_retry) begin
-            claim_status <= CLAIM_RETRY;
           end else if (look_full) begin
             claim_status <= CLAIM_FULL;
           end else begin
@@ -688,7 +698,6 @@ module frame_manager
             frame_deadline_closed[look_free_frame] <= 1'b0;
             frame_switch_passed[look_free_frame]   <= 1'b0;
             frame_draining[look_free_frame]        <= 1'b0;
-            frame_jump_drain[look_free_frame]      <= 1'b0;
             frame_number[look_free_frame]          <= claim_request.frame;
             frame_store[look_free_frame]           <= look_free_buffer;
             frame_weights[look_free_frame]         <= open_weights(claim_request.frame);
@@ -716,14 +725,30 @@ module frame_manager
         end
       endcase
 
-      // tiles lost in the write FIFOs would hold a claim back for 728 us
+      // a link loss or memory reset discards as usual, with drains
       if ((all_down && !all_down_last) || (memory_reset && !memory_reset_last)) begin
         discard_jump     <= 1'b0;
         discard_jump_run <= 1'b0;
-        frame_jump_drain <= '0;
       end
     end
   end
+
+  // Buffers held by an open or closing frame, for the writer. Tiles of any
+  // other frame go to the spare region instead.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      store_live <= '0;
+      for (int b = 0; b < 4; b++) store_frame[b] <= '0;
+    end else
+      for (int b = 0; b < 4; b++) begin
+        store_live[b]  <= 1'b0;
+        store_frame[b] <= '0;
+        for (int f = 0; f < 2; f++)
+          if (frame_valid[f] && !frame_draining[f] && frame_store[f] == 2'(b)) begin
+            store_live[b]  <= 1'b1;
+            store_frame[b] <= frame_number[f];
+          end
+      end
 
   function automatic logic [127:0] open_weights(input logic [7:0] number);
     return (pending_valid && !frame_newer(pending_frame, number)) ? pending_weights
@@ -737,9 +762,18 @@ module frame_manager
     row_write_word <= word;
   endtask
 
+  // A jump frees the record and buffer at once, since the writer sends the
+  // frame's remaining tiles to the spare region. Other discards drain.
   task automatic discard(input logic slot);
-    frame_draining[slot]    <= 1'b1;
-    frame_jump_drain[slot]  <= discard_jump_run;
+    if (discard_jump_run) begin
+      frame_valid[slot]                <= 1'b0;
+      buffers[frame_store[slot]]       <= BUFFER_FREE;
+      jumped[frame_store[slot]]        <= 1'b1;
+      jumped_frame[frame_store[slot]]  <= frame_number[slot];
+      jumped_timer                     <= '0;
+    end else begin
+      frame_draining[slot]    <= 1'b1;
+    end
     frame_drain_timer[slot] <= '0;
     ev_frame_discarded      <= 1'b1;
     close_valid             <= 1'b1;

@@ -35,6 +35,9 @@ module tile_writer
   output logic        written_valid,
   output tile_id_t    written_tile,
 
+  input  logic [3:0]  store_live,
+  input  logic [7:0]  store_frame [4],
+
   output logic        wr_valid [3],
   input  logic        wr_ready [3],
   output logic [32:0] wr_word [3]
@@ -45,6 +48,7 @@ module tile_writer
   localparam int LAST_GROUP   = 10;
   localparam int LINE_WORDS   = 672;
   localparam int GROUP_STRIDE = 3 * LINE_WORDS;
+  localparam logic [21:0] SPARE_ADDRESS = 22'h0F0000;
 
   // word counts per FIFO, never more than about 1100 apart
   localparam int COUNT_BITS   = 12;
@@ -256,6 +260,19 @@ module tile_writer
       row_step[c] <= 2'((c + 3 - 32'(first_controller)) % 3);
   end
 
+  // A tile whose frame no longer holds its buffer was discarded by a jump,
+  // and the buffer may already belong to the next frame, so every group
+  // started from then on goes to the spare region above the image.
+  logic [3:0] live_copy;
+  logic [7:0] live_frame [4];
+  logic       tile_live;
+
+  always_ff @(posedge clk_core) begin
+    live_copy <= store_live;
+    for (int b = 0; b < 4; b++) live_frame[b] <= store_frame[b];
+    tile_live  <= live_copy[tile.store] && live_frame[tile.store] == tile.frame;
+  end
+
   // write-side tracking of every FIFO
   logic [COUNT_BITS-1:0] reserved [3];
   logic [COUNT_BITS-1:0] popped [3];
@@ -274,6 +291,7 @@ module tile_writer
   // group sequencer
   logic        group_active;
   logic        group_last;
+  logic        group_spare;
   logic [2:0]  group_present;
   logic [5:0]  group_row [3];
   logic [2:0][21:0] group_address;
@@ -300,6 +318,7 @@ module tile_writer
     if (rst_core) begin
       group_active     <= 1'b0;
       group_last       <= 1'b0;
+      group_spare      <= 1'b0;
       group_present    <= '0;
       group_address    <= '0;
       group_buffer     <= '0;
@@ -318,6 +337,7 @@ module tile_writer
       if (group_start) begin
         group_active     <= 1'b1;
         group_last       <= next_group == 4'(LAST_GROUP);
+        group_spare      <= !tile_live;
         group_present    <= next_present;
         group_buffer     <= tile_buffer;
         issue_controller <= '0;
@@ -432,7 +452,7 @@ module tile_writer
         push[c] <= 1'b0;
         if (load[c] && read_tag[3].first) begin
           push[c]      <= 1'b1;
-          push_word[c] <= {1'b1, 10'b0, group_address[c]};
+          push_word[c] <= {1'b1, 10'b0, group_spare ? SPARE_ADDRESS : group_address[c]};
         end else if (words_left[c] != 2'd0) begin
           push[c]      <= 1'b1;
           push_word[c] <= {1'b0, staged[c][32 * word_index[c] +: 32]};

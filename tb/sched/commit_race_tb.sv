@@ -57,6 +57,7 @@ module commit_race_tb;
     .weights_staged({4{NEW_WEIGHT}}), .commit_valid, .commit_frame(8'(FRAME)),
     .commit_refused,
     .last_closed, .last_closed_valid,
+    .store_live(), .store_frame(),
     .ev_frame_complete, .ev_frame_discarded, .ev_frame_skipped,
     .ev_frame_late, .ev_weight_refused
   );

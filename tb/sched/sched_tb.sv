@@ -214,6 +214,7 @@ module sched_tb;
     .link_up, .memory_reset(1'b0),
     .weights_staged(128'd0), .commit_valid(1'b0), .commit_frame(8'd0), .commit_refused,
     .last_closed, .last_closed_valid,
+    .store_live(), .store_frame(),
     .ev_frame_complete, .ev_frame_discarded, .ev_frame_skipped,
     .ev_frame_late, .ev_weight_refused
   );

@@ -34,6 +34,8 @@ module writer_tb;
   pool_index_t done_buffer [4];
   logic        written_valid;
   tile_id_t    written_tile;
+  logic [3:0]  store_live = 4'hF;
+  logic [7:0]  store_frame [4] = '{8'd16, 8'd17, 8'd18, 8'd19};
   logic        wr_valid [3];
   logic        wr_ready [3];
   logic [32:0] wr_word [3];
@@ -608,7 +610,7 @@ module writer_tb;
               int'(identity[u].col) / 3 == third)
             unique_place = 1'b0;
       end while (!unique_place);
-      identity[t].frame = 8'(t);
+      identity[t].frame = 8'(16 + store);
       identity[t].store = 2'(store);
       identity[t].row   = 6'(row);
       identity[t].col   = 6'(3 * third + $urandom_range(0, 2));
