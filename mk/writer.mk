@@ -22,9 +22,11 @@ sim-writer:
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+1 $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test.log
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+2 +ratio=slow $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test-slow.log
 	$(WRITER_OUT)/obj/writer_tb +verilator+seed+3 +mode=allocator $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test-allocator.log
+	$(WRITER_OUT)/obj/writer_tb +verilator+seed+4 +mode=spare $(WRITER_SIM_ARGS) | tee $(WRITER_OUT)/test-spare.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test-slow.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test-allocator.log
+	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(WRITER_OUT)/test-spare.log
 	$(if $(POOL_BUFFERS),grep -q '^allocator: pool of $(POOL_BUFFERS) buffers' $(WRITER_OUT)/test-allocator.log)
 
 # every pool size still in question, each in its own folder

@@ -1,8 +1,8 @@
 // Scheduler and frame manager testbench: scripted link traffic through four
 // schedulers and the frame manager, with stand-ins for lanes, resolve, writer
-// and video. Invariants are checked all along, the last closed frame where
-// the script asks for it, and event counts and displayed frames against the
-// case's expectations at the end.
+// and video. Invariants are checked all along, the last closed frame and
+// claim answers where the script asks for them, and event counts and
+// displayed frames against the case's expectations at the end.
 
 module sched_tb;
   import daloa_pkg::*;
@@ -35,11 +35,12 @@ module sched_tb;
   // ---------------------------------------------------------------- script
 
   typedef enum { C_PASS, C_EOF, C_DEADLINE, C_SWITCH, C_LINKDOWN, C_LINKUP, C_CORERESET,
-                 C_WAIT, C_CLOSED } command_kind_t;
+                 C_WAIT, C_CLOSED, C_ANSWER } command_kind_t;
 
   typedef struct {
     command_kind_t kind;
     int link, frame, col, row, node_slot, pass, crc_bad, count;
+    int status, buffer, bound, unwritten;
   } command_t;
 
   command_t commands [$];
@@ -67,7 +68,7 @@ module sched_tb;
     if (file == 0) $fatal(1, "cannot open case %s", path);
     while ($fgets(line, file) != 0) begin
       c = '{kind: C_PASS, link: 0, frame: 0, col: 0, row: 0, node_slot: 0, pass: 0,
-            crc_bad: 0, count: 0};
+            crc_bad: 0, count: 0, status: 0, buffer: -1, bound: -1, unwritten: -1};
       if ($sscanf(line, "# grid %d %d", grid_cols_value, grid_rows_value) == 2) continue;
       if ($sscanf(line, "%s", word) != 1 || word[0] == "#") continue;
       if (word == "eof") begin
@@ -85,6 +86,27 @@ module sched_tb;
       end else if (word == "wait") begin
         void'($sscanf(line, "wait %d", c.count));
         c.kind = C_WAIT;
+      end else if (word == "answer") begin
+        // answer LINK FRAME COL ROW STATUS [buffer B] [within CLOCKS]
+        // [unwritten FRAME]: the next answer to a claim of that tile other
+        // than retry, or any answer for STATUS retry. A pass answered retry
+        // claims again, and within counts from its first claim.
+        string key;
+        int    value;
+        c.kind = C_ANSWER;
+        if ($sscanf(line, "answer %d %d %d %d %s", c.link, c.frame, c.col, c.row, word) != 5)
+          $fatal(1, "bad case line: %s", line);
+        c.status = status_code(word);
+        word = line;
+        repeat (6) word = after_word(word);
+        while ($sscanf(word, "%s", key) == 1) begin
+          if ($sscanf(word, "%s %d", key, value) != 2) $fatal(1, "bad case line: %s", line);
+          if (key == "buffer") c.buffer = value;
+          else if (key == "within") c.bound = value;
+          else if (key == "unwritten") c.unwritten = value;
+          else $fatal(1, "bad case line: %s", line);
+          word = after_word(after_word(word));
+        end
       end else if (word == "closed") begin
         // a frame number, or none for an invalid last closed frame
         c.kind = C_CLOSED;
@@ -104,6 +126,31 @@ module sched_tb;
       commands.push_back(c);
     end
     $fclose(file);
+  endfunction
+
+  function automatic int status_code(input string name);
+    case (name)
+      "ok":             return int'(CLAIM_OK);
+      "stale_frame":    return int'(CLAIM_STALE);
+      "frame_full":     return int'(CLAIM_FULL);
+      "duplicate_tile": return int'(CLAIM_DUPLICATE);
+      "retry":          return int'(CLAIM_RETRY);
+      default: begin
+        $fatal(1, "unknown claim answer %s", name);
+        return -1;
+      end
+    endcase
+  endfunction
+
+  function automatic string status_name(input int code);
+    case (code)
+      int'(CLAIM_OK):        return "ok";
+      int'(CLAIM_STALE):     return "stale_frame";
+      int'(CLAIM_FULL):      return "frame_full";
+      int'(CLAIM_DUPLICATE): return "duplicate_tile";
+      int'(CLAIM_RETRY):     return "retry";
+      default:               return $sformatf("code %0d", code);
+    endcase
   endfunction
 
   function automatic void read_expect(input string path);
@@ -174,6 +221,8 @@ module sched_tb;
   logic          last_closed_valid;
   logic          ev_frame_complete, ev_frame_discarded, ev_frame_skipped;
   logic          ev_frame_late, ev_weight_refused;
+  logic [3:0]    store_live;
+  logic [7:0]    live_frame [4];
 
   assign grid_cols = 6'(grid_cols_value);
   assign grid_rows = 6'(grid_rows_value);
@@ -214,7 +263,7 @@ module sched_tb;
     .link_up, .memory_reset(1'b0),
     .weights_staged(128'd0), .commit_valid(1'b0), .commit_frame(8'd0), .commit_refused,
     .last_closed, .last_closed_valid,
-    .store_live(), .store_frame(),
+    .store_live, .store_frame(live_frame),
     .ev_frame_complete, .ev_frame_discarded, .ev_frame_skipped,
     .ev_frame_late, .ev_weight_refused
   );
@@ -262,6 +311,66 @@ module sched_tb;
       end
     endcase
   endfunction
+
+  // --------------------------------------------------------- claim answers
+
+  logic     claim_open [LINKS];
+  int       claim_since [LINKS];
+  tile_id_t claim_asked [LINKS];
+  int       frame_writes [256];
+  command_t watches [$];
+
+  task automatic answered(input int l);
+    int       waited;
+    string    problems;
+    command_t w;
+    waited = cycle - claim_since[l];
+    for (int n = 0; n < watches.size(); n++) begin
+      w = watches[n];
+      if (w.link != l || w.frame != int'(claim_asked[l].frame) || w.col != int'(claim_asked[l].col)
+          || w.row != int'(claim_asked[l].row)
+          || (claim_status == CLAIM_RETRY && w.status != int'(CLAIM_RETRY)))
+        continue;
+      watches.delete(n);
+      problems = "";
+      if (int'(claim_status) != w.status) problems = {problems, ", expected ", status_name(w.status)};
+      if (w.buffer >= 0 && int'(claim_store) != w.buffer)
+        problems = {problems, $sformatf(", expected buffer %0d", w.buffer)};
+      if (w.bound >= 0 && waited > w.bound)
+        problems = {problems, $sformatf(", expected within %0d clocks", w.bound)};
+      if (w.unwritten >= 0 && frame_writes[w.unwritten] != 0)
+        problems = {problems, $sformatf(", expected before any tile of frame %0d is written, %0d were",
+                                        w.unwritten, frame_writes[w.unwritten])};
+      $display("  clock %0d: link %0d, frame %0d tile (%0d,%0d) answered %s in buffer %0d, %0d clocks after its first claim",
+               cycle, l, w.frame, w.col, w.row, status_name(int'(claim_status)), claim_store, waited);
+      if (problems == "") passed++;
+      else fail($sformatf("link %0d, frame %0d tile (%0d,%0d) answered %s%s", l, w.frame, w.col, w.row,
+                          status_name(int'(claim_status)), problems));
+      break;
+    end
+  endtask
+
+  initial
+    for (int f = 0; f < 256; f++) frame_writes[f] = 0;
+
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LINKS; l++) begin
+      if (rst_core) begin
+        claim_open[l] = 1'b0;
+      end else begin
+        if (claim_valid[l] && !claim_open[l]) begin
+          claim_open[l]  = 1'b1;
+          claim_since[l] = cycle;
+        end
+        if (claim_valid[l] && claim_ready[l]) claim_asked[l] = claim_tile[l];
+        if (claim_done[l]) begin
+          answered(l);
+          if (claim_status != CLAIM_RETRY) claim_open[l] = 1'b0;
+        end
+      end
+    end
+    if (!rst_core && written_valid) frame_writes[written_tile.frame]++;
+  end
 
   // --------------------------------------------------------- link stand-in
 
@@ -433,6 +542,12 @@ module sched_tb;
   int          store_frame [4];
   int          store_tiles [4];
   logic [4095:0] store_written [4];
+  int          spare_tiles;
+
+  // a tile whose frame no longer holds its buffer goes to the spare region
+  function automatic logic spare_region(input tile_id_t tile);
+    return !(store_live[tile.store] && live_frame[tile.store] == tile.frame);
+  endfunction
 
   function automatic logic video_holds(input logic [1:0] store);
     return (shown_valid && shown_store == store) || (waiting_valid && waiting_store == store);
@@ -442,25 +557,30 @@ module sched_tb;
     if (rst_core) begin
       writer_queue.delete();
       writer_left = 0;
+      spare_tiles = 0;
     end else begin
       if (writer_left > 0) writer_left--;
       if (writer_left == 0 && writer_queue.size() != 0) begin
         writer_tile = writer_queue.pop_front();
         writer_left = WRITE_CLOCKS;
-        if (video_holds(writer_tile.store))
-          fail($sformatf("tile of frame %0d written into buffer %0d, which the video holds",
-                         writer_tile.frame, writer_tile.store));
-        if (handover_valid && handover_store == writer_tile.store)
-          fail($sformatf("tile written into buffer %0d while it is handed over",
-                         writer_tile.store));
-        if (store_frame[writer_tile.store] != int'(writer_tile.frame)) begin
-          store_frame[writer_tile.store]   = int'(writer_tile.frame);
-          store_tiles[writer_tile.store]   = 0;
-          store_written[writer_tile.store] = '0;
-        end
-        if (!store_written[writer_tile.store][{writer_tile.row, writer_tile.col}]) begin
-          store_written[writer_tile.store][{writer_tile.row, writer_tile.col}] = 1'b1;
-          store_tiles[writer_tile.store]++;
+        if (spare_region(writer_tile)) begin
+          spare_tiles++;
+        end else begin
+          if (video_holds(writer_tile.store))
+            fail($sformatf("tile of frame %0d written into buffer %0d, which the video holds",
+                           writer_tile.frame, writer_tile.store));
+          if (handover_valid && handover_store == writer_tile.store)
+            fail($sformatf("tile written into buffer %0d while it is handed over",
+                           writer_tile.store));
+          if (store_frame[writer_tile.store] != int'(writer_tile.frame)) begin
+            store_frame[writer_tile.store]   = int'(writer_tile.frame);
+            store_tiles[writer_tile.store]   = 0;
+            store_written[writer_tile.store] = '0;
+          end
+          if (!store_written[writer_tile.store][{writer_tile.row, writer_tile.col}]) begin
+            store_written[writer_tile.store][{writer_tile.row, writer_tile.col}] = 1'b1;
+            store_tiles[writer_tile.store]++;
+          end
         end
       end
     end
@@ -663,6 +783,7 @@ module sched_tb;
           end
         end
         C_WAIT: repeat (c.count) @(negedge clk_core);
+        C_ANSWER: watches.push_back(c);
         C_CLOSED: begin
           wait_quiet();
           if (c.frame < 0 ? !last_closed_valid
@@ -694,6 +815,9 @@ module sched_tb;
       if (same) passed++;
       else fail($sformatf("displayed frames %p, expected %p", displayed, expect_display));
     end
+    foreach (watches[n])
+      fail($sformatf("link %0d, frame %0d tile (%0d,%0d) never answered", watches[n].link,
+                     watches[n].frame, watches[n].col, watches[n].row));
     for (int l = 0; l < LINKS; l++) begin
       if (buffers_out[l] != 0)
         fail($sformatf("link %0d has %0d pass buffers not freed", l, buffers_out[l]));
@@ -726,6 +850,7 @@ module sched_tb;
     disable fork;
 
     final_checks();
+    $display("%0d tiles went to the spare region", spare_tiles);
     if (failed == 0) passed++;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

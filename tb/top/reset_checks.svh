@@ -934,7 +934,8 @@
       port_fail("video took a handover during a core reset");
 
   // After a core reset no frame opens before the video unit's holds report,
-  // and no word is ever written into the buffer on display.
+  // and no word is ever written into the image of the buffer on display.
+  // The spare region above the image takes tiles of frames a jump discarded.
   logic [1:0] frame_valid_last = '0;
 
   always @(negedge dut.clk_core) begin
@@ -948,6 +949,7 @@
   always @(negedge dut.clk_core)
     for (int c = 0; c < 3; c++)
       if (dut.writer.push[c] && dut.writer.push_word[c][32] && dut.video.u_ownership.displayed_valid
-          && dut.writer.push_word[c][21:20] == dut.video.u_ownership.displayed_store)
+          && dut.writer.push_word[c][21:20] == dut.video.u_ownership.displayed_store
+          && dut.writer.push_word[c][19:0] < 20'(1024 * 672))
         port_fail($sformatf("tile row written into buffer %0d, which is on display",
                             dut.writer.push_word[c][21:20]));

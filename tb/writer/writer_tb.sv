@@ -1,4 +1,5 @@
 // Tile writer testbench: four resolve ports, three controllers, memory reset
+// and store flags
 module writer_tb;
   import daloa_pkg::tile_id_t, daloa_pkg::POOL_BUFFERS, daloa_pkg::pool_index_t;
 
@@ -179,6 +180,8 @@ module writer_tb;
         repeat (1 + (gap != 0 ? $urandom_range(0, gap) : 0)) @(negedge clk_core);
       end
 
+      if (spare_mode)
+        identity[t].frame = 8'(epoch_frame[identity[t].store]);
       done_valid[p]  = 1'b1;
       done_tile[p]   = identity[t];
       done_buffer[p] = grant_buffer[p];
@@ -326,7 +329,7 @@ module writer_tb;
 
   always @(negedge clk_mem)
     for (int c = 0; c < 3; c++)
-      wr_ready[c] <= $urandom_range(1, 100) <= ready_percent;
+      wr_ready[c] <= $urandom_range(1, 100) <= (aiming ? 100 : ready_percent);
 
   always @(posedge clk_mem) begin
     if (rst_mem) begin
@@ -359,7 +362,12 @@ module writer_tb;
     end
     pop_expected(c, want, tag);
     t = tag / 10000;
-    if (word != want) begin
+    if (spare_mode && want[32]) begin
+      logic ok;
+      check_group_address(c, word, want, t, (tag / 100) % 100, ok);
+      if (!ok)
+        return;
+    end else if (word != want) begin
       fail($sformatf("controller %0d: word %h, tile %0d row %0d word %0d expected %h", c, word, t,
                      (tag / 100) % 100, tag % 100, expected_word(c, tag, t)));
       return;
@@ -461,6 +469,200 @@ module writer_tb;
     repeat (20) @(posedge clk_mem);
     @(negedge clk_mem);
     rst_mem = 1'b0;
+  endtask
+
+  // store flags changed under the writer
+  localparam logic [21:0] SPARE_ADDRESS = 22'h0F0000;
+  localparam int CHANGES      = 16;
+  localparam int HISTORY      = 64;
+  localparam int GROUPS       = 11;
+
+  typedef enum { GROUP_UNSEEN, GROUP_IMAGE, GROUP_SPARE, GROUP_EITHER } group_rule_t;
+
+  logic        spare_mode = 1'b0;
+  logic        aiming = 1'b0;
+  int          epoch_frame [4] = '{16, 17, 18, 19};
+  int          history_count [4] = '{1, 1, 1, 1};
+  int          history_clock [4][HISTORY];
+  logic        history_live [4][HISTORY];
+  logic [7:0]  history_frame [4][HISTORY];
+  group_rule_t group_rule [TILES][GROUPS];
+  int          group_offset [TILES][GROUPS];
+  logic        group_seen [TILES][GROUPS];
+  logic        group_spare [TILES][GROUPS];
+  int          tile_spare_groups [TILES];
+  int          group_starts = 0;
+  int          start_clock;
+  int          start_gap;
+  int          start_tile;
+  int          start_group;
+  int          changes_made = 0;
+  int          spare_groups = 0;
+  int          image_groups = 0;
+  int          beside_dead = 0;
+  int          offset_spare [8];
+  int          offset_image [8];
+
+  function automatic logic live_at(int t, int clock);
+    int b, n;
+    b = int'(identity[t].store);
+    n = 0;
+    for (int i = 1; i < history_count[b]; i++)
+      if (history_clock[b][i] <= clock)
+        n = i;
+    return history_live[b][n] && history_frame[b][n] == identity[t].frame;
+  endfunction
+
+  // clocks since the store flags last changed whether the tile is live, or -1
+  function automatic int since_change(int t, int clock);
+    int b;
+    b = int'(identity[t].store);
+    for (int i = history_count[b] - 1; i >= 1; i--)
+      if (history_clock[b][i] <= clock &&
+          live_at(t, history_clock[b][i]) != live_at(t, history_clock[b][i] - 1))
+        return clock - history_clock[b][i];
+    return -1;
+  endfunction
+
+  // The flags are sampled on the rising edge they are driven before, and a
+  // group's rule is fixed when it starts: the last state of the five clocks
+  // up to its start when they agree, either address when they do not.
+  always @(posedge clk_core)
+    if (spare_mode && !rst_core) begin
+      for (int b = 0; b < 4; b++) begin
+        int n;
+        n = history_count[b] - 1;
+        if (store_live[b] != history_live[b][n] || store_frame[b] != history_frame[b][n]) begin
+          if (n + 1 == HISTORY)
+            fail("store flag history full", 1'b1);
+          else begin
+            history_clock[b][n + 1] = core_cycle;
+            history_live[b][n + 1]  = store_live[b];
+            history_frame[b][n + 1] = store_frame[b];
+            history_count[b]        = n + 2;
+          end
+        end
+      end
+      if (dut.group_start) begin
+        int t, g;
+        logic first, steady;
+        t = -1;
+        for (int i = 0; i < TILES; i++)
+          if (identity[i] == dut.tile)
+            t = i;
+        g = int'(dut.next_group);
+        if (t < 0)
+          fail($sformatf("group started for tile %h, which no port finished", dut.tile));
+        else begin
+          first  = live_at(t, core_cycle - 4);
+          steady = 1'b1;
+          for (int x = core_cycle - 3; x <= core_cycle; x++)
+            if (live_at(t, x) != first)
+              steady = 1'b0;
+          group_rule[t][g]   = !steady ? GROUP_EITHER : first ? GROUP_IMAGE : GROUP_SPARE;
+          if (group_rule[t][g] == GROUP_IMAGE)
+            for (int b = 0; b < 4; b++)
+              if (b != int'(identity[t].store) && !store_live[b]) begin
+                beside_dead++;
+                break;
+              end
+          group_offset[t][g] = since_change(t, core_cycle);
+          start_gap   = (t == start_tile && g == start_group + 1) ? core_cycle - start_clock : -1;
+          start_clock = core_cycle;
+          start_tile  = t;
+          start_group = g;
+          group_starts++;
+        end
+      end
+    end
+
+  // Address words of a group, one per controller, must all be the image
+  // address or all the spare address, as the group's rule allows.
+  task automatic check_group_address(int c, logic [32:0] word, logic [32:0] want, int t, int row,
+                                    output logic ok);
+    int   g;
+    logic spare;
+    ok    = 1'b0;
+    g     = row / 3;
+    spare = word == {1'b1, 10'b0, SPARE_ADDRESS};
+    if (!spare && word != want) begin
+      fail($sformatf("controller %0d: word %h, tile %0d row %0d address expected %h or the spare region",
+                     c, word, t, row, want));
+      return;
+    end
+    case (group_rule[t][g])
+      GROUP_UNSEEN:
+        fail($sformatf("controller %0d: tile %0d group %0d written without a group start", c, t, g));
+      GROUP_SPARE:
+        if (!spare)
+          fail($sformatf("controller %0d: tile %0d group %0d started %0d clocks after its frame lost store %0d and wrote its image address",
+                         c, t, g, group_offset[t][g], identity[t].store));
+      GROUP_IMAGE:
+        if (spare)
+          fail($sformatf("controller %0d: tile %0d group %0d started with its frame live in store %0d and went to the spare region",
+                         c, t, g, identity[t].store));
+      default: ;
+    endcase
+    if (!group_seen[t][g]) begin
+      group_seen[t][g]  = 1'b1;
+      group_spare[t][g] = spare;
+      if (spare) begin
+        spare_groups++;
+        tile_spare_groups[t]++;
+      end else
+        image_groups++;
+      if (group_offset[t][g] >= 0 && group_offset[t][g] < 8) begin
+        if (spare) offset_spare[group_offset[t][g]]++;
+        else offset_image[group_offset[t][g]]++;
+      end
+    end else if (group_spare[t][g] != spare)
+      fail($sformatf("controller %0d: tile %0d group %0d split between its image address and the spare region",
+                     c, t, g));
+    ok = 1'b1;
+  endtask
+
+  // Each change waits for a group start of a live tile of its store after
+  // the first group, and lands a chosen number of clocks before the next
+  // start. On each store the changes alternate between dropping the live
+  // flag, raised again later for a new frame, and a new frame at once.
+  task automatic change_flags();
+    int offsets [CHANGES] = '{4, 4, 3, 3, 2, 2, 5, 5, 4, 4, 1, 1, 0, 0, 8, 6};
+    for (int n = 0; n < CHANGES; n++) begin
+      int b, seen, target;
+      b = n % 4;
+      aiming = 1'b1;
+      seen = group_starts;
+      forever begin
+        @(negedge clk_core);
+        if (group_starts != seen) begin
+          seen = group_starts;
+          if (identity[start_tile].store == 2'(b) && live_at(start_tile, core_cycle) &&
+              start_group >= 1 && start_group <= 7 && start_gap > 0)
+            break;
+        end
+      end
+      target = start_clock + start_gap - offsets[n];
+      while (core_cycle < target)
+        @(negedge clk_core);
+      if ((n / 4 + b) % 2 == 0) begin
+        store_live[b] = 1'b0;
+        fork
+          begin
+            automatic int store = b;
+            repeat ($urandom_range(100, 2000)) @(negedge clk_core);
+            epoch_frame[store] += 4;
+            store_frame[store] = 8'(epoch_frame[store]);
+            store_live[store]  = 1'b1;
+          end
+        join_none
+      end else begin
+        epoch_frame[b] += 4;
+        store_frame[b] = 8'(epoch_frame[b]);
+      end
+      changes_made++;
+      repeat (start_gap + 8) @(negedge clk_core);
+      aiming = 1'b0;
+    end
   endtask
 
   // allocator alone, the testbench standing in for the writer's releases
@@ -664,6 +866,26 @@ module writer_tb;
       $finish;
     end
 
+    if (mode == "spare") begin
+      spare_mode = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        history_clock[b][0] = 0;
+        history_live[b][0]  = 1'b1;
+        history_frame[b][0] = 8'(16 + b);
+      end
+      for (int t = 0; t < TILES; t++) begin
+        tile_spare_groups[t] = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          group_rule[t][g] = GROUP_UNSEEN;
+          group_seen[t][g] = 1'b0;
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        offset_spare[k] = 0;
+        offset_image[k] = 0;
+      end
+    end
+
     fork
       // back-pressure phases on the memory side
       forever begin
@@ -672,7 +894,9 @@ module writer_tb;
         ready_percent = choice == 0 ? 100 : choice == 1 ? 60 : choice == 2 ? 25 : 3;
         repeat ($urandom_range(500, 4000)) @(posedge clk_mem);
       end
-      begin
+      if (spare_mode)
+        change_flags();
+      else begin
         wait (done_order.size() >= TILES / 3);
         memory_reset();
         wait (done_order.size() >= 2 * TILES / 3);
@@ -741,6 +965,29 @@ module writer_tb;
         fail($sformatf("coverage: buffer %0d never granted", b));
         failed++;
       end
+    if (spare_mode) begin
+      int mixed, whole;
+      mixed = 0;
+      whole = 0;
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_spare_groups[t] == GROUPS)
+          whole++;
+        else if (tile_spare_groups[t] != 0)
+          mixed++;
+      end
+      $display("store flags changed %0d times: %0d groups to the spare region, %0d to their image address, %0d tiles split, %0d whole tiles to the spare region",
+               changes_made, spare_groups, image_groups, mixed, whole);
+      $display("%0d groups of live tiles started while another store's live flag was low", beside_dead);
+      for (int k = 0; k < 8; k++)
+        $display("groups started %0d clocks after a change: %0d to the spare region, %0d to the image",
+                 k, offset_spare[k], offset_image[k]);
+      if (changes_made != CHANGES || mixed == 0 || whole == 0 || offset_spare[4] + offset_image[4] == 0 ||
+          beside_dead == 0) begin
+        fail($sformatf("coverage: %0d of %0d changes, %0d tiles split, %0d whole tiles spare, %0d groups started 4 clocks after a change, %0d beside a store without its live flag",
+                       changes_made, CHANGES, mixed, whole, offset_spare[4] + offset_image[4], beside_dead), 1'b1);
+        failed++;
+      end
+    end
     if (error_count != 0 && failed == 0)
       failed = 1;
     $display("clk_core %.3f ns, clk_mem %.3f ns, %0d clocks short of FIFO space, %0d with the pool full",
