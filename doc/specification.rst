@@ -639,19 +639,21 @@ stalled after two passes of a tile of 22, with no end of frame, the first
 claim of 31 discards 22 and its second opens 31, whose tile is resolved from
 all four passes.
 
-Frames that a jump discarded keep their records and buffers until their
-claimed tiles are written (see Closing). While one of them holds a record and
-fewer than two frames are open, a claim that finds no record or buffer free
-is answered retry instead of ``frame_full``, so that the pass waits for the
-record. With two frames open at the jump, the first pass of the new frame
-therefore waits until the open tiles of one discarded frame have been
-resolved and written. The link's packets queue in its pass buffers
-meanwhile. Three packets fit, the waiting one included, and that pass holds
-its buffer until it has been replayed. A fourth packet sent back to back
-therefore overflows and is dropped, so the tile resolves without it. Once
-no frame discarded by the jump holds a record, a claim that finds no room
-is ``frame_full`` again, also for a pass that waited, for example when
-other links have opened two frames meanwhile.
+A jump frees the records and buffers of the frames it discards at once, so
+the claim that comes again finds them free, also with two frames open at the
+jump. Tiles of those frames that are still being resolved or queued for the
+frame store must not reach the buffer, which may already belong to the new
+frame. The tile writer therefore checks each group of three rows as it
+starts. When no open or closing frame of the tile's number holds the tile's
+buffer, the group goes to the spare region instead (see Frame store,
+Layout). Tiles of frames that drain after a memory reset or a link loss go
+there too. A group that starts four core clocks or more after the frame
+manager freed the buffer is sent there, and one that started earlier is
+ahead of every word of the new frame in the write FIFOs. For 65,535 core
+clocks (728 us) after the newest jump, a buffer that a jump freed does not
+reopen for the frame it held, because written reports of that frame's
+remaining tiles would count for the new one. Such a claim takes another free
+buffer, or is ``frame_full`` when there is none.
 
 A scheduler leaves a tile that it claims while a close is waiting out of that
 close, because the frame manager sent the close before it answered the claim.
@@ -694,8 +696,7 @@ A frame discarded by a memory reset or the loss of every link keeps its
 buffer and one of the two frame records until its claimed tiles are written,
 or for at most 65,535 core clocks (728 us), because a tile lost in the write
 FIFOs is never reported written. A claim that needs a third record meanwhile
-is ``frame_full``, also when the frame had been discarded by a jump before
-the memory reset or the loss of the links. For example, when a memory reset cuts frame ``F`` and the
+is ``frame_full``. For example, when a memory reset cuts frame ``F`` and the
 later passes of ``F`` open it again, the first passes of ``F + 1`` are
 refused as ``frame_full`` until the discarded ``F`` gives its record back.
 
@@ -772,7 +773,9 @@ occupy three port words: ``p0[31:0]``, ``{p1[15:0], p0[47:32]}``,
 14 segments. The line splits evenly over the three controllers, and the 32
 rows of a tile split 11/11/10 over them whatever the tile order. The region
 above ``b * 2^20 + 1024 * 672`` in buffer 0 holds the calibration pattern at
-port word address 0x0FFF00.
+port word address 0x0FFF00 and the spare region, 48 words at 0x0F0000 of
+every controller, which takes the tiles of discarded frames (see Frames,
+Opening).
 
 Four buffers are needed, not three: one on display, one complete and waiting
 for the switch point, and two open. With three, a fast node that starts frame
