@@ -132,6 +132,9 @@ weights_staged[127:0]           in      staging registers
 commit_valid, commit_frame      in      host commit of the staged set
 commit_refused                  out     pulse when a commit is refused
 last_closed[7:0], _valid        out     status
+store_live[3:0]                 out     to the writer: an open or closing frame
+                                        holds the buffer
+store_frame[7:0] [4]            out     that frame's number, per buffer
 ev_frame_complete               out
 ev_frame_discarded              out
 ev_frame_skipped                out     counted on a release with skipped set
@@ -214,6 +217,10 @@ rst_mem_port [3]           in      mem        port stages of the memory reset,
 alloc_*, pool_*, done_*    io      core       four resolve-path ports
 written_valid, _tile       out     core       tile read out of the write FIFOs
                                               by every controller
+store_live, store_frame    in      core       from the frame manager; a group
+                                              of a tile whose frame does not
+                                              hold its buffer goes to the
+                                              spare region
 wr_valid/ready [3]         out/in  mem        burst words to the controllers
 wr_word[32:0] [3]          out     mem        ``{1, addr[21:0]}`` header, then
                                               48 words ``{0, data[31:0]}``
