@@ -3,11 +3,10 @@ RTL_FILES := rtl/daloa_pkg.sv rtl/video_pkg.sv $(filter-out rtl/daloa_pkg.sv rtl
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOP := daloa_top
 # The committed seed. Seed 1 was committed until run 8, seed 2 until run
-# 19 and seed 3 until run 22, in which no seed of 1 to 8 met every clock
-# with 5 % to spare (runs/fullsize-r22.rst). Seed 14 clears the bar again
-# on the release 1.3 RTL, the only seed of 9 to 16 that does, with seed 1
-# of 1 to 8 (runs/fullsize-r25.rst).
-SEED ?= 14
+# 19, seed 3 until run 22 and seed 14 until run 26. On the release 1.4 RTL
+# seed 11 has the widest margin, at least 8 % on every clock, and seeds 3
+# and 14 clear the 5 % bar too (runs/fullsize-r26.rst).
+SEED ?= 11
 # Eight seeds side by side since run 17, in which seeds 1, 3 and 4 of the
 # release 1.1 RTL did not converge in routing while 2 and 7 met every clock
 # (runs/fullsize-r17.rst). A seed still routing after PNR_TIMEOUT is stopped
