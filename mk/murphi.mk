@@ -12,14 +12,20 @@ MURPHI_LINK_RUNS := frames:3:0:0:0:0 reset:2:1:0:0:0 loss:2:0:1:0:0 pixel:2:0:0:
 # names the constant it sets false: release 1.0 (COUNT_BITS) loses a handover
 # in the crossing, release 1.1 (COPY_SURVIVES) loses a waiting frame to a
 # pixel reset after a core reset, the release 1.2 candidate (JUMP_RESTART)
-# answers stale_frame to every claim after the nodes' numbers jumped, and
-# release 1.2 (JUMP_RETRY) drops the first pass after a jump with a frame open.
+# answers stale_frame to every claim after the nodes' numbers jumped,
+# release 1.2 (JUMP_RETRY) drops the first pass after a jump with a frame open,
+# and release 1.3 (JUMP_FREES) makes that pass wait for the discarded frames'
+# tiles. A writer without its check (WRITER_CHECK) lets a discarded frame's
+# tile into the buffer of the next frame.
 MURPHI_FAULT_RUNS := release10:2:0:0:1:0:COUNT_BITS release11:2:1:0:1:0:COPY_SURVIVES \
-                     release12:2:0:0:0:1:JUMP_RESTART release12jump:2:0:0:0:1:JUMP_RETRY
+                     release12:2:0:0:0:1:JUMP_RESTART release12jump:2:0:0:0:1:JUMP_RETRY \
+                     release13:3:0:0:0:0:JUMP_FREES uncheckedwriter:3:0:0:0:0:WRITER_CHECK
 MURPHI_ERROR_COUNT_BITS := frame freed without being shown or counted as skipped
 MURPHI_ERROR_COPY_SURVIVES := $(MURPHI_ERROR_COUNT_BITS)
 MURPHI_ERROR_JUMP_RESTART := claim stale with no frame open after the frame numbers jumped
 MURPHI_ERROR_JUMP_RETRY := first pass of the newest frame refused after a jump with a frame open
+MURPHI_ERROR_JUMP_FREES := first pass of the newest frame held back by frames a jump discarded
+MURPHI_ERROR_WRITER_CHECK := tile of a discarded frame written into a buffer another frame holds
 MURPHI_FAULT_CONSTANTS := $(sort $(foreach run,$(MURPHI_FAULT_RUNS),$(lastword $(subst :, ,$(run)))))
 murphi_expect = $(1)) expect="$(MURPHI_ERROR_$(1))";;
 

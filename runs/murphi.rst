@@ -373,3 +373,130 @@ a close in the step that sends it. Memory resets, the drain time-out, the
 pass buffers that fill while a pass waits, a retry that meets a memory reset
 or a loss of every link in the clocks of the claim, stalls in runs with
 resets or losses, and more than one stall per run are left out as well.
+
+Jump frees at once
+==================
+
+The link model now follows the frame manager and tile writer of RTL commit
+0abc14f. A claim that finds a jump with frames open is still answered
+retry, but the discarded frames give their records and buffers back in the
+same step, and their open tiles are closed. Their tiles that still wait for
+the writer are written later. The writer sends such a tile to the spare
+region when no open or closing frame of its number holds its buffer, and a
+buffer freed by a jump does not reopen for its old frame while a tile of
+that frame and buffer is still in a lane slot. ``JUMP_FREES`` false gives
+the release 1.3 rule (a4407e3), in which the discarded frames keep their
+records until their tiles are written and a claim without room is answered
+retry meanwhile. ``WRITER_CHECK`` false gives a writer that puts every tile
+into its buffer. ``JUMP_RETRY`` false still gives release 1.2 with its
+draining discard, so ``release12jump`` checks the same rule as before.
+
+Two checks are new. A tile of a frame that a jump discarded must never be
+written into a buffer that another frame holds. A pass that waited, and the
+claim that finds the jump, must not be answered ``frame_full``, or retry
+without a jump of its own, when a record and a buffer would be free if the
+frames discarded by a jump held none. Release 1.3 fails the second in the
+new fault run ``release13`` (three house frames) within 3,741 states::
+
+   Rule "node sends a pass", l: 1, late: true, t: 1, s: 0, p: 1 fired.
+   Rule "deadline" fired.
+   Rule "node sends a pass", l: 0, late: false, t: 0, s: 0, p: 0 fired.
+   Rule "node ends its frame", l: 1, late: true fired.
+   Rule "deadline" fired.
+   Rule "node sends a pass", l: 0, late: false, t: 0, s: 0, p: 0 fired.
+   Rule "frame manager closes the discarded frames" fired.
+   Rule "node sends a pass", l: 1, late: true, t: 1, s: 0, p: 0 fired.
+   Rule "scheduler claims a waiting pass", l: 0 fired.
+   Assertion failed: first pass of the newest frame held back by frames a jump discarded
+
+Frame 7 closes at the second deadline, and link 0's first pass of frame 2
+finds the jump and discards frame 1, whose tile 0 is closed but not yet
+written. Link 1, a frame behind, opens frame 1 again in the other record,
+so the retried pass finds both records held and is answered retry once
+more. The writer without its check fails the first in ``uncheckedwriter``
+(three house frames) within 5,697 states: the jump frees frame 0 and its
+buffer, link 1 opens frame 2 in that buffer, and link 0's tile of frame 0
+is then written into it (``tile of a discarded frame written into a buffer
+another frame holds``). In the ``loss`` size the two faults fail within
+181,983 and 97,746 states. In the ``stall`` size release 1.3 fails within
+28,831 states, while the unchecked writer finds no error in 258,018,
+because a stall starts only with every pass written and link 1 writes its
+tiles at once.
+
+The hold is needed too. With a free buffer open to any frame, the new
+check fails within 6,666 states in the ``frames`` size and 62,728 in the
+``loss`` size. After the jump, link 1 opens the old frame 1 again in the
+buffer that the jump freed, and link 0's tile of the discarded frame 1
+passes the writer's check and lands in it.
+
+Errors planted in the model (one at a time, two threads) showed which runs
+reach each part of the rule:
+
+============================================================  ========  =========  =========
+Planted error at                                              frames    stall      loss
+============================================================  ========  =========  =========
+A tile of a discarded frame goes to the spare region          2,513     1,881      106,703
+The same while another frame holds its buffer                 5,588     not hit    110,857
+A claim meets a free buffer held back from its frame          5,336     not hit    111,519
+A pass that waited opens with a discarded tile on its way     2,852     not hit    54,542
+A jump frees two frames with a tile in a lane slot            2,786     2,001      25,375
+============================================================  ========  =========  =========
+
+A plant that was not hit let its run finish without an error, at the same
+states as the run itself (201,723 for ``stall``).
+
+The first version held a freed buffer back with a time-out of its own, a
+rule that could end the hold at any step after the last tile was out. The
+``loss`` run with it stopped at 900 s after 7,990,000 states. Two changes
+brought it back. A closed lane slot now forgets the last pass it took,
+which only an open slot checks, and that roughly halves every run (the
+release 1.3 model went from 317,590 to 147,212 states in ``frames`` and
+from 1,737,819 to 833,888 in ``loss``). The hold now lasts exactly while a
+tile of the frame is in a lane slot, because with the time-out the ``loss``
+run still had 3,063,396 states and took 640 s. Making deadlines wait for
+the discarded tiles saved only 3 % more and was dropped. These trials ran
+at a load average of about 30.
+
+``make model BUILD=...`` on 0abc14f with the model and documents as
+changed here (rumur v2025.02.02-1, ``cc -O2 -mcx16``, two threads each)::
+
+   link_protocol_frames: 215344 states, 2181617 rules fired in 38s.
+   link_protocol_reset: 90700 states, 1076345 rules fired in 21s.
+   link_protocol_loss: 1385093 states, 13856717 rules fired in 247s.
+   link_protocol_pixel: 95623 states, 1112514 rules fired in 20s.
+   link_protocol_resets: 425466 states, 5153889 rules fired in 93s.
+   link_protocol_stall: 201723 states, 2153495 rules fired in 37s.
+   link_protocol_release10: 9242 states, 66326 rules fired in 1s.
+   link_protocol_release11: 12487 states, 111825 rules fired in 1s.
+   link_protocol_release12: 371 states, 1325 rules fired in 0s.
+   link_protocol_release12jump: 944 states, 4496 rules fired in 0s.
+   link_protocol_release13: 3741 states, 17502 rules fired in 0s.
+   link_protocol_uncheckedwriter: 5697 states, 29781 rules fired in 0s.
+   lane_slots: 406276 states, 13098756 rules fired in 122s.
+   13 passed, 0 failed
+
+=====================  =====================  =====================
+Run                    44b5068 model          0abc14f model
+=====================  =====================  =====================
+``frames``             317,590, 49 s          215,344, 38 s
+``reset``              170,402, 35 s          90,700, 21 s
+``loss``               1,737,819, 248 s       1,385,093, 247 s
+``pixel``              178,231, 35 s          95,623, 20 s
+``resets``             801,208, 182 s         425,466, 93 s
+``stall``              525,361, 83 s          201,723, 37 s
+``release12jump``      fails, 2,595           fails, 944
+``release13``          not run                fails, 3,741
+``uncheckedwriter``    not run                fails, 5,697
+``lane_slots``         406,276, 131 s         406,276, 122 s
+=====================  =====================  =====================
+
+The whole target took 12 minutes 12 seconds at a load average of about 18.
+Every fault run failed with its own error. The ``loss`` run is still the
+one at risk: it used 247 of its 300 s here, and the same model took 350 s
+in a trial at a load average near 30.
+
+Not checked: the hold's real time-out, so a claim of the old frame number
+after its last tile but within 65,535 clocks of the jump, the writer's check
+per group of rows and the four clocks after a free in which a group still
+goes to the image, and tiles lost in the write FIFOs by a memory reset,
+which the model leaves out as before.

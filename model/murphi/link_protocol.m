@@ -20,8 +20,12 @@
 -- JUMP_RESTART false gives the release 1.2 candidate, which answers such a
 -- claim stale_frame. JUMP_RETRY false gives the release 1.2 frame manager,
 -- which answers stale_frame when the claim finds a frame open. The current
--- one answers retry and keeps the pass, and answers retry instead of
--- frame_full while a frame that the jump discarded holds a record.
+-- one answers retry, keeps the pass, and frees the records and buffers of
+-- the frames it discards at once. JUMP_FREES false gives release 1.3, whose
+-- discarded frames keep their records until their tiles are written and
+-- whose claims without room are answered retry meanwhile. The writer sends
+-- a tile whose frame no longer holds its buffer to the spare region, and
+-- WRITER_CHECK false gives a writer that puts it into the image anyway.
 
 const
   LINKS:       2;
@@ -41,6 +45,8 @@ const
   COPY_SURVIVES: true;
   JUMP_RESTART: true;
   JUMP_RETRY:  true;
+  JUMP_FREES:  true;
+  WRITER_CHECK: true;
   RESTART_STEP: 4;
   ENTRIES:     2;
   STORES:      4;
@@ -85,7 +91,8 @@ type
     frame:   frame_t;
     tile:    tile_t;
     store:   store_t;
-    applied: pass_t;        -- last pass written, ghost
+    applied: pass_t;        -- last pass written while open, ghost
+    stale:   boolean;       -- its frame was freed by a jump, ghost
   end;
 
   scheduler_t: record
@@ -312,13 +319,15 @@ begin
   forget_numbers();
 end;
 
--- a buffer may be freed only when no tile of it is left in a lane slot
+-- A buffer may be freed only when no tile of it is left in a lane slot,
+-- except tiles of a frame that a jump discarded.
 procedure free_buffer(b: store_t);
 begin
   for l: link_t do
     for k: lslot_t do
       if sched[l].lslot[k].state != L_FREE then
-        assert sched[l].lslot[k].store != b "buffer freed with a tile in a lane slot";
+        assert sched[l].lslot[k].store != b | sched[l].lslot[k].stale
+          "buffer freed with a tile in a lane slot";
       end;
     end;
   end;
@@ -427,19 +436,34 @@ end;
 
 -- scheduler steps
 
--- resolve reads the slot and frees it, and the writer puts the tile into the
--- frame store and reports it written
+-- an open or closing frame of the tile's number holds the tile's buffer
+function store_live(f: frame_t; b: store_t): boolean;
+begin
+  return exists e: entry_t do
+    fm.entry[e].state != E_FREE & !fm.entry[e].flushed
+    & fm.entry[e].frame = f & fm.entry[e].store = b
+  end;
+end;
+
+-- Resolve reads the slot and frees it, and the writer puts the tile into the
+-- frame store and reports it written. A tile that fails the writer's check
+-- goes to the spare region, which no frame reads.
 procedure write_tile(l: link_t; k: lslot_t);
 var found: boolean;
 begin
   alias w: sched[l].lslot[k] do
-    if video_holds(w.store) then
-      error "frame-store buffer written while the video holds it";
+    if store_live(w.frame, w.store) | !WRITER_CHECK then
+      if w.stale & fm.buffer[w.store] != B_FREE then
+        error "tile of a discarded frame written into a buffer another frame holds";
+      end;
+      if video_holds(w.store) then
+        error "frame-store buffer written while the video holds it";
+      end;
+      if (!isundefined(fm.handover) & fm.handover = w.store) | crossing(w.store) then
+        error "frame-store buffer written while it is handed over";
+      end;
+      content[w.store][w.tile] := true;
     end;
-    if (!isundefined(fm.handover) & fm.handover = w.store) | crossing(w.store) then
-      error "frame-store buffer written while it is handed over";
-    end;
-    content[w.store][w.tile] := true;
 
     found := false;
     for e: entry_t do
@@ -459,7 +483,7 @@ begin
         end;
       end;
     end;
-    if !found then
+    if !found & !w.stale then
       error "written tile for a frame that is not open";
     end;
     undefine w;
@@ -473,6 +497,11 @@ var k: lslot_t;
 begin
   k := sched[l].nslot[s].lslot;
   sched[l].lslot[k].state := L_CLOSED;
+
+  -- only an open slot checks its passes, and dropping the last one here
+  -- halves the states with closed tiles waiting
+  undefine sched[l].lslot[k].applied;
+
   undefine sched[l].nslot[s];
   sched[l].nslot[s].open := false;
   if l = 1 then
@@ -534,6 +563,84 @@ begin
   end;
 end;
 
+-- A free buffer does not open for the frame that a jump freed it from while
+-- tiles of that frame are still on their way to it.
+function reopens(b: store_t; f: frame_t): boolean;
+begin
+  if fm.buffer[b] != B_FREE then
+    return false;
+  end;
+  return forall l: link_t do forall k: lslot_t do
+    sched[l].lslot[k].state = L_FREE
+    | sched[l].lslot[k].frame != f | sched[l].lslot[k].store != b
+  end end;
+end;
+
+-- a record or buffer kept by a frame that a jump discarded (release 1.3)
+function jump_keeps(e: entry_t): boolean;
+begin
+  if fm.entry[e].state = E_FREE then
+    return false;
+  end;
+  return fm.entry[e].flushed & fm.entry[e].jump;
+end;
+
+-- Frame F would open if the frames a jump discarded kept nothing. A holds
+-- report or a discard's close still to come blocks it anyway.
+function room_besides_jumps(f: frame_t): boolean;
+begin
+  return !fm.holds_pending & !fm.flush_pending
+         & (exists e: entry_t do fm.entry[e].state = E_FREE | jump_keeps(e) end)
+         & (exists b: store_t do
+              reopens(b, f)
+              | exists e: entry_t do jump_keeps(e) & fm.entry[e].store = b end
+            end);
+end;
+
+-- The jump frees the records and buffers of the frames it discards at once
+-- and closes their open tiles. Their tiles still on the way are written
+-- later.
+procedure free_jumped();
+var f: frame_t; b: store_t; newest: frame_t; any: boolean;
+begin
+  any := false;
+  for e: entry_t do
+    if fm.entry[e].state != E_FREE & !fm.entry[e].flushed then
+      f := fm.entry[e].frame;
+      b := fm.entry[e].store;
+      if fm.entry[e].state = E_OPEN then
+        if !any then
+          newest := f;
+        elsif newer(f, newest) then
+          newest := f;
+        end;
+        any := true;
+      end;
+      for l: link_t do
+        for k: lslot_t do
+          if sched[l].lslot[k].state != L_FREE then
+            if sched[l].lslot[k].frame = f & sched[l].lslot[k].store = b then
+              sched[l].lslot[k].stale := true;
+            end;
+          end;
+        end;
+      end;
+      fm.buffer[b] := B_FREE;
+      for t: tile_t do
+        content[b][t] := false;
+      end;
+      free_entry(e);
+    end;
+  end;
+  forget_numbers();
+
+  if any then
+    for l: link_t do
+      close_older(l, newest);
+    end;
+  end;
+end;
+
 -- A new tile takes a free lane slot, then asks the frame manager, which
 -- answers at once. A pass answered retry waits in the scheduler and goes
 -- again.
@@ -588,14 +695,18 @@ begin
     else
       status := CLAIM_STALE;
     end;
-    discard_frames(true);
+    if JUMP_RETRY & JUMP_FREES then
+      free_jumped();
+    else
+      discard_frames(true);
+    end;
   elsif fm.holds_pending | fm.flush_pending
         | !(exists i: entry_t do fm.entry[i].state = E_FREE end)
-        | !(exists b: store_t do fm.buffer[b] = B_FREE end) then
-    -- While a frame discarded by a jump holds its record and fewer than two
-    -- frames are open, a claim without room waits for the record instead of
-    -- dropping its pass.
-    if JUMP_RETRY & jump_held()
+        | !(exists b: store_t do reopens(b, f) end) then
+    -- In release 1.3, while a frame discarded by a jump holds its record and
+    -- fewer than two frames are open, a claim without room waits for the
+    -- record instead of dropping its pass.
+    if JUMP_RETRY & !JUMP_FREES & jump_held()
        & exists i: entry_t do fm.entry[i].state = E_FREE | fm.entry[i].flushed end then
       status := CLAIM_RETRY;
     else
@@ -618,7 +729,7 @@ begin
     end;
     found := false;
     for b: store_t do
-      if !found & fm.buffer[b] = B_FREE then
+      if !found & reopens(b, f) then
         found := true;
         fm.entry[e].store := b;
         fm.buffer[b] := B_OPEN;
@@ -653,6 +764,15 @@ begin
       "first pass of the newest frame refused after a jump with a frame open";
   end;
 
+  -- Nor may the frames a jump discarded hold that pass back once the
+  -- discard has run, whether by a retry or by frame_full, so it never
+  -- waits for their tiles to be written.
+  if JUMP_RESTART & (waited | (jump & any_open))
+     & (status = CLAIM_FULL | (status = CLAIM_RETRY & !(jump & any_open))) then
+    assert !room_besides_jumps(f)
+      "first pass of the newest frame held back by frames a jump discarded";
+  end;
+
   if status = CLAIM_RETRY then
     sched[l].waiting := d;
   end;
@@ -671,6 +791,7 @@ begin
       ls.frame := f;
       ls.tile := t;
       ls.store := fm.entry[e].store;
+      ls.stale := false;
     end;
     if sched[l].nslot[d.nslot].open then
       error "node slot still open at claim";
@@ -1283,9 +1404,11 @@ invariant "a frame owed to the display is given to the video"
     owed[b] -> (fm.buffer[b] = B_VIDEO | fm.buffer[b] = B_UNKNOWN)
   end;
 
+-- tiles of discarded frames go to the spare region
 invariant "the written bitmap matches the buffer"
   forall e: entry_t do forall t: tile_t do
-    (fm.entry[e].state != E_FREE & fm.entry[e].written[t]) -> content[fm.entry[e].store][t]
+    (fm.entry[e].state != E_FREE & !fm.entry[e].flushed & fm.entry[e].written[t])
+      -> content[fm.entry[e].store][t]
   end end;
 
 liveness "every frame closes and every slot and buffer comes back"
