@@ -9,7 +9,7 @@ TOP_RESET_CASES ?= resetcore resetvideo resetports hostregs pattern pixelreset_h
 TOP_LINK_CASES ?= return_sweep linkbits loss_replay loss_blanking latency_late latency_early genlock_fast \
   genlock_slow housesync freerun bitorder bitreverse bitreverse_later return_held
 TOP_FRAME_CASES ?= framejump framejump_open framejump_far framejump_reuse framejump_two framejump_far_open \
-  framejump_two_burst
+  framejump_two_burst framejump_two_paced framejump_links_paced framejump_links_burst
 # the two longest first, so that three jobs finish close together
 TOP_EXTRA_CASES ?= $(TOP_LINK_CASES) $(TOP_RESET_CASES) $(TOP_FRAME_CASES)
 TOP_EXTRA_JOBS ?= 3

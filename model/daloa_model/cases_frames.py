@@ -1,7 +1,7 @@
 """Top-level cases for jumps in the nodes' frame numbers."""
 
 from .cases_link import LinkBuilder
-from .stimulus import W_03, interleave
+from .stimulus import LINKS, SMOKE_RASTER, SPARE_WORDS, W_03, interleave
 from .top import Bounds, Raster
 
 REG_FRAME_STATUS = 0x018
@@ -38,9 +38,9 @@ def jump_builder(name, frames, seed):
     return b
 
 
-def send(b, number, edge, slot=0, passes=range(4), eof=True):
+def send(b, number, edge, slot=0, passes=range(4), eof=True, offset_us=JUMP_OFFSET_US):
     """The one tile of a frame on link 0, in a node slot of choice."""
-    b.at_edge(0, edge, JUMP_OFFSET_US)
+    b.at_edge(0, edge, offset_us)
     order = [(tile, slot, p) for tile, _, p in interleave(b.tiles_of(0, number)) if p in passes]
     b.send(0, order)
     if eof:
@@ -160,9 +160,9 @@ def framejump_reuse():
 
 def framejump_two():
     """Two frames open at the jump, each with two passes of its tile and no
-    end of frame. The first pass of the new frame discards both and waits,
-    answered retry, until one of them has its tile written and gives its
-    frame record back, then opens the new frame."""
+    end of frame. The first pass of the new frame discards both, is answered
+    retry and opens the new frame when its scheduler claims again, because
+    the discarded frames give their records and buffers back at once."""
     first = 80
     b = jump_builder("framejump_two", 10, seed=35)
     b.weights([W_03] * 4, first)
@@ -171,10 +171,8 @@ def framejump_two():
     send(b, first + 2, 3, slot=1, passes=(0, 1), eof=False)
     numbers = [first + k for k in range(12, 16)]
     # Node slot 2, so both old tiles are still open when the new frame comes.
-    # The first pass of the new frame waits for a record, about 20 us, and
-    # holds its pass buffer until it has been replayed, while passes 1 and 2
-    # wait in the other two. Pass 3 right behind them would find all three
-    # held and be lost as an overflow, so it comes in the next period.
+    # Pass 3 and the end of frame come a period later, so the new frame stays
+    # open over a deadline while no end of frame is known.
     send(b, numbers[0], 5, slot=2, passes=(0, 1, 2), eof=False)
     send(b, numbers[0], 6, slot=2, passes=(3,))
     for edge, number in enumerate(numbers[1:], start=7):
@@ -188,24 +186,21 @@ def framejump_two():
         f"Frame {first}, then passes 0 and 1 of {first + 1} in node slot 0 and of "
         f"{first + 2} in node slot 1, each without an end of frame, so both are open. "
         f"After a period without traffic come {numbers[0]} to {numbers[-1]} in node "
-        f"slot 2: passes 0 to 2 of {numbers[0]} back to back, and its pass 3 and end of "
-        "frame in the next period (right behind the others, pass 3 would find the "
-        "three pass buffers held and be lost as an overflow while pass 0 waits). "
+        f"slot 2, passes 0 to 2 of {numbers[0]} back to back and its pass 3 and end of "
+        "frame in the next period. "
         f"The claim of pass 0 of {numbers[0]} is answered retry and discards "
-        f"{first + 1} and {first + 2}, whose tiles close short. Both still hold their "
-        "frame records, so the claims again are answered retry until the first of the "
-        f"two tiles is written. Then {numbers[0]} opens with its pass 0, while the "
-        "link's later packets wait behind it, and is shown from all four passes.",
+        f"{first + 1} and {first + 2}, whose tiles close short and whose records and "
+        f"buffers are free at once. The claim again opens {numbers[0]} with its pass 0, "
+        "and the frame is shown from all four passes.",
     ]
     return b.build()
 
 
 def framejump_two_burst():
     """As framejump_two, with all four passes of the new frame back to back.
-    The first waits about 20 us for a frame record and holds its pass buffer,
-    passes 1 and 2 take the other two, and pass 3 overflows. The case keeps
-    the prediction that the tile resolves from all four passes, so it fails
-    on the RTL and is listed in the known issues."""
+    The first pass opens the new frame when it claims again, so no packet
+    waits and the tile resolves from all four passes. In release 1.3 the
+    first pass waited for a frame record and pass 3 overflowed."""
     first = 80
     b = jump_builder("framejump_two_burst", 10, seed=37)
     b.weights([W_03] * 4, first)
@@ -224,8 +219,9 @@ def framejump_two_burst():
         f"Frame {first}, then passes 0 and 1 of {first + 1} in node slot 0 and of "
         f"{first + 2} in node slot 1, each without an end of frame. After a period "
         f"without traffic come {numbers[0]} to {numbers[-1]} in node slot 2, four passes "
-        f"and the end of frame back to back. The expected result is {numbers[0]} shown "
-        "from all four passes with no overflow.",
+        f"and the end of frame back to back. The claim of pass 0 of {numbers[0]} "
+        f"discards {first + 1} and {first + 2}, and the claim again opens {numbers[0]}, "
+        "which is shown from all four passes with no overflow.",
     ]
     return b.build()
 
@@ -261,6 +257,114 @@ def framejump_far_open():
     return b.build()
 
 
+# Idle words after each pass of the frames that the jump discards
+OPEN_IDLE_WORDS = 80
+
+# Four links: two tiles per link on the short raster of the CI cases
+LINKS_GRID = (4, 2)
+LINKS_DEADLINE = 40
+
+
+def framejump_two_paced():
+    """Two frames open at the jump on link 0, then the new frame's four
+    passes at the nodes' average rate, from line 0 of the period. With the
+    records and buffers free at once, the first pass opens the new frame and
+    no packet waits. In release 1.3 it waited for a frame record, and the
+    fourth packet overflowed even at this rate."""
+    first = 110
+    b = jump_builder("framejump_two_paced", 8, seed=38)
+    b.weights([W_03] * 4, first)
+    send(b, first, 1, offset_us=0.0)
+
+    b.idle_run = OPEN_IDLE_WORDS
+    b.at_edge(0, 2)
+    b.send(0, [((first + 1, 0, 0), 0, p) for p in (0, 1)] + [((first + 2, 0, 0), 1, p) for p in (0, 1)])
+
+    b.idle_run = SPARE_WORDS
+    numbers = [first + k for k in range(12, 16)]
+    for edge, number in enumerate(numbers, start=4):
+        send(b, number, edge, offset_us=0.0)
+    check_frame_status(b, 4, OPEN_READ_US, first, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 160 x 72 with 32 x 32 active, one tile. Only link 0 sends, from line 0 "
+        "of each period.",
+        f"Frame {first}, then passes 0 and 1 of {first + 1} in node slot 0 and of "
+        f"{first + 2} in node slot 1 with 80 idle words after each packet and no end of "
+        f"frame, so both are open. After a period without traffic come {numbers[0]} to "
+        f"{numbers[-1]}, one per period in node slot 0, with 89 idle words after each "
+        "packet (1,116 words per packet, the nodes' average rate). Pass 0 of "
+        f"{numbers[0]} closes the tile of {first + 1} short, its claim is answered retry "
+        f"and discards {first + 1} and {first + 2}, and the claim again opens "
+        f"{numbers[0]}. Every pass is accepted, no overflow is counted, and "
+        f"{numbers[0]} to {numbers[-1]} are shown from all four passes.",
+    ]
+    return b.build()
+
+
+def links_jump(name, seed, idle_words):
+    """Every node has three tiles open at the jump, of two open frames, then
+    sends the new frames' tiles with idle_words after each packet. The nodes
+    are in phase from line 0, so the twelve discarded tiles queue for the
+    pool and the writer together while the new frame's passes arrive."""
+    first = 140
+    b = LinkBuilder(name, LINKS_GRID, SMOKE_RASTER, LINKS_DEADLINE, 8, seed=seed)
+    b.weights([W_03] * 4, first)
+    for link in range(LINKS):
+        b.frame(link, first, 1)
+
+    # two tiles of F + 1 and one of F + 2 on links 0 and 2, one and two on 1 and 3
+    open_idle = OPEN_IDLE_WORDS if idle_words else 0
+    b.idle_run = open_idle
+    for link in range(LINKS):
+        count = 2 - link % 2
+        tiles = b.tiles_of(link, first + 1)[:count] + b.tiles_of(link, first + 2)[:3 - count]
+        b.at_edge(link, 2)
+        b.send(link, [(tile, slot, p) for p in (0, 1) for slot, tile in enumerate(tiles)])
+
+    b.idle_run = idle_words
+    numbers = [first + k for k in range(12, 16)]
+    for edge, number in enumerate(numbers, start=4):
+        for link in range(LINKS):
+            b.frame(link, number, edge)
+    check_frame_status(b, 4, OPEN_READ_US, first, None, "history_invalid_after_discard")
+    check_final_status(b, numbers[-1])
+    b.latency()
+    b.notes += [
+        "Raster 512 x 96 with 128 x 64 active, eight tiles, two on each link. The four "
+        "nodes send in phase from line 0 of each period.",
+        f"Frame {first}, then passes 0 and 1 of three tiles on each link with "
+        f"{open_idle} idle words after each packet and no end of "
+        f"frame: two of {first + 1} and one of {first + 2} on links 0 and 2, one and two "
+        f"on links 1 and 3, in node slots 0 to 2. After a period without traffic come "
+        f"{numbers[0]} to {numbers[-1]}, one per period, each node sending its two tiles "
+        "round robin in node slots 0 and 1.",
+        f"The first claim of {numbers[0]} is answered retry and discards {first + 1} and "
+        f"{first + 2}, whose twelve tiles close short and are written to the spare "
+        f"region, and the claim again opens {numbers[0]}. Every pass is accepted, no "
+        f"overflow is counted, and {numbers[0]} to {numbers[-1]} are shown with every "
+        "tile from all four passes.",
+    ]
+    return b
+
+
+def framejump_links_paced():
+    """Open tiles of two frames on every link at the jump, then the new
+    frames at the nodes' average rate of 1,116 words per packet."""
+    b = links_jump("framejump_links_paced", 39, SPARE_WORDS)
+    b.notes.append("Every packet of the new frames is followed by 89 idle words, the "
+                   "nodes' average rate.")
+    return b.build()
+
+
+def framejump_links_burst():
+    """As framejump_links_paced, with every packet back to back."""
+    b = links_jump("framejump_links_burst", 40, 0)
+    b.notes.append("Every packet follows the one before without idle words.")
+    return b.build()
+
+
 CASES = {
     "framejump": framejump,
     "framejump_open": framejump_open,
@@ -269,4 +373,7 @@ CASES = {
     "framejump_two": framejump_two,
     "framejump_far_open": framejump_far_open,
     "framejump_two_burst": framejump_two_burst,
+    "framejump_two_paced": framejump_two_paced,
+    "framejump_links_paced": framejump_links_paced,
+    "framejump_links_burst": framejump_links_burst,
 }

@@ -16,6 +16,8 @@ FREE, OPEN, VIDEO = "free", "open", "video"
 
 # 0.25 per pass until the host commits a set
 RESET_WEIGHTS = (0x3E800000,) * 4
+# 65,535 core clocks at 90 MHz
+JUMP_HOLD_NS = 65535 / 0.090
 
 
 def behind(a, b):
@@ -34,8 +36,6 @@ class OpenFrame:
     closing: bool = False
     deadline_closed: bool = False
     switch_passed: bool = False
-    # discarded by a jump and draining: a claim that finds no room retries
-    jumped: bool = False
 
 
 @dataclass
@@ -68,7 +68,8 @@ class FrameManager:
 
     def _clear(self):
         self.open = []
-        self.draining = []
+        # buffer -> (frame number, time until which that frame may not reopen in it)
+        self.jumped = {}
         self._forget()
         self.current = self.reset_weights
         self.pending = None
@@ -94,10 +95,8 @@ class FrameManager:
         """held counts frame slots that frames draining outside the manager keep.
 
         After a jump with frames open the answer is retry: the open frames are
-        discarded and the scheduler claims again. While a frame a jump
-        discarded still holds its record and fewer than two frames are open, a
-        claim that finds no room is answered retry too, so the pass waits for
-        the record instead of being dropped as frame_full."""
+        discarded, their records and buffers are free at once, and the
+        scheduler claims again."""
         frame = self.find(number)
         if frame is not None:
             if frame.closing:
@@ -122,15 +121,12 @@ class FrameManager:
                         self.on_discard(numbers, time)
                     return CLAIM_RETRY, None, None
                 restart = True
-        if (len(self.open) + len(self.draining) + held >= MAX_OPEN
-                or FREE not in self.buffers):
-            if len(self.open) < MAX_OPEN and any(frame.jumped for frame in self.draining):
-                return CLAIM_RETRY, None, None
+        store = self._free_buffer(number, time)
+        if len(self.open) + held >= MAX_OPEN or store is None:
             return CLAIM_FULL, None, None
         if restart:
             self._forget()
 
-        store = self.buffers.index(FREE)
         self.buffers[store] = OPEN
         if self.pending is not None and not frame_newer(self.pending[0], number):
             self.current = self.pending[1]
@@ -139,6 +135,19 @@ class FrameManager:
         frame.claimed.add((col, row))
         self.open.append(frame)
         return CLAIM_OK, store, frame.weights
+
+    def _free_buffer(self, number, time):
+        """Lowest free buffer, leaving out one that a jump freed from this
+        frame number within the drain limit, because that frame's tiles may
+        still be on their way to it."""
+        for store, state in enumerate(self.buffers):
+            if state != FREE:
+                continue
+            jumped = self.jumped.get(store)
+            if jumped is not None and jumped[0] == number and time < jumped[1]:
+                continue
+            return store
+        return None
 
     def end_of_frame(self, number, time):
         # Moves forward and also across a jump of more than WINDOW frames
@@ -179,13 +188,6 @@ class FrameManager:
                 self._finish(frame, time)
 
     def tile_written(self, tile, time):
-        for frame in self.draining:
-            if frame.number == tile.frame and frame.store == tile.store:
-                frame.written[(tile.col, tile.row)] = tile
-                if set(frame.written) >= frame.claimed:
-                    self.draining.remove(frame)
-                    self.buffers[frame.store] = FREE
-                return
         frame = self.find(tile.frame)
         if frame is None or frame.store != tile.store or tile.key[1:] not in frame.claimed:
             return
@@ -234,33 +236,25 @@ class FrameManager:
     # Discards
 
     def _discard_open(self, time):
-        """Discard the open frames after a jump. Each keeps its frame slot and
-        buffer until its claimed tiles are written, as the hardware's draining
-        slots do, so a claim that follows at once can find both slots taken.
-        Such a claim is answered retry, and the scheduler holds its pass until
-        a slot comes back (tile_written), or a memory reset or the loss of
-        every link ends the wait."""
+        """Discard the open frames after a jump. Their records and buffers
+        are free at once. Their tiles still on the way are written to the
+        spare region, so nothing of them reaches an image."""
         numbers = []
         for frame in self.open:
             numbers.append(frame.number)
             self.counters["frame_discarded"] += 1
             self.finished.append(FinishedFrame(frame.number, False, time, dict(frame.written)))
-            if set(frame.written) >= frame.claimed:
-                self.buffers[frame.store] = FREE
-            else:
-                frame.jumped = True
-                self.draining.append(frame)
+            self.buffers[frame.store] = FREE
+            self.jumped[frame.store] = (frame.number, 0.0)
+        # one hold time for all, from the newest jump
+        for store, (number, _) in self.jumped.items():
+            self.jumped[store] = (number, time + JUMP_HOLD_NS)
         self.open = []
         self._forget()
         return numbers
 
     def all_links_down(self, time):
-        """Discard open frames and forget frame history. Returns the discarded numbers.
-
-        Frames a jump discarded keep their records while they drain, but a
-        claim that finds no room is frame_full again, as after a memory reset."""
-        for frame in self.draining:
-            frame.jumped = False
+        """Discard open frames and forget frame history. Returns the discarded numbers."""
         numbers = [frame.number for frame in self.open]
         for frame in self.open:
             self.counters["frame_discarded"] += 1

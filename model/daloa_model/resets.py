@@ -453,11 +453,7 @@ class ResetEngine(Engine):
         its frame slot and buffer while its tiles drain."""
         manager = self.manager
         drained = time + 1000.0 * self.timing._draw(80.0, DRAIN_LIMIT_US)
-        # Frames a jump discarded lose their last tiles in the write FIFOs
-        # too. They hold their records through `held` from here, so a claim
-        # that finds no room is frame_full again, not retry.
-        frames = manager.open + manager.draining
-        manager.draining = []
+        frames = list(manager.open)
         for frame in frames:
             self.draining.append((frame.number, frame.store))
             self.push(drained, "drained", frame.store)

@@ -429,10 +429,6 @@ def settle_video(case, nominal, others, problems):
     return plan
 
 
-# pass buffer overflows behind a retried claim, listed in the known issues
-OVERFLOW_MISSES = {"framejump_two_burst"}
-
-
 def settle(case, draws=12, pixels=True):
     """Run the case under many latency choices and keep what does not change."""
     nominal = run(case, Timing(case.bounds, "nominal"), pixels=pixels)
@@ -442,14 +438,10 @@ def settle(case, draws=12, pixels=True):
     others = [run(case, timing, pixels=False) for timing in timings]
 
     problems = []
-    # A pass that waits for a frame record after a jump holds a pass buffer,
-    # and the link's later packets queue behind it in the other two. The
-    # model does not follow the overflow of a fourth.
-    # Cases in OVERFLOW_MISSES keep the prediction that every pass is kept,
-    # which the requirements ask for and the RTL misses.
+    # A pass parked behind a claim answered retry holds its pass buffer, and
+    # the link's later packets queue behind it in the other two. The model
+    # does not follow the overflow of a fourth, so such a case is refused.
     for timing, result in zip([None] + timings, [nominal] + others):
-        if case.name in OVERFLOW_MISSES:
-            break
         for link, time in result.crowded:
             label = "nominal" if timing is None else timing.mode
             problems.append(f"link {link}: a packet at {time / 1000:.1f} us finds three passes waiting "

@@ -3,7 +3,7 @@ import heapq
 import pytest
 
 from daloa_model import cases_frames, cases_reset, gen, resets
-from daloa_model.frames import FREE, OPEN
+from daloa_model.frames import FREE, JUMP_HOLD_NS, OPEN
 from daloa_model.link import PassDescriptor
 from daloa_model.scheduler import Scheduler, Tile
 from daloa_model.top import Engine, Timing, settle
@@ -131,16 +131,17 @@ def test_jump_with_a_frame_open_discards_it_and_answers_retry():
     assert history(manager) == (None, None, None)
     assert manager.counters == {**counters, "frame_discarded": 1}
     assert (manager.finished[-1].number, manager.finished[-1].complete) == (F + 2, False)
-    assert manager.buffers[store] == OPEN
+    assert manager.buffers[store] == FREE
 
-    # the scheduler's claim again opens the new frame at once: F + 2 holds
-    # one of the two records while it drains
+    # the claim again opens the new frame at once, here in the buffer that
+    # F + 2 has just given back, the lowest free one
     status, new_store, _ = manager.claim(0, F + 12, 0, 0, 1.0)
-    assert status == "ok" and new_store != store
+    assert status == "ok" and new_store == store
     assert discarded == [[F + 2]]
+
+    # a late written report of the discarded tile counts for nothing
     manager.tile_written(tile(F + 2, store), 3.0)
-    assert manager.buffers[store] == FREE and manager.draining == []
-    assert manager.find(F + 12) is not None
+    assert manager.find(F + 12).written == {}
 
     write(manager, F + 12, 0, time=4.0)
     assert display.waiting.frame == F + 12
@@ -159,56 +160,102 @@ def test_jump_with_a_closing_frame_discards_it():
     assert manager.claim(0, F + 20, 0, 0, 0.0)[0] == "ok"
 
 
-def two_frames_open_then_jump(jump=100):
+def two_frames_open_then_jump(jump=100, time=0.0):
     """Frame F written, F + 1 and F + 2 open with a claimed tile each, then
-    the claim of a jump: both are discarded and hold their records."""
+    the claim of a jump, which discards both."""
     manager, _ = make()
     fill(manager, F)
-    manager.claim(0, F + 1, 0, 0, 0.0)
-    manager.claim(0, F + 2, 0, 0, 0.0)
+    manager.claim(0, F + 1, 0, 0, time)
+    manager.claim(0, F + 2, 0, 0, time)
     stores = [manager.find(F + 1).store, manager.find(F + 2).store]
     number = (F + 2 + jump) % 256
-    assert manager.claim(0, number, 0, 0, 0.0)[0] == "retry"
+    assert manager.claim(0, number, 0, 0, time)[0] == "retry"
     assert manager.counters["frame_discarded"] == 2
     return manager, stores, number
 
 
-def test_frames_discarded_by_a_jump_hold_their_records_and_claims_retry():
+def test_frames_discarded_by_a_jump_free_their_records_and_buffers_at_once():
     manager, stores, number = two_frames_open_then_jump()
-    # no counter moves while the claims retry, for any frame number
+    assert manager.open == []
+    assert [manager.buffers[store] for store in stores] == [FREE, FREE]
+
+    # the claim again and the next frame both open, with no counter moving
     counters = dict(manager.counters)
-    assert manager.claim(0, number, 0, 0, 0.0)[0] == "retry"
-    assert manager.claim(1, (number + 1) % 256, 0, 0, 0.0)[0] == "retry"
+    assert manager.claim(0, number, 0, 0, 0.0)[0] == "ok"
+    assert manager.claim(1, (number + 1) % 256, 0, 0, 0.0)[0] == "ok"
     assert manager.counters == counters
-    manager.tile_written(tile(F + 2, stores[1]), 1.0)
-    assert manager.claim(0, number, 0, 0, 2.0)[0] == "ok"
     assert manager.buffers.count(OPEN) == 2
-    # one open and one draining: the next frame retries until F + 1 drains
-    assert manager.claim(0, (number + 1) % 256, 0, 0, 2.0)[0] == "retry"
-    manager.tile_written(tile(F + 1, stores[0]), 3.0)
-    assert manager.draining == []
-    assert manager.claim(0, (number + 1) % 256, 0, 0, 4.0)[0] == "ok"
-    # and with two open the answer is frame_full again
-    assert manager.claim(0, (number + 2) % 256, 0, 0, 4.0)[0] == "frame_full"
+    # with two open the answer is frame_full, never retry
+    assert manager.claim(0, (number + 2) % 256, 0, 0, 0.0)[0] == "frame_full"
+
+    # late written reports of the discarded tiles count for nothing
+    for number_before, store in zip((F + 1, F + 2), stores):
+        manager.tile_written(tile(number_before, store), 1.0)
+    assert [frame.written for frame in manager.open] == [{}, {}]
 
 
-def test_claims_retry_only_while_a_frame_a_jump_discarded_holds_a_record():
+def test_claim_after_a_jump_is_full_only_for_records_other_discards_hold():
     manager, stores, number = two_frames_open_then_jump()
-    # a frame that a memory reset discarded holds its record through held
-    manager.tile_written(tile(F + 1, stores[0]), 1.0)
-    manager.tile_written(tile(F + 2, stores[1]), 1.0)
-    assert manager.claim(0, number, 0, 0, 2.0, held=2)[0] == "frame_full"
-    assert manager.claim(0, number, 0, 0, 2.0, held=1)[0] == "ok"
+    # frames that a memory reset discarded hold their records through held
+    assert manager.claim(0, number, 0, 0, 0.0, held=2)[0] == "frame_full"
+    assert manager.claim(0, number, 0, 0, 0.0, held=1)[0] == "ok"
 
 
-def test_loss_of_every_link_ends_the_retries():
+def test_loss_of_every_link_after_a_jump_finds_nothing_held():
     manager, stores, number = two_frames_open_then_jump()
     assert manager.all_links_down(1.0) == []
-    # the discarded frames still hold their records and buffers
-    assert manager.claim(0, number, 0, 0, 2.0)[0] == "frame_full"
-    assert [manager.buffers[store] for store in stores] == [OPEN, OPEN]
-    manager.tile_written(tile(F + 1, stores[0]), 3.0)
-    assert manager.claim(0, number, 0, 0, 4.0)[0] == "ok"
+    assert manager.counters["frame_discarded"] == 2
+    assert [manager.buffers[store] for store in stores] == [FREE, FREE]
+    assert manager.claim(0, number, 0, 0, 2.0)[0] == "ok"
+
+
+def two_shown_two_open_then_jump(time):
+    """F - 1 on display and F waiting, so that F + 1 and F + 2 open in the
+    last two buffers, then a jump at the time given."""
+    manager, display = make()
+    fill(manager, F - 1)
+    display.switch(0.0)
+    fill(manager, F)
+    manager.claim(0, F + 1, 0, 0, 0.0)
+    manager.claim(0, F + 2, 0, 0, 0.0)
+    stores = [manager.find(F + 1).store, manager.find(F + 2).store]
+    assert sorted(stores) == [2, 3]
+    number = (F + 2 + 100) % 256
+    assert manager.claim(0, number, 0, 0, time)[0] == "retry"
+    return manager, stores, number
+
+
+def test_buffer_freed_by_a_jump_does_not_reopen_for_its_frame_during_the_hold():
+    jump = 1000.0
+    manager, stores, number = two_shown_two_open_then_jump(jump)
+    assert manager.claim(0, number, 0, 0, jump)[0] == "ok"
+    assert manager.find(number).store == stores[0]
+
+    # History is invalid, so a late pass of F + 2 opens it again, but only
+    # F + 2's own buffer is free.
+    assert manager.claim(1, F + 2, 0, 0, jump + JUMP_HOLD_NS - 1.0)[0] == "frame_full"
+    status, store, _ = manager.claim(1, F + 2, 0, 0, jump + JUMP_HOLD_NS)
+    assert status == "ok" and store == stores[1]
+
+
+def test_a_later_jump_restarts_the_hold_of_every_buffer():
+    first = 1000.0
+    manager, stores, number = two_shown_two_open_then_jump(first)
+    assert manager.claim(0, number, 0, 0, first)[0] == "ok"
+
+    # a second jump discards the new frame, closing by then, and holds its
+    # buffer too
+    second = first + JUMP_HOLD_NS - 1000.0
+    close_at_deadline(manager, number, second)
+    later = (number + 50) % 256
+    assert manager.claim(0, later, 0, 0, second)[0] == "retry"
+    assert manager.claim(0, later, 0, 0, second)[0] == "ok"
+    assert manager.find(later).store == stores[0]
+
+    # F + 2's buffer stays held until the second hold ends
+    assert manager.claim(1, F + 2, 0, 0, first + JUMP_HOLD_NS + 1000.0)[0] == "frame_full"
+    status, store, _ = manager.claim(1, F + 2, 0, 0, second + JUMP_HOLD_NS)
+    assert status == "ok" and store == stores[1]
 
 
 def test_far_jump_with_a_frame_open_answers_retry():
@@ -300,50 +347,51 @@ def written(engine, time, frame=None):
         heapq.heappush(engine.heap, entry)
 
 
-def test_two_frames_open_the_pass_waits_for_a_record_with_what_follows():
+def test_two_frames_open_the_first_pass_of_the_new_frame_opens_it():
     engine, scheduler = jump_engine()
     number = F + 12
     scheduler.descriptor(PassDescriptor(number, 0, 0, 2, 0, None), 10.0)
-    # both old frames discarded and their tiles closed short; the pass waits
+    # both old frames discarded and their tiles closed short, and the claim
+    # again opened the new frame with this pass
     assert engine.manager.counters["frame_discarded"] == 2
     assert scheduler.counters["closed_short"] == 2
-    assert scheduler.parked is not None and engine.manager.open == []
-    # the link's later packets and end of frame wait behind it
+    assert scheduler.parked is None
+    assert [frame.number for frame in engine.manager.open] == [number]
+
+    # the link's later packets and end of frame go on at once
+    counters = dict(scheduler.counters)
     for p in (1, 2, 3):
         scheduler.descriptor(PassDescriptor(number, 0, 0, 2, p, None), 11.0 + p)
     scheduler.end_of_frame(number, 15.0)
-    assert len(scheduler.queue) == 4 and engine.manager.newest_eof is None
-    engine.wake(16.0)
-    assert scheduler.parked is not None
-    counters = dict(scheduler.counters)
-
-    written(engine, 20.0, frame=F + 1)
-    engine.wake(20.0)
-    assert scheduler.parked is None and scheduler.queue == []
-    assert scheduler.counters == {**counters, "accepted": counters["accepted"] + 4}
+    assert scheduler.queue == []
+    assert scheduler.counters == {**counters, "accepted": counters["accepted"] + 3}
     assert scheduler.counters["stale_frame"] == 0 and scheduler.counters["frame_full"] == 0
     assert engine.manager.newest_eof == number
+
+    # the discarded tiles are written first and count for nothing
+    written(engine, 20.0, frame=F + 1)
+    written(engine, 20.0, frame=F + 2)
+    assert engine.manager.find(number).written == {}
+
     # pass 3 closed the tile, which resolves from all four passes
-    assert [frame.number for frame in engine.manager.open] == [number]
     written(engine, 30.0, frame=number)
     assert engine.manager.finished[-1].number == number
     assert engine.manager.finished[-1].complete
     assert engine.manager.finished[-1].tiles[(0, 0)].passes == [0, 1, 2, 3]
 
 
-def test_a_fourth_pass_behind_a_waiting_claim_is_marked_as_an_overflow():
+def test_passes_back_to_back_after_a_jump_crowd_no_pass_buffer():
     engine, scheduler = jump_engine()
-    for p in range(3):
+    accepted = scheduler.counters["accepted"]
+    for p in range(4):
         scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, p, None), 10.0 + p)
-    assert scheduler.crowded == []
-    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 3, None), 13.0)
-    assert scheduler.crowded == [13.0]
-    assert engine.crowded() == [(0, 13.0)]
+    assert scheduler.crowded == [] and engine.crowded() == []
+    assert scheduler.counters["accepted"] == accepted + 4
 
 
-def test_case_whose_packets_overflow_behind_a_waiting_claim_is_refused():
+def test_case_with_the_new_frame_back_to_back_is_accepted():
     """framejump_two with pass 3 of the new frame right behind the others:
-    with the longest drain the fourth packet comes while three wait."""
+    every pass is accepted for any drain time."""
     b = cases_frames.jump_builder("framejump_two_back_to_back", 9, seed=35)
     cases_frames.send(b, 80, 1)
     cases_frames.send(b, 81, 2, slot=0, passes=(0, 1), eof=False)
@@ -351,41 +399,48 @@ def test_case_whose_packets_overflow_behind_a_waiting_claim_is_refused():
     for edge, number in enumerate(range(92, 96), start=5):
         cases_frames.send(b, number, edge, slot=2)
     outcome = settle(b.build(), pixels=False)
-    assert any("overflows the pass buffer" in problem for problem in outcome.problems)
+    assert outcome.problems == []
+    assert outcome.nominal.complete() == [80, 92, 93, 94, 95]
+    assert outcome.counters["accepted[0]"] == 24
+    assert outcome.counters["overflow[0]"] == 0
 
 
-def test_loss_of_every_link_decides_a_waiting_pass_as_frame_full():
+def test_loss_of_every_link_after_a_jump_discards_only_the_new_frame():
     engine, scheduler = jump_engine()
     scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
     scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 1, None), 11.0)
-    assert scheduler.parked is not None
-    engine.manager.all_links_down(12.0)
-    engine.wake(12.0)
-    assert scheduler.parked is None and scheduler.queue == []
-    assert scheduler.counters["frame_full"] == 2
-    # the first record that comes back opens the frame for the next pass
-    written(engine, 20.0, frame=F + 1)
-    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 2, None), 21.0)
+    engine._discarded(engine.manager.all_links_down(12.0), 12.0)
+    assert engine.manager.counters["frame_discarded"] == 3
+    assert scheduler.open_tiles() == [] and scheduler.counters["closed_short"] == 3
+
+    # no record is held, so the next pass opens the frame again at once
+    scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 2, None), 13.0)
     assert engine.manager.find(F + 12) is not None
+    assert scheduler.counters["frame_full"] == 0
 
 
-def test_memory_reset_decides_a_waiting_pass_as_frame_full():
+def test_memory_reset_after_a_jump_drains_only_the_new_frame():
     engine, scheduler = jump_engine(resets.ResetEngine)
     scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
-    assert scheduler.parked is not None
+    store = engine.manager.find(F + 12).store
     engine._memory_reset(12.0)
-    assert engine.manager.draining == [] and len(engine.draining) == 2
-    engine.wake(12.0)
-    assert scheduler.parked is None
+    assert engine.draining == [(F + 12, store)]
+
+    # one record is held, so one frame opens and a second is frame_full
+    scheduler.descriptor(PassDescriptor(F + 13, 0, 0, 0, 0, None), 13.0)
+    assert engine.manager.find(F + 13) is not None
+    scheduler.descriptor(PassDescriptor(F + 14, 0, 0, 1, 0, None), 14.0)
     assert scheduler.counters["frame_full"] == 1 and scheduler.counters["stale_frame"] == 0
 
 
-def test_core_reset_forgets_a_waiting_pass():
+def test_core_reset_after_a_jump_forgets_the_new_tile_and_the_hold():
     engine, scheduler = jump_engine(resets.ResetEngine)
     scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 0, None), 10.0)
     scheduler.descriptor(PassDescriptor(F + 12, 0, 0, 2, 1, None), 11.0)
+    assert engine.manager.jumped
     engine._core_reset(12.0)
-    assert scheduler.parked is None and scheduler.queue == []
+    assert scheduler.open_tiles() == [] and scheduler.queue == []
+    assert engine.manager.open == [] and engine.manager.jumped == {}
 
 
 def test_discard_of_the_open_frame_on_the_top_level_model():
@@ -407,6 +462,8 @@ def test_discard_of_the_open_frame_on_the_top_level_model():
     ("framejump_reuse", [60, 71, 72, 73, 74], [61], 1),
     ("framejump_two", [80, 92, 93, 94, 95], [81, 82], 2),
     ("framejump_far_open", [200, 201, 96, 97, 98], [202], 1),
+    ("framejump_two_burst", [80, 92, 93, 94, 95], [81, 82], 2),
+    ("framejump_two_paced", [110, 122, 123, 124, 125], [111, 112], 2),
 ])
 def test_jump_with_frames_open_on_the_top_level_model(name, complete, discarded, closed_short):
     case, outcome = gen.build(name)
@@ -421,6 +478,27 @@ def test_jump_with_frames_open_on_the_top_level_model(name, complete, discarded,
     assert counters["closed_short[0]"] == closed_short
     assert counters["frame_discarded"] == len(discarded)
     assert counters["accepted[0]"] == 4 * len(complete) + 2 * len(discarded)
+
+
+@pytest.mark.parametrize("name", ["framejump_links_paced", "framejump_links_burst"])
+def test_jump_with_tiles_open_on_every_link_on_the_top_level_model(name):
+    outcome = settle(cases_frames.CASES[name](), pixels=False)
+    assert outcome.problems == []
+    complete = [140, 152, 153, 154, 155]
+    assert outcome.nominal.complete() == complete
+    assert outcome.nominal.discarded() == [141, 142]
+    assert outcome.shown == complete
+    for recipe in outcome.nominal.recipes().values():
+        assert len(recipe) == 8
+        assert all(passes == (0, 1, 2, 3) for _, passes, _ in recipe.values())
+    counters = outcome.counters
+    for link in range(4):
+        assert counters[f"accepted[{link}]"] == 8 * len(complete) + 6
+        assert counters[f"closed_short[{link}]"] == 3
+        assert counters[f"stale_frame[{link}]"] == 0
+        assert counters[f"frame_full[{link}]"] == 0
+        assert counters[f"overflow[{link}]"] == 0
+    assert counters["frame_discarded"] == 2
 
 
 def test_jump_past_127_on_the_top_level_model():
