@@ -772,21 +772,17 @@ reset as a jump's. The first full-size run on the mended RTL is run 24.
        tile was resolved from passes 1 to 3 with their weight alone.
      - high
      - The claim is answered retry, the scheduler serves any waiting close
-       and claims again, and while a frame that the jump discarded holds a
-       record, a claim that finds no room is answered retry instead of
-       ``frame_full``. A tile claimed while a close waits is left out of it,
-       and a discard already pending from a memory reset or a link loss is
-       not marked as a jump's (specification, Frames, Opening).
+       and claims again. A tile claimed while a close waits is left out of
+       it, and a discard already pending from a memory reset or a link loss
+       is not marked as a jump's (specification, Frames, Opening). How the
+       discarded frames give back their records is finding T3.
      - ``make test-sched`` cases ``frame_jump_open``,
        ``frame_jump_two_open``, ``frame_jump_far_close`` and
        ``frame_jump_linkdown``; ``make test-top-extra`` cases
        ``framejump_open``, ``framejump_reuse`` (the finding's input),
        ``framejump_two`` and ``framejump_far_open``; model tests
        ``test_frame_jump.py``; Murphi fault run ``release12jump``; each
-       fails on the release 1.2 RTL or rule. ``framejump_two_burst``, with
-       the new frame's four passes back to back, still fails, because the
-       fourth overflows the pass buffers while the first waits (known
-       issues)
+       fails on the release 1.2 RTL or rule
    * - T2
      - A memory reset during a line's active pixels moved the read address
        and controller pick of the up to three pixels still in the line
@@ -804,3 +800,48 @@ reset as a jump's. The first full-size run on the mended RTL is run 24.
        displayed bit); ``make test-top-extra`` case ``memoryreset_line``
        (the finding's two timings through the host port); both fail on the
        release 1.2 RTL
+
+Release 1.4 findings
+====================
+
+Simulation of the whole design at its pins on the release 1.3 RTL showed
+that the first pass after a jump could still wait long enough to lose a
+later pass. Release 1.4 mends it, and the first full-size run on the
+mended RTL is run 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T3
+     - With two frames open at a jump, the frames the jump discarded kept
+       their records until their tiles were written, and the claim of the
+       new frame's first pass was answered retry meanwhile. That pass held
+       its pass buffer for about 29 us, so the link's fourth packet found
+       the three buffers held and was dropped as an overflow, at the nodes'
+       average rate as well as back to back. The tile was shown from three
+       passes.
+     - high
+     - The jump frees the discarded frames' records and buffers at once.
+       The tile writer sends every group of rows of a tile whose frame no
+       longer holds its buffer to the spare region above the image, and a
+       buffer that a jump freed does not reopen for the frame it held for
+       65,535 core clocks (specification, Frames, Opening, and Frame
+       store, Layout).
+     - ``make test-top-extra`` cases ``framejump_two_paced`` (the
+       finding's input, at the nodes' average rate), ``framejump_two_burst``
+       (back to back), ``framejump_links_paced`` and
+       ``framejump_links_burst`` (four links, three open tiles each), each
+       with every pass accepted, no overflow and the model's image;
+       ``make test-sched`` cases ``frame_jump_two_prompt``,
+       ``frame_jump_reopen``, ``frame_jump_reopen_hold`` and
+       ``frame_jump_linkdown``; ``make test-writer`` mode ``spare``; model
+       tests ``test_frame_jump.py``; Murphi fault runs ``release13`` and
+       ``uncheckedwriter``. Each fails on the release 1.3 RTL or rule, and
+       the writer mode on three planted writer faults
+

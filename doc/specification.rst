@@ -593,9 +593,8 @@ waits at most for the reads of lines 0 and 1 and two row writes, about
 A memory reset empties the write FIFOs. Up to three tiles that were pushed but
 not yet taken are lost without a written report, so their frame is discarded,
 and the tile being pushed restarts from its first row. A tile whose frame was
-discarded in the meantime is still written, into the buffer its frame still
-holds, unless the frame gave the buffer back after 728 us (see Frames,
-Closing), which only a memory that stays down longer allows.
+discarded in the meantime goes to the spare region (see Frames, Opening),
+and its written report still counts towards the discarded frame's drain.
 
 
 Frames
