@@ -40,7 +40,7 @@ Other targets:
 | `make test` | every unit test, the model tests and the short full-width top-level testbench |
 | `make test-sweep` | the link eye sweep at bit level: nine scenarios (pair offsets over more than a bit with whole-bit skews up to six bits, taps of 22, 25 and 30 ps with tap 0 at the start, middle and end of an eye, a narrow eye with jitter, a stuck pair, the forwarded clock 5 ms before any idle word, lanes between eyes, fixed mode and mode writes during a restart, and a link lost before, during and just after the evaluation that follows the last tap, with `LINK_TAP` read at every core clock), each lane's tap and width against the testbench's own eye centre (about 6 minutes on three jobs with the build); `make fault-sweep` plants nine faults (42 minutes) |
 | `make test-sweep-eval`, `make synth-sweep` | the eye sweep alone at word level with a 24-word window: about 1,000 random pass maps against the run rules, the published results and the centring, and link resets in the sweep, the evaluation and the centring that must publish nothing (in CI, under a minute); `make synth-sweep` synthesizes one sweep out of context and prints its cell counts (`runs/sweep-ooc.rst`) |
-| `make test-top-extra` (or `make top-extra`) | thirty more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, a pixel reset just after a core reset, a memory reset after the last active pixel of a frame (`memoryreset_blanking`) and during a line's active pixels (`memoryreset_line`), lost links and returns on held or new taps, the latency window, genlock, both link bit orders, per-pair link offsets and jumps in the nodes' frame numbers with and without frames open (`TOP_EXTRA_CASES`, outside CI; `framejump_two_burst` fails, see the known issues) |
+| `make test-top-extra` (or `make top-extra`) | thirty-three more top-level cases at the production sweep window: one domain reset at a time, resets timed onto the transfers their ports must refuse, and every register (`resetcore`, `resetvideo`, `resetports`, `hostregs`), the test pattern, a handover at a pixel reset, a pixel reset just after a core reset, a memory reset after the last active pixel of a frame (`memoryreset_blanking`) and during a line's active pixels (`memoryreset_line`), lost links and returns on held or new taps, the latency window, genlock, both link bit orders, per-pair link offsets and jumps in the nodes' frame numbers with and without frames open, on one link and on four, at the nodes' average rate and back to back (`TOP_EXTRA_CASES`, outside CI) |
 | `make test-hyperram-window` | HyperRAM calibration at every tCKD from 1.0 to 5.5 ns in 0.01 ns steps (device A going up while device B comes down), with DQ and RWDS random, low or high in their invalid window (`HYPERRAM_WINDOWS`); every power-up must calibrate at the first attempt with every input at least 0.5 ns inside its eye (outside CI, about 4 minutes on four jobs) |
 | `make test-video-full` | the video unit at the full raster: genlock at +140 and -140 ppm from seven start conditions, each checked for lock (six of them within ten frames) and for the first pixel's error after lock (outside CI, about 13 minutes on two jobs) |
 | `make docs` | every document under `doc/` and `runs/` converted by docutils, failing on any warning (in CI) |
@@ -67,8 +67,9 @@ minutes, checks each seed with
 and draws the committed seed into `build/pnr/placement.png`. The committed
 seed (`SEED`, 14) must reach every clock at least 5 % above its rate
 (`MARGIN`, empty for no bar), while the other seeds are judged at the rates.
-Seed 14 is committed, the only seed of 9 to 16 over the bar on the release
-1.3 netlist (run 25, where seed 1 of 1 to 8 clears it too). The run ends with a release gate (`flow/check_seeds.py`)
+Seed 11 is committed, the seed with the widest margin on the release 1.4
+netlist, at least 8 % on every clock (run 26, where seeds 14 and 3 clear the
+bar too). The run ends with a release gate (`flow/check_seeds.py`)
 that prints every seed's verdict and fails unless four or more seeds report,
 the committed seed passes with its bar, and at least one other seed meets
 every clock at its rate with no hold violation and every crossing within
@@ -94,17 +95,50 @@ placement by wire demand.
 
 ## Status
 
-Release 1.3 is the current release, commit 00a556f. It mends two faults of
-release 1.2 that lost or corrupted image data. Its RTL is that of commit
-3143cc6, its testbenches those of 80b3d26 and its flow that of 7861460,
-which commits seed 14; the later commits change documents and records
-only. The sign-off runs ran from fresh clones with empty build folders on
-commits whose RTL, and whose testbenches for the run in question, are the
-release's (`runs/signoff-1.3.rst`), except the two 60-frame full-rate runs,
-which ran on 44b5068, whose frame manager lacks one line of 3143cc6 that
-full-rate traffic never reaches. Rows name the commit where it is not
-00a556f. What these runs leave open is in the known issues. Releases 1.2,
-1.1 and 1.0 follow, with their own figures.
+Release 1.4 is the current release, commit f718409. It mends a fault of
+release 1.3 that lost a pass after a jump in the nodes' frame numbers with
+two frames open. Its RTL is that of commit 0abc14f, its flow that of 731ff3a,
+which commits seed 11, and its testbenches and model those of f718409; the
+later commits change documents and records only. The sign-off runs ran
+from fresh clones with empty build folders on commits whose RTL, and whose
+testbenches for the run in question, are the release's
+(`runs/signoff-1.4.rst`). Rows name the commit where it is not f718409.
+What these runs leave open is in the known issues. Releases 1.3, 1.2, 1.1
+and 1.0 follow, with their own figures.
+
+## Release 1.4
+
+Release 1.4 mends the fault that simulation of release 1.3 at its pins
+found (`doc/design_review.rst`, section Release 1.4 findings). With two
+frames open at a jump in the nodes' frame numbers, the discarded frames
+kept their records until their tiles were written, so the new frame's first
+pass waited and held its pass buffer, and a later pass of the same link
+overflowed, at the nodes' average rate too. A jump now frees the discarded
+frames' records and buffers at once, and the tile writer sends their
+remaining tiles to a spare region above the image (specification, Frames,
+Opening). The design was placed and routed again (run 26), and seed 11 is
+committed.
+
+| Target | Figure in the release runs | Run |
+|---|---|---|
+| Every clock at its rate, no hold violation, all crossings bounded, on the committed seed and at least one of three others, all reported | met: committed seed 11 at core 101.20 MHz, memory 168.83, pixel 116.89, links 106.17 at worst; seeds 13, 14 and 16 also meet every clock; all eight seeds routed with no hold violation and 1,260 crossings within bounds on each | `make release` on 731ff3a, `runs/release-1.4.rst` (identical to run 26, `runs/fullsize-r26.rst`) |
+| Committed seed 5 % over every rate | met on seed 11: core +12.4 %, memory +12.6 %, pixel +8.2 %, links +23.9 %; of sixteen seeds 11, 14 (+5.9 %) and 3 (+5.4 %) clear the bar | `runs/fullsize-r26.rst` |
+| Release build from a fresh clone | seed 11 packed, 1,632,888 bytes; netlist and all eight configurations identical to run 26 | `make release` on 731ff3a, `runs/release-1.4.rst` |
+| No pass lost after a frame-number jump with two frames open | the new frame opens with its first pass and every tile is shown from all four passes, no overflow counted, on one link and on four links with three open tiles each, at the nodes' average rate and back to back; each case fails on release 1.3 with overflows; the claim again is answered ok within 24 core clocks of the first, before any discarded tile is written | `make test-top-extra` (`framejump_two_paced`, `framejump_two_burst`, `framejump_links_paced`, `framejump_links_burst`); `make test-sched` 242 of 242 (`frame_jump_two_prompt`, `frame_jump_reopen`, `frame_jump_reopen_hold`, `frame_jump_linkdown`); `make test-writer` mode `spare`; `make model` 13 of 13 (fault runs `release13` and `uncheckedwriter` fail as they must) |
+| Output bit-exact to the model in every top-level case | running at this commit, no result yet | `.ci/run`, `make test-top-extra`, `runs/signoff-1.4.rst` |
+| Full rate without lane stall or repeated frame, 60 frames | running at this commit, no result yet | `make fullrate`, `make fullrate FULLRATE_ALIGN=worst` on 0abc14f, `runs/fullrate.rst` |
+| Frames closed by the deadline with withheld passes | running at this commit, no result yet | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 731ff3a |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | running at this commit, no result yet | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 731ff3a |
+| Synthesized netlist bit-exact to the model | running at this commit, no result yet | `make netlist-smoke NETLIST_CASES=smoke` on cb6f9d5 |
+| Four-state run with traffic | 417 of 417 in 3,884 s: outputs never X or Z after reset, frames and frame CRC reports as the model's | `make fourstate` on 2134b3b, `runs/fourstate.rst` |
+| Line coverage 90 % | running at this commit, no result yet | `make coverage` on cb6f9d5 |
+| Genlock at the full raster | 7 of 7: every start locked as required | `make test-video-full` on cb6f9d5 |
+| Calibration for every tCKD from 1.0 to 5.5 ns | 4 x 451 power-ups calibrated at the first attempt, 72.8 to 84.2 us each | `make test-hyperram-window` on cb6f9d5 |
+| Eye sweep faults | running at this commit, no result yet | `make fault-sweep` on cb6f9d5 |
+| Protocol models | 13 of 13 Murphi runs; the release 1.0, 1.1, 1.2 candidate, 1.2 and 1.3 variants and a writer without its check fail as they must | `make model` on the model of fbc69e1, `runs/murphi.rst` |
+| CI on a clean clone | running at this commit, no result yet | `.ci/run` on f718409 |
+| Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins` (CI), `doc/pins.rst` |
+| Resources | 37,944 LUT4, 5,725 carry cells, 247 distributed RAMs (50,876 LUT4 sites, 60.8 %), 43,822 flip-flops (52.4 %), 193 of 208 block RAMs, 25 multipliers | `make synth` in the release build |
 
 ## Release 1.3
 
@@ -245,22 +279,8 @@ these runs; what they leave unchecked is in the known issues.
 
 ## Known issues
 
-Release 1.3 (commit 00a556f):
+Release 1.4 (commit f718409):
 
-* The two 60-frame full-rate runs passed on 44b5068, whose frame manager
-  lacks the one line of 3143cc6 that stops a jump claim from marking a
-  pending reset's discard; full-rate traffic has no jump or reset, so that
-  line is never reached there, but the runs were not repeated on 3143cc6.
-* **A pass buffer overflows behind a claim that waits.** With two frames
-  open at a jump, the first pass of the new frame waits until the tiles of
-  one discarded frame are resolved and written, and it holds its pass
-  buffer until it has been replayed. A fourth packet sent back to back
-  meanwhile finds the three pass buffers held and is dropped as an
-  overflow, so that tile resolves without it. `framejump_two_burst` keeps
-  the prediction that every pass is kept and fails on the RTL
-  (99 passed, 5 failed: overflow counter 1, accepted 23 of 24, frame 92 never shown whole); `framejump_two`, with that pass a period later, passes. The
-  model refuses to generate such a case otherwise, because it does not
-  follow the overflow.
 * **A pass from before a jump can open its old frame.** After the nodes'
   frame numbers jump, the last closed number is invalid until the new frame
   closes, so a pass that still carries the old number (one waiting for a
@@ -276,30 +296,37 @@ Release 1.3 (commit 00a556f):
   closes of a jump's discard that meet in a scheduler after a jump of 128
   or more, followed by a late end of frame and a deadline, could likewise
   close the new frame's first tile after one pass (found by reading the
-  RTL, not simulated).
+  RTL, not simulated). Within 728 us of the jump such a frame opens in a
+  buffer other than the one the jump freed from it.
 * A core or board reset that comes between a link reset through `CONTROL`
   and the restart's capture of it drops the link's request to sweep, so
   the link trains on its held taps.
-* **Timing varies between seeds.** On the release 1.3 netlist seven of
-  sixteen seeds meet every clock at its rate and two (14 and 1) have 5 % to
-  spare, seed 14 by 0.7 % on the core clock. A one-line change of the frame
-  manager moved seed 15 from +8.1 % to +4.6 % and seed 14 from +1.4 % to
-  +5.7 % (runs 24 and 25). Seed 14's worst paths are scheduler 2's claim
-  state into its node-slot compare, port 2's input index into its pass
-  update and controller 2's line buffer into the line reader.
-* The whole design is 50,623 LUT4 sites (37,707 LUT4, 5,717 carry cells, 247
+* **Timing varies between seeds.** On the release 1.4 netlist five of
+  sixteen seeds meet every clock at its rate and three (11, 14 and 3) have
+  5 % to spare, and the core clock spans 84.3 to 101.9 MHz (run 26). On
+  the release 1.3 netlist, 237 LUT4 smaller, seed 11 missed the core
+  clock and seed 14 cleared the bar by 0.7 %. Seed 11's worst paths are
+  scheduler 2's state into its claim answer and pass weight, port 1's
+  calibration tap into its pass-all compare and the video timing's running
+  flag into its line counter.
+* The whole design is 50,876 LUT4 sites (37,944 LUT4, 5,725 carry cells, 247
   distributed RAMs) against about 46,900 in the requirement's unit
   estimates.
-* CI takes about 29 minutes, over the 20 aimed at: 1,762 s on a clean clone
-  of 00a556f beside eight other sign-off runs (load 10 to 25), set by the
-  seven top-level cases (1,388 to 1,510 s each).
-* The Murphi `loss` run needed 248 s of its 300 s limit after the retry
-  rule was added (1,737,819 states), so a busier machine could time it out.
+* CI on a clean clone of the release is running at this commit; release
+  1.3's took 1,762 s, over the 20 minutes aimed at.
+* The Murphi `loss` run needed 247 s of its 300 s limit (1,385,093 states);
+  in a trial at a load average near 30 it took 350 s, so a busy machine
+  can time it out.
+* The Murphi model holds a buffer that a jump freed from its old frame
+  while a tile of that frame is still in a lane slot, not for the RTL's
+  65,535 core clocks, so a claim of the old frame after its last tile has
+  left the lane slots and before the hold ends is not covered by the model.
+  The sched case `frame_jump_reopen_hold` checks the RTL's hold.
 * When every link goes down the model frees the records of the discarded
   frames at once, while the RTL holds them until their tiles are written.
   No case claims a frame in that time, so no case depends on it.
 * The release 1.2 items below from `Ten pool buffers` on hold for release
-  1.3 as well.
+  1.4 as well.
 
 Release 1.2 (RTL, flow and testbenches of commit 14fe400):
 
