@@ -542,3 +542,12 @@ Release 1.3
 The run on a fresh clone of 114a0d9, which has the release 1.3 RTL, passed
 417 of 417 checks in 4,959 s at a load average of about 10 to 25. An
 earlier run on 44b5068 passed 417 of 417 in 5,428 s.
+
+Release 1.4
+-----------
+
+The run on a fresh clone of 2134b3b, which has the release 1.4 RTL,
+passed 417 of 417 checks in 3,884 s at a load average of about 16 to 27.
+It showed frames 101, 104, 105 and 106 as the model's, compared 7
+displayed frames and read 6 frame CRC reports, and none of the 55 watched
+outputs was X or Z after its reset.
