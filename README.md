@@ -127,16 +127,16 @@ committed.
 | No pass lost after a frame-number jump with two frames open | the new frame opens with its first pass and every tile is shown from all four passes, no overflow counted, on one link and on four links with three open tiles each, at the nodes' average rate and back to back; each case fails on release 1.3 with overflows; the claim again is answered ok within 24 core clocks of the first, before any discarded tile is written | `make test-top-extra` (`framejump_two_paced`, `framejump_two_burst`, `framejump_links_paced`, `framejump_links_burst`); `make test-sched` 242 of 242 (`frame_jump_two_prompt`, `frame_jump_reopen`, `frame_jump_reopen_hold`, `frame_jump_linkdown`); `make test-writer` mode `spare`; `make model` 13 of 13 (fault runs `release13` and `uncheckedwriter` fail as they must) |
 | Output bit-exact to the model in every top-level case | running at this commit, no result yet | `.ci/run`, `make test-top-extra`, `runs/signoff-1.4.rst` |
 | Full rate without lane stall or repeated frame, 60 frames | running at this commit, no result yet | `make fullrate`, `make fullrate FULLRATE_ALIGN=worst` on 0abc14f, `runs/fullrate.rst` |
-| Frames closed by the deadline with withheld passes | running at this commit, no result yet | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 731ff3a |
-| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | running at this commit, no result yet | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 731ff3a |
-| Synthesized netlist bit-exact to the model | running at this commit, no result yet | `make netlist-smoke NETLIST_CASES=smoke` on cb6f9d5 |
+| Frames closed by the deadline with withheld passes | 109 of 109 checks in 3,458 s, 12 frames shown with the model's CRC, the frames with withheld passes closed at the deadline (8 tiles closed short) | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 731ff3a |
+| Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 113 of 113 checks in 3,530 s, link 2 lost for 2,000 us and up on its held taps 8.0 us after its clock returned, the other 11 frames shown with the model's CRC | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 731ff3a |
+| Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` on cb6f9d5 |
 | Four-state run with traffic | 417 of 417 in 3,884 s: outputs never X or Z after reset, frames and frame CRC reports as the model's | `make fourstate` on 2134b3b, `runs/fourstate.rst` |
-| Line coverage 90 % | running at this commit, no result yet | `make coverage` on cb6f9d5 |
+| Line coverage 90 % | 92.8 % (3,774 of 4,069 lines) over smoke, errors and linkloss, each passing | `make coverage` on cb6f9d5 |
 | Genlock at the full raster | 7 of 7: every start locked as required | `make test-video-full` on cb6f9d5 |
 | Calibration for every tCKD from 1.0 to 5.5 ns | 4 x 451 power-ups calibrated at the first attempt, 72.8 to 84.2 us each | `make test-hyperram-window` on cb6f9d5 |
-| Eye sweep faults | running at this commit, no result yet | `make fault-sweep` on cb6f9d5 |
+| Eye sweep faults | 9 of 9 planted sweep faults caught | `make fault-sweep` on cb6f9d5 |
 | Protocol models | 13 of 13 Murphi runs; the release 1.0, 1.1, 1.2 candidate, 1.2 and 1.3 variants and a writer without its check fail as they must | `make model` on the model of fbc69e1, `runs/murphi.rst` |
-| CI on a clean clone | running at this commit, no result yet | `.ci/run` on f718409 |
+| CI on a clean clone | passed with an empty HOME in 1,832 s beside nine other sign-off runs (load 16 to 27), 6 of 6 planted faults caught, 7 of 7 top-level cases (1,414 to 1,502 s each) | `.ci/run` on f718409 |
 | Pins | 208 pins on the frozen plan, every port with ball and I/O standard | `make test-pins` (CI), `doc/pins.rst` |
 | Resources | 37,944 LUT4, 5,725 carry cells, 247 distributed RAMs (50,876 LUT4 sites, 60.8 %), 43,822 flip-flops (52.4 %), 193 of 208 block RAMs, 25 multipliers | `make synth` in the release build |
 
@@ -312,8 +312,9 @@ Release 1.4 (commit f718409):
 * The whole design is 50,876 LUT4 sites (37,944 LUT4, 5,725 carry cells, 247
   distributed RAMs) against about 46,900 in the requirement's unit
   estimates.
-* CI on a clean clone of the release is running at this commit; release
-  1.3's took 1,762 s, over the 20 minutes aimed at.
+* CI takes about 31 minutes, over the 20 aimed at: 1,832 s on a clean clone
+  of f718409 beside nine other sign-off runs (load 16 to 27), set by the
+  seven top-level cases (1,414 to 1,502 s each).
 * The Murphi `loss` run needed 247 s of its 300 s limit (1,385,093 states);
   in a trial at a load average near 30 it took 350 s, so a busy machine
   can time it out.
