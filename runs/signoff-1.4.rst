@@ -23,7 +23,7 @@ Run                         Result                                            Ti
 ``.ci/run``, clean clone    on f718409: passed, empty HOME, 6 of 6 planted    1832 s
                             faults caught, 7 of 7 top-level cases (1,414
                             to 1,502 s each)
-``make test-top-extra``     on f718409, six jobs: 33 of 33 passed, the        125 min
+``make test-top-extra``     on f718409, six jobs: 33 of 33 passed, the        122 min
                             four frame-jump cases of finding T3 among them
 ``make netlist-smoke``      on cb6f9d5: smoke case, 90 passed, 0 failed       66 min
 ``make coverage``           on cb6f9d5: 92.8 % (3,774 of 4,069 lines),        21 min
