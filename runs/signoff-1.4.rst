@@ -32,8 +32,8 @@ Run                         Result                                            Ti
 ``make fourstate``          on 2134b3b: 417 passed, 0 failed                  65 min
 ``make fullrate``, 12       on 731ff3a: ``withhold12`` 109 of 109 in 3,458    65 min
 frames                      s, ``bit12`` 113 of 113 in 3,530 s
-``make fullrate``, 60       on 0abc14f: ``frames60`` and ``worst60`` running
-frames
+``make fullrate``, 60       on 0abc14f: ``frames60`` 201 of 201 in            262 min
+frames                      15,715 s, ``worst60`` 281 of 281 in 15,482 s
 ``make fault-sweep``        on cb6f9d5: 9 of 9 planted sweep faults caught    52 min
 HyperRAM window run         on cb6f9d5: 451 of 451 power-ups in each of       7 min
                             four window modes, 72.8 to 84.2 us

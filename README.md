@@ -126,7 +126,7 @@ committed.
 | Release build from a fresh clone | seed 11 packed, 1,632,888 bytes; netlist and all eight configurations identical to run 26 | `make release` on 731ff3a, `runs/release-1.4.rst` |
 | No pass lost after a frame-number jump with two frames open | the new frame opens with its first pass and every tile is shown from all four passes, no overflow counted, on one link and on four links with three open tiles each, at the nodes' average rate and back to back; each case fails on release 1.3 with overflows; the claim again is answered ok within 24 core clocks of the first, before any discarded tile is written | `make test-top-extra` (`framejump_two_paced`, `framejump_two_burst`, `framejump_links_paced`, `framejump_links_burst`); `make test-sched` 242 of 242 (`frame_jump_two_prompt`, `frame_jump_reopen`, `frame_jump_reopen_hold`, `frame_jump_linkdown`); `make test-writer` mode `spare`; `make model` 13 of 13 (fault runs `release13` and `uncheckedwriter` fail as they must) |
 | Output bit-exact to the model in every top-level case | 7 of 7 CI cases; 33 of 33 extra cases, among them `framejump_two_paced` 103, `framejump_two_burst` 105, `framejump_links_paced` 103 and `framejump_links_burst` 103 checks passed | `.ci/run`, `make test-top-extra`, `runs/signoff-1.4.rst` |
-| Full rate without lane stall or repeated frame, 60 frames | running at this commit, no result yet | `make fullrate`, `make fullrate FULLRATE_ALIGN=worst` on 0abc14f, `runs/fullrate.rst` |
+| Full rate without lane stall or repeated frame, 60 frames | nodes 100 us apart at -140 ppm 201 of 201 checks in 15,715 s, every displayed frame with the model's CRC; worst alignment 281 of 281 in 15,482 s, longest pool wait 338 clocks against 355, within the fill, lane-slot and switch-point bounds of `mk/fullrate.mk` | `make fullrate`, `make fullrate FULLRATE_ALIGN=worst` on 0abc14f, `runs/fullrate.rst` |
 | Frames closed by the deadline with withheld passes | 109 of 109 checks in 3,458 s, 12 frames shown with the model's CRC, the frames with withheld passes closed at the deadline (8 tiles closed short) | `make fullrate FULLRATE_FRAMES=12 FULLRATE_WITHHOLD=...` on 731ff3a |
 | Bit-level links at full rate, per-pair offsets, a link lost and back on its held taps | 113 of 113 checks in 3,530 s, link 2 lost for 2,000 us and up on its held taps 8.0 us after its clock returned, the other 11 frames shown with the model's CRC | `make fullrate FULLRATE_FRAMES=12 FULLRATE_LINKS=bit FULLRATE_LOSE=2:6:2000` on 731ff3a |
 | Synthesized netlist bit-exact to the model | the smoke case passes on the synthesized netlist, 90 of 90 checks | `make netlist-smoke NETLIST_CASES=smoke` on cb6f9d5 |
