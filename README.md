@@ -116,8 +116,8 @@ pass waited and held its pass buffer, and a later pass of the same link
 overflowed, at the nodes' average rate too. A jump now frees the discarded
 frames' records and buffers at once, and the tile writer sends their
 remaining tiles to a spare region above the image (specification, Frames,
-Opening). The design was placed and routed again (run 26), and seed 11 is
-committed.
+Opening). The design was placed and routed again in full (run 26), so no
+ECO script or patch exists for this change, and seed 11 is committed.
 
 | Target | Figure in the release runs | Run |
 |---|---|---|
